@@ -1,0 +1,24 @@
+// ------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv   simulation model of the kit clock gate
+// ------------------------------------------------------------------
+
+// Models the kit cell for simulation only, where the kit's own model
+// is not used. Synthesis takes the cell from the Liberty.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
