@@ -1,0 +1,276 @@
+// ------------------------------------------------------------------
+// shot_merger.sv   shot stream of one pass
+// ------------------------------------------------------------------
+
+module shot_merger
+  import frac_pkg::*;
+#(
+  parameter int PASS = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  // Only the offsets are read here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  geometry_t        geometry,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [LANES-1:0] lane_valid,
+  output logic [LANES-1:0] lane_ready,
+  input  piece_t           lane_piece [LANES],
+  input  logic [3:0]       bank_valid,
+  output logic [3:0]       bank_ready,
+  input  piece_t           bank_piece [4],
+
+  input  logic             close_request,
+  input  logic [8:0]       close_stripe,
+  output logic             close_done,
+
+  output logic             shot_tvalid,
+  input  logic             shot_tready,
+  output logic [127:0]     shot_tdata,
+  output logic             shot_tlast,
+
+  output logic             split_event,
+  output logic             corner_event,
+  output logic             idle
+);
+
+  localparam int SOURCES = LANES + 4;
+
+  logic [SOURCES-1:0] source_valid;
+  piece_t             source_piece [SOURCES];
+  logic [SOURCES-1:0] priority_mask;
+  logic [SOURCES-1:0] masked;
+  logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0] grant;
+  logic               granted;
+  piece_t             granted_piece;
+
+  logic               close_pending;
+  logic [8:0]         pending_stripe;
+  logic               send_end;
+
+  logic               pick_valid;
+  logic               pick_end;
+  logic [8:0]         pick_stripe;
+  piece_t             pick;
+  logic               pick_open;
+
+  logic               record_valid;
+  shot_record_t       record;
+  shot_record_t       formatted;
+  logic               record_open;
+
+  logic               out_valid;
+  logic               skid_valid;
+  shot_record_t       out_record;
+  shot_record_t       skid_record;
+  logic               out_take;
+  logic               out_load;
+  logic               skid_load;
+
+  logic [15:0]        offset_x;
+  logic [15:0]        offset_y;
+  logic               on_line;
+  logic               interior_left;
+  logic [COORD_W:0]   relative_x;
+  logic [COORD_W:0]   relative_y;
+
+  // ----------------------------------------------------------------
+  // Round-robin arbitration
+  // ----------------------------------------------------------------
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      source_valid[i] = lane_valid[i];
+      source_piece[i] = lane_piece[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      source_valid[LANES+i] = bank_valid[i];
+      source_piece[LANES+i] = bank_piece[i];
+    end
+  end
+
+  assign masked     = source_valid & priority_mask;
+  assign candidates = (|masked) ? masked : source_valid;
+  assign grant      = pick_open ? (candidates & (~candidates + 1'b1)) : '0;
+  assign granted    = |grant;
+
+  always_comb begin
+    granted_piece = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      granted_piece = granted_piece | (grant[i] ? source_piece[i] : '0);
+    end
+  end
+
+  assign lane_ready = grant[LANES-1:0];
+  assign bank_ready = grant[SOURCES-1:LANES];
+
+  // The mask holds the sources above the last grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= '1;
+    end else if (granted) begin
+      priority_mask <= ~(grant | (grant - 1'b1));
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stripe close
+  // ----------------------------------------------------------------
+  assign send_end = close_pending & pick_open & !(|source_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_pending <= 1'b0;
+      close_done    <= 1'b0;
+    end else begin
+      if (close_request) begin
+        close_pending <= 1'b1;
+      end else if (send_end) begin
+        close_pending <= 1'b0;
+      end
+      close_done <= send_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_request) begin
+      pending_stripe <= close_stripe;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Pick register
+  // ----------------------------------------------------------------
+  assign pick_open = !pick_valid | record_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid   <= 1'b0;
+      split_event  <= 1'b0;
+      corner_event <= 1'b0;
+    end else begin
+      if (pick_open) begin
+        pick_valid <= granted | send_end;
+      end
+      split_event  <= granted_piece.split;
+      corner_event <= granted_piece.corner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_open & (granted | send_end)) begin
+      pick        <= granted_piece;
+      pick_end    <= send_end;
+      pick_stripe <= pending_stripe;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Record format
+  // ----------------------------------------------------------------
+  // A piece with no lower width and a -45 degree left side lies to the
+  // left of its corner. When that corner is on a vertical line, the shot
+  // belongs to the subfield on the left and corner_x reads 4,096.
+  assign offset_x = (PASS == 0) ? geometry.offset0_x : geometry.offset1_x;
+  assign offset_y = (PASS == 0) ? geometry.offset0_y : geometry.offset1_y;
+
+  assign on_line       = pick.x_left[11:0] == offset_x[11:0];
+  assign interior_left = on_line & (pick.width_bottom == '0) & (pick.slant_left == SLANT_LEFT);
+  assign relative_y    = {1'b0, pick.y_bottom} - {9'd0, offset_y};
+
+  // x minus the offset minus interior_left, with the correction on the carry-in
+  assign relative_x = {1'b0, pick.x_left} + ~{9'd0, offset_x} + {{COORD_W{1'b0}}, !interior_left};
+
+  always_comb begin
+    formatted = '0;
+    if (pick_end) begin
+      formatted.stripe_end = 1'b1;
+      formatted.stripe     = pick_stripe;
+    end else begin
+      formatted.corner      = pick.corner;
+      formatted.split       = pick.split;
+      formatted.merged      = pick.merged;
+      formatted.stripe      = relative_y[24:16];
+      formatted.subfield_x  = relative_x[24:12];
+      formatted.subfield_y  = relative_y[15:12];
+      formatted.corner_x    = interior_left ? 13'h1000 : {1'b0, relative_x[11:0]};
+      formatted.corner_y    = {1'b0, relative_y[11:0]};
+      formatted.width       = pick.width_bottom;
+      formatted.height      = pick.height;
+      formatted.slant_left  = pick.slant_left;
+      formatted.slant_right = pick.slant_right;
+      formatted.dose        = pick.dose;
+    end
+  end
+
+  assign record_open = !record_valid | !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else if (record_open) begin
+      record_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_open) begin
+      record <= formatted;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Output skid buffer
+  // ----------------------------------------------------------------
+  assign out_take  = out_valid & shot_tready;
+  assign out_load  = (!out_valid | out_take) & (skid_valid | record_valid);
+  assign skid_load = record_valid & !skid_valid & out_valid & !out_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= 1'b1;
+      end else if (out_take) begin
+        out_valid <= 1'b0;
+      end
+
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (out_load) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_record <= skid_valid ? skid_record : record;
+    end
+    if (skid_load) begin
+      skid_record <= record;
+    end
+  end
+
+  assign shot_tvalid = out_valid;
+  assign shot_tdata  = out_record;
+  assign shot_tlast  = out_record.stripe_end;
+
+  assign idle = !close_pending & !pick_valid & !record_valid & !out_valid & !skid_valid;
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n)
+    close_request |-> !close_pending);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(grant));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    shot_tvalid && !shot_tready |=> shot_tvalid && $stable(shot_tdata) && $stable(shot_tlast));
+
+endmodule

@@ -1,0 +1,755 @@
+// ------------------------------------------------------------------
+// dist_bench.sv   unit bench of the figure distributor
+// ------------------------------------------------------------------
+
+module dist_bench;
+  import frac_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Clock, reset and signals
+  // ----------------------------------------------------------------
+  logic   clk   = 1'b0;
+  logic   rst_n = 1'b0;
+  longint cycle = 0;
+
+  always #1 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic                  fig_tvalid = 1'b0;
+  logic                  fig_tready;
+  logic [255:0]          fig_tdata  = '0;
+  logic                  fig_tlast  = 1'b0;
+  geometry_t             geometry;
+  logic                  running    = 1'b0;
+  logic [5:0]            dose_class;
+  logic [DOSE_W-1:0]     dose0;
+  logic [DOSE_W-1:0]     dose1;
+  logic [LANES-1:0]      lane_valid;
+  logic [LANES-1:0]      lane_ready = '0;
+  logic [255:0]          lane_beat;
+  logic                  lane_last;
+  logic                  lane_first;
+  figure_context_t       lane_context;
+  logic [LANES-1:0]      lanes_idle = '1;
+  logic                  xbar_idle;
+  logic [3:0]            banks_idle;
+  logic [1:0]            mergers_idle;
+  logic [3:0]            flush_request;
+  logic [3:0]            flush_done = '0;
+  logic [1:0]            close_request;
+  logic [1:0][8:0]       close_stripe;
+  logic [1:0]            close_done = '0;
+  logic                  idle;
+
+  fig_distributor dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .fig_tvalid    (fig_tvalid),
+    .fig_tready    (fig_tready),
+    .fig_tdata     (fig_tdata),
+    .fig_tlast     (fig_tlast),
+    .geometry      (geometry),
+    .running       (running),
+    .dose_class    (dose_class),
+    .dose0         (dose0),
+    .dose1         (dose1),
+    .lane_valid    (lane_valid),
+    .lane_ready    (lane_ready),
+    .lane_beat     (lane_beat),
+    .lane_last     (lane_last),
+    .lane_first    (lane_first),
+    .lane_context  (lane_context),
+    .lanes_idle    (lanes_idle),
+    .xbar_idle     (xbar_idle),
+    .banks_idle    (banks_idle),
+    .mergers_idle  (mergers_idle),
+    .flush_request (flush_request),
+    .flush_done    (flush_done),
+    .close_request (close_request),
+    .close_stripe  (close_stripe),
+    .close_done    (close_done),
+    .idle          (idle)
+  );
+
+  int errors = 0;
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Dose tables
+  // ----------------------------------------------------------------
+  logic [DOSE_W-1:0] table0 [64];
+  logic [DOSE_W-1:0] table1 [64];
+
+  assign dose0 = table0[dose_class];
+  assign dose1 = table1[dose_class];
+
+  // ----------------------------------------------------------------
+  // Figure stream driver
+  // ----------------------------------------------------------------
+  // A beat may carry a dose-table write that lands when it is presented
+  typedef struct packed {
+    logic [255:0]      data;
+    logic              last;
+    logic              table_write;
+    logic [5:0]        table_class;
+    logic [DOSE_W-1:0] table_value;
+  } send_t;
+
+  send_t  send_queue [$];
+  bit     accepted_now = 1'b0;
+  int     gap_percent  = 0;
+  int     figure_count = 0;
+
+  always @(negedge clk) begin
+    if (!fig_tvalid || accepted_now) begin
+      if (send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+        fig_tvalid <= 1'b1;
+        fig_tdata  <= send_queue[0].data;
+        fig_tlast  <= send_queue[0].last;
+        if (send_queue[0].table_write) begin
+          table0[send_queue[0].table_class] = send_queue[0].table_value;
+          table1[send_queue[0].table_class] = ~send_queue[0].table_value;
+        end
+        void'(send_queue.pop_front());
+      end else begin
+        fig_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic logic [63:0] vertex(int x, int y, int dose_index, bit valid, bit marker, bit eop);
+    vertex_t v;
+    v            = '0;
+    v.x          = COORD_W'(x);
+    v.y          = COORD_W'(y);
+    v.dose_class = 6'(dose_index);
+    v.valid      = valid;
+    v.marker     = marker;
+    v.eop        = eop;
+    return v;
+  endfunction
+
+  // Slot x carries the figure number, beat and slot so that deals can be traced
+  task automatic push_figure(int beats, int dose_index, int marker_beat = -1, int marker_slot = 0,
+                             bit eop_bit = 1'b0, bit table_write = 1'b0, int table_value = 0);
+    send_t beat;
+    for (int b = 0; b < beats; b++) begin
+      beat = '0;
+      for (int s = 0; s < 4; s++) begin
+        beat.data[64*s +: 64] = vertex(figure_count * 64 + b * 4 + s, 100 + s, dose_index, 1'b1,
+                                       (b == marker_beat) && (s == marker_slot), (b == marker_beat) && eop_bit);
+      end
+      beat.last        = (b == beats - 1);
+      beat.table_write = table_write;
+      beat.table_class = 6'(dose_index);
+      beat.table_value = DOSE_W'(table_value + b);
+      send_queue.push_back(beat);
+    end
+    figure_count++;
+  endtask
+
+  // A marker's other slots hold noise, which must be ignored
+  task automatic push_marker(bit eop_bit);
+    send_t beat;
+    beat      = '0;
+    beat.data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), 64'd0};
+    beat.data[63:0] = vertex($urandom(), $urandom(), $urandom_range(63), 1'b0, 1'b1, eop_bit);
+    beat.last = 1'b1;
+    send_queue.push_back(beat);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Downstream units
+  // ----------------------------------------------------------------
+  logic [LANES-1:0] ready_mask     = '1;
+  int               ready_percent  = 100;
+  int               lane_hold      = 3;
+  bit               idle_lag       = 1'b0;
+  int               lane_busy [LANES];
+  logic [LANES-1:0] lanes_idle_now = '1;
+  logic [3:0]       hold_banks     = '0;
+  logic             hold_xbar      = 1'b0;
+  logic [1:0]       hold_mergers   = '0;
+  int               flush_latency [4];
+  int               close_latency [2];
+  int               flush_wait [4];
+  int               close_wait [2];
+
+  assign banks_idle   = ~hold_banks;
+  assign xbar_idle    = ~hold_xbar;
+  assign mergers_idle = ~hold_mergers;
+
+  always @(negedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_ready[i] <= ready_mask[i] && ($urandom_range(99) < ready_percent);
+    end
+  end
+
+  // Called last in the monitor, so that its checks see the busy state of the cycle
+  function automatic void lane_model_step();
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_valid[i] && lane_ready[i]) begin
+        lane_busy[i] = lane_hold;
+      end else if (lane_busy[i] > 0) begin
+        lane_busy[i]--;
+      end
+      lanes_idle_now[i] <= (lane_busy[i] == 0);
+    end
+    lanes_idle <= idle_lag ? lanes_idle_now : lanes_idle_next();
+  endfunction
+
+  function automatic logic [LANES-1:0] lanes_idle_next();
+    logic [LANES-1:0] value;
+    for (int i = 0; i < LANES; i++) begin
+      value[i] = (lane_busy[i] == 0);
+    end
+    return value;
+  endfunction
+
+  // Flush and close responders
+  always @(negedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      flush_done[b] <= (flush_wait[b] == 1);
+      if (flush_wait[b] > 0) begin
+        flush_wait[b]--;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      close_done[p] <= (close_wait[p] == 1);
+      if (close_wait[p] > 0) begin
+        close_wait[p]--;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Reference model and scoreboard
+  // ----------------------------------------------------------------
+  typedef struct packed {
+    logic [255:0]      beat;
+    logic              last;
+    logic              first;
+    figure_context_t   context_value;
+    logic [1:0]        lane;
+  } deal_t;
+
+  typedef struct packed {
+    logic [1:0]        mask;
+    logic [1:0][8:0]   stripe;
+  } close_t;
+
+  deal_t   expected_deals [$];
+  close_t  expected_closes [$];
+  longint  model_lower      = 0;
+  int      model_turn       = 0;
+  bit      model_group      = 1'b1;
+  bit      model_marked     = 1'b0;
+  logic [DOSE_W-1:0] model_dose0;
+  logic [DOSE_W-1:0] model_dose1;
+  bit      pattern_open     = 1'b0;
+  bit      barrier_open     = 1'b0;
+  bit      barrier_eop      = 1'b0;
+  logic [3:0] flush_expected;
+  logic [3:0] flush_seen;
+  logic [3:0] flush_answered;
+  logic [1:0] close_seen;
+  logic [1:0] close_answered;
+  longint  close_done_cycle = 0;
+  int      deals_seen       = 0;
+  int      closes_seen      = 0;
+  longint  accept_cycles [$];
+  int      lane_of_deal [$];
+  close_t  close_log [$];
+
+  function automatic longint next_upper(longint lower);
+    longint best;
+    longint offset;
+    longint gap;
+    best = longint'(1) << 24;
+    for (int p = 0; p < 2; p++) begin
+      offset = (p == 0) ? longint'(geometry.offset0_y) : longint'(geometry.offset1_y);
+      gap    = ((offset - lower) % 65536 + 65536) % 65536;
+      if (gap == 0) begin
+        gap = 65536;
+      end
+      if (lower + gap < best) begin
+        best = lower + gap;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic logic [8:0] stripe_of(longint lower, int pass);
+    longint offset;
+    offset = (pass == 0) ? longint'(geometry.offset0_y) : longint'(geometry.offset1_y);
+    return 9'((lower - offset) >>> 16);
+  endfunction
+
+  function automatic void model_band_end(bit eop);
+    longint upper;
+    close_t expected;
+    upper           = next_upper(model_lower);
+    expected.mask   = eop ? 2'b11 : {upper % 65536 == geometry.offset1_y, upper % 65536 == geometry.offset0_y};
+    expected.stripe = {stripe_of(model_lower, 1), stripe_of(model_lower, 0)};
+    if (expected.mask != 2'b00) begin
+      expected_closes.push_back(expected);
+      barrier_open   = 1'b1;
+      barrier_eop    = eop;
+      flush_expected = {{2{expected.mask[1]}}, {2{expected.mask[0]}}};
+      flush_seen     = '0;
+      flush_answered = '0;
+      close_seen     = '0;
+      close_answered = '0;
+    end else if (eop) begin
+      pattern_open = 1'b0;
+    end
+    model_lower = eop ? 0 : upper;
+    if (eop) begin
+      model_turn = 0;
+    end
+  endfunction
+
+  function automatic void model_accept(logic [255:0] data, bit last, logic [DOSE_W-1:0] d0, logic [DOSE_W-1:0] d1);
+    vertex_t slot [4];
+    bit      marker_bits;
+    deal_t   expected;
+    marker_bits = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      slot[s]     = data[64*s +: 64];
+      marker_bits = marker_bits | slot[s].marker;
+    end
+    pattern_open = 1'b1;
+    if (model_group && last && slot[0].marker) begin
+      model_band_end(slot[0].eop);
+    end else begin
+      if (model_group) begin
+        model_dose0 = d0;
+        model_dose1 = d1;
+      end
+      expected.beat                     = data;
+      expected.last                     = last;
+      expected.first                    = model_group;
+      expected.context_value.dose0      = model_dose0;
+      expected.context_value.dose1      = model_dose1;
+      expected.context_value.band_lower = 25'(model_lower);
+      expected.context_value.band_upper = 25'(next_upper(model_lower));
+      expected.lane                     = 2'(model_turn);
+      expected_deals.push_back(expected);
+      if (last) begin
+        model_turn = (model_turn + 1) % LANES;
+      end
+      if (last && (marker_bits || model_marked)) begin
+        model_band_end(1'b0);
+      end
+      model_marked = !last && (marker_bits || model_marked);
+    end
+    model_group = last;
+  endfunction
+
+  function automatic bit units_busy();
+    bit busy;
+    busy = (hold_banks != 0) || hold_xbar || (hold_mergers != 0);
+    for (int i = 0; i < LANES; i++) begin
+      busy = busy || (lane_busy[i] != 0);
+    end
+    return busy;
+  endfunction
+
+  logic [LANES-1:0] last_valid  = '0;
+  logic [255:0]     last_beat;
+  bit               pattern_was_open = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // Figure stream
+      check(!(fig_tready && !running), "fig_tready high while not running");
+      accepted_now = fig_tvalid && fig_tready;
+      if (accepted_now) begin
+        check(!barrier_open, "beat accepted inside a band barrier");
+        check(cycle > close_done_cycle, "beat accepted in the cycle of close_done");
+        accept_cycles.push_back(cycle);
+        model_accept(fig_tdata, fig_tlast, dose0, dose1);
+      end
+
+      // Deals
+      check($onehot0(lane_valid), "more than one lane valid");
+      for (int i = 0; i < LANES; i++) begin
+        if (last_valid[i]) begin
+          check(lane_valid[i] && lane_beat == last_beat, $sformatf("lane %0d valid dropped or beat changed before taken", i));
+        end
+        if (lane_valid[i] && lane_ready[i]) begin
+          deals_seen++;
+          lane_of_deal.push_back(i);
+          if (expected_deals.size() == 0) begin
+            check(1'b0, $sformatf("unexpected deal to lane %0d", i));
+          end else begin
+            check(expected_deals[0].lane == 2'(i), $sformatf("deal to lane %0d, expected lane %0d", i, expected_deals[0].lane));
+            check(expected_deals[0].beat == lane_beat, "dealt beat differs");
+            check(expected_deals[0].last == lane_last, "lane_last differs");
+            check(expected_deals[0].first == lane_first, "lane_first differs");
+            check(expected_deals[0].context_value == lane_context,
+                  $sformatf("context differs: got %h expected %h", lane_context, expected_deals[0].context_value));
+            void'(expected_deals.pop_front());
+          end
+        end
+      end
+      last_valid = lane_valid & ~lane_ready;
+      last_beat  = lane_beat;
+
+      // Barrier
+      if (flush_request != 0) begin
+        check(barrier_open, "flush_request outside a barrier");
+        check(!units_busy(), "flush_request while a unit is busy");
+        check(expected_deals.size() == 0, "flush_request before every beat was dealt");
+        check(flush_request == flush_expected, $sformatf("flush_request %b, expected %b", flush_request, flush_expected));
+        check(flush_seen == 0, "second flush_request in one barrier");
+        flush_seen = flush_request;
+        for (int b = 0; b < 4; b++) begin
+          if (flush_request[b]) begin
+            flush_wait[b] = flush_latency[b];
+          end
+        end
+      end
+      flush_answered = flush_answered | flush_done;
+      if (close_request != 0) begin
+        check(barrier_open, "close_request outside a barrier");
+        check(flush_seen == flush_expected && flush_answered == flush_expected, "close_request before every flush_done");
+        check(expected_closes.size() > 0, "unexpected close_request");
+        if (expected_closes.size() > 0) begin
+          check(close_request == expected_closes[0].mask,
+                $sformatf("close_request %b, expected %b", close_request, expected_closes[0].mask));
+          for (int p = 0; p < 2; p++) begin
+            if (close_request[p]) begin
+              check(close_stripe[p] == expected_closes[0].stripe[p],
+                    $sformatf("pass %0d stripe %0d, expected %0d", p, $signed(close_stripe[p]), $signed(expected_closes[0].stripe[p])));
+            end
+          end
+          void'(expected_closes.pop_front());
+        end
+        close_log.push_back({close_request, close_stripe});
+        closes_seen++;
+        close_seen = close_request;
+        for (int p = 0; p < 2; p++) begin
+          if (close_request[p]) begin
+            close_wait[p] = close_latency[p];
+          end
+        end
+      end
+      if (barrier_open && close_seen != 0 && (close_answered | close_done) == close_seen) begin
+        barrier_open     = 1'b0;
+        close_done_cycle = cycle;
+        if (barrier_eop) begin
+          pattern_open = 1'b0;
+        end
+      end
+      close_answered = close_answered | close_done;
+
+      // Idle
+      if (pattern_was_open) begin
+        check(!idle, "idle while a pattern is open");
+      end
+      pattern_was_open = pattern_open;
+    end
+    lane_model_step();
+  end
+
+  // ----------------------------------------------------------------
+  // Test steps
+  // ----------------------------------------------------------------
+  task automatic settle(int limit = 2000);
+    int waited;
+    waited = 0;
+    while ((send_queue.size() > 0 || fig_tvalid || expected_deals.size() > 0 || barrier_open) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (lane_hold + 8) @(posedge clk);
+    check(waited < limit, "test step did not finish");
+    check(expected_deals.size() == 0, $sformatf("%0d beats never dealt", expected_deals.size()));
+    check(expected_closes.size() == 0, $sformatf("%0d closes never requested", expected_closes.size()));
+  endtask
+
+  task automatic set_offsets(int y0, int y1);
+    @(negedge clk);
+    running = 1'b0;
+    repeat (4) @(negedge clk);
+    check(idle, "not idle before a geometry change");
+    geometry.offset0_x = 16'(y0 + 100);
+    geometry.offset1_x = 16'(y0 + 100 + 2048);
+    geometry.offset0_y = 16'(y0);
+    geometry.offset1_y = 16'(y1);
+    running = 1'b1;
+  endtask
+
+  task automatic end_pattern();
+    push_marker(1'b1);
+    settle();
+    check(idle, "not idle after the end of pattern");
+  endtask
+
+  initial begin
+    geometry           = '0;
+    geometry.max_shot  = 12'd2048;
+    geometry.sliver    = 8'd100;
+    geometry.offset1_x = 16'd2048;
+    geometry.offset1_y = 16'd2048;
+    for (int k = 0; k < 64; k++) begin
+      table0[k] = DOSE_W'(1000 + k);
+      table1[k] = DOSE_W'(2000 + k);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane_busy[i] = 0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      flush_latency[b] = 2;
+      flush_wait[b]    = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      close_latency[p] = 2;
+      close_wait[p]    = 0;
+    end
+
+    // Reset while running, with a beat offered throughout
+    fig_tvalid = 1'b1;
+    fig_tlast  = 1'b1;
+    running    = 1'b1;
+    repeat (6) begin
+      @(posedge clk);
+      check(!fig_tready, "fig_tready high in reset");
+    end
+    @(negedge clk);
+    running = 1'b0;
+    rst_n   = 1'b1;
+    repeat (4) begin
+      @(posedge clk);
+      check(!fig_tready, "fig_tready high while not running");
+    end
+    @(negedge clk);
+    fig_tvalid = 1'b0;
+    running    = 1'b1;
+    repeat (3) @(posedge clk);
+    check(idle, "not idle after reset");
+
+    // Dealing order at full rate, first band [0, 2048]
+    $display("step dealing order and full rate");
+    for (int f = 0; f < 12; f++) begin
+      push_figure(1, f);
+    end
+    push_figure(3, 20);
+    push_figure(2, 21);
+    settle();
+    for (int k = 1; k < 12; k++) begin
+      check(accept_cycles[k] == accept_cycles[k - 1] + 1, $sformatf("beat %0d not taken in the next cycle", k));
+    end
+    for (int k = 0; k < 12; k++) begin
+      check(lane_of_deal[k] == k % LANES, $sformatf("figure %0d went to lane %0d", k, lane_of_deal[k]));
+    end
+    check(deals_seen == 17, $sformatf("%0d deals, expected 17", deals_seen));
+
+    // A figure waits for its own lane
+    $display("step own lane");
+    ready_mask = 4'b0111;
+    push_figure(1, 30);
+    push_figure(1, 31);
+    push_figure(1, 32);
+    push_figure(1, 33);
+    repeat (30) @(posedge clk);
+    check(deals_seen == 18, "a figure went past a lane that was not ready");
+    ready_mask = 4'b1111;
+    settle();
+    check(lane_of_deal[17] == 2 && lane_of_deal[18] == 3 && lane_of_deal[19] == 0 && lane_of_deal[20] == 1,
+          "dealing order after a stall");
+
+    // Dose lookup in the accept cycle, kept through later beats and stalls
+    $display("step dose timing");
+    push_figure(3, 40, -1, 0, 1'b0, 1'b1, 7000);
+    push_figure(1, 40, -1, 0, 1'b0, 1'b1, 8000);
+    ready_percent = 30;
+    push_figure(4, 41, -1, 0, 1'b0, 1'b1, 9000);
+    push_figure(2, 41, -1, 0, 1'b0, 1'b1, 9500);
+    settle();
+    ready_percent = 100;
+
+    // Marker at the first line, at y = 2048 of pass 1
+    $display("step markers");
+    push_figure(1, 1);
+    push_marker(1'b0);
+    push_figure(1, 2);
+    push_figure(2, 3);
+    settle();
+    check(closes_seen == 1 && close_log[0].mask == 2'b10 && close_log[0].stripe[1] == 9'h1FF,
+          "first band did not close pass 1 stripe -1");
+
+    // End of pattern with the turn away from lane 0
+    $display("step end of pattern");
+    push_marker(1'b1);
+    push_figure(1, 4);
+    settle();
+    check(lane_of_deal[lane_of_deal.size() - 1] == 0, "turn not back at lane 0 after the end of pattern");
+    end_pattern();
+
+    // Marker bits inside figures
+    $display("step marker inside a figure");
+    push_figure(2, 5, 0, 2);
+    push_figure(1, 6);
+    push_figure(3, 7, 1, 0);
+    push_figure(1, 8, 0, 1);
+    push_figure(2, 9, 0, 0, 1'b1);
+    push_figure(1, 10);
+    settle();
+    end_pattern();
+
+    // Barrier waits for every unit, flushes and closes in order
+    $display("step barrier sequence");
+    lane_hold        = 12;
+    flush_latency[2] = 3;
+    flush_latency[3] = 9;
+    close_latency[1] = 5;
+    begin
+      int closes_before;
+      closes_before = closes_seen;
+      push_figure(2, 11);
+      push_figure(1, 12);
+      push_marker(1'b0);
+      push_figure(1, 13);
+      repeat (3) @(posedge clk);
+      hold_banks[3]   = 1'b1;
+      hold_mergers[0] = 1'b1;
+      hold_xbar       = 1'b1;
+      repeat (30) @(posedge clk);
+      check(closes_seen == closes_before && barrier_open, "barrier did not wait for busy units");
+    end
+    hold_banks[3] = 1'b0;
+    repeat (5) @(posedge clk);
+    hold_xbar = 1'b0;
+    repeat (5) @(posedge clk);
+    hold_mergers[0] = 1'b0;
+    settle();
+    end_pattern();
+
+    // The same with idle flags that lag by a cycle
+    $display("step lagging idle flags");
+    idle_lag  = 1'b1;
+    lane_hold = 3;
+    for (int k = 0; k < 6; k++) begin
+      push_figure(1, 14);
+      push_marker(1'b0);
+      push_figure(1, 14, 0, 1);
+    end
+    settle();
+    end_pattern();
+    idle_lag  = 1'b0;
+
+    // Band lines at default offsets up to the top of the field
+    $display("step band walk, default offsets");
+    for (int band = 0; band < 511; band++) begin
+      if (band % 37 == 0) begin
+        push_figure(1, band % 64);
+      end
+      push_marker(1'b0);
+    end
+    push_figure(2, 15);
+    settle(20000);
+    check(model_lower == 16713728, $sformatf("last band starts at %0d", model_lower));
+    end_pattern();
+
+    // Other legal offsets
+    $display("step band walk, offsets 2048 and 4096");
+    set_offsets(2048, 4096);
+    for (int band = 0; band < 513; band++) begin
+      if (band % 41 == 0) begin
+        push_figure(1, 3);
+      end
+      push_marker(1'b0);
+    end
+    push_figure(1, 4);
+    settle(20000);
+    check(model_lower == 64'd1 << 24, $sformatf("band after the top starts at %0d", model_lower));
+    end_pattern();
+
+    $display("step offsets 4660 and 6708, and 63488 and 61440");
+    set_offsets(4660, 6708);
+    for (int band = 0; band < 6; band++) begin
+      push_figure(1, band);
+      push_marker(1'b0);
+    end
+    end_pattern();
+    set_offsets(63488, 61440);
+    for (int band = 0; band < 6; band++) begin
+      push_figure(2, band);
+      push_marker(1'b0);
+    end
+    end_pattern();
+    set_offsets(0, 2048);
+
+    // Mixed traffic
+    $display("step random traffic");
+    gap_percent   = 20;
+    ready_percent = 60;
+    for (int n = 0; n < 3000; n++) begin
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < 8) begin
+        push_marker(pick < 2);
+      end else if (pick < 11) begin
+        push_figure($urandom_range(1, 3), $urandom_range(63), 0, $urandom_range(3));
+      end else begin
+        push_figure($urandom_range(1, 4), $urandom_range(63), -1, 0, 1'b0, $urandom_range(1), $urandom_range(60000));
+      end
+      if (n % 100 == 0) begin
+        for (int b = 0; b < 4; b++) begin
+          flush_latency[b] = $urandom_range(1, 6);
+        end
+        for (int p = 0; p < 2; p++) begin
+          close_latency[p] = $urandom_range(1, 6);
+        end
+        lane_hold = $urandom_range(1, 6);
+        idle_lag  = $urandom_range(1);
+      end
+    end
+    settle(100000);
+    end_pattern();
+
+    // Running low stops the input at once
+    $display("step running");
+    gap_percent = 0;
+    for (int f = 0; f < 8; f++) begin
+      push_figure(1, f);
+    end
+    repeat (3) @(negedge clk);
+    running = 1'b0;
+    repeat (10) begin
+      @(posedge clk);
+      check(!fig_tready, "fig_tready high after running fell");
+    end
+    @(negedge clk);
+    running = 1'b1;
+    settle();
+    end_pattern();
+
+    $display("deals %0d, closes %0d", deals_seen, closes_seen);
+    if (errors == 0) begin
+      $display("PASS dist_bench");
+    end else begin
+      $display("FAIL dist_bench: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL dist_bench: timeout");
+    $finish;
+  end
+
+endmodule
