@@ -1,0 +1,205 @@
+// ------------------------------------------------------------------
+// pass_clipper.sv   trapezoids cut on both pass grids
+// ------------------------------------------------------------------
+
+module pass_clipper
+  import frac_pkg::*;
+#(
+  parameter int LANE_ID = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  geometry_t         geometry,
+
+  input  logic              trap_valid,
+  output logic              trap_ready,
+  input  trapezoid_t        trap,
+  input  logic [DOSE_W-1:0] trap_dose0,
+  input  logic [DOSE_W-1:0] trap_dose1,
+
+  output logic [1:0]        shot_valid,
+  input  logic [1:0]        shot_ready,
+  output piece_t            shot_piece [2],
+
+  output logic              request_valid,
+  input  logic              request_ready,
+  output bank_request_t     request,
+
+  output logic              idle
+);
+
+  // ----------------------------------------------------------------
+  // Held trapezoid, taken by each pass's cutter in its own time
+  // ----------------------------------------------------------------
+  logic              held_valid;
+  logic [1:0]        held_taken;
+  trapezoid_t        held_trap;
+  logic [DOSE_W-1:0] held_dose [2];
+  logic [1:0]        take;
+  logic              trap_accept;
+  logic              trap_has_area;
+  logic [1:0]        taken_after;
+
+  assign trap_ready    = !held_valid;
+  assign trap_accept   = trap_valid && !held_valid;
+  assign trap_has_area = trap.height != 16'd0 && !(trap.width_bottom == 24'd0 && trap.slant_left == trap.slant_right);
+  assign taken_after   = held_taken | take;
+
+  // A trapezoid without area is taken and dropped here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_taken <= 2'b00;
+    end else if (trap_accept) begin
+      held_valid <= trap_has_area;
+      held_taken <= 2'b00;
+    end else if (held_valid && taken_after == 2'b11) begin
+      held_valid <= 1'b0;
+      held_taken <= 2'b00;
+    end else begin
+      held_taken <= taken_after;
+    end
+  end
+
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (trap_accept),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_trap    <= trap;
+    held_dose[0] <= trap_dose0;
+    held_dose[1] <= trap_dose1;
+  end
+
+  // ----------------------------------------------------------------
+  // Cutters, one per pass
+  // ----------------------------------------------------------------
+  logic [2:0]    outcome_valid [2];
+  logic [1:0]    outcome_taken;
+  piece_t        outcome_piece [2];
+  bank_request_t outcome_request [2];
+  logic [1:0]    cutter_idle;
+  logic [3:0]    divider_request;
+  logic [12:0]   divider_total [4];
+  logic [3:0]    divider_ready;
+  logic [12:0]   divider_count;
+  logic [11:0]   divider_part;
+  logic [11:0]   divider_long_count;
+
+  for (genvar pass = 0; pass < 2; pass++) begin : g_cutter
+    pass_cutter #(
+      .PASS    (pass),
+      .LANE_ID (LANE_ID)
+    ) u_cutter (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .geometry           (geometry),
+      .trap_valid         (held_valid && !held_taken[pass]),
+      .trap_take          (take[pass]),
+      .trap               (held_trap),
+      .trap_dose          (held_dose[pass]),
+      .divider_request    (divider_request[2*pass+1:2*pass]),
+      .divider_total      (divider_total[2*pass:2*pass+1]),
+      .divider_ready      (divider_ready[2*pass+1:2*pass]),
+      .divider_count      (divider_count),
+      .divider_part       (divider_part),
+      .divider_long_count (divider_long_count),
+      .outcome_valid      (outcome_valid[pass]),
+      .outcome_taken      (outcome_taken[pass]),
+      .outcome_piece      (outcome_piece[pass]),
+      .outcome_request    (outcome_request[pass]),
+      .idle               (cutter_idle[pass])
+    );
+  end
+
+  // Equal parts are rare, so both cutters share one divider
+  size_divider #(
+    .REQUESTERS (4)
+  ) u_divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .limit      (geometry.max_shot),
+    .request    (divider_request),
+    .total      (divider_total),
+    .ready      (divider_ready),
+    .count      (divider_count),
+    .part       (divider_part),
+    .long_count (divider_long_count)
+  );
+
+  // ----------------------------------------------------------------
+  // Channels: shot of pass 0, shot of pass 1, seam bank
+  // ----------------------------------------------------------------
+  // A channel keeps its choice while its consumer stalls, so the payload holds.
+  logic [1:0] want [3];
+  logic [2:0] channel_valid;
+  logic [2:0] channel_ready;
+  logic [2:0] choice;
+  logic [2:0] locked;
+  logic [2:0] locked_choice;
+  logic [2:0] turn;
+
+  assign want[0] = {outcome_valid[1][1], outcome_valid[0][0]};
+  assign want[1] = {outcome_valid[1][0], outcome_valid[0][1]};
+  assign want[2] = {outcome_valid[1][2], outcome_valid[0][2]};
+
+  assign channel_ready = {request_ready, shot_ready};
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      channel_valid[c] = |want[c];
+      if (locked[c]) begin
+        choice[c] = locked_choice[c];
+      end else if (want[c] == 2'b11) begin
+        choice[c] = turn[c];
+      end else begin
+        choice[c] = want[c][1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 3'b000;
+      turn   <= 3'b000;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        locked[c] <= channel_valid[c] && !channel_ready[c];
+        if (channel_valid[c] && channel_ready[c]) begin
+          turn[c] <= !choice[c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    locked_choice <= choice;
+  end
+
+  always_comb begin
+    outcome_taken = 2'b00;
+    for (int c = 0; c < 3; c++) begin
+      if (channel_valid[c] && channel_ready[c]) begin
+        outcome_taken[choice[c]] = 1'b1;
+      end
+    end
+  end
+
+  assign shot_valid    = channel_valid[1:0];
+  assign shot_piece[0] = outcome_piece[choice[0]];
+  assign shot_piece[1] = outcome_piece[choice[1]];
+  assign request_valid = channel_valid[2];
+  assign request       = outcome_request[choice[2]];
+
+  assign idle = !held_valid && cutter_idle == 2'b11;
+
+endmodule

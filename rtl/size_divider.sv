@@ -1,0 +1,168 @@
+// ------------------------------------------------------------------
+// size_divider.sv   equal parts of a run or core within M
+// ------------------------------------------------------------------
+
+module size_divider
+  import frac_pkg::*;
+#(
+  parameter int REQUESTERS = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [SIZE_W-1:0] limit,
+
+  input  logic [REQUESTERS-1:0] request,
+  input  logic [12:0]           total [REQUESTERS],
+  output logic [REQUESTERS-1:0] ready,
+
+  output logic [12:0]       count,
+  output logic [11:0]       part,
+  output logic [11:0]       long_count
+);
+
+  typedef enum logic [1:0] {
+    DIVIDER_IDLE,
+    DIVIDER_COUNT,
+    DIVIDER_SPLIT
+  } divider_state_t;
+
+  divider_state_t state;
+  logic           result_valid;
+
+  logic [12:0]    result_total;
+  logic [11:0]    result_limit;
+  logic [12:0]    divisor;
+  logic [12:0]    quotient;
+  logic [11:0]    remainder;
+  logic [3:0]     step;
+
+  // ----------------------------------------------------------------
+  // Requests and cached result
+  // ----------------------------------------------------------------
+  logic [REQUESTERS-1:0] hit;
+  logic [REQUESTERS-1:0] missing;
+  logic                  start;
+  logic [12:0]           start_total;
+  logic                  start_direct;
+
+  always_comb begin
+    for (int i = 0; i < REQUESTERS; i++) begin
+      hit[i] = result_valid && result_total == total[i] && result_limit == limit;
+    end
+  end
+
+  assign ready   = (state == DIVIDER_IDLE) ? hit : '0;
+  assign missing = request & ~hit;
+  assign start   = (state == DIVIDER_IDLE) && missing != '0;
+
+  // The highest requester that misses goes first
+  always_comb begin
+    start_total = total[0];
+    for (int i = 1; i < REQUESTERS; i++) begin
+      if (missing[i]) begin
+        start_total = total[i];
+      end
+    end
+  end
+
+  // A total within the limit is one part, and zero is no part, so neither waits for the loop.
+  assign start_direct = start_total <= {1'b0, limit};
+
+  assign count      = divisor;
+  assign part       = quotient[11:0];
+  assign long_count = remainder;
+
+  // ----------------------------------------------------------------
+  // Restoring division, one quotient bit per cycle
+  // ----------------------------------------------------------------
+  logic [12:0] shifted;
+  logic [11:0] difference;
+  logic        fits;
+  logic        last_step;
+
+  assign shifted    = {remainder, quotient[12]};
+  assign fits       = shifted >= divisor;
+  assign difference = 12'(shifted - divisor);
+  assign last_step  = step == 4'd12;
+
+  // ----------------------------------------------------------------
+  // Control
+  // ----------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= DIVIDER_IDLE;
+      result_valid <= 1'b0;
+    end else begin
+      case (state)
+        DIVIDER_IDLE: begin
+          if (start) begin
+            result_valid <= start_direct;
+            if (!start_direct) begin
+              state <= DIVIDER_COUNT;
+            end
+          end
+        end
+        DIVIDER_COUNT: begin
+          if (last_step) begin
+            state <= DIVIDER_SPLIT;
+          end
+        end
+        default: begin
+          if (last_step) begin
+            state        <= DIVIDER_IDLE;
+            result_valid <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Datapath, clocked only while dividing
+  // ----------------------------------------------------------------
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (start || state != DIVIDER_IDLE),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (state == DIVIDER_IDLE) begin
+      if (start) begin
+        result_total <= start_total;
+        result_limit <= limit;
+        step         <= 4'd0;
+        if (start_direct) begin
+          divisor   <= {12'd0, start_total != 13'd0};
+          quotient  <= start_total;
+          remainder <= 12'd0;
+        end else begin
+          divisor   <= {1'b0, limit};
+          quotient  <= start_total + {1'b0, limit} - 13'd1;
+          remainder <= 12'd0;
+        end
+      end
+    end else begin
+      step     <= last_step ? 4'd0 : step + 4'd1;
+      quotient <= {quotient[11:0], fits};
+      if (fits) begin
+        remainder <= difference;
+      end else begin
+        remainder <= shifted[11:0];
+      end
+
+      // The count becomes the divisor of the second pass over the same total.
+      if (state == DIVIDER_COUNT && last_step) begin
+        divisor   <= {quotient[11:0], fits};
+        quotient  <= result_total;
+        remainder <= 12'd0;
+      end
+    end
+  end
+
+endmodule
