@@ -1,0 +1,267 @@
+// ------------------------------------------------------------------
+// edge_list.sv   sorted active-edge list of one lane
+// ------------------------------------------------------------------
+
+module edge_list
+  import frac_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  output logic                clock_enable,
+
+  // List operations, one per cycle except a clear with a first load.
+  // A first load puts the new edge in entry 0 of an empty or cleared
+  // list, so it reaches only that entry.
+  input  logic                insert,
+  input  logic                load_first,
+  input  logic                clear,
+  input  logic                remove,
+  input  logic [COORD_W-1:0]  new_x,
+  input  logic [1:0]          new_rank,
+  input  logic [BAND_Y_W-1:0] new_y_upper,
+  input  logic [BAND_Y_W-1:0] expire_y,
+
+  // Pair walk: a read takes entries 2k and 2k+1 into the walk register,
+  // and the take that moves them on writes back their advanced x and
+  // marks those that end at expire_y for removal
+  input  logic                pair_read,
+  input  logic                pair_advance,
+  input  logic [3:0]          pair_index,
+  input  logic                pair_take,
+  input  logic [BAND_Y_W-1:0] height,
+
+  output logic [4:0]          key [MAX_EDGES],
+
+  output logic                walk_valid,
+  output logic [1:0]          walk_present,
+  output logic [COORD_W-1:0]  walk_x [2],
+  output logic [COORD_W-1:0]  walk_x_next [2],
+  output logic [1:0]          walk_rank [2],
+  output logic [BAND_Y_W-1:0] walk_y_upper [2],
+  output logic [1:0]          walk_leaving
+);
+
+  localparam int N = MAX_EDGES;
+
+  // Slope rank 0, 1, 2 stands for slope -1, 0, +1
+  logic [COORD_W-1:0]  entry_x       [N];
+  logic [1:0]          entry_rank    [N];
+  logic [BAND_Y_W-1:0] entry_y_upper [N];
+  logic [N-1:0]        entry_valid;
+  logic [N-1:0]        entry_leaving;
+
+  logic                walk_advance;
+  logic [3:0]          walk_index;
+  logic                write_back;
+
+  assign write_back   = walk_valid && pair_take && walk_advance;
+  assign clock_enable = insert | load_first | clear | remove | pair_read | pair_take;
+
+  // ----------------------------------------------------------------
+  // Insert position
+  // ----------------------------------------------------------------
+  // stay[i] marks the entries at or below the new edge in x, then slope
+  // rank. The list is sorted and packed from entry 0, so stay is a
+  // thermometer code and each entry keeps its value, takes its lower
+  // neighbour's or takes the new edge.
+  logic [N-1:0] stay;
+  logic [N-1:0] stay_below;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      stay[i] = entry_valid[i] && ({entry_x[i], entry_rank[i]} <= {new_x, new_rank});
+    end
+  end
+
+  assign stay_below = {stay[N-2:0], 1'b1};
+
+  // ----------------------------------------------------------------
+  // Removal
+  // ----------------------------------------------------------------
+  // A remove takes out the lowest entry marked as leaving. The prefix OR
+  // is written in five levels, since a mapped chain of 32 is too slow.
+  logic [N-1:0] leaving_at_or_below;
+
+  always_comb begin
+    logic [N-1:0] prefix;
+    prefix = entry_valid & entry_leaving;
+    for (int span = 1; span < N; span = span * 2) begin
+      prefix = prefix | (prefix << span);
+    end
+    leaving_at_or_below = prefix;
+  end
+
+  // ----------------------------------------------------------------
+  // Next state
+  // ----------------------------------------------------------------
+  // One-hot selects per entry, so that each bit is an AND-OR of its
+  // sources and the late insert select enters at the last level
+  logic [N-1:0] take_new;
+  logic [N-1:0] take_lower;
+  logic [N-1:0] take_upper;
+  logic [N-1:0] take_walk;
+  logic [N-1:0] keep;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      take_new[i]   = (load_first && i == 0) || (insert && !stay[i] && stay_below[i]);
+      take_lower[i] = insert && !stay[i] && !stay_below[i];
+      take_upper[i] = remove && leaving_at_or_below[i];
+      take_walk[i]  = write_back && walk_index == 4'(i / 2);
+      keep[i]       = !(take_new[i] || take_lower[i] || take_upper[i] || take_walk[i]);
+    end
+  end
+
+  logic [COORD_W-1:0]  next_x        [N];
+  logic [1:0]          next_rank     [N];
+  logic [BAND_Y_W-1:0] next_y_upper  [N];
+  logic [N-1:0]        next_valid;
+  logic [N-1:0]        next_leaving;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic [COORD_W-1:0]  lower_x;
+      logic [1:0]          lower_rank;
+      logic [BAND_Y_W-1:0] lower_y_upper;
+      logic                lower_valid;
+      logic [COORD_W-1:0]  upper_x;
+      logic [1:0]          upper_rank;
+      logic [BAND_Y_W-1:0] upper_y_upper;
+      logic                upper_valid;
+      logic                lower_leaving;
+      logic                upper_leaving;
+
+      lower_x       = (i > 0) ? entry_x[(i + N - 1) % N] : '0;
+      lower_rank    = (i > 0) ? entry_rank[(i + N - 1) % N] : '0;
+      lower_y_upper = (i > 0) ? entry_y_upper[(i + N - 1) % N] : '0;
+      lower_valid   = (i > 0) ? entry_valid[(i + N - 1) % N] : 1'b0;
+      upper_x       = (i < N - 1) ? entry_x[(i + 1) % N] : '0;
+      upper_rank    = (i < N - 1) ? entry_rank[(i + 1) % N] : '0;
+      upper_y_upper = (i < N - 1) ? entry_y_upper[(i + 1) % N] : '0;
+      upper_valid   = (i < N - 1) ? entry_valid[(i + 1) % N] : 1'b0;
+      lower_leaving = (i > 0) ? entry_leaving[(i + N - 1) % N] : 1'b0;
+      upper_leaving = (i < N - 1) ? entry_leaving[(i + 1) % N] : 1'b0;
+
+      next_x[i]       = ({COORD_W{keep[i]}} & entry_x[i])
+                      | ({COORD_W{take_new[i]}} & new_x)
+                      | ({COORD_W{take_lower[i]}} & lower_x)
+                      | ({COORD_W{take_upper[i]}} & upper_x)
+                      | ({COORD_W{take_walk[i]}} & walk_x_next[i % 2]);
+      next_rank[i]    = ({2{keep[i] || take_walk[i]}} & entry_rank[i])
+                      | ({2{take_new[i]}} & new_rank)
+                      | ({2{take_lower[i]}} & lower_rank)
+                      | ({2{take_upper[i]}} & upper_rank);
+      next_y_upper[i] = ({BAND_Y_W{keep[i] || take_walk[i]}} & entry_y_upper[i])
+                      | ({BAND_Y_W{take_new[i]}} & new_y_upper)
+                      | ({BAND_Y_W{take_lower[i]}} & lower_y_upper)
+                      | ({BAND_Y_W{take_upper[i]}} & upper_y_upper);
+      // A clear keeps only an edge loaded with it, in entry 0
+      if (clear) begin
+        next_valid[i] = load_first && i == 0;
+      end else begin
+        next_valid[i] = ((keep[i] || take_walk[i]) && entry_valid[i])
+                      || take_new[i]
+                      || (take_lower[i] && lower_valid)
+                      || (take_upper[i] && upper_valid);
+      end
+      next_leaving[i] = (keep[i] && entry_leaving[i] && !clear)
+                      || (take_lower[i] && lower_leaving)
+                      || (take_upper[i] && upper_leaving)
+                      || (take_walk[i] && walk_leaving[i % 2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid   <= '0;
+      entry_leaving <= '0;
+    end else begin
+      entry_valid   <= next_valid;
+      entry_leaving <= next_leaving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      entry_x[i]       <= next_x[i];
+      entry_rank[i]    <= next_rank[i];
+      entry_y_upper[i] <= next_y_upper[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      key[i] = entry_x[i][4:0];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Pair walk
+  // ----------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_valid <= 1'b0;
+    end else if (pair_read) begin
+      walk_valid <= 1'b1;
+    end else if (pair_take) begin
+      walk_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_read) begin
+      walk_advance <= pair_advance;
+      walk_index   <= pair_index;
+      for (int side = 0; side < 2; side++) begin
+        walk_present[side] <= entry_valid[{pair_index, side[0]}];
+        walk_x[side]       <= entry_x[{pair_index, side[0]}];
+        walk_rank[side]    <= entry_rank[{pair_index, side[0]}];
+        walk_y_upper[side] <= entry_y_upper[{pair_index, side[0]}];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      walk_leaving[side] = walk_present[side] && walk_y_upper[side] == expire_y;
+    end
+  end
+
+  // x at the end of the span
+  logic [COORD_W-1:0] step;
+
+  assign step = {{(COORD_W - BAND_Y_W){1'b0}}, height};
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      case (walk_rank[side])
+        2'd0:    walk_x_next[side] = walk_x[side] - step;
+        2'd2:    walk_x_next[side] = walk_x[side] + step;
+        default: walk_x_next[side] = walk_x[side];
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+  // Entries are packed from entry 0
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((entry_valid + 1'b1) & entry_valid) == '0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    insert |-> !entry_valid[N-1] && !clear);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    load_first |-> clear || !entry_valid[0]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({insert, load_first | clear, remove, write_back}));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pair_read |-> !walk_valid || pair_take);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    remove |-> |(entry_valid & entry_leaving));
+
+endmodule

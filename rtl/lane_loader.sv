@@ -1,0 +1,647 @@
+// ------------------------------------------------------------------
+// lane_loader.sv   figure checks and edge tables of one lane
+// ------------------------------------------------------------------
+
+module lane_loader
+  import frac_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                beat_valid,
+  output logic                beat_ready,
+  input  logic [255:0]        beat,
+  input  logic                beat_last,
+  input  logic                beat_first,
+  input  figure_context_t     beat_context,
+
+  // Vertex buffer port, driven from flops
+  output logic                buffer_chip_enable,
+  output logic                buffer_write_enable,
+  output logic [6:0]          buffer_address,
+  output logic [63:0]         buffer_write_data,
+  input  logic                read_valid,
+  input  logic [6:0]          read_address,
+
+  // Oldest queued figure
+  output logic                head_valid,
+  output logic                head_slot,
+  output logic [1:0]          head_region,
+  output logic [5:0]          head_count,
+  output logic                head_single,
+  output logic                head_slanted,
+  output logic [DOSE_W-1:0]   head_dose0,
+  output logic [DOSE_W-1:0]   head_dose1,
+  output logic [COORD_W-1:0]  head_band_lower,
+  output edge_record_t        slot_record [4],
+  input  logic                head_release,
+
+  output logic                figure_drop,
+  output logic                idle
+);
+
+  localparam int REGIONS = 4;
+
+  // ----------------------------------------------------------------
+  // Beat checks at the input
+  // ----------------------------------------------------------------
+  vertex_t [3:0]       in_slot;
+  logic [3:0]          in_valid;
+  logic [3:0]          in_vertex_bad;
+  logic                in_slots_ok;
+  logic                in_marker;
+  logic                in_bad;
+  logic [BAND_Y_W-1:0] in_y [4];
+
+  assign in_slot  = beat;
+  assign in_valid = {in_slot[3].valid, in_slot[2].valid, in_slot[1].valid, in_slot[0].valid};
+
+  always_comb begin
+    in_marker = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      in_marker        = in_marker | in_slot[i].marker;
+      in_vertex_bad[i] = in_valid[i] && (in_slot[i].reserved != 7'd0
+                                         || in_slot[i].eop
+                                         || {1'b0, in_slot[i].y} < beat_context.band_lower
+                                         || {1'b0, in_slot[i].y} > beat_context.band_upper);
+      in_y[i]          = in_slot[i].y[BAND_Y_W-1:0] - beat_context.band_lower[BAND_Y_W-1:0];
+    end
+  end
+
+  // Full beats, except the last, which fills from slot 0 upwards
+  always_comb begin
+    if (beat_last) begin
+      in_slots_ok = in_valid == 4'b0001
+                 || in_valid == 4'b0011
+                 || in_valid == 4'b0111
+                 || in_valid == 4'b1111;
+    end else begin
+      in_slots_ok = in_valid == 4'b1111;
+    end
+  end
+
+  assign in_bad = !in_slots_ok || in_marker || (|in_vertex_bad);
+
+  // ----------------------------------------------------------------
+  // Stage A, the beat
+  // ----------------------------------------------------------------
+  logic                a_valid;
+  logic                a_first;
+  logic                a_last;
+  logic                a_bad;
+  logic [3:1]          a_mask;
+  logic [COORD_W-1:0]  a_x [4];
+  logic [BAND_Y_W-1:0] a_y [4];
+  logic [DOSE_W-1:0]   a_dose0;
+  logic [DOSE_W-1:0]   a_dose1;
+  logic                a_move;
+  logic                accept;
+  logic                b_valid;
+
+  // Ready is decoded from flops, since it goes out to the distributor
+  assign beat_ready = !a_valid || !b_valid;
+  assign accept     = beat_valid && beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else if (accept) begin
+      a_valid <= 1'b1;
+    end else if (a_move) begin
+      a_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      a_first <= beat_first;
+      a_last  <= beat_last;
+      a_bad   <= in_bad;
+      a_mask  <= in_valid[3:1];
+      a_dose0 <= beat_context.dose0;
+      a_dose1 <= beat_context.dose1;
+      for (int i = 0; i < 4; i++) begin
+        a_x[i] <= in_slot[i].x;
+        a_y[i] <= in_y[i];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Band of the lane
+  // ----------------------------------------------------------------
+  // A band ends only when every lane is idle, so the figures held in a
+  // lane share one band and its lower line is kept once.
+  logic [COORD_W-1:0]  band_lower;
+
+  always_ff @(posedge clk) begin
+    if (accept && beat_first) begin
+      band_lower <= beat_context.band_lower[COORD_W-1:0];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Edges of the beat
+  // ----------------------------------------------------------------
+  // Vertices 0 to 3 are the slots, 4 the last vertex of the previous
+  // beat and 5 the first vertex of the figure. A 45 degree edge has
+  // equal x - y (slope +1) or equal x + y (slope -1) at both ends, and
+  // the sums of vertices 4 and 5 are kept from their own beats.
+  logic [COORD_W-1:0]  prev_x;
+  logic [BAND_Y_W-1:0] prev_y;
+  logic [COORD_W:0]    prev_sum;
+  logic [COORD_W:0]    prev_difference;
+  logic [COORD_W-1:0]  first_x;
+  logic [BAND_Y_W-1:0] first_y;
+  logic [COORD_W:0]    first_sum;
+  logic [COORD_W:0]    first_difference;
+
+  logic [COORD_W-1:0]  vertex_x [6];
+  logic [BAND_Y_W-1:0] vertex_y [6];
+  logic [COORD_W:0]    vertex_sum [6];
+  logic [COORD_W:0]    vertex_difference [6];
+  logic [2:0]          last_slot;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      vertex_x[i]          = a_x[i];
+      vertex_y[i]          = a_y[i];
+      vertex_sum[i]        = {1'b0, a_x[i]} + {{(COORD_W - BAND_Y_W + 1){1'b0}}, a_y[i]};
+      vertex_difference[i] = {1'b0, a_x[i]} - {{(COORD_W - BAND_Y_W + 1){1'b0}}, a_y[i]};
+    end
+    vertex_x[4]          = prev_x;
+    vertex_y[4]          = prev_y;
+    vertex_sum[4]        = prev_sum;
+    vertex_difference[4] = prev_difference;
+    vertex_x[5]          = a_first ? a_x[0] : first_x;
+    vertex_y[5]          = a_first ? a_y[0] : first_y;
+    vertex_sum[5]        = a_first ? vertex_sum[0] : first_sum;
+    vertex_difference[5] = a_first ? vertex_difference[0] : first_difference;
+  end
+
+  always_comb begin
+    if (a_mask[3]) begin
+      last_slot = 3'd3;
+    end else if (a_mask[2]) begin
+      last_slot = 3'd2;
+    end else if (a_mask[1]) begin
+      last_slot = 3'd1;
+    end else begin
+      last_slot = 3'd0;
+    end
+  end
+
+  logic [2:0]     end_a [5];
+  logic [2:0]     end_b [5];
+  logic [4:0]     edge_exists;
+  logic [4:0]     edge_present;
+  logic [4:0]     edge_nonzero;
+  logic [4:0]     edge_angle_bad;
+  edge_record_t   edge_record [5];
+
+  assign end_a[0] = 3'd4;
+  assign end_b[0] = 3'd0;
+  assign end_a[1] = 3'd0;
+  assign end_b[1] = 3'd1;
+  assign end_a[2] = 3'd1;
+  assign end_b[2] = 3'd2;
+  assign end_a[3] = 3'd2;
+  assign end_b[3] = 3'd3;
+  assign end_a[4] = last_slot;
+  assign end_b[4] = 3'd5;
+
+  assign edge_exists = {a_last, a_mask[3], a_mask[2], a_mask[1], !a_first};
+
+  always_comb begin
+    for (int e = 0; e < 5; e++) begin
+      logic [COORD_W-1:0]  xa;
+      logic [COORD_W-1:0]  xb;
+      logic [BAND_Y_W-1:0] ya;
+      logic [BAND_Y_W-1:0] yb;
+      logic                horizontal;
+      logic                vertical;
+      logic                rising;
+      logic                falling;
+      logic                a_lower;
+
+      xa         = vertex_x[end_a[e]];
+      ya         = vertex_y[end_a[e]];
+      xb         = vertex_x[end_b[e]];
+      yb         = vertex_y[end_b[e]];
+      horizontal = ya == yb;
+      vertical   = xa == xb;
+      rising     = vertex_difference[end_a[e]] == vertex_difference[end_b[e]];
+      falling    = vertex_sum[end_a[e]] == vertex_sum[end_b[e]];
+      a_lower    = ya < yb;
+
+      edge_present[e]   = edge_exists[e] && !horizontal;
+      edge_nonzero[e]   = edge_exists[e] && !(horizontal && vertical);
+      edge_angle_bad[e] = edge_exists[e] && !horizontal && !vertical && !rising && !falling;
+
+      edge_record[e].spare   = 6'd0;
+      edge_record[e].x       = a_lower ? xa : xb;
+      edge_record[e].y_lower = a_lower ? ya : yb;
+      edge_record[e].y_upper = a_lower ? yb : ya;
+      if (vertical) begin
+        edge_record[e].slant = SLANT_VERTICAL;
+      end else if (rising) begin
+        edge_record[e].slant = SLANT_RIGHT;
+      end else begin
+        edge_record[e].slant = SLANT_LEFT;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Figure state, updated as each beat enters stage B
+  // ----------------------------------------------------------------
+  // A figure needs three vertices after repeated ones are removed, which
+  // is the same as three edges of nonzero length, the closing edge
+  // included.
+  logic                in_figure;
+  logic [3:0]          figure_beats;
+  logic                figure_bad;
+  logic [1:0]          figure_nonzero;
+  logic [DOSE_W-1:0]   figure_dose0;
+  logic [DOSE_W-1:0]   figure_dose1;
+
+  logic [3:0]          beats_next;
+  logic                bad_next;
+  logic [3:0]          nonzero_sum;
+  logic [1:0]          nonzero_next;
+
+  always_comb begin
+    beats_next  = a_first ? 4'd1 : (figure_beats == 4'd9 ? 4'd9 : figure_beats + 4'd1);
+    nonzero_sum = {2'b00, a_first ? 2'd0 : figure_nonzero};
+    for (int e = 0; e < 5; e++) begin
+      nonzero_sum = nonzero_sum + {3'd0, edge_nonzero[e]};
+    end
+    nonzero_next = (nonzero_sum > 4'd3) ? 2'd3 : nonzero_sum[1:0];
+    bad_next     = (!a_first && figure_bad) || a_bad || (|edge_angle_bad) || beats_next > 4'd8;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_figure <= 1'b0;
+    end else if (a_move) begin
+      in_figure <= !a_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_move) begin
+      figure_beats    <= beats_next;
+      figure_bad      <= bad_next;
+      figure_nonzero  <= nonzero_next;
+      prev_x          <= a_x[3];
+      prev_y          <= a_y[3];
+      prev_sum        <= vertex_sum[3];
+      prev_difference <= vertex_difference[3];
+    end
+    if (a_move && a_first) begin
+      first_x          <= a_x[0];
+      first_y          <= a_y[0];
+      first_sum        <= vertex_sum[0];
+      first_difference <= vertex_difference[0];
+      figure_dose0     <= a_dose0;
+      figure_dose1     <= a_dose1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stage B, the edges of one beat
+  // ----------------------------------------------------------------
+  logic                b_single_beat;
+  logic                b_last;
+  logic                b_drop;
+  logic [4:0]          b_pending;
+  edge_record_t        b_edge [5];
+  logic                b_finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else if (a_move) begin
+      b_valid <= 1'b1;
+    end else if (b_finish) begin
+      b_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_move) begin
+      b_single_beat <= a_first && a_last;
+      b_last        <= a_last;
+      b_drop        <= bad_next || (a_last && nonzero_next != 2'd3);
+      b_edge        <= edge_record;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Figure queue
+  // ----------------------------------------------------------------
+  // Figures of several beats take the four buffer regions in turn and
+  // their descriptors in the matching entries. A one-beat figure takes
+  // the slot and keeps the count of buffer figures queued ahead of it.
+  // A single figure is one span between two edges, which the sweep
+  // checks and emits in one pass.
+  logic [DOSE_W-1:0]   queue_dose0       [REGIONS];
+  logic [DOSE_W-1:0]   queue_dose1       [REGIONS];
+  logic [5:0]          queue_count       [REGIONS];
+  logic                queue_single      [REGIONS];
+  logic                queue_slanted     [REGIONS];
+  logic [1:0]          read_region;
+  logic [1:0]          write_region;
+  logic [2:0]          queued;
+
+  logic                slot_valid;
+  logic [2:0]          slot_ahead;
+  edge_record_t        slot_edge [4];
+  logic [1:0]          slot_order [4];
+  logic [DOSE_W-1:0]   slot_dose0;
+  logic [DOSE_W-1:0]   slot_dose1;
+  logic [2:0]          slot_count;
+  logic                slot_single;
+  logic                slot_slanted;
+
+  logic                release_slot;
+  logic                release_region;
+  logic                commit;
+  logic                slot_write;
+  logic                region_free;
+
+  assign head_slot       = slot_valid && slot_ahead == 3'd0;
+  assign head_valid      = head_slot || queued != 3'd0;
+  assign head_region     = read_region;
+  assign head_count      = head_slot ? {3'd0, slot_count} : queue_count[read_region];
+  assign head_single     = head_slot ? slot_single : queue_single[read_region];
+  assign head_slanted    = head_slot ? slot_slanted : queue_slanted[read_region];
+  assign head_dose0      = head_slot ? slot_dose0 : queue_dose0[read_region];
+  assign head_dose1      = head_slot ? slot_dose1 : queue_dose1[read_region];
+  assign head_band_lower = band_lower;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_record[i] = slot_edge[slot_order[i]];
+    end
+  end
+
+  assign release_slot   = head_release && head_slot;
+  assign release_region = head_release && !head_slot;
+  assign region_free    = queued != 3'(REGIONS);
+
+  // ----------------------------------------------------------------
+  // Buffer writes of figures of several beats
+  // ----------------------------------------------------------------
+  logic [5:0]          written;
+  logic                written_single;
+  logic                written_slanted;
+  logic [BAND_Y_W-1:0] first_lower;
+  logic [BAND_Y_W-1:0] first_upper;
+  logic [4:0]          write_select;
+  logic                write_go;
+  edge_record_t        write_edge;
+  logic [4:0]          pending_after;
+
+  always_comb begin
+    write_select = 5'd0;
+    for (int e = 4; e >= 0; e--) begin
+      if (b_pending[e]) begin
+        write_select = 5'd1 << e;
+      end
+    end
+  end
+
+  always_comb begin
+    write_edge = '0;
+    for (int e = 0; e < 5; e++) begin
+      if (write_select[e]) begin
+        write_edge = write_edge | b_edge[e];
+      end
+    end
+  end
+
+  assign write_go      = b_valid && !b_single_beat && (|b_pending) && !read_valid && region_free;
+  assign pending_after = write_go ? (b_pending & ~write_select) : b_pending;
+
+  always_ff @(posedge clk) begin
+    if (a_move) begin
+      b_pending <= edge_present & {5{!bad_next}};
+    end else if (write_go) begin
+      b_pending <= pending_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_move && a_first) begin
+      written         <= 6'd0;
+      written_single  <= 1'b1;
+      written_slanted <= 1'b0;
+    end else if (write_go) begin
+      written         <= written + 6'd1;
+      written_slanted <= written_slanted || write_edge.slant != SLANT_VERTICAL;
+      if (written == 6'd0) begin
+        first_lower <= write_edge.y_lower;
+        first_upper <= write_edge.y_upper;
+      end else if (write_edge.y_lower != first_lower || write_edge.y_upper != first_upper) begin
+        written_single <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // One-beat figures into the slot
+  // ----------------------------------------------------------------
+  // Edges 1 to 4 of the beat keep their places, and slot_order lists
+  // them by lower y, horizontal edges last and ties in edge order.
+  logic [BAND_Y_W:0]   sort_key   [4];
+  logic [1:0]          sort_rank  [4];
+  logic [1:0]          sorted     [4];
+  logic [3:0]          slot_present;
+  logic [2:0]          sorted_count;
+  logic                sorted_single;
+  logic                sorted_slanted;
+  logic                slot_free;
+
+  always_comb begin
+    logic earlier [4][4];
+    for (int i = 0; i < 4; i++) begin
+      slot_present[i] = b_pending[i+1];
+      sort_key[i]     = {!slot_present[i], b_edge[i+1].y_lower};
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        earlier[i][j] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        earlier[j][i] = sort_key[j] < sort_key[i];
+        earlier[i][j] = !earlier[j][i];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      sort_rank[i] = 2'd0;
+      for (int j = 0; j < 4; j++) begin
+        if (earlier[j][i]) begin
+          sort_rank[i] = sort_rank[i] + 2'd1;
+        end
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      sorted[r] = 2'd0;
+      for (int i = 0; i < 4; i++) begin
+        if (sort_rank[i] == 2'(r)) begin
+          sorted[r] = sorted[r] | 2'(i);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    sorted_count   = 3'd0;
+    sorted_single  = 1'b1;
+    sorted_slanted = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      sorted_count   = sorted_count + {2'd0, slot_present[i]};
+      sorted_slanted = sorted_slanted || (slot_present[i] && b_edge[i+1].slant != SLANT_VERTICAL);
+      for (int j = 0; j < i; j++) begin
+        if (slot_present[i] && slot_present[j]
+            && (b_edge[i+1].y_lower != b_edge[j+1].y_lower || b_edge[i+1].y_upper != b_edge[j+1].y_upper)) begin
+          sorted_single = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The slot may be written in the cycle that releases it
+  assign slot_free  = !slot_valid || release_slot;
+  assign slot_write = b_valid && b_single_beat && !b_drop && slot_free;
+
+  // ----------------------------------------------------------------
+  // Stage B completion
+  // ----------------------------------------------------------------
+  always_comb begin
+    if (b_single_beat) begin
+      b_finish = b_valid && (b_drop || slot_free);
+    end else begin
+      b_finish = b_valid && pending_after == 5'd0 && (!b_last || b_drop || region_free);
+    end
+  end
+
+  assign a_move = a_valid && (!b_valid || b_finish);
+  assign commit = b_finish && !b_single_beat && b_last && !b_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      figure_drop <= 1'b0;
+    end else begin
+      figure_drop <= b_finish && b_last && b_drop;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Queue state
+  // ----------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_region  <= 2'd0;
+      write_region <= 2'd0;
+      queued       <= 3'd0;
+      slot_valid   <= 1'b0;
+      slot_ahead   <= 3'd0;
+    end else begin
+      if (release_region) begin
+        read_region <= read_region + 2'd1;
+      end
+      if (commit) begin
+        write_region <= write_region + 2'd1;
+      end
+      queued <= queued + {2'd0, commit} - {2'd0, release_region};
+
+      if (slot_write) begin
+        slot_valid <= 1'b1;
+        slot_ahead <= queued - {2'd0, release_region};
+      end else begin
+        if (release_slot) begin
+          slot_valid <= 1'b0;
+        end
+        if (release_region && slot_ahead != 3'd0) begin
+          slot_ahead <= slot_ahead - 3'd1;
+        end
+      end
+    end
+  end
+
+  // A commit can come with the figure's last write
+  logic [5:0] commit_count;
+  logic       commit_single;
+  logic       commit_slanted;
+
+  assign commit_count   = written + {5'd0, write_go};
+  assign commit_single  = written_single && commit_count == 6'd2
+                       && !(write_go && (write_edge.y_lower != first_lower || write_edge.y_upper != first_upper));
+  assign commit_slanted = written_slanted || (write_go && write_edge.slant != SLANT_VERTICAL);
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      queue_dose0[write_region]   <= figure_dose0;
+      queue_dose1[write_region]   <= figure_dose1;
+      queue_count[write_region]   <= commit_count;
+      queue_single[write_region]  <= commit_single;
+      queue_slanted[write_region] <= commit_slanted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_write) begin
+      for (int i = 0; i < 4; i++) begin
+        slot_edge[i]  <= b_edge[i+1];
+        slot_order[i] <= sorted[i];
+      end
+      slot_count   <= sorted_count;
+      slot_single  <= sorted_single && sorted_count == 3'd2;
+      slot_slanted <= sorted_slanted;
+      slot_dose0   <= figure_dose0;
+      slot_dose1   <= figure_dose1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Vertex buffer port
+  // ----------------------------------------------------------------
+  // Reads of the sweep take the port first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_chip_enable  <= 1'b0;
+      buffer_write_enable <= 1'b0;
+    end else begin
+      buffer_chip_enable  <= read_valid || write_go;
+      buffer_write_enable <= !read_valid && write_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_address    <= read_valid ? read_address : {write_region, written[4:0]};
+    buffer_write_data <= write_edge;
+  end
+
+  assign idle = !a_valid && !b_valid && !in_figure && !slot_valid && queued == 3'd0 && !figure_drop;
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+  // A new band starts only with the lane idle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    accept && beat_first && !idle |-> beat_context.band_lower[COORD_W-1:0] == band_lower);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    write_go |-> written < 6'd32);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    head_release |-> head_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slot_valid |-> slot_ahead <= queued);
+
+endmodule

@@ -1,0 +1,931 @@
+// ------------------------------------------------------------------
+// lane_sweep.sv   event loop and trapezoids of one lane
+// ------------------------------------------------------------------
+
+module lane_sweep
+  import frac_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  output logic                clock_enable,
+
+  // Oldest queued figure
+  input  logic                head_valid,
+  input  logic                head_slot,
+  input  logic [1:0]          head_region,
+  input  logic [5:0]          head_count,
+  input  logic                head_single,
+  input  logic                head_slanted,
+  input  logic [DOSE_W-1:0]   head_dose0,
+  input  logic [DOSE_W-1:0]   head_dose1,
+  input  logic [COORD_W-1:0]  head_band_lower,
+  input  edge_record_t        slot_record [4],
+  output logic                head_release,
+  input  logic                loader_drop,
+
+  // Vertex buffer reads, from flops, data two cycles after the request
+  output logic                read_valid,
+  output logic [6:0]          read_address,
+  input  logic [63:0]         read_data,
+
+  // Edge list
+  output logic                list_insert,
+  output logic                list_load_first,
+  output logic                list_clear,
+  output logic                list_remove,
+  output logic [COORD_W-1:0]  list_new_x,
+  output logic [1:0]          list_new_rank,
+  output logic [BAND_Y_W-1:0] list_new_y_upper,
+  output logic [BAND_Y_W-1:0] list_expire_y,
+  output logic                list_pair_read,
+  output logic                list_pair_advance,
+  output logic [3:0]          list_pair_index,
+  output logic                list_pair_take,
+  output logic [BAND_Y_W-1:0] list_height,
+  input  logic [4:0]          list_key [MAX_EDGES],
+  input  logic                walk_valid,
+  input  logic [1:0]          walk_present,
+  input  logic [COORD_W-1:0]  walk_x [2],
+  input  logic [COORD_W-1:0]  walk_x_next [2],
+  input  logic [1:0]          walk_rank [2],
+  input  logic [BAND_Y_W-1:0] walk_y_upper [2],
+  input  logic [1:0]          walk_leaving,
+
+  // Trapezoids to the clipper
+  output logic                trap_valid,
+  input  logic                trap_ready,
+  output trapezoid_t          trap,
+  output logic [DOSE_W-1:0]   trap_dose0,
+  output logic [DOSE_W-1:0]   trap_dose1,
+
+  output logic                fig_done,
+  output logic                fig_drop,
+  output logic                idle
+);
+
+  localparam int                QUEUE = 4;
+  localparam logic [BAND_Y_W:0] NONE  = {1'b1, {BAND_Y_W{1'b0}}};
+
+  // Slope rank 0, 1, 2 stands for slope -1, 0, +1
+  typedef struct packed {
+    logic [COORD_W-1:0]  x;
+    logic [BAND_Y_W-1:0] y_lower;
+    logic [BAND_Y_W-1:0] y_upper;
+    logic [1:0]          rank;
+  } queued_edge_t;
+
+  typedef enum logic [1:0] {
+    READ_IDLE,
+    READ_ISSUE,
+    READ_WAIT,
+    READ_DONE
+  } read_state_t;
+
+  typedef enum logic [3:0] {
+    SWEEP_IDLE,
+    SWEEP_SORT,
+    SWEEP_ORDER,
+    SWEEP_FIRST,
+    SWEEP_INSERT,
+    SWEEP_NEXT,
+    SWEEP_SPAN,
+    SWEEP_SETTLE,
+    SWEEP_REMOVE,
+    SWEEP_FLUSH
+  } sweep_state_t;
+
+  function automatic logic [1:0] slant_rank(logic [1:0] slant);
+    case (slant)
+      SLANT_LEFT:  return 2'd0;
+      SLANT_RIGHT: return 2'd2;
+      default:     return 2'd1;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] rank_slant(logic [1:0] rank);
+    case (rank)
+      2'd0:    return SLANT_LEFT;
+      2'd2:    return SLANT_RIGHT;
+      default: return SLANT_VERTICAL;
+    endcase
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Signals shared by the reader and the event loop
+  // ----------------------------------------------------------------
+  sweep_state_t        state;
+  logic                head_taken;
+  logic                take;
+  logic                released;
+  logic                pass_advance;
+  logic                abort;
+  logic                flushing;
+
+  queued_edge_t        queue [QUEUE];
+  logic [2:0]          queue_count;
+  logic                queue_pop;
+  logic                queue_clear;
+
+  logic [2:0]          flight;
+  logic                flight_sort [3];
+  logic [4:0]          flight_index [3];
+
+  logic [4:0]          order [MAX_EDGES];
+
+  assign flushing = state == SWEEP_FLUSH;
+
+  // ----------------------------------------------------------------
+  // Reader
+  // ----------------------------------------------------------------
+  // Reads the figure at the head of the loader's queue pass by pass: a
+  // sort pass for a buffer figure, then one or two sweep passes. Reads
+  // of the final pass may run ahead into the next figure, so the next
+  // one-beat figure is ready when the current one ends.
+  read_state_t         read_state;
+  logic                read_slot;
+  logic [1:0]          read_region;
+  logic [5:0]          read_count;
+  logic                read_sort;
+  logic                read_two;
+  logic                read_final;
+  logic [5:0]          read_index;
+
+  logic                read_start;
+  logic                current_slot;
+  logic [1:0]          current_region;
+  logic [5:0]          current_count;
+  logic                current_sort;
+  logic                current_final;
+  logic [5:0]          current_index;
+  logic                head_two;
+  logic                issue_wanted;
+  logic                room;
+  logic                issue;
+  logic                issue_last;
+  logic                reads_finished;
+
+  assign head_two   = head_slanted && !head_single;
+  assign read_start = read_state == READ_IDLE && head_valid && !flushing;
+
+  always_comb begin
+    if (read_state == READ_IDLE) begin
+      current_slot   = head_slot;
+      current_region = head_region;
+      current_count  = head_count;
+      current_sort   = !head_slot;
+      current_final  = head_slot && !head_two;
+      current_index  = 6'd0;
+    end else begin
+      current_slot   = read_slot;
+      current_region = read_region;
+      current_count  = read_count;
+      current_sort   = read_sort;
+      current_final  = read_final;
+      current_index  = read_index;
+    end
+  end
+
+  // A buffer read passes the request flops here, the loader's port flops
+  // and the macro, so four reads are in flight for one record a cycle.
+  // A slot read lands at once, so it waits for buffer reads in flight.
+  logic       buffer_issue;
+  logic [3:0] in_flight;
+
+  assign in_flight    = {1'b0, queue_count} - {3'd0, queue_pop}
+                      + {3'd0, flight[0]} + {3'd0, flight[1]} + {3'd0, flight[2]};
+  assign issue_wanted = (read_start && head_count != 6'd0) || read_state == READ_ISSUE;
+  assign room         = in_flight < 4'(QUEUE);
+  assign issue        = issue_wanted && room && (!current_slot || flight == 3'b000);
+  assign issue_last   = issue && current_index == current_count - 6'd1;
+  assign buffer_issue = issue && !current_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= buffer_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_issue) begin
+      read_address <= {current_region, current_sort ? current_index[4:0] : order[current_index[4:0]]};
+    end
+  end
+
+  // The release is decoded from flops, since it steers the loader's
+  // stages
+  assign reads_finished = (issue_last && current_final) || (read_start && head_count == 6'd0);
+  assign head_release   = read_state == READ_DONE && head_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_state <= READ_IDLE;
+    end else if (head_release) begin
+      read_state <= READ_IDLE;
+    end else if (abort && read_state != READ_IDLE) begin
+      read_state <= READ_DONE;
+    end else if (reads_finished) begin
+      read_state <= READ_DONE;
+    end else if (issue_last) begin
+      read_state <= READ_WAIT;
+    end else if (read_start) begin
+      read_state <= READ_ISSUE;
+    end else if (read_state == READ_WAIT && pass_advance) begin
+      read_state <= READ_ISSUE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      read_slot   <= head_slot;
+      read_region <= head_region;
+      read_count  <= head_count;
+      read_sort   <= !head_slot;
+      read_two    <= head_two;
+      read_final  <= head_slot && !head_two;
+    end else if (read_state == READ_WAIT && pass_advance) begin
+      read_sort   <= 1'b0;
+      read_final  <= !read_sort || !read_two;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_index <= current_index + 6'd1;
+    end else if (read_start || pass_advance) begin
+      read_index <= 6'd0;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Records in flight and the record queue
+  // ----------------------------------------------------------------
+  // A sort pass stores the key {lower y, index} in place of x, so that
+  // the edge list sorts the edge table by lower y with its own insert.
+  // The spare bits of a record are not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  edge_record_t  arrival_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          arrival_valid;
+  logic          arrival_sort;
+  logic [4:0]    arrival_index;
+  queued_edge_t  arrival;
+  logic [2:0]    arrival_at;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight <= 3'b000;
+    end else begin
+      flight <= {flight[1:0], buffer_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_issue) begin
+      flight_sort[0]  <= current_sort;
+      flight_index[0] <= current_index[4:0];
+    end
+    for (int i = 1; i < 3; i++) begin
+      if (flight[i-1]) begin
+        flight_sort[i]  <= flight_sort[i-1];
+        flight_index[i] <= flight_index[i-1];
+      end
+    end
+  end
+
+  assign arrival_valid  = flight[2] || (issue && current_slot);
+  assign arrival_record = flight[2] ? edge_record_t'(read_data) : slot_record[current_index[1:0]];
+  assign arrival_sort   = flight[2] && flight_sort[2];
+  assign arrival_index  = flight_index[2];
+
+  always_comb begin
+    arrival.y_lower = arrival_record.y_lower;
+    arrival.y_upper = arrival_record.y_upper;
+    if (arrival_sort) begin
+      arrival.x    = {arrival_record.y_lower, 3'd0, arrival_index};
+      arrival.rank = 2'd1;
+    end else begin
+      arrival.x    = arrival_record.x;
+      arrival.rank = slant_rank(arrival_record.slant);
+    end
+  end
+
+  assign arrival_at = queue_count - {2'd0, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+    end else if (queue_clear) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count - {2'd0, queue_pop} + {2'd0, arrival_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE; i++) begin
+      if (arrival_valid && arrival_at == 3'(i)) begin
+        queue[i] <= arrival;
+      end else if (queue_pop && i < QUEUE - 1) begin
+        queue[i] <= queue[(i + 1) % QUEUE];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Event loop registers
+  // ----------------------------------------------------------------
+  logic [DOSE_W-1:0]   figure_dose0;
+  logic [DOSE_W-1:0]   figure_dose1;
+  logic [COORD_W-1:0]  figure_band_lower;
+  logic [5:0]          figure_count;
+  logic                figure_single;
+  logic                pass_checks;
+  logic                pass_emits;
+  logic                pass_final;
+  logic [5:0]          consumed;
+  logic [BAND_Y_W-1:0] y;
+  logic [BAND_Y_W-1:0] y_next;
+  logic [BAND_Y_W-1:0] height;
+  logic [BAND_Y_W:0]   inserted_min;
+  logic [3:0]          pair_index;
+  logic [5:0]          active;
+  logic [5:0]          remove_left;
+  logic                begin_pass;
+
+  queued_edge_t        head_edge;
+  logic                head_here;
+  logic                records_left;
+  logic                head_matches;
+  logic                head_level;
+  logic                last_record;
+
+  assign head_edge    = queue[0];
+  assign head_here    = queue_count != 3'd0;
+  assign records_left = consumed != figure_count;
+  assign head_matches = head_here && head_level;
+  assign last_record  = consumed + 6'd1 == figure_count;
+
+  assign list_new_x       = head_edge.x;
+  assign list_new_rank    = head_edge.rank;
+  assign list_new_y_upper = head_edge.y_upper;
+  assign list_pair_index  = pair_index;
+
+  // ----------------------------------------------------------------
+  // Pair walk
+  // ----------------------------------------------------------------
+  // Each span reads the list a pair at a time. The edge list writes back
+  // the pair's x at the span's upper line as it moves on into the pair
+  // stage, which checks the order there, finds the least upper end of
+  // the edges that go on and holds the pair's trapezoid for the clipper.
+  // A one-pair figure leaves the list as its pair moves on, so the next
+  // figure inserts behind it.
+  logic                walk_fail;
+  logic [COORD_W-1:0]  walk_prev_x;
+  logic                walk_last_valid;
+  logic [COORD_W+1:0]  walk_last_key;
+  logic [BAND_Y_W:0]   walk_min;
+  logic [5:0]          walk_expired;
+  logic                walk_survivor;
+  logic                walk_first;
+
+  logic                pair_valid;
+  logic [1:0]          pair_present;
+  logic [1:0]          pair_survives;
+  logic [COORD_W-1:0]  pair_x_next [2];
+  logic [1:0]          pair_rank [2];
+  logic [BAND_Y_W-1:0] pair_y_upper [2];
+  logic                pair_first;
+  logic                pair_single;
+  logic                pair_checks;
+  logic                pair_emits;
+  logic [COORD_W-1:0]  pair_x_left;
+  logic [COORD_W-1:0]  pair_width;
+  logic [BAND_Y_W-1:0] pair_height;
+  logic [COORD_W-1:0]  pair_y_bottom;
+  logic [DOSE_W-1:0]   pair_dose0;
+  logic [DOSE_W-1:0]   pair_dose1;
+
+  logic [4:0]          pairs;
+  logic                read_go;
+  logic                read_last;
+  logic                single_take;
+  logic                pair_ok;
+  logic                pair_empty;
+  logic                pair_wants_trap;
+  logic                pair_eval;
+  logic                pair_done;
+  logic                walk_done;
+
+  assign pairs       = active[5:1];
+  assign read_go     = state == SWEEP_SPAN && !(pass_checks && active[0]) && {1'b0, pair_index} < pairs
+                    && (!walk_valid || list_pair_take);
+  assign read_last   = read_go && {1'b0, pair_index} == pairs - 5'd1;
+  assign single_take = state == SWEEP_SPAN && figure_single && pair_index == 4'd1 && list_pair_take;
+  assign walk_done   = !walk_valid && !pair_valid;
+
+  assign list_expire_y     = y_next;
+  assign list_height       = height;
+  assign list_pair_read    = read_go;
+  assign list_pair_advance = !figure_single;
+  // A pair moves on only into an empty pair stage, which keeps the
+  // clipper's ready and the checks off the edge list's selects
+  assign list_pair_take    = walk_valid && !pair_valid;
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      walk_first <= pair_index == 4'd0;
+    end
+  end
+
+  // The pair stage evaluates a pair in its first cycle, and a pair with
+  // a trapezoid then stays until the clipper takes it
+  assign pair_eval = pair_valid && !trap_valid;
+  assign pair_done = (pair_eval && !pair_wants_trap) || (trap_valid && trap_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      trap_valid <= 1'b0;
+    end else begin
+      pair_valid <= list_pair_take || (pair_valid && !pair_done);
+      trap_valid <= (pair_eval && pair_wants_trap) || (trap_valid && !trap_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_pair_take) begin
+      for (int side = 0; side < 2; side++) begin
+        pair_present[side]  <= walk_present[side];
+        pair_survives[side] <= walk_present[side] && !walk_leaving[side];
+        pair_x_next[side]   <= walk_x_next[side];
+        pair_rank[side]     <= walk_rank[side];
+        pair_y_upper[side]  <= walk_y_upper[side];
+      end
+      pair_x_left   <= walk_x[0];
+      pair_width    <= walk_x[1] - walk_x[0];
+      pair_first    <= walk_first;
+      pair_single   <= figure_single;
+      pair_checks   <= pass_checks;
+      pair_emits    <= pass_emits;
+      pair_height   <= height;
+      pair_y_bottom <= figure_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, y};
+      pair_dose0    <= figure_dose0;
+      pair_dose1    <= figure_dose1;
+    end
+  end
+
+  // Order at the upper line, and edges that go on in order of x, then
+  // slope rank, which the next insert needs. Two edges that meet out of
+  // slope rank order and both go on cross in the next span.
+  logic [COORD_W+1:0] key_left;
+  logic [COORD_W+1:0] key_right;
+  logic               last_valid;
+  logic [COORD_W+1:0] middle_key;
+  logic               middle_valid;
+  logic               order_ok;
+  logic               left_tie_ok;
+  logic               right_tie_ok;
+
+  assign key_left     = {pair_x_next[0], pair_rank[0]};
+  assign key_right    = {pair_x_next[1], pair_rank[1]};
+  assign last_valid   = !pair_first && walk_last_valid;
+  assign middle_key   = pair_survives[0] ? key_left : walk_last_key;
+  assign middle_valid = pair_survives[0] || last_valid;
+
+  assign order_ok     = (pair_first || walk_prev_x <= pair_x_next[0])
+                     && (!pair_present[1] || pair_x_next[0] <= pair_x_next[1]);
+  assign left_tie_ok  = !(pair_survives[0] && last_valid) || walk_last_key <= key_left;
+  assign right_tie_ok = !(pair_survives[1] && middle_valid) || middle_key <= key_right;
+  assign pair_ok      = order_ok && left_tie_ok && right_tie_ok;
+
+  assign pair_empty      = !pair_present[1] || (pair_width == '0 && pair_rank[0] == pair_rank[1]);
+  assign pair_wants_trap = pair_emits && !pair_empty && (!pair_single || pair_ok);
+
+  always_ff @(posedge clk) begin
+    if (pair_eval && !pair_single) begin
+      logic [BAND_Y_W:0] least;
+      least = pair_first ? NONE : walk_min;
+      for (int side = 0; side < 2; side++) begin
+        if (pair_survives[side] && {1'b0, pair_y_upper[side]} < least) begin
+          least = {1'b0, pair_y_upper[side]};
+        end
+      end
+      walk_min        <= least;
+      walk_fail       <= (!pair_first && walk_fail) || (pair_checks && !pair_ok);
+      walk_prev_x     <= pair_present[1] ? pair_x_next[1] : pair_x_next[0];
+      walk_last_valid <= pair_survives[1] || middle_valid;
+      walk_last_key   <= pair_survives[1] ? key_right : middle_key;
+      walk_expired    <= (pair_first ? 6'd0 : walk_expired)
+                       + {5'd0, pair_present[0] && !pair_survives[0]}
+                       + {5'd0, pair_present[1] && !pair_survives[1]};
+      walk_survivor   <= (!pair_first && walk_survivor) || (|pair_survives);
+    end else if (begin_pass) begin
+      walk_min <= NONE;
+    end
+  end
+
+  // The trapezoid is served from the pair stage
+  always_comb begin
+    trap.y_bottom     = pair_y_bottom;
+    trap.height       = pair_height;
+    trap.x_left       = pair_x_left;
+    trap.width_bottom = pair_width;
+    trap.slant_left   = rank_slant(pair_rank[0]);
+    trap.slant_right  = rank_slant(pair_rank[1]);
+  end
+
+  assign trap_dose0 = pair_dose0;
+  assign trap_dose1 = pair_dose1;
+
+  // ----------------------------------------------------------------
+  // Next event line
+  // ----------------------------------------------------------------
+  // The least of the upper ends that went on, the upper ends inserted
+  // since and the next lower end, compared and subtracted side by side.
+  logic [BAND_Y_W:0]   candidate [3];
+  logic [BAND_Y_W-1:0] candidate_height [3];
+  logic [2:0]          candidate_pick;
+  logic [BAND_Y_W-1:0] event_y;
+  logic [BAND_Y_W-1:0] event_height;
+
+  assign candidate[0] = walk_min;
+  assign candidate[1] = inserted_min;
+  assign candidate[2] = (records_left && head_here) ? {1'b0, head_edge.y_lower} : NONE;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      candidate_height[i] = candidate[i][BAND_Y_W-1:0] - y;
+    end
+    candidate_pick[0] = candidate[0] <= candidate[1] && candidate[0] <= candidate[2];
+    candidate_pick[1] = candidate[1] <  candidate[0] && candidate[1] <= candidate[2];
+    candidate_pick[2] = candidate[2] <  candidate[0] && candidate[2] <  candidate[1];
+    event_y      = '0;
+    event_height = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (candidate_pick[i]) begin
+        event_y      = event_y | candidate[i][BAND_Y_W-1:0];
+        event_height = event_height | candidate_height[i];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Event loop
+  // ----------------------------------------------------------------
+  logic          begin_last;
+  logic          begin_single;
+  logic          head_single_pass;
+  logic          next_found;
+  logic          settle;
+  logic          failing;
+  logic          pass_over;
+  logic          figure_over;
+  logic          merge;
+  logic          engine_done;
+
+  assign head_single_pass = head_single || !head_slanted;
+  assign begin_last       = take ? head_count == 6'd1 : figure_count == 6'd1;
+  assign begin_single     = take ? head_single : figure_single;
+
+  // A one-pair figure ends as its pair moves into the pair stage
+  assign settle      = state == SWEEP_SETTLE && walk_done;
+  assign failing     = (state == SWEEP_SPAN && pass_checks && active[0]) || (settle && pass_checks && walk_fail);
+  assign pass_over   = single_take || (settle && !failing && !records_left && !walk_survivor);
+  assign figure_over = pass_over && pass_final;
+  assign next_found  = state == SWEEP_NEXT || (state == SWEEP_INSERT && head_here && !head_matches);
+
+  // The next figure starts in the cycle that ends the current one. The
+  // head's facts come from flops set a cycle ahead, which holds because
+  // the head changes only at a release, and they keep the loader's
+  // queue off the edge list's selects.
+  logic next_ready;
+  logic next_slot;
+  logic next_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_ready <= 1'b0;
+    end else begin
+      next_ready <= head_valid && !head_release && !take && !head_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_slot  <= head_slot;
+    next_empty <= head_count == 6'd0;
+  end
+
+  assign take  = next_ready && (state == SWEEP_IDLE || (figure_over && !next_empty));
+  assign merge = take && state != SWEEP_IDLE;
+
+  always_comb begin
+    begin_pass = 1'b0;
+    if (take && next_slot && !next_empty && head_here) begin
+      begin_pass = 1'b1;
+    end
+    if (state == SWEEP_FIRST && head_here) begin
+      begin_pass = 1'b1;
+    end
+  end
+
+  // The first record of a pass goes to an empty list. Its start is
+  // decoded deep, and a first load keeps that off all but entry 0.
+  assign list_load_first = begin_pass;
+  assign list_insert     = (state == SWEEP_SORT && head_here) || (state == SWEEP_INSERT && head_matches);
+
+  assign list_clear   = state == SWEEP_ORDER || pass_over || failing;
+  assign list_remove  = state == SWEEP_REMOVE;
+  assign queue_pop    = list_insert || list_load_first;
+  assign queue_clear  = flushing && flight == 3'b000;
+  assign pass_advance = state == SWEEP_ORDER || (pass_over && !pass_final);
+  assign abort        = failing && !released;
+  assign engine_done  = (figure_over && !figure_single) || (take && next_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= SWEEP_IDLE;
+      head_taken <= 1'b0;
+      released   <= 1'b0;
+      active     <= 6'd0;
+    end else begin
+      head_taken <= (take || head_taken) && !head_release;
+      released   <= head_release || (released && !take);
+
+      if (list_clear || list_load_first) begin
+        active <= {5'd0, list_load_first};
+      end else if (list_insert) begin
+        active <= active + 6'd1;
+      end else if (list_remove) begin
+        active <= active - 6'd1;
+      end
+
+      case (state)
+        SWEEP_IDLE: begin
+          if (take && !next_empty) begin
+            if (!next_slot) begin
+              state <= SWEEP_SORT;
+            end else if (!head_here) begin
+              state <= SWEEP_FIRST;
+            end
+          end
+        end
+
+        SWEEP_SORT: begin
+          if (head_here && last_record) begin
+            state <= SWEEP_ORDER;
+          end
+        end
+
+        SWEEP_ORDER: begin
+          state <= SWEEP_FIRST;
+        end
+
+        SWEEP_FIRST: begin
+        end
+
+        SWEEP_INSERT: begin
+          if (head_matches) begin
+            if (last_record) begin
+              state <= figure_single ? SWEEP_SPAN : SWEEP_NEXT;
+            end
+          end else if (head_here) begin
+            state <= SWEEP_SPAN;
+          end
+        end
+
+        SWEEP_NEXT: begin
+          state <= SWEEP_SPAN;
+        end
+
+        SWEEP_SPAN: begin
+          if (failing) begin
+            state <= records_left ? SWEEP_FLUSH : SWEEP_IDLE;
+          end else if (read_last && !figure_single) begin
+            state <= SWEEP_SETTLE;
+          end
+        end
+
+        SWEEP_SETTLE: begin
+          if (settle) begin
+            if (failing) begin
+              state <= records_left ? SWEEP_FLUSH : SWEEP_IDLE;
+            end else if (pass_over) begin
+              state <= SWEEP_FIRST;
+            end else if (walk_expired != 6'd0) begin
+              state <= SWEEP_REMOVE;
+            end else begin
+              state <= records_left ? SWEEP_INSERT : SWEEP_NEXT;
+            end
+          end
+        end
+
+        SWEEP_REMOVE: begin
+          if (remove_left == 6'd1) begin
+            state <= records_left ? SWEEP_INSERT : SWEEP_NEXT;
+          end
+        end
+
+        SWEEP_FLUSH: begin
+          if (flight == 3'b000) begin
+            state <= SWEEP_IDLE;
+          end
+        end
+
+        default: begin
+          state <= SWEEP_IDLE;
+        end
+      endcase
+
+      // The end of the final pass overrides the state chosen above
+      if (figure_over) begin
+        state <= SWEEP_IDLE;
+      end
+
+      // A taken figure enters its first pass, at once when its first
+      // record is already queued
+      if (merge) begin
+        if (!next_slot) begin
+          state <= SWEEP_SORT;
+        end else if (!head_here) begin
+          state <= SWEEP_FIRST;
+        end
+      end
+      if (begin_pass) begin
+        if (begin_last) begin
+          state <= begin_single ? SWEEP_SPAN : SWEEP_NEXT;
+        end else begin
+          state <= SWEEP_INSERT;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Figure and pass registers
+  // ----------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (take) begin
+      figure_dose0      <= head_dose0;
+      figure_dose1      <= head_dose1;
+      figure_band_lower <= head_band_lower;
+      figure_count      <= head_count;
+      figure_single     <= head_single;
+      pass_checks       <= head_single || head_two;
+      pass_emits        <= head_single_pass;
+      pass_final        <= head_single_pass;
+    end else if (pass_over && !pass_final) begin
+      pass_checks       <= 1'b0;
+      pass_emits        <= 1'b1;
+      pass_final        <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take || state == SWEEP_ORDER || pass_over) begin
+      consumed <= {5'd0, begin_pass};
+    end else if (queue_pop) begin
+      consumed <= consumed + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SWEEP_ORDER) begin
+      order <= list_key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle && walk_expired != 6'd0) begin
+      remove_left <= walk_expired;
+    end else if (list_remove) begin
+      remove_left <= remove_left - 6'd1;
+    end
+  end
+
+  // The next head's lower end is compared with the next event line a
+  // cycle ahead, which keeps the compare off the edge list's selects
+  logic [BAND_Y_W-1:0] next_lower;
+  logic [BAND_Y_W-1:0] next_y;
+
+  always_comb begin
+    if (arrival_valid && arrival_at == 3'd0) begin
+      next_lower = arrival.y_lower;
+    end else if (queue_pop) begin
+      next_lower = queue[1].y_lower;
+    end else begin
+      next_lower = queue[0].y_lower;
+    end
+    if (begin_pass) begin
+      next_y = head_edge.y_lower;
+    end else if (settle) begin
+      next_y = y_next;
+    end else begin
+      next_y = y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_level <= next_lower == next_y;
+  end
+
+  // Event lines and heights
+  always_ff @(posedge clk) begin
+    if (begin_pass) begin
+      y            <= head_edge.y_lower;
+      y_next       <= head_edge.y_upper;
+      height       <= head_edge.y_upper - head_edge.y_lower;
+      inserted_min <= {1'b0, head_edge.y_upper};
+    end else begin
+      if (state == SWEEP_INSERT && head_matches && {1'b0, head_edge.y_upper} < inserted_min) begin
+        inserted_min <= {1'b0, head_edge.y_upper};
+      end
+      if (next_found && !figure_single) begin
+        y_next       <= event_y;
+        height       <= event_height;
+        inserted_min <= NONE;
+      end
+      if (settle) begin
+        y <= y_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != SWEEP_SPAN) begin
+      pair_index <= 4'd0;
+    end else if (read_go) begin
+      pair_index <= pair_index + 4'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Figure counts
+  // ----------------------------------------------------------------
+  // A one-pair figure is counted when its pair has been checked, so its
+  // count can meet the next figure's, and drops of the loader can meet
+  // drops here. The later ones wait.
+  logic       single_done;
+  logic       single_drop;
+  logic [1:0] done_pending;
+  logic [1:0] drop_pending;
+  logic [2:0] done_total;
+  logic [2:0] drop_total;
+
+  assign single_done = pair_eval && pair_single && pair_ok;
+  assign single_drop = pair_eval && pair_single && !pair_ok;
+  assign done_total  = {1'b0, done_pending} + {2'd0, engine_done} + {2'd0, single_done};
+  assign drop_total  = {1'b0, drop_pending} + {2'd0, failing} + {2'd0, single_drop} + {2'd0, loader_drop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fig_done     <= 1'b0;
+      fig_drop     <= 1'b0;
+      done_pending <= 2'd0;
+      drop_pending <= 2'd0;
+    end else begin
+      fig_done     <= done_total != 3'd0;
+      fig_drop     <= drop_total != 3'd0;
+      done_pending <= (done_total == 3'd0) ? 2'd0 : 2'(done_total - 3'd1);
+      drop_pending <= (drop_total == 3'd0) ? 2'd0 : 2'(drop_total - 3'd1);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Idle and clock enable
+  // ----------------------------------------------------------------
+  logic quiet;
+
+  assign quiet = state == SWEEP_IDLE
+              && read_state == READ_IDLE
+              && queue_count == 3'd0
+              && flight == 3'b000
+              && !walk_valid
+              && !pair_valid
+              && !trap_valid
+              && !fig_done
+              && !fig_drop
+              && done_pending == 2'd0
+              && drop_pending == 2'd0
+              && !head_taken;
+
+  assign idle         = quiet;
+  assign clock_enable = !quiet || head_valid || loader_drop;
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, queue_count} - {3'd0, queue_pop} + {3'd0, arrival_valid} <= 4'(QUEUE));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    queue_pop |-> head_here);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    state == SWEEP_INSERT |-> records_left);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    trap_valid && !trap_ready |=> trap_valid && $stable(trap));
+
+endmodule
