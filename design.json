@@ -57,7 +57,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bands",
+      "+test=slivers",
+      "+test=figures",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=both_reset +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,194 @@
+.. ------------------------------------------------------------------
+.. verification.rst   testbench checks and runs of the fracturer
+.. ------------------------------------------------------------------
+
+====================================
+Olite-FRAC fracturer: verification
+====================================
+
+1 Testbench
+===========
+
+The top-level testbench ``fracturer_tb`` drives the block through its ports
+only. It feeds the figure stream, consumes both shot streams, and reaches the
+registers through an AHB-Lite master on ``hclk``. Every beat that the block
+accepts is also given to the reference model ``frac_model_pkg``, and each
+stripe that the block closes is compared with the model's stripe of the same
+pass. The bench checks the rules of the specification on every shot as well,
+without the model, so that a fault shared by the block and the model is still
+seen.
+
+``clk`` runs at the period given by ``+period_ns`` (1.176 ns) and ``hclk`` at
+5.0 ns from a phase drawn for each run. The two clocks have no common period
+within a run, so every phase of one against the other occurs. The figure
+stream has random gaps, during which ``fig_tdata`` and ``fig_tlast`` carry
+random values, and both shot consumers drop ``tready`` at random or in bursts.
+The workload run is the exception, with no gaps and both consumers always
+ready.
+
+A run passes when its last line is ``BENCH PASS``. Any failed check prints an
+``ERROR`` line with the figure, the shot records involved and their positions
+on the writer's grid, and the run then ends with ``BENCH FAIL``. A watchdog
+ends a run that makes no progress for 30,000 core cycles, or that passes its
+simulated time limit.
+
+2 Checks
+========
+
+The bench applies the checks below in every run. The shot checks of section
+6.6 of the specification use the geometry that the bench loaded at enable, not
+the model.
+
+.. table:: Checks
+
+   ======================================= =====================================================================
+   Check                                   Rule
+   ======================================= =====================================================================
+   Stripe comparison                       At each stripe-end record, the shots since the previous one equal the
+                                           model's stripe as a multiset, and the stripe indices agree
+   Stripe order                            The bench derives the expected stripe closes of each pass from the
+                                           band lines, markers and end-of-pattern bits, and each stripe-end record
+                                           must be the next one of its pass (interface reference, section 2.3)
+   Stripe-end record                       ``end`` and ``stripe`` set, every other bit zero, ``tlast`` high, and
+                                           ``tlast`` never on a shot (interface reference, section 3.2)
+   Shot within its stripe and subfield     Every corner of the shot lies in its subfield, ``stripe`` equals the
+                                           closed stripe (specification, section 6.6)
+   Shot size                               Height and width at most M, height above zero, top width not negative,
+                                           some area
+   Slivers                                 No shot touches a line of its pass with an extent below T unless it has
+                                           the ``corner`` flag, and a ``corner`` shot is a sliver on both grids
+   Flags and fields                        Reserved bits zero, slant code ``10`` never used, a merged shot is
+                                           neither split nor corner, dose at most 65,535
+   Dose sum                                At sample points of every figure, the doses of all shots of both passes
+                                           that cover the point add up to the pass 0 and pass 1 doses of the
+                                           figures that cover it, and to zero outside them (specification,
+                                           section 6.6)
+   Stream handshake                        A shot record stays valid and unchanged until it is taken
+   Counters                                After each pattern, the five counters equal the model's counts since the
+                                           last clear, and the model's drop count equals the number of figures that
+                                           the bench built to be dropped
+   Enable                                  ``fig_tready`` stays low while the block is disabled or has a
+                                           configuration error (interface reference, section 4.3)
+   Core reset outputs                      ``fig_tready`` and both ``shot*_tvalid`` low from the second ``clk``
+                                           edge after ``rst_n`` falls until the third edge after it rises
+   Register port reset                     ``ahb_hreadyout`` high and ``ahb_hresp`` low from the second ``hclk``
+                                           edge after ``hresetn`` falls
+   AHB response                            ERROR always takes two cycles, no wait state or ERROR outside a data
+                                           phase, a transfer completes within 10 ``hclk`` cycles when no reset
+                                           acted in the last 100 ns
+   ======================================= =====================================================================
+
+Dose sums are taken at points (x + 1/4, y + 1/2), which never lie on an edge of
+a figure or shot, so every point is either inside or outside each of them. The
+points are drawn in the figure's bounding box and close to the lines of both
+grids, to the figure's vertices and to its band lines. The bench keeps the
+polygon and both doses of every accepted figure until all the stripes of its
+pattern have closed, and checks each pattern after its end-of-pattern marker.
+
+3 Runs
+======
+
+The runs are listed in the order in which they are kept in the design
+description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
+2,048. The findings are those of the design review.
+
+.. table:: Runs
+
+   ================================ ======================================================================= ====================
+   Run                              Covers                                                                  Finding or rule
+   ================================ ======================================================================= ====================
+   ``+test=workload``               Reference workload: four bands, 400 figures each, 90% rectangles, 6%    5, 17, spec. 11
+                                    45-degree figures, 4% rectilinear figures. No gaps, both consumers
+                                    ready. Prints ``FIGURE shots_per_kcycle`` and ``FIGURE cycles``. It is
+                                    also the power activity run
+   ``+test=bands``                  T = 200. Stripe order over bands of both passes, the rectangle at y     1, 2, spec. 2.3
+                                    66,000 to 67,000, a figure across 131,072, field-edge figures at y 0
+                                    to 100 (pass 1 stripe -1) and near 2\ :sup:`24`, every band of the
+                                    field with a marker (most empty), the last band with end of pattern,
+                                    a figure with a 300 by 100 edge and the marker bit, a two-beat figure
+                                    with the marker bit in slot 0, a pattern after end of pattern, and
+                                    offsets away from zero and across the 16-bit wrap
+   ``+test=slivers``                T = 200: the rectangles x 100 to 4,000 and x 0 to 3,800 cut at their    3, 6, 13, 15, 16,
+                                    band lines, four holds from four lanes and a sliver that merges into    cases (a) to (d)
+                                    lane 0's hold (upper and lower side), back-to-back slivers on one
+                                    entry, merges at exactly M, one over M and under T, a 45-degree merge,
+                                    corner pieces at doses of 65,535, 45-degree figures across subfield
+                                    columns, slivers at subfield lines within T of a stripe line.
+                                    T = 100: the chamfered figure under 65,536, the L-shaped corner, split
+                                    slivers as the last figure before the markers at 65,536 and 67,584.
+                                    M = 40 and T = 20
+   ``+test=figures``                The tie triangle in both windings, a diamond, edges from one vertex,    4, 14, case (e),
+                                    repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
+                                    the interface reference, figures touching at a point, figures with no
+                                    area, 29 and 32 vertices, 14 active edges, every slant pair. Also
+                                    M = 1 with T = 0, and M = 2,048 with T = 0
+   ``+test=random +seed=1``         Random figures over 3 to 8 bands per pattern, six patterns, each with   1, 3, 6, 15, 16,
+                                    random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
+                                    change between figures in traffic
+   ``+test=random +seed=2``         As above with M from 8 to 300 and small figures                         as above
+   ``+test=registers``              Reset values, read back, reserved bits, ERROR on undecoded, unaligned   8, interface 4
+                                    and wrong-size transfers and on writes to ``STATUS``, cycles that start
+                                    no transfer (not selected, IDLE, BUSY, ``hready`` low), back-to-back
+                                    transfers, illegal geometry at enable, geometry writes while enabled,
+                                    counters cleared at rest and in traffic, enable cleared within a
+                                    pattern and resumed, dose writes in traffic
+   ``+test=core_reset``             ``rst_n`` alone in traffic at 20 ns and longer, reads during reset,     7, 12, interface 5
+                                    an access in the first ``hclk`` cycle after release, a 20 ns reset
+                                    asserted at each core cycle of one register write, and accesses
+                                    started at each core cycle around the release. After each reset the
+                                    bench reloads geometry and doses and resets the model
+   ``+test=ahb_reset``              ``hresetn`` alone in traffic, a transfer offered during reset, an       12, interface 5
+                                    access in the first cycle after release, a 20 ns reset at each core
+                                    cycle of one register write. Stripes and counters must be unaffected
+   ``+test=both_reset``             Both resets at 20 ns from a random start state, together in traffic,    7, 12, interface 5
+   ``+verilator+rand+reset+2``      each alone at its minimum length, and the pair at each core cycle of
+                                    one register write
+   ================================ ======================================================================= ====================
+
+Findings 9, 10 and 11 concern the area, the lane count and the macro rows.
+They are checked by the synthesis and floorplan runs, not by this bench.
+
+4 Running
+=========
+
+``make bench`` builds the bench with Verilator (``--binary --timing``) from
+the file lists in the design description and runs every run in it, each with
+``+period_ns`` added last. It fails when any run does not end with
+``BENCH PASS``. The logs are kept in ``build/bench``. The bench also takes
+these plusargs.
+
+.. table:: Plusargs
+
+   ================== ================================================================
+   Plusarg            Effect
+   ================== ================================================================
+   ``+test=NAME``     Run to execute, ``workload`` when absent
+   ``+seed=N``        Seed of the stimulus, 1 when absent
+   ``+period_ns=P``   Period of ``clk`` in ns
+   ``+limit_ns=T``    Simulated time after which the watchdog ends the run
+   ``+verbose``       Notes on geometry, counts and dose-sum points
+   ``+model_only``    Runs the stimulus through the model alone and applies the shot,
+                      stripe-order and dose-sum checks to the model's stripes
+   ================== ================================================================
+
+The bench drives every input of the block from its top module at the clock
+edges, and the object that holds the stimulus and the checks only samples the
+ports. The AHB master is registered, so the first transfer after a reset has
+its address phase in the first full ``hclk`` cycle after the release.
+
+The model-only mode needs no working block. It checks the model against the
+bench's own rules and the stimulus against the model, and is kept for that.
+Register checks are skipped in it.
+
+5 Limits
+========
+
+The 6-cycle bound of a sliver to its final shot (design review, finding 6)
+is internal and cannot be seen at the ports, so it needs an assertion in the
+seam bank. A counter cleared in the same cycle as it counts can only be
+bounded from the ports, not checked exactly. Where a reset falls in the last
+three ``hclk`` cycles of a transfer, the bridge cannot see it through its
+synchronizer in time, so the bench accepts OKAY there and requires ERROR only
+for earlier resets. The interface reference does not say how the port answers
+an access in the first cycle after a reset, so the bench accepts ERROR there,
+and if the access ends with OKAY its data must be right.
