@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------
+# config.tcl   fracturer flow settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Design and machine
+# ------------------------------------------------------------------
+set design_name     fracturer
+set build_dir       build/fracturer
+set report_dir      build/fracturer/reports
+set thread_count    4
+
+# ------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform_dir/lib/NLDM
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name       asap7sc7p5t
+set row_height      0.27
+set site_width      0.054
+
+# R comes first and gives the flops, ties, taps and clock cells. ABC maps
+# the logic in L, and repair may take SL, which check_vt.tcl holds to 32%.
+set vt_flavours     {R L SL}
+set synth_flavours  {R L}
+set logic_flavour   L
+set slvt_limit_pct  32.0
+
+set vertex_ram      fakeram7_128x64
+set seam_ram        fakeram_256x64
+set macro_masters   [list $vertex_ram $seam_ram]
+
+proc kit_liberty {corner flavours} {
+    set letters [dict get {slow SS fast FF typical TT} $corner]
+    set files {}
+    foreach flavour $flavours {
+        set vt ${flavour}VT
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $::lib_dir/asap7sc7p5t_[format $group $vt $letters]
+        }
+    }
+    return $files
+}
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+# ASAP7 has one set of RC figures, so max RC and min RC are the same
+# numbers and the corners differ in their Liberty alone.
+set corners         {slow fast}
+set setup_corner    slow
+set hold_corner     fast
+
+# ------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the xp cells crowd pin access.
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set synth_dont_use  [concat $dont_use_cells {SDF* ICG* DFFL* SDFL*}]
+set tie_high        {TIEHIx1_ASAP7_75t_R H}
+set tie_low         {TIELOx1_ASAP7_75t_R L}
+set port_buffer     BUFx2_ASAP7_75t_R
+set tap_cell        TAPCELL_ASAP7_75t_R
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+set synth_kept_modules {
+    fig_distributor lane_loader edge_list lane_sweep pass_clipper
+    seam_xbar seam_bank shot_merger frac_regs ahb_bridge
+}
+
+# Synchronizers stay apart until their flops are named, so that the
+# names hold the synchronizer's instance, which the scan swap looks for.
+set synth_named_modules {sync_2ff reset_sync}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+set target_utilization  0.52
+set die_aspect          2.0
+set core_margin         2.16
+set pin_layer_sides     M4
+set pin_layer_south     M5
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+# M1 is left to pin access.
+set min_signal_layer    M2
+set max_signal_layer    M7
+set min_clock_layer     M4
+set max_clock_layer     M7
+set reserved_layer      M7
+set reserved_every      3
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+# Synchronizer flops stay plain, so that no chain passes through a
+# first stage. These are both stages of every sync_2ff (u_sync_*) and
+# the retiming flop of each reset_sync (u_rst_*), whose other stages
+# are DFFASRHQNx1 cells.
+set scan_kept_flops {
+    *u_sync_*.*
+    u_rst_*.*
+}
+
+proc scan_twin {inst_name master_name} {
+    if {![regexp {^(DFFHQNx[0-9])(_ASAP7_75t_.*)$} $master_name -> plain suffix]} {
+        return ""
+    }
+    foreach pattern $::scan_kept_flops {
+        if {[string match $pattern $inst_name]} {
+            return ""
+        }
+    }
+    return [dict get $::scan_twins $plain]$suffix
+}
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+set place_density       0.62
+
+# Timing-driven global placement stalled for over 55 minutes after its
+# first repair at the present 350,000 cells, so placement runs without it
+# until the RTL is back near its planned size.
+set place_timing_driven 0

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# pdn.tcl   power grid from M1 rails to M9 supply pins
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------
+# M5 and M6 straps stand at twice the kit's pitch, which leaves 97% of
+# both layers to the clock trunks. M7 carries no strap, only the via
+# stacks from M5 up to the M8 and M9 mesh, whose M9 straps are the pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 10.8  -offset 0.300 -spacing 0.072
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8  -offset 0.513 -spacing 0.096
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 21.6  -offset 2.000 -spacing 9.2
+add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6  -offset 2.000 -spacing 9.2
+
+# The cut pitches keep the via arrays at the deck's cut spacing, which
+# pdngen's default arrays break on V6 and V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------
+# SRAM grid
+# ------------------------------------------------------------------
+# The SRAM supply pins run along M4, under the core grid's M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
