@@ -7,6 +7,7 @@ module edge_list
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   output logic                clock_enable,
 
   // List operations, one per cycle except a clear with a first load.
@@ -100,6 +101,7 @@ module edge_list
   logic [N-1:0] take_lower;
   logic [N-1:0] take_upper;
   logic [N-1:0] take_walk;
+  logic [N-1:0] take_x;
   logic [N-1:0] keep;
 
   always_comb begin
@@ -108,7 +110,18 @@ module edge_list
       take_lower[i] = insert && !stay[i] && !stay_below[i];
       take_upper[i] = remove && leaving_at_or_below[i];
       take_walk[i]  = write_back && walk_index == 4'(i / 2);
+      take_x[i]     = take_new[i] || take_walk[i];
       keep[i]       = !(take_new[i] || take_lower[i] || take_upper[i] || take_walk[i]);
+    end
+  end
+
+  // A write-back never meets an insert, so it shares the new edge's x
+  // input, one per side of the pair
+  logic [COORD_W-1:0] source_x [2];
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      source_x[side] = write_back ? walk_x_next[side] : new_x;
     end
   end
 
@@ -142,17 +155,13 @@ module edge_list
       lower_leaving = (i > 0) ? entry_leaving[(i + N - 1) % N] : 1'b0;
       upper_leaving = (i < N - 1) ? entry_leaving[(i + 1) % N] : 1'b0;
 
-      next_x[i]       = ({COORD_W{keep[i]}} & entry_x[i])
-                      | ({COORD_W{take_new[i]}} & new_x)
+      next_x[i]       = ({COORD_W{take_x[i]}} & source_x[i % 2])
                       | ({COORD_W{take_lower[i]}} & lower_x)
-                      | ({COORD_W{take_upper[i]}} & upper_x)
-                      | ({COORD_W{take_walk[i]}} & walk_x_next[i % 2]);
-      next_rank[i]    = ({2{keep[i] || take_walk[i]}} & entry_rank[i])
-                      | ({2{take_new[i]}} & new_rank)
+                      | ({COORD_W{take_upper[i]}} & upper_x);
+      next_rank[i]    = ({2{take_new[i]}} & new_rank)
                       | ({2{take_lower[i]}} & lower_rank)
                       | ({2{take_upper[i]}} & upper_rank);
-      next_y_upper[i] = ({BAND_Y_W{keep[i] || take_walk[i]}} & entry_y_upper[i])
-                      | ({BAND_Y_W{take_new[i]}} & new_y_upper)
+      next_y_upper[i] = ({BAND_Y_W{take_new[i]}} & new_y_upper)
                       | ({BAND_Y_W{take_lower[i]}} & lower_y_upper)
                       | ({BAND_Y_W{take_upper[i]}} & upper_y_upper);
       // A clear keeps only an edge loaded with it, in entry 0
@@ -181,12 +190,44 @@ module edge_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      entry_x[i]       <= next_x[i];
-      entry_rank[i]    <= next_rank[i];
-      entry_y_upper[i] <= next_y_upper[i];
+  // Each entry's x, and its slope rank and upper end, behind clock
+  // gates of their own, which leave the kept value out of the selects.
+  // A write-back moves only x.
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic                x_clk;
+    logic                end_clk;
+    logic [COORD_W-1:0]  x;
+    logic [1:0]          rank;
+    logic [BAND_Y_W-1:0] y_upper;
+
+    clock_gate u_x_gate (
+      .clk       (clk),
+      .enable    (!keep[i]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (x_clk)
+    );
+
+    clock_gate u_end_gate (
+      .clk       (clk),
+      .enable    (take_new[i] || take_lower[i] || take_upper[i]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (end_clk)
+    );
+
+    always_ff @(posedge x_clk) begin
+      x <= next_x[i];
     end
+
+    always_ff @(posedge end_clk) begin
+      rank    <= next_rank[i];
+      y_upper <= next_y_upper[i];
+    end
+
+    assign entry_x[i]       = x;
+    assign entry_rank[i]    = rank;
+    assign entry_y_upper[i] = y_upper;
   end
 
   always_comb begin

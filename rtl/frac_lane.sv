@@ -52,7 +52,8 @@ module frac_lane
   logic [DOSE_W-1:0]   head_dose0;
   logic [DOSE_W-1:0]   head_dose1;
   logic [COORD_W-1:0]  head_band_lower;
-  edge_record_t        slot_record [4];
+  logic [1:0]          slot_index;
+  edge_record_t        slot_record;
   logic                head_release;
   logic                loader_drop;
   logic                loader_idle;
@@ -60,6 +61,7 @@ module frac_lane
   lane_loader u_loader (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .beat_valid          (beat_valid),
     .beat_ready          (beat_ready),
     .beat                (beat),
@@ -81,6 +83,7 @@ module frac_lane
     .head_dose0          (head_dose0),
     .head_dose1          (head_dose1),
     .head_band_lower     (head_band_lower),
+    .slot_index          (slot_index),
     .slot_record         (slot_record),
     .head_release        (head_release),
     .figure_drop         (loader_drop),
@@ -153,6 +156,7 @@ module frac_lane
   lane_sweep u_sweep (
     .clk               (sweep_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .clock_enable      (sweep_enable),
     .head_valid        (head_valid),
     .head_slot         (head_slot),
@@ -163,6 +167,7 @@ module frac_lane
     .head_dose0        (head_dose0),
     .head_dose1        (head_dose1),
     .head_band_lower   (head_band_lower),
+    .slot_index        (slot_index),
     .slot_record       (slot_record),
     .head_release      (head_release),
     .loader_drop       (loader_drop),
@@ -203,6 +208,7 @@ module frac_lane
   edge_list u_edges (
     .clk          (list_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clock_enable (list_enable),
     .insert       (list_insert),
     .load_first   (list_load_first),

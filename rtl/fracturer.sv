@@ -310,6 +310,7 @@ module fracturer
   seam_xbar u_xbar (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .lane_request_valid (lane_request_valid),
     .lane_request_ready (lane_request_ready),
     .lane_request       (lane_request),

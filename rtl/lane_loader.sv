@@ -7,6 +7,7 @@ module lane_loader
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                beat_valid,
   output logic                beat_ready,
@@ -33,7 +34,8 @@ module lane_loader
   output logic [DOSE_W-1:0]   head_dose0,
   output logic [DOSE_W-1:0]   head_dose1,
   output logic [COORD_W-1:0]  head_band_lower,
-  output edge_record_t        slot_record [4],
+  input  logic [1:0]          slot_index,
+  output edge_record_t        slot_record,
   input  logic                head_release,
 
   output logic                figure_drop,
@@ -112,18 +114,29 @@ module lane_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      a_first <= beat_first;
-      a_last  <= beat_last;
-      a_bad   <= in_bad;
-      a_mask  <= in_valid[3:1];
-      a_dose0 <= beat_context.dose0;
-      a_dose1 <= beat_context.dose1;
-      for (int i = 0; i < 4; i++) begin
-        a_x[i] <= in_slot[i].x;
-        a_y[i] <= in_y[i];
-      end
+  // Stage A loads whenever it is ready, since it is empty or moving on
+  // then. A gate enabled by the beat's valid races the input drivers in
+  // simulation.
+  logic                a_clk;
+
+  clock_gate u_a_gate (
+    .clk       (clk),
+    .enable    (beat_ready),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_first <= beat_first;
+    a_last  <= beat_last;
+    a_bad   <= in_bad;
+    a_mask  <= in_valid[3:1];
+    a_dose0 <= beat_context.dose0;
+    a_dose1 <= beat_context.dose1;
+    for (int i = 0; i < 4; i++) begin
+      a_x[i] <= in_slot[i].x;
+      a_y[i] <= in_y[i];
     end
   end
 
@@ -288,24 +301,42 @@ module lane_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_move) begin
-      figure_beats    <= beats_next;
-      figure_bad      <= bad_next;
-      figure_nonzero  <= nonzero_next;
-      prev_x          <= a_x[3];
-      prev_y          <= a_y[3];
-      prev_sum        <= vertex_sum[3];
-      prev_difference <= vertex_difference[3];
-    end
-    if (a_move && a_first) begin
-      first_x          <= a_x[0];
-      first_y          <= a_y[0];
-      first_sum        <= vertex_sum[0];
-      first_difference <= vertex_difference[0];
-      figure_dose0     <= a_dose0;
-      figure_dose1     <= a_dose1;
-    end
+  logic                move_clk;
+  logic                first_clk;
+
+  clock_gate u_move_gate (
+    .clk       (clk),
+    .enable    (a_move),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (move_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (a_move && a_first),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
+    figure_beats    <= beats_next;
+    figure_bad      <= bad_next;
+    figure_nonzero  <= nonzero_next;
+    prev_x          <= a_x[3];
+    prev_y          <= a_y[3];
+    prev_sum        <= vertex_sum[3];
+    prev_difference <= vertex_difference[3];
+  end
+
+  always_ff @(posedge first_clk) begin
+    first_x          <= a_x[0];
+    first_y          <= a_y[0];
+    first_sum        <= vertex_sum[0];
+    first_difference <= vertex_difference[0];
+    figure_dose0     <= a_dose0;
+    figure_dose1     <= a_dose1;
   end
 
   // ----------------------------------------------------------------
@@ -328,13 +359,11 @@ module lane_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_move) begin
-      b_single_beat <= a_first && a_last;
-      b_last        <= a_last;
-      b_drop        <= bad_next || (a_last && nonzero_next != 2'd3);
-      b_edge        <= edge_record;
-    end
+  always_ff @(posedge move_clk) begin
+    b_single_beat <= a_first && a_last;
+    b_last        <= a_last;
+    b_drop        <= bad_next || (a_last && nonzero_next != 2'd3);
+    b_edge        <= edge_record;
   end
 
   // ----------------------------------------------------------------
@@ -348,7 +377,6 @@ module lane_loader
   logic [DOSE_W-1:0]   queue_dose0       [REGIONS];
   logic [DOSE_W-1:0]   queue_dose1       [REGIONS];
   logic [5:0]          queue_count       [REGIONS];
-  logic                queue_single      [REGIONS];
   logic                queue_slanted     [REGIONS];
   logic [1:0]          read_region;
   logic [1:0]          write_region;
@@ -361,7 +389,6 @@ module lane_loader
   logic [DOSE_W-1:0]   slot_dose0;
   logic [DOSE_W-1:0]   slot_dose1;
   logic [2:0]          slot_count;
-  logic                slot_single;
   logic                slot_slanted;
 
   logic                release_slot;
@@ -374,17 +401,15 @@ module lane_loader
   assign head_valid      = head_slot || queued != 3'd0;
   assign head_region     = read_region;
   assign head_count      = head_slot ? {3'd0, slot_count} : queue_count[read_region];
-  assign head_single     = head_slot ? slot_single : queue_single[read_region];
+  // The two edges of a closed figure of two edges span the same lines,
+  // so such a figure is one span
+  assign head_single     = head_count == 6'd2;
   assign head_slanted    = head_slot ? slot_slanted : queue_slanted[read_region];
   assign head_dose0      = head_slot ? slot_dose0 : queue_dose0[read_region];
   assign head_dose1      = head_slot ? slot_dose1 : queue_dose1[read_region];
   assign head_band_lower = band_lower;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      slot_record[i] = slot_edge[slot_order[i]];
-    end
-  end
+  assign slot_record = slot_edge[slot_order[slot_index]];
 
   assign release_slot   = head_release && head_slot;
   assign release_region = head_release && !head_slot;
@@ -394,10 +419,7 @@ module lane_loader
   // Buffer writes of figures of several beats
   // ----------------------------------------------------------------
   logic [5:0]          written;
-  logic                written_single;
   logic                written_slanted;
-  logic [BAND_Y_W-1:0] first_lower;
-  logic [BAND_Y_W-1:0] first_upper;
   logic [4:0]          write_select;
   logic                write_go;
   edge_record_t        write_edge;
@@ -435,17 +457,10 @@ module lane_loader
   always_ff @(posedge clk) begin
     if (a_move && a_first) begin
       written         <= 6'd0;
-      written_single  <= 1'b1;
       written_slanted <= 1'b0;
     end else if (write_go) begin
       written         <= written + 6'd1;
       written_slanted <= written_slanted || write_edge.slant != SLANT_VERTICAL;
-      if (written == 6'd0) begin
-        first_lower <= write_edge.y_lower;
-        first_upper <= write_edge.y_upper;
-      end else if (write_edge.y_lower != first_lower || write_edge.y_upper != first_upper) begin
-        written_single <= 1'b0;
-      end
     end
   end
 
@@ -459,7 +474,6 @@ module lane_loader
   logic [1:0]          sorted     [4];
   logic [3:0]          slot_present;
   logic [2:0]          sorted_count;
-  logic                sorted_single;
   logic                sorted_slanted;
   logic                slot_free;
 
@@ -500,17 +514,10 @@ module lane_loader
 
   always_comb begin
     sorted_count   = 3'd0;
-    sorted_single  = 1'b1;
     sorted_slanted = 1'b0;
     for (int i = 0; i < 4; i++) begin
       sorted_count   = sorted_count + {2'd0, slot_present[i]};
       sorted_slanted = sorted_slanted || (slot_present[i] && b_edge[i+1].slant != SLANT_VERTICAL);
-      for (int j = 0; j < i; j++) begin
-        if (slot_present[i] && slot_present[j]
-            && (b_edge[i+1].y_lower != b_edge[j+1].y_lower || b_edge[i+1].y_upper != b_edge[j+1].y_upper)) begin
-          sorted_single = 1'b0;
-        end
-      end
     end
   end
 
@@ -575,36 +582,60 @@ module lane_loader
 
   // A commit can come with the figure's last write
   logic [5:0] commit_count;
-  logic       commit_single;
   logic       commit_slanted;
 
   assign commit_count   = written + {5'd0, write_go};
-  assign commit_single  = written_single && commit_count == 6'd2
-                       && !(write_go && (write_edge.y_lower != first_lower || write_edge.y_upper != first_upper));
   assign commit_slanted = written_slanted || (write_go && write_edge.slant != SLANT_VERTICAL);
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      queue_dose0[write_region]   <= figure_dose0;
-      queue_dose1[write_region]   <= figure_dose1;
-      queue_count[write_region]   <= commit_count;
-      queue_single[write_region]  <= commit_single;
-      queue_slanted[write_region] <= commit_slanted;
+  // Descriptors, one clock gate per region
+  for (genvar r = 0; r < REGIONS; r++) begin : g_region
+    logic              region_clk;
+    logic [DOSE_W-1:0] dose0;
+    logic [DOSE_W-1:0] dose1;
+    logic [5:0]        count;
+    logic              slanted;
+
+    clock_gate u_region_gate (
+      .clk       (clk),
+      .enable    (commit && write_region == 2'(r)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (region_clk)
+    );
+
+    always_ff @(posedge region_clk) begin
+      dose0   <= figure_dose0;
+      dose1   <= figure_dose1;
+      count   <= commit_count;
+      slanted <= commit_slanted;
     end
+
+    assign queue_dose0[r]   = dose0;
+    assign queue_dose1[r]   = dose1;
+    assign queue_count[r]   = count;
+    assign queue_slanted[r] = slanted;
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_write) begin
-      for (int i = 0; i < 4; i++) begin
-        slot_edge[i]  <= b_edge[i+1];
-        slot_order[i] <= sorted[i];
-      end
-      slot_count   <= sorted_count;
-      slot_single  <= sorted_single && sorted_count == 3'd2;
-      slot_slanted <= sorted_slanted;
-      slot_dose0   <= figure_dose0;
-      slot_dose1   <= figure_dose1;
+  // Slot
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (slot_write),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      slot_edge[i]  <= b_edge[i+1];
+      slot_order[i] <= sorted[i];
     end
+    slot_count   <= sorted_count;
+    slot_slanted <= sorted_slanted;
+    slot_dose0   <= figure_dose0;
+    slot_dose1   <= figure_dose1;
   end
 
   // ----------------------------------------------------------------

@@ -7,6 +7,7 @@ module lane_sweep
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   output logic                clock_enable,
 
   // Oldest queued figure
@@ -19,7 +20,8 @@ module lane_sweep
   input  logic [DOSE_W-1:0]   head_dose0,
   input  logic [DOSE_W-1:0]   head_dose1,
   input  logic [COORD_W-1:0]  head_band_lower,
-  input  edge_record_t        slot_record [4],
+  output logic [1:0]          slot_index,
+  input  edge_record_t        slot_record,
   output logic                head_release,
   input  logic                loader_drop,
 
@@ -114,12 +116,23 @@ module lane_sweep
   // Signals shared by the reader and the event loop
   // ----------------------------------------------------------------
   sweep_state_t        state;
-  logic                head_taken;
   logic                take;
   logic                released;
   logic                pass_advance;
   logic                abort;
   logic                flushing;
+  logic                pass_checks;
+  logic                pass_final;
+
+  // Figure read and not yet taken
+  logic                next_ready;
+  logic                next_slot;
+  logic                next_empty;
+  logic [5:0]          next_count;
+  logic                next_single;
+  logic                next_two;
+  logic [DOSE_W-1:0]   next_dose0;
+  logic [DOSE_W-1:0]   next_dose1;
 
   queued_edge_t        queue [QUEUE];
   logic [2:0]          queue_count;
@@ -165,7 +178,7 @@ module lane_sweep
   logic                reads_finished;
 
   assign head_two   = head_slanted && !head_single;
-  assign read_start = read_state == READ_IDLE && head_valid && !flushing;
+  assign read_start = read_state == READ_IDLE && head_valid && !flushing && !next_ready;
 
   always_comb begin
     if (read_state == READ_IDLE) begin
@@ -213,10 +226,20 @@ module lane_sweep
     end
   end
 
+  // The emit pass of a checked figure is read right behind its check
+  // pass, so the release waits until the check has passed. A failed
+  // check flushes the records read ahead.
+  logic check_issued;
+  logic release_hold;
+
+  assign check_issued   = issue_last && !current_sort && !current_final;
+  assign release_hold   = (next_ready && next_two)
+                       || (!released && state != SWEEP_IDLE && state != SWEEP_FLUSH && pass_checks && !pass_final);
+  assign reads_finished = (issue_last && current_final) || (read_start && head_count == 6'd0);
+
   // The release is decoded from flops, since it steers the loader's
   // stages
-  assign reads_finished = (issue_last && current_final) || (read_start && head_count == 6'd0);
-  assign head_release   = read_state == READ_DONE && head_taken;
+  assign head_release = read_state == READ_DONE && !release_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,7 +250,7 @@ module lane_sweep
       read_state <= READ_DONE;
     end else if (reads_finished) begin
       read_state <= READ_DONE;
-    end else if (issue_last) begin
+    end else if (issue_last && current_sort) begin
       read_state <= READ_WAIT;
     end else if (read_start) begin
       read_state <= READ_ISSUE;
@@ -243,17 +266,21 @@ module lane_sweep
       read_count  <= head_count;
       read_sort   <= !head_slot;
       read_two    <= head_two;
-      read_final  <= head_slot && !head_two;
+      read_final  <= (head_slot && !head_two) || check_issued;
+    end else if (check_issued) begin
+      read_final  <= 1'b1;
     end else if (read_state == READ_WAIT && pass_advance) begin
       read_sort   <= 1'b0;
-      read_final  <= !read_sort || !read_two;
+      read_final  <= !read_two;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (check_issued) begin
+      read_index <= 6'd0;
+    end else if (issue) begin
       read_index <= current_index + 6'd1;
-    end else if (read_start || pass_advance) begin
+    end else if (read_start || (read_state == READ_WAIT && pass_advance)) begin
       read_index <= 6'd0;
     end
   end
@@ -295,7 +322,8 @@ module lane_sweep
   end
 
   assign arrival_valid  = flight[2] || (issue && current_slot);
-  assign arrival_record = flight[2] ? edge_record_t'(read_data) : slot_record[current_index[1:0]];
+  assign slot_index     = current_index[1:0];
+  assign arrival_record = flight[2] ? edge_record_t'(read_data) : slot_record;
   assign arrival_sort   = flight[2] && flight_sort[2];
   assign arrival_index  = flight_index[2];
 
@@ -338,12 +366,9 @@ module lane_sweep
   // ----------------------------------------------------------------
   logic [DOSE_W-1:0]   figure_dose0;
   logic [DOSE_W-1:0]   figure_dose1;
-  logic [COORD_W-1:0]  figure_band_lower;
   logic [5:0]          figure_count;
   logic                figure_single;
-  logic                pass_checks;
   logic                pass_emits;
-  logic                pass_final;
   logic [5:0]          consumed;
   logic [BAND_Y_W-1:0] y;
   logic [BAND_Y_W-1:0] y_next;
@@ -423,7 +448,9 @@ module lane_sweep
                     && (!walk_valid || list_pair_take);
   assign read_last   = read_go && {1'b0, pair_index} == pairs - 5'd1;
   assign single_take = state == SWEEP_SPAN && figure_single && pair_index == 4'd1 && list_pair_take;
-  assign walk_done   = !walk_valid && !pair_valid;
+  // A span settles once its last pair has been evaluated, while that
+  // pair's trapezoid may still wait for the clipper
+  assign walk_done   = !walk_valid && (!pair_valid || trap_valid);
 
   assign list_expire_y     = y_next;
   assign list_height       = height;
@@ -454,26 +481,34 @@ module lane_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (list_pair_take) begin
-      for (int side = 0; side < 2; side++) begin
-        pair_present[side]  <= walk_present[side];
-        pair_survives[side] <= walk_present[side] && !walk_leaving[side];
-        pair_x_next[side]   <= walk_x_next[side];
-        pair_rank[side]     <= walk_rank[side];
-        pair_y_upper[side]  <= walk_y_upper[side];
-      end
-      pair_x_left   <= walk_x[0];
-      pair_width    <= walk_x[1] - walk_x[0];
-      pair_first    <= walk_first;
-      pair_single   <= figure_single;
-      pair_checks   <= pass_checks;
-      pair_emits    <= pass_emits;
-      pair_height   <= height;
-      pair_y_bottom <= figure_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, y};
-      pair_dose0    <= figure_dose0;
-      pair_dose1    <= figure_dose1;
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (list_pair_take),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    for (int side = 0; side < 2; side++) begin
+      pair_present[side]  <= walk_present[side];
+      pair_survives[side] <= walk_present[side] && !walk_leaving[side];
+      pair_x_next[side]   <= walk_x_next[side];
+      pair_rank[side]     <= walk_rank[side];
+      pair_y_upper[side]  <= walk_y_upper[side];
     end
+    pair_x_left   <= walk_x[0];
+    pair_width    <= walk_x[1] - walk_x[0];
+    pair_first    <= walk_first;
+    pair_single   <= figure_single;
+    pair_checks   <= pass_checks;
+    pair_emits    <= pass_emits;
+    pair_height   <= height;
+    pair_y_bottom <= head_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, y};
+    pair_dose0    <= figure_dose0;
+    pair_dose1    <= figure_dose1;
   end
 
   // Order at the upper line, and edges that go on in order of x, then
@@ -576,7 +611,7 @@ module lane_sweep
   // ----------------------------------------------------------------
   logic          begin_last;
   logic          begin_single;
-  logic          head_single_pass;
+  logic          next_single_pass;
   logic          next_found;
   logic          settle;
   logic          failing;
@@ -585,9 +620,9 @@ module lane_sweep
   logic          merge;
   logic          engine_done;
 
-  assign head_single_pass = head_single || !head_slanted;
-  assign begin_last       = take ? head_count == 6'd1 : figure_count == 6'd1;
-  assign begin_single     = take ? head_single : figure_single;
+  assign next_single_pass = next_single || !next_two;
+  assign begin_last       = take ? next_count == 6'd1 : figure_count == 6'd1;
+  assign begin_single     = take ? next_single : figure_single;
 
   // A one-pair figure ends as its pair moves into the pair stage
   assign settle      = state == SWEEP_SETTLE && walk_done;
@@ -596,25 +631,38 @@ module lane_sweep
   assign figure_over = pass_over && pass_final;
   assign next_found  = state == SWEEP_NEXT || (state == SWEEP_INSERT && head_here && !head_matches);
 
-  // The next figure starts in the cycle that ends the current one. The
-  // head's facts come from flops set a cycle ahead, which holds because
-  // the head changes only at a release, and they keep the loader's
-  // queue off the edge list's selects.
-  logic next_ready;
-  logic next_slot;
-  logic next_empty;
-
+  // The next figure starts in the cycle that ends the current one. Its
+  // facts are kept from the start of its reads, so the loader releases
+  // its slot or region as soon as the reads are issued and refills it
+  // while the current figure is swept and clipped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_ready <= 1'b0;
-    end else begin
-      next_ready <= head_valid && !head_release && !take && !head_taken;
+    end else if (read_start) begin
+      next_ready <= 1'b1;
+    end else if (take) begin
+      next_ready <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    next_slot  <= head_slot;
-    next_empty <= head_count == 6'd0;
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (read_start),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_slot   <= head_slot;
+    next_empty  <= head_count == 6'd0;
+    next_count  <= head_count;
+    next_single <= head_single;
+    next_two    <= head_two;
+    next_dose0  <= head_dose0;
+    next_dose1  <= head_dose1;
   end
 
   assign take  = next_ready && (state == SWEEP_IDLE || (figure_over && !next_empty));
@@ -646,12 +694,15 @@ module lane_sweep
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= SWEEP_IDLE;
-      head_taken <= 1'b0;
       released   <= 1'b0;
       active     <= 6'd0;
     end else begin
-      head_taken <= (take || head_taken) && !head_release;
-      released   <= head_release || (released && !take);
+      // A figure may be taken after its reads are released
+      if (take) begin
+        released <= read_state == READ_IDLE || head_release;
+      end else if (head_release) begin
+        released <= 1'b1;
+      end
 
       if (list_clear || list_load_first) begin
         active <= {5'd0, list_load_first};
@@ -701,7 +752,7 @@ module lane_sweep
 
         SWEEP_SPAN: begin
           if (failing) begin
-            state <= records_left ? SWEEP_FLUSH : SWEEP_IDLE;
+            state <= SWEEP_FLUSH;
           end else if (read_last && !figure_single) begin
             state <= SWEEP_SETTLE;
           end
@@ -710,7 +761,7 @@ module lane_sweep
         SWEEP_SETTLE: begin
           if (settle) begin
             if (failing) begin
-              state <= records_left ? SWEEP_FLUSH : SWEEP_IDLE;
+              state <= SWEEP_FLUSH;
             end else if (pass_over) begin
               state <= SWEEP_FIRST;
             end else if (walk_expired != 6'd0) begin
@@ -765,16 +816,28 @@ module lane_sweep
   // ----------------------------------------------------------------
   // Figure and pass registers
   // ----------------------------------------------------------------
+  logic figure_clk;
+
+  clock_gate u_figure_gate (
+    .clk       (clk),
+    .enable    (take),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (figure_clk)
+  );
+
+  always_ff @(posedge figure_clk) begin
+    figure_dose0  <= next_dose0;
+    figure_dose1  <= next_dose1;
+    figure_count  <= next_count;
+    figure_single <= next_single;
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      figure_dose0      <= head_dose0;
-      figure_dose1      <= head_dose1;
-      figure_band_lower <= head_band_lower;
-      figure_count      <= head_count;
-      figure_single     <= head_single;
-      pass_checks       <= head_single || head_two;
-      pass_emits        <= head_single_pass;
-      pass_final        <= head_single_pass;
+      pass_checks       <= next_single || next_two;
+      pass_emits        <= next_single_pass;
+      pass_final        <= next_single_pass;
     end else if (pass_over && !pass_final) begin
       pass_checks       <= 1'b0;
       pass_emits        <= 1'b1;
@@ -790,10 +853,18 @@ module lane_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == SWEEP_ORDER) begin
-      order <= list_key;
-    end
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (state == SWEEP_ORDER),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order <= list_key;
   end
 
   always_ff @(posedge clk) begin
@@ -908,7 +979,7 @@ module lane_sweep
               && !fig_drop
               && done_pending == 2'd0
               && drop_pending == 2'd0
-              && !head_taken;
+              && !next_ready;
 
   assign idle         = quiet;
   assign clock_enable = !quiet || head_valid || loader_drop;
@@ -924,6 +995,11 @@ module lane_sweep
 
   assert property (@(posedge clk) disable iff (!rst_n)
     state == SWEEP_INSERT |-> records_left);
+
+  // A failing figure still holds the reader, so its flush drops only
+  // its own records
+  assert property (@(posedge clk) disable iff (!rst_n)
+    failing |-> !released);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     trap_valid && !trap_ready |=> trap_valid && $stable(trap));

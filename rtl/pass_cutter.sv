@@ -64,22 +64,30 @@ module pass_cutter
     return x + step;
   endfunction
 
-  // Width of the edge at a height above the lower edge: wb + (sr - sl) * height
+  // Width of the edge at a height above the lower edge: wb + (sr - sl) * height.
+  // The step is negated by inverting it with a carry in at an extra low bit.
   function automatic logic [11:0] width_at(input logic [11:0] width, input logic [1:0] slant_left,
                                            input logic [1:0] slant_right, input logic [11:0] height);
-    logic [11:0] right_step;
-    logic [11:0] left_step;
-    case (slant_right)
-      SLANT_RIGHT: right_step = height;
-      SLANT_LEFT:  right_step = -height;
-      default:     right_step = 12'd0;
-    endcase
-    case (slant_left)
-      SLANT_RIGHT: left_step = -height;
-      SLANT_LEFT:  left_step = height;
-      default:     left_step = 12'd0;
-    endcase
-    return width + right_step + left_step;
+    logic [1:0]  widening;
+    logic [1:0]  narrowing;
+    logic [11:0] step;
+    logic        negative;
+    // The extra low bit only carries in
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [12:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    widening  = {slant_right == SLANT_RIGHT, slant_left == SLANT_LEFT};
+    narrowing = {slant_right == SLANT_LEFT, slant_left == SLANT_RIGHT};
+    negative  = narrowing != 2'b00 && widening == 2'b00;
+    if (widening == 2'b11 || narrowing == 2'b11) begin
+      step = {height[10:0], 1'b0};
+    end else if ((widening == 2'b00) == (narrowing == 2'b00)) begin
+      step = 12'd0;
+    end else begin
+      step = height;
+    end
+    sum = {width, 1'b1} + {step ^ {12{negative}}, negative};
+    return sum[12:1];
   endfunction
 
   // ----------------------------------------------------------------
@@ -210,18 +218,13 @@ module pass_cutter
   assign load_line_index    = 4'((trap.y_bottom[15:0] - stripe_y + 16'h1000) >> 12);
 
   // Slanted sides cross a vertical line of either pass every 2,048 units of height
-  always_comb begin
-    if (trap.slant_left == SLANT_RIGHT) begin
-      load_left_low = line_x[10:0] - trap.x_left[10:0];
-    end else begin
-      load_left_low = trap.x_left[10:0] - line_x[10:0];
-    end
-    if (trap.slant_right == SLANT_RIGHT) begin
-      load_right_low = line_x[10:0] - trap.x_left[10:0] - trap.width_bottom[10:0];
-    end else begin
-      load_right_low = trap.x_left[10:0] + trap.width_bottom[10:0] - line_x[10:0];
-    end
-  end
+  logic [10:0] load_left_offset;
+  logic [10:0] load_right_offset;
+
+  assign load_left_offset  = trap.x_left[10:0] - line_x[10:0];
+  assign load_right_offset = trap.x_left[10:0] + trap.width_bottom[10:0] - line_x[10:0];
+  assign load_left_low     = (trap.slant_left == SLANT_RIGHT) ? -load_left_offset : load_left_offset;
+  assign load_right_low    = (trap.slant_right == SLANT_RIGHT) ? -load_right_offset : load_right_offset;
 
   assign load_left_distance  = (load_left_low == 11'd0) ? 12'd2048 : {1'b0, load_left_low};
   assign load_right_distance = (load_right_low == 11'd0) ? 12'd2048 : {1'b0, load_right_low};
@@ -230,9 +233,9 @@ module pass_cutter
   // Run measure: nearest of top, horizontal line and side crossings
   // ----------------------------------------------------------------
   logic [12:0] candidate [4];
+  logic        candidate_beaten [4][4];
   logic [3:0]  candidate_enable;
   logic [3:0]  candidate_chosen;
-  logic [3:0]  candidate_big;
   logic [12:0] measure_run;
   logic        measure_big;
 
@@ -244,19 +247,27 @@ module pass_cutter
 
   assign candidate_enable = {row_slant_right != SLANT_VERTICAL, row_slant_left != SLANT_VERTICAL, 2'b11};
 
-  // Ties go to the lower index, so the top of the trapezoid wins and ends the walk
+  // One compare per pair, and ties go to the lower index, so the top of
+  // the trapezoid wins and ends the walk
   always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        candidate_beaten[i][j] = 1'b0;
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int i = j + 1; i < 4; i++) begin
+        candidate_beaten[i][j] = candidate[j] <= candidate[i];
+        candidate_beaten[j][i] = !candidate_beaten[i][j];
+      end
+    end
     for (int i = 0; i < 4; i++) begin
       candidate_chosen[i] = candidate_enable[i];
       for (int j = 0; j < 4; j++) begin
-        if (j < i && candidate_enable[j] && candidate[j] <= candidate[i]) begin
-          candidate_chosen[i] = 1'b0;
-        end
-        if (j > i && candidate_enable[j] && candidate[j] < candidate[i]) begin
+        if (j != i && candidate_enable[j] && candidate_beaten[i][j]) begin
           candidate_chosen[i] = 1'b0;
         end
       end
-      candidate_big[i] = candidate[i] > {1'b0, max_shot};
     end
   end
 
@@ -267,7 +278,7 @@ module pass_cutter
     end
   end
 
-  assign measure_big = |(candidate_chosen & candidate_big);
+  assign measure_big = measure_run > {1'b0, max_shot};
 
   // ----------------------------------------------------------------
   // Row emit, straight into the segment walk
@@ -344,14 +355,30 @@ module pass_cutter
     end
   end
 
+  // Each register group has its own clock gate on its exact load
+  // condition, which saves most registers their hold select.
   logic row_clk;
+  logic run_clk;
+  logic row_advance;
+  logic run_update;
+
+  assign row_advance = row_load || row_emit;
+  assign run_update  = row_state == ROW_MEASURE || row_state == ROW_DIVIDE || (row_emit && !row_last_in_run);
 
   clock_gate u_row_gate (
     .clk       (clk),
-    .enable    (row_state != ROW_IDLE || trap_valid),
+    .enable    (row_advance),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
+  );
+
+  clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (run_update),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
   );
 
   always_ff @(posedge row_clk) begin
@@ -367,7 +394,7 @@ module pass_cutter
       row_slant_left     <= trap.slant_left;
       row_slant_right    <= trap.slant_right;
       row_dose           <= trap_dose;
-    end else if (row_emit) begin
+    end else begin
       row_y         <= row_y + {12'd0, row_height};
       row_x_left    <= emit_left_top;
       row_width     <= row_width + emit_width_step;
@@ -381,8 +408,10 @@ module pass_cutter
       row_left_distance  <= (emit_left_gap == 12'd0) ? 12'd2048 : emit_left_gap;
       row_right_distance <= (emit_right_gap == 12'd0) ? 12'd2048 : emit_right_gap;
     end
+  end
 
-    // Run bookkeeping
+  // Run bookkeeping
+  always_ff @(posedge run_clk) begin
     if (row_state == ROW_MEASURE) begin
       run_height      <= measure_run;
       run_final       <= candidate_chosen[0];
@@ -394,7 +423,7 @@ module pass_cutter
       row_count_left   <= divider_count;
       row_height       <= (divider_long_count != 12'd0) ? divider_part + 12'd1 : divider_part;
       row_last_in_run  <= divider_count == 13'd1;
-    end else if (row_emit && !row_last_in_run) begin
+    end else begin
       row_long_left   <= (row_long_left != 12'd0) ? row_long_left - 12'd1 : 12'd0;
       row_count_left  <= row_count_left - 13'd1;
       row_height      <= (row_long_left > 12'd1) ? row_short_height + 12'd1 : row_short_height;
@@ -451,6 +480,10 @@ module pass_cutter
   logic [12:0] setup_width;
   logic [12:0] core_trim_left;
   logic [12:0] core_trim_right;
+  logic [11:0] room_less_one;
+  logic [11:0] room_less_two;
+  logic [11:0] distance_less;
+  logic [12:0] core_trim;
 
   always_comb begin
     if (segment_first) begin
@@ -470,19 +503,26 @@ module pass_cutter
   assign trim_right_bottom = (segment_slant_right == SLANT_RIGHT) ? segment_height : 12'd0;
   assign trim_right_top    = (segment_slant_right == SLANT_LEFT) ? segment_height : 12'd0;
 
-  assign setup_bottom_last  = segment_room[11:0] - trim_left_bottom - trim_right_bottom;
-  assign setup_top_last     = segment_room[11:0] - trim_left_top - trim_right_top;
-  assign setup_bottom_inner = setup_distance[11:0] - trim_left_bottom;
-  assign setup_top_inner    = setup_distance[11:0] - trim_left_top;
+  // Each trim is the height or nothing, so the four widths share three subtractions
+  assign room_less_one      = segment_room[11:0] - segment_height;
+  assign room_less_two      = segment_room[11:0] - {segment_height[10:0], 1'b0};
+  assign distance_less      = setup_distance[11:0] - segment_height;
+  assign setup_bottom_last  = trim_left_bottom != 12'd0 ? (trim_right_bottom != 12'd0 ? room_less_two : room_less_one)
+                                                        : (trim_right_bottom != 12'd0 ? room_less_one : segment_room[11:0]);
+  assign setup_top_last     = trim_left_top != 12'd0 ? (trim_right_top != 12'd0 ? room_less_two : room_less_one)
+                                                     : (trim_right_top != 12'd0 ? room_less_one : segment_room[11:0]);
+  assign setup_bottom_inner = trim_left_bottom != 12'd0 ? distance_less : setup_distance[11:0];
+  assign setup_top_inner    = trim_left_top != 12'd0 ? distance_less : setup_distance[11:0];
 
   // The extent of a parallelogram exceeds its width by its height
   assign setup_parallel = segment_first && segment_slant_left == segment_slant_right && segment_slant_right != SLANT_VERTICAL;
-  assign setup_big      = setup_last ? segment_room > {11'd0, setup_parallel ? segment_wide_limit : {1'b0, max_shot}}
+  assign setup_big      = setup_last ? segment_room[12:0] > (setup_parallel ? segment_wide_limit : {1'b0, max_shot})
                                      : setup_distance > {1'b0, max_shot};
   assign setup_width    = setup_last ? segment_room[12:0] : setup_distance;
 
   assign core_trim_left  = (segment_first && segment_slant_left != SLANT_VERTICAL) ? {1'b0, segment_height} : 13'd0;
   assign core_trim_right = (segment_last && segment_slant_right != SLANT_VERTICAL) ? {1'b0, segment_height} : 13'd0;
+  assign core_trim       = (core_trim_left != 13'd0 && core_trim_right != 13'd0) ? {segment_height, 1'b0} : core_trim_left | core_trim_right;
 
   // ----------------------------------------------------------------
   // Piece in the emit cycle, or one part of a cut sliver
@@ -701,6 +741,15 @@ module pass_cutter
   // Segment walk data
   // ----------------------------------------------------------------
   logic segment_clk;
+  logic load_clk;
+  logic cursor_clk;
+  logic room_clk;
+  logic next_clk;
+  logic room_update;
+  logic next_update;
+
+  assign room_update = segment_load || (segment_advance && !next_more);
+  assign next_update = segment_state == SEGMENT_SETUP || segment_state == SEGMENT_PART;
 
   clock_gate u_segment_gate (
     .clk       (clk),
@@ -710,66 +759,138 @@ module pass_cutter
     .gated_clk (segment_clk)
   );
 
+  clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (segment_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  clock_gate u_cursor_gate (
+    .clk       (clk),
+    .enable    (segment_load || segment_advance),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (cursor_clk)
+  );
+
+  clock_gate u_room_gate (
+    .clk       (clk),
+    .enable    (room_update),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (room_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (next_update),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
   logic [11:0] part_width;
 
   assign part_width = (parts_long_left != 12'd0) ? part_size + 12'd1 : part_size;
 
-  always_ff @(posedge segment_clk) begin
-    if (segment_load) begin
-      segment_y            <= row_y;
-      segment_height       <= row_height;
-      segment_slant_left   <= row_slant_left;
-      segment_slant_right  <= row_slant_right;
-      segment_dose         <= row_dose;
-      segment_top_left     <= emit_left_top[9:0];
-      segment_cursor       <= row_x_left;
-      segment_room         <= row_width + emit_room_step;
-      segment_first_offset <= load_first_offset;
-      segment_wide_limit   <= {1'b0, max_shot} + {1'b0, row_height};
-      segment_half_period  <= emit_sliver_row;
-      segment_first        <= 1'b1;
+  // Row values and flags
+  always_ff @(posedge load_clk) begin
+    segment_y            <= row_y;
+    segment_height       <= row_height;
+    segment_slant_left   <= row_slant_left;
+    segment_slant_right  <= row_slant_right;
+    segment_dose         <= row_dose;
+    segment_top_left     <= emit_left_top[9:0];
+    segment_first_offset <= load_first_offset;
+    segment_wide_limit   <= {1'b0, max_shot} + {1'b0, row_height};
+    segment_half_period  <= emit_sliver_row;
 
-      flag_bottom_line   <= row_line_distance == 13'd4096;
-      flag_top_line      <= emit_line_gap == 13'd0;
-      flag_bottom_stripe <= row_line_distance == 13'd4096 && row_line_index == 4'd1;
-      flag_top_stripe    <= emit_line_gap == 13'd0 && row_line_index == 4'd0;
-      flag_near_lower    <= row_line_index == 4'd1 && row_line_distance != 13'd4096 && row_line_distance > load_lower_limit;
-      flag_near_upper    <= row_line_index == 4'd0 && emit_line_gap != 13'd0 && emit_line_gap < {5'd0, sliver};
-      flag_short         <= row_height < {4'd0, sliver};
-      flag_other_bottom  <= row_line_distance == 13'd2048;
-      flag_other_top     <= emit_line_gap == 13'd2048;
-      flag_other_inside  <= emit_line_gap < 13'd2048 && row_line_distance > 13'd2048;
-      flag_right_line    <= row_x_left[11:0] + row_width[11:0] == line_x;
-      flag_lower_height  <= load_lower_height;
-      flag_lower_short   <= load_lower_height < {4'd0, sliver};
-      flag_upper_height  <= load_upper_height;
-      flag_upper_short   <= load_upper_height < {4'd0, sliver};
-    end else if (segment_advance) begin
+    flag_bottom_line   <= row_line_distance == 13'd4096;
+    flag_top_line      <= emit_line_gap == 13'd0;
+    flag_bottom_stripe <= row_line_distance == 13'd4096 && row_line_index == 4'd1;
+    flag_top_stripe    <= emit_line_gap == 13'd0 && row_line_index == 4'd0;
+    flag_near_lower    <= row_line_index == 4'd1 && row_line_distance != 13'd4096 && row_line_distance > load_lower_limit;
+    flag_near_upper    <= row_line_index == 4'd0 && emit_line_gap != 13'd0 && emit_line_gap < {5'd0, sliver};
+    flag_short         <= row_height < {4'd0, sliver};
+    flag_other_bottom  <= row_line_distance == 13'd2048;
+    flag_other_top     <= emit_line_gap == 13'd2048;
+    flag_other_inside  <= emit_line_gap < 13'd2048 && row_line_distance > 13'd2048;
+    flag_right_line    <= row_x_left[11:0] + row_width[11:0] == line_x;
+    flag_lower_height  <= load_lower_height;
+    flag_lower_short   <= load_lower_height < {4'd0, sliver};
+    flag_upper_height  <= load_upper_height;
+    flag_upper_short   <= load_upper_height < {4'd0, sliver};
+  end
+
+  // Cursor and room
+  always_ff @(posedge cursor_clk) begin
+    if (segment_load) begin
+      segment_cursor <= row_x_left;
+    end else begin
       segment_cursor <= segment_cursor + {12'd0, next_bottom_width};
-      if (!next_more) begin
-        segment_room  <= segment_room - {11'd0, segment_width};
-        segment_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge room_clk) begin
+    if (segment_load) begin
+      segment_room  <= row_width + emit_room_step;
+      segment_first <= 1'b1;
+    end else begin
+      segment_room  <= segment_room - {11'd0, segment_width};
+      segment_first <= 1'b0;
+    end
+  end
+
+  // Next piece
+  always_ff @(posedge next_clk) begin
+    if (segment_state == SEGMENT_SETUP) begin
+      next_bottom_width <= setup_last ? setup_bottom_last : setup_bottom_inner;
+      next_top_width    <= setup_last ? setup_top_last : setup_top_inner;
+      next_slant_left   <= segment_first ? segment_slant_left : SLANT_VERTICAL;
+      next_slant_right  <= setup_last ? segment_slant_right : SLANT_VERTICAL;
+      next_more         <= 1'b0;
+      next_may_cut      <= flag_other_inside && (!setup_last || segment_cursor[11:0] == line_x
+                                                 || (segment_slant_right == SLANT_VERTICAL && flag_right_line));
+    end else begin
+      next_may_cut <= flag_other_inside;
+      if (wedge_left_pending) begin
+        next_bottom_width <= (segment_slant_left == SLANT_RIGHT) ? segment_height : 12'd0;
+        next_top_width    <= (segment_slant_left == SLANT_LEFT) ? segment_height : 12'd0;
+        next_slant_left   <= segment_slant_left;
+        next_slant_right  <= SLANT_VERTICAL;
+        next_more         <= parts_left != 13'd0 || wedge_right_pending;
+      end else if (parts_left != 13'd0) begin
+        next_bottom_width <= part_width;
+        next_top_width    <= part_width;
+        next_slant_left   <= SLANT_VERTICAL;
+        next_slant_right  <= SLANT_VERTICAL;
+        next_more         <= parts_left != 13'd1 || wedge_right_pending;
+      end else begin
+        next_bottom_width <= (segment_slant_right == SLANT_LEFT) ? segment_height : 12'd0;
+        next_top_width    <= (segment_slant_right == SLANT_RIGHT) ? segment_height : 12'd0;
+        next_slant_left   <= SLANT_VERTICAL;
+        next_slant_right  <= segment_slant_right;
+        next_more         <= 1'b0;
       end
     end
+  end
 
-    if (cut_phase == CUT_NONE) begin
-      cut_width <= cut_top_width;
-    end
+  // Cut width, core and parts
+  //
+  // The cut width is taken in every cycle, since the piece that it is
+  // made from holds while the cut parts leave.
+  always_ff @(posedge segment_clk) begin
+    cut_width <= cut_top_width;
 
     case (segment_state)
       SEGMENT_SETUP: begin
-        segment_last      <= setup_last;
-        segment_width     <= setup_width;
-        next_bottom_width <= setup_last ? setup_bottom_last : setup_bottom_inner;
-        next_top_width    <= setup_last ? setup_top_last : setup_top_inner;
-        next_slant_left   <= segment_first ? segment_slant_left : SLANT_VERTICAL;
-        next_slant_right  <= setup_last ? segment_slant_right : SLANT_VERTICAL;
-        next_more         <= 1'b0;
-        next_may_cut      <= flag_other_inside && (!setup_last || segment_cursor[11:0] == line_x
-                                                   || (segment_slant_right == SLANT_VERTICAL && flag_right_line));
+        segment_last  <= setup_last;
+        segment_width <= setup_width;
       end
       SEGMENT_CORE: begin
-        core_width       <= segment_width - core_trim_left - core_trim_right;
+        core_width          <= segment_width - core_trim;
         wedge_left_pending  <= core_trim_left != 13'd0;
         wedge_right_pending <= core_trim_right != 13'd0;
       end
@@ -779,29 +900,13 @@ module pass_cutter
         parts_left      <= divider_count;
       end
       SEGMENT_PART: begin
-        next_may_cut <= flag_other_inside;
         if (wedge_left_pending) begin
-          next_bottom_width <= (segment_slant_left == SLANT_RIGHT) ? segment_height : 12'd0;
-          next_top_width    <= (segment_slant_left == SLANT_LEFT) ? segment_height : 12'd0;
-          next_slant_left   <= segment_slant_left;
-          next_slant_right  <= SLANT_VERTICAL;
-          next_more         <= parts_left != 13'd0 || wedge_right_pending;
-          wedge_left_pending   <= 1'b0;
+          wedge_left_pending <= 1'b0;
         end else if (parts_left != 13'd0) begin
-          next_bottom_width <= part_width;
-          next_top_width    <= part_width;
-          next_slant_left   <= SLANT_VERTICAL;
-          next_slant_right  <= SLANT_VERTICAL;
-          next_more         <= parts_left != 13'd1 || wedge_right_pending;
-          parts_left        <= parts_left - 13'd1;
-          parts_long_left   <= (parts_long_left != 12'd0) ? parts_long_left - 12'd1 : 12'd0;
+          parts_left      <= parts_left - 13'd1;
+          parts_long_left <= (parts_long_left != 12'd0) ? parts_long_left - 12'd1 : 12'd0;
         end else begin
-          next_bottom_width <= (segment_slant_right == SLANT_LEFT) ? segment_height : 12'd0;
-          next_top_width    <= (segment_slant_right == SLANT_RIGHT) ? segment_height : 12'd0;
-          next_slant_left   <= SLANT_VERTICAL;
-          next_slant_right  <= segment_slant_right;
-          next_more         <= 1'b0;
-          wedge_right_pending  <= 1'b0;
+          wedge_right_pending <= 1'b0;
         end
       end
       default: begin

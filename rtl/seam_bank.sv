@@ -34,8 +34,7 @@ module seam_bank
 
   localparam bit PASS      = BANK[1];
   localparam bit UPPER     = BANK[0];
-  localparam int OUT_DEPTH = 3;
-  localparam int LIMIT_W   = SIZE_W + 2;
+  localparam int OUT_DEPTH = 2;
 
   // ----------------------------------------------------------------
   // Entry format
@@ -69,36 +68,41 @@ module seam_bank
     return 3'sd0;
   endfunction
 
-  // Each result is one two-input add picked by the slants, which keeps
-  // every carry chain single and lets synthesis build it as a prefix adder.
+  // Each side moves by one add whose second operand is negated by
+  // inverting it with a carry in at an extra low bit.
   function automatic logic [COORD_W-1:0] side_x(logic [COORD_W-1:0] x, logic [SIZE_W-1:0] height, logic [1:0] slant, logic upwards);
-    logic [COORD_W-1:0] moved_right;
-    logic [COORD_W-1:0] moved_left;
     logic signed [2:0]  step;
-    moved_right = x + COORD_W'(height);
-    moved_left  = x - COORD_W'(height);
-    step        = upwards ? slope(slant) : -slope(slant);
-    if (step == 3'sd1)
-      return moved_right;
-    if (step == -3'sd1)
-      return moved_left;
-    return x;
+    logic [COORD_W-1:0] offset;
+    logic               negative;
+    // The extra low bit only carries in
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [COORD_W:0]   sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step     = upwards ? slope(slant) : -slope(slant);
+    negative = step == -3'sd1;
+    offset   = (step == 3'sd0) ? '0 : COORD_W'(height);
+    sum      = {x, 1'b1} + {offset ^ {COORD_W{negative}}, negative};
+    return sum[COORD_W:1];
   endfunction
 
   function automatic logic [SIZE_W-1:0] far_width(logic [SIZE_W-1:0] width, logic [SIZE_W-1:0] height, logic [1:0] slant_left, logic [1:0] slant_right, logic upwards);
-    logic [SIZE_W-1:0] double;
     logic signed [2:0] spread;
-    double = {height[SIZE_W-2:0], 1'b0};
+    logic [SIZE_W-1:0] offset;
+    logic              negative;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [SIZE_W:0]   sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     spread = slope(slant_right) - slope(slant_left);
     if (!upwards)
       spread = -spread;
+    negative = spread < 0;
     case (spread)
-      3'sd1:   return width + height;
-      3'sd2:   return width + double;
-      -3'sd1:  return width - height;
-      -3'sd2:  return width - double;
-      default: return width;
+      3'sd1, -3'sd1: offset = height;
+      3'sd2, -3'sd2: offset = {height[SIZE_W-2:0], 1'b0};
+      default:       offset = '0;
     endcase
+    sum = {width, 1'b1} + {offset ^ {SIZE_W{negative}}, negative};
+    return sum[SIZE_W:1];
   endfunction
 
   function automatic edge_t edge_above(edge_t lower, logic [SIZE_W-1:0] height, logic [1:0] slant_left, logic [1:0] slant_right);
@@ -124,6 +128,7 @@ module seam_bank
   logic [SEAM_ENTRIES-1:0] entry_full;
   logic [15:0]             group_full;
   logic [3:0]              first_group;
+  logic [3:0]              look_group;
   logic [15:0]             group_bits;
   logic                    any_full;
 
@@ -171,7 +176,6 @@ module seam_bank
   logic [7:0]              issue_entry;
   logic [7:0]              next_head_entry;
   logic [7:0]              next_tail_entry;
-  logic                    read_forward_decide;
   logic                    read_forward_newer;
   logic                    read_forward_older;
   entry_t                  read_held;
@@ -185,10 +189,6 @@ module seam_bank
   piece_t                  decide_piece;
   edge_t                   decide_lower;
   edge_t                   decide_upper;
-  logic [LIMIT_W-1:0]      decide_floor;
-  logic [LIMIT_W-1:0]      decide_ceiling;
-  logic                    decide_fallback_pass;
-  piece_t                  decide_fallback;
   entry_t                  decide_held;
   edge_t                   decide_held_lower;
   logic                    decide_held_valid;
@@ -197,7 +197,7 @@ module seam_bank
   logic                    decide_moves;
   edge_t                   decide_facing;
   edge_t                   decide_far;
-  logic [LIMIT_W-1:0]      held_height;
+  logic [SIZE_W:0]         merged_height;
   logic                    merge_fits;
   logic                    merge_height_ok;
   logic                    merge_ok;
@@ -211,8 +211,10 @@ module seam_bank
   logic [1:0]              writeback_valid;
   logic [7:0]              head_entry;
   entry_t                  head_word;
+  entry_t                  head_inverted;
   logic [7:0]              tail_entry;
   entry_t                  tail_word;
+  entry_t                  tail_inverted;
   logic                    writeback_pop;
   logic [1:0]              writeback_kept;
   logic [1:0]              writeback_load;
@@ -247,10 +249,9 @@ module seam_bank
   // is registered from the next state, which keeps the crossbar and
   // the lanes clear of this bank's logic.
   //
-  // No request is taken in the cycle after a merge request. A merge is
-  // then never being decided while a newer request reads the same
-  // entry, so only holds forward from the decision stage and the late
-  // merge result stays off the wide forwarding select.
+  // No request is taken in the cycle after a request. The read stage
+  // then still holds a request while it is decided, and no newer
+  // request reads its entry before it reaches the write-back buffer.
   assign in_flight_next = 3'(read_valid_next) + 3'(decide_valid_next);
 
   always_ff @(posedge clk) begin
@@ -259,9 +260,9 @@ module seam_bank
     else
       request_ready <= !flush_pending_next
                     && !flush_active_next
-                    && !(accept && request.merge)
+                    && !accept
                     && in_flight_next + 3'(writeback_valid_next[0]) + 3'(writeback_valid_next[1]) <= 3'd2
-                    && in_flight_next + 3'(out_valid_next[0]) + 3'(out_valid_next[1]) + 3'(out_valid_next[2]) <= 3'd2;
+                    && in_flight_next + 3'(out_valid_next[0]) + 3'(out_valid_next[1]) <= 3'd1;
   end
 
   assign accept = request_valid && request_ready;
@@ -335,7 +336,6 @@ module seam_bank
     read_piece          <= request.piece;
     read_fallback_pass  <= request.fallback_pass;
     read_fallback       <= request.fallback;
-    read_forward_decide <= read_moves && !read_flush && !read_merge && read_entry == issue_entry;
     read_forward_newer  <= writeback_valid_next[1] && next_tail_entry == issue_entry;
     read_forward_older  <= writeback_valid_next[0] && next_head_entry == issue_entry;
   end
@@ -358,10 +358,8 @@ module seam_bank
       read_held = head_word;
     if (read_forward_newer)
       read_held = tail_word;
-    if (read_forward_decide)
-      read_held = decide_word;
 
-    read_held_valid = entry_full[read_entry] || read_forward_decide;
+    read_held_valid = group_bits[read_entry[3:0]];
   end
 
   // ----------------------------------------------------------------
@@ -381,22 +379,19 @@ module seam_bank
     .gated_clk (decide_clk)
   );
 
-  // Height limits for the merge are prepared from the request alone
   always_ff @(posedge decide_clk) begin
-    decide_flush         <= read_flush;
-    decide_merge         <= read_merge;
-    decide_entry         <= read_entry;
-    decide_piece         <= read_piece;
-    decide_upper         <= edge_above(read_lower, read_piece.height, read_piece.slant_left, read_piece.slant_right);
-    decide_floor         <= LIMIT_W'(geometry.sliver) - LIMIT_W'(read_piece.height);
-    decide_ceiling       <= LIMIT_W'(geometry.max_shot) - LIMIT_W'(read_piece.height);
-    decide_fallback_pass <= read_fallback_pass;
-    decide_fallback      <= read_fallback;
-    decide_held          <= read_held;
-    decide_held_valid    <= read_held_valid;
+    decide_flush      <= read_flush;
+    decide_upper      <= edge_above(read_lower, read_piece.height, read_piece.slant_left, read_piece.slant_right);
+    decide_held       <= read_held;
+    decide_held_valid <= read_held_valid;
   end
 
   assign decide_valid_next = read_moves || decide_stall;
+
+  // Request fields, still in the read stage
+  assign decide_merge = read_merge;
+  assign decide_entry = read_entry;
+  assign decide_piece = read_piece;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -411,15 +406,15 @@ module seam_bank
     decide_lower  = '{x: decide_piece.x_left, y: decide_piece.y_bottom, width: decide_piece.width_bottom};
     decide_facing = UPPER ? decide_upper : decide_lower;
     decide_far    = UPPER ? decide_lower : decide_upper;
-    held_height   = LIMIT_W'(decide_held.height);
+    merged_height = (SIZE_W + 1)'(decide_held.height) + (SIZE_W + 1)'(decide_piece.height);
 
     merge_fits = decide_held.facing == decide_far
               && decide_held.dose == decide_piece.dose
               && decide_held.slant_left == decide_piece.slant_left
               && decide_held.slant_right == decide_piece.slant_right;
 
-    merge_height_ok = $signed(held_height) >= $signed(decide_floor)
-                   && $signed(held_height) <= $signed(decide_ceiling);
+    merge_height_ok = merged_height >= (SIZE_W + 1)'(geometry.sliver)
+                   && merged_height <= (SIZE_W + 1)'(geometry.max_shot);
 
     merge_ok     = decide_valid && decide_merge && decide_held_valid && merge_fits && merge_height_ok;
     decide_write = decide_valid && (decide_hold || merge_ok);
@@ -436,7 +431,7 @@ module seam_bank
     decide_word.corner      = decide_piece.corner;
     decide_word.merged      = decide_piece.merged;
     if (decide_merge) begin
-      decide_word.height = decide_held.height + decide_piece.height;
+      decide_word.height = merged_height[SIZE_W-1:0];
       decide_word.split  = decide_held.split;
       decide_word.corner = decide_held.corner;
       decide_word.merged = 1'b1;
@@ -461,8 +456,8 @@ module seam_bank
     decide_shot_piece.corner       = decide_held.corner;
     decide_shot_piece.merged       = decide_held.merged;
     if (decide_merge) begin
-      decide_shot_pass  = decide_fallback_pass;
-      decide_shot_piece = decide_fallback;
+      decide_shot_pass  = read_fallback_pass;
+      decide_shot_piece = read_fallback;
     end
   end
 
@@ -495,21 +490,28 @@ module seam_bank
 
   // The head loads from the tail whenever the tail is full, which
   // keeps the pop out of this select.
+  //
+  // The kit's flops have an inverted output only, so words that go
+  // straight to the SRAM or to the ports are stored inverted, which
+  // saves an inverter on every bit.
   always_ff @(posedge writeback_clk[0]) begin
     if (writeback_valid[1]) begin
-      head_entry <= tail_entry;
-      head_word  <= tail_word;
+      head_entry    <= tail_entry;
+      head_inverted <= tail_inverted;
     end
     else begin
-      head_entry <= decide_entry;
-      head_word  <= decide_word;
+      head_entry    <= decide_entry;
+      head_inverted <= ~decide_word;
     end
   end
 
   always_ff @(posedge writeback_clk[1]) begin
-    tail_entry <= decide_entry;
-    tail_word  <= decide_word;
+    tail_entry    <= decide_entry;
+    tail_inverted <= ~decide_word;
   end
+
+  assign head_word = ~head_inverted;
+  assign tail_word = ~tail_inverted;
 
   assign writeback_valid_next[0] = writeback_kept != 2'd0 || decide_write;
   assign writeback_valid_next[1] = writeback_kept == 2'd2 || (writeback_kept == 2'd1 && decide_write);
@@ -526,12 +528,12 @@ module seam_bank
   // Shot queue
   // ----------------------------------------------------------------
   assign out_pop  = out_valid[0] && shot_ready[out_pass];
-  assign out_kept = 2'(out_valid[0]) + 2'(out_valid[1]) + 2'(out_valid[2]) - 2'(out_pop);
+  assign out_kept = 2'(out_valid[0]) + 2'(out_valid[1]) - 2'(out_pop);
 
   for (genvar slot = 0; slot < OUT_DEPTH; slot++) begin : g_out
     logic   shift_in;
     logic   pass;
-    piece_t piece;
+    piece_t piece_inverted;
 
     assign out_load[slot] = shift_in || (decide_moves && out_kept == 2'(slot));
 
@@ -548,12 +550,12 @@ module seam_bank
 
       always_ff @(posedge out_clk[slot]) begin
         if (out_valid[slot+1]) begin
-          pass  <= g_out[slot+1].pass;
-          piece <= g_out[slot+1].piece;
+          pass           <= g_out[slot+1].pass;
+          piece_inverted <= g_out[slot+1].piece_inverted;
         end
         else begin
-          pass  <= decide_shot_pass;
-          piece <= decide_shot_piece;
+          pass           <= decide_shot_pass;
+          piece_inverted <= ~decide_shot_piece;
         end
       end
     end
@@ -561,8 +563,8 @@ module seam_bank
       assign shift_in = 1'b0;
 
       always_ff @(posedge out_clk[slot]) begin
-        pass  <= decide_shot_pass;
-        piece <= decide_shot_piece;
+        pass           <= decide_shot_pass;
+        piece_inverted <= ~decide_shot_piece;
       end
     end
 
@@ -577,7 +579,7 @@ module seam_bank
   end
 
   assign out_pass  = g_out[0].pass;
-  assign out_piece = g_out[0].piece;
+  assign out_piece = ~g_out[0].piece_inverted;
 
   assign shot_valid[0] = out_valid[0] && out_pass == 1'b0;
   assign shot_valid[1] = out_valid[0] && out_pass == 1'b1;
@@ -612,8 +614,11 @@ module seam_bank
       group_full[group] = |entry_full[16*group +: 16];
   end
 
+  // Requests are never read during a flush, so the flush scan and the
+  // read stage share one group select.
   assign first_group = lowest_set(group_full);
-  assign group_bits  = entry_full[16*first_group +: 16];
+  assign look_group  = flush_active ? first_group : read_entry[7:4];
+  assign group_bits  = entry_full[16*look_group +: 16];
   assign any_full    = |group_full;
 
   // ----------------------------------------------------------------
@@ -687,6 +692,12 @@ module seam_bank
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(out_kept == 2'(OUT_DEPTH) && decide_moves && decide_shot));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    decide_valid && !decide_flush |-> !$past(read_issue));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    read_valid && !read_flush |-> !flush_active);
 
   // Idle-bank sliver bound. Cycle 1 is the lane's request register and
   // cycle 2 the crossbar register, where this bank accepts. The read

@@ -7,6 +7,7 @@ module seam_xbar
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [LANES-1:0] lane_request_valid,
   output logic [LANES-1:0] lane_request_ready,
@@ -97,10 +98,26 @@ module seam_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++)
-      if (bank_load[bank])
-        bank_request[bank] <= incoming[bank];
+  // Payload registers, one clock gate each
+  for (genvar bank = 0; bank < 4; bank++) begin : g_register
+    logic          register_clk;
+    bank_request_t payload_inverted;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_load[bank]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (register_clk)
+    );
+
+    // The kit's flops have an inverted output only, so the payload is
+    // stored inverted and the output needs no inverter.
+    always_ff @(posedge register_clk) begin
+      payload_inverted <= ~incoming[bank];
+    end
+
+    assign bank_request[bank] = ~payload_inverted;
   end
 
   assign idle = bank_request_valid == '0;

@@ -77,13 +77,19 @@ module size_divider
   // Restoring division, one quotient bit per cycle
   // ----------------------------------------------------------------
   logic [12:0] shifted;
+  // Bit 12 of a trial that fits is always zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [13:0] trial;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] difference;
   logic        fits;
   logic        last_step;
 
+  // The borrow of the trial subtraction is the compare
   assign shifted    = {remainder, quotient[12]};
-  assign fits       = shifted >= divisor;
-  assign difference = 12'(shifted - divisor);
+  assign trial      = {1'b0, shifted} - {1'b0, divisor};
+  assign fits       = !trial[13];
+  assign difference = trial[11:0];
   assign last_step  = step == 4'd12;
 
   // ----------------------------------------------------------------

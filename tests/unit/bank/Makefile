@@ -38,7 +38,7 @@ $(BUILD)/Vseam_bank_tb: $(CELLS) $(DESIGN) $(BENCH)
 	  $(CELLS) $(DESIGN) $(BENCH)
 
 lint: $(CELLS) $(DESIGN)
-	verilator --lint-only -Wall --top-module seam_xbar lint.vlt $(ROOT)/rtl/frac_pkg.sv $(ROOT)/rtl/seam_xbar.sv
+	verilator --lint-only -Wall --top-module seam_xbar lint.vlt $(CELLS) $(ROOT)/rtl/frac_pkg.sv $(ROOT)/rtl/seam_xbar.sv
 	verilator --lint-only -Wall --top-module seam_bank lint.vlt $(CELLS) $(ROOT)/rtl/frac_pkg.sv $(ROOT)/rtl/seam_bank.sv
 
 clean:

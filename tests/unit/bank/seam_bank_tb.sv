@@ -46,6 +46,7 @@ module seam_bank_tb;
   seam_xbar u_xbar (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .lane_request_valid (lane_request_valid),
     .lane_request_ready (lane_request_ready),
     .lane_request       (lane_request),

@@ -46,6 +46,7 @@ module tb_edge_list;
   edge_list dut (
     .clk          (gated_clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .clock_enable (clock_enable),
     .insert       (insert),
     .load_first   (load_first),

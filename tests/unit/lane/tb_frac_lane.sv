@@ -395,10 +395,10 @@ module tb_frac_lane;
   // Lane trace
   always @(posedge clk) begin
     if (verbose && rst_n) begin
-      $display("cycle %0d: A %b B %b queued %0d slot %b | %s %s q %0d fl %b taken %b cons %0d/%0d act %0d y %0d/%0d h %0d | walk %b pair %b/%b ok %b trap %b/%b done %b drop %b",
+      $display("cycle %0d: A %b B %b queued %0d slot %b | %s %s q %0d fl %b next %b cons %0d/%0d act %0d y %0d/%0d h %0d | walk %b pair %b/%b ok %b trap %b/%b done %b drop %b",
                cycle, dut.u_loader.a_valid, dut.u_loader.b_valid, dut.u_loader.queued, dut.u_loader.slot_valid,
                dut.u_sweep.state.name(), dut.u_sweep.read_state.name(), dut.u_sweep.queue_count, dut.u_sweep.flight,
-               dut.u_sweep.head_taken, dut.u_sweep.consumed, dut.u_sweep.figure_count, dut.u_sweep.active,
+               dut.u_sweep.next_ready, dut.u_sweep.consumed, dut.u_sweep.figure_count, dut.u_sweep.active,
                dut.u_sweep.y, dut.u_sweep.y_next, dut.u_sweep.height, dut.walk_valid, dut.u_sweep.pair_valid,
                dut.u_sweep.pair_single, dut.u_sweep.pair_ok, dut.trap_valid, dut.trap_ready, fig_done, fig_drop);
     end
