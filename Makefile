@@ -109,13 +109,24 @@ early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff/early
 
 # ------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------
+PICTURE_STAGE ?= 3_place
+
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	mkdir -p build/pictures
+	PICTURE_DB=$< PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).boxes \
+	    $(OPENROAD) scripts/dump_cells.tcl > /dev/null
+	python3 scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).boxes build/pictures/$(PICTURE_STAGE).png
+
+# ------------------------------------------------------------------
 # Verification
 # ------------------------------------------------------------------
 include tb/bench.mk
 
 UNIT_BENCHES := regs lane clipper bank dist_merge
 
-.PHONY: model-check units signoff-function ci
+.PHONY: model-check units signoff-function ci picture
 
 model-check:
 	$(MAKE) -C tests/model run

@@ -2,9 +2,9 @@
 .. design_review.rst   review findings and their coverage
 .. ------------------------------------------------------------------
 
-=================================
+==================================
 Olite-FRAC fracturer design review
-=================================
+==================================
 
 1 Findings
 ==========
@@ -16,54 +16,169 @@ covers it. Offsets in the cases are (0, 0) for pass 0 and (2,048, 2,048) for
 pass 1, with M = 2,048 and T = 200 unless stated. Bench cases are named
 ``run:case``.
 
-.. table:: Plan review
+.. list-table:: Plan review
+   :header-rows: 1
+   :widths: 4 20 24 7 24 21
 
-   ==== ============================================ ======================================================= ======== ============================================================ ==================================
-   #    Finding                                      Failing case                                            Severity Fix                                                          Covered by
-   ==== ============================================ ======================================================= ======== ============================================================ ==================================
-   1    One marker cannot close both passes'         A rectangle at y 66,000 to 67,000 after the marker at   serious  Bands between the stripe lines of both passes, each marker   TBD
-        stripes                                      65,536 belongs to a pass 1 stripe that was closed       closing only the pass whose line ends the band
-   2    A marker is lost with a dropped figure       An empty band's marker has no valid vertex              serious  The marker is a beat of its own, never checked as a figure   TBD
-   3    Split pieces cross the other pass's          A 100-high sliver row cut at 2,050 crosses x = 2,048    serious  Sliver rows are cut at the other pass's lines first          TBD
-        subfield lines
-   4    Edges starting at one vertex tie on x        Triangle (0,0), (1000,1000), (0,1000), one winding      serious  List order by x, then slope rank                             TBD
-   5    A lane cannot average half a shot per cycle  Each vertex written to and read back from the buffer    serious  Edge records, and a flop slot for one-beat figures          TBD
-   6    A single-port bank misses the 6-cycle bound  An L-shaped figure's holds and sliver collide           serious  Reads first, write-back buffer, forwarding                   TBD
-   7    Gated flops never see the reset              Edge list valid bits keep power-up values               serious  The clock gate is forced open during reset                   TBD
-   8    Geometry changes under figures in flight     Pass 1 y offset written to 0 while a figure is in a     serious  Shadow copies taken at enable from idle, writes while        TBD
-                                                     lane                                                             enabled get ERROR
-   9    The area estimate cannot give 52%            11,370 scan flops alone take 4,144 um2                  serious  Core sized from the flop count, then from synthesis         TBD
-   10   The cell table selects three lanes           46,800 cells at three lanes is nearest 50,000           serious  The count that keeps the streams full is chosen              TBD
-   11   Seam SRAMs are taller than their rows        41.4 um of row against 42.0 um of macro                 serious  Rows sized from the macro with halos                         TBD
-   12   An AHB access around a core reset            The request reaches the core two cycles after the       minor    ERROR for any transfer that saw the core reset              TBD
-        completes on reset registers                 reset falls and completes with OKAY
-   13   A corner piece's dose overflows 16 bits      Sum of two 16-bit doses                                 minor    17-bit dose field, and no sum is ever formed                 TBD
-   14   A repeated vertex passes the angle check     dx = dy = 0 gives a zero-length edge                    minor    Repeated vertices are removed before the checks              TBD
-   15   A slanted side across a vertical line        The cut list had only boundary and size cuts            minor    Hard row cuts where a slanted side crosses a vertical line   TBD
-        leaves a five-sided piece
-   16   A piece is both a subfield sliver and near   It would be split and also held                          minor    A sliver is never held                                       TBD
-        a stripe line
-   17   Flushing 256 entries stalls every stripe     256 cycles per stripe with lanes idle                   minor    Valid bits in flops, a flush reads only full entries         TBD
-   ==== ============================================ ======================================================= ======== ============================================================ ==================================
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One marker cannot close both passes' stripes
+     - A rectangle at y 66,000 to 67,000 after the marker at 65,536 belongs to a pass 1 stripe that was closed
+     - serious
+     - Bands between the stripe lines of both passes, each marker closing only the pass whose line ends the band
+     - bench bands
+   * - 2
+     - A marker is lost with a dropped figure
+     - An empty band's marker has no valid vertex
+     - serious
+     - The marker is a beat of its own, never checked as a figure
+     - bench bands
+   * - 3
+     - Split pieces cross the other pass's subfield lines
+     - A 100-high sliver row cut at 2,050 crosses x = 2,048
+     - serious
+     - Sliver rows are cut at the other pass's lines first
+     - bench slivers, cores
+   * - 4
+     - Edges starting at one vertex tie on x
+     - Triangle (0,0), (1000,1000), (0,1000), one winding
+     - serious
+     - List order by x, then slope rank
+     - bench figures
+   * - 5
+     - A lane cannot average half a shot per cycle
+     - Each vertex written to and read back from the buffer
+     - serious
+     - Edge records, and a flop slot for one-beat figures
+     - bench workload, goal open (r02)
+   * - 6
+     - A single-port bank misses the 6-cycle bound
+     - An L-shaped figure's holds and sliver collide
+     - serious
+     - Reads first, write-back buffer, forwarding
+     - bench slivers, bank unit bench
+   * - 7
+     - Gated flops never see the reset
+     - Edge list valid bits keep power-up values
+     - serious
+     - The clock gate is forced open during reset
+     - bench both_reset; gatesim not run
+   * - 8
+     - Geometry changes under figures in flight
+     - Pass 1 y offset written to 0 while a figure is in a lane
+     - serious
+     - Shadow copies taken at enable from idle, writes while enabled get ERROR
+     - bench registers
+   * - 9
+     - The area estimate cannot give 52%
+     - 11,370 scan flops alone take 4,144 um2
+     - serious
+     - Core sized from the flop count, then from synthesis
+     - floorplan check, r01, r02
+   * - 10
+     - The cell table selects three lanes
+     - 46,800 cells at three lanes is nearest 50,000
+     - serious
+     - The count that keeps the streams full is chosen
+     - r01 record
+   * - 11
+     - Seam SRAMs are taller than their rows
+     - 41.4 um of row against 42.0 um of macro
+     - serious
+     - Rows sized from the macro with halos
+     - floorplan check, early run
+   * - 12
+     - An AHB access around a core reset completes on reset registers
+     - The request reaches the core two cycles after the reset falls and completes with OKAY
+     - minor
+     - ERROR for any transfer that saw the core reset
+     - bench core_reset
+   * - 13
+     - A corner piece's dose overflows 16 bits
+     - Sum of two 16-bit doses
+     - minor
+     - 17-bit dose field, and no sum is ever formed
+     - bench slivers
+   * - 14
+     - A repeated vertex passes the angle check
+     - dx = dy = 0 gives a zero-length edge
+     - minor
+     - Repeated vertices are removed before the checks
+     - bench figures
+   * - 15
+     - A slanted side across a vertical line leaves a five-sided piece
+     - The cut list had only boundary and size cuts
+     - minor
+     - Hard row cuts where a slanted side crosses a vertical line
+     - bench slivers, cores
+   * - 16
+     - A piece is both a subfield sliver and near a stripe line
+     - It would be split and also held
+     - minor
+     - A sliver is never held
+     - bench slivers
+   * - 17
+     - Flushing 256 entries stalls every stripe
+     - 256 cycles per stripe with lanes idle
+     - minor
+     - Valid bits in flops, a flush reads only full entries
+     - bench workload, goal open (r02)
+
 
 2 Second review
 ===============
 
 A second reading of the plan found the cases below.
 
-.. table:: Second review
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 20 24 7 24 21
 
-   ==== ============================================ ======================================================= ======== ============================================================ ==================================
-   #    Finding                                      Failing case                                            Severity Fix or state                                                 Covered by
-   ==== ============================================ ======================================================= ======== ============================================================ ==================================
-   18   A merge accepts a sliver whose union with    A held 1000 x 950 rectangle and a 50-high trapezoid     serious  A merge needs the same slants and an exact shared edge       TBD
-        the held shot is not one trapezoid           with 45 degree sides above it
-   19   The last stripe of a pass never closes       The last band ends at 2^24 on a pass 0 line only        serious  End-of-pattern flag on the marker closes both passes         TBD
-   20   The corner rule lets out slivers that have   An L shape whose 10 x 50 corner piece could be taken    minor    Open: the block flags the piece as a corner                  TBD
-        a legal solution                             into the abutting trapezoid
-   21   A stripe closes before split slivers from    A pass 1 bank delivers a split shot for pass 0 after    serious  Band barrier before every close                              TBD
-        the other pass arrive                        pass 0's tlast
-   22   Crossing edges are accepted                  The bowtie (0,0), (101,101), (0,101), (101,0)           serious  Order check over all spans before the first shot leaves      TBD
-   23   Reset assertion is asynchronous to the       hresetn falls just before an hclk edge during a write   serious  A retiming flop after each synchronizer                      TBD
-        logic behind it
-   ==== ============================================ ======================================================= ======== ============================================================ ==================================
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - 18
+     - A merge accepts a sliver whose union with the held shot is not one trapezoid
+     - A held 1000 x 950 rectangle and a 50-high trapezoid with 45 degree sides above it
+     - serious
+     - A merge needs the same slants and an exact shared edge
+     - bench slivers case (a)
+   * - 19
+     - The last stripe of a pass never closes
+     - The last band ends at 2^24 on a pass 0 line only
+     - serious
+     - End-of-pattern flag on the marker closes both passes
+     - bench bands case (b)
+   * - 20
+     - The corner rule lets out slivers that have a legal solution
+     - An L shape whose 10 x 50 corner piece could be taken into the abutting trapezoid
+     - minor
+     - Open: the block flags the piece as a corner
+     - bench slivers case (c), open
+   * - 21
+     - A stripe closes before split slivers from the other pass arrive
+     - A pass 1 bank delivers a split shot for pass 0 after pass 0's tlast
+     - serious
+     - Band barrier before every close
+     - bench slivers case (d), cores
+   * - 22
+     - Crossing edges are accepted
+     - The bowtie (0,0), (101,101), (0,101), (101,0)
+     - serious
+     - Order check over all spans before the first shot leaves
+     - bench figures case (e)
+   * - 23
+     - Reset assertion is asynchronous to the logic behind it
+     - hresetn falls just before an hclk edge during a write
+     - serious
+     - A retiming flop after each synchronizer
+     - reset_sync; crossings not run
+

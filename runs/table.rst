@@ -1,0 +1,23 @@
+.. ------------------------------------------------------------------
+.. table.rst   table of flow runs
+.. ------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+Each row is one run of the flow. Slack is at the slow corner (SS, 1.11 late
+derate, setup uncertainty 35 ps) as the sign-off constraints read it, hold at
+the fast corner, both on the placed database with estimated wires. Figures
+that rest on the SRAM views are estimates, because those views are typical
+only. DRC is marked n/r while the block is not routed. A record of each run
+that decided something is beside this table.
+
+.. table:: Runs
+
+   ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
+   Run    Source       Stage         Cells     WNS (ps)     TNS (ns)       Hold (ps)  Overflow   DRC   Cell area    Record
+   ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
+   r01    work tree    placement     350,461   -1,248       -19,090        -12.6      not run    n/r   52,516 um2   r01_first_synthesis.rst
+   r02    c702de1      placement     280,222   -579.0       -330.0         -12.7      not run    n/r   44,793 um2   r02_ci_trial.rst
+   ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
