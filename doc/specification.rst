@@ -327,8 +327,13 @@ The loader turns each pair of consecutive vertices into an edge record of 64
 bits (x at the lower end, lower and upper y relative to the band's lower line,
 slope) and writes it to the vertex buffer, which holds the edge tables of up
 to four queued figures of 32 edges. A one-beat figure keeps its edges in a flop
-slot instead, so a rectangle costs no SRAM cycle. The edge table is sorted by
-lower y, so the sweep reads each edge once per pass when it enters.
+slot instead, so a rectangle costs no SRAM cycle. The loader sorts the edges of
+a one-beat figure by lower y as it writes the slot. A larger figure's records
+are written in vertex order, and the sweep sorts them by lower y with the edge
+list's own insert in a first pass over the records, keeping the order as 32
+five-bit indices. The sweep takes the next figure's facts from its first read,
+so the slot or buffer region is free for the next figure while the current one
+is swept and clipped.
 
 The edge list inserts one edge per cycle. The insert compares the new edge's x
 and slope rank against all 32 entries, which gives a thermometer code of the
@@ -356,7 +361,8 @@ Reads take the SRAM port first, and writes wait in a two-entry write-back
 buffer. A request to an entry that is in the pipeline or in the buffer takes the
 newest value by forwarding and adds no stage, so back-to-back requests to one
 entry behave as if served one at a time. A bank accepts one request every two
-cycles when every request hits a different entry, and never fewer.
+cycles, whichever entries the requests hit, and holds each request in its read
+stage until it is decided.
 
 7.5 Band barrier and stripe close
 ---------------------------------
