@@ -63,6 +63,8 @@
       "+test=figures",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=cores",
       "+test=registers",
       "+test=core_reset",
       "+test=ahb_reset",

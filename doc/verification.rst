@@ -70,9 +70,10 @@ the model.
    Enable                                  ``fig_tready`` stays low while the block is disabled or has a
                                            configuration error (interface reference, section 4.3)
    Core reset outputs                      ``fig_tready`` and both ``shot*_tvalid`` low from the second ``clk``
-                                           edge after ``rst_n`` falls until the third edge after it rises
+                                           edge after ``rst_n`` falls until the third edge after it rises. An
+                                           edge in the same instant as the fall is not counted
    Register port reset                     ``ahb_hreadyout`` high and ``ahb_hresp`` low from the second ``hclk``
-                                           edge after ``hresetn`` falls
+                                           edge after ``hresetn`` falls, counted in the same way
    AHB response                            ERROR always takes two cycles, no wait state or ERROR outside a data
                                            phase, a transfer completes within 10 ``hclk`` cycles when no reset
                                            acted in the last 100 ns
@@ -126,6 +127,20 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
                                     change between figures in traffic
    ``+test=random +seed=2``         As above with M from 8 to 300 and small figures                         as above
+   ``+test=random +seed=3``         As above with M from 300 to 700, so that runs and cores are divided     as above
+   ``+test=cores``                  M = 500, T = 100. Each case four times in a row, one for each lane,     spec. 6.1, 6.2, 6.5,
+                                    and again moved by half a subfield onto the other grid: trapezoids, a   7.3, 7.5
+                                    parallelogram and triangles with 45-degree sides wider than M (wedges
+                                    with and without a core), a core narrower than T on a column line
+                                    across the other pass's row line and a vertical sliver across it,
+                                    equal rows and cores and parts with remainders, a rectilinear figure
+                                    of three beats, 14 active edges, a figure whose 32 edges are all
+                                    active in one span, edges crossing inside one span of a figure of two
+                                    spans. Then large figures of two beats whose last beat adds no edge,
+                                    and one with no area, for lane 0 with small figures for the others,
+                                    so that they meet a full lane queue. Last, holds and seam slivers at
+                                    both lines of six bands just before their markers, with both streams
+                                    in bursts
    ``+test=registers``              Reset values, read back, reserved bits, ERROR on undecoded, unaligned   8, interface 4
                                     and wrong-size transfers and on writes to ``STATUS``, cycles that start
                                     no transfer (not selected, IDLE, BUSY, ``hready`` low), back-to-back
@@ -135,8 +150,10 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
    ``+test=core_reset``             ``rst_n`` alone in traffic at 20 ns and longer, reads during reset,     7, 12, interface 5
                                     an access in the first ``hclk`` cycle after release, a 20 ns reset
                                     asserted at each core cycle of one register write, and accesses
-                                    started at each core cycle around the release. After each reset the
-                                    bench reloads geometry and doses and resets the model
+                                    started at each core cycle around the release. A reset 0 to 45 core
+                                    cycles, in steps of three, after lane 3 takes a run that it divides at
+                                    M = 500, followed by the same run. After each reset the bench reloads
+                                    geometry and doses and resets the model
    ``+test=ahb_reset``              ``hresetn`` alone in traffic, a transfer offered during reset, an       12, interface 5
                                     access in the first cycle after release, a 20 ns reset at each core
                                     cycle of one register write. Stripes and counters must be unaffected
@@ -192,3 +209,13 @@ synchronizer in time, so the bench accepts OKAY there and requires ERROR only
 for earlier resets. The interface reference does not say how the port answers
 an access in the first cycle after a reset, so the bench accepts ERROR there,
 and if the access ends with OKAY its data must be right.
+
+Some faults change only what the ports leave free. The order of shots within
+a stripe is free (interface reference, section 3.3), so the round-robin order
+of the output mergers is not checked. The number of times a lane sweeps a
+figure shows only in cycles, which the bench does not bound for single
+figures. The band barrier's wait for idle seam banks is not seen either. The
+flush waits for the bank's own pipeline and the stripe-end record for the
+merger's inputs, and a bank of the other pass passes its last shot on before
+the barrier's two idle samples end. The ``cores`` run sends seam traffic right
+before markers with both streams in bursts to keep that case exercised.

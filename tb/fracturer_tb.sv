@@ -1044,8 +1044,12 @@ package fracturer_tb_pkg;
     // Called by the top at every rising edge of clk, before the edge updates its outputs
     function void core_edge();
       clk_cycle++;
+
+      // An edge in the same instant as the fall of the reset may reach the
+      // block before the reset does, so only later edges are counted
       if (!pins.rst_n) begin
-        core_assert_edges++;
+        if ($realtime > core_fall_time)
+          core_assert_edges++;
         core_release_edges = 0;
       end
       else if (core_release_edges < 1000000)
@@ -1098,7 +1102,8 @@ package fracturer_tb_pkg;
       data_phase = monitor_data_phase;
 
       if (!pins.hresetn) begin
-        ahb_assert_edges++;
+        if ($realtime > ahb_fall_time)
+          ahb_assert_edges++;
         ahb_release_edges = 0;
       end
       else if (ahb_release_edges < 1000000)
@@ -1738,7 +1743,7 @@ package fracturer_tb_pkg;
       int        top    = min_of(upper, COORD_MAX);
       int        band_h = top - lower;
       int        s      = random_range(1, max_of(1, min_of(300, band_h / 3)));
-      case (random_range(0, 8))
+      case (random_range(0, 9))
         0: f = polygon("edge not at 45 degrees", dose_class, '{0, 0, 2 * s + 1, 0, s, s, 0, s});
         1: f = polygon("bowtie", dose_class, '{0, 0, s, s, 0, s, s, 0});
         2: f = polygon("crossing edges", dose_class, '{0, 0, 3 * s, 3 * s, s, 3 * s, s, 0});
@@ -1759,6 +1764,7 @@ package fracturer_tb_pkg;
           f = rectangle("empty last beat", dose_class, 0, 0, s, s);
           f.malformation = MAL_LAST_EMPTY;
         end
+        9: f = polygon("crossing edges over two spans", dose_class, '{0, 0, 2 * s, 2 * s, s, 3 * s, s, 0});
         default: begin
           f = rectangle("vertex outside its band", dose_class, 0, 0, s, s);
           f.drop = 1'b1;
@@ -2329,20 +2335,154 @@ package fracturer_tb_pkg;
     endtask
 
     // ----------------------------------------------------------------
+    // Divided rows and cores, wedges, cut slivers and full lane queues
+    // ----------------------------------------------------------------
+    function figure_rec copy_figure(figure_rec f);
+      figure_rec copy = new_figure(f.name, f.dose_class);
+      copy.xs           = f.xs;
+      copy.ys           = f.ys;
+      copy.drop         = f.drop;
+      copy.malformation = f.malformation;
+      return copy;
+    endfunction
+
+    // Four copies in a row, so that every lane fractures one
+    task send_each_lane(figure_rec f);
+      for (int lane = 0; lane < 4; lane++) begin
+        figure_rec copy = copy_figure(f);
+        copy.shift(32768 * lane, 0);
+        send(copy);
+      end
+    endtask
+
+    // Moved by half a subfield the figure lies the same way on the other grid
+    task send_both_grids(figure_rec f);
+      figure_rec moved = copy_figure(f);
+      moved.shift(2048, 2048);
+      send_each_lane(f);
+      send_each_lane(moved);
+    endtask
+
+    // Holds and seam slivers from every lane at both lines of each band,
+    // each band ended by its marker
+    task seam_bands(int lower, int bands, int dose_class);
+      for (int b = 0; b < bands; b++) begin
+        int upper = band_upper(lower);
+        for (int lane = 0; lane < 4; lane++) begin
+          int x = 150000 + 4096 * (8 * b + lane) + 100;
+          seam_rectangle("hold and sliver at the upper line", dose_class, x, upper, 400, 300, 50, 1'b1);
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          int x = 150000 + 4096 * (8 * b + lane) + 1000;
+          seam_rectangle("hold and sliver at the lower line", dose_class, x, lower, 400, 300, 50, 1'b0);
+        end
+        send(rectangle("sliver under the band line", dose_class, 150000 + 4096 * (8 * b + 4) + 100, upper - 40,
+                       150000 + 4096 * (8 * b + 4) + 700, upper));
+        send_marker(1'b0);
+        lower = upper;
+      end
+    endtask
+
+    task test_cores();
+      figure_rec f;
+      power_on(40.0);
+      idle_junk         = 1'b1;
+      points_per_figure = 200;
+      load_doses(0, 63);
+      set_traffic(20, READY_RANDOM, 70, READY_BURSTS, 50);
+
+      // ---------------------------- M 500, T 100
+      configure(500, 100, 0, 0, 2048, 2048);
+      send_marker(1'b0);
+
+      // Segments wider than M with 45 degree sides, one row and a divided run
+      send_both_grids(polygon("shrinking trapezoid wider than M", 20, '{4196, 8292, 5996, 8292, 5696, 8592, 4496, 8592}));
+      send_both_grids(polygon("growing trapezoid wider than M", 21, '{4496, 12388, 5696, 12388, 5996, 12688, 4196, 12688}));
+      send_both_grids(polygon("parallelogram wider than M", 22, '{4196, 16484, 5196, 16484, 5896, 17184, 4896, 17184}));
+      send_both_grids(polygon("wide trapezoid across lines", 23, '{10000, 20000, 26000, 20000, 23000, 23000, 13000, 23000}));
+      send_both_grids(polygon("V triangle wider than M, no core", 23, '{5146, 49256, 5446, 49556, 4846, 49556}));
+      send_both_grids(polygon("peak triangle wider than M, no core", 23, '{4846, 53352, 5446, 53352, 5146, 53652}));
+
+      // A core narrower than T on a column line holds the other pass's row line
+      send_both_grids(polygon("core sliver right of a column line", 24, '{4096, 10000, 4146, 10000, 4626, 10480, 4096, 10480}));
+      send_both_grids(polygon("core sliver left of a column line", 24, '{4046, 14096, 4096, 14096, 4096, 14576, 3566, 14576}));
+      send_both_grids(rectangle("vertical sliver across the other row line", 24, 4096, 18192, 4146, 18672));
+
+      // Runs and cores above M, in equal parts and with remainders
+      send_both_grids(rectangle("equal rows and cores", 25, 4196, 20580, 5696, 22080));
+      send_both_grids(rectangle("rows and cores with remainders", 26, 4196, 24676, 5697, 26177));
+
+      // Rectilinear figures of several beats
+      f = staircase("rectilinear figure of three beats", 27, 3, 300, 300, 1'b0);
+      place(f, 4196, 28772);
+      send_both_grids(f);
+
+      // Fourteen active edges, and all 32 edges of a figure active in one span
+      f = comb("seven teeth", 27, 7, 100, 300, 200, 300, 0);
+      place(f, 100000, 57444);
+      send_each_lane(f);
+      send_each_lane(polygon("32 active edges", 27, '{110692, 58044, 110732, 58004, 110732, 58044, 110772, 58004,
+                                                     110772, 58044, 110812, 58004, 110812, 58044, 110852, 58004,
+                                                     110852, 58044, 110892, 58004, 110892, 58044, 110932, 58004,
+                                                     110932, 58044, 110972, 58004, 110972, 58044, 111012, 58004,
+                                                     111012, 58044, 111052, 58004, 111052, 58044, 111092, 58004,
+                                                     111092, 58044, 111132, 58004, 111132, 58044, 111172, 58004,
+                                                     111172, 58044, 111212, 58004, 111212, 58044, 111242, 58014,
+                                                     111312, 58084, 111312, 58004, 111282, 58034, 110692, 57444}));
+
+      // Edges that cross inside one span of a figure of several spans
+      f = polygon("crossing in the first of two spans", 28, '{4196, 32868, 4796, 33468, 4496, 33768, 4496, 32868});
+      f.drop = 1'b1;
+      send_each_lane(f);
+      f = polygon("crossing in the second of two spans", 28, '{4196, 36964, 5096, 37864, 4496, 37864, 4496, 37114, 4496, 36964});
+      f.drop = 1'b1;
+      send_each_lane(f);
+
+      // Lane 0 gets large figures of two beats and the other lanes small
+      // ones, so that lane 0's queue stays full. The last beat of each large
+      // figure adds no edge, and the no-area figure has none at all.
+      align_lanes(2048);
+      wait_queue_below(1);
+      for (int round = 0; round < 12; round++) begin
+        int x = 200000 + 16384 * round;
+        if (round == 9)
+          send(polygon("no area, two beats", 30, '{x, 45160, x + 100, 45160, x + 200, 45160, x + 300, 45160,
+                                                 x + 400, 45160}));
+        else
+          send(polygon("large, last vertex on the lower edge", 30, '{x, 40000, x, 48000, x + 8000, 48000,
+                                                                   x + 8000, 40000, x + 4000, 40000}));
+        for (int lane = 1; lane < 4; lane++)
+          send(rectangle("small beside a full queue", 31, x + 10000 + 1000 * lane, 40000, x + 10050 + 1000 * lane, 40050));
+      end
+      wait_queue_below(1);
+
+      // Seam traffic right before each marker, both streams in bursts
+      set_traffic(0, READY_BURSTS, 50, READY_BURSTS, 50);
+      send_marker(1'b0);
+      seam_bands(65536, 6, 31);
+      send_marker(1'b1);
+      finish_pattern("cores and wedges at M = 500");
+    endtask
+
+    // ----------------------------------------------------------------
     // Random figures and geometry
     // ----------------------------------------------------------------
+    // Seeds 1, 4 and so on take M from 200 to 2,048, seeds 2, 5 small M and
+    // small figures, and seeds 3, 6 M from 300 to 700
     task test_random();
-      int patterns = 6;
+      int patterns      = 6;
+      bit small_figures = seed % 3 == 2;
       power_on(40.0);
       idle_junk         = 1'b1;
       points_per_figure = 40;
       load_doses(0, 63);
       for (int n = 0; n < patterns; n++) begin
-        if (seed % 2 == 0)
-          random_geometry(8, 300);
-        else
-          random_geometry(200, 2048);
-        if (n == 0 && seed % 2 != 0) begin
+        case (seed % 3)
+          2:       random_geometry(8, 300);
+          0:       random_geometry(300, 700);
+          default: random_geometry(200, 2048);
+        endcase
+        if (n == 0 && seed % 3 == 1) begin
           reg_max_shot  = 2048;
           reg_sliver    = 255;
         end
@@ -2353,7 +2493,7 @@ package fracturer_tb_pkg;
         note($sformatf("pattern %0d: M %0d, T %0d, offsets (%0d,%0d) and (%0d,%0d)", n, geo_max_shot, geo_sliver,
                        geo_offset_x[0], geo_offset_y[0], geo_offset_x[1], geo_offset_y[1]));
         fork
-          random_pattern(random_range(3, 8), seed % 2 == 0 ? 12 : 30);
+          random_pattern(random_range(3, 8), small_figures ? 12 : 30);
           begin
             repeat (random_range(500, 3000)) @(posedge pins.clk);
             change_dose_in_traffic(random_range(0, 1), random_range(0, 63), random_range(0, 65535));
@@ -2783,6 +2923,32 @@ package fracturer_tb_pkg;
       finish_pattern("after the release sweep");
     endtask
 
+    // A core reset while lane 3 divides a run, then the same run again. Each
+    // step takes a new height, so that no division before it is remembered.
+    task reset_during_division(int steps);
+      for (int i = 0; i < steps; i++) begin
+        int height = 1200 + 7 * i;
+        configure(500, 100, 0, 0, 2048, 2048);
+        set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
+        for (int lane = 0; lane < 4; lane++)
+          send(rectangle("run divided over a reset", 0, 8292 + 4096 * lane, 100, 8592 + 4096 * lane, 100 + height));
+        while (beat_queue.size() > 0 || drive_valid)
+          @(posedge pins.clk);
+        repeat (3 * i) @(posedge pins.clk);
+
+        // Half a cycle off the edge, so that no record taken at the edge
+        // meets the bench state that the reset clears
+        #(clk_period / 2.0);
+        core_reset_pulse(RESET_MIN_NS);
+        repeat (5) @(posedge pins.hclk);
+        restore_after_core_reset(500, 100);
+        for (int lane = 0; lane < 4; lane++)
+          send(rectangle("run divided after a reset", 1, 8292 + 4096 * lane, 100, 8592 + 4096 * lane, 100 + height));
+        send_marker(1'b1);
+        finish_pattern($sformatf("after a reset in a division, step %0d", i));
+      end
+    endtask
+
     task test_core_reset();
       power_on(40.0);
       idle_junk         = 1'b1;
@@ -2815,6 +2981,7 @@ package fracturer_tb_pkg;
 
       sweep_reset_over_write(0, 44, -5.0);
       sweep_access_over_release(24);
+      reset_during_division(16);
     endtask
 
     task test_ahb_reset();
@@ -3009,6 +3176,7 @@ package fracturer_tb_pkg;
         "slivers":    test_slivers();
         "figures":    test_figures();
         "random":     test_random();
+        "cores":      test_cores();
         "registers":  test_registers();
         "core_reset": test_core_reset();
         "ahb_reset":  test_ahb_reset();
