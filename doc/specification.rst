@@ -344,7 +344,9 @@ and it is registered on both sides.
 
 The sweep runs the order check of section 5.2 over all spans before the first
 trapezoid of a figure leaves. A figure of one span is checked in the cycle that
-emits it. A figure of several spans is swept once to check and once to emit.
+emits it. A figure of several spans is swept once to check and once to emit,
+except a figure whose edges are all vertical, which is swept once because its
+order cannot change and a closed outline always gives an even count.
 
 7.4 Seam banks
 --------------
