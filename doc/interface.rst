@@ -281,11 +281,14 @@ is 1 when the block is not idle.
 4.4 Dose tables during traffic
 ------------------------------
 
-A figure takes the doses of its class from both tables in the cycle in which
-its first beat is accepted, and keeps them to its end. A dose-table write takes
-effect in the core domain in one cycle. A figure whose first beat is accepted
-in that cycle gets the old or the new dose, and the order is free. Earlier
-figures get the old dose and later ones the new.
+A figure takes the doses of its class from both tables in the cycle after the
+one in which its first beat is accepted, and keeps them to its end. A
+dose-table write takes effect in the core domain in one cycle, and the tables
+give the new value from the next cycle on. A figure whose first beat is
+accepted in the cycle of the write or later gets the new dose, and every
+earlier figure the old one. That cycle is set by the clock crossing, so a
+figure that must get the new dose is sent after the write has completed on the
+register port.
 
 4.5 Counters
 ------------

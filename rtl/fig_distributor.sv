@@ -43,7 +43,8 @@ module fig_distributor
   output logic                 idle
 );
 
-  localparam int TURN_W = $clog2(LANES);
+  localparam int TURN_W     = $clog2(LANES);
+  localparam int DOSE_SLOTS = 3;
 
   typedef struct packed {
     logic [255:0]      beat;
@@ -52,8 +53,6 @@ module fig_distributor
     logic              marker;
     logic              band_end;
     logic              end_of_pattern;
-    logic [DOSE_W-1:0] dose0;
-    logic [DOSE_W-1:0] dose1;
   } entry_t;
 
   typedef enum logic [1:0] {
@@ -65,23 +64,35 @@ module fig_distributor
 
   logic                 at_group_start;
   logic                 figure_marked;
-  logic [DOSE_W-1:0]    figure_dose0;
-  logic [DOSE_W-1:0]    figure_dose1;
+  logic                 figure_start;
   logic                 input_stop;
   logic                 input_stop_next;
   logic                 input_open;
   logic                 pattern_active;
 
-  logic                 head_valid;
+  logic                 input_valid;
   logic                 skid_valid;
   logic                 skid_valid_next;
-  entry_t               head;
+  logic                 head_valid;
+  entry_t               input_entry;
   entry_t               skid;
-  logic                 head_take;
-  logic                 head_load;
+  entry_t               head;
+  logic                 input_load;
+  logic                 input_move;
   logic                 skid_load;
-  logic                 head_clk;
+  logic                 head_take;
+  logic                 input_clk;
   logic                 skid_clk;
+  logic                 head_clk;
+
+  logic                 lookup_valid;
+  logic [5:0]           lookup_class;
+  logic [1:0]           dose_write_slot;
+  logic [1:0]           dose_read_slot;
+  logic [1:0]           dose_count;
+  logic [DOSE_W-1:0]    slot_dose0 [DOSE_SLOTS];
+  logic [DOSE_W-1:0]    slot_dose1 [DOSE_SLOTS];
+  logic                 figure_end;
 
   logic [TURN_W-1:0]    turn;
   logic                 deal;
@@ -112,29 +123,28 @@ module fig_distributor
   // ----------------------------------------------------------------
   // Only the marker, eop and dose class fields are read here
   /* verilator lint_off UNUSEDSIGNAL */
-  vertex_t [3:0]        in_slot;
+  vertex_t [3:0]        port_slot;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                 in_marker_bit;
+  logic                 port_marker_bit;
   logic                 accept;
-  entry_t               in_entry;
+  entry_t               port_entry;
 
-  assign in_slot       = fig_tdata;
-  assign in_marker_bit = in_slot[0].marker | in_slot[1].marker | in_slot[2].marker | in_slot[3].marker;
-  assign dose_class    = in_slot[0].dose_class;
+  assign port_slot       = fig_tdata;
+  assign port_marker_bit = port_slot[0].marker | port_slot[1].marker | port_slot[2].marker | port_slot[3].marker;
 
   assign fig_tready = running & input_open;
   assign accept     = fig_tvalid & fig_tready;
 
   always_comb begin
-    in_entry.beat           = fig_tdata;
-    in_entry.last           = fig_tlast;
-    in_entry.first          = at_group_start;
-    in_entry.marker         = at_group_start & fig_tlast & in_slot[0].marker;
-    in_entry.band_end       = fig_tlast & (in_marker_bit | figure_marked);
-    in_entry.end_of_pattern = in_entry.marker & in_slot[0].eop;
-    in_entry.dose0          = at_group_start ? dose0 : figure_dose0;
-    in_entry.dose1          = at_group_start ? dose1 : figure_dose1;
+    port_entry.beat           = fig_tdata;
+    port_entry.last           = fig_tlast;
+    port_entry.first          = at_group_start;
+    port_entry.marker         = at_group_start & fig_tlast & port_slot[0].marker;
+    port_entry.band_end       = fig_tlast & (port_marker_bit | figure_marked);
+    port_entry.end_of_pattern = port_entry.marker & port_slot[0].eop;
   end
+
+  assign figure_start = accept & at_group_start & !port_entry.marker;
 
   // figure_marked is only ever set inside a figure, after a beat without tlast
   always_ff @(posedge clk) begin
@@ -143,30 +153,22 @@ module fig_distributor
       figure_marked  <= 1'b0;
     end else if (accept) begin
       at_group_start <= fig_tlast;
-      figure_marked  <= !fig_tlast & (in_marker_bit | figure_marked);
-    end
-  end
-
-  // Doses of the open figure
-  always_ff @(posedge clk) begin
-    if (accept & at_group_start) begin
-      figure_dose0 <= dose0;
-      figure_dose1 <= dose1;
+      figure_marked  <= !fig_tlast & (port_marker_bit | figure_marked);
     end
   end
 
   always_comb begin
     input_stop_next = input_stop;
-    if (accept & in_entry.band_end) begin
+    if (accept & port_entry.band_end) begin
       input_stop_next = 1'b1;
     end else if (band_finish) begin
       input_stop_next = 1'b0;
     end
   end
 
-  // The input stays shut for a cycle after every band change and while not
-  // running. That covers the two stages of the band line computation,
-  // because the shadow geometry only changes while not running.
+  // The input opens in the cycle after a band change. Its first beat reaches
+  // the head two cycles later, which covers the two stages of the band line
+  // computation. The shadow geometry only changes while not running.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_stop     <= 1'b0;
@@ -174,7 +176,7 @@ module fig_distributor
       pattern_active <= 1'b0;
     end else begin
       input_stop <= input_stop_next;
-      input_open <= running & !band_finish & !input_stop_next & !skid_valid_next;
+      input_open <= running & !input_stop_next & !skid_valid_next;
 
       if (accept) begin
         pattern_active <= 1'b1;
@@ -185,41 +187,43 @@ module fig_distributor
   end
 
   // ----------------------------------------------------------------
-  // Head register and skid entry
+  // Input register and skid entry
   // ----------------------------------------------------------------
-  assign head_take = (head_valid & head.marker) | deal;
-  assign head_load = (!head_valid | head_take) & (skid_valid | accept);
-  assign skid_load = accept & head_valid & !head_take;
+  // fig_tready comes from a flop, so a beat accepted while the input
+  // register stays full waits in the skid entry and shuts the input.
+  assign input_move = input_valid & (!head_valid | head_take);
+  assign input_load = (!input_valid | input_move) & (skid_valid | accept);
+  assign skid_load  = accept & input_valid & !input_move;
 
   always_comb begin
     skid_valid_next = skid_valid;
     if (skid_load) begin
       skid_valid_next = 1'b1;
-    end else if (head_load) begin
+    end else if (input_load) begin
       skid_valid_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      input_valid <= 1'b0;
+      skid_valid  <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= 1'b1;
-      end else if (head_take) begin
-        head_valid <= 1'b0;
+      if (input_load) begin
+        input_valid <= 1'b1;
+      end else if (input_move) begin
+        input_valid <= 1'b0;
       end
       skid_valid <= skid_valid_next;
     end
   end
 
-  clock_gate u_head_gate (
+  clock_gate u_input_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (input_load),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .gated_clk (head_clk)
+    .gated_clk (input_clk)
   );
 
   clock_gate u_skid_gate (
@@ -230,12 +234,105 @@ module fig_distributor
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head <= skid_valid ? skid : in_entry;
+  always_ff @(posedge input_clk) begin
+    input_entry <= skid_valid ? skid : port_entry;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid <= in_entry;
+    skid <= port_entry;
+  end
+
+  // ----------------------------------------------------------------
+  // Dose lookup
+  // ----------------------------------------------------------------
+  // The tables are read one cycle after a figure's first beat is accepted,
+  // whatever the input and head registers do. Each lookup lands in its own
+  // slot, so the table multiplexers drive flops with no select in front.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= figure_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (figure_start) begin
+      lookup_class <= port_slot[0].dose_class;
+    end
+  end
+
+  assign dose_class = lookup_class;
+
+  // One slot for each figure the skid, input and head registers can hold
+  for (genvar slot = 0; slot < DOSE_SLOTS; slot++) begin : g_dose
+    logic              slot_write;
+    logic              slot_clk;
+    logic [DOSE_W-1:0] value0;
+    logic [DOSE_W-1:0] value1;
+
+    assign slot_write = lookup_valid & (dose_write_slot == 2'(slot));
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_write),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value0 <= dose0;
+      value1 <= dose1;
+    end
+
+    assign slot_dose0[slot] = value0;
+    assign slot_dose1[slot] = value1;
+  end
+
+  assign figure_end = deal & head.last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dose_write_slot <= 2'd0;
+      dose_read_slot  <= 2'd0;
+      dose_count      <= 2'd0;
+    end else begin
+      if (lookup_valid) begin
+        dose_write_slot <= (dose_write_slot == 2'(DOSE_SLOTS - 1)) ? 2'd0 : dose_write_slot + 2'd1;
+      end
+      if (figure_end) begin
+        dose_read_slot <= (dose_read_slot == 2'(DOSE_SLOTS - 1)) ? 2'd0 : dose_read_slot + 2'd1;
+      end
+      dose_count <= dose_count + 2'(lookup_valid) - 2'(figure_end);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Head register
+  // ----------------------------------------------------------------
+  assign head_take = (head_valid & head.marker) | deal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (input_move) begin
+      head_valid <= 1'b1;
+    end else if (head_take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (input_move),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= input_entry;
   end
 
   // ----------------------------------------------------------------
@@ -252,8 +349,8 @@ module fig_distributor
   assign lane_beat               = head.beat;
   assign lane_last               = head.last;
   assign lane_first              = head.first;
-  assign lane_context.dose0      = head.dose0;
-  assign lane_context.dose1      = head.dose1;
+  assign lane_context.dose0      = slot_dose0[dose_read_slot];
+  assign lane_context.dose1      = slot_dose1[dose_read_slot];
   assign lane_context.band_lower = band_lower;
   assign lane_context.band_upper = band_upper;
 
@@ -360,7 +457,7 @@ module fig_distributor
 
         BAND_FLUSH: begin
           flush_pending <= flush_pending & ~flush_done;
-          if (flush_pending == 4'b0000) begin
+          if ((flush_pending & ~flush_done) == 4'b0000) begin
             close_request <= close_mask;
             close_pending <= close_mask;
             band_state    <= BAND_CLOSE;
@@ -388,13 +485,22 @@ module fig_distributor
   // Assertions
   // ----------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n)
-    (band_state != BAND_RUN) |-> !head_valid && !skid_valid && !accept);
+    (band_state != BAND_RUN) |-> !head_valid && !input_valid && !skid_valid && !accept);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(lane_valid));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !pattern_active |-> !head_valid && !skid_valid && band_state == BAND_RUN);
+    !pattern_active |-> !head_valid && !input_valid && !skid_valid && band_state == BAND_RUN);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    accept |-> !skid_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lookup_valid && !figure_end |-> dose_count != 2'(DOSE_SLOTS));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid && !head.marker |-> dose_count != 2'd0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     (flush_done & ~flush_pending) == 4'b0000);

@@ -139,14 +139,15 @@ module dist_bench;
     return v;
   endfunction
 
-  // Slot x carries the figure number, beat and slot so that deals can be traced
+  // Slot x carries the figure number, beat and slot so that deals can be traced.
+  // Only slot 0 of the first beat carries the figure's class.
   task automatic push_figure(int beats, int dose_index, int marker_beat = -1, int marker_slot = 0,
                              bit eop_bit = 1'b0, bit table_write = 1'b0, int table_value = 0);
     send_t beat;
     for (int b = 0; b < beats; b++) begin
       beat = '0;
       for (int s = 0; s < 4; s++) begin
-        beat.data[64*s +: 64] = vertex(figure_count * 64 + b * 4 + s, 100 + s, dose_index, 1'b1,
+        beat.data[64*s +: 64] = vertex(figure_count * 64 + b * 4 + s, 100 + s, (dose_index + 8 * b + s) % 64, 1'b1,
                                        (b == marker_beat) && (s == marker_slot), (b == marker_beat) && eop_bit);
       end
       beat.last        = (b == beats - 1);
@@ -241,6 +242,7 @@ module dist_bench;
     logic              first;
     figure_context_t   context_value;
     logic [1:0]        lane;
+    int                figure;
   } deal_t;
 
   typedef struct packed {
@@ -254,8 +256,10 @@ module dist_bench;
   int      model_turn       = 0;
   bit      model_group      = 1'b1;
   bit      model_marked     = 1'b0;
-  logic [DOSE_W-1:0] model_dose0;
-  logic [DOSE_W-1:0] model_dose1;
+  int      model_figure     = 0;
+  bit      lookup_due       = 1'b0;
+  logic [5:0] lookup_class;
+  logic [2*DOSE_W-1:0] figure_dose [int];
   bit      pattern_open     = 1'b0;
   bit      barrier_open     = 1'b0;
   bit      barrier_eop      = 1'b0;
@@ -319,7 +323,15 @@ module dist_bench;
     end
   endfunction
 
-  function automatic void model_accept(logic [255:0] data, bit last, logic [DOSE_W-1:0] d0, logic [DOSE_W-1:0] d1);
+  // The tables are read one cycle after the first beat is accepted
+  function automatic void model_lookup();
+    if (lookup_due) begin
+      figure_dose[model_figure] = {table0[lookup_class], table1[lookup_class]};
+      lookup_due                = 1'b0;
+    end
+  endfunction
+
+  function automatic void model_accept(logic [255:0] data, bit last);
     vertex_t slot [4];
     bit      marker_bits;
     deal_t   expected;
@@ -333,17 +345,19 @@ module dist_bench;
       model_band_end(slot[0].eop);
     end else begin
       if (model_group) begin
-        model_dose0 = d0;
-        model_dose1 = d1;
+        model_figure++;
+        lookup_due   = 1'b1;
+        lookup_class = slot[0].dose_class;
       end
       expected.beat                     = data;
       expected.last                     = last;
       expected.first                    = model_group;
-      expected.context_value.dose0      = model_dose0;
-      expected.context_value.dose1      = model_dose1;
+      expected.context_value.dose0      = '0;
+      expected.context_value.dose1      = '0;
       expected.context_value.band_lower = 25'(model_lower);
       expected.context_value.band_upper = 25'(next_upper(model_lower));
       expected.lane                     = 2'(model_turn);
+      expected.figure                   = model_figure;
       expected_deals.push_back(expected);
       if (last) begin
         model_turn = (model_turn + 1) % LANES;
@@ -373,12 +387,13 @@ module dist_bench;
     if (rst_n) begin
       // Figure stream
       check(!(fig_tready && !running), "fig_tready high while not running");
+      model_lookup();
       accepted_now = fig_tvalid && fig_tready;
       if (accepted_now) begin
         check(!barrier_open, "beat accepted inside a band barrier");
         check(cycle > close_done_cycle, "beat accepted in the cycle of close_done");
         accept_cycles.push_back(cycle);
-        model_accept(fig_tdata, fig_tlast, dose0, dose1);
+        model_accept(fig_tdata, fig_tlast);
       end
 
       // Deals
@@ -397,6 +412,12 @@ module dist_bench;
             check(expected_deals[0].beat == lane_beat, "dealt beat differs");
             check(expected_deals[0].last == lane_last, "lane_last differs");
             check(expected_deals[0].first == lane_first, "lane_first differs");
+            if (figure_dose.exists(expected_deals[0].figure)) begin
+              {expected_deals[0].context_value.dose0, expected_deals[0].context_value.dose1} =
+                figure_dose[expected_deals[0].figure];
+            end else begin
+              check(1'b0, "beat dealt before its figure's lookup");
+            end
             check(expected_deals[0].context_value == lane_context,
                   $sformatf("context differs: got %h expected %h", lane_context, expected_deals[0].context_value));
             void'(expected_deals.pop_front());
@@ -570,7 +591,7 @@ module dist_bench;
     check(lane_of_deal[17] == 2 && lane_of_deal[18] == 3 && lane_of_deal[19] == 0 && lane_of_deal[20] == 1,
           "dealing order after a stall");
 
-    // Dose lookup in the accept cycle, kept through later beats and stalls
+    // Dose lookup in the cycle after the accept, kept through later beats and stalls
     $display("step dose timing");
     push_figure(3, 40, -1, 0, 1'b0, 1'b1, 7000);
     push_figure(1, 40, -1, 0, 1'b0, 1'b1, 8000);
