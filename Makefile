@@ -15,12 +15,13 @@ THREADS     := 4
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS       := yosys -q
 SIGNOFF     := signoff
+PYTHON_EXE  ?= python3
 
 RTL_FILES   := $(shell jq -r '.files[]' design.json)
 SDC_FILES   := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LOAD        := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan scan place reports early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan place stitch cts grt route final gds reports check-derates check-derates-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -41,6 +42,21 @@ $(STAMPS)/scan: $(BUILD)/2_floorplan.odb FORCE
 
 $(STAMPS)/place: $(BUILD)/2_scan.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/place.tcl $(SDC_FILES)
+
+$(STAMPS)/stitch: $(BUILD)/3_place.odb FORCE
+	@flow/stamp.sh $@ $< flow/config.tcl flow/scan_stitch.tcl
+
+$(STAMPS)/cts: $(BUILD)/3_scan.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) flow/cts.tcl $(SDC_FILES)
+
+$(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) flow/global_route.tcl $(SDC_FILES)
+
+$(STAMPS)/drt: $(BUILD)/5_1_grt.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) flow/detail_route.tcl
+
+$(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl flow/timing_model.tcl $(SDC_FILES)
 
 $(STAMPS)/reports: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/report.tcl $(SDC_FILES)
@@ -67,6 +83,51 @@ $(BUILD)/2_scan.odb: $(STAMPS)/scan
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log | sed -n -E '/GPL-1014|RSZ-00(34|38|39)|DPL-0022|ERROR/p'
+
+stitch: $(BUILD)/3_scan.odb
+cts:    $(BUILD)/4_cts.odb
+grt:    $(BUILD)/5_1_grt.odb
+route:  $(BUILD)/5_2_route.odb
+final:  $(BUILD)/6_final.odb
+gds:    $(BUILD)/6_final.gds
+
+$(BUILD)/3_scan.odb: $(STAMPS)/stitch
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_scan.log | sed -n -E '/^(chain|core chains)|ERROR/p'
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log | sed -n -E '/^cts:|CTS-0(0[0-9][0-9])|RSZ-00(34|38|39|40|41|59|60)|tns|wns|ERROR/p'
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log | sed -n -E '/GRT-0(096|101|103|111|115|116)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|worst|ERROR/p'
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/drt
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log | sed -n -E '/DRT-0199|Number of violations|ERROR/p'
+
+# The hand-off views: netlist, parasitics, abstract and a Liberty view
+# for each corner, written one corner a session.
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log | sed -n -E '/ERROR/p'
+	for corner in slow fast; do \
+	    CORNER=$$corner $(OPENROAD) flow/timing_model.tcl > $(LOGS)/6_final_$$corner.log 2>&1 || exit 1; \
+	done
+
+# The stream takes the kit's cell layouts and the platform's layer
+# table, whose LEF paths are made relative to the DEF's folder.
+KLAYOUT_TECH := $(BUILD)/klayout.lyt
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(KLAYOUT_TECH) \
+	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	        $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	    --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file="" -rd out_file=$@.part -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
+	mv $@.part $@
 
 # ------------------------------------------------------------------
 # Timing reports
@@ -104,6 +165,16 @@ check-floorplan: $(BUILD)/3_place.odb
 # Every bad case must make the floorplan check fail.
 check-floorplan-bad: $(BUILD)/3_place.odb
 	tclsh tests/cases/floorplan_bad/run.tcl
+
+# Derates as the timer reads them, in both modes
+check-derates: $(BUILD)/3_place.odb
+	for mode in func shift; do \
+	    DERATE_DB=$< MODE=$$mode WRITTEN_SDC=$(REPORTS)/derates_$$mode.sdc \
+	        $(OPENROAD) scripts/check_derates.tcl 2>&1 | sed -n '/^check_derates/,$$p' || exit 1; \
+	done
+
+check-derates-bad: $(BUILD)/3_place.odb
+	tests/cases/derates_bad/run.sh $<
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff/early
@@ -144,7 +215,7 @@ signoff-function:
 # Continuous integration
 # ------------------------------------------------------------------
 ci-flow: place
-	$(MAKE) check-sdc check-layout check-floorplan early
+	$(MAKE) check-sdc check-layout check-floorplan check-derates early
 
 CI_STEPS := model-check units bench signoff-function ci-flow
 

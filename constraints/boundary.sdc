@@ -5,7 +5,11 @@
 # ------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's own Liberty view is written without the driver, which
+# the model would otherwise count into every arc.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {shot0_* shot1_*} -filter "direction == output"]
 
