@@ -21,7 +21,7 @@ RTL_FILES   := $(shell jq -r '.files[]' design.json)
 SDC_FILES   := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LOAD        := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch cts grt route final gds reports check-derates check-derates-bad early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan place stitch cts grt route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -178,6 +178,47 @@ check-derates-bad: $(BUILD)/3_place.odb
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff/early
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# The project's own checks on the final layout measure what the sign-off
+# command does not: clock slew at every tree pin and core skew at each
+# mode and corner, the trunk's share of M5 and M6, the free M7 tracks,
+# the SLVT share, the derates, the scan chains and the four-state reset.
+FINAL_DB   := $(BUILD)/6_final.odb
+FINAL_SPEF := $(BUILD)/6_final.spef
+
+check-clock: $(FINAL_DB)
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	    CLOCK_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) MODE=$${run%:*} CORNER=$${run#*:} \
+	        $(OPENROAD) scripts/check_clock.tcl > $(LOGS)/check_clock_$${run/:/_}.log 2>&1; \
+	    status=$$?; \
+	    sed -n '/^check_clock/,$$p' $(LOGS)/check_clock_$${run/:/_}.log; \
+	    test $$status -eq 0 || failed=1; \
+	done; \
+	test -z "$$failed"
+
+check-routing: $(FINAL_DB)
+	ROUTED_DB=$(FINAL_DB) ROUTED_DEF=$(BUILD)/6_final.def $(OPENROAD) scripts/check_routing.tcl \
+	    > $(LOGS)/check_routing.log 2>&1; status=$$?; \
+	    sed -n '/^check_routing/,$$p' $(LOGS)/check_routing.log; exit $$status
+
+check-vt-final: $(FINAL_DB)
+	DESIGN_FILE=$< $(OPENROAD) flow/check_vt.tcl 2>&1 | tail -1
+
+OWN_CHECKS := check-clock check-routing check-vt-final check-derates check-floorplan fourstate scan-shift
+
+# Every own check runs, then the sign-off command on the whole design.
+signoff: $(BUILD)/6_final.gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed"
 
 # ------------------------------------------------------------------
 # Layout picture

@@ -92,8 +92,11 @@ set pin_layer_south     M5
 # M1 is left to pin access.
 set min_signal_layer    M2
 set max_signal_layer    M7
-set min_clock_layer     M4
-set max_clock_layer     M7
+# Clock nets route on M5 and M6, which holds the trunk there. The global
+# router takes one layer range for every clock net, so the leaf nets
+# run there too and drop to their pins through via stacks.
+set min_clock_layer     M5
+set max_clock_layer     M6
 set reserved_layer      M7
 set reserved_every      3
 
@@ -135,3 +138,37 @@ set place_density       0.62
 # first repair at the present 350,000 cells, so placement runs without it
 # until the RTL is back near its planned size.
 set place_timing_driven 0
+
+# ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+set trunk_layer            M5
+set trunk_cross_layer      M6
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer      BUFx24_ASAP7_75t_SL
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+set sram_clock_buffer      BUFx4_ASAP7_75t_SL
+
+# Branches that arrive early are moved by buffers of about 34 ps at the
+# slow corner with their wire, and within 10 ps of their siblings they
+# are left alone.
+set clock_balance_buffer   BUFx4f_ASAP7_75t_R
+set clock_balance_step     45.0
+set clock_balance_window   10.0
+set clock_balance_rounds   4
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+set setup_repair_margin    0
+set hold_repair_margin     10
+set max_repair_utilization 75
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+set route_adjustments   {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.1}
+set route_end_iteration 64
+set filler_cells        {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                         DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -55,14 +55,14 @@ set leaf_size   32
 set units       0
 set leaves      0
 dict for {unit pins} $enables {
-    set unit_net [odb::dbNet_create $block scan_enable_unit_$units]
+    set unit_net [odb::dbNet_create $block scan_enable_unit_${units}_net]
     set driver   [odb::dbInst_create $block $unit_buffer scan_enable_unit_$units]
     [$driver findITerm A] connect $scan_enable
     [$driver findITerm Y] connect $unit_net
     incr units
 
     for {set first 0} {$first < [llength $pins]} {incr first $leaf_size} {
-        set leaf_net [odb::dbNet_create $block scan_enable_leaf_$leaves]
+        set leaf_net [odb::dbNet_create $block scan_enable_leaf_${leaves}_net]
         set leaf     [odb::dbInst_create $block $leaf_buffer scan_enable_leaf_$leaves]
         [$leaf findITerm A] connect $unit_net
         [$leaf findITerm Y] connect $leaf_net

@@ -22,4 +22,5 @@ that decided something is beside this table.
    r02    c702de1      placement     280,222   -579.0       -330.0         -12.7      not run    n/r   44,793 um2   r02_ci_trial.rst
    r03    296fc52      floorplan     225,453   not placed   not placed     not placed not run    n/r   33,953 um2   r03_smaller_units.rst
    r04    6bf48cb      placement     225,028   -333.6       -502.3         -12.8      not run    n/r   38,998 um2   r04_ci_landing.rst
+   r05    9cdfcd0      placement     189,256   -184.2       -21.9          -12.6      not run    n/r   36,567 um2   r05_area_mapping.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================

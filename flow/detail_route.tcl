@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# detail_route.tcl   detailed routing and filler cells
+# ------------------------------------------------------------------
+source flow/config.tcl
+set start_db $build_dir/5_1_grt.odb
+source flow/load.tcl
+set_wire_models
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+# The router reads the global route's guides from the database.
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration \
+    -or_seed 1 -verbose 1
+
+# ------------------------------------------------------------------
+# Filler cells
+# ------------------------------------------------------------------
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+write_db $build_dir/5_2_route.odb
+write_def $build_dir/5_2_route.def

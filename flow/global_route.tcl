@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# global_route.tcl   global routing and repair on routed wires
+# ------------------------------------------------------------------
+source flow/config.tcl
+set start_db $build_dir/4_cts.odb
+source flow/load.tcl
+set_wire_models
+
+set free_test_inputs 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+# M2 loses part of its capacity to pin access, and the upper layers a
+# little to the supply straps.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# ------------------------------------------------------------------
+# Repair on routed wires
+# ------------------------------------------------------------------
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization
+repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+write_db $build_dir/5_1_grt.odb

@@ -1,0 +1,167 @@
+# ------------------------------------------------------------------
+# check_routing.tcl   clock trunk layers and free M7 tracks
+# ------------------------------------------------------------------
+source flow/config.tcl
+set database $::env(ROUTED_DB)
+set def_file $::env(ROUTED_DEF)
+
+set trunk_share_limit 95.0
+
+read_db $database
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set failures {}
+
+# ------------------------------------------------------------------
+# Trunk nets
+# ------------------------------------------------------------------
+# The trunk runs from each clock port down to the last buffers before
+# the registers: every tree net that drives a buffer, inverter or
+# clock gate.
+proc trunk_nets {port_name} {
+    set bterm [$::block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+        return {}
+    }
+    set nets  [list [$bterm getNet]]
+    set trunk {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        if {[llength $next]} {
+            lappend trunk $net
+            lappend nets {*}$next
+        }
+    }
+    return $trunk
+}
+
+# ------------------------------------------------------------------
+# Trunk share on M5 and M6
+# ------------------------------------------------------------------
+foreach port {clk hclk} {
+    set lengths [dict create]
+    set nets [trunk_nets $port]
+    foreach net $nets {
+        utl::teeStringBegin
+        report_wire_length -net [$net getName] -detailed_route -verbose
+        set text [utl::teeStringEnd]
+        foreach line [split $text \n] {
+            if {[regexp {Layer\s+(\S+)\s*:\s*([0-9.]+)um} $line -> layer length]} {
+                if {![dict exists $lengths $layer]} {
+                    dict set lengths $layer 0.0
+                }
+                dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+            } elseif {[string match {*GRT-0240*} $line] || [string trim $line] eq ""} {
+                continue
+            } else {
+                lappend failures "$port: unparsed wire length line '$line'"
+            }
+        }
+    }
+    set total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
+    set upper 0.0
+    foreach layer [list $trunk_layer $trunk_cross_layer] {
+        if {[dict exists $lengths $layer]} {
+            set upper [expr {$upper + [dict get $lengths $layer]}]
+        }
+    }
+    if {$total <= 0} {
+        lappend failures "$port: trunk has no routed wire ([llength $nets] nets)"
+        continue
+    }
+    set share [expr {100.0 * $upper / $total}]
+    set by_layer [join [lmap layer [lsort [dict keys $lengths]] {format "%s %.1f" $layer [dict get $lengths $layer]}] ", "]
+    puts [format "check_routing: %-4s trunk %3d nets  %8.1f um  on %s/%s %.1f%% (limit %.0f%%)  %s" \
+        $port [llength $nets] $total $trunk_layer $trunk_cross_layer $share $trunk_share_limit $by_layer]
+    if {$share < $trunk_share_limit} {
+        lappend failures [format "%s: trunk share on %s and %s is %.1f%%" $port $trunk_layer $trunk_cross_layer $share]
+    }
+}
+
+# ------------------------------------------------------------------
+# Reserved M7 tracks
+# ------------------------------------------------------------------
+# Every routed M7 segment of the DEF is held away from each reserved
+# track by the layer's half width plus its spacing.
+set reserved [$tech findLayer $reserved_layer]
+set tracks   [[$block findTrackGrid $reserved] getGridX]
+set keep     [expr {[$reserved getWidth] + [$reserved getSpacing]}]
+set reserved_x {}
+for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
+    lappend reserved_x [lindex $tracks $index]
+}
+
+set stream  [open $def_file]
+set in_nets 0
+set segments 0
+set hits     0
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(SPECIAL)?NETS\s} $line -> special]} {
+        set in_nets [expr {$special eq ""}]
+        continue
+    }
+    if {[regexp {^\s*END\s+NETS} $line]} {
+        set in_nets 0
+        continue
+    }
+    if {!$in_nets} {
+        continue
+    }
+    if {![regexp "(ROUTED|NEW)\\s+$reserved_layer\\s+(.*)" $line -> - rest]} {
+        continue
+    }
+    set points [regexp -all -inline {\(\s*([-0-9*]+)\s+([-0-9*]+)[^)]*\)} $rest]
+    set xs {}
+    foreach {whole x y} $points {
+        if {$x ne "*"} {
+            lappend xs $x
+        } elseif {[llength $xs]} {
+            lappend xs [lindex $xs end]
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    incr segments
+    set low  [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    foreach x $reserved_x {
+        if {$high + $keep > $x && $low - $keep < $x} {
+            incr hits
+            if {$hits <= 10} {
+                lappend failures "M7 wire on a reserved track at x [expr {$x / double($dbu)}] um: [string trim $line]"
+            }
+            break
+        }
+    }
+}
+close $stream
+puts [format "check_routing: %s  %d reserved tracks, %d routed segments, %d on reserved tracks" \
+    $reserved_layer [llength $reserved_x] $segments $hits]
+if {[llength $reserved_x] == 0} {
+    lappend failures "no reserved $reserved_layer tracks found"
+}
+
+if {[llength $failures]} {
+    puts "check_routing: FAILED"
+    foreach failure $failures {
+        puts "  $failure"
+    }
+    exit 1
+}
+puts "check_routing: passed"
