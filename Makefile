@@ -126,7 +126,7 @@ include tb/bench.mk
 
 UNIT_BENCHES := regs lane clipper bank dist_merge
 
-.PHONY: model-check units signoff-function ci picture
+.PHONY: model-check units signoff-function fourstate fourstate-bad ci picture
 
 model-check:
 	$(MAKE) -C tests/model run
@@ -139,6 +139,14 @@ units:
 # Lock, design, bench and mutants, in a folder of their own
 signoff-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Netlist from unknown flops through both resets in Icarus
+fourstate: $(BUILD)/1_synth.v
+	python3 scripts/check_fourstate.py $<
+
+# The check must fail on a netlist whose shot0_tvalid flop lost its reset
+fourstate-bad: $(BUILD)/1_synth.v
+	python3 tests/cases/fourstate_bad/run.py $<
 
 # ------------------------------------------------------------------
 # Continuous integration

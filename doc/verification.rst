@@ -219,3 +219,54 @@ flush waits for the bank's own pipeline and the stripe-end record for the
 merger's inputs, and a bank of the other pass passes its last shot on before
 the barrier's two idle samples end. The ``cores`` run sends seam traffic right
 before markers with both streams in bursts to keep that case exercised.
+
+6 Four-state reset check
+========================
+
+The bench above runs in Verilator, where every flop starts at 0 or 1, so an
+output that only a missing reset leaves undefined cannot show there.
+``make fourstate`` therefore simulates the synthesized netlist in Icarus
+Verilog, where every flop and every SRAM word starts at X. It reads the kit's
+cell models in ``$FLOW_HOME/platforms/asap7`` and the project's models of the
+SRAM macros, the reset flop and the clock gate. Icarus cannot let a source
+module override a library module, so the script reads the kit files through a
+copy in a temporary folder from which the two modelled cells are cut. The
+kit ships R models only, and the copy also names each cell for the L flavour,
+which has the same function.
+
+The bench ``fourstate_tb`` runs ``clk`` at 1.176 ns and ``hclk`` at 5.0 ns,
+holds ``rst_n`` and ``hresetn`` low for 20 ns, the minimum of both resets
+(interface reference, section 5), and then runs 64 core cycles. The figure
+stream and the register port are idle, ``scan_en`` and ``test_mode`` are 0,
+and both consumers hold ``tready`` low, so that a valid flop that lost its
+reset cannot be drained to a known value. From the third rising edge of each
+clock on, the outputs below are sampled at every falling edge of their clock.
+
+.. table:: Outputs of the four-state check
+
+   =================== ========= ============================
+   Output              Clock     Rule
+   =================== ========= ============================
+   ``fig_tready``      clk       Known and low
+   ``shot0_tvalid``    clk       Known and low
+   ``shot0_tlast``     clk       Known
+   ``shot1_tvalid``    clk       Known and low
+   ``shot1_tlast``     clk       Known
+   ``ahb_hreadyout``   hclk      Known and high
+   ``ahb_hresp``       hclk      Known and low
+   ``scan_out``        clk       Known in every bit
+   =================== ========= ============================
+
+The check ends with ``fourstate: PASS`` or ``fourstate: FAIL`` and a reason.
+A missing netlist or kit file, a compile error, a simulation without a verdict
+and a time-out (20 minutes for each step) all fail it. The logs are kept in
+``build/fourstate``.
+
+``make fourstate-bad`` makes a copy of the netlist in which the flop of
+``shot0_tvalid`` loses its reset, by tying high the gate input that the core
+reset feeds, and requires the check to fail on ``shot0_tvalid``.
+
+The netlist of commit ea9e69c fails the check on ``shot0_tlast`` and
+``shot1_tlast``, which stay X until the first record of their stream. Each is
+taken straight from the ``stripe_end`` bit of the merger's output register,
+which has no reset. The other six outputs pass.

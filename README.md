@@ -76,6 +76,7 @@ database. It ends with a line `ci: N passed, M failed`.
 | `make units`, `make model-check` | Unit benches and the model's bench |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-floorplan-bad` | Floorplan and scan targets, and the bad cases that must fail them |
+| `make fourstate`, `make fourstate-bad` | Four-state reset check of the synthesized netlist in Icarus, and the bad netlist that must fail it |
 | `make picture` | The layout picture of a stage |
 
 ## Repository
