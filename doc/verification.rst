@@ -26,6 +26,16 @@ random values, and both shot consumers drop ``tready`` at random or in bursts.
 The workload run is the exception, with no gaps and both consumers always
 ready.
 
+The figures, the geometry and the dose tables of a run draw from a random
+stream of their own, seeded from the run's name and ``+seed``. The traffic
+(gaps, idle data, ready timing, idle AHB cycles, reset times, dose writes in
+traffic) and the dose-sum points draw from a second stream with the same
+seed. A change in the block's latency therefore moves only the traffic's
+draws and leaves the patterns of a run as they were. The split gave the
+workload run a new draw of its figures, with 1,011 shots per 1,000 cycles
+against 937 at the same RTL, so workload figures from before and after it
+are not comparable.
+
 A run passes when its last line is ``BENCH PASS``. Any failed check prints an
 ``ERROR`` line with the figure, the shot records involved and their positions
 on the writer's grid, and the run then ends with ``BENCH FAIL``. A watchdog

@@ -61,6 +61,38 @@ package fracturer_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------
+  // Random numbers
+  // ----------------------------------------------------------------
+  // SplitMix64, one object for each stream
+  class random_stream;
+    longint unsigned state;
+
+    function new(longint unsigned start);
+      state = start;
+    endfunction
+
+    function int unsigned word();
+      longint unsigned z;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      z = z ^ (z >> 31);
+      return z[31:0];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(word() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
   // Records
   // ----------------------------------------------------------------
   typedef struct {
@@ -258,7 +290,8 @@ package fracturer_tb_pkg;
     longint       shots_seen;
     longint       records_seen[2];
     longint       beats_accepted;
-    longint       unsigned random_state;
+    random_stream traffic;
+    random_stream pattern;
 
     // Geometry in force and register contents
     int           geo_max_shot;
@@ -348,29 +381,6 @@ package fracturer_tb_pkg;
     bit           previous_hreadyout;
 
     // ----------------------------------------------------------------
-    // Random numbers
-    // ----------------------------------------------------------------
-    function int unsigned random_word();
-      longint unsigned z;
-      random_state = random_state + 64'h9E37_79B9_7F4A_7C15;
-      z = random_state;
-      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
-      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
-      z = z ^ (z >> 31);
-      return z[31:0];
-    endfunction
-
-    function int random_range(int low, int high);
-      if (high <= low)
-        return low;
-      return low + int'(random_word() % (high - low + 1));
-    endfunction
-
-    function bit chance(int percent);
-      return random_range(0, 99) < percent;
-    endfunction
-
-    // ----------------------------------------------------------------
     // Reporting
     // ----------------------------------------------------------------
     function void fail(string message);
@@ -454,7 +464,7 @@ package fracturer_tb_pkg;
     function logic [63:0] idle_slot(bit junk);
       logic [63:0] word = '0;
       if (junk) begin
-        word      = {random_word(), random_word()};
+        word      = {pattern.word(), pattern.word()};
         word[54]  = 1'b0;
         word[55]  = 1'b0;
       end
@@ -468,26 +478,26 @@ package fracturer_tb_pkg;
       int          index;
 
       for (int i = 0; i < n; i++) begin
-        int dose = (i == 0 || !f.junk) ? f.dose_class : random_range(0, 63);
+        int dose = (i == 0 || !f.junk) ? f.dose_class : pattern.range(0, 63);
         slots.push_back(vertex_word(f.xs[i], f.ys[i], dose));
       end
 
       // Faults on single vertices
       case (f.malformation)
         MAL_RESERVED: begin
-          index = random_range(0, n - 1);
+          index = pattern.range(0, n - 1);
           word = slots[index];
-          word[57 + random_range(0, 6)] = 1'b1;
+          word[57 + pattern.range(0, 6)] = 1'b1;
           slots[index] = word;
         end
         MAL_EOP: begin
-          index = random_range(0, n - 1);
+          index = pattern.range(0, n - 1);
           word = slots[index];
           word[56] = 1'b1;
           slots[index] = word;
         end
         MAL_MARKER_SLOT: begin
-          index = random_range(1, n - 1);
+          index = pattern.range(1, n - 1);
           word = slots[index];
           word[55] = 1'b1;
           slots[index] = word;
@@ -520,7 +530,7 @@ package fracturer_tb_pkg;
       logic [255:0] beat = '0;
       if (f.junk)
         for (int i = 0; i < 8; i++)
-          beat[32*i +: 32] = random_word();
+          beat[32*i +: 32] = pattern.word();
       beat[55] = 1'b1;
       beat[56] = f.eop;
       f.beats.delete();
@@ -876,11 +886,11 @@ package fracturer_tb_pkg;
       return px > left && px < right;
     endfunction
 
-    function int near_line(int low, int high, int phase);
+    function int near_line(random_stream draw, int low, int high, int phase);
       int first = low + floor_mod(phase - low, SUBFIELD);
       if (first > high)
-        return random_range(low, high);
-      return first + SUBFIELD * random_range(0, (high - first) / SUBFIELD) + random_range(-geo_sliver - 2, geo_sliver + 1);
+        return draw.range(low, high);
+      return first + SUBFIELD * draw.range(0, (high - first) / SUBFIELD) + draw.range(-geo_sliver - 2, geo_sliver + 1);
     endfunction
 
     // Sample points lie at (x + 1/4, y + 1/2), which is never on a shot or figure edge
@@ -890,21 +900,21 @@ package fracturer_tb_pkg;
       int x1     = f.max_x() + 2;
       int y0     = f.min_y() - 3;
       int y1     = f.max_y() + 2;
-      int pass   = random_range(0, 1);
+      int pass   = traffic.range(0, 1);
       int v;
-      gx = random_range(x0, x1);
-      gy = random_range(y0, y1);
-      case (random_range(0, 4))
-        1: gx = near_line(x0 - margin, x1 + margin, geo_offset_x[pass]);
-        2: gy = near_line(y0 - margin, y1 + margin, geo_offset_y[pass]);
+      gx = traffic.range(x0, x1);
+      gy = traffic.range(y0, y1);
+      case (traffic.range(0, 4))
+        1: gx = near_line(traffic, x0 - margin, x1 + margin, geo_offset_x[pass]);
+        2: gy = near_line(traffic, y0 - margin, y1 + margin, geo_offset_y[pass]);
         3: begin
-          gx = near_line(x0 - margin, x1 + margin, geo_offset_x[pass]);
-          gy = near_line(y0 - margin, y1 + margin, geo_offset_y[random_range(0, 1)]);
+          gx = near_line(traffic, x0 - margin, x1 + margin, geo_offset_x[pass]);
+          gy = near_line(traffic, y0 - margin, y1 + margin, geo_offset_y[traffic.range(0, 1)]);
         end
         4: begin
-          v  = random_range(0, f.xs.size() - 1);
-          gx = f.xs[v] + random_range(-3, 2);
-          gy = f.ys[v] + random_range(-3, 2);
+          v  = traffic.range(0, f.xs.size() - 1);
+          gx = f.xs[v] + traffic.range(-3, 2);
+          gy = f.ys[v] + traffic.range(-3, 2);
         end
         default: ;
       endcase
@@ -1007,11 +1017,11 @@ package fracturer_tb_pkg;
     function bit next_ready(int pass);
       case (ready_mode[pass])
         READY_RANDOM:
-          return chance(ready_percent[pass]);
+          return traffic.chance(ready_percent[pass]);
         READY_BURSTS: begin
           if (burst_left[pass] == 0) begin
             burst_state[pass] = !burst_state[pass];
-            burst_left[pass]  = burst_state[pass] ? random_range(1, 40) : random_range(1, 60);
+            burst_left[pass]  = burst_state[pass] ? traffic.range(1, 40) : traffic.range(1, 60);
           end
           burst_left[pass]--;
           return burst_state[pass];
@@ -1067,7 +1077,7 @@ package fracturer_tb_pkg;
         on_beat(drive_beat);
         drive_valid = 1'b0;
       end
-      if (!drive_valid && !stream_hold && pins.rst_n && beat_queue.size() > 0 && !chance(gap_percent)) begin
+      if (!drive_valid && !stream_hold && pins.rst_n && beat_queue.size() > 0 && !traffic.chance(gap_percent)) begin
         drive_beat  = beat_queue.pop_front();
         drive_valid = 1'b1;
       end
@@ -1077,9 +1087,9 @@ package fracturer_tb_pkg;
         out_fig_tlast = drive_beat.last;
       end
       else if (idle_junk) begin
-        out_fig_tdata = {random_word(), random_word(), random_word(), random_word(),
-                         random_word(), random_word(), random_word(), random_word()};
-        out_fig_tlast = chance(50);
+        out_fig_tdata = {traffic.word(), traffic.word(), traffic.word(), traffic.word(),
+                         traffic.word(), traffic.word(), traffic.word(), traffic.word()};
+        out_fig_tlast = traffic.chance(50);
       end
       else begin
         out_fig_tdata = '0;
@@ -1167,8 +1177,8 @@ package fracturer_tb_pkg;
     function void drive_idle();
       out_hsel   = 1'b0;
       out_htrans = 2'b00;
-      out_haddr  = 12'(random_word());
-      out_hwrite = 1'(random_word());
+      out_haddr  = 12'(traffic.word());
+      out_hwrite = 1'(traffic.word());
       out_hsize  = 3'b010;
     endfunction
 
@@ -1506,8 +1516,8 @@ package fracturer_tb_pkg;
 
     task load_doses(int first, int last);
       for (int k = first; k <= last; k++) begin
-        set_dose(0, k, random_range(1, 65535));
-        set_dose(1, k, random_range(1, 65535));
+        set_dose(0, k, pattern.range(1, 65535));
+        set_dose(1, k, pattern.range(1, 65535));
       end
     endtask
 
@@ -1562,7 +1572,7 @@ package fracturer_tb_pkg;
 
     task clear_counters();
       for (int i = 0; i < 5; i++) begin
-        reg_write(REG_FIG_COUNT + 12'(4 * i), random_word());
+        reg_write(REG_FIG_COUNT + 12'(4 * i), traffic.word());
         count_base[i] = model_count(i);
       end
     endtask
@@ -1619,11 +1629,11 @@ package fracturer_tb_pkg;
       int        b[4];
       int        corner[$];
       for (int i = 0; i < 4; i++) begin
-        kind[i] = (w >= 6 && h >= 6) ? random_range(0, 2) : 0;
-        a[i]    = random_range(1, w / 2 - 1);
-        b[i]    = random_range(1, h / 2 - 1);
+        kind[i] = (w >= 6 && h >= 6) ? pattern.range(0, 2) : 0;
+        a[i]    = pattern.range(1, w / 2 - 1);
+        b[i]    = pattern.range(1, h / 2 - 1);
         if (kind[i] == 2) begin
-          a[i] = random_range(1, min_of(w, h) / 2 - 1);
+          a[i] = pattern.range(1, min_of(w, h) / 2 - 1);
           b[i] = a[i];
         end
       end
@@ -1709,31 +1719,31 @@ package fracturer_tb_pkg;
     // ----------------------------------------------------------------
     function int random_size(int limit);
       int size;
-      case (random_range(0, 9))
-        0, 1, 2, 3: size = random_range(1, 2 * geo_sliver + 8);
-        4, 5, 6, 7: size = random_range(1, 2 * geo_max_shot);
-        default:    size = random_range(1, 3 * SUBFIELD);
+      case (pattern.range(0, 9))
+        0, 1, 2, 3: size = pattern.range(1, 2 * geo_sliver + 8);
+        4, 5, 6, 7: size = pattern.range(1, 2 * geo_max_shot);
+        default:    size = pattern.range(1, 3 * SUBFIELD);
       endcase
       return max_of(1, min_of(size, limit));
     endfunction
 
     function int random_x(int width);
       int x;
-      if (chance(50))
-        x = near_line(0, 200000, geo_offset_x[random_range(0, 1)]) - (chance(50) ? width : 0);
+      if (pattern.chance(50))
+        x = near_line(pattern, 0, 200000, geo_offset_x[pattern.range(0, 1)]) - (pattern.chance(50) ? width : 0);
       else
-        x = random_range(0, 200000);
+        x = pattern.range(0, 200000);
       return max_of(0, min_of(x, COORD_MAX - width));
     endfunction
 
     function int random_y(int lower, int upper, int height);
       int y;
-      case (random_range(0, 5))
+      case (pattern.range(0, 5))
         0:       y = lower;
         1:       y = upper - height;
-        2:       y = lower + random_range(1, geo_sliver + 4);
-        3:       y = upper - height - random_range(1, geo_sliver + 4);
-        default: y = random_range(lower, upper - height);
+        2:       y = lower + pattern.range(1, geo_sliver + 4);
+        3:       y = upper - height - pattern.range(1, geo_sliver + 4);
+        default: y = pattern.range(lower, upper - height);
       endcase
       return max_of(lower, min_of(y, min_of(upper, COORD_MAX) - height));
     endfunction
@@ -1742,8 +1752,8 @@ package fracturer_tb_pkg;
       figure_rec f;
       int        top    = min_of(upper, COORD_MAX);
       int        band_h = top - lower;
-      int        s      = random_range(1, max_of(1, min_of(300, band_h / 3)));
-      case (random_range(0, 9))
+      int        s      = pattern.range(1, max_of(1, min_of(300, band_h / 3)));
+      case (pattern.range(0, 9))
         0: f = polygon("edge not at 45 degrees", dose_class, '{0, 0, 2 * s + 1, 0, s, s, 0, s});
         1: f = polygon("bowtie", dose_class, '{0, 0, s, s, 0, s, s, 0});
         2: f = polygon("crossing edges", dose_class, '{0, 0, 3 * s, 3 * s, s, 3 * s, s, 0});
@@ -1769,9 +1779,9 @@ package fracturer_tb_pkg;
           f = rectangle("vertex outside its band", dose_class, 0, 0, s, s);
           f.drop = 1'b1;
           if (lower > 0)
-            place(f, random_x(s), lower - random_range(1, s));
+            place(f, random_x(s), lower - pattern.range(1, s));
           else
-            place(f, random_x(s), top - s + random_range(1, s));
+            place(f, random_x(s), top - s + pattern.range(1, s));
           return f;
         end
       endcase
@@ -1787,8 +1797,8 @@ package fracturer_tb_pkg;
       figure_rec f;
       int        top      = min_of(upper, COORD_MAX);
       int        band_h   = top - lower;
-      int        dose     = random_range(0, 63);
-      int        kind     = random_range(0, 99);
+      int        dose     = pattern.range(0, 63);
+      int        kind     = pattern.range(0, 99);
       int        w        = random_size(40000);
       int        h        = random_size(band_h);
       int        d;
@@ -1801,12 +1811,12 @@ package fracturer_tb_pkg;
       if (kind < 30)
         f = rectangle("random rectangle", dose, 0, 0, w, h);
       else if (kind < 45) begin
-        int sl = random_range(-1, 1);
-        int sr = random_range(-1, 1);
+        int sl = pattern.range(-1, 1);
+        int sr = pattern.range(-1, 1);
         h = min_of(h, 3000);
         if (w + (sr - sl) * h < 0)
           w = (sl - sr) * h;
-        if (w + (sr - sl) * h == 0 && chance(50))
+        if (w + (sr - sl) * h == 0 && pattern.chance(50))
           w++;
         f = trapezoid("random 45 degree figure", dose, w, h, sl, sr, 0);
       end
@@ -1814,16 +1824,16 @@ package fracturer_tb_pkg;
         f = cornered("random rectilinear figure", dose, max_of(w, 2), max_of(h, 2));
       else if (kind < 72) begin
         // Held piece and a seam sliver that may merge into it
-        int sl = chance(60) ? 0 : random_range(-1, 1);
-        int sr = chance(60) ? 0 : random_range(-1, 1);
-        d = random_range(1, geo_sliver + 3);
-        h = min_of(band_h, d + (chance(50) ? geo_max_shot - d + random_range(-2, 1) : random_range(1, geo_max_shot)));
+        int sl = pattern.chance(60) ? 0 : pattern.range(-1, 1);
+        int sr = pattern.chance(60) ? 0 : pattern.range(-1, 1);
+        d = pattern.range(1, geo_sliver + 3);
+        h = min_of(band_h, d + (pattern.chance(50) ? geo_max_shot - d + pattern.range(-2, 1) : pattern.range(1, geo_max_shot)));
         h = max_of(h, 2);
         d = min_of(d, h - 1);
         w = max_of(w, 2 * h + 1);
         w = min_of(w, 3 * geo_max_shot);
         f = trapezoid("random seam figure", dose, w, h, sl, sr, h - d);
-        if (chance(50)) begin
+        if (pattern.chance(50)) begin
           flip_vertical(f);
           at_lower = 1'b1;
         end
@@ -1831,20 +1841,20 @@ package fracturer_tb_pkg;
           at_upper = 1'b1;
       end
       else if (kind < 80) begin
-        int teeth   = random_range(1, 4);
-        int tooth_w = random_range(1, 2 * geo_sliver + 4);
-        int pitch   = chance(50) ? 1024 : tooth_w + random_range(1, 300);
-        int base_h  = random_range(1, 400);
-        int tooth_h = random_range(2, geo_sliver + 200);
+        int teeth   = pattern.range(1, 4);
+        int tooth_w = pattern.range(1, 2 * geo_sliver + 4);
+        int pitch   = pattern.chance(50) ? 1024 : tooth_w + pattern.range(1, 300);
+        int base_h  = pattern.range(1, 400);
+        int tooth_h = pattern.range(2, geo_sliver + 200);
         if (tooth_w >= pitch)
           tooth_w = pitch - 1;
         if (base_h + tooth_h > band_h) begin
           base_h  = max_of(1, band_h / 2);
           tooth_h = max_of(1, band_h - base_h);
         end
-        d = tooth_h > 1 ? random_range(1, min_of(tooth_h - 1, geo_sliver + 2)) : 0;
+        d = tooth_h > 1 ? pattern.range(1, min_of(tooth_h - 1, geo_sliver + 2)) : 0;
         f = comb("random comb", dose, teeth, tooth_w, pitch, base_h, tooth_h, d);
-        if (chance(50)) begin
+        if (pattern.chance(50)) begin
           flip_vertical(f);
           at_lower = 1'b1;
         end
@@ -1852,22 +1862,22 @@ package fracturer_tb_pkg;
           at_upper = 1'b1;
       end
       else if (kind < 85) begin
-        int steps = random_range(1, 14);
+        int steps = pattern.range(1, 14);
         int step  = max_of(1, min_of(random_size(2000), band_h / (steps + 1)));
-        f = staircase("random staircase", dose, steps, random_range(1, 600), step, chance(50));
+        f = staircase("random staircase", dose, steps, pattern.range(1, 600), step, pattern.chance(50));
       end
       else
-        f = rectangle("small rectangle", dose, 0, 0, random_range(1, geo_sliver + 10), min_of(band_h, random_range(1, geo_sliver + 10)));
+        f = rectangle("small rectangle", dose, 0, 0, pattern.range(1, geo_sliver + 10), min_of(band_h, pattern.range(1, geo_sliver + 10)));
 
-      if (chance(50))
+      if (pattern.chance(50))
         f.reverse();
-      f.rotate(random_range(0, f.xs.size() - 1));
-      if (chance(5)) begin
-        int v = random_range(0, f.xs.size() - 1);
+      f.rotate(pattern.range(0, f.xs.size() - 1));
+      if (pattern.chance(5)) begin
+        int v = pattern.range(0, f.xs.size() - 1);
         f.xs.insert(v, f.xs[v]);
         f.ys.insert(v, f.ys[v]);
       end
-      if (f.xs.size() < 32 && chance(5))
+      if (f.xs.size() < 32 && pattern.chance(5))
         f.add(f.xs[0], f.ys[0]);
 
       // Place inside the band, often against one of its lines
@@ -1917,14 +1927,14 @@ package fracturer_tb_pkg;
       int lower = 0;
       for (int b = 0; b < band_count; b++) begin
         int upper = band_upper(lower);
-        int count = chance(15) ? 0 : random_range(1, max_figures);
+        int count = pattern.chance(15) ? 0 : pattern.range(1, max_figures);
         bit last  = b == band_count - 1 || upper >= FIELD_TOP;
         for (int i = 0; i < count; i++) begin
           send(random_figure(lower, upper));
           wait_queue_below(64);
         end
-        if (!last && count > 0 && chance(4)) begin
-          figure_rec f = rectangle("figure with a marker bit", random_range(0, 63), 1000, lower, 1300, lower + 1);
+        if (!last && count > 0 && pattern.chance(4)) begin
+          figure_rec f = rectangle("figure with a marker bit", pattern.range(0, 63), 1000, lower, 1300, lower + 1);
           f.malformation = MAL_MARKER_SLOT;
           f.drop         = 1'b1;
           f.ends_band    = 1'b1;
@@ -1939,12 +1949,12 @@ package fracturer_tb_pkg;
     endtask
 
     function void random_geometry(int max_low, int max_high);
-      int m   = random_range(max_low, max_high);
-      int t   = random_range(0, min_of(255, m / 2));
-      int ox0 = random_range(0, 65535);
-      int oy0 = chance(30) ? 0 : random_range(0, 65535);
-      int ox1 = (ox0 + 2048 + 4096 * random_range(0, 15)) & 16'hFFFF;
-      int oy1 = (oy0 + 2048 + 4096 * random_range(0, 15)) & 16'hFFFF;
+      int m   = pattern.range(max_low, max_high);
+      int t   = pattern.range(0, min_of(255, m / 2));
+      int ox0 = pattern.range(0, 65535);
+      int oy0 = pattern.chance(30) ? 0 : pattern.range(0, 65535);
+      int ox1 = (ox0 + 2048 + 4096 * pattern.range(0, 15)) & 16'hFFFF;
+      int oy1 = (oy0 + 2048 + 4096 * pattern.range(0, 15)) & 16'hFFFF;
       reg_max_shot  = m;
       reg_sliver    = t;
       reg_offset[0] = {16'(oy0), 16'(ox0)};
@@ -1956,21 +1966,21 @@ package fracturer_tb_pkg;
     // ----------------------------------------------------------------
     function figure_rec workload_figure(int lower, int upper);
       figure_rec f;
-      int        dose = random_range(0, 63);
-      int        kind = random_range(0, 99);
-      int        w    = random_range(64, 1024);
-      int        h    = random_range(64, 1024);
+      int        dose = pattern.range(0, 63);
+      int        kind = pattern.range(0, 99);
+      int        w    = pattern.range(64, 1024);
+      int        h    = pattern.range(64, 1024);
       if (kind < 90)
         f = rectangle("workload rectangle", dose, 0, 0, w, h);
       else if (kind < 96) begin
-        int sl = random_range(-1, 1);
-        int sr = random_range(-1, 1);
+        int sl = pattern.range(-1, 1);
+        int sr = pattern.range(-1, 1);
         if (sl == 0 && sr == 0)
           sr = 1;
         h = min_of(h, w);
         if (sl == 1 && sr == -1)
           w = max_of(w, 2 * h);
-        f = trapezoid("workload 45 degree figure", dose, chance(30) ? 0 : w, h, sl, sr, 0);
+        f = trapezoid("workload 45 degree figure", dose, pattern.chance(30) ? 0 : w, h, sl, sr, 0);
         if (f.xs.size() < 3)
           f = trapezoid("workload 45 degree figure", dose, w, h, 0, 1, 0);
       end
@@ -1979,8 +1989,8 @@ package fracturer_tb_pkg;
         while (f.xs.size() < 6)
           f = cornered("workload rectilinear figure", dose, w, h);
       end
-      place(f, random_range(0, COORD_MAX - (f.max_x() - f.min_x())),
-            random_range(lower, upper - (f.max_y() - f.min_y())));
+      place(f, pattern.range(0, COORD_MAX - (f.max_x() - f.min_x())),
+            pattern.range(lower, upper - (f.max_y() - f.min_y())));
       return f;
     endfunction
 
@@ -2080,8 +2090,8 @@ package fracturer_tb_pkg;
           send(rectangle("right edge of the field", 17, COORD_MAX - 50, lower + 5000, COORD_MAX, lower + 9000));
         end
         else if (band % 37 == 0 || upper == FIELD_TOP - 63488) begin
-          int x = random_range(0, 100000);
-          send(rectangle("band sample", random_range(0, 63), x, max_of(lower, top - 3000), x + 300, top));
+          int x = pattern.range(0, 100000);
+          send(rectangle("band sample", pattern.range(0, 63), x, max_of(lower, top - 3000), x + 300, top));
         end
         send_marker(upper == FIELD_TOP);
         wait_queue_below(64);
@@ -2487,16 +2497,16 @@ package fracturer_tb_pkg;
           reg_sliver    = 255;
         end
         configure(reg_max_shot, reg_sliver, reg_offset[0][15:0], reg_offset[0][31:16], reg_offset[1][15:0], reg_offset[1][31:16]);
-        set_traffic(random_range(0, 60),
-                    random_range(0, 2), random_range(20, 95),
-                    random_range(0, 2), random_range(20, 95));
+        set_traffic(traffic.range(0, 60),
+                    traffic.range(0, 2), traffic.range(20, 95),
+                    traffic.range(0, 2), traffic.range(20, 95));
         note($sformatf("pattern %0d: M %0d, T %0d, offsets (%0d,%0d) and (%0d,%0d)", n, geo_max_shot, geo_sliver,
                        geo_offset_x[0], geo_offset_y[0], geo_offset_x[1], geo_offset_y[1]));
         fork
-          random_pattern(random_range(3, 8), small_figures ? 12 : 30);
+          random_pattern(pattern.range(3, 8), small_figures ? 12 : 30);
           begin
-            repeat (random_range(500, 3000)) @(posedge pins.clk);
-            change_dose_in_traffic(random_range(0, 1), random_range(0, 63), random_range(0, 65535));
+            repeat (traffic.range(500, 3000)) @(posedge pins.clk);
+            change_dose_in_traffic(traffic.range(0, 1), traffic.range(0, 63), traffic.range(0, 65535));
           end
         join
         finish_pattern($sformatf("random pattern %0d", n));
@@ -2538,8 +2548,8 @@ package fracturer_tb_pkg;
       reg_write(REG_CTRL, 32'hFFFF_FFFE);
       reg_expect(REG_CTRL, 32'h0, "reserved bits");
       for (int k = 0; k < 64; k++) begin
-        set_dose(0, k, random_range(0, 65535));
-        set_dose(1, k, random_range(0, 65535));
+        set_dose(0, k, pattern.range(0, 65535));
+        set_dose(1, k, pattern.range(0, 65535));
       end
       reg_write(REG_DOSE0 + 12'd8, 32'hFFFF_1234);
       dose_table[0][2] = 32'h1234;
@@ -2698,8 +2708,8 @@ package fracturer_tb_pkg;
         random_pattern(4, 30);
         begin
           for (int i = 0; i < 6; i++) begin
-            repeat (random_range(50, 400)) @(posedge pins.clk);
-            change_dose_in_traffic(random_range(0, 1), random_range(0, 63), random_range(0, 65535));
+            repeat (traffic.range(50, 400)) @(posedge pins.clk);
+            change_dose_in_traffic(traffic.range(0, 1), traffic.range(0, 63), traffic.range(0, 65535));
           end
         end
       join
@@ -2713,8 +2723,8 @@ package fracturer_tb_pkg;
       write_geometry(max_shot, sliver, 0, 0, 2048, 2048);
       enable_block();
       for (int k = 0; k < 2; k++) begin
-        set_dose(0, k, random_range(1, 65535));
-        set_dose(1, k, random_range(1, 65535));
+        set_dose(0, k, pattern.range(1, 65535));
+        set_dose(1, k, pattern.range(1, 65535));
       end
     endtask
 
@@ -2750,7 +2760,7 @@ package fracturer_tb_pkg;
       bit          error;
       bit          aborted;
       int          old   = dose_table[1][63];
-      int          value = (old + 1 + random_range(0, 1000)) & 16'hFFFF;
+      int          value = (old + 1 + traffic.range(0, 1000)) & 16'hFFFF;
       // The register port's reset ends on the third hclk edge after hresetn
       // rises, and the bus starts no transfer before then
       if (which != "core")
@@ -2782,10 +2792,10 @@ package fracturer_tb_pkg;
     endtask
 
     task mid_traffic_core_reset(real length_ns);
-      set_traffic(random_range(0, 40), READY_RANDOM, random_range(30, 90), READY_BURSTS, 50);
+      set_traffic(traffic.range(0, 40), READY_RANDOM, traffic.range(30, 90), READY_BURSTS, 50);
       random_pattern(6, 20);
-      repeat (random_range(200, 2500)) @(posedge pins.clk);
-      #(random_range(0, 999) / 1000.0);
+      repeat (traffic.range(200, 2500)) @(posedge pins.clk);
+      #(traffic.range(0, 999) / 1000.0);
       core_reset_pulse(length_ns);
       access_at_release("core", 1'b0, REG_SLIVER, 32'h64);
       repeat (5) @(posedge pins.hclk);
@@ -2799,16 +2809,16 @@ package fracturer_tb_pkg;
       logic [31:0] data;
       bit          error;
       bit          aborted;
-      set_traffic(random_range(0, 40), READY_RANDOM, random_range(30, 90), READY_RANDOM, 70);
+      set_traffic(traffic.range(0, 40), READY_RANDOM, traffic.range(30, 90), READY_RANDOM, 70);
       fork
         random_pattern(5, 20);
         begin
-          repeat (random_range(100, 1500)) @(posedge pins.clk);
-          #(random_range(0, 999) / 1000.0);
+          repeat (traffic.range(100, 1500)) @(posedge pins.clk);
+          #(traffic.range(0, 999) / 1000.0);
           fork
             reg_access(1'b0, REG_OFFSET0, 0, data, error, aborted);
             begin
-              #(random_range(0, 40000) / 1000.0);
+              #(traffic.range(0, 40000) / 1000.0);
               ahb_reset_pulse(length_ns);
             end
           join
@@ -2833,8 +2843,8 @@ package fracturer_tb_pkg;
         bit          aborted;
         int          k        = 20 + i % 40;
         int          old      = dose_table[0][k];
-        int          value    = (old + 1 + random_range(0, 1000)) & 16'hFFFF;
-        real         delay_ns = start_ns + i * clk_period + random_range(0, 99) / 100.0;
+        int          value    = (old + 1 + traffic.range(0, 1000)) & 16'hFFFF;
+        real         delay_ns = start_ns + i * clk_period + traffic.range(0, 99) / 100.0;
         realtime     fall;
         ahb_op_t     write_op;
 
@@ -2958,7 +2968,7 @@ package fracturer_tb_pkg;
 
       // In traffic, at the minimum length and longer
       mid_traffic_core_reset(RESET_MIN_NS);
-      mid_traffic_core_reset(RESET_MIN_NS + random_range(0, 200));
+      mid_traffic_core_reset(RESET_MIN_NS + traffic.range(0, 200));
       mid_traffic_core_reset(RESET_MIN_NS);
 
       // Every transfer during a reset gets ERROR
@@ -2992,7 +3002,7 @@ package fracturer_tb_pkg;
       restore_after_core_reset(2048, 100);
 
       mid_traffic_ahb_reset(RESET_MIN_NS);
-      mid_traffic_ahb_reset(RESET_MIN_NS + random_range(0, 100));
+      mid_traffic_ahb_reset(RESET_MIN_NS + traffic.range(0, 100));
       mid_traffic_ahb_reset(RESET_MIN_NS);
 
       // A transfer offered while hresetn is asserted is not taken
@@ -3025,10 +3035,10 @@ package fracturer_tb_pkg;
 
       // Together in traffic
       for (int i = 0; i < 3; i++) begin
-        set_traffic(random_range(0, 40), READY_RANDOM, 60, READY_RANDOM, 60);
+        set_traffic(traffic.range(0, 40), READY_RANDOM, 60, READY_RANDOM, 60);
         random_pattern(4, 20);
-        repeat (random_range(200, 2000)) @(posedge pins.clk);
-        #(random_range(0, 999) / 1000.0);
+        repeat (traffic.range(200, 2000)) @(posedge pins.clk);
+        #(traffic.range(0, 999) / 1000.0);
         both_reset_pulse(RESET_MIN_NS);
         access_at_release("both", 1'b0, REG_SLIVER, 32'h64);
         repeat (5) @(posedge pins.hclk);
@@ -3110,7 +3120,11 @@ package fracturer_tb_pkg;
       verbose    = $test$plusargs("verbose");
       for (int i = 0; i < test_name.len(); i++)
         name_hash = name_hash * 131 + test_name[i];
-      random_state = name_hash ^ (64'(seed) << 32);
+      // Figures, geometry and dose tables draw from a stream of their own,
+      // so that a change in the block's timing, which moves every draw of
+      // the traffic, leaves the patterns of a run as they were
+      traffic = new(name_hash ^ (64'(seed) << 32));
+      pattern = new(name_hash ^ (64'(seed) << 32) ^ 64'hD1B5_4A32_D192_ED03);
 
       // Bench state
       model              = new();
@@ -3160,7 +3174,7 @@ package fracturer_tb_pkg;
           dose_loaded[p][k] = 1'b0;
         end
       drive_idle();
-      hclk_phase = random_range(0, 4999) / 1000.0;
+      hclk_phase = traffic.range(0, 4999) / 1000.0;
     endfunction
 
     task main();
