@@ -131,7 +131,8 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
    ``+test=figures``                The tie triangle in both windings, a diamond, edges from one vertex,    4, 14, case (e),
                                     repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
                                     the interface reference, figures touching at a point, figures with no
-                                    area, 29 and 32 vertices, 14 active edges, every slant pair. Also
+                                    area, 29 and 32 vertices, 14 active edges, every slant pair, and a
+                                    two-beat figure whose crossing edges fail the sweep's check. Also
                                     M = 1 with T = 0, and M = 2,048 with T = 0
    ``+test=random +seed=1``         Random figures over 3 to 8 bands per pattern, six patterns, each with   1, 3, 6, 15, 16,
                                     random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
@@ -167,9 +168,12 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
    ``+test=ahb_reset``              ``hresetn`` alone in traffic, a transfer offered during reset, an       12, interface 5
                                     access in the first cycle after release, a 20 ns reset at each core
                                     cycle of one register write. Stripes and counters must be unaffected
-   ``+test=both_reset``             Both resets at 20 ns from a random start state, together in traffic,    7, 12, interface 5
-   ``+verilator+rand+reset+2``      each alone at its minimum length, and the pair at each core cycle of
-                                    one register write
+   ``+test=both_reset``             Both resets at 20 ns from a random start state, together in traffic,    7, 12, interface 5,
+   ``+verilator+rand+reset+2``      each alone at its minimum length, and the pair at each core cycle of    spec. 8
+                                    one register write. Last, test mode: ``rst_n`` must clear
+                                    ``fig_tready`` and the valids at the first ``clk`` edge, and
+                                    ``hresetn`` must raise ``ahb_hreadyout`` in a wait state before any
+                                    ``hclk`` edge, then traffic in test mode and after it
    ================================ ======================================================================= ====================
 
 Findings 9, 10 and 11 concern the area, the lane count and the macro rows.
@@ -280,3 +284,47 @@ The netlist of commit ea9e69c fails the check on ``shot0_tlast`` and
 ``shot1_tlast``, which stay X until the first record of their stream. Each is
 taken straight from the ``stripe_end`` bit of the merger's output register,
 which has no reset. The other six outputs pass.
+
+7 Coverage
+==========
+
+``signoff run signoff/fracturer.toml --only design,bench,coverage`` measures
+line and branch coverage over all twelve runs together, against a bar of 90%
+for each.
+
+.. table:: Coverage
+
+   ===================================== ========================== ==========================
+   Bench                                 Lines                      Branches
+   ===================================== ========================== ==========================
+   Commit ea9e69c                        99.33% (1,780 of 1,792)    98.18% (810 of 825)
+   Test-mode case and three exclusions   99.55% (1,780 of 1,788)    98.78% (811 of 821)
+   ===================================== ========================== ==========================
+
+An exclusion in the sign-off configuration leaves out every point of the lines
+that it matches, so only three lines with no reachable arm are excluded: the
+``default`` items of the AHB bridge's and the sweep's state machines, and the
+select of the pass that would begin with a single edge record. The points
+below stay in the count. Each shares its line with a reachable arm, or rests
+on the present pipeline timing, which RTL changes can move.
+
+.. table:: Points not reached
+
+   ================================================= ==================================================================
+   Point                                             Reason
+   ================================================= ==================================================================
+   ``lane_sweep``, pair without a right edge, and    A closed figure crosses a span between two event lines an even
+   the failure on an odd active count in a span      number of times
+   ``lane_sweep``, settle to the next event with     With no records left, a span ends at the least upper end of its
+   no edge expired and no records left               edges, so an edge always expires there
+   ``lane_sweep``, a pass that begins with one       A closed figure has no edge records or at least two
+   edge record
+   ``lane_sweep``, a slot figure taken before its    A slot record lands in the cycle of its read, before the figure
+   first record is queued, from idle and at merge    can be taken
+   ``lane_sweep``, insert waiting for a record       Four reads in flight keep the queue one record a cycle ahead
+   ``lane_sweep``, flush waiting for reads in        A check fails at least four cycles after the last record was
+   flight                                            taken, and reads land within three
+   ``seam_bank``, forwarding from the write-back     Requests come at most every second cycle and a decision that
+   tail                                              writes never stalls, so the head's write reaches the SRAM before
+                                                     the next decision and the tail is never loaded
+   ================================================= ==================================================================

@@ -376,6 +376,7 @@ package fracturer_tb_pkg;
     logic [31:0]  out_hwdata;
     bit           out_hready_force;
     bit           out_hready_value;
+    bit           out_test_mode;
     bit           monitor_data_phase;
     bit           previous_hresp;
     bit           previous_hreadyout;
@@ -2300,6 +2301,8 @@ package fracturer_tb_pkg;
       f.malformation = MAL_LAST_EMPTY;
       send_dropped(f);
       send_dropped(polygon("vertical edge crossing a diagonal", 6, '{3000, 5000, 3300, 5300, 3100, 5300, 3100, 5000}));
+      send_dropped(polygon("vertical edge crossing a diagonal, two beats", 6, '{3500, 5000, 3800, 5300, 3600, 5300, 3600, 5200,
+                                                                              3600, 5150, 3600, 5000}));
       send(polygon("edges touching at a point", 7, '{6000, 6000, 6100, 6000, 6100, 6100, 6200, 6100, 6200, 6200,
                                                       6100, 6200, 6100, 6100, 6000, 6100}));
       send(polygon("no area, horizontal", 8, '{7000, 7000, 7100, 7000, 7200, 7000}));
@@ -3023,6 +3026,69 @@ package fracturer_tb_pkg;
       check_counters("after register port resets");
     endtask
 
+    // In test mode the reset ports reach the logic without the
+    // synchronizers, so each reset acts at the first edge of its clock
+    // after the fall, one edge earlier than through the synchronizer
+    task test_mode_resets();
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      bit          ready_low;
+
+      out_test_mode = 1'b1;
+      repeat (4) @(posedge pins.hclk);
+
+      // Core reset in the middle of a clk cycle
+      @(posedge pins.clk);
+      #(clk_period / 2.0);
+      if (!pins.fig_tready)
+        fail("fig_tready low with the block enabled and idle before a test-mode reset");
+      fork
+        core_reset_pulse(RESET_MIN_NS);
+        begin
+          @(posedge pins.clk);
+          #(clk_period / 4.0);
+          if (pins.fig_tready || pins.shot0_tvalid || pins.shot1_tvalid)
+            fail($sformatf("test mode: fig_tready %0b, shot0_tvalid %0b, shot1_tvalid %0b after the first clk edge of a core reset",
+                           pins.fig_tready, pins.shot0_tvalid, pins.shot1_tvalid));
+        end
+      join
+      repeat (6) @(posedge pins.hclk);
+      check_core_registers_reset();
+      restore_after_core_reset(2048, 100);
+      short_traffic(4);
+      finish_pattern("test mode after a core reset");
+
+      // Register port reset in a wait state, between two hclk edges
+      ready_low = 1'b0;
+      fork
+        reg_access(1'b0, REG_OFFSET1, 0, data, error, aborted);
+        begin
+          while (!ready_low) begin
+            @(negedge pins.hclk);
+            ready_low = !pins.ahb_hreadyout;
+          end
+          fork
+            ahb_reset_pulse(RESET_MIN_NS);
+            begin
+              #(hclk_period / 10.0);
+              if (!pins.ahb_hreadyout || pins.ahb_hresp)
+                fail($sformatf("test mode: hreadyout %0b, hresp %0b before the first hclk edge of a register port reset",
+                               pins.ahb_hreadyout, pins.ahb_hresp));
+            end
+          join
+        end
+      join
+      repeat (PORT_RESET_EDGES) @(posedge pins.hclk);
+      reg_expect(REG_SLIVER, reg_sliver, "register file kept over a test-mode register port reset");
+
+      // Back to functional mode, with the synchronizers out of reset
+      out_test_mode = 1'b0;
+      repeat (4) @(posedge pins.hclk);
+      short_traffic(4);
+      finish_pattern("after test mode");
+    endtask
+
     task test_both_reset();
       power_on(RESET_MIN_NS);
       idle_junk         = 1'b1;
@@ -3060,6 +3126,7 @@ package fracturer_tb_pkg;
       finish_pattern("after each reset at its minimum length");
 
       sweep_reset_over_write(2, 44, -5.0);
+      test_mode_resets();
     endtask
 
     // A stall leaves nothing sensible to check, so it ends the run
@@ -3148,6 +3215,7 @@ package fracturer_tb_pkg;
       previous_hreadyout = 1'b1;
       out_hready_force   = 1'b0;
       out_hready_value   = 1'b1;
+      out_test_mode      = 1'b0;
       manual_drive       = 1'b0;
       ahb_busy           = 1'b0;
       out_fig_tvalid     = 1'b0;
@@ -3247,7 +3315,7 @@ module fracturer_tb;
   logic           hready_force;
   logic           hready_value;
   wire            scan_en   = 1'b0;
-  wire            test_mode = 1'b0;
+  logic           test_mode;
   wire  [15:0]    scan_in   = 16'h0;
   wire  [15:0]    scan_out;
 
@@ -3321,11 +3389,12 @@ module fracturer_tb;
   // Clocks and resets
   // ----------------------------------------------------------------
   initial begin
-    clk     = 1'b0;
-    hclk    = 1'b0;
-    rst_n   = 1'b0;
-    hresetn = 1'b0;
-    bench   = new(pins);
+    clk       = 1'b0;
+    hclk      = 1'b0;
+    rst_n     = 1'b0;
+    hresetn   = 1'b0;
+    test_mode = 1'b0;
+    bench     = new(pins);
     fork
       forever #(bench.clk_period / 2.0) clk = ~clk;
       begin
@@ -3359,6 +3428,7 @@ module fracturer_tb;
       fig_tlast    <= bench.out_fig_tlast;
       shot0_tready <= bench.out_ready[0];
       shot1_tready <= bench.out_ready[1];
+      test_mode    <= bench.out_test_mode;
     end
 
   always @(posedge hclk)
