@@ -54,12 +54,16 @@ def kit_copies(kit_dir, flavours, skip, out_dir):
     return copies
 
 
+# Status of a step, None for a time-out and -1 when the tool cannot start
 def run(command, log_path, limit):
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=limit)
         except subprocess.TimeoutExpired:
             return None
+        except OSError as error:
+            log.write(f"{command[0]}: {error}\n")
+            return -1
     return result.returncode
 
 

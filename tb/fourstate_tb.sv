@@ -205,6 +205,16 @@ module fourstate_tb;
   // ----------------------------------------------------------------
   // Verdict
   // ----------------------------------------------------------------
+  // Unknown resets or clocks could keep the count below its end, so the
+  // run also ends at a fixed time
+  localparam real LIMIT_NS = 1000.0;
+
+  initial begin
+    #(LIMIT_NS);
+    $display("FOURSTATE FAIL after only %0d of %0d cycles out of reset by %0.0f ns", after_edges, AFTER_CYCLES, LIMIT_NS);
+    $finish;
+  end
+
   initial begin
     int    failures;
     string state;
