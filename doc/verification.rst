@@ -253,8 +253,9 @@ holds ``rst_n`` and ``hresetn`` low for 20 ns, the minimum of both resets
 (interface reference, section 5), and then runs 64 core cycles. The figure
 stream and the register port are idle, ``scan_en`` and ``test_mode`` are 0,
 and both consumers hold ``tready`` low, so that a valid flop that lost its
-reset cannot be drained to a known value. From the third rising edge of each
-clock on, the outputs below are sampled at every falling edge of their clock.
+reset cannot be drained to a known value. From the second rising edge of each
+clock on, where the bench's reset checks also start, the outputs below are
+sampled at every falling edge of their clock.
 
 .. table:: Outputs of the four-state check
 

@@ -10,7 +10,7 @@ module fourstate_tb;
   localparam real HCLK_PHASE   = 1.3;
   localparam real RESET_NS     = 20.0;
   localparam int  AFTER_CYCLES = 64;
-  localparam int  SETTLE_EDGES = 3;
+  localparam int  SETTLE_EDGES = 2;
 
   // ----------------------------------------------------------------
   // Ports
@@ -121,8 +121,8 @@ module fourstate_tb;
   // ----------------------------------------------------------------
   // Sampling
   // ----------------------------------------------------------------
-  // Each domain is sampled at its falling edge, once three of its rising
-  // edges have passed since the resets fell, and from then on to the end.
+  // The reset of each domain takes hold within two rising edges of its
+  // clock, so each domain is sampled at every falling edge from then on.
   int clk_edges   = 0;
   int hclk_edges  = 0;
   int after_edges = 0;
@@ -238,7 +238,7 @@ module fourstate_tb;
       $display("%-14s %-5s %s", names[i], image_of(i), state);
     end
 
-    $display("sampled from the third edge of each clock, resets released at %0.3f ns, checked to %0.3f ns",
+    $display("sampled from the second edge of each clock, resets released at %0.3f ns, checked to %0.3f ns",
              RESET_NS, $realtime);
     if (failures == 0)
       $display("FOURSTATE PASS");
