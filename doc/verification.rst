@@ -326,6 +326,6 @@ on the present pipeline timing, which RTL changes can move.
    ``lane_sweep``, flush waiting for reads in        A check fails at least four cycles after the last record was
    flight                                            taken, and reads land within three
    ``seam_bank``, forwarding from the write-back     Requests come at most every second cycle and a decision that
-   tail                                              writes never stalls, so the head's write reaches the SRAM before
+   tail                                              writes never stalls, so the head's write reaches the SRAM no later
                                                      the next decision and the tail is never loaded
    ================================================= ==================================================================
