@@ -3064,19 +3064,22 @@ package fracturer_tb_pkg;
       fork
         reg_access(1'b0, REG_OFFSET1, 0, data, error, aborted);
         begin
-          while (!ready_low) begin
+          for (int i = 0; i < 10 && !ready_low; i++) begin
             @(negedge pins.hclk);
             ready_low = !pins.ahb_hreadyout;
           end
-          fork
-            ahb_reset_pulse(RESET_MIN_NS);
-            begin
-              #(hclk_period / 10.0);
-              if (!pins.ahb_hreadyout || pins.ahb_hresp)
-                fail($sformatf("test mode: hreadyout %0b, hresp %0b before the first hclk edge of a register port reset",
-                               pins.ahb_hreadyout, pins.ahb_hresp));
-            end
-          join
+          if (!ready_low)
+            fail("test mode: a read of OFFSET1 showed no wait state");
+          else
+            fork
+              ahb_reset_pulse(RESET_MIN_NS);
+              begin
+                #(hclk_period / 10.0);
+                if (!pins.ahb_hreadyout || pins.ahb_hresp)
+                  fail($sformatf("test mode: hreadyout %0b, hresp %0b before the first hclk edge of a register port reset",
+                                 pins.ahb_hreadyout, pins.ahb_hresp));
+              end
+            join
         end
       join
       repeat (PORT_RESET_EDGES) @(posedge pins.hclk);
