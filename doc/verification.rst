@@ -26,6 +26,16 @@ random values, and both shot consumers drop ``tready`` at random or in bursts.
 The workload run is the exception, with no gaps and both consumers always
 ready.
 
+The figures, the geometry and the dose tables of a run draw from a random
+stream of their own, seeded from the run's name and ``+seed``. The traffic
+(gaps, idle data, ready timing, idle AHB cycles, reset times, dose writes in
+traffic) and the dose-sum points draw from a second stream with the same
+seed. A change in the block's latency therefore moves only the traffic's
+draws and leaves the patterns of a run as they were. The split gave the
+workload run a new draw of its figures, with 1,011 shots per 1,000 cycles
+against 937 at the same RTL, so workload figures from before and after it
+are not comparable.
+
 A run passes when its last line is ``BENCH PASS``. Any failed check prints an
 ``ERROR`` line with the figure, the shot records involved and their positions
 on the writer's grid, and the run then ends with ``BENCH FAIL``. A watchdog
@@ -121,7 +131,8 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
    ``+test=figures``                The tie triangle in both windings, a diamond, edges from one vertex,    4, 14, case (e),
                                     repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
                                     the interface reference, figures touching at a point, figures with no
-                                    area, 29 and 32 vertices, 14 active edges, every slant pair. Also
+                                    area, 29 and 32 vertices, 14 active edges, every slant pair, and a
+                                    two-beat figure whose crossing edges fail the sweep's check. Also
                                     M = 1 with T = 0, and M = 2,048 with T = 0
    ``+test=random +seed=1``         Random figures over 3 to 8 bands per pattern, six patterns, each with   1, 3, 6, 15, 16,
                                     random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
@@ -157,9 +168,12 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
    ``+test=ahb_reset``              ``hresetn`` alone in traffic, a transfer offered during reset, an       12, interface 5
                                     access in the first cycle after release, a 20 ns reset at each core
                                     cycle of one register write. Stripes and counters must be unaffected
-   ``+test=both_reset``             Both resets at 20 ns from a random start state, together in traffic,    7, 12, interface 5
-   ``+verilator+rand+reset+2``      each alone at its minimum length, and the pair at each core cycle of
-                                    one register write
+   ``+test=both_reset``             Both resets at 20 ns from a random start state, together in traffic,    7, 12, interface 5,
+   ``+verilator+rand+reset+2``      each alone at its minimum length, and the pair at each core cycle of    spec. 8
+                                    one register write. Last, test mode: ``rst_n`` must clear
+                                    ``fig_tready`` and the valids at the first ``clk`` edge, and
+                                    ``hresetn`` must raise ``ahb_hreadyout`` in a wait state before any
+                                    ``hclk`` edge, then traffic in test mode and after it
    ================================ ======================================================================= ====================
 
 Findings 9, 10 and 11 concern the area, the lane count and the macro rows.
@@ -219,3 +233,99 @@ flush waits for the bank's own pipeline and the stripe-end record for the
 merger's inputs, and a bank of the other pass passes its last shot on before
 the barrier's two idle samples end. The ``cores`` run sends seam traffic right
 before markers with both streams in bursts to keep that case exercised.
+
+6 Four-state reset check
+========================
+
+The bench above runs in Verilator, where every flop starts at 0 or 1, so an
+output that only a missing reset leaves undefined cannot show there.
+``make fourstate`` therefore simulates the synthesized netlist in Icarus
+Verilog, where every flop and every SRAM word starts at X. It reads the kit's
+cell models in ``$FLOW_HOME/platforms/asap7`` and the project's models of the
+SRAM macros, the reset flop and the clock gate. Icarus cannot let a source
+module override a library module, so the script reads the kit files through a
+copy in a temporary folder from which the two modelled cells are cut. The
+kit ships R models only, and the copy also names each cell for the L flavour,
+which has the same function.
+
+The bench ``fourstate_tb`` runs ``clk`` at 1.176 ns and ``hclk`` at 5.0 ns,
+holds ``rst_n`` and ``hresetn`` low for 20 ns, the minimum of both resets
+(interface reference, section 5), and then runs 64 core cycles. The figure
+stream and the register port are idle, ``scan_en`` and ``test_mode`` are 0,
+and both consumers hold ``tready`` low, so that a valid flop that lost its
+reset cannot be drained to a known value. From the second rising edge of each
+clock on, where the bench's reset checks also start, the outputs below are
+sampled at every falling edge of their clock.
+
+.. table:: Outputs of the four-state check
+
+   =================== ========= ============================
+   Output              Clock     Rule
+   =================== ========= ============================
+   ``fig_tready``      clk       Known and low
+   ``shot0_tvalid``    clk       Known and low
+   ``shot0_tlast``     clk       Known
+   ``shot1_tvalid``    clk       Known and low
+   ``shot1_tlast``     clk       Known
+   ``ahb_hreadyout``   hclk      Known and high
+   ``ahb_hresp``       hclk      Known and low
+   ``scan_out``        clk       Known in every bit
+   =================== ========= ============================
+
+The check ends with ``fourstate: PASS`` or ``fourstate: FAIL`` and a reason.
+A missing netlist or kit file, a compile error, a simulation without a verdict
+and a time-out (20 minutes for each step) all fail it. The logs are kept in
+``build/fourstate``.
+
+``make fourstate-bad`` makes a copy of the netlist in which the flop of
+``shot0_tvalid`` loses its reset, by tying high the gate input that the core
+reset feeds, and requires the check to fail on ``shot0_tvalid``.
+
+The netlist of commit ea9e69c fails the check on ``shot0_tlast`` and
+``shot1_tlast``, which stay X until the first record of their stream. Each is
+taken straight from the ``stripe_end`` bit of the merger's output register,
+which has no reset. The other six outputs pass.
+
+7 Coverage
+==========
+
+``signoff run signoff/fracturer.toml --only design,bench,coverage`` measures
+line and branch coverage over all twelve runs together, against a bar of 90%
+for each.
+
+.. table:: Coverage
+
+   ===================================== ========================== ==========================
+   Bench                                 Lines                      Branches
+   ===================================== ========================== ==========================
+   Commit ea9e69c                        99.33% (1,780 of 1,792)    98.18% (810 of 825)
+   Test-mode case and three exclusions   99.55% (1,780 of 1,788)    98.78% (811 of 821)
+   ===================================== ========================== ==========================
+
+An exclusion in the sign-off configuration leaves out every point of the lines
+that it matches, so only three lines with no reachable arm are excluded: the
+``default`` items of the AHB bridge's and the sweep's state machines, and the
+select of the pass that would begin with a single edge record. The points
+below stay in the count. Each shares its line with a reachable arm, or rests
+on the present pipeline timing, which RTL changes can move.
+
+.. table:: Points not reached
+
+   ================================================= ==================================================================
+   Point                                             Reason
+   ================================================= ==================================================================
+   ``lane_sweep``, pair without a right edge, and    A closed figure crosses a span between two event lines an even
+   the failure on an odd active count in a span      number of times
+   ``lane_sweep``, settle to the next event with     With no records left, a span ends at the least upper end of its
+   no edge expired and no records left               edges, so an edge always expires there
+   ``lane_sweep``, a pass that begins with one       A closed figure has no edge records or at least two
+   edge record
+   ``lane_sweep``, a slot figure taken before its    A slot record lands in the cycle of its read, before the figure
+   first record is queued, from idle and at merge    can be taken
+   ``lane_sweep``, insert waiting for a record       Four reads in flight keep the queue one record a cycle ahead
+   ``lane_sweep``, flush waiting for reads in        A check fails at least four cycles after the last record was
+   flight                                            taken, and reads land within three
+   ``seam_bank``, forwarding from the write-back     Requests come at most every second cycle and a decision that
+   tail                                              writes never stalls, so the head's write reaches the SRAM no later
+                                                     the next decision and the tail is never loaded
+   ================================================= ==================================================================
