@@ -126,7 +126,7 @@ include tb/bench.mk
 
 UNIT_BENCHES := regs lane clipper bank dist_merge
 
-.PHONY: model-check units signoff-function ci picture
+.PHONY: model-check units signoff-function ci picture scan-shift scan-shift-bad
 
 model-check:
 	$(MAKE) -C tests/model run
@@ -139,6 +139,24 @@ units:
 # Lock, design, bench and mutants, in a folder of their own
 signoff-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+
+# ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+# The kit's sequential models get a fixed copy outside the work tree.
+SCAN_DB       ?= $(BUILD)/6_final.odb
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
+SCAN_BUILD    ?= build/scan_shift
+SCAN_KIT_COPY ?= /tmp/fracturer_scan_kit
+SCAN_SEED     ?= 1
+
+scan-shift:
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_BUILD) SCAN_KIT_COPY=$(SCAN_KIT_COPY) \
+	    SCAN_SEED=$(SCAN_SEED) tclsh scripts/scan_shift.tcl
+
+# Broken copies of SCAN_DB and SCAN_CHAINS must fail the scan shift
+scan-shift-bad:
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) tclsh tests/cases/scan_shift_bad/run.tcl
 
 # ------------------------------------------------------------------
 # Continuous integration

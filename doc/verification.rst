@@ -219,3 +219,69 @@ flush waits for the bank's own pipeline and the stripe-end record for the
 merger's inputs, and a bank of the other pass passes its last shot on before
 the barrier's two idle samples end. The ``cores`` run sends seam traffic right
 before markers with both streams in bursts to keep that case exercised.
+
+6 Scan shift
+============
+
+``make scan-shift`` simulates the gate netlist of a stitched database in shift
+mode. ``SCAN_DB`` names the database (``build/fracturer/6_final.odb`` when
+absent) and ``SCAN_CHAINS`` its chain file (``build/fracturer/scan_chains.txt``).
+OpenROAD writes the netlist to ``build/scan_shift``, and Verilator builds it
+with the bench ``tb/scan_shift_tb.sv``, the kit's combinational models where
+they lie in ``$FLOW_HOME``, a fixed copy of the kit's sequential models and
+the models in ``rtl/models``. ``SCAN_SEED`` sets the pattern, 1 when absent.
+
+The bench holds ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` at 1 and
+shifts all sixteen chains at once at 100 MHz on both clocks, ``hclk`` a quarter
+period behind ``clk``, for the longest chain plus 128 cycles. Each chain gets
+its own pseudo-random bit stream on ``scan_in`` at the falling edge, and
+``scan_out`` is read 1 ns before the rising edge. The functional inputs take
+random values every cycle.
+
+.. table:: Scan shift checks
+
+   ======================= ==========================================================================
+   Check                   Rule
+   ======================= ==========================================================================
+   Bits at the ports       From cycle L on, every ``scan_out`` bit equals the ``scan_in`` bit of L
+                           cycles before, inverted when L is odd, L being the chain file's count
+   Length at the ports     The one delay and polarity at which ``scan_out`` repeats ``scan_in`` over
+                           at least 64 cycles is L, with L's polarity
+   Flop order              In each of the last 64 cycles the QN of flop i (from 0 at ``scan_in``)
+                           holds the bit that went in i + 1 cycles before, inverted i + 1 times
+   Flop count              The netlist has as many scan flops as the chain file lists, each once
+   ======================= ==========================================================================
+
+Each chain prints one line with its clock, its count in the chain file, the
+length and polarity seen at the ports, the wrong bits and the wrong flops, and
+the run ends with ``scan_shift: PASS`` or ``scan_shift: FAIL``. A failing chain
+also names its first wrong flop, which is where a break lies. A missing file
+or variable, a build error, a failed or stopped simulation and a time-out
+(1,800 s for the build, 600 s for the run) fail the target as well.
+
+The kit's flop table, which Verilator evaluates in the active region, lets a
+new value pass through a whole chain in one edge. The copy of
+``asap7sc7p5t_SEQ_RVT_TT_220101.v`` that the script writes to
+``SCAN_KIT_COPY`` (``/tmp/fracturer_scan_kit``) has a nonblocking flop in its
+place and leaves out the two cells that ``rtl/models`` defines. The kit models
+hold the R flavour alone, so the netlist copy names L and SL cells as R cells.
+The scan enable tree gives each buffer the name of its output net, which
+Verilog does not allow, so those buffers take the suffix ``_cell``.
+
+A build takes 5.5 to 6.5 minutes and 8 GB on two cores for the present
+netlist, and a run on an unchanged netlist under 20 s, since a build whose
+sources hash as before is used again.
+
+``make scan-shift-bad`` breaks a copy of ``SCAN_DB`` and of ``SCAN_CHAINS`` in
+``/tmp`` with ``tests/cases/scan_shift_bad/break_chains.tcl``. Two flops of
+chain 3, at 10% and 50% of its length, swap their SI nets; the flop at half of
+chain 9 takes its own D net on SI; and two flops of chain 5, at a quarter and
+three quarters of its length, trade places in the chain file alone. The target
+passes only when ``make scan-shift`` fails on chains 3, 5 and 9 alone, sees
+chain 3 at the length that the swap leaves, and fails chain 5 on its two flops
+with every bit at the ports right.
+
+The simulation has no delays and two states. Shift timing is left to the
+shift-mode timing reports, and a flop that would go to X is not seen. Only
+shift is simulated: a scan enable stuck at 1 and the capture cycle are not
+checked.

@@ -1,0 +1,5 @@
+# ------------------------------------------------------------------
+# scan_netlist.tcl   netlist of a stitched database
+# ------------------------------------------------------------------
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)

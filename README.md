@@ -76,6 +76,7 @@ database. It ends with a line `ci: N passed, M failed`.
 | `make units`, `make model-check` | Unit benches and the model's bench |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-floorplan-bad` | Floorplan and scan targets, and the bad cases that must fail them |
+| `make scan-shift`, `make scan-shift-bad` | Scan shift simulation of a stitched database (`SCAN_DB`, `SCAN_CHAINS`), and a broken copy that must fail it |
 | `make picture` | The layout picture of a stage |
 
 ## Repository
@@ -85,7 +86,7 @@ database. It ends with a line `ci: N passed, M failed`.
 | `doc/` | Specification, interface reference, design review, verification plan, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` simulation models of the SRAM macros and two kit cells |
 | `model/` | Reference model that predicts every shot |
-| `tb/` | Top-level testbench |
+| `tb/` | Top-level testbench and the scan shift bench |
 | `tests/` | Unit benches, the model's bench, and bad cases of the project's own checks |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | Tcl flow library: settings, synthesis, floorplan, grid, scan swap, placement, reports, checks |
