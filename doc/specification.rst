@@ -472,9 +472,16 @@ straps are the supply pins. The static drop is at most 2% per rail, with
 
 The core clock tree starts at the pin on the south edge. Its trunk, from the
 root to the last-level buffers, runs on M5 and M6 with double width and
-spacing. Leaf nets route on M2 to M4. The SRAM clock pins hang on the register
-tree. The tree meets 60 ps of slew at every clock pin at the slow corner and
-keeps skew within 80 ps over all core-domain registers and SRAM clock pins.
+spacing. The global router takes one layer range for all clock nets, so the
+leaf nets run on M5 and M6 too and reach their pins through via stacks. The
+SRAM clock pins leave the net while the tree is built, and each then gets a
+buffer of its own, fed from the level above the nearest ungated leaf buffer,
+so that the macros sit on the register tree. The tree builder balances gated
+branches against free ones only coarsely, so the flow then moves every early
+branch later by buffers at its branch point, from the root down, until the
+branches' latest sinks agree within about one buffer delay. The tree meets
+60 ps of slew at every clock pin at the slow corner and keeps skew within
+80 ps over all core-domain registers and SRAM clock pins.
 
 10 Test
 =======

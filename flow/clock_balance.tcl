@@ -46,6 +46,11 @@ proc branch_latest {net} {
 }
 
 proc balance_branches {net} {
+    set origin ""
+    if {[net_driver $net] eq ""} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set origin [list [$box xMin] [$box yMin]]
+    }
     set children {}
     set latest 0.0
     foreach iterm [$net getITerms] {
@@ -62,10 +67,16 @@ proc balance_branches {net} {
         if {$short > $::clock_balance_window} {
             set count [expr {max(1, int($short / $::clock_balance_step))}]
         }
+        # The buffers stand at their branch's input, except at the
+        # port, where they stand at the pin so that the port keeps its
+        # short wire.
         for {set index 0} {$index < $count} {incr index} {
             set buffer balance_$::balance_count
             insert_buffer -buffer_cell $::clock_balance_buffer -load_pins [get_pins $name] \
                 -buffer_name $buffer -net_name ${buffer}_net
+            if {$origin ne ""} {
+                [[net_driver [$iterm getNet]] getInst] setLocation {*}$origin
+            }
             incr ::balance_count
         }
         if {$count > 0} {

@@ -158,17 +158,27 @@ set clock_balance_step     45.0
 set clock_balance_window   10.0
 set clock_balance_rounds   4
 
+# Tree nets are sized for 50 ps at the slow corner on placement
+# parasitics, which leaves room for the routed wires under 60 ps.
+set clock_slew_target      50.0
+set clock_slew_rounds      4
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
 set setup_repair_margin    0
 set hold_repair_margin     10
 set max_repair_utilization 75
+set repair_passes          5
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
-set route_adjustments   {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.1}
-set route_end_iteration 64
+# A first global route of 189,000 cells with 0.5 on M2 and 0.3 on M3 had
+# not converged after 100 minutes, so the adjustments are lighter and the
+# router stops after 30 rounds with what overflow is left.
+set route_adjustments   {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.1}
+set route_congestion_rounds 30
+set route_end_iteration 40
 set filler_cells        {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
                          DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

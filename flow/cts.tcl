@@ -39,6 +39,19 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -dont_use_dummy_load
 
 # ------------------------------------------------------------------
+# Root buffers at the pins
+# ------------------------------------------------------------------
+# The port's driver is a small buffer, so each root buffer moves next to
+# its clock pin and drives the long wire itself.
+foreach port {clk hclk} {
+    set bterm [$block findBTerm $port]
+    set box   [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        [$iterm getInst] setLocation [$box xMin] [expr {[$box yMax] + int(2 * $row_height * [$block getDbUnitsPerMicron])}]
+    }
+}
+
+# ------------------------------------------------------------------
 # Tree nets
 # ------------------------------------------------------------------
 # The tree is walked from each clock port through buffers, inverters
@@ -157,6 +170,7 @@ foreach item $sram_pins {
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/clock_balance.tcl
+source flow/clock_slew.tcl
 lassign [tree_nets clk] core_trunk core_leaves core_free_leaves
 
 # ------------------------------------------------------------------
@@ -180,7 +194,7 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin $setup_repair_margin \
-    -max_utilization $max_repair_utilization
+    -max_utilization $max_repair_utilization -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization
 
 detailed_placement

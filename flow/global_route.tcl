@@ -19,7 +19,8 @@ set_dont_use $dont_use_cells
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
+    -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # ------------------------------------------------------------------
 # Repair on routed wires
@@ -27,7 +28,8 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization
+repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization \
+    -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt

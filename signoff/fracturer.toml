@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
 # fracturer.toml   sign-off configuration of the fracturer
 # ------------------------------------------------------------------
-include = "signoff/fracturer.limits.toml"
-design  = "design.json"
+include  = "signoff/fracturer.limits.toml"
+design   = "design.json"
+patience = 4                        # 190,000 cells and more: every tool's time-out times four
 
 [files]
 synth = "build/fracturer/1_synth.v"
@@ -39,6 +40,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched on the database after synthesis"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request", "u_regs.acknowledge", "u_regs.core_alive"]
+reason = "request and acknowledge of the register port's four-phase handshake, and the core-alive flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "reset ports, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_write_data"]
+reason = "held stable while the request is high, and loaded by the register file only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_error", "u_regs.response_read_data"]
+reason = "held stable while the acknowledge is high, and loaded by the bridge only after its synchronized acknowledge"
 
 # ------------------------------------------------------------------
 # Coverage
