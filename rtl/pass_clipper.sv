@@ -30,7 +30,7 @@ module pass_clipper
 );
 
   // ----------------------------------------------------------------
-  // Held trapezoid, taken by each pass's cutter in its own time
+  // Held trapezoid, taken by each pass in its own turn
   // ----------------------------------------------------------------
   logic              held_valid;
   logic [1:0]        held_taken;
@@ -40,11 +40,15 @@ module pass_clipper
   logic              trap_accept;
   logic              trap_has_area;
   logic [1:0]        taken_after;
+  logic              held_done;
 
-  assign trap_ready    = !held_valid;
-  assign trap_accept   = trap_valid && !held_valid;
-  assign trap_has_area = trap.height != 16'd0 && !(trap.width_bottom == 24'd0 && trap.slant_left == trap.slant_right);
+  // The passes take the held trapezoid in consecutive cycles, so the next
+  // one is accepted in the cycle of the second take to keep the pace.
   assign taken_after   = held_taken | take;
+  assign held_done     = held_valid && taken_after == 2'b11;
+  assign trap_ready    = !held_valid || held_done;
+  assign trap_accept   = trap_valid && trap_ready;
+  assign trap_has_area = trap.height != 16'd0 && !(trap.width_bottom == 24'd0 && trap.slant_left == trap.slant_right);
 
   // A trapezoid without area is taken and dropped here
   always_ff @(posedge clk) begin
@@ -54,7 +58,7 @@ module pass_clipper
     end else if (trap_accept) begin
       held_valid <= trap_has_area;
       held_taken <= 2'b00;
-    end else if (held_valid && taken_after == 2'b11) begin
+    end else if (held_done) begin
       held_valid <= 1'b0;
       held_taken <= 2'b00;
     end else begin
@@ -79,50 +83,47 @@ module pass_clipper
   end
 
   // ----------------------------------------------------------------
-  // Cutters, one per pass
+  // Cutter of both passes and its divider
   // ----------------------------------------------------------------
   logic [2:0]    outcome_valid [2];
   logic [1:0]    outcome_taken;
   piece_t        outcome_piece [2];
   bank_request_t outcome_request [2];
-  logic [1:0]    cutter_idle;
-  logic [3:0]    divider_request;
-  logic [12:0]   divider_total [4];
-  logic [3:0]    divider_ready;
+  logic          cutter_idle;
+  logic [1:0]    divider_request;
+  logic [12:0]   divider_total [2];
+  logic [1:0]    divider_ready;
   logic [12:0]   divider_count;
   logic [11:0]   divider_part;
   logic [11:0]   divider_long_count;
 
-  for (genvar pass = 0; pass < 2; pass++) begin : g_cutter
-    pass_cutter #(
-      .PASS    (pass),
-      .LANE_ID (LANE_ID)
-    ) u_cutter (
-      .clk                (clk),
-      .rst_n              (rst_n),
-      .scan_en            (scan_en),
-      .geometry           (geometry),
-      .trap_valid         (held_valid && !held_taken[pass]),
-      .trap_take          (take[pass]),
-      .trap               (held_trap),
-      .trap_dose          (held_dose[pass]),
-      .divider_request    (divider_request[2*pass+1:2*pass]),
-      .divider_total      (divider_total[2*pass:2*pass+1]),
-      .divider_ready      (divider_ready[2*pass+1:2*pass]),
-      .divider_count      (divider_count),
-      .divider_part       (divider_part),
-      .divider_long_count (divider_long_count),
-      .outcome_valid      (outcome_valid[pass]),
-      .outcome_taken      (outcome_taken[pass]),
-      .outcome_piece      (outcome_piece[pass]),
-      .outcome_request    (outcome_request[pass]),
-      .idle               (cutter_idle[pass])
-    );
-  end
+  pass_cutter #(
+    .LANE_ID (LANE_ID)
+  ) u_cutter (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .geometry           (geometry),
+    .trap_valid         ({held_valid && !held_taken[1], held_valid && !held_taken[0]}),
+    .trap_take          (take),
+    .trap               (held_trap),
+    .trap_dose          (held_dose),
+    .divider_request    (divider_request),
+    .divider_total      (divider_total),
+    .divider_ready      (divider_ready),
+    .divider_count      (divider_count),
+    .divider_part       (divider_part),
+    .divider_long_count (divider_long_count),
+    .outcome_valid      (outcome_valid),
+    .outcome_taken      (outcome_taken),
+    .outcome_piece      (outcome_piece),
+    .outcome_request    (outcome_request),
+    .idle               (cutter_idle)
+  );
 
-  // Equal parts are rare, so both cutters share one divider
+  // Equal parts are rare, so rows and cores share one divider
   size_divider #(
-    .REQUESTERS (4)
+    .REQUESTERS (2)
   ) u_divider (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -200,6 +201,6 @@ module pass_clipper
   assign request_valid = channel_valid[2];
   assign request       = outcome_request[choice[2]];
 
-  assign idle = !held_valid && cutter_idle == 2'b11;
+  assign idle = !held_valid && cutter_idle;
 
 endmodule

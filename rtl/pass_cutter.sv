@@ -1,11 +1,10 @@
 // ------------------------------------------------------------------
-// pass_cutter.sv   rows, pieces and outcomes of one pass
+// pass_cutter.sv   rows, pieces and outcomes of both passes
 // ------------------------------------------------------------------
 
 module pass_cutter
   import frac_pkg::*;
 #(
-  parameter int PASS    = 0,
   parameter int LANE_ID = 0
 ) (
   input  logic              clk,
@@ -13,10 +12,10 @@ module pass_cutter
   input  logic              scan_en,
   input  geometry_t         geometry,
 
-  input  logic              trap_valid,
-  output logic              trap_take,
+  input  logic [1:0]        trap_valid,
+  output logic [1:0]        trap_take,
   input  trapezoid_t        trap,
-  input  logic [DOSE_W-1:0] trap_dose,
+  input  logic [DOSE_W-1:0] trap_dose [2],
 
   // Equal parts of a run (0) or of a core (1), from the shared divider
   output logic [1:0]        divider_request,
@@ -26,32 +25,46 @@ module pass_cutter
   input  logic [11:0]       divider_part,
   input  logic [11:0]       divider_long_count,
 
-  // Channels: 0 shot of this pass, 1 shot of the other pass, 2 seam bank
-  output logic [2:0]        outcome_valid,
-  input  logic              outcome_taken,
-  output piece_t            outcome_piece,
-  output bank_request_t     outcome_request,
+  // Channels of each pass: 0 shot of this pass, 1 shot of the other pass, 2 seam bank
+  output logic [2:0]        outcome_valid [2],
+  input  logic [1:0]        outcome_taken,
+  output piece_t            outcome_piece [2],
+  output bank_request_t     outcome_request [2],
 
   output logic              idle
 );
 
-  localparam logic       OWN_PASS   = PASS[0];
   localparam logic [1:0] LANE_FIELD = LANE_ID[1:0];
 
   // ----------------------------------------------------------------
-  // Grid of this pass
+  // Passes in turn
   // ----------------------------------------------------------------
-  logic [11:0] line_x;
-  logic [11:0] other_line_x;
-  logic [15:0] stripe_y;
+  // The passes share one row walk and one segment walk, each of two
+  // stages. The two threads trade stages every cycle, so the measure and
+  // setup stages hold the pass given by the phase and the emit and fire
+  // stages the other one.
+  logic        phase;
+  logic        late_pass;
+  logic [11:0] early_line_x;
+  logic [11:0] late_line_x;
+  logic [15:0] late_stripe_y;
   logic [11:0] max_shot;
   logic [7:0]  sliver;
 
-  assign line_x       = OWN_PASS ? geometry.offset1_x[11:0] : geometry.offset0_x[11:0];
-  assign other_line_x = OWN_PASS ? geometry.offset0_x[11:0] : geometry.offset1_x[11:0];
-  assign stripe_y     = OWN_PASS ? geometry.offset1_y : geometry.offset0_y;
-  assign max_shot     = geometry.max_shot;
-  assign sliver       = geometry.sliver;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  assign late_pass     = !phase;
+  assign early_line_x  = phase ? geometry.offset1_x[11:0] : geometry.offset0_x[11:0];
+  assign late_line_x   = phase ? geometry.offset0_x[11:0] : geometry.offset1_x[11:0];
+  assign late_stripe_y = phase ? geometry.offset0_y : geometry.offset1_y;
+  assign max_shot      = geometry.max_shot;
+  assign sliver        = geometry.sliver;
 
   // x moved along a side with the given slant over a height
   function automatic logic [23:0] slant_move(input logic [23:0] x, input logic [1:0] slant, input logic [11:0] height);
@@ -91,7 +104,7 @@ module pass_cutter
   endfunction
 
   // ----------------------------------------------------------------
-  // Declarations
+  // Thread state
   // ----------------------------------------------------------------
   typedef enum logic [1:0] {
     ROW_IDLE,
@@ -116,121 +129,94 @@ module pass_cutter
     CUT_UPPER
   } cut_phase_t;
 
-  row_state_t     row_state;
-  segment_state_t segment_state;
-  cut_phase_t     cut_phase;
+  typedef struct packed {
+    row_state_t  state;
+    logic [23:0] y;
+    logic [23:0] x_left;
+    logic [23:0] width;
+    logic [15:0] remaining;
+    logic [12:0] line_distance;
+    logic [3:0]  line_index;
+    logic [11:0] left_distance;
+    logic [11:0] right_distance;
+    logic [1:0]  slant_left;
+    logic [1:0]  slant_right;
+    logic [15:0] dose;
+    logic        run_long;
+    logic        run_final;
+    logic        last_in_run;
+    logic [11:0] height;
+    logic [11:0] short_height;
+    logic [11:0] long_left;
+    logic [12:0] count_left;
+  } row_thread_t;
 
-  // Row walk over the trapezoid
-  logic [23:0] row_y;
-  logic [23:0] row_x_left;
-  logic [23:0] row_width;
-  logic [15:0] row_remaining;
-  logic [12:0] row_line_distance;
-  logic [3:0]  row_line_index;
-  logic [11:0] row_left_distance;
-  logic [11:0] row_right_distance;
-  logic [1:0]  row_slant_left;
-  logic [1:0]  row_slant_right;
-  logic [15:0] row_dose;
-  logic [12:0] run_height;
-  logic        run_final;
-  logic        row_last_in_run;
-  logic [11:0] row_height;
-  logic [11:0] row_short_height;
-  logic [11:0] row_long_left;
-  logic [12:0] row_count_left;
+  typedef struct packed {
+    segment_state_t state;
+    cut_phase_t     cut_phase;
+    logic           settle;
+    logic [23:0]    y;
+    logic [11:0]    height;
+    logic [1:0]     slant_left;
+    logic [1:0]     slant_right;
+    logic [15:0]    dose;
+    logic [9:0]     top_left;
+    logic [23:0]    cursor;
+    logic [23:0]    room;
+    logic [12:0]    first_offset;
+    logic [12:0]    wide_limit;
+    logic           half_period;
+    logic           first;
+    logic           last;
+    logic [12:0]    width;
+    logic [12:0]    core_width;
+    logic           wedge_left_pending;
+    logic           wedge_right_pending;
+    logic [11:0]    part_size;
+    logic [11:0]    parts_long_left;
+    logic [12:0]    parts_left;
+    logic [11:0]    next_bottom_width;
+    logic [11:0]    next_top_width;
+    logic [1:0]     next_slant_left;
+    logic [1:0]     next_slant_right;
+    logic           next_more;
+    logic           next_may_cut;
+    logic           bottom_line;
+    logic           top_line;
+    logic           bottom_stripe;
+    logic           top_stripe;
+    logic           near_lower;
+    logic           near_upper;
+    logic           short_row;
+    logic           other_bottom;
+    logic           other_top;
+    logic           other_inside;
+    logic           right_line;
+    logic [11:0]    lower_height;
+    logic           lower_short;
+    logic [11:0]    upper_height;
+    logic           upper_short;
+    logic [11:0]    cut_width;
+  } segment_thread_t;
 
-  // Segment walk over one row
-  logic [23:0] segment_y;
-  logic [11:0] segment_height;
-  logic [1:0]  segment_slant_left;
-  logic [1:0]  segment_slant_right;
-  logic [15:0] segment_dose;
-  logic [9:0]  segment_top_left;
-  logic [23:0] segment_cursor;
-  logic [23:0] segment_room;
-  logic [12:0] segment_first_offset;
-  logic [12:0] segment_wide_limit;
-  logic        segment_half_period;
-  logic        segment_first;
-  logic        segment_last;
-  logic [12:0] segment_width;
-  logic [12:0] core_width;
-  logic        wedge_left_pending;
-  logic        wedge_right_pending;
-  logic [11:0] part_size;
-  logic [11:0] parts_long_left;
-  logic [12:0] parts_left;
-  logic [11:0] next_bottom_width;
-  logic [11:0] next_top_width;
-  logic [1:0]  next_slant_left;
-  logic [1:0]  next_slant_right;
-  logic        next_more;
-  logic        next_may_cut;
-  logic        segment_settle;
+  // Stages of the row walk and of the segment walk
+  row_thread_t     measure_thread;
+  row_thread_t     emit_thread;
+  segment_thread_t setup_thread;
+  segment_thread_t fire_thread;
 
-  // Row flags, for every piece of the row
-  logic        flag_bottom_line;
-  logic        flag_top_line;
-  logic        flag_bottom_stripe;
-  logic        flag_top_stripe;
-  logic        flag_near_lower;
-  logic        flag_near_upper;
-  logic        flag_short;
-  logic        flag_other_bottom;
-  logic        flag_other_top;
-  logic        flag_other_inside;
-  logic        flag_right_line;
-  logic [11:0] flag_lower_height;
-  logic        flag_lower_short;
-  logic [11:0] flag_upper_height;
-  logic        flag_upper_short;
+  // Results of each stage
+  row_thread_t     measured;
+  row_thread_t     emitted;
+  segment_thread_t prepared;
+  segment_thread_t fired;
+  segment_thread_t loaded;
 
-  // Outcome
-  logic [23:0] outcome_x_left;
-  logic [23:0] outcome_y;
-  logic [11:0] outcome_bottom_width;
-  logic [11:0] outcome_height;
-  logic [1:0]  outcome_slant_left;
-  logic [1:0]  outcome_slant_right;
-  logic [15:0] outcome_dose;
-  logic        outcome_split;
-  logic        outcome_corner;
-  logic        outcome_merge;
-  logic        outcome_side;
-  logic [5:0]  outcome_entry;
-
-  logic        segment_ready;
-
-  // ----------------------------------------------------------------
-  // Trapezoid load
-  // ----------------------------------------------------------------
-  logic [11:0] load_line_low;
-  logic [12:0] load_line_distance;
-  logic [3:0]  load_line_index;
-  logic [10:0] load_left_low;
-  logic [10:0] load_right_low;
-  logic [11:0] load_left_distance;
-  logic [11:0] load_right_distance;
-
-  assign load_line_low      = stripe_y[11:0] - trap.y_bottom[11:0];
-  assign load_line_distance = (load_line_low == 12'd0) ? 13'd4096 : {1'b0, load_line_low};
-  assign load_line_index    = 4'((trap.y_bottom[15:0] - stripe_y + 16'h1000) >> 12);
-
-  // Slanted sides cross a vertical line of either pass every 2,048 units of height
-  logic [10:0] load_left_offset;
-  logic [10:0] load_right_offset;
-
-  assign load_left_offset  = trap.x_left[10:0] - line_x[10:0];
-  assign load_right_offset = trap.x_left[10:0] + trap.width_bottom[10:0] - line_x[10:0];
-  assign load_left_low     = (trap.slant_left == SLANT_RIGHT) ? -load_left_offset : load_left_offset;
-  assign load_right_low    = (trap.slant_right == SLANT_RIGHT) ? -load_right_offset : load_right_offset;
-
-  assign load_left_distance  = (load_left_low == 11'd0) ? 12'd2048 : {1'b0, load_left_low};
-  assign load_right_distance = (load_right_low == 11'd0) ? 12'd2048 : {1'b0, load_right_low};
+  logic segment_ready;
+  logic segment_load;
 
   // ----------------------------------------------------------------
-  // Run measure: nearest of top, horizontal line and side crossings
+  // Row measure: nearest of top, horizontal line and side crossings
   // ----------------------------------------------------------------
   logic [12:0] candidate [4];
   logic        candidate_beaten [4][4];
@@ -240,12 +226,12 @@ module pass_cutter
   logic        measure_big;
 
   // A remaining height beyond 8,191 is never the nearest, as lines lie within 4,096
-  assign candidate[0] = (row_remaining[15:13] != 3'd0) ? 13'h1fff : row_remaining[12:0];
-  assign candidate[1] = row_line_distance;
-  assign candidate[2] = {1'b0, row_left_distance};
-  assign candidate[3] = {1'b0, row_right_distance};
+  assign candidate[0] = (measure_thread.remaining[15:13] != 3'd0) ? 13'h1fff : measure_thread.remaining[12:0];
+  assign candidate[1] = measure_thread.line_distance;
+  assign candidate[2] = {1'b0, measure_thread.left_distance};
+  assign candidate[3] = {1'b0, measure_thread.right_distance};
 
-  assign candidate_enable = {row_slant_right != SLANT_VERTICAL, row_slant_left != SLANT_VERTICAL, 2'b11};
+  assign candidate_enable = {measure_thread.slant_right != SLANT_VERTICAL, measure_thread.slant_left != SLANT_VERTICAL, 2'b11};
 
   // One compare per pair, and ties go to the lower index, so the top of
   // the trapezoid wins and ends the walk
@@ -280,6 +266,62 @@ module pass_cutter
 
   assign measure_big = measure_run > {1'b0, max_shot};
 
+  always_comb begin
+    measured = measure_thread;
+    case (measure_thread.state)
+      ROW_MEASURE: begin
+        measured.state       = measure_big ? ROW_DIVIDE : ROW_EMIT;
+        measured.run_long    = measure_run[12];
+        measured.run_final   = candidate_chosen[0];
+        measured.height      = measure_run[11:0];
+        measured.last_in_run = 1'b1;
+      end
+      ROW_DIVIDE: begin
+        if (divider_ready[0]) begin
+          measured.state        = ROW_EMIT;
+          measured.short_height = divider_part;
+          measured.long_left    = divider_long_count;
+          measured.count_left   = divider_count;
+          measured.height       = (divider_long_count != 12'd0) ? divider_part + 12'd1 : divider_part;
+          measured.last_in_run  = divider_count == 13'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ----------------------------------------------------------------
+  // Trapezoid load, in the emit stage
+  // ----------------------------------------------------------------
+  logic              late_trap_valid;
+  logic [DOSE_W-1:0] late_dose;
+  logic [11:0]       load_line_low;
+  logic [12:0]       load_line_distance;
+  logic [3:0]        load_line_index;
+  logic [10:0]       load_left_offset;
+  logic [10:0]       load_right_offset;
+  logic [10:0]       load_left_low;
+  logic [10:0]       load_right_low;
+  logic [11:0]       load_left_distance;
+  logic [11:0]       load_right_distance;
+
+  assign late_trap_valid = phase ? trap_valid[0] : trap_valid[1];
+  assign late_dose       = phase ? trap_dose[0] : trap_dose[1];
+
+  assign load_line_low      = late_stripe_y[11:0] - trap.y_bottom[11:0];
+  assign load_line_distance = (load_line_low == 12'd0) ? 13'd4096 : {1'b0, load_line_low};
+  assign load_line_index    = 4'((trap.y_bottom[15:0] - late_stripe_y + 16'h1000) >> 12);
+
+  // Slanted sides cross a vertical line of either pass every 2,048 units of height
+  assign load_left_offset  = trap.x_left[10:0] - late_line_x[10:0];
+  assign load_right_offset = trap.x_left[10:0] + trap.width_bottom[10:0] - late_line_x[10:0];
+  assign load_left_low     = (trap.slant_left == SLANT_RIGHT) ? -load_left_offset : load_left_offset;
+  assign load_right_low    = (trap.slant_right == SLANT_RIGHT) ? -load_right_offset : load_right_offset;
+
+  assign load_left_distance  = (load_left_low == 11'd0) ? 12'd2048 : {1'b0, load_left_low};
+  assign load_right_distance = (load_right_low == 11'd0) ? 12'd2048 : {1'b0, load_right_low};
+
   // ----------------------------------------------------------------
   // Row emit, straight into the segment walk
   // ----------------------------------------------------------------
@@ -294,147 +336,108 @@ module pass_cutter
   logic [11:0] emit_right_gap;
   logic        emit_sliver_row;
 
-  assign row_emit      = row_state == ROW_EMIT && segment_ready;
-  assign row_finishing = row_emit && row_last_in_run && run_final;
-  assign row_load      = trap_valid && (row_state == ROW_IDLE || row_finishing);
-  assign trap_take     = row_load;
+  assign row_emit      = emit_thread.state == ROW_EMIT && segment_ready;
+  assign row_finishing = row_emit && emit_thread.last_in_run && emit_thread.run_final;
+  assign row_load      = late_trap_valid && (emit_thread.state == ROW_IDLE || row_finishing);
+  assign trap_take     = {row_load && late_pass, row_load && !late_pass};
+  assign segment_load  = row_emit;
 
-  assign emit_left_top = slant_move(row_x_left, row_slant_left, row_height);
+  assign emit_left_top = slant_move(emit_thread.x_left, emit_thread.slant_left, emit_thread.height);
 
   // Lower width of the next row, and the row's x extent beyond its lower width
   always_comb begin
-    case ({row_slant_right, row_slant_left})
-      {SLANT_RIGHT, SLANT_LEFT}:     emit_width_step = {11'd0, row_height, 1'b0};
-      {SLANT_LEFT, SLANT_RIGHT}:     emit_width_step = -{11'd0, row_height, 1'b0};
+    case ({emit_thread.slant_right, emit_thread.slant_left})
+      {SLANT_RIGHT, SLANT_LEFT}:     emit_width_step = {11'd0, emit_thread.height, 1'b0};
+      {SLANT_LEFT, SLANT_RIGHT}:     emit_width_step = -{11'd0, emit_thread.height, 1'b0};
       {SLANT_RIGHT, SLANT_VERTICAL},
-      {SLANT_VERTICAL, SLANT_LEFT}:  emit_width_step = {12'd0, row_height};
+      {SLANT_VERTICAL, SLANT_LEFT}:  emit_width_step = {12'd0, emit_thread.height};
       {SLANT_LEFT, SLANT_VERTICAL},
-      {SLANT_VERTICAL, SLANT_RIGHT}: emit_width_step = -{12'd0, row_height};
+      {SLANT_VERTICAL, SLANT_RIGHT}: emit_width_step = -{12'd0, emit_thread.height};
       default:                       emit_width_step = 24'd0;
     endcase
-    case ({row_slant_right == SLANT_RIGHT, row_slant_left == SLANT_LEFT})
-      2'b11:         emit_room_step = {11'd0, row_height, 1'b0};
-      2'b10, 2'b01:  emit_room_step = {12'd0, row_height};
+    case ({emit_thread.slant_right == SLANT_RIGHT, emit_thread.slant_left == SLANT_LEFT})
+      2'b11:         emit_room_step = {11'd0, emit_thread.height, 1'b0};
+      2'b10, 2'b01:  emit_room_step = {12'd0, emit_thread.height};
       default:       emit_room_step = 24'd0;
     endcase
   end
 
-  assign emit_line_gap   = row_line_distance - {1'b0, row_height};
-  assign emit_left_gap   = row_left_distance - row_height;
-  assign emit_right_gap  = row_right_distance - row_height;
-  assign emit_sliver_row = row_height < {4'd0, sliver} && (row_line_distance == 13'd4096 || row_line_distance == {1'b0, row_height});
+  assign emit_line_gap   = emit_thread.line_distance - {1'b0, emit_thread.height};
+  assign emit_left_gap   = emit_thread.left_distance - emit_thread.height;
+  assign emit_right_gap  = emit_thread.right_distance - emit_thread.height;
+  assign emit_sliver_row = emit_thread.height < {4'd0, sliver}
+                        && (emit_thread.line_distance == 13'd4096 || emit_thread.line_distance == {1'b0, emit_thread.height});
+
+  always_comb begin
+    emitted = emit_thread;
+
+    case (emit_thread.state)
+      ROW_IDLE: begin
+        if (late_trap_valid) begin
+          emitted.state = ROW_MEASURE;
+        end
+      end
+      ROW_EMIT: begin
+        if (row_emit && emit_thread.last_in_run) begin
+          if (!emit_thread.run_final || late_trap_valid) begin
+            emitted.state = ROW_MEASURE;
+          end else begin
+            emitted.state = ROW_IDLE;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    if (row_load) begin
+      emitted.y              = trap.y_bottom;
+      emitted.x_left         = trap.x_left;
+      emitted.width          = trap.width_bottom;
+      emitted.remaining      = trap.height;
+      emitted.line_distance  = load_line_distance;
+      emitted.line_index     = load_line_index;
+      emitted.left_distance  = load_left_distance;
+      emitted.right_distance = load_right_distance;
+      emitted.slant_left     = trap.slant_left;
+      emitted.slant_right    = trap.slant_right;
+      emitted.dose           = late_dose;
+    end else if (row_emit) begin
+      emitted.y         = emit_thread.y + {12'd0, emit_thread.height};
+      emitted.x_left    = emit_left_top;
+      emitted.width     = emit_thread.width + emit_width_step;
+      emitted.remaining = emit_thread.remaining - {4'd0, emit_thread.height};
+      if (emit_line_gap == 13'd0) begin
+        emitted.line_distance = 13'd4096;
+        emitted.line_index    = emit_thread.line_index + 4'd1;
+      end else begin
+        emitted.line_distance = emit_line_gap;
+      end
+      emitted.left_distance  = (emit_left_gap == 12'd0) ? 12'd2048 : emit_left_gap;
+      emitted.right_distance = (emit_right_gap == 12'd0) ? 12'd2048 : emit_right_gap;
+    end
+
+    // Next row of a run in equal parts
+    if (row_emit && !emit_thread.last_in_run) begin
+      emitted.long_left   = (emit_thread.long_left != 12'd0) ? emit_thread.long_left - 12'd1 : 12'd0;
+      emitted.count_left  = emit_thread.count_left - 13'd1;
+      emitted.height      = (emit_thread.long_left > 12'd1) ? emit_thread.short_height + 12'd1 : emit_thread.short_height;
+      emitted.last_in_run = emit_thread.count_left == 13'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
+    measure_thread <= emitted;
+    emit_thread    <= measured;
     if (!rst_n) begin
-      row_state <= ROW_IDLE;
-    end else begin
-      case (row_state)
-        ROW_IDLE: begin
-          if (trap_valid) begin
-            row_state <= ROW_MEASURE;
-          end
-        end
-        ROW_MEASURE: begin
-          row_state <= measure_big ? ROW_DIVIDE : ROW_EMIT;
-        end
-        ROW_DIVIDE: begin
-          if (divider_ready[0]) begin
-            row_state <= ROW_EMIT;
-          end
-        end
-        default: begin
-          if (row_emit && row_last_in_run) begin
-            if (!run_final || trap_valid) begin
-              row_state <= ROW_MEASURE;
-            end else begin
-              row_state <= ROW_IDLE;
-            end
-          end
-        end
-      endcase
-    end
-  end
-
-  // Each register group has its own clock gate on its exact load
-  // condition, which saves most registers their hold select.
-  logic row_clk;
-  logic run_clk;
-  logic row_advance;
-  logic run_update;
-
-  assign row_advance = row_load || row_emit;
-  assign run_update  = row_state == ROW_MEASURE || row_state == ROW_DIVIDE || (row_emit && !row_last_in_run);
-
-  clock_gate u_row_gate (
-    .clk       (clk),
-    .enable    (row_advance),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (row_clk)
-  );
-
-  clock_gate u_run_gate (
-    .clk       (clk),
-    .enable    (run_update),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (run_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    if (row_load) begin
-      row_y              <= trap.y_bottom;
-      row_x_left         <= trap.x_left;
-      row_width          <= trap.width_bottom;
-      row_remaining      <= trap.height;
-      row_line_distance  <= load_line_distance;
-      row_line_index     <= load_line_index;
-      row_left_distance  <= load_left_distance;
-      row_right_distance <= load_right_distance;
-      row_slant_left     <= trap.slant_left;
-      row_slant_right    <= trap.slant_right;
-      row_dose           <= trap_dose;
-    end else begin
-      row_y         <= row_y + {12'd0, row_height};
-      row_x_left    <= emit_left_top;
-      row_width     <= row_width + emit_width_step;
-      row_remaining <= row_remaining - {4'd0, row_height};
-      if (emit_line_gap == 13'd0) begin
-        row_line_distance <= 13'd4096;
-        row_line_index    <= row_line_index + 4'd1;
-      end else begin
-        row_line_distance <= emit_line_gap;
-      end
-      row_left_distance  <= (emit_left_gap == 12'd0) ? 12'd2048 : emit_left_gap;
-      row_right_distance <= (emit_right_gap == 12'd0) ? 12'd2048 : emit_right_gap;
-    end
-  end
-
-  // Run bookkeeping
-  always_ff @(posedge run_clk) begin
-    if (row_state == ROW_MEASURE) begin
-      run_height      <= measure_run;
-      run_final       <= candidate_chosen[0];
-      row_height      <= measure_run[11:0];
-      row_last_in_run <= 1'b1;
-    end else if (row_state == ROW_DIVIDE) begin
-      row_short_height <= divider_part;
-      row_long_left    <= divider_long_count;
-      row_count_left   <= divider_count;
-      row_height       <= (divider_long_count != 12'd0) ? divider_part + 12'd1 : divider_part;
-      row_last_in_run  <= divider_count == 13'd1;
-    end else begin
-      row_long_left   <= (row_long_left != 12'd0) ? row_long_left - 12'd1 : 12'd0;
-      row_count_left  <= row_count_left - 13'd1;
-      row_height      <= (row_long_left > 12'd1) ? row_short_height + 12'd1 : row_short_height;
-      row_last_in_run <= row_count_left == 13'd2;
+      measure_thread.state <= ROW_IDLE;
+      emit_thread.state    <= ROW_IDLE;
     end
   end
 
   // ----------------------------------------------------------------
   // Segment load: row extent, first cut and row flags
   // ----------------------------------------------------------------
-  logic        segment_load;
   logic [11:0] load_low;
   logic [11:0] load_cut_gap;
   logic [12:0] load_first_offset;
@@ -442,12 +445,11 @@ module pass_cutter
   logic [11:0] load_lower_height;
   logic [11:0] load_upper_height;
 
-  assign segment_load = row_emit;
-
-  assign load_low = (row_slant_left == SLANT_LEFT) ? row_x_left[11:0] - row_height : row_x_left[11:0];
+  assign load_low = (emit_thread.slant_left == SLANT_LEFT) ? emit_thread.x_left[11:0] - emit_thread.height
+                                                            : emit_thread.x_left[11:0];
 
   // A sliver row is also cut at the other pass's lines, so the cuts fall every 2,048
-  assign load_cut_gap = line_x - load_low;
+  assign load_cut_gap = late_line_x - load_low;
 
   always_comb begin
     if (emit_sliver_row) begin
@@ -459,8 +461,46 @@ module pass_cutter
 
   // The other pass's horizontal line lies 2,048 below this pass's next line
   assign load_lower_limit  = 13'd4096 - {5'd0, sliver};
-  assign load_lower_height = {1'b0, row_line_distance[10:0]};
-  assign load_upper_height = row_height - load_lower_height;
+  assign load_lower_height = {1'b0, emit_thread.line_distance[10:0]};
+  assign load_upper_height = emit_thread.height - load_lower_height;
+
+  always_comb begin
+    loaded = fired;
+    if (segment_load) begin
+      loaded.state        = SEGMENT_SETUP;
+      loaded.cut_phase    = CUT_NONE;
+      loaded.settle       = 1'b0;
+      loaded.y            = emit_thread.y;
+      loaded.height       = emit_thread.height;
+      loaded.slant_left   = emit_thread.slant_left;
+      loaded.slant_right  = emit_thread.slant_right;
+      loaded.dose         = emit_thread.dose;
+      loaded.top_left     = emit_left_top[9:0];
+      loaded.cursor       = emit_thread.x_left;
+      loaded.room         = emit_thread.width + emit_room_step;
+      loaded.first        = 1'b1;
+      loaded.first_offset = load_first_offset;
+      loaded.wide_limit   = {1'b0, max_shot} + {1'b0, emit_thread.height};
+      loaded.half_period  = emit_sliver_row;
+
+      loaded.bottom_line   = emit_thread.line_distance == 13'd4096;
+      loaded.top_line      = emit_line_gap == 13'd0;
+      loaded.bottom_stripe = emit_thread.line_distance == 13'd4096 && emit_thread.line_index == 4'd1;
+      loaded.top_stripe    = emit_line_gap == 13'd0 && emit_thread.line_index == 4'd0;
+      loaded.near_lower    = emit_thread.line_index == 4'd1 && emit_thread.line_distance != 13'd4096
+                          && emit_thread.line_distance > load_lower_limit;
+      loaded.near_upper    = emit_thread.line_index == 4'd0 && emit_line_gap != 13'd0 && emit_line_gap < {5'd0, sliver};
+      loaded.short_row     = emit_thread.height < {4'd0, sliver};
+      loaded.other_bottom  = emit_thread.line_distance == 13'd2048;
+      loaded.other_top     = emit_line_gap == 13'd2048;
+      loaded.other_inside  = emit_line_gap < 13'd2048 && emit_thread.line_distance > 13'd2048;
+      loaded.right_line    = emit_thread.x_left[11:0] + emit_thread.width[11:0] == late_line_x;
+      loaded.lower_height  = load_lower_height;
+      loaded.lower_short   = load_lower_height < {4'd0, sliver};
+      loaded.upper_height  = load_upper_height;
+      loaded.upper_short   = load_upper_height < {4'd0, sliver};
+    end
+  end
 
   // ----------------------------------------------------------------
   // Segment setup: extent to the next cut, one piece or wedges and core
@@ -484,51 +524,117 @@ module pass_cutter
   logic [11:0] room_less_two;
   logic [11:0] distance_less;
   logic [12:0] core_trim;
+  logic [11:0] part_width;
 
   always_comb begin
-    if (segment_first) begin
-      setup_distance = segment_first_offset;
-    end else if (segment_half_period) begin
+    if (setup_thread.first) begin
+      setup_distance = setup_thread.first_offset;
+    end else if (setup_thread.half_period) begin
       setup_distance = 13'd2048;
     end else begin
       setup_distance = 13'd4096;
     end
   end
 
-  assign setup_last = segment_room[23:13] == 11'd0 && segment_room[12:0] <= setup_distance;
+  assign setup_last = setup_thread.room[23:13] == 11'd0 && setup_thread.room[12:0] <= setup_distance;
 
   // One-piece widths are below 4,096, so 12-bit arithmetic is exact for them
-  assign trim_left_bottom  = (segment_first && segment_slant_left == SLANT_LEFT) ? segment_height : 12'd0;
-  assign trim_left_top     = (segment_first && segment_slant_left == SLANT_RIGHT) ? segment_height : 12'd0;
-  assign trim_right_bottom = (segment_slant_right == SLANT_RIGHT) ? segment_height : 12'd0;
-  assign trim_right_top    = (segment_slant_right == SLANT_LEFT) ? segment_height : 12'd0;
+  assign trim_left_bottom  = (setup_thread.first && setup_thread.slant_left == SLANT_LEFT) ? setup_thread.height : 12'd0;
+  assign trim_left_top     = (setup_thread.first && setup_thread.slant_left == SLANT_RIGHT) ? setup_thread.height : 12'd0;
+  assign trim_right_bottom = (setup_thread.slant_right == SLANT_RIGHT) ? setup_thread.height : 12'd0;
+  assign trim_right_top    = (setup_thread.slant_right == SLANT_LEFT) ? setup_thread.height : 12'd0;
 
   // Each trim is the height or nothing, so the four widths share three subtractions
-  assign room_less_one      = segment_room[11:0] - segment_height;
-  assign room_less_two      = segment_room[11:0] - {segment_height[10:0], 1'b0};
-  assign distance_less      = setup_distance[11:0] - segment_height;
+  assign room_less_one      = setup_thread.room[11:0] - setup_thread.height;
+  assign room_less_two      = setup_thread.room[11:0] - {setup_thread.height[10:0], 1'b0};
+  assign distance_less      = setup_distance[11:0] - setup_thread.height;
   assign setup_bottom_last  = trim_left_bottom != 12'd0 ? (trim_right_bottom != 12'd0 ? room_less_two : room_less_one)
-                                                        : (trim_right_bottom != 12'd0 ? room_less_one : segment_room[11:0]);
+                                                        : (trim_right_bottom != 12'd0 ? room_less_one : setup_thread.room[11:0]);
   assign setup_top_last     = trim_left_top != 12'd0 ? (trim_right_top != 12'd0 ? room_less_two : room_less_one)
-                                                     : (trim_right_top != 12'd0 ? room_less_one : segment_room[11:0]);
+                                                     : (trim_right_top != 12'd0 ? room_less_one : setup_thread.room[11:0]);
   assign setup_bottom_inner = trim_left_bottom != 12'd0 ? distance_less : setup_distance[11:0];
   assign setup_top_inner    = trim_left_top != 12'd0 ? distance_less : setup_distance[11:0];
 
   // The extent of a parallelogram exceeds its width by its height
-  assign setup_parallel = segment_first && segment_slant_left == segment_slant_right && segment_slant_right != SLANT_VERTICAL;
-  assign setup_big      = setup_last ? segment_room[12:0] > (setup_parallel ? segment_wide_limit : {1'b0, max_shot})
+  assign setup_parallel = setup_thread.first && setup_thread.slant_left == setup_thread.slant_right
+                       && setup_thread.slant_right != SLANT_VERTICAL;
+  assign setup_big      = setup_last ? setup_thread.room[12:0] > (setup_parallel ? setup_thread.wide_limit : {1'b0, max_shot})
                                      : setup_distance > {1'b0, max_shot};
-  assign setup_width    = setup_last ? segment_room[12:0] : setup_distance;
+  assign setup_width    = setup_last ? setup_thread.room[12:0] : setup_distance;
 
-  assign core_trim_left  = (segment_first && segment_slant_left != SLANT_VERTICAL) ? {1'b0, segment_height} : 13'd0;
-  assign core_trim_right = (segment_last && segment_slant_right != SLANT_VERTICAL) ? {1'b0, segment_height} : 13'd0;
-  assign core_trim       = (core_trim_left != 13'd0 && core_trim_right != 13'd0) ? {segment_height, 1'b0} : core_trim_left | core_trim_right;
+  assign core_trim_left  = (setup_thread.first && setup_thread.slant_left != SLANT_VERTICAL) ? {1'b0, setup_thread.height} : 13'd0;
+  assign core_trim_right = (setup_thread.last && setup_thread.slant_right != SLANT_VERTICAL) ? {1'b0, setup_thread.height} : 13'd0;
+  assign core_trim       = (core_trim_left != 13'd0 && core_trim_right != 13'd0) ? {setup_thread.height, 1'b0}
+                                                                                 : core_trim_left | core_trim_right;
+
+  assign part_width = (setup_thread.parts_long_left != 12'd0) ? setup_thread.part_size + 12'd1 : setup_thread.part_size;
+
+  always_comb begin
+    prepared = setup_thread;
+    case (setup_thread.state)
+      SEGMENT_SETUP: begin
+        prepared.state             = setup_big ? SEGMENT_CORE : SEGMENT_EMIT;
+        prepared.last              = setup_last;
+        prepared.width             = setup_width;
+        prepared.next_bottom_width = setup_last ? setup_bottom_last : setup_bottom_inner;
+        prepared.next_top_width    = setup_last ? setup_top_last : setup_top_inner;
+        prepared.next_slant_left   = setup_thread.first ? setup_thread.slant_left : SLANT_VERTICAL;
+        prepared.next_slant_right  = setup_last ? setup_thread.slant_right : SLANT_VERTICAL;
+        prepared.next_more         = 1'b0;
+        prepared.next_may_cut      = setup_thread.other_inside
+                                  && (!setup_last || setup_thread.cursor[11:0] == early_line_x
+                                      || (setup_thread.slant_right == SLANT_VERTICAL && setup_thread.right_line));
+      end
+      SEGMENT_CORE: begin
+        prepared.state               = SEGMENT_DIVIDE;
+        prepared.core_width          = setup_thread.width - core_trim;
+        prepared.wedge_left_pending  = core_trim_left != 13'd0;
+        prepared.wedge_right_pending = core_trim_right != 13'd0;
+      end
+      SEGMENT_DIVIDE: begin
+        if (divider_ready[1]) begin
+          prepared.state           = SEGMENT_PART;
+          prepared.part_size       = divider_part;
+          prepared.parts_long_left = divider_long_count;
+          prepared.parts_left      = divider_count;
+        end
+      end
+      SEGMENT_PART: begin
+        prepared.state        = SEGMENT_EMIT;
+        prepared.next_may_cut = setup_thread.other_inside;
+        if (setup_thread.wedge_left_pending) begin
+          prepared.next_bottom_width  = (setup_thread.slant_left == SLANT_RIGHT) ? setup_thread.height : 12'd0;
+          prepared.next_top_width     = (setup_thread.slant_left == SLANT_LEFT) ? setup_thread.height : 12'd0;
+          prepared.next_slant_left    = setup_thread.slant_left;
+          prepared.next_slant_right   = SLANT_VERTICAL;
+          prepared.next_more          = setup_thread.parts_left != 13'd0 || setup_thread.wedge_right_pending;
+          prepared.wedge_left_pending = 1'b0;
+        end else if (setup_thread.parts_left != 13'd0) begin
+          prepared.next_bottom_width = part_width;
+          prepared.next_top_width    = part_width;
+          prepared.next_slant_left   = SLANT_VERTICAL;
+          prepared.next_slant_right  = SLANT_VERTICAL;
+          prepared.next_more         = setup_thread.parts_left != 13'd1 || setup_thread.wedge_right_pending;
+          prepared.parts_left        = setup_thread.parts_left - 13'd1;
+          prepared.parts_long_left   = (setup_thread.parts_long_left != 12'd0) ? setup_thread.parts_long_left - 12'd1 : 12'd0;
+        end else begin
+          prepared.next_bottom_width   = (setup_thread.slant_right == SLANT_LEFT) ? setup_thread.height : 12'd0;
+          prepared.next_top_width      = (setup_thread.slant_right == SLANT_RIGHT) ? setup_thread.height : 12'd0;
+          prepared.next_slant_left     = SLANT_VERTICAL;
+          prepared.next_slant_right    = setup_thread.slant_right;
+          prepared.next_more           = 1'b0;
+          prepared.wedge_right_pending = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   // ----------------------------------------------------------------
-  // Piece in the emit cycle, or one part of a cut sliver
+  // Piece in the fire stage, or one part of a cut sliver
   // ----------------------------------------------------------------
   logic [11:0] cut_top_width;
-  logic [11:0] cut_width;
   logic [23:0] piece_x_left;
   logic [11:0] piece_x_right;
   logic [9:0]  piece_x_top;
@@ -545,40 +651,41 @@ module pass_cutter
   logic        piece_other_top;
   logic        piece_resolve;
 
-  // Width at the other pass's line, registered while the whole piece is classified
-  assign cut_top_width = width_at(next_bottom_width, next_slant_left, next_slant_right, flag_lower_height);
-  assign piece_x_right = segment_cursor[11:0] + next_bottom_width;
-  assign piece_x_top   = (next_slant_left != SLANT_VERTICAL) ? segment_top_left : segment_cursor[9:0];
+  // Width at the other pass's line, kept while the whole piece is classified
+  assign cut_top_width = width_at(fire_thread.next_bottom_width, fire_thread.next_slant_left, fire_thread.next_slant_right,
+                                  fire_thread.lower_height);
+  assign piece_x_right = fire_thread.cursor[11:0] + fire_thread.next_bottom_width;
+  assign piece_x_top   = (fire_thread.next_slant_left != SLANT_VERTICAL) ? fire_thread.top_left : fire_thread.cursor[9:0];
 
   // The row's edges never lie on this pass's horizontal lines when the other pass's line is inside it
   always_comb begin
-    piece_x_left        = segment_cursor;
-    piece_y             = segment_y;
-    piece_height        = segment_height;
-    piece_bottom_width  = next_bottom_width;
-    piece_top_width     = next_top_width;
-    piece_bottom_line   = flag_bottom_line;
-    piece_top_line      = flag_top_line;
-    piece_bottom_stripe = flag_bottom_stripe;
-    piece_top_stripe    = flag_top_stripe;
-    piece_short         = flag_short;
-    piece_other_bottom  = flag_other_bottom;
-    piece_other_top     = flag_other_top;
+    piece_x_left        = fire_thread.cursor;
+    piece_y             = fire_thread.y;
+    piece_height        = fire_thread.height;
+    piece_bottom_width  = fire_thread.next_bottom_width;
+    piece_top_width     = fire_thread.next_top_width;
+    piece_bottom_line   = fire_thread.bottom_line;
+    piece_top_line      = fire_thread.top_line;
+    piece_bottom_stripe = fire_thread.bottom_stripe;
+    piece_top_stripe    = fire_thread.top_stripe;
+    piece_short         = fire_thread.short_row;
+    piece_other_bottom  = fire_thread.other_bottom;
+    piece_other_top     = fire_thread.other_top;
     piece_resolve       = 1'b0;
-    case (cut_phase)
+    case (fire_thread.cut_phase)
       CUT_LOWER: begin
-        piece_height     = flag_lower_height;
-        piece_top_width  = cut_width;
-        piece_short      = flag_lower_short;
-        piece_other_top  = 1'b1;
-        piece_resolve    = 1'b1;
+        piece_height    = fire_thread.lower_height;
+        piece_top_width = fire_thread.cut_width;
+        piece_short     = fire_thread.lower_short;
+        piece_other_top = 1'b1;
+        piece_resolve   = 1'b1;
       end
       CUT_UPPER: begin
-        piece_x_left       = slant_move(segment_cursor, next_slant_left, flag_lower_height);
-        piece_y            = segment_y + {12'd0, flag_lower_height};
-        piece_height       = flag_upper_height;
-        piece_bottom_width = cut_width;
-        piece_short        = flag_upper_short;
+        piece_x_left       = slant_move(fire_thread.cursor, fire_thread.next_slant_left, fire_thread.lower_height);
+        piece_y            = fire_thread.y + {12'd0, fire_thread.lower_height};
+        piece_height       = fire_thread.upper_height;
+        piece_bottom_width = fire_thread.cut_width;
+        piece_short        = fire_thread.upper_short;
         piece_other_bottom = 1'b1;
         piece_resolve      = 1'b1;
       end
@@ -619,20 +726,22 @@ module pass_cutter
 
   assign bottom_positive = piece_bottom_width != 12'd0;
   assign top_positive    = piece_top_width != 12'd0;
-  assign left_vertical   = next_slant_left == SLANT_VERTICAL;
-  assign right_vertical  = next_slant_right == SLANT_VERTICAL;
+  assign left_vertical   = fire_thread.next_slant_left == SLANT_VERTICAL;
+  assign right_vertical  = fire_thread.next_slant_right == SLANT_VERTICAL;
 
-  assign widens      = (next_slant_right == SLANT_RIGHT && next_slant_left != SLANT_RIGHT)
-                    || (next_slant_right == SLANT_VERTICAL && next_slant_left == SLANT_LEFT);
+  assign widens      = (fire_thread.next_slant_right == SLANT_RIGHT && fire_thread.next_slant_left != SLANT_RIGHT)
+                    || (fire_thread.next_slant_right == SLANT_VERTICAL && fire_thread.next_slant_left == SLANT_LEFT);
   assign piece_width = widens ? piece_top_width : piece_bottom_width;
   assign narrow      = piece_width < {4'd0, sliver};
 
   assign height_below_width = piece_height < piece_width;
   assign width_below_height = piece_width < piece_height;
 
-  assign touch_vertical         = (left_vertical && piece_x_left[11:0] == line_x) || (right_vertical && piece_x_right == line_x);
-  assign touch_other_vertical   = (left_vertical && piece_x_left[11:0] == other_line_x)
-                               || (right_vertical && piece_x_right == other_line_x);
+  // The other pass's vertical line is the early stage's own line
+  assign touch_vertical         = (left_vertical && piece_x_left[11:0] == late_line_x)
+                               || (right_vertical && piece_x_right == late_line_x);
+  assign touch_other_vertical   = (left_vertical && piece_x_left[11:0] == early_line_x)
+                               || (right_vertical && piece_x_right == early_line_x);
   assign touch_horizontal       = (piece_bottom_line && bottom_positive) || (piece_top_line && top_positive);
   assign touch_other_horizontal = (piece_other_bottom && bottom_positive) || (piece_other_top && top_positive);
 
@@ -640,8 +749,8 @@ module pass_cutter
   assign vertical_sliver   = touch_vertical && narrow;
   assign seam_upper        = piece_top_stripe && top_positive;
   assign seam_sliver       = horizontal_sliver && (seam_upper || (piece_bottom_stripe && bottom_positive));
-  assign near_upper        = flag_near_upper && top_positive;
-  assign near_lower        = flag_near_lower && bottom_positive;
+  assign near_upper        = fire_thread.near_upper && top_positive;
+  assign near_lower        = fire_thread.near_lower && bottom_positive;
 
   // Corner pieces stay on this pass when its least extent is at least the other's
   assign other_sliver = (touch_other_horizontal && piece_short) || (touch_other_vertical && narrow);
@@ -651,7 +760,7 @@ module pass_cutter
 
   assign merge_path   = !piece_resolve && seam_sliver && !vertical_sliver;
   assign hold_path    = !piece_resolve && !horizontal_sliver && !vertical_sliver && (near_upper || near_lower);
-  assign cut_detect   = !piece_resolve && vertical_sliver && flag_other_inside;
+  assign cut_detect   = !piece_resolve && vertical_sliver && fire_thread.other_inside;
   assign resolve_path = piece_resolve || ((horizontal_sliver || vertical_sliver) && !merge_path && !cut_detect);
 
   // ----------------------------------------------------------------
@@ -666,331 +775,163 @@ module pass_cutter
   logic [5:0] entry_offset;
 
   assign entry_top           = merge_path ? !seam_upper : near_upper;
-  assign entry_top_offset    = 6'((piece_x_top - line_x[9:0]) >> 4);
-  assign entry_bottom_offset = 6'((segment_cursor[9:0] - line_x[9:0]) >> 4);
+  assign entry_top_offset    = 6'((piece_x_top - late_line_x[9:0]) >> 4);
+  assign entry_bottom_offset = 6'((fire_thread.cursor[9:0] - late_line_x[9:0]) >> 4);
   assign entry_offset        = entry_top ? entry_top_offset : entry_bottom_offset;
 
   // ----------------------------------------------------------------
-  // Segment walk control
+  // Segment fire
   // ----------------------------------------------------------------
   logic outcome_free;
   logic segment_fire;
   logic segment_advance;
   logic segment_finishing;
 
-  // A piece that may need the cut waits a cycle after its outcome before the walk
+  // A piece that may need the cut waits a turn after its outcome before the walk
   // moves on, so that the classification never reaches the row walk's enables.
-  assign outcome_free      = outcome_valid == 3'b000;
-  assign segment_fire      = segment_state == SEGMENT_EMIT && !segment_settle && outcome_free;
-  assign segment_advance   = segment_settle || (segment_fire && (cut_phase == CUT_UPPER || (cut_phase == CUT_NONE && !next_may_cut)));
-  assign segment_finishing = segment_advance && !next_more && segment_last;
-  assign segment_ready     = segment_state == SEGMENT_IDLE || segment_finishing;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      segment_state  <= SEGMENT_IDLE;
-      cut_phase      <= CUT_NONE;
-      segment_settle <= 1'b0;
-    end else begin
-      case (segment_state)
-        SEGMENT_IDLE: begin
-          if (segment_load) begin
-            segment_state <= SEGMENT_SETUP;
-          end
-        end
-        SEGMENT_SETUP: begin
-          segment_state <= setup_big ? SEGMENT_CORE : SEGMENT_EMIT;
-        end
-        SEGMENT_CORE: begin
-          segment_state <= SEGMENT_DIVIDE;
-        end
-        SEGMENT_DIVIDE: begin
-          if (divider_ready[1]) begin
-            segment_state <= SEGMENT_PART;
-          end
-        end
-        SEGMENT_PART: begin
-          segment_state <= SEGMENT_EMIT;
-        end
-        default: begin
-          if (segment_advance) begin
-            if (next_more) begin
-              segment_state <= SEGMENT_PART;
-            end else if (!segment_last || segment_load) begin
-              segment_state <= SEGMENT_SETUP;
-            end else begin
-              segment_state <= SEGMENT_IDLE;
-            end
-          end
-        end
-      endcase
-
-      segment_settle <= segment_fire && cut_phase == CUT_NONE && next_may_cut && !cut_detect;
-
-      if (segment_fire) begin
-        case (cut_phase)
-          CUT_NONE:  cut_phase <= cut_detect ? CUT_LOWER : CUT_NONE;
-          CUT_LOWER: cut_phase <= CUT_UPPER;
-          default:   cut_phase <= CUT_NONE;
-        endcase
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------
-  // Segment walk data
-  // ----------------------------------------------------------------
-  logic segment_clk;
-  logic load_clk;
-  logic cursor_clk;
-  logic room_clk;
-  logic next_clk;
-  logic room_update;
-  logic next_update;
-
-  assign room_update = segment_load || (segment_advance && !next_more);
-  assign next_update = segment_state == SEGMENT_SETUP || segment_state == SEGMENT_PART;
-
-  clock_gate u_segment_gate (
-    .clk       (clk),
-    .enable    (segment_state != SEGMENT_IDLE || segment_load),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (segment_clk)
-  );
-
-  clock_gate u_load_gate (
-    .clk       (clk),
-    .enable    (segment_load),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (load_clk)
-  );
-
-  clock_gate u_cursor_gate (
-    .clk       (clk),
-    .enable    (segment_load || segment_advance),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (cursor_clk)
-  );
-
-  clock_gate u_room_gate (
-    .clk       (clk),
-    .enable    (room_update),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (room_clk)
-  );
-
-  clock_gate u_next_gate (
-    .clk       (clk),
-    .enable    (next_update),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (next_clk)
-  );
-
-  logic [11:0] part_width;
-
-  assign part_width = (parts_long_left != 12'd0) ? part_size + 12'd1 : part_size;
-
-  // Row values and flags
-  always_ff @(posedge load_clk) begin
-    segment_y            <= row_y;
-    segment_height       <= row_height;
-    segment_slant_left   <= row_slant_left;
-    segment_slant_right  <= row_slant_right;
-    segment_dose         <= row_dose;
-    segment_top_left     <= emit_left_top[9:0];
-    segment_first_offset <= load_first_offset;
-    segment_wide_limit   <= {1'b0, max_shot} + {1'b0, row_height};
-    segment_half_period  <= emit_sliver_row;
-
-    flag_bottom_line   <= row_line_distance == 13'd4096;
-    flag_top_line      <= emit_line_gap == 13'd0;
-    flag_bottom_stripe <= row_line_distance == 13'd4096 && row_line_index == 4'd1;
-    flag_top_stripe    <= emit_line_gap == 13'd0 && row_line_index == 4'd0;
-    flag_near_lower    <= row_line_index == 4'd1 && row_line_distance != 13'd4096 && row_line_distance > load_lower_limit;
-    flag_near_upper    <= row_line_index == 4'd0 && emit_line_gap != 13'd0 && emit_line_gap < {5'd0, sliver};
-    flag_short         <= row_height < {4'd0, sliver};
-    flag_other_bottom  <= row_line_distance == 13'd2048;
-    flag_other_top     <= emit_line_gap == 13'd2048;
-    flag_other_inside  <= emit_line_gap < 13'd2048 && row_line_distance > 13'd2048;
-    flag_right_line    <= row_x_left[11:0] + row_width[11:0] == line_x;
-    flag_lower_height  <= load_lower_height;
-    flag_lower_short   <= load_lower_height < {4'd0, sliver};
-    flag_upper_height  <= load_upper_height;
-    flag_upper_short   <= load_upper_height < {4'd0, sliver};
-  end
-
-  // Cursor and room
-  always_ff @(posedge cursor_clk) begin
-    if (segment_load) begin
-      segment_cursor <= row_x_left;
-    end else begin
-      segment_cursor <= segment_cursor + {12'd0, next_bottom_width};
-    end
-  end
-
-  always_ff @(posedge room_clk) begin
-    if (segment_load) begin
-      segment_room  <= row_width + emit_room_step;
-      segment_first <= 1'b1;
-    end else begin
-      segment_room  <= segment_room - {11'd0, segment_width};
-      segment_first <= 1'b0;
-    end
-  end
-
-  // Next piece
-  always_ff @(posedge next_clk) begin
-    if (segment_state == SEGMENT_SETUP) begin
-      next_bottom_width <= setup_last ? setup_bottom_last : setup_bottom_inner;
-      next_top_width    <= setup_last ? setup_top_last : setup_top_inner;
-      next_slant_left   <= segment_first ? segment_slant_left : SLANT_VERTICAL;
-      next_slant_right  <= setup_last ? segment_slant_right : SLANT_VERTICAL;
-      next_more         <= 1'b0;
-      next_may_cut      <= flag_other_inside && (!setup_last || segment_cursor[11:0] == line_x
-                                                 || (segment_slant_right == SLANT_VERTICAL && flag_right_line));
-    end else begin
-      next_may_cut <= flag_other_inside;
-      if (wedge_left_pending) begin
-        next_bottom_width <= (segment_slant_left == SLANT_RIGHT) ? segment_height : 12'd0;
-        next_top_width    <= (segment_slant_left == SLANT_LEFT) ? segment_height : 12'd0;
-        next_slant_left   <= segment_slant_left;
-        next_slant_right  <= SLANT_VERTICAL;
-        next_more         <= parts_left != 13'd0 || wedge_right_pending;
-      end else if (parts_left != 13'd0) begin
-        next_bottom_width <= part_width;
-        next_top_width    <= part_width;
-        next_slant_left   <= SLANT_VERTICAL;
-        next_slant_right  <= SLANT_VERTICAL;
-        next_more         <= parts_left != 13'd1 || wedge_right_pending;
-      end else begin
-        next_bottom_width <= (segment_slant_right == SLANT_LEFT) ? segment_height : 12'd0;
-        next_top_width    <= (segment_slant_right == SLANT_RIGHT) ? segment_height : 12'd0;
-        next_slant_left   <= SLANT_VERTICAL;
-        next_slant_right  <= segment_slant_right;
-        next_more         <= 1'b0;
-      end
-    end
-  end
-
-  // Cut width, core and parts
-  //
-  // The cut width is taken in every cycle, since the piece that it is
-  // made from holds while the cut parts leave.
-  always_ff @(posedge segment_clk) begin
-    cut_width <= cut_top_width;
-
-    case (segment_state)
-      SEGMENT_SETUP: begin
-        segment_last  <= setup_last;
-        segment_width <= setup_width;
-      end
-      SEGMENT_CORE: begin
-        core_width          <= segment_width - core_trim;
-        wedge_left_pending  <= core_trim_left != 13'd0;
-        wedge_right_pending <= core_trim_right != 13'd0;
-      end
-      SEGMENT_DIVIDE: begin
-        part_size       <= divider_part;
-        parts_long_left <= divider_long_count;
-        parts_left      <= divider_count;
-      end
-      SEGMENT_PART: begin
-        if (wedge_left_pending) begin
-          wedge_left_pending <= 1'b0;
-        end else if (parts_left != 13'd0) begin
-          parts_left      <= parts_left - 13'd1;
-          parts_long_left <= (parts_long_left != 12'd0) ? parts_long_left - 12'd1 : 12'd0;
-        end else begin
-          wedge_right_pending <= 1'b0;
-        end
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // ----------------------------------------------------------------
-  // Outcome register
-  // ----------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outcome_valid <= 3'b000;
-    end else if (segment_fire && !cut_detect) begin
-      outcome_valid[0] <= (hold_path || merge_path) ? 1'b0 : (resolve_path ? stays_own : 1'b1);
-      outcome_valid[1] <= resolve_path && !stays_own;
-      outcome_valid[2] <= hold_path || merge_path;
-    end else if (outcome_taken) begin
-      outcome_valid <= 3'b000;
-    end
-  end
-
-  logic outcome_clk;
-
-  clock_gate u_outcome_gate (
-    .clk       (clk),
-    .enable    (segment_fire),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (outcome_clk)
-  );
-
-  always_ff @(posedge outcome_clk) begin
-    outcome_x_left       <= piece_x_left;
-    outcome_y            <= piece_y;
-    outcome_bottom_width <= piece_bottom_width;
-    outcome_height       <= piece_height;
-    outcome_slant_left   <= next_slant_left;
-    outcome_slant_right  <= next_slant_right;
-    outcome_dose         <= segment_dose;
-    outcome_split        <= (resolve_path || merge_path) && !stays_own;
-    outcome_corner       <= (resolve_path || merge_path) && other_sliver;
-    outcome_merge        <= merge_path;
-    outcome_side         <= merge_path ? seam_upper : near_upper;
-    outcome_entry        <= entry_offset;
-  end
+  assign outcome_free      = (late_pass ? outcome_valid[1] : outcome_valid[0]) == 3'b000;
+  assign segment_fire      = fire_thread.state == SEGMENT_EMIT && !fire_thread.settle && outcome_free;
+  assign segment_advance   = fire_thread.settle
+                          || (segment_fire && (fire_thread.cut_phase == CUT_UPPER
+                                               || (fire_thread.cut_phase == CUT_NONE && !fire_thread.next_may_cut)));
+  assign segment_finishing = segment_advance && !fire_thread.next_more && fire_thread.last;
+  assign segment_ready     = fire_thread.state == SEGMENT_IDLE || segment_finishing;
 
   always_comb begin
-    outcome_piece.x_left       = outcome_x_left;
-    outcome_piece.y_bottom     = outcome_y;
-    outcome_piece.width_bottom = outcome_bottom_width;
-    outcome_piece.height       = outcome_height;
-    outcome_piece.slant_left   = outcome_slant_left;
-    outcome_piece.slant_right  = outcome_slant_right;
-    outcome_piece.dose         = {1'b0, outcome_dose};
-    outcome_piece.split        = outcome_split;
-    outcome_piece.corner       = outcome_corner;
-    outcome_piece.merged       = 1'b0;
+    fired           = fire_thread;
+    fired.cut_width = cut_top_width;
+    fired.settle    = segment_fire && fire_thread.cut_phase == CUT_NONE && fire_thread.next_may_cut && !cut_detect;
 
-    outcome_request.merge         = outcome_merge;
-    outcome_request.bank          = {OWN_PASS, outcome_side};
-    outcome_request.entry         = {LANE_FIELD, outcome_entry};
-    outcome_request.piece         = outcome_piece;
-    outcome_request.piece.split   = 1'b0;
-    outcome_request.piece.corner  = 1'b0;
-    outcome_request.fallback_pass = outcome_split ? !OWN_PASS : OWN_PASS;
-    outcome_request.fallback      = outcome_piece;
+    if (segment_fire) begin
+      case (fire_thread.cut_phase)
+        CUT_NONE:  fired.cut_phase = cut_detect ? CUT_LOWER : CUT_NONE;
+        CUT_LOWER: fired.cut_phase = CUT_UPPER;
+        default:   fired.cut_phase = CUT_NONE;
+      endcase
+    end
+
+    if (fire_thread.state == SEGMENT_EMIT && segment_advance) begin
+      if (fire_thread.next_more) begin
+        fired.state = SEGMENT_PART;
+      end else if (!fire_thread.last) begin
+        fired.state = SEGMENT_SETUP;
+      end else begin
+        fired.state = SEGMENT_IDLE;
+      end
+      fired.cursor = fire_thread.cursor + {12'd0, fire_thread.next_bottom_width};
+      if (!fire_thread.next_more) begin
+        fired.room  = fire_thread.room - {11'd0, fire_thread.width};
+        fired.first = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    setup_thread <= loaded;
+    fire_thread  <= prepared;
+    if (!rst_n) begin
+      setup_thread.state <= SEGMENT_IDLE;
+      fire_thread.state  <= SEGMENT_IDLE;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Outcome register of each pass
+  // ----------------------------------------------------------------
+  for (genvar pass = 0; pass < 2; pass++) begin : g_outcome
+    logic        outcome_clk;
+    logic        outcome_load;
+    logic [23:0] outcome_x_left;
+    logic [23:0] outcome_y;
+    logic [11:0] outcome_bottom_width;
+    logic [11:0] outcome_height;
+    logic [1:0]  outcome_slant_left;
+    logic [1:0]  outcome_slant_right;
+    logic [15:0] outcome_dose;
+    logic        outcome_split;
+    logic        outcome_corner;
+    logic        outcome_merge;
+    logic        outcome_side;
+    logic [5:0]  outcome_entry;
+
+    assign outcome_load = segment_fire && late_pass == pass[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outcome_valid[pass] <= 3'b000;
+      end else if (outcome_load && !cut_detect) begin
+        outcome_valid[pass][0] <= (hold_path || merge_path) ? 1'b0 : (resolve_path ? stays_own : 1'b1);
+        outcome_valid[pass][1] <= resolve_path && !stays_own;
+        outcome_valid[pass][2] <= hold_path || merge_path;
+      end else if (outcome_taken[pass]) begin
+        outcome_valid[pass] <= 3'b000;
+      end
+    end
+
+    clock_gate u_outcome_gate (
+      .clk       (clk),
+      .enable    (outcome_load),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (outcome_clk)
+    );
+
+    always_ff @(posedge outcome_clk) begin
+      outcome_x_left       <= piece_x_left;
+      outcome_y            <= piece_y;
+      outcome_bottom_width <= piece_bottom_width;
+      outcome_height       <= piece_height;
+      outcome_slant_left   <= fire_thread.next_slant_left;
+      outcome_slant_right  <= fire_thread.next_slant_right;
+      outcome_dose         <= fire_thread.dose;
+      outcome_split        <= (resolve_path || merge_path) && !stays_own;
+      outcome_corner       <= (resolve_path || merge_path) && other_sliver;
+      outcome_merge        <= merge_path;
+      outcome_side         <= merge_path ? seam_upper : near_upper;
+      outcome_entry        <= entry_offset;
+    end
+
+    always_comb begin
+      outcome_piece[pass].x_left       = outcome_x_left;
+      outcome_piece[pass].y_bottom     = outcome_y;
+      outcome_piece[pass].width_bottom = outcome_bottom_width;
+      outcome_piece[pass].height       = outcome_height;
+      outcome_piece[pass].slant_left   = outcome_slant_left;
+      outcome_piece[pass].slant_right  = outcome_slant_right;
+      outcome_piece[pass].dose         = {1'b0, outcome_dose};
+      outcome_piece[pass].split        = outcome_split;
+      outcome_piece[pass].corner       = outcome_corner;
+      outcome_piece[pass].merged       = 1'b0;
+
+      outcome_request[pass].merge         = outcome_merge;
+      outcome_request[pass].bank          = {pass[0], outcome_side};
+      outcome_request[pass].entry         = {LANE_FIELD, outcome_entry};
+      outcome_request[pass].piece         = outcome_piece[pass];
+      outcome_request[pass].piece.split   = 1'b0;
+      outcome_request[pass].piece.corner  = 1'b0;
+      outcome_request[pass].fallback_pass = outcome_split ? !pass[0] : pass[0];
+      outcome_request[pass].fallback      = outcome_piece[pass];
+    end
   end
 
   // ----------------------------------------------------------------
   // Divider requests
   // ----------------------------------------------------------------
-  assign divider_request  = {segment_state == SEGMENT_DIVIDE, row_state == ROW_DIVIDE};
-  assign divider_total[0] = run_height;
-  assign divider_total[1] = core_width;
+  assign divider_request  = {setup_thread.state == SEGMENT_DIVIDE, measure_thread.state == ROW_DIVIDE};
+  assign divider_total[0] = {measure_thread.run_long, measure_thread.height};
+  assign divider_total[1] = setup_thread.core_width;
 
-  assign idle = row_state == ROW_IDLE && segment_state == SEGMENT_IDLE && outcome_free;
+  assign idle = measure_thread.state == ROW_IDLE && emit_thread.state == ROW_IDLE
+             && setup_thread.state == SEGMENT_IDLE && fire_thread.state == SEGMENT_IDLE
+             && outcome_valid[0] == 3'b000 && outcome_valid[1] == 3'b000;
 
   // Only a piece marked as a possible cut may be cut, since only it waits
   assert property (@(posedge clk) disable iff (!rst_n)
-    segment_fire && cut_phase == CUT_NONE && cut_detect |-> next_may_cut);
+    segment_fire && fire_thread.cut_phase == CUT_NONE && cut_detect |-> fire_thread.next_may_cut);
 
   // A big segment always has a wedge or a core part to give
   assert property (@(posedge clk) disable iff (!rst_n)
-    segment_state == SEGMENT_DIVIDE && divider_ready[1] |-> wedge_left_pending || wedge_right_pending || divider_count != 13'd0);
+    setup_thread.state == SEGMENT_DIVIDE && divider_ready[1]
+    |-> setup_thread.wedge_left_pending || setup_thread.wedge_right_pending || divider_count != 13'd0);
 
 endmodule

@@ -29,6 +29,7 @@ module size_divider
 
   divider_state_t state;
   logic           result_valid;
+  logic           result_fresh;
 
   logic [12:0]    result_total;
   logic [11:0]    result_limit;
@@ -52,9 +53,12 @@ module size_divider
     end
   end
 
+  // Requesters of either pass take turns by the cycle, so a new result is
+  // kept for one more cycle, which gives its owner's turn a look at it
+  // before another requester can replace it.
   assign ready   = (state == DIVIDER_IDLE) ? hit : '0;
   assign missing = request & ~hit;
-  assign start   = (state == DIVIDER_IDLE) && missing != '0;
+  assign start   = (state == DIVIDER_IDLE) && !result_fresh && missing != '0;
 
   // The highest requester that misses goes first
   always_comb begin
@@ -99,11 +103,14 @@ module size_divider
     if (!rst_n) begin
       state        <= DIVIDER_IDLE;
       result_valid <= 1'b0;
+      result_fresh <= 1'b0;
     end else begin
+      result_fresh <= 1'b0;
       case (state)
         DIVIDER_IDLE: begin
           if (start) begin
             result_valid <= start_direct;
+            result_fresh <= start_direct;
             if (!start_direct) begin
               state <= DIVIDER_COUNT;
             end
@@ -118,6 +125,7 @@ module size_divider
           if (last_step) begin
             state        <= DIVIDER_IDLE;
             result_valid <= 1'b1;
+            result_fresh <= 1'b1;
           end
         end
       endcase
