@@ -93,6 +93,7 @@ module pass_clipper
   logic [1:0]    divider_request;
   logic [12:0]   divider_total [2];
   logic [1:0]    divider_ready;
+  logic          divider_accept;
   logic [12:0]   divider_count;
   logic [11:0]   divider_part;
   logic [11:0]   divider_long_count;
@@ -111,6 +112,7 @@ module pass_clipper
     .divider_request    (divider_request),
     .divider_total      (divider_total),
     .divider_ready      (divider_ready),
+    .divider_accept     (divider_accept),
     .divider_count      (divider_count),
     .divider_part       (divider_part),
     .divider_long_count (divider_long_count),
@@ -132,6 +134,7 @@ module pass_clipper
     .request    (divider_request),
     .total      (divider_total),
     .ready      (divider_ready),
+    .accept     (divider_accept),
     .count      (divider_count),
     .part       (divider_part),
     .long_count (divider_long_count)

@@ -21,6 +21,7 @@ module pass_cutter
   output logic [1:0]        divider_request,
   output logic [12:0]       divider_total [2],
   input  logic [1:0]        divider_ready,
+  output logic              divider_accept,
   input  logic [12:0]       divider_count,
   input  logic [11:0]       divider_part,
   input  logic [11:0]       divider_long_count,
@@ -51,7 +52,20 @@ module pass_cutter
   logic [11:0] max_shot;
   logic [7:0]  sliver;
 
-  always_ff @(posedge clk) begin
+  // A pass whose outcome register is still full holds both walks, so that
+  // it fires as soon as the register empties instead of a turn later.
+  logic stall;
+  logic turn_clk;
+
+  clock_gate u_turn_gate (
+    .clk       (clk),
+    .enable    (!stall),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
     end else begin
@@ -297,6 +311,7 @@ module pass_cutter
   logic              late_trap_valid;
   logic [DOSE_W-1:0] late_dose;
   logic [11:0]       load_line_low;
+  logic              load_line_borrow;
   logic [12:0]       load_line_distance;
   logic [3:0]        load_line_index;
   logic [10:0]       load_left_offset;
@@ -309,9 +324,11 @@ module pass_cutter
   assign late_trap_valid = phase ? trap_valid[0] : trap_valid[1];
   assign late_dose       = phase ? trap_dose[0] : trap_dose[1];
 
-  assign load_line_low      = late_stripe_y[11:0] - trap.y_bottom[11:0];
+  // Index of the next line above, counted from the stripe line below. Only the
+  // borrow of the low subtraction reaches the upper four bits.
+  assign {load_line_borrow, load_line_low} = {1'b0, late_stripe_y[11:0]} - {1'b0, trap.y_bottom[11:0]};
   assign load_line_distance = (load_line_low == 12'd0) ? 13'd4096 : {1'b0, load_line_low};
-  assign load_line_index    = 4'((trap.y_bottom[15:0] - late_stripe_y + 16'h1000) >> 12);
+  assign load_line_index    = trap.y_bottom[15:12] - late_stripe_y[15:12] + {3'd0, load_line_borrow || load_line_low == 12'd0};
 
   // Slanted sides cross a vertical line of either pass every 2,048 units of height
   assign load_left_offset  = trap.x_left[10:0] - late_line_x[10:0];
@@ -339,7 +356,7 @@ module pass_cutter
   assign row_emit      = emit_thread.state == ROW_EMIT && segment_ready;
   assign row_finishing = row_emit && emit_thread.last_in_run && emit_thread.run_final;
   assign row_load      = late_trap_valid && (emit_thread.state == ROW_IDLE || row_finishing);
-  assign trap_take     = {row_load && late_pass, row_load && !late_pass};
+  assign trap_take     = {row_load && !stall && late_pass, row_load && !stall && !late_pass};
   assign segment_load  = row_emit;
 
   assign emit_left_top = slant_move(emit_thread.x_left, emit_thread.slant_left, emit_thread.height);
@@ -426,7 +443,7 @@ module pass_cutter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge turn_clk) begin
     measure_thread <= emitted;
     emit_thread    <= measured;
     if (!rst_n) begin
@@ -796,6 +813,7 @@ module pass_cutter
                                                || (fire_thread.cut_phase == CUT_NONE && !fire_thread.next_may_cut)));
   assign segment_finishing = segment_advance && !fire_thread.next_more && fire_thread.last;
   assign segment_ready     = fire_thread.state == SEGMENT_IDLE || segment_finishing;
+  assign stall             = fire_thread.state == SEGMENT_EMIT && !fire_thread.settle && !outcome_free;
 
   always_comb begin
     fired           = fire_thread;
@@ -826,7 +844,7 @@ module pass_cutter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge turn_clk) begin
     setup_thread <= loaded;
     fire_thread  <= prepared;
     if (!rst_n) begin
@@ -918,12 +936,17 @@ module pass_cutter
   // Divider requests
   // ----------------------------------------------------------------
   assign divider_request  = {setup_thread.state == SEGMENT_DIVIDE, measure_thread.state == ROW_DIVIDE};
+  assign divider_accept   = !stall;
   assign divider_total[0] = {measure_thread.run_long, measure_thread.height};
   assign divider_total[1] = setup_thread.core_width;
 
   assign idle = measure_thread.state == ROW_IDLE && emit_thread.state == ROW_IDLE
              && setup_thread.state == SEGMENT_IDLE && fire_thread.state == SEGMENT_IDLE
              && outcome_valid[0] == 3'b000 && outcome_valid[1] == 3'b000;
+
+  // A row enters the segment walk only when the walk is empty or ends now
+  assert property (@(posedge clk) disable iff (!rst_n)
+    segment_load |-> fire_thread.state == SEGMENT_IDLE || segment_finishing);
 
   // Only a piece marked as a possible cut may be cut, since only it waits
   assert property (@(posedge clk) disable iff (!rst_n)

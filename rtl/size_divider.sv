@@ -15,6 +15,7 @@ module size_divider
   input  logic [REQUESTERS-1:0] request,
   input  logic [12:0]           total [REQUESTERS],
   output logic [REQUESTERS-1:0] ready,
+  input  logic                  accept,
 
   output logic [12:0]       count,
   output logic [11:0]       part,
@@ -29,7 +30,7 @@ module size_divider
 
   divider_state_t state;
   logic           result_valid;
-  logic           result_fresh;
+  logic           result_unread;
 
   logic [12:0]    result_total;
   logic [11:0]    result_limit;
@@ -53,12 +54,13 @@ module size_divider
     end
   end
 
-  // Requesters of either pass take turns by the cycle, so a new result is
-  // kept for one more cycle, which gives its owner's turn a look at it
-  // before another requester can replace it.
-  assign ready   = (state == DIVIDER_IDLE) ? hit : '0;
+  // Requesters of either pass take turns, so a new result is kept until a
+  // requester takes it, which gives its owner's turn a look at it before
+  // another request can replace it. While the requesters hold, nothing is
+  // given or started.
+  assign ready   = (state == DIVIDER_IDLE && accept) ? hit & request : '0;
   assign missing = request & ~hit;
-  assign start   = (state == DIVIDER_IDLE) && !result_fresh && missing != '0;
+  assign start   = (state == DIVIDER_IDLE) && accept && !result_unread && missing != '0;
 
   // The highest requester that misses goes first
   always_comb begin
@@ -103,14 +105,16 @@ module size_divider
     if (!rst_n) begin
       state        <= DIVIDER_IDLE;
       result_valid <= 1'b0;
-      result_fresh <= 1'b0;
+      result_unread <= 1'b0;
     end else begin
-      result_fresh <= 1'b0;
+      if (ready != '0) begin
+        result_unread <= 1'b0;
+      end
       case (state)
         DIVIDER_IDLE: begin
           if (start) begin
             result_valid <= start_direct;
-            result_fresh <= start_direct;
+            result_unread <= start_direct;
             if (!start_direct) begin
               state <= DIVIDER_COUNT;
             end
@@ -125,7 +129,7 @@ module size_divider
           if (last_step) begin
             state        <= DIVIDER_IDLE;
             result_valid <= 1'b1;
-            result_fresh <= 1'b1;
+            result_unread <= 1'b1;
           end
         end
       endcase

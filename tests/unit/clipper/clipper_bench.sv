@@ -184,12 +184,20 @@ module clipper_bench;
   // ----------------------------------------------------------------
   // Test steps
   // ----------------------------------------------------------------
+  // A drain fails after 200,000 cycles without an outcome, so a trapezoid of
+  // many small pieces may take longer as long as its pieces keep coming.
   task automatic drain(input string name);
     int waited;
+    int left;
     waited = 0;
+    left   = model.expected_left();
     while ((input_queue.size() > 0 || !idle || model.expected_left() > 0) && waited < 200000) begin
       @(posedge clk);
       waited++;
+      if (model.expected_left() < left) begin
+        left   = model.expected_left();
+        waited = 0;
+      end
     end
     repeat (4) @(posedge clk);
     if (waited >= 200000) begin
