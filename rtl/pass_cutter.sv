@@ -177,18 +177,17 @@ module pass_cutter
     logic [9:0]     top_left;
     logic [23:0]    cursor;
     logic [23:0]    room;
-    logic [12:0]    first_offset;
-    logic [12:0]    wide_limit;
     logic           half_period;
     logic           first;
     logic           last;
     logic [12:0]    width;
-    logic [12:0]    core_width;
     logic           wedge_left_pending;
     logic           wedge_right_pending;
     logic [11:0]    part_size;
     logic [11:0]    parts_long_left;
-    logic [12:0]    parts_left;
+    // First cut offset up to the first setup, then the core width until it
+    // is divided, then the parts left
+    logic [12:0]    span;
     logic [11:0]    next_bottom_width;
     logic [11:0]    next_top_width;
     logic [1:0]     next_slant_left;
@@ -233,7 +232,6 @@ module pass_cutter
   // Row measure: nearest of top, horizontal line and side crossings
   // ----------------------------------------------------------------
   logic [12:0] candidate [4];
-  logic        candidate_beaten [4][4];
   logic [3:0]  candidate_enable;
   logic [3:0]  candidate_chosen;
   logic [12:0] measure_run;
@@ -247,36 +245,22 @@ module pass_cutter
 
   assign candidate_enable = {measure_thread.slant_right != SLANT_VERTICAL, measure_thread.slant_left != SLANT_VERTICAL, 2'b11};
 
-  // One compare per pair, and ties go to the lower index, so the top of
-  // the trapezoid wins and ends the walk
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        candidate_beaten[i][j] = 1'b0;
-      end
-    end
-    for (int j = 0; j < 4; j++) begin
-      for (int i = j + 1; i < 4; i++) begin
-        candidate_beaten[i][j] = candidate[j] <= candidate[i];
-        candidate_beaten[j][i] = !candidate_beaten[i][j];
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      candidate_chosen[i] = candidate_enable[i];
-      for (int j = 0; j < 4; j++) begin
-        if (j != i && candidate_enable[j] && candidate_beaten[i][j]) begin
-          candidate_chosen[i] = 1'b0;
-        end
-      end
-    end
-  end
+  // Two pairs, then their winners, and ties go to the lower index, so the
+  // top of the trapezoid wins and ends the walk. A disabled side never wins.
+  logic [12:0] pair_low;
+  logic [12:0] pair_high;
+  logic        low_second;
+  logic        high_second;
+  logic        high_wins;
 
-  always_comb begin
-    measure_run = 13'd0;
-    for (int i = 0; i < 4; i++) begin
-      measure_run = measure_run | (candidate_chosen[i] ? candidate[i] : 13'd0);
-    end
-  end
+  assign low_second  = candidate[1] < candidate[0];
+  assign high_second = candidate_enable[3] && (!candidate_enable[2] || candidate[3] < candidate[2]);
+  assign pair_low    = low_second ? candidate[1] : candidate[0];
+  assign pair_high   = high_second ? candidate[3] : candidate[2];
+  assign high_wins   = (candidate_enable[2] || candidate_enable[3]) && pair_high < pair_low;
+  assign measure_run = high_wins ? pair_high : pair_low;
+
+  assign candidate_chosen = {high_wins && high_second, high_wins && !high_second, !high_wins && low_second, !high_wins && !low_second};
 
   assign measure_big = measure_run > {1'b0, max_shot};
 
@@ -496,8 +480,7 @@ module pass_cutter
       loaded.cursor       = emit_thread.x_left;
       loaded.room         = emit_thread.width + emit_room_step;
       loaded.first        = 1'b1;
-      loaded.first_offset = load_first_offset;
-      loaded.wide_limit   = {1'b0, max_shot} + {1'b0, emit_thread.height};
+      loaded.span         = load_first_offset;
       loaded.half_period  = emit_sliver_row;
 
       loaded.bottom_line   = emit_thread.line_distance == 13'd4096;
@@ -533,6 +516,7 @@ module pass_cutter
   logic [11:0] setup_bottom_inner;
   logic [11:0] setup_top_inner;
   logic        setup_parallel;
+  logic [12:0] setup_wide;
   logic        setup_big;
   logic [12:0] setup_width;
   logic [12:0] core_trim_left;
@@ -545,7 +529,7 @@ module pass_cutter
 
   always_comb begin
     if (setup_thread.first) begin
-      setup_distance = setup_thread.first_offset;
+      setup_distance = setup_thread.span;
     end else if (setup_thread.half_period) begin
       setup_distance = 13'd2048;
     end else begin
@@ -575,7 +559,8 @@ module pass_cutter
   // The extent of a parallelogram exceeds its width by its height
   assign setup_parallel = setup_thread.first && setup_thread.slant_left == setup_thread.slant_right
                        && setup_thread.slant_right != SLANT_VERTICAL;
-  assign setup_big      = setup_last ? setup_thread.room[12:0] > (setup_parallel ? setup_thread.wide_limit : {1'b0, max_shot})
+  assign setup_wide     = {1'b0, max_shot} + {1'b0, setup_thread.height};
+  assign setup_big      = setup_last ? setup_thread.room[12:0] > (setup_parallel ? setup_wide : {1'b0, max_shot})
                                      : setup_distance > {1'b0, max_shot};
   assign setup_width    = setup_last ? setup_thread.room[12:0] : setup_distance;
 
@@ -604,7 +589,7 @@ module pass_cutter
       end
       SEGMENT_CORE: begin
         prepared.state               = SEGMENT_DIVIDE;
-        prepared.core_width          = setup_thread.width - core_trim;
+        prepared.span                = setup_thread.width - core_trim;
         prepared.wedge_left_pending  = core_trim_left != 13'd0;
         prepared.wedge_right_pending = core_trim_right != 13'd0;
       end
@@ -613,7 +598,7 @@ module pass_cutter
           prepared.state           = SEGMENT_PART;
           prepared.part_size       = divider_part;
           prepared.parts_long_left = divider_long_count;
-          prepared.parts_left      = divider_count;
+          prepared.span            = divider_count;
         end
       end
       SEGMENT_PART: begin
@@ -624,15 +609,15 @@ module pass_cutter
           prepared.next_top_width     = (setup_thread.slant_left == SLANT_LEFT) ? setup_thread.height : 12'd0;
           prepared.next_slant_left    = setup_thread.slant_left;
           prepared.next_slant_right   = SLANT_VERTICAL;
-          prepared.next_more          = setup_thread.parts_left != 13'd0 || setup_thread.wedge_right_pending;
+          prepared.next_more          = setup_thread.span != 13'd0 || setup_thread.wedge_right_pending;
           prepared.wedge_left_pending = 1'b0;
-        end else if (setup_thread.parts_left != 13'd0) begin
+        end else if (setup_thread.span != 13'd0) begin
           prepared.next_bottom_width = part_width;
           prepared.next_top_width    = part_width;
           prepared.next_slant_left   = SLANT_VERTICAL;
           prepared.next_slant_right  = SLANT_VERTICAL;
-          prepared.next_more         = setup_thread.parts_left != 13'd1 || setup_thread.wedge_right_pending;
-          prepared.parts_left        = setup_thread.parts_left - 13'd1;
+          prepared.next_more         = setup_thread.span != 13'd1 || setup_thread.wedge_right_pending;
+          prepared.span              = setup_thread.span - 13'd1;
           prepared.parts_long_left   = (setup_thread.parts_long_left != 12'd0) ? setup_thread.parts_long_left - 12'd1 : 12'd0;
         end else begin
           prepared.next_bottom_width   = (setup_thread.slant_right == SLANT_LEFT) ? setup_thread.height : 12'd0;
@@ -938,7 +923,7 @@ module pass_cutter
   assign divider_request  = {setup_thread.state == SEGMENT_DIVIDE, measure_thread.state == ROW_DIVIDE};
   assign divider_accept   = !stall;
   assign divider_total[0] = {measure_thread.run_long, measure_thread.height};
-  assign divider_total[1] = setup_thread.core_width;
+  assign divider_total[1] = setup_thread.span;
 
   assign idle = measure_thread.state == ROW_IDLE && emit_thread.state == ROW_IDLE
              && setup_thread.state == SEGMENT_IDLE && fire_thread.state == SEGMENT_IDLE
