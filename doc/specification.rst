@@ -306,6 +306,9 @@ count is set from the cell count at the first synthesis (section 12).
    ``edge_list``        32 active edges in order, one insert per cycle, expiry, x advance
    ``lane_sweep``       Event loop, order check, trapezoids between edge pairs
    ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
+   ``pass_cutter``      Row and segment walks that both passes take in turn, outcome
+                        register of each pass
+   ``size_divider``     Equal parts of a run or a core, one quotient bit per cycle
    ``seam_xbar``        Requests from the lanes to the four banks, round-robin per bank
    ``seam_bank``        One seam list: valid bits in flops, two SRAMs, read-modify-write
                         pipeline with a two-entry write-back buffer and forwarding
@@ -347,6 +350,15 @@ trapezoid of a figure leaves. A figure of one span is checked in the cycle that
 emits it. A figure of several spans is swept once to check and once to emit,
 except a figure whose edges are all vertical, which is swept once because its
 order cannot change and a closed outline always gives an even count.
+
+The clipper holds one trapezoid, which each pass takes in its own turn, and
+it accepts the next one in the cycle of the second take. One cutter serves
+both passes. Its row walk (measure and emit) and its segment walk (setup and
+fire) each have two stages, and the passes trade stages every cycle, so a
+trapezoid that gives one piece in each pass takes two cycles. Each pass has
+an outcome register, and a pass whose piece finds that register still full
+holds both walks for the cycle. Runs and cores in equal parts share one
+divider, which keeps its last result until a requester takes it.
 
 7.4 Seam banks
 --------------

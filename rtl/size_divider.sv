@@ -160,8 +160,9 @@ module size_divider
           quotient  <= start_total;
           remainder <= 12'd0;
         end else begin
+          // The count is (T - 1) / M plus one, which is T / M rounded up
           divisor   <= {1'b0, limit};
-          quotient  <= start_total + {1'b0, limit} - 13'd1;
+          quotient  <= start_total - 13'd1;
           remainder <= 12'd0;
         end
       end
@@ -176,7 +177,7 @@ module size_divider
 
       // The count becomes the divisor of the second pass over the same total.
       if (state == DIVIDER_COUNT && last_step) begin
-        divisor   <= {quotient[11:0], fits};
+        divisor   <= {quotient[11:0], fits} + 13'd1;
         quotient  <= result_total;
         remainder <= 12'd0;
       end
