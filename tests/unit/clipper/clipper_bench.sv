@@ -399,6 +399,30 @@ module clipper_bench;
     void'(send(rectangle(4050, 65400, 4096, 65500), 16'h1111, 16'h2222));
     drain("sliver near seam");
     expect_counts("vertical sliver near a stripe line", 0, 0, 1, 1, 0, 0);
+
+    // Both passes divide different runs and cores at once while the consumers
+    // stall: pass 0 has one run of 3,000 and cores of 2,900, pass 1 runs of
+    // 1,048 and 1,952 and cores of 1,948 and 952, all with M = 700
+    set_geometry(700, 50, 0, 0, 2048, 2048);
+    ready_percent = 30;
+    model.clear_counts();
+    void'(send(rectangle(100, 1000, 3000, 4000), 16'h1111, 16'h2222));
+    void'(send(rectangle(100, 1000, 3000, 4000), 16'h3333, 16'h4444));
+    drain("shared divider");
+    expect_counts("both passes dividing, consumers stalling", 50, 0, 50, 0, 0, 0);
+
+    // A trapezoid that reaches the idle row walks while both passes wait on
+    // blocked consumers, which holds both walks until the consumers take again
+    set_geometry(2048, 50, 0, 0, 2048, 2048);
+    ready_percent = 0;
+    model.clear_counts();
+    void'(send(rectangle(1000, 300, 5000, 800), 16'h1111, 16'h2222));
+    repeat (40) @(posedge clk);
+    void'(send(rectangle(1000, 1300, 5000, 1800), 16'h1111, 16'h2222));
+    repeat (40) @(posedge clk);
+    ready_percent = 100;
+    drain("late trapezoid");
+    expect_counts("trapezoid reaching idle row walks", 6, 0, 6, 0, 0, 0);
   endtask
 
   // ----------------------------------------------------------------
