@@ -65,15 +65,18 @@ module pass_cutter
     .gated_clk (turn_clk)
   );
 
+  // The pass of the late stages has a flop of its own, which keeps the
+  // handshake logic off the select fan-out of the phase.
   always_ff @(posedge turn_clk) begin
     if (!rst_n) begin
-      phase <= 1'b0;
+      phase     <= 1'b0;
+      late_pass <= 1'b1;
     end else begin
-      phase <= !phase;
+      phase     <= !phase;
+      late_pass <= !late_pass;
     end
   end
 
-  assign late_pass     = !phase;
   assign early_line_x  = phase ? geometry.offset1_x[11:0] : geometry.offset0_x[11:0];
   assign late_line_x   = phase ? geometry.offset0_x[11:0] : geometry.offset1_x[11:0];
   assign late_stripe_y = phase ? geometry.offset0_y : geometry.offset1_y;
@@ -305,7 +308,7 @@ module pass_cutter
   logic [11:0]       load_left_distance;
   logic [11:0]       load_right_distance;
 
-  assign late_trap_valid = phase ? trap_valid[0] : trap_valid[1];
+  assign late_trap_valid = late_pass ? trap_valid[1] : trap_valid[0];
   assign late_dose       = phase ? trap_dose[0] : trap_dose[1];
 
   // Index of the next line above, counted from the stripe line below. Only the
