@@ -215,11 +215,17 @@ module pass_cutter
     logic [11:0]    cut_width;
   } segment_thread_t;
 
-  // Stages of the row walk and of the segment walk
+  // Stages of the row walk and of the segment walk. The flops have an
+  // inverted output only, so the fire stage keeps its thread inverted, and a
+  // segment field that the setup stage passes on unchanged goes from flop
+  // to flop without an inverter.
   row_thread_t     measure_thread;
   row_thread_t     emit_thread;
   segment_thread_t setup_thread;
+  segment_thread_t fire_kept;
   segment_thread_t fire_thread;
+
+  assign fire_thread = ~fire_kept;
 
   // Results of each stage
   row_thread_t     measured;
@@ -834,10 +840,10 @@ module pass_cutter
 
   always_ff @(posedge turn_clk) begin
     setup_thread <= loaded;
-    fire_thread  <= prepared;
+    fire_kept    <= ~prepared;
     if (!rst_n) begin
       setup_thread.state <= SEGMENT_IDLE;
-      fire_thread.state  <= SEGMENT_IDLE;
+      fire_kept.state    <= ~SEGMENT_IDLE;
     end
   end
 
