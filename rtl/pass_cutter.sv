@@ -241,8 +241,9 @@ module pass_cutter
   // Row measure: nearest of top, horizontal line and side crossings
   // ----------------------------------------------------------------
   logic [12:0] candidate [4];
-  logic [3:0]  candidate_enable;
-  logic [3:0]  candidate_chosen;
+  logic        left_slanted;
+  logic        right_slanted;
+  logic        measure_top;
   logic [12:0] measure_run;
   logic        measure_big;
 
@@ -252,10 +253,11 @@ module pass_cutter
   assign candidate[2] = {1'b0, measure_thread.left_distance};
   assign candidate[3] = {1'b0, measure_thread.right_distance};
 
-  assign candidate_enable = {measure_thread.slant_right != SLANT_VERTICAL, measure_thread.slant_left != SLANT_VERTICAL, 2'b11};
+  assign left_slanted  = measure_thread.slant_left != SLANT_VERTICAL;
+  assign right_slanted = measure_thread.slant_right != SLANT_VERTICAL;
 
   // Two pairs, then their winners, and ties go to the lower index, so the
-  // top of the trapezoid wins and ends the walk. A disabled side never wins.
+  // top of the trapezoid wins and ends the walk. A vertical side never wins.
   logic [12:0] pair_low;
   logic [12:0] pair_high;
   logic        low_second;
@@ -263,13 +265,12 @@ module pass_cutter
   logic        high_wins;
 
   assign low_second  = candidate[1] < candidate[0];
-  assign high_second = candidate_enable[3] && (!candidate_enable[2] || candidate[3] < candidate[2]);
+  assign high_second = right_slanted && (!left_slanted || candidate[3] < candidate[2]);
   assign pair_low    = low_second ? candidate[1] : candidate[0];
   assign pair_high   = high_second ? candidate[3] : candidate[2];
-  assign high_wins   = (candidate_enable[2] || candidate_enable[3]) && pair_high < pair_low;
+  assign high_wins   = (left_slanted || right_slanted) && pair_high < pair_low;
   assign measure_run = high_wins ? pair_high : pair_low;
-
-  assign candidate_chosen = {high_wins && high_second, high_wins && !high_second, !high_wins && low_second, !high_wins && !low_second};
+  assign measure_top = !high_wins && !low_second;
 
   assign measure_big = measure_run > {1'b0, max_shot};
 
@@ -279,7 +280,7 @@ module pass_cutter
       ROW_MEASURE: begin
         measured.state       = measure_big ? ROW_DIVIDE : ROW_EMIT;
         measured.run_long    = measure_run[12];
-        measured.run_final   = candidate_chosen[0];
+        measured.run_final   = measure_top;
         measured.height      = measure_run[11:0];
         measured.last_in_run = 1'b1;
       end
