@@ -780,13 +780,16 @@ module pass_cutter
   // ----------------------------------------------------------------
   // Only uncut pieces go to a seam list, so both entries come from the cursor.
   // A hold takes its edge facing the stripe line and a merge request the edge
-  // facing away from it, the one that a merge shares with the held shot.
+  // facing away from it, the one that a merge shares with the held shot. A
+  // merge request is always a horizontal sliver and a hold never is, so that
+  // flag picks the edge and the bank side without the whole classification.
+  // Both fields matter only for requests.
   logic       entry_top;
   logic [5:0] entry_top_offset;
   logic [5:0] entry_bottom_offset;
   logic [5:0] entry_offset;
 
-  assign entry_top           = merge_path ? !seam_upper : near_upper;
+  assign entry_top           = horizontal_sliver ? !seam_upper : near_upper;
   assign entry_top_offset    = 6'((piece_x_top - late_line_x[9:0]) >> 4);
   assign entry_bottom_offset = 6'((fire_thread.cursor[9:0] - late_line_x[9:0]) >> 4);
   assign entry_offset        = entry_top ? entry_top_offset : entry_bottom_offset;
@@ -900,7 +903,7 @@ module pass_cutter
       outcome_split        <= (resolve_path || merge_path) && !stays_own;
       outcome_corner       <= (resolve_path || merge_path) && other_sliver;
       outcome_merge        <= merge_path;
-      outcome_side         <= merge_path ? seam_upper : near_upper;
+      outcome_side         <= horizontal_sliver ? seam_upper : near_upper;
       outcome_entry        <= entry_offset;
     end
 
