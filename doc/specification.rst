@@ -317,7 +317,7 @@ count is set from the cell count at the first synthesis (section 12).
    ``sram_256x64``      Wrapper of the seam list macro
    ``clock_gate``       Wrapper of the integrated clock gate, reset forced into the enable
    ``sync_2ff``         Two-flop synchronizer
-   ``reset_sync``       Reset synchronizer with a retiming stage
+   ``reset_sync``       Reset synchronizer with a retiming flop for each unit
    ==================== ======================================================================
 
 7.3 Lane
@@ -425,9 +425,13 @@ core-alive flag, cleared by the core reset, tells the bridge that the core was
 in reset during a transfer, which then ends with ERROR.
 
 Each domain has a reset synchronizer: two DFFASRHQNx1 flops with asynchronous
-assertion and synchronous release, followed by a plain retiming flop. Every other
-flop uses the retimed reset synchronously, so both edges of every reset are
-timed. The ``clock_gate`` wrapper forces its enable high while its domain's
+assertion and synchronous release, followed by plain retiming flops. The core
+synchronizer has one retiming flop for each unit it resets (each lane, each
+seam bank, each merger, the crossbar, the distributor and the register file),
+so that each copy drives the flops of one unit from beside them and no flop
+drives the reset across the whole die. Every other flop uses its unit's
+retimed reset synchronously, so both edges of every reset are timed, and the
+copies give the same latency as a single retiming flop. The ``clock_gate`` wrapper forces its enable high while its domain's
 reset is asserted, so that gated flops see the reset. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed and the reset port drives
 the logic directly.

@@ -47,7 +47,12 @@ module fracturer
   // ----------------------------------------------------------------
   // Nets
   // ----------------------------------------------------------------
-  logic                    core_rst_n;
+  logic [LANES-1:0]        lane_rst_n;
+  logic [3:0]              bank_rst_n;
+  logic [1:0]              merger_rst_n;
+  logic                    xbar_rst_n;
+  logic                    dist_rst_n;
+  logic                    regs_rst_n;
   logic                    ahb_rst_n;
 
   logic                    request;
@@ -114,11 +119,12 @@ module fracturer
   // ----------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------
-  reset_sync u_rst_core (
+  // One retimed copy of the core reset for each unit
+  reset_sync #(.COPIES(LANES + 9)) u_rst_core (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_rst_n)
+    .reset_out_n ({regs_rst_n, dist_rst_n, xbar_rst_n, merger_rst_n, bank_rst_n, lane_rst_n})
   );
 
   reset_sync u_rst_ahb (
@@ -156,7 +162,7 @@ module fracturer
 
   frac_regs u_regs (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (regs_rst_n),
     .scan_en            (scan_en),
     .request            (request),
     .request_address    (request_address),
@@ -184,7 +190,7 @@ module fracturer
   // ----------------------------------------------------------------
   fig_distributor u_dist (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (dist_rst_n),
     .scan_en       (scan_en),
     .fig_tvalid    (fig_tvalid),
     .fig_tready    (fig_tready),
@@ -218,7 +224,7 @@ module fracturer
   // ----------------------------------------------------------------
   frac_lane #(.LANE_ID(0)) u_lane0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[0]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[0]),
@@ -240,7 +246,7 @@ module fracturer
 
   frac_lane #(.LANE_ID(1)) u_lane1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[1]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[1]),
@@ -262,7 +268,7 @@ module fracturer
 
   frac_lane #(.LANE_ID(2)) u_lane2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[2]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[2]),
@@ -284,7 +290,7 @@ module fracturer
 
   frac_lane #(.LANE_ID(3)) u_lane3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[3]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[3]),
@@ -309,7 +315,7 @@ module fracturer
   // ----------------------------------------------------------------
   seam_xbar u_xbar (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (xbar_rst_n),
     .scan_en            (scan_en),
     .lane_request_valid (lane_request_valid),
     .lane_request_ready (lane_request_ready),
@@ -322,7 +328,7 @@ module fracturer
 
   seam_bank #(.BANK(0)) u_bank0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[0]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[0]),
@@ -339,7 +345,7 @@ module fracturer
 
   seam_bank #(.BANK(1)) u_bank1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[1]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[1]),
@@ -356,7 +362,7 @@ module fracturer
 
   seam_bank #(.BANK(2)) u_bank2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[2]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[2]),
@@ -373,7 +379,7 @@ module fracturer
 
   seam_bank #(.BANK(3)) u_bank3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[3]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[3]),
@@ -409,7 +415,7 @@ module fracturer
   // ----------------------------------------------------------------
   shot_merger #(.PASS(0)) u_merge0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (merger_rst_n[0]),
     .geometry      (geometry),
     .lane_valid    (merge_lane_valid[0]),
     .lane_ready    (merge_lane_ready[0]),
@@ -431,7 +437,7 @@ module fracturer
 
   shot_merger #(.PASS(1)) u_merge1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (merger_rst_n[1]),
     .geometry      (geometry),
     .lane_valid    (merge_lane_valid[1]),
     .lane_ready    (merge_lane_ready[1]),

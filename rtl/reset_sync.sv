@@ -2,18 +2,20 @@
 // reset_sync.sv   reset synchronizer with a retiming stage
 // ------------------------------------------------------------------
 
-module reset_sync (
-  input  logic clk,
-  input  logic reset_in_n,
-  input  logic test_mode,
-  output logic reset_out_n
+module reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              reset_in_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] reset_out_n
 );
 
-  logic stage1_n;
-  logic stage1;
-  logic stage2_n;
-  logic stage2;
-  logic retimed;
+  logic              stage1_n;
+  logic              stage1;
+  logic              stage2_n;
+  logic              stage2;
+  logic [COPIES-1:0] retimed;
 
   // Synchronizer cells
   // The cells store the inverse of D and raise QN while RESETN is low,
@@ -39,10 +41,25 @@ module reset_sync (
   assign stage2 = ~stage2_n;
 
   // Retiming stage
-  always_ff @(posedge clk) begin
-    retimed <= stage2;
+  // One copy for each unit, placed by its loads. The copies share their
+  // input, so they are kept, or synthesis would merge them into one flop
+  // that drives the whole domain.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      retimed[copy] <= stage2;
+    end
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : retimed;
+  // Simulation starts with the copies asserted. Their power-up value is
+  // random, and the units' assertions would otherwise judge a random
+  // state at the first edge, before the reset can reach them.
+`ifndef SYNTHESIS
+  initial begin
+    retimed = '0;
+  end
+`endif
+
+  assign reset_out_n = test_mode ? {COPIES{reset_in_n}} : retimed;
 
 endmodule

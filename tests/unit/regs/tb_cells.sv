@@ -28,11 +28,11 @@ module tb_cells;
   // ----------------------------------------------------------------
   // Units
   // ----------------------------------------------------------------
-  logic reset_in_n = 1'b0;
-  logic test_mode  = 1'b0;
-  logic reset_out_n;
+  logic       reset_in_n = 1'b0;
+  logic       test_mode  = 1'b0;
+  logic [2:0] reset_out_n;
 
-  reset_sync u_reset_sync (
+  reset_sync #(.COPIES(3)) u_reset_sync (
     .clk         (clk),
     .reset_in_n  (reset_in_n),
     .test_mode   (test_mode),
@@ -143,53 +143,55 @@ module tb_cells;
 
     // Reset synchronizer, release three edges after the input
     repeat (4) step();
-    check(reset_out_n === 1'b0, "reset_sync low while its input is low");
+    check(reset_out_n === 3'b000, "reset_sync copies low while the input is low");
     #0.3;
     reset_in_n = 1'b1;
     start_edge = edge_count;
-    while (reset_out_n !== 1'b1) begin
+    while (reset_out_n === 3'b000) begin
       @(posedge clk);
       #0.01;
     end
     edges = edge_count - start_edge;
     check(edges == 3, $sformatf("reset_sync release after %0d edges, expected 3", edges));
+    check(reset_out_n === 3'b111, $sformatf("reset_sync copies %b at release", reset_out_n));
 
     // Reset synchronizer, assertion within two edges
     repeat (5) step();
     #0.2;
     reset_in_n = 1'b0;
     start_edge = edge_count;
-    while (reset_out_n !== 1'b0) begin
+    while (reset_out_n === 3'b111) begin
       @(posedge clk);
       #0.01;
     end
     edges = edge_count - start_edge;
     check(edges >= 1 && edges <= 2, $sformatf("reset_sync assertion after %0d edges", edges));
+    check(reset_out_n === 3'b000, $sformatf("reset_sync copies %b at assertion", reset_out_n));
 
     // A pulse shorter than a clock period still resets
     repeat (3) step();
     reset_in_n = 1'b1;
     repeat (6) step();
-    check(reset_out_n === 1'b1, "reset_sync released before the pulse");
+    check(reset_out_n === 3'b111, "reset_sync released before the pulse");
     #0.2;
     reset_in_n = 1'b0;
     #0.3;
     reset_in_n = 1'b1;
     @(posedge clk);
     #0.01;
-    check(reset_out_n === 1'b0, "reset_sync caught a short pulse");
+    check(reset_out_n === 3'b000, "reset_sync caught a short pulse");
     repeat (3) step();
-    check(reset_out_n === 1'b1, "reset_sync released after the short pulse");
+    check(reset_out_n === 3'b111, "reset_sync released after the short pulse");
 
     // Test mode bypass
     test_mode = 1'b1;
     #0.1;
     reset_in_n = 1'b0;
     #0.01;
-    check(reset_out_n === 1'b0, "test_mode passes the reset input low");
+    check(reset_out_n === 3'b000, "test_mode passes the reset input low");
     reset_in_n = 1'b1;
     #0.01;
-    check(reset_out_n === 1'b1, "test_mode passes the reset input high");
+    check(reset_out_n === 3'b111, "test_mode passes the reset input high");
     test_mode = 1'b0;
 
     // Synchronizer latency and reset
