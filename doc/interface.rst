@@ -50,6 +50,9 @@ on the rising edge of ``hclk``. The port list below is complete.
    ``scan_out``        out   16              Scan chain outputs, driven low in the RTL
    =================== ===== ======= ======= =====================================================
 
+Every output but ``scan_out`` comes straight from a flop, and no input reaches
+an output in the same cycle, in functional or test mode.
+
 Both AXI4-Stream interfaces follow the usual rules. A beat or record moves in
 a cycle in which valid and ready are both high. Once ``shot*_tvalid`` is high
 it stays high, with ``shot*_tdata`` and ``shot*_tlast`` unchanged, until the
@@ -218,10 +221,11 @@ OKAY, and then the access was performed before the reset. While ``rst_n`` is
 asserted every transfer gets ERROR, and so can a transfer that starts within
 four ``hclk`` cycles after ``rst_n`` releases, with no effect.
 
-While ``hresetn`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low
-and the port takes no transfer. The port's reset synchronizer releases the
-bridge on the third ``hclk`` edge after ``hresetn`` rises, and the port takes
-transfers from then on. The bus must start no transfer to the fracturer in the
+From the second ``hclk`` edge after ``hresetn`` asserts until it releases,
+``ahb_hreadyout`` is high, ``ahb_hresp`` is low and the port takes no
+transfer. The port's reset synchronizer releases the bridge on the third
+``hclk`` edge after ``hresetn`` rises, and the port takes transfers from then
+on. The bus must start no transfer to the fracturer in the
 first three cycles after ``hresetn`` rises (integration notes). A transfer that
 has been passed to the core when ``hresetn`` asserts may still complete in the
 register file.

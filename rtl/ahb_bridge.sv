@@ -168,9 +168,11 @@ module ahb_bridge (
     end
   end
 
-  // Ready high and OKAY while the bridge is in reset
-  assign ahb_hreadyout = ready | ~hrst_n;
-  assign ahb_hresp     = error & hrst_n;
+  // The ports come straight from flops, so that no input reaches an
+  // output in the same cycle, not even the reset through the test bypass.
+  // The reset sets them to ready and OKAY.
+  assign ahb_hreadyout = ready;
+  assign ahb_hresp     = error;
   assign ahb_hrdata    = read_data;
 
   // ----------------------------------------------------------------

@@ -19,6 +19,7 @@ module fig_distributor
   input  geometry_t            geometry,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 running,
+  input  logic                 running_next,
   output logic [5:0]           dose_class,
   input  logic [DOSE_W-1:0]    dose0,
   input  logic [DOSE_W-1:0]    dose1,
@@ -67,7 +68,6 @@ module fig_distributor
   logic                 figure_start;
   logic                 input_stop;
   logic                 input_stop_next;
-  logic                 input_open;
   logic                 pattern_active;
 
   logic                 input_valid;
@@ -132,8 +132,7 @@ module fig_distributor
   assign port_slot       = fig_tdata;
   assign port_marker_bit = port_slot[0].marker | port_slot[1].marker | port_slot[2].marker | port_slot[3].marker;
 
-  assign fig_tready = running & input_open;
-  assign accept     = fig_tvalid & fig_tready;
+  assign accept = fig_tvalid & fig_tready;
 
   always_comb begin
     port_entry.beat           = fig_tdata;
@@ -169,14 +168,18 @@ module fig_distributor
   // The input opens in the cycle after a band change. Its first beat reaches
   // the head two cycles later, which covers the two stages of the band line
   // computation. The shadow geometry only changes while not running.
+  //
+  // fig_tready comes from a flop of its own. It takes running in this
+  // cycle and the next, so that it falls with running and rises a cycle
+  // after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_stop     <= 1'b0;
-      input_open     <= 1'b0;
+      fig_tready     <= 1'b0;
       pattern_active <= 1'b0;
     end else begin
       input_stop <= input_stop_next;
-      input_open <= running & !input_stop_next & !skid_valid_next;
+      fig_tready <= running & running_next & !input_stop_next & !skid_valid_next;
 
       if (accept) begin
         pattern_active <= 1'b1;

@@ -20,6 +20,7 @@ module frac_regs
 
   output geometry_t         geometry,
   output logic              running,
+  output logic              running_next,
   input  logic              idle,
 
   input  logic [5:0]        dose_class,
@@ -174,6 +175,8 @@ module frac_regs
   logic        enable_write;
   logic        start;
   logic        shadow_legal;
+  logic        ctrl_enable_next;
+  logic        status_running_next;
 
   assign enable_write = access_write & select_misc & (word == WORD_CTRL);
   assign start        = enable_write & write_data[0] & idle & ~status_running;
@@ -214,18 +217,42 @@ module frac_regs
     end
   end
 
-  // Offsets must differ by 2048 modulo 4096, so bit 11 differs and bits 10:0 match
-  assign shadow_legal = (geometry.max_shot != 12'd0)
-                      & (geometry.max_shot <= 12'd2048)
-                      & ({3'd0, geometry.sliver} <= geometry.max_shot[11:1])
-                      & (geometry.offset0_x[11] != geometry.offset1_x[11])
-                      & (geometry.offset0_x[10:0] == geometry.offset1_x[10:0])
-                      & (geometry.offset0_y[11] != geometry.offset1_y[11])
-                      & (geometry.offset0_y[10:0] == geometry.offset1_y[10:0]);
+  // Offsets must differ by 2048 modulo 4096, so bit 11 differs and bits
+  // 10:0 match. The check is taken from the registers as they are copied,
+  // which keeps it out of the cycle that decides running.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      shadow_legal <= (max_shot != 12'd0)
+                    & (max_shot <= 12'd2048)
+                    & ({3'd0, sliver} <= max_shot[11:1])
+                    & (offset0[11] != offset1[11])
+                    & (offset0[10:0] == offset1[10:0])
+                    & (offset0[27] != offset1[27])
+                    & (offset0[26:16] == offset1[26:16]);
+    end
+  end
 
-  // The check runs on the shadow copies in the cycle after the load, and
-  // running rises with it, so the data path sees the new geometry before
-  // it may take a beat.
+  // The check result lands in the cycle after the load, and running rises
+  // with it, so the data path sees the new geometry before it may take a
+  // beat. The next state of running goes to the distributor's ready flop.
+  always_comb begin
+    ctrl_enable_next    = ctrl_enable;
+    status_running_next = status_running;
+    if (enable_write && !write_data[0]) begin
+      ctrl_enable_next = 1'b0;
+    end else if (enable_write && !start) begin
+      ctrl_enable_next = 1'b1;
+    end
+    if (check_pending) begin
+      if (shadow_legal) begin
+        ctrl_enable_next    = 1'b1;
+        status_running_next = 1'b1;
+      end
+    end else if (!ctrl_enable && idle) begin
+      status_running_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_enable    <= 1'b0;
@@ -233,27 +260,17 @@ module frac_regs
       config_error   <= 1'b0;
       check_pending  <= 1'b0;
     end else begin
-      check_pending <= start;
-      if (enable_write && !write_data[0]) begin
-        ctrl_enable <= 1'b0;
-      end else if (enable_write && !start) begin
-        ctrl_enable <= 1'b1;
-      end
+      check_pending  <= start;
+      ctrl_enable    <= ctrl_enable_next;
+      status_running <= status_running_next;
       if (check_pending) begin
-        if (shadow_legal) begin
-          ctrl_enable    <= 1'b1;
-          status_running <= 1'b1;
-          config_error   <= 1'b0;
-        end else begin
-          config_error <= 1'b1;
-        end
-      end else if (!ctrl_enable && idle) begin
-        status_running <= 1'b0;
+        config_error <= !shadow_legal;
       end
     end
   end
 
-  assign running = ctrl_enable & status_running;
+  assign running      = ctrl_enable & status_running;
+  assign running_next = ctrl_enable_next & status_running_next;
 
   // ----------------------------------------------------------------
   // Counters

@@ -66,6 +66,7 @@ module fracturer
 
   geometry_t               geometry;
   logic                    running;
+  logic                    running_next;
   logic                    idle;
   logic [5:0]              dose_class;
   logic [DOSE_W-1:0]       dose0;
@@ -174,6 +175,7 @@ module fracturer
     .core_alive         (core_alive),
     .geometry           (geometry),
     .running            (running),
+    .running_next       (running_next),
     .idle               (idle),
     .dose_class         (dose_class),
     .dose0              (dose0),
@@ -198,6 +200,7 @@ module fracturer
     .fig_tlast     (fig_tlast),
     .geometry      (geometry),
     .running       (running),
+    .running_next  (running_next),
     .dose_class    (dose_class),
     .dose0         (dose0),
     .dose1         (dose1),

@@ -24,6 +24,7 @@ module dist_bench;
   logic                  fig_tlast  = 1'b0;
   geometry_t             geometry;
   logic                  running    = 1'b0;
+  logic                  running_register;
   logic [5:0]            dose_class;
   logic [DOSE_W-1:0]     dose0;
   logic [DOSE_W-1:0]     dose1;
@@ -44,6 +45,12 @@ module dist_bench;
   logic [1:0]            close_done = '0;
   logic                  idle;
 
+  // The register file's running is a flop, and the steps below set its
+  // next value
+  always @(posedge clk) begin
+    running_register <= running;
+  end
+
   fig_distributor dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -53,7 +60,8 @@ module dist_bench;
     .fig_tdata     (fig_tdata),
     .fig_tlast     (fig_tlast),
     .geometry      (geometry),
-    .running       (running),
+    .running       (running_register),
+    .running_next  (running),
     .dose_class    (dose_class),
     .dose0         (dose0),
     .dose1         (dose1),
@@ -386,7 +394,7 @@ module dist_bench;
   always @(posedge clk) begin
     if (rst_n) begin
       // Figure stream
-      check(!(fig_tready && !running), "fig_tready high while not running");
+      check(!(fig_tready && !running_register), "fig_tready high while not running");
       model_lookup();
       accepted_now = fig_tvalid && fig_tready;
       if (accepted_now) begin
@@ -749,6 +757,8 @@ module dist_bench;
     end
     repeat (3) @(negedge clk);
     running = 1'b0;
+    // running itself falls at the next edge
+    @(posedge clk);
     repeat (10) begin
       @(posedge clk);
       check(!fig_tready, "fig_tready high after running fell");

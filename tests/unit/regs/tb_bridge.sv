@@ -123,9 +123,16 @@ module tb_bridge;
     end
   end
 
-  // While the bridge is in reset it is ready with OKAY
+  // The ports come from flops, so the bridge is ready with OKAY from the
+  // first edge that sees its reset low
+  logic reset_sampled = 1'b0;
+
+  always @(posedge hclk) begin
+    reset_sampled <= !ahb_reset_n;
+  end
+
   always @(negedge hclk) begin
-    if (!ahb_reset_n) begin
+    if (!ahb_reset_n && reset_sampled) begin
       check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "bridge not ready with OKAY in reset");
     end
   end

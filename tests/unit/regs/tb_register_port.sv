@@ -98,6 +98,7 @@ module tb_register_port;
 
   geometry_t         geometry;
   logic              running;
+  logic              running_next;
   logic              idle = 1'b1;
   logic [5:0]        dose_class = 6'd0;
   logic [DOSE_W-1:0] dose0;
@@ -122,6 +123,7 @@ module tb_register_port;
     .core_alive         (core_alive),
     .geometry           (geometry),
     .running            (running),
+    .running_next       (running_next),
     .idle               (idle),
     .dose_class         (dose_class),
     .dose0              (dose0),
@@ -132,6 +134,23 @@ module tb_register_port;
     .corner_event       (corner_event),
     .merge_event        (merge_event)
   );
+
+  // The distributor's ready flop takes running_next, which must be
+  // running one core cycle early
+  logic running_predicted;
+  logic running_armed = 1'b0;
+  int   running_rises = 0;
+
+  always @(posedge clk) begin
+    if (running_armed) begin
+      check(running === running_predicted, "running differs from running_next of the cycle before");
+    end
+    if (running_armed && running_next && !running) begin
+      running_rises++;
+    end
+    running_predicted <= running_next;
+    running_armed     <= core_rst_n;
+  end
 
   `include "ahb_master.svh"
 
@@ -783,6 +802,7 @@ module tb_register_port;
     model_reset_core();
     read_all_registers("after the sweeps");
 
+    check(running_rises > 0, "running never rose, so running_next was not checked");
     if (errors == 0) begin
       $display("PASS tb_register_port");
     end else begin

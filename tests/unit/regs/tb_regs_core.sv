@@ -34,6 +34,7 @@ module tb_regs_core;
   logic              core_alive;
   geometry_t         geometry;
   logic              running;
+  logic              running_next;
   logic              idle = 1'b1;
   logic [5:0]        dose_class = 6'd0;
   logic [DOSE_W-1:0] dose0;
@@ -58,6 +59,7 @@ module tb_regs_core;
     .core_alive         (core_alive),
     .geometry           (geometry),
     .running            (running),
+    .running_next       (running_next),
     .idle               (idle),
     .dose_class         (dose_class),
     .dose0              (dose0),
