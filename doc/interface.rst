@@ -294,6 +294,10 @@ earlier figure the old one. That cycle is set by the clock crossing, so a
 figure that must get the new dose is sent after the write has completed on the
 register port.
 
+A register read of a dose-table row uses the same table multiplexers as the
+figures, so ``fig_tready`` is low for one core cycle during the read to leave
+them free.
+
 4.5 Counters
 ------------
 

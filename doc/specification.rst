@@ -311,7 +311,9 @@ count is set from the cell count at the first synthesis (section 12).
                         pipeline with a two-entry write-back buffer and forwarding
    ``shot_merger``      One pass: arbitration over lanes and banks, record format, counts,
                         stripe-end record, skid buffer
-   ``frac_regs``        Registers, shadow copies, dose tables, counters, core-side handshake
+   ``frac_regs``        Registers, shadow copies, dose tables with one lookup shared by the
+                        figures and register reads, counters served in turn by one adder,
+                        core-side handshake
    ``ahb_bridge``       AHB-Lite slave and the request side of the handshake
    ``sram_128x64``      Wrapper of the vertex buffer macro
    ``sram_256x64``      Wrapper of the seam list macro
@@ -394,6 +396,20 @@ Both macros have every pin on their left edge on M4. Their Liberty views are
 typical only, so every figure that rests on them is an estimate. The kit ships
 no usable behavioural model of either, so the project keeps its own, with a
 plain write, a registered read, and the kit's pin names.
+
+7.7 Register file
+-----------------
+
+The two dose tables are 128 rows of flops, each row behind its own clock gate.
+Each table is read through one multiplexer, selected by two one-hot groups of
+eight that the distributor registers from the figure's class. A register read
+of a row claims the multiplexers. The distributor then holds ``fig_tready`` low
+for one cycle, so that no lookup falls two cycles later, and selects the read's
+row in that cycle.
+
+The five counters gather their events in pending counts of five bits. One
+adder adds a pending count into its counter each cycle, for each counter in
+turn, or for the counter that a register access reads or clears.
 
 8 Clocks, resets and modes
 ==========================

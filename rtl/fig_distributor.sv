@@ -20,9 +20,11 @@ module fig_distributor
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 running,
   input  logic                 running_next,
-  output logic [5:0]           dose_class,
+  output logic [1:0][7:0]      dose_pick,
   input  logic [DOSE_W-1:0]    dose0,
   input  logic [DOSE_W-1:0]    dose1,
+  input  logic                 table_claim,
+  input  logic [5:0]           table_row,
 
   output logic [LANES-1:0]     lane_valid,
   input  logic [LANES-1:0]     lane_ready,
@@ -86,7 +88,10 @@ module fig_distributor
   logic                 head_clk;
 
   logic                 lookup_valid;
-  logic [5:0]           lookup_class;
+  logic                 claim_seen;
+  logic [5:0]           pick_class;
+  logic                 pick_load;
+  logic                 pick_clk;
   logic [1:0]           dose_write_slot;
   logic [1:0]           dose_read_slot;
   logic [1:0]           dose_count;
@@ -171,7 +176,8 @@ module fig_distributor
   //
   // fig_tready comes from a flop of its own. It takes running in this
   // cycle and the next, so that it falls with running and rises a cycle
-  // after it.
+  // after it. A table claim drops it for one cycle, which leaves the dose
+  // tables free two cycles after the claim for a register read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_stop     <= 1'b0;
@@ -179,7 +185,7 @@ module fig_distributor
       pattern_active <= 1'b0;
     end else begin
       input_stop <= input_stop_next;
-      fig_tready <= running & running_next & !input_stop_next & !skid_valid_next;
+      fig_tready <= running & running_next & !input_stop_next & !skid_valid_next & !table_claim;
 
       if (accept) begin
         pattern_active <= 1'b1;
@@ -254,18 +260,32 @@ module fig_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
+      claim_seen   <= 1'b0;
     end else begin
       lookup_valid <= figure_start;
+      claim_seen   <= table_claim;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (figure_start) begin
-      lookup_class <= port_slot[0].dose_class;
-    end
-  end
+  // The register file's multiplexers select by two one-hot groups of eight
+  // straight from these flops, so that synthesis cannot fold a decoder
+  // into each of their 2,048 terms. In the cycle after a table claim,
+  // which takes no beat, they take the row of the register read instead.
+  assign pick_class = figure_start ? port_slot[0].dose_class : table_row;
+  assign pick_load  = figure_start | claim_seen;
 
-  assign dose_class = lookup_class;
+  clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (pick_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    dose_pick[0] <= 8'b0000_0001 << pick_class[2:0];
+    dose_pick[1] <= 8'b0000_0001 << pick_class[5:3];
+  end
 
   // One slot for each figure the skid, input and head registers can hold
   for (genvar slot = 0; slot < DOSE_SLOTS; slot++) begin : g_dose
@@ -501,6 +521,9 @@ module fig_distributor
 
   assert property (@(posedge clk) disable iff (!rst_n)
     lookup_valid && !figure_end |-> dose_count != 2'(DOSE_SLOTS));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(figure_start && claim_seen));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid && !head.marker |-> dose_count != 2'd0);

@@ -23,9 +23,11 @@ module frac_regs
   output logic              running_next,
   input  logic              idle,
 
-  input  logic [5:0]        dose_class,
+  input  logic [1:0][7:0]   dose_pick,
   output logic [DOSE_W-1:0] dose0,
   output logic [DOSE_W-1:0] dose1,
+  output logic              table_claim,
+  output logic [5:0]        table_row,
 
   input  logic [LANES-1:0]  fig_done,
   input  logic [LANES-1:0]  fig_drop,
@@ -80,22 +82,34 @@ module frac_regs
   // ----------------------------------------------------------------
   logic armed;
   logic capture_valid;
+  logic table_wait;
+  logic table_turn;
   logic respond_valid;
   logic capture;
+  logic table_access;
 
-  assign capture = armed & request_sync & ~capture_valid & ~respond_valid & ~acknowledge;
+  assign capture = armed & request_sync & ~capture_valid & ~table_wait & ~table_turn & ~respond_valid & ~acknowledge;
+
+  // A dose row read claims the lookup multiplexers. The distributor then
+  // holds fig_tready low for a cycle, so that no lookup falls two cycles
+  // later, and selects the row for the read in that cycle.
+  assign table_claim = capture_valid & table_access;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed         <= 1'b0;
       capture_valid <= 1'b0;
+      table_wait    <= 1'b0;
+      table_turn    <= 1'b0;
       respond_valid <= 1'b0;
       acknowledge   <= 1'b0;
       core_alive    <= 1'b0;
     end else begin
       core_alive    <= 1'b1;
       capture_valid <= capture;
-      respond_valid <= capture_valid;
+      table_wait    <= table_claim;
+      table_turn    <= table_wait;
+      respond_valid <= (capture_valid & ~table_access) | table_turn;
       if (!request_sync) begin
         armed <= 1'b1;
       end
@@ -111,14 +125,23 @@ module frac_regs
   logic [11:0] address;
   logic        write;
   logic [31:0] write_data;
+  logic        capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      address    <= request_address;
-      write      <= request_write;
-      write_data <= request_write_data;
-    end
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    address    <= request_address;
+    write      <= request_write;
+    write_data <= request_write_data;
   end
+
+  assign table_row = address[7:2];
 
   // ----------------------------------------------------------------
   // Decode
@@ -161,6 +184,7 @@ module frac_regs
                       | (write & select_geometry & ctrl_enable);
   assign access_write = capture_valid & write & ~access_error;
   assign dose_write   = capture_valid & write & select_dose;
+  assign table_access = select_dose & ~write;
 
   // ----------------------------------------------------------------
   // Control and geometry registers
@@ -181,41 +205,79 @@ module frac_regs
   assign enable_write = access_write & select_misc & (word == WORD_CTRL);
   assign start        = enable_write & write_data[0] & idle & ~status_running;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      max_shot <= MAX_SHOT_RESET;
-      sliver   <= SLIVER_RESET;
-      offset0  <= OFFSET0_RESET;
-      offset1  <= OFFSET1_RESET;
-    end else if (access_write && select_misc) begin
-      case (word)
-        WORD_MAX_SHOT: max_shot <= write_data[11:0];
-        WORD_SLIVER:   sliver   <= write_data[7:0];
-        WORD_OFFSET0:  offset0  <= write_data;
-        WORD_OFFSET1:  offset1  <= write_data;
-        default:       ;
-      endcase
-    end
+  // One gate for each register, opened by its write or by the reset
+  logic [3:0] register_load;
+  logic [3:0] register_clk;
+
+  assign register_load[0] = access_write & select_misc & (word == WORD_MAX_SHOT);
+  assign register_load[1] = access_write & select_misc & (word == WORD_SLIVER);
+  assign register_load[2] = access_write & select_misc & (word == WORD_OFFSET0);
+  assign register_load[3] = access_write & select_misc & (word == WORD_OFFSET1);
+
+  for (genvar index = 0; index < 4; index++) begin : g_register_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (register_load[index]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (register_clk[index])
+    );
   end
 
-  // Shadow copies, loaded by an enable from idle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      geometry.max_shot  <= MAX_SHOT_RESET;
-      geometry.sliver    <= SLIVER_RESET;
-      geometry.offset0_x <= OFFSET0_RESET[15:0];
-      geometry.offset0_y <= OFFSET0_RESET[31:16];
-      geometry.offset1_x <= OFFSET1_RESET[15:0];
-      geometry.offset1_y <= OFFSET1_RESET[31:16];
-    end else if (start) begin
-      geometry.max_shot  <= max_shot;
-      geometry.sliver    <= sliver;
-      geometry.offset0_x <= offset0[15:0];
-      geometry.offset0_y <= offset0[31:16];
-      geometry.offset1_x <= offset1[15:0];
-      geometry.offset1_y <= offset1[31:16];
-    end
+  // The registers are stored inverted, which suits the flops' inverted
+  // outputs
+  logic [11:0] max_shot_inverted;
+  logic [7:0]  sliver_inverted;
+  logic [31:0] offset0_inverted;
+  logic [31:0] offset1_inverted;
+
+  always_ff @(posedge register_clk[0]) begin
+    max_shot_inverted <= rst_n ? ~write_data[11:0] : ~MAX_SHOT_RESET;
   end
+
+  always_ff @(posedge register_clk[1]) begin
+    sliver_inverted <= rst_n ? ~write_data[7:0] : ~SLIVER_RESET;
+  end
+
+  always_ff @(posedge register_clk[2]) begin
+    offset0_inverted <= rst_n ? ~write_data : ~OFFSET0_RESET;
+  end
+
+  always_ff @(posedge register_clk[3]) begin
+    offset1_inverted <= rst_n ? ~write_data : ~OFFSET1_RESET;
+  end
+
+  assign max_shot = ~max_shot_inverted;
+  assign sliver   = ~sliver_inverted;
+  assign offset0  = ~offset0_inverted;
+  assign offset1  = ~offset1_inverted;
+
+  // Shadow copies, loaded by an enable from idle. They are stored
+  // inverted, so that the flops' inverted outputs drive the units.
+  // Fields in the order of geometry_t
+  localparam geometry_t GEOMETRY_RESET = {MAX_SHOT_RESET, SLIVER_RESET,
+                                          OFFSET0_RESET[15:0], OFFSET0_RESET[31:16],
+                                          OFFSET1_RESET[15:0], OFFSET1_RESET[31:16]};
+
+  geometry_t geometry_inverted;
+  geometry_t geometry_next;
+  logic      shadow_clk;
+
+  assign geometry_next = {max_shot, sliver, offset0[15:0], offset0[31:16], offset1[15:0], offset1[31:16]};
+
+  clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (start),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    geometry_inverted <= rst_n ? ~geometry_next : ~GEOMETRY_RESET;
+  end
+
+  assign geometry = ~geometry_inverted;
 
   // Offsets must differ by 2048 modulo 4096, so bit 11 differs and bits
   // 10:0 match. The check is taken from the registers as they are copied,
@@ -275,16 +337,30 @@ module frac_regs
   // ----------------------------------------------------------------
   // Counters
   // ----------------------------------------------------------------
-  // Events are registered first, and an event that meets a clear is added
-  // to the cleared value, so no event is lost.
+  // Events are registered first and gathered in a small pending count for
+  // each counter. One adder serves the counters in turn, adding a pending
+  // count into its counter. A counter access takes the adder in the
+  // cycles of its capture and its response, so the response reads the
+  // exact count of the capture cycle, and a clear holds the events of its
+  // cycle, so no event is lost. A counter waits at most seven cycles for
+  // its turn, which keeps its pending count within five bits.
   logic [LANES-1:0]          fig_done_reg;
   logic [LANES-1:0]          fig_drop_reg;
   logic [1:0]                split_event_reg;
   logic [1:0]                corner_event_reg;
   logic [3:0]                merge_event_reg;
+  logic [2:0]                increment [COUNTERS];
   logic [COUNTERS-1:0][31:0] counter;
-  logic [31:0]               counter_increment [COUNTERS];
-  logic [COUNTERS-1:0]       counter_clear;
+  logic [COUNTERS-1:0][4:0]  pending;
+  logic [COUNTERS-1:0]       turn;
+  logic [COUNTERS-1:0]       counter_select;
+  logic [COUNTERS-1:0]       counter_clk;
+  logic                      counter_access;
+  logic                      counter_clear;
+  logic [31:0]               selected_count;
+  logic [4:0]                selected_pending;
+  logic [31:0]               counter_sum;
+  logic [31:0]               counter_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -302,28 +378,74 @@ module frac_regs
     end
   end
 
-  assign counter_increment[COUNTER_FIG]    = 32'($countones(fig_done_reg));
-  assign counter_increment[COUNTER_DROP]   = 32'($countones(fig_drop_reg));
-  assign counter_increment[COUNTER_SPLIT]  = 32'($countones(split_event_reg));
-  assign counter_increment[COUNTER_MERGE]  = 32'($countones(merge_event_reg));
-  assign counter_increment[COUNTER_CORNER] = 32'($countones(corner_event_reg));
+  assign increment[COUNTER_FIG]    = 3'($countones(fig_done_reg));
+  assign increment[COUNTER_DROP]   = 3'($countones(fig_drop_reg));
+  assign increment[COUNTER_SPLIT]  = 3'($countones(split_event_reg));
+  assign increment[COUNTER_MERGE]  = 3'($countones(merge_event_reg));
+  assign increment[COUNTER_CORNER] = 3'($countones(corner_event_reg));
+
+  // Adder select, the accessed counter or the one whose turn it is
+  assign counter_access = (capture_valid | respond_valid) & select_counter;
+  assign counter_clear  = capture_valid & select_counter & write;
 
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
-      counter_clear[index] = access_write & select_counter & (word[2:0] == 3'(index));
+      counter_select[index] = counter_access ? (word[2:0] == 3'(index)) : turn[index];
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= COUNTERS'(1);
+    end else if (!counter_access) begin
+      turn <= {turn[COUNTERS-2:0], turn[COUNTERS-1]};
+    end
+  end
+
+  always_comb begin
+    selected_count   = '0;
+    selected_pending = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      selected_count   |= {32{counter_select[index]}} & counter[index];
+      selected_pending |= {5{counter_select[index]}} & pending[index];
+    end
+  end
+
+  assign counter_sum  = selected_count + 32'(selected_pending);
+  assign counter_next = (rst_n && !counter_clear) ? counter_sum : '0;
+
+  // The selected counter takes the sum and restarts its pending count
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [31:0] count_inverted;
+    logic [4:0]  events;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (counter_select[index]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk[index])
+    );
+
+    always_ff @(posedge counter_clk[index]) begin
+      count_inverted <= ~counter_next;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        counter[index] <= '0;
-      end else if (counter_clear[index]) begin
-        counter[index] <= counter_increment[index];
+        events <= '0;
+      end else if (counter_select[index]) begin
+        events <= 5'(increment[index]);
       end else begin
-        counter[index] <= counter[index] + counter_increment[index];
+        events <= events + 5'(increment[index]);
       end
     end
+
+    assign counter[index] = ~count_inverted;
+    assign pending[index] = events;
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      counter_select[index] || 6'(pending[index]) + 6'(increment[index]) < 6'd32);
   end
 
   // ----------------------------------------------------------------
@@ -331,13 +453,17 @@ module frac_regs
   // ----------------------------------------------------------------
   // Rows keep their values through a core reset, so their gates are not
   // forced open by it and every row loads only when written.
+  //
+  // The kit's flops have an inverted output only, so the rows store the
+  // inverse of the written value and the lookup takes it without an
+  // inverter on each of the 2,048 bits.
   logic [DOSE_W-1:0] dose_table [2][64];
 
   for (genvar pass = 0; pass < 2; pass++) begin : g_pass
     for (genvar row = 0; row < 64; row++) begin : g_row
       logic              row_write;
       logic              row_clk;
-      logic [DOSE_W-1:0] value;
+      logic [DOSE_W-1:0] value_inverted;
 
       assign row_write = dose_write & (address[8] == 1'(pass)) & (address[7:2] == 6'(row));
 
@@ -350,26 +476,47 @@ module frac_regs
       );
 
       always_ff @(posedge row_clk) begin
-        value <= write_data[DOSE_W-1:0];
+        value_inverted <= ~write_data[DOSE_W-1:0];
       end
 
-      assign dose_table[pass][row] = value;
+      assign dose_table[pass][row] = ~value_inverted;
     end
   end
 
-  assign dose0 = dose_table[0][dose_class];
-  assign dose1 = dose_table[1][dose_class];
+  // ----------------------------------------------------------------
+  // Lookup
+  // ----------------------------------------------------------------
+  // Both tables are read through the distributor's one-hot selects, the
+  // figure's class or, in the cycle that a register read has claimed, the
+  // read's row. Each multiplexer is an AND-OR of eight groups of eight.
+  logic [DOSE_W-1:0] lookup [2];
+
+  for (genvar pass = 0; pass < 2; pass++) begin : g_lookup
+    logic [DOSE_W-1:0] eighth [8];
+
+    always_comb begin
+      for (int group = 0; group < 8; group++) begin
+        eighth[group] = '0;
+        for (int way = 0; way < 8; way++) begin
+          eighth[group] |= {DOSE_W{dose_pick[0][way]}} & dose_table[pass][8*group+way];
+        end
+      end
+      lookup[pass] = '0;
+      for (int group = 0; group < 8; group++) begin
+        lookup[pass] |= {DOSE_W{dose_pick[1][group]}} & eighth[group];
+      end
+    end
+  end
+
+  assign dose0 = lookup[0];
+  assign dose1 = lookup[1];
 
   // ----------------------------------------------------------------
   // Read
   // ----------------------------------------------------------------
-  // Two stages: the table and register selects, then the region select
-  // with the acknowledge.
-  logic [31:0]       misc_value;
-  logic [31:0]       misc_read;
-  logic [DOSE_W-1:0] table_read;
-  logic              read_table;
-  logic              read_error;
+  // Register values are taken with the acknowledge, and a dose row in the
+  // cycle that the read has claimed, a cycle before.
+  logic [31:0] misc_value;
 
   always_comb begin
     misc_value = '0;
@@ -380,28 +527,39 @@ module frac_regs
       WORD_SLIVER:   misc_value = {24'd0, sliver};
       WORD_OFFSET0:  misc_value = offset0;
       WORD_OFFSET1:  misc_value = offset1;
-      WORD_FIG:      misc_value = counter[COUNTER_FIG];
-      WORD_DROP:     misc_value = counter[COUNTER_DROP];
-      WORD_SPLIT:    misc_value = counter[COUNTER_SPLIT];
-      WORD_MERGE:    misc_value = counter[COUNTER_MERGE];
-      WORD_CORNER:   misc_value = counter[COUNTER_CORNER];
+      WORD_FIG:      misc_value = selected_count;
+      WORD_DROP:     misc_value = selected_count;
+      WORD_SPLIT:    misc_value = selected_count;
+      WORD_MERGE:    misc_value = selected_count;
+      WORD_CORNER:   misc_value = selected_count;
       default:       misc_value = '0;
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      misc_read  <= misc_value;
-      table_read <= dose_table[address[8]][address[7:2]];
-      read_table <= select_dose;
-      read_error <= access_error;
-    end
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = (respond_valid & ~table_access) | table_turn;
+
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_load),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  logic [31:0] response_inverted;
+
+  always_ff @(posedge response_clk) begin
+    response_inverted <= ~(table_turn ? {16'd0, address[8] ? lookup[1] : lookup[0]} : misc_value);
   end
 
+  assign response_read_data = ~response_inverted;
+
   always_ff @(posedge clk) begin
-    if (respond_valid) begin
-      response_read_data <= read_table ? {16'd0, table_read} : misc_read;
-      response_error     <= read_error;
+    if (capture_valid) begin
+      response_error <= access_error;
     end
   end
 

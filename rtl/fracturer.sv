@@ -68,9 +68,11 @@ module fracturer
   logic                    running;
   logic                    running_next;
   logic                    idle;
-  logic [5:0]              dose_class;
+  logic [1:0][7:0]         dose_pick;
   logic [DOSE_W-1:0]       dose0;
   logic [DOSE_W-1:0]       dose1;
+  logic                    table_claim;
+  logic [5:0]              table_row;
   logic [LANES-1:0]        fig_done;
   logic [LANES-1:0]        fig_drop;
   logic [1:0]              split_event;
@@ -177,9 +179,11 @@ module fracturer
     .running            (running),
     .running_next       (running_next),
     .idle               (idle),
-    .dose_class         (dose_class),
+    .dose_pick          (dose_pick),
     .dose0              (dose0),
     .dose1              (dose1),
+    .table_claim        (table_claim),
+    .table_row          (table_row),
     .fig_done           (fig_done),
     .fig_drop           (fig_drop),
     .split_event        (split_event),
@@ -201,9 +205,11 @@ module fracturer
     .geometry      (geometry),
     .running       (running),
     .running_next  (running_next),
-    .dose_class    (dose_class),
+    .dose_pick     (dose_pick),
     .dose0         (dose0),
     .dose1         (dose1),
+    .table_claim   (table_claim),
+    .table_row     (table_row),
     .lane_valid    (deal_valid),
     .lane_ready    (deal_ready),
     .lane_beat     (deal_beat),

@@ -25,7 +25,8 @@ module dist_bench;
   geometry_t             geometry;
   logic                  running    = 1'b0;
   logic                  running_register;
-  logic [5:0]            dose_class;
+  logic [1:0][7:0]       dose_pick;
+  logic [5:0]            table_row  = '0;
   logic [DOSE_W-1:0]     dose0;
   logic [DOSE_W-1:0]     dose1;
   logic [LANES-1:0]      lane_valid;
@@ -62,9 +63,11 @@ module dist_bench;
     .geometry      (geometry),
     .running       (running_register),
     .running_next  (running),
-    .dose_class    (dose_class),
+    .dose_pick     (dose_pick),
     .dose0         (dose0),
     .dose1         (dose1),
+    .table_claim   (table_claim),
+    .table_row     (table_row),
     .lane_valid    (lane_valid),
     .lane_ready    (lane_ready),
     .lane_beat     (lane_beat),
@@ -98,8 +101,51 @@ module dist_bench;
   logic [DOSE_W-1:0] table0 [64];
   logic [DOSE_W-1:0] table1 [64];
 
-  assign dose0 = table0[dose_class];
-  assign dose1 = table1[dose_class];
+  // The selects are two one-hot groups, and anything else reads as ones
+  function automatic logic [6:0] class_of(logic [1:0][7:0] pick);
+    logic [6:0] result;
+    result = 7'h40;
+    if ($onehot(pick[0]) && $onehot(pick[1])) begin
+      result = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (pick[0][i]) result[2:0] = 3'(i);
+        if (pick[1][i]) result[5:3] = 3'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0][7:0] pick_of(logic [5:0] row);
+    return {8'b0000_0001 << row[5:3], 8'b0000_0001 << row[2:0]};
+  endfunction
+
+  logic [6:0] picked;
+
+  assign picked = class_of(dose_pick);
+
+  // A register read that claims the tables takes them two cycles later,
+  // with the read's row selected, and a lookup in that cycle would get
+  // the wrong row. The register file makes one access at a time, so the
+  // row stays until the claimed cycle has passed.
+  logic       table_claim   = 1'b0;
+  logic [1:0] claim_history = 2'b00;
+  int         claim_percent = 0;
+  int         claims_seen   = 0;
+
+  always @(posedge clk) begin
+    claim_history <= {claim_history[0], table_claim};
+    table_claim   <= rst_n && !table_claim && claim_history == 2'b00 && $urandom_range(99) < claim_percent;
+    if (table_claim) begin
+      claims_seen++;
+      table_row <= 6'($urandom);
+    end
+    if (rst_n && claim_history[1]) begin
+      check(dose_pick == pick_of(table_row), "claimed cycle without the read's row selected");
+    end
+  end
+
+  assign dose0 = picked[6] ? '1 : claim_history[1] ? ~table0[picked[5:0]] : table0[picked[5:0]];
+  assign dose1 = picked[6] ? '1 : claim_history[1] ? ~table1[picked[5:0]] : table1[picked[5:0]];
 
   // ----------------------------------------------------------------
   // Figure stream driver
@@ -721,8 +767,19 @@ module dist_bench;
     end_pattern();
     set_offsets(0, 2048);
 
+    // Table claims between back-to-back one-beat figures
+    $display("step table claims");
+    claim_percent = 30;
+    for (int f = 0; f < 200; f++) begin
+      push_figure(1, $urandom_range(63));
+    end
+    settle(20000);
+    end_pattern();
+    check(claims_seen > 40, $sformatf("only %0d table claims", claims_seen));
+
     // Mixed traffic
     $display("step random traffic");
+    claim_percent = 5;
     gap_percent   = 20;
     ready_percent = 60;
     for (int n = 0; n < 3000; n++) begin

@@ -103,11 +103,26 @@ module tb_register_port;
   logic [5:0]        dose_class = 6'd0;
   logic [DOSE_W-1:0] dose0;
   logic [DOSE_W-1:0] dose1;
+  logic              table_claim;
+  logic [5:0]        table_row;
   logic [LANES-1:0]  fig_done = '0;
   logic [LANES-1:0]  fig_drop = '0;
   logic [1:0]        split_event = '0;
   logic [1:0]        corner_event = '0;
   logic [3:0]        merge_event = '0;
+
+  // Distributor side of the lookup: the selects take the class, or in
+  // the cycle after a table claim the claimed row
+  logic [1:0][7:0] dose_pick;
+  logic            claim_seen = 1'b0;
+  logic [5:0]      picked_class;
+
+  always @(posedge clk) begin
+    claim_seen   <= table_claim;
+    picked_class <= claim_seen ? table_row : dose_class;
+    dose_pick    <= claim_seen ? {8'b0000_0001 << table_row[5:3], 8'b0000_0001 << table_row[2:0]}
+                               : {8'b0000_0001 << dose_class[5:3], 8'b0000_0001 << dose_class[2:0]};
+  end
 
   frac_regs u_regs (
     .clk                (clk),
@@ -125,9 +140,11 @@ module tb_register_port;
     .running            (running),
     .running_next       (running_next),
     .idle               (idle),
-    .dose_class         (dose_class),
+    .dose_pick          (dose_pick),
     .dose0              (dose0),
     .dose1              (dose1),
+    .table_claim        (table_claim),
+    .table_row          (table_row),
     .fig_done           (fig_done),
     .fig_drop           (fig_drop),
     .split_event        (split_event),

@@ -39,11 +39,26 @@ module tb_regs_core;
   logic [5:0]        dose_class = 6'd0;
   logic [DOSE_W-1:0] dose0;
   logic [DOSE_W-1:0] dose1;
+  logic              table_claim;
+  logic [5:0]        table_row;
   logic [LANES-1:0]  fig_done = '0;
   logic [LANES-1:0]  fig_drop = '0;
   logic [1:0]        split_event = '0;
   logic [1:0]        corner_event = '0;
   logic [3:0]        merge_event = '0;
+
+  // Distributor side of the lookup: the selects take the class, or in
+  // the cycle after a table claim the claimed row
+  logic [1:0][7:0] dose_pick;
+  logic            claim_seen = 1'b0;
+  logic [5:0]      picked_class;
+
+  always @(posedge clk) begin
+    claim_seen   <= table_claim;
+    picked_class <= claim_seen ? table_row : dose_class;
+    dose_pick    <= claim_seen ? {8'b0000_0001 << table_row[5:3], 8'b0000_0001 << table_row[2:0]}
+                               : {8'b0000_0001 << dose_class[5:3], 8'b0000_0001 << dose_class[2:0]};
+  end
 
   frac_regs u_regs (
     .clk                (clk),
@@ -61,15 +76,41 @@ module tb_regs_core;
     .running            (running),
     .running_next       (running_next),
     .idle               (idle),
-    .dose_class         (dose_class),
+    .dose_pick          (dose_pick),
     .dose0              (dose0),
     .dose1              (dose1),
+    .table_claim        (table_claim),
+    .table_row          (table_row),
     .fig_done           (fig_done),
     .fig_drop           (fig_drop),
     .split_event        (split_event),
     .corner_event       (corner_event),
     .merge_event        (merge_event)
   );
+
+  // ----------------------------------------------------------------
+  // Lookups while rows are read
+  // ----------------------------------------------------------------
+  // A row read takes the lookup multiplexers two cycles after it claims
+  // them, and every other cycle must give the class's doses.
+  logic [15:0] expected0 [64];
+  logic [15:0] expected1 [64];
+  bit          lookup_watch = 1'b0;
+  logic [1:0]  claim_history = 2'b00;
+  int          claimed_turns = 0;
+
+  always @(posedge clk) begin
+    claim_history <= {claim_history[0], table_claim};
+    if (lookup_watch) begin
+      if (claim_history[1]) begin
+        claimed_turns++;
+      end else begin
+        check(dose0 === expected0[picked_class] && dose1 === expected1[picked_class],
+              $sformatf("lookup of class %0d during a row read", picked_class));
+      end
+      dose_class <= 6'($urandom);
+    end
+  end
 
   // ----------------------------------------------------------------
   // Request side of the handshake, as the bridge drives it
@@ -173,11 +214,12 @@ module tb_regs_core;
   // Value removed by each clear, seen in the cycle of the clear
   int clears_with_events = 0;
 
+  // A clear takes the adder, whose sum is the count that it removes
   always @(posedge clk) begin
     for (int index = 0; index < 5; index++) begin
-      if (u_regs.counter_clear[index]) begin
-        cleared[index] += 64'(u_regs.counter[index]);
-        if (u_regs.counter_increment[index] != 0) begin
+      if (u_regs.counter_clear && u_regs.counter_select[index]) begin
+        cleared[index] += 64'(u_regs.counter_sum);
+        if (u_regs.increment[index] != 0) begin
           clears_with_events++;
         end
       end
@@ -233,9 +275,23 @@ module tb_regs_core;
       read_check(12'h400 + 12'(row * 4), {16'h0, table0[row]});
       read_check(12'h500 + 12'(row * 4), {16'h0, table1[row]});
       dose_class = 6'(row);
+      @(posedge clk);
       #0.1;
       check(dose0 === table0[row] && dose1 === table1[row], $sformatf("dose lookup class %0d", row));
     end
+
+    // Row reads with a lookup in every cycle
+    for (int row = 0; row < 64; row++) begin
+      expected0[row] = table0[row];
+      expected1[row] = table1[row];
+    end
+    lookup_watch = 1'b1;
+    for (int row = 0; row < 64; row += 3) begin
+      read_check(12'h400 + 12'(row * 4), {16'h0, table0[row]});
+      read_check(12'h500 + 12'(row * 4), {16'h0, table1[row]});
+    end
+    lookup_watch = 1'b0;
+    check(claimed_turns == 44, $sformatf("%0d claimed cycles for 44 row reads", claimed_turns));
 
     // The tables keep their contents through a core reset
     core_reset(20);
@@ -274,10 +330,10 @@ module tb_regs_core;
 
     // Counters wrap at 32 bits
     write_check(12'h020, 32'h0, 1'b0);
-    force u_regs.counter[0] = 32'hffff_fffe;
+    force u_regs.g_counter[0].count_inverted = ~32'hffff_fffe;
     @(posedge clk);
     #0.1;
-    release u_regs.counter[0];
+    release u_regs.g_counter[0].count_inverted;
     @(negedge clk);
     fig_done = 4'b1111;
     @(posedge clk);
