@@ -284,6 +284,11 @@ seam lists cross a lane-to-bank crossbar to four seam banks (pass 0 lower, pass
 shots from the four lanes and the four banks and drives its stream through a
 skid buffer.
 
+The lanes do not read a vertex's dose class and only test its reserved bits
+for zero, so the distributor carries each vertex slot with one reserved bit,
+set when any reserved bit is set, and hands it to the lanes with the dose class
+cleared.
+
 Both streams are full at one shot per cycle each. A one-beat rectangle that
 crosses no line gives two shots (one per pass), and the distributor takes at
 most one beat per cycle, so the streams fill when each of four lanes finishes a

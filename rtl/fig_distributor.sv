@@ -49,8 +49,20 @@ module fig_distributor
   localparam int TURN_W     = $clog2(LANES);
   localparam int DOSE_SLOTS = 3;
 
+  // A vertex slot as the lanes read it. They take no dose class from the
+  // beat and only test the reserved field for zero, so the slot keeps one
+  // reserved bit, set when any reserved bit is set.
   typedef struct packed {
-    logic [255:0]      beat;
+    logic               reserved;
+    logic               eop;
+    logic               marker;
+    logic               valid;
+    logic [COORD_W-1:0] y;
+    logic [COORD_W-1:0] x;
+  } slot_t;
+
+  typedef struct packed {
+    slot_t [3:0]       beat;
     logic              last;
     logic              first;
     logic              marker;
@@ -79,6 +91,7 @@ module fig_distributor
   entry_t               input_entry;
   entry_t               skid;
   entry_t               head;
+  entry_t               head_inverted;
   logic                 input_load;
   logic                 input_move;
   logic                 skid_load;
@@ -121,15 +134,12 @@ module fig_distributor
   logic [15:0]          gap1;
   logic [16:0]          reach0;
   logic [16:0]          reach1;
-  logic [1:0][8:0]      stripe_index;
+  logic [1:0][8:0]      stripe_inverted;
 
   // ----------------------------------------------------------------
   // Input decode
   // ----------------------------------------------------------------
-  // Only the marker, eop and dose class fields are read here
-  /* verilator lint_off UNUSEDSIGNAL */
   vertex_t [3:0]        port_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                 port_marker_bit;
   logic                 accept;
   entry_t               port_entry;
@@ -140,7 +150,14 @@ module fig_distributor
   assign accept = fig_tvalid & fig_tready;
 
   always_comb begin
-    port_entry.beat           = fig_tdata;
+    for (int i = 0; i < 4; i++) begin
+      port_entry.beat[i].reserved = |port_slot[i].reserved;
+      port_entry.beat[i].eop      = port_slot[i].eop;
+      port_entry.beat[i].marker   = port_slot[i].marker;
+      port_entry.beat[i].valid    = port_slot[i].valid;
+      port_entry.beat[i].y        = port_slot[i].y;
+      port_entry.beat[i].x        = port_slot[i].x;
+    end
     port_entry.last           = fig_tlast;
     port_entry.first          = at_group_start;
     port_entry.marker         = at_group_start & fig_tlast & port_slot[0].marker;
@@ -291,8 +308,8 @@ module fig_distributor
   for (genvar slot = 0; slot < DOSE_SLOTS; slot++) begin : g_dose
     logic              slot_write;
     logic              slot_clk;
-    logic [DOSE_W-1:0] value0;
-    logic [DOSE_W-1:0] value1;
+    logic [DOSE_W-1:0] value0_inverted;
+    logic [DOSE_W-1:0] value1_inverted;
 
     assign slot_write = lookup_valid & (dose_write_slot == 2'(slot));
 
@@ -305,12 +322,12 @@ module fig_distributor
     );
 
     always_ff @(posedge slot_clk) begin
-      value0 <= dose0;
-      value1 <= dose1;
+      value0_inverted <= ~dose0;
+      value1_inverted <= ~dose1;
     end
 
-    assign slot_dose0[slot] = value0;
-    assign slot_dose1[slot] = value1;
+    assign slot_dose0[slot] = ~value0_inverted;
+    assign slot_dose1[slot] = ~value1_inverted;
   end
 
   assign figure_end = deal & head.last;
@@ -354,9 +371,13 @@ module fig_distributor
     .gated_clk (head_clk)
   );
 
+  // The kit's flops have an inverted output only, so the head is stored
+  // inverted and drives the lanes' beat without an inverter on each bit.
   always_ff @(posedge head_clk) begin
-    head <= input_entry;
+    head_inverted <= ~input_entry;
   end
+
+  assign head = ~head_inverted;
 
   // ----------------------------------------------------------------
   // Dealing
@@ -369,7 +390,21 @@ module fig_distributor
 
   assign deal = |(lane_valid & lane_ready);
 
-  assign lane_beat               = head.beat;
+  vertex_t [3:0] head_slot;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_slot[i].reserved   = {6'd0, head.beat[i].reserved};
+      head_slot[i].eop        = head.beat[i].eop;
+      head_slot[i].marker     = head.beat[i].marker;
+      head_slot[i].valid      = head.beat[i].valid;
+      head_slot[i].dose_class = '0;
+      head_slot[i].y          = head.beat[i].y;
+      head_slot[i].x          = head.beat[i].x;
+    end
+  end
+
+  assign lane_beat               = head_slot;
   assign lane_last               = head.last;
   assign lane_first              = head.first;
   assign lane_context.dose0      = slot_dose0[dose_read_slot];
@@ -398,8 +433,8 @@ module fig_distributor
 
   always_ff @(posedge clk) begin
     band_reach      <= (reach0 < reach1) ? reach0 : reach1;
-    stripe_index[0] <= 9'((band_lower - {9'd0, geometry.offset0_y}) >> 16);
-    stripe_index[1] <= 9'((band_lower - {9'd0, geometry.offset1_y}) >> 16);
+    stripe_inverted[0] <= ~9'((band_lower - {9'd0, geometry.offset0_y}) >> 16);
+    stripe_inverted[1] <= ~9'((band_lower - {9'd0, geometry.offset1_y}) >> 16);
   end
 
   assign band_sum = band_lower + {8'd0, band_reach};
@@ -423,7 +458,7 @@ module fig_distributor
   assign line_hit[0] = band_upper[15:0] == geometry.offset0_y;
   assign line_hit[1] = band_upper[15:0] == geometry.offset1_y;
 
-  assign close_stripe = stripe_index;
+  assign close_stripe = ~stripe_inverted;
 
   // ----------------------------------------------------------------
   // Band barrier

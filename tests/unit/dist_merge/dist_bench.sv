@@ -193,6 +193,23 @@ module dist_bench;
     return v;
   endfunction
 
+  // The lanes get each slot with the dose class cleared and the reserved
+  // field reduced to its lowest bit, set when any reserved bit is set
+  function automatic logic [255:0] as_dealt(logic [255:0] data);
+    vertex_t     v;
+    logic [255:0] result;
+    for (int s = 0; s < 4; s++) begin
+      v            = data[64*s +: 64];
+      v.reserved   = {6'd0, |v.reserved};
+      v.dose_class = '0;
+      result[64*s +: 64] = v;
+    end
+    return result;
+  endfunction
+
+  // Share of slots with random reserved bits
+  int reserved_percent = 0;
+
   // Slot x carries the figure number, beat and slot so that deals can be traced.
   // Only slot 0 of the first beat carries the figure's class.
   task automatic push_figure(int beats, int dose_index, int marker_beat = -1, int marker_slot = 0,
@@ -203,6 +220,9 @@ module dist_bench;
       for (int s = 0; s < 4; s++) begin
         beat.data[64*s +: 64] = vertex(figure_count * 64 + b * 4 + s, 100 + s, (dose_index + 8 * b + s) % 64, 1'b1,
                                        (b == marker_beat) && (s == marker_slot), (b == marker_beat) && eop_bit);
+        if ($urandom_range(99) < reserved_percent) begin
+          beat.data[64*s + 57 +: 7] = 7'($urandom_range(1, 127));
+        end
       end
       beat.last        = (b == beats - 1);
       beat.table_write = table_write;
@@ -403,7 +423,7 @@ module dist_bench;
         lookup_due   = 1'b1;
         lookup_class = slot[0].dose_class;
       end
-      expected.beat                     = data;
+      expected.beat                     = as_dealt(data);
       expected.last                     = last;
       expected.first                    = model_group;
       expected.context_value.dose0      = '0;
@@ -779,8 +799,9 @@ module dist_bench;
 
     // Mixed traffic
     $display("step random traffic");
-    claim_percent = 5;
-    gap_percent   = 20;
+    claim_percent    = 5;
+    reserved_percent = 10;
+    gap_percent      = 20;
     ready_percent = 60;
     for (int n = 0; n < 3000; n++) begin
       int pick;
