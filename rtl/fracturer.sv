@@ -425,6 +425,7 @@ module fracturer
   shot_merger #(.PASS(0)) u_merge0 (
     .clk           (clk),
     .rst_n         (merger_rst_n[0]),
+    .scan_en       (scan_en),
     .geometry      (geometry),
     .lane_valid    (merge_lane_valid[0]),
     .lane_ready    (merge_lane_ready[0]),
@@ -447,6 +448,7 @@ module fracturer
   shot_merger #(.PASS(1)) u_merge1 (
     .clk           (clk),
     .rst_n         (merger_rst_n[1]),
+    .scan_en       (scan_en),
     .geometry      (geometry),
     .lane_valid    (merge_lane_valid[1]),
     .lane_ready    (merge_lane_ready[1]),

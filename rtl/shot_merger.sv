@@ -9,6 +9,7 @@ module shot_merger
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // Only the offsets are read here
   /* verilator lint_off UNUSEDSIGNAL */
   input  geometry_t        geometry,
@@ -52,22 +53,22 @@ module shot_merger
 
   logic               pick_valid;
   logic               pick_end;
-  logic [8:0]         pick_stripe;
   piece_t             pick;
   logic               pick_open;
+  logic               pick_moves;
 
-  logic               record_valid;
-  shot_record_t       record;
   shot_record_t       formatted;
-  logic               record_open;
 
   logic               out_valid;
   logic               skid_valid;
   shot_record_t       out_record;
+  shot_record_t       out_inverted;
   shot_record_t       skid_record;
   logic               out_take;
   logic               out_load;
   logic               skid_load;
+  logic               out_clk;
+  logic               skid_clk;
 
   logic [15:0]        offset_x;
   logic [15:0]        offset_y;
@@ -133,6 +134,8 @@ module shot_merger
     end
   end
 
+  // The stripe is read again when the end record is formatted. It holds
+  // until then, because the next close waits for this merger to be idle.
   always_ff @(posedge clk) begin
     if (close_request) begin
       pending_stripe <= close_stripe;
@@ -142,7 +145,8 @@ module shot_merger
   // ----------------------------------------------------------------
   // Pick register
   // ----------------------------------------------------------------
-  assign pick_open = !pick_valid | record_open;
+  assign pick_moves = pick_valid & !skid_valid;
+  assign pick_open  = !pick_valid | !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,12 +162,22 @@ module shot_merger
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_open & (granted | send_end)) begin
-      pick        <= granted_piece;
-      pick_end    <= send_end;
-      pick_stripe <= pending_stripe;
-    end
+  logic pick_load;
+  logic pick_clk;
+
+  assign pick_load = pick_open & (granted | send_end);
+
+  clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (pick_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick        <= granted_piece;
+    pick_end    <= send_end;
   end
 
   // ----------------------------------------------------------------
@@ -186,7 +200,7 @@ module shot_merger
     formatted = '0;
     if (pick_end) begin
       formatted.stripe_end = 1'b1;
-      formatted.stripe     = pick_stripe;
+      formatted.stripe     = pending_stripe;
     end else begin
       formatted.corner      = pick.corner;
       formatted.split       = pick.split;
@@ -204,28 +218,15 @@ module shot_merger
     end
   end
 
-  assign record_open = !record_valid | !skid_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_valid <= 1'b0;
-    end else if (record_open) begin
-      record_valid <= pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (record_open) begin
-      record <= formatted;
-    end
-  end
-
   // ----------------------------------------------------------------
   // Output skid buffer
   // ----------------------------------------------------------------
+  // The pick register moves its record here whenever the skid entry is
+  // empty, which keeps shot_tready out of the arbitration. The output is
+  // stored inverted, so that the flops' inverted outputs drive the port.
   assign out_take  = out_valid & shot_tready;
-  assign out_load  = (!out_valid | out_take) & (skid_valid | record_valid);
-  assign skid_load = record_valid & !skid_valid & out_valid & !out_take;
+  assign out_load  = (!out_valid | out_take) & (skid_valid | pick_moves);
+  assign skid_load = pick_moves & out_valid & !out_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,20 +247,36 @@ module shot_merger
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_record <= skid_valid ? skid_record : record;
-    end
-    if (skid_load) begin
-      skid_record <= record;
-    end
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_inverted <= ~(skid_valid ? skid_record : formatted);
   end
 
+  always_ff @(posedge skid_clk) begin
+    skid_record <= formatted;
+  end
+
+  assign out_record  = ~out_inverted;
   assign shot_tvalid = out_valid;
   assign shot_tdata  = out_record;
   assign shot_tlast  = out_record.stripe_end;
 
-  assign idle = !close_pending & !pick_valid & !record_valid & !out_valid & !skid_valid;
+  assign idle = !close_pending & !pick_valid & !out_valid & !skid_valid;
 
   // ----------------------------------------------------------------
   // Assertions

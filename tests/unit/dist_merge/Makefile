@@ -32,7 +32,8 @@ merge:
 	mkdir -p $(BUILD)
 	for pass in 0 1; do \
 	    $(VERILATOR) -MAKEFLAGS -s --top-module merge_bench -GPASS=$$pass --Mdir $(BUILD)/merge$${pass}_$(TAG) \
-	        -o merge_bench $(RTL)/frac_pkg.sv $(MERGE_RTL) merge_bench.sv || exit 1; \
+	        -o merge_bench $(RTL)/frac_pkg.sv $(RTL)/clock_gate.sv $(RTL)/models/ICGx1_ASAP7_75t_R.sv \
+        $(MERGE_RTL) merge_bench.sv || exit 1; \
 	    $(BUILD)/merge$${pass}_$(TAG)/merge_bench | tee $(BUILD)/merge$${pass}_$(TAG).log; \
 	    grep -q "^PASS merge_bench" $(BUILD)/merge$${pass}_$(TAG).log || exit 1; \
 	done

@@ -43,6 +43,7 @@ module merge_bench #(
   shot_merger #(.PASS(PASS)) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .geometry      (geometry),
     .lane_valid    (lane_valid),
     .lane_ready    (lane_ready),
