@@ -311,9 +311,10 @@ count is set from the cell count at the first synthesis (section 12).
    ``edge_list``        32 active edges in order, one insert per cycle, expiry, x advance
    ``lane_sweep``       Event loop, order check, trapezoids between edge pairs
    ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
-   ``seam_xbar``        Requests from the lanes to the four banks, round-robin per bank
+   ``seam_xbar``        Requests from the lanes to the four banks, round-robin per pass
    ``seam_bank``        One seam list: valid bits in flops, two SRAMs, read-modify-write
-                        pipeline with a two-entry write-back buffer and forwarding
+                        pipeline with a one-entry write-back slot, forwarding and a shot
+                        register
    ``shot_merger``      One pass: arbitration over lanes and banks, record format, counts,
                         stripe-end record, skid buffer
    ``frac_regs``        Registers, shadow copies, dose tables with one lookup shared by the
@@ -360,18 +361,29 @@ order cannot change and a closed outline always gives an even count.
 
 Each bank keeps its list in two ``fakeram_256x64`` macros side by side (low and
 high halves of a 128-bit entry) on one address, with the valid bits in flops,
-so a reset clears the list at once and a flush reads only full entries. A
-request passes through a request register at the lane, the crossbar register at
-the bank, the SRAM read, the decision, and the write-back, and its shot enters
-the merger's register. A sliver therefore reaches its final shot within 6 cycles
-of detection when its bank is idle.
+so a reset clears the list at once and a flush reads only full entries. An
+entry is the held piece itself. A request passes through a request register at
+the lane, the crossbar's choice, the SRAM read, the decision, and the
+write-back, and its shot enters the merger's register. A sliver therefore
+reaches its final shot within 6 cycles of detection when its bank is idle.
 
-Reads take the SRAM port first, and writes wait in a two-entry write-back
-buffer. A request to an entry that is in the pipeline or in the buffer takes the
-newest value by forwarding and adds no stage, so back-to-back requests to one
-entry behave as if served one at a time. A bank accepts one request every two
-cycles, whichever entries the requests hit, and holds each request in its read
-stage until it is decided.
+The crossbar has one choice register for each pass, which names the lane whose
+request goes to one of the pass's two banks. The bank takes the payload from the
+lane's own request register in the cycle that it accepts it, and the lane holds
+it until then. A merge request's fallback is the sliver itself with the flags of
+its resolution (section 6.5), so only those flags reach the bank.
+
+No SRAM read follows another in the next cycle, so the SRAM's own read
+register holds the entry until the decision, and the decision needs no copy of
+it. Reads take the SRAM port first, and a write waits at most one cycle in a
+one-entry write-back slot. A request to an entry that the decision in progress
+or the slot is about to change takes the slot's word by forwarding and adds no
+stage, so back-to-back requests to one entry behave as if served one at a time.
+The merge test compares the two edges in carry-save form, with no adder after
+the SRAM. A bank accepts one request every two cycles, whichever entries the
+requests hit, while its merger takes each shot within a cycle. A decision that
+may send a shot waits while the shot register is full, and the bank takes no
+request until the register is free.
 
 7.5 Band barrier and stripe close
 ---------------------------------
@@ -382,8 +394,9 @@ each closing pass to flush, and each closing pass's merger sends the stripe-end
 record after the flushed shots. The next band's first beat is accepted after
 that. Split shots of the closing band that travel to the other pass have
 therefore left before the close, and no shot of a band can follow its
-stripe's ``tlast``. The flush reads only full entries, so a barrier costs the
-pipeline's drain plus one cycle per held shot.
+stripe's ``tlast``. The flush reads only full entries, one every other cycle,
+so a barrier costs the pipeline's drain plus two cycles per held shot of the
+fuller bank of a pass.
 
 7.6 Memories
 ------------

@@ -110,6 +110,20 @@ package frac_pkg;
   } bank_request_t;
 
   // ----------------------------------------------------------------
+  // Seam bank request after the crossbar
+  // ----------------------------------------------------------------
+  // A merge request's fallback is the sliver itself with its own flags
+  // (specification, section 6.5), so only those flags are kept.
+  typedef struct packed {
+    logic        merge;
+    logic [7:0]  entry;
+    piece_t      piece;
+    logic        fallback_pass;
+    logic        fallback_split;
+    logic        fallback_corner;
+  } seam_request_t;
+
+  // ----------------------------------------------------------------
   // Shot record fields
   // ----------------------------------------------------------------
   typedef struct packed {

@@ -105,7 +105,7 @@ module fracturer
 
   logic [3:0]              bank_request_valid;
   logic [3:0]              bank_request_ready;
-  bank_request_t           bank_request [4];
+  seam_request_t           bank_request [4];
   logic [3:0][1:0]         bank_shot_valid;
   logic [3:0][1:0]         bank_shot_ready;
   piece_t                  bank_shot_piece [4][2];
@@ -325,7 +325,6 @@ module fracturer
   seam_xbar u_xbar (
     .clk                (clk),
     .rst_n              (xbar_rst_n),
-    .scan_en            (scan_en),
     .lane_request_valid (lane_request_valid),
     .lane_request_ready (lane_request_ready),
     .lane_request       (lane_request),

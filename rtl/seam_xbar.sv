@@ -7,7 +7,6 @@ module seam_xbar
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic [LANES-1:0] lane_request_valid,
   output logic [LANES-1:0] lane_request_ready,
@@ -15,129 +14,145 @@ module seam_xbar
 
   output logic [3:0]       bank_request_valid,
   input  logic [3:0]       bank_request_ready,
-  output bank_request_t    bank_request [4],
+  output seam_request_t    bank_request [4],
 
   output logic             idle
 );
 
-  localparam int LANE_W    = $clog2(LANES);
-  localparam int REQUEST_W = $bits(bank_request_t);
-
-  logic [LANES-1:0]  ahead        [4][LANES];
-  logic [LANES-1:0]  winning;
-  logic [LANES-1:0]  taking       [4];
-  logic [REQUEST_W-1:0] incoming  [4];
-  logic [LANE_W-1:0] chosen_lane  [4];
-  logic [LANE_W-1:0] last_lane    [4];
-  logic [3:0]        bank_open;
-  logic [3:0]        bank_load;
+  localparam int LANE_W = $clog2(LANES);
 
   // ----------------------------------------------------------------
-  // Round-robin choice per bank
+  // Declarations
   // ----------------------------------------------------------------
-  // Lane j is ahead of lane i at a bank when it comes first in the
-  // rotation that starts after the lane the bank served last.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++)
-      for (int j = 0; j < LANES; j++)
-        for (int i = 0; i < LANES; i++)
-          ahead[bank][j][i] = (j - int'(last_lane[bank]) + LANES - 1) % LANES
-                            < (i - int'(last_lane[bank]) + LANES - 1) % LANES;
-  end
+  // One choice register for each pass, serving both of its banks
+  logic [1:0]             chosen_valid;
+  logic [LANES-1:0]       chosen_lane [2];
+  logic [1:0]             chosen_side;
+  logic [LANE_W-1:0]      last_lane [2];
+  logic [1:0]             taken;
+  logic [1:0]             open;
 
-  assign bank_open = ~bank_request_valid | bank_request_ready;
+  logic [LANES-1:0]       wants [2];
+  logic [LANES-1:0]       grant [2];
+  logic                   grant_side [2];
+  seam_request_t          narrow [LANES];
+  seam_request_t          payload [2];
 
-  // A lane wins its bank when no waiting lane ahead of it wants the same
-  // bank, and it is taken when that bank's register is open.
+  // ----------------------------------------------------------------
+  // Requests as the banks take them
+  // ----------------------------------------------------------------
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic passed;
-      passed = 1'b0;
-      for (int j = 0; j < LANES; j++)
-        if (j != i)
-          passed = passed || (lane_request_valid[j]
-                           && lane_request[j].bank == lane_request[i].bank
-                           && ahead[lane_request[i].bank][j][i]);
-      winning[i]            = lane_request_valid[i] && !passed;
-      lane_request_ready[i] = winning[i] && bank_open[lane_request[i].bank];
+      narrow[i].merge           = lane_request[i].merge;
+      narrow[i].entry           = lane_request[i].entry;
+      narrow[i].piece           = lane_request[i].piece;
+      narrow[i].fallback_pass   = lane_request[i].fallback_pass;
+      narrow[i].fallback_split  = lane_request[i].fallback.split;
+      narrow[i].fallback_corner = lane_request[i].fallback.corner;
     end
   end
 
-  // At most one lane wins each bank, so the payload is an AND-OR of the
-  // lanes rather than a mux on an encoded lane number.
+  // ----------------------------------------------------------------
+  // Round-robin choice per pass
+  // ----------------------------------------------------------------
+  // A choice holds until its bank takes the request, and the lane's own
+  // register holds the payload meanwhile. A lane being taken in this cycle
+  // is not chosen again.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      incoming[bank]    = '0;
-      chosen_lane[bank] = '0;
-      for (int i = 0; i < LANES; i++) begin
-        taking[bank][i] = winning[i] && lane_request[i].bank == 2'(bank);
-        if (taking[bank][i])
-          chosen_lane[bank] = LANE_W'(i);
-        incoming[bank] = incoming[bank] | ({REQUEST_W{taking[bank][i]}} & lane_request[i]);
-      end
-      bank_load[bank] = |taking[bank] && bank_open[bank];
+    for (int pass = 0; pass < 2; pass++) begin
+      taken[pass] = chosen_valid[pass] && bank_request_ready[2*pass + int'(chosen_side[pass])];
+      open[pass]  = !chosen_valid[pass] || taken[pass];
     end
   end
 
-  // ----------------------------------------------------------------
-  // Bank-side registers
-  // ----------------------------------------------------------------
+  assign lane_request_ready = (taken[0] ? chosen_lane[0] : '0) | (taken[1] ? chosen_lane[1] : '0);
+
+  // The lane after the last one chosen comes first
+  always_comb begin
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < LANES; i++) begin
+        wants[pass][i] = lane_request_valid[i] && lane_request[i].bank[1] == 1'(pass) && !lane_request_ready[i];
+      end
+      grant[pass]      = '0;
+      grant_side[pass] = 1'b0;
+      for (int step = LANES; step >= 1; step--) begin
+        int lane;
+        lane = (int'(last_lane[pass]) + step) % LANES;
+        if (wants[pass][lane]) begin
+          grant[pass]      = LANES'(1) << lane;
+          grant_side[pass] = lane_request[lane].bank[0];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_request_valid <= '0;
-      for (int bank = 0; bank < 4; bank++)
-        last_lane[bank] <= LANE_W'(LANES - 1);
-    end
-    else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (bank_open[bank])
-          bank_request_valid[bank] <= bank_load[bank];
-        if (bank_load[bank])
-          last_lane[bank] <= chosen_lane[bank];
+      chosen_valid <= 2'b00;
+      for (int pass = 0; pass < 2; pass++) begin
+        chosen_lane[pass] <= '0;
+        chosen_side[pass] <= 1'b0;
+        last_lane[pass]   <= LANE_W'(LANES - 1);
+      end
+    end else begin
+      for (int pass = 0; pass < 2; pass++) begin
+        if (open[pass]) begin
+          chosen_valid[pass] <= |wants[pass];
+          chosen_lane[pass]  <= grant[pass];
+          chosen_side[pass]  <= grant_side[pass];
+          for (int i = 0; i < LANES; i++) begin
+            if (grant[pass][i]) begin
+              last_lane[pass] <= LANE_W'(i);
+            end
+          end
+        end
       end
     end
   end
 
-  // Payload registers, one clock gate each
-  for (genvar bank = 0; bank < 4; bank++) begin : g_register
-    logic          register_clk;
-    bank_request_t payload_inverted;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (bank_load[bank]),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (register_clk)
-    );
-
-    // The kit's flops have an inverted output only, so the payload is
-    // stored inverted and the output needs no inverter.
-    always_ff @(posedge register_clk) begin
-      payload_inverted <= ~incoming[bank];
+  // ----------------------------------------------------------------
+  // Payload
+  // ----------------------------------------------------------------
+  // The chosen lane's request goes to both banks of its pass, and only
+  // the chosen bank sees it valid.
+  always_comb begin
+    for (int pass = 0; pass < 2; pass++) begin
+      payload[pass] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        payload[pass] |= {$bits(seam_request_t){chosen_lane[pass][i]}} & narrow[i];
+      end
     end
-
-    assign bank_request[bank] = ~payload_inverted;
   end
 
-  assign idle = bank_request_valid == '0;
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    assign bank_request_valid[bank] = chosen_valid[bank / 2] && chosen_side[bank / 2] == 1'(bank % 2);
+    assign bank_request[bank]       = payload[bank / 2];
+  end
+
+  assign idle = chosen_valid == 2'b00;
 
   // ----------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------
-  // An empty bank register takes a waiting request at once, so the
-  // crossbar adds exactly one cycle on an idle path.
-  for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    logic wanted;
-
-    always_comb begin
-      wanted = 1'b0;
-      for (int i = 0; i < LANES; i++)
-        wanted = wanted || (lane_request_valid[i] && lane_request[i].bank == 2'(bank));
-    end
-
+  // A merge request's fallback must be the sliver itself
+  for (genvar i = 0; i < LANES; i++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      (!bank_request_valid[bank] && wanted) |=> bank_request_valid[bank]);
+      lane_request_valid[i] && lane_request[i].merge |->
+        lane_request[i].fallback.x_left == lane_request[i].piece.x_left
+        && lane_request[i].fallback.y_bottom == lane_request[i].piece.y_bottom
+        && lane_request[i].fallback.width_bottom == lane_request[i].piece.width_bottom
+        && lane_request[i].fallback.height == lane_request[i].piece.height
+        && lane_request[i].fallback.slant_left == lane_request[i].piece.slant_left
+        && lane_request[i].fallback.slant_right == lane_request[i].piece.slant_right
+        && lane_request[i].fallback.dose == lane_request[i].piece.dose
+        && !lane_request[i].fallback.merged);
+  end
+
+  // An idle pass chooses a waiting request at once, so the crossbar adds
+  // exactly one cycle on an idle path
+  for (genvar pass = 0; pass < 2; pass++) begin : g_pass_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (!chosen_valid[pass] && wants[pass] != '0) |=> chosen_valid[pass]);
   end
 
 endmodule

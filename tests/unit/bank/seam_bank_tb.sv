@@ -29,7 +29,7 @@ module seam_bank_tb;
 
   logic [3:0]       bank_request_valid;
   logic [3:0]       bank_request_ready;
-  bank_request_t    bank_request [4];
+  seam_request_t    bank_request [4];
   logic             xbar_idle;
 
   logic [1:0]       shot_valid [4];
@@ -46,7 +46,6 @@ module seam_bank_tb;
   seam_xbar u_xbar (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (1'b0),
     .lane_request_valid (lane_request_valid),
     .lane_request_ready (lane_request_ready),
     .lane_request       (lane_request),
@@ -152,8 +151,21 @@ module seam_bank_tb;
     return result;
   endfunction
 
+  // A request as the banks take it. A merge request's fallback is the
+  // sliver with its own flags, so only they are passed on.
+  function automatic seam_request_t narrowed(bank_request_t request);
+    seam_request_t result;
+    result.merge           = request.merge;
+    result.entry           = request.entry;
+    result.piece           = request.piece;
+    result.fallback_pass   = request.fallback_pass;
+    result.fallback_split  = request.fallback.split;
+    result.fallback_corner = request.fallback.corner;
+    return result;
+  endfunction
+
   // Returns 1 for a merge, and the shot that leaves, if any
-  function automatic bit model_apply(int view, int bank, bank_request_t request, output bit shot, output shot_t leaving);
+  function automatic bit model_apply(int view, int bank, seam_request_t request, output bit shot, output shot_t leaving);
     bit upper;
     int entry;
     upper = bank[0];
@@ -173,8 +185,11 @@ module seam_bank_tb;
       model_piece[view][bank][entry] = merged_piece(upper, model_piece[view][bank][entry], request.piece);
       return 1'b1;
     end
-    shot    = 1'b1;
-    leaving = '{pass: request.fallback_pass, piece: request.fallback};
+    shot                = 1'b1;
+    leaving             = '{pass: request.fallback_pass, piece: request.piece};
+    leaving.piece.split  = request.fallback_split;
+    leaving.piece.corner = request.fallback_corner;
+    leaving.piece.merged = 1'b0;
     return 1'b0;
   endfunction
 
@@ -281,13 +296,13 @@ module seam_bank_tb;
       // Bank side: order per lane, then the reference
       for (int bank = 0; bank < 4; bank++) begin
         if (bank_request_valid[bank] && bank_request_ready[bank]) begin
-          bank_request_t request;
+          seam_request_t request;
           int            lane;
           bit            shot;
           shot_t         leaving;
           request = bank_request[bank];
           lane    = int'(request.entry[7:6]);
-          if (sent[lane][bank].size() == 0 || sent[lane][bank][0] != request) begin
+          if (sent[lane][bank].size() == 0 || narrowed(sent[lane][bank][0]) != request) begin
             $display("ERROR cycle %0d: bank %0d took a request out of lane %0d order", cycle, bank, lane);
             errors++;
           end
@@ -455,8 +470,11 @@ module seam_bank_tb;
     request.bank          = 2'(bank);
     request.entry         = 8'(64 * lane + slot);
     request.piece         = piece;
-    request.fallback_pass = 1'($urandom);
-    request.fallback      = random_piece(1, 200);
+    request.fallback_pass   = 1'($urandom);
+    request.fallback        = piece;
+    request.fallback.split  = 1'($urandom);
+    request.fallback.corner = 1'($urandom);
+    request.fallback.merged = 1'b0;
     return request;
   endfunction
 
@@ -465,7 +483,7 @@ module seam_bank_tb;
     bit    shot;
     shot_t leaving;
     bit    merged;
-    merged = model_apply(GENERATOR, int'(request.bank), request, shot, leaving);
+    merged = model_apply(GENERATOR, int'(request.bank), narrowed(request), shot, leaving);
     lane_queue[lane].push_back('{request: request, gap: gap});
     return merged;
   endfunction
