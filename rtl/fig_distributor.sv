@@ -128,12 +128,13 @@ module fig_distributor
 
   logic [COORD_W:0]     band_lower;
   logic [COORD_W:0]     band_upper;
-  logic [COORD_W:0]     band_sum;
-  logic [16:0]          band_reach;
-  logic [15:0]          gap0;
-  logic [15:0]          gap1;
-  logic [16:0]          reach0;
-  logic [16:0]          reach1;
+  logic [1:0][16:0]     difference;
+  logic [1:0][16:0]     reach;
+  logic [1:0]           wraps;
+  logic                 nearer_pass;
+  logic                 nearer_wraps;
+  logic [8:0]           upper_high;
+  logic [15:0]          upper_low;
   logic [1:0][8:0]      stripe_inverted;
 
   // ----------------------------------------------------------------
@@ -425,25 +426,36 @@ module fig_distributor
   // ----------------------------------------------------------------
   // Band lines
   // ----------------------------------------------------------------
-  // Two stages from the lower line to the upper line
-  assign gap0   = geometry.offset0_y - band_lower[15:0];
-  assign gap1   = geometry.offset1_y - band_lower[15:0];
-  assign reach0 = (gap0 == 16'd0) ? 17'h10000 : {1'b0, gap0};
-  assign reach1 = (gap1 == 16'd0) ? 17'h10000 : {1'b0, gap1};
-
-  always_ff @(posedge clk) begin
-    band_reach      <= (reach0 < reach1) ? reach0 : reach1;
-    stripe_inverted[0] <= ~9'((band_lower - {9'd0, geometry.offset0_y}) >> 16);
-    stripe_inverted[1] <= ~9'((band_lower - {9'd0, geometry.offset1_y}) >> 16);
+  // Two stages from the lower line to the upper line. The next stripe
+  // line of a pass lies at the pass's offset in the low 16 bits, so the
+  // upper line needs no wide adder: its low bits are the nearer pass's
+  // offset, and its high bits take a carry when that offset is at or
+  // below the lower line's low bits. The same carry gives the stripe
+  // index of each pass without a subtraction of the whole line.
+  always_comb begin
+    difference[0] = {1'b0, geometry.offset0_y} - {1'b0, band_lower[15:0]};
+    difference[1] = {1'b0, geometry.offset1_y} - {1'b0, band_lower[15:0]};
+    for (int pass = 0; pass < 2; pass++) begin
+      reach[pass] = (difference[pass][15:0] == 16'd0) ? 17'h10000 : {1'b0, difference[pass][15:0]};
+      wraps[pass] = difference[pass][16] || difference[pass][15:0] == 16'd0;
+    end
   end
 
-  assign band_sum = band_lower + {8'd0, band_reach};
+  always_ff @(posedge clk) begin
+    nearer_pass        <= !(reach[0] < reach[1]);
+    nearer_wraps       <= (reach[0] < reach[1]) ? wraps[0] : wraps[1];
+    stripe_inverted[0] <= ~(band_lower[COORD_W:16] - 9'(!wraps[0]));
+    stripe_inverted[1] <= ~(band_lower[COORD_W:16] - 9'(!wraps[1]));
+  end
+
+  assign upper_high = band_lower[COORD_W:16] + 9'(nearer_wraps);
+  assign upper_low  = nearer_pass ? geometry.offset1_y : geometry.offset0_y;
 
   always_ff @(posedge clk) begin
-    if (band_sum[COORD_W] & (|band_sum[COORD_W-1:0])) begin
+    if (upper_high[8] & ((|upper_high[7:0]) | (|upper_low))) begin
       band_upper <= {1'b1, {COORD_W{1'b0}}};
     end else begin
-      band_upper <= band_sum;
+      band_upper <= {upper_high, upper_low};
     end
   end
 
