@@ -76,6 +76,8 @@ module shot_merger
   logic               interior_left;
   logic [COORD_W:0]   relative_x;
   logic [COORD_W:0]   relative_y;
+  logic [16:0]        low_x;
+  logic [16:0]        low_y;
 
   // ----------------------------------------------------------------
   // Round-robin arbitration
@@ -191,10 +193,14 @@ module shot_merger
 
   assign on_line       = pick.x_left[11:0] == offset_x[11:0];
   assign interior_left = on_line & (pick.width_bottom == '0) & (pick.slant_left == SLANT_LEFT);
-  assign relative_y    = {1'b0, pick.y_bottom} - {9'd0, offset_y};
+  // The offsets have 16 bits, so each subtraction is one of 16 bits and a
+  // decrement of the bits above by its borrow.
+  assign low_y      = {1'b0, pick.y_bottom[15:0]} - {1'b0, offset_y};
+  assign relative_y = {{1'b0, pick.y_bottom[COORD_W-1:16]} - 9'(low_y[16]), low_y[15:0]};
 
   // x minus the offset minus interior_left, with the correction on the carry-in
-  assign relative_x = {1'b0, pick.x_left} + ~{9'd0, offset_x} + {{COORD_W{1'b0}}, !interior_left};
+  assign low_x      = {1'b0, pick.x_left[15:0]} + {1'b0, ~offset_x} + {16'd0, !interior_left};
+  assign relative_x = {{1'b0, pick.x_left[COORD_W-1:16]} - 9'(!low_x[16]), low_x[15:0]};
 
   always_comb begin
     formatted = '0;
