@@ -15,7 +15,11 @@ module reset_sync #(
   logic              stage1;
   logic              stage2_n;
   logic              stage2;
-  logic [COPIES-1:0] retimed;
+  // The copies start asserted in simulation, where their power-up value
+  // is otherwise random and the units' assertions would judge a random
+  // state at the first edge, before the reset can reach them. Synthesis
+  // drops the start value.
+  logic [COPIES-1:0] retimed = '0;
 
   // Synchronizer cells
   // The cells store the inverse of D and raise QN while RESETN is low,
@@ -50,15 +54,6 @@ module reset_sync #(
       retimed[copy] <= stage2;
     end
   end
-
-  // Simulation starts with the copies asserted. Their power-up value is
-  // random, and the units' assertions would otherwise judge a random
-  // state at the first edge, before the reset can reach them.
-`ifndef SYNTHESIS
-  initial begin
-    retimed = '0;
-  end
-`endif
 
   assign reset_out_n = test_mode ? {COPIES{reset_in_n}} : retimed;
 

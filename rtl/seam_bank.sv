@@ -69,9 +69,10 @@ module seam_bank
     return 3'sd0;
   endfunction
 
+  // The upper edge of the lower piece is the lower edge of the upper one.
   // The slants are the request's, which the merge test checks against
-  // the entry's, so only the height and the edges wait for the SRAM.
-  // Only the edges of the pieces are read
+  // the entry's, so only the height and the edges wait for the SRAM. Only
+  // the edges of the pieces are read.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic meets_above(piece_t lower, piece_t upper, logic [1:0] slant_left, logic [1:0] slant_right,
                                        logic [SIZE_W-1:0] height);
