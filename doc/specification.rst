@@ -284,6 +284,11 @@ seam lists cross a lane-to-bank crossbar to four seam banks (pass 0 lower, pass
 shots from the four lanes and the four banks and drives its stream through a
 skid buffer.
 
+The lanes do not read a vertex's dose class and only test its reserved bits
+for zero, so the distributor carries each vertex slot with one reserved bit,
+set when any reserved bit is set, and hands it to the lanes with the dose class
+cleared.
+
 Both streams are full at one shot per cycle each. A one-beat rectangle that
 crosses no line gives two shots (one per pass), and the distributor takes at
 most one beat per cycle, so the streams fill when each of four lanes finishes a
@@ -309,18 +314,21 @@ count is set from the cell count at the first synthesis (section 12).
    ``pass_cutter``      Row and segment walks that both passes take in turn, outcome
                         register of each pass
    ``size_divider``     Equal parts of a run or a core, one quotient bit per cycle
-   ``seam_xbar``        Requests from the lanes to the four banks, round-robin per bank
+   ``seam_xbar``        Requests from the lanes to the four banks, round-robin per pass
    ``seam_bank``        One seam list: valid bits in flops, two SRAMs, read-modify-write
-                        pipeline with a two-entry write-back buffer and forwarding
+                        pipeline with a one-entry write-back slot, forwarding and a shot
+                        register
    ``shot_merger``      One pass: arbitration over lanes and banks, record format, counts,
                         stripe-end record, skid buffer
-   ``frac_regs``        Registers, shadow copies, dose tables, counters, core-side handshake
+   ``frac_regs``        Registers, shadow copies, dose tables with one lookup shared by the
+                        figures and register reads, counters served in turn by one adder,
+                        core-side handshake
    ``ahb_bridge``       AHB-Lite slave and the request side of the handshake
    ``sram_128x64``      Wrapper of the vertex buffer macro
    ``sram_256x64``      Wrapper of the seam list macro
    ``clock_gate``       Wrapper of the integrated clock gate, reset forced into the enable
    ``sync_2ff``         Two-flop synchronizer
-   ``reset_sync``       Reset synchronizer with a retiming stage
+   ``reset_sync``       Reset synchronizer with a retiming flop for each unit
    ==================== ======================================================================
 
 7.3 Lane
@@ -365,18 +373,29 @@ divider, which keeps its last result until a requester takes it.
 
 Each bank keeps its list in two ``fakeram_256x64`` macros side by side (low and
 high halves of a 128-bit entry) on one address, with the valid bits in flops,
-so a reset clears the list at once and a flush reads only full entries. A
-request passes through a request register at the lane, the crossbar register at
-the bank, the SRAM read, the decision, and the write-back, and its shot enters
-the merger's register. A sliver therefore reaches its final shot within 6 cycles
-of detection when its bank is idle.
+so a reset clears the list at once and a flush reads only full entries. An
+entry is the held piece itself. A request passes through a request register at
+the lane, the crossbar's choice, the SRAM read, the decision, and the
+write-back, and its shot enters the merger's register. A sliver therefore
+reaches its final shot within 6 cycles of detection when its bank is idle.
 
-Reads take the SRAM port first, and writes wait in a two-entry write-back
-buffer. A request to an entry that is in the pipeline or in the buffer takes the
-newest value by forwarding and adds no stage, so back-to-back requests to one
-entry behave as if served one at a time. A bank accepts one request every two
-cycles, whichever entries the requests hit, and holds each request in its read
-stage until it is decided.
+The crossbar has one choice register for each pass, which names the lane whose
+request goes to one of the pass's two banks. The bank takes the payload from the
+lane's own request register in the cycle that it accepts it, and the lane holds
+it until then. A merge request's fallback is the sliver itself with the flags of
+its resolution (section 6.5), so only those flags reach the bank.
+
+No SRAM read follows another in the next cycle, so the SRAM's own read
+register holds the entry until the decision, and the decision needs no copy of
+it. Reads take the SRAM port first, and a write waits at most one cycle in a
+one-entry write-back slot. A request to an entry that the decision in progress
+or the slot is about to change takes the slot's word by forwarding and adds no
+stage, so back-to-back requests to one entry behave as if served one at a time.
+The merge test compares the two edges in carry-save form, with no adder after
+the SRAM. A bank accepts one request every two cycles, whichever entries the
+requests hit, while its merger takes each shot within a cycle. A decision that
+may send a shot waits while the shot register is full, and the bank takes no
+request until the register is free.
 
 7.5 Band barrier and stripe close
 ---------------------------------
@@ -387,8 +406,9 @@ each closing pass to flush, and each closing pass's merger sends the stripe-end
 record after the flushed shots. The next band's first beat is accepted after
 that. Split shots of the closing band that travel to the other pass have
 therefore left before the close, and no shot of a band can follow its
-stripe's ``tlast``. The flush reads only full entries, so a barrier costs the
-pipeline's drain plus one cycle per held shot.
+stripe's ``tlast``. The flush reads only full entries, one every other cycle,
+so a barrier costs the pipeline's drain plus two cycles per held shot of the
+fuller bank of a pass.
 
 7.6 Memories
 ------------
@@ -406,6 +426,20 @@ Both macros have every pin on their left edge on M4. Their Liberty views are
 typical only, so every figure that rests on them is an estimate. The kit ships
 no usable behavioural model of either, so the project keeps its own, with a
 plain write, a registered read, and the kit's pin names.
+
+7.7 Register file
+-----------------
+
+The two dose tables are 128 rows of flops, each row behind its own clock gate.
+Each table is read through one multiplexer, selected by two one-hot groups of
+eight that the distributor registers from the figure's class. A register read
+of a row claims the multiplexers. The distributor then holds ``fig_tready`` low
+for one cycle, so that no lookup falls two cycles later, and selects the read's
+row in that cycle.
+
+The five counters gather their events in pending counts of five bits. One
+adder adds a pending count into its counter each cycle, for each counter in
+turn, or for the counter that a register access reads or clears.
 
 8 Clocks, resets and modes
 ==========================
@@ -437,9 +471,13 @@ core-alive flag, cleared by the core reset, tells the bridge that the core was
 in reset during a transfer, which then ends with ERROR.
 
 Each domain has a reset synchronizer: two DFFASRHQNx1 flops with asynchronous
-assertion and synchronous release, followed by a plain retiming flop. Every other
-flop uses the retimed reset synchronously, so both edges of every reset are
-timed. The ``clock_gate`` wrapper forces its enable high while its domain's
+assertion and synchronous release, followed by plain retiming flops. The core
+synchronizer has one retiming flop for each unit it resets (each lane, each
+seam bank, each merger, the crossbar, the distributor and the register file),
+so that each copy drives the flops of one unit from beside them and no flop
+drives the reset across the whole die. Every other flop uses its unit's
+retimed reset synchronously, so both edges of every reset are timed, and the
+copies give the same latency as a single retiming flop. The ``clock_gate`` wrapper forces its enable high while its domain's
 reset is asserted, so that gated flops see the reset. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed and the reset port drives
 the logic directly.

@@ -19,9 +19,12 @@ module fig_distributor
   input  geometry_t            geometry,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 running,
-  output logic [5:0]           dose_class,
+  input  logic                 running_next,
+  output logic [1:0][7:0]      dose_pick,
   input  logic [DOSE_W-1:0]    dose0,
   input  logic [DOSE_W-1:0]    dose1,
+  input  logic                 table_claim,
+  input  logic [5:0]           table_row,
 
   output logic [LANES-1:0]     lane_valid,
   input  logic [LANES-1:0]     lane_ready,
@@ -46,8 +49,20 @@ module fig_distributor
   localparam int TURN_W     = $clog2(LANES);
   localparam int DOSE_SLOTS = 3;
 
+  // A vertex slot as the lanes read it. They take no dose class from the
+  // beat and only test the reserved field for zero, so the slot keeps one
+  // reserved bit, set when any reserved bit is set.
   typedef struct packed {
-    logic [255:0]      beat;
+    logic               reserved;
+    logic               eop;
+    logic               marker;
+    logic               valid;
+    logic [COORD_W-1:0] y;
+    logic [COORD_W-1:0] x;
+  } slot_t;
+
+  typedef struct packed {
+    slot_t [3:0]       beat;
     logic              last;
     logic              first;
     logic              marker;
@@ -67,7 +82,6 @@ module fig_distributor
   logic                 figure_start;
   logic                 input_stop;
   logic                 input_stop_next;
-  logic                 input_open;
   logic                 pattern_active;
 
   logic                 input_valid;
@@ -77,6 +91,7 @@ module fig_distributor
   entry_t               input_entry;
   entry_t               skid;
   entry_t               head;
+  entry_t               head_inverted;
   logic                 input_load;
   logic                 input_move;
   logic                 skid_load;
@@ -86,7 +101,10 @@ module fig_distributor
   logic                 head_clk;
 
   logic                 lookup_valid;
-  logic [5:0]           lookup_class;
+  logic                 claim_seen;
+  logic [5:0]           pick_class;
+  logic                 pick_load;
+  logic                 pick_clk;
   logic [1:0]           dose_write_slot;
   logic [1:0]           dose_read_slot;
   logic [1:0]           dose_count;
@@ -110,21 +128,19 @@ module fig_distributor
 
   logic [COORD_W:0]     band_lower;
   logic [COORD_W:0]     band_upper;
-  logic [COORD_W:0]     band_sum;
-  logic [16:0]          band_reach;
-  logic [15:0]          gap0;
-  logic [15:0]          gap1;
-  logic [16:0]          reach0;
-  logic [16:0]          reach1;
-  logic [1:0][8:0]      stripe_index;
+  logic [1:0][16:0]     difference;
+  logic [1:0][16:0]     reach;
+  logic [1:0]           wraps;
+  logic                 nearer_pass;
+  logic                 nearer_wraps;
+  logic [8:0]           upper_high;
+  logic [15:0]          upper_low;
+  logic [1:0][8:0]      stripe_inverted;
 
   // ----------------------------------------------------------------
   // Input decode
   // ----------------------------------------------------------------
-  // Only the marker, eop and dose class fields are read here
-  /* verilator lint_off UNUSEDSIGNAL */
   vertex_t [3:0]        port_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                 port_marker_bit;
   logic                 accept;
   entry_t               port_entry;
@@ -132,11 +148,17 @@ module fig_distributor
   assign port_slot       = fig_tdata;
   assign port_marker_bit = port_slot[0].marker | port_slot[1].marker | port_slot[2].marker | port_slot[3].marker;
 
-  assign fig_tready = running & input_open;
-  assign accept     = fig_tvalid & fig_tready;
+  assign accept = fig_tvalid & fig_tready;
 
   always_comb begin
-    port_entry.beat           = fig_tdata;
+    for (int i = 0; i < 4; i++) begin
+      port_entry.beat[i].reserved = |port_slot[i].reserved;
+      port_entry.beat[i].eop      = port_slot[i].eop;
+      port_entry.beat[i].marker   = port_slot[i].marker;
+      port_entry.beat[i].valid    = port_slot[i].valid;
+      port_entry.beat[i].y        = port_slot[i].y;
+      port_entry.beat[i].x        = port_slot[i].x;
+    end
     port_entry.last           = fig_tlast;
     port_entry.first          = at_group_start;
     port_entry.marker         = at_group_start & fig_tlast & port_slot[0].marker;
@@ -169,14 +191,19 @@ module fig_distributor
   // The input opens in the cycle after a band change. Its first beat reaches
   // the head two cycles later, which covers the two stages of the band line
   // computation. The shadow geometry only changes while not running.
+  //
+  // fig_tready comes from a flop of its own. It takes running in this
+  // cycle and the next, so that it falls with running and rises a cycle
+  // after it. A table claim drops it for one cycle, which leaves the dose
+  // tables free two cycles after the claim for a register read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_stop     <= 1'b0;
-      input_open     <= 1'b0;
+      fig_tready     <= 1'b0;
       pattern_active <= 1'b0;
     end else begin
       input_stop <= input_stop_next;
-      input_open <= running & !input_stop_next & !skid_valid_next;
+      fig_tready <= running & running_next & !input_stop_next & !skid_valid_next & !table_claim;
 
       if (accept) begin
         pattern_active <= 1'b1;
@@ -251,25 +278,39 @@ module fig_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
+      claim_seen   <= 1'b0;
     end else begin
       lookup_valid <= figure_start;
+      claim_seen   <= table_claim;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (figure_start) begin
-      lookup_class <= port_slot[0].dose_class;
-    end
-  end
+  // The register file's multiplexers select by two one-hot groups of eight
+  // straight from these flops, so that synthesis cannot fold a decoder
+  // into each of their 2,048 terms. In the cycle after a table claim,
+  // which takes no beat, they take the row of the register read instead.
+  assign pick_class = figure_start ? port_slot[0].dose_class : table_row;
+  assign pick_load  = figure_start | claim_seen;
 
-  assign dose_class = lookup_class;
+  clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (pick_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    dose_pick[0] <= 8'b0000_0001 << pick_class[2:0];
+    dose_pick[1] <= 8'b0000_0001 << pick_class[5:3];
+  end
 
   // One slot for each figure the skid, input and head registers can hold
   for (genvar slot = 0; slot < DOSE_SLOTS; slot++) begin : g_dose
     logic              slot_write;
     logic              slot_clk;
-    logic [DOSE_W-1:0] value0;
-    logic [DOSE_W-1:0] value1;
+    logic [DOSE_W-1:0] value0_inverted;
+    logic [DOSE_W-1:0] value1_inverted;
 
     assign slot_write = lookup_valid & (dose_write_slot == 2'(slot));
 
@@ -282,12 +323,12 @@ module fig_distributor
     );
 
     always_ff @(posedge slot_clk) begin
-      value0 <= dose0;
-      value1 <= dose1;
+      value0_inverted <= ~dose0;
+      value1_inverted <= ~dose1;
     end
 
-    assign slot_dose0[slot] = value0;
-    assign slot_dose1[slot] = value1;
+    assign slot_dose0[slot] = ~value0_inverted;
+    assign slot_dose1[slot] = ~value1_inverted;
   end
 
   assign figure_end = deal & head.last;
@@ -331,9 +372,13 @@ module fig_distributor
     .gated_clk (head_clk)
   );
 
+  // The kit's flops have an inverted output only, so the head is stored
+  // inverted and drives the lanes' beat without an inverter on each bit.
   always_ff @(posedge head_clk) begin
-    head <= input_entry;
+    head_inverted <= ~input_entry;
   end
+
+  assign head = ~head_inverted;
 
   // ----------------------------------------------------------------
   // Dealing
@@ -346,7 +391,21 @@ module fig_distributor
 
   assign deal = |(lane_valid & lane_ready);
 
-  assign lane_beat               = head.beat;
+  vertex_t [3:0] head_slot;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_slot[i].reserved   = {6'd0, head.beat[i].reserved};
+      head_slot[i].eop        = head.beat[i].eop;
+      head_slot[i].marker     = head.beat[i].marker;
+      head_slot[i].valid      = head.beat[i].valid;
+      head_slot[i].dose_class = '0;
+      head_slot[i].y          = head.beat[i].y;
+      head_slot[i].x          = head.beat[i].x;
+    end
+  end
+
+  assign lane_beat               = head_slot;
   assign lane_last               = head.last;
   assign lane_first              = head.first;
   assign lane_context.dose0      = slot_dose0[dose_read_slot];
@@ -367,25 +426,36 @@ module fig_distributor
   // ----------------------------------------------------------------
   // Band lines
   // ----------------------------------------------------------------
-  // Two stages from the lower line to the upper line
-  assign gap0   = geometry.offset0_y - band_lower[15:0];
-  assign gap1   = geometry.offset1_y - band_lower[15:0];
-  assign reach0 = (gap0 == 16'd0) ? 17'h10000 : {1'b0, gap0};
-  assign reach1 = (gap1 == 16'd0) ? 17'h10000 : {1'b0, gap1};
-
-  always_ff @(posedge clk) begin
-    band_reach      <= (reach0 < reach1) ? reach0 : reach1;
-    stripe_index[0] <= 9'((band_lower - {9'd0, geometry.offset0_y}) >> 16);
-    stripe_index[1] <= 9'((band_lower - {9'd0, geometry.offset1_y}) >> 16);
+  // Two stages from the lower line to the upper line. The next stripe
+  // line of a pass lies at the pass's offset in the low 16 bits, so the
+  // upper line needs no wide adder: its low bits are the nearer pass's
+  // offset, and its high bits take a carry when that offset is at or
+  // below the lower line's low bits. The same carry gives the stripe
+  // index of each pass without a subtraction of the whole line.
+  always_comb begin
+    difference[0] = {1'b0, geometry.offset0_y} - {1'b0, band_lower[15:0]};
+    difference[1] = {1'b0, geometry.offset1_y} - {1'b0, band_lower[15:0]};
+    for (int pass = 0; pass < 2; pass++) begin
+      reach[pass] = (difference[pass][15:0] == 16'd0) ? 17'h10000 : {1'b0, difference[pass][15:0]};
+      wraps[pass] = difference[pass][16] || difference[pass][15:0] == 16'd0;
+    end
   end
 
-  assign band_sum = band_lower + {8'd0, band_reach};
+  always_ff @(posedge clk) begin
+    nearer_pass        <= !(reach[0] < reach[1]);
+    nearer_wraps       <= (reach[0] < reach[1]) ? wraps[0] : wraps[1];
+    stripe_inverted[0] <= ~(band_lower[COORD_W:16] - 9'(!wraps[0]));
+    stripe_inverted[1] <= ~(band_lower[COORD_W:16] - 9'(!wraps[1]));
+  end
+
+  assign upper_high = band_lower[COORD_W:16] + 9'(nearer_wraps);
+  assign upper_low  = nearer_pass ? geometry.offset1_y : geometry.offset0_y;
 
   always_ff @(posedge clk) begin
-    if (band_sum[COORD_W] & (|band_sum[COORD_W-1:0])) begin
+    if (upper_high[8] & ((|upper_high[7:0]) | (|upper_low))) begin
       band_upper <= {1'b1, {COORD_W{1'b0}}};
     end else begin
-      band_upper <= band_sum;
+      band_upper <= {upper_high, upper_low};
     end
   end
 
@@ -400,7 +470,7 @@ module fig_distributor
   assign line_hit[0] = band_upper[15:0] == geometry.offset0_y;
   assign line_hit[1] = band_upper[15:0] == geometry.offset1_y;
 
-  assign close_stripe = stripe_index;
+  assign close_stripe = ~stripe_inverted;
 
   // ----------------------------------------------------------------
   // Band barrier
@@ -498,6 +568,9 @@ module fig_distributor
 
   assert property (@(posedge clk) disable iff (!rst_n)
     lookup_valid && !figure_end |-> dose_count != 2'(DOSE_SLOTS));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(figure_start && claim_seen));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid && !head.marker |-> dose_count != 2'd0);

@@ -47,7 +47,12 @@ module fracturer
   // ----------------------------------------------------------------
   // Nets
   // ----------------------------------------------------------------
-  logic                    core_rst_n;
+  logic [LANES-1:0]        lane_rst_n;
+  logic [3:0]              bank_rst_n;
+  logic [1:0]              merger_rst_n;
+  logic                    xbar_rst_n;
+  logic                    dist_rst_n;
+  logic                    regs_rst_n;
   logic                    ahb_rst_n;
 
   logic                    request;
@@ -61,10 +66,13 @@ module fracturer
 
   geometry_t               geometry;
   logic                    running;
+  logic                    running_next;
   logic                    idle;
-  logic [5:0]              dose_class;
+  logic [1:0][7:0]         dose_pick;
   logic [DOSE_W-1:0]       dose0;
   logic [DOSE_W-1:0]       dose1;
+  logic                    table_claim;
+  logic [5:0]              table_row;
   logic [LANES-1:0]        fig_done;
   logic [LANES-1:0]        fig_drop;
   logic [1:0]              split_event;
@@ -97,7 +105,7 @@ module fracturer
 
   logic [3:0]              bank_request_valid;
   logic [3:0]              bank_request_ready;
-  bank_request_t           bank_request [4];
+  seam_request_t           bank_request [4];
   logic [3:0][1:0]         bank_shot_valid;
   logic [3:0][1:0]         bank_shot_ready;
   piece_t                  bank_shot_piece [4][2];
@@ -114,11 +122,12 @@ module fracturer
   // ----------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------
-  reset_sync u_rst_core (
+  // One retimed copy of the core reset for each unit
+  reset_sync #(.COPIES(LANES + 9)) u_rst_core (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_rst_n)
+    .reset_out_n ({regs_rst_n, dist_rst_n, xbar_rst_n, merger_rst_n, bank_rst_n, lane_rst_n})
   );
 
   reset_sync u_rst_ahb (
@@ -156,7 +165,7 @@ module fracturer
 
   frac_regs u_regs (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (regs_rst_n),
     .scan_en            (scan_en),
     .request            (request),
     .request_address    (request_address),
@@ -168,10 +177,13 @@ module fracturer
     .core_alive         (core_alive),
     .geometry           (geometry),
     .running            (running),
+    .running_next       (running_next),
     .idle               (idle),
-    .dose_class         (dose_class),
+    .dose_pick          (dose_pick),
     .dose0              (dose0),
     .dose1              (dose1),
+    .table_claim        (table_claim),
+    .table_row          (table_row),
     .fig_done           (fig_done),
     .fig_drop           (fig_drop),
     .split_event        (split_event),
@@ -184,7 +196,7 @@ module fracturer
   // ----------------------------------------------------------------
   fig_distributor u_dist (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (dist_rst_n),
     .scan_en       (scan_en),
     .fig_tvalid    (fig_tvalid),
     .fig_tready    (fig_tready),
@@ -192,9 +204,12 @@ module fracturer
     .fig_tlast     (fig_tlast),
     .geometry      (geometry),
     .running       (running),
-    .dose_class    (dose_class),
+    .running_next  (running_next),
+    .dose_pick     (dose_pick),
     .dose0         (dose0),
     .dose1         (dose1),
+    .table_claim   (table_claim),
+    .table_row     (table_row),
     .lane_valid    (deal_valid),
     .lane_ready    (deal_ready),
     .lane_beat     (deal_beat),
@@ -218,7 +233,7 @@ module fracturer
   // ----------------------------------------------------------------
   frac_lane #(.LANE_ID(0)) u_lane0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[0]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[0]),
@@ -240,7 +255,7 @@ module fracturer
 
   frac_lane #(.LANE_ID(1)) u_lane1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[1]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[1]),
@@ -262,7 +277,7 @@ module fracturer
 
   frac_lane #(.LANE_ID(2)) u_lane2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[2]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[2]),
@@ -284,7 +299,7 @@ module fracturer
 
   frac_lane #(.LANE_ID(3)) u_lane3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (lane_rst_n[3]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .beat_valid    (deal_valid[3]),
@@ -309,8 +324,7 @@ module fracturer
   // ----------------------------------------------------------------
   seam_xbar u_xbar (
     .clk                (clk),
-    .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
+    .rst_n              (xbar_rst_n),
     .lane_request_valid (lane_request_valid),
     .lane_request_ready (lane_request_ready),
     .lane_request       (lane_request),
@@ -322,7 +336,7 @@ module fracturer
 
   seam_bank #(.BANK(0)) u_bank0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[0]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[0]),
@@ -339,7 +353,7 @@ module fracturer
 
   seam_bank #(.BANK(1)) u_bank1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[1]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[1]),
@@ -356,7 +370,7 @@ module fracturer
 
   seam_bank #(.BANK(2)) u_bank2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[2]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[2]),
@@ -373,7 +387,7 @@ module fracturer
 
   seam_bank #(.BANK(3)) u_bank3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[3]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .request_valid (bank_request_valid[3]),
@@ -409,7 +423,8 @@ module fracturer
   // ----------------------------------------------------------------
   shot_merger #(.PASS(0)) u_merge0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (merger_rst_n[0]),
+    .scan_en       (scan_en),
     .geometry      (geometry),
     .lane_valid    (merge_lane_valid[0]),
     .lane_ready    (merge_lane_ready[0]),
@@ -431,7 +446,8 @@ module fracturer
 
   shot_merger #(.PASS(1)) u_merge1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (merger_rst_n[1]),
+    .scan_en       (scan_en),
     .geometry      (geometry),
     .lane_valid    (merge_lane_valid[1]),
     .lane_ready    (merge_lane_ready[1]),

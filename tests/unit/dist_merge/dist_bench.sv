@@ -24,7 +24,9 @@ module dist_bench;
   logic                  fig_tlast  = 1'b0;
   geometry_t             geometry;
   logic                  running    = 1'b0;
-  logic [5:0]            dose_class;
+  logic                  running_register;
+  logic [1:0][7:0]       dose_pick;
+  logic [5:0]            table_row  = '0;
   logic [DOSE_W-1:0]     dose0;
   logic [DOSE_W-1:0]     dose1;
   logic [LANES-1:0]      lane_valid;
@@ -44,6 +46,12 @@ module dist_bench;
   logic [1:0]            close_done = '0;
   logic                  idle;
 
+  // The register file's running is a flop, and the steps below set its
+  // next value
+  always @(posedge clk) begin
+    running_register <= running;
+  end
+
   fig_distributor dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -53,10 +61,13 @@ module dist_bench;
     .fig_tdata     (fig_tdata),
     .fig_tlast     (fig_tlast),
     .geometry      (geometry),
-    .running       (running),
-    .dose_class    (dose_class),
+    .running       (running_register),
+    .running_next  (running),
+    .dose_pick     (dose_pick),
     .dose0         (dose0),
     .dose1         (dose1),
+    .table_claim   (table_claim),
+    .table_row     (table_row),
     .lane_valid    (lane_valid),
     .lane_ready    (lane_ready),
     .lane_beat     (lane_beat),
@@ -90,8 +101,51 @@ module dist_bench;
   logic [DOSE_W-1:0] table0 [64];
   logic [DOSE_W-1:0] table1 [64];
 
-  assign dose0 = table0[dose_class];
-  assign dose1 = table1[dose_class];
+  // The selects are two one-hot groups, and anything else reads as ones
+  function automatic logic [6:0] class_of(logic [1:0][7:0] pick);
+    logic [6:0] result;
+    result = 7'h40;
+    if ($onehot(pick[0]) && $onehot(pick[1])) begin
+      result = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (pick[0][i]) result[2:0] = 3'(i);
+        if (pick[1][i]) result[5:3] = 3'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0][7:0] pick_of(logic [5:0] row);
+    return {8'b0000_0001 << row[5:3], 8'b0000_0001 << row[2:0]};
+  endfunction
+
+  logic [6:0] picked;
+
+  assign picked = class_of(dose_pick);
+
+  // A register read that claims the tables takes them two cycles later,
+  // with the read's row selected, and a lookup in that cycle would get
+  // the wrong row. The register file makes one access at a time, so the
+  // row stays until the claimed cycle has passed.
+  logic       table_claim   = 1'b0;
+  logic [1:0] claim_history = 2'b00;
+  int         claim_percent = 0;
+  int         claims_seen   = 0;
+
+  always @(posedge clk) begin
+    claim_history <= {claim_history[0], table_claim};
+    table_claim   <= rst_n && !table_claim && claim_history == 2'b00 && $urandom_range(99) < claim_percent;
+    if (table_claim) begin
+      claims_seen++;
+      table_row <= 6'($urandom);
+    end
+    if (rst_n && claim_history[1]) begin
+      check(dose_pick == pick_of(table_row), "claimed cycle without the read's row selected");
+    end
+  end
+
+  assign dose0 = picked[6] ? '1 : claim_history[1] ? ~table0[picked[5:0]] : table0[picked[5:0]];
+  assign dose1 = picked[6] ? '1 : claim_history[1] ? ~table1[picked[5:0]] : table1[picked[5:0]];
 
   // ----------------------------------------------------------------
   // Figure stream driver
@@ -139,6 +193,23 @@ module dist_bench;
     return v;
   endfunction
 
+  // The lanes get each slot with the dose class cleared and the reserved
+  // field reduced to its lowest bit, set when any reserved bit is set
+  function automatic logic [255:0] as_dealt(logic [255:0] data);
+    vertex_t     v;
+    logic [255:0] result;
+    for (int s = 0; s < 4; s++) begin
+      v            = data[64*s +: 64];
+      v.reserved   = {6'd0, |v.reserved};
+      v.dose_class = '0;
+      result[64*s +: 64] = v;
+    end
+    return result;
+  endfunction
+
+  // Share of slots with random reserved bits
+  int reserved_percent = 0;
+
   // Slot x carries the figure number, beat and slot so that deals can be traced.
   // Only slot 0 of the first beat carries the figure's class.
   task automatic push_figure(int beats, int dose_index, int marker_beat = -1, int marker_slot = 0,
@@ -149,6 +220,9 @@ module dist_bench;
       for (int s = 0; s < 4; s++) begin
         beat.data[64*s +: 64] = vertex(figure_count * 64 + b * 4 + s, 100 + s, (dose_index + 8 * b + s) % 64, 1'b1,
                                        (b == marker_beat) && (s == marker_slot), (b == marker_beat) && eop_bit);
+        if ($urandom_range(99) < reserved_percent) begin
+          beat.data[64*s + 57 +: 7] = 7'($urandom_range(1, 127));
+        end
       end
       beat.last        = (b == beats - 1);
       beat.table_write = table_write;
@@ -349,7 +423,7 @@ module dist_bench;
         lookup_due   = 1'b1;
         lookup_class = slot[0].dose_class;
       end
-      expected.beat                     = data;
+      expected.beat                     = as_dealt(data);
       expected.last                     = last;
       expected.first                    = model_group;
       expected.context_value.dose0      = '0;
@@ -386,7 +460,7 @@ module dist_bench;
   always @(posedge clk) begin
     if (rst_n) begin
       // Figure stream
-      check(!(fig_tready && !running), "fig_tready high while not running");
+      check(!(fig_tready && !running_register), "fig_tready high while not running");
       model_lookup();
       accepted_now = fig_tvalid && fig_tready;
       if (accepted_now) begin
@@ -713,9 +787,21 @@ module dist_bench;
     end_pattern();
     set_offsets(0, 2048);
 
+    // Table claims between back-to-back one-beat figures
+    $display("step table claims");
+    claim_percent = 30;
+    for (int f = 0; f < 200; f++) begin
+      push_figure(1, $urandom_range(63));
+    end
+    settle(20000);
+    end_pattern();
+    check(claims_seen > 40, $sformatf("only %0d table claims", claims_seen));
+
     // Mixed traffic
     $display("step random traffic");
-    gap_percent   = 20;
+    claim_percent    = 5;
+    reserved_percent = 10;
+    gap_percent      = 20;
     ready_percent = 60;
     for (int n = 0; n < 3000; n++) begin
       int pick;
@@ -749,6 +835,8 @@ module dist_bench;
     end
     repeat (3) @(negedge clk);
     running = 1'b0;
+    // running itself falls at the next edge
+    @(posedge clk);
     repeat (10) begin
       @(posedge clk);
       check(!fig_tready, "fig_tready high after running fell");

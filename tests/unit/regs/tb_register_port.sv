@@ -98,15 +98,31 @@ module tb_register_port;
 
   geometry_t         geometry;
   logic              running;
+  logic              running_next;
   logic              idle = 1'b1;
   logic [5:0]        dose_class = 6'd0;
   logic [DOSE_W-1:0] dose0;
   logic [DOSE_W-1:0] dose1;
+  logic              table_claim;
+  logic [5:0]        table_row;
   logic [LANES-1:0]  fig_done = '0;
   logic [LANES-1:0]  fig_drop = '0;
   logic [1:0]        split_event = '0;
   logic [1:0]        corner_event = '0;
   logic [3:0]        merge_event = '0;
+
+  // Distributor side of the lookup: the selects take the class, or in
+  // the cycle after a table claim the claimed row
+  logic [1:0][7:0] dose_pick;
+  logic            claim_seen = 1'b0;
+  logic [5:0]      picked_class;
+
+  always @(posedge clk) begin
+    claim_seen   <= table_claim;
+    picked_class <= claim_seen ? table_row : dose_class;
+    dose_pick    <= claim_seen ? {8'b0000_0001 << table_row[5:3], 8'b0000_0001 << table_row[2:0]}
+                               : {8'b0000_0001 << dose_class[5:3], 8'b0000_0001 << dose_class[2:0]};
+  end
 
   frac_regs u_regs (
     .clk                (clk),
@@ -122,16 +138,36 @@ module tb_register_port;
     .core_alive         (core_alive),
     .geometry           (geometry),
     .running            (running),
+    .running_next       (running_next),
     .idle               (idle),
-    .dose_class         (dose_class),
+    .dose_pick          (dose_pick),
     .dose0              (dose0),
     .dose1              (dose1),
+    .table_claim        (table_claim),
+    .table_row          (table_row),
     .fig_done           (fig_done),
     .fig_drop           (fig_drop),
     .split_event        (split_event),
     .corner_event       (corner_event),
     .merge_event        (merge_event)
   );
+
+  // The distributor's ready flop takes running_next, which must be
+  // running one core cycle early
+  logic running_predicted;
+  logic running_armed = 1'b0;
+  int   running_rises = 0;
+
+  always @(posedge clk) begin
+    if (running_armed) begin
+      check(running === running_predicted, "running differs from running_next of the cycle before");
+    end
+    if (running_armed && running_next && !running) begin
+      running_rises++;
+    end
+    running_predicted <= running_next;
+    running_armed     <= core_rst_n;
+  end
 
   `include "ahb_master.svh"
 
@@ -783,6 +819,7 @@ module tb_register_port;
     model_reset_core();
     read_all_registers("after the sweeps");
 
+    check(running_rises > 0, "running never rose, so running_next was not checked");
     if (errors == 0) begin
       $display("PASS tb_register_port");
     end else begin
