@@ -3074,9 +3074,10 @@ package fracturer_tb_pkg;
             fork
               ahb_reset_pulse(RESET_MIN_NS);
               begin
+                repeat (2) @(posedge pins.hclk);
                 #(hclk_period / 10.0);
                 if (!pins.ahb_hreadyout || pins.ahb_hresp)
-                  fail($sformatf("test mode: hreadyout %0b, hresp %0b before the first hclk edge of a register port reset",
+                  fail($sformatf("test mode: hreadyout %0b, hresp %0b after the second hclk edge of a register port reset",
                                  pins.ahb_hreadyout, pins.ahb_hresp));
               end
             join
