@@ -68,6 +68,7 @@ module shot_merger
   logic               out_load;
   logic               skid_load;
   logic               out_clk;
+  logic               out_last;
   logic               skid_clk;
 
   logic [15:0]        offset_x;
@@ -277,10 +278,20 @@ module shot_merger
     skid_record <= formatted;
   end
 
+  // tlast has a flop of its own with a reset, so that it is known from
+  // reset on, where the gated record register is not
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (out_load) begin
+      out_last <= skid_valid ? skid_record.stripe_end : formatted.stripe_end;
+    end
+  end
+
   assign out_record  = ~out_inverted;
   assign shot_tvalid = out_valid;
   assign shot_tdata  = out_record;
-  assign shot_tlast  = out_record.stripe_end;
+  assign shot_tlast  = out_last;
 
   assign idle = !close_pending & !pick_valid & !out_valid & !skid_valid;
 
