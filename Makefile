@@ -21,7 +21,7 @@ RTL_FILES   := $(shell jq -r '.files[]' design.json)
 SDC_FILES   := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LOAD        := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch cts grt route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan place stitch cts grt route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -207,7 +207,12 @@ check-routing: $(FINAL_DB)
 check-vt-final: $(FINAL_DB)
 	DESIGN_FILE=$< $(OPENROAD) flow/check_vt.tcl 2>&1 | tail -1
 
-OWN_CHECKS := check-clock check-routing check-vt-final check-derates check-floorplan fourstate scan-shift
+# Bad cases of the clock and routing checks, which need the final layout
+layout-checks-bad: $(FINAL_DB)
+	tests/cases/layout_checks_bad/run.sh
+
+OWN_CHECKS := check-clock check-routing check-vt-final check-derates check-floorplan fourstate scan-shift \
+              check-derates-bad layout-checks-bad fourstate-bad scan-shift-bad
 
 # Every own check runs, then the sign-off command on the whole design.
 signoff: $(BUILD)/6_final.gds
