@@ -344,8 +344,11 @@ and it is registered on both sides.
 
 The sweep runs the order check of section 5.2 over all spans before the first
 trapezoid of a figure leaves. A figure of one span is checked in the cycle that
-emits it. A figure of several spans is swept once to check and once to emit,
-except a figure whose edges are all vertical, which is swept once because its
+emits it. A figure of several spans is checked and emitted in one sweep, and
+its trapezoids wait in a hold buffer of six entries until the last span has
+passed the check. A figure with more trapezoids than that drops them from the
+buffer, finishes the sweep as a check only, and is swept again to emit. A
+figure whose edges are all vertical is emitted without the buffer, because its
 order cannot change and a closed outline always gives an even count.
 
 7.4 Seam banks

@@ -66,6 +66,7 @@ module lane_sweep
 );
 
   localparam int                QUEUE = 4;
+  localparam int                HOLD  = 6;
   localparam logic [BAND_Y_W:0] NONE  = {1'b1, {BAND_Y_W{1'b0}}};
 
   // Slope rank 0, 1, 2 stands for slope -1, 0, +1
@@ -120,9 +121,12 @@ module lane_sweep
   logic                released;
   logic                pass_advance;
   logic                abort;
+  logic                failing;
+  logic                figure_over;
   logic                flushing;
   logic                pass_checks;
   logic                pass_final;
+  logic                pass_holds;
 
   // Figure read and not yet taken
   logic                next_ready;
@@ -159,8 +163,6 @@ module lane_sweep
   logic [1:0]          read_region;
   logic [5:0]          read_count;
   logic                read_sort;
-  logic                read_two;
-  logic                read_final;
   logic [5:0]          read_index;
 
   logic                read_start;
@@ -168,7 +170,6 @@ module lane_sweep
   logic [1:0]          current_region;
   logic [5:0]          current_count;
   logic                current_sort;
-  logic                current_final;
   logic [5:0]          current_index;
   logic                head_two;
   logic                issue_wanted;
@@ -186,14 +187,12 @@ module lane_sweep
       current_region = head_region;
       current_count  = head_count;
       current_sort   = !head_slot;
-      current_final  = head_slot && !head_two;
       current_index  = 6'd0;
     end else begin
       current_slot   = read_slot;
       current_region = read_region;
       current_count  = read_count;
       current_sort   = read_sort;
-      current_final  = read_final;
       current_index  = read_index;
     end
   end
@@ -226,16 +225,16 @@ module lane_sweep
     end
   end
 
-  // The emit pass of a checked figure is read right behind its check
-  // pass, so the release waits until the check has passed. A failed
-  // check flushes the records read ahead.
-  logic check_issued;
+  // A checked figure of several spans keeps its records until its
+  // pass has ended, since a full hold buffer makes it read them again
+  // for an emit pass. A failed check flushes the records read ahead.
   logic release_hold;
+  logic reread;
 
-  assign check_issued   = issue_last && !current_sort && !current_final;
   assign release_hold   = (next_ready && next_two)
-                       || (!released && state != SWEEP_IDLE && state != SWEEP_FLUSH && pass_checks && !pass_final);
-  assign reads_finished = (issue_last && current_final) || (read_start && head_count == 6'd0);
+                       || (!released && state != SWEEP_IDLE && state != SWEEP_FLUSH && pass_holds);
+  assign reads_finished = (issue_last && !current_sort) || (read_start && head_count == 6'd0);
+  assign reread         = pass_advance && (read_state == READ_WAIT || read_state == READ_DONE);
 
   // The release is decoded from flops, since it steers the loader's
   // stages
@@ -254,7 +253,7 @@ module lane_sweep
       read_state <= READ_WAIT;
     end else if (read_start) begin
       read_state <= READ_ISSUE;
-    end else if (read_state == READ_WAIT && pass_advance) begin
+    end else if (reread) begin
       read_state <= READ_ISSUE;
     end
   end
@@ -265,22 +264,15 @@ module lane_sweep
       read_region <= head_region;
       read_count  <= head_count;
       read_sort   <= !head_slot;
-      read_two    <= head_two;
-      read_final  <= (head_slot && !head_two) || check_issued;
-    end else if (check_issued) begin
-      read_final  <= 1'b1;
-    end else if (read_state == READ_WAIT && pass_advance) begin
+    end else if (reread) begin
       read_sort   <= 1'b0;
-      read_final  <= !read_two;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (check_issued) begin
-      read_index <= 6'd0;
-    end else if (issue) begin
+    if (issue) begin
       read_index <= current_index + 6'd1;
-    end else if (read_start || (read_state == READ_WAIT && pass_advance)) begin
+    end else if (read_start || reread) begin
       read_index <= 6'd0;
     end
   end
@@ -368,7 +360,6 @@ module lane_sweep
   logic [DOSE_W-1:0]   figure_dose1;
   logic [5:0]          figure_count;
   logic                figure_single;
-  logic                pass_emits;
   logic [5:0]          consumed;
   logic [BAND_Y_W-1:0] y;
   logic [BAND_Y_W-1:0] y_next;
@@ -424,11 +415,11 @@ module lane_sweep
   logic                pair_first;
   logic                pair_single;
   logic                pair_checks;
-  logic                pair_emits;
+  logic                pair_holds;
   logic [COORD_W-1:0]  pair_x_left;
   logic [COORD_W-1:0]  pair_width;
   logic [BAND_Y_W-1:0] pair_height;
-  logic [COORD_W-1:0]  pair_y_bottom;
+  logic [BAND_Y_W-1:0] pair_y;
   logic [DOSE_W-1:0]   pair_dose0;
   logic [DOSE_W-1:0]   pair_dose1;
 
@@ -441,6 +432,9 @@ module lane_sweep
   logic                pair_wants_trap;
   logic                pair_eval;
   logic                pair_done;
+  logic                pair_trap_valid;
+  logic                pair_trap_taken;
+  logic                hold_output;
   logic                walk_done;
 
   assign pairs       = active[5:1];
@@ -450,7 +444,7 @@ module lane_sweep
   assign single_take = state == SWEEP_SPAN && figure_single && pair_index == 4'd1 && list_pair_take;
   // A span settles once its last pair has been evaluated, while that
   // pair's trapezoid may still wait for the clipper
-  assign walk_done   = !walk_valid && (!pair_valid || trap_valid);
+  assign walk_done   = !walk_valid && (!pair_valid || pair_trap_valid);
 
   assign list_expire_y     = y_next;
   assign list_height       = height;
@@ -467,17 +461,19 @@ module lane_sweep
   end
 
   // The pair stage evaluates a pair in its first cycle, and a pair with
-  // a trapezoid then stays until the clipper takes it
-  assign pair_eval = pair_valid && !trap_valid;
-  assign pair_done = (pair_eval && !pair_wants_trap) || (trap_valid && trap_ready);
+  // a trapezoid then stays until the clipper takes it. A held pair goes
+  // to the hold buffer instead, once the buffer holds no earlier figure.
+  assign pair_eval       = pair_valid && !pair_trap_valid && !(pair_holds && hold_output);
+  assign pair_trap_taken = pair_trap_valid && trap_ready && !hold_output;
+  assign pair_done       = (pair_eval && (!pair_wants_trap || pair_holds)) || pair_trap_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      trap_valid <= 1'b0;
+      pair_valid      <= 1'b0;
+      pair_trap_valid <= 1'b0;
     end else begin
-      pair_valid <= list_pair_take || (pair_valid && !pair_done);
-      trap_valid <= (pair_eval && pair_wants_trap) || (trap_valid && !trap_ready);
+      pair_valid      <= list_pair_take || (pair_valid && !pair_done);
+      pair_trap_valid <= (pair_eval && pair_wants_trap && !pair_holds) || (pair_trap_valid && !pair_trap_taken);
     end
   end
 
@@ -504,9 +500,9 @@ module lane_sweep
     pair_first    <= walk_first;
     pair_single   <= figure_single;
     pair_checks   <= pass_checks;
-    pair_emits    <= pass_emits;
+    pair_holds    <= pass_holds;
     pair_height   <= height;
-    pair_y_bottom <= head_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, y};
+    pair_y        <= y;
     pair_dose0    <= figure_dose0;
     pair_dose1    <= figure_dose1;
   end
@@ -536,7 +532,7 @@ module lane_sweep
   assign pair_ok      = order_ok && left_tie_ok && right_tie_ok;
 
   assign pair_empty      = !pair_present[1] || (pair_width == '0 && pair_rank[0] == pair_rank[1]);
-  assign pair_wants_trap = pair_emits && !pair_empty && (!pair_single || pair_ok);
+  assign pair_wants_trap = !pair_empty && (!pair_single || pair_ok);
 
   always_ff @(posedge clk) begin
     if (pair_eval && !pair_single) begin
@@ -561,18 +557,113 @@ module lane_sweep
     end
   end
 
-  // The trapezoid is served from the pair stage
-  always_comb begin
-    trap.y_bottom     = pair_y_bottom;
-    trap.height       = pair_height;
-    trap.x_left       = pair_x_left;
-    trap.width_bottom = pair_width;
-    trap.slant_left   = rank_slant(pair_rank[0]);
-    trap.slant_right  = rank_slant(pair_rank[1]);
+  // ----------------------------------------------------------------
+  // Hold buffer
+  // ----------------------------------------------------------------
+  // A checked figure of several spans emits in its one pass into the
+  // hold buffer, which lets its trapezoids out only once every span has
+  // passed the order check. A figure with more trapezoids than entries
+  // spills: the buffer drops them, the pass goes on as a check, and an
+  // emit pass follows. The buffer holds one figure at a time.
+  typedef struct packed {
+    logic [BAND_Y_W-1:0] y;
+    logic [BAND_Y_W-1:0] height;
+    logic [COORD_W-1:0]  x_left;
+    logic [COORD_W-1:0]  width;
+    logic [1:0]          rank_left;
+    logic [1:0]          rank_right;
+  } held_trap_t;
+
+  held_trap_t          hold [HOLD];
+  held_trap_t          hold_in;
+  logic [DOSE_W-1:0]   hold_dose0;
+  logic [DOSE_W-1:0]   hold_dose1;
+  logic [2:0]          hold_count;
+  logic                hold_committed;
+  logic                hold_spilled;
+  logic                hold_offer;
+  logic                hold_push;
+  logic                hold_spill;
+  logic                hold_pop;
+  logic                hold_commit;
+  logic                hold_discard;
+
+  assign hold_in.y          = pair_y;
+  assign hold_in.height     = pair_height;
+  assign hold_in.x_left     = pair_x_left;
+  assign hold_in.width      = pair_width;
+  assign hold_in.rank_left  = pair_rank[0];
+  assign hold_in.rank_right = pair_rank[1];
+
+  assign hold_output  = hold_committed;
+  assign hold_offer   = pair_eval && pair_holds && pair_wants_trap && !hold_spilled;
+  assign hold_push    = hold_offer && hold_count != 3'(HOLD);
+  assign hold_spill   = hold_offer && hold_count == 3'(HOLD);
+  assign hold_pop     = hold_output && trap_ready;
+  assign hold_commit  = figure_over && pass_holds && hold_count != 3'd0;
+  assign hold_discard = (failing || hold_spill) && !hold_committed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count     <= 3'd0;
+      hold_committed <= 1'b0;
+      hold_spilled   <= 1'b0;
+    end else begin
+      if (hold_discard) begin
+        hold_count <= 3'd0;
+      end else begin
+        hold_count <= hold_count + {2'd0, hold_push} - {2'd0, hold_pop};
+      end
+
+      if (hold_commit) begin
+        hold_committed <= 1'b1;
+      end else if (hold_pop && hold_count == 3'd1) begin
+        hold_committed <= 1'b0;
+      end
+
+      if (take) begin
+        hold_spilled <= 1'b0;
+      end else if (hold_spill) begin
+        hold_spilled <= 1'b1;
+      end
+    end
   end
 
-  assign trap_dose0 = pair_dose0;
-  assign trap_dose1 = pair_dose1;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD; i++) begin
+      if (hold_push && hold_count == 3'(i)) begin
+        hold[i] <= hold_in;
+      end else if (hold_pop && i < HOLD - 1) begin
+        hold[i] <= hold[(i + 1) % HOLD];
+      end
+    end
+    if (hold_push) begin
+      hold_dose0 <= pair_dose0;
+      hold_dose1 <= pair_dose1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Trapezoid to the clipper
+  // ----------------------------------------------------------------
+  // A committed hold buffer goes first, since any pair stage trapezoid
+  // that waits behind it belongs to a later figure
+  held_trap_t out_trap;
+
+  assign out_trap   = hold_output ? hold[0] : hold_in;
+  assign trap_valid = hold_output || pair_trap_valid;
+
+  always_comb begin
+    trap.y_bottom     = head_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, out_trap.y};
+    trap.height       = out_trap.height;
+    trap.x_left       = out_trap.x_left;
+    trap.width_bottom = out_trap.width;
+    trap.slant_left   = rank_slant(out_trap.rank_left);
+    trap.slant_right  = rank_slant(out_trap.rank_right);
+  end
+
+  assign trap_dose0 = hold_output ? hold_dose0 : pair_dose0;
+  assign trap_dose1 = hold_output ? hold_dose1 : pair_dose1;
 
   // ----------------------------------------------------------------
   // Next event line
@@ -611,16 +702,12 @@ module lane_sweep
   // ----------------------------------------------------------------
   logic          begin_last;
   logic          begin_single;
-  logic          next_single_pass;
   logic          next_found;
   logic          settle;
-  logic          failing;
   logic          pass_over;
-  logic          figure_over;
   logic          merge;
   logic          engine_done;
 
-  assign next_single_pass = next_single || !next_two;
   assign begin_last       = take ? next_count == 6'd1 : figure_count == 6'd1;
   assign begin_single     = take ? next_single : figure_single;
 
@@ -835,13 +922,15 @@ module lane_sweep
 
   always_ff @(posedge clk) begin
     if (take) begin
-      pass_checks       <= next_single || next_two;
-      pass_emits        <= next_single_pass;
-      pass_final        <= next_single_pass;
+      pass_checks <= next_single || next_two;
+      pass_final  <= 1'b1;
+      pass_holds  <= next_two;
     end else if (pass_over && !pass_final) begin
-      pass_checks       <= 1'b0;
-      pass_emits        <= 1'b1;
-      pass_final        <= 1'b1;
+      pass_checks <= 1'b0;
+      pass_final  <= 1'b1;
+      pass_holds  <= 1'b0;
+    end else if (hold_spill) begin
+      pass_final  <= 1'b0;
     end
   end
 
@@ -975,6 +1064,7 @@ module lane_sweep
               && !walk_valid
               && !pair_valid
               && !trap_valid
+              && hold_count == 3'd0
               && !fig_done
               && !fig_drop
               && done_pending == 2'd0
