@@ -301,8 +301,8 @@ count is set from the cell count at the first synthesis (section 12).
    ``fig_distributor``  Input registers, band and marker tracking, figure checks on beats,
                         dose lookup, dealing in turn, band barrier and stripe close
    ``frac_lane``        One lane: loader, vertex buffer, edge list, sweep, clipper
-   ``lane_loader``      Edge records, repeated-vertex removal, figure checks, edge table
-                        sorted by lower y, vertex buffer writes, one-beat flop slot
+   ``lane_loader``      Edge records, repeated-vertex removal, figure checks, vertex buffer
+                        writes, queue of pair figures, arrival order
    ``edge_list``        32 active edges in order, one insert per cycle, expiry, x advance
    ``lane_sweep``       Event loop, order check, trapezoids between edge pairs
    ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
@@ -326,14 +326,17 @@ count is set from the cell count at the first synthesis (section 12).
 The loader turns each pair of consecutive vertices into an edge record of 64
 bits (x at the lower end, lower and upper y relative to the band's lower line,
 slope) and writes it to the vertex buffer, which holds the edge tables of up
-to four queued figures of 32 edges. A one-beat figure keeps its edges in a flop
-slot instead, so a rectangle costs no SRAM cycle. The loader sorts the edges of
-a one-beat figure by lower y as it writes the slot. A larger figure's records
-are written in vertex order, and the sweep sorts them by lower y with the edge
+to four queued figures of 32 edges. A one-beat figure of exactly two edges, a
+pair figure such as a rectangle, costs neither an SRAM cycle nor an edge list
+cycle. The loader puts its two edges in list order and queues it in one of
+four flop entries, and the sweep loads it straight into the stage that checks
+and emits a pair of edges. A queue of one bit for each figure keeps the arrival
+order across pair figures and buffer figures. Every other figure's records are
+written in vertex order, and the sweep sorts them by lower y with the edge
 list's own insert in a first pass over the records, keeping the order as 32
 five-bit indices. The sweep takes the next figure's facts from its first read,
-so the slot or buffer region is free for the next figure while the current one
-is swept and clipped.
+so the buffer region is free for the next figure while the current one is swept
+and clipped.
 
 The edge list inserts one edge per cycle. The insert compares the new edge's x
 and slope rank against all 32 entries, which gives a thermometer code of the

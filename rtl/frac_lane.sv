@@ -44,7 +44,6 @@ module frac_lane
   logic [6:0]          read_address;
 
   logic                head_valid;
-  logic                head_slot;
   logic [1:0]          head_region;
   logic [5:0]          head_count;
   logic                head_single;
@@ -52,9 +51,12 @@ module frac_lane
   logic [DOSE_W-1:0]   head_dose0;
   logic [DOSE_W-1:0]   head_dose1;
   logic [COORD_W-1:0]  head_band_lower;
-  logic [1:0]          slot_index;
-  edge_record_t        slot_record;
   logic                head_release;
+  logic                head_turn;
+  logic                head_take;
+  logic                pair_valid;
+  pair_figure_t        pair;
+  logic                pair_take;
   logic                loader_drop;
   logic                loader_idle;
 
@@ -75,7 +77,6 @@ module frac_lane
     .read_valid          (read_valid),
     .read_address        (read_address),
     .head_valid          (head_valid),
-    .head_slot           (head_slot),
     .head_region         (head_region),
     .head_count          (head_count),
     .head_single         (head_single),
@@ -83,9 +84,12 @@ module frac_lane
     .head_dose0          (head_dose0),
     .head_dose1          (head_dose1),
     .head_band_lower     (head_band_lower),
-    .slot_index          (slot_index),
-    .slot_record         (slot_record),
     .head_release        (head_release),
+    .head_turn           (head_turn),
+    .head_take           (head_take),
+    .pair_valid          (pair_valid),
+    .pair                (pair),
+    .pair_take           (pair_take),
     .figure_drop         (loader_drop),
     .idle                (loader_idle)
   );
@@ -159,7 +163,6 @@ module frac_lane
     .scan_en           (scan_en),
     .clock_enable      (sweep_enable),
     .head_valid        (head_valid),
-    .head_slot         (head_slot),
     .head_region       (head_region),
     .head_count        (head_count),
     .head_single       (head_single),
@@ -167,9 +170,12 @@ module frac_lane
     .head_dose0        (head_dose0),
     .head_dose1        (head_dose1),
     .head_band_lower   (head_band_lower),
-    .slot_index        (slot_index),
-    .slot_record       (slot_record),
     .head_release      (head_release),
+    .head_turn         (head_turn),
+    .head_take         (head_take),
+    .pair_figure_valid (pair_valid),
+    .pair_figure       (pair),
+    .pair_figure_take  (pair_take),
     .loader_drop       (loader_drop),
     .read_valid        (read_valid),
     .read_address      (read_address),

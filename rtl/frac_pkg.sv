@@ -68,6 +68,21 @@ package frac_pkg;
   } edge_record_t;
 
   // ----------------------------------------------------------------
+  // One-beat figure of two edges, edges in list order
+  // ----------------------------------------------------------------
+  // Ranks 0, 1, 2 stand for slope -1, 0, +1
+  typedef struct packed {
+    logic [BAND_Y_W-1:0] y_lower;
+    logic [BAND_Y_W-1:0] height;
+    logic [COORD_W-1:0]  x_left;
+    logic [COORD_W-1:0]  x_right;
+    logic [1:0]          rank_left;
+    logic [1:0]          rank_right;
+    logic [DOSE_W-1:0]   dose0;
+    logic [DOSE_W-1:0]   dose1;
+  } pair_figure_t;
+
+  // ----------------------------------------------------------------
   // Trapezoid from the sweep, absolute coordinates
   // ----------------------------------------------------------------
   typedef struct packed {

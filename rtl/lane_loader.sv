@@ -24,9 +24,8 @@ module lane_loader
   input  logic                read_valid,
   input  logic [6:0]          read_address,
 
-  // Oldest queued figure
+  // Oldest queued buffer figure
   output logic                head_valid,
-  output logic                head_slot,
   output logic [1:0]          head_region,
   output logic [5:0]          head_count,
   output logic                head_single,
@@ -34,15 +33,21 @@ module lane_loader
   output logic [DOSE_W-1:0]   head_dose0,
   output logic [DOSE_W-1:0]   head_dose1,
   output logic [COORD_W-1:0]  head_band_lower,
-  input  logic [1:0]          slot_index,
-  output edge_record_t        slot_record,
   input  logic                head_release,
+
+  // Figures in arrival order, a buffer figure or a pair figure first
+  output logic                head_turn,
+  input  logic                head_take,
+  output logic                pair_valid,
+  output pair_figure_t        pair,
+  input  logic                pair_take,
 
   output logic                figure_drop,
   output logic                idle
 );
 
   localparam int REGIONS = 4;
+  localparam int PAIRS   = 4;
 
   // ----------------------------------------------------------------
   // Beat checks at the input
@@ -339,10 +344,23 @@ module lane_loader
     figure_dose1     <= a_dose1;
   end
 
+  // A one-beat figure of exactly two edges is a pair figure, which
+  // bypasses the vertex buffer and the edge list
+  logic two_edges;
+
+  always_comb begin
+    logic [2:0] present;
+    present = 3'd0;
+    for (int e = 1; e < 5; e++) begin
+      present = present + {2'd0, edge_present[e]};
+    end
+    two_edges = present == 3'd2;
+  end
+
   // ----------------------------------------------------------------
   // Stage B, the edges of one beat
   // ----------------------------------------------------------------
-  logic                b_single_beat;
+  logic                b_pair;
   logic                b_last;
   logic                b_drop;
   logic [4:0]          b_pending;
@@ -360,7 +378,7 @@ module lane_loader
   end
 
   always_ff @(posedge move_clk) begin
-    b_single_beat <= a_first && a_last;
+    b_pair        <= a_first && a_last && two_edges;
     b_last        <= a_last;
     b_drop        <= bad_next || (a_last && nonzero_next != 2'd3);
     b_edge        <= edge_record;
@@ -369,11 +387,10 @@ module lane_loader
   // ----------------------------------------------------------------
   // Figure queue
   // ----------------------------------------------------------------
-  // Figures of several beats take the four buffer regions in turn and
-  // their descriptors in the matching entries. A one-beat figure takes
-  // the slot and keeps the count of buffer figures queued ahead of it.
-  // A single figure is one span between two edges, which the sweep
-  // checks and emits in one pass.
+  // Buffer figures take the four buffer regions in turn and their
+  // descriptors in the matching entries. Pair figures wait in a queue
+  // of their own, and an order queue of one bit a figure keeps the
+  // arrival order across both.
   logic [DOSE_W-1:0]   queue_dose0       [REGIONS];
   logic [DOSE_W-1:0]   queue_dose1       [REGIONS];
   logic [5:0]          queue_count       [REGIONS];
@@ -382,37 +399,24 @@ module lane_loader
   logic [1:0]          write_region;
   logic [2:0]          queued;
 
-  logic                slot_valid;
-  logic [2:0]          slot_ahead;
-  edge_record_t        slot_edge [4];
-  logic [1:0]          slot_order [4];
-  logic [DOSE_W-1:0]   slot_dose0;
-  logic [DOSE_W-1:0]   slot_dose1;
-  logic [2:0]          slot_count;
-  logic                slot_slanted;
-
-  logic                release_slot;
   logic                release_region;
   logic                commit;
-  logic                slot_write;
   logic                region_free;
+  logic                pair_push;
+  logic                pair_room;
 
-  assign head_slot       = slot_valid && slot_ahead == 3'd0;
-  assign head_valid      = head_slot || queued != 3'd0;
+  assign head_valid      = queued != 3'd0;
   assign head_region     = read_region;
-  assign head_count      = head_slot ? {3'd0, slot_count} : queue_count[read_region];
+  assign head_count      = queue_count[read_region];
   // The two edges of a closed figure of two edges span the same lines,
   // so such a figure is one span
   assign head_single     = head_count == 6'd2;
-  assign head_slanted    = head_slot ? slot_slanted : queue_slanted[read_region];
-  assign head_dose0      = head_slot ? slot_dose0 : queue_dose0[read_region];
-  assign head_dose1      = head_slot ? slot_dose1 : queue_dose1[read_region];
+  assign head_slanted    = queue_slanted[read_region];
+  assign head_dose0      = queue_dose0[read_region];
+  assign head_dose1      = queue_dose1[read_region];
   assign head_band_lower = band_lower;
 
-  assign slot_record = slot_edge[slot_order[slot_index]];
-
-  assign release_slot   = head_release && head_slot;
-  assign release_region = head_release && !head_slot;
+  assign release_region = head_release;
   assign region_free    = queued != 3'(REGIONS);
 
   // ----------------------------------------------------------------
@@ -443,7 +447,7 @@ module lane_loader
     end
   end
 
-  assign write_go      = b_valid && !b_single_beat && (|b_pending) && !read_valid && region_free;
+  assign write_go      = b_valid && !b_pair && (|b_pending) && !read_valid && region_free;
   assign pending_after = write_go ? (b_pending & ~write_select) : b_pending;
 
   always_ff @(posedge clk) begin
@@ -465,79 +469,150 @@ module lane_loader
   end
 
   // ----------------------------------------------------------------
-  // One-beat figures into the slot
+  // Pair figures
   // ----------------------------------------------------------------
-  // Edges 1 to 4 of the beat keep their places, and slot_order lists
-  // them by lower y, horizontal edges last and ties in edge order.
-  logic [BAND_Y_W:0]   sort_key   [4];
-  logic [1:0]          sort_rank  [4];
-  logic [1:0]          sorted     [4];
-  logic [3:0]          slot_present;
-  logic [2:0]          sorted_count;
-  logic                sorted_slanted;
-  logic                slot_free;
+  // The edge list would load the earlier of the two edges first and put
+  // the later one after it unless its x, then slope rank, is less, so
+  // the entry lists the two in that order.
+  function automatic logic [1:0] slant_rank(logic [1:0] slant);
+    case (slant)
+      SLANT_LEFT:  return 2'd0;
+      SLANT_RIGHT: return 2'd2;
+      default:     return 2'd1;
+    endcase
+  endfunction
+
+  // The second edge's lower and upper y equal the first's
+  /* verilator lint_off UNUSEDSIGNAL */
+  edge_record_t        pair_first;
+  edge_record_t        pair_second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]          pair_first_rank;
+  logic [1:0]          pair_second_rank;
+  logic                pair_swap;
+  pair_figure_t        pair_in;
 
   always_comb begin
-    logic earlier [4][4];
-    for (int i = 0; i < 4; i++) begin
-      slot_present[i] = b_pending[i+1];
-      sort_key[i]     = {!slot_present[i], b_edge[i+1].y_lower};
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        earlier[i][j] = 1'b0;
+    pair_first  = '0;
+    pair_second = '0;
+    for (int e = 4; e >= 1; e--) begin
+      if (b_pending[e]) begin
+        pair_first = b_edge[e];
       end
     end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        earlier[j][i] = sort_key[j] < sort_key[i];
-        earlier[i][j] = !earlier[j][i];
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      sort_rank[i] = 2'd0;
-      for (int j = 0; j < 4; j++) begin
-        if (earlier[j][i]) begin
-          sort_rank[i] = sort_rank[i] + 2'd1;
-        end
-      end
-    end
-    for (int r = 0; r < 4; r++) begin
-      sorted[r] = 2'd0;
-      for (int i = 0; i < 4; i++) begin
-        if (sort_rank[i] == 2'(r)) begin
-          sorted[r] = sorted[r] | 2'(i);
-        end
+    for (int e = 1; e < 5; e++) begin
+      if (b_pending[e]) begin
+        pair_second = b_edge[e];
       end
     end
   end
 
-  always_comb begin
-    sorted_count   = 3'd0;
-    sorted_slanted = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      sorted_count   = sorted_count + {2'd0, slot_present[i]};
-      sorted_slanted = sorted_slanted || (slot_present[i] && b_edge[i+1].slant != SLANT_VERTICAL);
+  assign pair_first_rank  = slant_rank(pair_first.slant);
+  assign pair_second_rank = slant_rank(pair_second.slant);
+  assign pair_swap        = {pair_second.x, pair_second_rank} < {pair_first.x, pair_first_rank};
+
+  assign pair_in.y_lower    = pair_first.y_lower;
+  assign pair_in.height     = pair_first.y_upper - pair_first.y_lower;
+  assign pair_in.x_left     = pair_swap ? pair_second.x : pair_first.x;
+  assign pair_in.x_right    = pair_swap ? pair_first.x : pair_second.x;
+  assign pair_in.rank_left  = pair_swap ? pair_second_rank : pair_first_rank;
+  assign pair_in.rank_right = pair_swap ? pair_first_rank : pair_second_rank;
+  assign pair_in.dose0      = figure_dose0;
+  assign pair_in.dose1      = figure_dose1;
+
+  // Circular queue, each entry written through its own clock gate
+  pair_figure_t        pair_entry [PAIRS];
+  logic [1:0]          pair_write;
+  logic [1:0]          pair_read;
+  logic [2:0]          pair_count;
+
+  assign pair_room = pair_count != 3'(PAIRS);
+  assign pair_push = b_valid && b_pair && !b_drop && pair_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_write <= 2'd0;
+      pair_read  <= 2'd0;
+      pair_count <= 3'd0;
+    end else begin
+      if (pair_push) begin
+        pair_write <= pair_write + 2'd1;
+      end
+      if (pair_take) begin
+        pair_read <= pair_read + 2'd1;
+      end
+      pair_count <= pair_count + {2'd0, pair_push} - {2'd0, pair_take};
     end
   end
 
-  // The slot may be written in the cycle that releases it
-  assign slot_free  = !slot_valid || release_slot;
-  assign slot_write = b_valid && b_single_beat && !b_drop && slot_free;
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    logic         pair_clk;
+    pair_figure_t stored;
+
+    clock_gate u_pair_gate (
+      .clk       (clk),
+      .enable    (pair_push && pair_write == 2'(k)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      stored <= pair_in;
+    end
+
+    assign pair_entry[k] = stored;
+  end
+
+  assign pair = pair_entry[pair_read];
+
+  // Arrival order, 1 for a pair figure. Four regions, four pairs and a
+  // buffer figure read ahead by the sweep fit in sixteen entries.
+  logic [15:0]         order;
+  logic [3:0]          order_write;
+  logic [3:0]          order_read;
+  logic [4:0]          order_count;
+  logic                order_pop;
+
+  assign order_pop  = head_take || pair_take;
+  assign head_turn  = order_count != 5'd0 && !order[order_read];
+  assign pair_valid = order_count != 5'd0 && order[order_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= 4'd0;
+      order_read  <= 4'd0;
+      order_count <= 5'd0;
+    end else begin
+      if (commit || pair_push) begin
+        order_write <= order_write + 4'd1;
+      end
+      if (order_pop) begin
+        order_read <= order_read + 4'd1;
+      end
+      order_count <= order_count + {4'd0, commit || pair_push} - {4'd0, order_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit || pair_push) begin
+      order[order_write] <= pair_push;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Stage B completion
   // ----------------------------------------------------------------
   always_comb begin
-    if (b_single_beat) begin
-      b_finish = b_valid && (b_drop || slot_free);
+    if (b_pair) begin
+      b_finish = b_valid && (b_drop || pair_room);
     end else begin
       b_finish = b_valid && pending_after == 5'd0 && (!b_last || b_drop || region_free);
     end
   end
 
   assign a_move = a_valid && (!b_valid || b_finish);
-  assign commit = b_finish && !b_single_beat && b_last && !b_drop;
+  assign commit = b_finish && !b_pair && b_last && !b_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -555,8 +630,6 @@ module lane_loader
       read_region  <= 2'd0;
       write_region <= 2'd0;
       queued       <= 3'd0;
-      slot_valid   <= 1'b0;
-      slot_ahead   <= 3'd0;
     end else begin
       if (release_region) begin
         read_region <= read_region + 2'd1;
@@ -565,18 +638,6 @@ module lane_loader
         write_region <= write_region + 2'd1;
       end
       queued <= queued + {2'd0, commit} - {2'd0, release_region};
-
-      if (slot_write) begin
-        slot_valid <= 1'b1;
-        slot_ahead <= queued - {2'd0, release_region};
-      end else begin
-        if (release_slot) begin
-          slot_valid <= 1'b0;
-        end
-        if (release_region && slot_ahead != 3'd0) begin
-          slot_ahead <= slot_ahead - 3'd1;
-        end
-      end
     end
   end
 
@@ -616,28 +677,6 @@ module lane_loader
     assign queue_slanted[r] = slanted;
   end
 
-  // Slot
-  logic slot_clk;
-
-  clock_gate u_slot_gate (
-    .clk       (clk),
-    .enable    (slot_write),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (slot_clk)
-  );
-
-  always_ff @(posedge slot_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      slot_edge[i]  <= b_edge[i+1];
-      slot_order[i] <= sorted[i];
-    end
-    slot_count   <= sorted_count;
-    slot_slanted <= sorted_slanted;
-    slot_dose0   <= figure_dose0;
-    slot_dose1   <= figure_dose1;
-  end
-
   // ----------------------------------------------------------------
   // Vertex buffer port
   // ----------------------------------------------------------------
@@ -657,7 +696,7 @@ module lane_loader
     buffer_write_data <= write_edge;
   end
 
-  assign idle = !a_valid && !b_valid && !in_figure && !slot_valid && queued == 3'd0 && !figure_drop;
+  assign idle = !a_valid && !b_valid && !in_figure && pair_count == 3'd0 && queued == 3'd0 && !figure_drop;
 
   // ----------------------------------------------------------------
   // Assertions
@@ -673,6 +712,12 @@ module lane_loader
     head_release |-> head_valid);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    slot_valid |-> slot_ahead <= queued);
+    head_take |-> head_turn);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pair_take |-> pair_valid && pair_count != 3'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    order_count <= 5'd16);
 
 endmodule

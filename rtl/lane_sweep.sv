@@ -10,9 +10,8 @@ module lane_sweep
   input  logic                scan_en,
   output logic                clock_enable,
 
-  // Oldest queued figure
+  // Oldest queued buffer figure
   input  logic                head_valid,
-  input  logic                head_slot,
   input  logic [1:0]          head_region,
   input  logic [5:0]          head_count,
   input  logic                head_single,
@@ -20,9 +19,14 @@ module lane_sweep
   input  logic [DOSE_W-1:0]   head_dose0,
   input  logic [DOSE_W-1:0]   head_dose1,
   input  logic [COORD_W-1:0]  head_band_lower,
-  output logic [1:0]          slot_index,
-  input  edge_record_t        slot_record,
   output logic                head_release,
+
+  // Figures in arrival order
+  input  logic                head_turn,
+  output logic                head_take,
+  input  logic                pair_figure_valid,
+  input  pair_figure_t        pair_figure,
+  output logic                pair_figure_take,
   input  logic                loader_drop,
 
   // Vertex buffer reads, from flops, data two cycles after the request
@@ -130,7 +134,6 @@ module lane_sweep
 
   // Figure read and not yet taken
   logic                next_ready;
-  logic                next_slot;
   logic                next_empty;
   logic [5:0]          next_count;
   logic                next_single;
@@ -154,19 +157,16 @@ module lane_sweep
   // ----------------------------------------------------------------
   // Reader
   // ----------------------------------------------------------------
-  // Reads the figure at the head of the loader's queue pass by pass: a
-  // sort pass for a buffer figure, then one or two sweep passes. Reads
-  // of the final pass may run ahead into the next figure, so the next
-  // one-beat figure is ready when the current one ends.
+  // Reads the buffer figure at the head of the loader's queue pass by
+  // pass: a sort pass, then one sweep pass, or two after a spill. Reads
+  // of the final pass may run ahead into the next figure.
   read_state_t         read_state;
-  logic                read_slot;
   logic [1:0]          read_region;
   logic [5:0]          read_count;
   logic                read_sort;
   logic [5:0]          read_index;
 
   logic                read_start;
-  logic                current_slot;
   logic [1:0]          current_region;
   logic [5:0]          current_count;
   logic                current_sort;
@@ -183,13 +183,11 @@ module lane_sweep
 
   always_comb begin
     if (read_state == READ_IDLE) begin
-      current_slot   = head_slot;
       current_region = head_region;
       current_count  = head_count;
-      current_sort   = !head_slot;
+      current_sort   = 1'b1;
       current_index  = 6'd0;
     end else begin
-      current_slot   = read_slot;
       current_region = read_region;
       current_count  = read_count;
       current_sort   = read_sort;
@@ -198,29 +196,26 @@ module lane_sweep
   end
 
   // A buffer read passes the request flops here, the loader's port flops
-  // and the macro, so four reads are in flight for one record a cycle.
-  // A slot read lands at once, so it waits for buffer reads in flight.
-  logic       buffer_issue;
+  // and the macro, so four reads are in flight for one record a cycle
   logic [3:0] in_flight;
 
   assign in_flight    = {1'b0, queue_count} - {3'd0, queue_pop}
                       + {3'd0, flight[0]} + {3'd0, flight[1]} + {3'd0, flight[2]};
   assign issue_wanted = (read_start && head_count != 6'd0) || read_state == READ_ISSUE;
   assign room         = in_flight < 4'(QUEUE);
-  assign issue        = issue_wanted && room && (!current_slot || flight == 3'b000);
+  assign issue        = issue_wanted && room;
   assign issue_last   = issue && current_index == current_count - 6'd1;
-  assign buffer_issue = issue && !current_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= buffer_issue;
+      read_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_issue) begin
+    if (issue) begin
       read_address <= {current_region, current_sort ? current_index[4:0] : order[current_index[4:0]]};
     end
   end
@@ -260,10 +255,9 @@ module lane_sweep
 
   always_ff @(posedge clk) begin
     if (read_start) begin
-      read_slot   <= head_slot;
       read_region <= head_region;
       read_count  <= head_count;
-      read_sort   <= !head_slot;
+      read_sort   <= 1'b1;
     end else if (reread) begin
       read_sort   <= 1'b0;
     end
@@ -296,12 +290,12 @@ module lane_sweep
     if (!rst_n) begin
       flight <= 3'b000;
     end else begin
-      flight <= {flight[1:0], buffer_issue};
+      flight <= {flight[1:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_issue) begin
+    if (issue) begin
       flight_sort[0]  <= current_sort;
       flight_index[0] <= current_index[4:0];
     end
@@ -313,10 +307,9 @@ module lane_sweep
     end
   end
 
-  assign arrival_valid  = flight[2] || (issue && current_slot);
-  assign slot_index     = current_index[1:0];
-  assign arrival_record = flight[2] ? edge_record_t'(read_data) : slot_record;
-  assign arrival_sort   = flight[2] && flight_sort[2];
+  assign arrival_valid  = flight[2];
+  assign arrival_record = edge_record_t'(read_data);
+  assign arrival_sort   = flight_sort[2];
   assign arrival_index  = flight_index[2];
 
   always_comb begin
@@ -467,12 +460,19 @@ module lane_sweep
   assign pair_trap_taken = pair_trap_valid && trap_ready && !hold_output;
   assign pair_done       = (pair_eval && (!pair_wants_trap || pair_holds)) || pair_trap_taken;
 
+  // A pair figure enters the pair stage straight from the loader's
+  // queue, once the figures before it have left the event loop
+  logic pair_load;
+
+  assign pair_load        = list_pair_take || pair_figure_take;
+  assign pair_figure_take = pair_figure_valid && state == SWEEP_IDLE && !walk_valid && (!pair_valid || pair_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid      <= 1'b0;
       pair_trap_valid <= 1'b0;
     end else begin
-      pair_valid      <= list_pair_take || (pair_valid && !pair_done);
+      pair_valid      <= pair_load || (pair_valid && !pair_done);
       pair_trap_valid <= (pair_eval && pair_wants_trap && !pair_holds) || (pair_trap_valid && !pair_trap_taken);
     end
   end
@@ -481,30 +481,69 @@ module lane_sweep
 
   clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (list_pair_take),
+    .enable    (pair_load),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (pair_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
+  // x of a pair figure's edges at the upper line
+  logic [COORD_W-1:0] figure_x_next [2];
+  logic [COORD_W-1:0] figure_step;
+
+  assign figure_step = {{(COORD_W - BAND_Y_W){1'b0}}, pair_figure.height};
+
+  always_comb begin
     for (int side = 0; side < 2; side++) begin
-      pair_present[side]  <= walk_present[side];
-      pair_survives[side] <= walk_present[side] && !walk_leaving[side];
-      pair_x_next[side]   <= walk_x_next[side];
-      pair_rank[side]     <= walk_rank[side];
-      pair_y_upper[side]  <= walk_y_upper[side];
+      logic [COORD_W-1:0] x;
+      logic [1:0]         rank;
+      x    = side == 0 ? pair_figure.x_left : pair_figure.x_right;
+      rank = side == 0 ? pair_figure.rank_left : pair_figure.rank_right;
+      case (rank)
+        2'd0:    figure_x_next[side] = x - figure_step;
+        2'd2:    figure_x_next[side] = x + figure_step;
+        default: figure_x_next[side] = x;
+      endcase
     end
-    pair_x_left   <= walk_x[0];
-    pair_width    <= walk_x[1] - walk_x[0];
-    pair_first    <= walk_first;
-    pair_single   <= figure_single;
-    pair_checks   <= pass_checks;
-    pair_holds    <= pass_holds;
-    pair_height   <= height;
-    pair_y        <= y;
-    pair_dose0    <= figure_dose0;
-    pair_dose1    <= figure_dose1;
+  end
+
+  always_ff @(posedge pair_clk) begin
+    if (pair_figure_take) begin
+      pair_present     <= 2'b11;
+      pair_survives    <= 2'b00;
+      pair_x_next[0]   <= figure_x_next[0];
+      pair_x_next[1]   <= figure_x_next[1];
+      pair_rank[0]     <= pair_figure.rank_left;
+      pair_rank[1]     <= pair_figure.rank_right;
+      pair_x_left      <= pair_figure.x_left;
+      pair_width       <= pair_figure.x_right - pair_figure.x_left;
+      pair_first       <= 1'b1;
+      pair_single      <= 1'b1;
+      pair_checks      <= 1'b1;
+      pair_holds       <= 1'b0;
+      pair_height      <= pair_figure.height;
+      pair_y           <= pair_figure.y_lower;
+      pair_dose0       <= pair_figure.dose0;
+      pair_dose1       <= pair_figure.dose1;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        pair_present[side]  <= walk_present[side];
+        pair_survives[side] <= walk_present[side] && !walk_leaving[side];
+        pair_x_next[side]   <= walk_x_next[side];
+        pair_rank[side]     <= walk_rank[side];
+        pair_y_upper[side]  <= walk_y_upper[side];
+      end
+      pair_x_left   <= walk_x[0];
+      pair_width    <= walk_x[1] - walk_x[0];
+      pair_first    <= walk_first;
+      pair_single   <= figure_single;
+      pair_checks   <= pass_checks;
+      pair_holds    <= pass_holds;
+      pair_height   <= height;
+      pair_y        <= y;
+      pair_dose0    <= figure_dose0;
+      pair_dose1    <= figure_dose1;
+    end
   end
 
   // Order at the upper line, and edges that go on in order of x, then
@@ -708,8 +747,8 @@ module lane_sweep
   logic          merge;
   logic          engine_done;
 
-  assign begin_last       = take ? next_count == 6'd1 : figure_count == 6'd1;
-  assign begin_single     = take ? next_single : figure_single;
+  assign begin_last       = figure_count == 6'd1;
+  assign begin_single     = figure_single;
 
   // A one-pair figure ends as its pair moves into the pair stage
   assign settle      = state == SWEEP_SETTLE && walk_done;
@@ -743,7 +782,6 @@ module lane_sweep
   );
 
   always_ff @(posedge next_clk) begin
-    next_slot   <= head_slot;
     next_empty  <= head_count == 6'd0;
     next_count  <= head_count;
     next_single <= head_single;
@@ -752,18 +790,10 @@ module lane_sweep
     next_dose1  <= head_dose1;
   end
 
-  assign take  = next_ready && (state == SWEEP_IDLE || (figure_over && !next_empty));
-  assign merge = take && state != SWEEP_IDLE;
-
-  always_comb begin
-    begin_pass = 1'b0;
-    if (take && next_slot && !next_empty && head_here) begin
-      begin_pass = 1'b1;
-    end
-    if (state == SWEEP_FIRST && head_here) begin
-      begin_pass = 1'b1;
-    end
-  end
+  assign take       = next_ready && head_turn && (state == SWEEP_IDLE || (figure_over && !next_empty));
+  assign merge      = take && state != SWEEP_IDLE;
+  assign begin_pass = state == SWEEP_FIRST && head_here;
+  assign head_take  = take;
 
   // The first record of a pass goes to an empty list. Its start is
   // decoded deep, and a first load keeps that off all but entry 0.
@@ -802,11 +832,7 @@ module lane_sweep
       case (state)
         SWEEP_IDLE: begin
           if (take && !next_empty) begin
-            if (!next_slot) begin
-              state <= SWEEP_SORT;
-            end else if (!head_here) begin
-              state <= SWEEP_FIRST;
-            end
+            state <= SWEEP_SORT;
           end
         end
 
@@ -881,14 +907,9 @@ module lane_sweep
         state <= SWEEP_IDLE;
       end
 
-      // A taken figure enters its first pass, at once when its first
-      // record is already queued
+      // A figure taken as the current one ends starts its sort pass
       if (merge) begin
-        if (!next_slot) begin
-          state <= SWEEP_SORT;
-        end else if (!head_here) begin
-          state <= SWEEP_FIRST;
-        end
+        state <= SWEEP_SORT;
       end
       if (begin_pass) begin
         if (begin_last) begin
@@ -1072,7 +1093,7 @@ module lane_sweep
               && !next_ready;
 
   assign idle         = quiet;
-  assign clock_enable = !quiet || head_valid || loader_drop;
+  assign clock_enable = !quiet || head_valid || loader_drop || pair_figure_valid;
 
   // ----------------------------------------------------------------
   // Assertions
@@ -1093,5 +1114,8 @@ module lane_sweep
 
   assert property (@(posedge clk) disable iff (!rst_n)
     trap_valid && !trap_ready |=> trap_valid && $stable(trap));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(list_pair_take && pair_figure_take));
 
 endmodule

@@ -395,8 +395,8 @@ module tb_frac_lane;
   // Lane trace
   always @(posedge clk) begin
     if (verbose && rst_n) begin
-      $display("cycle %0d: A %b B %b queued %0d slot %b | %s %s q %0d fl %b next %b cons %0d/%0d act %0d y %0d/%0d h %0d | walk %b pair %b/%b ok %b trap %b/%b done %b drop %b",
-               cycle, dut.u_loader.a_valid, dut.u_loader.b_valid, dut.u_loader.queued, dut.u_loader.slot_valid,
+      $display("cycle %0d: A %b B %b queued %0d pairs %0d | %s %s q %0d fl %b next %b cons %0d/%0d act %0d y %0d/%0d h %0d | walk %b pair %b/%b ok %b trap %b/%b done %b drop %b",
+               cycle, dut.u_loader.a_valid, dut.u_loader.b_valid, dut.u_loader.queued, dut.u_loader.pair_count,
                dut.u_sweep.state.name(), dut.u_sweep.read_state.name(), dut.u_sweep.queue_count, dut.u_sweep.flight,
                dut.u_sweep.next_ready, dut.u_sweep.consumed, dut.u_sweep.figure_count, dut.u_sweep.active,
                dut.u_sweep.y, dut.u_sweep.y_next, dut.u_sweep.height, dut.walk_valid, dut.u_sweep.pair_valid,
@@ -412,7 +412,7 @@ module tb_frac_lane;
   int cover_sort;
   int cover_two_pass;
   int cover_full_queue;
-  int cover_slot_behind;
+  int cover_pair_behind;
   int cover_stall;
   int cover_longest;
 
@@ -426,7 +426,7 @@ module tb_frac_lane;
       if (dut.u_sweep.state == dut.u_sweep.SWEEP_ORDER) cover_sort++;
       if (dut.u_sweep.pass_advance && dut.u_sweep.state != dut.u_sweep.SWEEP_ORDER) cover_two_pass++;
       if (dut.u_loader.queued == 3'd4 && dut.u_loader.b_valid) cover_full_queue++;
-      if (dut.u_loader.slot_write && dut.u_loader.queued != 3'd0) cover_slot_behind++;
+      if (dut.u_loader.pair_push && dut.u_loader.queued != 3'd0) cover_pair_behind++;
       if (dut.trap_valid && !dut.trap_ready) cover_stall++;
       if (32'(dut.u_sweep.active) > cover_longest) cover_longest = 32'(dut.u_sweep.active);
     end
@@ -868,9 +868,9 @@ module tb_frac_lane;
     $display("reset in traffic");
     reset_in_traffic();
 
-    $display("cover: sweep drops %0d, tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, slot behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
+    $display("cover: sweep drops %0d, tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
              cover_span_drop, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
-             cover_full_queue, cover_slot_behind, cover_stall, cover_longest);
+             cover_full_queue, cover_pair_behind, cover_stall, cover_longest);
     if (dones_seen != dones_expected) fail($sformatf("%0d figures done, expected %0d", dones_seen, dones_expected));
     if (drops_seen != drops_expected) fail($sformatf("%0d figures dropped, expected %0d", drops_seen, drops_expected));
 
