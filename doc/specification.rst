@@ -332,9 +332,11 @@ cycle. The loader puts its two edges in list order and queues it in one of
 four flop entries, and the sweep loads it straight into the stage that checks
 and emits a pair of edges. A queue of one bit for each figure keeps the arrival
 order across pair figures and buffer figures. Every other figure's records are
-written in vertex order, and the sweep sorts them by lower y with the edge
-list's own insert in a first pass over the records, keeping the order as 32
-five-bit indices. The sweep takes the next figure's facts from its first read,
+written in vertex order. The loader sorts the records of a figure of up to
+eight edges by lower y as it writes them, one figure at a time, and hands the
+order to the sweep as the figure's reads start. The sweep sorts any other
+figure by lower y with the edge list's own insert in a first pass over the
+records. Either way the order is kept as 32 five-bit indices. The sweep takes the next figure's facts from its first read,
 so the buffer region is free for the next figure while the current one is swept
 and clipped.
 

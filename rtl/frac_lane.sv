@@ -51,6 +51,9 @@ module frac_lane
   logic [DOSE_W-1:0]   head_dose0;
   logic [DOSE_W-1:0]   head_dose1;
   logic [COORD_W-1:0]  head_band_lower;
+  logic                head_sorted;
+  logic [4:0]          head_order [8];
+  logic                sort_take;
   logic                head_release;
   logic                head_turn;
   logic                head_take;
@@ -84,6 +87,9 @@ module frac_lane
     .head_dose0          (head_dose0),
     .head_dose1          (head_dose1),
     .head_band_lower     (head_band_lower),
+    .head_sorted         (head_sorted),
+    .head_order          (head_order),
+    .sort_take           (sort_take),
     .head_release        (head_release),
     .head_turn           (head_turn),
     .head_take           (head_take),
@@ -170,6 +176,9 @@ module frac_lane
     .head_dose0        (head_dose0),
     .head_dose1        (head_dose1),
     .head_band_lower   (head_band_lower),
+    .head_sorted       (head_sorted),
+    .head_order        (head_order),
+    .sort_take         (sort_take),
     .head_release      (head_release),
     .head_turn         (head_turn),
     .head_take         (head_take),

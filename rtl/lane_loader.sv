@@ -4,7 +4,9 @@
 
 module lane_loader
   import frac_pkg::*;
-(
+#(
+  parameter int SORTED = 8
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -33,6 +35,9 @@ module lane_loader
   output logic [DOSE_W-1:0]   head_dose0,
   output logic [DOSE_W-1:0]   head_dose1,
   output logic [COORD_W-1:0]  head_band_lower,
+  output logic                head_sorted,
+  output logic [4:0]          head_order [SORTED],
+  input  logic                sort_take,
   input  logic                head_release,
 
   // Figures in arrival order, a buffer figure or a pair figure first
@@ -48,6 +53,7 @@ module lane_loader
 
   localparam int REGIONS = 4;
   localparam int PAIRS   = 4;
+  localparam int PAIR_W  = $clog2(PAIRS);
 
   // ----------------------------------------------------------------
   // Beat checks at the input
@@ -469,6 +475,87 @@ module lane_loader
   end
 
   // ----------------------------------------------------------------
+  // Sort of small buffer figures
+  // ----------------------------------------------------------------
+  // The records of a buffer figure of up to eight edges are sorted by
+  // lower y as they are written, ties in edge order, so that the sweep
+  // needs no sort pass. The sorter serves one figure at a time and
+  // holds its order until the sweep starts to read it.
+  logic [BAND_Y_W-1:0] sort_key   [SORTED];
+  logic [4:0]          sort_index [SORTED];
+  logic [SORTED-1:0]   sort_used;
+  logic                sort_open;
+  logic                sort_ready;
+  logic [1:0]          sort_region;
+  logic                sort_insert;
+  logic                sort_keep;
+  logic [SORTED-1:0]   sort_stay;
+
+  assign sort_insert = write_go && sort_open;
+  assign sort_keep   = commit && sort_open && written + {5'd0, write_go} <= 6'(SORTED);
+
+  always_comb begin
+    for (int i = 0; i < SORTED; i++) begin
+      sort_stay[i] = sort_used[i] && sort_key[i] <= write_edge.y_lower;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sort_open  <= 1'b0;
+      sort_ready <= 1'b0;
+      sort_used  <= '0;
+    end else begin
+      if (sort_keep) begin
+        sort_ready <= 1'b1;
+      end else if (sort_take) begin
+        sort_ready <= 1'b0;
+      end
+
+      if (a_move && a_first) begin
+        sort_open <= (!sort_ready || sort_take) && !sort_keep;
+        sort_used <= '0;
+      end else if (sort_keep) begin
+        sort_open <= 1'b0;
+      end else if (sort_insert) begin
+        sort_used <= {sort_used[SORTED-2:0], 1'b1};
+      end
+    end
+  end
+
+  logic sort_clk;
+
+  clock_gate u_sort_gate (
+    .clk       (clk),
+    .enable    (sort_insert || sort_keep),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sort_clk)
+  );
+
+  always_ff @(posedge sort_clk) begin
+    if (sort_keep) begin
+      sort_region <= write_region;
+    end
+    if (sort_insert) begin
+      for (int i = 0; i < SORTED; i++) begin
+        if (!sort_stay[i]) begin
+          if (i == 0 || sort_stay[(i + SORTED - 1) % SORTED]) begin
+            sort_key[i]   <= write_edge.y_lower;
+            sort_index[i] <= written[4:0];
+          end else begin
+            sort_key[i]   <= sort_key[(i + SORTED - 1) % SORTED];
+            sort_index[i] <= sort_index[(i + SORTED - 1) % SORTED];
+          end
+        end
+      end
+    end
+  end
+
+  assign head_sorted = sort_ready && sort_region == read_region;
+  assign head_order  = sort_index;
+
+  // ----------------------------------------------------------------
   // Pair figures
   // ----------------------------------------------------------------
   // The edge list would load the earlier of the two edges first and put
@@ -522,26 +609,26 @@ module lane_loader
 
   // Circular queue, each entry written through its own clock gate
   pair_figure_t        pair_entry [PAIRS];
-  logic [1:0]          pair_write;
-  logic [1:0]          pair_read;
-  logic [2:0]          pair_count;
+  logic [PAIR_W-1:0]   pair_write;
+  logic [PAIR_W-1:0]   pair_read;
+  logic [PAIR_W:0]     pair_count;
 
-  assign pair_room = pair_count != 3'(PAIRS);
+  assign pair_room = pair_count != (PAIR_W + 1)'(PAIRS);
   assign pair_push = b_valid && b_pair && !b_drop && pair_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_write <= 2'd0;
-      pair_read  <= 2'd0;
-      pair_count <= 3'd0;
+      pair_write <= '0;
+      pair_read  <= '0;
+      pair_count <= '0;
     end else begin
       if (pair_push) begin
-        pair_write <= pair_write + 2'd1;
+        pair_write <= pair_write + 1'b1;
       end
       if (pair_take) begin
-        pair_read <= pair_read + 2'd1;
+        pair_read <= pair_read + 1'b1;
       end
-      pair_count <= pair_count + {2'd0, pair_push} - {2'd0, pair_take};
+      pair_count <= pair_count + (PAIR_W + 1)'(pair_push) - (PAIR_W + 1)'(pair_take);
     end
   end
 
@@ -551,7 +638,7 @@ module lane_loader
 
     clock_gate u_pair_gate (
       .clk       (clk),
-      .enable    (pair_push && pair_write == 2'(k)),
+      .enable    (pair_push && pair_write == PAIR_W'(k)),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (pair_clk)
@@ -696,7 +783,7 @@ module lane_loader
     buffer_write_data <= write_edge;
   end
 
-  assign idle = !a_valid && !b_valid && !in_figure && pair_count == 3'd0 && queued == 3'd0 && !figure_drop;
+  assign idle = !a_valid && !b_valid && !in_figure && pair_count == '0 && queued == 3'd0 && !figure_drop;
 
   // ----------------------------------------------------------------
   // Assertions
@@ -715,7 +802,7 @@ module lane_loader
     head_take |-> head_turn);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    pair_take |-> pair_valid && pair_count != 3'd0);
+    pair_take |-> pair_valid && pair_count != '0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     order_count <= 5'd16);

@@ -4,7 +4,9 @@
 
 module lane_sweep
   import frac_pkg::*;
-(
+#(
+  parameter int SORTED = 8
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -19,6 +21,9 @@ module lane_sweep
   input  logic [DOSE_W-1:0]   head_dose0,
   input  logic [DOSE_W-1:0]   head_dose1,
   input  logic [COORD_W-1:0]  head_band_lower,
+  input  logic                head_sorted,
+  input  logic [4:0]          head_order [SORTED],
+  output logic                sort_take,
   output logic                head_release,
 
   // Figures in arrival order
@@ -134,6 +139,7 @@ module lane_sweep
 
   // Figure read and not yet taken
   logic                next_ready;
+  logic                next_sorted;
   logic                next_empty;
   logic [5:0]          next_count;
   logic                next_single;
@@ -158,8 +164,9 @@ module lane_sweep
   // Reader
   // ----------------------------------------------------------------
   // Reads the buffer figure at the head of the loader's queue pass by
-  // pass: a sort pass, then one sweep pass, or two after a spill. Reads
-  // of the final pass may run ahead into the next figure.
+  // pass: a sort pass unless the loader sorted it, then one sweep pass,
+  // or two after a spill. Reads of the final pass may run ahead into the
+  // next figure.
   read_state_t         read_state;
   logic [1:0]          read_region;
   logic [5:0]          read_count;
@@ -185,7 +192,7 @@ module lane_sweep
     if (read_state == READ_IDLE) begin
       current_region = head_region;
       current_count  = head_count;
-      current_sort   = 1'b1;
+      current_sort   = !head_sorted;
       current_index  = 6'd0;
     end else begin
       current_region = read_region;
@@ -214,9 +221,14 @@ module lane_sweep
     end
   end
 
+  // The order register loads as a sorted figure's first read issues
+  logic [4:0] current_order;
+
+  assign current_order = (read_state == READ_IDLE) ? head_order[0] : order[current_index[4:0]];
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_address <= {current_region, current_sort ? current_index[4:0] : order[current_index[4:0]]};
+      read_address <= {current_region, current_sort ? current_index[4:0] : current_order};
     end
   end
 
@@ -257,7 +269,7 @@ module lane_sweep
     if (read_start) begin
       read_region <= head_region;
       read_count  <= head_count;
-      read_sort   <= 1'b1;
+      read_sort   <= !head_sorted;
     end else if (reread) begin
       read_sort   <= 1'b0;
     end
@@ -747,8 +759,8 @@ module lane_sweep
   logic          merge;
   logic          engine_done;
 
-  assign begin_last       = figure_count == 6'd1;
-  assign begin_single     = figure_single;
+  assign begin_last       = take ? next_count == 6'd1 : figure_count == 6'd1;
+  assign begin_single     = take ? next_single : figure_single;
 
   // A one-pair figure ends as its pair moves into the pair stage
   assign settle      = state == SWEEP_SETTLE && walk_done;
@@ -782,6 +794,7 @@ module lane_sweep
   );
 
   always_ff @(posedge next_clk) begin
+    next_sorted <= head_sorted;
     next_empty  <= head_count == 6'd0;
     next_count  <= head_count;
     next_single <= head_single;
@@ -792,8 +805,9 @@ module lane_sweep
 
   assign take       = next_ready && head_turn && (state == SWEEP_IDLE || (figure_over && !next_empty));
   assign merge      = take && state != SWEEP_IDLE;
-  assign begin_pass = state == SWEEP_FIRST && head_here;
+  assign begin_pass = (state == SWEEP_FIRST || (take && next_sorted && !next_empty)) && head_here;
   assign head_take  = take;
+  assign sort_take  = read_start && head_sorted;
 
   // The first record of a pass goes to an empty list. Its start is
   // decoded deep, and a first load keeps that off all but entry 0.
@@ -832,7 +846,7 @@ module lane_sweep
       case (state)
         SWEEP_IDLE: begin
           if (take && !next_empty) begin
-            state <= SWEEP_SORT;
+            state <= next_sorted ? SWEEP_FIRST : SWEEP_SORT;
           end
         end
 
@@ -907,9 +921,10 @@ module lane_sweep
         state <= SWEEP_IDLE;
       end
 
-      // A figure taken as the current one ends starts its sort pass
+      // A figure taken as the current one ends starts its first pass, at
+      // once when it is sorted and its first record is queued
       if (merge) begin
-        state <= SWEEP_SORT;
+        state <= next_sorted ? SWEEP_FIRST : SWEEP_SORT;
       end
       if (begin_pass) begin
         if (begin_last) begin
@@ -967,14 +982,18 @@ module lane_sweep
 
   clock_gate u_order_gate (
     .clk       (clk),
-    .enable    (state == SWEEP_ORDER),
+    .enable    (state == SWEEP_ORDER || sort_take),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (order_clk)
   );
 
+  // A sorted figure's order comes from the loader as its reads start,
+  // when the reads of the figure before it have all been issued
   always_ff @(posedge order_clk) begin
-    order <= list_key;
+    for (int i = 0; i < MAX_EDGES; i++) begin
+      order[i] <= (sort_take && i < SORTED) ? head_order[i % SORTED] : list_key[i];
+    end
   end
 
   always_ff @(posedge clk) begin
