@@ -132,6 +132,8 @@ module lane_sweep
   logic                abort;
   logic                failing;
   logic                figure_over;
+  logic                next_found;
+  logic                late_fail;
   logic                flushing;
   logic                pass_checks;
   logic                pass_final;
@@ -408,6 +410,7 @@ module lane_sweep
   logic [COORD_W+1:0]  walk_last_key;
   logic [BAND_Y_W:0]   walk_min;
   logic [5:0]          walk_expired;
+  logic [5:0]          expired_next;
   logic                walk_survivor;
   logic                walk_first;
 
@@ -442,9 +445,13 @@ module lane_sweep
   logic                hold_output;
   logic                walk_done;
 
+  // A span's first pair is read as its upper line is found
+  logic span_open;
+
+  assign span_open   = next_found && !figure_single;
   assign pairs       = active[5:1];
-  assign read_go     = state == SWEEP_SPAN && !(pass_checks && active[0]) && {1'b0, pair_index} < pairs
-                    && (!walk_valid || list_pair_take);
+  assign read_go     = (state == SWEEP_SPAN || span_open) && !(pass_checks && active[0]) && {1'b0, pair_index} < pairs
+                    && (!walk_valid || list_pair_take) && !late_fail;
   assign read_last   = read_go && {1'b0, pair_index} == pairs - 5'd1;
   assign single_take = state == SWEEP_SPAN && figure_single && pair_index == 4'd1 && list_pair_take;
   // A span settles once its last pair has been evaluated, while that
@@ -583,6 +590,9 @@ module lane_sweep
   assign pair_ok      = order_ok && left_tie_ok && right_tie_ok;
 
   assign pair_empty      = !pair_present[1] || (pair_width == '0 && pair_rank[0] == pair_rank[1]);
+  assign expired_next    = (pair_first ? 6'd0 : walk_expired)
+                         + {5'd0, pair_present[0] && !pair_survives[0]}
+                         + {5'd0, pair_present[1] && !pair_survives[1]};
   assign pair_wants_trap = !pair_empty && (!pair_single || pair_ok);
 
   always_ff @(posedge clk) begin
@@ -599,9 +609,7 @@ module lane_sweep
       walk_prev_x     <= pair_present[1] ? pair_x_next[1] : pair_x_next[0];
       walk_last_valid <= pair_survives[1] || middle_valid;
       walk_last_key   <= pair_survives[1] ? key_right : middle_key;
-      walk_expired    <= (pair_first ? 6'd0 : walk_expired)
-                       + {5'd0, pair_present[0] && !pair_survives[0]}
-                       + {5'd0, pair_present[1] && !pair_survives[1]};
+      walk_expired    <= expired_next;
       walk_survivor   <= (!pair_first && walk_survivor) || (|pair_survives);
     end else if (begin_pass) begin
       walk_min <= NONE;
@@ -753,8 +761,10 @@ module lane_sweep
   // ----------------------------------------------------------------
   logic          begin_last;
   logic          begin_single;
-  logic          next_found;
   logic          settle;
+  logic          settle_early;
+  logic          span_done;
+  logic          check_due;
   logic          pass_over;
   logic          merge;
   logic          engine_done;
@@ -764,7 +774,13 @@ module lane_sweep
 
   // A one-pair figure ends as its pair moves into the pair stage
   assign settle      = state == SWEEP_SETTLE && walk_done;
-  assign failing     = (state == SWEEP_SPAN && pass_checks && active[0]) || (settle && pass_checks && walk_fail);
+  // A span with records still to come settles as its last pair is
+  // evaluated, and that pair's order check fails the figure a cycle later
+  assign settle_early = state == SWEEP_SETTLE && !walk_valid && pair_eval && records_left;
+  assign span_done    = settle || settle_early;
+  assign late_fail    = check_due && pass_checks && walk_fail;
+  assign failing      = ((state == SWEEP_SPAN || span_open) && pass_checks && active[0])
+                     || (settle && pass_checks && walk_fail) || late_fail;
   assign pass_over   = single_take || (settle && !failing && !records_left && !walk_survivor);
   assign figure_over = pass_over && pass_final;
   assign next_found  = state == SWEEP_NEXT || (state == SWEEP_INSERT && head_here && !head_matches);
@@ -812,10 +828,10 @@ module lane_sweep
   // The first record of a pass goes to an empty list. Its start is
   // decoded deep, and a first load keeps that off all but entry 0.
   assign list_load_first = begin_pass;
-  assign list_insert     = (state == SWEEP_SORT && head_here) || (state == SWEEP_INSERT && head_matches);
+  assign list_insert     = (state == SWEEP_SORT && head_here) || (state == SWEEP_INSERT && head_matches && !late_fail);
 
   assign list_clear   = state == SWEEP_ORDER || pass_over || failing;
-  assign list_remove  = state == SWEEP_REMOVE;
+  assign list_remove  = state == SWEEP_REMOVE && !late_fail;
   assign queue_pop    = list_insert || list_load_first;
   assign queue_clear  = flushing && flight == 3'b000;
   assign pass_advance = state == SWEEP_ORDER || (pass_over && !pass_final);
@@ -827,7 +843,10 @@ module lane_sweep
       state      <= SWEEP_IDLE;
       released   <= 1'b0;
       active     <= 6'd0;
+      check_due  <= 1'b0;
     end else begin
+      check_due <= settle_early;
+
       // A figure may be taken after its reads are released
       if (take) begin
         released <= read_state == READ_IDLE || head_release;
@@ -896,6 +915,8 @@ module lane_sweep
             end else begin
               state <= records_left ? SWEEP_INSERT : SWEEP_NEXT;
             end
+          end else if (settle_early) begin
+            state <= (expired_next != 6'd0) ? SWEEP_REMOVE : SWEEP_INSERT;
           end
         end
 
@@ -915,6 +936,17 @@ module lane_sweep
           state <= SWEEP_IDLE;
         end
       endcase
+
+      if (span_open) begin
+        if (failing) begin
+          state <= SWEEP_FLUSH;
+        end else if (read_last) begin
+          state <= SWEEP_SETTLE;
+        end
+      end
+      if (late_fail) begin
+        state <= SWEEP_FLUSH;
+      end
 
       // The end of the final pass overrides the state chosen above
       if (figure_over) begin
@@ -999,6 +1031,8 @@ module lane_sweep
   always_ff @(posedge clk) begin
     if (settle && walk_expired != 6'd0) begin
       remove_left <= walk_expired;
+    end else if (settle_early) begin
+      remove_left <= expired_next;
     end else if (list_remove) begin
       remove_left <= remove_left - 6'd1;
     end
@@ -1019,7 +1053,7 @@ module lane_sweep
     end
     if (begin_pass) begin
       next_y = head_edge.y_lower;
-    end else if (settle) begin
+    end else if (span_done) begin
       next_y = y_next;
     end else begin
       next_y = y;
@@ -1046,17 +1080,17 @@ module lane_sweep
         height       <= event_height;
         inserted_min <= NONE;
       end
-      if (settle) begin
+      if (span_done) begin
         y <= y_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state != SWEEP_SPAN) begin
-      pair_index <= 4'd0;
-    end else if (read_go) begin
+    if (read_go) begin
       pair_index <= pair_index + 4'd1;
+    end else if (state != SWEEP_SPAN) begin
+      pair_index <= 4'd0;
     end
   end
 
