@@ -638,6 +638,8 @@ module lane_sweep
   logic [DOSE_W-1:0]   hold_dose0;
   logic [DOSE_W-1:0]   hold_dose1;
   logic [2:0]          hold_count;
+  logic [2:0]          hold_read;
+  logic                hold_last;
   logic                hold_committed;
   logic                hold_spilled;
   logic                hold_offer;
@@ -659,24 +661,32 @@ module lane_sweep
   assign hold_push    = hold_offer && hold_count != 3'(HOLD);
   assign hold_spill   = hold_offer && hold_count == 3'(HOLD);
   assign hold_pop     = hold_output && trap_ready;
+  assign hold_last    = hold_read == hold_count - 3'd1;
   assign hold_commit  = figure_over && pass_holds && hold_count != 3'd0;
   assign hold_discard = (failing || hold_spill) && !hold_committed;
 
+  // Entries fill from 0 and drain in place, and the buffer empties
+  // before it takes the next figure
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count     <= 3'd0;
+      hold_read      <= 3'd0;
       hold_committed <= 1'b0;
       hold_spilled   <= 1'b0;
     end else begin
-      if (hold_discard) begin
+      if (hold_discard || (hold_pop && hold_last)) begin
         hold_count <= 3'd0;
-      end else begin
-        hold_count <= hold_count + {2'd0, hold_push} - {2'd0, hold_pop};
+      end else if (hold_push) begin
+        hold_count <= hold_count + 3'd1;
+      end
+
+      if (hold_pop) begin
+        hold_read <= hold_last ? 3'd0 : hold_read + 3'd1;
       end
 
       if (hold_commit) begin
         hold_committed <= 1'b1;
-      end else if (hold_pop && hold_count == 3'd1) begin
+      end else if (hold_pop && hold_last) begin
         hold_committed <= 1'b0;
       end
 
@@ -688,18 +698,39 @@ module lane_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HOLD; i++) begin
-      if (hold_push && hold_count == 3'(i)) begin
-        hold[i] <= hold_in;
-      end else if (hold_pop && i < HOLD - 1) begin
-        hold[i] <= hold[(i + 1) % HOLD];
-      end
+  for (genvar i = 0; i < HOLD; i++) begin : g_hold
+    logic       entry_clk;
+    held_trap_t entry;
+
+    clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (hold_push && hold_count == 3'(i)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= hold_in;
     end
-    if (hold_push) begin
-      hold_dose0 <= pair_dose0;
-      hold_dose1 <= pair_dose1;
-    end
+
+    assign hold[i] = entry;
+  end
+
+  // Doses are loaded with the first entry of the figure
+  logic hold_dose_clk;
+
+  clock_gate u_hold_dose_gate (
+    .clk       (clk),
+    .enable    (hold_push && hold_count == 3'd0),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (hold_dose_clk)
+  );
+
+  always_ff @(posedge hold_dose_clk) begin
+    hold_dose0 <= pair_dose0;
+    hold_dose1 <= pair_dose1;
   end
 
   // ----------------------------------------------------------------
@@ -709,7 +740,7 @@ module lane_sweep
   // that waits behind it belongs to a later figure
   held_trap_t out_trap;
 
-  assign out_trap   = hold_output ? hold[0] : hold_in;
+  assign out_trap   = hold_output ? hold[hold_read] : hold_in;
   assign trap_valid = hold_output || pair_trap_valid;
 
   always_comb begin
