@@ -794,6 +794,9 @@ module lane_sweep
   logic          begin_single;
   logic          settle;
   logic          settle_early;
+  logic          settle_take;
+  logic          check_wait;
+  logic [5:0]    take_expired;
   logic          span_done;
   logic          check_due;
   logic          pass_over;
@@ -808,13 +811,18 @@ module lane_sweep
   // A span with records still to come settles as its last pair is
   // evaluated, and that pair's order check fails the figure a cycle later
   assign settle_early = state == SWEEP_SETTLE && !walk_valid && pair_eval && records_left;
-  assign span_done    = settle || settle_early;
+  // A span of one pair with records still to come settles as its pair
+  // moves on, and the check fails the figure two cycles later
+  assign settle_take  = state == SWEEP_SETTLE && list_pair_take && walk_first && records_left;
+  assign take_expired = {5'd0, walk_present[0] && walk_leaving[0]} + {5'd0, walk_present[1] && walk_leaving[1]};
+  assign span_done    = settle || settle_early || settle_take;
   assign late_fail    = check_due && pass_checks && walk_fail;
   assign failing      = ((state == SWEEP_SPAN || span_open) && pass_checks && active[0])
                      || (settle && pass_checks && walk_fail) || late_fail;
   assign pass_over   = single_take || (settle && !failing && !records_left && !walk_survivor);
   assign figure_over = pass_over && pass_final;
-  assign next_found  = state == SWEEP_NEXT || (state == SWEEP_INSERT && head_here && !head_matches);
+  // The next line waits for the least upper end of the span's last pair
+  assign next_found  = (state == SWEEP_NEXT || (state == SWEEP_INSERT && head_here && !head_matches)) && !check_wait;
 
   // The next figure starts in the cycle that ends the current one. Its
   // facts are kept from the start of its reads, so the loader releases
@@ -875,8 +883,10 @@ module lane_sweep
       released   <= 1'b0;
       active     <= 6'd0;
       check_due  <= 1'b0;
+      check_wait <= 1'b0;
     end else begin
-      check_due <= settle_early;
+      check_wait <= settle_take;
+      check_due  <= settle_early || check_wait;
 
       // A figure may be taken after its reads are released
       if (take) begin
@@ -918,7 +928,7 @@ module lane_sweep
             if (last_record) begin
               state <= figure_single ? SWEEP_SPAN : SWEEP_NEXT;
             end
-          end else if (head_here) begin
+          end else if (head_here && !check_wait) begin
             state <= SWEEP_SPAN;
           end
         end
@@ -948,6 +958,8 @@ module lane_sweep
             end
           end else if (settle_early) begin
             state <= (expired_next != 6'd0) ? SWEEP_REMOVE : SWEEP_INSERT;
+          end else if (settle_take) begin
+            state <= (take_expired != 6'd0) ? SWEEP_REMOVE : SWEEP_INSERT;
           end
         end
 
@@ -1064,6 +1076,8 @@ module lane_sweep
       remove_left <= walk_expired;
     end else if (settle_early) begin
       remove_left <= expired_next;
+    end else if (settle_take) begin
+      remove_left <= take_expired;
     end else if (list_remove) begin
       remove_left <= remove_left - 6'd1;
     end

@@ -407,6 +407,8 @@ module tb_frac_lane;
   // Coverage of the lane's cases
   int cover_span_drop;
   int cover_late_drop;
+  int cover_take_drop;
+  bit was_check_wait;
   int cover_tie_drop;
   int cover_flush;
   int cover_merge;
@@ -421,6 +423,8 @@ module tb_frac_lane;
     if (rst_n) begin
       if (dut.u_sweep.failing || dut.u_sweep.single_drop) cover_span_drop++;
       if (dut.u_sweep.late_fail) cover_late_drop++;
+      if (dut.u_sweep.late_fail && was_check_wait) cover_take_drop++;
+      was_check_wait = dut.u_sweep.check_wait;
       if (dut.u_sweep.pair_eval && dut.u_sweep.pair_checks && dut.u_sweep.order_ok
           && !(dut.u_sweep.left_tie_ok && dut.u_sweep.right_tie_ok)) cover_tie_drop++;
       if (dut.u_sweep.state == dut.u_sweep.SWEEP_FLUSH && dut.u_sweep.queue_clear) cover_flush++;
@@ -870,8 +874,8 @@ module tb_frac_lane;
     $display("reset in traffic");
     reset_in_traffic();
 
-    $display("cover: sweep drops %0d, late drops %0d, tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
-             cover_span_drop, cover_late_drop, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
+    $display("cover: sweep drops %0d, late drops %0d (%0d after a settle on the take), tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
+             cover_span_drop, cover_late_drop, cover_take_drop, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
              cover_full_queue, cover_pair_behind, cover_stall, cover_longest);
     if (dones_seen != dones_expected) fail($sformatf("%0d figures done, expected %0d", dones_seen, dones_expected));
     if (drops_seen != drops_expected) fail($sformatf("%0d figures dropped, expected %0d", drops_seen, drops_expected));
