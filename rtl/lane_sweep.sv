@@ -812,8 +812,10 @@ module lane_sweep
   // evaluated, and that pair's order check fails the figure a cycle later
   assign settle_early = state == SWEEP_SETTLE && !walk_valid && pair_eval && records_left;
   // A span of one pair with records still to come settles as its pair
-  // moves on, and the check fails the figure two cycles later
-  assign settle_take  = state == SWEEP_SETTLE && list_pair_take && walk_first && records_left;
+  // moves on, and the check fails the figure two cycles later. A hold
+  // buffer that still drains would delay the pair's evaluation.
+  assign settle_take  = state == SWEEP_SETTLE && list_pair_take && walk_first && records_left
+                     && !(pass_holds && hold_output);
   assign take_expired = {5'd0, walk_present[0] && walk_leaving[0]} + {5'd0, walk_present[1] && walk_leaving[1]};
   assign span_done    = settle || settle_early || settle_take;
   assign late_fail    = check_due && pass_checks && walk_fail;
@@ -1215,5 +1217,8 @@ module lane_sweep
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(list_pair_take && pair_figure_take));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    check_wait |-> pair_eval);
 
 endmodule

@@ -408,6 +408,7 @@ module tb_frac_lane;
   int cover_span_drop;
   int cover_late_drop;
   int cover_take_drop;
+  int cover_take_held;
   bit was_check_wait;
   int cover_tie_drop;
   int cover_flush;
@@ -425,6 +426,8 @@ module tb_frac_lane;
       if (dut.u_sweep.late_fail) cover_late_drop++;
       if (dut.u_sweep.late_fail && was_check_wait) cover_take_drop++;
       was_check_wait = dut.u_sweep.check_wait;
+      if (dut.u_sweep.state == dut.u_sweep.SWEEP_SETTLE && dut.list_pair_take && dut.u_sweep.walk_first
+          && dut.u_sweep.records_left && dut.u_sweep.pass_holds && dut.u_sweep.hold_output) cover_take_held++;
       if (dut.u_sweep.pair_eval && dut.u_sweep.pair_checks && dut.u_sweep.order_ok
           && !(dut.u_sweep.left_tie_ok && dut.u_sweep.right_tie_ok)) cover_tie_drop++;
       if (dut.u_sweep.state == dut.u_sweep.SWEEP_FLUSH && dut.u_sweep.queue_clear) cover_flush++;
@@ -628,6 +631,27 @@ module tb_frac_lane;
     p = '{pt(0, 0), pt(63488, 63488), pt(0, 63488)};
     shift(p, 16777215 - 63488, BAND_TOP_LOWER);
     send(make_figure("top band triangle", p, make_band(BAND_TOP_LOWER, BAND_TOP_UPPER, 3)));
+    drive_all();
+    drain(20000);
+  endtask
+
+  // ----------------------------------------------------------------
+  // A crossing right behind a held figure
+  // ----------------------------------------------------------------
+  // The second figure's first span is checked while the octagon's hold
+  // buffer still drains its many pieces into a stalling clipper
+  task automatic held_then_crossing(int count);
+    point_t          p [$];
+    figure_context_t band;
+    band = make_band(BAND_MAIN_LOWER, BAND_MAIN_UPPER, 5);
+    for (int i = 0; i < count; i++) begin
+      p = '{pt(2000, 0), pt(8000, 0), pt(10000, 2000), pt(10000, 6000), pt(8000, 8000), pt(2000, 8000), pt(0, 6000), pt(0, 2000)};
+      shift(p, 1000 + 12000 * i, 10000);
+      send(make_figure("octagon", p, band));
+      p = '{pt(0, 0), pt(100, 0), pt(0, 100), pt(0, 200), pt(100, 200), pt(100, 100)};
+      shift(p, 11500 + 12000 * i, 10000);
+      send(make_figure("crossing in the first span", p, band));
+    end
     drive_all();
     drain(20000);
   endtask
@@ -865,8 +889,11 @@ module tb_frac_lane;
     random_figures(count / 2);
     drive_all();
     drain(400000);
-    stall = 0;
     gaps  = 0;
+
+    $display("crossings behind held figures");
+    held_then_crossing(40);
+    stall = 0;
 
     $display("rectangle throughput");
     throughput(400);
@@ -874,8 +901,8 @@ module tb_frac_lane;
     $display("reset in traffic");
     reset_in_traffic();
 
-    $display("cover: sweep drops %0d, late drops %0d (%0d after a settle on the take), tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
-             cover_span_drop, cover_late_drop, cover_take_drop, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
+    $display("cover: sweep drops %0d, late drops %0d (%0d after a settle on the take, %0d takes behind a draining hold), tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
+             cover_span_drop, cover_late_drop, cover_take_drop, cover_take_held, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
              cover_full_queue, cover_pair_behind, cover_stall, cover_longest);
     if (dones_seen != dones_expected) fail($sformatf("%0d figures done, expected %0d", dones_seen, dones_expected));
     if (drops_seen != drops_expected) fail($sformatf("%0d figures dropped, expected %0d", drops_seen, drops_expected));
