@@ -350,7 +350,7 @@ and it is registered on both sides.
 The sweep runs the order check of section 5.2 over all spans before the first
 trapezoid of a figure leaves. A figure of one span is checked in the cycle that
 emits it. A figure of several spans is checked and emitted in one sweep, and
-its trapezoids wait in a hold buffer of six entries until the last span has
+its trapezoids wait in a hold buffer of five entries until the last span has
 passed the check. A figure with more trapezoids than that drops them from the
 buffer, finishes the sweep as a check only, and is swept again to emit. A
 figure whose edges are all vertical is emitted without the buffer, because its

@@ -75,7 +75,7 @@ module lane_sweep
 );
 
   localparam int                QUEUE = 4;
-  localparam int                HOLD  = 6;
+  localparam int                HOLD  = 5;
   localparam logic [BAND_Y_W:0] NONE  = {1'b1, {BAND_Y_W{1'b0}}};
 
   // Slope rank 0, 1, 2 stands for slope -1, 0, +1
