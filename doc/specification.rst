@@ -304,7 +304,8 @@ count is set from the cell count at the first synthesis (section 12).
    ``lane_loader``      Edge records, repeated-vertex removal, figure checks, vertex buffer
                         writes, queue of pair figures, arrival order
    ``edge_list``        32 active edges in order, one insert per cycle, expiry, x advance
-   ``lane_sweep``       Event loop, order check, trapezoids between edge pairs
+   ``lane_sweep``       Event loop, order check, trapezoids between edge pairs, pair figures,
+                        hold buffer
    ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
    ``seam_xbar``        Requests from the lanes to the four banks, round-robin per bank
    ``seam_bank``        One seam list: valid bits in flops, two SRAMs, read-modify-write
@@ -336,9 +337,9 @@ written in vertex order. The loader sorts the records of a figure of up to
 eight edges by lower y as it writes them, one figure at a time, and hands the
 order to the sweep as the figure's reads start. The sweep sorts any other
 figure by lower y with the edge list's own insert in a first pass over the
-records. Either way the order is kept as 32 five-bit indices. The sweep takes the next figure's facts from its first read,
-so the buffer region is free for the next figure while the current one is swept
-and clipped.
+records. Either way the order is kept as 32 five-bit indices. The sweep takes
+the next figure's facts from its first read, so the buffer region is free for
+the next figure while the current one is swept and clipped.
 
 The edge list inserts one edge per cycle. The insert compares the new edge's x
 and slope rank against all 32 entries, which gives a thermometer code of the

@@ -528,22 +528,22 @@ module lane_sweep
 
   always_ff @(posedge pair_clk) begin
     if (pair_figure_take) begin
-      pair_present     <= 2'b11;
-      pair_survives    <= 2'b00;
-      pair_x_next[0]   <= figure_x_next[0];
-      pair_x_next[1]   <= figure_x_next[1];
-      pair_rank[0]     <= pair_figure.rank_left;
-      pair_rank[1]     <= pair_figure.rank_right;
-      pair_x_left      <= pair_figure.x_left;
-      pair_width       <= pair_figure.x_right - pair_figure.x_left;
-      pair_first       <= 1'b1;
-      pair_single      <= 1'b1;
-      pair_checks      <= 1'b1;
-      pair_holds       <= 1'b0;
-      pair_height      <= pair_figure.height;
-      pair_y           <= pair_figure.y_lower;
-      pair_dose0       <= pair_figure.dose0;
-      pair_dose1       <= pair_figure.dose1;
+      pair_present   <= 2'b11;
+      pair_survives  <= 2'b00;
+      pair_x_next[0] <= figure_x_next[0];
+      pair_x_next[1] <= figure_x_next[1];
+      pair_rank[0]   <= pair_figure.rank_left;
+      pair_rank[1]   <= pair_figure.rank_right;
+      pair_x_left    <= pair_figure.x_left;
+      pair_width     <= pair_figure.x_right - pair_figure.x_left;
+      pair_first     <= 1'b1;
+      pair_single    <= 1'b1;
+      pair_checks    <= 1'b1;
+      pair_holds     <= 1'b0;
+      pair_height    <= pair_figure.height;
+      pair_y         <= pair_figure.y_lower;
+      pair_dose0     <= pair_figure.dose0;
+      pair_dose1     <= pair_figure.dose1;
     end else begin
       for (int side = 0; side < 2; side++) begin
         pair_present[side]  <= walk_present[side];
