@@ -607,63 +607,56 @@ module lane_loader
   assign pair_in.dose0      = figure_dose0;
   assign pair_in.dose1      = figure_dose1;
 
-  // Circular queue, each entry written through its own clock gate
+  // The head stays in entry 0, so that the sweep's adders start from a
+  // flop
   pair_figure_t        pair_entry [PAIRS];
-  logic [PAIR_W-1:0]   pair_write;
-  logic [PAIR_W-1:0]   pair_read;
   logic [PAIR_W:0]     pair_count;
+  logic [PAIR_W:0]     pair_at;
 
   assign pair_room = pair_count != (PAIR_W + 1)'(PAIRS);
   assign pair_push = b_valid && b_pair && !b_drop && pair_room;
+  assign pair_at   = pair_count - (PAIR_W + 1)'(pair_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_write <= '0;
-      pair_read  <= '0;
       pair_count <= '0;
     end else begin
-      if (pair_push) begin
-        pair_write <= pair_write + 1'b1;
-      end
-      if (pair_take) begin
-        pair_read <= pair_read + 1'b1;
-      end
       pair_count <= pair_count + (PAIR_W + 1)'(pair_push) - (PAIR_W + 1)'(pair_take);
     end
   end
 
-  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
-    logic         pair_clk;
-    pair_figure_t stored;
-
-    clock_gate u_pair_gate (
-      .clk       (clk),
-      .enable    (pair_push && pair_write == PAIR_W'(k)),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (pair_clk)
-    );
-
-    always_ff @(posedge pair_clk) begin
-      stored <= pair_in;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PAIRS; k++) begin
+      if (pair_push && pair_at == (PAIR_W + 1)'(k)) begin
+        pair_entry[k] <= pair_in;
+      end else if (pair_take && k < PAIRS - 1) begin
+        pair_entry[k] <= pair_entry[(k + 1) % PAIRS];
+      end
     end
-
-    assign pair_entry[k] = stored;
   end
 
-  assign pair = pair_entry[pair_read];
+  assign pair = pair_entry[0];
 
   // Arrival order, 1 for a pair figure. Four regions, four pairs and a
-  // buffer figure read ahead by the sweep fit in sixteen entries.
+  // buffer figure read ahead by the sweep fit in sixteen entries. A take
+  // pops the order a cycle later, which keeps the sweep's take decode off
+  // the order registers, and no figure is offered in between.
   logic [15:0]         order;
   logic [3:0]          order_write;
   logic [3:0]          order_read;
   logic [4:0]          order_count;
   logic                order_pop;
 
-  assign order_pop  = head_take || pair_take;
-  assign head_turn  = order_count != 5'd0 && !order[order_read];
-  assign pair_valid = order_count != 5'd0 && order[order_read];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_pop <= 1'b0;
+    end else begin
+      order_pop <= head_take || pair_take;
+    end
+  end
+
+  assign head_turn  = !order_pop && order_count != 5'd0 && !order[order_read];
+  assign pair_valid = !order_pop && order_count != 5'd0 && order[order_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -783,7 +776,7 @@ module lane_loader
     buffer_write_data <= write_edge;
   end
 
-  assign idle = !a_valid && !b_valid && !in_figure && pair_count == '0 && queued == 3'd0 && !figure_drop;
+  assign idle = !a_valid && !b_valid && !in_figure && pair_count == '0 && queued == 3'd0 && !figure_drop && !order_pop;
 
   // ----------------------------------------------------------------
   // Assertions

@@ -484,7 +484,7 @@ module lane_sweep
   logic pair_load;
 
   assign pair_load        = list_pair_take || pair_figure_take;
-  assign pair_figure_take = pair_figure_valid && state == SWEEP_IDLE && !walk_valid && (!pair_valid || pair_done);
+  assign pair_figure_take = pair_figure_valid && state == SWEEP_IDLE && !walk_valid && (!pair_valid || pair_trap_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
