@@ -306,10 +306,11 @@ count is set from the cell count at the first synthesis (section 12).
    ``fig_distributor``  Input registers, band and marker tracking, figure checks on beats,
                         dose lookup, dealing in turn, band barrier and stripe close
    ``frac_lane``        One lane: loader, vertex buffer, edge list, sweep, clipper
-   ``lane_loader``      Edge records, repeated-vertex removal, figure checks, edge table
-                        sorted by lower y, vertex buffer writes, one-beat flop slot
+   ``lane_loader``      Edge records, repeated-vertex removal, figure checks, vertex buffer
+                        writes, queue of pair figures, arrival order
    ``edge_list``        32 active edges in order, one insert per cycle, expiry, x advance
-   ``lane_sweep``       Event loop, order check, trapezoids between edge pairs
+   ``lane_sweep``       Event loop, order check, trapezoids between edge pairs, pair figures,
+                        hold buffer
    ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
    ``pass_cutter``      Row and segment walks that both passes take in turn, outcome
                         register of each pass
@@ -337,14 +338,19 @@ count is set from the cell count at the first synthesis (section 12).
 The loader turns each pair of consecutive vertices into an edge record of 64
 bits (x at the lower end, lower and upper y relative to the band's lower line,
 slope) and writes it to the vertex buffer, which holds the edge tables of up
-to four queued figures of 32 edges. A one-beat figure keeps its edges in a flop
-slot instead, so a rectangle costs no SRAM cycle. The loader sorts the edges of
-a one-beat figure by lower y as it writes the slot. A larger figure's records
-are written in vertex order, and the sweep sorts them by lower y with the edge
-list's own insert in a first pass over the records, keeping the order as 32
-five-bit indices. The sweep takes the next figure's facts from its first read,
-so the slot or buffer region is free for the next figure while the current one
-is swept and clipped.
+to four queued figures of 32 edges. A one-beat figure of exactly two edges, a
+pair figure such as a rectangle, costs neither an SRAM cycle nor an edge list
+cycle. The loader puts its two edges in list order and queues it in one of
+four flop entries, and the sweep loads it straight into the stage that checks
+and emits a pair of edges. A queue of one bit for each figure keeps the arrival
+order across pair figures and buffer figures. Every other figure's records are
+written in vertex order. The loader sorts the records of a figure of up to
+eight edges by lower y as it writes them, one figure at a time, and hands the
+order to the sweep as the figure's reads start. The sweep sorts any other
+figure by lower y with the edge list's own insert in a first pass over the
+records. Either way the order is kept as 32 five-bit indices. The sweep takes
+the next figure's facts from its first read, so the buffer region is free for
+the next figure while the current one is swept and clipped.
 
 The edge list inserts one edge per cycle. The insert compares the new edge's x
 and slope rank against all 32 entries, which gives a thermometer code of the
@@ -355,8 +361,11 @@ and it is registered on both sides.
 
 The sweep runs the order check of section 5.2 over all spans before the first
 trapezoid of a figure leaves. A figure of one span is checked in the cycle that
-emits it. A figure of several spans is swept once to check and once to emit,
-except a figure whose edges are all vertical, which is swept once because its
+emits it. A figure of several spans is checked and emitted in one sweep, and
+its trapezoids wait in a hold buffer of five entries until the last span has
+passed the check. A figure with more trapezoids than that drops them from the
+buffer, finishes the sweep as a check only, and is swept again to emit. A
+figure whose edges are all vertical is emitted without the buffer, because its
 order cannot change and a closed outline always gives an even count.
 
 The clipper holds one trapezoid, which each pass takes in its own turn, and

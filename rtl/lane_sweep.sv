@@ -4,15 +4,16 @@
 
 module lane_sweep
   import frac_pkg::*;
-(
+#(
+  parameter int SORTED = 8
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
   output logic                clock_enable,
 
-  // Oldest queued figure
+  // Oldest queued buffer figure
   input  logic                head_valid,
-  input  logic                head_slot,
   input  logic [1:0]          head_region,
   input  logic [5:0]          head_count,
   input  logic                head_single,
@@ -20,9 +21,17 @@ module lane_sweep
   input  logic [DOSE_W-1:0]   head_dose0,
   input  logic [DOSE_W-1:0]   head_dose1,
   input  logic [COORD_W-1:0]  head_band_lower,
-  output logic [1:0]          slot_index,
-  input  edge_record_t        slot_record,
+  input  logic                head_sorted,
+  input  logic [4:0]          head_order [SORTED],
+  output logic                sort_take,
   output logic                head_release,
+
+  // Figures in arrival order
+  input  logic                head_turn,
+  output logic                head_take,
+  input  logic                pair_figure_valid,
+  input  pair_figure_t        pair_figure,
+  output logic                pair_figure_take,
   input  logic                loader_drop,
 
   // Vertex buffer reads, from flops, data two cycles after the request
@@ -66,6 +75,7 @@ module lane_sweep
 );
 
   localparam int                QUEUE = 4;
+  localparam int                HOLD  = 5;
   localparam logic [BAND_Y_W:0] NONE  = {1'b1, {BAND_Y_W{1'b0}}};
 
   // Slope rank 0, 1, 2 stands for slope -1, 0, +1
@@ -120,13 +130,18 @@ module lane_sweep
   logic                released;
   logic                pass_advance;
   logic                abort;
+  logic                failing;
+  logic                figure_over;
+  logic                next_found;
+  logic                late_fail;
   logic                flushing;
   logic                pass_checks;
   logic                pass_final;
+  logic                pass_holds;
 
   // Figure read and not yet taken
   logic                next_ready;
-  logic                next_slot;
+  logic                next_sorted;
   logic                next_empty;
   logic [5:0]          next_count;
   logic                next_single;
@@ -150,25 +165,20 @@ module lane_sweep
   // ----------------------------------------------------------------
   // Reader
   // ----------------------------------------------------------------
-  // Reads the figure at the head of the loader's queue pass by pass: a
-  // sort pass for a buffer figure, then one or two sweep passes. Reads
-  // of the final pass may run ahead into the next figure, so the next
-  // one-beat figure is ready when the current one ends.
+  // Reads the buffer figure at the head of the loader's queue pass by
+  // pass: a sort pass unless the loader sorted it, then one sweep pass,
+  // or two after a spill. Reads of the final pass may run ahead into the
+  // next figure.
   read_state_t         read_state;
-  logic                read_slot;
   logic [1:0]          read_region;
   logic [5:0]          read_count;
   logic                read_sort;
-  logic                read_two;
-  logic                read_final;
   logic [5:0]          read_index;
 
   logic                read_start;
-  logic                current_slot;
   logic [1:0]          current_region;
   logic [5:0]          current_count;
   logic                current_sort;
-  logic                current_final;
   logic [5:0]          current_index;
   logic                head_two;
   logic                issue_wanted;
@@ -182,60 +192,58 @@ module lane_sweep
 
   always_comb begin
     if (read_state == READ_IDLE) begin
-      current_slot   = head_slot;
       current_region = head_region;
       current_count  = head_count;
-      current_sort   = !head_slot;
-      current_final  = head_slot && !head_two;
+      current_sort   = !head_sorted;
       current_index  = 6'd0;
     end else begin
-      current_slot   = read_slot;
       current_region = read_region;
       current_count  = read_count;
       current_sort   = read_sort;
-      current_final  = read_final;
       current_index  = read_index;
     end
   end
 
   // A buffer read passes the request flops here, the loader's port flops
-  // and the macro, so four reads are in flight for one record a cycle.
-  // A slot read lands at once, so it waits for buffer reads in flight.
-  logic       buffer_issue;
+  // and the macro, so four reads are in flight for one record a cycle
   logic [3:0] in_flight;
 
   assign in_flight    = {1'b0, queue_count} - {3'd0, queue_pop}
                       + {3'd0, flight[0]} + {3'd0, flight[1]} + {3'd0, flight[2]};
   assign issue_wanted = (read_start && head_count != 6'd0) || read_state == READ_ISSUE;
   assign room         = in_flight < 4'(QUEUE);
-  assign issue        = issue_wanted && room && (!current_slot || flight == 3'b000);
+  assign issue        = issue_wanted && room;
   assign issue_last   = issue && current_index == current_count - 6'd1;
-  assign buffer_issue = issue && !current_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= buffer_issue;
+      read_valid <= issue;
     end
   end
+
+  // The order register loads as a sorted figure's first read issues
+  logic [4:0] current_order;
+
+  assign current_order = (read_state == READ_IDLE) ? head_order[0] : order[current_index[4:0]];
 
   always_ff @(posedge clk) begin
-    if (buffer_issue) begin
-      read_address <= {current_region, current_sort ? current_index[4:0] : order[current_index[4:0]]};
+    if (issue) begin
+      read_address <= {current_region, current_sort ? current_index[4:0] : current_order};
     end
   end
 
-  // The emit pass of a checked figure is read right behind its check
-  // pass, so the release waits until the check has passed. A failed
-  // check flushes the records read ahead.
-  logic check_issued;
+  // A checked figure of several spans keeps its records until its
+  // pass has ended, since a full hold buffer makes it read them again
+  // for an emit pass. A failed check flushes the records read ahead.
   logic release_hold;
+  logic reread;
 
-  assign check_issued   = issue_last && !current_sort && !current_final;
   assign release_hold   = (next_ready && next_two)
-                       || (!released && state != SWEEP_IDLE && state != SWEEP_FLUSH && pass_checks && !pass_final);
-  assign reads_finished = (issue_last && current_final) || (read_start && head_count == 6'd0);
+                       || (!released && state != SWEEP_IDLE && state != SWEEP_FLUSH && pass_holds);
+  assign reads_finished = (issue_last && !current_sort) || (read_start && head_count == 6'd0);
+  assign reread         = pass_advance && (read_state == READ_WAIT || read_state == READ_DONE);
 
   // The release is decoded from flops, since it steers the loader's
   // stages
@@ -254,33 +262,25 @@ module lane_sweep
       read_state <= READ_WAIT;
     end else if (read_start) begin
       read_state <= READ_ISSUE;
-    end else if (read_state == READ_WAIT && pass_advance) begin
+    end else if (reread) begin
       read_state <= READ_ISSUE;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_start) begin
-      read_slot   <= head_slot;
       read_region <= head_region;
       read_count  <= head_count;
-      read_sort   <= !head_slot;
-      read_two    <= head_two;
-      read_final  <= (head_slot && !head_two) || check_issued;
-    end else if (check_issued) begin
-      read_final  <= 1'b1;
-    end else if (read_state == READ_WAIT && pass_advance) begin
+      read_sort   <= !head_sorted;
+    end else if (reread) begin
       read_sort   <= 1'b0;
-      read_final  <= !read_two;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (check_issued) begin
-      read_index <= 6'd0;
-    end else if (issue) begin
+    if (issue) begin
       read_index <= current_index + 6'd1;
-    end else if (read_start || (read_state == READ_WAIT && pass_advance)) begin
+    end else if (read_start || reread) begin
       read_index <= 6'd0;
     end
   end
@@ -304,12 +304,12 @@ module lane_sweep
     if (!rst_n) begin
       flight <= 3'b000;
     end else begin
-      flight <= {flight[1:0], buffer_issue};
+      flight <= {flight[1:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_issue) begin
+    if (issue) begin
       flight_sort[0]  <= current_sort;
       flight_index[0] <= current_index[4:0];
     end
@@ -321,10 +321,9 @@ module lane_sweep
     end
   end
 
-  assign arrival_valid  = flight[2] || (issue && current_slot);
-  assign slot_index     = current_index[1:0];
-  assign arrival_record = flight[2] ? edge_record_t'(read_data) : slot_record;
-  assign arrival_sort   = flight[2] && flight_sort[2];
+  assign arrival_valid  = flight[2];
+  assign arrival_record = edge_record_t'(read_data);
+  assign arrival_sort   = flight_sort[2];
   assign arrival_index  = flight_index[2];
 
   always_comb begin
@@ -368,7 +367,6 @@ module lane_sweep
   logic [DOSE_W-1:0]   figure_dose1;
   logic [5:0]          figure_count;
   logic                figure_single;
-  logic                pass_emits;
   logic [5:0]          consumed;
   logic [BAND_Y_W-1:0] y;
   logic [BAND_Y_W-1:0] y_next;
@@ -412,6 +410,7 @@ module lane_sweep
   logic [COORD_W+1:0]  walk_last_key;
   logic [BAND_Y_W:0]   walk_min;
   logic [5:0]          walk_expired;
+  logic [5:0]          expired_next;
   logic                walk_survivor;
   logic                walk_first;
 
@@ -424,11 +423,11 @@ module lane_sweep
   logic                pair_first;
   logic                pair_single;
   logic                pair_checks;
-  logic                pair_emits;
+  logic                pair_holds;
   logic [COORD_W-1:0]  pair_x_left;
   logic [COORD_W-1:0]  pair_width;
   logic [BAND_Y_W-1:0] pair_height;
-  logic [COORD_W-1:0]  pair_y_bottom;
+  logic [BAND_Y_W-1:0] pair_y;
   logic [DOSE_W-1:0]   pair_dose0;
   logic [DOSE_W-1:0]   pair_dose1;
 
@@ -441,16 +440,23 @@ module lane_sweep
   logic                pair_wants_trap;
   logic                pair_eval;
   logic                pair_done;
+  logic                pair_trap_valid;
+  logic                pair_trap_taken;
+  logic                hold_output;
   logic                walk_done;
 
+  // A span's first pair is read as its upper line is found
+  logic span_open;
+
+  assign span_open   = next_found && !figure_single;
   assign pairs       = active[5:1];
-  assign read_go     = state == SWEEP_SPAN && !(pass_checks && active[0]) && {1'b0, pair_index} < pairs
-                    && (!walk_valid || list_pair_take);
+  assign read_go     = (state == SWEEP_SPAN || span_open) && !(pass_checks && active[0]) && {1'b0, pair_index} < pairs
+                    && (!walk_valid || list_pair_take) && !late_fail;
   assign read_last   = read_go && {1'b0, pair_index} == pairs - 5'd1;
   assign single_take = state == SWEEP_SPAN && figure_single && pair_index == 4'd1 && list_pair_take;
   // A span settles once its last pair has been evaluated, while that
   // pair's trapezoid may still wait for the clipper
-  assign walk_done   = !walk_valid && (!pair_valid || trap_valid);
+  assign walk_done   = !walk_valid && (!pair_valid || pair_trap_valid);
 
   assign list_expire_y     = y_next;
   assign list_height       = height;
@@ -467,17 +473,26 @@ module lane_sweep
   end
 
   // The pair stage evaluates a pair in its first cycle, and a pair with
-  // a trapezoid then stays until the clipper takes it
-  assign pair_eval = pair_valid && !trap_valid;
-  assign pair_done = (pair_eval && !pair_wants_trap) || (trap_valid && trap_ready);
+  // a trapezoid then stays until the clipper takes it. A held pair goes
+  // to the hold buffer instead, once the buffer holds no earlier figure.
+  assign pair_eval       = pair_valid && !pair_trap_valid && !(pair_holds && hold_output);
+  assign pair_trap_taken = pair_trap_valid && trap_ready && !hold_output;
+  assign pair_done       = (pair_eval && (!pair_wants_trap || pair_holds)) || pair_trap_taken;
+
+  // A pair figure enters the pair stage straight from the loader's
+  // queue, once the figures before it have left the event loop
+  logic pair_load;
+
+  assign pair_load        = list_pair_take || pair_figure_take;
+  assign pair_figure_take = pair_figure_valid && state == SWEEP_IDLE && !walk_valid && (!pair_valid || pair_trap_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      trap_valid <= 1'b0;
+      pair_valid      <= 1'b0;
+      pair_trap_valid <= 1'b0;
     end else begin
-      pair_valid <= list_pair_take || (pair_valid && !pair_done);
-      trap_valid <= (pair_eval && pair_wants_trap) || (trap_valid && !trap_ready);
+      pair_valid      <= pair_load || (pair_valid && !pair_done);
+      pair_trap_valid <= (pair_eval && pair_wants_trap && !pair_holds) || (pair_trap_valid && !pair_trap_taken);
     end
   end
 
@@ -485,30 +500,69 @@ module lane_sweep
 
   clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (list_pair_take),
+    .enable    (pair_load),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (pair_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
+  // x of a pair figure's edges at the upper line
+  logic [COORD_W-1:0] figure_x_next [2];
+  logic [COORD_W-1:0] figure_step;
+
+  assign figure_step = {{(COORD_W - BAND_Y_W){1'b0}}, pair_figure.height};
+
+  always_comb begin
     for (int side = 0; side < 2; side++) begin
-      pair_present[side]  <= walk_present[side];
-      pair_survives[side] <= walk_present[side] && !walk_leaving[side];
-      pair_x_next[side]   <= walk_x_next[side];
-      pair_rank[side]     <= walk_rank[side];
-      pair_y_upper[side]  <= walk_y_upper[side];
+      logic [COORD_W-1:0] x;
+      logic [1:0]         rank;
+      x    = side == 0 ? pair_figure.x_left : pair_figure.x_right;
+      rank = side == 0 ? pair_figure.rank_left : pair_figure.rank_right;
+      case (rank)
+        2'd0:    figure_x_next[side] = x - figure_step;
+        2'd2:    figure_x_next[side] = x + figure_step;
+        default: figure_x_next[side] = x;
+      endcase
     end
-    pair_x_left   <= walk_x[0];
-    pair_width    <= walk_x[1] - walk_x[0];
-    pair_first    <= walk_first;
-    pair_single   <= figure_single;
-    pair_checks   <= pass_checks;
-    pair_emits    <= pass_emits;
-    pair_height   <= height;
-    pair_y_bottom <= head_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, y};
-    pair_dose0    <= figure_dose0;
-    pair_dose1    <= figure_dose1;
+  end
+
+  always_ff @(posedge pair_clk) begin
+    if (pair_figure_take) begin
+      pair_present   <= 2'b11;
+      pair_survives  <= 2'b00;
+      pair_x_next[0] <= figure_x_next[0];
+      pair_x_next[1] <= figure_x_next[1];
+      pair_rank[0]   <= pair_figure.rank_left;
+      pair_rank[1]   <= pair_figure.rank_right;
+      pair_x_left    <= pair_figure.x_left;
+      pair_width     <= pair_figure.x_right - pair_figure.x_left;
+      pair_first     <= 1'b1;
+      pair_single    <= 1'b1;
+      pair_checks    <= 1'b1;
+      pair_holds     <= 1'b0;
+      pair_height    <= pair_figure.height;
+      pair_y         <= pair_figure.y_lower;
+      pair_dose0     <= pair_figure.dose0;
+      pair_dose1     <= pair_figure.dose1;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        pair_present[side]  <= walk_present[side];
+        pair_survives[side] <= walk_present[side] && !walk_leaving[side];
+        pair_x_next[side]   <= walk_x_next[side];
+        pair_rank[side]     <= walk_rank[side];
+        pair_y_upper[side]  <= walk_y_upper[side];
+      end
+      pair_x_left   <= walk_x[0];
+      pair_width    <= walk_x[1] - walk_x[0];
+      pair_first    <= walk_first;
+      pair_single   <= figure_single;
+      pair_checks   <= pass_checks;
+      pair_holds    <= pass_holds;
+      pair_height   <= height;
+      pair_y        <= y;
+      pair_dose0    <= figure_dose0;
+      pair_dose1    <= figure_dose1;
+    end
   end
 
   // Order at the upper line, and edges that go on in order of x, then
@@ -536,7 +590,10 @@ module lane_sweep
   assign pair_ok      = order_ok && left_tie_ok && right_tie_ok;
 
   assign pair_empty      = !pair_present[1] || (pair_width == '0 && pair_rank[0] == pair_rank[1]);
-  assign pair_wants_trap = pair_emits && !pair_empty && (!pair_single || pair_ok);
+  assign expired_next    = (pair_first ? 6'd0 : walk_expired)
+                         + {5'd0, pair_present[0] && !pair_survives[0]}
+                         + {5'd0, pair_present[1] && !pair_survives[1]};
+  assign pair_wants_trap = !pair_empty && (!pair_single || pair_ok);
 
   always_ff @(posedge clk) begin
     if (pair_eval && !pair_single) begin
@@ -552,27 +609,151 @@ module lane_sweep
       walk_prev_x     <= pair_present[1] ? pair_x_next[1] : pair_x_next[0];
       walk_last_valid <= pair_survives[1] || middle_valid;
       walk_last_key   <= pair_survives[1] ? key_right : middle_key;
-      walk_expired    <= (pair_first ? 6'd0 : walk_expired)
-                       + {5'd0, pair_present[0] && !pair_survives[0]}
-                       + {5'd0, pair_present[1] && !pair_survives[1]};
+      walk_expired    <= expired_next;
       walk_survivor   <= (!pair_first && walk_survivor) || (|pair_survives);
     end else if (begin_pass) begin
       walk_min <= NONE;
     end
   end
 
-  // The trapezoid is served from the pair stage
-  always_comb begin
-    trap.y_bottom     = pair_y_bottom;
-    trap.height       = pair_height;
-    trap.x_left       = pair_x_left;
-    trap.width_bottom = pair_width;
-    trap.slant_left   = rank_slant(pair_rank[0]);
-    trap.slant_right  = rank_slant(pair_rank[1]);
+  // ----------------------------------------------------------------
+  // Hold buffer
+  // ----------------------------------------------------------------
+  // A checked figure of several spans emits in its one pass into the
+  // hold buffer, which lets its trapezoids out only once every span has
+  // passed the order check. A figure with more trapezoids than entries
+  // spills: the buffer drops them, the pass goes on as a check, and an
+  // emit pass follows. The buffer holds one figure at a time.
+  typedef struct packed {
+    logic [BAND_Y_W-1:0] y;
+    logic [BAND_Y_W-1:0] height;
+    logic [COORD_W-1:0]  x_left;
+    logic [COORD_W-1:0]  width;
+    logic [1:0]          rank_left;
+    logic [1:0]          rank_right;
+  } held_trap_t;
+
+  held_trap_t          hold [HOLD];
+  held_trap_t          hold_in;
+  logic [DOSE_W-1:0]   hold_dose0;
+  logic [DOSE_W-1:0]   hold_dose1;
+  logic [2:0]          hold_count;
+  logic [2:0]          hold_read;
+  logic                hold_last;
+  logic                hold_committed;
+  logic                hold_spilled;
+  logic                hold_offer;
+  logic                hold_push;
+  logic                hold_spill;
+  logic                hold_pop;
+  logic                hold_commit;
+  logic                hold_discard;
+
+  assign hold_in.y          = pair_y;
+  assign hold_in.height     = pair_height;
+  assign hold_in.x_left     = pair_x_left;
+  assign hold_in.width      = pair_width;
+  assign hold_in.rank_left  = pair_rank[0];
+  assign hold_in.rank_right = pair_rank[1];
+
+  assign hold_output  = hold_committed;
+  assign hold_offer   = pair_eval && pair_holds && pair_wants_trap && !hold_spilled;
+  assign hold_push    = hold_offer && hold_count != 3'(HOLD);
+  assign hold_spill   = hold_offer && hold_count == 3'(HOLD);
+  assign hold_pop     = hold_output && trap_ready;
+  assign hold_last    = hold_read == hold_count - 3'd1;
+  assign hold_commit  = figure_over && pass_holds && hold_count != 3'd0;
+  assign hold_discard = (failing || hold_spill) && !hold_committed;
+
+  // Entries fill from 0 and drain in place, and the buffer empties
+  // before it takes the next figure
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count     <= 3'd0;
+      hold_read      <= 3'd0;
+      hold_committed <= 1'b0;
+      hold_spilled   <= 1'b0;
+    end else begin
+      if (hold_discard || (hold_pop && hold_last)) begin
+        hold_count <= 3'd0;
+      end else if (hold_push) begin
+        hold_count <= hold_count + 3'd1;
+      end
+
+      if (hold_pop) begin
+        hold_read <= hold_last ? 3'd0 : hold_read + 3'd1;
+      end
+
+      if (hold_commit) begin
+        hold_committed <= 1'b1;
+      end else if (hold_pop && hold_last) begin
+        hold_committed <= 1'b0;
+      end
+
+      if (take) begin
+        hold_spilled <= 1'b0;
+      end else if (hold_spill) begin
+        hold_spilled <= 1'b1;
+      end
+    end
   end
 
-  assign trap_dose0 = pair_dose0;
-  assign trap_dose1 = pair_dose1;
+  for (genvar i = 0; i < HOLD; i++) begin : g_hold
+    logic       entry_clk;
+    held_trap_t entry;
+
+    clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (hold_push && hold_count == 3'(i)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= hold_in;
+    end
+
+    assign hold[i] = entry;
+  end
+
+  // Doses are loaded with the first entry of the figure
+  logic hold_dose_clk;
+
+  clock_gate u_hold_dose_gate (
+    .clk       (clk),
+    .enable    (hold_push && hold_count == 3'd0),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (hold_dose_clk)
+  );
+
+  always_ff @(posedge hold_dose_clk) begin
+    hold_dose0 <= pair_dose0;
+    hold_dose1 <= pair_dose1;
+  end
+
+  // ----------------------------------------------------------------
+  // Trapezoid to the clipper
+  // ----------------------------------------------------------------
+  // A committed hold buffer goes first, since any pair stage trapezoid
+  // that waits behind it belongs to a later figure
+  held_trap_t out_trap;
+
+  assign out_trap   = hold_output ? hold[hold_read] : hold_in;
+  assign trap_valid = hold_output || pair_trap_valid;
+
+  always_comb begin
+    trap.y_bottom     = head_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, out_trap.y};
+    trap.height       = out_trap.height;
+    trap.x_left       = out_trap.x_left;
+    trap.width_bottom = out_trap.width;
+    trap.slant_left   = rank_slant(out_trap.rank_left);
+    trap.slant_right  = rank_slant(out_trap.rank_right);
+  end
+
+  assign trap_dose0 = hold_output ? hold_dose0 : pair_dose0;
+  assign trap_dose1 = hold_output ? hold_dose1 : pair_dose1;
 
   // ----------------------------------------------------------------
   // Next event line
@@ -611,25 +792,39 @@ module lane_sweep
   // ----------------------------------------------------------------
   logic          begin_last;
   logic          begin_single;
-  logic          next_single_pass;
-  logic          next_found;
   logic          settle;
-  logic          failing;
+  logic          settle_early;
+  logic          settle_take;
+  logic          check_wait;
+  logic [5:0]    take_expired;
+  logic          span_done;
+  logic          check_due;
   logic          pass_over;
-  logic          figure_over;
   logic          merge;
   logic          engine_done;
 
-  assign next_single_pass = next_single || !next_two;
   assign begin_last       = take ? next_count == 6'd1 : figure_count == 6'd1;
   assign begin_single     = take ? next_single : figure_single;
 
   // A one-pair figure ends as its pair moves into the pair stage
   assign settle      = state == SWEEP_SETTLE && walk_done;
-  assign failing     = (state == SWEEP_SPAN && pass_checks && active[0]) || (settle && pass_checks && walk_fail);
+  // A span with records still to come settles as its last pair is
+  // evaluated, and that pair's order check fails the figure a cycle later
+  assign settle_early = state == SWEEP_SETTLE && !walk_valid && pair_eval && records_left;
+  // A span of one pair with records still to come settles as its pair
+  // moves on, and the check fails the figure two cycles later. A hold
+  // buffer that still drains would delay the pair's evaluation.
+  assign settle_take  = state == SWEEP_SETTLE && list_pair_take && walk_first && records_left
+                     && !(pass_holds && hold_output);
+  assign take_expired = {5'd0, walk_present[0] && walk_leaving[0]} + {5'd0, walk_present[1] && walk_leaving[1]};
+  assign span_done    = settle || settle_early || settle_take;
+  assign late_fail    = check_due && pass_checks && walk_fail;
+  assign failing      = ((state == SWEEP_SPAN || span_open) && pass_checks && active[0])
+                     || (settle && pass_checks && walk_fail) || late_fail;
   assign pass_over   = single_take || (settle && !failing && !records_left && !walk_survivor);
   assign figure_over = pass_over && pass_final;
-  assign next_found  = state == SWEEP_NEXT || (state == SWEEP_INSERT && head_here && !head_matches);
+  // The next line waits for the least upper end of the span's last pair
+  assign next_found  = (state == SWEEP_NEXT || (state == SWEEP_INSERT && head_here && !head_matches)) && !check_wait;
 
   // The next figure starts in the cycle that ends the current one. Its
   // facts are kept from the start of its reads, so the loader releases
@@ -656,7 +851,7 @@ module lane_sweep
   );
 
   always_ff @(posedge next_clk) begin
-    next_slot   <= head_slot;
+    next_sorted <= head_sorted;
     next_empty  <= head_count == 6'd0;
     next_count  <= head_count;
     next_single <= head_single;
@@ -665,26 +860,19 @@ module lane_sweep
     next_dose1  <= head_dose1;
   end
 
-  assign take  = next_ready && (state == SWEEP_IDLE || (figure_over && !next_empty));
-  assign merge = take && state != SWEEP_IDLE;
-
-  always_comb begin
-    begin_pass = 1'b0;
-    if (take && next_slot && !next_empty && head_here) begin
-      begin_pass = 1'b1;
-    end
-    if (state == SWEEP_FIRST && head_here) begin
-      begin_pass = 1'b1;
-    end
-  end
+  assign take       = next_ready && head_turn && (state == SWEEP_IDLE || (figure_over && !next_empty));
+  assign merge      = take && state != SWEEP_IDLE;
+  assign begin_pass = (state == SWEEP_FIRST || (take && next_sorted && !next_empty)) && head_here;
+  assign head_take  = take;
+  assign sort_take  = read_start && head_sorted;
 
   // The first record of a pass goes to an empty list. Its start is
   // decoded deep, and a first load keeps that off all but entry 0.
   assign list_load_first = begin_pass;
-  assign list_insert     = (state == SWEEP_SORT && head_here) || (state == SWEEP_INSERT && head_matches);
+  assign list_insert     = (state == SWEEP_SORT && head_here) || (state == SWEEP_INSERT && head_matches && !late_fail);
 
   assign list_clear   = state == SWEEP_ORDER || pass_over || failing;
-  assign list_remove  = state == SWEEP_REMOVE;
+  assign list_remove  = state == SWEEP_REMOVE && !late_fail;
   assign queue_pop    = list_insert || list_load_first;
   assign queue_clear  = flushing && flight == 3'b000;
   assign pass_advance = state == SWEEP_ORDER || (pass_over && !pass_final);
@@ -696,7 +884,12 @@ module lane_sweep
       state      <= SWEEP_IDLE;
       released   <= 1'b0;
       active     <= 6'd0;
+      check_due  <= 1'b0;
+      check_wait <= 1'b0;
     end else begin
+      check_wait <= settle_take;
+      check_due  <= settle_early || check_wait;
+
       // A figure may be taken after its reads are released
       if (take) begin
         released <= read_state == READ_IDLE || head_release;
@@ -715,11 +908,7 @@ module lane_sweep
       case (state)
         SWEEP_IDLE: begin
           if (take && !next_empty) begin
-            if (!next_slot) begin
-              state <= SWEEP_SORT;
-            end else if (!head_here) begin
-              state <= SWEEP_FIRST;
-            end
+            state <= next_sorted ? SWEEP_FIRST : SWEEP_SORT;
           end
         end
 
@@ -741,7 +930,7 @@ module lane_sweep
             if (last_record) begin
               state <= figure_single ? SWEEP_SPAN : SWEEP_NEXT;
             end
-          end else if (head_here) begin
+          end else if (head_here && !check_wait) begin
             state <= SWEEP_SPAN;
           end
         end
@@ -769,6 +958,10 @@ module lane_sweep
             end else begin
               state <= records_left ? SWEEP_INSERT : SWEEP_NEXT;
             end
+          end else if (settle_early) begin
+            state <= (expired_next != 6'd0) ? SWEEP_REMOVE : SWEEP_INSERT;
+          end else if (settle_take) begin
+            state <= (take_expired != 6'd0) ? SWEEP_REMOVE : SWEEP_INSERT;
           end
         end
 
@@ -789,19 +982,26 @@ module lane_sweep
         end
       endcase
 
+      if (span_open) begin
+        if (failing) begin
+          state <= SWEEP_FLUSH;
+        end else if (read_last) begin
+          state <= SWEEP_SETTLE;
+        end
+      end
+      if (late_fail) begin
+        state <= SWEEP_FLUSH;
+      end
+
       // The end of the final pass overrides the state chosen above
       if (figure_over) begin
         state <= SWEEP_IDLE;
       end
 
-      // A taken figure enters its first pass, at once when its first
-      // record is already queued
+      // A figure taken as the current one ends starts its first pass, at
+      // once when it is sorted and its first record is queued
       if (merge) begin
-        if (!next_slot) begin
-          state <= SWEEP_SORT;
-        end else if (!head_here) begin
-          state <= SWEEP_FIRST;
-        end
+        state <= next_sorted ? SWEEP_FIRST : SWEEP_SORT;
       end
       if (begin_pass) begin
         if (begin_last) begin
@@ -835,13 +1035,15 @@ module lane_sweep
 
   always_ff @(posedge clk) begin
     if (take) begin
-      pass_checks       <= next_single || next_two;
-      pass_emits        <= next_single_pass;
-      pass_final        <= next_single_pass;
+      pass_checks <= next_single || next_two;
+      pass_final  <= 1'b1;
+      pass_holds  <= next_two;
     end else if (pass_over && !pass_final) begin
-      pass_checks       <= 1'b0;
-      pass_emits        <= 1'b1;
-      pass_final        <= 1'b1;
+      pass_checks <= 1'b0;
+      pass_final  <= 1'b1;
+      pass_holds  <= 1'b0;
+    end else if (hold_spill) begin
+      pass_final  <= 1'b0;
     end
   end
 
@@ -857,19 +1059,27 @@ module lane_sweep
 
   clock_gate u_order_gate (
     .clk       (clk),
-    .enable    (state == SWEEP_ORDER),
+    .enable    (state == SWEEP_ORDER || sort_take),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (order_clk)
   );
 
+  // A sorted figure's order comes from the loader as its reads start,
+  // when the reads of the figure before it have all been issued
   always_ff @(posedge order_clk) begin
-    order <= list_key;
+    for (int i = 0; i < MAX_EDGES; i++) begin
+      order[i] <= (sort_take && i < SORTED) ? head_order[i % SORTED] : list_key[i];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (settle && walk_expired != 6'd0) begin
       remove_left <= walk_expired;
+    end else if (settle_early) begin
+      remove_left <= expired_next;
+    end else if (settle_take) begin
+      remove_left <= take_expired;
     end else if (list_remove) begin
       remove_left <= remove_left - 6'd1;
     end
@@ -890,7 +1100,7 @@ module lane_sweep
     end
     if (begin_pass) begin
       next_y = head_edge.y_lower;
-    end else if (settle) begin
+    end else if (span_done) begin
       next_y = y_next;
     end else begin
       next_y = y;
@@ -917,17 +1127,17 @@ module lane_sweep
         height       <= event_height;
         inserted_min <= NONE;
       end
-      if (settle) begin
+      if (span_done) begin
         y <= y_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state != SWEEP_SPAN) begin
-      pair_index <= 4'd0;
-    end else if (read_go) begin
+    if (read_go) begin
       pair_index <= pair_index + 4'd1;
+    end else if (state != SWEEP_SPAN) begin
+      pair_index <= 4'd0;
     end
   end
 
@@ -975,6 +1185,7 @@ module lane_sweep
               && !walk_valid
               && !pair_valid
               && !trap_valid
+              && hold_count == 3'd0
               && !fig_done
               && !fig_drop
               && done_pending == 2'd0
@@ -982,7 +1193,7 @@ module lane_sweep
               && !next_ready;
 
   assign idle         = quiet;
-  assign clock_enable = !quiet || head_valid || loader_drop;
+  assign clock_enable = !quiet || head_valid || loader_drop || pair_figure_valid;
 
   // ----------------------------------------------------------------
   // Assertions
@@ -1003,5 +1214,11 @@ module lane_sweep
 
   assert property (@(posedge clk) disable iff (!rst_n)
     trap_valid && !trap_ready |=> trap_valid && $stable(trap));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(list_pair_take && pair_figure_take));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    check_wait |-> pair_eval);
 
 endmodule

@@ -395,8 +395,8 @@ module tb_frac_lane;
   // Lane trace
   always @(posedge clk) begin
     if (verbose && rst_n) begin
-      $display("cycle %0d: A %b B %b queued %0d slot %b | %s %s q %0d fl %b next %b cons %0d/%0d act %0d y %0d/%0d h %0d | walk %b pair %b/%b ok %b trap %b/%b done %b drop %b",
-               cycle, dut.u_loader.a_valid, dut.u_loader.b_valid, dut.u_loader.queued, dut.u_loader.slot_valid,
+      $display("cycle %0d: A %b B %b queued %0d pairs %0d | %s %s q %0d fl %b next %b cons %0d/%0d act %0d y %0d/%0d h %0d | walk %b pair %b/%b ok %b trap %b/%b done %b drop %b",
+               cycle, dut.u_loader.a_valid, dut.u_loader.b_valid, dut.u_loader.queued, dut.u_loader.pair_count,
                dut.u_sweep.state.name(), dut.u_sweep.read_state.name(), dut.u_sweep.queue_count, dut.u_sweep.flight,
                dut.u_sweep.next_ready, dut.u_sweep.consumed, dut.u_sweep.figure_count, dut.u_sweep.active,
                dut.u_sweep.y, dut.u_sweep.y_next, dut.u_sweep.height, dut.walk_valid, dut.u_sweep.pair_valid,
@@ -406,19 +406,28 @@ module tb_frac_lane;
 
   // Coverage of the lane's cases
   int cover_span_drop;
+  int cover_late_drop;
+  int cover_take_drop;
+  int cover_take_held;
+  bit was_check_wait;
   int cover_tie_drop;
   int cover_flush;
   int cover_merge;
   int cover_sort;
   int cover_two_pass;
   int cover_full_queue;
-  int cover_slot_behind;
+  int cover_pair_behind;
   int cover_stall;
   int cover_longest;
 
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.u_sweep.failing || dut.u_sweep.single_drop) cover_span_drop++;
+      if (dut.u_sweep.late_fail) cover_late_drop++;
+      if (dut.u_sweep.late_fail && was_check_wait) cover_take_drop++;
+      was_check_wait = dut.u_sweep.check_wait;
+      if (dut.u_sweep.state == dut.u_sweep.SWEEP_SETTLE && dut.list_pair_take && dut.u_sweep.walk_first
+          && dut.u_sweep.records_left && dut.u_sweep.pass_holds && dut.u_sweep.hold_output) cover_take_held++;
       if (dut.u_sweep.pair_eval && dut.u_sweep.pair_checks && dut.u_sweep.order_ok
           && !(dut.u_sweep.left_tie_ok && dut.u_sweep.right_tie_ok)) cover_tie_drop++;
       if (dut.u_sweep.state == dut.u_sweep.SWEEP_FLUSH && dut.u_sweep.queue_clear) cover_flush++;
@@ -426,7 +435,7 @@ module tb_frac_lane;
       if (dut.u_sweep.state == dut.u_sweep.SWEEP_ORDER) cover_sort++;
       if (dut.u_sweep.pass_advance && dut.u_sweep.state != dut.u_sweep.SWEEP_ORDER) cover_two_pass++;
       if (dut.u_loader.queued == 3'd4 && dut.u_loader.b_valid) cover_full_queue++;
-      if (dut.u_loader.slot_write && dut.u_loader.queued != 3'd0) cover_slot_behind++;
+      if (dut.u_loader.pair_push && dut.u_loader.queued != 3'd0) cover_pair_behind++;
       if (dut.trap_valid && !dut.trap_ready) cover_stall++;
       if (32'(dut.u_sweep.active) > cover_longest) cover_longest = 32'(dut.u_sweep.active);
     end
@@ -622,6 +631,27 @@ module tb_frac_lane;
     p = '{pt(0, 0), pt(63488, 63488), pt(0, 63488)};
     shift(p, 16777215 - 63488, BAND_TOP_LOWER);
     send(make_figure("top band triangle", p, make_band(BAND_TOP_LOWER, BAND_TOP_UPPER, 3)));
+    drive_all();
+    drain(20000);
+  endtask
+
+  // ----------------------------------------------------------------
+  // A crossing right behind a held figure
+  // ----------------------------------------------------------------
+  // The second figure's first span is checked while the octagon's hold
+  // buffer still drains its many pieces into a stalling clipper
+  task automatic held_then_crossing(int count);
+    point_t          p [$];
+    figure_context_t band;
+    band = make_band(BAND_MAIN_LOWER, BAND_MAIN_UPPER, 5);
+    for (int i = 0; i < count; i++) begin
+      p = '{pt(2000, 0), pt(8000, 0), pt(10000, 2000), pt(10000, 6000), pt(8000, 8000), pt(2000, 8000), pt(0, 6000), pt(0, 2000)};
+      shift(p, 1000 + 12000 * i, 10000);
+      send(make_figure("octagon", p, band));
+      p = '{pt(0, 0), pt(100, 0), pt(0, 100), pt(0, 200), pt(100, 200), pt(100, 100)};
+      shift(p, 11500 + 12000 * i, 10000);
+      send(make_figure("crossing in the first span", p, band));
+    end
     drive_all();
     drain(20000);
   endtask
@@ -859,8 +889,11 @@ module tb_frac_lane;
     random_figures(count / 2);
     drive_all();
     drain(400000);
-    stall = 0;
     gaps  = 0;
+
+    $display("crossings behind held figures");
+    held_then_crossing(40);
+    stall = 0;
 
     $display("rectangle throughput");
     throughput(400);
@@ -868,9 +901,9 @@ module tb_frac_lane;
     $display("reset in traffic");
     reset_in_traffic();
 
-    $display("cover: sweep drops %0d, tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, slot behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
-             cover_span_drop, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
-             cover_full_queue, cover_slot_behind, cover_stall, cover_longest);
+    $display("cover: sweep drops %0d, late drops %0d (%0d after a settle on the take, %0d takes behind a draining hold), tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
+             cover_span_drop, cover_late_drop, cover_take_drop, cover_take_held, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
+             cover_full_queue, cover_pair_behind, cover_stall, cover_longest);
     if (dones_seen != dones_expected) fail($sformatf("%0d figures done, expected %0d", dones_seen, dones_expected));
     if (drops_seen != drops_expected) fail($sformatf("%0d figures dropped, expected %0d", drops_seen, drops_expected));
 
