@@ -14,6 +14,7 @@ set spef     $::env(SPEF)
 set slew_limit 60.0
 set skew_limit 80.0
 
+suppress_message STA 1212
 read_db $database
 define_corners $corner
 foreach lib [kit_liberty $corner $vt_flavours] {
@@ -23,19 +24,26 @@ foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
 }
 
-# ------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------
-if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-}
-read_spef $spef
-
 set free_test_inputs 0
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+# SPEF=estimate takes placement estimates, for a tree before routing.
+if {$spef eq "estimate"} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $trunk_layer
+    estimate_parasitics -placement
+} else {
+    if {![file exists $spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+    }
+    read_spef $spef
+}
 
 set block    [ord::get_db_block]
 set failures {}
