@@ -54,8 +54,10 @@ pass 1, with M = 2,048 and T = 200 unless stated. Bench cases are named
      - A lane cannot average half a shot per cycle
      - Each vertex written to and read back from the buffer
      - serious
-     - Edge records, and a flop slot for one-beat figures
-     - bench workload, goal open (r02)
+     - Edge records; one-beat figures of two edges pass the buffer and the edge
+       list in a pair queue; a figure of several spans is checked and emitted in
+       one sweep through a hold buffer
+     - bench workload, 1,585 against 1,900, goal open (r07)
    * - 6
      - A single-port bank misses the 6-cycle bound
      - An L-shaped figure's holds and sliver collide

@@ -297,8 +297,9 @@ judge [expr {$bare == 0}] "$reserved_layer: [expr {$reserved - $bare}] of $reser
 # Scan and clock gates
 # ------------------------------------------------------------------
 # A plain flop may stay only as a synchronizer stage. Within two gates
-# before its D lies a flop of another clock, or a stage of its own
-# chain (a plain or a set-reset flop). Clocks are told apart by the
+# before its D, not counting buffers and inverters, lies a flop of
+# another clock, or a stage of its own chain (a plain or a set-reset
+# flop). Clocks are told apart by the
 # port that they come from, through clock gates and buffers.
 proc clock_root {net} {
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -324,7 +325,7 @@ proc clock_root {net} {
     return ""
 }
 
-proc stage_source {iterm clock depth {self ""}} {
+proc stage_source {iterm clock depth {self ""} {hops 0}} {
     if {$self eq ""} {
         set self [$iterm getInst]
     }
@@ -344,9 +345,13 @@ proc stage_source {iterm clock depth {self ""}} {
         if {[string match SDFH* $kind]} {
             return [expr {[clock_root [[$inst findITerm CLK] getNet]] ne $clock}]
         }
-        if {$depth > 0} {
+        # Buffers and inverters that repair put on a long wire do not
+        # count as gates, up to a chain of eight
+        set wire_cell [regexp {^(BUF|INV)} $kind]
+        set next [expr {$wire_cell ? $depth : $depth - 1}]
+        if {$next >= 0 && $hops < 8 + 2} {
             foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [stage_source $input $clock [expr {$depth - 1}] $self]} {
+                if {[$input isInputSignal] && [stage_source $input $clock $next $self [expr {$hops + 1}]]} {
                     return 1
                 }
             }
