@@ -368,8 +368,9 @@ buffer, finishes the sweep as a check only, and is swept again to emit. A
 figure whose edges are all vertical is emitted without the buffer, because its
 order cannot change and a closed outline always gives an even count.
 
-The clipper holds one trapezoid, which each pass takes in its own turn, and
-it accepts the next one in the cycle of the second take. One cutter serves
+The clipper takes trapezoids into an input register, whose flop alone gives
+the sweep its ready, and moves each on to a held register, which each pass
+takes in its own turn. The next one moves on in the cycle of the second take. One cutter serves
 both passes. Its row walk (measure and emit) and its segment walk (setup and
 fire) each have two stages, and the passes trade stages every cycle, so a
 trapezoid that gives one piece in each pass takes two cycles. Each pass has

@@ -30,6 +30,46 @@ module pass_clipper
 );
 
   // ----------------------------------------------------------------
+  // Input register
+  // ----------------------------------------------------------------
+  // trap_ready comes straight from this register's flop, so that the
+  // cutter's takes do not reach back through the sweep into the loader
+  // in one cycle.
+  logic              input_valid;
+  trapezoid_t        input_trap;
+  logic [DOSE_W-1:0] input_dose [2];
+  logic              input_load;
+  logic              input_move;
+  logic              input_clk;
+
+  assign trap_ready = !input_valid;
+  assign input_load = trap_valid && !input_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (input_load) begin
+      input_valid <= 1'b1;
+    end else if (input_move) begin
+      input_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (input_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_trap    <= trap;
+    input_dose[0] <= trap_dose0;
+    input_dose[1] <= trap_dose1;
+  end
+
+  // ----------------------------------------------------------------
   // Held trapezoid, taken by each pass in its own turn
   // ----------------------------------------------------------------
   logic              held_valid;
@@ -46,9 +86,10 @@ module pass_clipper
   // one is accepted in the cycle of the second take to keep the pace.
   assign taken_after   = held_taken | take;
   assign held_done     = held_valid && taken_after == 2'b11;
-  assign trap_ready    = !held_valid || held_done;
-  assign trap_accept   = trap_valid && trap_ready;
-  assign trap_has_area = trap.height != 16'd0 && !(trap.width_bottom == 24'd0 && trap.slant_left == trap.slant_right);
+  assign input_move    = input_valid && (!held_valid || held_done);
+  assign trap_accept   = input_move;
+  assign trap_has_area = input_trap.height != 16'd0
+                       && !(input_trap.width_bottom == 24'd0 && input_trap.slant_left == input_trap.slant_right);
 
   // A trapezoid without area is taken and dropped here
   always_ff @(posedge clk) begin
@@ -77,9 +118,8 @@ module pass_clipper
   );
 
   always_ff @(posedge held_clk) begin
-    held_trap    <= trap;
-    held_dose[0] <= trap_dose0;
-    held_dose[1] <= trap_dose1;
+    held_trap <= input_trap;
+    held_dose <= input_dose;
   end
 
   // ----------------------------------------------------------------
@@ -204,6 +244,6 @@ module pass_clipper
   assign request_valid = channel_valid[2];
   assign request       = outcome_request[choice[2]];
 
-  assign idle = !held_valid && cutter_idle;
+  assign idle = !input_valid && !held_valid && cutter_idle;
 
 endmodule
