@@ -24,4 +24,5 @@ that decided something is beside this table.
    r04    6bf48cb      placement     225,028   -333.6       -502.3         -12.8      not run    n/r   38,998 um2   r04_ci_landing.rst
    r05    9cdfcd0      placement     189,256   -184.2       -21.9          -12.6      not run    n/r   36,567 um2   r05_area_mapping.rst
    r06    2bd152f      clock tree    189,256   not read     not read       not read   not run    n/r   not read     r06_clock_tree.rst
+   r07    cf30673      placement     174,103   -754.1       -2,507.2       -12.5      not run    n/r   34,923 um2   r07_merged_units.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
