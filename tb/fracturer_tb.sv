@@ -2186,6 +2186,7 @@ package fracturer_tb_pkg;
       place(f, 20009, 64800);
       send(f);
       send(rectangle("corner at full doses", 63, 6000, 65436, 6250, 65536));
+      send(rectangle("holds across columns, pass 0 upper", 5, 122920, 65236, 139264, 65386));
       send(polygon("45 degrees across a subfield column", 7, '{3000, 10000, 5000, 10000, 3000, 12000}));
       send(polygon("parallelogram across columns", 7, '{1000, 20000, 2000, 20000, 6000, 24000, 5000, 24000}));
       send(polygon("diamond on a column line", 7, '{4096, 30000, 5096, 31000, 4096, 32000, 3096, 31000}));
@@ -2210,11 +2211,25 @@ package fracturer_tb_pkg;
       send(rectangle("corner at full doses, lower side", 63, 6100, 65536, 6190, 65600));
       send(rectangle("vertical and seam sliver, lower side", 8, 4096, 65536, 4150, 65600));
       seam_rectangle("pass 1 merge", 3, 9000, 67584, 500, 600, 50, 1'b1);
+      // Back-to-back holds and slivers on one pass 1 upper entry
+      f = comb("back-to-back slivers on one pass 1 entry", 6, 3, 200, 1024, 536, 200, 50);
+      place(f, 28201, 66848);
+      send(f);
+      // Every column piece of these has the same entry, so the holds follow each other
+      send(rectangle("holds across columns, pass 1 upper", 5, 122920, 67384, 139264, 67534));
+      send(rectangle("holds across columns, pass 0 lower", 5, 122920, 65586, 139264, 65736));
+      f = comb("four teeth on one pass 1 entry", 6, 4, 200, 1024, 536, 200, 50);
+      place(f, 32777, 66848);
+      send(f);
+      f = comb("six teeth on one pass 1 entry, unsplit", 6, 6, 300, 1024, 600, 100, 0);
+      place(f, 45065, 66884);
+      send(f);
       send_marker(1'b0);
 
       // Band 67,584 to 131,072
       send(rectangle("sliver row cut at 2,048, top part", 2, 100, 67584, 4000, 68536));
       seam_rectangle("pass 1 lower sliver under its own hold", 3, 9000, 67584, 500, 700, 50, 1'b0);
+      send(rectangle("holds across columns, pass 1 lower", 5, 122920, 67634, 139264, 67784));
       f = rectangle("rectangle across two band lines", 2, 200100, 65436, 204000, 68536);
       f.drop = 1'b1;
       send(f);
@@ -2303,6 +2318,20 @@ package fracturer_tb_pkg;
       send_dropped(polygon("vertical edge crossing a diagonal", 6, '{3000, 5000, 3300, 5300, 3100, 5300, 3100, 5000}));
       send_dropped(polygon("vertical edge crossing a diagonal, two beats", 6, '{3500, 5000, 3800, 5300, 3600, 5300, 3600, 5200,
                                                                               3600, 5150, 3600, 5000}));
+      // Each lane queues vertical and crossing slanted figures of two beats
+      // in turn, so every region's neighbour holds the other kind
+      for (int round = 0; round < 3; round++)
+        for (int i = 0; i < 8; i++) begin
+          int x = 40000 + 1000 * i;
+          int y = 44000 + 1000 * round;
+          if (i < 4)
+            send(polygon("vertical L of two beats", 6, '{x, y, x + 300, y, x + 300, y + 100,
+                                                         x + 100, y + 100, x + 100, y + 300, x, y + 300}));
+          else
+            send_dropped(polygon("crossing figure of two beats between vertical ones", 6,
+                                 '{x, y, x + 300, y + 300, x + 100, y + 300, x + 100, y + 200,
+                                   x + 100, y + 150, x + 100, y}));
+        end
       send(polygon("edges touching at a point", 7, '{6000, 6000, 6100, 6000, 6100, 6100, 6200, 6100, 6200, 6200,
                                                       6100, 6200, 6100, 6100, 6000, 6100}));
       send(polygon("no area, horizontal", 8, '{7000, 7000, 7100, 7000, 7200, 7000}));
@@ -2962,6 +2991,32 @@ package fracturer_tb_pkg;
       end
     endtask
 
+    // Holds in every lane and seam list, then a core reset before their
+    // stripes close. A held shot that outlives the reset would leave at
+    // the next close as an extra shot.
+    task reset_with_held_seams();
+      configure(2048, 100, 0, 0, 2048, 2048);
+      set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
+      send_marker(1'b0);
+      for (int lane = 0; lane < 4; lane++)
+        send(rectangle("pass 1 lower hold", 0, 8292 + 4096 * lane, 2098, 8592 + 4096 * lane, 2400));
+      for (int lane = 0; lane < 4; lane++)
+        send(rectangle("pass 0 upper hold", 0, 8292 + 4096 * lane, 65236, 8592 + 4096 * lane, 65486));
+      while (beat_queue.size() > 0 || drive_valid)
+        @(posedge pins.clk);
+      repeat (200) @(posedge pins.clk);
+      #(clk_period / 2.0);
+      core_reset_pulse(RESET_MIN_NS);
+      repeat (5) @(posedge pins.hclk);
+      restore_after_core_reset(2048, 100);
+      send(rectangle("after the reset", 1, 30000, 100, 30500, 600));
+      send_marker(1'b0);
+      send(rectangle("after the reset", 1, 30000, 3000, 30500, 3600));
+      send_marker(1'b0);
+      send_marker(1'b1);
+      finish_pattern("held seam entries over a core reset");
+    endtask
+
     task test_core_reset();
       power_on(40.0);
       idle_junk         = 1'b1;
@@ -2973,6 +3028,7 @@ package fracturer_tb_pkg;
       mid_traffic_core_reset(RESET_MIN_NS);
       mid_traffic_core_reset(RESET_MIN_NS + traffic.range(0, 200));
       mid_traffic_core_reset(RESET_MIN_NS);
+      reset_with_held_seams();
 
       // Every transfer during a reset gets ERROR
       fork
