@@ -25,4 +25,6 @@ that decided something is beside this table.
    r05    9cdfcd0      placement     189,256   -184.2       -21.9          -12.6      not run    n/r   36,567 um2   r05_area_mapping.rst
    r06    2bd152f      clock tree    189,256   not read     not read       not read   not run    n/r   not read     r06_clock_tree.rst
    r07    cf30673      placement     174,103   -754.1       -2,507.2       -12.5      not run    n/r   34,923 um2   r07_merged_units.rst
+   r08    work tree    global route  171,633   -1,111       -12,999        not met    not read   n/r   not read     r08_first_full_pass.rst
+   r09    7ad95fe      placement     175,132   -421.2       -440.6         -12.6      not run    n/r   35,082 um2   r09_ci_landing.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
