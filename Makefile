@@ -10,7 +10,8 @@ BUILD       := build/$(DESIGN)
 STAMPS      := $(BUILD)/stamps
 LOGS        := $(BUILD)/logs
 REPORTS     := $(BUILD)/reports
-THREADS     := 4
+THREADS     ?= 4
+export FLOW_THREADS := $(THREADS)
 
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS       := yosys -q
@@ -21,7 +22,7 @@ RTL_FILES   := $(shell jq -r '.files[]' design.json)
 SDC_FILES   := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LOAD        := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch cts grt route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan place stitch tree cts grt route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -44,10 +45,13 @@ $(STAMPS)/place: $(BUILD)/2_scan.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/place.tcl $(SDC_FILES)
 
 $(STAMPS)/stitch: $(BUILD)/3_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/config.tcl flow/scan_stitch.tcl
+	@flow/stamp.sh $@ $< flow/config.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
 
-$(STAMPS)/cts: $(BUILD)/3_scan.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/cts.tcl $(SDC_FILES)
+$(STAMPS)/tree: $(BUILD)/3_scan.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) flow/cts.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
+
+$(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/global_route.tcl $(SDC_FILES)
@@ -85,6 +89,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log | sed -n -E '/GPL-1014|RSZ-00(34|38|39)|DPL-0022|ERROR/p'
 
 stitch: $(BUILD)/3_scan.odb
+tree:   $(BUILD)/4_1_tree.odb
 cts:    $(BUILD)/4_cts.odb
 grt:    $(BUILD)/5_1_grt.odb
 route:  $(BUILD)/5_2_route.odb
@@ -94,8 +99,11 @@ gds:    $(BUILD)/6_final.gds
 $(BUILD)/3_scan.odb: $(STAMPS)/stitch
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_scan.log | sed -n -E '/^(chain|core chains)|ERROR/p'
 
+$(BUILD)/4_1_tree.odb: $(STAMPS)/tree
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log | sed -n -E '/^(cts|clock_balance|clock_slew):|ERROR/p'
+
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log | sed -n -E '/^cts:|CTS-0(0[0-9][0-9])|RSZ-00(34|38|39|40|41|59|60)|tns|wns|ERROR/p'
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts.log | sed -n -E '/^(chain|core chains)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|ERROR/p'
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log | sed -n -E '/GRT-0(096|101|103|111|115|116)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|worst|ERROR/p'

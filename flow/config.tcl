@@ -8,7 +8,9 @@
 set design_name     fracturer
 set build_dir       build/fracturer
 set report_dir      build/fracturer/reports
-set thread_count    4
+
+# make passes its thread count, which is pinned so that runs repeat.
+set thread_count    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # ------------------------------------------------------------------
 # Kit
@@ -117,6 +119,12 @@ set scan_kept_flops {
     u_rst_*.*
 }
 
+# Chain 0 holds the hclk flops and chains 1 to 15 the core's. After
+# the tree the chains are ordered again by leaf net, with the leaves
+# walked in bands of 21.6 um.
+set core_chains      15
+set scan_branch_band 21.6
+
 proc scan_twin {inst_name master_name} {
     if {![regexp {^(DFFHQNx[0-9])(_ASAP7_75t_.*)$} $master_name -> plain suffix]} {
         return ""
@@ -168,8 +176,18 @@ set clock_slew_rounds      4
 # ------------------------------------------------------------------
 set setup_repair_margin    0
 set hold_repair_margin     10
+
+# Hold comes first: with setup still failing on most endpoints, hold
+# repair would otherwise leave every endpoint that fails both.
+set hold_repair_options    {-allow_setup_violations}
 set max_repair_utilization 75
-set repair_passes          5
+
+# Setup repair after the tree is off while the placed design misses by
+# far more than sizing can mend: at -1,136 ps on 39,074 endpoints its
+# first pass had not ended after 25 minutes (r11). When it is on, it
+# works on the worst tenth of the failing endpoints.
+set setup_repair_passes    0
+set setup_repair_tns_pct   10
 
 # ------------------------------------------------------------------
 # Routing

@@ -185,23 +185,3 @@ foreach net [concat $core_trunk $ahb_trunk] {
 }
 
 write_db $build_dir/4_1_tree.odb
-
-# ------------------------------------------------------------------
-# Timing repair
-# ------------------------------------------------------------------
-detailed_placement
-estimate_parasitics -placement
-repair_clock_nets
-repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin $setup_repair_margin \
-    -max_utilization $max_repair_utilization -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization
-
-detailed_placement
-check_placement -verbose
-global_connect
-
-report_clock_skew -setup
-report_wns
-report_tns
-write_db $build_dir/4_cts.odb

@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------
+# cts_repair.tcl   scan order by clock branch, then timing repair
+# ------------------------------------------------------------------
+source flow/config.tcl
+set start_db $build_dir/4_1_tree.odb
+source flow/load.tcl
+set_wire_models
+
+set free_test_inputs 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Scan order by clock branch
+# ------------------------------------------------------------------
+# Shift paths between flops of one leaf net need no hold buffers, so
+# the chains are stitched again with each leaf's flops together.
+set dbu [$block getDbUnitsPerMicron]
+source flow/scan_lib.tcl
+stitch_chains [branch_chains [scan_flops_by_clock] $scan_branch_band]
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+repair_design
+if {$setup_repair_passes > 0} {
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin $setup_repair_margin \
+        -max_utilization $max_repair_utilization -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct
+}
+repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
+    {*}$hold_repair_options
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_clock_skew -setup
+report_wns
+report_tns
+write_db $build_dir/4_cts.odb
