@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # fracturer.toml   sign-off configuration of the fracturer
 # ------------------------------------------------------------------
-include  = "signoff/fracturer.limits.toml"
+include  = ["signoff/fracturer.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4                        # 190,000 cells and more: every tool's time-out times four
 
