@@ -1704,6 +1704,23 @@ package fracturer_tb_pkg;
       return f;
     endfunction
 
+    // Columns of width step_w whose lower edges lie at the given y, under a
+    // flat top at height above the highest. The vertical edges are written
+    // left to right, the left side last.
+    function figure_rec stepped_bottom(string name, int dose_class, int x, int bottoms[$], int step_w, int height);
+      figure_rec f   = new_figure(name, dose_class);
+      int        top = bottoms.max()[0] + height;
+      f.add(x, bottoms[0]);
+      for (int i = 1; i < bottoms.size(); i++) begin
+        f.add(x + i * step_w, bottoms[i - 1]);
+        f.add(x + i * step_w, bottoms[i]);
+      end
+      f.add(x + bottoms.size() * step_w, bottoms[bottoms.size() - 1]);
+      f.add(x + bottoms.size() * step_w, top);
+      f.add(x, top);
+      return f;
+    endfunction
+
     function void flip_vertical(figure_rec f);
       int top = f.max_y();
       int bottom = f.min_y();
@@ -2145,6 +2162,18 @@ package fracturer_tb_pkg;
       send(f);
     endtask
 
+    // One narrow rectangle for each lane and entry offset, dealt in lane
+    // order. The x step of 1,040 moves the offset by one and keeps every
+    // figure in a dose-sum cell of its own, and the lane step of 69,632
+    // leaves the offset as it is. No figure touches a column line.
+    task hold_every_entry(int y, int height, int dose_class);
+      for (int offset = 0; offset < 64; offset++)
+        for (int lane = 0; lane < 4; lane++) begin
+          int x = 204804 + 1040 * offset + 69632 * lane;
+          send(rectangle("hold in every entry", dose_class, x, y, x + 8, y + height));
+        end
+    endtask
+
     // Interior fillers so that the next figure goes to lane 0
     task align_lanes(int lower);
       while (pattern_figures % 4 != 0)
@@ -2257,6 +2286,21 @@ package fracturer_tb_pkg;
       send(polygon("small M diamond", 18, '{6144, 500, 6244, 600, 6144, 700, 6044, 600}));
       send_marker(1'b1);
       finish_pattern("sliver cases at M = 40");
+
+      // ---------------------------- every seam entry, M 2,048, T 200
+      // Pass 0 upper holds under 65,536, then pass 0 lower and pass 1
+      // upper holds from one piece each between 65,536 and 67,584, then
+      // pass 1 lower holds over 67,584. Each list is full when it flushes.
+      configure(2048, 200, 0, 0, 2048, 2048);
+      points_per_figure = 20;
+      send_marker(1'b0);
+      hold_every_entry(65186, 300, 19);
+      send_marker(1'b0);
+      hold_every_entry(65586, 1948, 20);
+      send_marker(1'b0);
+      hold_every_entry(67634, 300, 21);
+      send_marker(1'b1);
+      finish_pattern("a hold in every seam entry");
     endtask
 
     // ----------------------------------------------------------------
@@ -2287,6 +2331,18 @@ package fracturer_tb_pkg;
       send_marker(1'b0);
 
       // Band 2,048 to 65,536
+      // Loader sort keys a unit or two apart, 1,021 to 1,026 above the band
+      // line, in six figures of up to eight edges. Between them, every key
+      // bit of each of the sorter's first seven entries, written inverted,
+      // stuck at 0 or stuck at 1, sends a later edge to the wrong side of
+      // the record there. The lanes are idle after the marker, so each
+      // loader sorts its copy.
+      send_each_lane(stepped_bottom("sort keys", 5, 69700, '{3074, 3072, 3073, 3072, 3073, 3072, 3073}, 100, 300));
+      send_each_lane(stepped_bottom("sort keys", 5, 70700, '{3070, 3071, 3072, 3071, 3072, 3071, 3072}, 100, 300));
+      send_each_lane(stepped_bottom("sort keys", 5, 71750, '{3070, 3071, 3069, 3070, 3069, 3070, 3071}, 100, 300));
+      send_each_lane(stepped_bottom("sort keys", 5, 72750, '{3073, 3074, 3073, 3074, 3073, 3074, 3072}, 100, 300));
+      send_each_lane(stepped_bottom("sort keys", 5, 73800, '{3070, 3071, 3070, 3071, 3070, 3072}, 100, 300));
+      send_each_lane(stepped_bottom("sort keys", 5, 74800, '{3072, 3070, 3071, 3070, 3071, 3070, 3071}, 100, 300));
       send(polygon("repeated vertex", 5, '{1000, 3000, 1500, 3000, 1500, 3000, 1500, 3500, 1000, 3500}));
       send(polygon("last vertex repeats the first", 5, '{2000, 3000, 2500, 3000, 2500, 3500, 2000, 3500, 2000, 3000}));
       send(polygon("repeats at both ends", 5, '{3000, 3000, 3000, 3000, 3500, 3000, 3500, 3500, 3000, 3500, 3000, 3000, 3000, 3000}));
