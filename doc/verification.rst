@@ -38,9 +38,11 @@ are not comparable.
 
 A run passes when its last line is ``BENCH PASS``. Any failed check prints an
 ``ERROR`` line with the figure, the shot records involved and their positions
-on the writer's grid, and the run then ends with ``BENCH FAIL``. A watchdog
-ends a run that makes no progress for 30,000 core cycles, or that passes its
-simulated time limit.
+on the writer's grid, and the run then ends with ``BENCH FAIL``. A run also
+fails when it waits 10,000 core cycles for the streams to drain, for room in
+the beat queue or for a beat to be taken, with no beat accepted and no record
+given in that time. A watchdog ends a run that passes its simulated time
+limit (400 us unless ``+limit_ns`` sets it).
 
 2 Checks
 ========
@@ -127,13 +129,16 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     columns, slivers at subfield lines within T of a stripe line.
                                     T = 100: the chamfered figure under 65,536, the L-shaped corner, split
                                     slivers as the last figure before the markers at 65,536 and 67,584.
-                                    M = 40 and T = 20
+                                    M = 40 and T = 20. Last, a hold in each of the 256 entries of all four
+                                    seam lists, so that every list flushes full
    ``+test=figures``                The tie triangle in both windings, a diamond, edges from one vertex,    4, 14, case (e),
                                     repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
                                     the interface reference, figures touching at a point, figures with no
                                     area, 29 and 32 vertices, 14 active edges, every slant pair, and a
-                                    two-beat figure whose crossing edges fail the sweep's check. Also
-                                    M = 1 with T = 0, and M = 2,048 with T = 0
+                                    two-beat figure whose crossing edges fail the sweep's check. In each
+                                    lane, six figures of up to eight edges whose lower ends lie one or two
+                                    units apart, which the loader's sort must order. Also M = 1 with T = 0,
+                                    and M = 2,048 with T = 0
    ``+test=random +seed=1``         Random figures over 3 to 8 bands per pattern, six patterns, each with   1, 3, 6, 15, 16,
                                     random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
                                     change between figures in traffic
@@ -395,3 +400,56 @@ The simulation has no delays and two states. Shift timing is left to the
 shift-mode timing reports, and a flop that would go to X is not seen. Only
 shift is simulated: a scan enable stuck at 1 and the capture cycle are not
 checked.
+
+9 Mutant check
+==============
+
+``make signoff-function`` runs the sign-off's mutant check on the top bench.
+It draws 30 mutants over all modules and 20 in control logic from the
+synthesized netlist, and a mutant is caught when some run fails or hangs
+with it. The bars are 85% and 70%.
+
+.. table:: Mutant check
+
+   ========================================== ============== ============== ================
+   Bench                                      All            Control        Run
+   ========================================== ============== ============== ================
+   Commit 7efad40                             25 of 30       16 of 20       signoff-function
+   Commit 37fca04                             27 of 30       16 of 20       signoff-function
+   ========================================== ============== ============== ================
+
+The sort-key figures catch a key bit of lane 0's sorter entry 4 written
+inverted, which hangs lane 0, and the full seam lists catch an empty flag of
+pass 0 upper entry 205 held set, whose hold is then never flushed. The seven
+mutants that survive change nothing at the ports but cycles, as below.
+
+.. table:: Surviving mutants
+
+   ================================================ ===================================================================
+   Mutant                                           Reason it is not seen
+   ================================================ ===================================================================
+   Pass 0 merger, priority mask bit of the pass 0   That bank is served only when no source above the last grant
+   upper bank stuck at 0                            waits. Each figure waits for its own lane and a lane waits for its
+                                                    bank, so the bank cannot wait for long, and the barrier still
+                                                    waits for its shots. Only the order within a stripe changes,
+                                                    which is free (interface reference, section 3.3)
+   Lane 3 loader, the kept term of                  A figure of several spans whose edges are all vertical is then
+   ``written_slanted`` stuck at 1                   checked and held like a slanted one. Vertical edges never change
+                                                    order and a closed outline gives even counts, so the check passes
+                                                    and only the cycles change
+   Pass 1 upper bank, forwarding from the decision  It acts only when a request reads the entry that the decision of
+   in progress removed                              the request two cycles before writes. Requests two cycles apart
+                                                    come from two lanes, whose entries differ in the lane field
+                                                    (specification, section 6.4). One lane's requests reach a bank
+                                                    at least three cycles apart, since its outcome register reloads
+                                                    only after the crossbar has taken it
+   Lane 2 edge list, entry 31's removal term        The prefix OR already sets that bit whenever any entry leaves, and
+   stuck at 1                                       the sweep removes only then
+   Distributor, the band barrier's bank idle        Section 5 above
+   flags stuck at 1
+   Distributor, dose select clock gate open         The dose-table multiplexers read the select only in the cycle
+                                                    after a load that the gate enables anyway
+   Lane 3 divider, start without the cutter's       A division may start while the cutter holds, but the requests and
+   accept                                           totals hold with it and a result is given only with the accept
+   ================================================ ===================================================================
+
