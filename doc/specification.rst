@@ -317,8 +317,8 @@ count is set from the cell count at the first synthesis (section 12).
    ``size_divider``     Equal parts of a run or a core, one quotient bit per cycle
    ``seam_xbar``        Requests from the lanes to the four banks, round-robin per pass
    ``seam_bank``        One seam list: valid bits in flops, two SRAMs, read-modify-write
-                        pipeline with a one-entry write-back slot, forwarding and a shot
-                        register
+                        pipeline with a one-entry write-back slot, forwarding and a
+                        two-entry shot queue
    ``shot_merger``      One pass: arbitration over lanes and banks, record format, counts,
                         stripe-end record, skid buffer
    ``frac_regs``        Registers, shadow copies, dose tables with one lookup shared by the
@@ -403,9 +403,10 @@ or the slot is about to change takes the slot's word by forwarding and adds no
 stage, so back-to-back requests to one entry behave as if served one at a time.
 The merge test compares the two edges in carry-save form, with no adder after
 the SRAM. A bank accepts one request every two cycles, whichever entries the
-requests hit, while its merger takes each shot within a cycle. A decision that
-may send a shot waits while the shot register is full, and the bank takes no
-request until the register is free.
+requests hit, while its merger takes each shot within a cycle. Shots leave
+through a two-entry queue, and the bank takes a request or makes a flush read
+only when that decision will find a free entry, so no decision waits and the
+merger's ready moves the queue alone.
 
 7.5 Band barrier and stripe close
 ---------------------------------

@@ -147,18 +147,16 @@ module seam_bank
   logic                    held_fallback_pass;
   logic                    held_fallback_split;
   logic                    held_fallback_corner;
-  logic                    held_forward;
+  logic                    held_forward_slot;
+  logic                    held_forward_decision;
+  logic                    forward_select;
   logic [7:0]              issue_entry;
-  logic                    issue_forward;
   logic                    request_clk;
 
   // Decision
   piece_t                  entry_word;
   logic                    entry_valid;
   logic                    decide_hold;
-  logic                    decide_may_shoot;
-  logic                    decide_stall;
-  logic                    decide_moves;
   logic                    merge_fits;
   logic                    merge_touch;
   logic [SIZE_W:0]         merged_height;
@@ -178,15 +176,22 @@ module seam_bank
   logic                    writeback_load;
   logic                    writeback_clk;
 
-  // Shot register
-  logic                    out_valid;
-  logic                    out_pass;
+  // Shot queue
+  logic [1:0]              slot_valid;
+  logic [1:0]              slot_pass;
+  piece_t                  slot_inverted [2];
+  logic [1:0]              slot_load;
+  logic                    write_slot;
+  logic                    read_slot;
+  logic                    head_valid;
+  logic                    head_pass;
   piece_t                  out_piece;
-  piece_t                  out_inverted;
   logic                    out_pop;
-  logic                    out_load;
-  logic                    out_valid_next;
-  logic                    out_clk;
+  logic                    queue_empty;
+  logic                    kept_none;
+  logic                    kept_one;
+  logic                    request_room;
+  logic                    flush_room;
 
   logic                    flush_pending_next;
   logic                    flush_active_next;
@@ -194,19 +199,25 @@ module seam_bank
   // ----------------------------------------------------------------
   // Acceptance
   // ----------------------------------------------------------------
-  // A request is taken only when the shot register will be empty, so a
-  // decision can only wait for it while no read is under way. Ready is
-  // registered from the next state, which keeps the crossbar and the
-  // lanes clear of this bank's logic.
+  // A request is taken only when its decision will find a free entry in
+  // the shot queue, so that no decision ever waits. The bound counts the
+  // shots kept after this cycle's pop and one more for a decision in this
+  // cycle or the next, whatever the merge result. Ready is registered from
+  // the next state, which keeps the crossbar and the lanes clear of this
+  // bank's logic.
   //
   // No read follows a read in the next cycle. The SRAM's read data then
   // holds until the decision, a write waits at most one cycle, and the
   // next decision finds the write-back slot free.
+  assign kept_none    = queue_empty || (slot_valid != 2'b11 && out_pop);
+  assign kept_one     = slot_valid != 2'b11 || out_pop;
+  assign request_room = (decide_valid || read_valid) ? kept_none : kept_one;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       request_ready <= 1'b0;
     else
-      request_ready <= !flush_pending_next && !flush_active_next && !read_issue && !out_valid_next;
+      request_ready <= !flush_pending_next && !flush_active_next && !read_issue && request_room;
   end
 
   assign accept = request_valid && request_ready;
@@ -249,9 +260,9 @@ module seam_bank
   // ----------------------------------------------------------------
   // The read data of an entry is stale when the decision in progress or
   // the write-back slot is about to change it. The slot then holds the
-  // newer word at this request's decision.
-  assign issue_forward = (decide_moves && decide_write && held_entry == issue_entry)
-                      || (writeback_valid && writeback_entry == issue_entry);
+  // newer word at this request's decision. Whether the decision in
+  // progress writes is read from the slot's valid bit in the next cycle,
+  // which keeps the merge test out of the issue cycle.
 
   clock_gate u_request_gate (
     .clk       (clk),
@@ -269,7 +280,12 @@ module seam_bank
     held_fallback_pass   <= request.fallback_pass;
     held_fallback_split  <= request.fallback_split;
     held_fallback_corner <= request.fallback_corner;
-    held_forward         <= issue_forward;
+    held_forward_slot     <= writeback_valid && writeback_entry == issue_entry;
+    held_forward_decision <= decide_valid && !held_flush && held_entry == issue_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    forward_select <= held_forward_slot || (held_forward_decision && writeback_valid);
   end
 
   always_ff @(posedge clk) begin
@@ -278,7 +294,7 @@ module seam_bank
       decide_valid <= 1'b0;
     end else begin
       read_valid   <= read_issue;
-      decide_valid <= read_valid || decide_stall;
+      decide_valid <= read_valid;
     end
   end
 
@@ -287,16 +303,10 @@ module seam_bank
   // ----------------------------------------------------------------
   // The entry as left by every older request. A flush reads a full entry
   // whose flag it has already cleared.
-  assign entry_word  = held_forward ? writeback_word : ram_word;
+  assign entry_word  = forward_select ? writeback_word : ram_word;
   assign entry_valid = held_flush || group_bits[held_entry[3:0]];
 
-  // A decision that may send a shot waits while the shot register is
-  // full. Only the request's kind and the full flag decide that, not the
-  // merge test.
-  assign decide_hold      = !held_flush && !held_merge;
-  assign decide_may_shoot = held_flush || held_merge || entry_valid;
-  assign decide_stall     = decide_valid && decide_may_shoot && out_valid && !out_pop;
-  assign decide_moves     = decide_valid && !decide_stall;
+  assign decide_hold = !held_flush && !held_merge;
 
   always_comb begin
     merged_height = (SIZE_W + 1)'(entry_word.height) + (SIZE_W + 1)'(held_piece.height);
@@ -312,8 +322,8 @@ module seam_bank
     merge_height_ok = merged_height >= (SIZE_W + 1)'(geometry.sliver)
                    && merged_height <= (SIZE_W + 1)'(geometry.max_shot);
 
-    merge_ok     = decide_moves && held_merge && entry_valid && merge_fits && merge_touch && merge_height_ok;
-    decide_write = decide_moves && (decide_hold || merge_ok);
+    merge_ok     = decide_valid && held_merge && entry_valid && merge_fits && merge_touch && merge_height_ok;
+    decide_write = (decide_valid && decide_hold) || merge_ok;
   end
 
   // New entry word. An upper-side merge keeps the held lower edge, and a
@@ -335,7 +345,7 @@ module seam_bank
 
   // Displaced, flushed or fallback shot
   always_comb begin
-    decide_shot       = decide_moves && (held_flush || (decide_hold && entry_valid) || (held_merge && !merge_ok));
+    decide_shot       = decide_valid && (held_flush || (decide_hold && entry_valid) || (held_merge && !merge_ok));
     decide_shot_pass  = PASS;
     decide_shot_piece = entry_word;
     if (held_merge) begin
@@ -360,7 +370,7 @@ module seam_bank
   // The slot is loaded whenever the decision could write, and only its
   // valid bit waits for the merge result. It keeps its word after the
   // write, for a request that read the entry before it.
-  assign writeback_load = decide_moves && !held_flush;
+  assign writeback_load = decide_valid && !held_flush;
 
   clock_gate u_writeback_gate (
     .clk       (clk),
@@ -387,38 +397,67 @@ module seam_bank
   end
 
   // ----------------------------------------------------------------
-  // Shot register
+  // Shot queue
   // ----------------------------------------------------------------
-  // Loaded whenever it is free for a decision, and only its valid bit
-  // waits for the decision. Stored inverted for the same reason.
-  assign out_pop        = out_valid && shot_ready[out_pass];
-  assign out_load       = decide_valid && (!out_valid || out_pop);
-  assign out_valid_next = (out_valid && !out_pop) || decide_shot;
+  // Two entries in turn. A decision loads the entry at the write slot,
+  // which is free, and only the valid bit waits for the decision. The pop
+  // moves the read slot and clears its valid bit, and reaches nothing
+  // else. Stored inverted for the same reason as the write-back slot.
+  assign head_valid  = slot_valid[read_slot];
+  assign head_pass   = slot_pass[read_slot];
+  assign out_piece   = ~slot_inverted[read_slot];
+  assign out_pop     = head_valid && shot_ready[head_pass];
+  assign queue_empty = slot_valid == 2'b00;
 
-  clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_load),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic   slot_clk;
+    logic   valid;
+    logic   pass;
+    piece_t inverted;
 
-  always_ff @(posedge out_clk) begin
-    out_pass     <= decide_shot_pass;
-    out_inverted <= ~decide_shot_piece;
+    assign slot_load[slot] = decide_valid && write_slot == 1'(slot);
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_load[slot]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      pass     <= decide_shot_pass;
+      inverted <= ~decide_shot_piece;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        valid <= 1'b0;
+      else if (decide_shot && write_slot == 1'(slot))
+        valid <= 1'b1;
+      else if (out_pop && read_slot == 1'(slot))
+        valid <= 1'b0;
+    end
+
+    assign slot_valid[slot]    = valid;
+    assign slot_pass[slot]     = pass;
+    assign slot_inverted[slot] = inverted;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      out_valid <= 1'b0;
-    else
-      out_valid <= out_valid_next;
+    if (!rst_n) begin
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+    end else begin
+      if (decide_shot)
+        write_slot <= !write_slot;
+      if (out_pop)
+        read_slot <= !read_slot;
+    end
   end
 
-  assign out_piece = ~out_inverted;
-
-  assign shot_valid[0] = out_valid && out_pass == 1'b0;
-  assign shot_valid[1] = out_valid && out_pass == 1'b1;
+  assign shot_valid[0] = head_valid && head_pass == 1'b0;
+  assign shot_valid[1] = head_valid && head_pass == 1'b1;
   assign shot_piece[0] = out_piece;
   assign shot_piece[1] = out_piece;
 
@@ -431,7 +470,7 @@ module seam_bank
   // inverted outputs give the full flags that every reader takes.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_set[group] = decide_moves && decide_hold && held_entry[7:4] == 4'(group);
+      group_set[group] = decide_valid && decide_hold && held_entry[7:4] == 4'(group);
     end
   end
 
@@ -479,9 +518,9 @@ module seam_bank
   // ----------------------------------------------------------------
   // Requests in flight finish first. The full flags of each group with a
   // full entry are then taken, in index order, into a scan register,
-  // which gives one entry every other cycle. No read is made while a
-  // decision waits for the shot register, since it still needs the read
-  // data. The flags stay until the flush ends and then clear at once.
+  // which gives one entry every other cycle. A flush read waits while its
+  // decision could find the shot queue full, counting the decision in
+  // progress. The flags stay until the flush ends and then clear at once.
   always_comb begin
     for (int group = 0; group < GROUPS; group++)
       groups_left[group] = group_full[group] && (!scan_started || 4'(group) > scan_group);
@@ -491,11 +530,12 @@ module seam_bank
   assign groups_remain = |groups_left;
 
   assign flush_start  = flush_pending && !read_valid && !decide_valid && !writeback_valid;
-  assign flush_issue  = flush_active && flush_index_valid && !read_valid && !decide_stall;
+  assign flush_room   = queue_empty || (slot_valid != 2'b11 && !decide_valid);
+  assign flush_issue  = flush_active && flush_index_valid && !read_valid && flush_room;
   assign scan_take    = flush_active && (!flush_index_valid || flush_issue) && scan_bits != '0;
   assign scan_load    = flush_active && groups_remain && (scan_take ? scan_rest == '0 : scan_bits == '0);
   assign flush_finish = flush_active && !flush_index_valid && scan_bits == '0 && !groups_remain
-                     && !read_valid && !decide_valid && !out_valid;
+                     && !read_valid && !decide_valid && queue_empty;
   assign flush_clear  = flush_finish;
 
   assign scan_lowest = lowest_set(scan_bits);
@@ -544,7 +584,7 @@ module seam_bank
   assign idle = !read_valid
              && !decide_valid
              && !writeback_valid
-             && !out_valid
+             && queue_empty
              && !flush_pending
              && !flush_active;
 
@@ -558,14 +598,12 @@ module seam_bank
   assert property (@(posedge clk) disable iff (!rst_n)
     !(read_issue && read_valid));
 
+  // A decision finds its queue entry free
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_issue && decide_stall));
+    !(decide_shot && slot_valid[write_slot]));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(out_valid && !out_pop && decide_shot));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(flush_issue && decide_moves && decide_hold));
+    !(flush_issue && decide_valid && decide_hold));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     read_valid && !held_flush |-> !flush_active);
