@@ -92,6 +92,23 @@ module seam_bank
         && moves_size(lower.width_bottom, upper.width_bottom, widen, spread < 0);
   endfunction
 
+  // Merge test of a request against an entry word: same dose and slants,
+  // shared edge, and a merged height from the sliver bound to the largest
+  // shot. An upper-side sliver lies above its held shot, a lower-side one
+  // below.
+  function automatic logic merges(piece_t entry, piece_t sliver_piece, logic [7:0] least, logic [SIZE_W-1:0] most);
+    logic [SIZE_W:0] height;
+    logic            fits;
+    logic            touch;
+    height = (SIZE_W + 1)'(entry.height) + (SIZE_W + 1)'(sliver_piece.height);
+    fits   = entry.dose == sliver_piece.dose
+          && entry.slant_left == sliver_piece.slant_left
+          && entry.slant_right == sliver_piece.slant_right;
+    touch  = UPPER ? meets_above(entry, sliver_piece, sliver_piece.slant_left, sliver_piece.slant_right, entry.height)
+                   : meets_above(sliver_piece, entry, sliver_piece.slant_left, sliver_piece.slant_right, sliver_piece.height);
+    return fits && touch && height >= (SIZE_W + 1)'(least) && height <= (SIZE_W + 1)'(most);
+  endfunction
+
   // ----------------------------------------------------------------
   // Declarations
   // ----------------------------------------------------------------
@@ -150,6 +167,7 @@ module seam_bank
   logic                    held_forward_slot;
   logic                    held_forward_decision;
   logic                    forward_select;
+  logic                    forward_match;
   logic [7:0]              issue_entry;
   logic                    request_clk;
 
@@ -157,10 +175,9 @@ module seam_bank
   piece_t                  entry_word;
   logic                    entry_valid;
   logic                    decide_hold;
-  logic                    merge_fits;
-  logic                    merge_touch;
-  logic [SIZE_W:0]         merged_height;
-  logic                    merge_height_ok;
+  logic                    decide_full;
+  logic                    merge_match;
+  logic [SIZE_W-1:0]       merged_height;
   logic                    merge_ok;
   logic                    decide_write;
   piece_t                  decide_word;
@@ -284,8 +301,16 @@ module seam_bank
     held_forward_decision <= decide_valid && !held_flush && held_entry == issue_entry;
   end
 
+  // The slot's word, the request and the full flags are all final in the
+  // read cycle, since no decision falls in it. The merge test on the
+  // slot's word and the flag lookup are made there and registered, so
+  // that the decision has only the SRAM's word to test.
   always_ff @(posedge clk) begin
-    forward_select <= held_forward_slot || (held_forward_decision && writeback_valid);
+    if (read_valid) begin
+      forward_select <= held_forward_slot || (held_forward_decision && writeback_valid);
+      forward_match  <= merges(writeback_word, held_piece, geometry.sliver, geometry.max_shot);
+      decide_full    <= held_flush || group_bits[held_entry[3:0]];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -304,26 +329,15 @@ module seam_bank
   // The entry as left by every older request. A flush reads a full entry
   // whose flag it has already cleared.
   assign entry_word  = forward_select ? writeback_word : ram_word;
-  assign entry_valid = held_flush || group_bits[held_entry[3:0]];
+  assign entry_valid = decide_full;
 
   assign decide_hold = !held_flush && !held_merge;
 
   always_comb begin
-    merged_height = (SIZE_W + 1)'(entry_word.height) + (SIZE_W + 1)'(held_piece.height);
-
-    merge_fits = entry_word.dose == held_piece.dose
-              && entry_word.slant_left == held_piece.slant_left
-              && entry_word.slant_right == held_piece.slant_right;
-
-    // An upper-side sliver lies above its held shot, a lower-side one below
-    merge_touch = UPPER ? meets_above(entry_word, held_piece, held_piece.slant_left, held_piece.slant_right, entry_word.height)
-                        : meets_above(held_piece, entry_word, held_piece.slant_left, held_piece.slant_right, held_piece.height);
-
-    merge_height_ok = merged_height >= (SIZE_W + 1)'(geometry.sliver)
-                   && merged_height <= (SIZE_W + 1)'(geometry.max_shot);
-
-    merge_ok     = decide_valid && held_merge && entry_valid && merge_fits && merge_touch && merge_height_ok;
-    decide_write = (decide_valid && decide_hold) || merge_ok;
+    merged_height = entry_word.height + held_piece.height;
+    merge_match   = forward_select ? forward_match : merges(ram_word, held_piece, geometry.sliver, geometry.max_shot);
+    merge_ok      = decide_valid && held_merge && entry_valid && merge_match;
+    decide_write  = (decide_valid && decide_hold) || merge_ok;
   end
 
   // New entry word. An upper-side merge keeps the held lower edge, and a
@@ -336,7 +350,7 @@ module seam_bank
         decide_word.y_bottom     = entry_word.y_bottom;
         decide_word.width_bottom = entry_word.width_bottom;
       end
-      decide_word.height = merged_height[SIZE_W-1:0];
+      decide_word.height = merged_height;
       decide_word.split  = entry_word.split;
       decide_word.corner = entry_word.corner;
       decide_word.merged = 1'b1;
