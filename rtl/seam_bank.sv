@@ -94,19 +94,21 @@ module seam_bank
 
   // Merge test of a request against an entry word: same dose and slants,
   // shared edge, and a merged height from the sliver bound to the largest
-  // shot. An upper-side sliver lies above its held shot, a lower-side one
-  // below.
-  function automatic logic merges(piece_t entry, piece_t sliver_piece, logic [7:0] least, logic [SIZE_W-1:0] most);
-    logic [SIZE_W:0] height;
-    logic            fits;
-    logic            touch;
-    height = (SIZE_W + 1)'(entry.height) + (SIZE_W + 1)'(sliver_piece.height);
+  // shot. The height bounds arrive with the sliver's own height taken
+  // off, so the entry's height is compared without an adder. An upper-side sliver
+  // lies above its held shot, a lower-side one below.
+  function automatic logic merges(piece_t entry, piece_t sliver_piece, logic [SIZE_W+1:0] floor,
+                                  logic [SIZE_W+1:0] ceiling);
+    logic fits;
+    logic touch;
     fits   = entry.dose == sliver_piece.dose
           && entry.slant_left == sliver_piece.slant_left
           && entry.slant_right == sliver_piece.slant_right;
     touch  = UPPER ? meets_above(entry, sliver_piece, sliver_piece.slant_left, sliver_piece.slant_right, entry.height)
                    : meets_above(sliver_piece, entry, sliver_piece.slant_left, sliver_piece.slant_right, sliver_piece.height);
-    return fits && touch && height >= (SIZE_W + 1)'(least) && height <= (SIZE_W + 1)'(most);
+    return fits && touch
+        && $signed({2'b00, entry.height}) >= $signed(floor)
+        && $signed({2'b00, entry.height}) <= $signed(ceiling);
   endfunction
 
   // ----------------------------------------------------------------
@@ -168,6 +170,10 @@ module seam_bank
   logic                    held_forward_decision;
   logic                    forward_select;
   logic                    forward_match;
+  logic [SIZE_W+1:0]       floor_next;
+  logic [SIZE_W+1:0]       ceiling_next;
+  logic [SIZE_W+1:0]       height_floor;
+  logic [SIZE_W+1:0]       height_ceiling;
   logic [7:0]              issue_entry;
   logic                    request_clk;
 
@@ -303,12 +309,17 @@ module seam_bank
 
   // The slot's word, the request and the full flags are all final in the
   // read cycle, since no decision falls in it. The merge test on the
-  // slot's word and the flag lookup are made there and registered, so
-  // that the decision has only the SRAM's word to test.
+  // slot's word, the height bounds and the flag lookup are made there and
+  // registered, so that the decision has only the SRAM's word to test.
+  assign floor_next   = (SIZE_W + 2)'(geometry.sliver) - (SIZE_W + 2)'(held_piece.height);
+  assign ceiling_next = (SIZE_W + 2)'(geometry.max_shot) - (SIZE_W + 2)'(held_piece.height);
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
       forward_select <= held_forward_slot || (held_forward_decision && writeback_valid);
-      forward_match  <= merges(writeback_word, held_piece, geometry.sliver, geometry.max_shot);
+      forward_match  <= merges(writeback_word, held_piece, floor_next, ceiling_next);
+      height_floor   <= floor_next;
+      height_ceiling <= ceiling_next;
       decide_full    <= held_flush || group_bits[held_entry[3:0]];
     end
   end
@@ -335,7 +346,7 @@ module seam_bank
 
   always_comb begin
     merged_height = entry_word.height + held_piece.height;
-    merge_match   = forward_select ? forward_match : merges(ram_word, held_piece, geometry.sliver, geometry.max_shot);
+    merge_match   = forward_select ? forward_match : merges(ram_word, held_piece, height_floor, height_ceiling);
     merge_ok      = decide_valid && held_merge && entry_valid && merge_match;
     decide_write  = (decide_valid && decide_hold) || merge_ok;
   end
