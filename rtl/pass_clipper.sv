@@ -244,6 +244,22 @@ module pass_clipper
   assign request_valid = channel_valid[2];
   assign request       = outcome_request[choice[2]];
 
-  assign idle = !input_valid && !held_valid && cutter_idle;
+  // ----------------------------------------------------------------
+  // Idle
+  // ----------------------------------------------------------------
+  // The flag is registered and cleared at once by the input register,
+  // which is the only way in, so it never shows idle with work inside and
+  // lags only on going idle. This keeps the cutter's state off the long
+  // wire to the band barrier.
+  logic idle_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle_held <= 1'b1;
+    else
+      idle_held <= !input_valid && !held_valid && cutter_idle;
+  end
+
+  assign idle = idle_held && !input_valid;
 
 endmodule

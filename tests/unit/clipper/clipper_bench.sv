@@ -173,6 +173,10 @@ module clipper_bench;
       if (request_valid && request_ready) begin
         model.take_request(request);
       end
+      // Outcomes still to come with nothing left to drive are inside the clipper
+      if (idle && !(trap_valid && trap_ready) && input_queue.size() == 0 && model.expected_left() > 0) begin
+        model.fail("idle with outcomes still inside");
+      end
       last_shot_valid    = shot_valid;
       last_shot_ready    = shot_ready;
       last_request_valid = request_valid;
