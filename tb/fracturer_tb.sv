@@ -2211,6 +2211,14 @@ package fracturer_tb_pkg;
       send(rectangle("corner at full doses, lower side", 63, 6100, 65536, 6190, 65600));
       send(rectangle("vertical and seam sliver, lower side", 8, 4096, 65536, 4150, 65600));
       seam_rectangle("pass 1 merge", 3, 9000, 67584, 500, 600, 50, 1'b1);
+      // 45 degree merges on the other three lists, with widths that differ in their low bits. A
+      // lower-side hold comes as a figure of its own ahead of its sliver, from the same lane.
+      send(polygon("45 degree merge, pass 1 upper side", 4, '{31049, 67233, 32351, 67233, 32051, 67533, 32000, 67584,
+                                                              31400, 67584, 31349, 67533}));
+      align_lanes(65536);
+      send(polygon("45 degree hold, pass 0 lower side", 4, '{31349, 65587, 32051, 65587, 32351, 65887, 31049, 65887}));
+      align_lanes(65536);
+      send(polygon("45 degree sliver into it", 4, '{31400, 65536, 32000, 65536, 32051, 65587, 31349, 65587}));
       // Back-to-back holds and slivers on one pass 1 upper entry
       f = comb("back-to-back slivers on one pass 1 entry", 6, 3, 200, 1024, 536, 200, 50);
       place(f, 28201, 66848);
@@ -2229,6 +2237,10 @@ package fracturer_tb_pkg;
       // Band 67,584 to 131,072
       send(rectangle("sliver row cut at 2,048, top part", 2, 100, 67584, 4000, 68536));
       seam_rectangle("pass 1 lower sliver under its own hold", 3, 9000, 67584, 500, 700, 50, 1'b0);
+      align_lanes(67584);
+      send(polygon("45 degree hold, pass 1 lower side", 4, '{31349, 67635, 32051, 67635, 32351, 67935, 31049, 67935}));
+      align_lanes(67584);
+      send(polygon("45 degree sliver into it", 4, '{31400, 67584, 32000, 67584, 32051, 67635, 31349, 67635}));
       send(rectangle("holds across columns, pass 1 lower", 5, 122920, 67634, 139264, 67784));
       f = rectangle("rectangle across two band lines", 2, 200100, 65436, 204000, 68536);
       f.drop = 1'b1;
