@@ -175,6 +175,10 @@ set clock_slew_rounds      4
 # Timing repair
 # ------------------------------------------------------------------
 set setup_repair_margin    0
+# Hold repair is off for the first full pass: on 8,423 failing endpoints
+# after the tree it had not ended its first pass after 45 minutes
+# (r11), so the pass goes on to routing with hold open.
+set hold_repair            0
 set hold_repair_margin     10
 
 # Hold comes first: with setup still failing on most endpoints, hold

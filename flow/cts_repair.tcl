@@ -33,8 +33,10 @@ if {$setup_repair_passes > 0} {
     repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin $setup_repair_margin \
         -max_utilization $max_repair_utilization -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct
 }
-repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
-    {*}$hold_repair_options
+if {$hold_repair} {
+    repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
+        {*}$hold_repair_options
+}
 
 detailed_placement
 check_placement -verbose

@@ -32,8 +32,10 @@ if {$setup_repair_passes > 0} {
     repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization \
         -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct
 }
-repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
-    {*}$hold_repair_options
+if {$hold_repair} {
+    repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
+        {*}$hold_repair_options
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
 
