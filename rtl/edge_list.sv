@@ -193,7 +193,13 @@ module edge_list
   // Each entry's x, and its slope rank and upper end, behind clock
   // gates of their own, which leave the kept value out of the selects.
   // A write-back moves only x.
+  //
+  // The kit's flops have an inverted output only. Even entries store
+  // their value inverted and odd entries as it is, so that every shift
+  // select reads its neighbour's flop output without an inverter.
   for (genvar i = 0; i < N; i++) begin : g_entry
+    localparam logic INVERT = (i % 2) == 0;
+
     logic                x_clk;
     logic                end_clk;
     logic [COORD_W-1:0]  x;
@@ -217,17 +223,17 @@ module edge_list
     );
 
     always_ff @(posedge x_clk) begin
-      x <= next_x[i];
+      x <= next_x[i] ^ {COORD_W{INVERT}};
     end
 
     always_ff @(posedge end_clk) begin
-      rank    <= next_rank[i];
-      y_upper <= next_y_upper[i];
+      rank    <= next_rank[i] ^ {2{INVERT}};
+      y_upper <= next_y_upper[i] ^ {BAND_Y_W{INVERT}};
     end
 
-    assign entry_x[i]       = x;
-    assign entry_rank[i]    = rank;
-    assign entry_y_upper[i] = y_upper;
+    assign entry_x[i]       = x ^ {COORD_W{INVERT}};
+    assign entry_rank[i]    = rank ^ {2{INVERT}};
+    assign entry_y_upper[i] = y_upper ^ {BAND_Y_W{INVERT}};
   end
 
   always_comb begin
@@ -249,16 +255,28 @@ module edge_list
     end
   end
 
+  // The pair's x and upper ends are stored inverted, so that they leave
+  // from the flops' outputs
+  logic [COORD_W-1:0]  walk_x_inverted       [2];
+  logic [BAND_Y_W-1:0] walk_y_upper_inverted [2];
+
   always_ff @(posedge clk) begin
     if (pair_read) begin
       walk_advance <= pair_advance;
       walk_index   <= pair_index;
       for (int side = 0; side < 2; side++) begin
-        walk_present[side] <= entry_valid[{pair_index, side[0]}];
-        walk_x[side]       <= entry_x[{pair_index, side[0]}];
-        walk_rank[side]    <= entry_rank[{pair_index, side[0]}];
-        walk_y_upper[side] <= entry_y_upper[{pair_index, side[0]}];
+        walk_present[side]          <= entry_valid[{pair_index, side[0]}];
+        walk_x_inverted[side]       <= ~entry_x[{pair_index, side[0]}];
+        walk_rank[side]             <= entry_rank[{pair_index, side[0]}];
+        walk_y_upper_inverted[side] <= ~entry_y_upper[{pair_index, side[0]}];
       end
+    end
+  end
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      walk_x[side]       = ~walk_x_inverted[side];
+      walk_y_upper[side] = ~walk_y_upper_inverted[side];
     end
   end
 

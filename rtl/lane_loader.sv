@@ -157,12 +157,16 @@ module lane_loader
   // A band ends only when every lane is idle, so the figures held in a
   // lane share one band and its lower line is kept once.
   logic [COORD_W-1:0]  band_lower;
+  logic [COORD_W-1:0]  band_lower_inverted;
 
+  // Stored inverted, so that the flops drive the sweep's adder
   always_ff @(posedge clk) begin
     if (accept && beat_first) begin
-      band_lower <= beat_context.band_lower[COORD_W-1:0];
+      band_lower_inverted <= ~beat_context.band_lower[COORD_W-1:0];
     end
   end
+
+  assign band_lower = ~band_lower_inverted;
 
   // ----------------------------------------------------------------
   // Edges of the beat
@@ -288,6 +292,8 @@ module lane_loader
   logic [1:0]          figure_nonzero;
   logic [DOSE_W-1:0]   figure_dose0;
   logic [DOSE_W-1:0]   figure_dose1;
+  logic [DOSE_W-1:0]   figure_dose0_inverted;
+  logic [DOSE_W-1:0]   figure_dose1_inverted;
 
   logic [3:0]          beats_next;
   logic                bad_next;
@@ -346,9 +352,14 @@ module lane_loader
     first_y          <= a_y[0];
     first_sum        <= vertex_sum[0];
     first_difference <= vertex_difference[0];
-    figure_dose0     <= a_dose0;
-    figure_dose1     <= a_dose1;
+    figure_dose0_inverted <= ~a_dose0;
+    figure_dose1_inverted <= ~a_dose1;
   end
+
+  // The doses are stored inverted from stage A's flops, and so leave
+  // from these flops as they are
+  assign figure_dose0 = ~figure_dose0_inverted;
+  assign figure_dose1 = ~figure_dose1_inverted;
 
   // A one-beat figure of exactly two edges is a pair figure, which
   // bypasses the vertex buffer and the edge list
@@ -523,33 +534,46 @@ module lane_loader
     end
   end
 
-  logic sort_clk;
-
-  clock_gate u_sort_gate (
-    .clk       (clk),
-    .enable    (sort_insert || sort_keep),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (sort_clk)
-  );
-
-  always_ff @(posedge sort_clk) begin
+  always_ff @(posedge clk) begin
     if (sort_keep) begin
       sort_region <= write_region;
     end
-    if (sort_insert) begin
-      for (int i = 0; i < SORTED; i++) begin
-        if (!sort_stay[i]) begin
-          if (i == 0 || sort_stay[(i + SORTED - 1) % SORTED]) begin
-            sort_key[i]   <= write_edge.y_lower;
-            sort_index[i] <= written[4:0];
-          end else begin
-            sort_key[i]   <= sort_key[(i + SORTED - 1) % SORTED];
-            sort_index[i] <= sort_index[(i + SORTED - 1) % SORTED];
-          end
+  end
+
+  // Entries are stored inverted behind a clock gate each, so that a
+  // shift is one inverting select from the neighbour's flop output
+  for (genvar i = 0; i < SORTED; i++) begin : g_sort
+    logic                entry_clk;
+    logic [BAND_Y_W-1:0] key_inverted;
+    logic [4:0]          index_inverted;
+
+    clock_gate u_sort_gate (
+      .clk       (clk),
+      .enable    (sort_insert && !sort_stay[i]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    if (i == 0) begin : g_first
+      always_ff @(posedge entry_clk) begin
+        key_inverted   <= ~write_edge.y_lower;
+        index_inverted <= ~written[4:0];
+      end
+    end else begin : g_next
+      always_ff @(posedge entry_clk) begin
+        if (sort_stay[i - 1]) begin
+          key_inverted   <= ~write_edge.y_lower;
+          index_inverted <= ~written[4:0];
+        end else begin
+          key_inverted   <= ~sort_key[i - 1];
+          index_inverted <= ~sort_index[i - 1];
         end
       end
     end
+
+    assign sort_key[i]   = ~key_inverted;
+    assign sort_index[i] = ~index_inverted;
   end
 
   assign head_sorted = sort_ready && sort_region == read_region;
@@ -608,7 +632,9 @@ module lane_loader
   assign pair_in.dose1      = figure_dose1;
 
   // The head stays in entry 0, so that the sweep's adders start from a
-  // flop
+  // flop. The kit's flops have an inverted output only, so the entries
+  // are stored inverted behind a clock gate each: a push or a shift is
+  // then one inverting select, and the head leaves from the flops.
   pair_figure_t        pair_entry [PAIRS];
   logic [PAIR_W:0]     pair_count;
   logic [PAIR_W:0]     pair_at;
@@ -625,14 +651,32 @@ module lane_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PAIRS; k++) begin
-      if (pair_push && pair_at == (PAIR_W + 1)'(k)) begin
-        pair_entry[k] <= pair_in;
-      end else if (pair_take && k < PAIRS - 1) begin
-        pair_entry[k] <= pair_entry[(k + 1) % PAIRS];
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    logic         entry_push;
+    logic         entry_clk;
+    pair_figure_t entry_inverted;
+
+    assign entry_push = pair_push && pair_at == (PAIR_W + 1)'(k);
+
+    clock_gate u_pair_gate (
+      .clk       (clk),
+      .enable    (entry_push || (pair_take && k < PAIRS - 1)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    if (k < PAIRS - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        entry_inverted <= entry_push ? ~pair_in : ~pair_entry[k + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        entry_inverted <= ~pair_in;
       end
     end
+
+    assign pair_entry[k] = ~entry_inverted;
   end
 
   assign pair = pair_entry[0];
@@ -771,10 +815,18 @@ module lane_loader
     end
   end
 
+  // Address and data are stored inverted, so that the flops drive the
+  // macro's pins
+  logic [6:0]  address_inverted;
+  logic [63:0] data_inverted;
+
   always_ff @(posedge clk) begin
-    buffer_address    <= read_valid ? read_address : {write_region, written[4:0]};
-    buffer_write_data <= write_edge;
+    address_inverted <= ~(read_valid ? read_address : {write_region, written[4:0]});
+    data_inverted    <= ~write_edge;
   end
+
+  assign buffer_address    = ~address_inverted;
+  assign buffer_write_data = ~data_inverted;
 
   assign idle = !a_valid && !b_valid && !in_figure && pair_count == '0 && queued == 3'd0 && !figure_drop && !order_pop;
 

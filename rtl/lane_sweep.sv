@@ -350,14 +350,35 @@ module lane_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE; i++) begin
-      if (arrival_valid && arrival_at == 3'(i)) begin
-        queue[i] <= arrival;
-      end else if (queue_pop && i < QUEUE - 1) begin
-        queue[i] <= queue[(i + 1) % QUEUE];
+  // The kit's flops have an inverted output only, so the entries are
+  // stored inverted behind a clock gate each: an arrival or a shift is
+  // then one inverting select, and the head leaves from the flops.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic         entry_arrival;
+    logic         entry_clk;
+    queued_edge_t entry_inverted;
+
+    assign entry_arrival = arrival_valid && arrival_at == 3'(i);
+
+    clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (entry_arrival || (queue_pop && i < QUEUE - 1)),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    if (i < QUEUE - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        entry_inverted <= entry_arrival ? ~arrival : ~queue[i + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        entry_inverted <= ~arrival;
       end
     end
+
+    assign queue[i] = ~entry_inverted;
   end
 
   // ----------------------------------------------------------------
@@ -365,6 +386,8 @@ module lane_sweep
   // ----------------------------------------------------------------
   logic [DOSE_W-1:0]   figure_dose0;
   logic [DOSE_W-1:0]   figure_dose1;
+  logic [DOSE_W-1:0]   figure_dose0_inverted;
+  logic [DOSE_W-1:0]   figure_dose1_inverted;
   logic [5:0]          figure_count;
   logic                figure_single;
   logic [5:0]          consumed;
@@ -526,44 +549,90 @@ module lane_sweep
     end
   end
 
-  always_ff @(posedge pair_clk) begin
+  // The wide fields are stored inverted, since the kit's flops have an
+  // inverted output only. Each field is then one inverting select of its
+  // two sources, and its readers take the flops' outputs.
+  typedef struct packed {
+    logic [1:0][COORD_W-1:0]  x_next;
+    logic [1:0][1:0]          rank;
+    logic [1:0][BAND_Y_W-1:0] y_upper;
+    logic [COORD_W-1:0]       x_left;
+    logic [COORD_W-1:0]       width;
+    logic [BAND_Y_W-1:0]      height;
+    logic [BAND_Y_W-1:0]      y;
+    logic [DOSE_W-1:0]        dose0;
+    logic [DOSE_W-1:0]        dose1;
+  } pair_stage_t;
+
+  pair_stage_t stage_next;
+  pair_stage_t stage_inverted;
+  pair_stage_t stage;
+
+  always_comb begin
     if (pair_figure_take) begin
-      pair_present   <= 2'b11;
-      pair_survives  <= 2'b00;
-      pair_x_next[0] <= figure_x_next[0];
-      pair_x_next[1] <= figure_x_next[1];
-      pair_rank[0]   <= pair_figure.rank_left;
-      pair_rank[1]   <= pair_figure.rank_right;
-      pair_x_left    <= pair_figure.x_left;
-      pair_width     <= pair_figure.x_right - pair_figure.x_left;
-      pair_first     <= 1'b1;
-      pair_single    <= 1'b1;
-      pair_checks    <= 1'b1;
-      pair_holds     <= 1'b0;
-      pair_height    <= pair_figure.height;
-      pair_y         <= pair_figure.y_lower;
-      pair_dose0     <= pair_figure.dose0;
-      pair_dose1     <= pair_figure.dose1;
+      stage_next.x_next[0] = figure_x_next[0];
+      stage_next.x_next[1] = figure_x_next[1];
+      stage_next.rank[0]   = pair_figure.rank_left;
+      stage_next.rank[1]   = pair_figure.rank_right;
+      stage_next.y_upper   = stage.y_upper;
+      stage_next.x_left    = pair_figure.x_left;
+      stage_next.width     = pair_figure.x_right - pair_figure.x_left;
+      stage_next.height    = pair_figure.height;
+      stage_next.y         = pair_figure.y_lower;
+      stage_next.dose0     = pair_figure.dose0;
+      stage_next.dose1     = pair_figure.dose1;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        stage_next.x_next[side]  = walk_x_next[side];
+        stage_next.rank[side]    = walk_rank[side];
+        stage_next.y_upper[side] = walk_y_upper[side];
+      end
+      stage_next.x_left = walk_x[0];
+      stage_next.width  = walk_x[1] - walk_x[0];
+      stage_next.height = height;
+      stage_next.y      = y;
+      stage_next.dose0  = figure_dose0;
+      stage_next.dose1  = figure_dose1;
+    end
+  end
+
+  always_ff @(posedge pair_clk) begin
+    stage_inverted <= ~stage_next;
+    if (pair_figure_take) begin
+      pair_present  <= 2'b11;
+      pair_survives <= 2'b00;
+      pair_first    <= 1'b1;
+      pair_single   <= 1'b1;
+      pair_checks   <= 1'b1;
+      pair_holds    <= 1'b0;
     end else begin
       for (int side = 0; side < 2; side++) begin
         pair_present[side]  <= walk_present[side];
         pair_survives[side] <= walk_present[side] && !walk_leaving[side];
-        pair_x_next[side]   <= walk_x_next[side];
-        pair_rank[side]     <= walk_rank[side];
-        pair_y_upper[side]  <= walk_y_upper[side];
       end
-      pair_x_left   <= walk_x[0];
-      pair_width    <= walk_x[1] - walk_x[0];
-      pair_first    <= walk_first;
-      pair_single   <= figure_single;
-      pair_checks   <= pass_checks;
-      pair_holds    <= pass_holds;
-      pair_height   <= height;
-      pair_y        <= y;
-      pair_dose0    <= figure_dose0;
-      pair_dose1    <= figure_dose1;
+      pair_first  <= walk_first;
+      pair_single <= figure_single;
+      pair_checks <= pass_checks;
+      pair_holds  <= pass_holds;
     end
   end
+
+  assign stage = ~stage_inverted;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      pair_x_next[side]  = stage.x_next[side];
+      pair_rank[side]    = stage.rank[side];
+      pair_y_upper[side] = stage.y_upper[side];
+    end
+  end
+
+  assign pair_x_left = stage.x_left;
+  assign pair_width  = stage.width;
+  assign pair_height = stage.height;
+  assign pair_y      = stage.y;
+  assign pair_dose0  = stage.dose0;
+  assign pair_dose1  = stage.dose1;
 
   // Order at the upper line, and edges that go on in order of x, then
   // slope rank, which the next insert needs. Two edges that meet out of
@@ -1026,9 +1095,14 @@ module lane_sweep
     .gated_clk (figure_clk)
   );
 
+  // The doses are stored inverted from the next figure's flops, and so
+  // leave from these flops as they are
+  assign figure_dose0 = ~figure_dose0_inverted;
+  assign figure_dose1 = ~figure_dose1_inverted;
+
   always_ff @(posedge figure_clk) begin
-    figure_dose0  <= next_dose0;
-    figure_dose1  <= next_dose1;
+    figure_dose0_inverted <= ~next_dose0;
+    figure_dose1_inverted <= ~next_dose1;
     figure_count  <= next_count;
     figure_single <= next_single;
   end
