@@ -284,10 +284,12 @@ seam lists cross a lane-to-bank crossbar to four seam banks (pass 0 lower, pass
 shots from the four lanes and the four banks and drives its stream through a
 skid buffer.
 
-The lanes do not read a vertex's dose class and only test its reserved bits
-for zero, so the distributor carries each vertex slot with one reserved bit,
-set when any reserved bit is set, and hands it to the lanes with the dose class
-cleared.
+The distributor carries each vertex slot with one reserved bit, set when any
+reserved bit is set. It checks the vertices of the beat at its head against
+the band lines once for all lanes, and hands each slot to the lanes with y
+relative to the band's lower line, the dose class and ``eop`` bit cleared, and
+that reserved bit set when the vertex has a reserved or ``eop`` bit set or
+lies outside the band. The lanes test only that bit.
 
 Both streams are full at one shot per cycle each. A one-beat rectangle that
 crosses no line gives two shots (one per pass), and the distributor takes at

@@ -391,16 +391,21 @@ module fig_distributor
 
   assign deal = |(lane_valid & lane_ready);
 
+  // Vertex checks for all lanes at once. Each slot leaves with y
+  // relative to the band's lower line and one reserved bit, set when the
+  // vertex has a reserved or eop bit set or lies outside the band lines.
   vertex_t [3:0] head_slot;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      head_slot[i].reserved   = {6'd0, head.beat[i].reserved};
-      head_slot[i].eop        = head.beat[i].eop;
+      logic outside;
+      outside = {1'b0, head.beat[i].y} < band_lower || {1'b0, head.beat[i].y} > band_upper;
+      head_slot[i].reserved   = {6'd0, head.beat[i].reserved | head.beat[i].eop | outside};
+      head_slot[i].eop        = 1'b0;
       head_slot[i].marker     = head.beat[i].marker;
       head_slot[i].valid      = head.beat[i].valid;
       head_slot[i].dose_class = '0;
-      head_slot[i].y          = head.beat[i].y;
+      head_slot[i].y          = {{(COORD_W - BAND_Y_W){1'b0}}, head.beat[i].y[BAND_Y_W-1:0] - band_lower[BAND_Y_W-1:0]};
       head_slot[i].x          = head.beat[i].x;
     end
   end

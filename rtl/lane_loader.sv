@@ -11,12 +11,18 @@ module lane_loader
   input  logic                rst_n,
   input  logic                scan_en,
 
+  // Slots come checked against the band lines, with y relative to the
+  // band's lower line, and the band's upper line is not read
   input  logic                beat_valid,
   output logic                beat_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0]        beat,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                beat_last,
   input  logic                beat_first,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  figure_context_t     beat_context,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Vertex buffer port, driven from flops
   output logic                buffer_chip_enable,
@@ -73,11 +79,8 @@ module lane_loader
     in_marker = 1'b0;
     for (int i = 0; i < 4; i++) begin
       in_marker        = in_marker | in_slot[i].marker;
-      in_vertex_bad[i] = in_valid[i] && (in_slot[i].reserved != 7'd0
-                                         || in_slot[i].eop
-                                         || {1'b0, in_slot[i].y} < beat_context.band_lower
-                                         || {1'b0, in_slot[i].y} > beat_context.band_upper);
-      in_y[i]          = in_slot[i].y[BAND_Y_W-1:0] - beat_context.band_lower[BAND_Y_W-1:0];
+      in_vertex_bad[i] = in_valid[i] && in_slot[i].reserved[0];
+      in_y[i]          = in_slot[i].y[BAND_Y_W-1:0];
     end
   end
 

@@ -193,15 +193,21 @@ module dist_bench;
     return v;
   endfunction
 
-  // The lanes get each slot with the dose class cleared and the reserved
-  // field reduced to its lowest bit, set when any reserved bit is set
-  function automatic logic [255:0] as_dealt(logic [255:0] data);
+  // The lanes get each slot with the dose class and eop bit cleared, y
+  // relative to the band's lower line, and the reserved field reduced to
+  // its lowest bit, set when any reserved bit or eop is set or y lies
+  // outside the band lines
+  function automatic logic [255:0] as_dealt(logic [255:0] data, longint lower, longint upper);
     vertex_t     v;
     logic [255:0] result;
+    bit          outside;
     for (int s = 0; s < 4; s++) begin
       v            = data[64*s +: 64];
-      v.reserved   = {6'd0, |v.reserved};
+      outside      = longint'(v.y) < lower || longint'(v.y) > upper;
+      v.reserved   = {6'd0, (|v.reserved) || v.eop || outside};
+      v.eop        = 1'b0;
       v.dose_class = '0;
+      v.y          = COORD_W'((longint'(v.y) - lower) & 64'hFFFF);
       result[64*s +: 64] = v;
     end
     return result;
@@ -209,6 +215,27 @@ module dist_bench;
 
   // Share of slots with random reserved bits
   int reserved_percent = 0;
+
+  // Share of slots with y at or next to a band line of the band that the
+  // figure should fall in, or anywhere in the field. The band is followed
+  // as the beats are queued, which steers the values only: the checks
+  // take the band at acceptance.
+  int     edge_percent = 0;
+  longint push_lower   = 0;
+
+  function automatic int edge_y();
+    longint upper;
+    longint y;
+    upper = next_upper(push_lower);
+    case ($urandom_range(4))
+      0:       y = push_lower - 1;
+      1:       y = push_lower;
+      2:       y = upper;
+      3:       y = upper + 1;
+      default: y = $urandom_range(24'hFFFFFF);
+    endcase
+    return int'((y < 0) ? 0 : (y > 24'hFFFFFF) ? 24'hFFFFFF : y);
+  endfunction
 
   // Slot x carries the figure number, beat and slot so that deals can be traced.
   // Only slot 0 of the first beat carries the figure's class.
@@ -218,7 +245,9 @@ module dist_bench;
     for (int b = 0; b < beats; b++) begin
       beat = '0;
       for (int s = 0; s < 4; s++) begin
-        beat.data[64*s +: 64] = vertex(figure_count * 64 + b * 4 + s, 100 + s, (dose_index + 8 * b + s) % 64, 1'b1,
+        beat.data[64*s +: 64] = vertex(figure_count * 64 + b * 4 + s,
+                                       ($urandom_range(99) < edge_percent) ? edge_y() : 100 + s,
+                                       (dose_index + 8 * b + s) % 64, 1'b1,
                                        (b == marker_beat) && (s == marker_slot), (b == marker_beat) && eop_bit);
         if ($urandom_range(99) < reserved_percent) begin
           beat.data[64*s + 57 +: 7] = 7'($urandom_range(1, 127));
@@ -231,6 +260,9 @@ module dist_bench;
       send_queue.push_back(beat);
     end
     figure_count++;
+    if (marker_beat >= 0) begin
+      push_lower = next_upper(push_lower);
+    end
   endtask
 
   // A marker's other slots hold noise, which must be ignored
@@ -241,6 +273,7 @@ module dist_bench;
     beat.data[63:0] = vertex($urandom(), $urandom(), $urandom_range(63), 1'b0, 1'b1, eop_bit);
     beat.last = 1'b1;
     send_queue.push_back(beat);
+    push_lower = eop_bit ? 0 : next_upper(push_lower);
   endtask
 
   // ----------------------------------------------------------------
@@ -423,7 +456,7 @@ module dist_bench;
         lookup_due   = 1'b1;
         lookup_class = slot[0].dose_class;
       end
-      expected.beat                     = as_dealt(data);
+      expected.beat                     = as_dealt(data, model_lower, next_upper(model_lower));
       expected.last                     = last;
       expected.first                    = model_group;
       expected.context_value.dose0      = '0;
@@ -801,6 +834,7 @@ module dist_bench;
     $display("step random traffic");
     claim_percent    = 5;
     reserved_percent = 10;
+    edge_percent     = 30;
     gap_percent      = 20;
     ready_percent = 60;
     for (int n = 0; n < 3000; n++) begin

@@ -111,6 +111,25 @@ module tb_frac_lane;
     return f;
   endfunction
 
+  // A beat as the distributor deals it: eop and dose class cleared, y
+  // relative to the band's lower line, and the lowest reserved bit set
+  // when any reserved bit or eop is set or y lies outside the band lines
+  function automatic logic [255:0] dealt(logic [255:0] data, figure_context_t band);
+    logic [255:0] result;
+    for (int s = 0; s < 4; s++) begin
+      vertex_t v;
+      bit      outside;
+      v            = data[64*s +: 64];
+      outside      = {1'b0, v.y} < band.band_lower || {1'b0, v.y} > band.band_upper;
+      v.reserved   = {6'd0, (|v.reserved) || v.eop || outside};
+      v.eop        = 1'b0;
+      v.dose_class = '0;
+      v.y          = {8'd0, v.y[15:0] - band.band_lower[15:0]};
+      result[64*s +: 64] = v;
+    end
+    return result;
+  endfunction
+
   function automatic point_t pt(longint x, longint y);
     point_t p;
     p.x = x;
@@ -462,7 +481,7 @@ module tb_frac_lane;
           @(posedge clk);
         end
         beat_valid   <= 1'b1;
-        beat         <= f.beats[b];
+        beat         <= dealt(f.beats[b], f.band);
         beat_first   <= b == 0;
         beat_last    <= b == f.beats.size() - 1;
         beat_context <= f.band;
