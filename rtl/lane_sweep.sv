@@ -430,7 +430,8 @@ module lane_sweep
   logic                walk_fail;
   logic [COORD_W-1:0]  walk_prev_x;
   logic                walk_last_valid;
-  logic [COORD_W+1:0]  walk_last_key;
+  logic [1:0]          walk_last_rank;
+  logic                walk_last_level;
   logic [BAND_Y_W:0]   walk_min;
   logic [5:0]          walk_expired;
   logic [5:0]          expired_next;
@@ -637,25 +638,36 @@ module lane_sweep
   // Order at the upper line, and edges that go on in order of x, then
   // slope rank, which the next insert needs. Two edges that meet out of
   // slope rank order and both go on cross in the next span.
-  logic [COORD_W+1:0] key_left;
-  logic [COORD_W+1:0] key_right;
-  logic               last_valid;
-  logic [COORD_W+1:0] middle_key;
-  logic               middle_valid;
-  logic               order_ok;
-  logic               left_tie_ok;
-  logic               right_tie_ok;
+  //
+  // The x order of neighbouring edges is checked with two comparators.
+  // A failed check fails the figure whatever follows, so the later ties
+  // may assume every x so far in order: two edges that go on then share
+  // an x only when every edge from one to the other does. The walk keeps
+  // the slope rank of the last edge that goes on and whether its x
+  // equals that of the last edge, instead of its key.
+  logic       last_valid;
+  logic       middle_valid;
+  logic       middle_level;
+  logic [1:0] middle_rank;
+  logic       level_left;
+  logic       level_right;
+  logic       order_ok;
+  logic       left_tie_ok;
+  logic       right_tie_ok;
 
-  assign key_left     = {pair_x_next[0], pair_rank[0]};
-  assign key_right    = {pair_x_next[1], pair_rank[1]};
+  assign level_left   = walk_prev_x == pair_x_next[0];
+  assign level_right  = pair_x_next[0] == pair_x_next[1];
   assign last_valid   = !pair_first && walk_last_valid;
-  assign middle_key   = pair_survives[0] ? key_left : walk_last_key;
   assign middle_valid = pair_survives[0] || last_valid;
+  assign middle_level = pair_survives[0] || (walk_last_level && level_left);
+  assign middle_rank  = pair_survives[0] ? pair_rank[0] : walk_last_rank;
 
   assign order_ok     = (pair_first || walk_prev_x <= pair_x_next[0])
                      && (!pair_present[1] || pair_x_next[0] <= pair_x_next[1]);
-  assign left_tie_ok  = !(pair_survives[0] && last_valid) || walk_last_key <= key_left;
-  assign right_tie_ok = !(pair_survives[1] && middle_valid) || middle_key <= key_right;
+  assign left_tie_ok  = !(pair_survives[0] && last_valid && walk_last_level && level_left)
+                     || walk_last_rank <= pair_rank[0];
+  assign right_tie_ok = !(pair_survives[1] && middle_valid && middle_level && level_right)
+                     || middle_rank <= pair_rank[1];
   assign pair_ok      = order_ok && left_tie_ok && right_tie_ok;
 
   assign pair_empty      = !pair_present[1] || (pair_width == '0 && pair_rank[0] == pair_rank[1]);
@@ -677,7 +689,8 @@ module lane_sweep
       walk_fail       <= (!pair_first && walk_fail) || (pair_checks && !pair_ok);
       walk_prev_x     <= pair_present[1] ? pair_x_next[1] : pair_x_next[0];
       walk_last_valid <= pair_survives[1] || middle_valid;
-      walk_last_key   <= pair_survives[1] ? key_right : middle_key;
+      walk_last_rank  <= pair_survives[1] ? pair_rank[1] : middle_rank;
+      walk_last_level <= pair_survives[1] || (middle_level && (level_right || !pair_present[1]));
       walk_expired    <= expired_next;
       walk_survivor   <= (!pair_first && walk_survivor) || (|pair_survives);
     end else if (begin_pass) begin
