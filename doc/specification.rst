@@ -343,7 +343,8 @@ slope) and writes it to the vertex buffer, which holds the edge tables of up
 to four queued figures of 32 edges. A one-beat figure of exactly two edges, a
 pair figure such as a rectangle, costs neither an SRAM cycle nor an edge list
 cycle. The loader puts its two edges in list order and queues it in one of
-four flop entries, and the sweep loads it straight into the stage that checks
+six flop entries, enough to keep dealing to the other lanes while a lane
+clips a figure of many shots, and the sweep loads it straight into the stage that checks
 and emits a pair of edges. A queue of one bit for each figure keeps the arrival
 order across pair figures and buffer figures. Every other figure's records are
 written in vertex order. The loader sorts the records of a figure of up to

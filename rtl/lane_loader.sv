@@ -58,7 +58,7 @@ module lane_loader
 );
 
   localparam int REGIONS = 4;
-  localparam int PAIRS   = 4;
+  localparam int PAIRS   = 6;
   localparam int PAIR_W  = $clog2(PAIRS);
 
   // ----------------------------------------------------------------
@@ -684,7 +684,7 @@ module lane_loader
 
   assign pair = pair_entry[0];
 
-  // Arrival order, 1 for a pair figure. Four regions, four pairs and a
+  // Arrival order, 1 for a pair figure. Four regions, six pairs and a
   // buffer figure read ahead by the sweep fit in sixteen entries. A take
   // pops the order a cycle later, which keeps the sweep's take decode off
   // the order registers, and no figure is offered in between.
