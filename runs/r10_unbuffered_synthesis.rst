@@ -23,7 +23,7 @@ r09).
    ============================== ============== ==============
    Figure                         with buffering without
    ============================== ============== ==============
-   Cells at synthesis             175,120        161,298
+   Cells at synthesis             175,132        161,310
    Cell area at synthesis (um2)   30,392         29,371
    Buffers added in placement     12,182         20,229
    Placed setup WNS at SS (ps)    -421.2         -496.5

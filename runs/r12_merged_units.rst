@@ -23,7 +23,7 @@ pair queue of six entries.
    ================================ ============== ==============
    Figure                           r09 (7ad95fe)  r12 (65d2a9d)
    ================================ ============== ==============
-   Cells at synthesis               175,132        167,558
+   Cells at synthesis               175,132        167,570
    Cell area at synthesis (um2)     30,392         30,267
    Outline (um)                     361.80 x 180.90 361.80 x 180.90
    Utilization                      51.97%         51.93%

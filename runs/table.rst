@@ -27,4 +27,7 @@ that decided something is beside this table.
    r07    cf30673      placement     174,103   -754.1       -2,507.2       -12.5      not run    n/r   34,923 um2   r07_merged_units.rst
    r08    work tree    global route  171,633   -1,111       -12,999        not met    not read   n/r   not read     r08_first_full_pass.rst
    r09    7ad95fe      placement     175,132   -421.2       -440.6         -12.6      not run    n/r   35,082 um2   r09_ci_landing.rst
+   r10    work tree    placement     161,310   -496.5       -568.0         -12.7      not run    n/r   not read     r10_unbuffered_synthesis.rst
+   r11    3efac08      global route  175,132   -1,181       -13,881        -152       0          n/r   not read     r11_first_routing_pass.rst
+   r12    65d2a9d      placement     167,570   -150.5       -328.1         -11.9      not run    n/r   not read     r12_merged_units.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
