@@ -6,6 +6,9 @@ module edge_list
   import frac_pkg::*;
 (
   input  logic                clk,
+  // Ungated clock for the unit's own gates, which fold in clock_enable
+  // so that no gate stands behind the lane's gate
+  input  logic                free_clk,
   input  logic                rst_n,
   input  logic                scan_en,
   output logic                clock_enable,
@@ -207,16 +210,16 @@ module edge_list
     logic [BAND_Y_W-1:0] y_upper;
 
     clock_gate u_x_gate (
-      .clk       (clk),
-      .enable    (!keep[i]),
+      .clk       (free_clk),
+      .enable    (clock_enable && (!keep[i])),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (x_clk)
     );
 
     clock_gate u_end_gate (
-      .clk       (clk),
-      .enable    (take_new[i] || take_lower[i] || take_upper[i]),
+      .clk       (free_clk),
+      .enable    (clock_enable && (take_new[i] || take_lower[i] || take_upper[i])),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (end_clk)

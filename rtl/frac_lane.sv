@@ -165,6 +165,7 @@ module frac_lane
 
   lane_sweep u_sweep (
     .clk               (sweep_clk),
+    .free_clk          (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .clock_enable      (sweep_enable),
@@ -222,6 +223,7 @@ module frac_lane
 
   edge_list u_edges (
     .clk          (list_clk),
+    .free_clk     (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .clock_enable (list_enable),

@@ -8,6 +8,9 @@ module lane_sweep
   parameter int SORTED = 8
 ) (
   input  logic                clk,
+  // Ungated clock for the unit's own gates, which fold in clock_enable
+  // so that no gate stands behind the lane's gate
+  input  logic                free_clk,
   input  logic                rst_n,
   input  logic                scan_en,
   output logic                clock_enable,
@@ -361,8 +364,8 @@ module lane_sweep
     assign entry_arrival = arrival_valid && arrival_at == 3'(i);
 
     clock_gate u_queue_gate (
-      .clk       (clk),
-      .enable    (entry_arrival || (queue_pop && i < QUEUE - 1)),
+      .clk       (free_clk),
+      .enable    (clock_enable && (entry_arrival || (queue_pop && i < QUEUE - 1))),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
@@ -523,8 +526,8 @@ module lane_sweep
   logic pair_clk;
 
   clock_gate u_pair_gate (
-    .clk       (clk),
-    .enable    (pair_load),
+    .clk       (free_clk),
+    .enable    (clock_enable && pair_load),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (pair_clk)
@@ -785,8 +788,8 @@ module lane_sweep
     held_trap_t entry;
 
     clock_gate u_hold_gate (
-      .clk       (clk),
-      .enable    (hold_push && hold_count == 3'(i)),
+      .clk       (free_clk),
+      .enable    (clock_enable && (hold_push && hold_count == 3'(i))),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
@@ -803,8 +806,8 @@ module lane_sweep
   logic hold_dose_clk;
 
   clock_gate u_hold_dose_gate (
-    .clk       (clk),
-    .enable    (hold_push && hold_count == 3'd0),
+    .clk       (free_clk),
+    .enable    (clock_enable && (hold_push && hold_count == 3'd0)),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (hold_dose_clk)
@@ -925,8 +928,8 @@ module lane_sweep
   logic next_clk;
 
   clock_gate u_next_gate (
-    .clk       (clk),
-    .enable    (read_start),
+    .clk       (free_clk),
+    .enable    (clock_enable && read_start),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (next_clk)
@@ -1101,8 +1104,8 @@ module lane_sweep
   logic figure_clk;
 
   clock_gate u_figure_gate (
-    .clk       (clk),
-    .enable    (take),
+    .clk       (free_clk),
+    .enable    (clock_enable && take),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (figure_clk)
@@ -1145,8 +1148,8 @@ module lane_sweep
   logic order_clk;
 
   clock_gate u_order_gate (
-    .clk       (clk),
-    .enable    (state == SWEEP_ORDER || sort_take),
+    .clk       (free_clk),
+    .enable    (clock_enable && (state == SWEEP_ORDER || sort_take)),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (order_clk)

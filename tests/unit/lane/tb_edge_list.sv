@@ -45,6 +45,7 @@ module tb_edge_list;
 
   edge_list dut (
     .clk          (gated_clk),
+    .free_clk     (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .clock_enable (clock_enable),
