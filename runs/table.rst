@@ -30,4 +30,5 @@ that decided something is beside this table.
    r10    work tree    placement     161,310   -496.5       -568.0         -12.7      not run    n/r   not read     r10_unbuffered_synthesis.rst
    r11    3efac08      global route  175,132   -1,181       -13,881        -152       0          n/r   not read     r11_first_routing_pass.rst
    r12    65d2a9d      placement     167,570   -150.5       -328.1         -11.9      not run    n/r   not read     r12_merged_units.rst
+   r13    2b2fbb8      clock tree    168,033   -237.6       -382.2         -12.8      not run    n/r   not read     r13_flat_clock_gates.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
