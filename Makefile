@@ -22,7 +22,7 @@ RTL_FILES   := $(shell jq -r '.files[]' design.json)
 SDC_FILES   := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LOAD        := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch tree cts grt route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan place stitch tree cts grt power-sources route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -222,8 +222,13 @@ layout-checks-bad: $(FINAL_DB)
 OWN_CHECKS := check-clock check-routing check-vt-final check-derates check-floorplan fourstate scan-shift \
               check-derates-bad layout-checks-bad fourstate-bad scan-shift-bad
 
+# The drop analysis's feed points follow the final outline's M9 straps.
+power-sources: $(FINAL_DB)
+	POWER_DB=$(FINAL_DB) SOURCES_FILE=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 \
+	    | sed -n '/^power_sources/p'
+
 # Every own check runs, then the sign-off command on the whole design.
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds power-sources
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: $$check"; \
