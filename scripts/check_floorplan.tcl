@@ -301,29 +301,8 @@ judge [expr {$bare == 0}] "$reserved_layer: [expr {$reserved - $bare}] of $reser
 # another clock, or a stage of its own chain (a plain or a set-reset
 # flop). Clocks are told apart by the
 # port that they come from, through clock gates and buffers.
-proc clock_root {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set pin   [$driver findITerm $input]
-        if {$pin eq "NULL"} {
-            break
-        }
-        set net [$pin getNet]
-    }
-    return ""
-}
+# clock_root comes from the flow's scan procedures.
+source flow/scan_lib.tcl
 
 proc stage_source {iterm clock depth {self ""} {hops 0}} {
     if {$self eq ""} {
