@@ -202,5 +202,10 @@ set setup_repair_tns_pct   10
 set route_adjustments   {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.1}
 set route_congestion_rounds 30
 set route_end_iteration 40
+
+# Electrical repair on global-route parasitics had not ended its first
+# iteration after 45 minutes at 195,000 instances (r11), so it is off
+# and the routed slew and capacitance stand in the sign-off report.
+set route_repair        0
 set filler_cells        {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
                          DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

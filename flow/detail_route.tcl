@@ -14,6 +14,10 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
     -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration \
     -or_seed 1 -verbose 1
 
+# The kit's LEF carries no antenna rules, so there is nothing for
+# repair_antennas to work from, and the check reports what it reads.
+check_antennas -report_file $report_dir/5_2_antenna.rpt
+
 # ------------------------------------------------------------------
 # Filler cells
 # ------------------------------------------------------------------

@@ -25,19 +25,21 @@ global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
 # ------------------------------------------------------------------
 # Repair on routed wires
 # ------------------------------------------------------------------
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-if {$setup_repair_passes > 0} {
-    repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization \
-        -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct
+if {$route_repair} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    if {$setup_repair_passes > 0} {
+        repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization \
+            -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct
+    }
+    if {$hold_repair} {
+        repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
+            {*}$hold_repair_options
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
 }
-if {$hold_repair} {
-    repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
-        {*}$hold_repair_options
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
 
 check_placement -verbose
 global_connect
