@@ -16,7 +16,7 @@ bench-build: $(BENCH_SIM)
 # Warnings are reported in the build log and never stop the build
 $(BENCH_SIM): $(BENCH_FILES) $(BENCH_MODELS) design.json
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_BUILD)/obj -o $(BENCH_TOP) \
 	  $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_BUILD)/build.log; exit 1; }
