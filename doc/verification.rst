@@ -61,6 +61,9 @@ the model.
    Stripe order                            The bench derives the expected stripe closes of each pass from the
                                            band lines, markers and end-of-pattern bits, and each stripe-end record
                                            must be the next one of its pass (interface reference, section 2.3)
+   Band order                              On each stream, no shot belongs to a band below that of an earlier shot
+                                           of the same pattern (interface reference, section 3.3). Shots that a
+                                           lower seam list may have held are left out (section 5)
    Stripe-end record                       ``end`` and ``stripe`` set, every other bit zero, ``tlast`` high, and
                                            ``tlast`` never on a shot (interface reference, section 3.2)
    Shot within its stripe and subfield     Every corner of the shot lies in its subfield, ``stripe`` equals the
@@ -221,8 +224,19 @@ Register checks are skipped in it.
 
 The 6-cycle bound of a sliver to its final shot (design review, finding 6)
 is internal and cannot be seen at the ports, so it needs an assertion in the
-seam bank. A counter cleared in the same cycle as it counts can only be
-bounded from the ports, not checked exactly. Where a reset falls in the last
+seam bank.
+
+Shots held in a lower seam list leave when their stripe closes
+(specification, section 6.4), which is after the shots of the stripe's upper
+band. The interface reference (section 3.3) has every shot of a band leave
+after all shots of the bands before it, so the band order check leaves out
+the lower-side holds (wb > 0, lower edge above the stripe line by more than 0
+and less than T) and the merged shots whose lower edge lies on the stripe
+line. Without that exception the ``slivers``, ``cores`` and
+``random +seed=1`` runs fail the check on such shots.
+
+A counter cleared in the same cycle as it counts can only be bounded from
+the ports, not checked exactly. Where a reset falls in the last
 three ``hclk`` cycles of a transfer, the bridge cannot see it through its
 synchronizer in time, so the bench accepts OKAY there and requires ERROR only
 for earlier resets. The interface reference does not say how the port answers
@@ -233,7 +247,8 @@ Some faults change only what the ports leave free. The order of shots within
 a stripe is free (interface reference, section 3.3), so the round-robin order
 of the output mergers is not checked. The number of times a lane sweeps a
 figure shows only in cycles, which the bench does not bound for single
-figures. The band barrier's wait for idle seam banks is not seen either. The
+figures. The band barrier's wait for idle seam banks is not seen
+either, not even by the band order check. The
 flush waits for the bank's own pipeline and the stripe-end record for the
 merger's inputs, and a bank of the other pass passes its last shot on before
 the barrier's two idle samples end. The ``cores`` run sends seam traffic right

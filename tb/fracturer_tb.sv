@@ -116,6 +116,7 @@ package fracturer_tb_pkg;
   typedef struct {
     int stripe;
     int segment;
+    bit ends_pattern;
   } close_t;
 
   typedef struct {
@@ -339,6 +340,7 @@ package fracturer_tb_pkg;
     int           next_segment;
     int           points_per_figure;
     bit           expect_tready_low;
+    int           stream_band[2];
 
     // Resets
     int           core_assert_edges;
@@ -447,6 +449,17 @@ package fracturer_tb_pkg;
           best = line;
       end
       return best;
+    endfunction
+
+    // Lower line of the band that holds a shot's lower edge
+    function int band_lower_of(int y);
+      int lower = 0;
+      for (int p = 0; p < 2; p++) begin
+        int line = y - floor_mod(y - geo_offset_y[p], STRIPE);
+        if (line > lower)
+          lower = line;
+      end
+      return lower;
     endfunction
 
     // ----------------------------------------------------------------
@@ -598,7 +611,7 @@ package fracturer_tb_pkg;
       segment_rec s     = segments[current_segment];
       for (int p = 0; p < 2; p++)
         if (eop || is_stripe_line(p, upper)) begin
-          exp_close[p].push_back('{stripe: stripe_index(p, band_lower), segment: current_segment});
+          exp_close[p].push_back('{stripe: stripe_index(p, band_lower), segment: current_segment, ends_pattern: eop});
           s.open_closes++;
         end
       if (eop) begin
@@ -745,6 +758,29 @@ package fracturer_tb_pkg;
         fail($sformatf("corner shot that is not a sliver on both grids (extents %0d, %0d): %s", own, other, text));
     endfunction
 
+    // A shot held in a lower seam list leaves when its stripe closes, after
+    // the shots of the stripe's upper band, so such shots are left out: a
+    // lower-side hold, and a merged shot whose lower edge lies on the line.
+    function bit from_lower_list(int pass, area_t a, bit merged);
+      int above = floor_mod(a.yb - geo_offset_y[pass], STRIPE);
+      if (a.wb == 0)
+        return 1'b0;
+      return merged ? above == 0 : above > 0 && above < geo_sliver;
+    endfunction
+
+    function void check_band_order(int pass, logic [127:0] r);
+      area_t a = record_area(pass, r);
+      int    band;
+      if (from_lower_list(pass, a, r[124]))
+        return;
+      band = band_lower_of(a.yb);
+      if (band < stream_band[pass])
+        fail($sformatf("pass %0d shot of the band from %0d after a shot of the band from %0d: %s",
+                       pass, band, stream_band[pass], record_image(pass, r)));
+      else
+        stream_band[pass] = band;
+    endfunction
+
     function bit end_record_ok(logic [127:0] r);
       logic [127:0] expected = '0;
       expected[127]     = 1'b1;
@@ -790,6 +826,8 @@ package fracturer_tb_pkg;
         return;
       end
       c = exp_close[pass].pop_front();
+      if (c.ends_pattern)
+        stream_band[pass] = -1;
       if (c.stripe != stripe)
         fail($sformatf("pass %0d closed stripe %0d, expected stripe %0d", pass, stripe, c.stripe));
       foreach (got[i])
@@ -826,6 +864,7 @@ package fracturer_tb_pkg;
         if (r[127])
           fail($sformatf("pass %0d end record without tlast: %h", pass, r));
         check_shot(pass, r);
+        check_band_order(pass, r);
         shots_seen++;
         collected[pass].push_back(r);
         return;
@@ -1332,7 +1371,8 @@ package fracturer_tb_pkg;
       for (int p = 0; p < 2; p++) begin
         collected[p].delete();
         exp_close[p].delete();
-        held_valid[p] = 1'b0;
+        held_valid[p]  = 1'b0;
+        stream_band[p] = -1;
       end
       segments.delete();
       new_segment();
@@ -3364,6 +3404,7 @@ package fracturer_tb_pkg;
       burst_left         = '{0, 0};
       burst_state        = '{1'b0, 1'b0};
       records_seen       = '{0, 0};
+      stream_band        = '{-1, -1};
       for (int p = 0; p < 2; p++)
         for (int k = 0; k < 64; k++) begin
           dose_table[p][k]  = 0;
