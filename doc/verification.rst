@@ -138,10 +138,14 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
                                     the interface reference, figures touching at a point, figures with no
                                     area, 29 and 32 vertices, 14 active edges, every slant pair, and a
-                                    two-beat figure whose crossing edges fail the sweep's check. In each
-                                    lane, six figures of up to eight edges whose lower ends lie one or two
-                                    units apart, which the loader's sort must order. Also M = 1 with T = 0,
-                                    and M = 2,048 with T = 0
+                                    two-beat figure whose crossing edges fail the sweep's check. Three
+                                    figures whose edges meet at an event line out of slope rank order and
+                                    go on, within one pair, mirrored, and across two pairs, each with a
+                                    vertical edge from the meeting point. A rectilinear figure whose
+                                    vertical edges cross horizontal ones. In each lane, six figures of up
+                                    to eight edges whose lower ends lie one or two units apart, which the
+                                    loader's sort must order. Also M = 1 with T = 0, and M = 2,048 with
+                                    T = 0
    ``+test=random +seed=1``         Random figures over 3 to 8 bands per pattern, six patterns, each with   1, 3, 6, 15, 16,
                                     random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
                                     change between figures in traffic
@@ -235,6 +239,15 @@ and less than T) and the merged shots whose lower edge lies on the stripe
 line. Without that exception the ``slivers``, ``cores`` and
 ``random +seed=1`` runs fail the check on such shots.
 
+The drop rule of the specification (section 5.2) sees a crossing only where
+non-horizontal edges change order, since horizontal edges are dropped before
+the sweep (section 5.1), and a figure whose edges are all vertical is
+emitted without the check (section 7.3). The interface reference (section
+2.2) drops a figure in which any two edges cross. The model and the block
+follow the specification and fracture a rectilinear figure whose vertical
+edges cross its horizontal ones by the even-odd rule, and the ``figures`` run
+expects that.
+
 A counter cleared in the same cycle as it counts can only be bounded from
 the ports, not checked exactly. Where a reset falls in the last
 three ``hclk`` cycles of a transfer, the bridge cannot see it through its
@@ -247,7 +260,10 @@ Some faults change only what the ports leave free. The order of shots within
 a stripe is free (interface reference, section 3.3), so the round-robin order
 of the output mergers is not checked. The number of times a lane sweeps a
 figure shows only in cycles, which the bench does not bound for single
-figures. The band barrier's wait for idle seam banks is not seen
+figures. The sweep's slope rank tie check drops a figure one span before
+the order check would, and the figures that reach it fail only where a
+vertical edge from the meeting point takes the place of an edge in a list
+left out of order. The band barrier's wait for idle seam banks is not seen
 either, not even by the band order check. The
 flush waits for the bank's own pipeline and the stripe-end record for the
 merger's inputs, and a bank of the other pass passes its last shot on before

@@ -2426,6 +2426,31 @@ package fracturer_tb_pkg;
       send_dropped(polygon("vertical edge crossing a diagonal", 6, '{3000, 5000, 3300, 5300, 3100, 5300, 3100, 5000}));
       send_dropped(polygon("vertical edge crossing a diagonal, two beats", 6, '{3500, 5000, 3800, 5300, 3600, 5300, 3600, 5200,
                                                                               3600, 5150, 3600, 5000}));
+      // Two edges that both go on meet at an event line out of slope rank
+      // order, so the sweep's tie check drops the figure there. In each
+      // figure a vertical edge starts at the meeting point, and it would
+      // take the place of the +45 degree edge in a list left out of order.
+      f = polygon("edges meeting out of slope rank order in one pair", 6, '{1000, 1000, 1000, 1500, 1500, 1500, 500, 500,
+                                                                           1000, 500, 1000, 1500, 1200, 1500, 1200, 1000});
+      place(f, 80000, 8000);
+      send_dropped(f);
+      f = polygon("edges meeting out of slope rank order in one pair, mirrored", 6, '{1000, 1000, 1000, 1500, 500, 1500, 1500, 500,
+                                                                                     1000, 500, 1000, 1500, 800, 1500, 800, 1000});
+      place(f, 83000, 8000);
+      send_dropped(f);
+      f = polygon("edges meeting out of slope rank order across two pairs", 6, '{0, 500, 0, 1500, 1000, 1500, 1000, 1000,
+                                                                                1200, 1000, 1200, 1500, 1000, 1500, 1000, 500,
+                                                                                2000, 500, 2000, 1500, 1500, 1500, 500, 500});
+      place(f, 86000, 8000);
+      send_dropped(f);
+
+      // Vertical edges crossing horizontal ones change no order in the
+      // sweep, so the figure is fractured by the even-odd rule
+      f = polygon("rectilinear figure with crossing edges", 6, '{0, 100, 300, 100, 300, 200, 200, 200,
+                                                                200, 0, 100, 0, 100, 300, 0, 300});
+      place(f, 90000, 8000);
+      send(f);
+
       // Each lane queues vertical and crossing slanted figures of two beats
       // in turn, so every region's neighbour holds the other kind
       for (int round = 0; round < 3; round++)
