@@ -94,6 +94,32 @@ the model.
                                            acted in the last 100 ns
    ======================================= =====================================================================
 
+A shot's band is the one that holds its lower edge, so a shot may touch the
+band's upper line. The ``slivers`` run also bounds cycles where the
+specification gives a number. Each figure or marker of these checks is sent
+with the block at rest (no beat queued and no record for 64 cycles) and both
+consumers ready, and each bound compares two cases of one run, so that no
+latency of the present pipeline enters it.
+
+.. table:: Cycle bounds
+
+   ============================ ==============================================================================
+   Bound                        Rule
+   ============================ ==============================================================================
+   Sliver to final shot         A seam sliver (x 4,196 to 4,796, y 65,486 to 65,536, T = 200) that finds its
+                                entry empty leaves as a split shot of pass 1 at most 5 cycles after the pass 0
+                                shot of the same rectangle at y 60,000 leaves, each counted from its figure's
+                                beat. The sliver reaches the merger within 6 cycles of detection
+                                (specification, section 7.4), and the plain piece takes at least one, the
+                                merger's register
+   Stripe close                 A marker that closes pass 0 with 256 held shots in its upper list ends with its
+                                stripe-end record at most 2 x 256 + 8 cycles later than a marker that closes
+                                pass 0 with none (specification, section 7.5)
+   Stream rate                  Of 400 one-beat rectangles that cross no line, beats 100 to 300 are taken in
+                                at most 204 cycles, one a cycle with four cycles of slack (specification,
+                                section 7.1)
+   ============================ ==============================================================================
+
 Dose sums are taken at points (x + 1/4, y + 1/2), which never lie on an edge of
 a figure or shot, so every point is either inside or outside each of them. The
 points are drawn in the figure's bounding box and close to the lines of both
@@ -132,8 +158,9 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     columns, slivers at subfield lines within T of a stripe line.
                                     T = 100: the chamfered figure under 65,536, the L-shaped corner, split
                                     slivers as the last figure before the markers at 65,536 and 67,584.
-                                    M = 40 and T = 20. Last, a hold in each of the 256 entries of all four
-                                    seam lists, so that every list flushes full
+                                    M = 40 and T = 20. Then a hold in each of the 256 entries of all four
+                                    seam lists, so that every list flushes full. Last, the cycle bounds
+                                    (section 2) with both consumers ready
    ``+test=figures``                The tie triangle in both windings, a diamond, edges from one vertex,    4, 14, case (e),
                                     repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
                                     the interface reference, figures touching at a point, figures with no
@@ -227,8 +254,9 @@ Register checks are skipped in it.
 ========
 
 The 6-cycle bound of a sliver to its final shot (design review, finding 6)
-is internal and cannot be seen at the ports, so it needs an assertion in the
-seam bank.
+counts from a detection inside the lane, so the bench bounds it only against
+a plain shot of the same piece (section 2). The sliver's own path may use up
+to 5 cycles more than the plain shot's without failing the bound.
 
 Shots held in a lower seam list leave when their stripe closes
 (specification, section 6.4), which is after the shots of the stripe's upper

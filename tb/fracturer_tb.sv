@@ -119,6 +119,13 @@ package fracturer_tb_pkg;
     bit ends_pattern;
   } close_t;
 
+  // Record taken from a stream, with its core cycle
+  typedef struct {
+    int           pass;
+    longint       cycle;
+    logic [127:0] data;
+  } timed_record_t;
+
   typedef struct {
     bit          write;
     logic [11:0] addr;
@@ -341,6 +348,11 @@ package fracturer_tb_pkg;
     int           points_per_figure;
     bit           expect_tready_low;
     int           stream_band[2];
+
+    // Cycle probes
+    bit            probe_on;
+    longint        probe_beats[$];
+    timed_record_t probe_records[$];
 
     // Resets
     int           core_assert_edges;
@@ -644,6 +656,8 @@ package fracturer_tb_pkg;
       figure_rec f = groups[b.group];
       model.accept_beat(b.data, b.last);
       beats_accepted++;
+      if (probe_on)
+        probe_beats.push_back(clk_cycle);
       progress_cycle = clk_cycle;
       if (first_beat_cycle < 0)
         first_beat_cycle = clk_cycle;
@@ -860,6 +874,8 @@ package fracturer_tb_pkg;
     function void on_record(int pass, logic [127:0] r, bit last);
       progress_cycle = clk_cycle;
       records_seen[pass]++;
+      if (probe_on)
+        probe_records.push_back('{pass: pass, cycle: clk_cycle, data: r});
       if (!last) begin
         if (r[127])
           fail($sformatf("pass %0d end record without tlast: %h", pass, r));
@@ -1585,6 +1601,62 @@ package fracturer_tb_pkg;
         end
       end
       repeat (4) @(posedge pins.clk);
+    endtask
+
+    // Figure stream empty and no record for the given number of cycles
+    task wait_quiet(int cycles);
+      longint start = clk_cycle;
+      progress_cycle = clk_cycle;
+      while (beat_queue.size() > 0 || drive_valid || clk_cycle - progress_cycle < cycles) begin
+        @(posedge pins.clk);
+        if (clk_cycle - start > STALL_CYCLES) begin
+          fail($sformatf("no quiet spell of %0d cycles in %0d cycles", cycles, STALL_CYCLES));
+          stop();
+        end
+      end
+    endtask
+
+    task start_probe();
+      probe_beats.delete();
+      probe_records.delete();
+      probe_on = 1'b1;
+    endtask
+
+    // Cycles from the first beat of one figure, sent at rest, to its first
+    // record of the given pass whose flags match
+    task figure_latency(figure_rec f, int pass, logic [3:0] flags, output longint cycles);
+      wait_quiet(64);
+      start_probe();
+      send(f);
+      wait_quiet(64);
+      probe_on = 1'b0;
+      cycles   = -1;
+      foreach (probe_records[i])
+        if (cycles < 0 && probe_records[i].pass == pass && probe_records[i].data[127:124] == flags)
+          cycles = probe_records[i].cycle - probe_beats[0];
+      if (cycles < 0)
+        fail($sformatf("%s gave no pass %0d shot with flags %b", f.name, pass, flags));
+    endtask
+
+    // Cycles from a marker, sent at rest, to the stripe-end record of the given pass
+    task close_latency(int pass, output longint cycles);
+      longint start;
+      wait_quiet(64);
+      start_probe();
+      send_marker(1'b0);
+      start  = clk_cycle;
+      cycles = -1;
+      while (cycles < 0) begin
+        @(posedge pins.clk);
+        foreach (probe_records[i])
+          if (probe_records[i].pass == pass && probe_records[i].data[127])
+            cycles = probe_records[i].cycle - probe_beats[0];
+        if (clk_cycle - start > STALL_CYCLES) begin
+          fail($sformatf("pass %0d stripe-end record not seen for %0d cycles after a marker", pass, STALL_CYCLES));
+          stop();
+        end
+      end
+      probe_on = 1'b0;
     endtask
 
     function longint model_count(int index);
@@ -2353,6 +2425,63 @@ package fracturer_tb_pkg;
       hold_every_entry(67634, 300, 21);
       send_marker(1'b1);
       finish_pattern("a hold in every seam entry");
+
+      cycle_bounds();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Cycle bounds of the specification
+    // ----------------------------------------------------------------
+    // Each figure or marker is sent at rest with both consumers ready, so
+    // that only the block's own pipeline sets the cycles.
+    task cycle_bounds();
+      longint plain_cycles;
+      longint split_cycles;
+      longint empty_close;
+      longint full_close;
+      longint first;
+      longint last;
+      configure(2048, 200, 0, 0, 2048, 2048);
+      set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
+      points_per_figure = 20;
+      send_marker(1'b0);
+
+      // Sliver to final shot: a seam sliver that finds its entry empty
+      // reaches the merger within 6 cycles of detection, where the same
+      // piece off the seam passes only the merger's register on the way
+      figure_latency(rectangle("plain piece for the sliver bound", 22, 4196, 60000, 4796, 60050), 0, 4'b0000, plain_cycles);
+      figure_latency(rectangle("seam sliver for the sliver bound", 22, 4196, 65486, 4796, 65536), 1, 4'b0010, split_cycles);
+      note($sformatf("sliver bound: plain shot after %0d cycles, split sliver after %0d", plain_cycles, split_cycles));
+      if (split_cycles - plain_cycles > 5)
+        fail($sformatf("seam sliver left %0d cycles after the plain shot of the same piece, over the 5 that the 6-cycle bound allows",
+                       split_cycles - plain_cycles));
+
+      // Flush of a full seam list: two cycles per held shot over an empty close
+      close_latency(0, empty_close);
+      send_marker(1'b0);
+      align_lanes(67584);
+      hold_every_entry(131072 - 350, 300, 23);
+      close_latency(0, full_close);
+      note($sformatf("stripe close: %0d cycles empty, %0d with 256 holds", empty_close, full_close));
+      if (full_close - empty_close > 2 * 256 + 8)
+        fail($sformatf("pass 0 close with 256 held shots took %0d cycles, %0d more than an empty close",
+                       full_close, full_close - empty_close));
+
+      // Rectangles that cross no line, one beat each, taken one a cycle
+      wait_quiet(64);
+      start_probe();
+      for (int i = 0; i < 400; i++)
+        send(rectangle("rectangle at the full rate", i % 64, 2048 * i + 500, 131572, 2048 * i + 564, 131636));
+      wait_quiet(64);
+      probe_on = 1'b0;
+      first = probe_beats[100];
+      last  = probe_beats[300];
+      note($sformatf("rate: beats 100 to 300 taken in %0d cycles", last - first));
+      if (last - first > 200 + 4)
+        fail($sformatf("200 one-beat rectangles took %0d cycles, against one a cycle", last - first));
+      send_marker(1'b0);
+      send_marker(1'b1);
+      finish_pattern("cycle bounds");
     endtask
 
     // ----------------------------------------------------------------
@@ -3430,6 +3559,7 @@ package fracturer_tb_pkg;
       burst_state        = '{1'b0, 1'b0};
       records_seen       = '{0, 0};
       stream_band        = '{-1, -1};
+      probe_on           = 1'b0;
       for (int p = 0; p < 2; p++)
         for (int k = 0; k < 64; k++) begin
           dose_table[p][k]  = 0;
