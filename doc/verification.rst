@@ -270,11 +270,11 @@ line. Without that exception the ``slivers``, ``cores`` and
 The drop rule of the specification (section 5.2) sees a crossing only where
 non-horizontal edges change order, since horizontal edges are dropped before
 the sweep (section 5.1), and a figure whose edges are all vertical is
-emitted without the check (section 7.3). The interface reference (section
-2.2) drops a figure in which any two edges cross. The model and the block
-follow the specification and fracture a rectilinear figure whose vertical
-edges cross its horizontal ones by the even-odd rule, and the ``figures`` run
-expects that.
+emitted without the hold buffer, since its order cannot change (section
+7.3). The interface reference (section 2.2) drops a figure in which any two
+edges cross. The model and the block follow the specification and fracture
+a rectilinear figure whose vertical edges cross its horizontal ones by the
+even-odd rule, and the ``figures`` run expects that.
 
 A counter cleared in the same cycle as it counts can only be bounded from
 the ports, not checked exactly. Where a reset falls in the last
@@ -364,7 +364,15 @@ for each.
    ===================================== ========================== ==========================
    Commit ea9e69c                        99.33% (1,780 of 1,792)    98.18% (810 of 825)
    Test-mode case and three exclusions   99.55% (1,780 of 1,788)    98.78% (811 of 821)
+   Commit c495c4d                        99.58% (1,902 of 1,910)    98.96% (860 of 869)
+   Band order, tie figures, bounds       99.58% (1,902 of 1,910)    98.96% (860 of 869)
    ===================================== ========================== ==========================
+
+Every module but ``lane_sweep`` reaches all its counted lines and branches
+in both runs of the present RTL. ``lane_sweep`` reaches 385 of 393 lines
+(97.96%) and 196 of 205 branches (95.61%). These module figures are counted
+from the coverage data of the sign-off run, with the points that it leaves
+out dropped, which gives its totals.
 
 An exclusion in the sign-off configuration leaves out every point of the lines
 that it matches, so only three lines with no reachable arm are excluded: the
