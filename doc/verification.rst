@@ -168,11 +168,11 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     two-beat figure whose crossing edges fail the sweep's check. Three
                                     figures whose edges meet at an event line out of slope rank order and
                                     go on, within one pair, mirrored, and across two pairs, each with a
-                                    vertical edge from the meeting point. A rectilinear figure whose
-                                    vertical edges cross horizontal ones. In each lane, six figures of up
-                                    to eight edges whose lower ends lie one or two units apart, which the
-                                    loader's sort must order. Also M = 1 with T = 0, and M = 2,048 with
-                                    T = 0
+                                    vertical edge from the meeting point, in every lane. A rectilinear
+                                    figure whose vertical edges cross horizontal ones. In each lane, six
+                                    figures of up to eight edges whose lower ends lie one or two units
+                                    apart, which the loader's sort must order. Also M = 1 with T = 0, and
+                                    M = 2,048 with T = 0
    ``+test=random +seed=1``         Random figures over 3 to 8 bands per pattern, six patterns, each with   1, 3, 6, 15, 16,
                                     random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
                                     change between figures in traffic
@@ -483,7 +483,20 @@ with it. The bars are 85% and 70%.
    ========================================== ============== ============== ================
    Commit 7efad40                             25 of 30       16 of 20       signoff-function
    Commit 37fca04                             27 of 30       16 of 20       signoff-function
+   Commit 2bb529c                             27 of 30       16 of 20       signoff-function
    ========================================== ============== ============== ================
+
+The draw of commit 2bb529c leaves seven survivors: numbers 0, 23, 93, 100
+and 109, which are the first, second, fourth, fifth and seventh rows of the
+table below, and two more. Number 3, lane 3's edge list with
+``walk_advance`` never loaded, keeps that flop's power-up value. Every run
+but ``both_reset`` starts the flops at 1, with which single-span figures
+also write back their x, and an earlier draw was caught by the random start
+of ``both_reset``. Number 90, lane 1's ``walk_last_rank`` loaded in every
+cycle but a pair evaluation, gave the same ranks in a copy of the RTL with
+that change: in every walk of lane 1 in the ``figures`` run a cycle without
+evaluation lies between two pairs, and that cycle loads the rank that the
+evaluation would have loaded. The tie figures go to every lane for it.
 
 The sort-key figures catch a key bit of lane 0's sorter entry 4 written
 inverted, which hangs lane 0, and the full seam lists catch an empty flag of

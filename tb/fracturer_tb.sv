@@ -2559,19 +2559,23 @@ package fracturer_tb_pkg;
       // order, so the sweep's tie check drops the figure there. In each
       // figure a vertical edge starts at the meeting point, and it would
       // take the place of the +45 degree edge in a list left out of order.
+      // Each lane gets every figure.
       f = polygon("edges meeting out of slope rank order in one pair", 6, '{1000, 1000, 1000, 1500, 1500, 1500, 500, 500,
                                                                            1000, 500, 1000, 1500, 1200, 1500, 1200, 1000});
       place(f, 80000, 8000);
-      send_dropped(f);
+      f.drop = 1'b1;
+      send_each_lane(f);
       f = polygon("edges meeting out of slope rank order in one pair, mirrored", 6, '{1000, 1000, 1000, 1500, 500, 1500, 1500, 500,
                                                                                      1000, 500, 1000, 1500, 800, 1500, 800, 1000});
       place(f, 83000, 8000);
-      send_dropped(f);
+      f.drop = 1'b1;
+      send_each_lane(f);
       f = polygon("edges meeting out of slope rank order across two pairs", 6, '{0, 500, 0, 1500, 1000, 1500, 1000, 1000,
                                                                                 1200, 1000, 1200, 1500, 1000, 1500, 1000, 500,
                                                                                 2000, 500, 2000, 1500, 1500, 1500, 500, 500});
       place(f, 86000, 8000);
-      send_dropped(f);
+      f.drop = 1'b1;
+      send_each_lane(f);
 
       // Vertical edges crossing horizontal ones change no order in the
       // sweep, so the figure is fractured by the even-odd rule
