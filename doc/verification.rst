@@ -491,8 +491,8 @@ and 109, which are the first, second, fourth, fifth and seventh rows of the
 table below, and two more. Number 3, lane 3's edge list with
 ``walk_advance`` never loaded, keeps that flop's power-up value. Every run
 but ``both_reset`` starts the flops at 1, with which single-span figures
-also write back their x, and an earlier draw was caught by the random start
-of ``both_reset``. Number 90, lane 1's ``walk_last_rank`` loaded in every
+also write back their x. In an earlier draw the random start of
+``both_reset`` caught it. Number 90, lane 1's ``walk_last_rank`` loaded in every
 cycle but a pair evaluation, gave the same ranks in a copy of the RTL with
 that change: in every walk of lane 1 in the ``figures`` run a cycle without
 evaluation lies between two pairs, and that cycle loads the rank that the

@@ -1625,6 +1625,11 @@ package fracturer_tb_pkg;
     // Cycles from the first beat of one figure, sent at rest, to its first
     // record of the given pass whose flags match
     task figure_latency(figure_rec f, int pass, logic [3:0] flags, output longint cycles);
+      cycles = 0;
+      if (model_only) begin
+        send(f);
+        return;
+      end
       wait_quiet(64);
       start_probe();
       send(f);
@@ -1641,6 +1646,11 @@ package fracturer_tb_pkg;
     // Cycles from a marker, sent at rest, to the stripe-end record of the given pass
     task close_latency(int pass, output longint cycles);
       longint start;
+      cycles = 0;
+      if (model_only) begin
+        send_marker(1'b0);
+        return;
+      end
       wait_quiet(64);
       start_probe();
       send_marker(1'b0);
