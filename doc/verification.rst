@@ -169,7 +169,8 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     figures whose edges meet at an event line out of slope rank order and
                                     go on, within one pair, mirrored, and across two pairs, each with a
                                     vertical edge from the meeting point, in every lane. A rectilinear
-                                    figure whose vertical edges cross horizontal ones. In each lane, six
+                                    figure whose vertical edges cross horizontal ones, and a triangle
+                                    whose 45-degree edge crosses a horizontal one. In each lane, six
                                     figures of up to eight edges whose lower ends lie one or two units
                                     apart, which the loader's sort must order. Also M = 1 with T = 0, and
                                     M = 2,048 with T = 0
@@ -273,8 +274,9 @@ the sweep (section 5.1), and a figure whose edges are all vertical is
 emitted without the hold buffer, since its order cannot change (section
 7.3). The interface reference (section 2.2) drops a figure in which any two
 edges cross. The model and the block follow the specification and fracture
-a rectilinear figure whose vertical edges cross its horizontal ones by the
-even-odd rule, and the ``figures`` run expects that.
+by the even-odd rule a rectilinear figure whose vertical edges cross its
+horizontal ones, and a figure whose 45-degree edge crosses a horizontal
+one, and the ``figures`` run expects that.
 
 A counter cleared in the same cycle as it counts can only be bounded from
 the ports, not checked exactly. Where a reset falls in the last

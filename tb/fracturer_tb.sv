@@ -2587,11 +2587,14 @@ package fracturer_tb_pkg;
       f.drop = 1'b1;
       send_each_lane(f);
 
-      // Vertical edges crossing horizontal ones change no order in the
-      // sweep, so the figure is fractured by the even-odd rule
+      // Edges crossing horizontal ones change no order in the sweep, so
+      // these figures are fractured by the even-odd rule
       f = polygon("rectilinear figure with crossing edges", 6, '{0, 100, 300, 100, 300, 200, 200, 200,
                                                                 200, 0, 100, 0, 100, 300, 0, 300});
       place(f, 90000, 8000);
+      send(f);
+      f = polygon("45 degree edge crossing a horizontal edge", 6, '{0, 0, 200, 200, 200, 100, 0, 100});
+      place(f, 95000, 8000);
       send(f);
 
       // Each lane queues vertical and crossing slanted figures of two beats
