@@ -291,10 +291,11 @@ a stripe is free (interface reference, section 3.3), so the round-robin order
 of the output mergers is not checked. The number of times a lane sweeps a
 figure shows only in cycles, which the bench does not bound for single
 figures. The sweep's slope rank tie check drops a figure one span before
-the order check would, and the figures that reach it fail only where a
-vertical edge from the meeting point takes the place of an edge in a list
-left out of order. The band barrier's wait for idle seam banks is not seen
-either, not even by the band order check. The
+the order check would, so a fault in it shows at the ports only where an
+edge that enters at the meeting point takes the place of an edge in a list
+left out of order, as in the tie figures of the ``figures`` run. The band
+barrier's wait for idle seam banks is not seen either, not even by the band
+order check. The
 flush waits for the bank's own pipeline and the stripe-end record for the
 merger's inputs, and a bank of the other pass passes its last shot on before
 the barrier's two idle samples end. The ``cores`` run sends seam traffic right
@@ -494,11 +495,12 @@ table below, and two more. Number 3, lane 3's edge list with
 ``walk_advance`` never loaded, keeps that flop's power-up value. Every run
 but ``both_reset`` starts the flops at 1, with which single-span figures
 also write back their x. In an earlier draw the random start of
-``both_reset`` caught it. Number 90, lane 1's ``walk_last_rank`` loaded in every
-cycle but a pair evaluation, gave the same ranks in a copy of the RTL with
-that change: in every walk of lane 1 in the ``figures`` run a cycle without
-evaluation lies between two pairs, and that cycle loads the rank that the
-evaluation would have loaded. The tie figures go to every lane for it.
+``both_reset`` caught it. Number 90, lane 1's ``walk_last_rank`` loaded in
+every cycle but a pair evaluation, gave the same ranks in a copy of the RTL
+with that change: in every walk of lane 1 in the ``figures`` run a cycle
+without evaluation lies between two pairs, and that cycle loads the rank
+that the evaluation would have loaded. The tie figures go to every lane for
+it.
 
 The sort-key figures catch a key bit of lane 0's sorter entry 4 written
 inverted, which hangs lane 0, and the full seam lists catch an empty flag of
