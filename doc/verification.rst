@@ -98,8 +98,9 @@ A shot's band is the one that holds its lower edge, so a shot may touch the
 band's upper line. The ``slivers`` run also bounds cycles where the
 specification gives a number. Each figure or marker of these checks is sent
 with the block at rest (no beat queued and no record for 64 cycles) and both
-consumers ready, and each bound compares two cases of one run, so that no
-latency of the present pipeline enters it.
+consumers ready. Each bound compares two cases of one run or counts the
+cycles between records in the middle of a steady stream, so that no latency
+of the present pipeline enters it.
 
 .. table:: Cycle bounds
 
@@ -112,6 +113,10 @@ latency of the present pipeline enters it.
                                 beat. The sliver reaches the merger within 6 cycles of detection
                                 (specification, section 7.4), and the plain piece takes at least one, the
                                 merger's register
+   Seam bank rate               64 squares of 50 units at x = 6,144 + 4,096 i under the stripe line 65,536 are
+                                corner pieces that the pass 0 upper bank resolves in pass 0, the only shots of
+                                that stream. Shots 8 to 56 leave within 2 x 48 + 4 cycles (specification,
+                                section 7.4)
    Stripe close                 A marker that closes pass 0 with 256 held shots in its upper list ends with its
                                 stripe-end record at most 2 x 256 + 8 cycles later than a marker that closes
                                 pass 0 with none (specification, section 7.5)

@@ -2451,6 +2451,7 @@ package fracturer_tb_pkg;
       longint full_close;
       longint first;
       longint last;
+      longint bank_shots[$];
       configure(2048, 200, 0, 0, 2048, 2048);
       set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
       points_per_figure = 20;
@@ -2465,6 +2466,30 @@ package fracturer_tb_pkg;
       if (split_cycles - plain_cycles > 5)
         fail($sformatf("seam sliver left %0d cycles after the plain shot of the same piece, over the 5 that the 6-cycle bound allows",
                        split_cycles - plain_cycles));
+
+      // Seam bank rate: corner pieces of pass 0 that each pass through the
+      // pass 0 upper bank, one request every two cycles, and are the only
+      // shots on that stream
+      wait_quiet(64);
+      start_probe();
+      for (int i = 0; i < 64; i++)
+        send(rectangle("corner piece through the bank", i % 64, 6144 + 4096 * i, 65486, 6194 + 4096 * i, 65536));
+      wait_quiet(64);
+      probe_on = 1'b0;
+      bank_shots.delete();
+      foreach (probe_records[i])
+        if (probe_records[i].pass == 0)
+          bank_shots.push_back(probe_records[i].cycle);
+      if (!model_only) begin
+        if (bank_shots.size() != 64)
+          fail($sformatf("%0d pass 0 shots from 64 corner pieces", bank_shots.size()));
+        else begin
+          note($sformatf("bank rate: shots 8 to 56 in %0d cycles", bank_shots[56] - bank_shots[8]));
+          if (bank_shots[56] - bank_shots[8] > 2 * 48 + 4)
+            fail($sformatf("48 requests through one seam bank took %0d cycles, against one every two cycles",
+                           bank_shots[56] - bank_shots[8]));
+        end
+      end
 
       // Flush of a full seam list: two cycles per held shot over an empty close
       close_latency(0, empty_close);
