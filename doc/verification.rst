@@ -373,7 +373,7 @@ for each.
    Commit ea9e69c                        99.33% (1,780 of 1,792)    98.18% (810 of 825)
    Test-mode case and three exclusions   99.55% (1,780 of 1,788)    98.78% (811 of 821)
    Commit c495c4d                        99.58% (1,902 of 1,910)    98.96% (860 of 869)
-   Commits 80be85b and 02b7dce           99.58% (1,902 of 1,910)    98.96% (860 of 869)
+   Commits 80be85b to 9e99fa6            99.58% (1,902 of 1,910)    98.96% (860 of 869)
    ===================================== ========================== ==========================
 
 Every module but ``lane_sweep`` reaches all its counted lines and branches
