@@ -61,6 +61,9 @@ the model.
    Stripe order                            The bench derives the expected stripe closes of each pass from the
                                            band lines, markers and end-of-pattern bits, and each stripe-end record
                                            must be the next one of its pass (interface reference, section 2.3)
+   Band order                              On each stream, no shot belongs to a band below that of an earlier shot
+                                           of the same pattern (interface reference, section 3.3). Shots that a
+                                           lower seam list may have held are left out (section 5)
    Stripe-end record                       ``end`` and ``stripe`` set, every other bit zero, ``tlast`` high, and
                                            ``tlast`` never on a shot (interface reference, section 3.2)
    Shot within its stripe and subfield     Every corner of the shot lies in its subfield, ``stripe`` equals the
@@ -90,6 +93,37 @@ the model.
                                            phase, a transfer completes within 10 ``hclk`` cycles when no reset
                                            acted in the last 100 ns
    ======================================= =====================================================================
+
+A shot's band is the one that holds its lower edge, so a shot may touch the
+band's upper line. The ``slivers`` run also bounds cycles where the
+specification gives a number. Each figure or marker of these checks is sent
+with the block at rest (no beat queued and no record for 64 cycles) and both
+consumers ready. Each bound compares two cases of one run or counts the
+cycles between records in the middle of a steady stream, so that no latency
+of the present pipeline enters it.
+
+.. table:: Cycle bounds
+
+   ============================ ==============================================================================
+   Bound                        Rule
+   ============================ ==============================================================================
+   Sliver to final shot         A seam sliver (x 4,196 to 4,796, y 65,486 to 65,536, T = 200) that finds its
+                                entry empty leaves as a split shot of pass 1 at most 5 cycles after the pass 0
+                                shot of the same rectangle at y 60,000 leaves, each counted from its figure's
+                                beat. The sliver reaches the merger within 6 cycles of detection
+                                (specification, section 7.4), and the plain piece takes at least one, the
+                                merger's register
+   Seam bank rate               64 squares of 50 units at x = 6,144 + 4,096 i under the stripe line 65,536 are
+                                corner pieces that the pass 0 upper bank resolves in pass 0, the only shots of
+                                that stream. Shots 8 to 56 leave within 2 x 48 + 4 cycles (specification,
+                                section 7.4)
+   Stripe close                 A marker that closes pass 0 with 256 held shots in its upper list ends with its
+                                stripe-end record at most 2 x 256 + 8 cycles later than a marker that closes
+                                pass 0 with none (specification, section 7.5)
+   Stream rate                  Of 400 one-beat rectangles that cross no line, beats 100 to 300 are taken in
+                                at most 204 cycles, one a cycle with four cycles of slack (specification,
+                                section 7.1)
+   ============================ ==============================================================================
 
 Dose sums are taken at points (x + 1/4, y + 1/2), which never lie on an edge of
 a figure or shot, so every point is either inside or outside each of them. The
@@ -129,16 +163,22 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     columns, slivers at subfield lines within T of a stripe line.
                                     T = 100: the chamfered figure under 65,536, the L-shaped corner, split
                                     slivers as the last figure before the markers at 65,536 and 67,584.
-                                    M = 40 and T = 20. Last, a hold in each of the 256 entries of all four
-                                    seam lists, so that every list flushes full
+                                    M = 40 and T = 20. Then a hold in each of the 256 entries of all four
+                                    seam lists, so that every list flushes full. Last, the cycle bounds
+                                    (section 2) with both consumers ready
    ``+test=figures``                The tie triangle in both windings, a diamond, edges from one vertex,    4, 14, case (e),
                                     repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
                                     the interface reference, figures touching at a point, figures with no
                                     area, 29 and 32 vertices, 14 active edges, every slant pair, and a
-                                    two-beat figure whose crossing edges fail the sweep's check. In each
-                                    lane, six figures of up to eight edges whose lower ends lie one or two
-                                    units apart, which the loader's sort must order. Also M = 1 with T = 0,
-                                    and M = 2,048 with T = 0
+                                    two-beat figure whose crossing edges fail the sweep's check. Three
+                                    figures whose edges meet at an event line out of slope rank order and
+                                    go on, within one pair, mirrored, and across two pairs, each with a
+                                    vertical edge from the meeting point, in every lane. A rectilinear
+                                    figure whose vertical edges cross horizontal ones, and a triangle
+                                    whose 45-degree edge crosses a horizontal one. In each lane, six
+                                    figures of up to eight edges whose lower ends lie one or two units
+                                    apart, which the loader's sort must order. Also M = 1 with T = 0, and
+                                    M = 2,048 with T = 0
    ``+test=random +seed=1``         Random figures over 3 to 8 bands per pattern, six patterns, each with   1, 3, 6, 15, 16,
                                     random legal geometry (M 200 to 2,048), random illegal figures, a dose  interface 4.4
                                     change between figures in traffic
@@ -220,9 +260,31 @@ Register checks are skipped in it.
 ========
 
 The 6-cycle bound of a sliver to its final shot (design review, finding 6)
-is internal and cannot be seen at the ports, so it needs an assertion in the
-seam bank. A counter cleared in the same cycle as it counts can only be
-bounded from the ports, not checked exactly. Where a reset falls in the last
+counts from a detection inside the lane, so the bench bounds it only against
+a plain shot of the same piece (section 2). The sliver's own path may use up
+to 5 cycles more than the plain shot's without failing the bound.
+
+Shots held in a lower seam list leave when their stripe closes
+(specification, section 6.4), which is after the shots of the stripe's upper
+band. The interface reference (section 3.3) has every shot of a band leave
+after all shots of the bands before it, so the band order check leaves out
+the lower-side holds (wb > 0, lower edge above the stripe line by more than 0
+and less than T) and the merged shots whose lower edge lies on the stripe
+line. Without that exception the ``slivers``, ``cores`` and
+``random +seed=1`` runs fail the check on such shots.
+
+The drop rule of the specification (section 5.2) sees a crossing only where
+non-horizontal edges change order, since horizontal edges are dropped before
+the sweep (section 5.1), and a figure whose edges are all vertical is
+emitted without the hold buffer, since its order cannot change (section
+7.3). The interface reference (section 2.2) drops a figure in which any two
+edges cross. The model and the block follow the specification and fracture
+by the even-odd rule a rectilinear figure whose vertical edges cross its
+horizontal ones, and a figure whose 45-degree edge crosses a horizontal
+one, and the ``figures`` run expects that.
+
+A counter cleared in the same cycle as it counts can only be bounded from
+the ports, not checked exactly. Where a reset falls in the last
 three ``hclk`` cycles of a transfer, the bridge cannot see it through its
 synchronizer in time, so the bench accepts OKAY there and requires ERROR only
 for earlier resets. The interface reference does not say how the port answers
@@ -233,7 +295,12 @@ Some faults change only what the ports leave free. The order of shots within
 a stripe is free (interface reference, section 3.3), so the round-robin order
 of the output mergers is not checked. The number of times a lane sweeps a
 figure shows only in cycles, which the bench does not bound for single
-figures. The band barrier's wait for idle seam banks is not seen either. The
+figures. The sweep's slope rank tie check drops a figure one span before
+the order check would, so a fault in it shows at the ports only where an
+edge that enters at the meeting point takes the place of an edge in a list
+left out of order, as in the tie figures of the ``figures`` run. The band
+barrier's wait for idle seam banks is not seen either, not even by the band
+order check. The
 flush waits for the bank's own pipeline and the stripe-end record for the
 merger's inputs, and a bank of the other pass passes its last shot on before
 the barrier's two idle samples end. The ``cores`` run sends seam traffic right
@@ -305,7 +372,15 @@ for each.
    ===================================== ========================== ==========================
    Commit ea9e69c                        99.33% (1,780 of 1,792)    98.18% (810 of 825)
    Test-mode case and three exclusions   99.55% (1,780 of 1,788)    98.78% (811 of 821)
+   Commit c495c4d                        99.58% (1,902 of 1,910)    98.96% (860 of 869)
+   Commits 80be85b to 9e99fa6            99.58% (1,902 of 1,910)    98.96% (860 of 869)
    ===================================== ========================== ==========================
+
+Every module but ``lane_sweep`` reaches all its counted lines and branches
+in both runs of the present RTL. ``lane_sweep`` reaches 385 of 393 lines
+(97.96%) and 196 of 205 branches (95.61%). These module figures are counted
+from the coverage data of the sign-off run, with the points that it leaves
+out dropped, which gives its totals.
 
 An exclusion in the sign-off configuration leaves out every point of the lines
 that it matches, so only three lines with no reachable arm are excluded: the
@@ -416,7 +491,21 @@ with it. The bars are 85% and 70%.
    ========================================== ============== ============== ================
    Commit 7efad40                             25 of 30       16 of 20       signoff-function
    Commit 37fca04                             27 of 30       16 of 20       signoff-function
+   Commit 2bb529c                             27 of 30       16 of 20       signoff-function
    ========================================== ============== ============== ================
+
+The draw of commit 2bb529c leaves seven survivors: numbers 0, 23, 93, 100
+and 109, which are the first, second, fourth, fifth and seventh rows of the
+table below, and two more. Number 3, lane 3's edge list with
+``walk_advance`` never loaded, keeps that flop's power-up value. Every run
+but ``both_reset`` starts the flops at 1, with which single-span figures
+also write back their x. In an earlier draw the random start of
+``both_reset`` caught it. Number 90, lane 1's ``walk_last_rank`` loaded in
+every cycle but a pair evaluation, gave the same ranks in a copy of the RTL
+with that change: in every walk of lane 1 in the ``figures`` run a cycle
+without evaluation lies between two pairs, and that cycle loads the rank
+that the evaluation would have loaded. The tie figures go to every lane for
+it.
 
 The sort-key figures catch a key bit of lane 0's sorter entry 4 written
 inverted, which hangs lane 0, and the full seam lists catch an empty flag of

@@ -116,7 +116,15 @@ package fracturer_tb_pkg;
   typedef struct {
     int stripe;
     int segment;
+    bit ends_pattern;
   } close_t;
+
+  // Record taken from a stream, with its core cycle
+  typedef struct {
+    int           pass;
+    longint       cycle;
+    logic [127:0] data;
+  } timed_record_t;
 
   typedef struct {
     bit          write;
@@ -339,6 +347,12 @@ package fracturer_tb_pkg;
     int           next_segment;
     int           points_per_figure;
     bit           expect_tready_low;
+    int           stream_band[2];
+
+    // Cycle probes
+    bit            probe_on;
+    longint        probe_beats[$];
+    timed_record_t probe_records[$];
 
     // Resets
     int           core_assert_edges;
@@ -447,6 +461,17 @@ package fracturer_tb_pkg;
           best = line;
       end
       return best;
+    endfunction
+
+    // Lower line of the band that holds a shot's lower edge
+    function int band_lower_of(int y);
+      int lower = 0;
+      for (int p = 0; p < 2; p++) begin
+        int line = y - floor_mod(y - geo_offset_y[p], STRIPE);
+        if (line > lower)
+          lower = line;
+      end
+      return lower;
     endfunction
 
     // ----------------------------------------------------------------
@@ -598,7 +623,7 @@ package fracturer_tb_pkg;
       segment_rec s     = segments[current_segment];
       for (int p = 0; p < 2; p++)
         if (eop || is_stripe_line(p, upper)) begin
-          exp_close[p].push_back('{stripe: stripe_index(p, band_lower), segment: current_segment});
+          exp_close[p].push_back('{stripe: stripe_index(p, band_lower), segment: current_segment, ends_pattern: eop});
           s.open_closes++;
         end
       if (eop) begin
@@ -631,6 +656,8 @@ package fracturer_tb_pkg;
       figure_rec f = groups[b.group];
       model.accept_beat(b.data, b.last);
       beats_accepted++;
+      if (probe_on)
+        probe_beats.push_back(clk_cycle);
       progress_cycle = clk_cycle;
       if (first_beat_cycle < 0)
         first_beat_cycle = clk_cycle;
@@ -745,6 +772,29 @@ package fracturer_tb_pkg;
         fail($sformatf("corner shot that is not a sliver on both grids (extents %0d, %0d): %s", own, other, text));
     endfunction
 
+    // A shot held in a lower seam list leaves when its stripe closes, after
+    // the shots of the stripe's upper band, so such shots are left out: a
+    // lower-side hold, and a merged shot whose lower edge lies on the line.
+    function bit from_lower_list(int pass, area_t a, bit merged);
+      int above = floor_mod(a.yb - geo_offset_y[pass], STRIPE);
+      if (a.wb == 0)
+        return 1'b0;
+      return merged ? above == 0 : above > 0 && above < geo_sliver;
+    endfunction
+
+    function void check_band_order(int pass, logic [127:0] r);
+      area_t a = record_area(pass, r);
+      int    band;
+      if (from_lower_list(pass, a, r[124]))
+        return;
+      band = band_lower_of(a.yb);
+      if (band < stream_band[pass])
+        fail($sformatf("pass %0d shot of the band from %0d after a shot of the band from %0d: %s",
+                       pass, band, stream_band[pass], record_image(pass, r)));
+      else
+        stream_band[pass] = band;
+    endfunction
+
     function bit end_record_ok(logic [127:0] r);
       logic [127:0] expected = '0;
       expected[127]     = 1'b1;
@@ -790,6 +840,8 @@ package fracturer_tb_pkg;
         return;
       end
       c = exp_close[pass].pop_front();
+      if (c.ends_pattern)
+        stream_band[pass] = -1;
       if (c.stripe != stripe)
         fail($sformatf("pass %0d closed stripe %0d, expected stripe %0d", pass, stripe, c.stripe));
       foreach (got[i])
@@ -822,10 +874,13 @@ package fracturer_tb_pkg;
     function void on_record(int pass, logic [127:0] r, bit last);
       progress_cycle = clk_cycle;
       records_seen[pass]++;
+      if (probe_on)
+        probe_records.push_back('{pass: pass, cycle: clk_cycle, data: r});
       if (!last) begin
         if (r[127])
           fail($sformatf("pass %0d end record without tlast: %h", pass, r));
         check_shot(pass, r);
+        check_band_order(pass, r);
         shots_seen++;
         collected[pass].push_back(r);
         return;
@@ -1332,7 +1387,8 @@ package fracturer_tb_pkg;
       for (int p = 0; p < 2; p++) begin
         collected[p].delete();
         exp_close[p].delete();
-        held_valid[p] = 1'b0;
+        held_valid[p]  = 1'b0;
+        stream_band[p] = -1;
       end
       segments.delete();
       new_segment();
@@ -1545,6 +1601,72 @@ package fracturer_tb_pkg;
         end
       end
       repeat (4) @(posedge pins.clk);
+    endtask
+
+    // Figure stream empty and no record for the given number of cycles
+    task wait_quiet(int cycles);
+      longint start = clk_cycle;
+      progress_cycle = clk_cycle;
+      while (beat_queue.size() > 0 || drive_valid || clk_cycle - progress_cycle < cycles) begin
+        @(posedge pins.clk);
+        if (clk_cycle - start > STALL_CYCLES) begin
+          fail($sformatf("no quiet spell of %0d cycles in %0d cycles", cycles, STALL_CYCLES));
+          stop();
+        end
+      end
+    endtask
+
+    task start_probe();
+      probe_beats.delete();
+      probe_records.delete();
+      probe_on = 1'b1;
+    endtask
+
+    // Cycles from the first beat of one figure, sent at rest, to its first
+    // record of the given pass whose flags match
+    task figure_latency(figure_rec f, int pass, logic [3:0] flags, output longint cycles);
+      cycles = 0;
+      if (model_only) begin
+        send(f);
+        return;
+      end
+      wait_quiet(64);
+      start_probe();
+      send(f);
+      wait_quiet(64);
+      probe_on = 1'b0;
+      cycles   = -1;
+      foreach (probe_records[i])
+        if (cycles < 0 && probe_records[i].pass == pass && probe_records[i].data[127:124] == flags)
+          cycles = probe_records[i].cycle - probe_beats[0];
+      if (cycles < 0)
+        fail($sformatf("%s gave no pass %0d shot with flags %b", f.name, pass, flags));
+    endtask
+
+    // Cycles from a marker, sent at rest, to the stripe-end record of the given pass
+    task close_latency(int pass, output longint cycles);
+      longint start;
+      cycles = 0;
+      if (model_only) begin
+        send_marker(1'b0);
+        return;
+      end
+      wait_quiet(64);
+      start_probe();
+      send_marker(1'b0);
+      start  = clk_cycle;
+      cycles = -1;
+      while (cycles < 0) begin
+        @(posedge pins.clk);
+        foreach (probe_records[i])
+          if (probe_records[i].pass == pass && probe_records[i].data[127])
+            cycles = probe_records[i].cycle - probe_beats[0];
+        if (clk_cycle - start > STALL_CYCLES) begin
+          fail($sformatf("pass %0d stripe-end record not seen for %0d cycles after a marker", pass, STALL_CYCLES));
+          stop();
+        end
+      end
+      probe_on = 1'b0;
     endtask
 
     function longint model_count(int index);
@@ -2313,6 +2435,88 @@ package fracturer_tb_pkg;
       hold_every_entry(67634, 300, 21);
       send_marker(1'b1);
       finish_pattern("a hold in every seam entry");
+
+      cycle_bounds();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Cycle bounds of the specification
+    // ----------------------------------------------------------------
+    // Each figure or marker is sent at rest with both consumers ready, so
+    // that only the block's own pipeline sets the cycles.
+    task cycle_bounds();
+      longint plain_cycles;
+      longint split_cycles;
+      longint empty_close;
+      longint full_close;
+      longint first;
+      longint last;
+      longint bank_shots[$];
+      configure(2048, 200, 0, 0, 2048, 2048);
+      set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
+      points_per_figure = 20;
+      send_marker(1'b0);
+
+      // Sliver to final shot: a seam sliver that finds its entry empty
+      // reaches the merger within 6 cycles of detection, where the same
+      // piece off the seam passes only the merger's register on the way
+      figure_latency(rectangle("plain piece for the sliver bound", 22, 4196, 60000, 4796, 60050), 0, 4'b0000, plain_cycles);
+      figure_latency(rectangle("seam sliver for the sliver bound", 22, 4196, 65486, 4796, 65536), 1, 4'b0010, split_cycles);
+      note($sformatf("sliver bound: plain shot after %0d cycles, split sliver after %0d", plain_cycles, split_cycles));
+      if (split_cycles - plain_cycles > 5)
+        fail($sformatf("seam sliver left %0d cycles after the plain shot of the same piece, over the 5 that the 6-cycle bound allows",
+                       split_cycles - plain_cycles));
+
+      // Seam bank rate: corner pieces of pass 0 that each pass through the
+      // pass 0 upper bank, one request every two cycles, and are the only
+      // shots on that stream
+      wait_quiet(64);
+      start_probe();
+      for (int i = 0; i < 64; i++)
+        send(rectangle("corner piece through the bank", i % 64, 6144 + 4096 * i, 65486, 6194 + 4096 * i, 65536));
+      wait_quiet(64);
+      probe_on = 1'b0;
+      bank_shots.delete();
+      foreach (probe_records[i])
+        if (probe_records[i].pass == 0)
+          bank_shots.push_back(probe_records[i].cycle);
+      if (!model_only) begin
+        if (bank_shots.size() != 64)
+          fail($sformatf("%0d pass 0 shots from 64 corner pieces", bank_shots.size()));
+        else begin
+          note($sformatf("bank rate: shots 8 to 56 in %0d cycles", bank_shots[56] - bank_shots[8]));
+          if (bank_shots[56] - bank_shots[8] > 2 * 48 + 4)
+            fail($sformatf("48 requests through one seam bank took %0d cycles, against one every two cycles",
+                           bank_shots[56] - bank_shots[8]));
+        end
+      end
+
+      // Flush of a full seam list: two cycles per held shot over an empty close
+      close_latency(0, empty_close);
+      send_marker(1'b0);
+      align_lanes(67584);
+      hold_every_entry(131072 - 350, 300, 23);
+      close_latency(0, full_close);
+      note($sformatf("stripe close: %0d cycles empty, %0d with 256 holds", empty_close, full_close));
+      if (full_close - empty_close > 2 * 256 + 8)
+        fail($sformatf("pass 0 close with 256 held shots took %0d cycles, %0d more than an empty close",
+                       full_close, full_close - empty_close));
+
+      // Rectangles that cross no line, one beat each, taken one a cycle
+      wait_quiet(64);
+      start_probe();
+      for (int i = 0; i < 400; i++)
+        send(rectangle("rectangle at the full rate", i % 64, 2048 * i + 500, 131572, 2048 * i + 564, 131636));
+      wait_quiet(64);
+      probe_on = 1'b0;
+      first = probe_beats[100];
+      last  = probe_beats[300];
+      note($sformatf("rate: beats 100 to 300 taken in %0d cycles", last - first));
+      if (last - first > 200 + 4)
+        fail($sformatf("200 one-beat rectangles took %0d cycles, against one a cycle", last - first));
+      send_marker(1'b0);
+      send_marker(1'b1);
+      finish_pattern("cycle bounds");
     endtask
 
     // ----------------------------------------------------------------
@@ -2386,6 +2590,38 @@ package fracturer_tb_pkg;
       send_dropped(polygon("vertical edge crossing a diagonal", 6, '{3000, 5000, 3300, 5300, 3100, 5300, 3100, 5000}));
       send_dropped(polygon("vertical edge crossing a diagonal, two beats", 6, '{3500, 5000, 3800, 5300, 3600, 5300, 3600, 5200,
                                                                               3600, 5150, 3600, 5000}));
+      // Two edges that both go on meet at an event line out of slope rank
+      // order, so the sweep's tie check drops the figure there. In each
+      // figure a vertical edge starts at the meeting point, and it would
+      // take the place of the +45 degree edge in a list left out of order.
+      // Each lane gets every figure.
+      f = polygon("edges meeting out of slope rank order in one pair", 6, '{1000, 1000, 1000, 1500, 1500, 1500, 500, 500,
+                                                                           1000, 500, 1000, 1500, 1200, 1500, 1200, 1000});
+      place(f, 80000, 8000);
+      f.drop = 1'b1;
+      send_each_lane(f);
+      f = polygon("edges meeting out of slope rank order in one pair, mirrored", 6, '{1000, 1000, 1000, 1500, 500, 1500, 1500, 500,
+                                                                                     1000, 500, 1000, 1500, 800, 1500, 800, 1000});
+      place(f, 83000, 8000);
+      f.drop = 1'b1;
+      send_each_lane(f);
+      f = polygon("edges meeting out of slope rank order across two pairs", 6, '{0, 500, 0, 1500, 1000, 1500, 1000, 1000,
+                                                                                1200, 1000, 1200, 1500, 1000, 1500, 1000, 500,
+                                                                                2000, 500, 2000, 1500, 1500, 1500, 500, 500});
+      place(f, 86000, 8000);
+      f.drop = 1'b1;
+      send_each_lane(f);
+
+      // Edges crossing horizontal ones change no order in the sweep, so
+      // these figures are fractured by the even-odd rule
+      f = polygon("rectilinear figure with crossing edges", 6, '{0, 100, 300, 100, 300, 200, 200, 200,
+                                                                200, 0, 100, 0, 100, 300, 0, 300});
+      place(f, 90000, 8000);
+      send(f);
+      f = polygon("45 degree edge crossing a horizontal edge", 6, '{0, 0, 200, 200, 200, 100, 0, 100});
+      place(f, 95000, 8000);
+      send(f);
+
       // Each lane queues vertical and crossing slanted figures of two beats
       // in turn, so every region's neighbour holds the other kind
       for (int round = 0; round < 3; round++)
@@ -3364,6 +3600,8 @@ package fracturer_tb_pkg;
       burst_left         = '{0, 0};
       burst_state        = '{1'b0, 1'b0};
       records_seen       = '{0, 0};
+      stream_band        = '{-1, -1};
+      probe_on           = 1'b0;
       for (int p = 0; p < 2; p++)
         for (int k = 0; k < 64; k++) begin
           dose_table[p][k]  = 0;
