@@ -634,64 +634,103 @@ module lane_loader
   assign pair_in.dose0      = figure_dose0;
   assign pair_in.dose1      = figure_dose1;
 
-  // The head stays in entry 0, so that the sweep's adders start from a
-  // flop. The kit's flops have an inverted output only, so the entries
-  // are stored inverted behind a clock gate each: a push or a shift is
-  // then one inverting select, and the head leaves from the flops.
-  pair_figure_t        pair_entry [PAIRS];
-  logic [PAIR_W:0]     pair_count;
-  logic [PAIR_W:0]     pair_at;
+  // The head has a register of its own, so that the sweep's adders start
+  // from a flop, and the figures behind it wait in a ring of five entries
+  // written in place. The kit's flops have an inverted output only, so
+  // every entry is stored inverted and the head leaves from its flops.
+  //
+  // The sweep's take comes late in the cycle, so it reaches only the
+  // head's clock gate and the pointers. A push writes the ring slot at
+  // the write pointer whenever the head is full, and the head selects
+  // the new figure whenever the ring is empty, both whether or not the
+  // head is taken in the same cycle.
+  localparam int RING   = PAIRS - 1;
+  localparam int RING_W = $clog2(RING);
 
-  assign pair_room = pair_count != (PAIR_W + 1)'(PAIRS);
-  assign pair_push = b_valid && b_pair && !b_drop && pair_room;
-  assign pair_at   = pair_count - (PAIR_W + 1)'(pair_take);
+  logic [PAIR_W:0]     pair_count;
+  logic                pair_held;
+  logic                ring_empty;
+  logic                ring_load;
+  logic                ring_advance;
+  logic [RING_W-1:0]   ring_write;
+  logic [RING_W-1:0]   ring_read;
+  pair_figure_t        ring_inverted [RING];
+
+  assign pair_room    = pair_count != (PAIR_W + 1)'(PAIRS);
+  assign pair_push    = b_valid && b_pair && !b_drop && pair_room;
+  assign pair_held    = pair_count != '0;
+  assign ring_empty   = pair_count <= (PAIR_W + 1)'(1);
+  assign ring_load    = pair_push && pair_held;
+  assign ring_advance = ring_load && !(pair_take && ring_empty);
+
+  function automatic logic [RING_W-1:0] ring_next(logic [RING_W-1:0] index);
+    return (index == RING_W'(RING - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_count <= '0;
+      ring_write <= '0;
+      ring_read  <= '0;
     end else begin
       pair_count <= pair_count + (PAIR_W + 1)'(pair_push) - (PAIR_W + 1)'(pair_take);
+      if (ring_advance) begin
+        ring_write <= ring_next(ring_write);
+      end
+      if (pair_take && !ring_empty) begin
+        ring_read <= ring_next(ring_read);
+      end
     end
   end
 
-  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
-    logic         entry_push;
-    logic         entry_clk;
+  for (genvar k = 0; k < RING; k++) begin : g_ring
+    logic         ring_clk;
     pair_figure_t entry_inverted;
 
-    assign entry_push = pair_push && pair_at == (PAIR_W + 1)'(k);
-
-    clock_gate u_pair_gate (
+    clock_gate u_ring_gate (
       .clk       (clk),
-      .enable    (entry_push || (pair_take && k < PAIRS - 1)),
+      .enable    (ring_load && ring_write == RING_W'(k)),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .gated_clk (entry_clk)
+      .gated_clk (ring_clk)
     );
 
-    if (k < PAIRS - 1) begin : g_shift
-      always_ff @(posedge entry_clk) begin
-        entry_inverted <= entry_push ? ~pair_in : ~pair_entry[k + 1];
-      end
-    end else begin : g_last
-      always_ff @(posedge entry_clk) begin
-        entry_inverted <= ~pair_in;
-      end
+    always_ff @(posedge ring_clk) begin
+      entry_inverted <= ~pair_in;
     end
 
-    assign pair_entry[k] = ~entry_inverted;
+    assign ring_inverted[k] = entry_inverted;
   end
 
-  assign pair = pair_entry[0];
+  logic                pair_clk;
+  pair_figure_t        pair_inverted;
 
-  // Arrival order, 1 for a pair figure. Four regions, six pairs and a
-  // buffer figure read ahead by the sweep fit in sixteen entries. A take
-  // pops the order a cycle later, which keeps the sweep's take decode off
-  // the order registers, and no figure is offered in between.
-  logic [15:0]         order;
-  logic [3:0]          order_write;
-  logic [3:0]          order_read;
+  clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    ((pair_push && !pair_held) || pair_take),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_inverted <= ring_empty ? ~pair_in : ring_inverted[ring_read];
+  end
+
+  assign pair = ~pair_inverted;
+
+  // Arrival order, 1 for a pair figure, oldest in entry 0. Four regions,
+  // six pairs and a buffer figure read ahead by the sweep fit in sixteen
+  // entries. A take pops the order a cycle later, which keeps the sweep's
+  // take decode off the order registers, and no figure is offered in
+  // between. The offers then come from flops.
+  localparam int ORDERS = 16;
+
+  logic [ORDERS-1:0]   order;
+  logic [ORDERS-1:0]   order_shifted;
   logic [4:0]          order_count;
+  logic [4:0]          order_at;
+  logic                order_push;
   logic                order_pop;
 
   always_ff @(posedge clk) begin
@@ -702,28 +741,28 @@ module lane_loader
     end
   end
 
-  assign head_turn  = !order_pop && order_count != 5'd0 && !order[order_read];
-  assign pair_valid = !order_pop && order_count != 5'd0 && order[order_read];
+  assign head_turn  = !order_pop && order_count != 5'd0 && !order[0];
+  assign pair_valid = !order_pop && order_count != 5'd0 && order[0];
+
+  assign order_push    = commit || pair_push;
+  assign order_at      = order_count - {4'd0, order_pop};
+  assign order_shifted = {1'b0, order[ORDERS-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_write <= 4'd0;
-      order_read  <= 4'd0;
       order_count <= 5'd0;
     end else begin
-      if (commit || pair_push) begin
-        order_write <= order_write + 4'd1;
-      end
-      if (order_pop) begin
-        order_read <= order_read + 4'd1;
-      end
-      order_count <= order_count + {4'd0, commit || pair_push} - {4'd0, order_pop};
+      order_count <= order_count + {4'd0, order_push} - {4'd0, order_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit || pair_push) begin
-      order[order_write] <= pair_push;
+    for (int i = 0; i < ORDERS; i++) begin
+      if (order_push && order_at == 5'(i)) begin
+        order[i] <= pair_push;
+      end else if (order_pop) begin
+        order[i] <= order_shifted[i];
+      end
     end
   end
 
@@ -853,6 +892,6 @@ module lane_loader
     pair_take |-> pair_valid && pair_count != '0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    order_count <= 5'd16);
+    order_count <= 5'(ORDERS));
 
 endmodule
