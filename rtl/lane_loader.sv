@@ -60,6 +60,7 @@ module lane_loader
   localparam int REGIONS = 4;
   localparam int PAIRS   = 6;
   localparam int PAIR_W  = $clog2(PAIRS);
+  localparam int SORT_W  = $clog2(SORTED);
 
   // ----------------------------------------------------------------
   // Beat checks at the input
@@ -175,39 +176,25 @@ module lane_loader
   // Edges of the beat
   // ----------------------------------------------------------------
   // Vertices 0 to 3 are the slots, 4 the last vertex of the previous
-  // beat and 5 the first vertex of the figure. A 45 degree edge has
-  // equal x - y (slope +1) or equal x + y (slope -1) at both ends, and
-  // the sums of vertices 4 and 5 are kept from their own beats.
+  // beat and 5 the first vertex of the figure
   logic [COORD_W-1:0]  prev_x;
   logic [BAND_Y_W-1:0] prev_y;
-  logic [COORD_W:0]    prev_sum;
-  logic [COORD_W:0]    prev_difference;
   logic [COORD_W-1:0]  first_x;
   logic [BAND_Y_W-1:0] first_y;
-  logic [COORD_W:0]    first_sum;
-  logic [COORD_W:0]    first_difference;
 
   logic [COORD_W-1:0]  vertex_x [6];
   logic [BAND_Y_W-1:0] vertex_y [6];
-  logic [COORD_W:0]    vertex_sum [6];
-  logic [COORD_W:0]    vertex_difference [6];
   logic [2:0]          last_slot;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      vertex_x[i]          = a_x[i];
-      vertex_y[i]          = a_y[i];
-      vertex_sum[i]        = {1'b0, a_x[i]} + {{(COORD_W - BAND_Y_W + 1){1'b0}}, a_y[i]};
-      vertex_difference[i] = {1'b0, a_x[i]} - {{(COORD_W - BAND_Y_W + 1){1'b0}}, a_y[i]};
+      vertex_x[i] = a_x[i];
+      vertex_y[i] = a_y[i];
     end
-    vertex_x[4]          = prev_x;
-    vertex_y[4]          = prev_y;
-    vertex_sum[4]        = prev_sum;
-    vertex_difference[4] = prev_difference;
-    vertex_x[5]          = a_first ? a_x[0] : first_x;
-    vertex_y[5]          = a_first ? a_y[0] : first_y;
-    vertex_sum[5]        = a_first ? vertex_sum[0] : first_sum;
-    vertex_difference[5] = a_first ? vertex_difference[0] : first_difference;
+    vertex_x[4] = prev_x;
+    vertex_y[4] = prev_y;
+    vertex_x[5] = a_first ? a_x[0] : first_x;
+    vertex_y[5] = a_first ? a_y[0] : first_y;
   end
 
   always_comb begin
@@ -243,6 +230,9 @@ module lane_loader
 
   assign edge_exists = {a_last, a_mask[3], a_mask[2], a_mask[1], !a_first};
 
+  // A 45 degree edge has dx equal to dy (slope +1) or to -dy (slope -1).
+  // The second test needs no carry chain, since dx + dy is zero exactly
+  // when each bit of dx ^ dy equals the OR of the two bits below it.
   always_comb begin
     for (int e = 0; e < 5; e++) begin
       logic [COORD_W-1:0]  xa;
@@ -254,16 +244,22 @@ module lane_loader
       logic                rising;
       logic                falling;
       logic                a_lower;
+      logic [COORD_W:0]    dx;
+      logic [COORD_W:0]    dy;
+      logic [COORD_W:0]    carry;
 
       xa         = vertex_x[end_a[e]];
       ya         = vertex_y[end_a[e]];
       xb         = vertex_x[end_b[e]];
       yb         = vertex_y[end_b[e]];
-      horizontal = ya == yb;
-      vertical   = xa == xb;
-      rising     = vertex_difference[end_a[e]] == vertex_difference[end_b[e]];
-      falling    = vertex_sum[end_a[e]] == vertex_sum[end_b[e]];
-      a_lower    = ya < yb;
+      dx         = {1'b0, xb} - {1'b0, xa};
+      dy         = (COORD_W + 1)'($signed({1'b0, yb} - {1'b0, ya}));
+      carry      = {dx[COORD_W-1:0] | dy[COORD_W-1:0], 1'b0};
+      horizontal = dy == '0;
+      vertical   = dx == '0;
+      rising     = dx == dy;
+      falling    = (dx ^ dy) == carry;
+      a_lower    = !dy[COORD_W] && !horizontal;
 
       edge_present[e]   = edge_exists[e] && !horizontal;
       edge_nonzero[e]   = edge_exists[e] && !(horizontal && vertical);
@@ -341,20 +337,16 @@ module lane_loader
   );
 
   always_ff @(posedge move_clk) begin
-    figure_beats    <= beats_next;
-    figure_bad      <= bad_next;
-    figure_nonzero  <= nonzero_next;
-    prev_x          <= a_x[3];
-    prev_y          <= a_y[3];
-    prev_sum        <= vertex_sum[3];
-    prev_difference <= vertex_difference[3];
+    figure_beats   <= beats_next;
+    figure_bad     <= bad_next;
+    figure_nonzero <= nonzero_next;
+    prev_x         <= a_x[3];
+    prev_y         <= a_y[3];
   end
 
   always_ff @(posedge first_clk) begin
-    first_x          <= a_x[0];
-    first_y          <= a_y[0];
-    first_sum        <= vertex_sum[0];
-    first_difference <= vertex_difference[0];
+    first_x               <= a_x[0];
+    first_y               <= a_y[0];
     figure_dose0_inverted <= ~a_dose0;
     figure_dose1_inverted <= ~a_dose1;
   end
@@ -496,7 +488,7 @@ module lane_loader
   // needs no sort pass. The sorter serves one figure at a time and
   // holds its order until the sweep starts to read it.
   logic [BAND_Y_W-1:0] sort_key   [SORTED];
-  logic [4:0]          sort_index [SORTED];
+  logic [SORT_W-1:0]   sort_index [SORTED];
   logic [SORTED-1:0]   sort_used;
   logic                sort_open;
   logic                sort_ready;
@@ -548,7 +540,7 @@ module lane_loader
   for (genvar i = 0; i < SORTED; i++) begin : g_sort
     logic                entry_clk;
     logic [BAND_Y_W-1:0] key_inverted;
-    logic [4:0]          index_inverted;
+    logic [SORT_W-1:0]   index_inverted;
 
     clock_gate u_sort_gate (
       .clk       (clk),
@@ -561,13 +553,13 @@ module lane_loader
     if (i == 0) begin : g_first
       always_ff @(posedge entry_clk) begin
         key_inverted   <= ~write_edge.y_lower;
-        index_inverted <= ~written[4:0];
+        index_inverted <= ~written[SORT_W-1:0];
       end
     end else begin : g_next
       always_ff @(posedge entry_clk) begin
         if (sort_stay[i - 1]) begin
           key_inverted   <= ~write_edge.y_lower;
-          index_inverted <= ~written[4:0];
+          index_inverted <= ~written[SORT_W-1:0];
         end else begin
           key_inverted   <= ~sort_key[i - 1];
           index_inverted <= ~sort_index[i - 1];
@@ -580,7 +572,11 @@ module lane_loader
   end
 
   assign head_sorted = sort_ready && sort_region == read_region;
-  assign head_order  = sort_index;
+  always_comb begin
+    for (int i = 0; i < SORTED; i++) begin
+      head_order[i] = 5'(sort_index[i]);
+    end
+  end
 
   // ----------------------------------------------------------------
   // Pair figures
@@ -596,7 +592,9 @@ module lane_loader
     endcase
   endfunction
 
-  // The second edge's lower and upper y equal the first's
+  // A pair figure has no edge 0, so its first edge is the one that a
+  // buffer write would take. The second edge's lower and upper y equal
+  // the first's.
   /* verilator lint_off UNUSEDSIGNAL */
   edge_record_t        pair_first;
   edge_record_t        pair_second;
@@ -606,14 +604,10 @@ module lane_loader
   logic                pair_swap;
   pair_figure_t        pair_in;
 
+  assign pair_first = write_edge;
+
   always_comb begin
-    pair_first  = '0;
     pair_second = '0;
-    for (int e = 4; e >= 1; e--) begin
-      if (b_pending[e]) begin
-        pair_first = b_edge[e];
-      end
-    end
     for (int e = 1; e < 5; e++) begin
       if (b_pending[e]) begin
         pair_second = b_edge[e];

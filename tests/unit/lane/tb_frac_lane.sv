@@ -436,6 +436,8 @@ module tb_frac_lane;
   int cover_two_pass;
   int cover_full_queue;
   int cover_pair_behind;
+  int cover_pair_through;
+  int cover_pair_full;
   int cover_stall;
   int cover_longest;
 
@@ -455,6 +457,8 @@ module tb_frac_lane;
       if (dut.u_sweep.pass_advance && dut.u_sweep.state != dut.u_sweep.SWEEP_ORDER) cover_two_pass++;
       if (dut.u_loader.queued == 3'd4 && dut.u_loader.b_valid) cover_full_queue++;
       if (dut.u_loader.pair_push && dut.u_loader.queued != 3'd0) cover_pair_behind++;
+      if (dut.u_loader.pair_push && dut.pair_take && dut.u_loader.pair_count == 3'd1) cover_pair_through++;
+      if (dut.u_loader.b_valid && dut.u_loader.b_pair && !dut.u_loader.pair_room) cover_pair_full++;
       if (dut.trap_valid && !dut.trap_ready) cover_stall++;
       if (32'(dut.u_sweep.active) > cover_longest) cover_longest = 32'(dut.u_sweep.active);
     end
@@ -920,9 +924,9 @@ module tb_frac_lane;
     $display("reset in traffic");
     reset_in_traffic();
 
-    $display("cover: sweep drops %0d, late drops %0d (%0d after a settle on the take, %0d takes behind a draining hold), tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, trapezoid stalls %0d, longest list %0d",
+    $display("cover: sweep drops %0d, late drops %0d (%0d after a settle on the take, %0d takes behind a draining hold), tie drops %0d, flushes %0d, merged starts %0d, sorts %0d, two-pass %0d, full queue %0d, pairs behind buffer figures %0d, pairs through an emptied head %0d, full pair queue %0d, trapezoid stalls %0d, longest list %0d",
              cover_span_drop, cover_late_drop, cover_take_drop, cover_take_held, cover_tie_drop, cover_flush, cover_merge, cover_sort, cover_two_pass,
-             cover_full_queue, cover_pair_behind, cover_stall, cover_longest);
+             cover_full_queue, cover_pair_behind, cover_pair_through, cover_pair_full, cover_stall, cover_longest);
     if (dones_seen != dones_expected) fail($sformatf("%0d figures done, expected %0d", dones_seen, dones_expected));
     if (drops_seen != drops_expected) fail($sformatf("%0d figures dropped, expected %0d", drops_seen, drops_expected));
 
