@@ -464,6 +464,31 @@ module tb_frac_lane;
     end
   end
 
+  // Slanted flag of each buffer figure, from the records written to its
+  // region. A figure of horizontal edges only writes no record.
+  logic [3:0] region_slanted;
+  logic       expected_slanted;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.buffer_chip_enable && dut.buffer_write_enable) begin
+        edge_record_t record;
+        logic [1:0]   region;
+        record = edge_record_t'(dut.buffer_write_data);
+        region = dut.buffer_address[6:5];
+        if (dut.buffer_address[4:0] == 5'd0) region_slanted[region] = 1'b0;
+        if (record.slant != SLANT_VERTICAL) region_slanted[region] = 1'b1;
+      end
+      if (dut.head_release) begin
+        expected_slanted = dut.head_count != 6'd0 && region_slanted[dut.head_region];
+        if (dut.head_slanted !== expected_slanted) begin
+          fail($sformatf("region %0d released with slanted %b, its %0d records give %b", dut.head_region,
+                         dut.head_slanted, dut.head_count, expected_slanted));
+        end
+      end
+    end
+  end
+
   // Consumers of the clipper
   always @(posedge clk) begin
     shot_ready    <= stall ? 2'($urandom_range(3)) : 2'b11;
