@@ -134,8 +134,12 @@ contains the band, with index ``floor((band_lower - OFFSET_p.y) / 65536)``.
 When a stripe closes, all shots of that stripe leave before its stripe-end
 record, which carries ``tlast``. Every close sends exactly one stripe-end
 record, so a stripe with no shots still ends with ``tlast``. After a marker the
-block takes no beat until every shot of the band has entered its merger and
-each closing pass's stripe-end record has been issued behind them.
+block takes no beat until every shot of the band has left, apart from the
+shots held in the seam lists of the closing passes. Beats of the next band may
+then be taken while those are flushed, and their shots of a closing pass leave
+after that pass's stripe-end record. After
+an end-of-pattern marker the block takes no beat until each stripe-end record
+has been issued.
 
 2.4 Dealing order
 -----------------

@@ -416,13 +416,20 @@ merger's ready moves the queue alone.
 
 At a band end the distributor stops dealing until every lane, the crossbar, the
 four banks and both mergers hold nothing of the band. It then tells the banks of
-each closing pass to flush, and each closing pass's merger sends the stripe-end
-record after the flushed shots. The next band's first beat is accepted after
-that. Split shots of the closing band that travel to the other pass have
-therefore left before the close, and no shot of a band can follow its
-stripe's ``tlast``. The flush reads only full entries, one every other cycle,
-so a barrier costs the pipeline's drain plus two cycles per held shot of the
-fuller bank of a pass.
+each closing pass to flush, moves its band lines on to the next band and opens
+its input, so that the next band's figures are dealt while the banks flush.
+Each lane keeps back its shots of a closing pass and all of its seam requests
+until the distributor ends the barrier. Each closing pass's merger sends the
+stripe-end record after the flushed shots, and the barrier ends when the
+records have been issued. The next band's end is taken only after that. Split
+shots of the closing band that travel to the other pass have therefore left
+before the close, and no shot of a band can follow its stripe's ``tlast``,
+while the pass that does not close goes on with the next band's shots. A lane
+whose shot of a closing pass is kept back holds its cutter, so each lane gets
+little further than its first trapezoid. The flush reads only full entries,
+one every other cycle, so a barrier costs the pipeline's drain plus two cycles
+per held shot of the fuller bank of a pass. At the end of a pattern both passes
+close and the input stays shut until the records have been issued.
 
 7.6 Memories
 ------------

@@ -42,6 +42,7 @@ module fig_distributor
   output logic [1:0]           close_request,
   output logic [1:0][8:0]      close_stripe,
   input  logic [1:0]           close_done,
+  output logic [1:0]           band_hold,
 
   output logic                 idle
 );
@@ -118,6 +119,9 @@ module fig_distributor
   band_state_t          band_state;
   logic                 band_start;
   logic                 band_finish;
+  logic                 band_advance;
+  logic                 drain_done;
+  logic                 band_open;
   logic                 band_eop;
   logic [1:0]           close_mask;
   logic [1:0]           line_hit;
@@ -136,6 +140,7 @@ module fig_distributor
   logic [8:0]           upper_high;
   logic [15:0]          upper_low;
   logic [1:0][8:0]      stripe_inverted;
+  logic [1:0][8:0]      stripe_closing;
 
   // ----------------------------------------------------------------
   // Input decode
@@ -183,14 +188,16 @@ module fig_distributor
     input_stop_next = input_stop;
     if (accept & port_entry.band_end) begin
       input_stop_next = 1'b1;
-    end else if (band_finish) begin
+    end else if (band_advance | (band_finish & band_eop)) begin
       input_stop_next = 1'b0;
     end
   end
 
-  // The input opens in the cycle after a band change. Its first beat reaches
-  // the head two cycles later, which covers the two stages of the band line
-  // computation. The shadow geometry only changes while not running.
+  // The input opens in the cycle after a band change, which comes as soon
+  // as the lanes have drained, ahead of the flush and close, unless the
+  // pattern ends. Its first beat reaches the head two cycles later, which
+  // covers the two stages of the band line computation. The shadow geometry
+  // only changes while not running.
   //
   // fig_tready comes from a flop of its own. It takes running in this
   // cycle and the next, so that it falls with running and rises a cycle
@@ -352,7 +359,8 @@ module fig_distributor
   // ----------------------------------------------------------------
   // Head register
   // ----------------------------------------------------------------
-  assign head_take = (head_valid & head.marker) | deal;
+  // A band end waits at the head until the barrier before it has closed
+  assign head_take = (head_valid & head.marker & band_open) | deal;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,7 +393,7 @@ module fig_distributor
   // ----------------------------------------------------------------
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_valid[i] = head_valid & !head.marker & (turn == TURN_W'(i));
+      lane_valid[i] = head_valid & !head.marker & (band_open | !head.band_end) & (turn == TURN_W'(i));
     end
   end
 
@@ -467,21 +475,34 @@ module fig_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_lower <= '0;
-    end else if (band_finish) begin
-      band_lower <= band_eop ? '0 : band_upper;
+    end else if (band_finish & band_eop) begin
+      band_lower <= '0;
+    end else if (band_advance) begin
+      band_lower <= band_upper;
     end
   end
 
   assign line_hit[0] = band_upper[15:0] == geometry.offset0_y;
   assign line_hit[1] = band_upper[15:0] == geometry.offset1_y;
 
-  assign close_stripe = ~stripe_inverted;
+  // The closing stripes are kept from the drain's end, when the band lines
+  // move on to the next band
+  always_ff @(posedge clk) begin
+    if (drain_done) begin
+      stripe_closing <= ~stripe_inverted;
+    end
+  end
+
+  assign close_stripe = stripe_closing;
 
   // ----------------------------------------------------------------
   // Band barrier
   // ----------------------------------------------------------------
-  assign band_start  = head_take & head.band_end;
-  assign band_finish = (band_state == BAND_CLOSE) & (close_pending == 2'b00);
+  assign band_start   = head_take & head.band_end;
+  assign band_finish  = (band_state == BAND_CLOSE) & (close_pending == 2'b00);
+  assign drain_done   = (band_state == BAND_DRAIN) & (drain_count == 2'd2) & units_idle;
+  assign band_advance = drain_done & !band_eop;
+  assign band_open    = band_state == BAND_RUN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -523,7 +544,8 @@ module fig_distributor
             drain_count <= 2'd1;
           end else if (drain_count == 2'd1) begin
             drain_count <= 2'd2;
-          end else begin
+          end
+          if (drain_done) begin
             flush_request <= {{2{close_mask[1]}}, {2{close_mask[0]}}};
             flush_pending <= {{2{close_mask[1]}}, {2{close_mask[0]}}};
             band_state    <= BAND_FLUSH;
@@ -549,6 +571,19 @@ module fig_distributor
     end
   end
 
+  // The next band's figures are dealt while the closing passes flush and
+  // close. The lanes hold back their shots of a closing pass and their
+  // seam requests until the stripe-end records have been issued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_hold <= 2'b00;
+    end else if (band_advance) begin
+      band_hold <= close_mask;
+    end else if (band_finish) begin
+      band_hold <= 2'b00;
+    end
+  end
+
   // ----------------------------------------------------------------
   // Idle
   // ----------------------------------------------------------------
@@ -560,7 +595,10 @@ module fig_distributor
   // Assertions
   // ----------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n)
-    (band_state != BAND_RUN) |-> !head_valid && !input_valid && !skid_valid && !accept);
+    (band_state == BAND_DRAIN || (band_state != BAND_RUN && band_eop)) |-> !head_valid && !input_valid && !skid_valid && !accept);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    band_start |-> band_state == BAND_RUN);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(lane_valid));

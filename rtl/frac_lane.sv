@@ -27,6 +27,7 @@ module frac_lane
   input  logic            request_ready,
   output bank_request_t   request,
 
+  input  logic [1:0]      band_hold,
   output logic            idle,
   output logic            fig_done,
   output logic            fig_drop
@@ -271,6 +272,7 @@ module frac_lane
     .request_valid (request_valid),
     .request_ready (request_ready),
     .request       (request),
+    .band_hold     (band_hold),
     .idle          (clipper_idle)
   );
 

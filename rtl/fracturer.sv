@@ -95,6 +95,7 @@ module fracturer
   logic [1:0]              close_request;
   logic [1:0][8:0]         close_stripe;
   logic [1:0]              close_done;
+  logic [1:0]              band_hold;
 
   logic [LANES-1:0][1:0]   lane_shot_valid;
   logic [LANES-1:0][1:0]   lane_shot_ready;
@@ -225,6 +226,7 @@ module fracturer
     .close_request (close_request),
     .close_stripe  (close_stripe),
     .close_done    (close_done),
+    .band_hold     (band_hold),
     .idle          (idle)
   );
 
@@ -248,6 +250,7 @@ module fracturer
     .request_valid (lane_request_valid[0]),
     .request_ready (lane_request_ready[0]),
     .request       (lane_request[0]),
+    .band_hold     (band_hold),
     .idle          (lanes_idle[0]),
     .fig_done      (fig_done[0]),
     .fig_drop      (fig_drop[0])
@@ -270,6 +273,7 @@ module fracturer
     .request_valid (lane_request_valid[1]),
     .request_ready (lane_request_ready[1]),
     .request       (lane_request[1]),
+    .band_hold     (band_hold),
     .idle          (lanes_idle[1]),
     .fig_done      (fig_done[1]),
     .fig_drop      (fig_drop[1])
@@ -292,6 +296,7 @@ module fracturer
     .request_valid (lane_request_valid[2]),
     .request_ready (lane_request_ready[2]),
     .request       (lane_request[2]),
+    .band_hold     (band_hold),
     .idle          (lanes_idle[2]),
     .fig_done      (fig_done[2]),
     .fig_drop      (fig_drop[2])
@@ -314,6 +319,7 @@ module fracturer
     .request_valid (lane_request_valid[3]),
     .request_ready (lane_request_ready[3]),
     .request       (lane_request[3]),
+    .band_hold     (band_hold),
     .idle          (lanes_idle[3]),
     .fig_done      (fig_done[3]),
     .fig_drop      (fig_drop[3])

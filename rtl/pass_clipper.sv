@@ -26,6 +26,7 @@ module pass_clipper
   input  logic              request_ready,
   output bank_request_t     request,
 
+  input  logic [1:0]        band_hold,
   output logic              idle
 );
 
@@ -123,6 +124,25 @@ module pass_clipper
   end
 
   // ----------------------------------------------------------------
+  // Band hold
+  // ----------------------------------------------------------------
+  // The hold comes from the distributor, so each lane takes a copy of its
+  // own. It rises while the lanes are empty and falls one cycle later here.
+  // A held pass keeps its shots back, and every seam request waits, since
+  // a request may fall back to either pass.
+  logic [1:0] hold;
+  logic [2:0] channel_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold <= 2'b00;
+    else
+      hold <= band_hold;
+  end
+
+  assign channel_hold = {|hold, hold};
+
+  // ----------------------------------------------------------------
   // Cutter of both passes and its divider
   // ----------------------------------------------------------------
   logic [2:0]    outcome_valid [2];
@@ -200,7 +220,7 @@ module pass_clipper
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      channel_valid[c] = |want[c];
+      channel_valid[c] = |want[c] && !channel_hold[c];
       if (locked[c]) begin
         choice[c] = locked_choice[c];
       end else if (want[c] == 2'b11) begin

@@ -44,6 +44,7 @@ module dist_bench;
   logic [1:0]            close_request;
   logic [1:0][8:0]       close_stripe;
   logic [1:0]            close_done = '0;
+  logic [1:0]            band_hold;
   logic                  idle;
 
   // The register file's running is a flop, and the steps below set its
@@ -83,6 +84,7 @@ module dist_bench;
     .close_request (close_request),
     .close_stripe  (close_stripe),
     .close_done    (close_done),
+    .band_hold     (band_hold),
     .idle          (idle)
   );
 
@@ -359,6 +361,9 @@ module dist_bench;
 
   deal_t   expected_deals [$];
   close_t  expected_closes [$];
+  logic [2:0] barrier_queue [$];
+  logic [1:0] barrier_mask;
+  int      early_accepts    = 0;
   longint  model_lower      = 0;
   int      model_turn       = 0;
   bit      model_group      = 1'b1;
@@ -406,6 +411,23 @@ module dist_bench;
     return 9'((lower - offset) >>> 16);
   endfunction
 
+  // The next band's beats may enter while a barrier flushes and closes, so
+  // its marker can come before that barrier ends and waits its turn here.
+  function automatic void open_barrier();
+    logic [2:0] next;
+    if (!barrier_open && barrier_queue.size() > 0) begin
+      next           = barrier_queue.pop_front();
+      barrier_open   = 1'b1;
+      barrier_eop    = next[2];
+      barrier_mask   = next[1:0];
+      flush_expected = {{2{next[1]}}, {2{next[0]}}};
+      flush_seen     = '0;
+      flush_answered = '0;
+      close_seen     = '0;
+      close_answered = '0;
+    end
+  endfunction
+
   function automatic void model_band_end(bit eop);
     longint upper;
     close_t expected;
@@ -414,13 +436,8 @@ module dist_bench;
     expected.stripe = {stripe_of(model_lower, 1), stripe_of(model_lower, 0)};
     if (expected.mask != 2'b00) begin
       expected_closes.push_back(expected);
-      barrier_open   = 1'b1;
-      barrier_eop    = eop;
-      flush_expected = {{2{expected.mask[1]}}, {2{expected.mask[0]}}};
-      flush_seen     = '0;
-      flush_answered = '0;
-      close_seen     = '0;
-      close_answered = '0;
+      barrier_queue.push_back({eop, expected.mask});
+      open_barrier();
     end else if (eop) begin
       pattern_open = 1'b0;
     end
@@ -492,13 +509,31 @@ module dist_bench;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      // Barrier flush, ahead of this cycle's beat, which may be the next band's first
+      if (flush_request != 0) begin
+        check(barrier_open, "flush_request outside a barrier");
+        check(!units_busy(), "flush_request while a unit is busy");
+        check(expected_deals.size() == 0, "flush_request before every beat was dealt");
+        check(flush_request == flush_expected, $sformatf("flush_request %b, expected %b", flush_request, flush_expected));
+        check(flush_seen == 0, "second flush_request in one barrier");
+        flush_seen = flush_request;
+        for (int b = 0; b < 4; b++) begin
+          if (flush_request[b]) begin
+            flush_wait[b] = flush_latency[b];
+          end
+        end
+      end
       // Figure stream
       check(!(fig_tready && !running_register), "fig_tready high while not running");
       model_lookup();
       accepted_now = fig_tvalid && fig_tready;
       if (accepted_now) begin
-        check(!barrier_open, "beat accepted inside a band barrier");
-        check(cycle > close_done_cycle, "beat accepted in the cycle of close_done");
+        check(!barrier_open || (flush_seen != 0 && !barrier_eop && barrier_queue.size() == 0),
+              "beat accepted inside a band barrier before its flush");
+        check(!barrier_eop || cycle > close_done_cycle, "beat accepted in the cycle of close_done");
+        if (barrier_open) begin
+          early_accepts++;
+        end
         accept_cycles.push_back(cycle);
         model_accept(fig_tdata, fig_tlast);
       end
@@ -534,20 +569,6 @@ module dist_bench;
       last_valid = lane_valid & ~lane_ready;
       last_beat  = lane_beat;
 
-      // Barrier
-      if (flush_request != 0) begin
-        check(barrier_open, "flush_request outside a barrier");
-        check(!units_busy(), "flush_request while a unit is busy");
-        check(expected_deals.size() == 0, "flush_request before every beat was dealt");
-        check(flush_request == flush_expected, $sformatf("flush_request %b, expected %b", flush_request, flush_expected));
-        check(flush_seen == 0, "second flush_request in one barrier");
-        flush_seen = flush_request;
-        for (int b = 0; b < 4; b++) begin
-          if (flush_request[b]) begin
-            flush_wait[b] = flush_latency[b];
-          end
-        end
-      end
       flush_answered = flush_answered | flush_done;
       if (close_request != 0) begin
         check(barrier_open, "close_request outside a barrier");
@@ -573,14 +594,21 @@ module dist_bench;
           end
         end
       end
-      if (barrier_open && close_seen != 0 && (close_answered | close_done) == close_seen) begin
+      // The lanes' hold covers the closing passes from the flush to the
+      // close, and falls within two cycles of close_done
+      if (cycle > close_done_cycle + 1) begin
+        check(band_hold == ((barrier_open && flush_seen != 0 && !barrier_eop) ? barrier_mask : 2'b00),
+              $sformatf("band_hold %b, barrier open %b, flushed %b", band_hold, barrier_open, flush_seen != 0));
+      end
+      close_answered = close_answered | close_done;
+      if (barrier_open && close_seen != 0 && close_answered == close_seen) begin
         barrier_open     = 1'b0;
         close_done_cycle = cycle;
         if (barrier_eop) begin
           pattern_open = 1'b0;
         end
+        open_barrier();
       end
-      close_answered = close_answered | close_done;
 
       // Idle
       if (pattern_was_open) begin
@@ -763,6 +791,7 @@ module dist_bench;
     repeat (5) @(posedge clk);
     hold_mergers[0] = 1'b0;
     settle();
+    check(early_accepts > 0, "no beat of the next band taken while the barrier closed");
     end_pattern();
 
     // The same with idle flags that lag by a cycle
@@ -880,7 +909,7 @@ module dist_bench;
     settle();
     end_pattern();
 
-    $display("deals %0d, closes %0d", deals_seen, closes_seen);
+    $display("deals %0d, closes %0d, %0d beats taken during a flush or close", deals_seen, closes_seen, early_accepts);
     if (errors == 0) begin
       $display("PASS dist_bench");
     end else begin
