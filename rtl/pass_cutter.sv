@@ -163,7 +163,6 @@ module pass_cutter
     logic        run_final;
     logic        last_in_run;
     logic [11:0] height;
-    logic [11:0] short_height;
     logic [11:0] long_left;
     logic [12:0] count_left;
   } row_thread_t;
@@ -287,7 +286,6 @@ module pass_cutter
       ROW_DIVIDE: begin
         if (divider_ready[0]) begin
           measured.state        = ROW_EMIT;
-          measured.short_height = divider_part;
           measured.long_left    = divider_long_count;
           measured.count_left   = divider_count;
           measured.height       = (divider_long_count != 12'd0) ? divider_part + 12'd1 : divider_part;
@@ -428,11 +426,11 @@ module pass_cutter
       emitted.right_distance = (emit_right_gap == 12'd0) ? 12'd2048 : emit_right_gap;
     end
 
-    // Next row of a run in equal parts
+    // Next row of a run in equal parts, one unit lower after the last long row
     if (row_emit && !emit_thread.last_in_run) begin
       emitted.long_left   = (emit_thread.long_left != 12'd0) ? emit_thread.long_left - 12'd1 : 12'd0;
       emitted.count_left  = emit_thread.count_left - 13'd1;
-      emitted.height      = (emit_thread.long_left > 12'd1) ? emit_thread.short_height + 12'd1 : emit_thread.short_height;
+      emitted.height      = (emit_thread.long_left == 12'd1) ? emit_thread.height - 12'd1 : emit_thread.height;
       emitted.last_in_run = emit_thread.count_left == 13'd2;
     end
   end
@@ -647,6 +645,8 @@ module pass_cutter
   // Piece in the fire stage, or one part of a cut sliver
   // ----------------------------------------------------------------
   logic [11:0] cut_top_width;
+  logic [11:0] cut_line_y;
+  logic        cut_line_carry;
   logic [23:0] piece_x_left;
   logic [11:0] piece_x_right;
   logic [9:0]  piece_x_top;
@@ -666,10 +666,17 @@ module pass_cutter
   // Width at the other pass's line, kept while the whole piece is classified
   assign cut_top_width = width_at(fire_thread.next_bottom_width, fire_thread.next_slant_left, fire_thread.next_slant_right,
                                   fire_thread.lower_height);
-  assign piece_x_right = fire_thread.cursor[11:0] + fire_thread.next_bottom_width;
+  assign piece_x_right = fire_thread.cursor[11:0] + piece_bottom_width;
+
+  // The upper part starts on the other pass's line, 2,048 from this pass's
+  // lines, so only its carry into the upper bits needs the row's y
+  assign cut_line_y     = late_stripe_y[11:0] ^ 12'h800;
+  assign cut_line_carry = cut_line_y < fire_thread.y[11:0];
   assign piece_x_top   = (fire_thread.next_slant_left != SLANT_VERTICAL) ? fire_thread.top_left : fire_thread.cursor[9:0];
 
-  // The row's edges never lie on this pass's horizontal lines when the other pass's line is inside it
+  // The row's edges never lie on this pass's horizontal lines when the other
+  // pass's line is inside it. The lower part's fire moves the cursor to the
+  // upper part's left end.
   always_comb begin
     piece_x_left        = fire_thread.cursor;
     piece_y             = fire_thread.y;
@@ -693,8 +700,7 @@ module pass_cutter
         piece_resolve   = 1'b1;
       end
       CUT_UPPER: begin
-        piece_x_left       = slant_move(fire_thread.cursor, fire_thread.next_slant_left, fire_thread.lower_height);
-        piece_y            = fire_thread.y + {12'd0, fire_thread.lower_height};
+        piece_y            = {fire_thread.y[23:12] + {11'd0, cut_line_carry}, cut_line_y};
         piece_height       = fire_thread.upper_height;
         piece_bottom_width = fire_thread.cut_width;
         piece_short        = fire_thread.upper_short;
@@ -813,6 +819,24 @@ module pass_cutter
   assign segment_ready     = fire_thread.state == SEGMENT_IDLE || segment_finishing;
   assign stall             = fire_thread.state == SEGMENT_EMIT && !fire_thread.settle && !outcome_free;
 
+  // One adder moves the cursor, to the next piece or, at a cut's lower part,
+  // to the upper part's left end. A piece followed by another in its row
+  // has a vertical right side, so after the upper part its right end is
+  // also the lower part's.
+  logic [23:0] cursor_step;
+
+  always_comb begin
+    if (fire_thread.cut_phase == CUT_LOWER) begin
+      case (fire_thread.next_slant_left)
+        SLANT_RIGHT: cursor_step = {12'd0, fire_thread.lower_height};
+        SLANT_LEFT:  cursor_step = -{12'd0, fire_thread.lower_height};
+        default:     cursor_step = 24'd0;
+      endcase
+    end else begin
+      cursor_step = {12'd0, piece_bottom_width};
+    end
+  end
+
   always_comb begin
     fired           = fire_thread;
     fired.cut_width = cut_top_width;
@@ -826,6 +850,10 @@ module pass_cutter
       endcase
     end
 
+    if ((segment_fire && fire_thread.cut_phase == CUT_LOWER) || (fire_thread.state == SEGMENT_EMIT && segment_advance)) begin
+      fired.cursor = fire_thread.cursor + cursor_step;
+    end
+
     if (fire_thread.state == SEGMENT_EMIT && segment_advance) begin
       if (fire_thread.next_more) begin
         fired.state = SEGMENT_PART;
@@ -834,7 +862,6 @@ module pass_cutter
       end else begin
         fired.state = SEGMENT_IDLE;
       end
-      fired.cursor = fire_thread.cursor + {12'd0, fire_thread.next_bottom_width};
       if (!fire_thread.next_more) begin
         fired.room  = fire_thread.room - {11'd0, fire_thread.width};
         fired.first = 1'b0;
