@@ -20,9 +20,11 @@ PYTHON_EXE  ?= python3
 
 RTL_FILES   := $(shell jq -r '.files[]' design.json)
 SDC_FILES   := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-LOAD        := flow/config.tcl flow/load.tcl
+SETTINGS    := flow/config.tcl
+COMMON      := $(foreach section,Design_and_machine Kit Corners Cells Routing_layers,$(SETTINGS)@$(section))
+LOAD        := $(COMMON) flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch tree cts grt power-sources route final gds reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan place stitch tree cts grt power-sources route final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -31,39 +33,40 @@ all: place
 # Content stamps
 # ------------------------------------------------------------------
 # Each stage waits on a stamp of its inputs' content, which flow/stamp.sh
-# rewrites only when that content changes.
+# rewrites only when that content changes. A stage reads the common
+# settings and its own sections of flow/config.tcl.
 $(STAMPS)/synth: design.json $(RTL_FILES) FORCE
-	@flow/stamp.sh $@ design.json $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/abc.script
+	@flow/stamp.sh $@ design.json $(RTL_FILES) $(COMMON) $(SETTINGS)@Synthesis flow/synth.tcl flow/abc.script
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/floorplan.tcl flow/pdn.tcl flow/reserve_tracks.tcl
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Floorplan $(SETTINGS)@Scan flow/floorplan.tcl flow/pdn.tcl flow/reserve_tracks.tcl
 
 $(STAMPS)/scan: $(BUILD)/2_floorplan.odb FORCE
-	@flow/stamp.sh $@ $< flow/config.tcl flow/scan_swap.tcl
+	@flow/stamp.sh $@ $< $(COMMON) $(SETTINGS)@Scan flow/scan_swap.tcl
 
 $(STAMPS)/place: $(BUILD)/2_scan.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/place.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Placement flow/place.tcl $(SDC_FILES)
 
 $(STAMPS)/stitch: $(BUILD)/3_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/config.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
+	@flow/stamp.sh $@ $< $(COMMON) $(SETTINGS)@Scan flow/scan_lib.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/tree: $(BUILD)/3_scan.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/cts.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/cts.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
 
 $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Scan $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/global_route.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl $(SDC_FILES)
 
 $(STAMPS)/drt: $(BUILD)/5_1_grt.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/detail_route.tcl
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl
 
 $(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl flow/timing_model.tcl $(SDC_FILES)
 
 $(STAMPS)/reports: $(BUILD)/3_place.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/report.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/report.tcl $(SDC_FILES)
 
 # ------------------------------------------------------------------
 # Stages
@@ -150,6 +153,16 @@ $(REPORTS)/3_place.done: $(STAMPS)/reports
 	    cat $(REPORTS)/3_place_$${run/:/_}.summary; \
 	done
 	touch $@
+
+# A later stage's reports, for example make stage-reports STAGE=4_cts
+STAGE ?= 4_cts
+
+stage-reports: $(BUILD)/$(STAGE).odb
+	for run in func:signoff shift:signoff; do \
+	    STAGE=$(STAGE) MODE=$${run%:*} VIEW=$${run#*:} $(OPENROAD) flow/report.tcl \
+	        > $(LOGS)/$(STAGE)_$${run/:/_}.log 2>&1 || exit 1; \
+	    cat $(REPORTS)/$(STAGE)_$${run/:/_}.summary; \
+	done
 
 # ------------------------------------------------------------------
 # Checks
