@@ -10,8 +10,8 @@ set_wire_models
 # Detailed routing
 # ------------------------------------------------------------------
 # The router reads the global route's guides from the database.
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration \
+# The layer range comes from set_routing_layers in the wire models.
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration \
     -or_seed 1 -verbose 1
 
 # The kit's LEF carries no antenna rules, so there is nothing for
