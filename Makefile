@@ -57,7 +57,7 @@ $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Scan $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl $(SDC_FILES)
 
 $(STAMPS)/drt: $(BUILD)/5_1_grt.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl

@@ -5,6 +5,7 @@ source flow/config.tcl
 set start_db $build_dir/4_cts.odb
 source flow/load.tcl
 set_wire_models
+set_wire_rc -clock -layer $trunk_layer
 
 set free_test_inputs 1
 set ::clock_tree_built 1
@@ -25,14 +26,19 @@ global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
 # ------------------------------------------------------------------
 # Repair on routed wires
 # ------------------------------------------------------------------
+# Setup is repaired and reported with the test inputs held low, as in
+# the repair after the tree.
+set test_inputs [get_ports {scan_en test_mode}]
 if {$route_repair} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_design
+    set_case_analysis 0 $test_inputs
     if {$setup_repair_passes > 0} {
         repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization \
             -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct
     }
+    unset_case_analysis $test_inputs
     if {$hold_repair} {
         repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
             {*}$hold_repair_options
@@ -43,6 +49,7 @@ if {$route_repair} {
 
 check_placement -verbose
 global_connect
+set_case_analysis 0 $test_inputs
 estimate_parasitics -global_routing
 report_wns
 report_tns

@@ -7,13 +7,23 @@ set mode     $::env(MODE)
 set start_db $build_dir/$stage.odb
 source flow/load.tcl
 set_wire_models
+set_wire_rc -clock -layer $trunk_layer
 
 # The flow's view leaves scan_en and test_mode free, the sign-off view
 # holds them by case analysis.
 set view             $::env(VIEW)
 set free_test_inputs [expr {$view eq "flow"}]
+
+# Clocks are propagated from the tree on, and routed stages are timed
+# on extracted parasitics.
+set ::clock_tree_built [expr {![regexp {^[123]_} $stage]}]
 read_sdc constraints/$mode.sdc
-estimate_parasitics -placement
+if {[regexp {^(5_2_|6_)} $stage]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
