@@ -1,111 +1,111 @@
 # ------------------------------------------------------------------
-# clock_balance.tcl   latency balancing of the built core tree
+# clock_balance.tcl   early leaves of the core tree brought up
 # ------------------------------------------------------------------
 # Sourced by cts.tcl after the tree is built. The tree builder balances
-# the gated branches against the free ones only coarsely. Here each
-# branch point of the core tree is taken from the root down, and every
-# branch whose latest sink arrives early against its siblings' latest
-# gets buffers in front of it. A buffer moves its whole branch. Each
-# round takes fewer buffers than the gap needs, since a buffer's delay
-# varies with its wire, and the next round measures again. Arrivals
-# are the late ones at the slow corner on placement parasitics.
+# gated against free branches only coarsely. A leaf net whose latest
+# sink arrives more than the window before the latest sink of the whole
+# core tree gets buffers at its driver's input, about one for each step
+# of the gap. The latest leaf is never touched, so the latency stays as
+# built. Arrivals are the late ones at the slow corner on placement
+# parasitics, measured again each round.
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# Latest sink arrival below each branch, by the branch's input pin
-proc branch_latest {net} {
-    set latest 0.0
+# A leaf is a net with register or SRAM clock pins on it. Where the net
+# also feeds tree cells, only its own pins get a buffer.
+proc core_leaves {net} {
+    set loads {}
+    set next  {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
         if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-            set below 0.0
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set below [expr {max($below, [branch_latest [$output getNet]])}]
+                    lappend next [$output getNet]
                 }
             }
         } else {
-            set below [get_property [get_pins $name] arrival_max_rise]
-            dict set ::sink_time $name $below
+            lappend loads $iterm
         }
-        dict set ::branch_time $name $below
-        set latest [expr {max($latest, $below)}]
     }
-    return $latest
+    set leaves {}
+    if {[llength $loads]} {
+        lappend leaves [list $net $loads [expr {[llength $next] > 0}]]
+    }
+    foreach child $next {
+        lappend leaves {*}[core_leaves $child]
+    }
+    return $leaves
 }
 
-proc balance_branches {net} {
-    set origin ""
-    if {[net_driver $net] eq ""} {
-        set box [[lindex [$net getBTerms] 0] getBBox]
-        set origin [list [$box xMin] [$box yMin]]
-    }
-    set children {}
-    set latest 0.0
+proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            lappend children [list $name $iterm]
-            set latest [expr {max($latest, [dict get $::branch_time $name])}]
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    foreach child $children {
-        lassign $child name iterm
-        set short [expr {$latest - [dict get $::branch_time $name]}]
-        set count 0
-        if {$short > $::clock_balance_window} {
-            set count [expr {max(1, int($short / $::clock_balance_step))}]
-        }
-        # The buffers stand at their branch's input, except at the
-        # port, where they stand at the pin so that the port keeps its
-        # short wire.
-        for {set index 0} {$index < $count} {incr index} {
-            set buffer balance_$::balance_count
-            insert_buffer -buffer_cell $::clock_balance_buffer -load_pins [get_pins $name] \
-                -buffer_name $buffer -net_name ${buffer}_net
-            if {$origin ne ""} {
-                [[net_driver [$iterm getNet]] getInst] setLocation {*}$origin
-            }
-            incr ::balance_count
-        }
-        if {$count > 0} {
-            incr ::balance_moved
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    balance_branches [$output getNet]
-                }
-            }
-        }
-    }
+    return ""
 }
 
 set balance_count 0
+set dbu      [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set branch_time   [dict create]
-    set sink_time     [dict create]
-    set balance_moved 0
-    set latest   [branch_latest $root_net]
-    set earliest [tcl::mathfunc::min {*}[dict values $sink_time]]
-    puts [format "clock_balance: round %d  core sinks %.1f to %.1f ps" $round $earliest $latest]
-    balance_branches $root_net
-    puts "clock_balance: round $round moved $balance_moved branches, $balance_count buffers in all"
-    if {$balance_moved == 0} {
+
+    # Latest sink of each leaf
+    set leaf_times {}
+    foreach leaf [core_leaves $root_net] {
+        lassign $leaf net loads mixed
+        set latest 0.0
+        foreach load $loads {
+            set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+        lappend leaf_times [list $net $latest $loads $mixed]
+    }
+    set times    [lmap item $leaf_times {lindex $item 1}]
+    set latest   [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    puts [format "clock_balance: round %d  %d leaves, latest sinks %.1f to %.1f ps" \
+        $round [llength $leaf_times] $earliest $latest]
+
+    # Buffers ahead of early leaves
+    set moved 0
+    foreach item $leaf_times {
+        lassign $item net time loads mixed
+        set gap [expr {$latest - $time}]
+        set driver [leaf_driver $net]
+        if {$gap <= $clock_balance_window || $driver eq ""} {
+            continue
+        }
+        set count [expr {max(1, round($gap / $clock_balance_step))}]
+        if {$mixed} {
+            set anchors $loads
+        } else {
+            set anchors [list [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]]
+        }
+        lassign [$driver getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        for {set index 0} {$index < $count} {incr index} {
+            set targets [lmap anchor $anchors {get_pins "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"}]
+            set buffer balance_$balance_count
+            insert_buffer -buffer_cell $clock_balance_buffer -load_pins $targets -location $location \
+                -buffer_name $buffer -net_name ${buffer}_net
+
+            # The new buffer drives the anchors, and the next goes ahead of it.
+            set inserted [leaf_driver [[lindex $anchors 0] getNet]]
+            if {$balance_count == 0} {
+                puts "clock_balance: first buffer [$inserted getName] at [$inserted getLocation], driver at $x $y"
+            }
+            set anchors [list [$inserted findITerm A]]
+            incr balance_count
+        }
+        incr moved
+    }
+    puts "clock_balance: round $round moved $moved leaves, $balance_count buffers in all"
+    if {$moved == 0} {
         break
     }
 }

@@ -158,13 +158,15 @@ set clock_cluster_size     24
 set clock_cluster_diameter 40
 set sram_clock_buffer      BUFx4_ASAP7_75t_SL
 
-# Branches that arrive early are moved by buffers of about 34 ps at the
-# slow corner with their wire, and within 10 ps of their siblings they
-# are left alone.
+# Leaves whose sinks arrive over 30 ps before the latest are moved up
+# by buffers of about 30 ps each at the slow corner. Balancing whole
+# branches against their siblings added 160 ps of latency in four rounds
+# and left 80 ps of spread (r13). Three rounds on leaves gave 467 to
+# 521 ps with 6,097 buffers (r15).
 set clock_balance_buffer   BUFx4f_ASAP7_75t_R
-set clock_balance_step     45.0
-set clock_balance_window   10.0
-set clock_balance_rounds   4
+set clock_balance_step     30.0
+set clock_balance_window   30.0
+set clock_balance_rounds   3
 
 # Tree nets are sized for 50 ps at the slow corner on placement
 # parasitics, which leaves room for the routed wires under 60 ps.
@@ -175,15 +177,15 @@ set clock_slew_rounds      4
 # Timing repair
 # ------------------------------------------------------------------
 set setup_repair_margin    0
-# Hold repair is off for the first full pass: on 8,423 failing endpoints
-# after the tree it had not ended its first pass after 45 minutes
-# (r11), so the pass goes on to routing with hold open.
-set hold_repair            0
+# Hold repair after the tree. With the chains ordered by leaf, 5,227
+# failing endpoints took 8,075 buffers in 17 minutes and left +8.3 ps
+# at FF (r15).
+set hold_repair            1
 set hold_repair_margin     10
 
-# Hold comes first: with setup still failing on most endpoints, hold
-# repair would otherwise leave every endpoint that fails both.
-set hold_repair_options    {-allow_setup_violations}
+# Hold repair may cost setup: with setup still failing on many
+# endpoints, it would otherwise leave every endpoint that fails both.
+set hold_repair_options    {-allow_setup_violations -verbose}
 set max_repair_utilization 75
 
 # Setup repair after the tree is off while the placed design misses by
