@@ -6,16 +6,30 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$ahb_outside -max [expr {$ahb_period / 2}] [get_ports hresetn]
 set_input_delay {*}$ahb_outside -min 0 [get_ports hresetn]
 
+# After the tree a port's delay counts from its clock's mean arrival,
+# and the timer keeps that arrival in a bound from the port even with
+# -ignore_clock_latency, so the bound adds the same arrival. The flow
+# loads both corners and takes the slow one's.
+proc reset_bound {clock period} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return $period
+    }
+    if {[catch {mean_clock_arrival $clock} latency]} {
+        set latency [mean_clock_arrival $clock slow]
+    }
+    return [expr {$period + $latency}]
+}
+
 # In test mode the reset pins drive the flops directly and are timed as
 # data. In func mode they reach only the reset synchronizers.
 if {$test_value == 0} {
     # Assertion is asynchronous and the synchronizer resolves the release,
     # so the core reset is bounded by one core period and has no hold check.
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+    set_max_delay -ignore_clock_latency [reset_bound $core_clock $core_period] -from [get_ports rst_n]
     # No removal check on the core reset synchronizer, for the same reason
     set_false_path -hold -from [get_ports rst_n]
     # The register port reset is bounded by one period of its own clock.
-    set_max_delay -ignore_clock_latency $ahb_period -from [get_ports hresetn]
+    set_max_delay -ignore_clock_latency [reset_bound $ahb_clock $ahb_period] -from [get_ports hresetn]
     # No removal check on the register port reset synchronizer
     set_false_path -hold -from [get_ports hresetn]
 }
