@@ -47,8 +47,11 @@ module edge_list
 
   localparam int N = MAX_EDGES;
 
-  // Slope rank 0, 1, 2 stands for slope -1, 0, +1
-  logic [COORD_W-1:0]  entry_x       [N];
+  // Slope rank 0, 1, 2 stands for slope -1, 0, +1.
+  //
+  // The low five bits of each x are read from the key port itself. A
+  // second name on those nets would cost a buffer each in synthesis.
+  logic [COORD_W-1:5]  entry_x_high  [N];
   logic [1:0]          entry_rank    [N];
   logic [BAND_Y_W-1:0] entry_y_upper [N];
   logic [N-1:0]        entry_valid;
@@ -73,7 +76,7 @@ module edge_list
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      stay[i] = entry_valid[i] && ({entry_x[i], entry_rank[i]} <= {new_x, new_rank});
+      stay[i] = entry_valid[i] && ({entry_x_high[i], key[i], entry_rank[i]} <= {new_x, new_rank});
     end
   end
 
@@ -118,13 +121,19 @@ module edge_list
     end
   end
 
-  // A write-back never meets an insert, so it shares the new edge's x
-  // input, one per side of the pair
-  logic [COORD_W-1:0] source_x [2];
+  // A write-back never meets an insert, so it shares the new edge's
+  // inputs, one set per side of the pair. It rewrites the slope rank and
+  // upper end from the walk register, which lets each entry have one
+  // clock gate.
+  logic [COORD_W-1:0]  source_x       [2];
+  logic [1:0]          source_rank    [2];
+  logic [BAND_Y_W-1:0] source_y_upper [2];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      source_x[side] = write_back ? walk_x_next[side] : new_x;
+      source_x[side]       = write_back ? walk_x_next[side] : new_x;
+      source_rank[side]    = write_back ? walk_rank[side] : new_rank;
+      source_y_upper[side] = write_back ? walk_y_upper[side] : new_y_upper;
     end
   end
 
@@ -147,11 +156,11 @@ module edge_list
       logic                lower_leaving;
       logic                upper_leaving;
 
-      lower_x       = (i > 0) ? entry_x[(i + N - 1) % N] : '0;
+      lower_x       = (i > 0) ? {entry_x_high[(i + N - 1) % N], key[(i + N - 1) % N]} : '0;
       lower_rank    = (i > 0) ? entry_rank[(i + N - 1) % N] : '0;
       lower_y_upper = (i > 0) ? entry_y_upper[(i + N - 1) % N] : '0;
       lower_valid   = (i > 0) ? entry_valid[(i + N - 1) % N] : 1'b0;
-      upper_x       = (i < N - 1) ? entry_x[(i + 1) % N] : '0;
+      upper_x       = (i < N - 1) ? {entry_x_high[(i + 1) % N], key[(i + 1) % N]} : '0;
       upper_rank    = (i < N - 1) ? entry_rank[(i + 1) % N] : '0;
       upper_y_upper = (i < N - 1) ? entry_y_upper[(i + 1) % N] : '0;
       upper_valid   = (i < N - 1) ? entry_valid[(i + 1) % N] : 1'b0;
@@ -161,10 +170,10 @@ module edge_list
       next_x[i]       = ({COORD_W{take_x[i]}} & source_x[i % 2])
                       | ({COORD_W{take_lower[i]}} & lower_x)
                       | ({COORD_W{take_upper[i]}} & upper_x);
-      next_rank[i]    = ({2{take_new[i]}} & new_rank)
+      next_rank[i]    = ({2{take_x[i]}} & source_rank[i % 2])
                       | ({2{take_lower[i]}} & lower_rank)
                       | ({2{take_upper[i]}} & upper_rank);
-      next_y_upper[i] = ({BAND_Y_W{take_new[i]}} & new_y_upper)
+      next_y_upper[i] = ({BAND_Y_W{take_x[i]}} & source_y_upper[i % 2])
                       | ({BAND_Y_W{take_lower[i]}} & lower_y_upper)
                       | ({BAND_Y_W{take_upper[i]}} & upper_y_upper);
       // A clear keeps only an edge loaded with it, in entry 0
@@ -193,9 +202,8 @@ module edge_list
     end
   end
 
-  // Each entry's x, and its slope rank and upper end, behind clock
-  // gates of their own, which leave the kept value out of the selects.
-  // A write-back moves only x.
+  // Each entry behind a clock gate of its own, which leaves the kept
+  // value out of the selects.
   //
   // The kit's flops have an inverted output only. Even entries store
   // their value inverted and odd entries as it is, so that every shift
@@ -203,46 +211,29 @@ module edge_list
   for (genvar i = 0; i < N; i++) begin : g_entry
     localparam logic INVERT = (i % 2) == 0;
 
-    logic                x_clk;
-    logic                end_clk;
+    logic                entry_clk;
     logic [COORD_W-1:0]  x;
     logic [1:0]          rank;
     logic [BAND_Y_W-1:0] y_upper;
 
-    clock_gate u_x_gate (
+    clock_gate u_gate (
       .clk       (free_clk),
       .enable    (clock_enable && (!keep[i])),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .gated_clk (x_clk)
+      .gated_clk (entry_clk)
     );
 
-    clock_gate u_end_gate (
-      .clk       (free_clk),
-      .enable    (clock_enable && (take_new[i] || take_lower[i] || take_upper[i])),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (end_clk)
-    );
-
-    always_ff @(posedge x_clk) begin
-      x <= next_x[i] ^ {COORD_W{INVERT}};
-    end
-
-    always_ff @(posedge end_clk) begin
+    always_ff @(posedge entry_clk) begin
+      x       <= next_x[i] ^ {COORD_W{INVERT}};
       rank    <= next_rank[i] ^ {2{INVERT}};
       y_upper <= next_y_upper[i] ^ {BAND_Y_W{INVERT}};
     end
 
-    assign entry_x[i]       = x ^ {COORD_W{INVERT}};
+    assign entry_x_high[i]  = x[COORD_W-1:5] ^ {(COORD_W - 5){INVERT}};
+    assign key[i]           = x[4:0] ^ {5{INVERT}};
     assign entry_rank[i]    = rank ^ {2{INVERT}};
     assign entry_y_upper[i] = y_upper ^ {BAND_Y_W{INVERT}};
-  end
-
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      key[i] = entry_x[i][4:0];
-    end
   end
 
   // ----------------------------------------------------------------
@@ -263,15 +254,39 @@ module edge_list
   logic [COORD_W-1:0]  walk_x_inverted       [2];
   logic [BAND_Y_W-1:0] walk_y_upper_inverted [2];
 
+  // The pair is selected by an AND-OR of decoded pair indices, which
+  // maps to far fewer cells than an indexed read
+  logic [N/2-1:0] pair_select;
+
+  always_comb begin
+    for (int k = 0; k < N / 2; k++) begin
+      pair_select[k] = pair_index == 4'(k);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pair_read) begin
       walk_advance <= pair_advance;
       walk_index   <= pair_index;
       for (int side = 0; side < 2; side++) begin
-        walk_present[side]          <= entry_valid[{pair_index, side[0]}];
-        walk_x_inverted[side]       <= ~entry_x[{pair_index, side[0]}];
-        walk_rank[side]             <= entry_rank[{pair_index, side[0]}];
-        walk_y_upper_inverted[side] <= ~entry_y_upper[{pair_index, side[0]}];
+        logic                present;
+        logic [COORD_W-1:0]  x;
+        logic [1:0]          rank;
+        logic [BAND_Y_W-1:0] y_upper;
+        present = 1'b0;
+        x       = '0;
+        rank    = '0;
+        y_upper = '0;
+        for (int k = 0; k < N / 2; k++) begin
+          present = present | (pair_select[k] & entry_valid[2 * k + side]);
+          x       = x | ({COORD_W{pair_select[k]}} & {entry_x_high[2 * k + side], key[2 * k + side]});
+          rank    = rank | ({2{pair_select[k]}} & entry_rank[2 * k + side]);
+          y_upper = y_upper | ({BAND_Y_W{pair_select[k]}} & entry_y_upper[2 * k + side]);
+        end
+        walk_present[side]          <= present;
+        walk_x_inverted[side]       <= ~x;
+        walk_rank[side]             <= rank;
+        walk_y_upper_inverted[side] <= ~y_upper;
       end
     end
   end
@@ -289,18 +304,19 @@ module edge_list
     end
   end
 
-  // x at the end of the span
+  // x at the end of the span, one adder a side. A slope of -1 adds the
+  // inverted height and a carry.
   logic [COORD_W-1:0] step;
 
   assign step = {{(COORD_W - BAND_Y_W){1'b0}}, height};
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      case (walk_rank[side])
-        2'd0:    walk_x_next[side] = walk_x[side] - step;
-        2'd2:    walk_x_next[side] = walk_x[side] + step;
-        default: walk_x_next[side] = walk_x[side];
-      endcase
+      logic               down;
+      logic [COORD_W-1:0] offset;
+      down              = walk_rank[side] == 2'd0;
+      offset            = (walk_rank[side] == 2'd1) ? '0 : step ^ {COORD_W{down}};
+      walk_x_next[side] = walk_x[side] + offset + COORD_W'(down);
     end
   end
 

@@ -161,9 +161,9 @@ module tb_edge_list;
       if (i < model.size()) begin
         if (!dut.entry_valid[i]) fail($sformatf("entry %0d not valid", i));
         else if (dut.entry_leaving[i] !== model[i].leaving) fail($sformatf("entry %0d leaving", i));
-        else if (dut.entry_x[i] !== model[i].x || dut.entry_rank[i] !== model[i].rank
+        else if ({dut.entry_x_high[i], key[i]} !== model[i].x || dut.entry_rank[i] !== model[i].rank
                  || dut.entry_y_upper[i] !== model[i].y_upper) begin
-          fail($sformatf("entry %0d holds %0d/%0d/%0d, expected %0d/%0d/%0d", i, dut.entry_x[i],
+          fail($sformatf("entry %0d holds %0d/%0d/%0d, expected %0d/%0d/%0d", i, {dut.entry_x_high[i], key[i]},
                          dut.entry_rank[i], dut.entry_y_upper[i], model[i].x, model[i].rank, model[i].y_upper));
         end
       end else if (dut.entry_valid[i] !== 1'b0) begin
