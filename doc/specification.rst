@@ -310,9 +310,9 @@ count is set from the cell count at the first synthesis (section 12).
    ``frac_lane``        One lane: loader, vertex buffer, edge list, sweep, clipper
    ``lane_loader``      Edge records, repeated-vertex removal, figure checks, vertex buffer
                         writes, queue of pair figures, arrival order
-   ``edge_list``        32 active edges in order, one insert per cycle, expiry, x advance
-   ``lane_sweep``       Event loop, order check, trapezoids between edge pairs, pair figures,
-                        hold buffer
+   ``edge_list``        32 active edges in order, one insert per cycle, expiry, x write-back
+   ``lane_sweep``       Event loop, x at each span's upper line, order check, trapezoids
+                        between edge pairs, pair figures, hold buffer
    ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
    ``pass_cutter``      Row and segment walks that both passes take in turn, outcome
                         register of each pass

@@ -26,20 +26,20 @@ module edge_list
   input  logic [BAND_Y_W-1:0] expire_y,
 
   // Pair walk: a read takes entries 2k and 2k+1 into the walk register,
-  // and the take that moves them on writes back their advanced x and
-  // marks those that end at expire_y for removal
+  // and the take that moves them on writes back their x at the upper
+  // line, which the sweep adds, and marks those that end at expire_y for
+  // removal
   input  logic                pair_read,
   input  logic                pair_advance,
   input  logic [3:0]          pair_index,
   input  logic                pair_take,
-  input  logic [BAND_Y_W-1:0] height,
+  input  logic [COORD_W-1:0]  walk_x_next [2],
 
   output logic [4:0]          key [MAX_EDGES],
 
   output logic                walk_valid,
   output logic [1:0]          walk_present,
   output logic [COORD_W-1:0]  walk_x [2],
-  output logic [COORD_W-1:0]  walk_x_next [2],
   output logic [1:0]          walk_rank [2],
   output logic [BAND_Y_W-1:0] walk_y_upper [2],
   output logic [1:0]          walk_leaving
@@ -140,7 +140,6 @@ module edge_list
   logic [COORD_W-1:0]  next_x        [N];
   logic [1:0]          next_rank     [N];
   logic [BAND_Y_W-1:0] next_y_upper  [N];
-  logic [N-1:0]        next_valid;
   logic [N-1:0]        next_leaving;
 
   always_comb begin
@@ -148,22 +147,18 @@ module edge_list
       logic [COORD_W-1:0]  lower_x;
       logic [1:0]          lower_rank;
       logic [BAND_Y_W-1:0] lower_y_upper;
-      logic                lower_valid;
       logic [COORD_W-1:0]  upper_x;
       logic [1:0]          upper_rank;
       logic [BAND_Y_W-1:0] upper_y_upper;
-      logic                upper_valid;
       logic                lower_leaving;
       logic                upper_leaving;
 
       lower_x       = (i > 0) ? {entry_x_high[(i + N - 1) % N], key[(i + N - 1) % N]} : '0;
       lower_rank    = (i > 0) ? entry_rank[(i + N - 1) % N] : '0;
       lower_y_upper = (i > 0) ? entry_y_upper[(i + N - 1) % N] : '0;
-      lower_valid   = (i > 0) ? entry_valid[(i + N - 1) % N] : 1'b0;
       upper_x       = (i < N - 1) ? {entry_x_high[(i + 1) % N], key[(i + 1) % N]} : '0;
       upper_rank    = (i < N - 1) ? entry_rank[(i + 1) % N] : '0;
       upper_y_upper = (i < N - 1) ? entry_y_upper[(i + 1) % N] : '0;
-      upper_valid   = (i < N - 1) ? entry_valid[(i + 1) % N] : 1'b0;
       lower_leaving = (i > 0) ? entry_leaving[(i + N - 1) % N] : 1'b0;
       upper_leaving = (i < N - 1) ? entry_leaving[(i + 1) % N] : 1'b0;
 
@@ -176,15 +171,6 @@ module edge_list
       next_y_upper[i] = ({BAND_Y_W{take_x[i]}} & source_y_upper[i % 2])
                       | ({BAND_Y_W{take_lower[i]}} & lower_y_upper)
                       | ({BAND_Y_W{take_upper[i]}} & upper_y_upper);
-      // A clear keeps only an edge loaded with it, in entry 0
-      if (clear) begin
-        next_valid[i] = load_first && i == 0;
-      end else begin
-        next_valid[i] = ((keep[i] || take_walk[i]) && entry_valid[i])
-                      || take_new[i]
-                      || (take_lower[i] && lower_valid)
-                      || (take_upper[i] && upper_valid);
-      end
       next_leaving[i] = (keep[i] && entry_leaving[i] && !clear)
                       || (take_lower[i] && lower_leaving)
                       || (take_upper[i] && upper_leaving)
@@ -192,13 +178,29 @@ module edge_list
     end
   end
 
+  // The list is packed from entry 0, so a count of its edges gives the
+  // valid entries. A clear keeps only an edge loaded with it.
+  logic [5:0] filled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid   <= '0;
+      filled        <= 6'd0;
       entry_leaving <= '0;
     end else begin
-      entry_valid   <= next_valid;
+      if (clear || load_first) begin
+        filled <= {5'd0, load_first};
+      end else if (insert) begin
+        filled <= filled + 6'd1;
+      end else if (remove) begin
+        filled <= filled - 6'd1;
+      end
       entry_leaving <= next_leaving;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      entry_valid[i] = filled > 6'(i);
     end
   end
 
@@ -301,22 +303,6 @@ module edge_list
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       walk_leaving[side] = walk_present[side] && walk_y_upper[side] == expire_y;
-    end
-  end
-
-  // x at the end of the span, one adder a side. A slope of -1 adds the
-  // inverted height and a carry.
-  logic [COORD_W-1:0] step;
-
-  assign step = {{(COORD_W - BAND_Y_W){1'b0}}, height};
-
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      logic               down;
-      logic [COORD_W-1:0] offset;
-      down              = walk_rank[side] == 2'd0;
-      offset            = (walk_rank[side] == 2'd1) ? '0 : step ^ {COORD_W{down}};
-      walk_x_next[side] = walk_x[side] + offset + COORD_W'(down);
     end
   end
 

@@ -55,12 +55,11 @@ module lane_sweep
   output logic                list_pair_advance,
   output logic [3:0]          list_pair_index,
   output logic                list_pair_take,
-  output logic [BAND_Y_W-1:0] list_height,
   input  logic [4:0]          list_key [MAX_EDGES],
   input  logic                walk_valid,
   input  logic [1:0]          walk_present,
   input  logic [COORD_W-1:0]  walk_x [2],
-  input  logic [COORD_W-1:0]  walk_x_next [2],
+  output logic [COORD_W-1:0]  walk_x_next [2],
   input  logic [1:0]          walk_rank [2],
   input  logic [BAND_Y_W-1:0] walk_y_upper [2],
   input  logic [1:0]          walk_leaving,
@@ -152,7 +151,11 @@ module lane_sweep
   logic [DOSE_W-1:0]   next_dose0;
   logic [DOSE_W-1:0]   next_dose1;
 
-  queued_edge_t        queue [QUEUE];
+  // The head's fields leave on the list ports, which the loop reads as
+  // well, since a second name on those nets would cost a buffer each in
+  // synthesis
+  queued_edge_t        queue [1:QUEUE-1];
+  logic [BAND_Y_W-1:0] head_y_lower;
   logic [2:0]          queue_count;
   logic                queue_pop;
   logic                queue_clear;
@@ -226,10 +229,17 @@ module lane_sweep
     end
   end
 
-  // The order register loads as a sorted figure's first read issues
+  // The order register loads as a sorted figure's first read issues. It
+  // is read by an AND-OR of decoded indices, which maps to fewer cells
+  // than an indexed read.
   logic [4:0] current_order;
 
-  assign current_order = (read_state == READ_IDLE) ? head_order[0] : order[current_index[4:0]];
+  always_comb begin
+    current_order = {5{read_state == READ_IDLE}} & head_order[0];
+    for (int i = 0; i < MAX_EDGES; i++) begin
+      current_order = current_order | ({5{read_state != READ_IDLE && current_index[4:0] == 5'(i)}} & order[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -381,7 +391,14 @@ module lane_sweep
       end
     end
 
-    assign queue[i] = ~entry_inverted;
+    if (i == 0) begin : g_head
+      assign list_new_x       = ~entry_inverted.x;
+      assign list_new_rank    = ~entry_inverted.rank;
+      assign list_new_y_upper = ~entry_inverted.y_upper;
+      assign head_y_lower     = ~entry_inverted.y_lower;
+    end else begin : g_behind
+      assign queue[i] = ~entry_inverted;
+    end
   end
 
   // ----------------------------------------------------------------
@@ -403,22 +420,17 @@ module lane_sweep
   logic [5:0]          remove_left;
   logic                begin_pass;
 
-  queued_edge_t        head_edge;
   logic                head_here;
   logic                records_left;
   logic                head_matches;
   logic                head_level;
   logic                last_record;
 
-  assign head_edge    = queue[0];
   assign head_here    = queue_count != 3'd0;
   assign records_left = consumed != figure_count;
   assign head_matches = head_here && head_level;
   assign last_record  = consumed + 6'd1 == figure_count;
 
-  assign list_new_x       = head_edge.x;
-  assign list_new_rank    = head_edge.rank;
-  assign list_new_y_upper = head_edge.y_upper;
   assign list_pair_index  = pair_index;
 
   // ----------------------------------------------------------------
@@ -426,8 +438,9 @@ module lane_sweep
   // ----------------------------------------------------------------
   // Each span reads the list a pair at a time. The edge list writes back
   // the pair's x at the span's upper line as it moves on into the pair
-  // stage, which checks the order there, finds the least upper end of
-  // the edges that go on and holds the pair's trapezoid for the clipper.
+  // stage, and the least upper end of the edges that go on is found as
+  // it moves. The stage checks the order at the upper line and holds the
+  // pair's trapezoid for the clipper.
   // A one-pair figure leaves the list as its pair moves on, so the next
   // figure inserts behind it.
   logic                walk_fail;
@@ -446,7 +459,6 @@ module lane_sweep
   logic [1:0]          pair_survives;
   logic [COORD_W-1:0]  pair_x_next [2];
   logic [1:0]          pair_rank [2];
-  logic [BAND_Y_W-1:0] pair_y_upper [2];
   logic                pair_first;
   logic                pair_single;
   logic                pair_checks;
@@ -486,7 +498,6 @@ module lane_sweep
   assign walk_done   = !walk_valid && (!pair_valid || pair_trap_valid);
 
   assign list_expire_y     = y_next;
-  assign list_height       = height;
   assign list_pair_read    = read_go;
   assign list_pair_advance = !figure_single;
   // A pair moves on only into an empty pair stage, which keeps the
@@ -533,25 +544,42 @@ module lane_sweep
     .gated_clk (pair_clk)
   );
 
-  // x of a pair figure's edges at the upper line
-  logic [COORD_W-1:0] figure_x_next [2];
-  logic [COORD_W-1:0] figure_step;
+  // Edges of the pair that moves on, from the walk register or from a
+  // pair figure. One adder a side gives their x at the upper line, which
+  // the edge list also writes back. A slope of -1 adds the inverted
+  // height and a carry.
+  logic [COORD_W-1:0]  move_x [2];
+  logic [1:0]          move_rank [2];
+  logic [BAND_Y_W-1:0] move_height;
+  logic [COORD_W-1:0]  move_width;
 
-  assign figure_step = {{(COORD_W - BAND_Y_W){1'b0}}, pair_figure.height};
+  always_comb begin
+    if (walk_valid) begin
+      move_x[0]    = walk_x[0];
+      move_x[1]    = walk_x[1];
+      move_rank[0] = walk_rank[0];
+      move_rank[1] = walk_rank[1];
+      move_height  = height;
+    end else begin
+      move_x[0]    = pair_figure.x_left;
+      move_x[1]    = pair_figure.x_right;
+      move_rank[0] = pair_figure.rank_left;
+      move_rank[1] = pair_figure.rank_right;
+      move_height  = pair_figure.height;
+    end
+  end
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      logic [COORD_W-1:0] x;
-      logic [1:0]         rank;
-      x    = side == 0 ? pair_figure.x_left : pair_figure.x_right;
-      rank = side == 0 ? pair_figure.rank_left : pair_figure.rank_right;
-      case (rank)
-        2'd0:    figure_x_next[side] = x - figure_step;
-        2'd2:    figure_x_next[side] = x + figure_step;
-        default: figure_x_next[side] = x;
-      endcase
+      logic               down;
+      logic [COORD_W-1:0] offset;
+      down              = move_rank[side] == 2'd0;
+      offset            = (move_rank[side] == 2'd1) ? '0 : {{(COORD_W - BAND_Y_W){down}}, move_height ^ {BAND_Y_W{down}}};
+      walk_x_next[side] = move_x[side] + offset + COORD_W'(down);
     end
   end
+
+  assign move_width = move_x[1] - move_x[0];
 
   // The wide fields are stored inverted, since the kit's flops have an
   // inverted output only. Each field is then one inverting select of its
@@ -559,7 +587,6 @@ module lane_sweep
   typedef struct packed {
     logic [1:0][COORD_W-1:0]  x_next;
     logic [1:0][1:0]          rank;
-    logic [1:0][BAND_Y_W-1:0] y_upper;
     logic [COORD_W-1:0]       x_left;
     logic [COORD_W-1:0]       width;
     logic [BAND_Y_W-1:0]      height;
@@ -568,40 +595,35 @@ module lane_sweep
     logic [DOSE_W-1:0]        dose1;
   } pair_stage_t;
 
-  pair_stage_t stage_next;
+  pair_stage_t stage_next_inverted;
   pair_stage_t stage_inverted;
   pair_stage_t stage;
 
+  // The next stage is a local, since a module-level copy of x at the
+  // upper line would put a second name on the walk_x_next nets
   always_comb begin
-    if (pair_figure_take) begin
-      stage_next.x_next[0] = figure_x_next[0];
-      stage_next.x_next[1] = figure_x_next[1];
-      stage_next.rank[0]   = pair_figure.rank_left;
-      stage_next.rank[1]   = pair_figure.rank_right;
-      stage_next.y_upper   = stage.y_upper;
-      stage_next.x_left    = pair_figure.x_left;
-      stage_next.width     = pair_figure.x_right - pair_figure.x_left;
-      stage_next.height    = pair_figure.height;
-      stage_next.y         = pair_figure.y_lower;
-      stage_next.dose0     = pair_figure.dose0;
-      stage_next.dose1     = pair_figure.dose1;
-    end else begin
-      for (int side = 0; side < 2; side++) begin
-        stage_next.x_next[side]  = walk_x_next[side];
-        stage_next.rank[side]    = walk_rank[side];
-        stage_next.y_upper[side] = walk_y_upper[side];
-      end
-      stage_next.x_left = walk_x[0];
-      stage_next.width  = walk_x[1] - walk_x[0];
-      stage_next.height = height;
+    pair_stage_t stage_next;
+    for (int side = 0; side < 2; side++) begin
+      stage_next.x_next[side] = walk_x_next[side];
+      stage_next.rank[side]   = move_rank[side];
+    end
+    stage_next.x_left = move_x[0];
+    stage_next.width  = move_width;
+    stage_next.height = move_height;
+    if (walk_valid) begin
       stage_next.y      = y;
       stage_next.dose0  = figure_dose0;
       stage_next.dose1  = figure_dose1;
+    end else begin
+      stage_next.y       = pair_figure.y_lower;
+      stage_next.dose0   = pair_figure.dose0;
+      stage_next.dose1   = pair_figure.dose1;
     end
+    stage_next_inverted = ~stage_next;
   end
 
   always_ff @(posedge pair_clk) begin
-    stage_inverted <= ~stage_next;
+    stage_inverted <= stage_next_inverted;
     if (pair_figure_take) begin
       pair_present  <= 2'b11;
       pair_survives <= 2'b00;
@@ -627,7 +649,6 @@ module lane_sweep
     for (int side = 0; side < 2; side++) begin
       pair_x_next[side]  = stage.x_next[side];
       pair_rank[side]    = stage.rank[side];
-      pair_y_upper[side] = stage.y_upper[side];
     end
   end
 
@@ -680,15 +701,22 @@ module lane_sweep
   assign pair_wants_trap = !pair_empty && (!pair_single || pair_ok);
 
   always_ff @(posedge clk) begin
-    if (pair_eval && !pair_single) begin
+    if (list_pair_take && !figure_single) begin
       logic [BAND_Y_W:0] least;
-      least = pair_first ? NONE : walk_min;
+      least = walk_first ? NONE : walk_min;
       for (int side = 0; side < 2; side++) begin
-        if (pair_survives[side] && {1'b0, pair_y_upper[side]} < least) begin
-          least = {1'b0, pair_y_upper[side]};
+        if (walk_present[side] && !walk_leaving[side] && {1'b0, walk_y_upper[side]} < least) begin
+          least = {1'b0, walk_y_upper[side]};
         end
       end
-      walk_min        <= least;
+      walk_min <= least;
+    end else if (begin_pass) begin
+      walk_min <= NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_eval && !pair_single) begin
       walk_fail       <= (!pair_first && walk_fail) || (pair_checks && !pair_ok);
       walk_prev_x     <= pair_present[1] ? pair_x_next[1] : pair_x_next[0];
       walk_last_valid <= pair_survives[1] || middle_valid;
@@ -696,8 +724,6 @@ module lane_sweep
       walk_last_level <= pair_survives[1] || (middle_level && (level_right || !pair_present[1]));
       walk_expired    <= expired_next;
       walk_survivor   <= (!pair_first && walk_survivor) || (|pair_survives);
-    end else if (begin_pass) begin
-      walk_min <= NONE;
     end
   end
 
@@ -822,13 +848,17 @@ module lane_sweep
   // Trapezoid to the clipper
   // ----------------------------------------------------------------
   // A committed hold buffer goes first, since any pair stage trapezoid
-  // that waits behind it belongs to a later figure
-  held_trap_t out_trap;
-
-  assign out_trap   = hold_output ? hold[hold_read] : hold_in;
+  // that waits behind it belongs to a later figure. The entry is picked
+  // by an AND-OR of decoded selects, which maps to fewer cells than an
+  // indexed read.
   assign trap_valid = hold_output || pair_trap_valid;
 
   always_comb begin
+    held_trap_t out_trap;
+    out_trap = {$bits(held_trap_t){!hold_output}} & hold_in;
+    for (int i = 0; i < HOLD; i++) begin
+      out_trap = out_trap | ({$bits(held_trap_t){hold_output && hold_read == 3'(i)}} & hold[i]);
+    end
     trap.y_bottom     = head_band_lower + {{(COORD_W - BAND_Y_W){1'b0}}, out_trap.y};
     trap.height       = out_trap.height;
     trap.x_left       = out_trap.x_left;
@@ -844,33 +874,29 @@ module lane_sweep
   // Next event line
   // ----------------------------------------------------------------
   // The least of the upper ends that went on, the upper ends inserted
-  // since and the next lower end, compared and subtracted side by side.
+  // since and the next lower end
   logic [BAND_Y_W:0]   candidate [3];
-  logic [BAND_Y_W-1:0] candidate_height [3];
   logic [2:0]          candidate_pick;
   logic [BAND_Y_W-1:0] event_y;
   logic [BAND_Y_W-1:0] event_height;
 
   assign candidate[0] = walk_min;
   assign candidate[1] = inserted_min;
-  assign candidate[2] = (records_left && head_here) ? {1'b0, head_edge.y_lower} : NONE;
+  assign candidate[2] = (records_left && head_here) ? {1'b0, head_y_lower} : NONE;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      candidate_height[i] = candidate[i][BAND_Y_W-1:0] - y;
-    end
     candidate_pick[0] = candidate[0] <= candidate[1] && candidate[0] <= candidate[2];
     candidate_pick[1] = candidate[1] <  candidate[0] && candidate[1] <= candidate[2];
     candidate_pick[2] = candidate[2] <  candidate[0] && candidate[2] <  candidate[1];
-    event_y      = '0;
-    event_height = '0;
+    event_y = '0;
     for (int i = 0; i < 3; i++) begin
       if (candidate_pick[i]) begin
-        event_y      = event_y | candidate[i][BAND_Y_W-1:0];
-        event_height = event_height | candidate_height[i];
+        event_y = event_y | candidate[i][BAND_Y_W-1:0];
       end
     end
   end
+
+  assign event_height = event_y - y;
 
   // ----------------------------------------------------------------
   // Event loop
@@ -1186,10 +1212,10 @@ module lane_sweep
     end else if (queue_pop) begin
       next_lower = queue[1].y_lower;
     end else begin
-      next_lower = queue[0].y_lower;
+      next_lower = head_y_lower;
     end
     if (begin_pass) begin
-      next_y = head_edge.y_lower;
+      next_y = head_y_lower;
     end else if (span_done) begin
       next_y = y_next;
     end else begin
@@ -1204,13 +1230,13 @@ module lane_sweep
   // Event lines and heights
   always_ff @(posedge clk) begin
     if (begin_pass) begin
-      y            <= head_edge.y_lower;
-      y_next       <= head_edge.y_upper;
-      height       <= head_edge.y_upper - head_edge.y_lower;
-      inserted_min <= {1'b0, head_edge.y_upper};
+      y            <= head_y_lower;
+      y_next       <= list_new_y_upper;
+      height       <= list_new_y_upper - head_y_lower;
+      inserted_min <= {1'b0, list_new_y_upper};
     end else begin
-      if (state == SWEEP_INSERT && head_matches && {1'b0, head_edge.y_upper} < inserted_min) begin
-        inserted_min <= {1'b0, head_edge.y_upper};
+      if (state == SWEEP_INSERT && head_matches && {1'b0, list_new_y_upper} < inserted_min) begin
+        inserted_min <= {1'b0, list_new_y_upper};
       end
       if (next_found && !figure_single) begin
         y_next       <= event_y;
