@@ -26,20 +26,20 @@ module edge_list
   input  logic [BAND_Y_W-1:0] expire_y,
 
   // Pair walk: a read takes entries 2k and 2k+1 into the walk register,
-  // and the take that moves them on writes back their x at the upper
-  // line, which the sweep adds, and marks those that end at expire_y for
-  // removal
+  // and the take that moves them on writes back their advanced x and
+  // marks those that end at expire_y for removal
   input  logic                pair_read,
   input  logic                pair_advance,
   input  logic [3:0]          pair_index,
   input  logic                pair_take,
-  input  logic [COORD_W-1:0]  walk_x_next [2],
+  input  logic [BAND_Y_W-1:0] height,
 
   output logic [4:0]          key [MAX_EDGES],
 
   output logic                walk_valid,
   output logic [1:0]          walk_present,
   output logic [COORD_W-1:0]  walk_x [2],
+  output logic [COORD_W-1:0]  walk_x_next [2],
   output logic [1:0]          walk_rank [2],
   output logic [BAND_Y_W-1:0] walk_y_upper [2],
   output logic [1:0]          walk_leaving
@@ -303,6 +303,22 @@ module edge_list
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       walk_leaving[side] = walk_present[side] && walk_y_upper[side] == expire_y;
+    end
+  end
+
+  // x at the end of the span, one adder a side. A slope of -1 adds the
+  // inverted height and a carry.
+  logic [COORD_W-1:0] step;
+
+  assign step = {{(COORD_W - BAND_Y_W){1'b0}}, height};
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      logic               down;
+      logic [COORD_W-1:0] offset;
+      down              = walk_rank[side] == 2'd0;
+      offset            = (walk_rank[side] == 2'd1) ? '0 : step ^ {COORD_W{down}};
+      walk_x_next[side] = walk_x[side] + offset + COORD_W'(down);
     end
   end
 

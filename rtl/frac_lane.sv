@@ -129,6 +129,7 @@ module frac_lane
   logic                list_pair_advance;
   logic [3:0]          list_pair_index;
   logic                list_pair_take;
+  logic [BAND_Y_W-1:0] list_height;
   logic [4:0]          list_key [MAX_EDGES];
   logic                walk_valid;
   logic [1:0]          walk_present;
@@ -201,6 +202,7 @@ module frac_lane
     .list_pair_advance (list_pair_advance),
     .list_pair_index   (list_pair_index),
     .list_pair_take    (list_pair_take),
+    .list_height       (list_height),
     .list_key          (list_key),
     .walk_valid        (walk_valid),
     .walk_present      (walk_present),
@@ -237,6 +239,7 @@ module frac_lane
     .pair_advance (list_pair_advance),
     .pair_index   (list_pair_index),
     .pair_take    (list_pair_take),
+    .height       (list_height),
     .key          (list_key),
     .walk_valid   (walk_valid),
     .walk_present (walk_present),

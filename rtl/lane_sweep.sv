@@ -55,11 +55,12 @@ module lane_sweep
   output logic                list_pair_advance,
   output logic [3:0]          list_pair_index,
   output logic                list_pair_take,
+  output logic [BAND_Y_W-1:0] list_height,
   input  logic [4:0]          list_key [MAX_EDGES],
   input  logic                walk_valid,
   input  logic [1:0]          walk_present,
   input  logic [COORD_W-1:0]  walk_x [2],
-  output logic [COORD_W-1:0]  walk_x_next [2],
+  input  logic [COORD_W-1:0]  walk_x_next [2],
   input  logic [1:0]          walk_rank [2],
   input  logic [BAND_Y_W-1:0] walk_y_upper [2],
   input  logic [1:0]          walk_leaving,
@@ -498,6 +499,7 @@ module lane_sweep
   assign walk_done   = !walk_valid && (!pair_valid || pair_trap_valid);
 
   assign list_expire_y     = y_next;
+  assign list_height       = height;
   assign list_pair_read    = read_go;
   assign list_pair_advance = !figure_single;
   // A pair moves on only into an empty pair stage, which keeps the
@@ -544,42 +546,23 @@ module lane_sweep
     .gated_clk (pair_clk)
   );
 
-  // Edges of the pair that moves on, from the walk register or from a
-  // pair figure. One adder a side gives their x at the upper line, which
-  // the edge list also writes back. A slope of -1 adds the inverted
-  // height and a carry.
-  logic [COORD_W-1:0]  move_x [2];
-  logic [1:0]          move_rank [2];
-  logic [BAND_Y_W-1:0] move_height;
-  logic [COORD_W-1:0]  move_width;
-
-  always_comb begin
-    if (walk_valid) begin
-      move_x[0]    = walk_x[0];
-      move_x[1]    = walk_x[1];
-      move_rank[0] = walk_rank[0];
-      move_rank[1] = walk_rank[1];
-      move_height  = height;
-    end else begin
-      move_x[0]    = pair_figure.x_left;
-      move_x[1]    = pair_figure.x_right;
-      move_rank[0] = pair_figure.rank_left;
-      move_rank[1] = pair_figure.rank_right;
-      move_height  = pair_figure.height;
-    end
-  end
+  // x of a pair figure's edges at the upper line, one adder a side. A
+  // slope of -1 adds the inverted height and a carry.
+  logic [COORD_W-1:0] figure_x_next [2];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
+      logic [COORD_W-1:0] x;
+      logic [1:0]         rank;
       logic               down;
       logic [COORD_W-1:0] offset;
-      down              = move_rank[side] == 2'd0;
-      offset            = (move_rank[side] == 2'd1) ? '0 : {{(COORD_W - BAND_Y_W){down}}, move_height ^ {BAND_Y_W{down}}};
-      walk_x_next[side] = move_x[side] + offset + COORD_W'(down);
+      x      = side == 0 ? pair_figure.x_left : pair_figure.x_right;
+      rank   = side == 0 ? pair_figure.rank_left : pair_figure.rank_right;
+      down   = rank == 2'd0;
+      offset = (rank == 2'd1) ? '0 : {{(COORD_W - BAND_Y_W){down}}, pair_figure.height ^ {BAND_Y_W{down}}};
+      figure_x_next[side] = x + offset + COORD_W'(down);
     end
   end
-
-  assign move_width = move_x[1] - move_x[0];
 
   // The wide fields are stored inverted, since the kit's flops have an
   // inverted output only. Each field is then one inverting select of its
@@ -599,25 +582,30 @@ module lane_sweep
   pair_stage_t stage_inverted;
   pair_stage_t stage;
 
-  // The next stage is a local, since a module-level copy of x at the
-  // upper line would put a second name on the walk_x_next nets
   always_comb begin
     pair_stage_t stage_next;
-    for (int side = 0; side < 2; side++) begin
-      stage_next.x_next[side] = walk_x_next[side];
-      stage_next.rank[side]   = move_rank[side];
-    end
-    stage_next.x_left = move_x[0];
-    stage_next.width  = move_width;
-    stage_next.height = move_height;
-    if (walk_valid) begin
+    if (pair_figure_take) begin
+      stage_next.x_next[0] = figure_x_next[0];
+      stage_next.x_next[1] = figure_x_next[1];
+      stage_next.rank[0]   = pair_figure.rank_left;
+      stage_next.rank[1]   = pair_figure.rank_right;
+      stage_next.x_left    = pair_figure.x_left;
+      stage_next.width     = pair_figure.x_right - pair_figure.x_left;
+      stage_next.height    = pair_figure.height;
+      stage_next.y         = pair_figure.y_lower;
+      stage_next.dose0     = pair_figure.dose0;
+      stage_next.dose1     = pair_figure.dose1;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        stage_next.x_next[side] = walk_x_next[side];
+        stage_next.rank[side]   = walk_rank[side];
+      end
+      stage_next.x_left = walk_x[0];
+      stage_next.width  = walk_x[1] - walk_x[0];
+      stage_next.height = height;
       stage_next.y      = y;
       stage_next.dose0  = figure_dose0;
       stage_next.dose1  = figure_dose1;
-    end else begin
-      stage_next.y       = pair_figure.y_lower;
-      stage_next.dose0   = pair_figure.dose0;
-      stage_next.dose1   = pair_figure.dose1;
     end
     stage_next_inverted = ~stage_next;
   end

@@ -24,13 +24,13 @@ module tb_edge_list;
   logic                pair_advance;
   logic [3:0]          pair_index;
   logic                pair_take;
-  logic [COORD_W-1:0]  walk_x_next [2];
   logic [BAND_Y_W-1:0] height;
 
   logic [4:0]          key [N];
   logic                walk_valid;
   logic [1:0]          walk_present;
   logic [COORD_W-1:0]  walk_x [2];
+  logic [COORD_W-1:0]  walk_x_next [2];
   logic [1:0]          walk_rank [2];
   logic [BAND_Y_W-1:0] walk_y_upper [2];
   logic [1:0]          walk_leaving;
@@ -61,6 +61,7 @@ module tb_edge_list;
     .pair_advance (pair_advance),
     .pair_index   (pair_index),
     .pair_take    (pair_take),
+    .height       (height),
     .key          (key),
     .walk_valid   (walk_valid),
     .walk_present (walk_present),
@@ -141,6 +142,10 @@ module tb_edge_list;
           end
           if (walk_leaving[side] !== (held_entry[side].y_upper == expire_y)) begin
             fail($sformatf("walk leaving %0d", side));
+          end
+          if (walk_x_next[side] !== advanced(held_entry[side], height)) begin
+            fail($sformatf("walk x at the upper line %0d, expected %0d", walk_x_next[side],
+                           advanced(held_entry[side], height)));
           end
         end
       end
@@ -232,10 +237,6 @@ module tb_edge_list;
         expire_y = 16'($urandom_range(100, 140));
       end
       height      = 16'($urandom_range(0, 40));
-      // The sweep's adders, which give x at the upper line
-      for (int side = 0; side < 2; side++) begin
-        walk_x_next[side] = advanced(held_entry[side], height);
-      end
       pair_index  = 4'($urandom_range(model.size() > 0 ? (model.size() - 1) / 2 : 0));
       new_x       = 24'($urandom_range(1000, 1060));
       new_rank    = 2'($urandom_range(2));
