@@ -152,6 +152,15 @@ set place_timing_driven 0
 # ------------------------------------------------------------------
 set trunk_layer            M5
 set trunk_cross_layer      M6
+
+# The kit allows only the widths that its LEF lists for M5 (0.024, 0.12,
+# 0.216 um and up) and M6 (0.032, 0.16, 0.288 um and up), so the trunk
+# takes the smallest listed width of at least double, with the spacing
+# that the spacing table gives for it. Double width itself, 0.048 and
+# 0.064 um, left 23,178 Rect Only markers after the first routing pass
+# (r14).
+set trunk_width            {0.12 0.16}
+set trunk_spacing          {0.072 0.072}
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer      BUFx24_ASAP7_75t_SL
 set clock_cluster_size     24

@@ -176,9 +176,10 @@ lassign [tree_nets clk] core_trunk core_leaves core_free_leaves
 # ------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------
-# The trunk takes double width and spacing on M5 and M6.
-create_ndr -name clock_trunk -width [list $trunk_layer *2 $trunk_cross_layer *2] \
-    -spacing [list $trunk_layer *2 $trunk_cross_layer *2]
+# The trunk takes wide wires and wide spacing on M5 and M6.
+create_ndr -name clock_trunk \
+    -width   [list $trunk_layer [lindex $trunk_width 0] $trunk_cross_layer [lindex $trunk_width 1]] \
+    -spacing [list $trunk_layer [lindex $trunk_spacing 0] $trunk_cross_layer [lindex $trunk_spacing 1]]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net [concat $core_trunk $ahb_trunk] {
     $net setNonDefaultRule $trunk_rule
