@@ -8,27 +8,31 @@ Run table
 
 Each row is one run of the flow. Slack is at the slow corner (SS, 1.11 late
 derate, setup uncertainty 35 ps) as the sign-off constraints read it, hold at
-the fast corner, both on the placed database with estimated wires. Figures
-that rest on the SRAM views are estimates, because those views are typical
-only. DRC is marked n/r while the block is not routed. A record of each run
+the fast corner, on the database of the stage reached with estimated wires
+(from the clock tree on, with propagated clocks and the clock wires on M5).
+Figures that rest on the SRAM views are estimates, because those views are
+typical only. DRC is marked n/r while the block is not routed, and r14's is
+the detailed router's count after its first pass. A record of each run
 that decided something is beside this table.
 
 .. table:: Runs
 
-   ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
-   Run    Source       Stage         Cells     WNS (ps)     TNS (ns)       Hold (ps)  Overflow   DRC   Cell area    Record
-   ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
-   r01    work tree    placement     350,461   -1,248       -19,090        -12.6      not run    n/r   52,516 um2   r01_first_synthesis.rst
-   r02    c702de1      placement     280,222   -579.0       -330.0         -12.7      not run    n/r   44,793 um2   r02_ci_trial.rst
-   r03    296fc52      floorplan     225,453   not placed   not placed     not placed not run    n/r   33,953 um2   r03_smaller_units.rst
-   r04    6bf48cb      placement     225,028   -333.6       -502.3         -12.8      not run    n/r   38,998 um2   r04_ci_landing.rst
-   r05    9cdfcd0      placement     189,256   -184.2       -21.9          -12.6      not run    n/r   36,567 um2   r05_area_mapping.rst
-   r06    2bd152f      clock tree    189,256   not read     not read       not read   not run    n/r   not read     r06_clock_tree.rst
-   r07    cf30673      placement     174,103   -754.1       -2,507.2       -12.5      not run    n/r   34,923 um2   r07_merged_units.rst
-   r08    work tree    global route  171,633   -1,111       -12,999        not met    not read   n/r   not read     r08_first_full_pass.rst
-   r09    7ad95fe      placement     175,132   -421.2       -440.6         -12.6      not run    n/r   35,082 um2   r09_ci_landing.rst
-   r10    work tree    placement     161,310   -496.5       -568.0         -12.7      not run    n/r   not read     r10_unbuffered_synthesis.rst
-   r11    3efac08      global route  175,132   -1,181       -13,881        -152       0          n/r   not read     r11_first_routing_pass.rst
-   r12    65d2a9d      placement     167,570   -150.5       -328.1         -11.9      not run    n/r   not read     r12_merged_units.rst
-   r13    2b2fbb8      clock tree    168,033   -237.6       -382.2         -12.8      not run    n/r   not read     r13_flat_clock_gates.rst
-   ====== ============ ============= ========= ============ ============== ========== ========== ===== ============ ====================================
+   ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
+   Run    Source       Stage         Cells     WNS (ps)     TNS (ns)       Hold (ps)  Overflow   DRC     Cell area    Record
+   ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
+   r01    work tree    placement     350,461   -1,248       -19,090        -12.6      not run    n/r     52,516 um2   r01_first_synthesis.rst
+   r02    c702de1      placement     280,222   -579.0       -330.0         -12.7      not run    n/r     44,793 um2   r02_ci_trial.rst
+   r03    296fc52      floorplan     225,453   not placed   not placed     not placed not run    n/r     33,953 um2   r03_smaller_units.rst
+   r04    6bf48cb      placement     225,028   -333.6       -502.3         -12.8      not run    n/r     38,998 um2   r04_ci_landing.rst
+   r05    9cdfcd0      placement     189,256   -184.2       -21.9          -12.6      not run    n/r     36,567 um2   r05_area_mapping.rst
+   r06    2bd152f      clock tree    189,256   not read     not read       not read   not run    n/r     not read     r06_clock_tree.rst
+   r07    cf30673      placement     174,103   -754.1       -2,507.2       -12.5      not run    n/r     34,923 um2   r07_merged_units.rst
+   r08    work tree    global route  171,633   -1,111       -12,999        not met    not read   n/r     not read     r08_first_full_pass.rst
+   r09    7ad95fe      placement     175,132   -421.2       -440.6         -12.6      not run    n/r     35,082 um2   r09_ci_landing.rst
+   r10    work tree    placement     161,310   -496.5       -568.0         -12.7      not run    n/r     not read     r10_unbuffered_synthesis.rst
+   r11    3efac08      global route  175,132   -1,181       -13,881        -152       0          n/r     not read     r11_first_routing_pass.rst
+   r12    65d2a9d      placement     167,570   -150.5       -328.1         -11.9      not run    n/r     not read     r12_merged_units.rst
+   r13    2b2fbb8      clock tree    168,033   -237.6       -382.2         -12.8      not run    n/r     not read     r13_flat_clock_gates.rst
+   r14    c495c4d      detailed rt.  168,033   -379.4       -522.7         -98.8      0          101,344 not read     r14_first_detailed_route.rst
+   r15    34ba40d      clock tree    168,033   -396.4       -451.5         +8.3       not run    n/r     not read     r15_leaf_balancing.rst
+   ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
