@@ -103,8 +103,11 @@ leaves, and counted in ``DROP_COUNT`` if any of the following holds.
 * Fewer than three vertices remain.
 * An edge is neither horizontal, vertical, nor at 45 degrees (``|dx| = |dy|``).
 * A vertex lies below the band's lower line or above its upper line.
-* Two edges cross, or the active edges change order between two sweep events
-  (specification, section 5.2). Edges may touch at a point without crossing.
+* Two edges that are not horizontal cross, or the active edges change order
+  between two sweep events (specification, section 5.2). Edges may touch at a
+  point without crossing. Horizontal edges leave the figure before the sweep
+  (specification, section 5.1), so a crossing with one is not seen and the
+  figure is fractured.
 
 A figure with no area (all its vertices on one line, say) gives no shots and is
 not dropped.
@@ -202,7 +205,8 @@ A stripe-end record has ``end`` = 1, the closed stripe's index in ``stripe``,
 
 Each stream carries its stripes in the order in which they close. Within a
 stripe the order of shots is free. The shots of one band never leave before
-every shot of the bands before it has left.
+every shot of the bands before it has left, except shots held in a lower seam
+list, which leave when their stripe closes (specification, section 6.4).
 
 4 Register port
 ===============
