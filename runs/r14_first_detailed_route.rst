@@ -93,9 +93,20 @@ with the vias are not rectangles. The next tree takes the trunk at the
 smallest listed width that is at least double (0.12 um on M5, 0.16 um on
 M6), with the spacing that the spacing table gives for it.
 
-The later passes were still running when this record was written: the
-second pass stood at 49,074 violations at 80% of its work. No routed
-database, GDS or whole sign-off run comes from r14 in this record.
+The second pass, 68 minutes, bears that out. It cut the count to 34,106,
+and every class fell by a factor of three or more except Rect Only on M5,
+which went from 21,709 to 18,765:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing      210    313      0   1305      0    122      0    926      0    358
+   Rect Only            0      0      0      0      0      0      0  18765      0    374
+   Short                0    785     29    366      1    174      3     10      0      0
+   eolKeepOut           0   5319      0    882      0    793      0     75      0      7
+
+The later passes were still running when this record was written. No
+routed database, GDS or whole sign-off run comes from r14 in this record.
 
 5 Next
 ======
