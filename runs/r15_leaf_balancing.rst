@@ -2,9 +2,9 @@
 .. r15_leaf_balancing.rst   leaf balancing and hold repair after the tree
 .. ------------------------------------------------------------------
 
-=============================================
+=================================================
 r15 Leaf balancing and hold repair after the tree
-=============================================
+=================================================
 
 1 Run
 =====

@@ -35,4 +35,6 @@ that decided something is beside this table.
    r13    2b2fbb8      clock tree    168,033   -237.6       -382.2         -12.8      not run    n/r     not read     r13_flat_clock_gates.rst
    r14    c495c4d      detailed rt.  168,033   -379.4       -522.7         -98.8      0          101,344 not read     r14_first_detailed_route.rst
    r15    34ba40d      clock tree    168,033   -396.4       -451.5         +8.3       not run    n/r     not read     r15_leaf_balancing.rst
+   r16    e744a1a      placement     150,620   -55.5        -2.04          -11.9      not run    n/r     33,473 um2   r16_merged_lanes.rst
+   r17    462253c      placement     149,405   -54.5        -2.20          -11.9      not run    n/r     33,413 um2   r17_port_buffers.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================

@@ -13,9 +13,9 @@ flat block on ASAP7 at 850 MHz, with four fracture lanes and twelve SRAM
 macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 60 ps clock slew, clock trunks on M5 and M6).
 
-![Placed block, run r12](doc/images/r12_place.png)
+![Placed block, run r17](doc/images/r17_place.png)
 
-*Placed block from run r12 (commit 65d2a9d): lanes 0 to 3 in blue, cyan,
+*Placed block from run r17 (commit 462253c): lanes 0 to 3 in blue, cyan,
 green and olive from north to south, the vertex buffers at the west end, the
 pass 0 seam banks (red, orange) on the north row and pass 1 (purple, pink) on
 the south row of the east half, the register file in dark grey, SRAM macros
@@ -27,52 +27,53 @@ grey.*
 The block is **not signed off**, and the RTL is **not frozen**. The
 specification, reference model, full RTL, testbench and the flow through
 placement run in CI. The clock tree, routing, final views and `make signoff`
-with the project's own checks are written. The furthest run (r11, on the RTL
-of r09) built and repaired the clock tree and routed globally without
-overflow, but its repair after global routing did not finish and it was
-stopped before detailed routing, so no routed database, GDS or whole
-sign-off run exists yet. `signoff/pending` lists the items that runs have
-shown to fail; the checks that need a routed block have not been judged.
+with the project's own checks are written, but no run has yet reached a
+routed database, so there is no GDS and no whole sign-off run.
+`signoff/pending` lists what runs have shown to fail; the checks that need a
+routed block have not been judged.
 
-Closed since r09: the mutant check passes (28 of 30 at commit 65d2a9d,
-27 of 30 at the landing commit), and the crossbar and seam bank paths no
-longer fail at placement. Open: timing (the loaders' queue select, and a
-clock tree of 570 to 650 ps at SS), the size (about 168,000 cells against
-the ceiling of 150,000), throughput (1,642 of 1,900), hold after the tree,
-and the whole route and sign-off run.
+Closed since r13: placed setup at SS is within 5% of the period (r16, r17),
+the synthesized cell count is under the ceiling of 150,000 (r17), the tree's
+skew is within 80 ps before routing (r15), and hold is met after the tree's
+hold repair (r15, on the earlier RTL). Open: throughput (1,686 of 1,900),
+clock slew at the first trunk buffers, detailed routing (r14 routed with a
+trunk width that the kit does not list, and its later passes had not ended
+when this was written), and the whole sign-off run.
 
 Targets against measured results. Figures that rest on the SRAM views are
 estimates, because those views are typical only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | -150.5 ps WNS, -328 ns TNS, placed, ideal clocks (estimate) | r12 | 65d2a9d |
-| | | -237.6 ps WNS, -382 ns TNS, placed, same loader paths | r13 | 2b2fbb8 |
-| | | -1,181 ps WNS after the clock tree, before routing (r09 RTL) | r11 | 3efac08 |
-| Hold at FF | slack >= 0 | -11.9 ps placed, no tree; 8,423 endpoints failing after the tree, worst -152 ps (r09 RTL) | r12, r11 | 65d2a9d, 3efac08 |
-| Shift mode at 100 MHz | setup slack >= 0 | +3,595.9 ps, placed (estimate) | r12 | 65d2a9d |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 167,570 cells at synthesis (168,033 at 2b2fbb8) | r12, r13 | 65d2a9d, 2b2fbb8 |
-| Outline | 2:1, 52% utilization | 361.80 x 180.90 um, 51.93% (not fixed) | r12 | 65d2a9d |
-| SLVT share | at most 32% of instances | 1.0% | r12 | 65d2a9d |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,642 | bench workload | 65d2a9d |
-| Bench | every run passes | 12 of 12 runs pass | make signoff-function | 2b2fbb8 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | make signoff-function | 2b2fbb8 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.95% of branches, not measured since | signoff --only coverage | 7ad95fe |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | -54.5 ps WNS, -2.20 ns TNS, placed, ideal clocks (estimate) | r17 | 462253c |
+| | | -55.5 ps WNS, -2.04 ns TNS, placed, ideal clocks (estimate) | r16 | e744a1a |
+| | | -396.4 ps WNS after the tree and hold repair, earlier loader RTL (estimate) | r15 | 34ba40d |
+| Hold at FF | slack >= 0 | +8.3 ps after the tree's hold repair, placement parasitics, earlier RTL (estimate) | r15 | 34ba40d |
+| Shift mode at 100 MHz | setup slack >= 0 | +3,616.2 ps, placed (estimate) | r16 | e744a1a |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,405 cells at synthesis | r17 | 462253c |
+| Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 52.00% (not fixed) | r17 | 462253c |
+| SLVT share | at most 32% of instances | 1.1% | r17 | 462253c |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | make signoff-function | e744a1a |
+| Bench | every run passes, 12 runs under 40 s | 12 of 12 pass; 51 s in all on a loaded machine | make signoff-function | e744a1a |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | make signoff-function | e744a1a |
+| Coverage | 90% of lines and branches | 99.58% of lines, 98.96% of branches, on the RTL before the merged units | signoff --only coverage | 9e99fa6 |
 | Four-state reset | no control output unknown after reset | passed on the synthesized netlist, not run since | make fourstate | 7ad95fe |
-| Clock skew, core | 80 ps | 113.6 ps after the tree, before routing (placement parasitics, r09 RTL) | r11 | 3efac08 |
-| Clock slew | 60 ps at every tree pin | 58 pins over after the tree, worst 143.6 ps on the hclk tree | r11 | 3efac08 |
+| Clock skew, core | 80 ps | 53.2 ps after the tree, before routing (placement parasitics, earlier RTL) | r15 | 34ba40d |
+| Clock slew | 60 ps at every tree pin | 48 core and 8 hclk pins over after the tree, worst 149.3 ps | r15 | 34ba40d |
+| Global routing | no overflow | no overflow, 39 minutes | r14 | c495c4d |
+| DRC, LVS, antennas | clean | 34,106 router markers after two detailed routing passes, not finished | r14 | c495c4d |
 | Trunk share on M5 and M6 | at least 95% | not routed yet | | |
-| Data slew | 120 ps | not judged after the tree | | |
+| Data slew | 120 ps | not judged after routing | | |
 | Static IR drop | 2% per rail, fed every 40 um | not run | | |
-| DRC, LVS, antennas | clean | not routed yet | | |
 
-The placement of the landing commit's RTL is r13, which CI repeats; r12 is
-the same RTL without the last clock gate change, whose placement put the
-loader path in another lane. Open items and their causes are in the run
-records in `runs/`. The project's own checks that need a routed block
-(clock slew and skew, trunk share, free M7 tracks, scan shift, four-state
-reset, derates and SLVT share) are in `make signoff`; the derate and SLVT
-checks also run in CI.
+The flow since r14 builds the tree by leaves, repairs hold after it, times
+setup after the tree with the test inputs held as sign-off does, estimates
+clock wires on M5, and takes the trunk at the kit's listed widths on M5 and
+M6; that last change has not been routed yet. Open items and their causes
+are in the run records in `runs/`. The project's own checks that need a
+routed block (clock slew and skew, trunk share, free M7 tracks, scan shift,
+four-state reset, derates and SLVT share) are in `make signoff`; the derate
+and SLVT checks also run in CI.
 
 ## Build and test
 
@@ -94,6 +95,7 @@ database. It ends with a line `ci: N passed, M failed`.
 |---|---|
 | `make synth`, `make floorplan`, `make scan`, `make place` | Flow stages through placement, each saving its database in `build/fracturer/` |
 | `make stitch`, `make tree`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | Scan stitching, clock trees, scan order by clock branch with timing repair, global and detailed routing, final views (netlist, SPEF, abstract, Liberty per corner) and the GDS |
+| `make stage-reports STAGE=4_cts` | Timing reports of a stage after placement, in sign-off's views |
 | `make signoff` | Every stage to the GDS, the project's own checks and their bad cases, then `signoff run` on the whole design; outside CI |
 | `make check-clock`, `make check-routing`, `make check-derates` | Own checks of clock slew and skew, trunk layers and free M7 tracks, and derates |
 | `make bench` | Top-level bench, every run must end with `BENCH PASS` |
