@@ -47,8 +47,8 @@ The seam banks, mergers and crossbar have no failing path left. The worst
 paths run in each lane's loader, from ``order_read`` to the pair queue's
 entries (``g_pair[0].entry_inverted``), -150.5 ps. About 300 ps of the
 path is a chain of wire buffers: lane 0's cells spread over the north
-half of the die to the seam banks (layout picture
-doc/images/r12_place.png), so the loader's select crosses far more wire
+half of the die to the seam banks (r12's layout picture, in the
+repository at commit b5a92da), so the loader's select crosses far more wire
 than its logic needs.
 
 ::
