@@ -8,12 +8,9 @@ set_input_delay {*}$ahb_outside -min 0 [get_ports hresetn]
 
 # After the tree a port's delay counts from its clock's mean arrival,
 # and the timer keeps that arrival in a bound from the port even with
-# -ignore_clock_latency, so the bound adds the same arrival. The flow
-# loads both corners and takes the slow one's.
+# -ignore_clock_latency, so the bound adds the same arrival, which is 0
+# on ideal clocks. The flow loads both corners and takes the slow one's.
 proc reset_bound {clock period} {
-    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-        return $period
-    }
     if {[catch {mean_clock_arrival $clock} latency]} {
         set latency [mean_clock_arrival $clock slow]
     }
