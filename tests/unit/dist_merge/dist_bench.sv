@@ -794,6 +794,22 @@ module dist_bench;
     check(early_accepts > 0, "no beat of the next band taken while the barrier closed");
     end_pattern();
 
+    // Each seam bank alone holds the barrier
+    $display("step barrier waits for one busy bank");
+    for (int b = 0; b < 4; b++) begin
+      int closes_before;
+      closes_before = closes_seen;
+      push_figure(1, 20 + b);
+      push_marker(1'b0);
+      repeat (3) @(posedge clk);
+      hold_banks[b] = 1'b1;
+      repeat (30) @(posedge clk);
+      check(closes_seen == closes_before && barrier_open, $sformatf("barrier did not wait for bank %0d", b));
+      hold_banks[b] = 1'b0;
+      settle();
+    end
+    end_pattern();
+
     // The same with idle flags that lag by a cycle
     $display("step lagging idle flags");
     idle_lag  = 1'b1;
