@@ -379,7 +379,11 @@ fire) each have two stages, and the passes trade stages every cycle, so a
 trapezoid that gives one piece in each pass takes two cycles. Each pass has
 an outcome register, and a pass whose piece finds that register still full
 holds both walks for the cycle. Runs and cores in equal parts share one
-divider, which keeps its last result until a requester takes it.
+divider, which keeps its last result until a requester takes it. The divider
+holds a copy of M for itself and the cutter, which follows the shadow copy one
+cycle later and drops the kept result when it changes. The shadow copies load
+only while the block is idle, and ``fig_tready`` rises no earlier than two
+cycles after the load, so no figure meets the older value.
 
 7.4 Seam banks
 --------------

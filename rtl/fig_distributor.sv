@@ -132,11 +132,13 @@ module fig_distributor
 
   logic [COORD_W:0]     band_lower;
   logic [COORD_W:0]     band_upper;
-  logic [1:0][16:0]     difference;
-  logic [1:0][16:0]     reach;
-  logic [1:0]           wraps;
+  logic [1:0][15:0]     gap;
+  logic [1:0]           above;
+  logic                 pass0_nearer;
   logic                 nearer_pass;
   logic                 nearer_wraps;
+  logic [8:0]           lower_high;
+  logic [8:0]           lower_high_less;
   logic [8:0]           upper_high;
   logic [15:0]          upper_low;
   logic [1:0][8:0]      stripe_inverted;
@@ -445,23 +447,27 @@ module fig_distributor
   // offset, and its high bits take a carry when that offset is at or
   // below the lower line's low bits. The same carry gives the stripe
   // index of each pass without a subtraction of the whole line.
+  //
+  // The offset plus the inverted low bits is the distance to the pass's
+  // next line less one, and its carry out marks an offset above the lower
+  // line. Both stripe indices pick from one decrement of the high bits.
   always_comb begin
-    difference[0] = {1'b0, geometry.offset0_y} - {1'b0, band_lower[15:0]};
-    difference[1] = {1'b0, geometry.offset1_y} - {1'b0, band_lower[15:0]};
-    for (int pass = 0; pass < 2; pass++) begin
-      reach[pass] = (difference[pass][15:0] == 16'd0) ? 17'h10000 : {1'b0, difference[pass][15:0]};
-      wraps[pass] = difference[pass][16] || difference[pass][15:0] == 16'd0;
-    end
+    {above[0], gap[0]} = {1'b0, geometry.offset0_y} + {1'b0, ~band_lower[15:0]};
+    {above[1], gap[1]} = {1'b0, geometry.offset1_y} + {1'b0, ~band_lower[15:0]};
   end
+
+  assign pass0_nearer    = gap[0] < gap[1];
+  assign lower_high      = band_lower[COORD_W:16];
+  assign lower_high_less = lower_high - 9'd1;
 
   always_ff @(posedge clk) begin
-    nearer_pass        <= !(reach[0] < reach[1]);
-    nearer_wraps       <= (reach[0] < reach[1]) ? wraps[0] : wraps[1];
-    stripe_inverted[0] <= ~(band_lower[COORD_W:16] - 9'(!wraps[0]));
-    stripe_inverted[1] <= ~(band_lower[COORD_W:16] - 9'(!wraps[1]));
+    nearer_pass        <= !pass0_nearer;
+    nearer_wraps       <= pass0_nearer ? !above[0] : !above[1];
+    stripe_inverted[0] <= above[0] ? ~lower_high_less : ~lower_high;
+    stripe_inverted[1] <= above[1] ? ~lower_high_less : ~lower_high;
   end
 
-  assign upper_high = band_lower[COORD_W:16] + 9'(nearer_wraps);
+  assign upper_high = lower_high + 9'(nearer_wraps);
   assign upper_low  = nearer_pass ? geometry.offset1_y : geometry.offset0_y;
 
   always_ff @(posedge clk) begin

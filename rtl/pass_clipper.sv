@@ -157,6 +157,14 @@ module pass_clipper
   logic [12:0]   divider_count;
   logic [11:0]   divider_part;
   logic [11:0]   divider_long_count;
+  logic [11:0]   limit_held;
+  geometry_t     cutter_geometry;
+
+  // The cutter takes the divider's copy of the limit, which is local
+  always_comb begin
+    cutter_geometry          = geometry;
+    cutter_geometry.max_shot = limit_held;
+  end
 
   pass_cutter #(
     .LANE_ID (LANE_ID)
@@ -164,7 +172,7 @@ module pass_clipper
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .geometry           (geometry),
+    .geometry           (cutter_geometry),
     .trap_valid         ({held_valid && !held_taken[1], held_valid && !held_taken[0]}),
     .trap_take          (take),
     .trap               (held_trap),
@@ -191,6 +199,7 @@ module pass_clipper
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .limit      (geometry.max_shot),
+    .limit_held (limit_held),
     .request    (divider_request),
     .total      (divider_total),
     .ready      (divider_ready),

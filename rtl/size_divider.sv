@@ -11,6 +11,7 @@ module size_divider
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic [SIZE_W-1:0] limit,
+  output logic [SIZE_W-1:0] limit_held,
 
   input  logic [REQUESTERS-1:0] request,
   input  logic [12:0]           total [REQUESTERS],
@@ -33,7 +34,7 @@ module size_divider
   logic           result_unread;
 
   logic [12:0]    result_total;
-  logic [11:0]    result_limit;
+  logic           limit_changed;
   logic [12:0]    divisor;
   logic [12:0]    quotient;
   logic [11:0]    remainder;
@@ -48,9 +49,19 @@ module size_divider
   logic [12:0]           start_total;
   logic                  start_direct;
 
+  // Held limit
+  // The limit is a shadow copy, loaded only while the block is idle and two
+  // cycles before a beat can be taken, so no figure sees this copy lag by a
+  // cycle. A change drops the kept result in place of a compare on each hit.
+  always_ff @(posedge clk) begin
+    limit_held <= limit;
+  end
+
+  assign limit_changed = limit_held != limit;
+
   always_comb begin
     for (int i = 0; i < REQUESTERS; i++) begin
-      hit[i] = result_valid && result_total == total[i] && result_limit == limit;
+      hit[i] = result_valid && result_total == total[i];
     end
   end
 
@@ -73,7 +84,7 @@ module size_divider
   end
 
   // A total within the limit is one part, and zero is no part, so neither waits for the loop.
-  assign start_direct = start_total <= {1'b0, limit};
+  assign start_direct = start_total <= {1'b0, limit_held};
 
   assign count      = divisor;
   assign part       = quotient[11:0];
@@ -133,6 +144,10 @@ module size_divider
           end
         end
       endcase
+      if (limit_changed) begin
+        result_valid  <= 1'b0;
+        result_unread <= 1'b0;
+      end
     end
   end
 
@@ -153,7 +168,6 @@ module size_divider
     if (state == DIVIDER_IDLE) begin
       if (start) begin
         result_total <= start_total;
-        result_limit <= limit;
         step         <= 4'd0;
         if (start_direct) begin
           divisor   <= {12'd0, start_total != 13'd0};
@@ -161,7 +175,7 @@ module size_divider
           remainder <= 12'd0;
         end else begin
           // The count is (T - 1) / M plus one, which is T / M rounded up
-          divisor   <= {1'b0, limit};
+          divisor   <= {1'b0, limit_held};
           quotient  <= start_total - 13'd1;
           remainder <= 12'd0;
         end
