@@ -106,6 +106,7 @@ abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args -constr $constrai
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf $port_buffer A Y
 
 # ------------------------------------------------------------------
 # Reports and netlist
@@ -116,12 +117,9 @@ foreach lib [concat $slow_libs [lmap macro $macro_masters {string cat $lib_dir/$
 }
 tee -q -o $report_dir/synth_units.txt stat -top $design_name {*}$stat_args
 
-# Port buffers go in only on the flat netlist, since a buffer at every
-# feedthrough of a kept unit's ports serves no function once flattened.
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-insbuf -buf $port_buffer A Y
 check -assert -mapped
 tee -q -o $report_dir/synth_check.txt check
 tee -q -o $report_dir/synth_stat.txt stat {*}$stat_args
