@@ -43,3 +43,18 @@ grid. The worst paths are r16's two, in the other order:
 
    u_lane2.u_edges.walk_y_upper_inverted[0][0]  to  u_lane2.u_sweep.candidate[48]  -54.5 ps
    u_regs.geometry_inverted[81]  to  u_lane0.u_clipper.divider_part[11]           -47.8 ps
+
+3 Scan stitch
+=============
+
+The next stage stopped:
+
+::
+
+   Error: scan_stitch.tcl, 43 scan: scan_out[0] has no port buffer
+
+On the flat netlist the tie cell of the tied-low scan outputs drives
+``scan_out[0]`` itself, and insbuf buffers only the other fifteen from
+it. The change was taken back (commit 42f8bf9). A version that runs
+insbuf on the top module before flattening gave 149,352 cells; its
+stitch had not been run when this record was written.
