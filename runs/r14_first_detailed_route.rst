@@ -105,8 +105,10 @@ which went from 21,709 to 18,765:
    Short                0    785     29    366      1    174      3     10      0      0
    eolKeepOut           0   5319      0    882      0    793      0     75      0      7
 
-The later passes were still running when this record was written. No
-routed database, GDS or whole sign-off run comes from r14 in this record.
+The third pass, 72 minutes, left 31,892, with 18,449 Rect Only markers on
+M5 still in place. At that rate the router would not end within a
+session, so it was stopped there. No routed database, GDS or whole
+sign-off run comes from r14.
 
 5 Next
 ======

@@ -12,8 +12,8 @@ the fast corner, on the database of the stage reached with estimated wires
 (from the clock tree on, with propagated clocks and the clock wires on M5).
 Figures that rest on the SRAM views are estimates, because those views are
 typical only. DRC is marked n/r while the block is not routed, and r14's is
-the detailed router's count after its first pass. A record of each run
-that decided something is beside this table.
+the detailed router's count after its third pass, where it was stopped. A
+record of each run that decided something is beside this table.
 
 .. table:: Runs
 
@@ -33,7 +33,7 @@ that decided something is beside this table.
    r11    3efac08      global route  175,132   -1,181       -13,881        -152       0          n/r     not read     r11_first_routing_pass.rst
    r12    65d2a9d      placement     167,570   -150.5       -328.1         -11.9      not run    n/r     not read     r12_merged_units.rst
    r13    2b2fbb8      clock tree    168,033   -237.6       -382.2         -12.8      not run    n/r     not read     r13_flat_clock_gates.rst
-   r14    c495c4d      detailed rt.  168,033   -379.4       -522.7         -98.8      0          101,344 not read     r14_first_detailed_route.rst
+   r14    c495c4d      detailed rt.  168,033   -379.4       -522.7         -98.8      0          31,892  not read     r14_first_detailed_route.rst
    r15    34ba40d      clock tree    168,033   -396.4       -451.5         +8.3       not run    n/r     not read     r15_leaf_balancing.rst
    r16    e744a1a      placement     150,620   -55.5        -2.04          -11.9      not run    n/r     33,473 um2   r16_merged_lanes.rst
    r17    462253c      placement     149,405   -54.5        -2.20          -11.9      not run    n/r     33,413 um2   r17_port_buffers.rst
