@@ -107,6 +107,11 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
+# Port buffers go on the block's own ports only. A buffer at every
+# feedthrough of a kept unit's ports would serve no function once the
+# netlist is flat.
+insbuf -buf $port_buffer A Y $design_name
+
 # ------------------------------------------------------------------
 # Reports and netlist
 # ------------------------------------------------------------------
@@ -116,12 +121,9 @@ foreach lib [concat $slow_libs [lmap macro $macro_masters {string cat $lib_dir/$
 }
 tee -q -o $report_dir/synth_units.txt stat -top $design_name {*}$stat_args
 
-# Port buffers go in only on the flat netlist, since a buffer at every
-# feedthrough of a kept unit's ports serves no function once flattened.
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-insbuf -buf $port_buffer A Y
 check -assert -mapped
 tee -q -o $report_dir/synth_check.txt check
 tee -q -o $report_dir/synth_stat.txt stat {*}$stat_args
