@@ -108,6 +108,11 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $port_buffer A Y
 
+# Port buffers go on the block's own ports only. A buffer at every
+# feedthrough of a kept unit's ports would serve no function once the
+# netlist is flat.
+insbuf -buf $port_buffer A Y $design_name
+
 # ------------------------------------------------------------------
 # Reports and netlist
 # ------------------------------------------------------------------
