@@ -106,7 +106,6 @@ abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args -constr $constrai
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-insbuf -buf $port_buffer A Y
 
 # Port buffers go on the block's own ports only. A buffer at every
 # feedthrough of a kept unit's ports would serve no function once the
