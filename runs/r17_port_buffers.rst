@@ -55,6 +55,8 @@ The next stage stopped:
 
 On the flat netlist the tie cell of the tied-low scan outputs drives
 ``scan_out[0]`` itself, and insbuf buffers only the other fifteen from
-it. The change was taken back (commit 42f8bf9). A version that runs
-insbuf on the top module before flattening gave 149,352 cells; its
-stitch had not been run when this record was written.
+it. The change was taken back (commit 42f8bf9). The version that
+landed runs insbuf on the top module alone, before flattening, so that
+the block's own ports keep their buffers. On r16's RTL it gave 149,352
+cells, and ``make stitch`` then stitched the 15 core chains at 2,065 to
+2,066 flops each (commit bdc94b3).
