@@ -11,7 +11,6 @@ module tb_edge_list;
   logic                rst_n;
   logic                gated_clk;
   logic                clock_enable;
-  logic                spare_clock;
 
   logic                insert;
   logic                load_first;
@@ -35,10 +34,6 @@ module tb_edge_list;
   logic [1:0]          walk_rank [2];
   logic [BAND_Y_W-1:0] walk_y_upper [2];
   logic [1:0]          walk_leaving;
-
-  // The sweep's enable covers every operation and may open the gate
-  // without one, which the spare clocks stand for
-  assign clock_enable = insert | load_first | clear | remove | pair_read | pair_take | spare_clock;
 
   clock_gate u_gate (
     .clk       (clk),
@@ -204,7 +199,6 @@ module tb_edge_list;
     pair_read    = 0;
     pair_advance = 0;
     pair_take    = 0;
-    spare_clock  = 0;
     new_x        = '0;
     new_rank     = '0;
     new_y_upper  = '0;
@@ -228,7 +222,6 @@ module tb_edge_list;
       pair_read    = 0;
       pair_take    = 0;
       pair_advance = $urandom_range(1);
-      spare_clock  = $urandom_range(3) == 0;
       choice       = $urandom_range(99);
 
       // Stretches of inserts fill the list to all its entries
