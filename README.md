@@ -34,9 +34,9 @@ routed block have not been judged.
 
 Closed since r13: placed setup at SS is within 5% of the period (r16 to
 r19), the tree's skew is within 80 ps before routing (r15), and hold is met
-after the tree's hold repair (r15, on the earlier RTL). The landing commit
-merges the branches of r18 and r19, each placed on its own; the merged RTL
-has not been placed in a recorded run. Open: throughput (1,686 of 1,900),
+after the tree's hold repair (r15, on the earlier RTL). The RTL on main is
+r18's. r19's lane timing changes (-15.0 ps placed) stay on their branch
+until their mutant check has run. Open: throughput (1,686 of 1,900),
 clock slew at the first trunk buffers, detailed routing (r14 routed with a
 trunk width that the kit does not list, and was stopped after three
 passes), and the whole sign-off run.
@@ -46,19 +46,18 @@ estimates, because those views are typical only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | -15.0 ps WNS, -0.19 ns TNS, placed, ideal clocks (estimate) | r19 | 051bf76 |
-| | | -31.5 ps WNS, -0.91 ns TNS, placed, ideal clocks (estimate) | r18 | 63103c2 |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | -31.5 ps WNS, -0.91 ns TNS, placed, ideal clocks (estimate) | r18 | 63103c2 |
+| | | -15.0 ps WNS, -0.19 ns TNS, placed, lane branch not on main (estimate) | r19 | 051bf76 |
 | | | -55.5 ps WNS, -2.04 ns TNS, placed, both branches' base (estimate) | r16 | e744a1a |
 | | | -396.4 ps WNS after the tree and hold repair, earlier loader RTL (estimate) | r15 | 34ba40d |
 | Hold at FF | slack >= 0 | +8.3 ps after the tree's hold repair, placement parasitics, earlier RTL (estimate) | r15 | 34ba40d |
 | Shift mode at 100 MHz | setup slack >= 0 | +3,616.2 ps, placed (estimate) | r16 | e744a1a |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | SIZE | SIZERUN | SIZECOMMIT |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 148,545 cells at synthesis | make synth | 39944d2 |
 | Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 52.14% (not fixed) | r16 | e744a1a |
 | SLVT share | at most 32% of instances | 1.2% | r16 | e744a1a |
 | Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | make signoff-function | e744a1a |
 | Bench | every run passes, 12 runs under 40 s | 12 of 12 pass; 51 s in all on a loaded machine | make signoff-function | e744a1a |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (27 of 30, 15 of 20 at e744a1a) | make signoff-function | 63103c2 |
-| | | LANEMUT | make signoff-function | 051bf76 |
 | Coverage | 90% of lines and branches | 99.58% of lines, 98.96% of branches, on the RTL before the merged units | signoff --only coverage | 9e99fa6 |
 | Four-state reset | no control output unknown after reset | passed on the synthesized netlist, not run since | make fourstate | 7ad95fe |
 | Clock skew, core | 80 ps | 53.2 ps after the tree, before routing (placement parasitics, earlier RTL) | r15 | 34ba40d |
