@@ -33,8 +33,9 @@ routed database, so there is no GDS and no whole sign-off run.
 routed block have not been judged.
 
 Closed since r13: placed setup at SS is within 5% of the period (r16 to
-r19), the tree's skew is within 80 ps before routing (r15), and hold is met
-after the tree's hold repair (r15, on the earlier RTL). The RTL on main is
+r19), the cell count is under the ceiling of 150,000 (148,545 at
+synthesis), the tree's skew is within 80 ps before routing (r15), and hold
+is met after the tree's hold repair (r15, on the earlier RTL). The RTL on main is
 r18's. r19's lane timing changes (-15.0 ps placed) stay on their branch
 until their mutant check has run. Open: throughput (1,686 of 1,900),
 clock slew at the first trunk buffers, detailed routing (r14 routed with a
