@@ -59,8 +59,15 @@ $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl $(SDC_FILES)
 
+# ROUTE_END_ITERATION stops detailed routing after that many passes,
+# for a first look at a dirty route. Its value is part of the stamp.
+ROUTE_END_ITERATION ?=
+export ROUTE_END_ITERATION
+
 $(STAMPS)/drt: $(BUILD)/5_1_grt.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl
+	@mkdir -p $(STAMPS) && echo "$(ROUTE_END_ITERATION)" > $(STAMPS)/drt_limit.new
+	@cmp -s $(STAMPS)/drt_limit.new $(STAMPS)/drt_limit || mv $(STAMPS)/drt_limit.new $(STAMPS)/drt_limit
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl $(STAMPS)/drt_limit
 
 $(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl flow/timing_model.tcl $(SDC_FILES)

@@ -167,8 +167,11 @@ foreach item $sram_pins {
 # ------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again with
 # propagated clocks.
+# The slew repair runs first too, since its repeaters change the
+# latency of the branches that it touches.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/clock_slew.tcl
 source flow/clock_balance.tcl
 source flow/clock_slew.tcl
 lassign [tree_nets clk] core_trunk core_leaves core_free_leaves

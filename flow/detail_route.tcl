@@ -11,6 +11,10 @@ set_wire_models
 # ------------------------------------------------------------------
 # The router reads the global route's guides from the database.
 # The layer range comes from set_routing_layers in the wire models.
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+    set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
+puts "detail_route: at most $route_end_iteration passes"
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration \
     -or_seed 1 -verbose 1
 
