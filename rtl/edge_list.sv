@@ -11,7 +11,9 @@ module edge_list
   input  logic                free_clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  output logic                clock_enable,
+  // Enable of the lane's list gate, decoded by the sweep from its flops.
+  // It covers every operation below and may be high without one.
+  input  logic                clock_enable,
 
   // List operations, one per cycle except a clear with a first load.
   // A first load puts the new edge in entry 0 of an empty or cleared
@@ -61,8 +63,7 @@ module edge_list
   logic [3:0]          walk_index;
   logic                write_back;
 
-  assign write_back   = walk_valid && pair_take && walk_advance;
-  assign clock_enable = insert | load_first | clear | remove | pair_read | pair_take;
+  assign write_back = walk_valid && pair_take && walk_advance;
 
   // ----------------------------------------------------------------
   // Insert position
@@ -101,13 +102,10 @@ module edge_list
   // ----------------------------------------------------------------
   // Next state
   // ----------------------------------------------------------------
-  // One-hot selects per entry, so that each bit is an AND-OR of its
-  // sources and the late insert select enters at the last level
   logic [N-1:0] take_new;
   logic [N-1:0] take_lower;
   logic [N-1:0] take_upper;
   logic [N-1:0] take_walk;
-  logic [N-1:0] take_x;
   logic [N-1:0] keep;
 
   always_comb begin
@@ -116,8 +114,22 @@ module edge_list
       take_lower[i] = insert && !stay[i] && !stay_below[i];
       take_upper[i] = remove && leaving_at_or_below[i];
       take_walk[i]  = write_back && walk_index == 4'(i / 2);
-      take_x[i]     = take_new[i] || take_walk[i];
       keep[i]       = !(take_new[i] || take_lower[i] || take_upper[i] || take_walk[i]);
+    end
+  end
+
+  // The data selects are one-hot whenever an entry's gate opens, and
+  // leave out the insert and first load, which the sweep decodes late.
+  // Those two reach the entry gates only.
+  logic [N-1:0] pick_x;
+  logic [N-1:0] pick_lower;
+  logic [N-1:0] pick_upper;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      pick_upper[i] = take_upper[i];
+      pick_lower[i] = !take_upper[i] && !write_back && !stay_below[i];
+      pick_x[i]     = !take_upper[i] && (write_back || stay_below[i]);
     end
   end
 
@@ -162,15 +174,15 @@ module edge_list
       lower_leaving = (i > 0) ? entry_leaving[(i + N - 1) % N] : 1'b0;
       upper_leaving = (i < N - 1) ? entry_leaving[(i + 1) % N] : 1'b0;
 
-      next_x[i]       = ({COORD_W{take_x[i]}} & source_x[i % 2])
-                      | ({COORD_W{take_lower[i]}} & lower_x)
-                      | ({COORD_W{take_upper[i]}} & upper_x);
-      next_rank[i]    = ({2{take_x[i]}} & source_rank[i % 2])
-                      | ({2{take_lower[i]}} & lower_rank)
-                      | ({2{take_upper[i]}} & upper_rank);
-      next_y_upper[i] = ({BAND_Y_W{take_x[i]}} & source_y_upper[i % 2])
-                      | ({BAND_Y_W{take_lower[i]}} & lower_y_upper)
-                      | ({BAND_Y_W{take_upper[i]}} & upper_y_upper);
+      next_x[i]       = ({COORD_W{pick_x[i]}} & source_x[i % 2])
+                      | ({COORD_W{pick_lower[i]}} & lower_x)
+                      | ({COORD_W{pick_upper[i]}} & upper_x);
+      next_rank[i]    = ({2{pick_x[i]}} & source_rank[i % 2])
+                      | ({2{pick_lower[i]}} & lower_rank)
+                      | ({2{pick_upper[i]}} & upper_rank);
+      next_y_upper[i] = ({BAND_Y_W{pick_x[i]}} & source_y_upper[i % 2])
+                      | ({BAND_Y_W{pick_lower[i]}} & lower_y_upper)
+                      | ({BAND_Y_W{pick_upper[i]}} & upper_y_upper);
       next_leaving[i] = (keep[i] && entry_leaving[i] && !clear)
                       || (take_lower[i] && lower_leaving)
                       || (take_upper[i] && upper_leaving)
@@ -343,5 +355,9 @@ module edge_list
 
   assert property (@(posedge clk) disable iff (!rst_n)
     remove |-> |(entry_valid & entry_leaving));
+
+  // Checked on the free clock, since a missing enable stops clk
+  assert property (@(posedge free_clk) disable iff (!rst_n)
+    (insert || load_first || clear || remove || pair_read || pair_take) |-> clock_enable);
 
 endmodule

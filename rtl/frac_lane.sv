@@ -195,6 +195,7 @@ module frac_lane
     .list_load_first   (list_load_first),
     .list_clear        (list_clear),
     .list_remove       (list_remove),
+    .list_enable       (list_enable),
     .list_new_x        (list_new_x),
     .list_new_rank     (list_new_rank),
     .list_new_y_upper  (list_new_y_upper),

@@ -47,6 +47,7 @@ module lane_sweep
   output logic                list_load_first,
   output logic                list_clear,
   output logic                list_remove,
+  output logic                list_enable,
   output logic [COORD_W-1:0]  list_new_x,
   output logic [1:0]          list_new_rank,
   output logic [BAND_Y_W-1:0] list_new_y_upper,
@@ -582,9 +583,12 @@ module lane_sweep
   pair_stage_t stage_inverted;
   pair_stage_t stage;
 
+  // The stage loads from the walk register whenever that holds a pair,
+  // so that the take of a pair figure, which waits on the clipper's
+  // ready, reaches only the stage's gate
   always_comb begin
     pair_stage_t stage_next;
-    if (pair_figure_take) begin
+    if (!walk_valid) begin
       stage_next.x_next[0] = figure_x_next[0];
       stage_next.x_next[1] = figure_x_next[1];
       stage_next.rank[0]   = pair_figure.rank_left;
@@ -612,7 +616,7 @@ module lane_sweep
 
   always_ff @(posedge pair_clk) begin
     stage_inverted <= stage_next_inverted;
-    if (pair_figure_take) begin
+    if (!walk_valid) begin
       pair_present  <= 2'b11;
       pair_survives <= 2'b00;
       pair_first    <= 1'b1;
@@ -688,16 +692,32 @@ module lane_sweep
                          + {5'd0, pair_present[1] && !pair_survives[1]};
   assign pair_wants_trap = !pair_empty && (!pair_single || pair_ok);
 
+  // The two upper ends are compared with the least so far and with each
+  // other side by side, which keeps one compare behind the leaving test
+  logic [1:0] walk_goes;
+  logic [1:0] walk_below;
+  logic       walk_left_least;
+  logic [1:0] walk_pick;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      walk_goes[side]  = walk_present[side] && !walk_leaving[side];
+      walk_below[side] = walk_first || {1'b0, walk_y_upper[side]} < walk_min;
+    end
+    walk_left_least = walk_y_upper[0] <= walk_y_upper[1];
+    walk_pick[0]    = walk_goes[0] && walk_below[0] && (!walk_goes[1] || walk_left_least);
+    walk_pick[1]    = walk_goes[1] && walk_below[1] && (!walk_goes[0] || !walk_left_least);
+  end
+
   always_ff @(posedge clk) begin
     if (list_pair_take && !figure_single) begin
-      logic [BAND_Y_W:0] least;
-      least = walk_first ? NONE : walk_min;
-      for (int side = 0; side < 2; side++) begin
-        if (walk_present[side] && !walk_leaving[side] && {1'b0, walk_y_upper[side]} < least) begin
-          least = {1'b0, walk_y_upper[side]};
-        end
+      if (walk_pick[0]) begin
+        walk_min <= {1'b0, walk_y_upper[0]};
+      end else if (walk_pick[1]) begin
+        walk_min <= {1'b0, walk_y_upper[1]};
+      end else if (walk_first) begin
+        walk_min <= NONE;
       end
-      walk_min <= least;
     end else if (begin_pass) begin
       walk_min <= NONE;
     end
@@ -977,6 +997,10 @@ module lane_sweep
   assign pass_advance = state == SWEEP_ORDER || (pass_over && !pass_final);
   assign abort        = failing && !released;
   assign engine_done  = (figure_over && !figure_single) || (take && next_empty);
+
+  // The list's gate opens in every state that can operate on the list.
+  // It is decoded from flops, since the operations are decoded late.
+  assign list_enable = state != SWEEP_IDLE || next_ready || walk_valid || check_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,6 +11,7 @@ module tb_edge_list;
   logic                rst_n;
   logic                gated_clk;
   logic                clock_enable;
+  logic                spare_clock;
 
   logic                insert;
   logic                load_first;
@@ -34,6 +35,10 @@ module tb_edge_list;
   logic [1:0]          walk_rank [2];
   logic [BAND_Y_W-1:0] walk_y_upper [2];
   logic [1:0]          walk_leaving;
+
+  // The sweep's enable covers every operation and may open the gate
+  // without one, which the spare clocks stand for
+  assign clock_enable = insert | load_first | clear | remove | pair_read | pair_take | spare_clock;
 
   clock_gate u_gate (
     .clk       (clk),
@@ -199,6 +204,7 @@ module tb_edge_list;
     pair_read    = 0;
     pair_advance = 0;
     pair_take    = 0;
+    spare_clock  = 0;
     new_x        = '0;
     new_rank     = '0;
     new_y_upper  = '0;
@@ -222,6 +228,7 @@ module tb_edge_list;
       pair_read    = 0;
       pair_take    = 0;
       pair_advance = $urandom_range(1);
+      spare_clock  = $urandom_range(3) == 0;
       choice       = $urandom_range(99);
 
       // Stretches of inserts fill the list to all its entries
