@@ -48,8 +48,27 @@ proc leaf_driver {net} {
     return ""
 }
 
+# The buffers are made in the database, since insert_buffer estimates
+# the clock nets again for every buffer (more than 35 minutes for a
+# first round of about 3,000). Each round starts from a new estimate.
+proc balance_buffer {anchors x y} {
+    set name   balance_$::balance_count
+    set old    [[lindex $anchors 0] getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_balance_buffer] $name]
+    set net    [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    foreach anchor $anchors {
+        $anchor disconnect
+        $anchor connect $net
+    }
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set balance_count 0
-set dbu      [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
@@ -87,18 +106,13 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
             set anchors [list [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]]
         }
         lassign [$driver getLocation] x y
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         for {set index 0} {$index < $count} {incr index} {
-            set targets [lmap anchor $anchors {get_pins "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"}]
-            set buffer balance_$balance_count
-            insert_buffer -buffer_cell $clock_balance_buffer -load_pins $targets -location $location \
-                -buffer_name $buffer -net_name ${buffer}_net
-
-            # The new buffer drives the anchors, and the next goes ahead of it.
-            set inserted [leaf_driver [[lindex $anchors 0] getNet]]
+            set inserted [balance_buffer $anchors $x $y]
             if {$balance_count == 0} {
                 puts "clock_balance: first buffer [$inserted getName] at [$inserted getLocation], driver at $x $y"
             }
+
+            # The new buffer drives the anchors, and the next goes ahead of it.
             set anchors [list [$inserted findITerm A]]
             incr balance_count
         }
