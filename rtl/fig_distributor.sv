@@ -298,8 +298,11 @@ module fig_distributor
   // straight from these flops, so that synthesis cannot fold a decoder
   // into each of their 2,048 terms. In the cycle after a table claim,
   // which takes no beat, they take the row of the register read instead.
-  assign pick_class = figure_start ? port_slot[0].dose_class : table_row;
-  assign pick_load  = figure_start | claim_seen;
+  // Any first beat loads them, a marker too, so that the port's marker
+  // bit stays off this path. Only a figure's first beat raises
+  // lookup_valid, so a marker's row is never used.
+  assign pick_class = claim_seen ? table_row : port_slot[0].dose_class;
+  assign pick_load  = (accept & at_group_start) | claim_seen;
 
   clock_gate u_pick_gate (
     .clk       (clk),
