@@ -2786,7 +2786,10 @@ package fracturer_tb_pkg;
 
       // Lane 0 gets large figures of two beats and the other lanes small
       // ones, so that lane 0's queue stays full. The last beat of each large
-      // figure adds no edge, and the no-area figure has none at all.
+      // figure adds no edge, and the no-area figure has none at all, so that
+      // it must wait at the full queue for a region. Large figures 2,000
+      // high keep the queue full when it comes. At 900 high the other lanes'
+      // shots could hold the stream until lane 0's queue had drained.
       align_lanes(2048);
       wait_queue_below(1);
       for (int round = 0; round < 12; round++) begin
@@ -2795,7 +2798,7 @@ package fracturer_tb_pkg;
           send(polygon("no area, two beats", 30, '{x, 45160, x + 100, 45160, x + 200, 45160, x + 300, 45160,
                                                  x + 400, 45160}));
         else
-          send(polygon("large, last vertex on the lower edge", 30, '{x, 40000, x, 48000, x + 8000, 48000,
+          send(polygon("large, last vertex on the lower edge", 30, '{x, 40000, x, 42000, x + 8000, 42000,
                                                                    x + 8000, 40000, x + 4000, 40000}));
         for (int lane = 1; lane < 4; lane++)
           send(rectangle("small beside a full queue", 31, x + 10000 + 1000 * lane, 40000, x + 10050 + 1000 * lane, 40050));
