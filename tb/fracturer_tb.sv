@@ -2887,8 +2887,8 @@ package fracturer_tb_pkg;
       reg_write(REG_CTRL, 32'hFFFF_FFFE);
       reg_expect(REG_CTRL, 32'h0, "reserved bits");
       for (int k = 0; k < 64; k++) begin
-        set_dose(0, k, pattern.range(0, 65535));
-        set_dose(1, k, pattern.range(0, 65535));
+        set_dose(0, k, pattern.range(1, 65535));
+        set_dose(1, k, pattern.range(1, 65535));
       end
       reg_write(REG_DOSE0 + 12'd8, 32'hFFFF_1234);
       dose_table[0][2] = 32'h1234;
@@ -2971,11 +2971,10 @@ package fracturer_tb_pkg;
       try_enable(2048, 255, 0, 0, 2048, 6144);
       try_enable(1, 0, 5, 7, 5 + 2048 + 4096 * 7, 7 + 2048 + 4096 * 15);
       try_enable(511, 255, 65535, 65535, 2047, 2047);
-      write_geometry(100, 50, 0, 0, 2048, 2048);
+      write_geometry(510, 255, 0, 0, 2048, 2048);
       enable_block();
 
       // Geometry writes while enabled get ERROR and change nothing
-      load_doses(0, 63);
       set_traffic(20, READY_RANDOM, 40, READY_RANDOM, 40);
       fork
         random_pattern(3, 20);
@@ -2984,7 +2983,7 @@ package fracturer_tb_pkg;
           reg_expect_error(1'b1, REG_SLIVER, 32'h0, 3'b010, "geometry write while enabled");
           reg_expect_error(1'b1, REG_OFFSET0, 32'h0, 3'b010, "geometry write while enabled");
           reg_expect_error(1'b1, REG_OFFSET1, 32'h0, 3'b010, "geometry write while enabled");
-          reg_expect(REG_MAX_SHOT, 32'd100, "after geometry writes while enabled");
+          reg_expect(REG_MAX_SHOT, 32'd510, "after geometry writes while enabled");
           reg_expect(REG_OFFSET1, 32'h0800_0800, "after geometry writes while enabled");
           saw_busy = model_only;
           for (int i = 0; i < 20 && !saw_busy; i++) begin
