@@ -3057,13 +3057,26 @@ package fracturer_tb_pkg;
     // ----------------------------------------------------------------
     // Reset tests
     // ----------------------------------------------------------------
+    // Only a geometry register that does not hold its wanted value is
+    // written, so that a wrong reset value shows in the traffic after the
+    // resets whose register values are not read. The dose tables are kept
+    // over a core reset and are left as they are.
     task restore_after_core_reset(int max_shot, int sliver);
-      write_geometry(max_shot, sliver, 0, 0, 2048, 2048);
-      enable_block();
-      for (int k = 0; k < 2; k++) begin
-        set_dose(0, k, pattern.range(1, 65535));
-        set_dose(1, k, pattern.range(1, 65535));
+      logic [31:0] offset[2] = '{32'h0000_0000, 32'h0800_0800};
+      if (reg_max_shot != (max_shot & 32'hFFF)) begin
+        reg_write(REG_MAX_SHOT, max_shot);
+        reg_max_shot = max_shot & 32'hFFF;
       end
+      if (reg_sliver != (sliver & 32'hFF)) begin
+        reg_write(REG_SLIVER, sliver);
+        reg_sliver = sliver & 32'hFF;
+      end
+      for (int p = 0; p < 2; p++)
+        if (reg_offset[p] != offset[p]) begin
+          reg_write(p == 0 ? REG_OFFSET0 : REG_OFFSET1, offset[p]);
+          reg_offset[p] = offset[p];
+        end
+      enable_block();
     endtask
 
     task short_traffic(int figures);
@@ -3274,10 +3287,10 @@ package fracturer_tb_pkg;
     // A core reset while lane 3 divides a run, then the same run again. Each
     // step takes a new height, so that no division before it is remembered.
     task reset_during_division(int steps);
+      configure(500, 100, 0, 0, 2048, 2048);
+      set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
       for (int i = 0; i < steps; i++) begin
         int height = 1200 + 7 * i;
-        configure(500, 100, 0, 0, 2048, 2048);
-        set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
         for (int lane = 0; lane < 4; lane++)
           send(rectangle("run divided over a reset", 0, 8292 + 4096 * lane, 100, 8592 + 4096 * lane, 100 + height));
         while (beat_queue.size() > 0 || drive_valid)
