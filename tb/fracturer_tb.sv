@@ -372,6 +372,7 @@ package fracturer_tb_pkg;
     int           ahb_addr_index;
     int           ahb_data_index;
     int           ahb_edges;
+    int           ahb_stall_edges;
     bit           manual_drive;
     ahb_op_t      manual_op;
     real          core_reset_length;
@@ -1242,6 +1243,7 @@ package fracturer_tb_pkg;
     function void ahb_step();
       int n = ahb_ops.size();
       ahb_edges++;
+      ahb_stall_edges++;
       if (!pins.hresetn) begin
         for (int i = 0; i < n; i++)
           if (!ahb_ops[i].done)
@@ -1257,6 +1259,7 @@ package fracturer_tb_pkg;
       if (ahb_data_index >= 0)
         ahb_ops[ahb_data_index].wait_cycles++;
       if (pins.ahb_hready) begin
+        ahb_stall_edges = 0;
         if (ahb_data_index >= 0) begin
           ahb_ops[ahb_data_index].rdata    = pins.ahb_hrdata;
           ahb_ops[ahb_data_index].error    = pins.ahb_hresp;
@@ -1281,7 +1284,7 @@ package fracturer_tb_pkg;
         if (ahb_addr_index >= n && ahb_data_index < 0)
           ahb_busy = 1'b0;
       end
-      if (ahb_edges > 400) begin
+      if (ahb_stall_edges > 400) begin
         fail($sformatf("AHB transfer to 0x%03h hangs", ahb_ops[ahb_data_index >= 0 ? ahb_data_index : 0].addr));
         stop();
       end
@@ -1299,10 +1302,11 @@ package fracturer_tb_pkg;
         return;
       end
 
-      ahb_addr_index = 0;
-      ahb_data_index = -1;
-      ahb_edges      = 0;
-      ahb_busy       = 1'b1;
+      ahb_addr_index  = 0;
+      ahb_data_index  = -1;
+      ahb_edges       = 0;
+      ahb_stall_edges = 0;
+      ahb_busy        = 1'b1;
       while (ahb_busy)
         @(posedge pins.hclk);
 
@@ -1571,10 +1575,25 @@ package fracturer_tb_pkg;
       model.set_dose(pass, dose_class, value);
     endtask
 
+    // Back-to-back writes, each a bus cycle shorter than a write on its own
     task load_doses(int first, int last);
-      for (int k = first; k <= last; k++) begin
-        set_dose(0, k, pattern.range(1, 65535));
-        set_dose(1, k, pattern.range(1, 65535));
+      int values[$];
+      ahb_ops.delete();
+      for (int k = first; k <= last; k++)
+        for (int p = 0; p < 2; p++) begin
+          values.push_back(pattern.range(1, 65535));
+          ahb_ops.push_back(make_op(1'b1, (p == 0 ? REG_DOSE0 : REG_DOSE1) + 12'(4 * k), values[values.size() - 1]));
+        end
+      ahb_run();
+      foreach (ahb_ops[i]) begin
+        int p = i % 2;
+        int k = first + i / 2;
+        if (ahb_ops[i].error || ahb_ops[i].aborted)
+          fail($sformatf("write of 0x%08h to 0x%03h got %s", values[i], ahb_ops[i].addr,
+                         response_name(ahb_ops[i].aborted, ahb_ops[i].error)));
+        dose_table[p][k]  = values[i];
+        dose_loaded[p][k] = 1'b1;
+        model.set_dose(p, k, values[i]);
       end
     endtask
 
