@@ -323,6 +323,7 @@ package fracturer_tb_pkg;
     beat_t        drive_beat;
     bit           drive_valid;
     bit           stream_hold;
+    bit           pattern_queued;
     int           gap_percent;
     bit           idle_junk;
     bit           group_open;
@@ -2105,6 +2106,15 @@ package fracturer_tb_pkg;
           break;
         lower = upper;
       end
+      pattern_queued = 1'b1;
+    endtask
+
+    // Waits the given number of cycles, or less once random_pattern has
+    // queued its last figure, so that what follows still meets traffic. The
+    // caller clears pattern_queued before it forks the two.
+    task wait_in_pattern(int cycles);
+      for (int i = 0; i < cycles && !pattern_queued; i++)
+        @(posedge pins.clk);
     endtask
 
     function void random_geometry(int max_low, int max_high);
@@ -2860,10 +2870,11 @@ package fracturer_tb_pkg;
                     traffic.range(0, 2), traffic.range(20, 95));
         note($sformatf("pattern %0d: M %0d, T %0d, offsets (%0d,%0d) and (%0d,%0d)", n, geo_max_shot, geo_sliver,
                        geo_offset_x[0], geo_offset_y[0], geo_offset_x[1], geo_offset_y[1]));
+        pattern_queued = 1'b0;
         fork
           random_pattern(pattern.range(3, 8), small_figures ? 12 : 30);
           begin
-            repeat (traffic.range(500, 3000)) @(posedge pins.clk);
+            wait_in_pattern(traffic.range(500, 3000));
             change_dose_in_traffic(traffic.range(0, 1), traffic.range(0, 63), traffic.range(0, 65535));
           end
         join
@@ -3061,11 +3072,12 @@ package fracturer_tb_pkg;
       finish_pattern("new geometry after idle");
 
       // Dose writes between figures in traffic
+      pattern_queued = 1'b0;
       fork
         random_pattern(4, 30);
         begin
           for (int i = 0; i < 6; i++) begin
-            repeat (traffic.range(50, 400)) @(posedge pins.clk);
+            wait_in_pattern(traffic.range(50, 400));
             change_dose_in_traffic(traffic.range(0, 1), traffic.range(0, 63), traffic.range(0, 65535));
           end
         end
@@ -3604,6 +3616,7 @@ package fracturer_tb_pkg;
       next_segment       = 0;
       drive_valid        = 1'b0;
       stream_hold        = 1'b0;
+      pattern_queued     = 1'b0;
       gap_percent        = 0;
       idle_junk          = 1'b0;
       points_per_figure  = 16;
