@@ -323,6 +323,7 @@ package fracturer_tb_pkg;
     beat_t        drive_beat;
     bit           drive_valid;
     bit           stream_hold;
+    bit           pattern_queued;
     int           gap_percent;
     bit           idle_junk;
     bit           group_open;
@@ -372,6 +373,7 @@ package fracturer_tb_pkg;
     int           ahb_addr_index;
     int           ahb_data_index;
     int           ahb_edges;
+    int           ahb_stall_edges;
     bit           manual_drive;
     ahb_op_t      manual_op;
     real          core_reset_length;
@@ -1242,6 +1244,7 @@ package fracturer_tb_pkg;
     function void ahb_step();
       int n = ahb_ops.size();
       ahb_edges++;
+      ahb_stall_edges++;
       if (!pins.hresetn) begin
         for (int i = 0; i < n; i++)
           if (!ahb_ops[i].done)
@@ -1257,6 +1260,7 @@ package fracturer_tb_pkg;
       if (ahb_data_index >= 0)
         ahb_ops[ahb_data_index].wait_cycles++;
       if (pins.ahb_hready) begin
+        ahb_stall_edges = 0;
         if (ahb_data_index >= 0) begin
           ahb_ops[ahb_data_index].rdata    = pins.ahb_hrdata;
           ahb_ops[ahb_data_index].error    = pins.ahb_hresp;
@@ -1281,7 +1285,7 @@ package fracturer_tb_pkg;
         if (ahb_addr_index >= n && ahb_data_index < 0)
           ahb_busy = 1'b0;
       end
-      if (ahb_edges > 400) begin
+      if (ahb_stall_edges > 400) begin
         fail($sformatf("AHB transfer to 0x%03h hangs", ahb_ops[ahb_data_index >= 0 ? ahb_data_index : 0].addr));
         stop();
       end
@@ -1299,10 +1303,11 @@ package fracturer_tb_pkg;
         return;
       end
 
-      ahb_addr_index = 0;
-      ahb_data_index = -1;
-      ahb_edges      = 0;
-      ahb_busy       = 1'b1;
+      ahb_addr_index  = 0;
+      ahb_data_index  = -1;
+      ahb_edges       = 0;
+      ahb_stall_edges = 0;
+      ahb_busy        = 1'b1;
       while (ahb_busy)
         @(posedge pins.hclk);
 
@@ -1571,10 +1576,25 @@ package fracturer_tb_pkg;
       model.set_dose(pass, dose_class, value);
     endtask
 
+    // Back-to-back writes, each a bus cycle shorter than a write on its own
     task load_doses(int first, int last);
-      for (int k = first; k <= last; k++) begin
-        set_dose(0, k, pattern.range(1, 65535));
-        set_dose(1, k, pattern.range(1, 65535));
+      int values[$];
+      ahb_ops.delete();
+      for (int k = first; k <= last; k++)
+        for (int p = 0; p < 2; p++) begin
+          values.push_back(pattern.range(1, 65535));
+          ahb_ops.push_back(make_op(1'b1, (p == 0 ? REG_DOSE0 : REG_DOSE1) + 12'(4 * k), values[values.size() - 1]));
+        end
+      ahb_run();
+      foreach (ahb_ops[i]) begin
+        int p = i % 2;
+        int k = first + i / 2;
+        if (ahb_ops[i].error || ahb_ops[i].aborted)
+          fail($sformatf("write of 0x%08h to 0x%03h got %s", values[i], ahb_ops[i].addr,
+                         response_name(ahb_ops[i].aborted, ahb_ops[i].error)));
+        dose_table[p][k]  = values[i];
+        dose_loaded[p][k] = 1'b1;
+        model.set_dose(p, k, values[i]);
       end
     endtask
 
@@ -2086,6 +2106,15 @@ package fracturer_tb_pkg;
           break;
         lower = upper;
       end
+      pattern_queued = 1'b1;
+    endtask
+
+    // Waits the given number of cycles, or less once random_pattern has
+    // queued its last figure, so that what follows still meets traffic. The
+    // caller clears pattern_queued before it forks the two.
+    task wait_in_pattern(int cycles);
+      for (int i = 0; i < cycles && !pattern_queued; i++)
+        @(posedge pins.clk);
     endtask
 
     function void random_geometry(int max_low, int max_high);
@@ -2786,7 +2815,10 @@ package fracturer_tb_pkg;
 
       // Lane 0 gets large figures of two beats and the other lanes small
       // ones, so that lane 0's queue stays full. The last beat of each large
-      // figure adds no edge, and the no-area figure has none at all.
+      // figure adds no edge, and the no-area figure has none at all, so that
+      // it must wait at the full queue for a region. Large figures 2,000
+      // high keep the queue full when it comes. At 900 high the other lanes'
+      // shots could hold the stream until lane 0's queue had drained.
       align_lanes(2048);
       wait_queue_below(1);
       for (int round = 0; round < 12; round++) begin
@@ -2795,7 +2827,7 @@ package fracturer_tb_pkg;
           send(polygon("no area, two beats", 30, '{x, 45160, x + 100, 45160, x + 200, 45160, x + 300, 45160,
                                                  x + 400, 45160}));
         else
-          send(polygon("large, last vertex on the lower edge", 30, '{x, 40000, x, 48000, x + 8000, 48000,
+          send(polygon("large, last vertex on the lower edge", 30, '{x, 40000, x, 42000, x + 8000, 42000,
                                                                    x + 8000, 40000, x + 4000, 40000}));
         for (int lane = 1; lane < 4; lane++)
           send(rectangle("small beside a full queue", 31, x + 10000 + 1000 * lane, 40000, x + 10050 + 1000 * lane, 40050));
@@ -2838,10 +2870,11 @@ package fracturer_tb_pkg;
                     traffic.range(0, 2), traffic.range(20, 95));
         note($sformatf("pattern %0d: M %0d, T %0d, offsets (%0d,%0d) and (%0d,%0d)", n, geo_max_shot, geo_sliver,
                        geo_offset_x[0], geo_offset_y[0], geo_offset_x[1], geo_offset_y[1]));
+        pattern_queued = 1'b0;
         fork
           random_pattern(pattern.range(3, 8), small_figures ? 12 : 30);
           begin
-            repeat (traffic.range(500, 3000)) @(posedge pins.clk);
+            wait_in_pattern(traffic.range(500, 3000));
             change_dose_in_traffic(traffic.range(0, 1), traffic.range(0, 63), traffic.range(0, 65535));
           end
         join
@@ -2884,8 +2917,8 @@ package fracturer_tb_pkg;
       reg_write(REG_CTRL, 32'hFFFF_FFFE);
       reg_expect(REG_CTRL, 32'h0, "reserved bits");
       for (int k = 0; k < 64; k++) begin
-        set_dose(0, k, pattern.range(0, 65535));
-        set_dose(1, k, pattern.range(0, 65535));
+        set_dose(0, k, pattern.range(1, 65535));
+        set_dose(1, k, pattern.range(1, 65535));
       end
       reg_write(REG_DOSE0 + 12'd8, 32'hFFFF_1234);
       dose_table[0][2] = 32'h1234;
@@ -2968,11 +3001,10 @@ package fracturer_tb_pkg;
       try_enable(2048, 255, 0, 0, 2048, 6144);
       try_enable(1, 0, 5, 7, 5 + 2048 + 4096 * 7, 7 + 2048 + 4096 * 15);
       try_enable(511, 255, 65535, 65535, 2047, 2047);
-      write_geometry(100, 50, 0, 0, 2048, 2048);
+      write_geometry(510, 255, 0, 0, 2048, 2048);
       enable_block();
 
       // Geometry writes while enabled get ERROR and change nothing
-      load_doses(0, 63);
       set_traffic(20, READY_RANDOM, 40, READY_RANDOM, 40);
       fork
         random_pattern(3, 20);
@@ -2981,7 +3013,7 @@ package fracturer_tb_pkg;
           reg_expect_error(1'b1, REG_SLIVER, 32'h0, 3'b010, "geometry write while enabled");
           reg_expect_error(1'b1, REG_OFFSET0, 32'h0, 3'b010, "geometry write while enabled");
           reg_expect_error(1'b1, REG_OFFSET1, 32'h0, 3'b010, "geometry write while enabled");
-          reg_expect(REG_MAX_SHOT, 32'd100, "after geometry writes while enabled");
+          reg_expect(REG_MAX_SHOT, 32'd510, "after geometry writes while enabled");
           reg_expect(REG_OFFSET1, 32'h0800_0800, "after geometry writes while enabled");
           saw_busy = model_only;
           for (int i = 0; i < 20 && !saw_busy; i++) begin
@@ -3040,11 +3072,12 @@ package fracturer_tb_pkg;
       finish_pattern("new geometry after idle");
 
       // Dose writes between figures in traffic
+      pattern_queued = 1'b0;
       fork
         random_pattern(4, 30);
         begin
           for (int i = 0; i < 6; i++) begin
-            repeat (traffic.range(50, 400)) @(posedge pins.clk);
+            wait_in_pattern(traffic.range(50, 400));
             change_dose_in_traffic(traffic.range(0, 1), traffic.range(0, 63), traffic.range(0, 65535));
           end
         end
@@ -3055,13 +3088,26 @@ package fracturer_tb_pkg;
     // ----------------------------------------------------------------
     // Reset tests
     // ----------------------------------------------------------------
+    // Only a geometry register that does not hold its wanted value is
+    // written, so that a wrong reset value shows in the traffic after the
+    // resets whose register values are not read. The dose tables are kept
+    // over a core reset and are left as they are.
     task restore_after_core_reset(int max_shot, int sliver);
-      write_geometry(max_shot, sliver, 0, 0, 2048, 2048);
-      enable_block();
-      for (int k = 0; k < 2; k++) begin
-        set_dose(0, k, pattern.range(1, 65535));
-        set_dose(1, k, pattern.range(1, 65535));
+      logic [31:0] offset[2] = '{32'h0000_0000, 32'h0800_0800};
+      if (reg_max_shot != (max_shot & 32'hFFF)) begin
+        reg_write(REG_MAX_SHOT, max_shot);
+        reg_max_shot = max_shot & 32'hFFF;
       end
+      if (reg_sliver != (sliver & 32'hFF)) begin
+        reg_write(REG_SLIVER, sliver);
+        reg_sliver = sliver & 32'hFF;
+      end
+      for (int p = 0; p < 2; p++)
+        if (reg_offset[p] != offset[p]) begin
+          reg_write(p == 0 ? REG_OFFSET0 : REG_OFFSET1, offset[p]);
+          reg_offset[p] = offset[p];
+        end
+      enable_block();
     endtask
 
     task short_traffic(int figures);
@@ -3272,10 +3318,10 @@ package fracturer_tb_pkg;
     // A core reset while lane 3 divides a run, then the same run again. Each
     // step takes a new height, so that no division before it is remembered.
     task reset_during_division(int steps);
+      configure(500, 100, 0, 0, 2048, 2048);
+      set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
       for (int i = 0; i < steps; i++) begin
         int height = 1200 + 7 * i;
-        configure(500, 100, 0, 0, 2048, 2048);
-        set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
         for (int lane = 0; lane < 4; lane++)
           send(rectangle("run divided over a reset", 0, 8292 + 4096 * lane, 100, 8592 + 4096 * lane, 100 + height));
         while (beat_queue.size() > 0 || drive_valid)
@@ -3570,6 +3616,7 @@ package fracturer_tb_pkg;
       next_segment       = 0;
       drive_valid        = 1'b0;
       stream_hold        = 1'b0;
+      pattern_queued     = 1'b0;
       gap_percent        = 0;
       idle_junk          = 1'b0;
       points_per_figure  = 16;
