@@ -546,17 +546,21 @@ straps are the supply pins. The static drop is at most 2% per rail, with
 2 mW for each SRAM, fed at points no more than 40 um apart.
 
 The core clock tree starts at the pin on the south edge. Its trunk, from the
-root to the last-level buffers, runs on M5 and M6 with double width and
-spacing. The global router takes one layer range for all clock nets, so the
-leaf nets run on M5 and M6 too and reach their pins through via stacks. The
-SRAM clock pins leave the net while the tree is built, and each then gets a
-buffer of its own, fed from the level above the nearest ungated leaf buffer,
-so that the macros sit on the register tree. The tree builder balances gated
-branches against free ones only coarsely, so the flow then moves every early
-branch later by buffers at its branch point, from the root down, until the
-branches' latest sinks agree within about one buffer delay. The tree meets
-60 ps of slew at every clock pin at the slow corner and keeps skew within
-80 ps over all core-domain registers and SRAM clock pins.
+root to the last-level buffers, runs on M5 and M6 at the smallest widths that
+the kit lists above double (0.12 um on M5, 0.16 um on M6) with 0.072 um
+spacing. Leaf nets, which feed only register and SRAM clock pins, route on
+the signal layers, as do tree nets whose pins lie within 10 um of each
+other. The SRAM clock pins leave the net while the tree is built, and each
+then gets a buffer of its own, fed from the level above the nearest ungated
+leaf buffer, so that the macros sit on the register tree. A tree net whose
+driver is already at its largest size gets repeaters. The tree builder
+balances gated branches against free ones only coarsely, so the flow then
+moves every early branch later by buffers at its branch point, from the root
+down, until the branches' latest sinks agree within about one buffer delay.
+Delay taken above a clock gate keeps the gate's own clock late, which its
+enable path needs. The tree meets 60 ps of slew at every clock pin at the
+slow corner and keeps skew within 80 ps over all core-domain registers and
+SRAM clock pins.
 
 10 Test
 =======

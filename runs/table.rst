@@ -37,4 +37,7 @@ record of each run that decided something is beside this table.
    r15    34ba40d      clock tree    168,033   -396.4       -451.5         +8.3       not run    n/r     not read     r15_leaf_balancing.rst
    r16    e744a1a      placement     150,620   -55.5        -2.04          -11.9      not run    n/r     33,473 um2   r16_merged_lanes.rst
    r17    462253c      placement     149,405   -54.5        -2.20          -11.9      not run    n/r     33,413 um2   r17_port_buffers.rst
+   r18    63103c2      placement     149,813   -31.5        -0.91          not read   not run    n/r     not read     r18_front_timing.rst
+   r19    051bf76      placement     150,614   -15.0        -0.19          not read   not run    n/r     not read     r19_lane_timing.rst
+   r20    7c42b1a      global route  148,545   -310.4       -29.34         +8.7       not conv.  n/r     36,520 um2   r20_tree_repeaters.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
