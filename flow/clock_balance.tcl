@@ -68,7 +68,9 @@ proc balance_buffer {anchors x y} {
     return $buffer
 }
 
-set balance_count 0
+if {![info exists balance_count]} {
+    set balance_count 0
+}
 set root_net [[$block findBTerm clk] getNet]
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
@@ -100,12 +102,25 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
             continue
         }
         set count [expr {max(1, round($gap / $clock_balance_step))}]
+        # Where the leaf also feeds tree cells, its own pins get the
+        # buffers, placed at their middle so that the wire to them stays
+        # short. A buffer at the driver left 130.7 ps of slew at a
+        # register clock pin (r20).
+        lassign [$driver getLocation] x y
         if {$mixed} {
             set anchors $loads
+            set sum_x 0
+            set sum_y 0
+            foreach load $loads {
+                lassign [[$load getInst] getLocation] load_x load_y
+                incr sum_x $load_x
+                incr sum_y $load_y
+            }
+            set x [expr {$sum_x / [llength $loads]}]
+            set y [expr {$sum_y / [llength $loads]}]
         } else {
             set anchors [list [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]]
         }
-        lassign [$driver getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
             set inserted [balance_buffer $anchors $x $y]
             if {$balance_count == 0} {

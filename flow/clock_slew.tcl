@@ -7,9 +7,10 @@
 # after each round. Resizing keeps a cell's place, so it moves no branch
 # much.
 #
-# A driver already at its largest size gets repeaters instead. The long
-# wires from the clock pins to the first tree buffers were over the
-# limit at BUFx24 (118 ps core, 149 ps hclk, r15).
+# A driver already at its largest size gets repeaters instead, unless
+# clock_repeaters is 0. The long wires from the clock pins to the first
+# tree buffers were over the limit at BUFx24 (118 ps core, 149 ps hclk,
+# r15).
 
 set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set gate_ladder   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
@@ -138,13 +139,14 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 
     # The estimate is taken again between resizing and buffering, which
     # otherwise stops the next estimate (EST-0104).
-    if {[llength $stuck]} {
+    if {[llength $stuck] && $clock_repeaters} {
         estimate_parasitics -placement
         foreach item $stuck {
             incr repeated [add_repeaters {*}$item]
         }
     }
-    puts "clock_slew: round $round resized $resized drivers, $repeated repeaters in all"
+    puts "clock_slew: round $round resized $resized drivers, $repeated repeaters in all,\
+        [llength $stuck] at their largest size"
     if {$resized == 0 && $repeated == $repeated_before} {
         break
     }

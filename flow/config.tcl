@@ -182,7 +182,7 @@ set clock_balance_rounds   3
 # whose driver is already at its largest size get repeaters, one for
 # each branch where the net feeds up to four tree cells.
 set clock_slew_target      50.0
-set clock_slew_rounds      6
+set clock_slew_rounds      8
 set clock_repeater_cell    BUFx12f_ASAP7_75t_SL
 set clock_repeater_fanout  4
 

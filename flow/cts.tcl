@@ -167,12 +167,18 @@ foreach item $sram_pins {
 # ------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again with
 # propagated clocks.
-# The slew repair runs first too, since its repeaters change the
-# latency of the branches that it touches.
+# The slew repair runs ahead of each balancing, since its repeaters
+# move the latency of the branches that they serve. Repeaters after the
+# last balancing left 118.1 ps of skew (r20), so the last repair only
+# resizes.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set clock_repeaters 1
 source flow/clock_slew.tcl
 source flow/clock_balance.tcl
+source flow/clock_slew.tcl
+source flow/clock_balance.tcl
+set clock_repeaters 0
 source flow/clock_slew.tcl
 lassign [tree_nets clk] core_trunk core_leaves core_free_leaves
 
