@@ -94,9 +94,9 @@ set pin_layer_south     M5
 # M1 is left to pin access.
 set min_signal_layer    M2
 set max_signal_layer    M7
-# Clock nets route on M5 and M6, which holds the trunk there. The global
-# router takes one layer range for every clock net, so the leaf nets
-# run there too and drop to their pins through via stacks.
+# The clock trunk routes on M5 and M6. The global router takes this
+# range for every net typed as a clock, so the leaf nets are routed as
+# signals (global_route.tcl).
 set min_clock_layer     M5
 set max_clock_layer     M6
 set reserved_layer      M7

@@ -20,8 +20,36 @@ set_dont_use $dont_use_cells
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The router gives every net typed as a clock the clock layers, M5 and
+# M6, and r20's 11,879 clock nets overflowed there for 30 rounds. Nets
+# that feed only register and SRAM clock pins are leaves and route with
+# the signals, and get their type back once routed.
+set block [ord::get_db_block]
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+    }
+    if {$leaf} {
+        lappend leaf_nets $net
+        $net setSigType SIGNAL
+    }
+}
+puts "global_route: [llength $leaf_nets] clock leaf nets route with the signals"
+
 global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
     -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+foreach net $leaf_nets {
+    $net setSigType CLOCK
+}
 
 # ------------------------------------------------------------------
 # Repair on routed wires
