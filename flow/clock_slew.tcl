@@ -59,6 +59,25 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# Loads spread wider than clock_repeater_span are cut in two halves
+# across their longer side. One repeater at the middle of wide loads left
+# the slew as it was, since the wire stayed as long (r21 trial).
+proc split_loads {loads} {
+    set dbu    [$::block getDbUnitsPerMicron]
+    set points [lmap load $loads {list $load {*}[pin_centre $load]}]
+    set xs     [lmap point $points {lindex $point 1}]
+    set ys     [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || max($width, $height) <= $::clock_repeater_span * $dbu} {
+        return [list $loads]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half   [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
 proc add_repeaters {net driver} {
     set dbu [$::block getDbUnitsPerMicron]
     set loads {}
@@ -79,7 +98,7 @@ proc add_repeaters {net driver} {
         set groups [lmap load $loads {list $load}]
         set share 0.5
     } else {
-        set groups [list $loads]
+        set groups [split_loads $loads]
         set share 1.0
     }
     set added 0

@@ -180,11 +180,13 @@ set clock_balance_rounds   3
 # Tree nets are sized for 50 ps at the slow corner on placement
 # parasitics, which leaves room for the routed wires under 60 ps. Nets
 # whose driver is already at its largest size get repeaters, one for
-# each branch where the net feeds up to four tree cells.
+# each branch where the net feeds up to four tree cells, else one for
+# each half of loads spread over more than 20 um.
 set clock_slew_target      50.0
 set clock_slew_rounds      8
 set clock_repeater_cell    BUFx12f_ASAP7_75t_SL
 set clock_repeater_fanout  4
+set clock_repeater_span    20.0
 
 # ------------------------------------------------------------------
 # Timing repair

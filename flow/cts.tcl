@@ -174,10 +174,10 @@ foreach item $sram_pins {
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set clock_repeaters 1
-source flow/clock_slew.tcl
-source flow/clock_balance.tcl
-source flow/clock_slew.tcl
-source flow/clock_balance.tcl
+foreach pass {1 2 3} {
+    source flow/clock_slew.tcl
+    source flow/clock_balance.tcl
+}
 set clock_repeaters 0
 source flow/clock_slew.tcl
 lassign [tree_nets clk] core_trunk core_leaves core_free_leaves
