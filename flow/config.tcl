@@ -161,6 +161,7 @@ set trunk_cross_layer      M6
 # (r14).
 set trunk_width            {0.12 0.16}
 set trunk_spacing          {0.072 0.072}
+set trunk_rule_span        30.0
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer      BUFx24_ASAP7_75t_SL
 set clock_cluster_size     24

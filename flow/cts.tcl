@@ -185,13 +185,32 @@ lassign [tree_nets clk] core_trunk core_leaves core_free_leaves
 # ------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------
-# The trunk takes wide wires and wide spacing on M5 and M6.
+# The trunk takes wide wires and wide spacing on M5 and M6, on nets
+# whose pins span at least trunk_rule_span. r20 gave the rule to all its
+# 9,032 tree nets, 8,376 of them under 10 um, and global routing kept
+# overflow in the lanes, where the rule came off the edge list entries'
+# gated clocks first.
 create_ndr -name clock_trunk \
     -width   [list $trunk_layer [lindex $trunk_width 0] $trunk_cross_layer [lindex $trunk_width 1]] \
     -spacing [list $trunk_layer [lindex $trunk_spacing 0] $trunk_cross_layer [lindex $trunk_spacing 1]]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+set dbu        [$block getDbUnitsPerMicron]
+set ruled      0
 foreach net [concat $core_trunk $ahb_trunk] {
-    $net setNonDefaultRule $trunk_rule
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= $trunk_rule_span * $dbu} {
+        $net setNonDefaultRule $trunk_rule
+        incr ruled
+    }
 }
+puts "cts: trunk rule on $ruled of [llength [concat $core_trunk $ahb_trunk]] tree nets"
 
 write_db $build_dir/4_1_tree.odb
