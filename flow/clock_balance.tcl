@@ -51,13 +51,22 @@ proc net_fanout {net} {
     return [list $loads $branches]
 }
 
-# Latest arrival at a net's own loads, and at everything below it
+# Latest arrival at a net's own loads, and at everything below it. An
+# SRAM clock pin counts as clock_sram_advance later than it is, so that
+# it is balanced to come that much before the registers. Every SRAM input
+# needs about 50 ps of hold, and r20 spent 3,285 of its 10,092 hold
+# buffers on them. The SRAM's read data leave that much earlier in turn.
 proc measure_net {net} {
     lassign [net_fanout $net] loads branches
     set own ""
     foreach load $loads {
         set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
         set time [get_property $pin arrival_max_rise]
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set time [expr {$time + $::clock_sram_advance}]
+        } else {
+            lappend ::balance_register_times $time
+        }
         set own [expr {$own eq "" ? $time : max($own, $time)}]
     }
     set latest $own
@@ -146,6 +155,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
     array unset balance_own
     array unset balance_below
+    set balance_register_times {}
     measure_net $root_net
     set times {}
     foreach {name time} [array get balance_own] {
@@ -153,9 +163,9 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
             lappend times $time
         }
     }
-    set latest [tcl::mathfunc::max {*}$times]
-    puts [format "clock_balance: round %d  %d leaves, latest sinks %.1f to %.1f ps" \
-        $round [llength $times] [tcl::mathfunc::min {*}$times] $latest]
+    set latest [tcl::mathfunc::max {*}$balance_register_times]
+    puts [format "clock_balance: round %d  %d leaves, latest sinks %.1f to %.1f ps, registers to %.1f ps" \
+        $round [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $latest]
 
     set before $balance_count
     set balance_moved 0

@@ -177,6 +177,7 @@ set clock_balance_buffer   BUFx4f_ASAP7_75t_R
 set clock_balance_step     30.0
 set clock_balance_window   30.0
 set clock_balance_rounds   3
+set clock_sram_advance     50.0
 
 # Tree nets are sized for 50 ps at the slow corner on placement
 # parasitics, which leaves room for the routed wires under 60 ps. Nets
