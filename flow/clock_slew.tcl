@@ -7,9 +7,10 @@
 # after each round. Resizing keeps a cell's place, so it moves no branch
 # much.
 #
-# A driver already at its largest size gets repeaters instead. The long
-# wires from the clock pins to the first tree buffers were over the
-# limit at BUFx24 (118 ps core, 149 ps hclk, r15).
+# A driver already at its largest size gets repeaters instead, unless
+# clock_repeaters is 0. The long wires from the clock pins to the first
+# tree buffers were over the limit at BUFx24 (118 ps core, 149 ps hclk,
+# r15).
 
 set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set gate_ladder   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
@@ -58,6 +59,25 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# Loads spread wider than clock_repeater_span are cut in two halves
+# across their longer side. One repeater at the middle of wide loads left
+# the slew as it was, since the wire stayed as long (r21 trial).
+proc split_loads {loads} {
+    set dbu    [$::block getDbUnitsPerMicron]
+    set points [lmap load $loads {list $load {*}[pin_centre $load]}]
+    set xs     [lmap point $points {lindex $point 1}]
+    set ys     [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || max($width, $height) <= $::clock_repeater_span * $dbu} {
+        return [list $loads]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half   [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
 proc add_repeaters {net driver} {
     set dbu [$::block getDbUnitsPerMicron]
     set loads {}
@@ -78,7 +98,7 @@ proc add_repeaters {net driver} {
         set groups [lmap load $loads {list $load}]
         set share 0.5
     } else {
-        set groups [list $loads]
+        set groups [split_loads $loads]
         set share 1.0
     }
     set added 0
@@ -138,13 +158,14 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 
     # The estimate is taken again between resizing and buffering, which
     # otherwise stops the next estimate (EST-0104).
-    if {[llength $stuck]} {
+    if {[llength $stuck] && $clock_repeaters} {
         estimate_parasitics -placement
         foreach item $stuck {
             incr repeated [add_repeaters {*}$item]
         }
     }
-    puts "clock_slew: round $round resized $resized drivers, $repeated repeaters in all"
+    puts "clock_slew: round $round resized $resized drivers, $repeated repeaters in all,\
+        [llength $stuck] at their largest size"
     if {$resized == 0 && $repeated == $repeated_before} {
         break
     }

@@ -94,9 +94,9 @@ set pin_layer_south     M5
 # M1 is left to pin access.
 set min_signal_layer    M2
 set max_signal_layer    M7
-# Clock nets route on M5 and M6, which holds the trunk there. The global
-# router takes one layer range for every clock net, so the leaf nets
-# run there too and drop to their pins through via stacks.
+# The clock trunk routes on M5 and M6. The global router takes this
+# range for every net typed as a clock, so the leaf nets are routed as
+# signals (global_route.tcl).
 set min_clock_layer     M5
 set max_clock_layer     M6
 set reserved_layer      M7
@@ -161,6 +161,7 @@ set trunk_cross_layer      M6
 # (r14).
 set trunk_width            {0.12 0.16}
 set trunk_spacing          {0.072 0.072}
+set trunk_rule_span        30.0
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer      BUFx24_ASAP7_75t_SL
 set clock_cluster_size     24
@@ -176,15 +177,18 @@ set clock_balance_buffer   BUFx4f_ASAP7_75t_R
 set clock_balance_step     30.0
 set clock_balance_window   30.0
 set clock_balance_rounds   3
+set clock_sram_advance     50.0
 
 # Tree nets are sized for 50 ps at the slow corner on placement
 # parasitics, which leaves room for the routed wires under 60 ps. Nets
 # whose driver is already at its largest size get repeaters, one for
-# each branch where the net feeds up to four tree cells.
+# each branch where the net feeds up to four tree cells, else one for
+# each half of loads spread over more than 20 um.
 set clock_slew_target      50.0
-set clock_slew_rounds      6
+set clock_slew_rounds      8
 set clock_repeater_cell    BUFx12f_ASAP7_75t_SL
 set clock_repeater_fanout  4
+set clock_repeater_span    20.0
 
 # ------------------------------------------------------------------
 # Timing repair
