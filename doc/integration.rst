@@ -51,3 +51,27 @@ In shift mode ``scan_en`` and ``test_mode`` are held at 1, and the sixteen
 chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on both
 clock pins. Chain 0 holds the ``hclk`` domain. In functional mode both test
 inputs must be tied to 0.
+
+6 Views
+=======
+
+The block is handed over as the views below, which ``make gds`` writes into
+``build/fracturer/`` from a clean checkout. No routed database has been
+made yet, so none of them has been written for the current design.
+
+.. table:: Hand-off views
+
+   ========================= ==================================================
+   File                      Contents
+   ========================= ==================================================
+   ``6_final.gds``           Layout, with the kit's cell layouts merged
+   ``6_final.lef``           Abstract, with the reserved M7 tracks as obstructions
+   ``6_final.v``             Netlist without fill, decap and tap cells
+   ``6_final.spef``          Extracted parasitics
+   ``6_final_slow.lib``      Timing view at SS, written in a session of its own
+   ``6_final_fast.lib``      Timing view at FF, written in a session of its own
+   ``6_final.pins``          Pin order: each pin's edge, order along it, layer and place
+   ========================= ==================================================
+
+The constraints with the aging derates are ``constraints/func.sdc`` and
+``constraints/shift.sdc`` in the repository, one for each mode.
