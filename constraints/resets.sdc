@@ -27,6 +27,11 @@ if {$test_value == 0} {
     set_false_path -hold -from [get_ports rst_n]
     # The register port reset is bounded by one period of its own clock.
     set_max_delay -ignore_clock_latency [reset_bound $ahb_clock $ahb_period] -from [get_ports hresetn]
-    # No removal check on the register port reset synchronizer
-    set_false_path -hold -from [get_ports hresetn]
+    # No removal check on the register port reset synchronizer. The
+    # flow's own runs, with the test inputs free, keep the check, so that
+    # hold repair also covers the shift mode's timing of this pin as
+    # data, which missed by 17.1 ps at FF (r20).
+    if {![info exists ::free_test_inputs] || !$::free_test_inputs} {
+        set_false_path -hold -from [get_ports hresetn]
+    }
 }
