@@ -13,70 +13,76 @@ flat block on ASAP7 at 850 MHz, with four fracture lanes and twelve SRAM
 macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 60 ps clock slew, clock trunks on M5 and M6).
 
-![Placed block, run r17](doc/images/r17_place.png)
+![Placed block, run r22](doc/images/r22_place.png)
 
-*Placed block from run r17 (commit 462253c): lanes 0 to 3 in blue, cyan,
-green and olive from north to south, the vertex buffers at the west end, the
-pass 0 seam banks (red, orange) on the north row and pass 1 (purple, pink) on
-the south row of the east half, the register file in dark grey, SRAM macros
-black. Logic cells lose their unit's name in mapping and are drawn light
-grey.*
+*Placed block from run r22 (commit 75d3e13), drawn by `make picture`:
+lanes 0 to 3 in blue, cyan, green and olive from north to south, the
+vertex buffers at the west end, the pass 0 seam banks (red, orange) on the
+north row and pass 1 (purple, pink) on the south row of the east half, the
+register file in dark grey, SRAM macros black. Logic cells lose their
+unit's name in mapping and are drawn light grey. The lanes spread east
+well past the middle while the east third stays nearly empty, which the
+run records connect with the crowded global routes of r20.*
 
 ## Status
 
 The block is **not signed off**, and the RTL is **not frozen**. The
 specification, reference model, full RTL, testbench and the flow through
-placement run in CI. The clock tree, routing, final views and `make signoff`
-with the project's own checks are written, but no run has yet reached a
-routed database, so there is no GDS and no whole sign-off run.
-`signoff/pending` lists what runs have shown to fail; the checks that need a
-routed block have not been judged.
+placement run in CI. No run has yet reached a routed database, so there is
+no GDS and no whole sign-off run. The last pass (r20) ended at global
+routing, which did not converge. `signoff/pending` lists what runs have
+shown to fail; the checks that need a routed block have not been judged.
 
-Closed since r13: placed setup at SS is within 5% of the period (r16 to
-r19), the cell count is under the ceiling of 150,000 (148,545 at
-synthesis), the tree's skew is within 80 ps before routing (r15), and hold
-is met after the tree's hold repair (r15, on the earlier RTL). The RTL on main is
-r18's. r19's lane timing changes (-15.0 ps placed) stay on their branch
-until their mutant check has run. Open: throughput (1,686 of 1,900),
-clock slew at the first trunk buffers, detailed routing (r14 routed with a
-trunk width that the kit does not list, and was stopped after three
-passes), and the whole sign-off run.
+Since r19 the lane timing changes are on main with their full mutant check,
+the bench runs in about a quarter fewer cycles, and the distributor's dose
+pick no longer depends on the marker bit, so setup at SS is met after
+placement (r22, +36.7 ps on ideal clocks). The tree flow now gives repeaters
+to drivers at their largest size, which cleared the clock pins' long wires
+(r20), balances from the root down so that a clock gate's clock stays late
+with its registers, brings the SRAM clock pins 50 ps ahead of the registers
+for their hold, and keeps the trunk rule for tree nets of 30 um or more.
+Global routing routes the clock leaves and short tree nets as signals.
+These tree and routing changes were run on placement only (r21), not yet
+routed.
+
+Open: global routing (r20 did not converge, at 61% utilization after 10,092
+hold buffers), post-tree setup (r20 -310.4 ps, at clock gate enables), the
+whole sign-off run, throughput (1,686 of 1,900 on main; 1,876 on a branch
+whose placement misses timing and whose cells pass the ceiling), and RTL
+freeze.
 
 Targets against measured results. Figures that rest on the SRAM views are
-estimates, because those views are typical only.
+estimates, because those views are typical only. Main's RTL is that of
+251c6e6.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | -31.5 ps WNS, -0.91 ns TNS, placed, ideal clocks (estimate) | r18 | 63103c2 |
-| | | -15.0 ps WNS, -0.19 ns TNS, placed, lane branch not on main (estimate) | r19 | 051bf76 |
-| | | -55.5 ps WNS, -2.04 ns TNS, placed, both branches' base (estimate) | r16 | e744a1a |
-| | | -396.4 ps WNS after the tree and hold repair, earlier loader RTL (estimate) | r15 | 34ba40d |
-| Hold at FF | slack >= 0 | +8.3 ps after the tree's hold repair, placement parasitics, earlier RTL (estimate) | r15 | 34ba40d |
-| Shift mode at 100 MHz | setup slack >= 0 | +3,616.2 ps, placed (estimate) | r16 | e744a1a |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 148,545 cells at synthesis | make synth | 39944d2 |
-| Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 52.14% (not fixed) | r16 | e744a1a |
-| SLVT share | at most 32% of instances | 1.2% | r16 | e744a1a |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | make signoff-function | e744a1a |
-| Bench | every run passes, 12 runs under 40 s | 12 of 12 pass; 51 s in all on a loaded machine | make signoff-function | e744a1a |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (27 of 30, 15 of 20 at e744a1a) | make signoff-function | 63103c2 |
-| Coverage | 90% of lines and branches | 99.58% of lines, 98.96% of branches, on the RTL before the merged units | signoff --only coverage | 9e99fa6 |
-| Four-state reset | no control output unknown after reset | passed on the synthesized netlist, not run since | make fourstate | 7ad95fe |
-| Clock skew, core | 80 ps | 53.2 ps after the tree, before routing (placement parasitics, earlier RTL) | r15 | 34ba40d |
-| Clock slew | 60 ps at every tree pin | 48 core and 8 hclk pins over after the tree, worst 149.3 ps | r15 | 34ba40d |
-| Global routing | no overflow | no overflow, 39 minutes | r14 | c495c4d |
-| DRC, LVS, antennas | clean | 31,892 router markers after three detailed routing passes, stopped | r14 | c495c4d |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +36.7 ps WNS, 0 TNS, placed, ideal clocks (estimate) | r22 | 75d3e13 |
+| | | -48.7 ps WNS, -0.63 ns TNS, placed, before the dose pick change (estimate) | r21 | 6d577f3 |
+| | | -310.4 ps WNS, -29.3 ns TNS after the tree and repair, r18's RTL (estimate) | r20 | 7c42b1a |
+R21_CTS_ROW
+| Hold at FF | slack >= 0 | +8.7 ps after the tree's hold repair, placement parasitics, r18's RTL (estimate) | r20 | 7c42b1a |
+| Shift mode at 100 MHz | setup and hold slack >= 0 | setup +3,707.1 ps, hold -17.1 ps at ``hresetn`` after the tree (estimate) | r20 | 7c42b1a |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,081 cells at synthesis | r22 | 75d3e13 |
+| Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 51.92% (not fixed) | r22 | 75d3e13 |
+| SLVT share | at most 32% of instances | 1.2% | r22 | 75d3e13 |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | make signoff-function | e237e94 |
+| Bench | every run passes, 12 runs under 40 s | 12 of 12 pass; 45 s in all under a load of about 12, 33 to 38 s with less | make signoff-function | e237e94 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | make signoff-function | e237e94 |
+| Coverage | 90% of lines and branches | 99.49% of lines, 98.76% of branches | signoff --only coverage | 1b0a9bc |
+| Four-state reset | no control output unknown after reset | passed on the synthesized netlist | r22 | 75d3e13 |
+| Clock skew, core | 80 ps | 76.3 ps after the tree, before routing, with the SRAM clock pins 50 ps early (placement parasitics) | r21 | 629865a |
+| Clock slew | 60 ps at every tree pin | no pin over after the tree, worst 59.2 ps core and 32.8 ps hclk, before routing (placement parasitics) | r21 | 629865a |
+| Global routing | no overflow | overflow after 5 rounds of 30 iterations, stopped | r20 | 7c42b1a |
+| DRC, LVS, antennas | clean | not routed since r14 | r14 | c495c4d |
 | Trunk share on M5 and M6 | at least 95% | not routed yet | | |
-| Data slew | 120 ps | not judged after routing | | |
+| Data slew | 120 ps | 265 ps worst after the tree's repair, before routing | r20 | 7c42b1a |
 | Static IR drop | 2% per rail, fed every 40 um | not run | | |
 
-The flow since r14 builds the tree by leaves, repairs hold after it, times
-setup after the tree with the test inputs held as sign-off does, estimates
-clock wires on M5, and takes the trunk at the kit's listed widths on M5 and
-M6; that last change has not been routed yet. Open items and their causes
-are in the run records in `runs/`. The project's own checks that need a
-routed block (clock slew and skew, trunk share, free M7 tracks, scan shift,
-four-state reset, derates and SLVT share) are in `make signoff`; the derate
-and SLVT checks also run in CI.
+Open items and their causes are in the run records in `runs/`. The
+project's own checks that need a routed block (clock slew and skew, trunk
+share, free M7 tracks, scan shift, four-state reset, derates and SLVT
+share) are in `make signoff`; the derate and SLVT checks also run in CI.
 
 ## Build and test
 
