@@ -205,12 +205,12 @@ set hold_repair_margin     10
 set hold_repair_options    {-allow_setup_violations -verbose}
 set max_repair_utilization 75
 
-# Setup repair after the tree is off while the placed design misses by
-# far more than sizing can mend: at -1,136 ps on 39,074 endpoints its
-# first pass had not ended after 25 minutes (r11). When it is on, it
-# works on the worst tenth of the failing endpoints.
-set setup_repair_passes    0
-set setup_repair_tns_pct   10
+# Setup repair after the tree. At -1,136 ps on 39,074 endpoints its
+# first pass had not ended after 25 minutes (r11), so it was off. After
+# r21's tree 161 endpoints failed, most of them at clock gate enables
+# and in the loaders' sort, which sizing and buffering can reach.
+set setup_repair_passes    10
+set setup_repair_tns_pct   100
 
 # ------------------------------------------------------------------
 # Routing
