@@ -23,15 +23,15 @@ if {$test_value == 0} {
     # Assertion is asynchronous and the synchronizer resolves the release,
     # so the core reset is bounded by one core period and has no hold check.
     set_max_delay -ignore_clock_latency [reset_bound $core_clock $core_period] -from [get_ports rst_n]
-    # No removal check on the core reset synchronizer, for the same reason
-    set_false_path -hold -from [get_ports rst_n]
     # The register port reset is bounded by one period of its own clock.
     set_max_delay -ignore_clock_latency [reset_bound $ahb_clock $ahb_period] -from [get_ports hresetn]
-    # No removal check on the register port reset synchronizer. The
-    # flow's own runs, with the test inputs free, keep the check, so that
-    # hold repair also covers the shift mode's timing of this pin as
-    # data, which missed by 17.1 ps at FF (r20).
+
+    # Neither reset synchronizer has a removal check, since each resolves
+    # its release itself. The flow's own runs, with the test inputs free, keep the checks, so
+    # that hold repair also covers the shift mode's timing of these pins
+    # as data, which missed by 17.1 ps at hresetn (r20) and 14.4 ps at
+    # rst_n (r21) at FF.
     if {![info exists ::free_test_inputs] || !$::free_test_inputs} {
-        set_false_path -hold -from [get_ports hresetn]
+        set_false_path -hold -from [get_ports {rst_n hresetn}]
     }
 }
