@@ -68,10 +68,60 @@ and 30 ps is the next value to judge. The trunk rule went to 310 of the
 3 Repair after the tree
 =======================
 
-R21_CTS
+``make cts`` (ten threads) on trial 4's tree. The electrical repair
+added 1,894 buffers and resized 1,035 cells. Hold repair found 5,584
+endpoints and added 8,249 buffers (r20: 5,070 and 10,092). The block then
+had 188,286 instances at 60% utilization, 50,501 of them buffers and
+inverters.
+
+.. table:: Timing after the repair, placement parasitics, sign-off's views
+
+   ====== ====== ============== ============== ==============
+   Mode   Corner Setup WNS (ps) Setup TNS (ns) Hold WNS (ps)
+   ====== ====== ============== ============== ==============
+   func   slow   -291.3         -7.5           +15.2
+   func   fast   +134.3         0              +8.5
+   shift  slow   +3,643.3       0              +5.3
+   shift  fast   +4,140.1       0              -14.4
+   ====== ====== ============== ============== ==============
+
+161 endpoints fail setup at SS (r20: TNS -29.3 ns). The worst 17 are the
+dose pick register and its gate, fed from ``fig_tdata[55]`` through the
+marker bit, which this RTL still has and r22's removes. Next come the
+distributor's ``fig_tready`` (-188.0 ps), ``lookup_valid`` and
+``units_idle`` from the figure port, which r22 does not change. The rest
+are led by clock gate enables and the loaders' sort:
+
+::
+
+   u_lane3.u_clipper.u_held_gate.u_cell/ENA            -115.34
+   u_lane0.u_loader.g_sort[2].u_sort_gate.u_cell/ENA   -105.80
+   u_lane0.u_loader.g_sort[5].u_sort_gate.u_cell/ENA    -92.30
+   u_lane2.u_edges.g_entry[0].u_gate.u_cell/ENA         -80.93
+   u_lane2.u_loader.b_pending[4]$_DFFE_PP_/D            -63.04
+
+.. table:: Failing endpoints by kind
+
+   ================================================ ==========
+   Endpoint                                         Count
+   ================================================ ==========
+   Loader sort keys, pair register, pending flags   106
+   Loader sort gate enables                         25
+   Distributor (dose pick and its gate, others)     20
+   Edge list entry gate enables                     4
+   Other                                            6
+   ================================================ ==========
+
+The gates' enables still lose about a subtree's delay, since each gate
+drives its own small tree, so its clock comes that much before its
+registers'. Setup repair after the tree has been off since r11 and is on
+again (commit dfddccd). The shift hold miss is now ``rst_n`` into the
+core reset synchronizer, which the constraints of commit 96fa256 give to
+the flow's hold repair along with ``hresetn``.
 
 4 Not run
 =========
 
-Global routing on trial 4 was started but had not ended when the record
-was written. No run has routed these trees.
+Global routing on trial 4 was started and was still in its extra
+iterations against overflow when the record was written. No run has
+routed these trees.

@@ -42,11 +42,13 @@ to drivers at their largest size, which cleared the clock pins' long wires
 with its registers, brings the SRAM clock pins 50 ps ahead of the registers
 for their hold, and keeps the trunk rule for tree nets of 30 um or more.
 Global routing routes the clock leaves and short tree nets as signals.
-These tree and routing changes were run on placement only (r21), not yet
-routed.
+These tree and routing changes were run through the tree and its repair
+(r21), not yet routed.
 
 Open: global routing (r20 did not converge, at 61% utilization after 10,092
-hold buffers), post-tree setup (r20 -310.4 ps, at clock gate enables), the
+hold buffers, and r21 was still in its extra iterations at 60%), setup
+after the tree (r21 -291.3 ps, -188.0 ps beyond the dose pick paths, at
+port paths and clock gate enables), the
 whole sign-off run, throughput (1,686 of 1,900 on main; 1,876 on a branch
 whose placement misses timing and whose cells pass the ceiling), and RTL
 freeze.
@@ -60,9 +62,9 @@ estimates, because those views are typical only. Main's RTL is that of
 | Core clock at SS, aged | 850 MHz, setup slack >= 0 | +36.7 ps WNS, 0 TNS, placed, ideal clocks (estimate) | r22 | 75d3e13 |
 | | | -48.7 ps WNS, -0.63 ns TNS, placed, before the dose pick change (estimate) | r21 | 6d577f3 |
 | | | -310.4 ps WNS, -29.3 ns TNS after the tree and repair, r18's RTL (estimate) | r20 | 7c42b1a |
-R21_CTS_ROW
-| Hold at FF | slack >= 0 | +8.7 ps after the tree's hold repair, placement parasitics, r18's RTL (estimate) | r20 | 7c42b1a |
-| Shift mode at 100 MHz | setup and hold slack >= 0 | setup +3,707.1 ps, hold -17.1 ps at ``hresetn`` after the tree (estimate) | r20 | 7c42b1a |
+| | | -291.3 ps WNS, -7.5 ns TNS after trial 4's tree and repair, 161 failing endpoints; -188.0 ps at `fig_tready` outside the dose pick paths that r22 removes (estimate) | r21 | 629865a |
+| Hold at FF | slack >= 0 | +8.5 ps after the tree's hold repair, placement parasitics (estimate) | r21 | 629865a |
+| Shift mode at 100 MHz | setup and hold slack >= 0 | setup +3,643.3 ps, hold -14.4 ps at `rst_n` after the tree, since given to the flow's hold repair and not rerun (estimate) | r21 | 629865a |
 | Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,081 cells at synthesis | r22 | 75d3e13 |
 | Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 51.92% (not fixed) | r22 | 75d3e13 |
 | SLVT share | at most 32% of instances | 1.2% | r22 | 75d3e13 |
