@@ -172,12 +172,14 @@ set sram_clock_buffer      BUFx4_ASAP7_75t_SL
 # by buffers of about 30 ps each at the slow corner. Balancing whole
 # branches against their siblings added 160 ps of latency in four rounds
 # and left 80 ps of spread (r13). Three rounds on leaves gave 467 to
-# 521 ps with 6,097 buffers (r15).
+# 521 ps with 6,097 buffers (r15). SRAM clock pins are balanced early
+# for their hold. At 50 ps they set r21's skew at 76.3 ps, which left
+# too little of the 80 ps limit for the routed wires.
 set clock_balance_buffer   BUFx4f_ASAP7_75t_R
 set clock_balance_step     30.0
 set clock_balance_window   30.0
 set clock_balance_rounds   3
-set clock_sram_advance     50.0
+set clock_sram_advance     30.0
 
 # Tree nets are sized for 50 ps at the slow corner on placement
 # parasitics, which leaves room for the routed wires under 60 ps. Nets
