@@ -130,7 +130,9 @@ $(BUILD)/6_final.odb: $(STAMPS)/final
 	done
 
 # The stream takes the kit's cell layouts and the platform's layer
-# table, whose LEF paths are made relative to the DEF's folder.
+# table, whose LEF paths are made relative to the DEF's folder. KLayout
+# takes the format from the file's extension, so the partial stream
+# also ends in .gds.
 KLAYOUT_TECH := $(BUILD)/klayout.lyt
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
@@ -143,9 +145,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
 	    -rd in_def=$(BUILD)/6_final.def \
 	    -rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	    -rd seal_file="" -rd out_file=$@.part -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -rd seal_file="" -rd out_file=$(BUILD)/6_final_part.gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
-	mv $@.part $@
+	mv $(BUILD)/6_final_part.gds $@
 
 # ------------------------------------------------------------------
 # Timing reports
