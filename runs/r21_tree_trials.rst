@@ -119,9 +119,29 @@ again (commit dfddccd). The shift hold miss is now ``rst_n`` into the
 core reset synchronizer, which the constraints of commit 96fa256 give to
 the flow's hold repair along with ``hresetn``.
 
-4 Not run
-=========
+4 Global routing
+================
 
 Global routing on trial 4 was started and was still in its extra
-iterations against overflow when the record was written. No run has
-routed these trees.
+iterations against overflow when the record was first written. Its log,
+read afterwards, shows that it converged in its second round of extra
+iterations, after the router took the trunk rule off one net
+(GRT-0273), in 24 minutes 23 seconds. The run was stopped after that,
+in the stage's closing steps, so it wrote no database.
+
+::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_lane1.u_edges.g_entry\[18\].entry_clk
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1243728        620562           49.90%             0 /  0 /  0
+   M3             1986442        911837           45.90%             0 /  0 /  0
+   M4             1652160        548254           33.18%             0 /  0 /  0
+   M5             1717991        198950           11.58%             0 /  0 /  0
+   M6             1231328        152023           12.35%             0 /  0 /  0
+   M7              912879         12786            1.40%             0 /  0 /  0
+   Total          8744528       2444412           27.95%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:24:23
+
+The leaves and short tree nets routed as signals (2,844 and 3,872 nets)
+and the trunk rule on 310 nets thus cured the overflow of r20, at the same
+placement density. No run has routed these trees in detail.

@@ -40,6 +40,6 @@ record of each run that decided something is beside this table.
    r18    63103c2      placement     149,813   -31.5        -0.91          not read   not run    n/r     not read     r18_front_timing.rst
    r19    051bf76      placement     150,614   -15.0        -0.19          not read   not run    n/r     not read     r19_lane_timing.rst
    r20    7c42b1a      global route  148,545   -310.4       -29.34         +8.7       not conv.  n/r     36,520 um2   r20_tree_repeaters.rst
-   r21    629865a      clock tree    149,113   -291.3       -7.53          +8.5       not read   n/r     35,901 um2   r21_tree_trials.rst
+   r21    629865a      global route  149,113   -291.3       -7.53          +8.5       0          n/r     35,901 um2   r21_tree_trials.rst
    r22    75d3e13      placement     149,081   +36.7        0              -11.9      not run    n/r     33,309 um2   r22_dose_pick.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================

@@ -42,11 +42,11 @@ to drivers at their largest size, which cleared the clock pins' long wires
 with its registers, brings the SRAM clock pins 50 ps ahead of the registers
 for their hold, and keeps the trunk rule for tree nets of 30 um or more.
 Global routing routes the clock leaves and short tree nets as signals.
-These tree and routing changes were run through the tree and its repair
-(r21), not yet routed.
+These tree and routing changes were run through the tree, its repair and
+global routing (r21), not yet routed in detail.
 
-Open: global routing (r20 did not converge, at 61% utilization after 10,092
-hold buffers, and r21 was still in its extra iterations at 60%), setup
+Global routing of r21's tree converged with no overflow in 24 minutes at
+60% utilization, where r20 had not. Open: detailed routing, setup
 after the tree (r21 -291.3 ps, -188.0 ps beyond the dose pick paths, at
 port paths and clock gate enables), the
 whole sign-off run, throughput (1,686 of 1,900 on main; 1,876 on a branch
@@ -75,7 +75,7 @@ estimates, because those views are typical only. Main's RTL is that of
 | Four-state reset | no control output unknown after reset | passed on the synthesized netlist | r22 | 75d3e13 |
 | Clock skew, core | 80 ps | 76.3 ps after the tree, before routing, with the SRAM clock pins 50 ps early (placement parasitics) | r21 | 629865a |
 | Clock slew | 60 ps at every tree pin | no pin over after the tree, worst 59.2 ps core and 32.8 ps hclk, before routing (placement parasitics) | r21 | 629865a |
-| Global routing | no overflow | overflow after 5 rounds of 30 iterations, stopped | r20 | 7c42b1a |
+| Global routing | no overflow | 0 overflow, 27.95% of resources used, 24 min | r21 | 629865a |
 | DRC, LVS, antennas | clean | not routed since r14 | r14 | c495c4d |
 | Trunk share on M5 and M6 | at least 95% | not routed yet | | |
 | Data slew | 120 ps | 265 ps worst after the tree's repair, before routing | r20 | 7c42b1a |
