@@ -39,7 +39,7 @@ pick no longer depends on the marker bit, so setup at SS is met after
 placement (r22, +36.7 ps on ideal clocks). The tree flow now gives repeaters
 to drivers at their largest size, which cleared the clock pins' long wires
 (r20), balances from the root down so that a clock gate's clock stays late
-with its registers, brings the SRAM clock pins 50 ps ahead of the registers
+with its registers, brings the SRAM clock pins 30 ps ahead of the registers (50 ps in r21)
 for their hold, and keeps the trunk rule for tree nets of 30 um or more.
 Global routing routes the clock leaves and short tree nets as signals.
 These tree and routing changes were run through the tree, its repair and
