@@ -24,7 +24,10 @@ foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
 }
 
-set free_test_inputs 0
+# The test inputs stay free. OpenSTA passes no rising edge through a
+# clock gate whose SE is held at 1, so in shift mode every gated
+# register would have no clock arrival at all.
+set free_test_inputs 1
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
@@ -83,6 +86,7 @@ proc tree_pins {port_name} {
 # Slew
 # ------------------------------------------------------------------
 set checked 0
+set unset   0
 foreach port {clk hclk} {
     lassign [tree_pins $port] pins sinks
     if {[llength $sinks] == 0} {
@@ -99,6 +103,12 @@ foreach port {clk hclk} {
         }
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         incr checked
+        if {$slew <= 0.0} {
+            incr unset
+            if {$unset <= 10} {
+                lappend failures "$port: no slew at $name"
+            }
+        }
         if {$slew > $worst} {
             set worst $slew
             set worst_pin $name
@@ -122,8 +132,16 @@ foreach port {clk hclk} {
 lassign [tree_pins clk] pins sinks
 set latest   ""
 set earliest ""
+set unclocked 0
 foreach name $sinks {
     set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        incr unclocked
+        if {$unclocked <= 10} {
+            lappend failures "clk: no clock arrival at $name"
+        }
+        continue
+    }
     if {$latest eq "" || $arrival > [lindex $latest 0]} {
         set latest [list $arrival $name]
     }
