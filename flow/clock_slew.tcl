@@ -2,10 +2,10 @@
 # clock_slew.tcl   clock tree drivers sized for the slew limit
 # ------------------------------------------------------------------
 # Sourced by cts.tcl before and after the balancing. Every tree net
-# whose slowest pin is over the target takes the next size of its
-# driver, a buffer or a clock gate, and the nets are measured again
-# after each round. Resizing keeps a cell's place, so it moves no branch
-# much.
+# whose slowest pin, the driver's output included, is over the target
+# takes the next size of its driver, a buffer or a clock gate, and the
+# nets are measured again after each round. Resizing keeps a cell's
+# place, so it moves no branch much.
 #
 # A driver already at its largest size gets repeaters instead, unless
 # clock_repeaters is 0. The long wires from the clock pins to the first
@@ -139,7 +139,6 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
                 set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
                 if {[$iterm isOutputSignal]} {
                     set driver [$iterm getInst]
-                    continue
                 }
                 set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
             }
