@@ -228,5 +228,11 @@ set route_end_iteration 40
 # iteration after 45 minutes at 195,000 instances (r11), so it is off
 # and the routed slew and capacitance stand in the sign-off report.
 set route_repair        0
-set filler_cells        {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                         DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each flavour's implant needs fillers of its own, or filler placement
+# stops on the first gap beside another flavour (DPL-0050).
+set filler_cells {}
+foreach flavour $vt_flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -22,6 +22,10 @@ detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route
 # repair_antennas to work from, and the check reports what it reads.
 check_antennas -report_file $report_dir/5_2_antenna.rpt
 
+# The route is saved ahead of the fillers, so that a failure there does
+# not cost the router's run.
+write_db $build_dir/5_2_route_unfilled.odb
+
 # ------------------------------------------------------------------
 # Filler cells
 # ------------------------------------------------------------------
