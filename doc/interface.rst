@@ -144,6 +144,13 @@ after that pass's stripe-end record. After
 an end-of-pattern marker the block takes no beat until each stripe-end record
 has been issued.
 
+``fig_tready`` may still be high in the cycle after a band end's beat (a
+marker, or the last beat of a figure with a ``marker`` bit set) is accepted,
+and is low from the cycle after that. A beat taken in that cycle belongs to
+the next band, or after an end-of-pattern marker to the next pattern, and is
+held until the block takes beats again. The rules above apply from the beat
+after it.
+
 2.4 Dealing order
 -----------------
 

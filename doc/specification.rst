@@ -291,6 +291,16 @@ relative to the band's lower line, the dose class and ``eop`` bit cleared, and
 that reserved bit set when the vertex has a reserved or ``eop`` bit set or
 lies outside the band. The lanes test only that bit.
 
+The figure inputs reach only flop inputs, through a few gates whose other
+inputs and selects come from flops. They reach neither ``fig_tready``'s flop
+nor a clock gate's enable. A beat goes to the input register, or to a one-beat
+skid entry while the input register stays full, and each valid flop takes
+``fig_tvalid`` and ``fig_tready``. The input register, the skid entry and the
+one-hot dose selects load whenever a beat could arrive for them, whether or
+not one does. ``fig_tready`` is set for a cycle only when the skid entry would
+still be free after a beat in the cycle before, so it may fall for a cycle in
+which no beat was offered.
+
 Both streams are full at one shot per cycle each. A one-beat rectangle that
 crosses no line gives two shots (one per pass), and the distributor takes at
 most one beat per cycle, so the streams fill when each of four lanes finishes a
@@ -434,6 +444,13 @@ little further than its first trapezoid. The flush reads only full entries,
 one every other cycle, so a barrier costs the pipeline's drain plus two cycles
 per held shot of the fuller bank of a pass. At the end of a pattern both passes
 close and the input stays shut until the records have been issued.
+
+The band end is decided on the registered copy of its beat, so ``fig_tready``
+falls in the second cycle after that beat is accepted, and one more beat may
+be taken in the cycle between. That beat waits in the input register and
+enters the head two cycles after the band lines move, as the first beat taken
+after the band change would. It may itself end a band, so the input stays shut
+until every band end taken has moved the band lines on.
 
 7.6 Memories
 ------------

@@ -81,21 +81,26 @@ module fig_distributor
   logic                 at_group_start;
   logic                 figure_marked;
   logic                 figure_start;
-  logic                 input_stop;
-  logic                 input_stop_next;
+  logic                 band_end_taken;
+  logic [1:0]           band_ends;
+  logic [1:0]           band_ends_next;
+  logic                 band_done;
   logic                 pattern_active;
 
   logic                 input_valid;
   logic                 skid_valid;
-  logic                 skid_valid_next;
+  logic                 skid_full_next;
   logic                 head_valid;
   entry_t               input_entry;
   entry_t               skid;
   entry_t               head;
   entry_t               head_inverted;
+  logic                 input_free;
   logic                 input_load;
   logic                 input_move;
   logic                 skid_load;
+  logic                 head_closed;
+  logic                 lines_settling;
   logic                 head_take;
   logic                 input_clk;
   logic                 skid_clk;
@@ -105,7 +110,6 @@ module fig_distributor
   logic                 claim_seen;
   logic [5:0]           pick_class;
   logic                 pick_load;
-  logic                 pick_clk;
   logic [1:0]           dose_write_slot;
   logic [1:0]           dose_read_slot;
   logic [1:0]           dose_count;
@@ -186,37 +190,38 @@ module fig_distributor
     end
   end
 
-  always_comb begin
-    input_stop_next = input_stop;
-    if (accept & port_entry.band_end) begin
-      input_stop_next = 1'b1;
-    end else if (band_advance | (band_finish & band_eop)) begin
-      input_stop_next = 1'b0;
-    end
-  end
+  // ----------------------------------------------------------------
+  // Input stop
+  // ----------------------------------------------------------------
+  // The band end is taken from a registered copy of the accepted beat, so
+  // fig_tready stays high for one cycle after a band end and a single
+  // further beat may arrive. That beat waits in the input register until
+  // the band has advanced. Since it may itself end a band, the input stays
+  // shut while any band end taken has not finished its band.
+  assign band_done      = band_advance | (band_finish & band_eop);
+  assign band_ends_next = band_ends + 2'(band_end_taken) - 2'(band_done);
 
-  // The input opens in the cycle after a band change, which comes as soon
-  // as the lanes have drained, ahead of the flush and close, unless the
-  // pattern ends. Its first beat reaches the head two cycles later, which
-  // covers the two stages of the band line computation. The shadow geometry
-  // only changes while not running.
-  //
-  // fig_tready comes from a flop of its own. It takes running in this
-  // cycle and the next, so that it falls with running and rises a cycle
-  // after it. A table claim drops it for one cycle, which leaves the dose
-  // tables free two cycles after the claim for a register read.
+  // fig_tready comes from a flop of its own, and no figure port reaches its
+  // input. It takes running in this cycle and the next, so that it falls
+  // with running and rises a cycle after it. A table claim drops it for
+  // one cycle, which leaves the dose tables free two cycles after the claim
+  // for a register read. The skid entry is counted as full whenever a beat
+  // could arrive in this cycle and stay, whether or not one does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      input_stop     <= 1'b0;
+      band_end_taken <= 1'b0;
+      band_ends      <= 2'd0;
       fig_tready     <= 1'b0;
       pattern_active <= 1'b0;
     end else begin
-      input_stop <= input_stop_next;
-      fig_tready <= running & running_next & !input_stop_next & !skid_valid_next & !table_claim;
+      band_end_taken <= accept & port_entry.band_end;
+      band_ends      <= band_ends_next;
+      fig_tready     <= running & running_next & !table_claim & !skid_full_next & (band_ends_next == 2'd0);
 
+      // A beat held past the end of pattern belongs to the next pattern
       if (accept) begin
         pattern_active <= 1'b1;
-      end else if (band_finish & band_eop) begin
+      end else if (band_finish & band_eop & !input_valid) begin
         pattern_active <= 1'b0;
       end
     end
@@ -225,32 +230,42 @@ module fig_distributor
   // ----------------------------------------------------------------
   // Input register and skid entry
   // ----------------------------------------------------------------
-  // fig_tready comes from a flop, so a beat accepted while the input
-  // register stays full waits in the skid entry and shuts the input.
-  assign input_move = input_valid & (!head_valid | head_take);
-  assign input_load = (!input_valid | input_move) & (skid_valid | accept);
-  assign skid_load  = accept & input_valid & !input_move;
-
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (skid_load) begin
-      skid_valid_next = 1'b1;
-    end else if (input_load) begin
-      skid_valid_next = 1'b0;
+  // The head takes no entry from the band end's take until two cycles
+  // after the band lines move, which covers the two stages of the band
+  // line computation. The lines move at the advance, ahead of the flush
+  // and close, or at the end of the close after an end of pattern. The
+  // shadow geometry only changes while not running.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_settling <= 1'b0;
+    end else begin
+      lines_settling <= band_done;
     end
   end
+
+  assign head_closed = band_start | (band_state == BAND_DRAIN) | ((band_state != BAND_RUN) & band_eop) | lines_settling;
+
+  // Both registers load whenever a beat could arrive, with selects and
+  // clock enables from flops, and their valid flops take the handshake.
+  // A beat taken while the input register stays full waits in the skid
+  // entry.
+  assign input_move     = input_valid & !head_closed & (!head_valid | head_take);
+  assign input_free     = !input_valid | input_move;
+  assign input_load     = input_free & (skid_valid | fig_tready);
+  assign skid_load      = fig_tready & !input_free;
+  assign skid_full_next = !input_free & (skid_valid | fig_tready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       skid_valid  <= 1'b0;
     end else begin
-      if (input_load) begin
-        input_valid <= 1'b1;
-      end else if (input_move) begin
-        input_valid <= 1'b0;
+      if (input_free) begin
+        input_valid <= skid_valid | accept;
+        skid_valid  <= 1'b0;
+      end else if (accept) begin
+        skid_valid  <= 1'b1;
       end
-      skid_valid <= skid_valid_next;
     end
   end
 
@@ -298,23 +313,18 @@ module fig_distributor
   // straight from these flops, so that synthesis cannot fold a decoder
   // into each of their 2,048 terms. In the cycle after a table claim,
   // which takes no beat, they take the row of the register read instead.
-  // Any first beat loads them, a marker too, so that the port's marker
-  // bit stays off this path. Only a figure's first beat raises
-  // lookup_valid, so a marker's row is never used.
+  // They load the port's class in every cycle that could bring a first
+  // beat, whether or not one comes and whether or not it is a marker, so
+  // that the handshake and the marker bit stay off this path. Only a
+  // figure's first beat raises lookup_valid, so any other row is unused.
   assign pick_class = claim_seen ? table_row : port_slot[0].dose_class;
-  assign pick_load  = (accept & at_group_start) | claim_seen;
+  assign pick_load  = (fig_tready & at_group_start) | claim_seen;
 
-  clock_gate u_pick_gate (
-    .clk       (clk),
-    .enable    (pick_load),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (pick_clk)
-  );
-
-  always_ff @(posedge pick_clk) begin
-    dose_pick[0] <= 8'b0000_0001 << pick_class[2:0];
-    dose_pick[1] <= 8'b0000_0001 << pick_class[5:3];
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      dose_pick[0] <= 8'b0000_0001 << pick_class[2:0];
+      dose_pick[1] <= 8'b0000_0001 << pick_class[5:3];
+    end
   end
 
   // One slot for each figure the skid, input and head registers can hold
@@ -604,7 +614,7 @@ module fig_distributor
   // Assertions
   // ----------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n)
-    (band_state == BAND_DRAIN || (band_state != BAND_RUN && band_eop)) |-> !head_valid && !input_valid && !skid_valid && !accept);
+    (band_state == BAND_DRAIN || (band_state != BAND_RUN && band_eop)) |-> !head_valid && !skid_valid && !accept);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     band_start |-> band_state == BAND_RUN);
@@ -616,7 +626,13 @@ module fig_distributor
     !pattern_active |-> !head_valid && !input_valid && !skid_valid && band_state == BAND_RUN);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    accept |-> !skid_valid);
+    fig_tready |-> !skid_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    band_done |-> band_ends != 2'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    band_ends != 2'd3);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     lookup_valid && !figure_end |-> dose_count != 2'(DOSE_SLOTS));

@@ -352,7 +352,19 @@ module dist_bench;
     figure_context_t   context_value;
     logic [1:0]        lane;
     int                figure;
+    logic              late;
   } deal_t;
+
+  // One beat may be taken in the cycle after a band end, and it waits
+  // until that band has advanced. A beat taken late after an end of
+  // pattern opens the next pattern.
+  longint  band_end_cycle   = -8;
+  bit      band_end_late    = 1'b0;
+  bit      band_end_eop     = 1'b0;
+  bit      accept_late      = 1'b0;
+  bit      held_past_eop    = 1'b0;
+  int      late_accepts     = 0;
+  int      late_band_ends   = 0;
 
   typedef struct packed {
     logic [1:0]        mask;
@@ -442,6 +454,12 @@ module dist_bench;
       pattern_open = 1'b0;
     end
     model_lower = eop ? 0 : upper;
+    if (accept_late) begin
+      late_band_ends++;
+    end
+    band_end_cycle = cycle;
+    band_end_late  = accept_late;
+    band_end_eop   = eop;
     if (eop) begin
       model_turn = 0;
     end
@@ -482,6 +500,7 @@ module dist_bench;
       expected.context_value.band_upper = 25'(next_upper(model_lower));
       expected.lane                     = 2'(model_turn);
       expected.figure                   = model_figure;
+      expected.late                     = accept_late;
       expected_deals.push_back(expected);
       if (last) begin
         model_turn = (model_turn + 1) % LANES;
@@ -513,7 +532,8 @@ module dist_bench;
       if (flush_request != 0) begin
         check(barrier_open, "flush_request outside a barrier");
         check(!units_busy(), "flush_request while a unit is busy");
-        check(expected_deals.size() == 0, "flush_request before every beat was dealt");
+        check(expected_deals.size() == 0 || (expected_deals.size() == 1 && expected_deals[0].late),
+              "flush_request before every beat of the band was dealt");
         check(flush_request == flush_expected, $sformatf("flush_request %b, expected %b", flush_request, flush_expected));
         check(flush_seen == 0, "second flush_request in one barrier");
         flush_seen = flush_request;
@@ -526,9 +546,15 @@ module dist_bench;
       // Figure stream
       check(!(fig_tready && !running_register), "fig_tready high while not running");
       model_lookup();
+      check(!(fig_tready && cycle == band_end_cycle + 2), "fig_tready high two cycles after a band end");
       accepted_now = fig_tvalid && fig_tready;
       if (accepted_now) begin
-        check(!barrier_open || (flush_seen != 0 && !barrier_eop && barrier_queue.size() == 0),
+        accept_late = cycle == band_end_cycle + 1 && !band_end_late;
+        if (accept_late) begin
+          late_accepts++;
+          held_past_eop = band_end_eop;
+        end
+        check(!barrier_open || accept_late || (flush_seen != 0 && !barrier_eop && barrier_queue.size() == 0),
               "beat accepted inside a band barrier before its flush");
         check(!barrier_eop || cycle > close_done_cycle, "beat accepted in the cycle of close_done");
         if (barrier_open) begin
@@ -605,7 +631,8 @@ module dist_bench;
         barrier_open     = 1'b0;
         close_done_cycle = cycle;
         if (barrier_eop) begin
-          pattern_open = 1'b0;
+          pattern_open  = held_past_eop;
+          held_past_eop = 1'b0;
         end
         open_barrier();
       end
@@ -753,6 +780,36 @@ module dist_bench;
     settle();
     check(lane_of_deal[lane_of_deal.size() - 1] == 0, "turn not back at lane 0 after the end of pattern");
     end_pattern();
+
+    // A beat in the cycle after a band end, of each kind
+    $display("step beat after a band end");
+    begin
+      int late_before;
+      int ends_before;
+      late_before = late_accepts;
+      ends_before = late_band_ends;
+      push_marker(1'b0);
+      push_figure(1, 50);
+      settle();
+      push_marker(1'b0);
+      push_marker(1'b0);
+      settle();
+      push_figure(1, 51, 0, 1);
+      push_figure(1, 52, 0, 2);
+      push_figure(2, 53);
+      settle();
+      push_marker(1'b1);
+      push_figure(1, 54);
+      settle();
+      check(!idle, "idle with a beat taken after the end of pattern");
+      end_pattern();
+      push_marker(1'b1);
+      push_marker(1'b1);
+      settle();
+      check(idle, "not idle after two ends of pattern");
+      check(late_accepts - late_before == 5, $sformatf("%0d beats taken after a band end, expected 5", late_accepts - late_before));
+      check(late_band_ends - ends_before == 3, $sformatf("%0d band ends taken after a band end, expected 3", late_band_ends - ends_before));
+    end
 
     // Marker bits inside figures
     $display("step marker inside a figure");
@@ -925,7 +982,9 @@ module dist_bench;
     settle();
     end_pattern();
 
-    $display("deals %0d, closes %0d, %0d beats taken during a flush or close", deals_seen, closes_seen, early_accepts);
+    check(late_accepts > 100, $sformatf("only %0d beats taken in the cycle after a band end", late_accepts));
+    $display("deals %0d, closes %0d, %0d beats taken during a flush or close, %0d after a band end",
+             deals_seen, closes_seen, early_accepts, late_accepts);
     if (errors == 0) begin
       $display("PASS dist_bench");
     end else begin
