@@ -51,7 +51,7 @@ $(STAMPS)/stitch: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) $(SETTINGS)@Scan flow/scan_lib.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/tree: $(BUILD)/3_scan.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/cts.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/cts.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
 
 $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Scan $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)

@@ -168,6 +168,12 @@ set clock_cluster_size     24
 set clock_cluster_diameter 40
 set sram_clock_buffer      BUFx4_ASAP7_75t_SL
 
+# Gates over one cluster of registers are copied for each cluster, so
+# that no gate drives a subtree of its own. Enables into gates with up
+# to 892 registers failed by up to 119 ps before repair (release tree).
+set clock_gate_split_size     24
+set clock_gate_split_diameter 40.0
+
 # Leaves whose sinks arrive over 30 ps before the latest are moved up
 # by buffers of about 30 ps each at the slow corner. Balancing whole
 # branches against their siblings added 160 ps of latency in four rounds
