@@ -208,9 +208,10 @@ set setup_repair_margin    0
 set hold_repair            1
 set hold_repair_margin     10
 
-# Hold repair may cost setup: with setup still failing on many
-# endpoints, it would otherwise leave every endpoint that fails both.
-set hold_repair_options    {-allow_setup_violations -verbose}
+# Hold repair keeps setup. Setup repair before it now meets setup on
+# placement parasitics, and hold buffers allowed to cost setup took the
+# release tree from +0.8 ps to -110.9 ps (fig_tready, gate enables).
+set hold_repair_options    {-verbose}
 set max_repair_utilization 75
 
 # Setup repair after the tree. At -1,136 ps on 39,074 endpoints its
