@@ -168,6 +168,12 @@ set clock_cluster_size     24
 set clock_cluster_diameter 40
 set sram_clock_buffer      BUFx4_ASAP7_75t_SL
 
+# Gates over one cluster of registers are copied for each cluster, so
+# that no gate drives a subtree of its own. Enables into gates with up
+# to 892 registers failed by up to 119 ps before repair (release tree).
+set clock_gate_split_size     24
+set clock_gate_split_diameter 40.0
+
 # Leaves whose sinks arrive over 30 ps before the latest are moved up
 # by buffers of about 30 ps each at the slow corner. Balancing whole
 # branches against their siblings added 160 ps of latency in four rounds
@@ -202,9 +208,10 @@ set setup_repair_margin    0
 set hold_repair            1
 set hold_repair_margin     10
 
-# Hold repair may cost setup: with setup still failing on many
-# endpoints, it would otherwise leave every endpoint that fails both.
-set hold_repair_options    {-allow_setup_violations -verbose}
+# Hold repair keeps setup. Setup repair before it now meets setup on
+# placement parasitics, and hold buffers allowed to cost setup took the
+# release tree from +0.8 ps to -110.9 ps (fig_tready, gate enables).
+set hold_repair_options    {-verbose}
 set max_repair_utilization 75
 
 # Setup repair after the tree. At -1,136 ps on 39,074 endpoints its
