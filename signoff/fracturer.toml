@@ -62,8 +62,8 @@ reason = "held stable while the request is high, and loaded by the register file
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.response_error", "u_regs.response_read_data"]
-reason = "held stable while the acknowledge is high, and loaded by the bridge only after its synchronized acknowledge"
+from   = ["u_regs.response_error", "u_regs.response_inverted"]
+reason = "held stable while the acknowledge is high, and loaded by the bridge only after its synchronized acknowledge; the read data register holds the inverse of the read data"
 
 # ------------------------------------------------------------------
 # Coverage
