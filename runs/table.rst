@@ -42,4 +42,6 @@ record of each run that decided something is beside this table.
    r20    7c42b1a      global route  148,545   -310.4       -29.34         +8.7       not conv.  n/r     36,520 um2   r20_tree_repeaters.rst
    r21    629865a      global route  149,113   -291.3       -7.53          +8.5       0          n/r     35,901 um2   r21_tree_trials.rst
    r22    75d3e13      placement     149,081   +36.7        0              -11.9      not run    n/r     33,309 um2   r22_dose_pick.rst
+   r23    e991da5      signoff run   149,081   -94.9        not read       -1.9       0          74,077  36,009 um2   r23_first_release_pass.rst
+   r24    db78e44      clock tree    149,081   -52.5        -0.18          +7.3       not run    n/r     37,666 um2   r24_split_gates.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================

@@ -13,73 +13,92 @@ flat block on ASAP7 at 850 MHz, with four fracture lanes and twelve SRAM
 macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 60 ps clock slew, clock trunks on M5 and M6).
 
-![Placed block, run r22](doc/images/r22_place.png)
+![Routed block, run r23](doc/images/r23_final.png)
 
-*Placed block from run r22 (commit 75d3e13), drawn by `make picture`:
+*Routed block from run r23, drawn by `make picture PICTURE_STAGE=6_final`:
 lanes 0 to 3 in blue, cyan, green and olive from north to south, the
 vertex buffers at the west end, the pass 0 seam banks (red, orange) on the
 north row and pass 1 (purple, pink) on the south row of the east half, the
 register file in dark grey, SRAM macros black. Logic cells lose their
-unit's name in mapping and are drawn light grey. The lanes spread east
-well past the middle while the east third stays nearly empty, which the
-run records connect with the crowded global routes of r20.*
+unit's name in mapping and are drawn light grey, as are the fillers.*
 
 ## Status
 
 The block is **not signed off**, and the RTL is **not frozen**. The
 specification, reference model, full RTL, testbench and the flow through
-placement run in CI. No run has yet reached a routed database, so there is
-no GDS and no whole sign-off run. The last pass (r20) ended at global
-routing, which did not converge. `signoff/pending` lists what runs have
-shown to fail; the checks that need a routed block have not been judged.
+placement run in CI. Run r23 took `make signoff` from an empty build
+folder through every stage to a GDS and through the whole sign-off run, on
+the RTL of 251c6e6 and the flow of e991da5. Its detailed routing had the
+router's first pass only, so its route is dirty, and the figures below show
+every class of failure of a first pass. The restarts and how the run was
+taken up again are in its record.
 
-Since r19 the lane timing changes are on main with their full mutant check,
-the bench runs in about a quarter fewer cycles, and the distributor's dose
-pick no longer depends on the marker bit, so setup at SS is met after
-placement (r22, +36.7 ps on ideal clocks). The tree flow now gives repeaters
-to drivers at their largest size, which cleared the clock pins' long wires
-(r20), balances from the root down so that a clock gate's clock stays late
-with its registers, brings the SRAM clock pins 30 ps ahead of the registers (50 ps in r21)
-for their hold, and keeps the trunk rule for tree nets of 30 um or more.
-Global routing routes the clock leaves and short tree nets as signals.
-These tree and routing changes were run through the tree, its repair and
-global routing (r21), not yet routed in detail.
+What r23 found, and what main has since:
 
-Global routing of r21's tree converged with no overflow in 24 minutes at
-60% utilization, where r20 had not. Open: detailed routing, setup
-after the tree (r21 -291.3 ps, -188.0 ps beyond the dose pick paths, at
-port paths and clock gate enables), the
-whole sign-off run, throughput (1,686 of 1,900 on main; 1,876 on a branch
-whose placement misses timing and whose cells pass the ceiling), and RTL
-freeze.
+- Setup after the tree missed at the figure stream's ports, into
+  `fig_tready` and into clock gate enables. Main's distributor
+  (21c3920) takes no figure input into either, and clock gates larger
+  than one register cluster are now copied for each cluster, which took
+  the tree's latest sink 36 ps earlier (r24).
+- Hold repair allowed to cost setup took setup from +0.8 ps to -126.9 ps.
+  It now keeps setup, and r24's tree then needed 4,047 hold buffers
+  against 9,558, with -52.5 ps left at SS, all on port paths.
+- Routed, sign-off's timing read -94.9 ps at SS and -1.9 ps of hold at
+  FF, and 8,543 pins over the data slew limit, since no repair runs on the
+  routed wires yet.
+- Four SRAM clock buffers were 0.3 to 0.5 ps over the 60 ps limit once
+  routed. The tree's sizing now reads the buffers' own output pins.
+- Routing: one pass left 74,077 violations, 5,217 shorts in LVS and 19
+  failing DRC rules, many of them at the trunk's wide wires. The trunk
+  share on M5 and M6 was 83.5%, and 19 wire pieces lay on reserved M7
+  tracks.
+- The structure check wants the reserved bits of the shot records and the
+  unread figure and AHB inputs listed with their reasons.
+- The four-state check's bad case found no place for its fault in this
+  netlist, so that check was not seen to fail on this run.
+
+The RTL is not frozen, because these runs still call for RTL changes: the
+shot streams' ready inputs into the mergers' gates, the lane loaders'
+pending paths and the cells that the throughput change needs. Open:
+routing to a clean database, the trunk share, the reserved tracks,
+setup at the shot streams' ready inputs into the mergers' gates, the
+throughput goal (1,686 on main; 1,900 on a branch whose synthesis gives
+154,001 cells, over the 150,000 ceiling), and RTL freeze.
 
 Targets against measured results. Figures that rest on the SRAM views are
-estimates, because those views are typical only. Main's RTL is that of
-251c6e6.
+estimates, because those views are typical only. The r23 figures come from
+the release run on main's RTL of 251c6e6; main's RTL is now that of
+21c3920.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +36.7 ps WNS, 0 TNS, placed, ideal clocks (estimate) | r22 | 75d3e13 |
-| | | -48.7 ps WNS, -0.63 ns TNS, placed, before the dose pick change (estimate) | r21 | 6d577f3 |
-| | | -310.4 ps WNS, -29.3 ns TNS after the tree and repair, r18's RTL (estimate) | r20 | 7c42b1a |
-| | | -291.3 ps WNS, -7.5 ns TNS after trial 4's tree and repair, 161 failing endpoints; -188.0 ps at `fig_tready` outside the dose pick paths that r22 removes (estimate) | r21 | 629865a |
-| Hold at FF | slack >= 0 | +8.5 ps after the tree's hold repair, placement parasitics (estimate) | r21 | 629865a |
-| Shift mode at 100 MHz | setup and hold slack >= 0 | setup +3,643.3 ps, hold -14.4 ps at `rst_n` after the tree, since given to the flow's hold repair and not rerun (estimate) | r21 | 629865a |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,081 cells at synthesis | r22 | 75d3e13 |
-| Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 51.92% (not fixed) | r22 | 75d3e13 |
-| SLVT share | at most 32% of instances | 1.2% | r22 | 75d3e13 |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +36.7 ps WNS, 0 TNS, placed, ideal clocks (estimate) | r23 | e991da5 |
+| | | -126.9 ps WNS, -0.60 ns TNS after the tree and repair, placement parasitics (estimate) | r23 | e991da5 |
+| | | -112.4 ps WNS, -4.45 ns TNS after global routing, flow's view (estimate) | r23 | e991da5 |
+| | | -52.5 ps WNS, -0.18 ns TNS after the tree and repair with split gates, placement parasitics (estimate) | r24 | db78e44 |
+| Hold at FF | slack >= 0 | +8.5 ps after the tree's repair (r23); +7.3 ps with split gates (r24), placement parasitics (estimate) | r23, r24 | e991da5, db78e44 |
+| Shift mode at 100 MHz | setup and hold slack >= 0 | setup +3,596.4 ps, hold +9.4 ps after the tree's repair, placement parasitics (estimate) | r23 | e991da5 |
+| Routed timing, both modes | sign-off timing passes | func: setup -94.9 ps at SS (`fig_tvalid` into the pick gate, then `fig_tready` and lane loader paths), hold -1.9 ps at FF in the edge lists; shift: setup +3,588.8 ps and hold +18.4 ps at SS, FF not read when this was written; 8,543 pins over the 120 ps data slew at SS (estimate) | r23 | e991da5 |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,081 cells at synthesis; size check passes | r23 | e991da5 |
+| Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 51.92% (not fixed) | r23 | e991da5 |
+| SLVT share | at most 32% of instances | 3.4% of the final instances | r23 | e991da5 |
 | Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | make signoff-function | e237e94 |
-| Bench | every run passes, 12 runs under 40 s | 12 of 12 pass; 45 s in all under a load of about 12, 33 to 38 s with less | make signoff-function | e237e94 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | make signoff-function | e237e94 |
-| Coverage | 90% of lines and branches | 99.49% of lines, 98.76% of branches | signoff --only coverage | 1b0a9bc |
-| Four-state reset | no control output unknown after reset | passed on the synthesized netlist | r22 | 75d3e13 |
-| Clock skew, core | 80 ps | 76.3 ps after the tree, before routing, with the SRAM clock pins 50 ps early (placement parasitics) | r21 | 629865a |
-| Clock slew | 60 ps at every tree pin | no pin over after the tree, worst 59.2 ps core and 32.8 ps hclk, before routing (placement parasitics) | r21 | 629865a |
-| Global routing | no overflow | 0 overflow, 27.95% of resources used, 24 min | r21 | 629865a |
-| DRC, LVS, antennas | clean | not routed since r14 | r14 | c495c4d |
-| Trunk share on M5 and M6 | at least 95% | not routed yet | | |
-| Data slew | 120 ps | 265 ps worst after the tree's repair, before routing | r20 | 7c42b1a |
-| Static IR drop | 2% per rail, fed every 40 um | not run | | |
+| Bench | every run passes, 12 runs under 40 s | 16 of 16 bench items pass; the 12 runs took 41 s | r23 | e991da5 |
+| Mutants | 26 of 30, 14 of 20 in control | mutants check passes | r23 | e991da5 |
+| Coverage | 90% of lines and branches | coverage check passes | r23 | e991da5 |
+| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r23 | e991da5 |
+| Four-state reset | no control output unknown after reset | passed on the synthesized netlist | r23 | e991da5 |
+| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r23 | e991da5 |
+| Clock skew, core | 80 ps | 69.5 ps at SS on the routed parasitics, 46.4 ps at FF | r23 | e991da5 |
+| Clock slew | 60 ps at every tree pin | 60.5 ps worst at SS, 4 SRAM clock buffer outputs over; 51.7 ps at FF; hclk 25.8 ps | r23 | e991da5 |
+| Global routing | no overflow | 0 overflow, 27.31% of resources used, 21 min | r23 | e991da5 |
+| Detailed routing | no violations | 74,077 after the router's first pass (of a route stopped there) | r23 | e991da5 |
+| DRC, LVS | clean | DRC: 19 rules fail beyond a stock block's, on 130 of 648 windows; LVS: 5,217 shorts | r23 | e991da5 |
+| Antennas | clean | N/A, the kit has no antenna rules | r23 | e991da5 |
+| Static IR drop | 2% per rail, fed every 40 um | grid and power checks pass | r23 | e991da5 |
+| Trunk share on M5 and M6 | at least 95% | 83.5% core, 84.7% hclk | r23 | e991da5 |
+| Free M7 tracks | no block wire on them | 19 of 947 M7 pieces on reserved tracks | r23 | e991da5 |
+| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r23 | e991da5 |
 
 Open items and their causes are in the run records in `runs/`. The
 project's own checks that need a routed block (clock slew and skew, trunk
