@@ -148,6 +148,13 @@ placed 221,071 fillers and wrote the final views and the GDS.
                          spacing of wide wires)
    crossings    fail     the read data register is named ``response_inverted`` since it
                          holds the inverse, so its qualified entry matched nothing
+   rtl          fail     7,682 of 31,270 registers and 32 of 896 SRAM inputs not proved
+                         against the RTL, 72 RTL and 60 netlist registers without a
+                         partner (u_xbar.chosen_lane, u_lane0.u_sweep.arrival_valid);
+                         cause not yet read
+   ir           fail     3.14% on VDD, 3.19% on VSS against 2%, worst at the vertex
+                         buffer SRAMs of lanes 2 and 0 (22 mV)
+   macros       pass     11 of 11
    timing       fail     func at SS: setup -94.9 ps; at FF: hold -1.9 ps; shift at SS:
                          setup +3,588.8 ps, hold +18.4 ps; shift at FF not read when
                          this was written; 8,543 pins over 120 ps of slew at SS
@@ -200,7 +207,7 @@ netlist on this synthesis:
    fourstate-bad: FAIL no pin of the gate before \u_merge0.shot_tvalid$_SDFFE_PN0P_ is fed by core_rst_n through buffers
 
 so the check's own failure on a bad input was not seen on this run. The
-scan shift bad cases were still running when this was written.
+scan shift bad case broke chains 3, 5 and 9, and exactly those failed.
 
 Shift mode reads the same slews and skew as func. The four pins over the
 slew limit are SRAM clock buffers' outputs, 0.3 to 0.5 ps over, which the

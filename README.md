@@ -54,6 +54,9 @@ What r23 found, and what main has since:
   tracks.
 - The structure check wants the reserved bits of the shot records and the
   unread figure and AHB inputs listed with their reasons.
+- The static drop is 3.2% against 2%, worst at the vertex buffer SRAMs,
+  and sign-off's RTL-to-netlist proof leaves 7,682 registers unproved
+  around 72 RTL registers that it could not pair, which is not yet read.
 - The four-state check's bad case found no place for its fault in this
   netlist, so that check was not seen to fail on this run.
 
@@ -95,7 +98,8 @@ the release run on main's RTL of 251c6e6; main's RTL is now that of
 | Detailed routing | no violations | 74,077 after the router's first pass (of a route stopped there) | r23 | e991da5 |
 | DRC, LVS | clean | DRC: 19 rules fail beyond a stock block's, on 130 of 648 windows; LVS: 5,217 shorts | r23 | e991da5 |
 | Antennas | clean | N/A, the kit has no antenna rules | r23 | e991da5 |
-| Static IR drop | 2% per rail, fed every 40 um | grid and power checks pass | r23 | e991da5 |
+| Static IR drop | 2% per rail, fed every 40 um | 3.14% on VDD, 3.19% on VSS, worst at the vertex buffer SRAMs; grid check passes | r23 | e991da5 |
+| RTL against the routed netlist | proved | 7,682 registers and 32 SRAM inputs not proved, 72 RTL registers without a partner; synthesized against routed proves | r23 | e991da5 |
 | Trunk share on M5 and M6 | at least 95% | 83.5% core, 84.7% hclk | r23 | e991da5 |
 | Free M7 tracks | no block wire on them | 19 of 947 M7 pieces on reserved tracks | r23 | e991da5 |
 | Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r23 | e991da5 |
