@@ -249,14 +249,22 @@ power-sources: $(FINAL_DB)
 	POWER_DB=$(FINAL_DB) SOURCES_FILE=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 \
 	    | sed -n '/^power_sources/p'
 
-# Every own check runs, then the sign-off command on the whole design.
+# The sign-off command on the whole design runs beside the own checks,
+# since its timing group alone takes over an hour at this size. Its
+# output goes to a log beside its folder, which each run empties.
+SIGNOFF_LOG := build/signoff/$(DESIGN).log
+
 signoff: $(BUILD)/6_final.gds power-sources
-	@failed=""; \
+	@mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) > $(SIGNOFF_LOG) 2>&1 & \
+	signoff_pid=$$!; \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -n 60 $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed"
 
