@@ -42,6 +42,44 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched on the database after synthesis"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["shot0_tdata[0]", "shot0_tdata[1]", "shot0_tdata[2]", "shot0_tdata[3]", "shot0_tdata[4]", "shot0_tdata[5]",
+          "shot0_tdata[6]", "shot0_tdata[7]", "shot0_tdata[8]", "shot0_tdata[9]", "shot0_tdata[10]", "shot0_tdata[11]",
+          "shot0_tdata[12]", "shot0_tdata[13]", "shot0_tdata[14]", "shot0_tdata[15]", "shot0_tdata[16]", "shot0_tdata[17]",
+          "shot0_tdata[18]", "shot0_tdata[116]", "shot0_tdata[117]", "shot0_tdata[118]", "shot0_tdata[119]", "shot0_tdata[120]",
+          "shot0_tdata[121]", "shot0_tdata[122]", "shot0_tdata[123]"]
+reason = "reserved bits 18:0 and 123:116 of the shot record, zero by the interface specification"
+
+[[allow]]
+what   = "constant_output"
+names  = ["shot1_tdata[0]", "shot1_tdata[1]", "shot1_tdata[2]", "shot1_tdata[3]", "shot1_tdata[4]", "shot1_tdata[5]",
+          "shot1_tdata[6]", "shot1_tdata[7]", "shot1_tdata[8]", "shot1_tdata[9]", "shot1_tdata[10]", "shot1_tdata[11]",
+          "shot1_tdata[12]", "shot1_tdata[13]", "shot1_tdata[14]", "shot1_tdata[15]", "shot1_tdata[16]", "shot1_tdata[17]",
+          "shot1_tdata[18]", "shot1_tdata[116]", "shot1_tdata[117]", "shot1_tdata[118]", "shot1_tdata[119]", "shot1_tdata[120]",
+          "shot1_tdata[121]", "shot1_tdata[122]", "shot1_tdata[123]"]
+reason = "reserved bits 18:0 and 123:116 of the shot record, zero by the interface specification"
+
+[[allow]]
+what   = "constant_output"
+names  = ["shot0_tdata[76]", "shot1_tdata[76]"]
+reason = "top bit of corner_y, which is zero because the lower edge of a shot lies inside its subfield (0 to 4,095); only corner_x reaches 4,096"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fig_tdata[112]", "fig_tdata[113]", "fig_tdata[114]", "fig_tdata[115]", "fig_tdata[116]", "fig_tdata[117]",
+          "fig_tdata[176]", "fig_tdata[177]", "fig_tdata[178]", "fig_tdata[179]", "fig_tdata[180]", "fig_tdata[181]",
+          "fig_tdata[240]", "fig_tdata[241]", "fig_tdata[242]", "fig_tdata[243]", "fig_tdata[244]", "fig_tdata[245]"]
+reason = "dose classes of vertex slots 1 to 3, since a figure takes its dose class from slot 0 of its first beat"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer, so only bit 1 of the transfer type is read"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 [[crossing]]
