@@ -350,8 +350,9 @@ and a time-out (20 minutes for each step) all fail it. The logs are kept in
 ``build/fourstate``.
 
 ``make fourstate-bad`` makes a copy of the netlist in which the flop of
-``shot0_tvalid`` loses its reset, by tying high the gate input that the core
-reset feeds, and requires the check to fail on ``shot0_tvalid``.
+``shot0_tvalid`` loses its reset, by tying high the gate input that pass 0's
+merger reset (``merger_rst_n[0]``) feeds through buffers, and requires the
+check to fail on ``shot0_tvalid``.
 
 The netlist of commit ea9e69c fails the check on ``shot0_tlast`` and
 ``shot1_tlast``, which stay X until the first record of their stream. Each is

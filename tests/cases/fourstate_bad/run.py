@@ -10,7 +10,7 @@ import tempfile
 NETLIST    = sys.argv[1] if len(sys.argv) > 1 else "build/fracturer/1_synth.v"
 FLOP       = r"\u_merge0.shot_tvalid$"
 OUTPUT     = "shot0_tvalid"
-RESET_NET  = "core_rst_n"
+RESET_NET  = r"\merger_rst_n[0]"
 BUFFERS    = ("BUFx", "HB1x", "HB2x", "HB3x", "HB4x")
 OUT_DIR    = "build/fourstate_bad"
 
