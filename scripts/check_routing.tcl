@@ -125,6 +125,12 @@ while {[gets $stream line] >= 0} {
     if {![regexp "(ROUTED|NEW)\\s+$reserved_layer\\s+(.*)" $line -> - rest]} {
         continue
     }
+    # A RECT patch gives its edges relative to the point before it, and
+    # counts here by the centre line of a wire of the layer's width
+    set patch {}
+    if {[regexp {^(.*?)RECT\s*\(\s*(-?\d+)\s+-?\d+\s+(-?\d+)\s+-?\d+\s*\)} $rest -> rest left right]} {
+        set patch [list $left $right]
+    }
     set points [regexp -all -inline {\(\s*([-0-9*]+)\s+([-0-9*]+)[^)]*\)} $rest]
     set xs {}
     foreach {whole x y} $points {
@@ -133,6 +139,11 @@ while {[gets $stream line] >= 0} {
         } elseif {[llength $xs]} {
             lappend xs [lindex $xs end]
         }
+    }
+    if {[llength $patch] && [llength $xs]} {
+        set origin [lindex $xs end]
+        set half   [expr {[$reserved getWidth] / 2}]
+        set xs [list [expr {$origin + [lindex $patch 0] + $half}] [expr {$origin + [lindex $patch 1] - $half}]]
     }
     if {![llength $xs]} {
         continue
