@@ -529,7 +529,20 @@ the logic directly.
 
 The outline is a 2:1 rectangle, long side east-west, sized for 52% utilization
 (standard cells and macros over the core area) at the first floorplan, and
-fixed at RTL freeze. Units are placed from the data flow.
+fixed at RTL freeze. The frozen netlist (149,383 cells at synthesis, run r25)
+fills 51.96% of the fixed core after the scan swap.
+
+.. table:: Outline
+
+   ============ ===================== ==============
+   Item         Size                  Area
+   ============ ===================== ==============
+   Die          353.16 x 176.58 um    62,361.0 um2
+   Core         348.84 x 172.26 um    60,091.2 um2
+   Core margin  2.16 um on each side
+   ============ ===================== ==============
+
+Units are placed from the data flow.
 
 .. table:: Regions
 

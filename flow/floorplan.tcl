@@ -56,17 +56,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
-# A die of aspect a with core margin m and core height h has a core
-# width of a(h + 2m) less 2m. The height is rounded to rail pairs.
+# The core height is a whole number of rail pairs.
 set margin $core_margin
-set linear [expr {2.0 * $die_aspect * $margin - 2.0 * $margin}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set core_height [snap $core_height [expr {2 * $row_height}]]
-set die_height  [expr {$core_height + 2 * $margin}]
-set die_width   [expr {$die_aspect * $die_height}]
+lassign $die_size die_width die_height
+set core_height [expr {$die_height - 2 * $margin}]
 set core_width  [expr {$die_width - 2 * $margin}]
+if {abs([snap $core_height [expr {2 * $row_height}]] - $core_height) > 1e-6} {
+    error "floorplan: core height $core_height um is no whole number of rail pairs"
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -49,10 +49,9 @@ proc layer_within {name top} {
     return [expr {$index >= 0 && $index <= [lsearch $::layer_order $top]}]
 }
 
-judge [expr {abs([setting target_utilization] * 100.0 - $utilization_target) < 1e-6}] \
-    "settings: utilization target [setting target_utilization]"
-judge [expr {abs([setting die_aspect] - $aspect_target) < 1e-6}] \
-    "settings: die aspect [setting die_aspect]"
+lassign [setting die_size] outline_width outline_height
+judge [expr {abs($outline_width / $outline_height - $aspect_target) < 1e-6}] \
+    "settings: outline $outline_width x $outline_height um"
 judge [expr {[layer_within [setting max_signal_layer] $signal_top] && [setting min_signal_layer] ne "M1"}] \
     "settings: signals on [setting min_signal_layer] to [setting max_signal_layer], M1 for pin access"
 judge [layer_within [setting max_clock_layer] $signal_top] \
@@ -103,6 +102,8 @@ set die_width  [microns [$die dx]]
 set die_height [microns [$die dy]]
 judge [expr {$die_width > $die_height && abs($die_width / $die_height - $aspect_target) < 0.005}] \
     [format "die %.3f x %.3f um, aspect %.3f, long side east-west" $die_width $die_height [expr {$die_width / $die_height}]]
+judge [expr {abs($die_width - $outline_width) < 1e-3 && abs($die_height - $outline_height) < 1e-3}] \
+    [format "die %.3f x %.3f um is the fixed outline" $die_width $die_height]
 
 # ------------------------------------------------------------------
 # Macros

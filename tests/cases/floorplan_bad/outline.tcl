@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# utilization.tcl   settings that size the core for 60%
+# outline.tcl   settings with an outline sized for 60%
 # ------------------------------------------------------------------
 source flow/config.tcl
-set target_utilization 0.60
+set die_size {328.32 164.16}
