@@ -138,7 +138,8 @@ When a stripe closes, all shots of that stripe leave before its stripe-end
 record, which carries ``tlast``. Every close sends exactly one stripe-end
 record, so a stripe with no shots still ends with ``tlast``. After a marker the
 block takes no beat until every shot of the band has left, apart from the
-shots held in the seam lists of the closing passes. Beats of the next band may
+shots held in the seam lists that the band end empties (both lists of each
+closing pass and the lower list of the other pass). Beats of the next band may
 then be taken while those are flushed, and their shots of a closing pass leave
 after that pass's stripe-end record. After
 an end-of-pattern marker the block takes no beat until each stripe-end record
@@ -206,7 +207,8 @@ A stripe-end record has ``end`` = 1, the closed stripe's index in ``stripe``,
 Each stream carries its stripes in the order in which they close. Within a
 stripe the order of shots is free. The shots of one band never leave before
 every shot of the bands before it has left, except shots held in a lower seam
-list, which leave when their stripe closes (specification, section 6.4).
+list, which leave after the next stripe close of either pass and may follow
+shots of the next band (specification, section 6.4).
 
 4 Register port
 ===============

@@ -237,6 +237,12 @@ lane's sweep.
 * When pass p's stripe closes, every full entry of pass p's two lists is sent to
   pass p's stream and the lists are emptied.
 
+Every band of a stripe but the one that starts on its lower line lies at least
+2,048 units above that line, so only that first band reaches the stripe's lower
+list. The block therefore empties the lower lists of both passes at every close
+(section 7.5), which sends each lower list's entries within their own stripe
+and changes no shot.
+
 The merged shot is one trapezoid inside one subfield, within M, and no sliver.
 An upper-side merge keeps H's lower edge and takes S's upper edge. A lower-side
 merge keeps H's upper edge and takes S's lower edge.
@@ -420,20 +426,24 @@ merger's ready moves the queue alone.
 
 At a band end the distributor stops dealing until every lane, the crossbar, the
 four banks and both mergers hold nothing of the band. It then tells the banks of
-each closing pass to flush, moves its band lines on to the next band and opens
-its input, so that the next band's figures are dealt while the banks flush.
-Each lane keeps back its shots of a closing pass and all of its seam requests
-until the distributor ends the barrier. Each closing pass's merger sends the
-stripe-end record after the flushed shots, and the barrier ends when the
-records have been issued. The next band's end is taken only after that. Split
-shots of the closing band that travel to the other pass have therefore left
-before the close, and no shot of a band can follow its stripe's ``tlast``,
-while the pass that does not close goes on with the next band's shots. A lane
-whose shot of a closing pass is kept back holds its cutter, so each lane gets
-little further than its first trapezoid. The flush reads only full entries,
-one every other cycle, so a barrier costs the pipeline's drain plus two cycles
-per held shot of the fuller bank of a pass. At the end of a pattern both passes
-close and the input stays shut until the records have been issued.
+each closing pass and the lower banks of both passes to flush, moves its band
+lines on to the next band and opens its input, so that the next band's figures
+are dealt while the banks flush. The lower bank of a pass that does not close
+holds only final entries (section 6.4), and its flush gives that pass's stream
+work while the closing pass flushes. Only the closing passes' flushes hold the
+barrier. Each lane keeps back its shots of a closing pass and all of its seam
+requests until the distributor ends the barrier. Each closing pass's merger
+sends the stripe-end record after the flushed shots, and the barrier ends when
+the records have been issued. The next band's end is taken only after that.
+Split shots of the closing band that travel to the other pass have therefore
+left before the close, and no shot of a band can follow its stripe's
+``tlast``, while the pass that does not close goes on with the next band's
+shots. A lane whose shot of a closing pass is kept back holds its cutter, so
+each lane gets little further than its first trapezoid. The flush reads only
+full entries, one every other cycle, so a barrier costs the pipeline's drain
+plus two cycles per held shot of the fuller bank of a closing pass. At the end
+of a pattern both passes close and the input stays shut until the records have
+been issued.
 
 7.6 Memories
 ------------

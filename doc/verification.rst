@@ -264,9 +264,9 @@ counts from a detection inside the lane, so the bench bounds it only against
 a plain shot of the same piece (section 2). The sliver's own path may use up
 to 5 cycles more than the plain shot's without failing the bound.
 
-Shots held in a lower seam list leave when their stripe closes
-(specification, section 6.4), which is after the shots of the stripe's upper
-band. The interface reference (section 3.3) has every shot of a band leave
+Shots held in a lower seam list leave after the next stripe close of either
+pass (specification, section 6.4), which can be after shots of the next band.
+The interface reference (section 3.3) has every shot of a band leave
 after all shots of the bands before it, so the band order check leaves out
 the lower-side holds (wb > 0, lower edge above the stripe line by more than 0
 and less than T) and the merged shots whose lower edge lies on the stripe

@@ -295,7 +295,10 @@ module dist_bench;
   int               flush_wait [4];
   int               close_wait [2];
 
-  assign banks_idle   = ~hold_banks;
+  logic [3:0]       banks_flushing = '0;
+
+  // A bank is busy from its flush request to its flush_done
+  assign banks_idle   = ~hold_banks & ~banks_flushing;
   assign xbar_idle    = ~hold_xbar;
   assign mergers_idle = ~hold_mergers;
 
@@ -376,6 +379,7 @@ module dist_bench;
   bit      barrier_open     = 1'b0;
   bit      barrier_eop      = 1'b0;
   logic [3:0] flush_expected;
+  logic [3:0] flush_closing;
   logic [3:0] flush_seen;
   logic [3:0] flush_answered;
   logic [1:0] close_seen;
@@ -420,7 +424,8 @@ module dist_bench;
       barrier_open   = 1'b1;
       barrier_eop    = next[2];
       barrier_mask   = next[1:0];
-      flush_expected = {{2{next[1]}}, {2{next[0]}}};
+      flush_expected = {next[1], 1'b1, next[0], 1'b1};
+      flush_closing  = {{2{next[1]}}, {2{next[0]}}};
       flush_seen     = '0;
       flush_answered = '0;
       close_seen     = '0;
@@ -523,6 +528,13 @@ module dist_bench;
           end
         end
       end
+      for (int b = 0; b < 4; b++) begin
+        if (flush_request[b]) begin
+          banks_flushing[b] <= 1'b1;
+        end else if (flush_done[b]) begin
+          banks_flushing[b] <= 1'b0;
+        end
+      end
       // Figure stream
       check(!(fig_tready && !running_register), "fig_tready high while not running");
       model_lookup();
@@ -572,7 +584,8 @@ module dist_bench;
       flush_answered = flush_answered | flush_done;
       if (close_request != 0) begin
         check(barrier_open, "close_request outside a barrier");
-        check(flush_seen == flush_expected && flush_answered == flush_expected, "close_request before every flush_done");
+        check(flush_seen == flush_expected && (flush_answered & flush_closing) == flush_closing,
+              "close_request before every flush_done of the closing passes");
         check(expected_closes.size() > 0, "unexpected close_request");
         if (expected_closes.size() > 0) begin
           check(close_request == expected_closes[0].mask,
