@@ -184,3 +184,32 @@ A second reading of the plan found the cases below.
      - A retiming flop after each synchronizer
      - reset_sync; crossings not run
 
+
+3 Throughput review
+===================
+
+The workload run fell short of the stream goal, and a reading of its idle
+cycles against the barrier states found the cases below.
+
+.. list-table:: Throughput review
+   :header-rows: 1
+   :widths: 4 20 24 7 24 21
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - 24
+     - The pass that does not close waits while the closing pass flushes
+     - Workload run, 1,686 shots per 1,000 cycles: each stream idles about 145 cycles in the flush states, and a closing bank gives one shot every other cycle
+     - serious
+     - Lower lists flush at every close, since only the first band of a stripe reaches them, and a flush reads one entry a cycle
+     - bench workload, bank unit bench
+   * - 25
+     - One busy stream stops both passes of a lane
+     - Workload run: in about 150 cycles of the run state one stream idles while every lane waits on a full outcome register of the other pass
+     - serious
+     - A four-entry queue on each shot channel of each lane, holding the closing pass's shots during a barrier
+     - bench workload

@@ -319,7 +319,8 @@ count is set from the cell count at the first synthesis (section 12).
    ``edge_list``        32 active edges in order, one insert per cycle, expiry, x write-back
    ``lane_sweep``       Event loop, x at each span's upper line, order check, trapezoids
                         between edge pairs, pair figures, hold buffer
-   ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
+   ``pass_clipper``     Rows and pieces for both passes, classification, split pieces,
+                        output queue of each shot channel
    ``pass_cutter``      Row and segment walks that both passes take in turn, outcome
                         register of each pass
    ``size_divider``     Equal parts of a run or a core, one quotient bit per cycle
@@ -384,7 +385,10 @@ both passes. Its row walk (measure and emit) and its segment walk (setup and
 fire) each have two stages, and the passes trade stages every cycle, so a
 trapezoid that gives one piece in each pass takes two cycles. Each pass has
 an outcome register, and a pass whose piece finds that register still full
-holds both walks for the cycle. Runs and cores in equal parts share one
+holds both walks for the cycle. Each shot channel (pass 0, pass 1) leaves the
+lane through a four-entry queue, so that the cutter runs up to four shots
+ahead of a busy stream before the other pass waits, and the merger's grant
+moves only the queue. Runs and cores in equal parts share one
 divider, which keeps its last result until a requester takes it. The divider
 holds a copy of M for itself and the cutter, which follows the shadow copy one
 cycle later and drops the kept result when it changes. The shadow copies load
@@ -408,18 +412,20 @@ lane's own request register in the cycle that it accepts it, and the lane holds
 it until then. A merge request's fallback is the sliver itself with the flags of
 its resolution (section 6.5), so only those flags reach the bank.
 
-No SRAM read follows another in the next cycle, so the SRAM's own read
-register holds the entry until the decision, and the decision needs no copy of
-it. Reads take the SRAM port first, and a write waits at most one cycle in a
+No request's SRAM read follows another read in the next cycle, so the SRAM's
+own read register holds the entry until the decision, and the decision needs
+no copy of it. Reads take the SRAM port first, and a write waits at most one cycle in a
 one-entry write-back slot. A request to an entry that the decision in progress
 or the slot is about to change takes the slot's word by forwarding and adds no
 stage, so back-to-back requests to one entry behave as if served one at a time.
 The merge test compares the two edges in carry-save form, with no adder after
 the SRAM. A bank accepts one request every two cycles, whichever entries the
 requests hit, while its merger takes each shot within a cycle. Shots leave
-through a two-entry queue, and the bank takes a request or makes a flush read
-only when that decision will find a free entry, so no decision waits and the
-merger's ready moves the queue alone.
+through a two-entry queue, and the bank takes a request only when its decision
+will find a free entry, so no decision waits and the merger's ready moves the
+queue alone. A flush read needs no decision. Its word stays at the SRAM's
+output until the queue has a free entry, which takes it in the cycle of the
+next flush read, so a flush gives one shot a cycle.
 
 7.5 Band barrier and stripe close
 ---------------------------------
@@ -431,17 +437,18 @@ lines on to the next band and opens its input, so that the next band's figures
 are dealt while the banks flush. The lower bank of a pass that does not close
 holds only final entries (section 6.4), and its flush gives that pass's stream
 work while the closing pass flushes. Only the closing passes' flushes hold the
-barrier. Each lane keeps back its shots of a closing pass and all of its seam
-requests until the distributor ends the barrier. Each closing pass's merger
+barrier. Each lane keeps its shots of a closing pass in its output queue, and
+all of its seam requests in its request register, until the distributor ends
+the barrier. Each closing pass's merger
 sends the stripe-end record after the flushed shots, and the barrier ends when
 the records have been issued. The next band's end is taken only after that.
 Split shots of the closing band that travel to the other pass have therefore
 left before the close, and no shot of a band can follow its stripe's
 ``tlast``, while the pass that does not close goes on with the next band's
-shots. A lane whose shot of a closing pass is kept back holds its cutter, so
-each lane gets little further than its first trapezoid. The flush reads only
-full entries, one every other cycle, so a barrier costs the pipeline's drain
-plus two cycles per held shot of the fuller bank of a closing pass. At the end
+shots. A lane whose queue of a closing pass is full holds its cutter, so each
+lane gets about four trapezoids into the next band. The flush reads only full
+entries, one a cycle, so a barrier costs the pipeline's drain plus one cycle
+per held shot of the fuller bank of a closing pass. At the end
 of a pattern both passes close and the input stays shut until the records have
 been issued.
 

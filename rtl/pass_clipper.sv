@@ -128,10 +128,9 @@ module pass_clipper
   // ----------------------------------------------------------------
   // The hold comes from the distributor, so each lane takes a copy of its
   // own. It rises while the lanes are empty and falls one cycle later here.
-  // A held pass keeps its shots back, and every seam request waits, since
-  // a request may fall back to either pass.
+  // A held pass keeps its shots back in its output queue, and every seam
+  // request waits, since a request may fall back to either pass.
   logic [1:0] hold;
-  logic [2:0] channel_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -139,8 +138,6 @@ module pass_clipper
     else
       hold <= band_hold;
   end
-
-  assign channel_hold = {|hold, hold};
 
   // ----------------------------------------------------------------
   // Cutter of both passes and its divider
@@ -212,7 +209,8 @@ module pass_clipper
   // ----------------------------------------------------------------
   // Channels: shot of pass 0, shot of pass 1, seam bank
   // ----------------------------------------------------------------
-  // A channel keeps its choice while its consumer stalls, so the payload holds.
+  // A channel keeps its choice while its consumer stalls, so the payload
+  // holds. The consumer of a shot channel is its output queue.
   logic [1:0] want [3];
   logic [2:0] channel_valid;
   logic [2:0] channel_ready;
@@ -220,16 +218,20 @@ module pass_clipper
   logic [2:0] locked;
   logic [2:0] locked_choice;
   logic [2:0] turn;
+  logic [1:0] queue_room;
 
   assign want[0] = {outcome_valid[1][1], outcome_valid[0][0]};
   assign want[1] = {outcome_valid[1][0], outcome_valid[0][1]};
   assign want[2] = {outcome_valid[1][2], outcome_valid[0][2]};
 
-  assign channel_ready = {request_ready, shot_ready};
+  assign channel_ready = {request_ready, queue_room};
 
   always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      channel_valid[c] = |want[c];
+    end
+    channel_valid[2] = |want[2] && !(|hold);
     for (int c = 0; c < 3; c++) begin
-      channel_valid[c] = |want[c] && !channel_hold[c];
       if (locked[c]) begin
         choice[c] = locked_choice[c];
       end else if (want[c] == 2'b11) begin
@@ -267,11 +269,84 @@ module pass_clipper
     end
   end
 
-  assign shot_valid    = channel_valid[1:0];
-  assign shot_piece[0] = outcome_piece[choice[0]];
-  assign shot_piece[1] = outcome_piece[choice[1]];
   assign request_valid = channel_valid[2];
   assign request       = outcome_request[choice[2]];
+
+  // ----------------------------------------------------------------
+  // Output queue of each shot channel
+  // ----------------------------------------------------------------
+  // Four entries in turn. The channel writes a free entry, so the cutter
+  // runs ahead of a busy stream by four shots, and the merger's grant moves
+  // only the read side. The entries in use follow the read slot, so the
+  // queue has a shot whenever any entry is full. Each entry is stored
+  // inverted for the flops' inverted outputs. A held pass stays queued.
+  localparam int QUEUE   = 4;
+  localparam int QUEUE_W = $clog2(QUEUE);
+
+  logic [1:0] queue_empty;
+
+  for (genvar c = 0; c < 2; c++) begin : g_queue
+    logic [QUEUE-1:0]   slot_valid;
+    logic [QUEUE_W-1:0] write_slot;
+    logic [QUEUE_W-1:0] read_slot;
+    logic               push;
+    logic               pop;
+    piece_t             slot_inverted [QUEUE];
+
+    assign push = channel_valid[c] && queue_room[c];
+    assign pop  = shot_valid[c] && shot_ready[c];
+
+    assign queue_room[c]  = !slot_valid[write_slot];
+    assign queue_empty[c] = slot_valid == '0;
+
+    for (genvar slot = 0; slot < QUEUE; slot++) begin : g_slot
+      logic   slot_clk;
+      logic   valid;
+      piece_t inverted;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && write_slot == QUEUE_W'(slot)),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        inverted <= ~outcome_piece[choice[c]];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          valid <= 1'b0;
+        else if (push && write_slot == QUEUE_W'(slot))
+          valid <= 1'b1;
+        else if (pop && read_slot == QUEUE_W'(slot))
+          valid <= 1'b0;
+      end
+
+      assign slot_valid[slot]    = valid;
+      assign slot_inverted[slot] = inverted;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot <= '0;
+        read_slot  <= '0;
+      end else begin
+        if (push)
+          write_slot <= write_slot + 1'b1;
+        if (pop)
+          read_slot <= read_slot + 1'b1;
+      end
+    end
+
+    assign shot_valid[c] = !queue_empty[c] && !hold[c];
+    assign shot_piece[c] = ~slot_inverted[read_slot];
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !queue_empty[c] |-> slot_valid[read_slot]);
+  end
 
   // ----------------------------------------------------------------
   // Idle
@@ -286,7 +361,7 @@ module pass_clipper
     if (!rst_n)
       idle_held <= 1'b1;
     else
-      idle_held <= !input_valid && !held_valid && cutter_idle;
+      idle_held <= !input_valid && !held_valid && cutter_idle && (&queue_empty);
   end
 
   assign idle = idle_held && !input_valid;

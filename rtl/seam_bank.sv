@@ -129,6 +129,8 @@ module seam_bank
   logic                    flush_issue;
   logic                    flush_finish;
   logic                    flush_index_valid;
+  logic                    flush_word_valid;
+  logic                    flush_capture;
   logic [7:0]              flush_index;
   logic                    flush_clear;
   logic [GROUPS-1:0]       groups_left;
@@ -159,7 +161,6 @@ module seam_bank
   // Request, held from its read through its decision
   logic                    read_valid;
   logic                    decide_valid;
-  logic                    held_flush;
   logic                    held_merge;
   logic [7:0]              held_entry;
   piece_t                  held_piece;
@@ -214,7 +215,6 @@ module seam_bank
   logic                    kept_none;
   logic                    kept_one;
   logic                    request_room;
-  logic                    flush_room;
 
   logic                    flush_pending_next;
   logic                    flush_active_next;
@@ -229,9 +229,9 @@ module seam_bank
   // the next state, which keeps the crossbar and the lanes clear of this
   // bank's logic.
   //
-  // No read follows a read in the next cycle. The SRAM's read data then
-  // holds until the decision, a write waits at most one cycle, and the
-  // next decision finds the write-back slot free.
+  // No request is read in the cycle after a read. The SRAM's read data
+  // then holds until the decision, a write waits at most one cycle, and
+  // the next decision finds the write-back slot free.
   assign kept_none    = queue_empty || (slot_valid != 2'b11 && out_pop);
   assign kept_one     = slot_valid != 2'b11 || out_pop;
   assign request_room = (decide_valid || read_valid) ? kept_none : kept_one;
@@ -296,7 +296,6 @@ module seam_bank
   );
 
   always_ff @(posedge request_clk) begin
-    held_flush           <= !accept;
     held_merge           <= accept && request.merge;
     held_entry           <= issue_entry;
     held_piece           <= request.piece;
@@ -304,7 +303,7 @@ module seam_bank
     held_fallback_split  <= request.fallback_split;
     held_fallback_corner <= request.fallback_corner;
     held_forward_slot     <= writeback_valid && writeback_entry == issue_entry;
-    held_forward_decision <= decide_valid && !held_flush && held_entry == issue_entry;
+    held_forward_decision <= decide_valid && held_entry == issue_entry;
   end
 
   // The slot's word, the request and the full flags are all final in the
@@ -314,22 +313,27 @@ module seam_bank
   assign floor_next   = (SIZE_W + 2)'(geometry.sliver) - (SIZE_W + 2)'(held_piece.height);
   assign ceiling_next = (SIZE_W + 2)'(geometry.max_shot) - (SIZE_W + 2)'(held_piece.height);
 
+  // A flush takes the SRAM's word without forwarding, so the select is
+  // cleared when the flush starts.
   always_ff @(posedge clk) begin
     if (read_valid) begin
       forward_select <= held_forward_slot || (held_forward_decision && writeback_valid);
       forward_match  <= merges(writeback_word, held_piece, floor_next, ceiling_next);
       height_floor   <= floor_next;
       height_ceiling <= ceiling_next;
-      decide_full    <= held_flush || group_bits[held_entry[3:0]];
+      decide_full    <= group_bits[held_entry[3:0]];
+    end else if (flush_start) begin
+      forward_select <= 1'b0;
     end
   end
 
+  // Only requests pass the read and decision stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid   <= 1'b0;
       decide_valid <= 1'b0;
     end else begin
-      read_valid   <= read_issue;
+      read_valid   <= accept;
       decide_valid <= read_valid;
     end
   end
@@ -337,12 +341,11 @@ module seam_bank
   // ----------------------------------------------------------------
   // Decision
   // ----------------------------------------------------------------
-  // The entry as left by every older request. A flush reads a full entry
-  // whose flag it has already cleared.
+  // The entry as left by every older request
   assign entry_word  = forward_select ? writeback_word : ram_word;
   assign entry_valid = decide_full;
 
-  assign decide_hold = !held_flush && !held_merge;
+  assign decide_hold = !held_merge;
 
   always_comb begin
     merged_height = entry_word.height + held_piece.height;
@@ -368,9 +371,10 @@ module seam_bank
     end
   end
 
-  // Displaced, flushed or fallback shot
+  // Displaced, flushed or fallback shot. A flush read loads no merge flag,
+  // so its word leaves as the entry itself.
   always_comb begin
-    decide_shot       = decide_valid && (held_flush || (decide_hold && entry_valid) || (held_merge && !merge_ok));
+    decide_shot       = decide_valid && ((decide_hold && entry_valid) || (held_merge && !merge_ok));
     decide_shot_pass  = PASS;
     decide_shot_piece = entry_word;
     if (held_merge) begin
@@ -395,7 +399,7 @@ module seam_bank
   // The slot is loaded whenever the decision could write, and only its
   // valid bit waits for the merge result. It keeps its word after the
   // write, for a request that read the entry before it.
-  assign writeback_load = decide_valid && !held_flush;
+  assign writeback_load = decide_valid;
 
   clock_gate u_writeback_gate (
     .clk       (clk),
@@ -440,7 +444,7 @@ module seam_bank
     logic   pass;
     piece_t inverted;
 
-    assign slot_load[slot] = decide_valid && write_slot == 1'(slot);
+    assign slot_load[slot] = (decide_valid || flush_capture) && write_slot == 1'(slot);
 
     clock_gate u_gate (
       .clk       (clk),
@@ -458,7 +462,7 @@ module seam_bank
     always_ff @(posedge clk) begin
       if (!rst_n)
         valid <= 1'b0;
-      else if (decide_shot && write_slot == 1'(slot))
+      else if ((decide_shot || flush_capture) && write_slot == 1'(slot))
         valid <= 1'b1;
       else if (out_pop && read_slot == 1'(slot))
         valid <= 1'b0;
@@ -474,7 +478,7 @@ module seam_bank
       write_slot <= 1'b0;
       read_slot  <= 1'b0;
     end else begin
-      if (decide_shot)
+      if (decide_shot || flush_capture)
         write_slot <= !write_slot;
       if (out_pop)
         read_slot <= !read_slot;
@@ -543,9 +547,10 @@ module seam_bank
   // ----------------------------------------------------------------
   // Requests in flight finish first. The full flags of each group with a
   // full entry are then taken, in index order, into a scan register,
-  // which gives one entry every other cycle. A flush read waits while its
-  // decision could find the shot queue full, counting the decision in
-  // progress. The flags stay until the flush ends and then clear at once.
+  // which gives one entry a cycle. A flush read needs no decision. Its
+  // word stays at the SRAM's output until the shot queue has a free entry,
+  // which takes it in the cycle of the next read. The flags stay until the
+  // flush ends and then clear at once.
   always_comb begin
     for (int group = 0; group < GROUPS; group++)
       groups_left[group] = group_full[group] && (!scan_started || 4'(group) > scan_group);
@@ -555,12 +560,12 @@ module seam_bank
   assign groups_remain = |groups_left;
 
   assign flush_start  = flush_pending && !read_valid && !decide_valid && !writeback_valid;
-  assign flush_room   = queue_empty || (slot_valid != 2'b11 && !decide_valid);
-  assign flush_issue  = flush_active && flush_index_valid && !read_valid && flush_room;
+  assign flush_capture = flush_word_valid && slot_valid != 2'b11;
+  assign flush_issue   = flush_active && flush_index_valid && (!flush_word_valid || flush_capture);
   assign scan_take    = flush_active && (!flush_index_valid || flush_issue) && scan_bits != '0;
   assign scan_load    = flush_active && groups_remain && (scan_take ? scan_rest == '0 : scan_bits == '0);
   assign flush_finish = flush_active && !flush_index_valid && scan_bits == '0 && !groups_remain
-                     && !read_valid && !decide_valid && queue_empty;
+                     && !flush_word_valid && queue_empty;
   assign flush_clear  = flush_finish;
 
   assign scan_lowest = lowest_set(scan_bits);
@@ -578,6 +583,7 @@ module seam_bank
       flush_pending     <= 1'b0;
       flush_active      <= 1'b0;
       flush_index_valid <= 1'b0;
+      flush_word_valid  <= 1'b0;
       flush_done        <= 1'b0;
       scan_started      <= 1'b0;
       scan_bits         <= '0;
@@ -588,6 +594,10 @@ module seam_bank
       flush_done    <= flush_finish;
       if (flush_active && (!flush_index_valid || flush_issue))
         flush_index_valid <= scan_bits != '0;
+      if (flush_issue)
+        flush_word_valid <= 1'b1;
+      else if (flush_capture)
+        flush_word_valid <= 1'b0;
       if (scan_load)
         scan_bits <= group_bits;
       else if (scan_take)
@@ -625,13 +635,16 @@ module seam_bank
 
   // A decision finds its queue entry free
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(decide_shot && slot_valid[write_slot]));
+    !((decide_shot || flush_capture) && slot_valid[write_slot]));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    flush_capture |-> !decide_valid && !read_valid && !writeback_valid);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(flush_issue && decide_valid && decide_hold));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid && !held_flush |-> !flush_active);
+    read_valid |-> !flush_active);
 
   // Idle-bank sliver bound. Cycle 1 is the lane's request register and
   // cycle 2 the crossbar's choice, where this bank accepts. The read (3)
