@@ -213,3 +213,9 @@ cycles against the barrier states found the cases below.
      - serious
      - A four-entry queue on each shot channel of each lane, holding the closing pass's shots during a barrier
      - bench workload
+   * - 26
+     - The flush waits for the band's last shots to leave
+     - Workload run: at each band end both streams idle about 13 cycles, from the band's last shot through the drain's idle samples to the first flushed shot
+     - serious
+     - The flush starts once no lane cuts and the crossbar is empty, and the drain counts a flushing bank as empty and leaves the mergers out
+     - bench workload, distributor unit bench

@@ -137,11 +137,12 @@ contains the band, with index ``floor((band_lower - OFFSET_p.y) / 65536)``.
 When a stripe closes, all shots of that stripe leave before its stripe-end
 record, which carries ``tlast``. Every close sends exactly one stripe-end
 record, so a stripe with no shots still ends with ``tlast``. After a marker the
-block takes no beat until every shot of the band has left, apart from the
-shots held in the seam lists that the band end empties (both lists of each
-closing pass and the lower list of the other pass). Beats of the next band may
-then be taken while those are flushed, and their shots of a closing pass leave
-after that pass's stripe-end record. After
+block takes no beat until every shot of the band has reached its stream's
+merger, apart from the shots held in the seam lists that the band end empties
+(both lists of each closing pass and the lower list of the other pass). Up to
+three shots of the band may then still wait in a stream's output registers.
+Beats of the next band may be taken while the lists are flushed, and their
+shots of a closing pass leave after that pass's stripe-end record. After
 an end-of-pattern marker the block takes no beat until each stripe-end record
 has been issued.
 

@@ -430,27 +430,30 @@ next flush read, so a flush gives one shot a cycle.
 7.5 Band barrier and stripe close
 ---------------------------------
 
-At a band end the distributor stops dealing until every lane, the crossbar, the
-four banks and both mergers hold nothing of the band. It then tells the banks of
-each closing pass and the lower banks of both passes to flush, moves its band
-lines on to the next band and opens its input, so that the next band's figures
-are dealt while the banks flush. The lower bank of a pass that does not close
-holds only final entries (section 6.4), and its flush gives that pass's stream
-work while the closing pass flushes. Only the closing passes' flushes hold the
-barrier. Each lane keeps its shots of a closing pass in its output queue, and
-all of its seam requests in its request register, until the distributor ends
-the barrier. Each closing pass's merger
-sends the stripe-end record after the flushed shots, and the barrier ends when
-the records have been issued. The next band's end is taken only after that.
-Split shots of the closing band that travel to the other pass have therefore
-left before the close, and no shot of a band can follow its stripe's
-``tlast``, while the pass that does not close goes on with the next band's
-shots. A lane whose queue of a closing pass is full holds its cutter, so each
-lane gets about four trapezoids into the next band. The flush reads only full
-entries, one a cycle, so a barrier costs the pipeline's drain plus one cycle
-per held shot of the fuller bank of a closing pass. At the end
-of a pattern both passes close and the input stays shut until the records have
-been issued.
+At a band end the distributor stops dealing. Once no lane cuts and the crossbar
+is empty, no further request can reach a seam bank, and the distributor tells
+the banks of each closing pass and the lower banks of both passes to flush. A
+bank finishes the requests that it holds and lets its shot queue empty before
+it flushes. The lower bank of a pass that does not close holds only final
+entries (section 6.4), and its flush gives that pass's stream work while the
+closing pass flushes. The drain ends when every lane and the crossbar hold
+nothing of the band and each bank is idle or flushing. The mergers keep their
+records in order, so the drain does not wait for them. The distributor then
+moves its band lines on to the next band and opens its input, so that the next
+band's figures are dealt while the banks flush. Only the closing passes'
+flushes hold the barrier. Each lane keeps its shots of a closing pass in its
+output queue, and all of its seam requests in its request register, until the
+distributor ends the barrier. Each closing pass's merger sends the stripe-end
+record after the flushed shots, and the barrier ends when the records have been
+issued. The next band's end is taken only after that. Split shots of the
+closing band that travel to the other pass have therefore left before the
+close, and no shot of a band can follow its stripe's ``tlast``, while the pass
+that does not close goes on with the next band's shots. A lane whose queue of a
+closing pass is full holds its cutter, so each lane gets about four trapezoids
+into the next band. The flush reads only full entries, one a cycle, so a
+barrier costs the pipeline's drain plus one cycle per held shot of the fuller
+bank of a closing pass. At the end of a pattern both passes close and the input
+stays shut until the records have been issued.
 
 7.6 Memories
 ------------

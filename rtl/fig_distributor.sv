@@ -34,8 +34,10 @@ module fig_distributor
   output figure_context_t      lane_context,
 
   input  logic [LANES-1:0]     lanes_idle,
+  input  logic [LANES-1:0]     lanes_cut_idle,
   input  logic                 xbar_idle,
   input  logic [3:0]           banks_idle,
+  input  logic [3:0]           banks_settled,
   input  logic [1:0]           mergers_idle,
   output logic [3:0]           flush_request,
   input  logic [3:0]           flush_done,
@@ -126,6 +128,11 @@ module fig_distributor
   logic [1:0]           close_mask;
   logic [1:0]           line_hit;
   logic [1:0]           drain_count;
+  logic [1:0]           cut_count;
+  logic                 flush_sent;
+  logic                 flush_now;
+  logic                 cuts_idle;
+  logic                 drain_idle;
   logic [3:0]           flush_pending;
   logic [1:0]           close_pending;
   logic                 units_idle;
@@ -506,27 +513,40 @@ module fig_distributor
   // ----------------------------------------------------------------
   assign band_start   = head_take & head.band_end;
   assign band_finish  = (band_state == BAND_CLOSE) & (close_pending == 2'b00);
-  assign drain_done   = (band_state == BAND_DRAIN) & (drain_count == 2'd2) & units_idle;
+  assign flush_now    = (band_state == BAND_DRAIN) & !flush_sent & (cut_count == 2'd2) & cuts_idle;
+  assign drain_done   = (band_state == BAND_DRAIN) & flush_sent & (drain_count == 2'd2) & drain_idle;
   assign band_advance = drain_done & !band_eop;
   assign band_open    = band_state == BAND_RUN;
 
+  // The seam lists are final once no lane cuts and the crossbar is empty,
+  // since a bank finishes the requests it holds before it flushes. The
+  // drain then waits for the lanes' last shots, and a bank that flushes
+  // counts as drained, as it holds no request's shot. The mergers keep
+  // their records in order, so only the idle flag of the block waits for
+  // them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cuts_idle  <= 1'b0;
+      drain_idle <= 1'b0;
       units_idle <= 1'b0;
     end else begin
+      cuts_idle  <= (&lanes_cut_idle) & xbar_idle;
+      drain_idle <= (&lanes_idle) & xbar_idle & (&banks_settled);
       units_idle <= (&lanes_idle) & xbar_idle & (&banks_idle) & (&mergers_idle);
     end
   end
 
   // The idle flags arrive registered and may lag their units by a cycle,
-  // so the drain skips the sample of the band's last deal and then needs
-  // two clean samples in a row.
+  // so the flush and the drain each skip the sample of the band's last
+  // deal and then need two clean samples in a row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_state    <= BAND_RUN;
       band_eop      <= 1'b0;
       close_mask    <= 2'b00;
       drain_count   <= 2'd0;
+      cut_count     <= 2'd0;
+      flush_sent    <= 1'b0;
       flush_pending <= 4'b0000;
       close_pending <= 2'b00;
       flush_request <= 4'b0000;
@@ -542,11 +562,18 @@ module fig_distributor
             band_eop    <= head.end_of_pattern;
             close_mask  <= head.end_of_pattern ? 2'b11 : line_hit;
             drain_count <= 2'd0;
+            cut_count   <= 2'd0;
+            flush_sent  <= 1'b0;
           end
         end
 
         BAND_DRAIN: begin
-          if (drain_count == 2'd0 || !units_idle) begin
+          if (cut_count == 2'd0 || !cuts_idle) begin
+            cut_count <= 2'd1;
+          end else if (cut_count == 2'd1) begin
+            cut_count <= 2'd2;
+          end
+          if (drain_count == 2'd0 || !drain_idle) begin
             drain_count <= 2'd1;
           end else if (drain_count == 2'd1) begin
             drain_count <= 2'd2;
@@ -554,11 +581,16 @@ module fig_distributor
           // Both lower lists flush at every close, and only the closing
           // passes' banks hold the barrier. A lower list takes requests from
           // the first band of its stripe alone, which is at least 2,048 high,
-          // so it is final once that band has drained.
-          if (drain_done) begin
+          // so it is final once that band has been cut.
+          if (flush_now) begin
             flush_request <= {close_mask[1], |close_mask, close_mask[0], |close_mask};
             flush_pending <= {{2{close_mask[1]}}, {2{close_mask[0]}}};
-            band_state    <= BAND_FLUSH;
+            flush_sent    <= 1'b1;
+          end else begin
+            flush_pending <= flush_pending & ~flush_done;
+          end
+          if (drain_done) begin
+            band_state <= BAND_FLUSH;
           end
         end
 

@@ -28,6 +28,7 @@ module frac_lane
   output bank_request_t   request,
 
   input  logic [1:0]      band_hold,
+  output logic            cut_idle,
   output logic            idle,
   output logic            fig_done,
   output logic            fig_drop
@@ -147,6 +148,7 @@ module frac_lane
   logic [DOSE_W-1:0]   trap_dose1;
   logic                sweep_idle;
   logic                clipper_idle;
+  logic                clipper_cut_idle;
 
   clock_gate u_sweep_gate (
     .clk       (clk),
@@ -274,9 +276,11 @@ module frac_lane
     .request_ready (request_ready),
     .request       (request),
     .band_hold     (band_hold),
+    .cut_idle      (clipper_cut_idle),
     .idle          (clipper_idle)
   );
 
-  assign idle = loader_idle && sweep_idle && clipper_idle;
+  assign idle     = loader_idle && sweep_idle && clipper_idle;
+  assign cut_idle = loader_idle && sweep_idle && clipper_cut_idle;
 
 endmodule

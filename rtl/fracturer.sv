@@ -87,8 +87,10 @@ module fracturer
   figure_context_t         deal_context;
 
   logic [LANES-1:0]        lanes_idle;
+  logic [LANES-1:0]        lanes_cut_idle;
   logic                    xbar_idle;
   logic [3:0]              banks_idle;
+  logic [3:0]              banks_settled;
   logic [1:0]              mergers_idle;
   logic [3:0]              flush_request;
   logic [3:0]              flush_done;
@@ -196,38 +198,40 @@ module fracturer
   // Distributor
   // ----------------------------------------------------------------
   fig_distributor u_dist (
-    .clk           (clk),
-    .rst_n         (dist_rst_n),
-    .scan_en       (scan_en),
-    .fig_tvalid    (fig_tvalid),
-    .fig_tready    (fig_tready),
-    .fig_tdata     (fig_tdata),
-    .fig_tlast     (fig_tlast),
-    .geometry      (geometry),
-    .running       (running),
-    .running_next  (running_next),
-    .dose_pick     (dose_pick),
-    .dose0         (dose0),
-    .dose1         (dose1),
-    .table_claim   (table_claim),
-    .table_row     (table_row),
-    .lane_valid    (deal_valid),
-    .lane_ready    (deal_ready),
-    .lane_beat     (deal_beat),
-    .lane_last     (deal_last),
-    .lane_first    (deal_first),
-    .lane_context  (deal_context),
-    .lanes_idle    (lanes_idle),
-    .xbar_idle     (xbar_idle),
-    .banks_idle    (banks_idle),
-    .mergers_idle  (mergers_idle),
-    .flush_request (flush_request),
-    .flush_done    (flush_done),
-    .close_request (close_request),
-    .close_stripe  (close_stripe),
-    .close_done    (close_done),
-    .band_hold     (band_hold),
-    .idle          (idle)
+    .clk            (clk),
+    .rst_n          (dist_rst_n),
+    .scan_en        (scan_en),
+    .fig_tvalid     (fig_tvalid),
+    .fig_tready     (fig_tready),
+    .fig_tdata      (fig_tdata),
+    .fig_tlast      (fig_tlast),
+    .geometry       (geometry),
+    .running        (running),
+    .running_next   (running_next),
+    .dose_pick      (dose_pick),
+    .dose0          (dose0),
+    .dose1          (dose1),
+    .table_claim    (table_claim),
+    .table_row      (table_row),
+    .lane_valid     (deal_valid),
+    .lane_ready     (deal_ready),
+    .lane_beat      (deal_beat),
+    .lane_last      (deal_last),
+    .lane_first     (deal_first),
+    .lane_context   (deal_context),
+    .lanes_idle     (lanes_idle),
+    .lanes_cut_idle (lanes_cut_idle),
+    .xbar_idle      (xbar_idle),
+    .banks_idle     (banks_idle),
+    .banks_settled  (banks_settled),
+    .mergers_idle   (mergers_idle),
+    .flush_request  (flush_request),
+    .flush_done     (flush_done),
+    .close_request  (close_request),
+    .close_stripe   (close_stripe),
+    .close_done     (close_done),
+    .band_hold      (band_hold),
+    .idle           (idle)
   );
 
   // ----------------------------------------------------------------
@@ -251,6 +255,7 @@ module fracturer
     .request_ready (lane_request_ready[0]),
     .request       (lane_request[0]),
     .band_hold     (band_hold),
+    .cut_idle      (lanes_cut_idle[0]),
     .idle          (lanes_idle[0]),
     .fig_done      (fig_done[0]),
     .fig_drop      (fig_drop[0])
@@ -274,6 +279,7 @@ module fracturer
     .request_ready (lane_request_ready[1]),
     .request       (lane_request[1]),
     .band_hold     (band_hold),
+    .cut_idle      (lanes_cut_idle[1]),
     .idle          (lanes_idle[1]),
     .fig_done      (fig_done[1]),
     .fig_drop      (fig_drop[1])
@@ -297,6 +303,7 @@ module fracturer
     .request_ready (lane_request_ready[2]),
     .request       (lane_request[2]),
     .band_hold     (band_hold),
+    .cut_idle      (lanes_cut_idle[2]),
     .idle          (lanes_idle[2]),
     .fig_done      (fig_done[2]),
     .fig_drop      (fig_drop[2])
@@ -320,6 +327,7 @@ module fracturer
     .request_ready (lane_request_ready[3]),
     .request       (lane_request[3]),
     .band_hold     (band_hold),
+    .cut_idle      (lanes_cut_idle[3]),
     .idle          (lanes_idle[3]),
     .fig_done      (fig_done[3]),
     .fig_drop      (fig_drop[3])
@@ -354,6 +362,7 @@ module fracturer
     .flush_request (flush_request[0]),
     .flush_done    (flush_done[0]),
     .merge_event   (merge_event[0]),
+    .settled       (banks_settled[0]),
     .idle          (banks_idle[0])
   );
 
@@ -371,6 +380,7 @@ module fracturer
     .flush_request (flush_request[1]),
     .flush_done    (flush_done[1]),
     .merge_event   (merge_event[1]),
+    .settled       (banks_settled[1]),
     .idle          (banks_idle[1])
   );
 
@@ -388,6 +398,7 @@ module fracturer
     .flush_request (flush_request[2]),
     .flush_done    (flush_done[2]),
     .merge_event   (merge_event[2]),
+    .settled       (banks_settled[2]),
     .idle          (banks_idle[2])
   );
 
@@ -405,6 +416,7 @@ module fracturer
     .flush_request (flush_request[3]),
     .flush_done    (flush_done[3]),
     .merge_event   (merge_event[3]),
+    .settled       (banks_settled[3]),
     .idle          (banks_idle[3])
   );
 

@@ -27,6 +27,7 @@ module pass_clipper
   output bank_request_t     request,
 
   input  logic [1:0]        band_hold,
+  output logic              cut_idle,
   output logic              idle
 );
 
@@ -354,16 +355,22 @@ module pass_clipper
   // The flag is registered and cleared at once by the input register,
   // which is the only way in, so it never shows idle with work inside and
   // lags only on going idle. This keeps the cutter's state off the long
-  // wire to the band barrier.
+  // wire to the band barrier. The cut flag leaves out the output queues,
+  // so it tells the barrier that the lane makes no further seam request.
   logic idle_held;
+  logic cut_idle_held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      idle_held <= 1'b1;
-    else
-      idle_held <= !input_valid && !held_valid && cutter_idle && (&queue_empty);
+    if (!rst_n) begin
+      idle_held     <= 1'b1;
+      cut_idle_held <= 1'b1;
+    end else begin
+      idle_held     <= !input_valid && !held_valid && cutter_idle && (&queue_empty);
+      cut_idle_held <= !input_valid && !held_valid && cutter_idle;
+    end
   end
 
-  assign idle = idle_held && !input_valid;
+  assign idle     = idle_held && !input_valid;
+  assign cut_idle = cut_idle_held && !input_valid;
 
 endmodule

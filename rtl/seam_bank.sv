@@ -26,6 +26,7 @@ module seam_bank
   input  logic          flush_request,
   output logic          flush_done,
   output logic          merge_event,
+  output logic          settled,
   output logic          idle
 );
 
@@ -559,14 +560,14 @@ module seam_bank
   assign next_group    = lowest_set(groups_left);
   assign groups_remain = |groups_left;
 
-  assign flush_start  = flush_pending && !read_valid && !decide_valid && !writeback_valid;
+  assign flush_start   = flush_pending && !read_valid && !decide_valid && !writeback_valid && queue_empty;
   assign flush_capture = flush_word_valid && slot_valid != 2'b11;
   assign flush_issue   = flush_active && flush_index_valid && (!flush_word_valid || flush_capture);
-  assign scan_take    = flush_active && (!flush_index_valid || flush_issue) && scan_bits != '0;
-  assign scan_load    = flush_active && groups_remain && (scan_take ? scan_rest == '0 : scan_bits == '0);
-  assign flush_finish = flush_active && !flush_index_valid && scan_bits == '0 && !groups_remain
-                     && !flush_word_valid && queue_empty;
-  assign flush_clear  = flush_finish;
+  assign scan_take     = flush_active && (!flush_index_valid || flush_issue) && scan_bits != '0;
+  assign scan_load     = flush_active && groups_remain && (scan_take ? scan_rest == '0 : scan_bits == '0);
+  assign flush_finish  = flush_active && !flush_index_valid && scan_bits == '0 && !groups_remain
+                      && !flush_word_valid && queue_empty;
+  assign flush_clear   = flush_finish;
 
   assign scan_lowest = lowest_set(scan_bits);
 
@@ -622,6 +623,10 @@ module seam_bank
              && queue_empty
              && !flush_pending
              && !flush_active;
+
+  // A flush starts with the queue empty, so a flushing bank holds no
+  // request's shot
+  assign settled = idle || flush_active;
 
   // ----------------------------------------------------------------
   // Assertions

@@ -49,6 +49,7 @@ module shot_merger
 
   logic               close_pending;
   logic [8:0]         pending_stripe;
+  logic [8:0]         end_stripe;
   logic               send_end;
 
   logic               pick_valid;
@@ -137,8 +138,8 @@ module shot_merger
     end
   end
 
-  // The stripe is read again when the end record is formatted. It holds
-  // until then, because the next close waits for this merger to be idle.
+  // The end record takes its stripe into the pick stage, since the next
+  // close may come while the record still waits there.
   always_ff @(posedge clk) begin
     if (close_request) begin
       pending_stripe <= close_stripe;
@@ -181,6 +182,7 @@ module shot_merger
   always_ff @(posedge pick_clk) begin
     pick        <= granted_piece;
     pick_end    <= send_end;
+    end_stripe  <= pending_stripe;
   end
 
   // ----------------------------------------------------------------
@@ -207,7 +209,7 @@ module shot_merger
     formatted = '0;
     if (pick_end) begin
       formatted.stripe_end = 1'b1;
-      formatted.stripe     = pending_stripe;
+      formatted.stripe     = end_stripe;
     end else begin
       formatted.corner      = pick.corner;
       formatted.split       = pick.split;

@@ -70,6 +70,7 @@ module seam_bank_tb;
       .flush_request (flush_request[b]),
       .flush_done    (flush_done[b]),
       .merge_event   (merge_event[b]),
+      .settled       (),
       .idle          (bank_idle[b])
     );
 

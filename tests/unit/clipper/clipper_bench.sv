@@ -55,6 +55,7 @@ module clipper_bench;
     .request_ready (request_ready),
     .request       (request),
     .band_hold     (band_hold),
+    .cut_idle      (),
     .idle          (idle)
   );
 

@@ -38,6 +38,8 @@ module dist_bench;
   logic [LANES-1:0]      lanes_idle = '1;
   logic                  xbar_idle;
   logic [3:0]            banks_idle;
+  logic [3:0]            banks_settled;
+  logic [LANES-1:0]      lanes_cut_idle;
   logic [1:0]            mergers_idle;
   logic [3:0]            flush_request;
   logic [3:0]            flush_done = '0;
@@ -54,38 +56,40 @@ module dist_bench;
   end
 
   fig_distributor dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (1'b0),
-    .fig_tvalid    (fig_tvalid),
-    .fig_tready    (fig_tready),
-    .fig_tdata     (fig_tdata),
-    .fig_tlast     (fig_tlast),
-    .geometry      (geometry),
-    .running       (running_register),
-    .running_next  (running),
-    .dose_pick     (dose_pick),
-    .dose0         (dose0),
-    .dose1         (dose1),
-    .table_claim   (table_claim),
-    .table_row     (table_row),
-    .lane_valid    (lane_valid),
-    .lane_ready    (lane_ready),
-    .lane_beat     (lane_beat),
-    .lane_last     (lane_last),
-    .lane_first    (lane_first),
-    .lane_context  (lane_context),
-    .lanes_idle    (lanes_idle),
-    .xbar_idle     (xbar_idle),
-    .banks_idle    (banks_idle),
-    .mergers_idle  (mergers_idle),
-    .flush_request (flush_request),
-    .flush_done    (flush_done),
-    .close_request (close_request),
-    .close_stripe  (close_stripe),
-    .close_done    (close_done),
-    .band_hold     (band_hold),
-    .idle          (idle)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .fig_tvalid     (fig_tvalid),
+    .fig_tready     (fig_tready),
+    .fig_tdata      (fig_tdata),
+    .fig_tlast      (fig_tlast),
+    .geometry       (geometry),
+    .running        (running_register),
+    .running_next   (running),
+    .dose_pick      (dose_pick),
+    .dose0          (dose0),
+    .dose1          (dose1),
+    .table_claim    (table_claim),
+    .table_row      (table_row),
+    .lane_valid     (lane_valid),
+    .lane_ready     (lane_ready),
+    .lane_beat      (lane_beat),
+    .lane_last      (lane_last),
+    .lane_first     (lane_first),
+    .lane_context   (lane_context),
+    .lanes_idle     (lanes_idle),
+    .lanes_cut_idle (lanes_cut_idle),
+    .xbar_idle      (xbar_idle),
+    .banks_idle     (banks_idle),
+    .banks_settled  (banks_settled),
+    .mergers_idle   (mergers_idle),
+    .flush_request  (flush_request),
+    .flush_done     (flush_done),
+    .close_request  (close_request),
+    .close_stripe   (close_stripe),
+    .close_done     (close_done),
+    .band_hold      (band_hold),
+    .idle           (idle)
   );
 
   int errors = 0;
@@ -297,8 +301,12 @@ module dist_bench;
 
   logic [3:0]       banks_flushing = '0;
 
-  // A bank is busy from its flush request to its flush_done
-  assign banks_idle   = ~hold_banks & ~banks_flushing;
+  // A bank is busy from its flush request to its flush_done, and a held
+  // bank stands for one that still serves requests. The lanes' cut flags
+  // follow their idle flags.
+  assign banks_idle     = ~hold_banks & ~banks_flushing;
+  assign banks_settled  = ~hold_banks;
+  assign lanes_cut_idle = lanes_idle;
   assign xbar_idle    = ~hold_xbar;
   assign mergers_idle = ~hold_mergers;
 
@@ -365,6 +373,8 @@ module dist_bench;
   deal_t   expected_deals [$];
   close_t  expected_closes [$];
   logic [2:0] barrier_queue [$];
+  int      barrier_deal_queue [$];
+  int      barrier_deals    = 0;
   logic [1:0] barrier_mask;
   int      early_accepts    = 0;
   longint  model_lower      = 0;
@@ -421,6 +431,7 @@ module dist_bench;
     logic [2:0] next;
     if (!barrier_open && barrier_queue.size() > 0) begin
       next           = barrier_queue.pop_front();
+      barrier_deals  = barrier_deal_queue.pop_front();
       barrier_open   = 1'b1;
       barrier_eop    = next[2];
       barrier_mask   = next[1:0];
@@ -442,6 +453,7 @@ module dist_bench;
     if (expected.mask != 2'b00) begin
       expected_closes.push_back(expected);
       barrier_queue.push_back({eop, expected.mask});
+      barrier_deal_queue.push_back(deals_seen + expected_deals.size());
       open_barrier();
     end else if (eop) begin
       pattern_open = 1'b0;
@@ -499,6 +511,15 @@ module dist_bench;
     model_group = last;
   endfunction
 
+  function automatic bit cuts_busy();
+    bit busy;
+    busy = hold_xbar;
+    for (int i = 0; i < LANES; i++) begin
+      busy = busy || (lane_busy[i] != 0);
+    end
+    return busy;
+  endfunction
+
   function automatic bit units_busy();
     bit busy;
     busy = (hold_banks != 0) || hold_xbar || (hold_mergers != 0);
@@ -517,7 +538,7 @@ module dist_bench;
       // Barrier flush, ahead of this cycle's beat, which may be the next band's first
       if (flush_request != 0) begin
         check(barrier_open, "flush_request outside a barrier");
-        check(!units_busy(), "flush_request while a unit is busy");
+        check(!cuts_busy(), "flush_request while a lane or the crossbar is busy");
         check(expected_deals.size() == 0, "flush_request before every beat was dealt");
         check(flush_request == flush_expected, $sformatf("flush_request %b, expected %b", flush_request, flush_expected));
         check(flush_seen == 0, "second flush_request in one barrier");
@@ -557,6 +578,9 @@ module dist_bench;
           check(lane_valid[i] && lane_beat == last_beat, $sformatf("lane %0d valid dropped or beat changed before taken", i));
         end
         if (lane_valid[i] && lane_ready[i]) begin
+          if (barrier_open && !barrier_eop && deals_seen >= barrier_deals) begin
+            check(band_hold == barrier_mask, "beat of the next band dealt before the hold");
+          end
           deals_seen++;
           lane_of_deal.push_back(i);
           if (expected_deals.size() == 0) begin
@@ -587,6 +611,7 @@ module dist_bench;
         check(flush_seen == flush_expected && (flush_answered & flush_closing) == flush_closing,
               "close_request before every flush_done of the closing passes");
         check(expected_closes.size() > 0, "unexpected close_request");
+        check(barrier_eop || band_hold == barrier_mask, "close_request before the hold");
         if (expected_closes.size() > 0) begin
           check(close_request == expected_closes[0].mask,
                 $sformatf("close_request %b, expected %b", close_request, expected_closes[0].mask));
@@ -610,7 +635,7 @@ module dist_bench;
       // The lanes' hold covers the closing passes from the flush to the
       // close, and falls within two cycles of close_done
       if (cycle > close_done_cycle + 1) begin
-        check(band_hold == ((barrier_open && flush_seen != 0 && !barrier_eop) ? barrier_mask : 2'b00),
+        check(band_hold == 2'b00 || (barrier_open && flush_seen != 0 && !barrier_eop && band_hold == barrier_mask),
               $sformatf("band_hold %b, barrier open %b, flushed %b", band_hold, barrier_open, flush_seen != 0));
       end
       close_answered = close_answered | close_done;

@@ -45,6 +45,7 @@ module tb_frac_lane;
     .request_ready (request_ready),
     .request       (request),
     .band_hold     (2'b00),
+    .cut_idle      (),
     .idle          (idle),
     .fig_done      (fig_done),
     .fig_drop      (fig_drop)
