@@ -59,8 +59,15 @@ $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl $(SDC_FILES)
 
+# ROUTE_END_ITERATION stops detailed routing after that many passes,
+# for a first look at a dirty route. Its value is part of the stamp.
+ROUTE_END_ITERATION ?=
+export ROUTE_END_ITERATION
+
 $(STAMPS)/drt: $(BUILD)/5_1_grt.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl
+	@mkdir -p $(STAMPS) && echo "$(ROUTE_END_ITERATION)" > $(STAMPS)/drt_limit.new
+	@cmp -s $(STAMPS)/drt_limit.new $(STAMPS)/drt_limit || mv $(STAMPS)/drt_limit.new $(STAMPS)/drt_limit
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl $(STAMPS)/drt_limit
 
 $(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl flow/timing_model.tcl $(SDC_FILES)
@@ -123,7 +130,9 @@ $(BUILD)/6_final.odb: $(STAMPS)/final
 	done
 
 # The stream takes the kit's cell layouts and the platform's layer
-# table, whose LEF paths are made relative to the DEF's folder.
+# table, whose LEF paths are made relative to the DEF's folder. KLayout
+# takes the format from the file's extension, so the partial stream
+# also ends in .gds.
 KLAYOUT_TECH := $(BUILD)/klayout.lyt
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
@@ -136,9 +145,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
 	    -rd in_def=$(BUILD)/6_final.def \
 	    -rd in_files="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	    -rd seal_file="" -rd out_file=$@.part -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -rd seal_file="" -rd out_file=$(BUILD)/6_final_part.gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
-	mv $@.part $@
+	mv $(BUILD)/6_final_part.gds $@
 
 # ------------------------------------------------------------------
 # Timing reports

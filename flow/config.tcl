@@ -94,9 +94,9 @@ set pin_layer_south     M5
 # M1 is left to pin access.
 set min_signal_layer    M2
 set max_signal_layer    M7
-# Clock nets route on M5 and M6, which holds the trunk there. The global
-# router takes one layer range for every clock net, so the leaf nets
-# run there too and drop to their pins through via stacks.
+# The clock trunk routes on M5 and M6. The global router takes this
+# range for every net typed as a clock, so the leaf nets are routed as
+# signals (global_route.tcl).
 set min_clock_layer     M5
 set max_clock_layer     M6
 set reserved_layer      M7
@@ -161,6 +161,7 @@ set trunk_cross_layer      M6
 # (r14).
 set trunk_width            {0.12 0.16}
 set trunk_spacing          {0.072 0.072}
+set trunk_rule_span        30.0
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer      BUFx24_ASAP7_75t_SL
 set clock_cluster_size     24
@@ -171,16 +172,25 @@ set sram_clock_buffer      BUFx4_ASAP7_75t_SL
 # by buffers of about 30 ps each at the slow corner. Balancing whole
 # branches against their siblings added 160 ps of latency in four rounds
 # and left 80 ps of spread (r13). Three rounds on leaves gave 467 to
-# 521 ps with 6,097 buffers (r15).
+# 521 ps with 6,097 buffers (r15). SRAM clock pins are balanced early
+# for their hold. At 50 ps they set r21's skew at 76.3 ps, which left
+# too little of the 80 ps limit for the routed wires.
 set clock_balance_buffer   BUFx4f_ASAP7_75t_R
 set clock_balance_step     30.0
 set clock_balance_window   30.0
 set clock_balance_rounds   3
+set clock_sram_advance     30.0
 
 # Tree nets are sized for 50 ps at the slow corner on placement
-# parasitics, which leaves room for the routed wires under 60 ps.
+# parasitics, which leaves room for the routed wires under 60 ps. Nets
+# whose driver is already at its largest size get repeaters, one for
+# each branch where the net feeds up to four tree cells, else one for
+# each half of loads spread over more than 20 um.
 set clock_slew_target      50.0
-set clock_slew_rounds      4
+set clock_slew_rounds      8
+set clock_repeater_cell    BUFx12f_ASAP7_75t_SL
+set clock_repeater_fanout  4
+set clock_repeater_span    20.0
 
 # ------------------------------------------------------------------
 # Timing repair
@@ -197,12 +207,12 @@ set hold_repair_margin     10
 set hold_repair_options    {-allow_setup_violations -verbose}
 set max_repair_utilization 75
 
-# Setup repair after the tree is off while the placed design misses by
-# far more than sizing can mend: at -1,136 ps on 39,074 endpoints its
-# first pass had not ended after 25 minutes (r11). When it is on, it
-# works on the worst tenth of the failing endpoints.
-set setup_repair_passes    0
-set setup_repair_tns_pct   10
+# Setup repair after the tree. At -1,136 ps on 39,074 endpoints its
+# first pass had not ended after 25 minutes (r11), so it was off. After
+# r21's tree 161 endpoints failed, most of them at clock gate enables
+# and in the loaders' sort, which sizing and buffering can reach.
+set setup_repair_passes    10
+set setup_repair_tns_pct   100
 
 # ------------------------------------------------------------------
 # Routing
