@@ -211,11 +211,23 @@ cycles against the barrier states found the cases below.
      - One busy stream stops both passes of a lane
      - Workload run: in about 150 cycles of the run state one stream idles while every lane waits on a full outcome register of the other pass
      - serious
-     - A four-entry queue on each shot channel of each lane, holding the closing pass's shots during a barrier
-     - bench workload
+     - A six-entry output pool in each lane that either shot channel fills, one shot a cycle, each channel leaving from its oldest entry
+     - bench workload, clipper unit bench
    * - 26
      - The flush waits for the band's last shots to leave
      - Workload run: at each band end both streams idle about 13 cycles, from the band's last shot through the drain's idle samples to the first flushed shot
      - serious
      - The flush starts once no lane cuts and the crossbar is empty, and the drain counts a flushing bank as empty and leaves the mergers out
      - bench workload, distributor unit bench
+   * - 27
+     - The stripe-end record and the next stripe's shots wait on trips through the distributor
+     - Workload run: a closing stream idles about three cycles between its last flushed shot and its stripe-end record, and three more before the next stripe's first shot
+     - moderate
+     - The close comes at the drain's end, each bank reports its flush to its own merger, and the closing merger holds back the lanes' shots itself until its record is picked
+     - bench workload, merger unit bench
+   * - 28
+     - The stripe indices leave the distributor straight from the band-line carries
+     - Placement at SS: the indices' flops sat by the mergers, and the carries' long wire reached the band-line flops too, -464.9 ps
+     - serious
+     - The indices take a stage of their own after the carries, so that only flops drive the long wire
+     - placement timing report

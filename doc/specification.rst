@@ -320,7 +320,7 @@ count is set from the cell count at the first synthesis (section 12).
    ``lane_sweep``       Event loop, x at each span's upper line, order check, trapezoids
                         between edge pairs, pair figures, hold buffer
    ``pass_clipper``     Rows and pieces for both passes, classification, split pieces,
-                        output queue of each shot channel
+                        output pool of both shot channels
    ``pass_cutter``      Row and segment walks that both passes take in turn, outcome
                         register of each pass
    ``size_divider``     Equal parts of a run or a core, one quotient bit per cycle
@@ -385,10 +385,13 @@ both passes. Its row walk (measure and emit) and its segment walk (setup and
 fire) each have two stages, and the passes trade stages every cycle, so a
 trapezoid that gives one piece in each pass takes two cycles. Each pass has
 an outcome register, and a pass whose piece finds that register still full
-holds both walks for the cycle. Each shot channel (pass 0, pass 1) leaves the
-lane through a four-entry queue, so that the cutter runs up to four shots
-ahead of a busy stream before the other pass waits, and the merger's grant
-moves only the queue. Runs and cores in equal parts share one
+holds both walks for the cycle. Both shot channels (pass 0, pass 1) leave the
+lane through one output pool of six entries, which takes one shot a cycle
+from either channel. The cutter thus runs ahead of a busy stream by up to six
+shots while the other stream takes its shots at once. Each channel leaves from
+its oldest entry, and the merger's grant moves only that read. An entry keeps
+no merged flag and 16 bits of dose, since a lane's piece is never merged and
+its dose has no carry. Runs and cores in equal parts share one
 divider, which keeps its last result until a requester takes it. The divider
 holds a copy of M for itself and the cutter, which follows the shadow copy one
 cycle later and drops the kept result when it changes. The shadow copies load
@@ -439,21 +442,28 @@ entries (section 6.4), and its flush gives that pass's stream work while the
 closing pass flushes. The drain ends when every lane and the crossbar hold
 nothing of the band and each bank is idle or flushing. The mergers keep their
 records in order, so the drain does not wait for them. The distributor then
-moves its band lines on to the next band and opens its input, so that the next
-band's figures are dealt while the banks flush. Only the closing passes'
-flushes hold the barrier. Each lane keeps its shots of a closing pass in its
-output queue, and all of its seam requests in its request register, until the
-distributor ends the barrier. Each closing pass's merger sends the stripe-end
-record after the flushed shots, and the barrier ends when the records have been
-issued. The next band's end is taken only after that. Split shots of the
-closing band that travel to the other pass have therefore left before the
-close, and no shot of a band can follow its stripe's ``tlast``, while the pass
-that does not close goes on with the next band's shots. A lane whose queue of a
-closing pass is full holds its cutter, so each lane gets about four trapezoids
-into the next band. The flush reads only full entries, one a cycle, so a
-barrier costs the pipeline's drain plus one cycle per held shot of the fuller
-bank of a closing pass. At the end of a pattern both passes close and the input
-stays shut until the records have been issued.
+asks each closing pass's merger to close, moves its band lines on to the next
+band and opens its input, so that the next band's figures are dealt while the
+banks flush.
+
+Each bank reports the end of its flush to its own pass's merger. A closing
+merger holds back the lanes' shots from the close on, since the lanes hold
+nothing of the closing band by then, takes the flushed shots of any bank, and
+sends the stripe-end record once both banks of its pass have ended their
+flushes and no bank offers a shot. The lanes' shots of the next stripe follow
+the record at once. Each lane keeps its seam requests in its request register
+until the stripe-end records have been issued, which ends the barrier. The next
+band's end is taken only after that. Split shots of the closing band that
+travel to the other pass have therefore left before the close, and no shot of
+a band can follow its stripe's ``tlast``, while the pass that does not close
+goes on with the next band's shots. A merger's hold starts in the cycle after
+the close request, and the first shot of the next band reaches a merger at
+least ten cycles after that request. A lane whose pool is full of a closing pass's shots holds its
+cutter, so each lane gets about six trapezoids into the next band. The flush
+reads only full entries, one a cycle, so a barrier costs the pipeline's drain
+plus one cycle per held shot of the fuller bank of a closing pass. At the end
+of a pattern both passes close and the input stays shut until the records have
+been issued.
 
 7.6 Memories
 ------------

@@ -301,9 +301,10 @@ edge that enters at the meeting point takes the place of an edge in a list
 left out of order, as in the tie figures of the ``figures`` run. The band
 barrier's wait for idle seam banks is not seen either, not even by the band
 order check. The
-flush waits for the bank's own pipeline and the stripe-end record for the
-merger's inputs, and a bank of the other pass passes its last shot on before
-the barrier's two idle samples end. The ``cores`` run sends seam traffic right
+flush waits for the bank's own pipeline, and the stripe-end record for the
+end of both flushes of its pass and for the merger's bank inputs, while a bank
+of the other pass passes its last shot on before the barrier's two idle
+samples end. The ``cores`` run sends seam traffic right
 before markers with both streams in bursts to keep that case exercised.
 
 6 Four-state reset check

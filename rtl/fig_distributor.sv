@@ -40,11 +40,10 @@ module fig_distributor
   input  logic [3:0]           banks_settled,
   input  logic [1:0]           mergers_idle,
   output logic [3:0]           flush_request,
-  input  logic [3:0]           flush_done,
   output logic [1:0]           close_request,
   output logic [1:0][8:0]      close_stripe,
   input  logic [1:0]           close_done,
-  output logic [1:0]           band_hold,
+  output logic                 seam_hold,
 
   output logic                 idle
 );
@@ -76,7 +75,6 @@ module fig_distributor
   typedef enum logic [1:0] {
     BAND_RUN,
     BAND_DRAIN,
-    BAND_FLUSH,
     BAND_CLOSE
   } band_state_t;
 
@@ -133,7 +131,6 @@ module fig_distributor
   logic                 flush_now;
   logic                 cuts_idle;
   logic                 drain_idle;
-  logic [3:0]           flush_pending;
   logic [1:0]           close_pending;
   logic                 units_idle;
 
@@ -148,6 +145,8 @@ module fig_distributor
   logic [8:0]           lower_high_less;
   logic [8:0]           upper_high;
   logic [15:0]          upper_low;
+  logic [1:0]           stripe_above;
+  logic [8:0]           stripe_high_less;
   logic [1:0][8:0]      stripe_inverted;
   logic [1:0][8:0]      stripe_closing;
 
@@ -471,10 +470,19 @@ module fig_distributor
   assign lower_high_less = lower_high - 9'd1;
 
   always_ff @(posedge clk) begin
-    nearer_pass        <= !pass0_nearer;
-    nearer_wraps       <= pass0_nearer ? !above[0] : !above[1];
-    stripe_inverted[0] <= above[0] ? ~lower_high_less : ~lower_high;
-    stripe_inverted[1] <= above[1] ? ~lower_high_less : ~lower_high;
+    nearer_pass  <= !pass0_nearer;
+    nearer_wraps <= pass0_nearer ? !above[0] : !above[1];
+  end
+
+  // The stripe indices are read only when the band drains, long after the
+  // lines settle, and they travel to the mergers. They take a stage of
+  // their own after the carries, so that the long wire starts from a flop
+  // and the carries stay off it.
+  always_ff @(posedge clk) begin
+    stripe_above       <= above;
+    stripe_high_less   <= lower_high_less;
+    stripe_inverted[0] <= stripe_above[0] ? ~stripe_high_less : ~lower_high;
+    stripe_inverted[1] <= stripe_above[1] ? ~stripe_high_less : ~lower_high;
   end
 
   assign upper_high = lower_high + 9'(nearer_wraps);
@@ -550,7 +558,6 @@ module fig_distributor
       drain_count   <= 2'd0;
       cut_count     <= 2'd0;
       flush_sent    <= 1'b0;
-      flush_pending <= 4'b0000;
       close_pending <= 2'b00;
       flush_request <= 4'b0000;
       close_request <= 2'b00;
@@ -558,7 +565,7 @@ module fig_distributor
       flush_request <= 4'b0000;
       close_request <= 2'b00;
 
-      case (band_state)
+      unique case (band_state)
         BAND_RUN: begin
           if (band_start) begin
             band_state  <= BAND_DRAIN;
@@ -581,25 +588,15 @@ module fig_distributor
           end else if (drain_count == 2'd1) begin
             drain_count <= 2'd2;
           end
-          // Both lower lists flush at every close, and only the closing
-          // passes' banks hold the barrier. A lower list takes requests from
-          // the first band of its stripe alone, which is at least 2,048 high,
-          // so it is final once that band has been cut.
+          // Both lower lists flush at every close. A lower list takes
+          // requests from the first band of its stripe alone, which is at
+          // least 2,048 high, so it is final once that band has been cut.
+          // Each closing pass's merger waits for its own banks' flushes.
           if (flush_now) begin
             flush_request <= {close_mask[1], |close_mask, close_mask[0], |close_mask};
-            flush_pending <= {{2{close_mask[1]}}, {2{close_mask[0]}}};
             flush_sent    <= 1'b1;
-          end else begin
-            flush_pending <= flush_pending & ~flush_done;
           end
           if (drain_done) begin
-            band_state <= BAND_FLUSH;
-          end
-        end
-
-        BAND_FLUSH: begin
-          flush_pending <= flush_pending & ~flush_done;
-          if ((flush_pending & ~flush_done) == 4'b0000) begin
             close_request <= close_mask;
             close_pending <= close_mask;
             band_state    <= BAND_CLOSE;
@@ -617,15 +614,16 @@ module fig_distributor
   end
 
   // The next band's figures are dealt while the closing passes flush and
-  // close. The lanes hold back their shots of a closing pass and their
-  // seam requests until the stripe-end records have been issued.
+  // close. The lanes hold back their seam requests until the stripe-end
+  // records have been issued, and each closing pass's merger holds back
+  // the lanes' shots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      band_hold <= 2'b00;
+      seam_hold <= 1'b0;
     end else if (band_advance) begin
-      band_hold <= close_mask;
+      seam_hold <= |close_mask;
     end else if (band_finish) begin
-      band_hold <= 2'b00;
+      seam_hold <= 1'b0;
     end
   end
 
@@ -662,10 +660,6 @@ module fig_distributor
 
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid && !head.marker |-> dose_count != 2'd0);
-
-  // The lower bank of a pass that does not close ends its flush unwatched
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (flush_done & ~flush_pending & 4'b1010) == 4'b0000);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     (close_done & ~close_pending) == 2'b00);

@@ -27,7 +27,7 @@ module frac_lane
   input  logic            request_ready,
   output bank_request_t   request,
 
-  input  logic [1:0]      band_hold,
+  input  logic            seam_hold,
   output logic            cut_idle,
   output logic            idle,
   output logic            fig_done,
@@ -275,7 +275,7 @@ module frac_lane
     .request_valid (request_valid),
     .request_ready (request_ready),
     .request       (request),
-    .band_hold     (band_hold),
+    .seam_hold     (seam_hold),
     .cut_idle      (clipper_cut_idle),
     .idle          (clipper_idle)
   );

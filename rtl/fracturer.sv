@@ -97,7 +97,7 @@ module fracturer
   logic [1:0]              close_request;
   logic [1:0][8:0]         close_stripe;
   logic [1:0]              close_done;
-  logic [1:0]              band_hold;
+  logic                    seam_hold;
 
   logic [LANES-1:0][1:0]   lane_shot_valid;
   logic [LANES-1:0][1:0]   lane_shot_ready;
@@ -226,11 +226,10 @@ module fracturer
     .banks_settled  (banks_settled),
     .mergers_idle   (mergers_idle),
     .flush_request  (flush_request),
-    .flush_done     (flush_done),
     .close_request  (close_request),
     .close_stripe   (close_stripe),
     .close_done     (close_done),
-    .band_hold      (band_hold),
+    .seam_hold      (seam_hold),
     .idle           (idle)
   );
 
@@ -254,7 +253,7 @@ module fracturer
     .request_valid (lane_request_valid[0]),
     .request_ready (lane_request_ready[0]),
     .request       (lane_request[0]),
-    .band_hold     (band_hold),
+    .seam_hold     (seam_hold),
     .cut_idle      (lanes_cut_idle[0]),
     .idle          (lanes_idle[0]),
     .fig_done      (fig_done[0]),
@@ -278,7 +277,7 @@ module fracturer
     .request_valid (lane_request_valid[1]),
     .request_ready (lane_request_ready[1]),
     .request       (lane_request[1]),
-    .band_hold     (band_hold),
+    .seam_hold     (seam_hold),
     .cut_idle      (lanes_cut_idle[1]),
     .idle          (lanes_idle[1]),
     .fig_done      (fig_done[1]),
@@ -302,7 +301,7 @@ module fracturer
     .request_valid (lane_request_valid[2]),
     .request_ready (lane_request_ready[2]),
     .request       (lane_request[2]),
-    .band_hold     (band_hold),
+    .seam_hold     (seam_hold),
     .cut_idle      (lanes_cut_idle[2]),
     .idle          (lanes_idle[2]),
     .fig_done      (fig_done[2]),
@@ -326,7 +325,7 @@ module fracturer
     .request_valid (lane_request_valid[3]),
     .request_ready (lane_request_ready[3]),
     .request       (lane_request[3]),
-    .band_hold     (band_hold),
+    .seam_hold     (seam_hold),
     .cut_idle      (lanes_cut_idle[3]),
     .idle          (lanes_idle[3]),
     .fig_done      (fig_done[3]),
@@ -453,6 +452,8 @@ module fracturer
     .close_request (close_request[0]),
     .close_stripe  (close_stripe[0]),
     .close_done    (close_done[0]),
+    .flush_request (flush_request[1:0]),
+    .flush_done    (flush_done[1:0]),
     .shot_tvalid   (shot0_tvalid),
     .shot_tready   (shot0_tready),
     .shot_tdata    (shot0_tdata),
@@ -476,6 +477,8 @@ module fracturer
     .close_request (close_request[1]),
     .close_stripe  (close_stripe[1]),
     .close_done    (close_done[1]),
+    .flush_request (flush_request[3:2]),
+    .flush_done    (flush_done[3:2]),
     .shot_tvalid   (shot1_tvalid),
     .shot_tready   (shot1_tready),
     .shot_tdata    (shot1_tdata),

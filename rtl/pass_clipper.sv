@@ -26,7 +26,7 @@ module pass_clipper
   input  logic              request_ready,
   output bank_request_t     request,
 
-  input  logic [1:0]        band_hold,
+  input  logic              seam_hold,
   output logic              cut_idle,
   output logic              idle
 );
@@ -125,19 +125,18 @@ module pass_clipper
   end
 
   // ----------------------------------------------------------------
-  // Band hold
+  // Seam hold
   // ----------------------------------------------------------------
   // The hold comes from the distributor, so each lane takes a copy of its
   // own. It rises while the lanes are empty and falls one cycle later here.
-  // A held pass keeps its shots back in its output queue, and every seam
-  // request waits, since a request may fall back to either pass.
-  logic [1:0] hold;
+  // Every seam request waits, since a request may fall back to either pass.
+  logic hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      hold <= 2'b00;
+      hold <= 1'b0;
     else
-      hold <= band_hold;
+      hold <= seam_hold;
   end
 
   // ----------------------------------------------------------------
@@ -211,7 +210,7 @@ module pass_clipper
   // Channels: shot of pass 0, shot of pass 1, seam bank
   // ----------------------------------------------------------------
   // A channel keeps its choice while its consumer stalls, so the payload
-  // holds. The consumer of a shot channel is its output queue.
+  // holds. The consumer of a shot channel is the output pool.
   logic [1:0] want [3];
   logic [2:0] channel_valid;
   logic [2:0] channel_ready;
@@ -219,19 +218,19 @@ module pass_clipper
   logic [2:0] locked;
   logic [2:0] locked_choice;
   logic [2:0] turn;
-  logic [1:0] queue_room;
+  logic [1:0] channel_room;
 
   assign want[0] = {outcome_valid[1][1], outcome_valid[0][0]};
   assign want[1] = {outcome_valid[1][0], outcome_valid[0][1]};
   assign want[2] = {outcome_valid[1][2], outcome_valid[0][2]};
 
-  assign channel_ready = {request_ready, queue_room};
+  assign channel_ready = {request_ready, channel_room};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       channel_valid[c] = |want[c];
     end
-    channel_valid[2] = |want[2] && !(|hold);
+    channel_valid[2] = |want[2] && !hold;
     for (int c = 0; c < 3; c++) begin
       if (locked[c]) begin
         choice[c] = locked_choice[c];
@@ -274,80 +273,166 @@ module pass_clipper
   assign request       = outcome_request[choice[2]];
 
   // ----------------------------------------------------------------
-  // Output queue of each shot channel
+  // Output pool of both shot channels
   // ----------------------------------------------------------------
-  // Four entries in turn. The channel writes a free entry, so the cutter
-  // runs ahead of a busy stream by four shots, and the merger's grant moves
-  // only the read side. The entries in use follow the read slot, so the
-  // queue has a shot whenever any entry is full. Each entry is stored
-  // inverted for the flops' inverted outputs. A held pass stays queued.
-  localparam int QUEUE   = 4;
-  localparam int QUEUE_W = $clog2(QUEUE);
+  // Six entries that either channel may fill, one write a cycle, so the
+  // cutter runs ahead of a busy stream while the other stream takes its
+  // shots at once. Each channel reads its oldest entry, and the merger's
+  // grant moves only that read. An entry holds no merged flag and no dose
+  // carry, which a lane's piece never has, and it is stored inverted for
+  // the flops' inverted outputs.
+  localparam int POOL = 6;
 
-  logic [1:0] queue_empty;
+  typedef struct packed {
+    logic [COORD_W-1:0]       x_left;
+    logic [COORD_W-1:0]       y_bottom;
+    logic [SIZE_W-1:0]        width_bottom;
+    logic [SIZE_W-1:0]        height;
+    logic [1:0]               slant_left;
+    logic [1:0]               slant_right;
+    logic [SHOT_DOSE_W-2:0]   dose;
+    logic                     split;
+    logic                     corner;
+  } pool_piece_t;
 
-  for (genvar c = 0; c < 2; c++) begin : g_queue
-    logic [QUEUE-1:0]   slot_valid;
-    logic [QUEUE_W-1:0] write_slot;
-    logic [QUEUE_W-1:0] read_slot;
-    logic               push;
-    logic               pop;
-    piece_t             slot_inverted [QUEUE];
+  logic [POOL-1:0]     entry_valid;
+  logic [POOL-1:0]     entry_channel;
+  pool_piece_t         entry_inverted [POOL];
+  logic [POOL-1:0]     free_first;
+  logic                pool_room;
+  logic                write_turn;
+  logic                write_channel;
+  logic                write;
+  piece_t              write_piece;
+  pool_piece_t         write_entry;
+  logic [POOL-1:0]     read_pick [2];
+  logic [POOL-1:0][POOL-1:0] first;
+  logic [1:0]          channel_empty;
 
-    assign push = channel_valid[c] && queue_room[c];
-    assign pop  = shot_valid[c] && shot_ready[c];
+  function automatic logic [POOL-1:0] lowest(logic [POOL-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
 
-    assign queue_room[c]  = !slot_valid[write_slot];
-    assign queue_empty[c] = slot_valid == '0;
+  // Write side
+  assign free_first    = lowest(~entry_valid);
+  assign pool_room     = entry_valid != '1;
+  assign write_channel = (channel_valid[0] && channel_valid[1]) ? write_turn : channel_valid[1];
+  assign write         = pool_room && (write_channel ? channel_valid[1] : channel_valid[0]);
+  assign channel_room    = {pool_room && write_channel, pool_room && !write_channel};
+  assign write_piece   = write_channel ? outcome_piece[choice[1]] : outcome_piece[choice[0]];
 
-    for (genvar slot = 0; slot < QUEUE; slot++) begin : g_slot
-      logic   slot_clk;
-      logic   valid;
-      piece_t inverted;
+  always_comb begin
+    write_entry.x_left       = write_piece.x_left;
+    write_entry.y_bottom     = write_piece.y_bottom;
+    write_entry.width_bottom = write_piece.width_bottom;
+    write_entry.height       = write_piece.height;
+    write_entry.slant_left   = write_piece.slant_left;
+    write_entry.slant_right  = write_piece.slant_right;
+    write_entry.dose         = write_piece.dose[SHOT_DOSE_W-2:0];
+    write_entry.split        = write_piece.split;
+    write_entry.corner       = write_piece.corner;
+  end
 
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (push && write_slot == QUEUE_W'(slot)),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (slot_clk)
-      );
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_turn <= 1'b0;
+    else if (write)
+      write_turn <= !write_channel;
+  end
 
-      always_ff @(posedge slot_clk) begin
-        inverted <= ~outcome_piece[choice[c]];
+  // Age order. For e below f, first[e][f] is set when entry e was
+  // written before entry f. A write makes its entry the youngest.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < POOL; e++) begin
+      for (int f = e + 1; f < POOL; f++) begin
+        if (write && free_first[f])
+          first[e][f] <= 1'b1;
+        else if (write && free_first[e])
+          first[e][f] <= 1'b0;
       end
+    end
+  end
 
-      always_ff @(posedge clk) begin
-        if (!rst_n)
-          valid <= 1'b0;
-        else if (push && write_slot == QUEUE_W'(slot))
-          valid <= 1'b1;
-        else if (pop && read_slot == QUEUE_W'(slot))
-          valid <= 1'b0;
+  // Read side, the oldest entry of the channel
+  for (genvar c = 0; c < 2; c++) begin : g_read
+    logic [POOL-1:0] mine;
+
+    assign mine = entry_valid & (c == 1 ? entry_channel : ~entry_channel);
+
+    always_comb begin
+      for (int e = 0; e < POOL; e++) begin
+        read_pick[c][e] = mine[e];
+        for (int f = 0; f < POOL; f++) begin
+          if (f < e && mine[f] && first[f][e])
+            read_pick[c][e] = 1'b0;
+          if (f > e && mine[f] && !first[e][f])
+            read_pick[c][e] = 1'b0;
+        end
       end
+    end
 
-      assign slot_valid[slot]    = valid;
-      assign slot_inverted[slot] = inverted;
+    always_comb begin
+      pool_piece_t entry;
+      entry = '0;
+      for (int e = 0; e < POOL; e++) begin
+        entry = entry | ({$bits(pool_piece_t){read_pick[c][e]}} & ~entry_inverted[e]);
+      end
+      shot_piece[c].x_left       = entry.x_left;
+      shot_piece[c].y_bottom     = entry.y_bottom;
+      shot_piece[c].width_bottom = entry.width_bottom;
+      shot_piece[c].height       = entry.height;
+      shot_piece[c].slant_left   = entry.slant_left;
+      shot_piece[c].slant_right  = entry.slant_right;
+      shot_piece[c].dose         = {1'b0, entry.dose};
+      shot_piece[c].split        = entry.split;
+      shot_piece[c].corner       = entry.corner;
+      shot_piece[c].merged       = 1'b0;
+    end
+
+    assign shot_valid[c]  = mine != '0;
+    assign channel_empty[c] = mine == '0;
+  end
+
+  // Entries
+  for (genvar e = 0; e < POOL; e++) begin : g_entry
+    logic        entry_clk;
+    logic        valid;
+    logic        channel;
+    pool_piece_t inverted;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write && free_first[e]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      inverted <= ~write_entry;
+      channel  <= write_channel;
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_slot <= '0;
-        read_slot  <= '0;
-      end else begin
-        if (push)
-          write_slot <= write_slot + 1'b1;
-        if (pop)
-          read_slot <= read_slot + 1'b1;
-      end
+      if (!rst_n)
+        valid <= 1'b0;
+      else if (write && free_first[e])
+        valid <= 1'b1;
+      else if ((shot_ready[0] && read_pick[0][e]) || (shot_ready[1] && read_pick[1][e]))
+        valid <= 1'b0;
     end
 
-    assign shot_valid[c] = !queue_empty[c] && !hold[c];
-    assign shot_piece[c] = ~slot_inverted[read_slot];
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !queue_empty[c] |-> slot_valid[read_slot]);
+    assign entry_valid[e]    = valid;
+    assign entry_channel[e]  = channel;
+    assign entry_inverted[e] = inverted;
   end
+
+  // A lane's piece is never merged and its dose has no carry
+  assert property (@(posedge clk) disable iff (!rst_n)
+    write |-> !write_piece.merged && !write_piece.dose[SHOT_DOSE_W-1]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(read_pick[0]) && $onehot0(read_pick[1]));
 
   // ----------------------------------------------------------------
   // Idle
@@ -365,7 +450,7 @@ module pass_clipper
       idle_held     <= 1'b1;
       cut_idle_held <= 1'b1;
     end else begin
-      idle_held     <= !input_valid && !held_valid && cutter_idle && (&queue_empty);
+      idle_held     <= !input_valid && !held_valid && cutter_idle && (&channel_empty);
       cut_idle_held <= !input_valid && !held_valid && cutter_idle;
     end
   end

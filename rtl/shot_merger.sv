@@ -25,6 +25,8 @@ module shot_merger
   input  logic             close_request,
   input  logic [8:0]       close_stripe,
   output logic             close_done,
+  input  logic [1:0]       flush_request,
+  input  logic [1:0]       flush_done,
 
   output logic             shot_tvalid,
   input  logic             shot_tready,
@@ -51,6 +53,7 @@ module shot_merger
   logic [8:0]         pending_stripe;
   logic [8:0]         end_stripe;
   logic               send_end;
+  logic [1:0]         flush_wait;
 
   logic               pick_valid;
   logic               pick_end;
@@ -84,9 +87,12 @@ module shot_merger
   // ----------------------------------------------------------------
   // Round-robin arbitration
   // ----------------------------------------------------------------
+  // The lanes hold nothing of the closing band when the close comes, so
+  // their shots wait from then until the stripe-end record has been
+  // picked, and the next stripe's shots follow it at once.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      source_valid[i] = lane_valid[i];
+      source_valid[i] = lane_valid[i] & !close_pending;
       source_piece[i] = lane_piece[i];
     end
     for (int i = 0; i < 4; i++) begin
@@ -122,12 +128,17 @@ module shot_merger
   // ----------------------------------------------------------------
   // Stripe close
   // ----------------------------------------------------------------
-  assign send_end = close_pending & pick_open & !(|source_valid);
+  // Each bank of this pass reports the end of its flush here, so the
+  // stripe-end record follows the last flushed shot without a trip through
+  // the distributor. The close comes once the band has drained, and the
+  // record then waits for both flushes.
+  assign send_end = close_pending & (flush_wait == 2'b00) & pick_open & !(|source_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_pending <= 1'b0;
       close_done    <= 1'b0;
+      flush_wait    <= 2'b00;
     end else begin
       if (close_request) begin
         close_pending <= 1'b1;
@@ -135,6 +146,7 @@ module shot_merger
         close_pending <= 1'b0;
       end
       close_done <= send_end;
+      flush_wait <= (flush_wait & ~flush_done) | flush_request;
     end
   end
 
@@ -302,6 +314,11 @@ module shot_merger
   // ----------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n)
     close_request |-> !close_pending);
+
+  // The lower bank's flush at the other pass's close may still run when
+  // the next one is asked for, and that one then finds the list empty
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(flush_done[1] && !flush_wait[1]));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(grant));

@@ -33,7 +33,7 @@ module clipper_bench;
   logic              request_valid;
   logic              request_ready = 1'b1;
   bank_request_t     request;
-  logic [1:0]        band_hold     = 2'b00;
+  logic              seam_hold     = 1'b0;
   logic              idle;
 
   pass_clipper #(
@@ -54,7 +54,7 @@ module clipper_bench;
     .request_valid (request_valid),
     .request_ready (request_ready),
     .request       (request),
-    .band_hold     (band_hold),
+    .seam_hold     (seam_hold),
     .cut_idle      (),
     .idle          (idle)
   );
@@ -158,7 +158,7 @@ module clipper_bench;
   logic          last_request_valid = 1'b0;
   logic          last_request_ready = 1'b0;
   bank_request_t last_request;
-  logic [1:0]    hold_seen          = 2'b00;
+  logic          hold_seen          = 1'b0;
   int            held_shots [2]     = '{0, 0};
 
   always @(posedge clk) begin
@@ -174,17 +174,14 @@ module clipper_bench;
       end
       // The clipper copies the hold, so it applies from the second cycle
       for (int k = 0; k < 2; k++) begin
-        if (hold_seen[k] && band_hold[k] && shot_valid[k]) begin
-          model.fail($sformatf("shot %0d offered under the band hold", k));
-        end
-        if (band_hold != 2'b00 && shot_valid[k] && shot_ready[k]) begin
+        if (seam_hold && shot_valid[k] && shot_ready[k]) begin
           held_shots[k]++;
         end
       end
-      if ((hold_seen & band_hold) != 2'b00 && request_valid) begin
-        model.fail("request offered under the band hold");
+      if (hold_seen && seam_hold && request_valid) begin
+        model.fail("request offered under the seam hold");
       end
-      hold_seen = band_hold;
+      hold_seen = seam_hold;
       if (last_request_valid && !last_request_ready && (!request_valid || request !== last_request)) begin
         model.fail("request changed while stalled");
       end
@@ -448,31 +445,29 @@ module clipper_bench;
   endtask
 
   // ----------------------------------------------------------------
-  // Band hold
+  // Seam hold
   // ----------------------------------------------------------------
-  // Each pass in turn is held while trapezoids of both passes' pieces,
-  // holds and merge requests arrive. The other pass's shots keep leaving,
-  // and everything comes out once the hold falls.
+  // Trapezoids of both passes' pieces, holds and merge requests arrive
+  // under the hold. No request leaves, the shots of both passes keep
+  // leaving, and the requests come out once the hold falls.
   task automatic hold_case();
     set_geometry(2048, 100, 0, 0, 2048, 2048);
     ready_percent = 100;
-    for (int pass = 0; pass < 2; pass++) begin
-      model.clear_counts();
-      held_shots = '{0, 0};
-      band_hold  = 2'b01 << pass;
-      @(posedge clk);
-      void'(send(rectangle(1000, 300, 2000, 800), 16'h1111, 16'h2222));
-      void'(send(rectangle(1000, 65336, 1500, 65486), 16'h1111, 16'h2222));
-      void'(send(rectangle(1000, 65486, 1500, 65536), 16'h1111, 16'h2222));
-      void'(send(rectangle(300, 1500, 800, 4600), 16'h1111, 16'h2222));
-      repeat (60) @(posedge clk);
-      if (held_shots[pass] != 0 || held_shots[1 - pass] == 0) begin
-        model.fail($sformatf("hold of pass %0d: %0d and %0d shots left under it", pass, held_shots[0], held_shots[1]));
-      end
-      band_hold = 2'b00;
-      drain("band hold");
-      expect_counts($sformatf("pass %0d held, then released", pass), 4, 0, 6, 0, 2, 0);
+    model.clear_counts();
+    held_shots = '{0, 0};
+    seam_hold  = 1'b1;
+    @(posedge clk);
+    void'(send(rectangle(1000, 300, 2000, 800), 16'h1111, 16'h2222));
+    void'(send(rectangle(1000, 65336, 1500, 65486), 16'h1111, 16'h2222));
+    void'(send(rectangle(1000, 65486, 1500, 65536), 16'h1111, 16'h2222));
+    void'(send(rectangle(300, 1500, 800, 4600), 16'h1111, 16'h2222));
+    repeat (60) @(posedge clk);
+    if (held_shots[0] == 0 || held_shots[1] == 0) begin
+      model.fail($sformatf("seam hold: %0d and %0d shots left under it", held_shots[0], held_shots[1]));
     end
+    seam_hold = 1'b0;
+    drain("seam hold");
+    expect_counts("seam requests held, then released", 4, 0, 6, 0, 2, 0);
   endtask
 
   // ----------------------------------------------------------------

@@ -46,7 +46,7 @@ module dist_bench;
   logic [1:0]            close_request;
   logic [1:0][8:0]       close_stripe;
   logic [1:0]            close_done = '0;
-  logic [1:0]            band_hold;
+  logic                  seam_hold;
   logic                  idle;
 
   // The register file's running is a flop, and the steps below set its
@@ -84,11 +84,10 @@ module dist_bench;
     .banks_settled  (banks_settled),
     .mergers_idle   (mergers_idle),
     .flush_request  (flush_request),
-    .flush_done     (flush_done),
     .close_request  (close_request),
     .close_stripe   (close_stripe),
     .close_done     (close_done),
-    .band_hold      (band_hold),
+    .seam_hold      (seam_hold),
     .idle           (idle)
   );
 
@@ -389,9 +388,7 @@ module dist_bench;
   bit      barrier_open     = 1'b0;
   bit      barrier_eop      = 1'b0;
   logic [3:0] flush_expected;
-  logic [3:0] flush_closing;
   logic [3:0] flush_seen;
-  logic [3:0] flush_answered;
   logic [1:0] close_seen;
   logic [1:0] close_answered;
   longint  close_done_cycle = 0;
@@ -436,9 +433,7 @@ module dist_bench;
       barrier_eop    = next[2];
       barrier_mask   = next[1:0];
       flush_expected = {next[1], 1'b1, next[0], 1'b1};
-      flush_closing  = {{2{next[1]}}, {2{next[0]}}};
       flush_seen     = '0;
-      flush_answered = '0;
       close_seen     = '0;
       close_answered = '0;
     end
@@ -579,7 +574,7 @@ module dist_bench;
         end
         if (lane_valid[i] && lane_ready[i]) begin
           if (barrier_open && !barrier_eop && deals_seen >= barrier_deals) begin
-            check(band_hold == barrier_mask, "beat of the next band dealt before the hold");
+            check(seam_hold, "beat of the next band dealt before the seam hold");
           end
           deals_seen++;
           lane_of_deal.push_back(i);
@@ -605,13 +600,14 @@ module dist_bench;
       last_valid = lane_valid & ~lane_ready;
       last_beat  = lane_beat;
 
-      flush_answered = flush_answered | flush_done;
+      // The close follows the drain, and each merger waits for its own
+      // banks' flushes
       if (close_request != 0) begin
         check(barrier_open, "close_request outside a barrier");
-        check(flush_seen == flush_expected && (flush_answered & flush_closing) == flush_closing,
-              "close_request before every flush_done of the closing passes");
+        check(flush_seen == flush_expected, "close_request before the flush");
+        check(!cuts_busy() && hold_banks == 0, "close_request while a lane, the crossbar or a bank is busy");
         check(expected_closes.size() > 0, "unexpected close_request");
-        check(barrier_eop || band_hold == barrier_mask, "close_request before the hold");
+        check(barrier_eop || seam_hold, "close_request before the seam hold");
         if (expected_closes.size() > 0) begin
           check(close_request == expected_closes[0].mask,
                 $sformatf("close_request %b, expected %b", close_request, expected_closes[0].mask));
@@ -632,11 +628,11 @@ module dist_bench;
           end
         end
       end
-      // The lanes' hold covers the closing passes from the flush to the
-      // close, and falls within two cycles of close_done
+      // The seam hold covers the next band from the drain to the close,
+      // and falls within two cycles of close_done
       if (cycle > close_done_cycle + 1) begin
-        check(band_hold == 2'b00 || (barrier_open && flush_seen != 0 && !barrier_eop && band_hold == barrier_mask),
-              $sformatf("band_hold %b, barrier open %b, flushed %b", band_hold, barrier_open, flush_seen != 0));
+        check(!seam_hold || (barrier_open && flush_seen != 0 && !barrier_eop),
+              $sformatf("seam_hold %b, barrier open %b, flushed %b", seam_hold, barrier_open, flush_seen != 0));
       end
       close_answered = close_answered | close_done;
       if (barrier_open && close_seen != 0 && close_answered == close_seen) begin

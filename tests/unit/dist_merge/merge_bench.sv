@@ -32,6 +32,8 @@ module merge_bench #(
   logic               close_request = 1'b0;
   logic [8:0]         close_stripe  = '0;
   logic               close_done;
+  logic [1:0]         flush_request = '0;
+  logic [1:0]         flush_done    = '0;
   logic               shot_tvalid;
   logic               shot_tready   = 1'b0;
   logic [127:0]       shot_tdata;
@@ -54,6 +56,8 @@ module merge_bench #(
     .close_request (close_request),
     .close_stripe  (close_stripe),
     .close_done    (close_done),
+    .flush_request (flush_request),
+    .flush_done    (flush_done),
     .shot_tvalid   (shot_tvalid),
     .shot_tready   (shot_tready),
     .shot_tdata    (shot_tdata),
@@ -230,6 +234,7 @@ module merge_bench #(
   logic [127:0] last_data;
   logic         last_tlast;
   bit           held_before   = 1'b0;
+  logic [1:0]   flush_open    = '0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -257,7 +262,9 @@ module merge_bench #(
       for (int s = 0; s < SOURCES; s++) begin
         logic valid;
         valid = (s < LANES) ? lane_valid[s] : bank_valid[s - LANES];
-        if (valid && !source_taken[s] && ((lane_valid & lane_ready) != 0 || (bank_valid & bank_ready) != 0)) begin
+        // A lane waits out a close by design
+        if (valid && !source_taken[s] && ((lane_valid & lane_ready) != 0 || (bank_valid & bank_ready) != 0)
+            && !(s < LANES && end_expected)) begin
           waiting_grants[s]++;
         end
       end
@@ -280,8 +287,9 @@ module merge_bench #(
           expected.stripe_end = 1'b1;
           expected.stripe     = end_stripe;
           check(end_expected, "stripe-end record without a close");
+          check(flush_open == 2'b00, $sformatf("stripe-end record with flush %b still open", flush_open));
           check(record == expected, $sformatf("stripe-end record %h, expected %h", record, expected));
-          for (int s = 0; s < SOURCES; s++) begin
+          for (int s = LANES; s < SOURCES; s++) begin
             check(taken_queue[s].size() == 0, $sformatf("stripe-end record ahead of a shot of source %0d", s));
           end
           end_expected = 1'b0;
@@ -291,6 +299,7 @@ module merge_bench #(
           int source;
           source = int'(record.dose[16:14]);
           output_log.push_back(source);
+          check(!(end_expected && source < LANES), $sformatf("shot of lane %0d ahead of the stripe-end record", source));
           if (taken_queue[source].size() == 0) begin
             check(1'b0, $sformatf("shot of source %0d that was never taken", source));
           end else begin
@@ -302,13 +311,15 @@ module merge_bench #(
         end
       end
 
-      // Close handshake and events
+      // Close handshake and events. Lane pieces at a close belong to the
+      // next stripe.
       if (close_done) begin
         done_seen++;
-        for (int s = 0; s < SOURCES; s++) begin
-          check(source_queue[s].size() == 0, "close_done while a source still had pieces");
+        for (int s = LANES; s < SOURCES; s++) begin
+          check(source_queue[s].size() == 0, "close_done while a bank still had pieces");
         end
       end
+      flush_open = (flush_open & ~flush_done) | flush_request;
       split_events  += split_event;
       corner_events += corner_event;
 
@@ -447,21 +458,27 @@ module merge_bench #(
       check(grant_log[k] != grant_log[k - 1], "one source took two grants in a row against a waiting source");
     end
 
-    // Stripe-end records behind pending pieces, and for an empty stripe
+    // Stripe-end records behind pending bank pieces, ahead of the lanes'
+    // pieces, and for an empty stripe
     $display("step stripe-end records");
     for (int n = 0; n < 6; n++) begin
-      for (int s = 0; s < SOURCES; s++) begin
+      for (int s = LANES; s < SOURCES; s++) begin
         push_piece(s, random_piece(s));
       end
     end
     repeat (3) @(posedge clk);
     close_stripe_now(-1);
+    for (int n = 0; n < 6; n++) begin
+      for (int s = 0; s < LANES; s++) begin
+        push_piece(s, random_piece(s));
+      end
+    end
     drain();
     close_stripe_now(255);
     drain();
     ready_percent = 0;
     push_piece(4, random_piece(4));
-    push_piece(0, random_piece(0));
+    push_piece(5, random_piece(5));
     repeat (10) @(posedge clk);
     close_stripe_now(-256);
     repeat (10) @(posedge clk);
@@ -469,6 +486,43 @@ module merge_bench #(
     ready_percent = 100;
     drain();
     check(ends_seen == 3 && done_seen == 3, $sformatf("%0d stripe-end records and %0d close_done", ends_seen, done_seen));
+
+    // The record waits for both flushes of its pass, whose shots come with
+    // gaps, and the lanes' pieces of the next stripe wait for the record
+    $display("step close behind the flushes");
+    begin
+      int low;
+      int high;
+      low  = LANES + 2 * PASS;
+      high = low + 1;
+      @(negedge clk);
+      flush_request = 2'b11;
+      @(negedge clk);
+      flush_request = 2'b00;
+      push_piece(low, random_piece(low));
+      push_piece(high, random_piece(high));
+      close_stripe_now(7);
+      for (int s = 0; s < LANES; s++) begin
+        push_piece(s, random_piece(s));
+      end
+      repeat (6) @(posedge clk);
+      @(negedge clk);
+      flush_done = 2'b01;
+      @(negedge clk);
+      flush_done = 2'b00;
+      repeat (12) @(posedge clk);
+      push_piece(high, random_piece(high));
+      while (source_queue[high].size() > 0 || bank_valid[high - LANES]) begin
+        @(posedge clk);
+      end
+      repeat (4) @(posedge clk);
+      @(negedge clk);
+      flush_done = 2'b10;
+      @(negedge clk);
+      flush_done = 2'b00;
+      drain();
+      check(ends_seen == 4, $sformatf("%0d stripe-end records after the flushed close", ends_seen));
+    end
 
     // Random traffic with backpressure
     $display("step random traffic");

@@ -44,7 +44,7 @@ module tb_frac_lane;
     .request_valid (request_valid),
     .request_ready (request_ready),
     .request       (request),
-    .band_hold     (2'b00),
+    .seam_hold     (1'b0),
     .cut_idle      (),
     .idle          (idle),
     .fig_done      (fig_done),

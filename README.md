@@ -49,9 +49,9 @@ Global routing of r21's tree converged with no overflow in 24 minutes at
 60% utilization, where r20 had not. Open: detailed routing, setup
 after the tree (r21 -291.3 ps, -188.0 ps beyond the dose pick paths, at
 port paths and clock gate enables), the
-whole sign-off run, throughput (1,686 of 1,900 on main; 1,876 on a branch
-whose placement misses timing and whose cells pass the ceiling), and RTL
-freeze.
+whole sign-off run, throughput (1,686 of 1,900 on main; 1,900 on the
+throughput branch, whose synthesis gives 155,627 cells, over the ceiling),
+and RTL freeze.
 
 Targets against measured results. Figures that rest on the SRAM views are
 estimates, because those views are typical only. Main's RTL is that of
