@@ -302,6 +302,7 @@ module pass_clipper
   logic                pool_room;
   logic                write_turn;
   logic                write_channel;
+  logic                write_source;
   logic                write;
   piece_t              write_piece;
   pool_piece_t         write_entry;
@@ -319,7 +320,8 @@ module pass_clipper
   assign write_channel = (channel_valid[0] && channel_valid[1]) ? write_turn : channel_valid[1];
   assign write         = pool_room && (write_channel ? channel_valid[1] : channel_valid[0]);
   assign channel_room    = {pool_room && write_channel, pool_room && !write_channel};
-  assign write_piece   = write_channel ? outcome_piece[choice[1]] : outcome_piece[choice[0]];
+  assign write_source  = write_channel ? choice[1] : choice[0];
+  assign write_piece   = outcome_piece[write_source];
 
   always_comb begin
     write_entry.x_left       = write_piece.x_left;

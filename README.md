@@ -50,7 +50,7 @@ Global routing of r21's tree converged with no overflow in 24 minutes at
 after the tree (r21 -291.3 ps, -188.0 ps beyond the dose pick paths, at
 port paths and clock gate enables), the
 whole sign-off run, throughput (1,686 of 1,900 on main; 1,900 on the
-throughput branch, whose synthesis gives 155,627 cells, over the ceiling),
+throughput branch, whose synthesis gives 154,001 cells, over the ceiling),
 and RTL freeze.
 
 Targets against measured results. Figures that rest on the SRAM views are
