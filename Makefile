@@ -51,7 +51,7 @@ $(STAMPS)/stitch: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) $(SETTINGS)@Scan flow/scan_lib.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/tree: $(BUILD)/3_scan.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/cts.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/cts.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
 
 $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Scan $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)
@@ -249,14 +249,22 @@ power-sources: $(FINAL_DB)
 	POWER_DB=$(FINAL_DB) SOURCES_FILE=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 \
 	    | sed -n '/^power_sources/p'
 
-# Every own check runs, then the sign-off command on the whole design.
+# The sign-off command on the whole design runs beside the own checks,
+# since its timing group alone takes over an hour at this size. Its
+# output goes to a log beside its folder, which each run empties.
+SIGNOFF_LOG := build/signoff/$(DESIGN).log
+
 signoff: $(BUILD)/6_final.gds power-sources
-	@failed=""; \
+	@mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) > $(SIGNOFF_LOG) 2>&1 & \
+	signoff_pid=$$!; \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -n 60 $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed"
 
