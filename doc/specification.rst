@@ -307,6 +307,12 @@ not one does. ``fig_tready`` is set for a cycle only when the skid entry would
 still be free after a beat in the cycle before, so it may fall for a cycle in
 which no beat was offered.
 
+The shot streams' ready inputs likewise reach no clock gate's enable. Each
+merger's output register and skid entry are clocked whenever a record could
+move into them, and the output register keeps a record that has not been taken
+through a hold mux. A skid entry clocked in a cycle whose output record is
+taken is not marked valid and is never read.
+
 Both streams are full at one shot per cycle each. A one-beat rectangle that
 crosses no line gives two shots (one per pass), and the distributor takes at
 most one beat per cycle, so the streams fill when each of four lanes finishes a
@@ -468,12 +474,12 @@ travel to the other pass have therefore left before the close, and no shot of
 a band can follow its stripe's ``tlast``, while the pass that does not close
 goes on with the next band's shots. A merger's hold starts in the cycle after
 the close request, and the first shot of the next band reaches a merger at
-least ten cycles after that request. A lane whose pool is full of a closing pass's shots holds its
-cutter, so each lane gets about six trapezoids into the next band. The flush
-reads only full entries, one a cycle, so a barrier costs the pipeline's drain
-plus one cycle per held shot of the fuller bank of a closing pass. At the end
-of a pattern both passes close and the input stays shut until the records have
-been issued.
+least ten cycles after that request. A lane whose pool is full of a closing
+pass's shots holds its cutter, so each lane gets about six trapezoids into the
+next band. The flush reads only full entries, one a cycle, so a barrier costs
+the pipeline's drain plus one cycle per held shot of the fuller bank of a
+closing pass. At the end of a pattern both passes close and the input stays
+shut until the records have been issued.
 
 The band end is decided on the registered copy of its beat, so ``fig_tready``
 falls in the second cycle after that beat is accepted, and one more beat may

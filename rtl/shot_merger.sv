@@ -245,8 +245,16 @@ module shot_merger
   // The pick register moves its record here whenever the skid entry is
   // empty, which keeps shot_tready out of the arbitration. The output is
   // stored inverted, so that the flops' inverted outputs drive the port.
+  //
+  // Both gates open on flops alone, whenever a record could move, so that
+  // shot_tready reaches no gate enable. An output record not taken is
+  // kept through a hold mux, and a skid entry loaded while the output is
+  // taken stays unused, since its valid flop stays clear.
+  logic out_open;
+
   assign out_take  = out_valid & shot_tready;
-  assign out_load  = (!out_valid | out_take) & (skid_valid | pick_moves);
+  assign out_open  = !out_valid | shot_tready;
+  assign out_load  = out_open & (skid_valid | pick_moves);
   assign skid_load = pick_moves & out_valid & !out_take;
 
   always_ff @(posedge clk) begin
@@ -270,7 +278,7 @@ module shot_merger
 
   clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (skid_valid | pick_valid),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
@@ -278,14 +286,16 @@ module shot_merger
 
   clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (pick_moves & out_valid),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_inverted <= ~(skid_valid ? skid_record : formatted);
+    if (out_open) begin
+      out_inverted <= ~(skid_valid ? skid_record : formatted);
+    end
   end
 
   always_ff @(posedge skid_clk) begin
