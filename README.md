@@ -60,13 +60,13 @@ What r23 found, and what main has since:
 - The four-state check's bad case found no place for its fault in this
   netlist, so that check was not seen to fail on this run.
 
-The RTL is not frozen, because these runs still call for RTL changes: the
-shot streams' ready inputs into the mergers' gates, the lane loaders'
-pending paths and the cells that the throughput change needs. Open:
-routing to a clean database, the trunk share, the reserved tracks,
-setup at the shot streams' ready inputs into the mergers' gates, the
-throughput goal (1,686 on main; 1,900 on a branch whose synthesis gives
-154,001 cells, over the 150,000 ceiling), and RTL freeze.
+The RTL is not frozen, because these runs still call for RTL changes,
+among them the lane loaders' pending paths. Open: routing to a clean
+database, the trunk share, the reserved tracks, the throughput goal on
+main (1,686), and RTL freeze. The throughput branch reaches 1,900, and
+its size check passes at 142,030 cells, buffers and ties aside, of 153,969
+in all. On that branch the shot streams' ready inputs no longer reach the
+mergers' gates, which has not yet been through the tree.
 
 Targets against measured results. Figures that rest on the SRAM views are
 estimates, because those views are typical only. The r23 figures come from
@@ -79,13 +79,16 @@ the release run on main's RTL of 251c6e6; main's RTL is now that of
 | | | -126.9 ps WNS, -0.60 ns TNS after the tree and repair, placement parasitics (estimate) | r23 | e991da5 |
 | | | -112.4 ps WNS, -4.45 ns TNS after global routing, flow's view (estimate) | r23 | e991da5 |
 | | | -52.5 ps WNS, -0.18 ns TNS after the tree and repair with split gates, placement parasitics (estimate) | r24 | db78e44 |
+| | | -2.7 ps WNS, -12.0 ps TNS, placed, ideal clocks, at a lane loader's b_pending, on the throughput branch (estimate) | make place | 4f3d827 |
 | Hold at FF | slack >= 0 | +8.5 ps after the tree's repair (r23); +7.3 ps with split gates (r24), placement parasitics (estimate) | r23, r24 | e991da5, db78e44 |
 | Shift mode at 100 MHz | setup and hold slack >= 0 | setup +3,596.4 ps, hold +9.4 ps after the tree's repair, placement parasitics (estimate) | r23 | e991da5 |
 | Routed timing, both modes | sign-off timing passes | func: setup -94.9 ps at SS (`fig_tvalid` into the pick gate, then `fig_tready` and lane loader paths), hold -1.9 ps at FF in the edge lists; shift: setup +3,588.8 ps and hold +18.4 ps at SS, FF not read when this was written; 8,543 pins over the 120 ps data slew at SS (estimate) | r23 | e991da5 |
 | Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,081 cells at synthesis; size check passes | r23 | e991da5 |
+| | | 153,969 cells at synthesis on the throughput branch, 142,030 buffers and ties aside; size check passes | signoff run --only size | 4f3d827 |
 | Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 51.92% (not fixed) | r23 | e991da5 |
 | SLVT share | at most 32% of instances | 3.4% of the final instances | r23 | e991da5 |
 | Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | make signoff-function | e237e94 |
+| | | 1,900 on the throughput branch (2,251 cycles) | signoff run --only lock,design,bench,mutants | 4f3d827 |
 | Bench | every run passes, 12 runs under 40 s | 16 of 16 bench items pass; the 12 runs took 41 s | r23 | e991da5 |
 | Mutants | 26 of 30, 14 of 20 in control | mutants check passes | r23 | e991da5 |
 | Coverage | 90% of lines and branches | coverage check passes | r23 | e991da5 |
