@@ -237,6 +237,12 @@ lane's sweep.
 * When pass p's stripe closes, every full entry of pass p's two lists is sent to
   pass p's stream and the lists are emptied.
 
+Every band of a stripe but the one that starts on its lower line lies at least
+2,048 units above that line, so only that first band reaches the stripe's lower
+list. The block therefore empties the lower lists of both passes at every close
+(section 7.5), which sends each lower list's entries within their own stripe
+and changes no shot.
+
 The merged shot is one trapezoid inside one subfield, within M, and no sliver.
 An upper-side merge keeps H's lower edge and takes S's upper edge. A lower-side
 merge keeps H's upper edge and takes S's lower edge.
@@ -301,6 +307,12 @@ not one does. ``fig_tready`` is set for a cycle only when the skid entry would
 still be free after a beat in the cycle before, so it may fall for a cycle in
 which no beat was offered.
 
+The shot streams' ready inputs likewise reach no clock gate's enable. Each
+merger's output register and skid entry are clocked whenever a record could
+move into them, and the output register keeps a record that has not been taken
+through a hold mux. A skid entry clocked in a cycle whose output record is
+taken is not marked valid and is never read.
+
 Both streams are full at one shot per cycle each. A one-beat rectangle that
 crosses no line gives two shots (one per pass), and the distributor takes at
 most one beat per cycle, so the streams fill when each of four lanes finishes a
@@ -323,7 +335,8 @@ count is set from the cell count at the first synthesis (section 12).
    ``edge_list``        32 active edges in order, one insert per cycle, expiry, x write-back
    ``lane_sweep``       Event loop, x at each span's upper line, order check, trapezoids
                         between edge pairs, pair figures, hold buffer
-   ``pass_clipper``     Rows and pieces for both passes, classification, split pieces
+   ``pass_clipper``     Rows and pieces for both passes, classification, split pieces,
+                        output pool of both shot channels
    ``pass_cutter``      Row and segment walks that both passes take in turn, outcome
                         register of each pass
    ``size_divider``     Equal parts of a run or a core, one quotient bit per cycle
@@ -388,7 +401,13 @@ both passes. Its row walk (measure and emit) and its segment walk (setup and
 fire) each have two stages, and the passes trade stages every cycle, so a
 trapezoid that gives one piece in each pass takes two cycles. Each pass has
 an outcome register, and a pass whose piece finds that register still full
-holds both walks for the cycle. Runs and cores in equal parts share one
+holds both walks for the cycle. Both shot channels (pass 0, pass 1) leave the
+lane through one output pool of six entries, which takes one shot a cycle
+from either channel. The cutter thus runs ahead of a busy stream by up to six
+shots while the other stream takes its shots at once. Each channel leaves from
+its oldest entry, and the merger's grant moves only that read. An entry keeps
+no merged flag and 16 bits of dose, since a lane's piece is never merged and
+its dose has no carry. Runs and cores in equal parts share one
 divider, which keeps its last result until a requester takes it. The divider
 holds a copy of M for itself and the cutter, which follows the shadow copy one
 cycle later and drops the kept result when it changes. The shadow copies load
@@ -412,38 +431,55 @@ lane's own request register in the cycle that it accepts it, and the lane holds
 it until then. A merge request's fallback is the sliver itself with the flags of
 its resolution (section 6.5), so only those flags reach the bank.
 
-No SRAM read follows another in the next cycle, so the SRAM's own read
-register holds the entry until the decision, and the decision needs no copy of
-it. Reads take the SRAM port first, and a write waits at most one cycle in a
+No request's SRAM read follows another read in the next cycle, so the SRAM's
+own read register holds the entry until the decision, and the decision needs
+no copy of it. Reads take the SRAM port first, and a write waits at most one cycle in a
 one-entry write-back slot. A request to an entry that the decision in progress
 or the slot is about to change takes the slot's word by forwarding and adds no
 stage, so back-to-back requests to one entry behave as if served one at a time.
 The merge test compares the two edges in carry-save form, with no adder after
 the SRAM. A bank accepts one request every two cycles, whichever entries the
 requests hit, while its merger takes each shot within a cycle. Shots leave
-through a two-entry queue, and the bank takes a request or makes a flush read
-only when that decision will find a free entry, so no decision waits and the
-merger's ready moves the queue alone.
+through a two-entry queue, and the bank takes a request only when its decision
+will find a free entry, so no decision waits and the merger's ready moves the
+queue alone. A flush read needs no decision. Its word stays at the SRAM's
+output until the queue has a free entry, which takes it in the cycle of the
+next flush read, so a flush gives one shot a cycle.
 
 7.5 Band barrier and stripe close
 ---------------------------------
 
-At a band end the distributor stops dealing until every lane, the crossbar, the
-four banks and both mergers hold nothing of the band. It then tells the banks of
-each closing pass to flush, moves its band lines on to the next band and opens
-its input, so that the next band's figures are dealt while the banks flush.
-Each lane keeps back its shots of a closing pass and all of its seam requests
-until the distributor ends the barrier. Each closing pass's merger sends the
-stripe-end record after the flushed shots, and the barrier ends when the
-records have been issued. The next band's end is taken only after that. Split
-shots of the closing band that travel to the other pass have therefore left
-before the close, and no shot of a band can follow its stripe's ``tlast``,
-while the pass that does not close goes on with the next band's shots. A lane
-whose shot of a closing pass is kept back holds its cutter, so each lane gets
-little further than its first trapezoid. The flush reads only full entries,
-one every other cycle, so a barrier costs the pipeline's drain plus two cycles
-per held shot of the fuller bank of a pass. At the end of a pattern both passes
-close and the input stays shut until the records have been issued.
+At a band end the distributor stops dealing. Once no lane cuts and the crossbar
+is empty, no further request can reach a seam bank, and the distributor tells
+the banks of each closing pass and the lower banks of both passes to flush. A
+bank finishes the requests that it holds and lets its shot queue empty before
+it flushes. The lower bank of a pass that does not close holds only final
+entries (section 6.4), and its flush gives that pass's stream work while the
+closing pass flushes. The drain ends when every lane and the crossbar hold
+nothing of the band and each bank is idle or flushing. The mergers keep their
+records in order, so the drain does not wait for them. The distributor then
+asks each closing pass's merger to close, moves its band lines on to the next
+band and opens its input, so that the next band's figures are dealt while the
+banks flush.
+
+Each bank reports the end of its flush to its own pass's merger. A closing
+merger holds back the lanes' shots from the close on, since the lanes hold
+nothing of the closing band by then, takes the flushed shots of any bank, and
+sends the stripe-end record once both banks of its pass have ended their
+flushes and no bank offers a shot. The lanes' shots of the next stripe follow
+the record at once. Each lane keeps its seam requests in its request register
+until the stripe-end records have been issued, which ends the barrier. The next
+band's end is taken only after that. Split shots of the closing band that
+travel to the other pass have therefore left before the close, and no shot of
+a band can follow its stripe's ``tlast``, while the pass that does not close
+goes on with the next band's shots. A merger's hold starts in the cycle after
+the close request, and the first shot of the next band reaches a merger at
+least ten cycles after that request. A lane whose pool is full of a closing
+pass's shots holds its cutter, so each lane gets about six trapezoids into the
+next band. The flush reads only full entries, one a cycle, so a barrier costs
+the pipeline's drain plus one cycle per held shot of the fuller bank of a
+closing pass. At the end of a pattern both passes close and the input stays
+shut until the records have been issued.
 
 The band end is decided on the registered copy of its beat, so ``fig_tready``
 falls in the second cycle after that beat is accepted, and one more beat may

@@ -264,9 +264,9 @@ counts from a detection inside the lane, so the bench bounds it only against
 a plain shot of the same piece (section 2). The sliver's own path may use up
 to 5 cycles more than the plain shot's without failing the bound.
 
-Shots held in a lower seam list leave when their stripe closes
-(specification, section 6.4), which is after the shots of the stripe's upper
-band. The interface reference (section 3.3) has every shot of a band leave
+Shots held in a lower seam list leave after the next stripe close of either
+pass (specification, section 6.4), which can be after shots of the next band.
+The interface reference (section 3.3) has every shot of a band leave
 after all shots of the bands before it, so the band order check leaves out
 the lower-side holds (wb > 0, lower edge above the stripe line by more than 0
 and less than T) and the merged shots whose lower edge lies on the stripe
@@ -301,9 +301,10 @@ edge that enters at the meeting point takes the place of an edge in a list
 left out of order, as in the tie figures of the ``figures`` run. The band
 barrier's wait for idle seam banks is not seen either, not even by the band
 order check. The
-flush waits for the bank's own pipeline and the stripe-end record for the
-merger's inputs, and a bank of the other pass passes its last shot on before
-the barrier's two idle samples end. The ``cores`` run sends seam traffic right
+flush waits for the bank's own pipeline, and the stripe-end record for the
+end of both flushes of its pass and for the merger's bank inputs, while a bank
+of the other pass passes its last shot on before the barrier's two idle
+samples end. The ``cores`` run sends seam traffic right
 before markers with both streams in bursts to keep that case exercised.
 
 6 Four-state reset check

@@ -34,15 +34,16 @@ module fig_distributor
   output figure_context_t      lane_context,
 
   input  logic [LANES-1:0]     lanes_idle,
+  input  logic [LANES-1:0]     lanes_cut_idle,
   input  logic                 xbar_idle,
   input  logic [3:0]           banks_idle,
+  input  logic [3:0]           banks_settled,
   input  logic [1:0]           mergers_idle,
   output logic [3:0]           flush_request,
-  input  logic [3:0]           flush_done,
   output logic [1:0]           close_request,
   output logic [1:0][8:0]      close_stripe,
   input  logic [1:0]           close_done,
-  output logic [1:0]           band_hold,
+  output logic                 seam_hold,
 
   output logic                 idle
 );
@@ -74,7 +75,6 @@ module fig_distributor
   typedef enum logic [1:0] {
     BAND_RUN,
     BAND_DRAIN,
-    BAND_FLUSH,
     BAND_CLOSE
   } band_state_t;
 
@@ -130,7 +130,11 @@ module fig_distributor
   logic [1:0]           close_mask;
   logic [1:0]           line_hit;
   logic [1:0]           drain_count;
-  logic [3:0]           flush_pending;
+  logic [1:0]           cut_count;
+  logic                 flush_sent;
+  logic                 flush_now;
+  logic                 cuts_idle;
+  logic                 drain_idle;
   logic [1:0]           close_pending;
   logic                 units_idle;
 
@@ -145,6 +149,8 @@ module fig_distributor
   logic [8:0]           lower_high_less;
   logic [8:0]           upper_high;
   logic [15:0]          upper_low;
+  logic [1:0]           stripe_above;
+  logic [8:0]           stripe_high_less;
   logic [1:0][8:0]      stripe_inverted;
   logic [1:0][8:0]      stripe_closing;
 
@@ -232,9 +238,9 @@ module fig_distributor
   // ----------------------------------------------------------------
   // The head takes no entry from the band end's take until two cycles
   // after the band lines move, which covers the two stages of the band
-  // line computation. The lines move at the advance, ahead of the flush
-  // and close, or at the end of the close after an end of pattern. The
-  // shadow geometry only changes while not running.
+  // line computation. The lines move at the advance, after the flush
+  // request and ahead of the close, or at the end of the close after an
+  // end of pattern. The shadow geometry only changes while not running.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines_settling <= 1'b0;
@@ -474,10 +480,19 @@ module fig_distributor
   assign lower_high_less = lower_high - 9'd1;
 
   always_ff @(posedge clk) begin
-    nearer_pass        <= !pass0_nearer;
-    nearer_wraps       <= pass0_nearer ? !above[0] : !above[1];
-    stripe_inverted[0] <= above[0] ? ~lower_high_less : ~lower_high;
-    stripe_inverted[1] <= above[1] ? ~lower_high_less : ~lower_high;
+    nearer_pass  <= !pass0_nearer;
+    nearer_wraps <= pass0_nearer ? !above[0] : !above[1];
+  end
+
+  // The stripe indices are read only when the band drains, long after the
+  // lines settle, and they travel to the mergers. They take a stage of
+  // their own after the carries, so that the long wire starts from a flop
+  // and the carries stay off it.
+  always_ff @(posedge clk) begin
+    stripe_above       <= above;
+    stripe_high_less   <= lower_high_less;
+    stripe_inverted[0] <= stripe_above[0] ? ~stripe_high_less : ~lower_high;
+    stripe_inverted[1] <= stripe_above[1] ? ~stripe_high_less : ~lower_high;
   end
 
   assign upper_high = lower_high + 9'(nearer_wraps);
@@ -519,28 +534,40 @@ module fig_distributor
   // ----------------------------------------------------------------
   assign band_start   = head_take & head.band_end;
   assign band_finish  = (band_state == BAND_CLOSE) & (close_pending == 2'b00);
-  assign drain_done   = (band_state == BAND_DRAIN) & (drain_count == 2'd2) & units_idle;
+  assign flush_now    = (band_state == BAND_DRAIN) & !flush_sent & (cut_count == 2'd2) & cuts_idle;
+  assign drain_done   = (band_state == BAND_DRAIN) & flush_sent & (drain_count == 2'd2) & drain_idle;
   assign band_advance = drain_done & !band_eop;
   assign band_open    = band_state == BAND_RUN;
 
+  // The seam lists are final once no lane cuts and the crossbar is empty,
+  // since a bank finishes the requests it holds before it flushes. The
+  // drain then waits for the lanes' last shots, and a bank that flushes
+  // counts as drained, as it holds no request's shot. The mergers keep
+  // their records in order, so only the idle flag of the block waits for
+  // them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cuts_idle  <= 1'b0;
+      drain_idle <= 1'b0;
       units_idle <= 1'b0;
     end else begin
+      cuts_idle  <= (&lanes_cut_idle) & xbar_idle;
+      drain_idle <= (&lanes_idle) & xbar_idle & (&banks_settled);
       units_idle <= (&lanes_idle) & xbar_idle & (&banks_idle) & (&mergers_idle);
     end
   end
 
   // The idle flags arrive registered and may lag their units by a cycle,
-  // so the drain skips the sample of the band's last deal and then needs
-  // two clean samples in a row.
+  // so the flush and the drain each skip the sample of the band's last
+  // deal and then need two clean samples in a row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_state    <= BAND_RUN;
       band_eop      <= 1'b0;
       close_mask    <= 2'b00;
       drain_count   <= 2'd0;
-      flush_pending <= 4'b0000;
+      cut_count     <= 2'd0;
+      flush_sent    <= 1'b0;
       close_pending <= 2'b00;
       flush_request <= 4'b0000;
       close_request <= 2'b00;
@@ -548,32 +575,38 @@ module fig_distributor
       flush_request <= 4'b0000;
       close_request <= 2'b00;
 
-      case (band_state)
+      unique case (band_state)
         BAND_RUN: begin
           if (band_start) begin
             band_state  <= BAND_DRAIN;
             band_eop    <= head.end_of_pattern;
             close_mask  <= head.end_of_pattern ? 2'b11 : line_hit;
             drain_count <= 2'd0;
+            cut_count   <= 2'd0;
+            flush_sent  <= 1'b0;
           end
         end
 
         BAND_DRAIN: begin
-          if (drain_count == 2'd0 || !units_idle) begin
+          if (cut_count == 2'd0 || !cuts_idle) begin
+            cut_count <= 2'd1;
+          end else if (cut_count == 2'd1) begin
+            cut_count <= 2'd2;
+          end
+          if (drain_count == 2'd0 || !drain_idle) begin
             drain_count <= 2'd1;
           end else if (drain_count == 2'd1) begin
             drain_count <= 2'd2;
           end
-          if (drain_done) begin
-            flush_request <= {{2{close_mask[1]}}, {2{close_mask[0]}}};
-            flush_pending <= {{2{close_mask[1]}}, {2{close_mask[0]}}};
-            band_state    <= BAND_FLUSH;
+          // Both lower lists flush at every close. A lower list takes
+          // requests from the first band of its stripe alone, which is at
+          // least 2,048 high, so it is final once that band has been cut.
+          // Each closing pass's merger waits for its own banks' flushes.
+          if (flush_now) begin
+            flush_request <= {close_mask[1], |close_mask, close_mask[0], |close_mask};
+            flush_sent    <= 1'b1;
           end
-        end
-
-        BAND_FLUSH: begin
-          flush_pending <= flush_pending & ~flush_done;
-          if ((flush_pending & ~flush_done) == 4'b0000) begin
+          if (drain_done) begin
             close_request <= close_mask;
             close_pending <= close_mask;
             band_state    <= BAND_CLOSE;
@@ -591,15 +624,16 @@ module fig_distributor
   end
 
   // The next band's figures are dealt while the closing passes flush and
-  // close. The lanes hold back their shots of a closing pass and their
-  // seam requests until the stripe-end records have been issued.
+  // close. The lanes hold back their seam requests until the stripe-end
+  // records have been issued, and each closing pass's merger holds back
+  // the lanes' shots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      band_hold <= 2'b00;
+      seam_hold <= 1'b0;
     end else if (band_advance) begin
-      band_hold <= close_mask;
+      seam_hold <= |close_mask;
     end else if (band_finish) begin
-      band_hold <= 2'b00;
+      seam_hold <= 1'b0;
     end
   end
 
@@ -642,9 +676,6 @@ module fig_distributor
 
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid && !head.marker |-> dose_count != 2'd0);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (flush_done & ~flush_pending) == 4'b0000);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     (close_done & ~close_pending) == 2'b00);

@@ -25,6 +25,8 @@ module shot_merger
   input  logic             close_request,
   input  logic [8:0]       close_stripe,
   output logic             close_done,
+  input  logic [1:0]       flush_request,
+  input  logic [1:0]       flush_done,
 
   output logic             shot_tvalid,
   input  logic             shot_tready,
@@ -49,7 +51,9 @@ module shot_merger
 
   logic               close_pending;
   logic [8:0]         pending_stripe;
+  logic [8:0]         end_stripe;
   logic               send_end;
+  logic [1:0]         flush_wait;
 
   logic               pick_valid;
   logic               pick_end;
@@ -83,9 +87,12 @@ module shot_merger
   // ----------------------------------------------------------------
   // Round-robin arbitration
   // ----------------------------------------------------------------
+  // The lanes hold nothing of the closing band when the close comes, so
+  // their shots wait from then until the stripe-end record has been
+  // picked, and the next stripe's shots follow it at once.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      source_valid[i] = lane_valid[i];
+      source_valid[i] = lane_valid[i] & !close_pending;
       source_piece[i] = lane_piece[i];
     end
     for (int i = 0; i < 4; i++) begin
@@ -121,12 +128,17 @@ module shot_merger
   // ----------------------------------------------------------------
   // Stripe close
   // ----------------------------------------------------------------
-  assign send_end = close_pending & pick_open & !(|source_valid);
+  // Each bank of this pass reports the end of its flush here, so the
+  // stripe-end record follows the last flushed shot without a trip through
+  // the distributor. The close comes once the band has drained, and the
+  // record then waits for both flushes.
+  assign send_end = close_pending & (flush_wait == 2'b00) & pick_open & !(|source_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_pending <= 1'b0;
       close_done    <= 1'b0;
+      flush_wait    <= 2'b00;
     end else begin
       if (close_request) begin
         close_pending <= 1'b1;
@@ -134,11 +146,12 @@ module shot_merger
         close_pending <= 1'b0;
       end
       close_done <= send_end;
+      flush_wait <= (flush_wait & ~flush_done) | flush_request;
     end
   end
 
-  // The stripe is read again when the end record is formatted. It holds
-  // until then, because the next close waits for this merger to be idle.
+  // The end record takes its stripe into the pick stage, since the next
+  // close may come while the record still waits there.
   always_ff @(posedge clk) begin
     if (close_request) begin
       pending_stripe <= close_stripe;
@@ -181,6 +194,7 @@ module shot_merger
   always_ff @(posedge pick_clk) begin
     pick        <= granted_piece;
     pick_end    <= send_end;
+    end_stripe  <= pending_stripe;
   end
 
   // ----------------------------------------------------------------
@@ -207,7 +221,7 @@ module shot_merger
     formatted = '0;
     if (pick_end) begin
       formatted.stripe_end = 1'b1;
-      formatted.stripe     = pending_stripe;
+      formatted.stripe     = end_stripe;
     end else begin
       formatted.corner      = pick.corner;
       formatted.split       = pick.split;
@@ -231,8 +245,16 @@ module shot_merger
   // The pick register moves its record here whenever the skid entry is
   // empty, which keeps shot_tready out of the arbitration. The output is
   // stored inverted, so that the flops' inverted outputs drive the port.
+  //
+  // Both gates open on flops alone, whenever a record could move, so that
+  // shot_tready reaches no gate enable. An output record not taken is
+  // kept through a hold mux, and a skid entry loaded while the output is
+  // taken stays unused, since its valid flop stays clear.
+  logic out_open;
+
   assign out_take  = out_valid & shot_tready;
-  assign out_load  = (!out_valid | out_take) & (skid_valid | pick_moves);
+  assign out_open  = !out_valid | shot_tready;
+  assign out_load  = out_open & (skid_valid | pick_moves);
   assign skid_load = pick_moves & out_valid & !out_take;
 
   always_ff @(posedge clk) begin
@@ -256,7 +278,7 @@ module shot_merger
 
   clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (skid_valid | pick_valid),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
@@ -264,14 +286,16 @@ module shot_merger
 
   clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (pick_moves & out_valid),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_inverted <= ~(skid_valid ? skid_record : formatted);
+    if (out_open) begin
+      out_inverted <= ~(skid_valid ? skid_record : formatted);
+    end
   end
 
   always_ff @(posedge skid_clk) begin
@@ -300,6 +324,11 @@ module shot_merger
   // ----------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n)
     close_request |-> !close_pending);
+
+  // The lower bank's flush at the other pass's close may still run when
+  // the next one is asked for, and that one then finds the list empty
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(flush_done[1] && !flush_wait[1]));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(grant));
