@@ -48,6 +48,18 @@ setattr -unset init
 hierarchy -check -top $design_name
 
 # ------------------------------------------------------------------
+# Register arrays
+# ------------------------------------------------------------------
+# Arrays become flops word by word before the coarse passes. There,
+# memory_share and opt_mem_widen joined words into wider ones, so that
+# the flops of the sweep's order[16] came out named order[1], and the
+# RTL proof paired them with the wrong registers (r23).
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
+# ------------------------------------------------------------------
 # Coarse
 # ------------------------------------------------------------------
 # The main units stay apart through mapping, so that ABC works on each
