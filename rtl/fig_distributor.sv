@@ -128,6 +128,7 @@ module fig_distributor
   logic                 band_open;
   logic                 band_eop;
   logic [1:0]           close_mask;
+  logic [1:0]           flush_pass;
   logic [1:0]           line_hit;
   logic [1:0]           drain_count;
   logic [1:0]           cut_count;
@@ -569,10 +570,10 @@ module fig_distributor
       cut_count     <= 2'd0;
       flush_sent    <= 1'b0;
       close_pending <= 2'b00;
-      flush_request <= 4'b0000;
+      flush_pass    <= 2'b00;
       close_request <= 2'b00;
     end else begin
-      flush_request <= 4'b0000;
+      flush_pass    <= 2'b00;
       close_request <= 2'b00;
 
       unique case (band_state)
@@ -603,7 +604,7 @@ module fig_distributor
           // least 2,048 high, so it is final once that band has been cut.
           // Each closing pass's merger waits for its own banks' flushes.
           if (flush_now) begin
-            flush_request <= {close_mask[1], |close_mask, close_mask[0], |close_mask};
+            flush_pass    <= close_mask;
             flush_sent    <= 1'b1;
           end
           if (drain_done) begin
@@ -622,6 +623,9 @@ module fig_distributor
       endcase
     end
   end
+
+  // Each closing pass's upper list and both lower lists flush
+  assign flush_request = {flush_pass[1], |flush_pass, flush_pass[0], |flush_pass};
 
   // The next band's figures are dealt while the closing passes flush and
   // close. The lanes hold back their seam requests until the stripe-end

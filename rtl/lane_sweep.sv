@@ -223,14 +223,6 @@ module lane_sweep
   assign issue        = issue_wanted && room;
   assign issue_last   = issue && current_index == current_count - 6'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= issue;
-    end
-  end
-
   // The order register loads as a sorted figure's first read issues. It
   // is read by an AND-OR of decoded indices, which maps to fewer cells
   // than an indexed read.
@@ -336,6 +328,7 @@ module lane_sweep
     end
   end
 
+  assign read_valid     = flight[0];
   assign arrival_valid  = flight[2];
   assign arrival_record = edge_record_t'(read_data);
   assign arrival_sort   = flight_sort[2];

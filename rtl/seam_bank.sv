@@ -98,8 +98,8 @@ module seam_bank
   // shot. The height bounds arrive with the sliver's own height taken
   // off, so the entry's height is compared without an adder. An upper-side sliver
   // lies above its held shot, a lower-side one below.
-  function automatic logic merges(piece_t entry, piece_t sliver_piece, logic [SIZE_W+1:0] floor,
-                                  logic [SIZE_W+1:0] ceiling);
+  function automatic logic merges(piece_t entry, piece_t sliver_piece, logic [SIZE_W:0] floor,
+                                  logic [SIZE_W:0] ceiling);
     logic fits;
     logic touch;
     fits   = entry.dose == sliver_piece.dose
@@ -108,8 +108,8 @@ module seam_bank
     touch  = UPPER ? meets_above(entry, sliver_piece, sliver_piece.slant_left, sliver_piece.slant_right, entry.height)
                    : meets_above(sliver_piece, entry, sliver_piece.slant_left, sliver_piece.slant_right, sliver_piece.height);
     return fits && touch
-        && $signed({2'b00, entry.height}) >= $signed(floor)
-        && $signed({2'b00, entry.height}) <= $signed(ceiling);
+        && $signed({1'b0, entry.height}) >= $signed(floor)
+        && $signed({1'b0, entry.height}) <= $signed(ceiling);
   endfunction
 
   // ----------------------------------------------------------------
@@ -172,10 +172,10 @@ module seam_bank
   logic                    held_forward_decision;
   logic                    forward_select;
   logic                    forward_match;
-  logic [SIZE_W+1:0]       floor_next;
-  logic [SIZE_W+1:0]       ceiling_next;
-  logic [SIZE_W+1:0]       height_floor;
-  logic [SIZE_W+1:0]       height_ceiling;
+  logic [SIZE_W:0]         floor_next;
+  logic [SIZE_W:0]         ceiling_next;
+  logic [SIZE_W:0]         height_floor;
+  logic [SIZE_W:0]         height_ceiling;
   logic [7:0]              issue_entry;
   logic                    request_clk;
 
@@ -311,8 +311,10 @@ module seam_bank
   // read cycle, since no decision falls in it. The merge test on the
   // slot's word, the height bounds and the flag lookup are made there and
   // registered, so that the decision has only the SRAM's word to test.
-  assign floor_next   = (SIZE_W + 2)'(geometry.sliver) - (SIZE_W + 2)'(held_piece.height);
-  assign ceiling_next = (SIZE_W + 2)'(geometry.max_shot) - (SIZE_W + 2)'(held_piece.height);
+  // A difference of two sizes fits SIZE_W + 1 bits signed, so the bounds
+  // carry one sign bit and no copy of it.
+  assign floor_next   = (SIZE_W + 1)'(geometry.sliver) - (SIZE_W + 1)'(held_piece.height);
+  assign ceiling_next = (SIZE_W + 1)'(geometry.max_shot) - (SIZE_W + 1)'(held_piece.height);
 
   // A flush takes the SRAM's word without forwarding, so the select is
   // cleared when the flush starts.
