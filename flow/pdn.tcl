@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------
 # M5 and M6 straps stand at twice the kit's pitch, which leaves 97% of
-# both layers to the clock trunks. M7 carries no strap, only the via
-# stacks from M5 up to the M8 and M9 mesh, whose M9 straps are the pins.
+# M5 and 93% of M6 to the clock trunks (make supply-tracks). M7 carries
+# no strap, only the via stacks from M5 up to the M8 and M9 mesh, whose
+# M9 straps are the pins.
 #
 # M8 carries no signal, so its straps stand at a quarter of the M9
 # pitch, with a via stack at every crossing of an M5 strap. The drop
