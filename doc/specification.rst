@@ -608,8 +608,10 @@ Signals route on M1 to M7, with M1 for pin access only. Every third M7 track
 across the block is kept free for the top by routing obstructions. Power uses
 M1 and M2 rails, M5 and M6 straps at a pitch that leaves room for the clock
 trunks, via stacks through M7 without straps, and an M8 and M9 mesh whose M9
-straps are the supply pins. The static drop is at most 2% per rail, with
-2 mW for each SRAM, fed at points no more than 40 um apart.
+straps are the supply pins. The M5 straps stand between reserved M7 tracks,
+so that no via stack lands on one, and the M8 straps at a quarter of the M9
+pitch. The static drop is at most 2% per rail, with 2 mW for each SRAM, fed
+at points no more than 40 um apart.
 
 The core clock tree starts at the pin on the south edge. Its trunk, from the
 root to the last-level buffers, runs on M5 and M6 at the smallest widths that

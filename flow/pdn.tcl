@@ -25,12 +25,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # along them to the next stack, and the drop reached 3.2% (r23).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 10.8  -offset 0.300 -spacing 0.072
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8  -offset 0.513 -spacing 0.096
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 5.4   -offset 2.000 -spacing 1.1
-add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6  -offset 2.000 -spacing 9.2
+# M5 straps between reserved M7 tracks
+# Each via stack lands on M7 under the middle of its M5 strap. The
+# straps stand at a multiple of the reserved pitch, with their middles
+# on the M5 track nearest halfway between two reserved tracks, so that
+# no stack lands on one and each strap holds three M5 tracks. At 10.8 um,
+# 50 of the 66 straps had their stacks on reserved tracks. The offset
+# takes pdngen to set a strap's middle at the offset from the core's
+# edge, as it did here, and the floorplan check's reserved track
+# cover fails if it does not.
+set block          [ord::get_db_block]
+set tech           [ord::get_db_tech]
+set dbu            [$block getDbUnitsPerMicron]
+set reserved_grid  [$block findTrackGrid [$tech findLayer $reserved_layer]]
+set m5_grid        [$block findTrackGrid [$tech findLayer M5]]
+lassign [$reserved_grid getGridPatternX 0] reserved_origin - reserved_step
+lassign [$m5_grid getGridPatternX 0] m5_origin - m5_step
+set reserved_pitch [expr {$reserved_step * $reserved_every}]
+set halfway        [expr {$reserved_origin + $reserved_pitch / 2}]
+set strap_middle   [expr {$m5_origin + round(double($halfway - $m5_origin) / $m5_step) * $m5_step}]
+set core_x0        [[$block getCoreArea] xMin]
+set m5_pitch       [expr {round(10.8 * $dbu / $reserved_pitch) * $reserved_pitch / double($dbu)}]
+set m5_offset      [expr {($strap_middle - $core_x0) % $reserved_pitch / double($dbu)}]
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54      -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54      -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch $m5_pitch -offset $m5_offset -spacing 0.072
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8      -offset 0.513 -spacing 0.096
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 5.4       -offset 2.000 -spacing 1.1
+add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6      -offset 2.000 -spacing 9.2
 
 # The cut pitches keep the via arrays at the deck's cut spacing, which
 # pdngen's default arrays break on V6 and V8.

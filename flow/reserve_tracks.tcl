@@ -7,9 +7,10 @@ set half     [expr {[$reserved getWidth] / 2}]
 set spacing  [$reserved getSpacing]
 set die      [$block getDieArea]
 
-# Supply vias that land on M7 (the stacks from M5 to M8) sit on some
-# reserved tracks. The obstructions stop short of them, so that they
-# hold no supply metal.
+# The grid sets its via stacks from M5 to M8 between reserved tracks.
+# Should one land on a reserved track, the obstruction stops short of
+# it, so that it holds no supply metal, and the floorplan check counts
+# the gap.
 set landings {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
