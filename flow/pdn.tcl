@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------
 # M5 and M6 straps stand at twice the kit's pitch, which leaves 97% of
-# M5 and 93% of M6 to the clock trunks (make supply-tracks). M7 carries
+# M5 and 93% of M6 to the clock trunks (floorplan of r23). M7 carries
 # no strap, only the via stacks from M5 up to the M8 and M9 mesh, whose
 # M9 straps are the pins.
 #
