@@ -565,16 +565,16 @@ the logic directly.
 
 The outline is a 2:1 rectangle, long side east-west, sized for 52% utilization
 (standard cells and macros over the core area) at the first floorplan, and
-fixed at RTL freeze. The frozen netlist (149,383 cells at synthesis, run r25)
-fills 51.96% of the fixed core after the scan swap.
+fixed at RTL freeze. The frozen RTL's netlist (154,100 cells at synthesis)
+fills 51.94% of the fixed core after the scan swap.
 
 .. table:: Outline
 
    ============ ===================== ==============
    Item         Size                  Area
    ============ ===================== ==============
-   Die          353.16 x 176.58 um    62,361.0 um2
-   Core         348.84 x 172.26 um    60,091.2 um2
+   Die          359.64 x 179.82 um    64,670.5 um2
+   Core         355.32 x 175.50 um    62,358.7 um2
    Core margin  2.16 um on each side
    ============ ===================== ==============
 

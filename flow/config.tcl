@@ -82,10 +82,10 @@ set synth_named_modules {sync_2ff reset_sync}
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
-# The outline is fixed at RTL freeze. The netlist of r25 (149,383 cells
-# at synthesis) and its macros fill 51.96% of this core after the scan
-# swap, the specification's starting utilization of 52%.
-set die_size            {353.16 176.58}
+# The outline is fixed at RTL freeze. The frozen RTL's netlist (154,100
+# cells at synthesis) and its macros fill 51.94% of this core after the
+# scan swap, the specification's starting utilization of 52%.
+set die_size            {359.64 179.82}
 set core_margin         2.16
 set pin_layer_sides     M4
 set pin_layer_south     M5
