@@ -565,8 +565,9 @@ the logic directly.
 
 The outline is a 2:1 rectangle, long side east-west, sized for 52% utilization
 (standard cells and macros over the core area) at the first floorplan, and
-fixed at RTL freeze. The frozen RTL's netlist (154,100 cells at synthesis)
-fills 51.94% of the fixed core after the scan swap.
+fixed at RTL freeze. The frozen RTL's netlist (154,100 cells, synthesis and
+floorplan of commit 4a05820) fills 51.94% of the fixed core after the scan
+swap.
 
 .. table:: Outline
 

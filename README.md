@@ -13,9 +13,9 @@ flat block on ASAP7 at 850 MHz, with four fracture lanes and twelve SRAM
 macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 60 ps clock slew, clock trunks on M5 and M6).
 
-![Routed block, run r23](doc/images/r23_final.png)
+![Routed block, run r25](doc/images/r25_final.png)
 
-*Routed block from run r23, drawn by `make picture PICTURE_STAGE=6_final`:
+*Routed block from run r25, drawn by `make picture PICTURE_STAGE=6_final`:
 lanes 0 to 3 in blue, cyan, green and olive from north to south, the
 vertex buffers at the west end, the pass 0 seam banks (red, orange) on the
 north row and pass 1 (purple, pink) on the south row of the east half, the
@@ -24,85 +24,109 @@ unit's name in mapping and are drawn light grey, as are the fillers.*
 
 ## Status
 
-The block is **not signed off**, and the RTL is **not frozen**. The
-specification, reference model, full RTL, testbench and the flow through
-placement run in CI. Run r23 took `make signoff` from an empty build
-folder through every stage to a GDS and through the whole sign-off run, on
-the RTL of 251c6e6 and the flow of e991da5. Its detailed routing had the
-router's first pass only, so its route is dirty, and the figures below show
-every class of failure of a first pass. The restarts and how the run was
-taken up again are in its record.
+The block is **not signed off**. The RTL is **frozen** (section below).
+Run r25 took one `make signoff`, without a stop or a restart, from a
+clean checkout of 21c139d with an empty build folder through every stage
+to a GDS, the project's own checks and the whole sign-off run in both
+modes. Its detailed routing had two router passes, so its route is still
+dirty. Its RTL is the one before the freeze changes below, so its figures
+describe that RTL and the flow of 21c139d.
 
-What r23 found, and what main has since:
+What r25 shows:
 
-- Setup after the tree missed at the figure stream's ports, into
-  `fig_tready` and into clock gate enables. Main's distributor
-  (21c3920) takes no figure input into either, and clock gates larger
-  than one register cluster are now copied for each cluster, which took
-  the tree's latest sink 36 ps earlier (r24).
-- Hold repair allowed to cost setup took setup from +0.8 ps to -126.9 ps.
-  It now keeps setup, and r24's tree then needed 4,047 hold buffers
-  against 9,558, with -52.5 ps left at SS, all on port paths.
-- Routed, sign-off's timing read -94.9 ps at SS and -1.9 ps of hold at
-  FF, and 8,543 pins over the data slew limit, since no repair runs on the
-  routed wires yet.
-- Four SRAM clock buffers were 0.3 to 0.5 ps over the 60 ps limit once
-  routed. The tree's sizing now reads the buffers' own output pins.
-- Routing: one pass left 74,077 violations, 5,217 shorts in LVS and 19
-  failing DRC rules, many of them at the trunk's wide wires. The trunk
-  share on M5 and M6 was 83.5%, and 19 wire pieces lay on reserved M7
-  tracks.
-- The structure check wants the reserved bits of the shot records and the
-  unread figure and AHB inputs listed with their reasons.
-- The static drop is 3.2% against 2%, worst at the vertex buffer SRAMs,
-  and sign-off's RTL-to-netlist proof leaves 7,682 registers unproved
-  around 72 RTL registers that it could not pair, which is not yet read.
-- The four-state check's bad case found no place for its fault in this
-  netlist, so that check was not seen to fail on this run.
+- After the tree and its repair, setup is -0.3 ps at SS and hold +8.7 ps
+  at FF in sign-off's view. Routed and extracted, sign-off reads -53.3 ps
+  at SS on 105 endpoints (the sweep's `stage_inverted` into its hold
+  gates and `hold_count`, a lane loader's `b_pending` into a sort gate),
+  and hold passes at FF (+0.4 ps). Shift passes at both corners.
+- 9,199 pins are over the 120 ps data slew at SS, the worst at the scan
+  enable of the split clock gates. No repair runs on routed wires yet.
+- The clock checks pass in both modes at both corners: 59.5 ps worst
+  slew, 57.9 ps core skew at SS. The trunk share on M5 and M6 is 76.2%
+  against 95%, because 4,842 of the 5,628 tree nets are under 10 um and
+  route with the signals.
+- Detailed routing left 13,304 violations after two passes, LVS 751
+  shorts, and DRC 14 rules beyond a stock block's. The M6 width rule
+  fails at the fill patches of the supply via stacks on the M5 straps.
+- The static drop is 3.50% on VDD and 3.29% on VSS on the old grid,
+  against 2%.
+- Equivalence, gate-level simulation, mutants, coverage, bench, power,
+  grid, placement, macros, corners, parasitics, crossings and the SDC
+  checks pass.
 
-The RTL is not frozen, because these runs still call for RTL changes: the
-shot streams' ready inputs into the mergers' gates, the lane loaders'
-pending paths and the cells that the throughput change needs. Open:
-routing to a clean database, the trunk share, the reserved tracks,
-setup at the shot streams' ready inputs into the mergers' gates, the
-throughput goal (1,686 on main; 1,900 on a branch whose synthesis gives
-154,001 cells, over the 150,000 ceiling), and RTL freeze.
+What main has since r25, each checked as its commit says:
+
+- RTL: a six-entry shot pool in each lane and closes that wait only on
+  their own flushes, so the workload reaches 1,900 shots per 1,000 cycles
+  (1,686 before). The mergers' gate enables no longer see `shot*_tready`.
+  Duplicate flops are merged in the RTL, and synthesis maps register
+  arrays word by word, so that the RTL-to-netlist proof pairs every
+  register (proved on a synthesized netlist, not yet on a routed one).
+- Power grid: M8 straps at a quarter of the M9 pitch and M5 straps
+  between reserved M7 tracks, for 1.32% and 1.60% of static drop in an
+  estimate on r23's layout, made outside the project (sign-off read 3.14%
+  and 3.19% there). It has not been routed.
+- The structure check's reserved and unread port bits are listed with
+  their reasons, the routing check reads via patches on M7 correctly, the
+  four-state bad case finds its fault again, and the outline is fixed.
+
+Open: a clean route, routed setup and slew, the trunk share, the supply
+via stacks' DRC, IR drop and the RTL proof on a routed build, and a
+`make signoff` of the frozen RTL. Every miss stands in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 3f47496, with four lanes. Its netlist has
+154,100 cells at synthesis, and its cells after the scan swap and the
+twelve SRAM macros fill 51.94% of the fixed core. Later RTL changes need a
+reason from a report, a review or a failing test, written in the commit.
+
+The outline was sized for 52% starting utilization and is a setting
+(`die_size`) from here on.
+
+| Item | Size | Area |
+|---|---|---|
+| Die | 359.64 x 179.82 um | 64,670.5 um2 |
+| Core | 355.32 x 175.50 um | 62,358.7 um2 |
+
+## Targets
 
 Targets against measured results. Figures that rest on the SRAM views are
-estimates, because those views are typical only. The r23 figures come from
-the release run on main's RTL of 251c6e6; main's RTL is now that of
-21c3920.
+estimates, because those views are typical only. Run r25 is the release
+run on commit 21c139d (RTL of 21c3920); the other rows name their run and
+commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +36.7 ps WNS, 0 TNS, placed, ideal clocks (estimate) | r23 | e991da5 |
-| | | -126.9 ps WNS, -0.60 ns TNS after the tree and repair, placement parasitics (estimate) | r23 | e991da5 |
-| | | -112.4 ps WNS, -4.45 ns TNS after global routing, flow's view (estimate) | r23 | e991da5 |
-| | | -52.5 ps WNS, -0.18 ns TNS after the tree and repair with split gates, placement parasitics (estimate) | r24 | db78e44 |
-| Hold at FF | slack >= 0 | +8.5 ps after the tree's repair (r23); +7.3 ps with split gates (r24), placement parasitics (estimate) | r23, r24 | e991da5, db78e44 |
-| Shift mode at 100 MHz | setup and hold slack >= 0 | setup +3,596.4 ps, hold +9.4 ps after the tree's repair, placement parasitics (estimate) | r23 | e991da5 |
-| Routed timing, both modes | sign-off timing passes | func: setup -94.9 ps at SS (`fig_tvalid` into the pick gate, then `fig_tready` and lane loader paths), hold -1.9 ps at FF in the edge lists; shift: setup +3,588.8 ps and hold +18.4 ps at SS, FF not read when this was written; 8,543 pins over the 120 ps data slew at SS (estimate) | r23 | e991da5 |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,081 cells at synthesis; size check passes | r23 | e991da5 |
-| Outline | 2:1, 52% utilization | 353.16 x 176.58 um, 51.92% (not fixed) | r23 | e991da5 |
-| SLVT share | at most 32% of instances | 3.4% of the final instances | r23 | e991da5 |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | make signoff-function | e237e94 |
-| Bench | every run passes, 12 runs under 40 s | 16 of 16 bench items pass; the 12 runs took 41 s | r23 | e991da5 |
-| Mutants | 26 of 30, 14 of 20 in control | mutants check passes | r23 | e991da5 |
-| Coverage | 90% of lines and branches | coverage check passes | r23 | e991da5 |
-| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r23 | e991da5 |
-| Four-state reset | no control output unknown after reset | passed on the synthesized netlist | r23 | e991da5 |
-| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r23 | e991da5 |
-| Clock skew, core | 80 ps | 69.5 ps at SS on the routed parasitics, 46.4 ps at FF | r23 | e991da5 |
-| Clock slew | 60 ps at every tree pin | 60.5 ps worst at SS, 4 SRAM clock buffer outputs over; 51.7 ps at FF; hclk 25.8 ps | r23 | e991da5 |
-| Global routing | no overflow | 0 overflow, 27.31% of resources used, 21 min | r23 | e991da5 |
-| Detailed routing | no violations | 74,077 after the router's first pass (of a route stopped there) | r23 | e991da5 |
-| DRC, LVS | clean | DRC: 19 rules fail beyond a stock block's, on 130 of 648 windows; LVS: 5,217 shorts | r23 | e991da5 |
-| Antennas | clean | N/A, the kit has no antenna rules | r23 | e991da5 |
-| Static IR drop | 2% per rail, fed every 40 um | 3.14% on VDD, 3.19% on VSS, worst at the vertex buffer SRAMs; grid check passes | r23 | e991da5 |
-| RTL against the routed netlist | proved | 7,682 registers and 32 SRAM inputs not proved, 72 RTL registers without a partner; synthesized against routed proves | r23 | e991da5 |
-| Trunk share on M5 and M6 | at least 95% | 83.5% core, 84.7% hclk | r23 | e991da5 |
-| Free M7 tracks | no block wire on them | 19 of 947 M7 pieces on reserved tracks | r23 | e991da5 |
-| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r23 | e991da5 |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +31.0 ps WNS placed, ideal clocks (estimate) | r25 | 21c139d |
+| | | -0.3 ps WNS, -0.4 ps TNS after the tree and repair, placement parasitics (estimate) | r25 | 21c139d |
+| | | -56.1 ps WNS, -2.72 ns TNS after global routing, flow's view (estimate) | r25 | 21c139d |
+| | | +20.5 ps WNS placed, frozen RTL, ideal clocks (estimate) | make place | 4a05820 |
+| Routed timing, both modes | sign-off timing passes | func: setup -53.3 ps at SS on 105 endpoints (-1.27 ns), hold +0.4 ps at FF; shift passes at SS and FF (estimate) | r25 | 21c139d |
+| Data slew | 120 ps | 9,199 pins over at SS, worst 298.3 ps; 213 at FF | r25 | 21c139d |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,383 cells at synthesis, size check passes | r25 | 21c139d |
+| | | 154,100 cells at synthesis, frozen RTL | make synth | 3f47496 |
+| Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.94%, fixed | make floorplan | 4a05820 |
+| SLVT share | at most 32% of instances | 5.0% of the final instances | r25 | 21c139d |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | r25 | 21c139d |
+| | | 1,900 (2,251 cycles), frozen RTL | make signoff-function | 3f47496 |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench, mutants and coverage checks pass | r25 | 21c139d |
+| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r25 | 21c139d |
+| RTL against the routed netlist | proved | 7,682 of 31,275 registers and 32 of 896 SRAM inputs not proved, 69 RTL registers without a partner | r25 | 21c139d |
+| | | every register and SRAM input proved against the synthesized netlist | signoff run --only rtl | branch of 21c139d |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r25 | 21c139d |
+| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r25 | 21c139d |
+| Clock skew, core | 80 ps | 57.9 ps at SS on the routed parasitics, 37.3 ps at FF | r25 | 21c139d |
+| Clock slew | 60 ps at every tree pin | 59.5 ps worst at SS, 50.1 ps at FF, both modes | r25 | 21c139d |
+| Trunk share on M5 and M6 | at least 95% | 76.2% core, 87.8% hclk | r25 | 21c139d |
+| Free M7 tracks | no block wire on them | 0 of 433 M7 pieces on reserved tracks (check of 830707d) | r25 | 21c139d |
+| Global routing | no overflow | 0 overflow, 27.07% of resources, 8 min | r25 | 21c139d |
+| Detailed routing | no violations | 70,217 after pass 0, 13,304 after pass 1 (of a route stopped there) | r25 | 21c139d |
+| DRC, LVS | clean | DRC: 14 rules beyond a stock block's, on 130 of 648 windows; LVS: 751 shorts | r25 | 21c139d |
+| Antennas | clean | N/A, the kit has no antenna rules | r25 | 21c139d |
+| Static IR drop | 2% per rail, fed every 40 um | 3.50% on VDD at a clock buffer of lane 3's cutter gates (289.7, 67.8 um), 3.29% on VSS (old grid) | r25 | 21c139d |
+| | | 1.32% on VDD, 1.60% on VSS with the new grid, remade on r23's layout, by an analysis kept outside the project (estimate; record r25, section 8) | r23 layout | f9b12c9 |
+| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r25 | 21c139d |
 
 Open items and their causes are in the run records in `runs/`. The
 project's own checks that need a routed block (clock slew and skew, trunk
