@@ -138,9 +138,14 @@ The RTL proof fails for the reasons that the fix on main (1f0860c,
 (``order``, ``flight_index``, ``flight_sort``, the edge lists' walk
 arrays and ``u_xbar.chosen_lane``), so that their flops took other
 words' names, and it merged four pairs of duplicate flops. With both
-fixes the check proves every register and SRAM input against a
-synthesized netlist of that RTL. A routed netlist of it has not been
-checked.
+fixes the check proves every register and SRAM input of the frozen RTL
+against its placed netlist (``signoff run --only rtl`` at 99f7cc7, with
+``3_place.odb`` standing in for the final database, 298 s). A routed
+netlist of it has not been checked.
+
+The structure check with main's allowances (d044f02) passes on this
+run's final netlist: 56 constant outputs and 19 unread inputs, all
+listed.
 
 6 Own checks
 ============

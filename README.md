@@ -60,8 +60,9 @@ What main has since r25, each checked as its commit says:
   their own flushes, so the workload reaches 1,900 shots per 1,000 cycles
   (1,686 before). The mergers' gate enables no longer see `shot*_tready`.
   Duplicate flops are merged in the RTL, and synthesis maps register
-  arrays word by word, so that the RTL-to-netlist proof pairs every
-  register (proved on a synthesized netlist, not yet on a routed one).
+  arrays word by word, so that the RTL-to-netlist proof pairs and proves
+  every register and SRAM input (on the frozen RTL's placed netlist, not
+  yet on a routed one).
 - Power grid: M8 straps at a quarter of the M9 pitch and M5 straps
   between reserved M7 tracks, for 1.32% and 1.60% of static drop in an
   estimate on r23's layout, made outside the project (sign-off read 3.14%
@@ -71,8 +72,8 @@ What main has since r25, each checked as its commit says:
   four-state bad case finds its fault again, and the outline is fixed.
 
 Open: a clean route, routed setup and slew, the trunk share, the supply
-via stacks' DRC, IR drop and the RTL proof on a routed build, and a
-`make signoff` of the frozen RTL. Every miss stands in `signoff/pending`.
+via stacks' DRC, IR drop on a routed build, and a `make signoff` of the
+frozen RTL. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -113,7 +114,7 @@ commit.
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench, mutants and coverage checks pass | r25 | 21c139d |
 | Equivalence, gate-level simulation | pass | both pass on the routed netlist | r25 | 21c139d |
 | RTL against the routed netlist | proved | 7,682 of 31,275 registers and 32 of 896 SRAM inputs not proved, 69 RTL registers without a partner | r25 | 21c139d |
-| | | every register and SRAM input proved against the synthesized netlist | signoff run --only rtl | branch of 21c139d |
+| | | every register and SRAM input proved against the frozen RTL's placed netlist, standing in for the final database | signoff run --only rtl | 99f7cc7 |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r25 | 21c139d |
 | Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r25 | 21c139d |
 | Clock skew, core | 80 ps | 57.9 ps at SS on the routed parasitics, 37.3 ps at FF | r25 | 21c139d |
