@@ -131,7 +131,19 @@ strap to M8. It is a fault of the grid, not of the route.
                          netlist registers without a partner
    ir           fail     3.50% on VDD at a clock buffer east of the middle (289.7, 67.8 um),
                          3.29% on VSS at a lane 1 flop (234.0, 120.4 um), against 2%
+   sdc, clocks  pass     23, 16, 19 and 3 items
+   constrained,
+   exceptions
+   routing      fail     29 of 33 items, the router's own rule classes and 1,131 shorts
+                         of the route stopped after two passes (2 h 22 min of checking)
+   goals        open     1,686 shots per 1,000 cycles against 1,900 (main: 1,900)
+   record       error    runs/signoff.csv has no row; it is written with ``--record``
    ============ ======== ================================================================
+
+The verdict was ``SIGNOFF FAIL fracturer (not signed off): 17 passed;
+failed: crossings, routing, record; open: rtl, structure, ir, drc, lvs,
+slack, electrical, goals``. The whole run took 2 h 22 min beside the own
+checks, most of it the routing check on this dirty route.
 
 The RTL proof fails for the reasons that the fix on main (1f0860c,
 3f47496) removes: synthesis joined the words of six register arrays

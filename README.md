@@ -50,6 +50,10 @@ What r25 shows:
   fails at the fill patches of the supply via stacks on the M5 straps.
 - The static drop is 3.50% on VDD and 3.29% on VSS on the old grid,
   against 2%.
+- The verdict: `SIGNOFF FAIL`, 17 checks passed; failed crossings (only
+  its stale pending row), routing and record (no `runs/signoff.csv` row
+  yet); open rtl, structure, ir, drc, lvs, slack, electrical and goals,
+  each mended on main or listed in `signoff/pending`.
 - Equivalence, gate-level simulation, mutants, coverage, bench, power,
   grid, placement, macros, corners, parasitics, crossings and the SDC
   checks pass.
