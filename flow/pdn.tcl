@@ -57,10 +57,15 @@ add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6      -offset 2.000 
 
 # The cut pitches keep the via arrays at the deck's cut spacing, which
 # pdngen's default arrays break on V6 and V8.
+#
+# The stack from M5 to M8 takes eight rows of cuts. Its landing on M6 is
+# as tall as its cut array, and across the 1.6 um M8 strap that was
+# 1.54 um, where the deck allows an M6 shape 0.64 um across its
+# direction (M6.W.2, 124 markers in r25). Eight rows give 0.60 um.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------

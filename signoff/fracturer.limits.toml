@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 kind  = "block"
 kit   = "asap7"
-cells = 100000                      # ceiling, twice the planned 50,000
+cells = 100000                      # twice the requirements' estimate of 50,000
 
 [limits]
 ir_drop_pct = 2.0                   # static drop on each rail
@@ -76,3 +76,14 @@ load_ff    = 5.0
 [[goal]]
 figure = "bench_shots_per_kcycle"   # FIGURE shots_per_kcycle of the workload run
 min    = 1900
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 359.64 x 179.82 um
+min    = 64670
+max    = 64671
+
+[[goal]]
+figure = "die_aspect"               # 2:1, long side east-west
+value  = "die_width_um / die_height_um"
+min    = 1.999
+max    = 2.001
