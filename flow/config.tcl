@@ -231,12 +231,21 @@ set setup_repair_tns_pct   100
 # router stops after 30 rounds with what overflow is left.
 set route_adjustments   {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.1}
 set route_congestion_rounds 30
-set route_end_iteration 40
 
-# Electrical repair on global-route parasitics had not ended its first
-# iteration after 45 minutes at 195,000 instances (r11), so it is off
-# and the routed slew and capacitance stand in the sign-off report.
-set route_repair        0
+# Detailed routing runs to the router's own limit of 64 passes, and ends
+# sooner once no violation is left.
+set route_end_iteration 64
+
+# Electrical and timing repair on global-route parasitics. In r11 its
+# first iteration had not ended after 45 minutes, with setup missed by
+# 1.1 ns on 39,000 endpoints, and it was left off. Placement parasitics
+# then hid the routed wires' slew: 9,199 pins over 120 ps at SS in r25,
+# where the tree's repair had met the limit. Setup now comes to the
+# router nearly met, and the passes are pinned.
+set route_repair        1
+# The detailed route adds detours to the global route's wires, so the
+# slew repair there keeps 10% of the limit (12 ps) in hand.
+set route_slew_margin   10
 # Each flavour's implant needs fillers of its own, or filler placement
 # stops on the first gap beside another flavour (DPL-0050).
 set filler_cells {}

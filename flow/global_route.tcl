@@ -74,7 +74,7 @@ set test_inputs [get_ports {scan_en test_mode}]
 if {$route_repair} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $route_slew_margin
     set_case_analysis 0 $test_inputs
     if {$setup_repair_passes > 0} {
         repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization \
