@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 source flow/config.tcl
 set_thread_count $thread_count
+file mkdir $report_dir
 suppress_message STA 1212
 
 # ------------------------------------------------------------------
