@@ -24,7 +24,7 @@ SETTINGS    := flow/config.tcl
 COMMON      := $(foreach section,Design_and_machine Kit Corners Cells Routing_layers,$(SETTINGS)@$(section))
 LOAD        := $(COMMON) flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch tree cts grt power-sources route final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan place stitch tree cts grt power-sources route eco final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -69,7 +69,11 @@ $(STAMPS)/drt: $(BUILD)/5_1_grt.odb FORCE
 	@cmp -s $(STAMPS)/drt_limit.new $(STAMPS)/drt_limit || mv $(STAMPS)/drt_limit.new $(STAMPS)/drt_limit
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl $(STAMPS)/drt_limit
 
-$(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing $(SETTINGS)@ECO \
+	    flow/eco_extract.tcl flow/eco.tcl $(STAMPS)/drt_limit $(SDC_FILES)
+
+$(STAMPS)/final: $(BUILD)/5_3_eco.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl flow/timing_model.tcl $(SDC_FILES)
 
 $(STAMPS)/reports: $(BUILD)/3_place.odb FORCE
@@ -103,6 +107,7 @@ tree:   $(BUILD)/4_1_tree.odb
 cts:    $(BUILD)/4_cts.odb
 grt:    $(BUILD)/5_1_grt.odb
 route:  $(BUILD)/5_2_route.odb
+eco:    $(BUILD)/5_3_eco.odb
 final:  $(BUILD)/6_final.odb
 gds:    $(BUILD)/6_final.gds
 
@@ -120,6 +125,11 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/drt
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log | sed -n -E '/DRT-0199|Number of violations|ERROR/p'
+
+# The ECO repairs on the routed wires, extracted in a session of their own.
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/eco_extract.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 || { tail -n 20 $(LOGS)/5_3_eco_extract.log; exit 1; }
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log | sed -n -E '/^eco:|^(tns|wns|worst)|Number of violations|ERROR/p'
 
 # The hand-off views: netlist, parasitics, abstract and a Liberty view
 # for each corner, written one corner a session.

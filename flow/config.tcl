@@ -254,3 +254,13 @@ foreach flavour $vt_flavours {
         lappend filler_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+# The last repair works on the routed database's extracted wires, with
+# small margins, and the router then draws only the nets that changed.
+set eco_slew_margin    5
+set eco_setup_margin   0
+set eco_setup_passes   5
+set eco_hold_margin    5

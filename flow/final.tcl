@@ -2,7 +2,7 @@
 # final.tcl   final database, netlist, parasitics and abstract
 # ------------------------------------------------------------------
 source flow/config.tcl
-set start_db $build_dir/5_2_route.odb
+set start_db $build_dir/5_3_eco.odb
 source flow/load.tcl
 set_wire_models
 

@@ -18,7 +18,7 @@ set free_test_inputs [expr {$view eq "flow"}]
 # on extracted parasitics.
 set ::clock_tree_built [expr {![regexp {^[123]_} $stage]}]
 read_sdc constraints/$mode.sdc
-if {[regexp {^(5_2_|6_)} $stage]} {
+if {[regexp {^(5_2_|5_3_|6_)} $stage]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {

@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------
+# eco.tcl   last slew and timing repair on the routed database
+# ------------------------------------------------------------------
+source flow/config.tcl
+set start_db $build_dir/5_2_route.odb
+source flow/load.tcl
+set_wire_models
+set_wire_rc -clock -layer $trunk_layer
+
+set free_test_inputs 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_dont_use $dont_use_cells
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_2_route.spef
+}
+
+set block       [ord::get_db_block]
+set test_inputs [get_ports {scan_en test_mode}]
+
+proc report_slack {when} {
+    puts "eco: $when"
+    set_case_analysis 0 $::test_inputs
+    report_wns
+    report_tns
+    unset_case_analysis $::test_inputs
+    report_worst_slack -min
+    set file $::report_dir/5_3_eco_${when}_electrical.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    puts "eco: $when [regexp -all {VIOLATED} $text] slew, capacitance and fanout violations"
+}
+
+# ------------------------------------------------------------------
+# Cells as routed
+# ------------------------------------------------------------------
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set routed_cells [dict create]
+set routed_nets  [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [cell_state $inst]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    dict set routed_nets [$inst getName] $nets
+}
+report_slack before
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+# Nets that the repair changes are estimated from their placement, the
+# others keep their extracted parasitics.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -max_utilization $max_repair_utilization
+
+set_case_analysis 0 $test_inputs
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes \
+    -max_utilization $max_repair_utilization
+unset_case_analysis $test_inputs
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
+
+# ------------------------------------------------------------------
+# Placement of new and resized cells
+# ------------------------------------------------------------------
+# Cells that kept their master are locked, so that only new and
+# resized ones move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------
+# Wires of changed nets
+# ------------------------------------------------------------------
+# A net loses its wire where one of its cells is new, removed, resized
+# or moved, and the router draws it again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [cell_state $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set kept_names [dict create]
+foreach inst [$block getInsts] {
+    dict set kept_names [$inst getName] 1
+}
+dict for {name nets} $routed_nets {
+    if {[dict exists $kept_names $name]} {
+        continue
+    }
+    foreach net_name $nets {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net_name $net
+        }
+    }
+}
+set rewired 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: [dict size $touched] nets changed, $rewired wires removed"
+
+# ------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+    set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration \
+    -or_seed 1 -verbose 1
+
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+write_db $build_dir/5_3_eco.odb
