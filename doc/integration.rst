@@ -21,11 +21,13 @@ registers and records are in the interface reference.
 top must not balance them against each other. Both clock pins are on the south
 edge, ``clk`` at its middle.
 
-``rst_n`` and ``hresetn`` may assert at any time, without a clock, and are
-synchronized inside. ``rst_n`` must stay low for at least 20 ns and ``hresetn``
-for at least four ``hclk`` cycles. The bus must start no transfer to the block
-in the first three ``hclk`` cycles after ``hresetn`` rises, because the port's
-reset synchronizer releases the bridge on the third edge.
+``rst_n`` and ``hresetn`` may assert at any time, without a clock, and each
+assertion is synchronized inside. ``rst_n`` may also release at any time.
+``hresetn`` must release synchronously to ``hclk``, no later than 2.5 ns after
+a rising edge, as AHB-Lite requires, because the bridge leaves reset with the
+pin and takes a transfer on the next edge. The bus may start a transfer to the
+block in the first ``hclk`` cycle after ``hresetn`` rises. ``rst_n`` must stay
+low for at least 20 ns and ``hresetn`` for at least four ``hclk`` cycles.
 
 3 Streams
 =========

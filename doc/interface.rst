@@ -240,13 +240,18 @@ asserted every transfer gets ERROR, and so can a transfer that starts within
 four ``hclk`` cycles after ``rst_n`` releases, with no effect.
 
 From the second ``hclk`` edge after ``hresetn`` asserts until it releases,
-``ahb_hreadyout`` is high, ``ahb_hresp`` is low and the port takes no
-transfer. The port's reset synchronizer releases the bridge on the third
-``hclk`` edge after ``hresetn`` rises, and the port takes transfers from then
-on. The bus must start no transfer to the fracturer in the
-first three cycles after ``hresetn`` rises (integration notes). A transfer that
-has been passed to the core when ``hresetn`` asserts may still complete in the
-register file.
+``ahb_hreadyout`` is high, ``ahb_hresp`` is low and the port takes no transfer.
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires,
+and rise no later than 2.5 ns after a rising edge of ``hclk`` (integration
+notes). The port takes every transfer whose address phase is sampled on the
+first ``hclk`` edge after ``hresetn`` rises or on any later edge, and answers
+it by the rules above, with OKAY and its read data or with ERROR. The port
+passes no transfer to the core before the fourth edge after the rise, so a
+transfer whose address phase is on the first, second or third edge has at most
+three wait states more than it would have later. When ``clk`` runs at its rate
+and the core is out of reset, it completes within 13 ``hclk`` cycles. A
+transfer that has been passed to the core when ``hresetn`` asserts may still
+complete in the register file.
 
 4.2 Register map
 ----------------
@@ -341,6 +346,8 @@ Each reset can be asserted alone or with the other, at any time.
                        edges of assertion and ends three edges after release. AHB transfers
                        get ERROR.
    ``hresetn`` alone   Clears the AHB bridge. The register file and the data path keep running.  4 ``hclk`` cycles
+                       The port takes transfers again from the first ``hclk`` edge after
+                       release (section 4.1).
    both                Both of the above.                                                         20 ns
    =================== ========================================================================= ==================
 
@@ -352,3 +359,10 @@ asserts while ``clk`` runs. After ``rst_n`` releases, the core ignores a registe
 request that is already high until it has seen it low. After ``hresetn``
 releases, the bridge waits until the core's acknowledge is low before it
 passes a new transfer.
+
+The bridge leaves reset with ``hresetn`` itself, but its request to the core
+waits for the port's reset synchronizer, which releases on the third ``hclk``
+edge after the rise. With the four cycles of ``hresetn`` this keeps a request
+that the reset cut off at least five ``hclk`` cycles apart from the next one,
+which gives the core time to answer or drop it. In test mode the synchronizer
+is bypassed, and the request does not wait.

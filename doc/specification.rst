@@ -560,6 +560,15 @@ reset is asserted, so that gated flops see the reset. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed and the reset port drives
 the logic directly.
 
+The bridge takes its reset from the synchronizer's copy or from the ``hresetn``
+pin, whichever is high, so that its reset asserts through the synchronizer and
+releases with the pin. AHB-Lite releases ``hresetn`` synchronously to ``hclk``,
+and the port's input budget times that release at the bridge's flops as data.
+The bridge therefore takes a transfer on the first edge after the release, as
+an AHB-Lite slave must. Its request to the register file waits for the
+synchronizer's copy, three edges later, so that the core has answered or
+dropped a request that the reset cut off before the next one rises.
+
 9 Floorplan
 ===========
 

@@ -5,6 +5,7 @@
 module ahb_bridge (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hresetn,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -36,6 +37,8 @@ module ahb_bridge (
   } state_t;
 
   state_t      state;
+  logic        bus_rst_n;
+  logic        request_allowed;
   logic        ready;
   logic        error;
   logic [31:0] read_data;
@@ -43,6 +46,14 @@ module ahb_bridge (
   logic        alive_sync;
   logic        transfer_start;
   logic        transfer_legal;
+
+  // ----------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------
+  // The bus side leaves reset with the pin, which AHB-Lite releases
+  // synchronously to hclk, so that it takes a transfer on the first edge
+  // after the release. The assertion still comes through the synchronizer.
+  assign bus_rst_n = hrst_n | hresetn;
 
   // ----------------------------------------------------------------
   // Synchronizers
@@ -69,11 +80,16 @@ module ahb_bridge (
   assign transfer_start = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign transfer_legal = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
 
+  // A request waits until the synchronized reset has released too. The
+  // core may still answer a request that the reset cut off, and the wait
+  // keeps the next request clear of that late acknowledge.
+  assign request_allowed = ~acknowledge_sync & hrst_n;
+
   // ----------------------------------------------------------------
   // Transfer state
   // ----------------------------------------------------------------
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (!bus_rst_n) begin
       state   <= STATE_IDLE;
       ready   <= 1'b1;
       error   <= 1'b0;
@@ -90,7 +106,7 @@ module ahb_bridge (
               state <= STATE_ERROR;
             end else if (ahb_hwrite) begin
               state <= STATE_DATA;
-            end else if (!acknowledge_sync) begin
+            end else if (request_allowed) begin
               request <= 1'b1;
               state   <= STATE_WAIT_ACK;
             end else begin
@@ -111,7 +127,7 @@ module ahb_bridge (
           if (!alive_sync) begin
             error <= 1'b1;
             state <= STATE_ERROR;
-          end else if (!acknowledge_sync) begin
+          end else if (request_allowed) begin
             request <= 1'b1;
             state   <= STATE_WAIT_ACK;
           end
@@ -178,12 +194,12 @@ module ahb_bridge (
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
-  assert property (@(posedge hclk) disable iff (!hrst_n)
+  assert property (@(posedge hclk) disable iff (!bus_rst_n)
     !(request && $past(request))
     || ({request_address, request_write, request_write_data}
         == $past({request_address, request_write, request_write_data})));
 
-  assert property (@(posedge hclk) disable iff (!hrst_n)
-    !(request && !$past(request)) || !$past(acknowledge_sync));
+  assert property (@(posedge hclk) disable iff (!bus_rst_n)
+    !(request && !$past(request)) || (!$past(acknowledge_sync) && $past(hrst_n)));
 
 endmodule

@@ -146,6 +146,7 @@ module fracturer
   ahb_bridge u_ahb (
     .hclk               (hclk),
     .hrst_n             (ahb_rst_n),
+    .hresetn            (hresetn),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),

@@ -88,10 +88,17 @@ from   = ["u_ahb.request", "u_regs.acknowledge", "u_regs.core_alive"]
 reason = "request and acknowledge of the register port's four-phase handshake, and the core-alive flag, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb.*"]
+modes  = ["func"]
+reason = "the bridge leaves reset with the pin, whose release AHB-Lite makes synchronous to hclk and the port's input budget times at the bridge's flops; its assertion reaches the bridge only through the port's reset synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
-reason = "reset ports, asserted asynchronously and released through each domain's reset synchronizer"
+reason = "reset ports, asserted asynchronously into each domain's reset synchronizer, which releases every unit but the bridge"
 
 [[crossing]]
 scheme = "qualified"

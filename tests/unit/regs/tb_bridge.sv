@@ -27,7 +27,8 @@ module tb_bridge;
     forever #0.588 clk = ~clk;
   end
 
-  // The bench drives the bridge's reset directly at a rising edge
+  // The bench drives both of the bridge's resets directly, just after a
+  // rising edge
   logic ahb_reset_n = 1'b0;
 
   // ----------------------------------------------------------------
@@ -59,6 +60,7 @@ module tb_bridge;
   ahb_bridge u_bridge (
     .hclk               (hclk),
     .hrst_n             (ahb_reset_n),
+    .hresetn            (ahb_reset_n),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
@@ -148,6 +150,7 @@ module tb_bridge;
 
     bus_idle();
     repeat (4) @(posedge hclk);
+    #0.5;
     ahb_reset_n = 1'b1;
 
     // Writes with their data in the data phase, then reads
@@ -264,6 +267,7 @@ module tb_bridge;
         response_read_data = 32'hbad0_bad0;
         response_error   = 1'b0;
         repeat (2) @(posedge hclk);
+        #0.5;
         ahb_reset_n = 1'b0;
       end
     join
@@ -271,6 +275,7 @@ module tb_bridge;
     repeat (4) @(posedge hclk);
     check(request === 1'b0, "request low in reset");
     rises = request_rises;
+    #0.5;
     ahb_reset_n = 1'b1;
     fork
       ahb_transfer(12'h014, 1'b0, WORD, 32'h0, read_data, response);
@@ -294,8 +299,10 @@ module tb_bridge;
         begin
           @(posedge hclk);
           repeat (offset) @(posedge hclk);
+          #0.5;
           ahb_reset_n = 1'b0;
           repeat (4) @(posedge hclk);
+          #0.5;
           ahb_reset_n = 1'b1;
         end
       join

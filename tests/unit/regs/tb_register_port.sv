@@ -21,10 +21,11 @@ module tb_register_port;
   // ----------------------------------------------------------------
   logic clk  = 1'b0;
   logic hclk = 1'b0;
+  real  clk_half_period = 0.588;
 
   initial begin
     #0.21;
-    forever #0.588 clk = ~clk;
+    forever #(clk_half_period) clk = ~clk;
   end
 
   always #2.5 hclk = ~hclk;
@@ -76,6 +77,7 @@ module tb_register_port;
   ahb_bridge u_ahb (
     .hclk               (hclk),
     .hrst_n             (ahb_rst_n),
+    .hresetn            (ahb_reset_n),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
@@ -391,6 +393,60 @@ module tb_register_port;
   end
 
   // ----------------------------------------------------------------
+  // Register port reset
+  // ----------------------------------------------------------------
+  // A reset of the minimum length that rises just after an hclk edge.
+  // A transfer started when it returns has its address phase sampled on
+  // the first edge after the rise.
+  task automatic bridge_reset_pulse();
+    @(posedge hclk);
+    #0.5;
+    ahb_reset_n = 1'b0;
+    #20.0;
+    ahb_reset_n = 1'b1;
+  endtask
+
+  // The first transfer after the rise may wait three cycles more than
+  // the usual bound of 10 cycles for its data phase
+  int first_longest_wait = 0;
+  bit wait_bound_on      = 1'b1;
+
+  task automatic check_first_wait();
+    if (!wait_bound_on) begin
+      return;
+    end
+    check(sequence_waits[0] + 1 <= 13,
+          $sformatf("transfer after hresetn rose took %0d cycles", sequence_waits[0] + 1));
+    if (sequence_waits[0] > first_longest_wait) begin
+      first_longest_wait = sequence_waits[0];
+    end
+  endtask
+
+  // Ready with OKAY from the second hclk edge after hresetn falls until
+  // it rises. An edge in the same instant as the fall is not counted.
+  realtime reset_fall_time = 0;
+  int      reset_edges     = 0;
+
+  always @(negedge ahb_reset_n) begin
+    reset_fall_time = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    if (ahb_reset_n) begin
+      reset_edges = 0;
+    end else if ($realtime > reset_fall_time) begin
+      reset_edges++;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (outputs_checked && !ahb_reset_n && reset_edges >= 2) begin
+      check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+            $sformatf("hreadyout %b, hresp %b while hresetn is low", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Tests
   // ----------------------------------------------------------------
   initial begin
@@ -645,33 +701,27 @@ module tb_register_port;
     idle       = 1'b0;
     split_on   = 1'b1;
     keep_running = 1'b1;
-    @(negedge hclk);
-    ahb_reset_n = 1'b0;
-    repeat (4) @(posedge hclk);
-    #0.5;
-    ahb_reset_n = 1'b1;
 
-    // An access in the first cycle after the bridge's own reset ends
-    wait (ahb_rst_n === 1'b1);
+    // A read and a write in the first cycle after hresetn rises
+    bridge_reset_pulse();
     ahb_read_check(CTRL, 32'h1);
+    check_first_wait();
+    bridge_reset_pulse();
+    ahb_write(DOSE1 + 12'h0F0, 32'h0000_5A3C, 1'b0);
+    check_first_wait();
+    ahb_read_check(DOSE1 + 12'h0F0, 32'h0000_5A3C);
+    model_table[1][60]       = 16'h5A3C;
+    model_table_known[1][60] = 1'b1;
     split_on = 1'b0;
     repeat (3) @(posedge clk);
     ahb_read_check(COUNTER + 12'h8, 32'(split_count));
     keep_running = 1'b0;
     ahb_write(COUNTER + 12'h8, 32'h0, 1'b0);
 
-    // An access in the first cycle after hresetn releases falls inside
-    // the bridge's reset, which ends three hclk edges later
-    @(negedge hclk);
-    ahb_reset_n = 1'b0;
-    repeat (4) @(posedge hclk);
-    #0.5;
-    ahb_reset_n = 1'b1;
-    ahb_transfer(MAX_SHOT, 1'b0, WORD, 0, read_data, response);
-    $display("access in the first cycle after hresetn release: %s, read %h",
-             response ? "ERROR" : "OKAY", read_data);
-    wait (ahb_rst_n === 1'b1);
+    // The same with the core idle
+    bridge_reset_pulse();
     ahb_read_check(MAX_SHOT, 32'h800);
+    check_first_wait();
     idle = 1'b1;
     ahb_write(CTRL, 32'h0, 1'b0);
     model_enable  = 1'b0;
@@ -777,8 +827,9 @@ module tb_register_port;
         if (write_done) begin
           check(response === 1'b0, $sformatf("write before the bridge reset at %0.2f ns", offset));
         end
-        wait (ahb_rst_n === 1'b1);
+        wait (ahb_reset_n === 1'b1);
         ahb_transfer(row, 1'b0, WORD, 0, read_data, response);
+        check_first_wait();
         check(response === 1'b0 && (read_data === new_value || read_data === old_value),
               $sformatf("bridge reset at %0.2f ns, then read %h response %b", offset, read_data, response));
         if (write_done) begin
@@ -786,6 +837,54 @@ module tb_register_port;
         end
       end
     end
+
+    // ------------------------------------------------------------
+    // Bridge reset across a read, then an access on each of the first
+    // three edges after the rise
+    // ------------------------------------------------------------
+    // The core may still answer the read that the reset cut off, and
+    // that answer must not end the access after the rise. The second
+    // pass runs clk at 40% of its rate, where the answer comes late enough
+    // to meet a request that did not wait for the synchronizer.
+    for (int pass = 0; pass < 2; pass++) begin
+      clk_half_period = pass == 0 ? 0.588 : 1.47;
+      wait_bound_on   = pass == 0;
+      for (int cut_edge = 0; cut_edge < 12; cut_edge++) begin
+        for (int start_edge = 1; start_edge <= 3; start_edge++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            logic        write;
+            logic [11:0] cut_row;
+            logic [11:0] next_row;
+            logic [31:0] cut_value;
+            logic [31:0] next_value;
+            cut_row    = DOSE0 + 12'($urandom_range(0, 31) * 4);
+            next_row   = DOSE0 + 12'($urandom_range(32, 63) * 4);
+            cut_value  = {16'h0, 16'($urandom)};
+            next_value = cut_value ^ 32'h0000_FFFF;
+            write      = 1'(kind);
+            ahb_write(cut_row, cut_value, 1'b0);
+            ahb_write(next_row, write ? cut_value : next_value, 1'b0);
+            fork
+              ahb_transfer(cut_row, 1'b0, WORD, 0, read_data, response);
+              begin
+                repeat (cut_edge) @(posedge hclk);
+                bridge_reset_pulse();
+              end
+            join
+            repeat (start_edge - 1) @(posedge hclk);
+            ahb_transfer(next_row, write, WORD, next_value, read_data, response);
+            check_first_wait();
+            check(response === 1'b0 && (write || read_data === next_value),
+                  $sformatf("%s on edge %0d after a reset at edge %0d of a read gave %h response %b",
+                            write ? "write" : "read", start_edge, cut_edge, read_data, response));
+            ahb_read_check(next_row, next_value);
+          end
+        end
+      end
+    end
+    clk_half_period = 0.588;
+    wait_bound_on   = 1'b1;
+    $display("longest data phase on the first edges after hresetn rose %0d wait cycles", first_longest_wait);
 
     // ------------------------------------------------------------
     // Both resets at every point of a transfer
