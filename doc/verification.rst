@@ -210,9 +210,14 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     cycles, in steps of three, after lane 3 takes a run that it divides at
                                     M = 500, followed by the same run. After each reset the bench reloads
                                     geometry and doses and resets the model
-   ``+test=ahb_reset``              ``hresetn`` alone in traffic, a transfer offered during reset, an       12, interface 5
-                                    access in the first cycle after release, a 20 ns reset at each core
-                                    cycle of one register write. Stripes and counters must be unaffected
+   ``+test=ahb_reset``              ``hresetn`` alone in traffic, a transfer offered during reset, an       12, interface 4.1,
+                                    access in the first cycle after release, a 20 ns reset at each core     interface 5
+                                    cycle of one register write. Stripes and counters must be unaffected.
+                                    Last, ``hresetn`` low for its minimum of 4 ``hclk`` cycles, then a
+                                    write and a read whose address phase is the first ``hclk`` cycle
+                                    after the release, at four phases of ``clk`` (section 3.1), first
+                                    with the block disabled and idle (``OFFSET0`` and ``OFFSET1``), then
+                                    in traffic (dose rows 48 to 51)
    ``+test=both_reset``             Both resets at 20 ns from a random start state, together in traffic,    7, 12, interface 5,
    ``+verilator+rand+reset+2``      each alone at its minimum length, and the pair at each core cycle of    spec. 8
                                     one register write. Last, test mode: ``rst_n`` must clear
@@ -223,6 +228,54 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
 
 Findings 9, 10 and 11 concern the area, the lane count and the macro rows.
 They are checked by the synthesis and floorplan runs, not by this bench.
+
+3.1 Transfers after a register port reset
+-----------------------------------------
+
+The last part of the ``ahb_reset`` run holds the register port to this rule:
+a transfer whose address phase is the first ``hclk`` cycle after ``hresetn``
+rises is taken, at once or with wait states, and completes with OKAY and its
+full effect. ``+test=ahb_release`` runs that part alone. Each case is taken
+at four phases of ``clk``, at which the edge that samples the address lies 0
+to 0.30 ns, 0.29 to 0.59 ns, 0.59 to 0.88 ns or 0.88 to 1.18 ns after a
+rising edge of ``clk``. At the first and third phase ``hresetn`` falls and
+rises 0.25 ns after an ``hclk`` edge, and at the others 0.25 ns before one.
+The table counts the ``hclk`` edges of one case from the last edge before
+the fall.
+
+.. table:: Cycles of one case
+
+   ============================ ==================================================================
+   ``hclk`` edge                Bench and check
+   ============================ ==================================================================
+   Before                       For a read, the register gets a new value of at least 0x100 by an
+                                ordinary write, which a read checks, and a read of ``STATUS``
+                                then leaves other data on the bus
+   0                            ``hresetn`` falls after this edge and stays low for exactly 4
+                                cycles (20 ns), so edges 1 to 4 see it low
+   5                            First edge with ``hresetn`` high. The master drives a NONSEQ word
+                                transfer with ``ahb_hsel`` high
+   6                            The address phase ends. ``ahb_hreadyout`` must be high at this
+                                edge, since no data phase is open, and the case fails if the
+                                address phase ends later. A write drives ``ahb_hwdata`` from here
+   7 and later                  The data phase ends at the first edge with ``ahb_hreadyout``
+                                high. The response must be OKAY, and ERROR fails the case. A read
+                                must give the new value. A write is read back by the next
+                                transfer, which must give the value written
+   ============================ ==================================================================
+
+With the block disabled and idle, the writes go to ``OFFSET0`` and the reads
+to ``OFFSET1``, with values drawn at random. In traffic the block is enabled
+and the figures are drawn as in the workload run, with dose classes 0 to 47,
+in two bands. The figure stream has gaps in 5 to 30% of cycles, pass 0's
+consumer is always ready and pass 1's is ready in 80 to 95% of cycles. The
+writes go to rows 48 to 51 of ``DOSE0`` and the reads to
+the same rows of ``DOSE1``, which no figure uses. At least one figure beat
+must be taken and one shot record must leave between the fall of ``hresetn``
+and the end of the transfer, and the stripes, dose sums and counters of the
+pattern are checked against the model as in every run. The number of wait
+states is not bounded, and ``+verbose`` prints it with the times of each
+case.
 
 4 Running
 =========

@@ -3430,6 +3430,199 @@ package fracturer_tb_pkg;
 
       sweep_reset_over_write(1, 44, -5.0);
       check_counters("after register port resets");
+
+      // Transfers in the first cycle after the release
+      disable_block();
+      port_release_cases();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Register port transfers right after its reset
+    // ----------------------------------------------------------------
+    // Minimum length of hresetn
+    localparam int PORT_RESET_MIN_CYCLES = 4;
+
+    // The traffic here uses dose classes below this one, so that the rows
+    // above it take the register port's writes without changing a shot
+    localparam int SPARE_DOSE_CLASS = 48;
+
+    // Waits for the hclk edge from which a minimum-length register port
+    // reset puts the edge that samples the first address phase the given
+    // quarters of a clk period after a rising edge of clk. Each hclk cycle
+    // moves that phase by the step below, so a window of one step is met
+    // within five cycles.
+    task align_to_clk(int quarter);
+      real step   = hclk_period - clk_period * $floor(hclk_period / clk_period);
+      real target = quarter * clk_period / 4.0;
+      for (int i = 0; i < 64; i++) begin
+        real offset;
+        @(posedge pins.hclk);
+        offset = $realtime + (PORT_RESET_MIN_CYCLES + 2) * hclk_period - clk_period / 2.0 - target;
+        offset = offset - clk_period * $floor(offset / clk_period);
+        if (offset < step + 0.001)
+          return;
+      end
+      fail($sformatf("no hclk edge in 64 cycles at %0d quarters of the clk period", quarter));
+    endtask
+
+    // A register port reset of the minimum length, then one transfer with
+    // its address phase in the first hclk cycle after hresetn rises. The
+    // master drives the address at the first edge that sees hresetn high,
+    // so the transfer is queued in the same instant as the release. Even
+    // quarters release just after an hclk edge, odd ones just before one.
+    task access_after_port_reset(int quarter, bit in_traffic, bit write, logic [11:0] addr, logic [31:0] wdata,
+                                 output logic [31:0] rdata, output bit error);
+      bit      aborted;
+      longint  beats;
+      longint  records;
+      string   what;
+      real     release_ns = quarter % 2 == 0 ? 0.25 : hclk_period - 0.25;
+
+      what = $sformatf("%s of 0x%03h in the first hclk cycle after hresetn rises (clk phase %0d/4)",
+                       choose(write, "write", "read"), addr, quarter);
+      align_to_clk(quarter);
+      #(release_ns);
+      beats   = beats_accepted;
+      records = records_seen[0] + records_seen[1];
+      ahb_reset_pulse(PORT_RESET_MIN_CYCLES * hclk_period);
+      reg_access(write, addr, wdata, rdata, error, aborted);
+      if (model_only)
+        return;
+
+      if (aborted)
+        fail($sformatf("%s got no response", what));
+      else if (ahb_ops[0].start_time - ahb_rise_time > 2.0 * hclk_period)
+        fail($sformatf("%s: address phase ended %0.3f ns after the release, later than the second hclk edge",
+                       what, ahb_ops[0].start_time - ahb_rise_time));
+      else if (error)
+        fail($sformatf("%s got ERROR", what));
+      note($sformatf("%s: hresetn low from %0.3f to %0.3f ns, address sampled at %0.3f ns (%0.3f ns after a clk edge), data phase of %0d cycles, %0d beats and %0d records meanwhile",
+                     what, ahb_fall_time, ahb_rise_time, ahb_ops[0].start_time,
+                     ahb_ops[0].start_time - clk_period / 2.0 - clk_period * $floor((ahb_ops[0].start_time - clk_period / 2.0) / clk_period),
+                     ahb_ops[0].wait_cycles, beats_accepted - beats, records_seen[0] + records_seen[1] - records));
+
+      // Traffic through the reset and the transfer
+      if (in_traffic && beats_accepted == beats)
+        fail($sformatf("%s: no figure beat taken from the reset to the end of the transfer", what));
+      if (in_traffic && records_seen[0] + records_seen[1] == records)
+        fail($sformatf("%s: no shot record left from the reset to the end of the transfer", what));
+    endtask
+
+    // Write in the first cycle, read back at once
+    task write_after_port_reset(int quarter, bit in_traffic, logic [11:0] addr, logic [31:0] old,
+                                logic [31:0] value, output logic [31:0] now);
+      logic [31:0] rdata;
+      bit          error;
+      access_after_port_reset(quarter, in_traffic, 1'b1, addr, value, rdata, error);
+      reg_read(addr, now);
+      if (!model_only && now != value)
+        fail($sformatf("write of 0x%08h to 0x%03h in the first hclk cycle after hresetn rises got %s, and it reads 0x%08h over 0x%08h",
+                       value, addr, response_name(1'b0, error), now, old));
+    endtask
+
+    // Read in the first cycle. The read of STATUS before the reset leaves
+    // other data on the bus than the value expected.
+    task read_after_port_reset(int quarter, bit in_traffic, logic [11:0] addr, logic [31:0] expected);
+      logic [31:0] rdata;
+      logic [31:0] status;
+      bit          error;
+      reg_expect(addr, expected, "before a register port reset");
+      reg_read(REG_STATUS, status);
+      access_after_port_reset(quarter, in_traffic, 1'b0, addr, 0, rdata, error);
+      if (!model_only && !error && rdata != expected)
+        fail($sformatf("read of 0x%03h in the first hclk cycle after hresetn rises gives 0x%08h with OKAY, expected 0x%08h",
+                       addr, rdata, expected));
+    endtask
+
+    function logic [31:0] fresh_word(logic [31:0] old);
+      logic [31:0] value = pattern.word();
+      while (value == old || value < 32'h100)
+        value = pattern.word();
+      return value;
+    endfunction
+
+    function int fresh_dose(int old);
+      int value = pattern.range(32'h100, 32'hFFFF);
+      while (value == old)
+        value = pattern.range(32'h100, 32'hFFFF);
+      return value;
+    endfunction
+
+    // Block disabled and idle, so the offsets take any value
+    task port_release_idle();
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        logic [31:0] value;
+        logic [31:0] now;
+        value = fresh_word(reg_offset[0]);
+        write_after_port_reset(quarter, 1'b0, REG_OFFSET0, reg_offset[0], value, now);
+        reg_offset[0] = now;
+
+        value = fresh_word(reg_offset[1]);
+        reg_write(REG_OFFSET1, value);
+        reg_offset[1] = value;
+        read_after_port_reset(quarter, 1'b0, REG_OFFSET1, value);
+      end
+      write_geometry(2048, 100, 0, 0, 2048, 2048);
+    endtask
+
+    function figure_rec traffic_figure(int lower, int upper);
+      figure_rec f = workload_figure(lower, upper);
+      f.dose_class = f.dose_class % SPARE_DOSE_CLASS;
+      return f;
+    endfunction
+
+    // Block enabled, with figures streaming and shots leaving through
+    // every reset. The spare dose rows take the transfers.
+    task port_release_traffic();
+      bit     steps_done = 1'b0;
+      longint start;
+      set_traffic(traffic.range(5, 30), READY_ALWAYS, 100, READY_RANDOM, traffic.range(80, 95));
+      fork
+        begin
+          for (int i = 0; i < 8; i++)
+            send(traffic_figure(0, 2048));
+          send_marker(1'b0);
+          while (!steps_done) begin
+            send(traffic_figure(2048, STRIPE));
+            wait_queue_below(16);
+          end
+          send_marker(1'b1);
+        end
+        begin
+          start = records_seen[0] + records_seen[1];
+          while (!model_only && records_seen[0] + records_seen[1] < start + 32)
+            @(posedge pins.clk);
+          for (int quarter = 0; quarter < 4; quarter++) begin
+            int          k = SPARE_DOSE_CLASS + quarter;
+            int          value;
+            logic [31:0] now;
+            value = fresh_dose(dose_table[0][k]);
+            write_after_port_reset(quarter, 1'b1, REG_DOSE0 + 12'(4 * k), dose_table[0][k], value, now);
+            dose_table[0][k] = now & 16'hFFFF;
+            model.set_dose(0, k, now & 16'hFFFF);
+
+            set_dose(1, k, fresh_dose(dose_table[1][k]));
+            read_after_port_reset(quarter, 1'b1, REG_DOSE1 + 12'(4 * k), dose_table[1][k]);
+          end
+          steps_done = 1'b1;
+        end
+      join
+      finish_pattern("register port resets in traffic");
+    endtask
+
+    task port_release_cases();
+      port_release_idle();
+      enable_block();
+      port_release_traffic();
+    endtask
+
+    // The last part of the ahb_reset run alone
+    task test_ahb_release();
+      power_on(40.0);
+      idle_junk         = 1'b1;
+      points_per_figure = 16;
+      load_doses(0, 63);
+      port_release_cases();
     endtask
 
     // In test mode the reset ports reach the logic without the
@@ -3675,6 +3868,7 @@ package fracturer_tb_pkg;
         "registers":  test_registers();
         "core_reset": test_core_reset();
         "ahb_reset":  test_ahb_reset();
+        "ahb_release": test_ahb_release();
         "both_reset": test_both_reset();
         default:      fail($sformatf("no test named %s", test_name));
       endcase
