@@ -340,9 +340,10 @@ A counter cleared in the same cycle as it counts can only be bounded from
 the ports, not checked exactly. Where a reset falls in the last
 three ``hclk`` cycles of a transfer, the bridge cannot see it through its
 synchronizer in time, so the bench accepts OKAY there and requires ERROR only
-for earlier resets. The interface reference does not say how the port answers
-an access in the first cycle after a reset, so the bench accepts ERROR there,
-and if the access ends with OKAY its data must be right.
+for earlier resets. An access that starts within four ``hclk`` cycles after
+``rst_n`` releases may get ERROR (interface reference, section 4.1), so the
+bench accepts ERROR there, and if the access ends with OKAY its data must be
+right.
 
 Some faults change only what the ports leave free. The order of shots within
 a stripe is free (interface reference, section 3.3), so the round-robin order
