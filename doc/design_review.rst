@@ -231,3 +231,39 @@ cycles against the barrier states found the cases below.
      - serious
      - The indices take a stage of their own after the carries, so that only flops drive the long wire
      - placement timing report
+
+4 Closure review
+================
+
+The design at RTL freeze, after its first full pass to a routed layout, was
+read again against the port rules and the layout targets. The findings below
+are each covered by a bench case or a routed run.
+
+.. list-table:: Closure review
+   :header-rows: 1
+   :widths: 4 20 24 7 24 21
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - 29
+     - A transfer just after the port's reset is dropped
+     - A write whose address phase is the first ``hclk`` cycle after ``hresetn`` rises gets OKAY and has no effect, since the bridge left reset on the third edge
+     - serious
+     - The bridge leaves reset with the pin, whose release AHB-Lite makes synchronous, and its first request to the core waits for the synchronized reset
+     - bench ahb_reset (a write and a read in that cycle, alone and in core traffic, at the minimum reset length, at four clock phases), regs unit bench
+   * - 30
+     - The clock tree cannot meet the trunk rule as built
+     - r25: 4,842 of 5,628 tree nets span under 10 um, made of gate copies and balance chains, and route on M2 to M4, so 76.2% of the core trunk lies on M5 and M6
+     - serious
+     - Open: a trunk of few strong taps on M5 and M6 feeding the gate copies, with skew met by tap placement and wire
+     - routed run, trunk share in check_routing, open
+   * - 31
+     - The routed design has no slew repair
+     - r25: 9,199 pins over 120 ps at SS, the worst (298 ps) on a 50-load scan enable net that read 115 ps on placement parasitics
+     - serious
+     - Repair on the global route's parasitics with a slew margin and pinned passes, and an ECO stage on the extracted routed database
+     - routed run, sign-off electrical check
