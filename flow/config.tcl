@@ -245,3 +245,11 @@ foreach flavour $vt_flavours {
         lappend filler_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+# Each Liberty view is named by its corner and by the derates it carries.
+set handoff_dir     build/handoff
+set model_names     {slow fracturer_ss_0p63v_100c_ocv_aging fast fracturer_ff_0p77v_0c_ocv_aging}
+set spef_names      {slow fracturer_max_rc fast fracturer_min_rc}
