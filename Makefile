@@ -70,7 +70,7 @@ $(STAMPS)/drt: $(BUILD)/5_1_grt.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Routing flow/detail_route.tcl $(STAMPS)/drt_limit
 
 $(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl flow/timing_model.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl
 
 $(STAMPS)/reports: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/report.tcl $(SDC_FILES)
@@ -121,13 +121,10 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 $(BUILD)/5_2_route.odb: $(STAMPS)/drt
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log | sed -n -E '/DRT-0199|Number of violations|ERROR/p'
 
-# The hand-off views: netlist, parasitics, abstract and a Liberty view
-# for each corner, written one corner a session.
+# The final database, its DEF and its parasitics, from which the
+# checks and the hand-off views are made
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log | sed -n -E '/ERROR/p'
-	for corner in slow fast; do \
-	    CORNER=$$corner $(OPENROAD) flow/timing_model.tcl > $(LOGS)/6_final_$$corner.log 2>&1 || exit 1; \
-	done
 
 # The stream takes the kit's cell layouts and the platform's layer
 # table, whose LEF paths are made relative to the DEF's folder. KLayout
@@ -242,7 +239,7 @@ layout-checks-bad: $(FINAL_DB)
 	tests/cases/layout_checks_bad/run.sh
 
 OWN_CHECKS := check-clock check-routing check-vt-final check-derates check-floorplan fourstate scan-shift \
-              check-derates-bad layout-checks-bad fourstate-bad scan-shift-bad
+              check-pin-order check-derates-bad layout-checks-bad fourstate-bad scan-shift-bad check-pin-order-bad
 
 # The drop analysis's feed points follow the final outline's M9 straps.
 power-sources: $(FINAL_DB)
@@ -267,6 +264,57 @@ signoff: $(BUILD)/6_final.gds power-sources
 	tail -n 60 $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed"
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+# The views that the top receives, made from one run's final database
+# into build/handoff. RUN names the run, by default after the folder
+# that build/ points to, and each view records the commit checked out
+# when it was made.
+HANDOFF     := build/handoff
+RUN         ?= $(notdir $(realpath build))
+COMMIT       = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo -modified)
+HANDOFF_ENV  = HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(COMMIT)
+
+# A final database copied from another run has no flow behind it here,
+# and make handoff FINAL_VIEWS= takes it as it stands.
+FINAL_VIEWS ?= $(BUILD)/6_final.gds
+
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/pin_order.tcl flow/timing_model.tcl \
+                   flow/handoff_readme.tcl scripts/check_pin_order.tcl
+CHECK_PIN_ORDER := PIN_FILE=$(HANDOFF)/fracturer.pins PIN_LEF=$(HANDOFF)/fracturer.lef PIN_DB=$(FINAL_DB)
+
+.PHONY: handoff check-pin-order check-pin-order-bad
+
+handoff: $(HANDOFF)/README
+
+# Netlists, abstract, parasitics and layout; the SDC of each mode; the
+# pin order from the functional SDC; one Liberty view a corner and a
+# session; the check of the pin order; the list of views last.
+$(HANDOFF)/README: $(FINAL_VIEWS) $(HANDOFF_SCRIPTS) $(SDC_FILES) flow/config.tcl signoff/pending
+	@mkdir -p $(HANDOFF) $(LOGS)
+	rm -f $@
+	$(HANDOFF_ENV) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log | sed -n -E '/^handoff:|ERROR/p'
+	for mode in func shift; do \
+	    MODE=$$mode $(HANDOFF_ENV) $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$$mode.log \
+	        | sed -n -E '/^handoff_sdc:|ERROR/p' || exit 1; \
+	done
+	$(HANDOFF_ENV) $(OPENROAD) flow/pin_order.tcl 2>&1 | tee $(LOGS)/handoff_pins.log | sed -n -E '/^pin_order:|ERROR/p'
+	for corner in slow fast; do \
+	    CORNER=$$corner $(HANDOFF_ENV) $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_lib_$$corner.log \
+	        | sed -n -E '/^timing_model:|ERROR/p' || exit 1; \
+	done
+	$(CHECK_PIN_ORDER) $(OPENROAD) scripts/check_pin_order.tcl 2>&1 | tee $(LOGS)/check_pin_order.log \
+	    | sed -n '/^check_pin_order/,$$p'
+	$(HANDOFF_ENV) tclsh flow/handoff_readme.tcl
+
+check-pin-order: $(HANDOFF)/README
+	$(CHECK_PIN_ORDER) $(OPENROAD) scripts/check_pin_order.tcl 2>&1 | sed -n '/^check_pin_order/,$$p'
+
+# Every bad pin order file must fail the check
+check-pin-order-bad: $(HANDOFF)/README
+	$(CHECK_PIN_ORDER) tclsh tests/cases/pin_order_bad/run.tcl
 
 # ------------------------------------------------------------------
 # Layout picture
