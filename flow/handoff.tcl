@@ -10,7 +10,7 @@ set dbu        [$block getDbUnitsPerMicron]
 set provenance "run $::env(HANDOFF_RUN), commit $::env(HANDOFF_COMMIT), from $build_dir/6_final.odb"
 file mkdir $handoff_dir
 
-# A view is written beside its place and gets its header on the move.
+# Header lines ahead of a view that was written beside its place
 proc place_with_header {part path header} {
     set out [open $path.new w]
     puts $out $header
