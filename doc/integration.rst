@@ -9,17 +9,89 @@ Olite-FRAC fracturer: integration notes
 1 Block
 =======
 
-``fracturer`` is one flat block with its own power grid up to M9. The top
-connects its clocks, resets, two streams, the register port and the scan
-ports, feeds its supplies and keeps its reserved tracks free. The port list,
-registers and records are in the interface reference.
+``fracturer`` is one flat block on ASAP7 with its own power grid up to M9.
+The top connects its two clocks, two resets, the figure stream, the two shot
+streams, the register port and the scan ports, feeds its supplies on the M9
+straps and may route over it on the reserved M7 tracks. The port list,
+registers and records are in the interface reference, and the floorplan and
+clocking in the specification.
 
-2 Clocks and resets
+The frozen outline is 359.64 x 179.82 um. The views of this release come from
+run r25, whose database has the outline before the freeze, 353.16 x 176.58 um,
+so its pin positions and straps move with the next routed run (section 10).
+
+2 Views
+=======
+
+``make handoff`` writes the views below into ``build/handoff/`` from the final
+database of one run, after ``make signoff`` or ``make final gds`` and without
+running the flow again. Each text view names in its header the run and the
+commit that wrote it, and ``README`` in the folder lists every file with its
+size and MD5 sum.
+
+.. table:: Hand-off views
+
+   =========================================== =====================================================
+   File                                        Contents
+   =========================================== =====================================================
+   ``fracturer.gds``                           Layout with the kit's cell layouts, streamed by
+                                               ``make gds`` through the platform's layer table
+   ``fracturer.lef``                           Abstract: pins, M9 supply pins, obstructions
+   ``fracturer.v``                             Netlist without supply pins, fill, decap or tap cells
+   ``fracturer_pg.v``                          Netlist with supply pins and every cell of the layout
+   ``fracturer_max_rc.spef``                   Parasitics for the SS corner
+   ``fracturer_min_rc.spef``                   Parasitics for the FF corner
+   ``fracturer_ss_0p63v_100c_ocv_aging.lib``   Timing view at SS, 0.63 V, 100 C, derated
+   ``fracturer_ff_0p77v_0c_ocv_aging.lib``     Timing view at FF, 0.77 V, 0 C, derated
+   ``fracturer_func.sdc``                      Constraints of the functional mode
+   ``fracturer_shift.sdc``                     Constraints of the scan shift mode
+   ``fracturer.pins``                          Pin order (section 4)
+   ``README``                                  List of the views with sizes and MD5 sums
+   =========================================== =====================================================
+
+The layout carries the filler and decap cells that the flow places. The kit
+has no fill deck and no density rule, so there is no metal fill. The SRAM
+macros are empty cells in the stream, because the kit's SRAM views are
+abstracts without a layout.
+
+Both parasitic files carry the same extraction, made by OpenRCX with the kit's
+one RC rule set, since ASAP7 has no separate maximum and minimum RC figures.
+Each names its corner in its header.
+
+The netlists are written by ``write_verilog`` from the final database, one
+with ``-include_pwr_gnd``. The abstract is written by ``write_abstract_lef``,
+whose obstruction of M7 is then replaced by one that leaves the reserved
+tracks open (section 6).
+
+The SDC of each mode is written with ``write_sdc`` after the mode's
+constraint files in ``constraints/`` are read on the final database with its
+parasitics at SS and FF. It holds the clocks, uncertainties, derates, case
+analysis, port budgets, drivers, loads, transition limits, the bounds of the
+crossing and the resets, with every figure resolved. Times are in ps and
+capacitances in fF, as in the kit's Liberty. Each port budget names, as its
+reference pin, the clock pin of the register nearest the clock's mean arrival
+at both corners, and each reset bound holds the mean arrival at SS. Read
+back at SS with the maximum-RC parasitics, the functional SDC of r25 gives
+sign-off's setup figure of that run, -53.3 ps and -1.27 ns in all.
+
+3 Clocks and resets
 ===================
 
 ``clk`` runs at 850 MHz and ``hclk`` at 200 MHz, with no phase relation. The
 top must not balance them against each other. Both clock pins are on the south
-edge, ``clk`` at its middle.
+edge, ``clk`` at its middle. The table gives each clock's period and its mean
+arrival at the block's registers, measured on the database of r25.
+
+.. table:: Clocks
+
+   ====== ============== ========= ============= ================ ================
+   Port   SDC clock      Mode      Period        Mean arrival SS  Mean arrival FF
+   ====== ============== ========= ============= ================ ================
+   clk    ``core_clk``   func      1.176 ns      422.8 ps         255.6 ps
+   hclk   ``ahb_clk``    func      5.0 ns        101.1 ps         64.5 ps
+   clk    ``shift_clk``  shift     10.0 ns       425.4 ps         269.3 ps
+   hclk   ``shift_hclk`` shift     10.0 ns       101.1 ps         64.5 ps
+   ====== ============== ========= ============= ================ ================
 
 ``rst_n`` and ``hresetn`` may assert at any time, without a clock, and are
 synchronized inside. ``rst_n`` must stay low for at least 20 ns and ``hresetn``
@@ -27,51 +99,292 @@ for at least four ``hclk`` cycles. The bus must start no transfer to the block
 in the first three ``hclk`` cycles after ``hresetn`` rises, because the port's
 reset synchronizer releases the bridge on the third edge.
 
-3 Streams
-=========
+The table sums up the rules around each reset. The interface reference
+(section 5) gives each reset's effect in full.
 
-The figure stream's pins lie along the west edge and are budgeted to arrive
-530 ps after the clock at the block's registers. The shot streams leave on the
-east edge, pass 0 on the north half and pass 1 on the south half, and are
-budgeted for a consumer across the chip that needs them 590 ps before the next
-edge. The register port is budgeted at 2.0 ns in and out of ``hclk``.
+.. table:: Resets
 
-4 Power and routing
-===================
+   =========== ============= ==================== ================================================
+   Reset       Minimum       Clocks while low     Effect at the ports
+   =========== ============= ==================== ================================================
+   ``rst_n``   20 ns         ``clk`` and ``hclk`` ``fig_tready`` and both ``shot*_tvalid`` low
+                                                  from within two ``clk`` edges of assertion
+                                                  until the third edge after release. AHB
+                                                  transfers get ERROR, and so may one that
+                                                  starts within four ``hclk`` cycles after
+                                                  release.
+   ``hresetn`` 4 ``hclk``    ``hclk``             ``ahb_hreadyout`` high, ``ahb_hresp`` low and
+               cycles                             no transfer taken from the second ``hclk``
+                                                  edge after assertion until release. The core
+                                                  keeps running.
+   =========== ============= ==================== ================================================
 
-The supplies are the block's M9 straps. The top must feed each rail at points
-no more than 40 um apart, because the static drop of 2% per rail is met only
-with feeds at that spacing. Every third M7 track across the block is reserved
-for the top's own routes, and the block routes no signal on M8 or M9.
+The 20 ns of ``rst_n`` are four ``hclk`` cycles, so that the bridge's copy of
+the core reset always sees it, and cover the 16 ``clk`` cycles that the reset
+synchronizer, the clock gates and the pipeline need. The minimum lengths hold
+with both clocks running at their rates. Assertion needs no timing. The
+release of each reset has a budget like an input of its clock (section 5),
+and in the shift mode the reset pins drive the flops directly and are timed
+as data.
 
-5 Test
-======
+4 Pin order
+===========
 
-In shift mode ``scan_en`` and ``test_mode`` are held at 1, and the sixteen
-chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on both
-clock pins. Chain 0 holds the ``hclk`` domain. In functional mode both test
-inputs must be tied to 0.
+``fracturer.pins`` is written by ``flow/pin_order.tcl`` from the final
+database and from the functional SDC as the timer wrote it back. It lists
+every signal pin once, edge by edge (west, east, south) and along each edge
+in order, west and east from south to north and south from west to east.
+``make check-pin-order`` holds it against the abstract and the database, and
+its bad cases (``make check-pin-order-bad``) must fail. The table gives its
+columns.
 
-6 Views
+.. table:: Columns of the pin order file
+
+   ========== ===========================================================
+   Column     Contents
+   ========== ===========================================================
+   edge       ``west``, ``east`` or ``south``
+   order      Place along the edge, from 0
+   pin        Port name, one bit a row
+   direction  ``input`` or ``output``
+   layer      Pin layer
+   x_um, y_um Centre of the pin shape from the die's lower left corner
+   clock      SDC clock of the port's budget, or of the clock pin itself
+   max_ps     ``-max`` input or output delay in the functional mode
+   min_ps     ``-min`` delay, and ``-`` on the clock pins
+   ========== ===========================================================
+
+Every pin is 0.024 um wide and 0.24 um deep, on an M4 track on the west and
+east edges and on an M5 track on the south edge. The table sums up the order
+of r25 by edge.
+
+.. table:: Pin order by edge (run r25)
+
+   ====== ========= ============================================== ===== ===================
+   Edge   Order     Pins, in order                                 Layer Span (um)
+   ====== ========= ============================================== ===== ===================
+   west   0-127     ``fig_tdata[255]`` to ``fig_tdata[128]``       M4    y 2.508 to 86.940
+   west   128-130   ``fig_tvalid``, ``fig_tready``, ``fig_tlast``  M4    y 87.612 to 88.956
+   west   131-258   ``fig_tdata[127]`` to ``fig_tdata[0]``         M4    y 89.628 to 174.108
+   east   0-127     ``shot1_tdata[127]`` to ``shot1_tdata[0]``     M4    y 2.508 to 85.980
+   east   128-130   ``shot1_tlast``, ``shot1_tready``,             M4    y 86.652 to 87.948
+                    ``shot1_tvalid``
+   east   131-133   ``shot0_tvalid``, ``shot0_tready``,            M4    y 88.620 to 89.916
+                    ``shot0_tlast``
+   east   134-261   ``shot0_tdata[127]`` to ``shot0_tdata[0]``     M4    y 90.588 to 174.108
+   south  0-15      ``scan_in[15]`` to ``scan_in[0]``              M5    x 34.092 to 49.836
+   south  16-20     ``scan_en``, ``test_mode``, ``rst_n``,         M5    x 50.892 to 55.068
+                    ``hresetn``, ``hclk``
+   south  21-106    ``ahb_hsel``, ``ahb_haddr[11:0]``,             M5    x 56.124 to 145.308
+                    ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+                    ``ahb_hsize[2:0]``, ``ahb_hready``,
+                    ``ahb_hwdata[31:0]``, ``ahb_hreadyout``,
+                    ``ahb_hresp``, ``ahb_hrdata[31:0]``
+   south  107-122   ``scan_out[15]`` to ``scan_out[0]``            M5    x 146.364 to 162.108
+   south  123       ``clk``                                        M5    x 176.604
+   ====== ========= ============================================== ===== ===================
+
+Buses run from their highest bit at the start of their stretch. The north
+edge has no pin.
+
+5 Port budgets
+==============
+
+Every budget counts from the clock's mean arrival at the block's registers,
+which the SDC takes as the arrival at its reference pin. The top must deliver
+each input no later than its ``-max`` delay after that arrival and no earlier
+than its ``-min`` delay, and must bring each output from the pin to its
+destination within the ``-max`` delay before the next such edge, on a path no
+shorter than the ``-min`` delay. The table gives the functional mode's
+budgets.
+
+.. table:: Port budgets, functional mode
+
+   ==================================================== ===== ============ ======= ===== =====
+   Ports                                                Dir   Clock        Max     Min   Load
+   ==================================================== ===== ============ ======= ===== =====
+   ``fig_tvalid``, ``fig_tdata``, ``fig_tlast``         in    ``core_clk`` 530 ps  0
+   ``fig_tready``                                       out   ``core_clk`` 530 ps  0     5 fF
+   ``shot0_tready``, ``shot1_tready``                   in    ``core_clk`` 590 ps  0
+   ``shot*_tvalid``, ``shot*_tdata``, ``shot*_tlast``   out   ``core_clk`` 590 ps  0     10 fF
+   ``ahb_*`` inputs                                     in    ``ahb_clk``  2.0 ns  0
+   ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``     out   ``ahb_clk``  2.0 ns  0     5 fF
+   ``rst_n``, ``scan_en``, ``test_mode``                in    ``core_clk`` 588 ps  0
+   ``scan_in[15:1]``                                    in    ``core_clk`` 588 ps  0
+   ``scan_out[15:1]``                                   out   ``core_clk`` 588 ps  0     5 fF
+   ``hresetn``, ``scan_in[0]``                          in    ``ahb_clk``  2.5 ns  0
+   ``scan_out[0]``                                      out   ``ahb_clk``  2.5 ns  0     5 fF
+   ==================================================== ===== ============ ======= ===== =====
+
+On the figure stream the block's input paths have 611 ps, the period less the
+530 ps budget and 35 ps of uncertainty. On the shot streams the block
+delivers each output within 551 ps of the clock, which leaves the 590 ps
+budget for the route across the chip and the consumer's setup. The AHB port
+leaves 2.0 ns of each 5.0 ns ``hclk`` cycle to the bus on each side. In the
+shift mode every port has half of its 10 ns clock, 5,000 ps, on
+``shift_clk`` or ``shift_hclk``.
+
+The top drives each input, the clock pins too, with at least a BUFx2 and
+loads each output with no more than the table's load. Clock paths are held to
+60 ps of slew and data paths to 120 ps at every corner, so the top's clock
+drivers must meet 60 ps at the clock pins.
+
+6 Routing over the block
+========================
+
+The block routes its signals on M1 to M7, with M1 for pin access, and its
+supplies on M1, M2 and M5 to M9. Every third M7 track across the block is
+reserved for the top. The reserved tracks are those of index 0, 3, 6 and so
+on of the M7 grid, which starts at x = 0.016 um with a pitch of 0.064 um, so
+they lie at x = 0.016 + 0.192 k um. The block's own M7 wires keep off them,
+and none of the 433 M7 pieces of r25's route lies on one (``make
+check-routing``).
+
+In the abstract M7 is covered whole except for an open lane 0.096 um wide on
+each reserved track, the track's minimum-width wire (0.032 um) with the
+layer's spacing (0.032 um) on each side. On r25 the 1,840 reserved tracks are
+open over 99.8% of their length. The cover closes a lane for 1.664 um at each
+of 400 places where a supply via stack of r25's grid stands on a reserved
+track. The grid of the frozen design sets its M5 straps between reserved
+tracks, so that no stack lands on one, but it has not been routed yet.
+
+M1 to M6, M8 and M9 are covered whole. The supply pins lie on M9 under that
+cover, and the top reaches them from the Pad layer through V9.
+
+7 Power
 =======
 
-The block is handed over as the views below, which ``make gds`` writes into
-``build/fracturer/`` from a clean checkout. No routed database has been
-made yet, so none of them has been written for the current design.
+The supplies are the block's M9 straps, which are its only supply pins. The
+table gives them as the abstract of r25 holds them.
 
-.. table:: Hand-off views
+.. table:: Supply pins (run r25)
 
-   ========================= ==================================================
-   File                      Contents
-   ========================= ==================================================
-   ``6_final.gds``           Layout, with the kit's cell layouts merged
-   ``6_final.lef``           Abstract, with the reserved M7 tracks as obstructions
-   ``6_final.v``             Netlist without fill, decap and tap cells
-   ``6_final.spef``          Extracted parasitics
-   ``6_final_slow.lib``      Timing view at SS, written in a session of its own
-   ``6_final_fast.lib``      Timing view at FF, written in a session of its own
-   ``6_final.pins``          Pin order: each pin's edge, order along it, layer and place
-   ========================= ==================================================
+   ===== ======= ========== ================== ============= ==================
+   Net   Straps  Width      First strap centre Pitch         y span
+   ===== ======= ========== ================== ============= ==================
+   VDD   16      1.6 um     x 14.96 um         21.6 um       2.151 to 174.429
+   VSS   17      1.6 um     x 4.16 um          21.6 um       2.151 to 174.429
+   ===== ======= ========== ================== ============= ==================
 
-The constraints with the aging derates are ``constraints/func.sdc`` and
-``constraints/shift.sdc`` in the repository, one for each mode.
+The top must feed each rail at points no more than 40 um apart along every
+strap. The block's drop analysis places its sources the same way, on every
+M9 strap every 40 um from 1 um above its south end, 80 points on VDD and 85
+on VSS for the frozen outline. ``scripts/power_sources.tcl`` writes them from
+the database into ``signoff/power_sources.toml``.
+
+The specification limits the static drop to 2% of each rail, with 2 mW for
+each SRAM at full activity. The block's sign-off measures its own drop from
+ideal sources at those points and holds it to the whole 2%. In a hierarchy the
+drops of the levels add, so the top's drop from its supply to the feed points
+and the block's drop must together stay within 2%. The top may therefore use
+only what the block leaves. The block leaves nothing on r25, whose drop is
+3.50% on VDD and 3.29% on VSS. The grid of the frozen design was estimated
+outside the project at 1.32% on VDD and 1.60% on VSS on r23's layout, which
+would leave the top 0.68% and 0.40%. Once the top states its drop at the feed
+points, the block's limit becomes 2% less that figure.
+
+8 Timing models
+===============
+
+The two Liberty views model the block in the functional mode, one corner
+each, and carry the specification's derates. The table gives the derates.
+
+.. table:: Derates in the timing models and the SDC
+
+   ======================= ======= =======
+   Applied to              Early   Late
+   ======================= ======= =======
+   Cells (OCV and aging)   0.95    1.11
+   Nets                    0.95    1.05
+   SRAM macros             0.90    1.16
+   ======================= ======= =======
+
+Setup is signed off at SS with maximum RC and hold at FF with minimum RC,
+and the two views follow that. The SS view is the setup view: its
+clock-to-output arcs carry the late delays, and its setup constraints the
+late data path against the early capture clock. The FF view is the hold view:
+its clock-to-output arcs carry the early delays, and its hold constraints the
+early data path against the late capture clock. Each view also holds the other
+check at its own corner. The ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of ``clk`` and ``hclk`` give the earliest and the latest derated arrival
+at the registers.
+
+The top uses the SS view for setup and the FF view for hold, and must not
+derate the block's arcs again (a derate of 1.0 on the block's instance), since
+they already hold the block's variation and aging. Its own cells and nets take
+the top's derates. ``scan_en`` and ``test_mode`` have no arcs, since they are
+held at 0 in this mode, and neither have the 56 constant bits of the shot
+records and the 19 input bits that the block does not read (the interface
+reference lists them).
+
+Each view is written in an OpenROAD session of its own, from the functional
+SDC without its driving cell, which ``write_timing_model`` would otherwise
+count into every arc. ``write_timing_model`` leaves every derate out, so its
+tables are the underated delays. ``flow/timing_model.tcl`` then moves each
+table by the change that the derates make to the timer's figure for that arc:
+the port's arrival for clock-to-output, the port's arrival and slack for
+setup and hold, and the registers' earliest and latest clock arrival for the
+clock tree paths. Transitions are left as they are. Without derates these
+figures reproduce the written setup and hold constraints within 0.001 ps on
+1,236 of their 1,238 arcs, and the clock tree paths exactly. The two others
+are the reset pins, whose arcs come from the reset bounds and move by the
+data path's change alone. A delay table moves by one amount at every load,
+which is exact at the SDC's load.
+
+The table compares the two views on ``shot0_tvalid`` at the 1.44 fF index,
+rising.
+
+.. table:: Clock-to-output of shot0_tvalid at 1.44 fF (run r25)
+
+   ======= ======= ================ =========== ===============
+   View    Side    Underated table  Shift       Derated table
+   ======= ======= ================ =========== ===============
+   SS      late    640.1 ps         +67.5 ps    707.6 ps
+   FF      early   374.5 ps         -30.1 ps    344.4 ps
+   ======= ======= ================ =========== ===============
+
+9 Test
+======
+
+In the shift mode ``scan_en`` and ``test_mode`` are held at 1, and the sixteen
+chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on both
+clock pins. Chain 0 holds the ``hclk`` domain. In the functional mode both
+test inputs must be tied to 0.
+
+10 Restrictions
+===============
+
+The block is not signed off. The views of this release were made by ``make
+handoff`` on the final database of run r25 (commit 21c139d), whose RTL is the
+one before the freeze changes, and each open item below limits what the top
+can rely on.
+
+.. table:: Open items and their effect on the top
+
+   ============================ ======================================= ===== ==========================================
+   Item                         Figure                                  Run   Effect on the top
+   ============================ ======================================= ===== ==========================================
+   Outline and pins             353.16 x 176.58 um, before the freeze   r25   Pin places and straps move to the frozen
+                                                                              outline of 359.64 x 179.82 um
+   Routing                      13,304 router violations after two      r25   The layout is not clean; its LVS shows 751
+                                passes                                        shorts
+   DRC                          14 rules beyond a stock block's on 130  r25   Includes M6 width at the fill patches of
+                                of 648 windows                                the supply via stacks
+   Setup at SS                  -53.3 ps on 105 endpoints, -1.27 ns     r25   The block misses 850 MHz inside; the
+                                                                              timing views model its port paths only
+   Data slew                    9,199 pins over 120 ps at SS, worst     r25   Slew inside the block is over the limit,
+                                298.3 ps                                      mostly at scan enables
+   Clock trunk layers           76.2% of the core trunk on M5 and M6    r25   None at the ports
+                                against 95%
+   Static drop                  3.50% on VDD, 3.29% on VSS against 2%   r25   No drop is left for the top (section 7)
+   Sign-off record              no row in ``runs/signoff.csv``          r25   No recorded sign-off figures
+   Reserved M7 tracks           closed at 400 places of 1.664 um        r25   The top routes around the supply via
+                                                                              stacks on reserved tracks
+   SRAM views                   typical only, derated 0.90 and 1.16     all   Every timing figure is an estimate
+   SRAM layouts                 empty cells in the stream               all   The top merges the SRAM layouts
+   Shift mode timing            no Liberty view                         all   The top times the shift mode on the
+                                                                              netlist with its SDC
+   ============================ ======================================= ===== ==========================================
+
+The open items stand in ``signoff/pending`` with their figures, and the run
+records in ``runs/`` give their causes.
