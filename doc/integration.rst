@@ -72,7 +72,13 @@ capacitances in fF, as in the kit's Liberty. Each port budget names, as its
 reference pin, the clock pin of the register nearest the clock's mean arrival
 at both corners, and each reset bound holds the mean arrival at SS. Read
 back at SS with the maximum-RC parasitics, the functional SDC of r25 gives
-sign-off's setup figure of that run, -53.3 ps and -1.27 ns in all.
+sign-off's setup figure of that run, -53.3 ps and -1.27 ns in all, and at FF
+with the minimum-RC parasitics its hold figure, +0.4 ps.
+
+The netlist and the parasitic files serve a flat timing of the chip with the
+block's own cells, and the Liberty views a timing with the block as one cell
+(section 8). The SDC gives the block's constraints as its sign-off read them,
+and the budgets in it are those that the top must meet (section 5).
 
 3 Clocks and resets
 ===================
