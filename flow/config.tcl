@@ -264,3 +264,11 @@ set eco_slew_margin    5
 set eco_setup_margin   0
 set eco_setup_passes   5
 set eco_hold_margin    5
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+# Each Liberty view is named by its corner and by the derates it carries.
+set handoff_dir     build/handoff
+set model_names     {slow fracturer_ss_0p63v_100c_ocv_aging fast fracturer_ff_0p77v_0c_ocv_aging}
+set spef_names      {slow fracturer_max_rc fast fracturer_min_rc}
