@@ -57,7 +57,7 @@ $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Scan $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl flow/route_repair.tcl $(SDC_FILES)
 
 # ROUTE_END_ITERATION stops detailed routing after that many passes,
 # for a first look at a dirty route. Its value is part of the stamp.
@@ -120,8 +120,11 @@ $(BUILD)/4_1_tree.odb: $(STAMPS)/tree
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts.log | sed -n -E '/^(chain|core chains)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|ERROR/p'
 
+# The repair on the global route's parasitics reads them from a file in
+# a session of its own.
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log | sed -n -E '/GRT-0(096|101|103|111|115|116)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|worst|ERROR/p'
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log | sed -n -E '/GRT-0(096|101|103|111|115|116)|tns|wns|worst|ERROR/p'
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt_repair.log | sed -n -E '/RSZ-00(34|38|39|40|41|59|60)|tns|wns|worst|ERROR/p'
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/drt
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log | sed -n -E '/DRT-0199|Number of violations|ERROR/p'

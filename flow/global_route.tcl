@@ -66,43 +66,15 @@ foreach net [concat $leaf_nets $short_nets] {
 }
 
 # ------------------------------------------------------------------
-# Repair on routed wires
+# Parasitics for the repair
 # ------------------------------------------------------------------
-# Each repair works on the global route's parasitics and is followed by
-# an incremental route of the nets that legalization moved. With the
-# incremental route open during repair, every move rerouted its nets,
-# and slew repair had not ended its first pass after 20 minutes (r26).
-# Setup is repaired and reported with the test inputs held low, as in
-# the repair after the tree.
-set test_inputs [get_ports {scan_en test_mode}]
-if {$route_repair} {
-    estimate_parasitics -global_routing
-    repair_design -slew_margin $route_slew_margin -max_utilization $max_repair_utilization
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
-
-    estimate_parasitics -global_routing
-    set_case_analysis 0 $test_inputs
-    if {$setup_repair_passes > 0} {
-        repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization \
-            -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct
-    }
-    unset_case_analysis $test_inputs
-    if {$hold_repair} {
-        repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $max_repair_utilization \
-            {*}$hold_repair_options
-    }
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
-}
-
-check_placement -verbose
-global_connect
-set_case_analysis 0 $test_inputs
-estimate_parasitics -global_routing
+# The repair reads the global route's parasitics from a file in a
+# session of its own (route_repair.tcl). With them estimated in the
+# session, each repair move routed its nets again, and slew repair had
+# not ended its first pass after 30 minutes (r26), as in r11.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing -spef_file $build_dir/5_1_route.spef
 report_wns
 report_tns
 report_worst_slack -min
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_1_route.odb
