@@ -623,6 +623,28 @@ so that no via stack lands on one, and the M8 straps at a quarter of the M9
 pitch. The static drop is at most 2% per rail, with 2 mW for each SRAM, fed
 at points no more than 40 um apart.
 
+The grid as built on the frozen floorplan (run r26) is given in the next
+table. Each layer holds one VDD and one VSS strap per pitch.
+
+.. table:: Power grid
+
+   ====== ========= ========== ========= ======= ================================================
+   Layer  Direction Width (um) Pitch     Straps  Role
+   ====== ========= ========== ========= ======= ================================================
+   M1, M2 east      0.018      0.54      2,251   Rails on every row boundary
+   M5     north     0.12       10.752    68      Straps between reserved M7 tracks, 56 of their
+                                                 0.192 um pitches apart
+   M6     east      0.288      10.8      34      Straps that take the rails' current to M5
+   M8     east      1.6        5.4       65      Mesh under M9, a quarter of its pitch
+   M9     north     1.6        21.6      33      Supply pins
+   ====== ========= ========== ========= ======= ================================================
+
+M7 has no strap. The M5 straps reach M8 through via stacks at each crossing,
+2,210 in all, each with eight rows of cuts. With more rows the stack's landing
+on M6 follows its cut array across the 1.6 um M8 strap and is 1.54 um tall,
+where the rules allow 0.64 um across the direction of M6. Eight rows at the
+0.078 um cut pitch give a 0.60 um landing.
+
 The core clock tree starts at the pin on the south edge. Its trunk, from the
 root to the last-level buffers, runs on M5 and M6 at the smallest widths that
 the kit lists above double (0.12 um on M5, 0.16 um on M6) with 0.072 um
