@@ -68,8 +68,8 @@ foreach net [concat $leaf_nets $short_nets] {
 # ------------------------------------------------------------------
 # Parasitics for the repair
 # ------------------------------------------------------------------
-# The repair reads the global route's parasitics from a file in a
-# session of its own (route_repair.tcl). With them estimated in the
+# The repair reads the global route's parasitics, one file a corner, in
+# a session of its own (route_repair.tcl). With them estimated in the
 # session, each repair move routed its nets again, and slew repair had
 # not ended its first pass after 30 minutes (r26), as in r11.
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_dont_use $dont_use_cells
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_1_route.spef
+    read_spef -corner $corner $build_dir/5_1_route_$corner.spef
 }
 
 # ------------------------------------------------------------------
