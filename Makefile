@@ -289,11 +289,11 @@ UNIT_BENCHES := regs lane clipper bank dist_merge
 .PHONY: model-check units signoff-function fourstate fourstate-bad ci picture scan-shift scan-shift-bad
 
 model-check:
-	$(MAKE) -C tests/model run
+	$(MAKE) -C tests/model run THREADS=$(THREADS)
 
 units:
 	for unit in $(UNIT_BENCHES); do \
-	    $(MAKE) -C tests/unit/$$unit || exit 1; \
+	    $(MAKE) -C tests/unit/$$unit THREADS=$(THREADS) || exit 1; \
 	done
 
 # Lock, design, bench and mutants, in a folder of their own

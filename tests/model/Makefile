@@ -7,6 +7,7 @@ BUILD   := $(ROOT)/build/model_tb
 SOURCES := $(ROOT)/rtl/frac_pkg.sv $(ROOT)/model/frac_model_pkg.sv $(CURDIR)/model_tb.sv
 CASES   ?= 400
 SEED    ?= 1
+THREADS ?= 4
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -20,7 +21,7 @@ run: $(BUILD)/Vmodel_tb
 
 $(BUILD)/Vmodel_tb: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 --top-module model_tb -Mdir $(BUILD) -o Vmodel_tb $(SOURCES)
+	verilator --binary --timing -j $(THREADS) --top-module model_tb -Mdir $(BUILD) -o Vmodel_tb $(SOURCES)
 
 clean:
 	rm -rf $(BUILD)

@@ -2,9 +2,10 @@
 # Makefile   unit bench of the seam crossbar and banks
 # ------------------------------------------------------------------
 
-ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit/bank
-SEED  ?= 1
+ROOT    := $(abspath ../../..)
+BUILD   := $(ROOT)/build/unit/bank
+SEED    ?= 1
+THREADS ?= 4
 
 # ------------------------------------------------------------------
 # Sources
@@ -33,7 +34,7 @@ run: $(BUILD)/Vseam_bank_tb
 	$(BUILD)/Vseam_bank_tb +seed=$(SEED)
 
 $(BUILD)/Vseam_bank_tb: $(CELLS) $(DESIGN) $(BENCH)
-	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal \
 	  --top-module seam_bank_tb -Mdir $(BUILD) \
 	  $(CELLS) $(DESIGN) $(BENCH)
 

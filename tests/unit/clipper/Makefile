@@ -5,7 +5,8 @@
 ROOT      := ../../..
 RTL       := $(ROOT)/rtl
 BUILD     := $(ROOT)/build/unit/clipper
-VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style
+THREADS   ?= 4
+VERILATOR := verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
 CLIPPER_RTL ?= $(RTL)/size_divider.sv $(RTL)/pass_cutter.sv $(RTL)/pass_clipper.sv
 SEED        ?= 1

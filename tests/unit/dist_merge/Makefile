@@ -5,7 +5,8 @@
 ROOT      := ../../..
 RTL       := $(ROOT)/rtl
 BUILD     := $(ROOT)/build/unit/dist_merge
-VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style
+THREADS   ?= 4
+VERILATOR := verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
 DIST_RTL  ?= $(RTL)/fig_distributor.sv
 MERGE_RTL ?= $(RTL)/shot_merger.sv

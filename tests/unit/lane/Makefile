@@ -5,7 +5,8 @@
 ROOT      := $(abspath ../../..)
 RTL       := $(ROOT)/rtl
 BUILD     := $(ROOT)/build/unit/lane
-VERILATOR := verilator --binary --timing --assert -j 4 -MAKEFLAGS -s -Wno-fatal -Wno-lint -Wno-style
+THREADS   ?= 4
+VERILATOR := verilator --binary --timing --assert -j $(THREADS) -MAKEFLAGS -s -Wno-fatal -Wno-lint -Wno-style
 SEED      ?= 1
 PLUSARGS  ?=
 

@@ -8,6 +8,7 @@ RTL     ?= $(repo)/rtl
 BUILD   ?= $(repo)/build/unit/regs
 SIMS    ?= icarus verilator
 SEED    ?= 1
+THREADS ?= 4
 BENCHES := tb_cells tb_bridge tb_regs_core tb_register_port
 MODULES := reset_sync sync_2ff clock_gate sram_128x64 sram_256x64 ahb_bridge frac_regs
 
@@ -23,7 +24,7 @@ units     := $(foreach module,$(MODULES),$(RTL)/$(module).sv)
 sources    = $(RTL)/frac_pkg.sv $(here)/$(1).sv $(units) $(rams)
 
 icarus_flags    := -g2012 -gsupported-assertions -I$(here)
-verilator_flags := --binary --timing --assert -j 4 -Wno-ZERODLY --timescale 1ns/1ps \
+verilator_flags := --binary --timing --assert -j $(THREADS) -Wno-ZERODLY --timescale 1ns/1ps \
                    --x-assign unique --x-initial unique -I$(here)
 
 # A bench passes when it prints its PASS line and no FAIL line
