@@ -24,7 +24,7 @@ SETTINGS    := flow/config.tcl
 COMMON      := $(foreach section,Design_and_machine Kit Corners Cells Routing_layers,$(SETTINGS)@$(section))
 LOAD        := $(COMMON) flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch tree cts grt power-sources route final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan ci-place place stitch tree cts grt power-sources route final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt ci-flow clean FORCE
 
 all: place
@@ -83,6 +83,7 @@ synth: $(BUILD)/1_synth.v
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan:      $(BUILD)/2_scan.odb
+ci-place:  $(BUILD)/3_1_unrepaired.odb
 place:     $(BUILD)/3_place.odb reports check-vt
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -97,6 +98,10 @@ $(BUILD)/2_scan.odb: $(STAMPS)/scan
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log | sed -n -E '/GPL-1014|RSZ-00(34|38|39)|DPL-0022|ERROR/p'
+
+# CI's placement, without electrical repair
+$(BUILD)/3_1_unrepaired.odb: $(STAMPS)/place
+	PLACE_REPAIR=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_1_unrepaired.log | sed -n -E '/GPL-1014|DPL-0022|ERROR/p'
 
 stitch: $(BUILD)/3_scan.odb
 tree:   $(BUILD)/4_1_tree.odb
@@ -176,19 +181,24 @@ stage-reports: $(BUILD)/$(STAGE).odb
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
-check-vt: $(BUILD)/3_place.odb
+# The checks of the placed design read the database of PLACED_STAGE,
+# which CI sets to 3_1_unrepaired.
+PLACED_STAGE ?= 3_place
+PLACED_DB    := $(BUILD)/$(PLACED_STAGE).odb
+
+check-vt: $(PLACED_DB)
 	DESIGN_FILE=$< $(OPENROAD) flow/check_vt.tcl 2>&1 | tail -1
 
-check-sdc: $(BUILD)/3_place.odb
+check-sdc: $(PLACED_DB)
 	for run in func:flow func:signoff shift:flow; do \
-	    MODE=$${run%:*} VIEW=$${run#*:} $(OPENROAD) flow/check_sdc.tcl 2>&1 \
+	    STAGE=$(PLACED_STAGE) MODE=$${run%:*} VIEW=$${run#*:} $(OPENROAD) flow/check_sdc.tcl 2>&1 \
 	        | sed -n '/^check_sdc/,$$p' || exit 1; \
 	done
 
-check-layout: $(BUILD)/3_place.odb
-	STAGE=3_place $(OPENROAD) flow/check_layout.tcl 2>&1 | sed -n '/^check_layout/,$$p'
+check-layout: $(PLACED_DB)
+	STAGE=$(PLACED_STAGE) $(OPENROAD) flow/check_layout.tcl 2>&1 | sed -n '/^check_layout/,$$p'
 
-check-floorplan: $(BUILD)/3_place.odb
+check-floorplan: $(PLACED_DB)
 	FLOORPLAN_DB=$(BUILD)/2_scan.odb PLACED_DB=$< SETTINGS=flow/config.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | sed -n '/^check_floorplan/,$$p'
 
@@ -197,7 +207,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	tclsh tests/cases/floorplan_bad/run.tcl
 
 # Derates as the timer reads them, in both modes
-check-derates: $(BUILD)/3_place.odb
+check-derates: $(PLACED_DB)
 	for mode in func shift; do \
 	    DERATE_DB=$< MODE=$$mode WRITTEN_SDC=$(REPORTS)/derates_$$mode.sdc \
 	        $(OPENROAD) scripts/check_derates.tcl 2>&1 | sed -n '/^check_derates/,$$p' || exit 1; \
@@ -206,8 +216,8 @@ check-derates: $(BUILD)/3_place.odb
 check-derates-bad: $(BUILD)/3_place.odb
 	tests/cases/derates_bad/run.sh $<
 
-early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff/early
+early: $(PLACED_DB)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< -j $(THREADS) --out build/signoff/early
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -4,7 +4,7 @@
 source flow/config.tcl
 set mode     $::env(MODE)
 set view     $::env(VIEW)
-set start_db $build_dir/3_place.odb
+set start_db $build_dir/$::env(STAGE).odb
 source flow/load.tcl
 set_wire_models
 set free_test_inputs [expr {$view eq "flow"}]

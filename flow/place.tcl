@@ -30,9 +30,14 @@ global_placement {*}$placement_options
 # Electrical repair
 # ------------------------------------------------------------------
 # Slew and capacitance at both corners, against the SDC's 120 ps data
-# and 60 ps clock limits.
-estimate_parasitics -placement
-repair_design
+# and 60 ps clock limits. CI places with PLACE_REPAIR=0 into a database
+# of its own, since repair takes most of this stage's time, and CI's
+# checks judge the constraints, macros, supplies, taps and floorplan.
+set repair [expr {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)}]
+if {$repair} {
+    estimate_parasitics -placement
+    repair_design
+}
 
 # ------------------------------------------------------------------
 # Detailed placement
@@ -42,4 +47,4 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-write_db $build_dir/3_place.odb
+write_db $build_dir/[expr {$repair ? "3_place" : "3_1_unrepaired"}].odb
