@@ -306,9 +306,10 @@ units:
 	    $(MAKE) -C tests/unit/$$unit THREADS=$(THREADS) || exit 1; \
 	done
 
-# Lock, design, bench and mutants, in a folder of their own
+# Lock, design, bench, coverage and mutants, in a folder of their own
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/function
 
 # Netlist from unknown flops through both resets in Icarus
 fourstate: $(BUILD)/1_synth.v
