@@ -25,7 +25,7 @@ COMMON      := $(foreach section,Design_and_machine Kit Corners Cells Routing_la
 LOAD        := $(COMMON) flow/load.tcl
 
 .PHONY: all synth floorplan scan ci-place place stitch tree cts grt power-sources route final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
-        check-sdc check-layout check-vt ci-flow clean FORCE
+        check-sdc check-layout check-vt clean FORCE
 
 all: place
 
@@ -340,22 +340,66 @@ scan-shift-bad:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-ci-flow: place
-	$(MAKE) check-sdc check-layout check-floorplan check-derates early
+# CI runs its steps CI_JOBS at a time, each as soon as its input is
+# ready: the function checks, and the flow through placement without
+# repair followed by the checks of that database. The sign-off function
+# run takes CI_SIGNOFF_THREADS and every other step one thread, so CI
+# uses at most CI_JOBS - 1 + CI_SIGNOFF_THREADS threads. Each step logs
+# to build/ci/STEP.log, and a step whose input failed is not run.
+CI_JOBS            ?= 3
+CI_SIGNOFF_THREADS ?= 2
+CI_LOGS            := build/ci
+CI_FLOW            := synth floorplan scan ci-place
+CI_CHECKS          := early check-layout check-sdc check-derates check-floorplan check-vt
+CI_FUNCTION        := model-check units bench
+CI_STEPS           := signoff-function $(CI_FLOW) $(CI_CHECKS) $(CI_FUNCTION)
 
-CI_STEPS := model-check units bench signoff-function ci-flow
+# Make starts the steps in the order of CI_STEPS, which puts the longest
+# chains first.
+ci-step-floorplan: ci-step-synth
+ci-step-scan:      ci-step-floorplan
+ci-step-ci-place:  ci-step-scan
+$(addprefix ci-step-,$(CI_CHECKS)): ci-step-ci-place
 
+ci-step-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 THREADS=$(if $(filter signoff-function,$*),$(CI_SIGNOFF_THREADS),1) \
+	    PLACED_STAGE=3_1_unrepaired $* > $(CI_LOGS)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $(CI_LOGS)/$*.result; \
+	if [ $$status -eq 0 ]; then echo "ci: $* passed in $$seconds s"; else echo "ci: $* FAILED in $$seconds s"; fi; \
+	exit $$status
+
+# Make's own messages on failed and skipped steps go to make.log. Every
+# step without a result counts as failed.
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS)) 2> $(CI_LOGS)/make.log; \
+	passed=0; failed=0; \
+	echo "ci: step                 seconds  result"; \
 	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
+	    if [ -f $(CI_LOGS)/$$step.result ]; then \
+	        read status seconds < $(CI_LOGS)/$$step.result; \
 	    else \
-	        failed=$$((failed + 1)); \
-	        echo "ci: $$step failed"; \
+	        status=none; seconds=-; \
+	    fi; \
+	    case $$status in \
+	        0)    result=passed ;; \
+	        none) result="not run, its input failed" ;; \
+	        *)    result="FAILED, log in $(CI_LOGS)/$$step.log" ;; \
+	    esac; \
+	    printf 'ci: %-18s %9s  %s\n' $$step $$seconds "$$result"; \
+	    if [ $$status = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for step in $(CI_STEPS); do \
+	    if [ -f $(CI_LOGS)/$$step.result ] && [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.result)" != 0 ]; then \
+	        echo "ci: last lines of $$step"; \
+	        tail -n 20 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
 	    fi; \
 	done; \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s with $(CI_JOBS) jobs, sign-off at $(CI_SIGNOFF_THREADS) threads"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -148,22 +148,28 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, plus `jq` and Tcl.
 the thread count from `make THREADS=N` (4 by default), and a run repeats
 exactly at the same count.
 
-The test command is `make ci`. It runs the reference model's own bench, the
-unit benches, the top-level bench, `signoff run --only
-lock,design,bench,mutants`, the flow through placement with its constraint,
-layout, Vt and floorplan checks, and `signoff run --early` on the placed
-database. It ends with a line `ci: N passed, M failed`.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference
+model's own bench, the unit benches, the top-level bench and `signoff run
+--only lock,design,bench,coverage,mutants`. Beside them it runs the flow
+through global and detailed placement without electrical repair (`make
+ci-place`, into `3_1_unrepaired.odb`), then the constraint, layout, derate,
+Vt and floorplan checks and `signoff run --early` on that database. The
+steps run three at a time (`CI_JOBS`), the sign-off function run on two
+threads (`CI_SIGNOFF_THREADS`) and every other step on one, so CI takes four
+threads. Each step logs to `build/ci/STEP.log`. CI ends with a table of the
+steps and their times, and a line `ci: N passed, M failed`.
 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make scan`, `make place` | Flow stages through placement, each saving its database in `build/fracturer/` |
+| `make ci-place` | CI's placement, without electrical repair |
 | `make stitch`, `make tree`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | Scan stitching, clock trees, scan order by clock branch with timing repair, global and detailed routing, final views (netlist, SPEF, abstract, Liberty per corner) and the GDS |
 | `make stage-reports STAGE=4_cts` | Timing reports of a stage after placement, in sign-off's views |
 | `make signoff` | Every stage to the GDS, the project's own checks and their bad cases, then `signoff run` on the whole design; outside CI |
 | `make check-clock`, `make check-routing`, `make check-derates` | Own checks of clock slew and skew, trunk layers and free M7 tracks, and derates |
 | `make bench` | Top-level bench, every run must end with `BENCH PASS` |
 | `make units`, `make model-check` | Unit benches and the model's bench |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed database, or on CI's with `PLACED_STAGE=3_1_unrepaired` |
 | `make check-floorplan`, `make check-floorplan-bad` | Floorplan and scan targets, and the bad cases that must fail them |
 | `make fourstate`, `make fourstate-bad` | Four-state reset check of the synthesized netlist in Icarus, and the bad netlist that must fail it |
 | `make scan-shift`, `make scan-shift-bad` | Scan shift simulation of a stitched database (`SCAN_DB`, `SCAN_CHAINS`), and a broken copy that must fail it |
