@@ -340,66 +340,84 @@ scan-shift-bad:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-# CI runs its steps CI_JOBS at a time, each as soon as its input is
-# ready: the function checks, and the flow through placement without
-# repair followed by the checks of that database. The sign-off function
-# run takes CI_SIGNOFF_THREADS and every other step one thread, so CI
-# uses at most CI_JOBS - 1 + CI_SIGNOFF_THREADS threads. Each step logs
-# to build/ci/STEP.log, and a step whose input failed is not run.
-CI_JOBS            ?= 3
+# CI runs three lanes side by side, each at its own pinned thread count:
+# the sign-off function run, the flow through placement without repair
+# followed by early, and the benches followed by the checks of that
+# placement. Each step logs to build/ci/STEP.log and leaves its status
+# and time in build/ci/STEP.result.
 CI_SIGNOFF_THREADS ?= 2
+CI_FLOW_THREADS    ?= 1
+CI_TEST_THREADS    ?= 1
 CI_LOGS            := build/ci
 CI_FLOW            := synth floorplan scan ci-place
-CI_CHECKS          := early check-layout check-sdc check-derates check-floorplan check-vt
-CI_FUNCTION        := model-check units bench
-CI_STEPS           := signoff-function $(CI_FLOW) $(CI_CHECKS) $(CI_FUNCTION)
+CI_CHECKS          := check-layout check-sdc check-derates check-floorplan check-vt
+CI_FLOW_LANE       := $(CI_FLOW) early
+CI_TEST_LANE       := model-check units bench $(CI_CHECKS)
+CI_STEPS           := signoff-function $(CI_FLOW_LANE) $(CI_TEST_LANE)
 
-# Make starts the steps in the order of CI_STEPS, which puts the longest
-# chains first.
-ci-step-floorplan: ci-step-synth
-ci-step-scan:      ci-step-floorplan
-ci-step-ci-place:  ci-step-scan
-$(addprefix ci-step-,$(CI_CHECKS)): ci-step-ci-place
+ci_threads = $(if $(filter $1,$(CI_FLOW_LANE)),$(CI_FLOW_THREADS),$(if $(filter $1,$(CI_TEST_LANE)),$(CI_TEST_THREADS),$(CI_SIGNOFF_THREADS)))
 
+# Each lane is a chain of steps, so that make runs one step of each at
+# a time. The checks also wait for the placement.
+ci-step-floorplan:       ci-step-synth
+ci-step-scan:            ci-step-floorplan
+ci-step-ci-place:        ci-step-scan
+ci-step-early:           ci-step-ci-place
+ci-step-units:           ci-step-model-check
+ci-step-bench:           ci-step-units
+ci-step-check-layout:    ci-step-bench ci-step-ci-place
+ci-step-check-sdc:       ci-step-check-layout
+ci-step-check-derates:   ci-step-check-sdc
+ci-step-check-floorplan: ci-step-check-derates
+ci-step-check-vt:        ci-step-check-floorplan
+
+# A step always ends well for make, so that the lanes go on. A flow step
+# or check after a failed flow step is not run, which its result says.
 ci-step-%:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j1 THREADS=$(if $(filter signoff-function,$*),$(CI_SIGNOFF_THREADS),1) \
-	    PLACED_STAGE=3_1_unrepaired $* > $(CI_LOGS)/$*.log 2>&1; \
+	@if [ -n "$(filter $*,$(CI_FLOW_LANE) $(CI_CHECKS))" ]; then \
+	    for needed in $(CI_FLOW); do \
+	        [ $$needed = $* ] && break; \
+	        grep -qs '^0 ' $(CI_LOGS)/$$needed.result && continue; \
+	        echo "skipped -" > $(CI_LOGS)/$*.result; \
+	        echo "ci: $* not run, since $$needed did not pass"; \
+	        exit 0; \
+	    done; \
+	fi; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 THREADS=$(call ci_threads,$*) PLACED_STAGE=3_1_unrepaired $* \
+	    > $(CI_LOGS)/$*.log 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$$status $$seconds" > $(CI_LOGS)/$*.result; \
-	if [ $$status -eq 0 ]; then echo "ci: $* passed in $$seconds s"; else echo "ci: $* FAILED in $$seconds s"; fi; \
-	exit $$status
+	if [ $$status -eq 0 ]; then echo "ci: $* passed in $$seconds s"; else echo "ci: $* FAILED in $$seconds s"; fi
 
-# Make's own messages on failed and skipped steps go to make.log. Every
-# step without a result counts as failed.
+# Every step without a passing result counts as failed. Make's own
+# messages go to make.log.
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS)) 2> $(CI_LOGS)/make.log; \
+	$(MAKE) --no-print-directory -j3 ci-step-signoff-function ci-step-early ci-step-check-vt 2> $(CI_LOGS)/make.log; \
 	passed=0; failed=0; \
 	echo "ci: step                 seconds  result"; \
 	for step in $(CI_STEPS); do \
-	    if [ -f $(CI_LOGS)/$$step.result ]; then \
-	        read status seconds < $(CI_LOGS)/$$step.result; \
-	    else \
-	        status=none; seconds=-; \
-	    fi; \
+	    status=none; seconds=-; \
+	    [ -f $(CI_LOGS)/$$step.result ] && read status seconds < $(CI_LOGS)/$$step.result; \
 	    case $$status in \
-	        0)    result=passed ;; \
-	        none) result="not run, its input failed" ;; \
-	        *)    result="FAILED, log in $(CI_LOGS)/$$step.log" ;; \
+	        0)       result=passed ;; \
+	        skipped) result="not run, a flow step before it failed" ;; \
+	        none)    result="not run, see $(CI_LOGS)/make.log" ;; \
+	        *)       result="FAILED, log in $(CI_LOGS)/$$step.log" ;; \
 	    esac; \
 	    printf 'ci: %-18s %9s  %s\n' $$step $$seconds "$$result"; \
 	    if [ $$status = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	for step in $(CI_STEPS); do \
-	    if [ -f $(CI_LOGS)/$$step.result ] && [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.result)" != 0 ]; then \
+	    if grep -qsv '^\(0\|skipped\) ' $(CI_LOGS)/$$step.result; then \
 	        echo "ci: last lines of $$step"; \
 	        tail -n 20 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
 	    fi; \
 	done; \
-	echo "ci: wall time $$(( $$(date +%s) - start )) s with $(CI_JOBS) jobs, sign-off at $(CI_SIGNOFF_THREADS) threads"; \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s, with $(CI_SIGNOFF_THREADS), $(CI_FLOW_THREADS) and $(CI_TEST_THREADS) threads in the lanes"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -148,16 +148,18 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, plus `jq` and Tcl.
 the thread count from `make THREADS=N` (4 by default), and a run repeats
 exactly at the same count.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference
-model's own bench, the unit benches, the top-level bench and `signoff run
---only lock,design,bench,coverage,mutants`. Beside them it runs the flow
+The test command is `make ci`, which `.ci/run` calls. It runs three lanes
+side by side. The first runs `signoff run --only
+lock,design,bench,coverage,mutants` on two threads. The second runs the flow
 through global and detailed placement without electrical repair (`make
-ci-place`, into `3_1_unrepaired.odb`), then the constraint, layout, derate,
-Vt and floorplan checks and `signoff run --early` on that database. The
-steps run three at a time (`CI_JOBS`), the sign-off function run on two
-threads (`CI_SIGNOFF_THREADS`) and every other step on one, so CI takes four
-threads. Each step logs to `build/ci/STEP.log`. CI ends with a table of the
-steps and their times, and a line `ci: N passed, M failed`.
+ci-place`, into `3_1_unrepaired.odb`) and then `signoff run --early` on that
+database, on one thread. The third runs the reference model's own bench, the
+unit benches and the top-level bench, and then the layout, constraint,
+derate, floorplan and Vt checks of that database, on one thread. CI thus
+takes four threads, and `CI_SIGNOFF_THREADS`, `CI_FLOW_THREADS` and
+`CI_TEST_THREADS` change the counts. Each step logs to `build/ci/STEP.log`.
+CI ends with a table of the steps and their times, and a line `ci: N
+passed, M failed`.
 
 | Command | Result |
 |---|---|
