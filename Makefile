@@ -24,8 +24,8 @@ SETTINGS    := flow/config.tcl
 COMMON      := $(foreach section,Design_and_machine Kit Corners Cells Routing_layers,$(SETTINGS)@$(section))
 LOAD        := $(COMMON) flow/load.tcl
 
-.PHONY: all synth floorplan scan place stitch tree cts grt power-sources route eco final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
-        check-sdc check-layout check-vt ci-flow clean FORCE
+.PHONY: all synth floorplan scan ci-place place stitch tree cts grt power-sources route eco final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
+        check-sdc check-layout check-vt clean FORCE
 
 all: place
 
@@ -87,6 +87,7 @@ synth: $(BUILD)/1_synth.v
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan:      $(BUILD)/2_scan.odb
+ci-place:  $(BUILD)/3_1_unrepaired.odb
 place:     $(BUILD)/3_place.odb reports check-vt
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -101,6 +102,10 @@ $(BUILD)/2_scan.odb: $(STAMPS)/scan
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log | sed -n -E '/GPL-1014|RSZ-00(34|38|39)|DPL-0022|ERROR/p'
+
+# CI's placement, without electrical repair
+$(BUILD)/3_1_unrepaired.odb: $(STAMPS)/place
+	PLACE_REPAIR=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_1_unrepaired.log | sed -n -E '/GPL-1014|DPL-0022|ERROR/p'
 
 stitch: $(BUILD)/3_scan.odb
 tree:   $(BUILD)/4_1_tree.odb
@@ -186,19 +191,24 @@ stage-reports: $(BUILD)/$(STAGE).odb
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
-check-vt: $(BUILD)/3_place.odb
+# The checks of the placed design read the database of PLACED_STAGE,
+# which CI sets to 3_1_unrepaired.
+PLACED_STAGE ?= 3_place
+PLACED_DB    := $(BUILD)/$(PLACED_STAGE).odb
+
+check-vt: $(PLACED_DB)
 	DESIGN_FILE=$< $(OPENROAD) flow/check_vt.tcl 2>&1 | tail -1
 
-check-sdc: $(BUILD)/3_place.odb
+check-sdc: $(PLACED_DB)
 	for run in func:flow func:signoff shift:flow; do \
-	    MODE=$${run%:*} VIEW=$${run#*:} $(OPENROAD) flow/check_sdc.tcl 2>&1 \
+	    STAGE=$(PLACED_STAGE) MODE=$${run%:*} VIEW=$${run#*:} $(OPENROAD) flow/check_sdc.tcl 2>&1 \
 	        | sed -n '/^check_sdc/,$$p' || exit 1; \
 	done
 
-check-layout: $(BUILD)/3_place.odb
-	STAGE=3_place $(OPENROAD) flow/check_layout.tcl 2>&1 | sed -n '/^check_layout/,$$p'
+check-layout: $(PLACED_DB)
+	STAGE=$(PLACED_STAGE) $(OPENROAD) flow/check_layout.tcl 2>&1 | sed -n '/^check_layout/,$$p'
 
-check-floorplan: $(BUILD)/3_place.odb
+check-floorplan: $(PLACED_DB)
 	FLOORPLAN_DB=$(BUILD)/2_scan.odb PLACED_DB=$< SETTINGS=flow/config.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | sed -n '/^check_floorplan/,$$p'
 
@@ -207,7 +217,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	tclsh tests/cases/floorplan_bad/run.tcl
 
 # Derates as the timer reads them, in both modes
-check-derates: $(BUILD)/3_place.odb
+check-derates: $(PLACED_DB)
 	for mode in func shift; do \
 	    DERATE_DB=$< MODE=$$mode WRITTEN_SDC=$(REPORTS)/derates_$$mode.sdc \
 	        $(OPENROAD) scripts/check_derates.tcl 2>&1 | sed -n '/^check_derates/,$$p' || exit 1; \
@@ -216,8 +226,8 @@ check-derates: $(BUILD)/3_place.odb
 check-derates-bad: $(BUILD)/3_place.odb
 	tests/cases/derates_bad/run.sh $<
 
-early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff/early
+early: $(PLACED_DB)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< -j $(THREADS) --out build/signoff/early
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -350,16 +360,17 @@ UNIT_BENCHES := regs lane clipper bank dist_merge
 .PHONY: model-check units signoff-function fourstate fourstate-bad ci picture scan-shift scan-shift-bad
 
 model-check:
-	$(MAKE) -C tests/model run
+	$(MAKE) -C tests/model run THREADS=$(THREADS)
 
 units:
 	for unit in $(UNIT_BENCHES); do \
-	    $(MAKE) -C tests/unit/$$unit || exit 1; \
+	    $(MAKE) -C tests/unit/$$unit THREADS=$(THREADS) || exit 1; \
 	done
 
-# Lock, design, bench and mutants, in a folder of their own
+# Lock, design, bench, coverage and mutants, in a folder of their own
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/function
 
 # Netlist from unknown flops through both resets in Icarus
 fourstate: $(BUILD)/1_synth.v
@@ -390,22 +401,85 @@ scan-shift-bad:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-ci-flow: place
-	$(MAKE) check-sdc check-layout check-floorplan check-derates early
+# CI runs three lanes side by side, each at its own pinned thread count:
+# the sign-off function run, the flow through placement without repair
+# followed by early, and the benches followed by the checks of that
+# placement. Each step logs to build/ci/STEP.log and leaves its status
+# and time in build/ci/STEP.result.
+CI_SIGNOFF_THREADS ?= 6
+CI_FLOW_THREADS    ?= 3
+CI_TEST_THREADS    ?= 3
+CI_LOGS            := build/ci
+CI_FLOW            := synth floorplan scan ci-place
+# The Vt check stays with make place, since CI's placement has no repair
+# and so no SLVT cell that could fail it.
+CI_CHECKS          := check-layout check-sdc check-derates check-floorplan
+CI_FLOW_LANE       := $(CI_FLOW) early
+CI_TEST_LANE       := model-check units bench $(CI_CHECKS)
+CI_STEPS           := signoff-function $(CI_FLOW_LANE) $(CI_TEST_LANE)
 
-CI_STEPS := model-check units bench signoff-function ci-flow
+ci_threads = $(if $(filter $1,$(CI_FLOW_LANE)),$(CI_FLOW_THREADS),$(if $(filter $1,$(CI_TEST_LANE)),$(CI_TEST_THREADS),$(CI_SIGNOFF_THREADS)))
 
+# Each lane is a chain of steps, so that make runs one step of each at
+# a time. The checks also wait for the placement.
+ci-step-floorplan:       ci-step-synth
+ci-step-scan:            ci-step-floorplan
+ci-step-ci-place:        ci-step-scan
+ci-step-early:           ci-step-ci-place
+ci-step-units:           ci-step-model-check
+ci-step-bench:           ci-step-units
+ci-step-check-layout:    ci-step-bench ci-step-ci-place
+ci-step-check-sdc:       ci-step-check-layout
+ci-step-check-derates:   ci-step-check-sdc
+ci-step-check-floorplan: ci-step-check-derates
+
+# A step always ends well for make, so that the lanes go on. A flow step
+# or check after a failed flow step is not run, which its result says.
+ci-step-%:
+	@if [ -n "$(filter $*,$(CI_FLOW_LANE) $(CI_CHECKS))" ]; then \
+	    for needed in $(CI_FLOW); do \
+	        [ $$needed = $* ] && break; \
+	        grep -qs '^0 ' $(CI_LOGS)/$$needed.result && continue; \
+	        echo "skipped -" > $(CI_LOGS)/$*.result; \
+	        echo "ci: $* not run, since $$needed did not pass"; \
+	        exit 0; \
+	    done; \
+	fi; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 THREADS=$(call ci_threads,$*) PLACED_STAGE=3_1_unrepaired $* \
+	    > $(CI_LOGS)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $(CI_LOGS)/$*.result; \
+	if [ $$status -eq 0 ]; then echo "ci: $* passed in $$seconds s"; else echo "ci: $* FAILED in $$seconds s"; fi
+
+# Every step without a passing result counts as failed. Make's own
+# messages go to make.log.
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j3 ci-step-signoff-function ci-step-early ci-step-check-floorplan 2> $(CI_LOGS)/make.log; \
+	passed=0; failed=0; \
+	echo "ci: step                 seconds  result"; \
 	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); \
-	        echo "ci: $$step failed"; \
+	    status=none; seconds=-; \
+	    [ -f $(CI_LOGS)/$$step.result ] && read status seconds < $(CI_LOGS)/$$step.result; \
+	    case $$status in \
+	        0)       result=passed ;; \
+	        skipped) result="not run, a flow step before it failed" ;; \
+	        none)    result="not run, see $(CI_LOGS)/make.log" ;; \
+	        *)       result="FAILED, log in $(CI_LOGS)/$$step.log" ;; \
+	    esac; \
+	    printf 'ci: %-18s %9s  %s\n' $$step $$seconds "$$result"; \
+	    if [ $$status = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for step in $(CI_STEPS); do \
+	    if grep -qsv '^\(0\|skipped\) ' $(CI_LOGS)/$$step.result; then \
+	        echo "ci: last lines of $$step"; \
+	        tail -n 20 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
 	    fi; \
 	done; \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s, with $(CI_SIGNOFF_THREADS), $(CI_FLOW_THREADS) and $(CI_TEST_THREADS) threads in the lanes"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -154,16 +154,25 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, plus `jq` and Tcl.
 the thread count from `make THREADS=N` (4 by default), and a run repeats
 exactly at the same count.
 
-The test command is `make ci`. It runs the reference model's own bench, the
-unit benches, the top-level bench, `signoff run --only
-lock,design,bench,mutants`, the flow through placement with its constraint,
-layout, Vt and floorplan checks, and `signoff run --early` on the placed
-database. It ends with a line `ci: N passed, M failed`.
+The test command is `make ci`, which `.ci/run` calls. It runs three lanes
+side by side. The first runs `signoff run --only
+lock,design,bench,coverage,mutants` on six threads. The second runs the flow
+through global and detailed placement without electrical repair (`make
+ci-place`, into `3_1_unrepaired.odb`) and then `signoff run --early` on that
+database, on three threads. The third runs the reference model's own bench,
+the unit benches and the top-level bench, and then the layout, constraint,
+derate and floorplan checks of that database, on three threads. CI thus
+takes twelve threads, and `CI_SIGNOFF_THREADS`, `CI_FLOW_THREADS` and
+`CI_TEST_THREADS` change the counts. The Vt check runs with `make place`
+and `make signoff`, since CI's placement has no repair and so no SLVT
+cell. Each step logs to `build/ci/STEP.log`. CI ends with a table of the
+steps and their times, and a line `ci: N passed, M failed`.
 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make scan`, `make place` | Flow stages through placement, each saving its database in `build/fracturer/` |
-| `make stitch`, `make tree`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | Scan stitching, clock trees, scan order by clock branch with timing repair, global and detailed routing, the final database with its DEF and SPEF, and the GDS |
+| `make ci-place` | CI's placement, without electrical repair |
+| `make stitch`, `make tree`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Scan stitching, clock trees, scan order by clock branch with timing repair, global and detailed routing with repair on the global route, the ECO on the routed database, the final database with its DEF and SPEF, and the GDS |
 | `make handoff` | The views for the top in `build/handoff/` from the final database (GDS, abstract, netlists, SPEF and derated Liberty per corner, SDC per mode, pin order), described in the integration notes; `FINAL_VIEWS=` takes a final database copied from another run as it stands |
 | `make check-pin-order`, `make check-pin-order-bad` | Pin order file against the abstract, the database and the pin plan, and the bad files that must fail it |
 | `make stage-reports STAGE=4_cts` | Timing reports of a stage after placement, in sign-off's views |
@@ -171,7 +180,7 @@ database. It ends with a line `ci: N passed, M failed`.
 | `make check-clock`, `make check-routing`, `make check-derates` | Own checks of clock slew and skew, trunk layers and free M7 tracks, and derates |
 | `make bench` | Top-level bench, every run must end with `BENCH PASS` |
 | `make units`, `make model-check` | Unit benches and the model's bench |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed database, or on CI's with `PLACED_STAGE=3_1_unrepaired` |
 | `make check-floorplan`, `make check-floorplan-bad` | Floorplan and scan targets, and the bad cases that must fail them |
 | `make fourstate`, `make fourstate-bad` | Four-state reset check of the synthesized netlist in Icarus, and the bad netlist that must fail it |
 | `make scan-shift`, `make scan-shift-bad` | Scan shift simulation of a stitched database (`SCAN_DB`, `SCAN_CHAINS`), and a broken copy that must fail it |
