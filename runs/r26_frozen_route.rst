@@ -1,0 +1,83 @@
+.. ------------------------------------------------------------------
+.. r26_frozen_route.rst   frozen RTL, new grid, repair on routed wires
+.. ------------------------------------------------------------------
+
+==========================================================
+r26 Frozen RTL with the new grid and repair on routed wires
+==========================================================
+
+1 Run
+=====
+
+``make signoff THREADS=10`` in a fresh clone of main at commit 6dc1629,
+with ``build/`` linked to an empty folder into which the frozen RTL's
+synthesis (1_synth.v and its content stamp, identical to a new synthesis
+of 3f47496) had been copied. The RTL is that of 3f47496, before the
+register port change of 8ad8703. The flow commits that followed during the
+run were taken into the run's clone one by one (cff92b9, 48da60b, 73b81b2,
+a316a3b and the file name fix of 8947a1d), and make went on from the stage
+that each changed. The grid is main's, with the via stacks of ef410ca.
+
+2 Stages up to the global route
+===============================
+
+Figures are in sign-off's func view at SS unless stated.
+
+.. table:: Figures by stage
+
+   ==================== ========== ============================================================
+   Stage                Time       Figures
+   ==================== ========== ============================================================
+   Floorplan, scan      1 min      359.64 x 179.82 um, 51.94% of the core after the swap,
+                                   33,470 scan flops, 20 synchronizer flops kept plain,
+                                   1,873 of 5,619 M7 tracks reserved, 2,210 supply via stacks
+                                   with 0.60 um landings on M6
+   Placement            8 min      12,981 buffers for slew in 7,086 nets
+   Tree                 24 min     7,129 tree nets, 1,772 balance buffers, latest core sinks
+                                   458.4 to 489.0 ps at SS (placement RC), trunk rule on 139
+   Repair               24 min     2,377 buffers for slew, setup repair on 352 endpoints to
+                                   +0.02 ps, 2,848 hold buffers, then -24.5 ps and -0.11 ns
+                                   TNS after legalization, hold +10.0 ps
+   Global route         8 min      no overflow, 28.93% of resources; on its parasitics
+                                   -114.6 ps, -4.52 ns and hold -49.6 ps (flow's view)
+   Repair on the route  14 min     2,961 slew violations, 3,060 buffers; setup -61.9 ps to
+                                   +0.57 ps by 121 cells (113 to a faster Vt); 739 hold
+                                   buffers to +10.0 ps; after the incremental route setup
+                                   0.0 ps, hold +2.0 ps in sign-off's view
+   ==================== ========== ============================================================
+
+The worst hold path on the global route's parasitics before its repair ran
+from a lane 0 hold entry into a lane 1 edge list entry's scan input
+(-34.8 ps at FF). Its capture clock passed a gate copy whose clock output
+had 69 ps of slew on the routed estimate (36.5 ps and 50.4 ps through the
+copy and its first buffer), where the tree had been sized on placement
+parasitics. The trunk rework takes this up.
+
+3 Repair on the global route
+============================
+
+Repair on the global route's parasitics had been off since r11. Two forms
+of it stalled here and were stopped:
+
+- With ``global_route -start_incremental`` before the repairs and the
+  parasitics estimated in the session, slew repair had printed only its
+  first line after 20 minutes.
+- With the repairs outside the incremental route, as the platform's own
+  flow orders them, slew repair again had not ended after 30 minutes.
+
+In both, the parasitics were estimated in the session, so the resizer
+routed each changed net again after every move. The global route now
+writes its parasitics as SPEF, one file a corner, with its database, and
+``flow/route_repair.tcl`` reads both in a session of its own, with the
+incremental route open. A changed net is then timed without wire until the
+router draws it, which the 10% slew margin allows for. Slew repair took
+about two minutes, setup repair one and hold repair three. Without the
+repair (a copy of the run that stopped after its global route) setup read
+-114.6 ps, -4.52 ns and hold -49.6 ps on the same route.
+
+4 Not run
+=========
+
+The run was started too late in the session for the detailed route, the
+ECO, the final views and the sign-off run to end before the session's
+close. Their figures, where reached, are in the next section.

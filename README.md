@@ -24,65 +24,69 @@ unit's name in mapping and are drawn light grey, as are the fillers.*
 
 ## Status
 
-The block is **not signed off**. The RTL is **frozen** (section below).
-Run r25 took one `make signoff`, without a stop or a restart, from a
-clean checkout of 21c139d with an empty build folder through every stage
-to a GDS, the project's own checks and the whole sign-off run in both
-modes. Its detailed routing had two router passes, so its route is still
-dirty. Its RTL is the one before the freeze changes below, so its figures
-describe that RTL and the flow of 21c139d.
+The block is **not signed off**. The RTL is **frozen** (section below),
+with one change since, for a review finding. The last whole sign-off run is
+r25, from a clean checkout of 21c139d, on the RTL before the freeze and on
+a route stopped after its second pass. Run r26 takes the frozen RTL with
+main's grid through the new repair on the global route into detailed
+routing; it had not reached its ECO, final views or sign-off run when
+these figures were taken (record r26).
 
-What r25 shows:
+What r25 shows, on its RTL and flow:
 
-- After the tree and its repair, setup is -0.3 ps at SS and hold +8.7 ps
-  at FF in sign-off's view. Routed and extracted, sign-off reads -53.3 ps
-  at SS on 105 endpoints (the sweep's `stage_inverted` into its hold
-  gates and `hold_count`, a lane loader's `b_pending` into a sort gate),
-  and hold passes at FF (+0.4 ps). Shift passes at both corners.
+- Routed and extracted, setup is -53.3 ps at SS on 105 endpoints (the
+  sweep's `stage_inverted` into its hold gates and `hold_count`, a lane
+  loader's `b_pending` into a sort gate), and hold passes at FF
+  (+0.4 ps). Shift passes at both corners.
 - 9,199 pins are over the 120 ps data slew at SS, the worst at the scan
-  enable of the split clock gates. No repair runs on routed wires yet.
+  enable of the split clock gates, since no repair ran on routed wires.
 - The clock checks pass in both modes at both corners: 59.5 ps worst
   slew, 57.9 ps core skew at SS. The trunk share on M5 and M6 is 76.2%
   against 95%, because 4,842 of the 5,628 tree nets are under 10 um and
   route with the signals.
 - Detailed routing left 13,304 violations after two passes, LVS 751
-  shorts, and DRC 14 rules beyond a stock block's. The M6 width rule
-  fails at the fill patches of the supply via stacks on the M5 straps.
-- The static drop is 3.50% on VDD and 3.29% on VSS on the old grid,
-  against 2%.
-- The verdict: `SIGNOFF FAIL`, 17 checks passed; failed crossings (only
-  its stale pending row), routing and record (no `runs/signoff.csv` row
-  yet); open rtl, structure, ir, drc, lvs, slack, electrical and goals,
-  each mended on main or listed in `signoff/pending`.
-- Equivalence, gate-level simulation, mutants, coverage, bench, power,
-  grid, placement, macros, corners, parasitics, crossings and the SDC
-  checks pass.
+  shorts, and DRC 14 rules beyond a stock block's. The static drop is
+  3.50% on VDD and 3.29% on VSS on the old grid, against 2%.
+- The verdict: `SIGNOFF FAIL`, 17 checks passed.
+
+What r26 shows so far, on the frozen RTL and main's grid:
+
+- The global route has no overflow (28.93% of resources). On its
+  parasitics the tree's repair reads -114.6 ps of setup and -49.6 ps of
+  hold. The repair on the global route mends 2,961 slew violations and
+  meets setup (0.0 ps) and hold (+2.0 ps at FF) in sign-off's view, in
+  14 minutes. The two earlier forms of that repair stalled, since they
+  routed each changed net again after every move.
 
 What main has since r25, each checked as its commit says:
 
-- RTL: a six-entry shot pool in each lane and closes that wait only on
-  their own flushes, so the workload reaches 1,900 shots per 1,000 cycles
-  (1,686 before). The mergers' gate enables no longer see `shot*_tready`.
-  Duplicate flops are merged in the RTL, and synthesis maps register
-  arrays word by word, so that the RTL-to-netlist proof pairs and proves
-  every register and SRAM input (on the frozen RTL's placed netlist, not
-  yet on a routed one).
-- Power grid: M8 straps at a quarter of the M9 pitch and M5 straps
-  between reserved M7 tracks, for 1.32% and 1.60% of static drop in an
-  estimate on r23's layout, made outside the project (sign-off read 3.14%
-  and 3.19% there). It has not been routed.
-- The structure check's reserved and unread port bits are listed with
-  their reasons, the routing check reads via patches on M7 correctly, the
-  four-state bad case finds its fault again, and the outline is fixed.
-- Hand-off: `make handoff` writes the views for the top from one run's
-  final database, made and checked on a copy of r25's. The timing views
-  now carry the derates (`write_timing_model` leaves them out, so r25's
-  own views were underated), the abstract leaves the reserved M7 tracks
-  open, and the pin order file passes its check.
+- RTL at freeze: a six-entry shot pool in each lane (workload 1,900 shots
+  per 1,000 cycles), merger gate enables from flops only, and duplicate
+  flops merged, so that the RTL-to-netlist proof pairs every register.
+- The register port takes a transfer in the first `hclk` cycle after
+  `hresetn` rises (design review finding 29); the bench covers it alone
+  and in core traffic at four clock phases, and 12 of 12 bench runs,
+  mutants (28 of 30, 15 of 20) and coverage (99.51% of lines, 98.79% of
+  branches) pass on it.
+- Power grid: M8 straps at a quarter of the M9 pitch, M5 straps between
+  reserved M7 tracks, and supply via stacks of eight cut rows, whose M6
+  landings are 0.60 um against the rule's 0.64 um.
+- Flow: repair on the global route's parasitics read from a file, and an
+  ECO stage that repairs slew, setup and hold on the extracted routed
+  database and routes the changed nets again. On r25's routed database
+  the ECO's timer read what sign-off read (-53.27 ps, 9,199 slew pins)
+  and its repair met setup and hold there; its routing step was not
+  completed on that database.
+- Hand-off: `make handoff` builds the views for the top, with derated
+  Liberty models and an abstract that leaves the reserved M7 tracks open;
+  the pin-order check passes on r25's database and fails on its seven bad
+  files.
+- CI runs in three lanes with coverage added.
 
-Open: a clean route, routed setup and slew, the trunk share, the supply
-via stacks' DRC, IR drop on a routed build, and a `make signoff` of the
-frozen RTL. Every miss stands in `signoff/pending`.
+Open: a clean route, routed setup, hold and slew in a sign-off run, the
+trunk share, DRC, LVS, IR drop on a routed build with main's grid, and a
+whole `make signoff` of the frozen RTL with its `runs/signoff.csv` row.
+Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -90,6 +94,9 @@ The RTL is frozen at commit 3f47496, with four lanes. Its netlist has
 154,100 cells at synthesis, and its cells after the scan swap and the
 twelve SRAM macros fill 51.94% of the fixed core. Later RTL changes need a
 reason from a report, a review or a failing test, written in the commit.
+One has been made: the register port bridge leaves its reset with the
+`hresetn` pin (commit 8ad8703, design review finding 29), which adds three
+cells to the bridge.
 
 The outline was sized for 52% starting utilization and is a setting
 (`die_size`) from here on.
@@ -112,6 +119,7 @@ commit.
 | | | -0.3 ps WNS, -0.4 ps TNS after the tree and repair, placement parasitics (estimate) | r25 | 21c139d |
 | | | -56.1 ps WNS, -2.72 ns TNS after global routing, flow's view (estimate) | r25 | 21c139d |
 | | | +20.5 ps WNS placed, frozen RTL, ideal clocks (estimate) | make place | 4a05820 |
+| | | 0.0 ps WNS, hold +2.0 ps at FF after the repair on the global route, on its parasitics, frozen RTL (estimate) | r26 | flow of 8947a1d |
 | Routed timing, both modes | sign-off timing passes | func: setup -53.3 ps at SS on 105 endpoints (-1.27 ns), hold +0.4 ps at FF; shift passes at SS and FF (estimate) | r25 | 21c139d |
 | Data slew | 120 ps | 9,199 pins over at SS, worst 298.3 ps; 213 at FF | r25 | 21c139d |
 | Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,383 cells at synthesis, size check passes | r25 | 21c139d |
@@ -120,7 +128,9 @@ commit.
 | SLVT share | at most 32% of instances | 5.0% of the final instances | r25 | 21c139d |
 | Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | r25 | 21c139d |
 | | | 1,900 (2,251 cycles), frozen RTL | make signoff-function | 3f47496 |
+| | | 1,900 (2,251 cycles), with the register port change | make bench | 845ca09 |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench, mutants and coverage checks pass | r25 | 21c139d |
+| | | 12 of 12 runs, mutants 28 of 30 and 15 of 20, coverage 99.51% of lines and 98.79% of branches | signoff run --only lock,design,bench,mutants,coverage | 845ca09 |
 | Equivalence, gate-level simulation | pass | both pass on the routed netlist | r25 | 21c139d |
 | RTL against the routed netlist | proved | 7,682 of 31,275 registers and 32 of 896 SRAM inputs not proved, 69 RTL registers without a partner | r25 | 21c139d |
 | | | every register and SRAM input proved against the frozen RTL's placed netlist, standing in for the final database | signoff run --only rtl | 99f7cc7 |
@@ -131,6 +141,7 @@ commit.
 | Trunk share on M5 and M6 | at least 95% | 76.2% core, 87.8% hclk | r25 | 21c139d |
 | Free M7 tracks | no block wire on them | 0 of 433 M7 pieces on reserved tracks (check of 830707d) | r25 | 21c139d |
 | Global routing | no overflow | 0 overflow, 27.07% of resources, 8 min | r25 | 21c139d |
+| | | 0 overflow, 28.93% of resources, frozen RTL and main's grid | r26 | flow of 8947a1d |
 | Detailed routing | no violations | 70,217 after pass 0, 13,304 after pass 1 (of a route stopped there) | r25 | 21c139d |
 | DRC, LVS | clean | DRC: 14 rules beyond a stock block's, on 130 of 648 windows; LVS: 751 shorts | r25 | 21c139d |
 | Antennas | clean | N/A, the kit has no antenna rules | r25 | 21c139d |
@@ -141,8 +152,8 @@ commit.
 Open items and their causes are in the run records in `runs/`. The
 project's own checks that need a routed block (clock slew and skew, trunk
 share, free M7 tracks, scan shift, four-state reset, derates, SLVT share
-and the pin order of the hand-off) are in `make signoff`; the derate and
-SLVT checks also run in CI.
+and the pin order of the hand-off) are in `make signoff`; the derate check
+also runs in CI.
 
 ## Build and test
 
