@@ -103,10 +103,43 @@ Two more steps are long at one thread. The layout check spends 81 s on the
 VDD grid and 139 s on the VSS grid in ``check_power_grid``, and the unit
 benches spend most of their 771 s compiling twelve Verilator models.
 
-5 Not run
+5 Twelve threads
+================
+
+The Vt check then left CI, since CI's placement holds no SLVT cell and the
+check could not fail there. It stays in ``make place`` and ``make
+signoff``. The lanes took six, three and three threads, and a third trial
+ran ``.ci/run`` on a clean clone of 537f1aa in the same empty environment,
+at the lowest scheduling priority beside a detailed route on ten threads
+and a tree trial on four. The load average was about 20 on the 15 cores.
+
+.. table:: CI step times at twelve threads, 537f1aa, loaded machine
+
+   ==================== ==============
+   Step                 Seconds
+   ==================== ==============
+   signoff-function     1,892
+   synth                1,387
+   floorplan            143
+   scan                 14
+   ci-place             197
+   early                544
+   model-check          352
+   units                719
+   bench                200
+   check-layout         287
+   check-sdc            174
+   check-derates        24
+   check-floorplan      16
+   wall time            2,286
+   ==================== ==============
+
+All 13 steps passed. On that machine the flow lane, led by synthesis, and
+the sign-off lane each took over half an hour, so the 20 minutes were not
+shown. A trial on an idle machine was not made.
+
+6 Not run
 =========
 
-Neither trial ran ``make place`` with repair, the timing reports or the
-Vt check of the repaired database, which ``make place`` and ``make signoff``
-keep. The Vt check in CI reads the unrepaired database, which holds no
-SLVT cell. No CI run at more than four threads was made.
+No trial ran ``make place`` with repair, the timing reports or the Vt check
+of the repaired database, which ``make place`` and ``make signoff`` keep.
