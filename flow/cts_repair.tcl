@@ -4,15 +4,7 @@
 source flow/config.tcl
 set start_db $build_dir/4_1_tree.odb
 source flow/load.tcl
-set_wire_models
-
-# Clock wires are estimated on the trunk's layer, as in the tree build.
-set_wire_rc -clock -layer $trunk_layer
-
-set free_test_inputs 1
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_dont_use $dont_use_cells
+read_repair_constraints
 
 set block [ord::get_db_block]
 

@@ -50,3 +50,18 @@ proc set_wire_models {} {
     set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
         -clock $::min_clock_layer-$::max_clock_layer
 }
+
+# ------------------------------------------------------------------
+# Repair sessions
+# ------------------------------------------------------------------
+# From the tree on, clocks are timed as built, with their wires estimated
+# on the trunk's layer. scan_en and test_mode stay free, so that their
+# trees get buffered and the shift paths get hold repair.
+proc read_repair_constraints {} {
+    set_wire_models
+    set_wire_rc -clock -layer $::trunk_layer
+    set ::free_test_inputs 1
+    set ::clock_tree_built 1
+    uplevel #0 {read_sdc constraints/func.sdc}
+    set_dont_use $::dont_use_cells
+}

@@ -4,13 +4,7 @@
 source flow/config.tcl
 set start_db $build_dir/5_1_route.odb
 source flow/load.tcl
-set_wire_models
-set_wire_rc -clock -layer $trunk_layer
-
-set free_test_inputs 1
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_dont_use $dont_use_cells
+read_repair_constraints
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_1_route_$corner.spef
 }
