@@ -75,9 +75,36 @@ about two minutes, setup repair one and hold repair three. Without the
 repair (a copy of the run that stopped after its global route) setup read
 -114.6 ps, -4.52 ns and hold -49.6 ps on the same route.
 
-4 Not run
+4 Detailed route
+================
+
+The router ran on ten threads beside other work (load about 20 on 15
+cores), at 30.4 GB after its first pass and 32.4 GB after its second. Its
+first two passes, against r25's on the old grid and RTL:
+
+.. table:: Router violations by pass
+
+   ============ ========== ========== ============================================
+   Pass         r25        r26        r26's largest classes
+   ============ ========== ========== ============================================
+   0            70,217     107,131    M2 end-of-line keep-out 34,815, M2 short
+                                      12,944, M2 end of line 6,587, M3 keep-out
+                                      7,510, M4 keep-out 5,229, V3 cut spacing 1,751
+   1            13,304     26,903     M2 keep-out 8,487, M4 keep-out 2,591, M3
+                                      keep-out 2,226, M2 short 2,034, M2 end of
+                                      line 1,947, M3 spacing 1,795
+   ============ ========== ========== ============================================
+
+Pass 0 took 36 minutes and pass 1 33. The lane logic's pin access on M2 is
+still the largest class, and M3 and M4 have about twice r25's markers. The
+new grid lands 19,250 via stacks from the rails to M5 through M3 and M4,
+and the repair on the global route added 3,799 cells, so both are to be
+read at the markers' places before the next run. Rect Only markers of the
+trunk rule on M5 and M6 fell from 753 to 350 in pass 1.
+
+5 Not run
 =========
 
-The run was started too late in the session for the detailed route, the
-ECO, the final views and the sign-off run to end before the session's
-close. Their figures, where reached, are in the next section.
+The run was started too late in the session for the later router passes,
+the ECO, the final views and the sign-off run to end before its close. The
+route above is not a result: it is the state of a route in progress.
