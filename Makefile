@@ -51,13 +51,13 @@ $(STAMPS)/stitch: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) $(SETTINGS)@Scan flow/scan_lib.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/tree: $(BUILD)/3_scan.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/cts.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/cts.tcl flow/clock_gate_split.tcl flow/clock_trunk.tcl $(SDC_FILES)
 
 $(STAMPS)/cts: $(BUILD)/4_1_tree.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Scan $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair flow/scan_lib.tcl flow/cts_repair.tcl $(SDC_FILES)
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl $(SDC_FILES)
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing flow/global_route.tcl scripts/trunk_nets.tcl $(SDC_FILES)
 
 # ROUTE_END_ITERATION stops detailed routing after that many passes,
 # for a first look at a dirty route. Its value is part of the stamp.
@@ -110,13 +110,13 @@ $(BUILD)/3_scan.odb: $(STAMPS)/stitch
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_scan.log | sed -n -E '/^(chain|core chains)|ERROR/p'
 
 $(BUILD)/4_1_tree.odb: $(STAMPS)/tree
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log | sed -n -E '/^(cts|clock_balance|clock_slew):|ERROR/p'
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log | sed -n -E '/^(cts|clock_gate_split|clock_trunk):|ERROR/p'
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts.log | sed -n -E '/^(chain|core chains)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|ERROR/p'
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log | sed -n -E '/GRT-0(096|101|103|111|115|116)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|worst|ERROR/p'
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log | sed -n -E '/^global_route:|GRT-0(096|101|103|111|115|116)|RSZ-00(34|38|39|40|41|59|60)|tns|wns|worst|ERROR/p'
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/drt
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log | sed -n -E '/DRT-0199|Number of violations|ERROR/p'

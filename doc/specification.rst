@@ -614,22 +614,28 @@ so that no via stack lands on one, and the M8 straps at a quarter of the M9
 pitch. The static drop is at most 2% per rail, with 2 mW for each SRAM, fed
 at points no more than 40 um apart.
 
-The core clock tree starts at the pin on the south edge. Its trunk, from the
-root to the last-level buffers, runs on M5 and M6 at the smallest widths that
-the kit lists above double (0.12 um on M5, 0.16 um on M6) with 0.072 um
-spacing. Leaf nets, which feed only register and SRAM clock pins, route on
-the signal layers, as do tree nets whose pins lie within 10 um of each
-other. The SRAM clock pins leave the net while the tree is built, and each
-then gets a buffer of its own, fed from the level above the nearest ungated
-leaf buffer, so that the macros sit on the register tree. A tree net whose
-driver is already at its largest size gets repeaters. The tree builder
-balances gated branches against free ones only coarsely, so the flow then
-moves every early branch later by buffers at its branch point, from the root
-down, until the branches' latest sinks agree within about one buffer delay.
-Delay taken above a clock gate keeps the gate's own clock late, which its
-enable path needs. The tree meets 60 ps of slew at every clock pin at the
-slow corner and keeps skew within 80 ps over all core-domain registers and
-SRAM clock pins.
+The core clock tree starts at the pin on the south edge. Every register hangs
+on a cluster driver: a clock gate copy at the centre of its cluster of up to 24
+registers, a leaf buffer for a cluster of ungated registers, or a buffer beside
+an SRAM clock pin. The drivers are cut in halves of equal load, across the
+longer side of each part, until a part fits one tap driver. A root buffer at
+the pin feeds the top node in the middle of the block, and each node stands
+half way between the two halves below it, so that the top levels form a spine
+on M6 along the middle band with M5 branches into the lane bands and bank
+rows. The taps feed the drivers by long nets, and every register sees the same
+number of stages from the pin. The trunk, from the pin to the drivers' inputs,
+runs on M5 and M6 at the smallest widths that the kit lists above double (0.12
+um on M5, 0.16 um on M6) with 0.072 um spacing. Leaf nets, which feed only
+register and SRAM clock pins, route on the signal layers.
+
+Skew is taken out by the cells' drive and threshold flavour, not by added
+buffers. Each trunk cell and each driver takes the size and flavour, among
+cells of like input load, that brings its registers closest to one common
+arrival, and the SRAM clock pins 30 ps before it for their hold. A clock gate
+drives its registers directly, so its own clock comes one gate delay before
+theirs, which its enable path needs. The tree meets 60 ps of slew at every
+clock pin at the slow corner and keeps skew within 80 ps over all core-domain
+registers and SRAM clock pins. The ``hclk`` tree is built the same way.
 
 10 Test
 =======

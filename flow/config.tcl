@@ -163,42 +163,90 @@ set trunk_cross_layer      M6
 # (r14).
 set trunk_width            {0.12 0.16}
 set trunk_spacing          {0.072 0.072}
-set trunk_rule_span        30.0
-set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Trunk from each clock pin: a root buffer at the pin, then nodes that
+# each feed two halves of the cluster drivers, down to taps that feed
+# the drivers by long nets. The cut goes as deep as its median part's
+# load, pins and estimated wire, needs to fit clock_tap_load, for which a
+# BUFx24 gives about 42 ps. A part that is heavier, or reaches further
+# than clock_tap_reach, takes two taps on its node. Tap nets of 42 to 58
+# fF left drivers 28 to 35 um away at 55 ps, and a cut to 50 fF doubled
+# the taps to 260 with 8 ps more spread (trials 5 and 6).
 set clock_root_buffer      BUFx24_ASAP7_75t_SL
-set clock_cluster_size     24
-set clock_cluster_diameter 40
-set sram_clock_buffer      BUFx4_ASAP7_75t_SL
+set clock_trunk_buffer     BUFx24_ASAP7_75t_SL
+set clock_tap_load         55.0
+set clock_tap_reach        30.0
+set clock_trunk_wire_cap   0.172
+
+# Fanouts of the nodes from the top down, halves throughout. Nodes of
+# four below the second level saved three stages but gave 51 ps of
+# spread against 34 ps (trials 1 and 2 on r25's placement).
+set clock_trunk_fanouts    {2}
+
+# Risers carry the root buffer's wire to the top node in spans of at
+# most 60 um, since a BUFx24 gave 61.3 ps over 104 um.
+set clock_riser_span       60.0
+set sram_clock_buffer      BUFx12f_ASAP7_75t_SL
 
 # Gates over one cluster of registers are copied for each cluster, so
 # that no gate drives a subtree of its own. Enables into gates with up
 # to 892 registers failed by up to 119 ps before repair (release tree).
+# Ungated registers are clustered the same way below leaf buffers.
 set clock_gate_split_size     24
 set clock_gate_split_diameter 40.0
 
-# Leaves whose sinks arrive over 30 ps before the latest are moved up
-# by buffers of about 30 ps each at the slow corner. Balancing whole
-# branches against their siblings added 160 ps of latency in four rounds
-# and left 80 ps of spread (r13). Three rounds on leaves gave 467 to
-# 521 ps with 6,097 buffers (r15). SRAM clock pins are balanced early
-# for their hold. At 50 ps they set r21's skew at 76.3 ps, which left
-# too little of the 80 ps limit for the routed wires.
-set clock_balance_buffer   BUFx4f_ASAP7_75t_R
-set clock_balance_step     30.0
-set clock_balance_window   30.0
-set clock_balance_rounds   3
+# Drivers are sized for slew along these ladders from their smallest
+# size, which keeps the taps' load least. The gates take SLVT, whose
+# clock pin has the same 2.2 fF as RVT's and which drives 20 fF at 47 ps
+# against RVT's 65 ps. The DC gates' clock pins take 5.9 fF, so they
+# serve only the heaviest clusters.
+set clock_gate_ladder {
+    ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+    ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+}
+set clock_leaf_ladder {
+    BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL
+}
+set clock_leaf_buffer      BUFx3_ASAP7_75t_SL
+set clock_trunk_rounds     8
+
+# Choices for skew: gates and buffers of every Vt. A cell keeps to
+# choices whose input load lies within 0.4 fF of its own, which groups
+# the gates up to x5 (2.1 to 2.2 fF), the DC gates (5.5 to 5.9 fF), the
+# trunk buffers and the leaf buffers in three groups. A round of free
+# choices took DC gates for lateness, and the tap arrivals then moved by
+# up to 19 ps (trial 5).
+set clock_choice_cap_step  0.4
+set clock_gate_choices       {}
+set clock_heavy_gate_choices {}
+set clock_buffer_choices     {}
+set clock_trunk_choices      {}
+foreach flavour {R L SL} {
+    foreach size {x1 x2 x3 x4 x5} {
+        lappend clock_gate_choices ICG${size}_ASAP7_75t_$flavour
+    }
+    foreach size {x5p33DC x6p67DC x8DC} {
+        lappend clock_heavy_gate_choices ICG${size}_ASAP7_75t_$flavour
+    }
+    foreach size {x2 x3 x4f x6f x12f x24} {
+        lappend clock_buffer_choices BUF${size}_ASAP7_75t_$flavour
+    }
+    foreach size {x12f x16f x24} {
+        lappend clock_trunk_choices BUF${size}_ASAP7_75t_$flavour
+    }
+}
+set clock_trunk_skew_rounds 2
+
+# SRAM clock pins are aimed 30 ps early for their hold. Every SRAM input
+# needs about 50 ps of hold, and r20 spent 3,285 of its 10,092 hold
+# buffers on them.
 set clock_sram_advance     30.0
 
-# Tree nets are sized for 50 ps at the slow corner on placement
-# parasitics, which leaves room for the routed wires under 60 ps. Nets
-# whose driver is already at its largest size get repeaters, one for
-# each branch where the net feeds up to four tree cells, else one for
-# each half of loads spread over more than 20 um.
+# Tree pins are held to 50 ps at the slow corner on placement
+# parasitics, which leaves room for the routed wires under 60 ps.
 set clock_slew_target      50.0
-set clock_slew_rounds      8
-set clock_repeater_cell    BUFx12f_ASAP7_75t_SL
-set clock_repeater_fanout  4
-set clock_repeater_span    20.0
 
 # ------------------------------------------------------------------
 # Timing repair

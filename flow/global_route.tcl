@@ -24,46 +24,50 @@ foreach {layer adjustment} $route_adjustments {
 # The router gives every net typed as a clock the clock layers, M5 and
 # M6, and r20's 11,879 clock nets overflowed there for 30 rounds. Nets
 # that feed only register and SRAM clock pins are leaves and route with
-# the signals, and so do tree nets whose pins lie within a few microns,
-# such as those between balance buffers, which would only climb to M5
-# and back. All get their type back once routed.
-set block         [ord::get_db_block]
-set dbu           [$block getDbUnitsPerMicron]
-set short_net_um  10.0
-set leaf_nets     {}
-set short_nets    {}
+# the signals, and get their type back once routed. Every trunk net
+# keeps the clock layers.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set leaf_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set leaf 1
-    set xs   {}
-    set ys   {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
             set leaf 0
         }
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
     }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$leaf} {
         lappend leaf_nets $net
         $net setSigType SIGNAL
-    } elseif {[llength [$net getBTerms]] == 0 && $span < $short_net_um * $dbu} {
-        lappend short_nets $net
-        $net setSigType SIGNAL
     }
 }
-puts "global_route: [llength $leaf_nets] clock leaf nets and [llength $short_nets] short tree nets route with the signals"
+puts "global_route: [llength $leaf_nets] clock leaf nets route with the signals"
 
 global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
     -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
-foreach net [concat $leaf_nets $short_nets] {
+foreach net $leaf_nets {
     $net setSigType CLOCK
 }
+
+# ------------------------------------------------------------------
+# Trunk share
+# ------------------------------------------------------------------
+# The routing check's measure on the global route's wires
+source scripts/trunk_nets.tcl
+set stream [open $report_dir/5_1_trunk_share.txt w]
+foreach port {clk hclk} {
+    lassign [trunk_share $port -global_route] count lengths share unread
+    set line "global_route: [trunk_share_line $port $count $lengths $share $trunk_share_limit]"
+    puts $line
+    puts $stream $line
+    foreach text $unread {
+        puts $stream "  unread: $text"
+    }
+}
+close $stream
 
 # ------------------------------------------------------------------
 # Repair on routed wires

@@ -5,8 +5,6 @@ source flow/config.tcl
 set database $::env(ROUTED_DB)
 set def_file $::env(ROUTED_DEF)
 
-set trunk_share_limit 95.0
-
 read_db $database
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -14,80 +12,19 @@ set dbu   [$block getDbUnitsPerMicron]
 set failures {}
 
 # ------------------------------------------------------------------
-# Trunk nets
-# ------------------------------------------------------------------
-# The trunk runs from each clock port down to the last buffers before
-# the registers: every tree net that drives a buffer, inverter or
-# clock gate.
-proc trunk_nets {port_name} {
-    set bterm [$::block findBTerm $port_name]
-    if {$bterm eq "NULL"} {
-        return {}
-    }
-    set nets  [list [$bterm getNet]]
-    set trunk {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        if {[llength $next]} {
-            lappend trunk $net
-            lappend nets {*}$next
-        }
-    }
-    return $trunk
-}
-
-# ------------------------------------------------------------------
 # Trunk share on M5 and M6
 # ------------------------------------------------------------------
+source scripts/trunk_nets.tcl
 foreach port {clk hclk} {
-    set lengths [dict create]
-    set nets [trunk_nets $port]
-    foreach net $nets {
-        utl::teeStringBegin
-        report_wire_length -net [$net getName] -detailed_route -verbose
-        set text [utl::teeStringEnd]
-        foreach line [split $text \n] {
-            if {[regexp {Layer\s+(\S+)\s*:\s*([0-9.]+)um} $line -> layer length]} {
-                if {![dict exists $lengths $layer]} {
-                    dict set lengths $layer 0.0
-                }
-                dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
-            } elseif {[string match {*GRT-0240*} $line] || [string trim $line] eq ""} {
-                continue
-            } else {
-                lappend failures "$port: unparsed wire length line '$line'"
-            }
-        }
+    lassign [trunk_share $port -detailed_route] count lengths share unread
+    foreach line $unread {
+        lappend failures "$port: unparsed wire length line '$line'"
     }
-    set total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
-    set upper 0.0
-    foreach layer [list $trunk_layer $trunk_cross_layer] {
-        if {[dict exists $lengths $layer]} {
-            set upper [expr {$upper + [dict get $lengths $layer]}]
-        }
-    }
-    if {$total <= 0} {
-        lappend failures "$port: trunk has no routed wire ([llength $nets] nets)"
+    if {[tcl::mathop::+ 0.0 {*}[dict values $lengths]] <= 0} {
+        lappend failures "$port: trunk has no routed wire ($count nets)"
         continue
     }
-    set share [expr {100.0 * $upper / $total}]
-    set by_layer [join [lmap layer [lsort [dict keys $lengths]] {format "%s %.1f" $layer [dict get $lengths $layer]}] ", "]
-    puts [format "check_routing: %-4s trunk %3d nets  %8.1f um  on %s/%s %.1f%% (limit %.0f%%)  %s" \
-        $port [llength $nets] $total $trunk_layer $trunk_cross_layer $share $trunk_share_limit $by_layer]
+    puts "check_routing: [trunk_share_line $port $count $lengths $share $trunk_share_limit]"
     if {$share < $trunk_share_limit} {
         lappend failures [format "%s: trunk share on %s and %s is %.1f%%" $port $trunk_layer $trunk_cross_layer $share]
     }

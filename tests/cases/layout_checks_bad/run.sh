@@ -33,7 +33,7 @@ sed -e 's/^set trunk_layer .*/set trunk_layer            M2/' \
     -e 's/^set trunk_cross_layer .*/set trunk_cross_layer      M3/' \
     -e 's/^set reserved_every .*/set reserved_every      1/' \
     flow/config.tcl > "$copy/flow/config.tcl"
-cp scripts/check_routing.tcl "$copy/scripts/"
+cp scripts/check_routing.tcl scripts/trunk_nets.tcl "$copy/scripts/"
 expect_failure routing_rules_moved bash -c "cd '$copy' && ROUTED_DB=$build/6_final.odb ROUTED_DEF=$build/6_final.def \
     FLOW_HOME=$FLOW_HOME openroad -no_init -no_splash -exit scripts/check_routing.tcl"
 
