@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# global_route.tcl   global routing and repair on routed wires
+# global_route.tcl   global routing and the parasitics for its repair
 # ------------------------------------------------------------------
 source flow/config.tcl
 set start_db $build_dir/4_cts.odb
