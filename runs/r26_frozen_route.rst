@@ -93,14 +93,19 @@ first two passes, against r25's on the old grid and RTL:
    1            13,304     26,903     M2 keep-out 8,487, M4 keep-out 2,591, M3
                                       keep-out 2,226, M2 short 2,034, M2 end of
                                       line 1,947, M3 spacing 1,795
+   2            not run    21,783     M2 keep-out 6,672, M4 keep-out 2,209, M3
+                                      keep-out 1,788, M2 short 1,668, M2 end of
+                                      line 1,484, M3 spacing 1,411
    ============ ========== ========== ============================================
 
-Pass 0 took 36 minutes and pass 1 33. The lane logic's pin access on M2 is
+Pass 0 took 36 minutes, pass 1 33 and pass 2 26. Pass 2 removed only a
+fifth of pass 1's markers, so at this rate the route would not converge
+within the session, and the classes above are the next work. The lane logic's pin access on M2 is
 still the largest class, and M3 and M4 have about twice r25's markers. The
 new grid lands 19,250 via stacks from the rails to M5 through M3 and M4,
 and the repair on the global route added 3,799 cells, so both are to be
 read at the markers' places before the next run. Rect Only markers of the
-trunk rule on M5 and M6 fell from 753 to 350 in pass 1.
+trunk rule on M5 and M6 fell from 753 to 350 in pass 1 and 341 in pass 2.
 
 5 Not run
 =========
