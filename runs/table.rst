@@ -17,7 +17,9 @@ r23's and r25's rows give sign-off's routed timing and the router's
 count after its last pass, and the cell area after the tree's repair.
 r26's row gives the global route's repaired figures in sign-off's view and
 the router's count after its third pass, of a route still in progress.
-r27's row is CI's placement, which has no electrical repair. A record of
+r27's row is CI's placement, which has no electrical repair. r28's row gives
+the trunk's trial 7 after the tree's repair (flow view), before the repair
+on the global route. A record of
 each run that decided something is beside this table.
 
 .. table:: Runs
@@ -52,4 +54,5 @@ each run that decided something is beside this table.
    r25    21c139d      signoff run   149,383   -53.3        -1.27          +0.4       0          13,304  37,284 um2   r25_release_pass.rst
    r26    6dc1629      detailed rte  154,100   0.0          0              +2.0       0          21,783  not read     r26_frozen_route.rst
    r27    ea56b17      CI placement  154,100   not read     not read       not read   not run    n/r     27,902 um2   r27_ci_lanes.rst
+   r28    e248184      global route  154,100   0.0          0              -10.9      0          n/r     not read     r28_clock_trunk.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
