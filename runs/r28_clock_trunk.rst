@@ -2,9 +2,9 @@
 .. r28_clock_trunk.rst   clock trunk with taps, trials to global route
 .. ------------------------------------------------------------------
 
-=============================================
+=================================================
 r28 Clock trunk with taps, trials to global route
-=============================================
+=================================================
 
 1 Run
 =====
