@@ -2,9 +2,9 @@
 .. r26_frozen_route.rst   frozen RTL, new grid, repair on routed wires
 .. ------------------------------------------------------------------
 
-==========================================================
+===========================================================
 r26 Frozen RTL with the new grid and repair on routed wires
-==========================================================
+===========================================================
 
 1 Run
 =====

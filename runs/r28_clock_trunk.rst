@@ -66,16 +66,16 @@ The table gives each trial's change and its figures at the tree stage.
    2     nodes of four below the second level         256    345     95.7 ps  51.1 ps   363.0 ps
          (sizes oscillated)                                                   (spread)
    3     r26's placement, halves, slew sizing, then   128    258     84.5 ps  49.9 ps   414.7 ps
-         upsizing for lateness                                               (spread)
+         upsizing for lateness                                                (spread)
    4     slew sizing only                             128    258     55.3 ps  42.4 ps   413.0 ps
                                                                               (spread)
    5     cell choice for skew by size and Vt          128    258     57.1 ps  28.0 ps   416.2 ps
    6     taps cut to 50 fF                            260    518     50.2 ps  35.4 ps   431.6 ps
-                                                                              (predicted)
+                                                                                        (predicted)
    7     taps cut to 55 fF, heavy or wide parts on    138    268     50.3 ps  36.6 ps   416.1 ps
          two taps
    8     gate clusters of 32 registers within 50 um   136    266     97.8 ps  43.7 ps   422.2 ps
-                                                                              (predicted)
+                                                                                        (predicted)
    ===== ============================================ ====== ======= ======== ========= ===========
 
 Trial 3 shows why the skew rounds keep each driver to cells of like input
@@ -130,14 +130,14 @@ trial 7's too, before its repair on routed wires, which was stopped unread.
 
 .. table:: Trunk share on the global route's wires
 
-   ===== ===== ====== ============ =========== ===========
-   Trial Clock Nets   Wire         M5, M6      Share
-   ===== ===== ====== ============ =========== ===========
-   5     clk   258    14,228.9 um  7,298, 6,931 100.0%
-   5     hclk  4      113.4 um     18, 96      100.0%
-   7     clk   268    14,603.4 um  7,538, 7,066 100.0%
-   7     hclk  4      112.9 um     18, 95      100.0%
-   ===== ===== ====== ============ =========== ===========
+   ===== ===== ====== ============ ============= ========
+   Trial Clock Nets   Wire         M5, M6 (um)   Share
+   ===== ===== ====== ============ ============= ========
+   5     clk   258    14,228.9 um  7,298, 6,931  100.0%
+   5     hclk  4      113.4 um     18, 96        100.0%
+   7     clk   268    14,603.4 um  7,538, 7,066  100.0%
+   7     hclk  4      112.9 um     18, 95        100.0%
+   ===== ===== ====== ============ ============= ========
 
 The global route has no wire below M5 for these nets, while the detailed
 route reaches each pin on M1 through M2 to M4. On r25's routed layout the
