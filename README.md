@@ -86,7 +86,7 @@ What main has since r25, each checked as its commit says:
   On r26's stitched placement it has 268 core trunk nets (r26's tree:
   7,129), 50.3 ps worst clock slew and 36.6 ps core skew on placement
   parasitics, setup met after its repair, and all of its trunk on M5 and
-  M6 on the global route. It has not been detailed-routed.
+  M6 on the global route (record r28). It has not been detailed-routed.
 - CI runs in three lanes with coverage added.
 
 Open: a clean route, routed setup, hold and slew in a sign-off run, the
