@@ -135,8 +135,11 @@ and a tree trial on four. The load average was about 20 on the 15 cores.
    ==================== ==============
 
 All 13 steps passed. On that machine the flow lane, led by synthesis, and
-the sign-off lane each took over half an hour, so the 20 minutes were not
-shown. A trial on an idle machine was not made.
+the sign-off lane each took over half an hour. A fourth trial, on a clean
+clone of c2beee2 at normal priority beside the same router, passed all 13
+steps in 1,381 s: the sign-off function run took 1,091 s, synthesis 571 s
+and early 509 s. The 20 minutes were not shown, and a trial on an idle
+machine was not made.
 
 6 Not run
 =========
