@@ -96,20 +96,28 @@ first two passes, against r25's on the old grid and RTL:
    2            not run    21,783     M2 keep-out 6,672, M4 keep-out 2,209, M3
                                       keep-out 1,788, M2 short 1,668, M2 end of
                                       line 1,484, M3 spacing 1,411
+   3            not run    3,270
+   4            not run    1,381
+   5            not run    817
+   6            not run    678        M2 keep-out 117, M4 keep-out 105, M2 short
+                                      81, M3 keep-out 78, M3 short 47, M2 end of
+                                      line 34, V3 cut spacing 17
    ============ ========== ========== ============================================
 
-Pass 0 took 36 minutes, pass 1 33 and pass 2 26. Pass 2 removed only a
-fifth of pass 1's markers, so at this rate the route would not converge
-within the session, and the classes above are the next work. The lane logic's pin access on M2 is
+Pass 0 took 36 minutes, pass 1 33 and pass 2 26, and the later passes,
+which work only where markers are left, about three minutes each. Pass 6
+left 678 markers, none of them a Rect Only marker of the trunk rule, and
+the router went on. The lane logic's pin access on M2 is
 still the largest class, and M3 and M4 have about twice r25's markers. The
 new grid lands 19,250 via stacks from the rails to M5 through M3 and M4,
 and the repair on the global route added 3,799 cells, so both are to be
 read at the markers' places before the next run. Rect Only markers of the
-trunk rule on M5 and M6 fell from 753 to 350 in pass 1 and 341 in pass 2.
+trunk rule on M5 and M6 fell from 753 to 350 in pass 1 and 341 in pass 2,
+and pass 6 left none.
 
 5 Not run
 =========
 
-The run was started too late in the session for the later router passes,
+The run was started too late in the session for the router's last passes,
 the ECO, the final views and the sign-off run to end before its close. The
 route above is not a result: it is the state of a route in progress.
