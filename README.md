@@ -57,6 +57,9 @@ What r26 shows so far, on the frozen RTL and main's grid:
   meets setup (0.0 ps) and hold (+2.0 ps at FF) in sign-off's view, in
   14 minutes. The two earlier forms of that repair stalled, since they
   routed each changed net again after every move.
+- The detailed router went from 107,131 violations after its first pass
+  to 678 after its seventh, with no Rect Only marker of the trunk rule
+  left, and was still running.
 
 What main has since r25, each checked as its commit says:
 
