@@ -102,12 +102,17 @@ first two passes, against r25's on the old grid and RTL:
    6            not run    678        M2 keep-out 117, M4 keep-out 105, M2 short
                                       81, M3 keep-out 78, M3 short 47, M2 end of
                                       line 34, V3 cut spacing 17
+   7            not run    678
+   8            not run    570
+   9            not run    441
+   10           not run    344
    ============ ========== ========== ============================================
 
 Pass 0 took 36 minutes, pass 1 33 and pass 2 26, and the later passes,
 which work only where markers are left, about three minutes each. Pass 6
-left 678 markers, none of them a Rect Only marker of the trunk rule, and
-the router went on. The lane logic's pin access on M2 is
+left 678 markers, none of them a Rect Only marker of the trunk rule. Each
+later pass removed about a fifth of what was left, and the router was still
+running after pass 10 at 344. The lane logic's pin access on M2 is
 still the largest class, and M3 and M4 have about twice r25's markers. The
 new grid lands 19,250 via stacks from the rails to M5 through M3 and M4,
 and the repair on the global route added 3,799 cells, so both are to be

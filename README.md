@@ -58,7 +58,7 @@ What r26 shows so far, on the frozen RTL and main's grid:
   14 minutes. The two earlier forms of that repair stalled, since they
   routed each changed net again after every move.
 - The detailed router went from 107,131 violations after its first pass
-  to 678 after its seventh, with no Rect Only marker of the trunk rule
+  to 344 after its eleventh, with no Rect Only marker of the trunk rule
   left, and was still running.
 
 What main has since r25, each checked as its commit says:
@@ -152,7 +152,7 @@ commit.
 | Global routing | no overflow | 0 overflow, 27.07% of resources, 8 min | r25 | 21c139d |
 | | | 0 overflow, 28.93% of resources, frozen RTL and main's grid | r26 | flow of 8947a1d |
 | Detailed routing | no violations | 70,217 after pass 0, 13,304 after pass 1 (of a route stopped there) | r25 | 21c139d |
-| | | 107,131 after pass 0, 26,903 after pass 1, 21,783 after pass 2, 678 after pass 6, frozen RTL and main's grid (a route in progress) | r26 | flow of 8947a1d |
+| | | 107,131 after pass 0, 26,903 after pass 1, 21,783 after pass 2, 344 after pass 10, frozen RTL and main's grid (a route in progress) | r26 | flow of 8947a1d |
 | DRC, LVS | clean | DRC: 14 rules beyond a stock block's, on 130 of 648 windows; LVS: 751 shorts | r25 | 21c139d |
 | Antennas | clean | N/A, the kit has no antenna rules | r25 | 21c139d |
 | Static IR drop | 2% per rail, fed every 40 um | 3.50% on VDD at a clock buffer of lane 3's cutter gates (289.7, 67.8 um), 3.29% on VSS (old grid) | r25 | 21c139d |
