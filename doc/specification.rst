@@ -646,9 +646,12 @@ where the rules allow 0.64 um across the direction of M6. Eight rows at the
 0.078 um cut pitch give a 0.60 um landing.
 
 The core clock tree starts at the pin on the south edge. Every register hangs
-on a cluster driver: a clock gate copy at the centre of its cluster of up to 24
-registers, a leaf buffer for a cluster of ungated registers, or a buffer beside
-an SRAM clock pin. The drivers are cut in halves of equal load, across the
+on a cluster driver: a clock gate copy at the centre of its cluster of up to 28
+registers within 45 um of half perimeter, a leaf buffer for a cluster of
+ungated registers, or a buffer beside an SRAM clock pin. A gate's registers are
+cut first wherever they leave a gap of more than 10 um, since a leaf net across
+such a gap can take a long detour on the global route, and then into the fewest
+clusters that hold them. The drivers are cut in halves of equal load, across the
 longer side of each part, until a part fits one tap driver. A root buffer at
 the pin feeds the top node in the middle of the block, and each node stands
 half way between the two halves below it, so that the top levels form a spine
@@ -664,7 +667,9 @@ buffers. Each trunk cell and each driver takes the size and flavour, among
 cells of like input load, that brings its registers closest to one common
 arrival, and the SRAM clock pins 30 ps before it for their hold. A clock gate
 drives its registers directly, so its own clock comes one gate delay before
-theirs, which its enable path needs. The tree meets 60 ps of slew at every
+theirs, which its enable path needs. After global routing, a driver whose
+leaf net is over 55 ps on the routed wires takes the next size of its flavour.
+The tree meets 60 ps of slew at every
 clock pin at the slow corner and keeps skew within 80 ps over all core-domain
 registers and SRAM clock pins. The ``hclk`` tree is built the same way.
 

@@ -101,8 +101,9 @@ proc trunk_leaf_buffers {port} {
         return 0
     }
     set diameter [expr {int($::clock_gate_split_diameter * $::dbu)}]
+    set gap      [expr {int($::clock_gate_split_gap * $::dbu)}]
     set index 0
-    foreach cluster [split_points $points $::clock_gate_split_size $diameter] {
+    foreach cluster [split_points $points $::clock_gate_split_size $diameter $gap] {
         lassign [cluster_centre $cluster] x y
         set buffer [trunk_buffer $::clock_leaf_buffer trunk_${port}_leaf_$index $x $y]
         set leaf   [[$buffer findITerm Y] getNet]

@@ -192,8 +192,9 @@ set sram_clock_buffer      BUFx12f_ASAP7_75t_SL
 # that no gate drives a subtree of its own. Enables into gates with up
 # to 892 registers failed by up to 119 ps before repair (release tree).
 # Ungated registers are clustered the same way below leaf buffers.
-set clock_gate_split_size     24
-set clock_gate_split_diameter 40.0
+set clock_gate_split_size     28
+set clock_gate_split_diameter 45.0
+set clock_gate_split_gap      10.0
 
 # Drivers are sized for slew along these ladders from their smallest
 # size, which keeps the taps' load least. The gates take SLVT, whose
@@ -279,6 +280,10 @@ set setup_repair_tns_pct   100
 # router stops after 30 rounds with what overflow is left.
 set route_adjustments   {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.1}
 set route_congestion_rounds 30
+
+# Drivers of clock leaf nets are held to 55 ps on the global route's
+# parasitics, ahead of the repair on routed wires.
+set clock_route_slew_target 55.0
 
 # Detailed routing runs to the router's own limit of 64 passes, and ends
 # sooner once no violation is left.

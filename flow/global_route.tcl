@@ -64,6 +64,70 @@ foreach port {clk hclk} {
 close $stream
 
 # ------------------------------------------------------------------
+# Clock drivers on routed wires
+# ------------------------------------------------------------------
+# Leaf nets route with the signals and can take detours round congested
+# lanes, which the tree's sizing on placement parasitics does not see
+# (r28: 27.6 and 37.3 fF against under 17 fF estimated, 343.8 ps). A
+# driver of a leaf net over the target on the global route's parasitics
+# takes the next size of its own flavour.
+set gate_sizes   {x1 x2 x3 x4 x5 x5p33DC x6p67DC x8DC}
+set buffer_sizes {x2 x3 x4f x6f x8 x10 x12f x16f x24}
+proc next_clock_size {master} {
+    if {![regexp {^(ICG|BUF)(x[0-9a-zA-Z]+)(_ASAP7_75t_.*)$} $master -> kind size flavour]} {
+        return ""
+    }
+    set sizes [expr {$kind eq "ICG" ? $::gate_sizes : $::buffer_sizes}]
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        return ""
+    }
+    return $kind[lindex $sizes [expr {$index + 1}]]$flavour
+}
+
+set clock_drivers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(ICG|BUF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[lsearch -exact $leaf_nets [$iterm getNet]] >= 0} {
+            lappend clock_drivers [list $inst [$iterm getNet]]
+        }
+    }
+}
+for {set round 1} {$round <= $clock_trunk_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set resized 0
+    set stuck   0
+    foreach item $clock_drivers {
+        lassign $item inst net
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst <= $clock_route_slew_target} {
+            continue
+        }
+        set bigger [next_clock_size [[$inst getMaster] getName]]
+        if {$bigger eq ""} {
+            incr stuck
+            continue
+        }
+        replace_cell [$inst getName] $bigger
+        incr resized
+    }
+    puts "global_route: clock drivers round $round, [llength $clock_drivers] leaf drivers, $resized resized, $stuck at their largest size"
+    if {$resized == 0} {
+        break
+    }
+}
+
+# ------------------------------------------------------------------
 # Parasitics for the repair
 # ------------------------------------------------------------------
 # The repair reads the global route's parasitics, one file a corner, in
