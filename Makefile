@@ -273,10 +273,13 @@ power-sources: $(FINAL_DB)
 # since its timing group alone takes over an hour at this size. Its
 # output goes to a log beside its folder, which each run empties.
 SIGNOFF_LOG := build/signoff/$(DESIGN).log
+# make signoff SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv, for a run that becomes the reference.
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/6_final.gds power-sources
 	@mkdir -p build/signoff; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) > $(SIGNOFF_LOG) 2>&1 & \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) > $(SIGNOFF_LOG) 2>&1 & \
 	signoff_pid=$$!; \
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
