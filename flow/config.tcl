@@ -297,8 +297,11 @@ set route_end_iteration 64
 # router nearly met, and the passes are pinned.
 set route_repair        1
 # The detailed route adds detours to the global route's wires, so the
-# slew repair there keeps 10% of the limit (12 ps) in hand.
-set route_slew_margin   10
+# slew repair there keeps 25% of the limit (30 ps) in hand. At 10%, r26's
+# extracted route had 2,231 pins over 120 ps, 2,166 of them at 120 to
+# 150 ps, and the ECO's 953 buffers then cost the router as many passes
+# as the first route.
+set route_slew_margin   25
 # Each flavour's implant needs fillers of its own, or filler placement
 # stops on the first gap beside another flavour (DPL-0050).
 set filler_cells {}

@@ -102,23 +102,27 @@ first two passes, against r25's on the old grid and RTL:
    6            not run    678        M2 keep-out 117, M4 keep-out 105, M2 short
                                       81, M3 keep-out 78, M3 short 47, M2 end of
                                       line 34, V3 cut spacing 17
-   7            not run    678
-   8            not run    570
-   9            not run    441
-   10           not run    344
+   7            not run    570
+   8            not run    441
+   9            not run    344
+   10           not run    147
+   15           not run    62
+   20           not run    19
+   25           not run    9
+   30           not run    3
+   32           not run    0
    ============ ========== ========== ============================================
 
 Pass 0 took 36 minutes, pass 1 33 and pass 2 26, and the later passes,
-which work only where markers are left, about three minutes each. Pass 6
-left 678 markers, none of them a Rect Only marker of the trunk rule. Each
-later pass removed about a fifth of what was left, and the router was still
-running after pass 10 at 344. The lane logic's pin access on M2 is
-still the largest class, and M3 and M4 have about twice r25's markers. The
-new grid lands 19,250 via stacks from the rails to M5 through M3 and M4,
-and the repair on the global route added 3,799 cells, so both are to be
-read at the markers' places before the next run. Rect Only markers of the
-trunk rule on M5 and M6 fell from 753 to 350 in pass 1 and 341 in pass 2,
-and pass 6 left none.
+which work only where markers are left, about three minutes each. The
+route converged after 33 passes in 3 h 26 min, at a peak of 32.4 GB, with
+no violation left and no antenna violation (``check_antennas``; the kit's
+LEF has no antenna rules). Pass 6 left no Rect Only marker of the trunk
+rule. The last markers, nine from pass 21 to 26 and three from pass 29 to
+31, took the router's stubborn-tile passes. Rect Only markers of the trunk
+rule on M5 and M6 fell from 753 to 350 in pass 1 and 341 in pass 2. The
+counts of passes 7 to 10 were read too early in the first form of this
+record; the table gives the router's log. 214,017 fillers were placed.
 
 5 Not run
 =========
