@@ -320,6 +320,9 @@ set eco_slew_margin    5
 set eco_setup_margin   0
 set eco_setup_passes   5
 set eco_hold_margin    5
+# Clock leaf drivers over this slew on the extracted wires take a faster
+# Vt, 3 ps inside the 60 ps clock limit.
+set eco_clock_slew_target 57.0
 
 # ------------------------------------------------------------------
 # Hand-off

@@ -30,8 +30,15 @@ proc report_slack {when} {
 # ------------------------------------------------------------------
 # Cells as routed
 # ------------------------------------------------------------------
+# A change of Vt flavour alone keeps the cell's footprint and pins, so
+# its wires stay.
+proc cell_footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master "" footprint
+    return $footprint
+}
+
 proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    return [list [cell_footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
 }
 
 set routed_cells [dict create]
@@ -47,6 +54,52 @@ foreach inst [$block getInsts] {
     dict set routed_nets [$inst getName] $nets
 }
 report_slack before
+
+# ------------------------------------------------------------------
+# Clock leaf drivers
+# ------------------------------------------------------------------
+# A leaf driver that the global route left at its largest size can
+# still pass the clock limit on extracted wires (r29: 58.8 ps at an
+# ICGx8DC on the global route). It takes the next faster Vt of its own
+# size, which keeps its wires, round by round.
+set clock_faster {R L L SL}
+for {set round 1} {$round <= 2} {incr round} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(ICG|BUF)\S+_ASAP7_75t_(R|L)$} $master -> kind flavour]} {
+            continue
+        }
+        set output [expr {$kind eq "ICG" ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+        set net    [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        set leaf  1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {!$leaf || $worst <= $eco_clock_slew_target} {
+            continue
+        }
+        set faster [dict get $clock_faster $flavour]
+        replace_cell [$inst getName] [regsub {_(R|L)$} $master _$faster]
+        incr swapped
+    }
+    puts "eco: clock leaf drivers round $round, $swapped to a faster Vt"
+    if {$swapped == 0} {
+        break
+    }
+}
 
 # ------------------------------------------------------------------
 # Repair
@@ -66,12 +119,12 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_u
 # ------------------------------------------------------------------
 # Placement of new and resized cells
 # ------------------------------------------------------------------
-# Cells that kept their master are locked, so that only new and
+# Cells that kept their footprint are locked, so that only new and
 # resized ones move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName] \
+    if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [cell_footprint [[$inst getMaster] getName]] \
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
