@@ -124,9 +124,100 @@ rule on M5 and M6 fell from 753 to 350 in pass 1 and 341 in pass 2. The
 counts of passes 7 to 10 were read too early in the first form of this
 record; the table gives the router's log. 214,017 fillers were placed.
 
-5 Not run
-=========
+5 ECO on the routed database
+============================
 
-The run was started too late in the session for the router's last passes,
-the ECO, the final views and the sign-off run to end before its close. The
-route above is not a result: it is the state of a route in progress.
+The ECO stage read the route's extracted parasitics at both corners. Its
+timer read setup -42.2 ps and -1.04 ns in the func view at SS, hold -0.5 ps,
+and 2,231 pins over the 120 ps slew limit, 1,953 of them at 120 to 132 ps,
+213 at 132 to 150 ps and 65 above (the worst 262.5 ps). Its repair put 953
+buffers on 739 nets and resized 124 cells for slew, met setup (+0.16 ps)
+with 94 resized cells, 85 of them to a faster Vt, and hold with 21
+buffers. Legalization moved 1,186 cells by at most 10.4 um, and the wires
+of 1,258 of the 2,232 changed nets were removed.
+
+Its detailed route was stopped after five passes, at 39,658, 9,028, 6,845,
+4,212 and 3,279 violations and a peak of 41.5 GB, since at that rate it
+would not have ended in time for a sign-off run in the session. The new
+cells land on routed wires, so the router ripped up much of their
+neighbourhood. The ECO is therefore untested to its end. The fix that
+followed is in the repair on the global route, which now keeps 25% of the
+slew limit in hand (b572e07), so that the ECO has far fewer pins to mend.
+
+6 Final views and sign-off
+==========================
+
+The final stage, the GDS and ``make signoff`` then ran on the route as it
+stood: the stopped ECO's database was set aside and the routed database
+was copied in its place (``5_3_eco.odb`` equal to ``5_2_route.odb``). The
+sign-off command ran with ``--record`` in place of the plain run that make
+starts, so that runs/signoff.csv holds this first whole run of the frozen
+RTL.
+
+.. table:: Sign-off checks of r26
+
+   ============================== ======== ===========================================
+   Check                          Result   Figures
+   ============================== ======== ===========================================
+   design, size, bench, coverage  pass     bench 16 of 16 runs
+   mutants, equiv, gatesim        pass
+   rtl, structure                 pass     every register and SRAM input proved
+   crossings, macros, placement   pass
+   grid, power, parasitics        pass
+   corners, clocks, sdc           pass
+   constrained, exceptions        pass
+   drc                            pass     no class beyond a stock block's, 130 of
+                                           648 windows; 68,340 markers in 18 rules
+                                           that stock blocks break too
+   lvs                            pass     metal and vias traced to the cells' pins
+   antenna                        n/a      the kit has no antenna rules
+   slack                          open     func setup -42.2 ps at SS on 69 endpoints,
+                                           -1.05 ns; hold -0.5 ps at FF, one endpoint,
+                                           both modes
+   electrical                     open     slew: 2,231 pins over at SS, 65 at TT, 56
+                                           at FF, worst 262.5 ps at _177241_/A2
+   ir                             open     2.30% on VDD (16.1 mV at a clock buffer of
+                                           lane 0's loader, 31.2, 133.7 um) and 2.30%
+                                           on VSS
+   routing, goals, record         running  not ended when this record was written
+   ============================== ======== ===========================================
+
+DRC and LVS failed only on their pending rows, which stood from r25 and
+under which nothing failed any more, so the rows were removed. The M6
+landings of the grid's via stacks (M6.W.2, 124 markers in r25) are gone.
+The drop map at 20 um resolution peaks at 16.1 mV west of and between the
+four vertex buffer SRAMs (x 20 to 60 um) and reaches 13 mV over the seam
+banks (x 180 to 260 um), where the M5 and M6 straps stop at the macros.
+The worst setup path runs from ``u_lane1.u_sweep.g_queue[0].
+entry_inverted[53]`` into the enable of an edge list gate copy
+(``u_lane1.u_edges.g_entry[27].u_gate.u_cell_split2``).
+
+The project's own checks, run by make beside it:
+
+.. table:: Own checks of r26
+
+   ======================= ======== ===============================================
+   Check                   Result   Figures
+   ======================= ======== ===============================================
+   check-clock             fail     171.7 ps of clock slew at SS at
+                                    ``clkbuf_0_u_lane1.u_edges.g_entry[29].u_gate.
+                                    u_cell_split1_gclk/A``, 9 pins over 60 ps; 96.5
+                                    ps at FF, 4 over; core skew 170.2 ps at SS and
+                                    86.9 ps at FF; hclk 30.1 ps
+   check-routing           fail     trunk 74.5% (clk, 7,127 nets, 35,623.7 um) and
+                                    78.1% (hclk) on M5 and M6; 0 of 2,974 M7 pieces
+                                    on the 1,873 reserved tracks
+   check-vt-final          pass     SLVT 6.1% of 192,549 cells
+   check-derates           pass     8 derates in each mode
+   check-floorplan         pass     70 of 70 items
+   fourstate               pass
+   scan-shift              pass     16 of 16 chains
+   bad cases               pass     each bad case fails its check
+   ======================= ======== ===============================================
+
+The clock slew and skew come from the same leaf net that failed trial 7's
+global route in record r29: the gate copy ``u_lane1.u_edges.g_entry[29].
+u_gate.u_cell_split1`` clocks registers in two groups 25 um apart, and the
+route took the net round the edge lists. Main now cuts clusters at such
+gaps (65a1ba7).
+

@@ -15,11 +15,12 @@ typical only. DRC is marked n/r while the block is not routed, and r14's is
 the detailed router's count after its third pass, where it was stopped.
 r23's and r25's rows give sign-off's routed timing and the router's
 count after its last pass, and the cell area after the tree's repair.
-r26's row gives the global route's repaired figures in sign-off's view and
-the router's count after its eleventh pass, of a route still in progress.
+r26's row gives sign-off's routed figures and the router's count after its
+last pass, with its ECO stopped.
 r27's row is CI's placement, which has no electrical repair. r28's row gives
 the trunk's trial 7 after the tree's repair (flow view), before the repair
-on the global route. A record of
+on the global route. r29's row gives the flow's view (test inputs free)
+after the repair on the global route. A record of
 each run that decided something is beside this table.
 
 .. table:: Runs
@@ -52,7 +53,8 @@ each run that decided something is beside this table.
    r23    e991da5      signoff run   149,081   -94.9        not read       -1.9       0          74,077  36,009 um2   r23_first_release_pass.rst
    r24    db78e44      clock tree    149,081   -52.5        -0.18          +7.3       not run    n/r     37,666 um2   r24_split_gates.rst
    r25    21c139d      signoff run   149,383   -53.3        -1.27          +0.4       0          13,304  37,284 um2   r25_release_pass.rst
-   r26    6dc1629      detailed rte  154,100   0.0          0              +2.0       0          344     not read     r26_frozen_route.rst
+   r26    6dc1629      signoff run   154,100   -42.2        -1.05          -0.5       0          0       not read     r26_frozen_route.rst
    r27    ea56b17      CI placement  154,100   not read     not read       not read   not run    n/r     27,902 um2   r27_ci_lanes.rst
    r28    e248184      global route  154,100   0.0          0              -10.9      0          n/r     not read     r28_clock_trunk.rst
+   r29    b572e07      global route  154,369   0.0          0              -14.8      0          n/r     not read     r29_trunk_clusters.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================

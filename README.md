@@ -13,89 +13,68 @@ flat block on ASAP7 at 850 MHz, with four fracture lanes and twelve SRAM
 macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 60 ps clock slew, clock trunks on M5 and M6).
 
-![Routed block, run r25](doc/images/r25_final.png)
+![Routed block, run r26](doc/images/r26_final.png)
 
-*Routed block from run r25, drawn by `make picture PICTURE_STAGE=6_final`:
-lanes 0 to 3 in blue, cyan, green and olive from north to south, the
-vertex buffers at the west end, the pass 0 seam banks (red, orange) on the
-north row and pass 1 (purple, pink) on the south row of the east half, the
-register file in dark grey, SRAM macros black. Logic cells lose their
-unit's name in mapping and are drawn light grey, as are the fillers.*
+*Routed block from run r26 (frozen RTL), drawn by `make picture
+PICTURE_STAGE=6_final`: lanes 0 to 3 in blue, cyan, green and olive from
+north to south, the vertex buffers at the west end, the pass 0 seam banks
+(red, orange) on the north row and pass 1 (purple, pink) on the south row
+of the east half, the register file in dark grey, SRAM macros black. Logic
+cells lose their unit's name in mapping and are drawn light grey, as are
+the fillers.*
 
 ## Status
 
 The block is **not signed off**. The RTL is **frozen** (section below),
-with one change since, for a review finding. The last whole sign-off run is
-r25, from a clean checkout of 21c139d, on the RTL before the freeze and on
-a route stopped after its second pass. Run r26 takes the frozen RTL with
-main's grid through the new repair on the global route into detailed
-routing; it had not reached its ECO, final views or sign-off run when
-these figures were taken (record r26).
+with one change since, for a review finding. The last whole sign-off run
+is r26: `make signoff` of the frozen RTL (3f47496) with main's grid and
+routing flow of that day, in a clean clone, its sign-off command run with
+`--record`. Its ECO stage was stopped in its router, so the final views
+were made from the route as it stood (record r26). Sign-off's routing
+check, its goals and its record were still running when these figures
+were taken, so r26 has no verdict and no `runs/signoff.csv` row yet.
 
-What r25 shows, on its RTL and flow:
+What r26 shows:
 
-- Routed and extracted, setup is -53.3 ps at SS on 105 endpoints (the
-  sweep's `stage_inverted` into its hold gates and `hold_count`, a lane
-  loader's `b_pending` into a sort gate), and hold passes at FF
-  (+0.4 ps). Shift passes at both corners.
-- 9,199 pins are over the 120 ps data slew at SS, the worst at the scan
-  enable of the split clock gates, since no repair ran on routed wires.
-- The clock checks pass in both modes at both corners: 59.5 ps worst
-  slew, 57.9 ps core skew at SS. The trunk share on M5 and M6 is 76.2%
-  against 95%, because 4,842 of the 5,628 tree nets are under 10 um and
-  route with the signals.
-- Detailed routing left 13,304 violations after two passes, LVS 751
-  shorts, and DRC 14 rules beyond a stock block's. The static drop is
-  3.50% on VDD and 3.29% on VSS on the old grid, against 2%.
-- The verdict: `SIGNOFF FAIL`, 17 checks passed.
+- The global route has no overflow, and the detailed route ends with no
+  violation after 33 passes. DRC passes with no class
+  beyond a stock block's, and LVS passes, on the grid whose via stacks
+  land 0.60 um on M6. RTL against the routed netlist, equivalence,
+  gate-level simulation, crossings and structure pass. Scan shift (16
+  chains), the four-state reset, the derates, the floorplan check and the
+  free M7 tracks pass, and every bad case fails its check.
+- Routed and extracted, setup is -42.2 ps at SS on 69 endpoints (an edge
+  list gate copy's enable) and hold -0.5 ps at FF on one endpoint, and
+  2,231 pins are over the 120 ps data slew at SS, most of them by under
+  10%. The ECO's repair met all three in its own timer, but its router was
+  stopped.
+- The clock checks fail: one gate copy's leaf net crosses a 25 um gap
+  between its registers and was routed 65 um round the edge lists, which
+  gives 171.7 ps of clock slew and 170.2 ps of core skew at SS. The trunk
+  share is 74.5% (78.1% for `hclk`) on this older tree.
+- Static drop is 2.30% on each rail against 2%, highest beside the vertex
+  buffer SRAMs on the west side.
 
-What r26 shows so far, on the frozen RTL and main's grid:
+What main has since r26, each checked as its commit says:
 
-- The global route has no overflow (28.93% of resources). On its
-  parasitics the tree's repair reads -114.6 ps of setup and -49.6 ps of
-  hold. The repair on the global route mends 2,961 slew violations and
-  meets setup (0.0 ps) and hold (+2.0 ps at FF) in sign-off's view, in
-  14 minutes. The two earlier forms of that repair stalled, since they
-  routed each changed net again after every move.
-- The detailed router went from 107,131 violations after its first pass
-  to 344 after its eleventh, with no Rect Only marker of the trunk rule
-  left, and was still running.
+- Clock tree clusters: a gate's registers are cut at any gap over 10 um,
+  then into the fewest clusters of up to 28 registers within 45 um. The
+  leaf net that failed r26's clock check (a gate copy across a 25 um gap,
+  detoured 65 um round the edge lists) is gone: on r29's global route no
+  clock pin is over 60 ps (worst 58.8 ps), with 1,577 cluster drivers
+  against r28's 2,376 (record r29).
+- The global route steps up any leaf driver over 55 ps on its parasitics,
+  and the ECO gives one still over 57 ps on extracted wires a faster Vt,
+  which keeps its wires. The ECO leaves the wires of any cell that changed
+  only its Vt.
+- The repair on the global route keeps 25% of the slew limit in hand.
+- `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`.
 
-What main has since r25, each checked as its commit says:
-
-- RTL at freeze: a six-entry shot pool in each lane (workload 1,900 shots
-  per 1,000 cycles), merger gate enables from flops only, and duplicate
-  flops merged, so that the RTL-to-netlist proof pairs every register.
-- The register port takes a transfer in the first `hclk` cycle after
-  `hresetn` rises (design review finding 29); the bench covers it alone
-  and in core traffic at four clock phases, and 12 of 12 bench runs,
-  mutants (28 of 30, 15 of 20) and coverage (99.51% of lines, 98.79% of
-  branches) pass on it.
-- Power grid: M8 straps at a quarter of the M9 pitch, M5 straps between
-  reserved M7 tracks, and supply via stacks of eight cut rows, whose M6
-  landings are 0.60 um against the rule's 0.64 um.
-- Flow: repair on the global route's parasitics read from a file, and an
-  ECO stage that repairs slew, setup and hold on the extracted routed
-  database and routes the changed nets again. On r25's routed database
-  the ECO's timer read what sign-off read (-53.27 ps, 9,199 slew pins)
-  and its repair met setup and hold there; its routing step was not
-  completed on that database.
-- Hand-off: `make handoff` builds the views for the top, with derated
-  Liberty models and an abstract that leaves the reserved M7 tracks open;
-  the pin-order check passes on r25's database and fails on its seven bad
-  files.
-- Clock tree: the tree stage builds its own trunk of taps and gate copies
-  below a halved spine, with skew taken out by each cell's size and Vt.
-  On r26's stitched placement it has 268 core trunk nets (r26's tree:
-  7,129), 50.3 ps worst clock slew and 36.6 ps core skew on placement
-  parasitics, setup met after its repair, and all of its trunk on M5 and
-  M6 on the global route (record r28). It has not been detailed-routed.
-- CI runs in three lanes with coverage added.
-
-Open: a clean route, routed setup, hold and slew in a sign-off run, the
-trunk share, DRC, LVS, IR drop on a routed build with main's grid, and a
-whole `make signoff` of the frozen RTL with its `runs/signoff.csv` row.
-Every miss stands in `signoff/pending`.
+Run r29 (main's flow and RTL, trunk tree) reached its detailed route in
+this state, which was not finished when these figures were taken (record
+r29). Open: routed setup, hold and slew, the clock checks, the trunk
+share, static IR drop, CI time and release 1.0. Every miss stands in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -118,46 +97,43 @@ The outline was sized for 52% starting utilization and is a setting
 ## Targets
 
 Targets against measured results. Figures that rest on the SRAM views are
-estimates, because those views are typical only. Run r25 is the release
-run on commit 21c139d (RTL of 21c3920); the other rows name their run and
-commit.
+estimates, because those views are typical only. Run r26 is the frozen
+RTL's whole sign-off run (RTL of 3f47496, flow of 8947a1d with the grid of
+ef410ca, its ECO stopped); r29 runs main's RTL and flow of b572e07 and has
+reached its detailed route. The other rows name their run and commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +31.0 ps WNS placed, ideal clocks (estimate) | r25 | 21c139d |
-| | | -0.3 ps WNS, -0.4 ps TNS after the tree and repair, placement parasitics (estimate) | r25 | 21c139d |
-| | | -56.1 ps WNS, -2.72 ns TNS after global routing, flow's view (estimate) | r25 | 21c139d |
-| | | +20.5 ps WNS placed, frozen RTL, ideal clocks (estimate) | make place | 4a05820 |
-| | | 0.0 ps WNS, hold +2.0 ps at FF after the repair on the global route, on its parasitics, frozen RTL (estimate) | r26 | flow of 8947a1d |
-| Routed timing, both modes | sign-off timing passes | func: setup -53.3 ps at SS on 105 endpoints (-1.27 ns), hold +0.4 ps at FF; shift passes at SS and FF (estimate) | r25 | 21c139d |
-| Data slew | 120 ps | 9,199 pins over at SS, worst 298.3 ps; 213 at FF | r25 | 21c139d |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 149,383 cells at synthesis, size check passes | r25 | 21c139d |
-| | | 154,100 cells at synthesis, frozen RTL | make synth | 3f47496 |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | routed and extracted: -42.2 ps WNS, -1.05 ns TNS on 69 endpoints, an edge list gate copy's enable (estimate) | r26 | 8947a1d |
+| | | 0.0 ps WNS after the repair on the global route, flow's view (estimate) | r29 | b572e07 |
+| Hold at FF, both modes | slack >= 0 | -0.5 ps on one endpoint, func and shift (estimate) | r26 | 8947a1d |
+| Data slew | 120 ps | 2,231 pins over at SS, worst 262.5 ps; 56 at FF | r26 | 8947a1d |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,100 cells at synthesis, size check passes | r26 | 3f47496 |
+| | | 154,369 cells at synthesis with the register port change | r29 | b572e07 |
 | Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.94%, fixed | make floorplan | 4a05820 |
-| SLVT share | at most 32% of instances | 5.0% of the final instances | r25 | 21c139d |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,686 | r25 | 21c139d |
-| | | 1,900 (2,251 cycles), frozen RTL | make signoff-function | 3f47496 |
+| SLVT share | at most 32% of instances | 6.1% of the final instances | r26 | 8947a1d |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,900 (2,251 cycles), frozen RTL | make signoff-function | 3f47496 |
 | | | 1,900 (2,251 cycles), with the register port change | make bench | 845ca09 |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench, mutants and coverage checks pass | r25 | 21c139d |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench (16 of 16), mutants and coverage pass, frozen RTL | r26 | 3f47496 |
 | | | 12 of 12 runs, mutants 28 of 30 and 15 of 20, coverage 99.51% of lines and 98.79% of branches | signoff run --only lock,design,bench,mutants,coverage | 845ca09 |
-| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r25 | 21c139d |
-| RTL against the routed netlist | proved | 7,682 of 31,275 registers and 32 of 896 SRAM inputs not proved, 69 RTL registers without a partner | r25 | 21c139d |
-| | | every register and SRAM input proved against the frozen RTL's placed netlist, standing in for the final database | signoff run --only rtl | 99f7cc7 |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r25 | 21c139d |
-| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r25 | 21c139d |
-| Clock skew, core | 80 ps | 57.9 ps at SS on the routed parasitics, 37.3 ps at FF | r25 | 21c139d |
-| Clock slew | 60 ps at every tree pin | 59.5 ps worst at SS, 50.1 ps at FF, both modes | r25 | 21c139d |
-| Trunk share on M5 and M6 | at least 95% | 76.2% core, 87.8% hclk | r25 | 21c139d |
-| Free M7 tracks | no block wire on them | 0 of 433 M7 pieces on reserved tracks (check of 830707d) | r25 | 21c139d |
-| Global routing | no overflow | 0 overflow, 27.07% of resources, 8 min | r25 | 21c139d |
-| | | 0 overflow, 28.93% of resources, frozen RTL and main's grid | r26 | flow of 8947a1d |
-| Detailed routing | no violations | 70,217 after pass 0, 13,304 after pass 1 (of a route stopped there) | r25 | 21c139d |
-| | | 107,131 after pass 0, 26,903 after pass 1, 21,783 after pass 2, 344 after pass 10, frozen RTL and main's grid (a route in progress) | r26 | flow of 8947a1d |
-| DRC, LVS | clean | DRC: 14 rules beyond a stock block's, on 130 of 648 windows; LVS: 751 shorts | r25 | 21c139d |
-| Antennas | clean | N/A, the kit has no antenna rules | r25 | 21c139d |
-| Static IR drop | 2% per rail, fed every 40 um | 3.50% on VDD at a clock buffer of lane 3's cutter gates (289.7, 67.8 um), 3.29% on VSS (old grid) | r25 | 21c139d |
-| | | 1.32% on VDD, 1.60% on VSS with the new grid, remade on r23's layout, by an analysis kept outside the project (estimate; record r25, section 8) | r23 layout | f9b12c9 |
-| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r25 | 21c139d |
+| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r26 | 8947a1d |
+| RTL against the routed netlist | proved | every register and SRAM input proved | r26 | 8947a1d |
+| Clock-domain crossings, structure | pass | both pass | r26 | 8947a1d |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r26 | 3f47496 |
+| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r26 | 8947a1d |
+| Clock skew, core | 80 ps | 170.2 ps at SS, 86.9 ps at FF, from one detoured leaf net | r26 | 8947a1d |
+| Clock slew | 60 ps at every tree pin | 171.7 ps worst at SS (9 pins over), 96.5 ps at FF, both modes | r26 | 8947a1d |
+| | | 58.8 ps worst leaf pin on the global route's parasitics, trunk tree (estimate) | r29 | b572e07 |
+| Trunk share on M5 and M6 | at least 95% | 74.5% core, 78.1% hclk, tree builder's tree | r26 | 8947a1d |
+| | | 90.7% for the trunk tree routed alone in a scratch session (best case) | r29 | b572e07 |
+| Free M7 tracks | no block wire on them | 0 of 2,974 M7 pieces on the 1,873 reserved tracks | r26 | 8947a1d |
+| Global routing | no overflow | 0 overflow, 28.93% of resources | r26 | 8947a1d |
+| | | 0 overflow, 26.20% of resources | r29 | b572e07 |
+| Detailed routing | no violations | 0 after 33 passes (3 h 26 min on 10 threads) | r26 | 8947a1d |
+| DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r26 | 8947a1d |
+| Antennas | clean | N/A, the kit has no antenna rules | r26 | 8947a1d |
+| Static IR drop | 2% per rail, fed every 40 um | 2.30% on VDD and on VSS, 16.1 mV beside lane 0's vertex buffer | r26 | 8947a1d |
+| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r26 | 8947a1d |
 
 Open items and their causes are in the run records in `runs/`. The
 project's own checks that need a routed block (clock slew and skew, trunk
