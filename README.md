@@ -173,7 +173,7 @@ steps and their times, and a line `ci: N passed, M failed`.
 | `make handoff` | The views for the top in `build/handoff/` from the final database (GDS, abstract, netlists, SPEF and derated Liberty per corner, SDC per mode, pin order), described in the integration notes; `FINAL_VIEWS=` takes a final database copied from another run as it stands |
 | `make check-pin-order`, `make check-pin-order-bad` | Pin order file against the abstract, the database and the pin plan, and the bad files that must fail it |
 | `make stage-reports STAGE=4_cts` | Timing reports of a stage after placement, in sign-off's views |
-| `make signoff` | Every stage to the GDS, the project's own checks and their bad cases, then `signoff run` on the whole design; outside CI |
+| `make signoff` | Every stage to the GDS, the project's own checks and their bad cases, then `signoff run` on the whole design; outside CI. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make check-clock`, `make check-routing`, `make check-derates` | Own checks of clock slew and skew, trunk layers and free M7 tracks, and derates |
 | `make bench` | Top-level bench, every run must end with `BENCH PASS` |
 | `make units`, `make model-check` | Unit benches and the model's bench |
