@@ -215,6 +215,10 @@ The project's own checks, run by make beside it:
    bad cases               pass     each bad case fails its check
    ======================= ======== ===============================================
 
+The pin-order check and its bad case joined ``make signoff`` after r26's
+flow was taken, so they did not run on r26, and neither did ``make
+handoff``.
+
 The clock slew and skew come from the same leaf net that failed trial 7's
 global route in record r29: the gate copy ``u_lane1.u_edges.g_entry[29].
 u_gate.u_cell_split1`` clocks registers in two groups 25 um apart, and the
