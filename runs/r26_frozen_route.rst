@@ -179,11 +179,16 @@ RTL.
    ir                             open     2.30% on VDD (16.1 mV at a clock buffer of
                                            lane 0's loader, 31.2, 133.7 um) and 2.30%
                                            on VSS
-   routing, goals, record         running  not ended when this record was written
+   routing                        pass     6 of 7 items; only the stale row failed
+   goals                          pass     workload 1,900, outline goals
+   record                         written  16 figures in runs/signoff.csv
    ============================== ======== ===========================================
 
-DRC and LVS failed only on their pending rows, which stood from r25 and
-under which nothing failed any more, so the rows were removed. The M6
+The verdict was ``SIGNOFF FAIL fracturer (not signed off): 21 passed;
+failed: routing, drc, lvs, record; open: ir, slack, electrical``, after 2 h
+54 min. Routing, DRC, LVS and record failed only on their pending rows,
+which stood from r25 and under which nothing failed any more, so the rows
+were removed. The record gives 32,276 um2 of cell area and 106.98 mW. The M6
 landings of the grid's via stacks (M6.W.2, 124 markers in r25) are gone.
 The drop map at 20 um resolution peaks at 16.1 mV west of and between the
 four vertex buffer SRAMs (x 20 to 60 um) and reaches 13 mV over the seam

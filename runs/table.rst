@@ -53,7 +53,7 @@ each run that decided something is beside this table.
    r23    e991da5      signoff run   149,081   -94.9        not read       -1.9       0          74,077  36,009 um2   r23_first_release_pass.rst
    r24    db78e44      clock tree    149,081   -52.5        -0.18          +7.3       not run    n/r     37,666 um2   r24_split_gates.rst
    r25    21c139d      signoff run   149,383   -53.3        -1.27          +0.4       0          13,304  37,284 um2   r25_release_pass.rst
-   r26    6dc1629      signoff run   154,100   -42.2        -1.05          -0.5       0          0       not read     r26_frozen_route.rst
+   r26    6dc1629      signoff run   154,100   -42.2        -1.05          -0.5       0          0       32,276 um2   r26_frozen_route.rst
    r27    ea56b17      CI placement  154,100   not read     not read       not read   not run    n/r     27,902 um2   r27_ci_lanes.rst
    r28    e248184      global route  154,100   0.0          0              -10.9      0          n/r     not read     r28_clock_trunk.rst
    r29    b572e07      global route  154,369   0.0          0              -14.8      0          n/r     not read     r29_trunk_clusters.rst

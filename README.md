@@ -30,14 +30,17 @@ with one change since, for a review finding. The last whole sign-off run
 is r26: `make signoff` of the frozen RTL (3f47496) with main's grid and
 routing flow of that day, in a clean clone, its sign-off command run with
 `--record`. Its ECO stage was stopped in its router, so the final views
-were made from the route as it stood (record r26). Sign-off's routing
-check, its goals and its record were still running when these figures
-were taken, so r26 has no verdict and no `runs/signoff.csv` row yet.
+were made from the route as it stood (record r26). Its verdict was
+`SIGNOFF FAIL`, 21 checks passed. Routing, DRC, LVS and record failed only
+on pending rows that stood from r25, under which nothing failed any more,
+and which were then removed. Static drop, slack and slew stay open, and
+its figures are in `runs/signoff.csv`.
 
 What r26 shows:
 
-- The global route has no overflow, and the detailed route ends with no
-  violation after 33 passes. DRC passes with no class
+- The global route has no overflow, the detailed route ends with no
+  violation after 33 passes, and sign-off's routing check passes. The
+  goals pass (workload 1,900, outline). DRC passes with no class
   beyond a stock block's, and LVS passes, on the grid whose via stacks
   land 0.60 um on M6. RTL against the routed netlist, equivalence,
   gate-level simulation, crossings and structure pass. Scan shift (16
@@ -129,7 +132,7 @@ reached its detailed route. The other rows name their run and commit.
 | Free M7 tracks | no block wire on them | 0 of 2,974 M7 pieces on the 1,873 reserved tracks | r26 | 8947a1d |
 | Global routing | no overflow | 0 overflow, 28.93% of resources | r26 | 8947a1d |
 | | | 0 overflow, 26.20% of resources | r29 | b572e07 |
-| Detailed routing | no violations | 0 after 33 passes (3 h 26 min on 10 threads) | r26 | 8947a1d |
+| Detailed routing | no violations | 0 after 33 passes (3 h 26 min on 10 threads); sign-off's routing check passes | r26 | 8947a1d |
 | DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r26 | 8947a1d |
 | Antennas | clean | N/A, the kit has no antenna rules | r26 | 8947a1d |
 | Static IR drop | 2% per rail, fed every 40 um | 2.30% on VDD and on VSS, 16.1 mV beside lane 0's vertex buffer | r26 | 8947a1d |
