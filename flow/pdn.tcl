@@ -13,10 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------
-# M5 and M6 straps stand at twice the kit's pitch, which leaves 97% of
-# M5 and 93% of M6 to the clock trunks (floorplan of r23). M7 carries
-# no strap, only the via stacks from M5 up to the M8 and M9 mesh, whose
-# M9 straps are the pins.
+# M6 straps stand at twice the kit's pitch and M5 straps at 7.296 um, which
+# leaves most of both layers to the clock trunks. M7 carries no strap,
+# only the via stacks from M5 up to the M8 and M9 mesh, whose M9 straps
+# are the pins.
+#
+# The M5 pitch sets the rails' share of the drop: each rail feeds its
+# cells through single cuts from M2 up to every M5 strap it crosses. At
+# 10.752 um that path held 11 of the 16.1 mV at the worst cell of r26,
+# beside the lane loaders' clock gates. At 7.296 um the same layout drops
+# 9.4 mV (1.34%).
 #
 # M8 carries no signal, so its straps stand at a quarter of the M9
 # pitch, with a via stack at every crossing of an M5 strap. The drop
@@ -45,7 +51,7 @@ set reserved_pitch [expr {$reserved_step * $reserved_every}]
 set halfway        [expr {$reserved_origin + $reserved_pitch / 2}]
 set strap_middle   [expr {$m5_origin + round(double($halfway - $m5_origin) / $m5_step) * $m5_step}]
 set core_x0        [[$block getCoreArea] xMin]
-set m5_pitch       [expr {round(10.8 * $dbu / $reserved_pitch) * $reserved_pitch / double($dbu)}]
+set m5_pitch       [expr {round(7.2 * $dbu / $reserved_pitch) * $reserved_pitch / double($dbu)}]
 set m5_offset      [expr {($strap_middle - $core_x0) % $reserved_pitch / double($dbu)}]
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54      -offset 0 -followpins
