@@ -285,11 +285,12 @@ each SRAM at full activity. The block's sign-off measures its own drop from
 ideal sources at those points and holds it to the whole 2%. In a hierarchy the
 drops of the levels add, so the top's drop from its supply to the feed points
 and the block's drop must together stay within 2%. The top may therefore use
-only what the block leaves. The block leaves nothing on r25, whose drop is
-3.50% on VDD and 3.29% on VSS. The grid of the frozen design was estimated
-outside the project at 1.32% on VDD and 1.60% on VSS on r23's layout, which
-would leave the top 0.68% and 0.40%. Once the top states its drop at the feed
-points, the block's limit becomes 2% less that figure.
+only what the block leaves. The block leaves nothing on r26, whose sign-off
+drop is 2.30% on each rail with M5 straps 10.752 um apart. The grid of 1426c14 sets
+them 7.296 um apart, which gives 1.34% on VDD on r26's layout and power
+(record r30) and would leave the top 0.66 points. Sign-off of r30 gives the
+figure for the new grid. Once the top states its drop at the feed points,
+the block's limit becomes 2% less that figure.
 
 8 Timing models
 ===============

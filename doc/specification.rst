@@ -623,8 +623,8 @@ so that no via stack lands on one, and the M8 straps at a quarter of the M9
 pitch. The static drop is at most 2% per rail, with 2 mW for each SRAM, fed
 at points no more than 40 um apart.
 
-The grid as built on the frozen floorplan (run r26) is given in the next
-table. Each layer holds one VDD and one VSS strap per pitch.
+The grid as built on the frozen floorplan (floorplan of run r30) is given in
+the next table. Each layer holds one VDD and one VSS strap per pitch.
 
 .. table:: Power grid
 
@@ -632,7 +632,7 @@ table. Each layer holds one VDD and one VSS strap per pitch.
    Layer  Direction Width (um) Pitch     Straps  Role
    ====== ========= ========== ========= ======= ================================================
    M1, M2 east      0.018      0.54      2,251   Rails on every row boundary
-   M5     north     0.12       10.752    68      Straps between reserved M7 tracks, 56 of their
+   M5     north     0.12       7.296     98      Straps between reserved M7 tracks, 38 of their
                                                  0.192 um pitches apart
    M6     east      0.288      10.8      34      Straps that take the rails' current to M5
    M8     east      1.6        5.4       65      Mesh under M9, a quarter of its pitch
@@ -640,10 +640,18 @@ table. Each layer holds one VDD and one VSS strap per pitch.
    ====== ========= ========== ========= ======= ================================================
 
 M7 has no strap. The M5 straps reach M8 through via stacks at each crossing,
-2,210 in all, each with eight rows of cuts. With more rows the stack's landing
+3,185 in all, each with eight rows of cuts. With more rows the stack's landing
 on M6 follows its cut array across the 1.6 um M8 strap and is 1.54 um tall,
 where the rules allow 0.64 um across the direction of M6. Eight rows at the
 0.078 um cut pitch give a 0.60 um landing.
+
+The M5 pitch is set by the static drop. Each rail reaches every M5 strap
+that it crosses through single cuts from M2 to M5, and over the loaders'
+clock gates and flops those stacks carry most of the drop. At a pitch of
+10.752 um they held 11 of the 16.1 mV (2.30%) at the worst cell of run r26.
+At 7.296 um the same layout and power drop 9.4 mV (1.34%), which leaves the
+top 0.66 points of the 2% (record r30). A pitch of 5.376 um gives 1.09%, but
+doubles the straps and stacks that the clock trunks and signals share.
 
 The core clock tree starts at the pin on the south edge. Every register hangs
 on a cluster driver: a clock gate copy at the centre of its cluster of up to 28

@@ -1,0 +1,73 @@
+.. ------------------------------------------------------------------
+.. r30_power_grid.rst   static drop by layer, M5 strap pitch
+.. ------------------------------------------------------------------
+
+=====================================
+r30 Static drop by layer and M5 pitch
+=====================================
+
+1 Run
+=====
+
+r26's sign-off measured a static drop of 16.1 mV (2.30%) on VDD and on VSS
+against the specification's 2%. The drop analysis was repeated on r26's
+sign-off database in scratch OpenROAD sessions with ``analyze_power_grid``,
+with the per-instance power, layer resistances and M9 feed points of that
+sign-off run, first as it stood and then with one group of layers made
+almost ideal (0.0001 ohm a square or a cut) at a time. Two more cases
+removed r26's supply wires and built the grid again with ``flow/pdn.tcl``
+at other M5 strap pitches. Only VDD was analysed, and r26's grid is the same
+for both rails. The run then started ``make grt`` in a fresh clone of main at
+1426c14 with an empty build folder.
+
+2 Where the drop lies
+=====================
+
+The worst cell is a clock buffer of a lane 0 loader gate copy at (31.2,
+133.7) um. The next worst 10 um squares lie at x 20 to 40 um in the lane
+bands (15.6, 14.9 and 13.5 mV) and in the middle band at x 220 to 240 um
+(13.0 mV). The cases are listed in the next table.
+
+.. table:: Worst VDD drop, r26 layout and power
+
+   ======================================================= ========= =======
+   Case                                                    Drop (mV) Drop
+   ======================================================= ========= =======
+   As signed off (M5 straps at 10.752 um)                  16.1      2.30%
+   M9 almost ideal                                         13.1      1.86%
+   M8 and V8 almost ideal                                  14.4      2.06%
+   M5 to M7 and V4 to V7 almost ideal                      10.5      1.50%
+   M1 to M4 and V1 to V3 almost ideal                      6.55      0.94%
+   Each SRAM at 2.0 mW in all                              14.9      2.12%
+   Each SRAM at its Liberty power only (2.41 mW)           15.1      2.15%
+   Grid built again, M5 straps at 7.296 um                 9.36      1.34%
+   Grid built again, M5 straps at 5.376 um                 7.65      1.09%
+   ======================================================= ========= =======
+
+The rails and their stacks from M2 to M5 hold 9.5 mV of the 16.1 mV at the
+worst cell, and 11 mV in its 10 um square. A rail of 0.018 um on M1 and M2
+reaches each M5 strap through single cuts on V1 to V4, and over the loaders'
+clock gates and flops the current of 10.75 um of rail runs through each
+stack. The SRAMs are not the cause. Sign-off adds the specification's 2 mW to
+each SRAM's own Liberty power (2.42 mW at the workload), so each counts 4.42
+mW, but with 2 mW in all the drop still reads 2.12%.
+
+3 Fix
+=====
+
+``flow/pdn.tcl`` sets the M5 straps 38 reserved M7 pitches apart (7.296 um)
+instead of 56 (10.752 um), still with their middles halfway between two
+reserved tracks. That gives 49 straps a rail instead of 33, each rail's
+current a stack every 7.3 um, and 1.34% on r26's layout. A pitch of 5.376 um
+gives 1.09%, but doubles the straps on M5 and the stacks on M3 to M6, which
+the clock trunks and signals share. 7.296 um leaves the top 0.66 points of
+the 2%. Built on r26's layout, it placed every M4 to M5 via over the SRAMs
+without a warning, where 5.376 um left 110 vias out at a strap on an SRAM's
+edge.
+
+4 Not checked
+=============
+
+The regridded databases were not routed or checked for DRC, and their drop
+rests on r26's placement. The figure for the new grid comes from r30's
+sign-off.
