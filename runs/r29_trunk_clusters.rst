@@ -111,6 +111,20 @@ tap, are what can move it.
 
 The first detailed route was killed by the kernel for memory, at 16 GB and
 10% of its first pass, while scratch sessions of this record and r26's
-sign-off run shared the machine. It was started again at 15:16 and was
-still running at this record's writing. Its trunk share, clock slew on
-routed wires and the sign-off figures are to follow.
+sign-off run shared the machine. The second start was killed the same way at
+28 GB in its first pass. The third ran two passes on ten threads and was then
+stopped by hand in favour of r30, which runs the same RTL, tree and routing
+flow on the grid with closer M5 straps. Its passes are compared in the next
+table.
+
+.. table:: Detailed route violations after each pass
+
+   ===== ============= ============
+   Run   First pass    Second pass
+   ===== ============= ============
+   r26   107,131       26,903
+   r29   85,924        15,501
+   ===== ============= ============
+
+The routed trunk share, the clock slew on routed wires and the sign-off
+figures of this tree come from r30.

@@ -65,9 +65,40 @@ the 2%. Built on r26's layout, it placed every M4 to M5 via over the SRAMs
 without a warning, where 5.376 um left 110 vias out at a strap on an SRAM's
 edge.
 
-4 Not checked
+4 Flow to the global route
+==========================
+
+``make grt THREADS=4`` in the clean clone at 1426c14 ran every stage from
+synthesis. The netlist is the same as r29's (154,369 cells), and so is the
+placement but for the grid's stacks (global placement's overflow 4.39
+against 4.27 tiles' worth). The tree stage built the same tree as r29's trial
+b: 1,577 cluster drivers, registers at 381.4 to 418.1 ps, worst slew 50.1 ps.
+Its repair left setup at 0.0 ps and hold at +10.0 ps in the flow's view with
+813 hold buffers. The stages' figures are listed in the next table.
+
+.. table:: r30 through the global route
+
+   ================================= ===================================
+   Item                              Figure
+   ================================= ===================================
+   Floorplan                         51.97%, 98 M5 straps, 3,185 stacks
+   Global route                      0 overflow, 26.39% of resources
+   Trunk on the global route         clk 266 nets, 12,053.8 um, 100.0% on
+                                     M5 and M6; hclk 4 nets, 115.1 um
+   Clock drivers stepped up          122, 18 and 4 in three rounds, 11 at
+                                     their largest size
+   Setup before the repair there     -75.6 ps, -0.60 ns
+   Repair on the global route        8,236 slew violations, 5,240 buffers,
+                                     6,303 cells resized
+   After that repair (flow's view)   setup 0.0 ps, hold -14.8 ps
+   ================================= ===================================
+
+The detailed route then started on fourteen threads (``make route
+THREADS=14``) in place of r29's.
+
+5 Not checked
 =============
 
-The regridded databases were not routed or checked for DRC, and their drop
-rests on r26's placement. The figure for the new grid comes from r30's
-sign-off.
+The regridded databases of section 2 were not routed or checked for DRC,
+and their drop rests on r26's placement. The figure for the new grid comes
+from r30's sign-off.
