@@ -72,11 +72,18 @@ What main has since r26, each checked as its commit says:
   only its Vt.
 - The repair on the global route keeps 25% of the slew limit in hand.
 - `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`.
+- The M5 straps stand 7.296 um apart instead of 10.752 um. On r26's
+  layout and power the rails and their stacks from M2 to M5 held 9.5 of
+  the 16.1 mV of drop, and the closer straps give 1.34% there, an
+  estimate from a scratch analysis (record r30).
 
-Run r29 (main's flow and RTL, trunk tree) reached its detailed route in
-this state, which was not finished when these figures were taken (record
-r29). Open: routed setup, hold and slew, the clock checks, the trunk
-share, static IR drop, CI time and release 1.0. Every miss stands in
+Run r29 (flow of b572e07, trunk tree) was stopped after two detailed
+routing passes (record r29). Run r30, `make` in a clean clone of 1426c14
+with an empty build folder, has the same RTL, tree and routing flow with
+the new grid, and has reached its detailed route with no overflow on the
+global route and 0.0 ps of setup after the repair there (record r30).
+Open: routed setup, hold and slew, the clock checks, the trunk share,
+static IR drop, CI time and release 1.0. Every miss stands in
 `signoff/pending`.
 
 ## RTL freeze
@@ -102,8 +109,9 @@ The outline was sized for 52% starting utilization and is a setting
 Targets against measured results. Figures that rest on the SRAM views are
 estimates, because those views are typical only. Run r26 is the frozen
 RTL's whole sign-off run (RTL of 3f47496, flow of 8947a1d with the grid of
-ef410ca, its ECO stopped); r29 runs main's RTL and flow of b572e07 and has
-reached its detailed route. The other rows name their run and commit.
+ef410ca, its ECO stopped); r29 ran the RTL and flow of b572e07 into its
+detailed route, and r30 runs those with the grid of 1426c14. The other rows
+name their run and commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -132,10 +140,12 @@ reached its detailed route. The other rows name their run and commit.
 | Free M7 tracks | no block wire on them | 0 of 2,974 M7 pieces on the 1,873 reserved tracks | r26 | 8947a1d |
 | Global routing | no overflow | 0 overflow, 28.93% of resources | r26 | 8947a1d |
 | | | 0 overflow, 26.20% of resources | r29 | b572e07 |
+| | | 0 overflow, 26.39% of resources, new grid | r30 | 1426c14 |
 | Detailed routing | no violations | 0 after 33 passes (3 h 26 min on 10 threads); sign-off's routing check passes | r26 | 8947a1d |
 | DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r26 | 8947a1d |
 | Antennas | clean | N/A, the kit has no antenna rules | r26 | 8947a1d |
 | Static IR drop | 2% per rail, fed every 40 um | 2.30% on VDD and on VSS, 16.1 mV beside lane 0's vertex buffer | r26 | 8947a1d |
+| | | 1.34% on VDD with the M5 straps 7.296 um apart, on r26's layout and power (estimate, scratch analysis) | r30 | 1426c14 |
 | Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r26 | 8947a1d |
 
 Open items and their causes are in the run records in `runs/`. The
