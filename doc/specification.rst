@@ -676,7 +676,10 @@ cells of like input load, that brings its registers closest to one common
 arrival, and the SRAM clock pins 30 ps before it for their hold. A clock gate
 drives its registers directly, so its own clock comes one gate delay before
 theirs, which its enable path needs. After global routing, a driver whose
-leaf net is over 55 ps on the routed wires takes the next size of its flavour.
+leaf net is over 55 ps on the routed wires takes the next faster flavour of its
+size, and at SLVT the next size. A faster flavour keeps the driver's input
+load, where the next size of a gate can raise it fourfold and so slow the tap
+above (run r30).
 The tree meets 60 ps of slew at every
 clock pin at the slow corner and keeps skew within 80 ps over all core-domain
 registers and SRAM clock pins. The ``hclk`` tree is built the same way.

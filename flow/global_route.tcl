@@ -70,19 +70,28 @@ close $stream
 # lanes, which the tree's sizing on placement parasitics does not see
 # (r28: 27.6 and 37.3 fF against under 17 fF estimated, 343.8 ps). A
 # driver of a leaf net over the target on the global route's parasitics
-# takes the next size of its own flavour.
+# takes the next faster Vt of its size, and at SLVT the next size.
+#
+# A faster Vt keeps the driver's input load, where the next size can
+# raise it fourfold (ICGx5 1.4 fF, ICGx5p33DC 3.5 to 5.8 fF) and so load
+# the tap above. In r30, sizes first, a tap at the largest buffer drove
+# 64 fF of stepped-up gates and gave 62.3 ps at their clock pins.
 set gate_sizes   {x1 x2 x3 x4 x5 x5p33DC x6p67DC x8DC}
 set buffer_sizes {x2 x3 x4f x6f x8 x10 x12f x16f x24}
-proc next_clock_size {master} {
-    if {![regexp {^(ICG|BUF)(x[0-9a-zA-Z]+)(_ASAP7_75t_.*)$} $master -> kind size flavour]} {
+set faster_vt    {R L L SL}
+proc next_clock_step {master} {
+    if {![regexp {^(ICG|BUF)(x[0-9a-zA-Z]+)_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} {
         return ""
+    }
+    if {$flavour ne "SL"} {
+        return ${kind}${size}_ASAP7_75t_[dict get $::faster_vt $flavour]
     }
     set sizes [expr {$kind eq "ICG" ? $::gate_sizes : $::buffer_sizes}]
     set index [lsearch -exact $sizes $size]
     if {$index < 0 || $index == [llength $sizes] - 1} {
         return ""
     }
-    return $kind[lindex $sizes [expr {$index + 1}]]$flavour
+    return $kind[lindex $sizes [expr {$index + 1}]]_ASAP7_75t_SL
 }
 
 set clock_drivers {}
@@ -113,15 +122,15 @@ for {set round 1} {$round <= $clock_trunk_rounds} {incr round} {
         if {$worst <= $clock_route_slew_target} {
             continue
         }
-        set bigger [next_clock_size [[$inst getMaster] getName]]
-        if {$bigger eq ""} {
+        set stronger [next_clock_step [[$inst getMaster] getName]]
+        if {$stronger eq ""} {
             incr stuck
             continue
         }
-        replace_cell [$inst getName] $bigger
+        replace_cell [$inst getName] $stronger
         incr resized
     }
-    puts "global_route: clock drivers round $round, [llength $clock_drivers] leaf drivers, $resized resized, $stuck at their largest size"
+    puts "global_route: clock drivers round $round, [llength $clock_drivers] leaf drivers, $resized stepped up, $stuck at their strongest"
     if {$resized == 0} {
         break
     }

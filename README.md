@@ -67,7 +67,9 @@ What main has since r26, each checked as its commit says:
   clock pin is over 60 ps (worst 58.8 ps), with 1,577 cluster drivers
   against r28's 2,376 (record r29).
 - The global route steps up any leaf driver over 55 ps on its parasitics,
-  and the ECO gives one still over 57 ps on extracted wires a faster Vt,
+  to a faster Vt of its size first and only then to the next size, so
+  that its tap's load stays as the tree built it (record r30). The ECO
+  gives a leaf driver still over 57 ps on extracted wires a faster Vt,
   which keeps its wires. The ECO leaves the wires of any cell that changed
   only its Vt.
 - The repair on the global route keeps 25% of the slew limit in hand.
