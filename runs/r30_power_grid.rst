@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. r30_power_grid.rst   static drop by layer, M5 strap pitch
+.. r30_power_grid.rst   drop by layer, M5 pitch, routed trunk tree
 .. ------------------------------------------------------------------
 
-=====================================
-r30 Static drop by layer and M5 pitch
-=====================================
+===================================================
+r30 Static drop by layer, M5 pitch, routed trunk tree
+===================================================
 
 1 Run
 =====
@@ -96,7 +96,48 @@ Its repair left setup at 0.0 ps and hold at +10.0 ps in the flow's view with
 The detailed route then started on fourteen threads (``make route
 THREADS=14``) in place of r29's.
 
-5 Not checked
+5 Detailed route
+================
+
+The detailed route ended with no violation after 44 passes in 1 h 20 min
+(peak 31.3 GB): 89,102 violations after the first pass, 17,022, 13,712, 508
+and 24 after the next four, and 6 from the sixth pass to the 43rd. It left
+1,383,646 um of wire and 2,290,052 vias. The project's checks read on its
+database and extracted parasitics (``5_2_route.spef``) are given in the next
+table.
+
+.. table:: r30 routed, before the ECO
+
+   ================================ ==========================================
+   Item                             Figure
+   ================================ ==========================================
+   Trunk share, clk                 89.5% (10,285.9 um; M2 70.6, M3 462.4, M4
+                                    515.5, M7 27.4 um off M5 and M6)
+   Trunk share, hclk                97.5% (105.2 um)
+   Free M7 tracks                   0 of 312 M7 segments on reserved tracks
+   Core skew                        50.7 ps at SS, 36.1 ps at FF
+   Clock slew, SS                   17 pins over 60 ps, worst 62.3 ps
+   Clock slew, FF                   55.5 ps worst, none over
+   ECO's timer, before repair       setup -16.8 ps, -81.3 ps in all; hold
+                                    -1.5 ps; 68 slew, capacitance and fanout
+                                    violations (r26: 2,231)
+   ================================ ==========================================
+
+The clock pins over 60 ps are the clock inputs of gate copies in lane 0's
+edge list and clipper, on two tap nets. Their taps are already the largest
+buffer at SLVT (BUFx16f). The global route's clock driver step had stepped
+their gates from ICGx5 (1.4 fF at the clock pin) to ICGx5p33DC (3.5 to 5.8
+fF), so one tap drove 64 fF of pins and 5.9 fF of wire and read 56.2 ps at
+its own output. The step now takes a faster Vt of the same size first,
+which keeps the input load, and the next size only at SLVT (e2336ee, run
+r31).
+
+The ECO's repair on the extracted route gave 5 leaf drivers a faster Vt,
+inserted 16 buffers and resized 1 cell for 25 slew violations, gave 6 cells
+a faster Vt for 12 setup endpoints, and inserted 15 hold buffers for 14 hold
+endpoints. It changed 62 nets and removed 31 wires.
+
+6 Not checked
 =============
 
 The regridded databases of section 2 were not routed or checked for DRC,

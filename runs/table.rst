@@ -21,8 +21,9 @@ r27's row is CI's placement, which has no electrical repair. r28's row gives
 the trunk's trial 7 after the tree's repair (flow view), before the repair
 on the global route. r29's row gives the flow's view (test inputs free)
 after the repair on the global route, and the router's count after its
-second pass, where it was stopped. r30's row gives the same view after the
-repair on the global route. A record of
+second pass, where it was stopped. r30's row gives the ECO's view of the
+extracted detailed route before its repair, and the router's count after
+its last pass. A record of
 each run that decided something is beside this table.
 
 .. table:: Runs
@@ -59,5 +60,5 @@ each run that decided something is beside this table.
    r27    ea56b17      CI placement  154,100   not read     not read       not read   not run    n/r     27,902 um2   r27_ci_lanes.rst
    r28    e248184      global route  154,100   0.0          0              -10.9      0          n/r     not read     r28_clock_trunk.rst
    r29    b572e07      detailed rt.  154,369   0.0          0              -14.8      0          15,501  not read     r29_trunk_clusters.rst
-   r30    1426c14      global route  154,369   0.0          0              -14.8      0          n/r     not read     r30_power_grid.rst
+   r30    1426c14      detailed rt.  154,369   -16.8        -0.08          -1.5       0          0       not read     r30_power_grid.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
