@@ -121,16 +121,33 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_u
 # ------------------------------------------------------------------
 # Cells that kept their footprint are locked, so that only new and
 # resized ones move in legalization.
+#
+# The moving cells keep one site free on each side. A cell placed against
+# a routed one can leave that cell's pins without an access point, and the
+# router then stops with DRT-1231 on a net that was not touched (r30: the
+# SE pins of two scan flops).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [cell_footprint [[$inst getMaster] getName]] \
-            && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [cell_footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend moving $name
     }
 }
+puts "eco: [llength $moving] new or resized cells to place"
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
 detailed_placement
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -184,8 +201,42 @@ if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne "
     set route_end_iteration $::env(ROUTE_END_ITERATION)
 }
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration \
-    -or_seed 1 -verbose 1
+
+# A pin that still has no access point stops the router (DRT-1231). Its
+# cell's nets then lose their wires too, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration \
+            -or_seed 1 -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || ![llength $pins]} {
+        error "eco: detailed routing failed: $message"
+    }
+    global_route -start_incremental
+    set cleared 0
+    foreach {whole pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: cell of pin $pin not found"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    global_route -end_incremental
+    puts "eco: router attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $cleared wires removed"
+}
 
 filler_placement $filler_cells
 check_placement -verbose
