@@ -23,7 +23,8 @@ on the global route. r29's row gives the flow's view (test inputs free)
 after the repair on the global route, and the router's count after its
 second pass, where it was stopped. r30's row gives the ECO's view of the
 extracted detailed route before its repair, and the router's count after
-its last pass. A record of
+its last pass. r31's row gives the flow's view after the repair on the
+global route. A record of
 each run that decided something is beside this table.
 
 .. table:: Runs
@@ -61,4 +62,5 @@ each run that decided something is beside this table.
    r28    e248184      global route  154,100   0.0          0              -10.9      0          n/r     not read     r28_clock_trunk.rst
    r29    b572e07      detailed rt.  154,369   0.0          0              -14.8      0          15,501  not read     r29_trunk_clusters.rst
    r30    1426c14      detailed rt.  154,369   -16.8        -0.08          -1.5       0          0       not read     r30_power_grid.rst
+   r31    e2336ee      global route  154,369   0.0          0              -14.8      0          n/r     not read     r31_clock_vt_first.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
