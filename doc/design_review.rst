@@ -259,11 +259,11 @@ are each covered by a bench case or a routed run.
      - The clock tree cannot meet the trunk rule as built
      - r25: 4,842 of 5,628 tree nets span under 10 um, made of gate copies and balance chains, and route on M2 to M4, so 76.2% of the core trunk lies on M5 and M6
      - serious
-     - Open: a trunk of few strong taps on M5 and M6 feeding the gate copies, with skew met by tap placement and wire
-     - routed run, trunk share in check_routing; open (76.2% in r25)
+     - A trunk of taps on M5 and M6 feeding clustered gate copies, skew met by cell choice (r29, r30); open, since pin landings and tap nets between close drivers hold about 10% of the wire off M5 and M6
+     - routed run, trunk share in check_routing; open (r25 76.2%, r30 89.5% core and 97.5% hclk)
    * - 31
      - The routed design has no slew repair
      - r25: 9,199 pins over 120 ps at SS, the worst (298 ps) on a 50-load scan enable net that read 115 ps on placement parasitics
      - serious
      - Repair on the global route's parasitics with a slew margin and pinned passes, and an ECO stage on the extracted routed database
-     - r26 repair on the global route (2,961 slew violations mended); the routed sign-off electrical check is open
+     - r26 repair on the global route (2,961 slew violations mended); r30, with 25% of the limit in hand there, has 68 slew, capacitance and fanout violations on its extracted route before the ECO (r26 2,231); the routed sign-off electrical check is open

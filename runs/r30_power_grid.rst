@@ -137,7 +137,32 @@ inserted 16 buffers and resized 1 cell for 25 slew violations, gave 6 cells
 a faster Vt for 12 setup endpoints, and inserted 15 hold buffers for 14 hold
 endpoints. It changed 62 nets and removed 31 wires.
 
-6 Not checked
+6 ECO router
+============
+
+The ECO's router stopped in its first pass on two pins without an access
+point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_lane0.u_edges.entry_y_upper\[199\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_lane1.u_clipper.entry_inverted\[522\]$_DFF_P_/SE does not have access point
+
+Both are scan flops that the ECO did not touch, on scan enable nets that it
+did not touch either, and in the routed database they stand beside logic
+and decap cells. The ECO
+(4dd1e5c, run on r30 with that commit's ``flow/eco.tcl``) now gives the new
+and resized cells a site of padding on each side, and when the router stops
+on such pins it removes the wires of their cells' nets and runs again. The
+padding alone changed nothing: the same two pins stopped the second run.
+The retry removed 10 wires on the two flops, and the router's next attempt
+passed the point where the first had stopped. Its first pass then read
+20,456 violations at 30%, where the detailed route of the whole block had
+ended with none, so the incremental router works over much more than the
+62 changed nets, as in r26's ECO (39,658 after its first pass, 3,279 after
+its fifth, stopped).
+
+7 Not checked
 =============
 
 The regridded databases of section 2 were not routed or checked for DRC,

@@ -82,11 +82,24 @@ What main has since r26, each checked as its commit says:
 Run r29 (flow of b572e07, trunk tree) was stopped after two detailed
 routing passes (record r29). Run r30, `make` in a clean clone of 1426c14
 with an empty build folder, has the same RTL, tree and routing flow with
-the new grid, and has reached its detailed route with no overflow on the
-global route and 0.0 ps of setup after the repair there (record r30).
-Open: routed setup, hold and slew, the clock checks, the trunk share,
-static IR drop, CI time and release 1.0. Every miss stands in
-`signoff/pending`.
+the new grid (record r30). Its detailed route ended with no violation after
+44 passes in 1 h 20 min. On it the core trunk share is 89.5% (`hclk`
+97.5%), core skew 50.7 ps at SS, and 17 gate clock pins on two taps read
+up to 62.3 ps at SS, since the global route had stepped their gates up a
+size. The ECO's timer read setup -16.8 ps, hold -1.5 ps and 68 slew,
+capacitance and fanout violations before its repair (r26: 2,231). Its
+router stopped twice on two untouched scan flops' SE pins (DRT-1231). The
+retry of 4dd1e5c, which removes those cells' wires, passed that point, and
+the run was stopped in the router's first pass, which read 20,456
+violations at 30% of the block.
+
+Since r30, the global route steps a leaf driver's Vt before its size: run
+r31, from r30's tree, has no clock pin over 60 ps on its global route
+(worst 54.6 ps, against r30's 30 pins and 65.6 ps) (record r31).
+
+Open: setup, hold and slew after a completed ECO, the clock slew on a routed
+r31-style tree, the trunk share, static IR drop on the new grid, CI time and
+release 1.0. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -119,8 +132,11 @@ name their run and commit.
 |---|---|---|---|---|
 | Core clock at SS, aged | 850 MHz, setup slack >= 0 | routed and extracted: -42.2 ps WNS, -1.05 ns TNS on 69 endpoints, an edge list gate copy's enable (estimate) | r26 | 8947a1d |
 | | | 0.0 ps WNS after the repair on the global route, flow's view (estimate) | r29 | b572e07 |
+| | | -16.8 ps WNS, -81.3 ps TNS on the extracted detailed route before the ECO's repair, ECO's timer (estimate) | r30 | 1426c14 |
 | Hold at FF, both modes | slack >= 0 | -0.5 ps on one endpoint, func and shift (estimate) | r26 | 8947a1d |
+| | | -1.5 ps before the ECO's repair, ECO's timer (estimate) | r30 | 1426c14 |
 | Data slew | 120 ps | 2,231 pins over at SS, worst 262.5 ps; 56 at FF | r26 | 8947a1d |
+| | | 68 slew, capacitance and fanout violations on the extracted detailed route before the ECO's repair, ECO's timer | r30 | 1426c14 |
 | Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,100 cells at synthesis, size check passes | r26 | 3f47496 |
 | | | 154,369 cells at synthesis with the register port change | r29 | b572e07 |
 | Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.94%, fixed | make floorplan | 4a05820 |
@@ -135,15 +151,21 @@ name their run and commit.
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r26 | 3f47496 |
 | Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r26 | 8947a1d |
 | Clock skew, core | 80 ps | 170.2 ps at SS, 86.9 ps at FF, from one detoured leaf net | r26 | 8947a1d |
+| | | 50.7 ps at SS, 36.1 ps at FF, detailed route before the ECO | r30 | 1426c14 |
 | Clock slew | 60 ps at every tree pin | 171.7 ps worst at SS (9 pins over), 96.5 ps at FF, both modes | r26 | 8947a1d |
 | | | 58.8 ps worst leaf pin on the global route's parasitics, trunk tree (estimate) | r29 | b572e07 |
+| | | 62.3 ps worst at SS, 17 gate clock pins over on two taps; 55.5 ps at FF; detailed route before the ECO | r30 | 1426c14 |
+| | | 54.6 ps worst, none over, on the global route's parasitics at SS, leaf drivers stepped by Vt first (estimate) | r31 | e2336ee |
 | Trunk share on M5 and M6 | at least 95% | 74.5% core, 78.1% hclk, tree builder's tree | r26 | 8947a1d |
 | | | 90.7% for the trunk tree routed alone in a scratch session (best case) | r29 | b572e07 |
+| | | 89.5% core, 97.5% hclk, trunk tree, detailed route before the ECO | r30 | 1426c14 |
 | Free M7 tracks | no block wire on them | 0 of 2,974 M7 pieces on the 1,873 reserved tracks | r26 | 8947a1d |
+| | | 0 of 312 M7 segments on the reserved tracks, before the ECO | r30 | 1426c14 |
 | Global routing | no overflow | 0 overflow, 28.93% of resources | r26 | 8947a1d |
 | | | 0 overflow, 26.20% of resources | r29 | b572e07 |
 | | | 0 overflow, 26.39% of resources, new grid | r30 | 1426c14 |
 | Detailed routing | no violations | 0 after 33 passes (3 h 26 min on 10 threads); sign-off's routing check passes | r26 | 8947a1d |
+| | | 0 after 44 passes (1 h 20 min on 14 threads), before the ECO | r30 | 1426c14 |
 | DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r26 | 8947a1d |
 | Antennas | clean | N/A, the kit has no antenna rules | r26 | 8947a1d |
 | Static IR drop | 2% per rail, fed every 40 um | 2.30% on VDD and on VSS, 16.1 mV beside lane 0's vertex buffer | r26 | 8947a1d |
