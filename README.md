@@ -97,6 +97,10 @@ Since r30, the global route steps a leaf driver's Vt before its size: run
 r31, from r30's tree, has no clock pin over 60 ps on its global route
 (worst 54.6 ps, against r30's 30 pins and 65.6 ps) (record r31).
 
+Run r32, a clean clone of 9366cad with an empty build folder that holds
+all of the above, is the release candidate and has reached the tree's
+repair (record r32).
+
 Open: setup, hold and slew after a completed ECO, the clock slew on a routed
 r31-style tree, the trunk share, static IR drop on the new grid, CI time and
 release 1.0. Every miss stands in `signoff/pending`.
