@@ -73,6 +73,9 @@ What main has since r26, each checked as its commit says:
   which keeps its wires. The ECO leaves the wires of any cell that changed
   only its Vt.
 - The repair on the global route keeps 25% of the slew limit in hand.
+- The ECO gives new and resized cells a site free on each side, and when
+  its router stops on a pin without an access point it removes the wires
+  of that cell's nets and routes again (record r30).
 - `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`.
 - The M5 straps stand 7.296 um apart instead of 10.752 um. On r26's
   layout and power the rails and their stacks from M2 to M5 held 9.5 of
