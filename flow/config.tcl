@@ -314,12 +314,14 @@ foreach flavour $vt_flavours {
 # ------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------
-# The last repair works on the routed database's extracted wires, with
-# small margins, and the router then draws only the nets that changed.
-set eco_slew_margin    5
-set eco_setup_margin   0
+# The last repair works on the routed database's extracted wires. The
+# router then draws every net again from the guides, not only the changed
+# ones (r30: its first pass read 20,456 violations at 30% of the block, as
+# the first route's did), so the margins cover a new route's detours.
+set eco_slew_margin    10
+set eco_setup_margin   10
 set eco_setup_passes   5
-set eco_hold_margin    5
+set eco_hold_margin    10
 # Clock leaf drivers over this slew on the extracted wires take a faster
 # Vt, 3 ps inside the 60 ps clock limit.
 set eco_clock_slew_target 57.0
