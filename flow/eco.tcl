@@ -9,6 +9,12 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/5_2_route.spef
 }
 
+# Without a source of estimates the resizer times every net that it
+# changes by wire load models, so without wire (EST-0027 in r30).
+# Placement becomes the source for changed nets, and the others keep
+# their extracted parasitics.
+est::set_parasitics_src placement
+
 set block       [ord::get_db_block]
 set test_inputs [get_ports {scan_en test_mode}]
 
@@ -109,6 +115,92 @@ for {set round 1} {$round <= 2} {incr round} {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -max_utilization $max_repair_utilization
+
+# Nets over the limit that the repair left
+# repair_design judges a net by its own estimate of the wire, which can
+# pass a net that the extraction puts well over the limit (r30: 70 um
+# bank request nets from an AO21x1 at 182 ps, left as they were). Such a
+# net gets a strong buffer beside its driver, and a buffer that drives it
+# is sized up instead.
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set violators_file $report_dir/5_3_eco_repair_slew.txt
+report_check_types -max_slew -violators > $violators_file
+set channel [open $violators_file]
+set violators [read $channel]
+close $channel
+# Clock pins carry the lower clock limit and are left to the clock step.
+set rows {}
+set data_limit 0.0
+foreach line [split $violators \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} {
+        lappend rows $name $limit
+        set data_limit [expr {max($data_limit, $limit)}]
+    }
+}
+set long_nets [dict create]
+foreach {name limit} $rows {
+    if {$limit < $data_limit} {
+        continue
+    }
+    set pin [expr {[string match */* $name] ? [get_pins -quiet $name] : [sta::find_pin $name]}]
+    if {$pin eq "" || $pin eq "NULL"} {
+        error "eco: pin $name of the slew report not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        dict set long_nets [get_full_name $net] $net
+    }
+}
+proc database_cell {cell} {
+    set name [get_full_name $cell]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: cell $name not found in the database"
+    }
+    return $inst
+}
+
+set buffered 0
+set upsized  0
+set left     0
+set micron   [expr {double([$block getDbUnitsPerMicron])}]
+dict for {name net} $long_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        incr left
+        continue
+    }
+    set inst   [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+        set step [lsearch $buffer_steps $size]
+        set next [lindex $buffer_steps [expr {min($step + 3, [llength $buffer_steps] - 1)}]]
+        if {$step < 0 || $next eq $size} {
+            incr left
+            continue
+        }
+        replace_cell [get_full_name $inst] ${next}_ASAP7_75t_$flavour
+        incr upsized
+    } else {
+        set location [[database_cell $inst] getLocation]
+        set loads    [get_pins -of_objects $net -filter "direction==input"]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -buffer_name eco_slew_buffer \
+            -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]]
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]]
+        if {[llength $buffer] != 1} {
+            error "eco: no single buffer after [get_full_name $driver]"
+        }
+        set placed [[database_cell $buffer] getLocation]
+        if {abs([lindex $placed 0] - [lindex $location 0]) + abs([lindex $placed 1] - [lindex $location 1]) > 5 * $micron} {
+            error "eco: [get_full_name $buffer] stands at $placed, not beside its driver at $location"
+        }
+        incr buffered
+    }
+}
+puts "eco: [dict size $long_nets] nets still over the slew limit, $buffered buffered at the driver, $upsized buffers sized up, $left left"
 
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes \
