@@ -142,14 +142,16 @@ foreach {name limit} $rows {
     if {$limit < $data_limit} {
         continue
     }
-    set pin [expr {[string match */* $name] ? [get_pins -quiet $name] : [sta::find_pin $name]}]
-    if {$pin eq "" || $pin eq "NULL"} {
-        error "eco: pin $name of the slew report not found"
+    # A port's row names the port, whose net carries its name.
+    if {[string match */* $name]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    } else {
+        set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-        dict set long_nets [get_full_name $net] $net
+    if {$net eq "" || $net eq "NULL"} {
+        error "eco: net of $name in the slew report not found"
     }
+    dict set long_nets [get_full_name $net] $net
 }
 proc database_cell {cell} {
     set name [get_full_name $cell]
