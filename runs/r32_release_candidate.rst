@@ -2,31 +2,111 @@
 .. r32_release_candidate.rst   whole run of main for the release
 .. ------------------------------------------------------------------
 
-=============================
-r32 Release candidate, begun
-=============================
+========================================
+r32 Release candidate and the ECO's wires
+========================================
 
 1 Run
 =====
 
 ``make cts THREADS=4`` in a clean clone of main at 9366cad with an empty
-build folder, then ``make grt THREADS=4``. The commit holds the grid with
+build folder, then ``make route THREADS=14``. The commit holds the grid with
 M5 straps 7.296 um apart (1426c14), the clock leaf step by Vt first
-(e2336ee) and the ECO's padding and router retry (4dd1e5c). The run is to go
-on with ``make signoff SIGNOFF_FLAGS=--record`` from its content stamps.
+(e2336ee) and the ECO's padding and router retry (4dd1e5c). Before the ECO
+the clone was brought to 306a28d, whose changes touch only the ECO's section
+of the settings and ``flow/eco.tcl`` (section 4), so the content stamps of
+every earlier stage still matched and nothing before the ECO ran again.
+``make signoff SIGNOFF_FLAGS=--record THREADS=14`` then went on from the
+ECO.
 
-2 Figures
-=========
+2 Flow to the detailed route
+============================
 
 Synthesis gave r30's netlist again (154,369 cells, the same file), the
 floorplan 51.97%, and the tree stage r30's tree: 1,577 cluster drivers,
 registers at 381.4 to 418.1 ps, worst slew 50.1 ps. The tree's repair left
 setup at 0.0 ps and hold at +10.0 ps in the flow's view. The floorplan check
 passed all 70 items on its placement, and the layout check found the 12
-macros legal, the supplies connected and the placement legal.
+macros legal, the supplies connected and the placement legal. The next
+table gives the stages from the global route on.
 
-3 Not run
-=========
+.. table:: r32 from the global route to the detailed route
 
-The global route was stopped before its end, so that the landing's CI had
-the machine. Everything from the global route on is still to run.
+   ============================== ===================================================
+   Stage                          Result
+   ============================== ===================================================
+   Global route                   0 overflow, 26.39% of resources, 1,716,604 um;
+                                  core trunk 100% on M5 and M6 (266 nets,
+                                  12,053.8 um), hclk 100%
+   Clock leaf step                128, 20 and 1 drivers stepped, 1 at its strongest
+   Repair on the global route     8,236 slew violations: 6,303 resized, 5,240
+                                  buffers; 18 setup endpoints by Vt; 36 hold
+                                  buffers; flow's view setup 0.0 ps, hold -14.8 ps
+   Detailed route                 0 violations after 50 passes, 1 h 46 min on 14
+                                  threads, peak 31.4 GB; 1,383,573 um, 2,287,689 vias
+   ============================== ===================================================
+
+3 The ECO's first view
+======================
+
+The ECO's timer on the extracted detailed route, before any repair, read
+setup -19.0 ps (-99.2 ps in all) at SS, hold +0.13 ps, and 77 slew,
+capacitance and fanout violations (r30: -16.8 ps, -1.5 ps and 68). No clock
+leaf driver was over 57 ps, where r30's ECO had moved five to a faster Vt.
+
+4 Two faults of the ECO, found on r30's database
+================================================
+
+The repair steps of r30's ECO logged ``EST-0027 no estimated parasitics.
+Using wire load models.`` The session read the extraction and never named a
+source of estimates, so each net that a repair step changed was timed with
+no wire. The worst slews were on bank request nets from the crossbar, about
+70 um from an AO21x1 to two banks (182.5 ps extracted at SS). The global
+route's own estimate read 165 ps on the same pins after its repair, and 67
+slew and capacitance violations were left there in all (a scratch session
+on r30's ``5_1_grt.odb``), so the repair on the global route leaves them
+too.
+
+The ECO now names placement as the source after reading the extraction
+(``est::set_parasitics_src placement``). Estimating first and then reading
+the extraction stopped the repair with ``EST-0104 inconsistent parasitics
+state``. With the source named, repair_design still left the bank request
+nets as they were, since it judges a net by its own estimate of the wire.
+A step after it reads the timer's slew report, and gives every data net
+still over the limit a BUFx6f beside its driver, or sizes up a buffer that
+drives it by three steps. The sessions of this trial repeated r30's ECO on
+its database up to the placement of the new cells.
+
+.. table:: r30's ECO repair in the ECO's timer
+
+   ========================================= ============= ===================== ============
+   Case                                      Slew repair   After the repair       Electrical
+   ========================================= ============= ===================== ============
+   r30 as run (no estimates, margins 5 ps,   16 buffers,   not reported           not reported
+   0 ps, 5%)                                 1 resized
+   Placement estimates, margins 10 ps and    26 buffers,   setup >= 0, hold       31
+   10%                                       3 resized     +10.0 ps
+   The same and the step for long nets       26 + 8        setup >= 0, hold       0
+                                             buffers, 3 +  +10.0 ps
+                                             7 resized
+   ========================================= ============= ===================== ============
+
+The figures after the repair time each changed net on its placement
+estimate, so they are the repair's own view until the router has drawn the
+nets.
+
+The router of r30's ECO drew every net again from its guides: track
+assignment took 1,527,196 wires, as in the first route, and the first pass
+read 20,456 violations at 30% of the block, where the first route's read
+20,267. The ECO's margins were therefore raised to 10 ps of setup and hold
+and 10% of slew, to cover a new route's detours (c68220f).
+
+5 The ECO of r32
+================
+
+On r32's database the repair gave 30 buffers and 3 resized cells for 45
+slew violations, then the step for long nets buffered 8 nets at their
+drivers and sized up 8 buffers, with none left. Setup repair moved 14 cells
+to a faster Vt and removed one buffer, which met the 10 ps margin (+10.3
+ps), and hold repair inserted 109 buffers (+10.0 ps). Legalization moved 158
+new or resized cells by at most 7.9 um, and 316 nets lost their wires.

@@ -76,6 +76,13 @@ What main has since r26, each checked as its commit says:
 - The ECO gives new and resized cells a site free on each side, and when
   its router stops on a pin without an access point it removes the wires
   of that cell's nets and routes again (record r30).
+- The ECO's repair times the nets that it changes on placement estimates,
+  where it had timed them with no wire, and a step after it buffers every
+  data net still over the slew limit at its driver. On r30's database
+  this left no slew, capacitance or fanout violation in the ECO's own
+  timer, against 31 without the step. Since the ECO's router draws every
+  net again, its margins are 10 ps of setup and hold and 10% of slew
+  (record r32).
 - `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`.
 - The M5 straps stand 7.296 um apart instead of 10.752 um. On r26's
   layout and power the rails and their stacks from M2 to M5 held 9.5 of
@@ -100,13 +107,20 @@ Since r30, the global route steps a leaf driver's Vt before its size: run
 r31, from r30's tree, has no clock pin over 60 ps on its global route
 (worst 54.6 ps, against r30's 30 pins and 65.6 ps) (record r31).
 
-Run r32, a clean clone of 9366cad with an empty build folder that holds
-all of the above, is the release candidate and has reached the tree's
-repair (record r32).
+Run r32, a clean clone of 9366cad with an empty build folder, is the
+release candidate. It was brought to 306a28d before its ECO, which changes
+only the ECO, so that no earlier stage ran again (record r32). Its global
+route has no overflow and its detailed route ended with no violation after
+50 passes in 1 h 46 min. On the extracted route the ECO's timer read setup
+-19.0 ps, hold +0.13 ps and 77 slew, capacitance and fanout violations
+before its repair, which brought setup to +10.3 ps and hold to +10.0 ps
+with 109 hold buffers and 16 long nets buffered at their drivers. Its
+router, the final database and the sign-off run come next.
 
 Open: setup, hold and slew after a completed ECO, the clock slew on a routed
-r31-style tree, the trunk share, static IR drop on the new grid, CI time and
-release 1.0. Every miss stands in `signoff/pending`.
+r31-style tree, the trunk share, static IR drop on the new grid and release
+1.0. Every miss stands in `signoff/pending`. `make ci` took 1,124 s (under
+the 20-minute aim) on main of 133306c.
 
 ## RTL freeze
 
@@ -140,10 +154,13 @@ name their run and commit.
 | Core clock at SS, aged | 850 MHz, setup slack >= 0 | routed and extracted: -42.2 ps WNS, -1.05 ns TNS on 69 endpoints, an edge list gate copy's enable (estimate) | r26 | 8947a1d |
 | | | 0.0 ps WNS after the repair on the global route, flow's view (estimate) | r29 | b572e07 |
 | | | -16.8 ps WNS, -81.3 ps TNS on the extracted detailed route before the ECO's repair, ECO's timer (estimate) | r30 | 1426c14 |
+| | | -19.0 ps WNS, -99.2 ps TNS before the ECO's repair, +10.3 ps after it in the ECO's timer, before its router (estimate) | r32 | 306a28d |
 | Hold at FF, both modes | slack >= 0 | -0.5 ps on one endpoint, func and shift (estimate) | r26 | 8947a1d |
 | | | -1.5 ps before the ECO's repair, ECO's timer (estimate) | r30 | 1426c14 |
+| | | +0.13 ps before the ECO's repair, +10.0 ps after it in the ECO's timer, before its router (estimate) | r32 | 306a28d |
 | Data slew | 120 ps | 2,231 pins over at SS, worst 262.5 ps; 56 at FF | r26 | 8947a1d |
 | | | 68 slew, capacitance and fanout violations on the extracted detailed route before the ECO's repair, ECO's timer | r30 | 1426c14 |
+| | | 77 before the ECO's repair; on r30's database the repair of 306a28d leaves 0 in the ECO's timer (estimate) | r32 | 306a28d |
 | Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,100 cells at synthesis, size check passes | r26 | 3f47496 |
 | | | 154,369 cells at synthesis with the register port change | r29 | b572e07 |
 | Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.94%, fixed | make floorplan | 4a05820 |
@@ -171,8 +188,10 @@ name their run and commit.
 | Global routing | no overflow | 0 overflow, 28.93% of resources | r26 | 8947a1d |
 | | | 0 overflow, 26.20% of resources | r29 | b572e07 |
 | | | 0 overflow, 26.39% of resources, new grid | r30 | 1426c14 |
+| | | 0 overflow, 26.39% of resources | r32 | 9366cad |
 | Detailed routing | no violations | 0 after 33 passes (3 h 26 min on 10 threads); sign-off's routing check passes | r26 | 8947a1d |
 | | | 0 after 44 passes (1 h 20 min on 14 threads), before the ECO | r30 | 1426c14 |
+| | | 0 after 50 passes (1 h 46 min on 14 threads), before the ECO | r32 | 9366cad |
 | DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r26 | 8947a1d |
 | Antennas | clean | N/A, the kit has no antenna rules | r26 | 8947a1d |
 | Static IR drop | 2% per rail, fed every 40 um | 2.30% on VDD and on VSS, 16.1 mV beside lane 0's vertex buffer | r26 | 8947a1d |
