@@ -265,5 +265,5 @@ are each covered by a bench case or a routed run.
      - The routed design has no slew repair
      - r25: 9,199 pins over 120 ps at SS, the worst (298 ps) on a 50-load scan enable net that read 115 ps on placement parasitics
      - serious
-     - Repair on the global route's parasitics with a slew margin and pinned passes, and an ECO stage on the extracted routed database
-     - r26 repair on the global route (2,961 slew violations mended); r30, with 25% of the limit in hand there, has 68 slew, capacitance and fanout violations on its extracted route before the ECO (r26 2,231); the routed sign-off electrical check is open
+     - Repair on the global route's parasitics with a slew margin and pinned passes, and an ECO stage on the extracted routed database whose repair times the nets that it changes on placement estimates and buffers every net still over the limit at its driver
+     - r26 repair on the global route (2,961 slew violations mended); r30, with 25% of the limit in hand there, has 68 slew, capacitance and fanout violations on its extracted route before the ECO (r26 2,231), and r32 77; the ECO of 306a28d leaves none on r30's database in its own timer; the routed sign-off electrical check is open
