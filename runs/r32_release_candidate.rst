@@ -2,9 +2,9 @@
 .. r32_release_candidate.rst   whole run of main for the release
 .. ------------------------------------------------------------------
 
-========================================
+=========================================
 r32 Release candidate and the ECO's wires
-========================================
+=========================================
 
 1 Run
 =====
@@ -110,3 +110,41 @@ drivers and sized up 8 buffers, with none left. Setup repair moved 14 cells
 to a faster Vt and removed one buffer, which met the 10 ps margin (+10.3
 ps), and hold repair inserted 109 buffers (+10.0 ps). Legalization moved 158
 new or resized cells by at most 7.9 um, and 316 nets lost their wires.
+
+The router stopped once with DRT-1231 on the SE pins of two scan flops that
+the ECO had not touched; the retry removed their cells' 10 wires and routed
+again. It then drew every net again and did not converge. The next table
+gives its passes.
+
+.. table:: The ECO's router in r32
+
+   ====== ==================== =========================================
+   Pass   Violations           Note
+   ====== ==================== =========================================
+   0      89,833               first route: 88,469
+   1      17,628               first route: 17,056
+   2      14,711               first route: 13,920
+   3      1,228                first route: 487
+   4      817                  first route: 19
+   5-63   803 to 797           first route: 6 from pass 7, 0 at pass 50
+   ====== ==================== =========================================
+
+It took 1 h 53 min for the retry (peak 39.4 GB with the ECO's timer in the
+same session) and wrote ``5_3_eco.odb`` with 797 violations at the pass
+limit of 64. The router's report lists 416 shorts, 265 end-of-line keep-outs
+and 54 others, 307 of them on M2, 222 on M3 and 126 on M4, spread over the
+block with up to 53 in one 20 um square. The nets that appear most often
+(net22397 to net22488, 12 to 18 violations each) carry numbers in the range
+of the nets that the ECO's buffers created, which points at the 158 new or
+resized cells and their pins, not yet confirmed.
+
+6 Not run
+=========
+
+The ECO stage does not stop on a dirty route, so make went on to the final
+database, and the run was stopped there so that the landing's CI had the
+machine. The final database, the own checks, the sign-off run and the
+hand-off views of r32 were not made. Next is the cause of the 797
+violations: the places and pins of the ECO's new cells, and whether the
+hold margin of 10 ps (109 buffers, against 15 in r30's ECO at 5 ps) or the
+buffers beside long nets' drivers stand where the router cannot reach.

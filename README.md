@@ -115,9 +115,12 @@ route has no overflow and its detailed route ended with no violation after
 -19.0 ps, hold +0.13 ps and 77 slew, capacitance and fanout violations
 before its repair, which brought setup to +10.3 ps and hold to +10.0 ps
 with 109 hold buffers and 16 long nets buffered at their drivers. Its
-router, the final database and the sign-off run come next.
+router drew every net again and stopped at its pass limit with 797
+violations (stuck near 800 from the fifth pass, mostly shorts on M2 to M4
+that involve the ECO's new nets), so r32 has no clean final database yet
+(record r32).
 
-Open: setup, hold and slew after a completed ECO, the clock slew on a routed
+Open: a clean route after the ECO, setup, hold and slew after it, the clock slew on a routed
 r31-style tree, the trunk share, static IR drop on the new grid and release
 1.0. Every miss stands in `signoff/pending`. `make ci` took 1,124 s (under
 the 20-minute aim) on main of 133306c.
@@ -192,6 +195,7 @@ name their run and commit.
 | Detailed routing | no violations | 0 after 33 passes (3 h 26 min on 10 threads); sign-off's routing check passes | r26 | 8947a1d |
 | | | 0 after 44 passes (1 h 20 min on 14 threads), before the ECO | r30 | 1426c14 |
 | | | 0 after 50 passes (1 h 46 min on 14 threads), before the ECO | r32 | 9366cad |
+| | | 797 after the ECO's 64 passes (the ECO redraws every net) | r32 | 306a28d |
 | DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r26 | 8947a1d |
 | Antennas | clean | N/A, the kit has no antenna rules | r26 | 8947a1d |
 | Static IR drop | 2% per rail, fed every 40 um | 2.30% on VDD and on VSS, 16.1 mV beside lane 0's vertex buffer | r26 | 8947a1d |
