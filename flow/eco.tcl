@@ -48,16 +48,8 @@ proc cell_state {inst} {
 }
 
 set routed_cells [dict create]
-set routed_nets  [dict create]
 foreach inst [$block getInsts] {
     dict set routed_cells [$inst getName] [cell_state $inst]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-    dict set routed_nets [$inst getName] $nets
 }
 report_slack before
 
@@ -113,6 +105,24 @@ for {set round 1} {$round <= 2} {incr round} {
 # Nets that the repair changes are estimated from their placement, the
 # others keep their extracted parasitics.
 remove_fillers
+
+# Signal wires
+# The router draws every net again from its guides in any case (r30,
+# r32). With the old wires left in, the nets that the ECO changed did
+# not converge around them (r32: 803 violations from pass 5 to 59, each
+# on a changed net), and pins of untouched cells lost their access
+# (DRT-1231 in r30 and r32). The router therefore starts from the guides
+# alone, as the first route does, and the extracted parasitics stay in
+# the timer.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: $cleared signal wires removed"
+
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -max_utilization $max_repair_utilization
 
@@ -216,10 +226,8 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_u
 # Cells that kept their footprint are locked, so that only new and
 # resized ones move in legalization.
 #
-# The moving cells keep one site free on each side. A cell placed against
-# a routed one can leave that cell's pins without an access point, and the
-# router then stops with DRT-1231 on a net that was not touched (r30: the
-# SE pins of two scan flops).
+# The moving cells keep one site free on each side, which leaves their
+# neighbours' pins room for access.
 set locked {}
 set moving {}
 foreach inst [$block getInsts] {
@@ -247,90 +255,14 @@ foreach inst $locked {
 }
 
 # ------------------------------------------------------------------
-# Wires of changed nets
-# ------------------------------------------------------------------
-# A net loses its wire where one of its cells is new, removed, resized
-# or moved, and the router draws it again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [cell_state $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set kept_names [dict create]
-foreach inst [$block getInsts] {
-    dict set kept_names [$inst getName] 1
-}
-dict for {name nets} $routed_nets {
-    if {[dict exists $kept_names $name]} {
-        continue
-    }
-    foreach net_name $nets {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched $net_name $net
-        }
-    }
-}
-set rewired 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-}
-puts "eco: [dict size $touched] nets changed, $rewired wires removed"
-
-# ------------------------------------------------------------------
-# Incremental routing
+# Routing
 # ------------------------------------------------------------------
 if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
     set route_end_iteration $::env(ROUTE_END_ITERATION)
 }
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-
-# A pin that still has no access point stops the router (DRT-1231). Its
-# cell's nets then lose their wires too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration \
-            -or_seed 1 -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$attempt == 3 || ![llength $pins]} {
-        error "eco: detailed routing failed: $message"
-    }
-    global_route -start_incremental
-    set cleared 0
-    foreach {whole pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco: cell of pin $pin not found"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-    global_route -end_incremental
-    puts "eco: router attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $cleared wires removed"
-}
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration \
+    -or_seed 1 -verbose 1
 
 filler_placement $filler_cells
 check_placement -verbose
