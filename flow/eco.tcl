@@ -126,15 +126,28 @@ puts "eco: $cleared signal wires removed"
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -max_utilization $max_repair_utilization
 
-# Nets over the limit that the repair left
+# Nets near the limit that the repair left
 # repair_design judges a net by its own estimate of the wire, which can
 # pass a net that the extraction puts well over the limit (r30: 70 um
 # bank request nets from an AO21x1 at 182 ps, left as they were). Such a
 # net gets a strong buffer beside its driver, and a buffer that drives it
 # is sized up instead.
+#
+# The router then draws every net again, so a net just under the limit
+# here can end over it (r32: shot0_tdata[27] at 127.3 ps after the ECO,
+# under 120 ps before). The step therefore reports against the data
+# limit less the slew margin.
 set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set channel [open constraints/boundary.sdc]
+set found [regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $channel] -> data_slew_limit]
+close $channel
+if {!$found} {
+    error "eco: no data slew limit in constraints/boundary.sdc"
+}
 set violators_file $report_dir/5_3_eco_repair_slew.txt
+set_max_transition [expr {$data_slew_limit * (100 - $eco_slew_margin) / 100.0}] [current_design]
 report_check_types -max_slew -violators > $violators_file
+set_max_transition $data_slew_limit [current_design]
 set channel [open $violators_file]
 set violators [read $channel]
 close $channel
@@ -212,7 +225,7 @@ dict for {name net} $long_nets {
         incr buffered
     }
 }
-puts "eco: [dict size $long_nets] nets still over the slew limit, $buffered buffered at the driver, $upsized buffers sized up, $left left"
+puts "eco: [dict size $long_nets] nets within the slew margin of the limit, $buffered buffered at the driver, $upsized buffers sized up, $left left"
 
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes \
