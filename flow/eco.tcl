@@ -190,9 +190,23 @@ proc database_cell {cell} {
 
 set buffered 0
 set upsized  0
+set at_port  0
 set left     0
 set micron   [expr {double([$block getDbUnitsPerMicron])}]
 dict for {name net} $long_nets {
+    # An output port's wire to its driver crosses the block (r32: 55 um
+    # from the merger's output registers to shot0_tdata), so the port gets
+    # a buffer of its own at its pin, and the long wire loses the port's
+    # load.
+    set port [get_ports -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $port] == 1} {
+        set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $port -buffer_name eco_port_buffer \
+            -location [list [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}]]
+        incr at_port
+        continue
+    }
+
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} {
         incr left
@@ -225,7 +239,7 @@ dict for {name net} $long_nets {
         incr buffered
     }
 }
-puts "eco: [dict size $long_nets] nets within the slew margin of the limit, $buffered buffered at the driver, $upsized buffers sized up, $left left"
+puts "eco: [dict size $long_nets] nets within the slew margin of the limit, $at_port buffered at an output port, $buffered buffered at the driver, $upsized buffers sized up, $left left"
 
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes \
