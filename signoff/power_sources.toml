@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # power_sources.toml   supply feed points, generated
 # ------------------------------------------------------------------
-# Written by scripts/power_sources.tcl from 3_place.odb; do not edit.
+# Written by scripts/power_sources.tcl from 6_final.odb; do not edit.
 [power]
 sources.VDD = [
     ["M9", 14.960, 3.151],
