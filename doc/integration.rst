@@ -16,9 +16,11 @@ straps and may route over it on the reserved M7 tracks. The port list,
 registers and records are in the interface reference, and the floorplan and
 clocking in the specification.
 
-The frozen outline is 359.64 x 179.82 um. The views of this release come from
-run r25, whose database has the outline before the freeze, 353.16 x 176.58 um,
-so its pin positions and straps move with the next routed run (section 10).
+The frozen outline is 359.64 x 179.82 um. The views that these notes describe
+were made from the final database of run r32 (commit 6d70517), which has the
+frozen RTL with the register port change. Their headers name the commit as
+``6d70517-modified``, because the sign-off run had rewritten the header line
+of the feed point file in the checkout (section 10).
 
 2 Views
 =======
@@ -70,10 +72,10 @@ analysis, port budgets, drivers, loads, transition limits, the bounds of the
 crossing and the resets, with every figure resolved. Times are in ps and
 capacitances in fF, as in the kit's Liberty. Each port budget names, as its
 reference pin, the clock pin of the register nearest the clock's mean arrival
-at both corners, and each reset bound holds the mean arrival at SS. Read
-back at SS with the maximum-RC parasitics, the functional SDC of r25 gives
-sign-off's setup figure of that run, -53.3 ps and -1.27 ns in all, and at FF
-with the minimum-RC parasitics its hold figure, +0.4 ps.
+at both corners, and each reset bound holds the mean arrival at SS. On r25
+the functional SDC, read back at SS with the maximum-RC parasitics, gave
+sign-off's setup figure of that run, and at FF with the minimum-RC parasitics
+its hold figure. That comparison was not repeated on r32.
 
 The netlist and the parasitic files serve a flat timing of the chip with the
 block's own cells, and the Liberty views a timing with the block as one cell
@@ -86,17 +88,17 @@ and the budgets in it are those that the top must meet (section 5).
 ``clk`` runs at 850 MHz and ``hclk`` at 200 MHz, with no phase relation. The
 top must not balance them against each other. Both clock pins are on the south
 edge, ``clk`` at its middle. The table gives each clock's period and its mean
-arrival at the block's registers, measured on the database of r25.
+arrival at the block's registers, measured on the database of r32.
 
 .. table:: Clocks
 
    ====== ============== ========= ============= ================ ================
    Port   SDC clock      Mode      Period        Mean arrival SS  Mean arrival FF
    ====== ============== ========= ============= ================ ================
-   clk    ``core_clk``   func      1.176 ns      422.8 ps         255.6 ps
-   hclk   ``ahb_clk``    func      5.0 ns        101.1 ps         64.5 ps
-   clk    ``shift_clk``  shift     10.0 ns       425.4 ps         269.3 ps
-   hclk   ``shift_hclk`` shift     10.0 ns       101.1 ps         64.5 ps
+   clk    ``core_clk``   func      1.176 ns      344.6 ps         217.2 ps
+   hclk   ``ahb_clk``    func      5.0 ns        115.3 ps         75.4 ps
+   clk    ``shift_clk``  shift     10.0 ns       342.6 ps         215.0 ps
+   hclk   ``shift_hclk`` shift     10.0 ns       115.3 ps         75.4 ps
    ====== ============== ========= ============= ================ ================
 
 ``rst_n`` and ``hresetn`` may assert at any time, without a clock, and each
@@ -164,32 +166,32 @@ columns.
 
 Every pin is 0.024 um wide and 0.24 um deep, on an M4 track on the west and
 east edges and on an M5 track on the south edge. The table sums up the order
-of r25 by edge.
+of r32 by edge.
 
-.. table:: Pin order by edge (run r25)
+.. table:: Pin order by edge (run r32)
 
    ====== ========= ============================================== ===== ===================
    Edge   Order     Pins, in order                                 Layer Span (um)
    ====== ========= ============================================== ===== ===================
-   west   0-127     ``fig_tdata[255]`` to ``fig_tdata[128]``       M4    y 2.508 to 86.940
-   west   128-130   ``fig_tvalid``, ``fig_tready``, ``fig_tlast``  M4    y 87.612 to 88.956
-   west   131-258   ``fig_tdata[127]`` to ``fig_tdata[0]``         M4    y 89.628 to 174.108
-   east   0-127     ``shot1_tdata[127]`` to ``shot1_tdata[0]``     M4    y 2.508 to 85.980
-   east   128-130   ``shot1_tlast``, ``shot1_tready``,             M4    y 86.652 to 87.948
+   west   0-127     ``fig_tdata[255]`` to ``fig_tdata[128]``       M4    y 2.508 to 88.572
+   west   128-130   ``fig_tvalid``, ``fig_tready``, ``fig_tlast``  M4    y 89.244 to 90.588
+   west   131-258   ``fig_tdata[127]`` to ``fig_tdata[0]``         M4    y 91.260 to 177.324
+   east   0-127     ``shot1_tdata[127]`` to ``shot1_tdata[0]``     M4    y 2.508 to 87.564
+   east   128-130   ``shot1_tlast``, ``shot1_tready``,             M4    y 88.236 to 89.580
                     ``shot1_tvalid``
-   east   131-133   ``shot0_tvalid``, ``shot0_tready``,            M4    y 88.620 to 89.916
+   east   131-133   ``shot0_tvalid``, ``shot0_tready``,            M4    y 90.252 to 91.596
                     ``shot0_tlast``
-   east   134-261   ``shot0_tdata[127]`` to ``shot0_tdata[0]``     M4    y 90.588 to 174.108
-   south  0-15      ``scan_in[15]`` to ``scan_in[0]``              M5    x 34.092 to 49.836
-   south  16-20     ``scan_en``, ``test_mode``, ``rst_n``,         M5    x 50.892 to 55.068
+   east   134-261   ``shot0_tdata[127]`` to ``shot0_tdata[0]``     M4    y 92.268 to 177.324
+   south  0-15      ``scan_in[15]`` to ``scan_in[0]``              M5    x 34.668 to 50.700
+   south  16-20     ``scan_en``, ``test_mode``, ``rst_n``,         M5    x 51.756 to 56.028
                     ``hresetn``, ``hclk``
-   south  21-106    ``ahb_hsel``, ``ahb_haddr[11:0]``,             M5    x 56.124 to 145.308
+   south  21-106    ``ahb_hsel``, ``ahb_haddr[11:0]``,             M5    x 57.132 to 147.948
                     ``ahb_htrans[1:0]``, ``ahb_hwrite``,
                     ``ahb_hsize[2:0]``, ``ahb_hready``,
                     ``ahb_hwdata[31:0]``, ``ahb_hreadyout``,
                     ``ahb_hresp``, ``ahb_hrdata[31:0]``
-   south  107-122   ``scan_out[15]`` to ``scan_out[0]``            M5    x 146.364 to 162.108
-   south  123       ``clk``                                        M5    x 176.604
+   south  107-122   ``scan_out[15]`` to ``scan_out[0]``            M5    x 149.052 to 165.084
+   south  123       ``clk``                                        M5    x 179.820
    ====== ========= ============================================== ===== ===================
 
 Buses run from their highest bit at the start of their stretch. The north
@@ -245,16 +247,14 @@ supplies on M1, M2 and M5 to M9. Every third M7 track across the block is
 reserved for the top. The reserved tracks are those of index 0, 3, 6 and so
 on of the M7 grid, which starts at x = 0.016 um with a pitch of 0.064 um, so
 they lie at x = 0.016 + 0.192 k um. The block's own M7 wires keep off them,
-and none of the 433 M7 pieces of r25's route lies on one (``make
+and none of the 351 M7 segments of r32's route lies on one (``make
 check-routing``).
 
 In the abstract M7 is covered whole except for an open lane 0.096 um wide on
 each reserved track, the track's minimum-width wire (0.032 um) with the
-layer's spacing (0.032 um) on each side. On r25 the 1,840 reserved tracks are
-open over 99.8% of their length. The cover closes a lane for 1.664 um at each
-of 400 places where a supply via stack of r25's grid stands on a reserved
-track. The grid of the frozen design sets its M5 straps between reserved
-tracks, so that no stack lands on one, but it has not been routed yet.
+layer's spacing (0.032 um) on each side. On r32 the 1,873 reserved tracks are
+open over 100.0% of their length, since the grid sets its M5 straps between
+reserved tracks and no supply via stack lands on one.
 
 M1 to M6, M8 and M9 are covered whole. The supply pins lie on M9 under that
 cover, and the top reaches them from the Pad layer through V9.
@@ -263,15 +263,15 @@ cover, and the top reaches them from the Pad layer through V9.
 =======
 
 The supplies are the block's M9 straps, which are its only supply pins. The
-table gives them as the abstract of r25 holds them.
+table gives them as the abstract of r32 holds them.
 
-.. table:: Supply pins (run r25)
+.. table:: Supply pins (run r32)
 
    ===== ======= ========== ================== ============= ==================
    Net   Straps  Width      First strap centre Pitch         y span
    ===== ======= ========== ================== ============= ==================
-   VDD   16      1.6 um     x 14.96 um         21.6 um       2.151 to 174.429
-   VSS   17      1.6 um     x 4.16 um          21.6 um       2.151 to 174.429
+   VDD   16      1.6 um     x 14.96 um         21.6 um       2.151 to 177.669
+   VSS   17      1.6 um     x 4.16 um          21.6 um       2.151 to 177.760
    ===== ======= ========== ================== ============= ==================
 
 The top must feed each rail at points no more than 40 um apart along every
@@ -285,12 +285,12 @@ each SRAM at full activity. The block's sign-off measures its own drop from
 ideal sources at those points and holds it to the whole 2%. In a hierarchy the
 drops of the levels add, so the top's drop from its supply to the feed points
 and the block's drop must together stay within 2%. The top may therefore use
-only what the block leaves. The block leaves nothing on r26, whose sign-off
-drop is 2.30% on each rail with M5 straps 10.752 um apart. The grid of 1426c14 sets
-them 7.296 um apart, which gives 1.34% on VDD on r26's layout and power
-(record r30) and would leave the top 0.66 points. Sign-off of r30 gives the
-figure for the new grid. Once the top states its drop at the feed points,
-the block's limit becomes 2% less that figure.
+only what the block leaves. On r32, with the M5 straps 7.296 um apart,
+sign-off's drop is 1.27% on VDD and 1.34% on VSS, which leaves the top 0.66
+points of VSS and 0.73 points of VDD. These figures are estimates, since the
+SRAMs' power is only the 2 mW that the specification states. Once the top
+states its drop at the feed points, the block's limit becomes 2% less that
+figure.
 
 8 Timing models
 ===============
@@ -340,17 +340,18 @@ are the reset pins, whose arcs come from the reset bounds and move by the
 data path's change alone. A delay table moves by one amount at every load,
 which is exact at the SDC's load.
 
-The table compares the two views on ``shot0_tvalid`` at the 1.44 fF index,
-rising.
+The table compares the timer's arrival of ``shot0_tvalid``, rising, at its
+SDC load with and without the derates, which is the shift that the
+clock-to-output tables of the two views take.
 
-.. table:: Clock-to-output of shot0_tvalid at 1.44 fF (run r25)
+.. table:: Arrival of shot0_tvalid at its SDC load (run r32)
 
-   ======= ======= ================ =========== ===============
-   View    Side    Underated table  Shift       Derated table
-   ======= ======= ================ =========== ===============
-   SS      late    640.1 ps         +67.5 ps    707.6 ps
-   FF      early   374.5 ps         -30.1 ps    344.4 ps
-   ======= ======= ================ =========== ===============
+   ======= ======= =========== =========== ===========
+   View    Side    Underated   Shift       Derated
+   ======= ======= =========== =========== ===========
+   SS      late    542.2 ps    +56.6 ps    598.8 ps
+   FF      early   320.0 ps    -28.9 ps    291.1 ps
+   ======= ======= =========== =========== ===========
 
 9 Test
 ======
@@ -363,32 +364,24 @@ test inputs must be tied to 0.
 10 Restrictions
 ===============
 
-The block is not signed off. The views of this release were made by ``make
-handoff`` on the final database of run r25 (commit 21c139d), whose RTL is the
-one before the freeze changes, and each open item below limits what the top
-can rely on.
+The block is not signed off. The views were made by ``make handoff`` on the
+final database of run r32 (commit 6d70517), and each open item below limits
+what the top can rely on. The sign-off run rewrote the header line of
+``signoff/power_sources.toml`` from the final database, which left the
+checkout modified and gave the views the commit ``6d70517-modified``. The
+feed points themselves were unchanged, and the committed file now carries
+that header (03517c6).
 
 .. table:: Open items and their effect on the top
 
    ============================ ======================================= ===== ==========================================
    Item                         Figure                                  Run   Effect on the top
    ============================ ======================================= ===== ==========================================
-   Outline and pins             353.16 x 176.58 um, before the freeze   r25   Pin places and straps move to the frozen
-                                                                              outline of 359.64 x 179.82 um
-   Routing                      13,304 router violations after two      r25   The layout is not clean; its LVS shows 751
-                                passes                                        shorts
-   DRC                          14 rules beyond a stock block's on 130  r25   Includes M6 width at the fill patches of
-                                of 648 windows                                the supply via stacks
-   Setup at SS                  -53.3 ps on 105 endpoints, -1.27 ns     r25   The block misses 850 MHz inside; the
-                                                                              timing views model its port paths only
-   Data slew                    9,199 pins over 120 ps at SS, worst     r25   Slew inside the block is over the limit,
-                                298.3 ps                                      mostly at scan enables
-   Clock trunk layers           76.2% of the core trunk on M5 and M6    r25   None at the ports
-                                against 95%
-   Static drop                  3.50% on VDD, 3.29% on VSS against 2%   r25   No drop is left for the top (section 7)
-   Sign-off record              no row in ``runs/signoff.csv``          r25   No recorded sign-off figures
-   Reserved M7 tracks           closed at 400 places of 1.664 um        r25   The top routes around the supply via
-                                                                              stacks on reserved tracks
+   Data slew                    ``shot0_tdata`` 27, 32, 39 and 28 at    r32   These four outputs leave the block with
+                                120.6 to 127.3 ps at SS, against 120           slower edges at SS; their paths still
+                                                                              meet the 590 ps budget
+   Clock trunk layers           89.5% of the core trunk on M5 and M6    r32   None at the ports
+                                against 95% (``hclk`` 97.5%)
    SRAM views                   typical only, derated 0.90 and 1.16     all   Every timing figure is an estimate
    SRAM layouts                 empty cells in the stream               all   The top merges the SRAM layouts
    Shift mode timing            no Liberty view                         all   The top times the shift mode on the

@@ -138,13 +138,105 @@ block with up to 53 in one 20 um square. The nets that appear most often
 of the nets that the ECO's buffers created, which points at the 158 new or
 resized cells and their pins, not yet confirmed.
 
-6 Not run
-=========
+6 Cause of the 797
+==================
 
-The ECO stage does not stop on a dirty route, so make went on to the final
-database, and the run was stopped there so that the landing's CI had the
-machine. The final database, the own checks, the sign-off run and the
-hand-off views of r32 were not made. Next is the cause of the 797
-violations: the places and pins of the ECO's new cells, and whether the
-hold margin of 10 ps (109 buffers, against 15 in r30's ECO at 5 ps) or the
-buffers beside long nets' drivers stand where the router cannot reach.
+A scratch session compared ``5_2_route.odb`` and ``5_3_eco.odb`` of that
+ECO. Of the 735 violations in the router's report that name their nets,
+every one names a net that the ECO had changed (369 nets), and 429 of them
+lie more than 3 um from any new or resized cell, along those nets' new
+paths. The written DEF showed 119,154 nets drawn differently from the first
+route, so the router had drawn the whole block again, and only the changed
+nets failed. The count stood at exactly 803 from pass 5 to pass 59, so the
+router found nothing to change on them.
+
+The ECO had left the old wires of every unchanged net in the database, and
+the router started from those wires and the guides together, where the
+first route had started from the guides alone. A net such as ``net22470``
+(32 um from a new BUFx3 to an AOI21) followed its new guide along one row
+of M4 and stood in shorts and end-of-line keep-outs with the supply stacks
+and its neighbours for 60 passes. The same start also matches the two
+untouched scan flops whose SE pins lost their access (DRT-1231) in r30 and
+r32, which the first route never showed.
+
+The ECO now removes every signal wire before its incremental global route
+(6d70517). The timer keeps the extracted parasitics, the router starts from
+the guides alone, and the retry on pins without access is gone.
+
+7 The ECO from the guides alone
+===============================
+
+The clone was brought to 6d70517 (only ``flow/eco.tcl`` changed), and
+``make signoff SIGNOFF_FLAGS=--record THREADS=14`` went on from the ECO. The
+repair did exactly what it had done before (45 slew violations, 30 buffers
+and 3 resized cells, 16 long nets with 8 buffered and 8 sized up, 14 Vt
+swaps and 1 buffer removed for 32 setup endpoints, 109 hold buffers, 158
+cells placed), so removing the wires changed nothing in the timer. The
+router then took the path of the first route.
+
+.. table:: The ECO's router in r32 from the guides alone
+
+   ====== ============ ============== ===============
+   Pass   Violations   ECO with wires First route
+   ====== ============ ============== ===============
+   0      88,439       89,833         88,469
+   1      16,745       17,628         17,056
+   2      13,909       14,711         13,920
+   3      459          1,228          487
+   4      18           817            19
+   5-48   6            803 to 797     6
+   49     0            797            0 at pass 50
+   ====== ============ ============== ===============
+
+It ended with no violation after 1 h 50 min on 14 threads (peak 37.9 GB
+with the ECO's timer in the same session), with 1,383,573 um of wire and
+2,291,607 vias. The incremental global route wrote no congestion report.
+
+8 Final database and sign-off
+=============================
+
+The final stage, the GDS and the feed points followed, and the sign-off
+command ran beside the own checks. The next table gives sign-off's figures
+and the own checks' on the final database.
+
+.. table:: r32 after its ECO
+
+   ============================== ===================================================
+   Check                          Result
+   ============================== ===================================================
+   Setup, SS, func                +4.3 ps worst slack (shift: +3.74 ns)
+   Hold, FF, func and shift       +8.5 ps worst slack
+   Slew, capacitance, fanout      4 pins over 120 ps at SS in both modes, none at
+                                  FF; no capacitance or fanout violation
+   Static drop                    1.27% on VDD (8.86 mV), 1.34% on VSS (9.39 mV)
+   DRC, LVS                       pass (DRC on 130 of 648 windows)
+   Clock slew, own check          57.5 ps at SS, 51.6 ps at FF, both modes
+   Core skew, own check           51.6 ps at SS, 33.2 ps at FF
+   Trunk share, own check         89.5% core (266 nets, 10,289.5 um), 97.5% hclk
+   Free M7 tracks                 0 of 351 M7 segments on the 1,873 reserved tracks
+   SLVT share                     2.8% (R 43,999, L 130,488, SL 5,106)
+   Scan shift                     16 of 16 chains
+   Pin order                      645 pins, 14 of 14 items
+   ============================== ===================================================
+
+The four slew pins are ``shot0_tdata`` ports 27, 32, 39 and 28 (127.3,
+125.9, 125.2 and 120.6 ps). Their output buffers stand beside the merger's
+output registers, about 55 um from the pins on the east edge. In the ECO's
+timer port 28 was at 120.25 ps, and the step for long nets sized its
+buffer up from BUFx4 to BUFx6f, which still read 120.6 ps on the new route.
+The other three were under 120 ps there, and the step, which took only
+nets over the limit, left them.
+
+Two changes to the step followed. It now takes every data net over the
+limit less the slew margin, 108 ps (8b776ee), and a net that drives an
+output port gets a BUFx6f at the port's pin, so that the long wire no
+longer carries the port's 10 fF (01989af). On r32's final database in a
+scratch session the step took 13 nets (27 pins over 108 ps): 8 buffered
+at their ports, 2 at their drivers and 3 drivers sized up, with none left
+over 108 ps in its own timer, where changed nets are estimated from
+placement. Neither change has been through a route.
+
+The slack and drop checks failed only because the pending rows for them
+had nothing left to cover, which sign-off reports as a row to remove.
+Both rows were then removed.
+

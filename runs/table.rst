@@ -24,8 +24,9 @@ after the repair on the global route, and the router's count after its
 second pass, where it was stopped. r30's row gives the ECO's view of the
 extracted detailed route before its repair, and the router's count after
 its last pass. r31's row gives the flow's view after the repair on the
-global route, and r32's the ECO's view of the extracted detailed route
-before its repair, and the ECO router's count after its last pass. A record of
+global route, and r32's sign-off's routed timing after the ECO, the ECO
+router's count after its last pass, and the final cell area without fill,
+decap and tap cells. A record of
 each run that decided something is beside this table.
 
 .. table:: Runs
@@ -64,5 +65,5 @@ each run that decided something is beside this table.
    r29    b572e07      detailed rt.  154,369   0.0          0              -14.8      0          15,501  not read     r29_trunk_clusters.rst
    r30    1426c14      detailed rt.  154,369   -16.8        -0.08          -1.5       0          0       not read     r30_power_grid.rst
    r31    e2336ee      global route  154,369   0.0          0              -14.8      0          n/r     not read     r31_clock_vt_first.rst
-   r32    306a28d      ECO           154,369   -19.0        -0.10          +0.1       0          797     not read     r32_release_candidate.rst
+   r32    6d70517      sign-off      154,369   +4.3         0.00           +8.5       0          0       28,696 um2   r32_release_candidate.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
