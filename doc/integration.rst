@@ -370,7 +370,7 @@ what the top can rely on. The sign-off run rewrote the header line of
 ``signoff/power_sources.toml`` from the final database, which left the
 checkout modified and gave the views the commit ``6d70517-modified``. The
 feed points themselves were unchanged, and the committed file now carries
-that header (03517c6).
+that header (0ff705f).
 
 .. table:: Open items and their effect on the top
 
