@@ -240,3 +240,13 @@ The slack and drop checks failed only because the pending rows for them
 had nothing left to cover, which sign-off reports as a row to remove.
 Both rows were then removed.
 
+9 Not run
+=========
+
+The functional SDC of the hand-off was not read back against sign-off's
+figures on r32, as it was on r25. The ECO changes of 8b776ee and 01989af
+were tried on r32's final database in a scratch session only, and have not
+been through a route. A clone of main, ``r33``, holds copies of r32's
+stages up to the detailed route, whose content stamps match main's, so that
+its ``make signoff`` starts from the ECO.
+
