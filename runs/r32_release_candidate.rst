@@ -236,9 +236,15 @@ at their ports, 2 at their drivers and 3 drivers sized up, with none left
 over 108 ps in its own timer, where changed nets are estimated from
 placement. Neither change has been through a route.
 
-The slack and drop checks failed only because the pending rows for them
-had nothing left to cover, which sign-off reports as a row to remove.
-Both rows were then removed.
+Sign-off's verdict was ``SIGNOFF FAIL fracturer (not signed off): 24
+passed; failed: ir, slack; open: electrical``. The slack and drop checks
+failed only because the pending rows for them had nothing left to cover,
+which sign-off reports as a row to remove, and both rows were then removed.
+The routing check passed (6 of 6 items, 9,889 s), and so did the goals
+(workload 1,900 shots per 1,000 cycles in 2,251 cycles). The run wrote its
+16 figures to ``runs/signoff.csv`` (power 79.9 mW, an estimate on the
+SRAMs' stated power). Among the own checks only the trunk share failed,
+so ``make signoff`` ended with ``signoff: failed: check-routing signoff``.
 
 9 Not run
 =========

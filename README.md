@@ -33,7 +33,10 @@ It is `make signoff SIGNOFF_FLAGS=--record THREADS=14` in a clone of main
 that began with an empty build folder at 9366cad and was brought to
 6d70517 before its ECO. The commits in between change only the ECO, so
 every earlier stage kept its content stamp and did not run again.
-SIGNOFF_VERDICT_LINE
+Its verdict was `SIGNOFF FAIL`, 24 checks passed. The slack and drop checks
+failed only on pending rows that had nothing left to cover, which were then
+removed, and the electrical check is open on its pending row. Its figures
+are in `runs/signoff.csv` (power 79.9 mW, an estimate).
 
 What r32 shows:
 
@@ -101,7 +104,7 @@ records.
 | Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,369 cells at synthesis, size check passes | r32 | 6d70517 |
 | Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.97% | r32 | 6d70517 |
 | SLVT share | at most 32% of instances | 2.8% of the final instances | r32 | 6d70517 |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,900 (2,251 cycles), with the register port change | make bench | 845ca09 |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,900 (2,251 cycles), goals check passes | r32 | 6d70517 |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench 16 of 16, mutants and coverage pass | r32 | 6d70517 |
 | Equivalence, gate-level simulation | pass | both pass on the routed netlist | r32 | 6d70517 |
 | RTL against the routed netlist | proved | passes | r32 | 6d70517 |
@@ -113,7 +116,7 @@ records.
 | Trunk share on M5 and M6 | at least 95% | 89.5% core (266 nets, 10,289.5 um), 97.5% hclk | r32 | 6d70517 |
 | Free M7 tracks | no block wire on them | 0 of 351 M7 segments on the 1,873 reserved tracks | r32 | 6d70517 |
 | Global routing | no overflow | 0 overflow, 26.39% of resources | r32 | 9366cad |
-| Detailed routing | no violations | 0 after 50 passes, and 0 after the ECO's 50 passes | r32 | 6d70517 |
+| Detailed routing | no violations | 0 after 50 passes, and 0 after the ECO's 50 passes; sign-off's routing check passes | r32 | 6d70517 |
 | DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r32 | 6d70517 |
 | Antennas | clean | N/A, the kit has no antenna rules | r32 | 6d70517 |
 | Static IR drop | 2% per rail, fed every 40 um | 1.27% on VDD, 1.34% on VSS (estimate) | r32 | 6d70517 |
