@@ -17,10 +17,8 @@ registers and records are in the interface reference, and the floorplan and
 clocking in the specification.
 
 The frozen outline is 359.64 x 179.82 um. The views that these notes describe
-were made from the final database of run r32 (commit 6d70517), which has the
-frozen RTL with the register port change. Their headers name the commit as
-``6d70517-modified``, because the sign-off run had rewritten the header line
-of the feed point file in the checkout (section 10).
+are those of release 1.0, made from the final database of run r33 (commit
+0d9d897), which has the frozen RTL with the register port change.
 
 2 Views
 =======
@@ -75,7 +73,9 @@ reference pin, the clock pin of the register nearest the clock's mean arrival
 at both corners, and each reset bound holds the mean arrival at SS. On r25
 the functional SDC, read back at SS with the maximum-RC parasitics, gave
 sign-off's setup figure of that run, and at FF with the minimum-RC parasitics
-its hold figure. That comparison was not repeated on r32.
+its hold figure. On r33 the functional SDC, read back in OpenSTA with the
+netlist and each corner's parasitic file, gives setup +5.35 ps at SS and
+hold +8.20 ps at FF, sign-off's figures of that run.
 
 The netlist and the parasitic files serve a flat timing of the chip with the
 block's own cells, and the Liberty views a timing with the block as one cell
@@ -88,17 +88,17 @@ and the budgets in it are those that the top must meet (section 5).
 ``clk`` runs at 850 MHz and ``hclk`` at 200 MHz, with no phase relation. The
 top must not balance them against each other. Both clock pins are on the south
 edge, ``clk`` at its middle. The table gives each clock's period and its mean
-arrival at the block's registers, measured on the database of r32.
+arrival at the block's registers, measured on the database of r33.
 
 .. table:: Clocks
 
    ====== ============== ========= ============= ================ ================
    Port   SDC clock      Mode      Period        Mean arrival SS  Mean arrival FF
    ====== ============== ========= ============= ================ ================
-   clk    ``core_clk``   func      1.176 ns      344.6 ps         217.2 ps
-   hclk   ``ahb_clk``    func      5.0 ns        115.3 ps         75.4 ps
-   clk    ``shift_clk``  shift     10.0 ns       342.6 ps         215.0 ps
-   hclk   ``shift_hclk`` shift     10.0 ns       115.3 ps         75.4 ps
+   clk    ``core_clk``   func      1.176 ns      344.7 ps         217.2 ps
+   hclk   ``ahb_clk``    func      5.0 ns        115.6 ps         75.6 ps
+   clk    ``shift_clk``  shift     10.0 ns       342.5 ps         214.9 ps
+   hclk   ``shift_hclk`` shift     10.0 ns       115.6 ps         75.6 ps
    ====== ============== ========= ============= ================ ================
 
 ``rst_n`` and ``hresetn`` may assert at any time, without a clock, and each
@@ -166,9 +166,9 @@ columns.
 
 Every pin is 0.024 um wide and 0.24 um deep, on an M4 track on the west and
 east edges and on an M5 track on the south edge. The table sums up the order
-of r32 by edge.
+of r33 by edge.
 
-.. table:: Pin order by edge (run r32)
+.. table:: Pin order by edge (run r33)
 
    ====== ========= ============================================== ===== ===================
    Edge   Order     Pins, in order                                 Layer Span (um)
@@ -247,12 +247,12 @@ supplies on M1, M2 and M5 to M9. Every third M7 track across the block is
 reserved for the top. The reserved tracks are those of index 0, 3, 6 and so
 on of the M7 grid, which starts at x = 0.016 um with a pitch of 0.064 um, so
 they lie at x = 0.016 + 0.192 k um. The block's own M7 wires keep off them,
-and none of the 351 M7 segments of r32's route lies on one (``make
+and none of the 329 M7 segments of r33's route lies on one (``make
 check-routing``).
 
 In the abstract M7 is covered whole except for an open lane 0.096 um wide on
 each reserved track, the track's minimum-width wire (0.032 um) with the
-layer's spacing (0.032 um) on each side. On r32 the 1,873 reserved tracks are
+layer's spacing (0.032 um) on each side. On r33 the 1,873 reserved tracks are
 open over 100.0% of their length, since the grid sets its M5 straps between
 reserved tracks and no supply via stack lands on one.
 
@@ -263,9 +263,9 @@ cover, and the top reaches them from the Pad layer through V9.
 =======
 
 The supplies are the block's M9 straps, which are its only supply pins. The
-table gives them as the abstract of r32 holds them.
+table gives them as the abstract of r33 holds them.
 
-.. table:: Supply pins (run r32)
+.. table:: Supply pins (run r33)
 
    ===== ======= ========== ================== ============= ==================
    Net   Straps  Width      First strap centre Pitch         y span
@@ -285,7 +285,7 @@ each SRAM at full activity. The block's sign-off measures its own drop from
 ideal sources at those points and holds it to the whole 2%. In a hierarchy the
 drops of the levels add, so the top's drop from its supply to the feed points
 and the block's drop must together stay within 2%. The top may therefore use
-only what the block leaves. On r32, with the M5 straps 7.296 um apart,
+only what the block leaves. On r33, with the M5 straps 7.296 um apart,
 sign-off's drop is 1.27% on VDD and 1.34% on VSS, which leaves the top 0.66
 points of VSS and 0.73 points of VDD. These figures are estimates, since the
 SRAMs' power is only the 2 mW that the specification states. Once the top
@@ -344,13 +344,13 @@ The table compares the timer's arrival of ``shot0_tvalid``, rising, at its
 SDC load with and without the derates, which is the shift that the
 clock-to-output tables of the two views take.
 
-.. table:: Arrival of shot0_tvalid at its SDC load (run r32)
+.. table:: Arrival of shot0_tvalid at its SDC load (run r33)
 
    ======= ======= =========== =========== ===========
    View    Side    Underated   Shift       Derated
    ======= ======= =========== =========== ===========
-   SS      late    542.2 ps    +56.6 ps    598.8 ps
-   FF      early   320.0 ps    -28.9 ps    291.1 ps
+   SS      late    540.6 ps    +56.4 ps    597.0 ps
+   FF      early   319.3 ps    -28.9 ps    290.4 ps
    ======= ======= =========== =========== ===========
 
 9 Test
@@ -364,23 +364,17 @@ test inputs must be tied to 0.
 10 Restrictions
 ===============
 
-The block is not signed off. The views were made by ``make handoff`` on the
-final database of run r32 (commit 6d70517), and each open item below limits
-what the top can rely on. The sign-off run rewrote the header line of
-``signoff/power_sources.toml`` from the final database, which left the
-checkout modified and gave the views the commit ``6d70517-modified``. The
-feed points themselves were unchanged, and the committed file now carries
-that header (0ff705f).
+The block is not signed off. The views of release 1.0 were made by ``make
+handoff``, which ``make signoff`` runs for its pin order check, on the final
+database of run r33 (commit 0d9d897). Each open item below limits what the
+top can rely on.
 
 .. table:: Open items and their effect on the top
 
    ============================ ======================================= ===== ==========================================
    Item                         Figure                                  Run   Effect on the top
    ============================ ======================================= ===== ==========================================
-   Data slew                    ``shot0_tdata`` 27, 32, 39 and 28 at    r32   These four outputs leave the block with
-                                120.6 to 127.3 ps at SS, against 120           slower edges at SS; their paths still
-                                                                              meet the 590 ps budget
-   Clock trunk layers           89.5% of the core trunk on M5 and M6    r32   None at the ports
+   Clock trunk layers           89.5% of the core trunk on M5 and M6    r33   None at the ports
                                 against 95% (``hclk`` 97.5%)
    SRAM views                   typical only, derated 0.90 and 1.16     all   Every timing figure is an estimate
    SRAM layouts                 empty cells in the stream               all   The top merges the SRAM layouts

@@ -24,9 +24,9 @@ after the repair on the global route, and the router's count after its
 second pass, where it was stopped. r30's row gives the ECO's view of the
 extracted detailed route before its repair, and the router's count after
 its last pass. r31's row gives the flow's view after the repair on the
-global route, and r32's sign-off's routed timing after the ECO, the ECO
-router's count after its last pass, and the final cell area without fill,
-decap and tap cells. A record of
+global route, and r32's and r33's sign-off's routed timing after the ECO,
+the ECO router's count after its last pass, and the final cell area
+without fill, decap and tap cells. A record of
 each run that decided something is beside this table.
 
 .. table:: Runs
@@ -66,4 +66,5 @@ each run that decided something is beside this table.
    r30    1426c14      detailed rt.  154,369   -16.8        -0.08          -1.5       0          0       not read     r30_power_grid.rst
    r31    e2336ee      global route  154,369   0.0          0              -14.8      0          n/r     not read     r31_clock_vt_first.rst
    r32    6d70517      sign-off      154,369   +4.3         0.00           +8.5       0          0       28,696 um2   r32_release_candidate.rst
+   r33    0d9d897      sign-off      154,369   +5.4         0.00           +8.2       0          0       28,698 um2   r33_release.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================

@@ -13,9 +13,9 @@ flat block on ASAP7 at 850 MHz, with four fracture lanes and twelve SRAM
 macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 60 ps clock slew, clock trunks on M5 and M6).
 
-![Routed block, run r32](doc/images/r32_final.png)
+![Routed block, run r33](doc/images/r33_final.png)
 
-*Routed block from run r32 (frozen RTL, after its ECO), drawn by `make picture
+*Routed block from run r33, release 1.0 (frozen RTL, after its ECO), drawn by `make picture
 PICTURE_STAGE=6_final`: lanes 0 to 3 in blue, cyan, green and olive from
 north to south, the vertex buffers at the west end, the pass 0 seam banks
 (red, orange) on the north row and pass 1 (purple, pink) on the south row
@@ -25,50 +25,49 @@ the fillers.*
 
 ## Status
 
-The block is **not signed off**. The RTL is **frozen** (section below),
-with one change since, for a review finding.
+The block is **not signed off**, because the project's trunk share check
+fails. The RTL is **frozen** (section below), with one change since, for a
+review finding.
 
-Run r32 is the newest whole run and the best routed database (record r32).
-It is `make signoff SIGNOFF_FLAGS=--record THREADS=14` in a clone of main
-that began with an empty build folder at 9366cad and was brought to
-6d70517 before its ECO. The commits in between change only the ECO, so
-every earlier stage kept its content stamp and did not run again.
-Its verdict was `SIGNOFF FAIL`, 24 checks passed. The slack and drop checks
-failed only on pending rows that had nothing left to cover, which were then
-removed, and the electrical check is open on its pending row. Its figures
-are in `runs/signoff.csv` (power 79.9 mW, an estimate).
+**Release 1.0** is run r33 at commit 0d9d897 (record r33, release notes in
+`doc/release_notes.rst`), with the views that `make handoff` wrote from its
+final database. The sign-off command's verdict on r33 is `SIGNOFF PASS
+fracturer: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults`. The one open item is the trunk share, 89.5% of the core
+trunk on M5 and M6 against 95% (`hclk` 97.5%), which three clock trees
+have missed and which stands in `signoff/pending`, so `make signoff` ends
+with `check-routing` failed.
 
-What r32 shows:
+Run r33 is `make gds` and then `make signoff SIGNOFF_FLAGS=--record
+THREADS=14` in a clone of main. Its stages up to the detailed route are
+those of run r32, which began with an empty build folder at 9366cad. The
+commits since change only the ECO, the documents and the pending rows, so
+those stages kept their content stamps and did not run again. Its first
+sign-off run lacked `--record` (record r33), so `runs/signoff.csv` still
+holds r32's figures, which lie within 2% of r33's (power 79.9 mW, an
+estimate), until the rerun with `--record` ends.
 
-- The global route has no overflow (26.39%). The detailed route and the
-  ECO's route, which draws every net again from the guides, each end with
-  no violation after 50 passes.
-- On extracted parasitics, setup is +4.3 ps at SS and hold +8.5 ps at FF
-  in both modes, and sign-off's slack check passes.
-- Clock slew is at most 57.5 ps at SS and 51.6 ps at FF at every tree pin,
-  and core skew is 51.6 ps at SS, so the own clock check passes at both
+What r33 shows:
+
+- The global route has no overflow (26.39%, r32's stage). The detailed
+  route and the ECO's route, which draws every net again from the guides,
+  each end with no violation.
+- On extracted parasitics, setup is +5.4 ps at SS and hold +8.2 ps at FF
+  in both modes.
+- No pin is over the 120 ps data slew at SS or FF in either mode, and
+  there is no capacitance or fanout violation. The ECO buffered 17 long
+  nets at their output ports and 8 at their drivers.
+- Clock slew is at most 56.8 ps at SS and 50.7 ps at FF at every tree pin,
+  and core skew is 50.1 ps at SS, so the own clock check passes at both
   corners in both modes.
-- Static drop is 1.27% on VDD and 1.34% on VSS, and sign-off's drop check
-  passes on the grid with M5 straps 7.296 um apart.
-- DRC, LVS, equivalence, RTL against the routed netlist, gate-level
-  simulation, crossings, structure, the grid, power, macros, placement,
-  bench, coverage and mutants pass in sign-off. Scan shift (16 chains),
-  the four-state reset, the derates, the floorplan check, the Vt share,
-  the pin order and every bad case pass among the own checks.
-- Open: 4 `shot0_tdata` ports read up to 127.3 ps against the 120 ps data
-  slew at SS, and the core trunk share is 89.5% against 95% (`hclk`
-  97.5%).
+- Static drop is 1.27% on VDD and 1.34% on VSS (estimate).
+- Every check of the sign-off command that applies passes, DRC and LVS
+  among them. Scan shift (16 chains), the four-state reset, the derates,
+  the floorplan check, the Vt share, the pin order and every bad case pass
+  among the own checks.
 
-Since r32, main's ECO takes every data net within its 10% slew margin
-into the step for long nets (8b776ee), and gives a long net to an output
-port a buffer at the port's pin (01989af), which covers the four ports.
-Neither has been through a route yet.
-
-Open: the four port slews, the trunk share (three trees have missed it,
-listed in `signoff/pending`), and release 1.0, which waits for a run of
-main with these fixes. Every miss stands in `signoff/pending`. `make ci`
-took 1,124 s on main of 133306c in a trial, and CI at the landing of
-5348c0e took 1,821 s, over the 20-minute aim.
+Open: the trunk share. CI at the landing of 7f5edae took 1,503 s, over
+the 20-minute aim.
 
 ## RTL freeze
 
@@ -90,38 +89,38 @@ The outline was sized for 52% starting utilization and is a setting
 
 ## Targets
 
-Targets against measured results. Run r32 has the frozen RTL with the
-register port change (8ad8703) and the flow of 6d70517. Figures on paths
+Targets against measured results. Run r33, release 1.0, has the frozen
+RTL with the register port change (8ad8703) and the flow of 0d9d897. Figures on paths
 through the SRAMs, and the power and drop, rest on the SRAM views, which
 are typical only, and are estimates. Older figures are in the run
 records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +4.3 ps WNS in func on extracted parasitics, sign-off's slack check passes (estimate) | r32 | 6d70517 |
-| Hold at FF, both modes | slack >= 0 | +8.5 ps in func and shift (estimate) | r32 | 6d70517 |
-| Data slew | 120 ps | 4 `shot0_tdata` ports over at SS in both modes, worst 127.3 ps; none at FF; no capacitance or fanout violation | r32 | 6d70517 |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,369 cells at synthesis, size check passes | r32 | 6d70517 |
-| Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.97% | r32 | 6d70517 |
-| SLVT share | at most 32% of instances | 2.8% of the final instances | r32 | 6d70517 |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,900 (2,251 cycles), goals check passes | r32 | 6d70517 |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench 16 of 16, mutants and coverage pass | r32 | 6d70517 |
-| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r32 | 6d70517 |
-| RTL against the routed netlist | proved | passes | r32 | 6d70517 |
-| Clock-domain crossings, structure | pass | both pass | r32 | 6d70517 |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r32 | 6d70517 |
-| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r32 | 6d70517 |
-| Clock skew, core | 80 ps | 51.6 ps at SS, 33.2 ps at FF | r32 | 6d70517 |
-| Clock slew | 60 ps at every tree pin | 57.5 ps worst at SS, 51.6 ps at FF, both modes | r32 | 6d70517 |
-| Trunk share on M5 and M6 | at least 95% | 89.5% core (266 nets, 10,289.5 um), 97.5% hclk | r32 | 6d70517 |
-| Free M7 tracks | no block wire on them | 0 of 351 M7 segments on the 1,873 reserved tracks | r32 | 6d70517 |
-| Global routing | no overflow | 0 overflow, 26.39% of resources | r32 | 9366cad |
-| Detailed routing | no violations | 0 after 50 passes, and 0 after the ECO's 50 passes; sign-off's routing check passes | r32 | 6d70517 |
-| DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r32 | 6d70517 |
-| Antennas | clean | N/A, the kit has no antenna rules | r32 | 6d70517 |
-| Static IR drop | 2% per rail, fed every 40 um | 1.27% on VDD, 1.34% on VSS (estimate) | r32 | 6d70517 |
-| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r32 | 6d70517 |
-| Pin order | every port once, on its edge and layer, in order | 645 pins, all 14 items pass | r32 | 6d70517 |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +5.4 ps WNS in func on extracted parasitics, sign-off's slack check passes (estimate) | r33 | 0d9d897 |
+| Hold at FF, both modes | slack >= 0 | +8.2 ps in func and shift (estimate) | r33 | 0d9d897 |
+| Data slew | 120 ps | no pin over at SS or FF in either mode; no capacitance or fanout violation; sign-off's electrical check passes | r33 | 0d9d897 |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,369 cells at synthesis, size check passes | r33 | 0d9d897 |
+| Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.97% | r33 | 0d9d897 |
+| SLVT share | at most 32% of instances | 2.8% of the final instances | r33 | 0d9d897 |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,900 (2,251 cycles), goals check passes | r33 | 0d9d897 |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench 16 of 16, mutants and coverage pass | r33 | 0d9d897 |
+| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r33 | 0d9d897 |
+| RTL against the routed netlist | proved | passes | r33 | 0d9d897 |
+| Clock-domain crossings, structure | pass | both pass | r33 | 0d9d897 |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r33 | 0d9d897 |
+| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r33 | 0d9d897 |
+| Clock skew, core | 80 ps | 50.1 ps at SS, 32.3 ps at FF | r33 | 0d9d897 |
+| Clock slew | 60 ps at every tree pin | 56.8 ps worst at SS, 50.7 ps at FF, both modes | r33 | 0d9d897 |
+| Trunk share on M5 and M6 | at least 95% | 89.5% core (266 nets, 10,283.6 um), 97.5% hclk | r33 | 0d9d897 |
+| Free M7 tracks | no block wire on them | 0 of 329 M7 segments on the 1,873 reserved tracks | r33 | 0d9d897 |
+| Global routing | no overflow | 0 overflow, 26.39% of resources (r32's stage) | r32 | 9366cad |
+| Detailed routing | no violations | 0 after 50 passes (r32's stage), and 0 after the ECO's 45 passes; sign-off's routing check passes | r33 | 0d9d897 |
+| DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r33 | 0d9d897 |
+| Antennas | clean | N/A, the kit has no antenna rules | r33 | 0d9d897 |
+| Static IR drop | 2% per rail, fed every 40 um | 1.27% on VDD, 1.34% on VSS (estimate) | r33 | 0d9d897 |
+| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r33 | 0d9d897 |
+| Pin order | every port once, on its edge and layer, in order | 645 pins, all 14 items pass | r33 | 0d9d897 |
 
 Open items and their causes are in the run records in `runs/`. The
 project's own checks that need a routed block (clock slew and skew, trunk
@@ -175,7 +174,7 @@ steps and their times, and a line `ci: N passed, M failed`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface reference, design review, verification plan, integration notes |
+| `doc/` | Specification, interface reference, design review, verification plan, integration notes, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` simulation models of the SRAM macros and two kit cells |
 | `model/` | Reference model that predicts every shot |
 | `tb/` | Top-level testbench and the scan shift bench |
