@@ -17,8 +17,9 @@ registers and records are in the interface reference, and the floorplan and
 clocking in the specification.
 
 The frozen outline is 359.64 x 179.82 um. The views that these notes describe
-are those of release 1.0, made from the final database of run r33 (commit
-0d9d897), which has the frozen RTL with the register port change.
+are those of run r33 (commit 0d9d897), the candidate for release 1.0, made
+from its final database. It has the frozen RTL with the register port
+change.
 
 2 Views
 =======
@@ -364,10 +365,10 @@ test inputs must be tied to 0.
 10 Restrictions
 ===============
 
-The block is not signed off. The views of release 1.0 were made by ``make
-handoff``, which ``make signoff`` runs for its pin order check, on the final
-database of run r33 (commit 0d9d897). Each open item below limits what the
-top can rely on.
+The block is not signed off. The views of run r33 (commit 0d9d897), the
+candidate for release 1.0, were made from its final database by ``make
+handoff``, which ``make signoff`` runs for its pin order check. Each open
+item below limits what the top can rely on.
 
 .. table:: Open items and their effect on the top
 

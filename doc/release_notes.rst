@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. release_notes.rst   release 1.0 of the fracturer block
+.. release_notes.rst   release 1.0 of the fracturer block, draft
 .. ------------------------------------------------------------------
 
 ===================================
@@ -10,24 +10,27 @@ Olite-FRAC fracturer: release notes
 =============
 
 Release 1.0 hands ``fracturer`` to chip integration. It is the frozen RTL of
-3f47496 with the register port change of 8ad8703, implemented by the flow of
-commit 0d9d897 in run r33. The views are those that ``make handoff`` wrote
-from r33's final database, and the integration notes describe them with
-their figures from the same run.
+3f47496 with the register port change of 8ad8703. These notes are a draft
+made from the release candidate, run r33 at commit 0d9d897, whose views
+``make handoff`` wrote from its final database and which the integration
+notes describe with their figures from the same run. The release itself is
+the run of ``make signoff`` that begins with an empty build folder at the
+release commit, followed by ``signoff run --release``. That run had not
+ended when these notes were written, and the figures below are r33's.
 
 The sign-off command's verdict on r33 was ``SIGNOFF PASS fracturer: 28
 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``.
 The block is not signed off, because the project's own trunk share check
 fails: 89.5% of the core clock trunk lies on M5 and M6, against the 95% of
-the specification. Three clock trees have missed that target, and it stands in
-``signoff/pending`` with its figure and cause. Every other own check passes.
+the specification. Three clock trees have missed that target, and it
+stands in ``signoff/pending`` with its figure and cause. Every other own
+check passes.
 
-2 Run
-=====
+2 Candidate run
+===============
 
-Run r33 is ``make gds THREADS=14`` and then ``make signoff
-SIGNOFF_FLAGS=--record THREADS=14`` in a clone of main, and its figures are
-in ``runs/signoff.csv``. Its stages up to the detailed route are those of run
+Run r33 is ``make gds THREADS=14`` and then ``make signoff THREADS=14`` in
+a clone of main. Its stages up to the detailed route are those of run
 r32, which began with an empty build folder at 9366cad. The commits since
 then change the ECO, the documents, the records and the pending rows, and
 leave the content stamps of every earlier stage as they were, so r33 ran

@@ -118,11 +118,17 @@ another --out``, and ran the own checks. The first run went on to the end
 
    SIGNOFF PASS fracturer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``make signoff SIGNOFF_FLAGS=--record THREADS=14`` then ran again on the
-same database and commit, so that the run writes ``runs/signoff.csv``.
-That run had not ended when this record was written, so
-``runs/signoff.csv`` still holds r32's figures, which lie within 2% of
-r33's, as the first run's record check found.
+A second ``make signoff SIGNOFF_FLAGS=--record THREADS=14`` on the same
+database and commit was stopped after five minutes, to leave the machine
+to ``signoff run --release``. The two flags cannot share a run::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``runs/signoff.csv`` therefore still holds r32's figures, which lie within
+2% of r33's, as the first run's record check found. The release run, with
+the locked limits linked beside the clone so that the lock check runs
+(``PASS lock 2 of 2``), started at 17:06 and had not ended when this
+record was written.
 
 The table gives sign-off's figures on r33 against r32's.
 
@@ -145,8 +151,8 @@ The table gives sign-off's figures on r33 against r32's.
    Throughput                     1,900 per 1,000 cycles  1,900 per 1,000 cycles
    ============================== ======================= =======================
 
-The lock check is N/A in the clone, which has no copy of the locked limits
-beside it. The block is not signed off, because the own trunk share check
+The lock check was N/A in the first run, with no locked limits beside the
+clone. The block is not signed off, because the own trunk share check
 fails (89.5% against 95%). The first ``make signoff`` ended with
 ``signoff: failed: check-routing signoff``, the second item being its own
 stopped launch of the command.
@@ -154,8 +160,10 @@ stopped launch of the command.
 5 Not run
 =========
 
-``signoff run --release`` was not run, because the own trunk share check
-fails and the block is therefore not signed off. No top-level design has
+r33 began from r32's stages, not from an empty build folder, so it is the
+candidate for release 1.0 and not the release. The release run, r34, began
+at 7d22c43 in a new clone with an empty build folder (``make cts
+THREADS=4``, as r32's first part). No top-level design has
 used the views. The Liberty views were not timed against the flat block in
 a top-level session, and the netlist with supply pins was not compared
 with the stream by LVS. The shift mode has no Liberty view.

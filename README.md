@@ -15,7 +15,7 @@ macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 
 ![Routed block, run r33](doc/images/r33_final.png)
 
-*Routed block from run r33, release 1.0 (frozen RTL, after its ECO), drawn by `make picture
+*Routed block from run r33, the candidate for release 1.0 (frozen RTL, after its ECO), drawn by `make picture
 PICTURE_STAGE=6_final`: lanes 0 to 3 in blue, cyan, green and olive from
 north to south, the vertex buffers at the west end, the pass 0 seam banks
 (red, orange) on the north row and pass 1 (purple, pink) on the south row
@@ -29,23 +29,25 @@ The block is **not signed off**, because the project's trunk share check
 fails. The RTL is **frozen** (section below), with one change since, for a
 review finding.
 
-**Release 1.0** is run r33 at commit 0d9d897 (record r33, release notes in
-`doc/release_notes.rst`), with the views that `make handoff` wrote from its
-final database. The sign-off command's verdict on r33 is `SIGNOFF PASS
-fracturer: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, faults`. The one open item is the trunk share, 89.5% of the core
-trunk on M5 and M6 against 95% (`hclk` 97.5%), which three clock trees
-have missed and which stands in `signoff/pending`, so `make signoff` ends
-with `check-routing` failed.
+**Release 1.0 is not yet cut.** Its candidate is run r33 at commit 0d9d897
+(record r33, draft release notes in `doc/release_notes.rst`), with the
+views that `make handoff` wrote from its final database. The sign-off
+command's verdict on r33 is `SIGNOFF PASS fracturer: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults`. The release
+itself is a `make signoff` of the release commit that begins with an empty
+build folder, which r33 did not (below). That run, r34, has begun with the
+stages to the clock tree. The one open design item is the trunk share,
+89.5% of the core trunk on M5 and M6 against 95% (`hclk` 97.5%), which
+three clock trees have missed and which stands in `signoff/pending`, so
+`make signoff` ends with `check-routing` failed.
 
-Run r33 is `make gds` and then `make signoff SIGNOFF_FLAGS=--record
-THREADS=14` in a clone of main. Its stages up to the detailed route are
-those of run r32, which began with an empty build folder at 9366cad. The
-commits since change only the ECO, the documents and the pending rows, so
-those stages kept their content stamps and did not run again. Its first
-sign-off run lacked `--record` (record r33), so `runs/signoff.csv` still
-holds r32's figures, which lie within 2% of r33's (power 79.9 mW, an
-estimate), until the rerun with `--record` ends.
+Run r33 is `make gds THREADS=14` and then `make signoff THREADS=14` in a
+clone of main. Its stages up to the detailed route are those of run r32,
+which began with an empty build folder at 9366cad. The commits since
+change only the ECO, the documents and the pending rows, so those stages
+kept their content stamps and did not run again. Its sign-off run lacked
+`--record` (record r33), so `runs/signoff.csv` still holds r32's figures,
+which lie within 2% of r33's (power 79.9 mW, an estimate).
 
 What r33 shows:
 
@@ -66,8 +68,9 @@ What r33 shows:
   the floorplan check, the Vt share, the pin order and every bad case pass
   among the own checks.
 
-Open: the trunk share. CI at the landing of 7f5edae took 1,503 s, over
-the 20-minute aim.
+Open: the trunk share, and release 1.0 (run r34 from an empty build
+folder, with `--record`, then `signoff run --release`). CI at the landing
+of 7f5edae took 1,503 s, over the 20-minute aim.
 
 ## RTL freeze
 
@@ -89,8 +92,8 @@ The outline was sized for 52% starting utilization and is a setting
 
 ## Targets
 
-Targets against measured results. Run r33, release 1.0, has the frozen
-RTL with the register port change (8ad8703) and the flow of 0d9d897. Figures on paths
+Targets against measured results. Run r33, the candidate for release
+1.0, has the frozen RTL with the register port change (8ad8703) and the flow of 0d9d897. Figures on paths
 through the SRAMs, and the power and drop, rest on the SRAM views, which
 are typical only, and are estimates. Older figures are in the run
 records.
