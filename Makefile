@@ -277,6 +277,10 @@ SIGNOFF_LOG := build/signoff/$(DESIGN).log
 # runs/signoff.csv, for a run that becomes the reference.
 SIGNOFF_FLAGS ?=
 
+# make -n runs a recipe line that names $(MAKE) itself, which would start
+# the sign-off command. Through a variable the line is only printed.
+OWN_CHECK_MAKE = $(MAKE) --no-print-directory
+
 signoff: $(BUILD)/6_final.gds power-sources
 	@mkdir -p build/signoff; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) > $(SIGNOFF_LOG) 2>&1 & \
@@ -284,7 +288,7 @@ signoff: $(BUILD)/6_final.gds power-sources
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: $$check"; \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(OWN_CHECK_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -n 60 $(SIGNOFF_LOG); \
