@@ -114,7 +114,9 @@ holds ``$(MAKE)`` for the own checks, and make runs such a line even under
 ``make signoff`` started a minute later found the folder in use, stopped
 its own sign-off run with ``SIGNOFF ERROR: another run is using ...; give
 another --out``, and ran the own checks. The first run went on to the end
-(1 h 39 min), and its verdict was::
+(1 h 39 min). The recipe now calls the sub-make through a variable, so
+that ``make -n signoff`` only prints it (e36a26b). The first run's verdict
+was::
 
    SIGNOFF PASS fracturer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -150,6 +152,21 @@ The table gives sign-off's figures on r33 against r32's.
    Routing check                  pass, 9,889 s           pass, 5,937 s
    Throughput                     1,900 per 1,000 cycles  1,900 per 1,000 cycles
    ============================== ======================= =======================
+
+The table gives the worst path of each mode at its sign-off corner, from
+the first run's timing reports.
+
+.. table:: Worst paths in sign-off (r33)
+
+   ====== ====== ====== ========= ========================================= ====================================================
+   Mode   Check  Corner Slack     Startpoint                                Endpoint
+   ====== ====== ====== ========= ========================================= ====================================================
+   func   setup  SS     +5.4 ps   ``u_lane1.u_sweep.g_queue[0].``           ``u_lane1.u_edges.entry_x_high[500]``
+                                  ``entry_inverted[54]``
+   shift  setup  SS     +3.75 ns  ``rst_n``                                 ``u_lane3.u_clipper.u_input_gate.u_cell_split1``
+   func   hold   FF     +8.2 ps   ``u_lane3.u_clipper.held_trap[8]``        ``u_lane3.u_clipper.u_cutter.measure_thread[121]``
+   shift  hold   FF     +8.2 ps   ``u_lane3.u_clipper.held_trap[8]``        ``u_lane3.u_clipper.u_cutter.measure_thread[121]``
+   ====== ====== ====== ========= ========================================= ====================================================
 
 The lock check was N/A in the first run, with no locked limits beside the
 clone. The block is not signed off, because the own trunk share check
