@@ -111,7 +111,7 @@ The first sign-off run of r33 was started at 0d9d897 by ``make -n
 signoff``, which was meant to list the commands only. The sign-off recipe
 holds ``$(MAKE)`` for the own checks, and make runs such a line even under
 ``-n``, so the command ran in the background without ``--record``. The
-``make signoff`` started a minute later found the folder in use, stopped
+``make signoff`` started seconds later found the folder in use, stopped
 its own sign-off run with ``SIGNOFF ERROR: another run is using ...; give
 another --out``, and ran the own checks. The first run went on to the end
 (1 h 39 min). The recipe now calls the sub-make through a variable, so
