@@ -181,8 +181,10 @@ r33 began from r32's stages, not from an empty build folder, so it is the
 candidate for release 1.0 and not the release. The release run, r34, began
 at 7d22c43 in a new clone with an empty build folder (``make cts
 THREADS=4``, as r32's first part, then ``make route THREADS=14``). Its
-netlist and its databases through ``4_cts.odb`` have the same MD5 sums as
-r32's, and its content stamps are r32's. No top-level design has
+netlist and its databases through ``5_1_route.odb``, the global route after
+its repair, have the same MD5 sums as r32's, and so do its content stamps.
+Its detailed route was killed by the kernel's out-of-memory handler at 28
+GB, beside the ``--release`` trial, and resumes from the stamps. No top-level design has
 used the views. The Liberty views were not timed against the flat block in
 a top-level session, and the netlist with supply pins was not compared
 with the stream by LVS. The shift mode has no Liberty view.
