@@ -19,7 +19,10 @@ release commit, followed by ``signoff run --release``. That run had not
 ended when these notes were written, and the figures below are r33's.
 
 The sign-off command's verdict on r33 was ``SIGNOFF PASS fracturer: 28
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``.
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``,
+and ``signoff run --release`` on the same database, with the lock check
+run, gave ``SIGNOFF PASS fracturer: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``.
 The block is not signed off, because the project's own trunk share check
 fails: 89.5% of the core clock trunk lies on M5 and M6, against the 95% of
 the specification. Three clock trees have missed that target, and it

@@ -129,8 +129,13 @@ to ``signoff run --release``. The two flags cannot share a run::
 ``runs/signoff.csv`` therefore still holds r32's figures, which lie within
 2% of r33's, as the first run's record check found. The release run, with
 the locked limits linked beside the clone so that the lock check runs
-(``PASS lock 2 of 2``), started at 17:06 and had not ended when this
-record was written.
+(``PASS lock 2 of 2``), started at 17:06 and took 1 h 28 min. It compared
+its figures with r32's record and met the release bars::
+
+   SIGNOFF PASS fracturer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are the first run's (setup +5.35 ps, hold +8.20 ps, drop
+1.34%, power 79.9 mW).
 
 The table gives sign-off's figures on r33 against r32's.
 
