@@ -33,18 +33,20 @@ review finding.
 (record r33, draft release notes in `doc/release_notes.rst`), with the
 views that `make handoff` wrote from its final database. The sign-off
 command's verdict on r33 is `SIGNOFF PASS fracturer: 28 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults`. The release
-itself is a `make signoff` of the release commit that begins with an empty
-build folder, which r33 did not (below). That run, r34, began at 7d22c43,
-and its stages through the repair on the global route came out byte for
-byte as r32's. Its detailed route was stopped by the machine's memory limit
-beside a trial of `signoff run --release` on r33, and resumes from its
-stamps. That trial, with the locked limits beside the clone, gave `SIGNOFF
-PASS fracturer: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, with the release bars met. The one open design item is the trunk share,
-89.5% of the core trunk on M5 and M6 against 95% (`hclk` 97.5%), which
-three clock trees have missed and which stands in `signoff/pending`, so
-`make signoff` ends with `check-routing` failed.
+applicable: lock, frozen, antenna, rebuilt, levels, faults`, and `signoff
+run --release` on the same database, with the locked limits beside the
+clone, gave `SIGNOFF PASS fracturer: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`. The one open design item is the trunk
+share, 89.5% of the core trunk on M5 and M6 against 95% (`hclk` 97.5%),
+which three clock trees have missed and which stands in `signoff/pending`,
+so `make signoff` ends with `check-routing` failed.
+
+The release itself is a `make signoff` of the release commit that begins
+with an empty build folder, which r33 did not (next paragraph). That run,
+r34, began at 7d22c43, and its stages through the repair on the global
+route came out byte for byte as r32's. Its detailed route was stopped by
+the machine's memory limit beside the `--release` trial, and resumes from
+its stamps.
 
 Run r33 is `make gds THREADS=14` and then `make signoff THREADS=14` in a
 clone of main. Its stages up to the detailed route are those of run r32,
