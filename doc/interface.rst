@@ -179,7 +179,7 @@ subfields at the field edges of pass 1 have negative indices.
    Bits       Field            Meaning
    ========== ================ ============================================================
    127        ``end``          0 for a shot
-   126        ``corner``       Sliver in both passes, kept where it is wider (section 6.5)
+   126        ``corner``       Sliver in both passes, sent where it is no seam sliver (section 6.5)
    125        ``split``        Exposes area fractured on the other pass's grid
    124        ``merged``       A held shot that took in a sliver
    123:116    reserved         Zero

@@ -258,12 +258,19 @@ piece S' then goes one way.
 
 * If S' is not a sliver on pass q's grid, it becomes a shot of pass q with pass
   p's dose and the ``split`` flag. This is a split shot.
-* If S' is also a sliver on pass q's grid, it is a corner piece. It becomes a
+* If S' is also a sliver on pass q's grid, it is a corner piece, with pass p's
+  dose and the ``corner`` flag. A corner piece that is a seam sliver of pass p
+  becomes a shot of pass q with the ``split`` flag, and one that is a seam
+  sliver of pass q becomes a shot of pass p. Any other corner piece becomes a
   shot of pass p when ``ext_p >= ext_q``, and otherwise a shot of pass q with
-  the ``split`` flag, in both cases with pass p's dose and the ``corner`` flag.
+  the ``split`` flag.
 
-A corner piece is the only shot that can leave the block as a sliver. Each
-corner piece carries the dose of the pass that fractured it. The other pass's
+A piece less than T high on a stripe line of one pass touches no horizontal
+line of the other, because the offsets differ by 2,048 modulo 4,096 in y. A
+corner piece is therefore never a seam sliver of both passes, and it never
+leaves as a seam sliver. A corner piece is the only shot that can leave the
+block as a sliver. Each corner piece carries the dose of the pass that
+fractured it. The other pass's
 own piece over the same area, if also a sliver in both grids, is a corner piece
 of its own, so the dose sum holds.
 
@@ -271,7 +278,8 @@ of its own, so the dose sum holds.
 --------------
 
 Every shot lies inside one stripe and one subfield of its pass and within M. No
-shot that leaves is a sliver of its pass unless it has the ``corner`` flag. At
+shot that leaves is a seam sliver of its pass, and no other shot that leaves is
+a sliver of its pass unless it has the ``corner`` flag. At
 every point of an accepted figure, the doses of all shots of both passes that
 cover it add up to the figure's pass 0 dose plus its pass 1 dose.
 
