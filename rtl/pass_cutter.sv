@@ -205,6 +205,7 @@ module pass_cutter
     logic           short_row;
     logic           other_bottom;
     logic           other_top;
+    logic           other_stripe;
     logic           other_inside;
     logic           right_line;
     logic [11:0]    lower_height;
@@ -468,6 +469,17 @@ module pass_cutter
     end
   end
 
+  // Line index of the row whose middle line is a stripe line of the other
+  // pass, for each pass in the late stages
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] other_stripe_sum [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  other_stripe_index;
+
+  assign other_stripe_sum[0] = geometry.offset1_y - geometry.offset0_y + 16'h0800;
+  assign other_stripe_sum[1] = geometry.offset0_y - geometry.offset1_y + 16'h0800;
+  assign other_stripe_index  = late_pass ? other_stripe_sum[1][15:12] : other_stripe_sum[0][15:12];
+
   // The other pass's horizontal line lies 2,048 below this pass's next line
   assign load_lower_limit  = 13'd4096 - {5'd0, sliver};
   assign load_lower_height = {1'b0, emit_thread.line_distance[10:0]};
@@ -501,6 +513,7 @@ module pass_cutter
       loaded.short_row     = emit_thread.height < {4'd0, sliver};
       loaded.other_bottom  = emit_thread.line_distance == 13'd2048;
       loaded.other_top     = emit_line_gap == 13'd2048;
+      loaded.other_stripe  = emit_thread.line_index == other_stripe_index;
       loaded.other_inside  = emit_line_gap < 13'd2048 && emit_thread.line_distance > 13'd2048;
       loaded.right_line    = emit_thread.x_left[11:0] + emit_thread.width[11:0] == late_line_x;
       loaded.lower_height  = load_lower_height;
@@ -735,6 +748,7 @@ module pass_cutter
   logic        near_upper;
   logic        near_lower;
   logic        other_sliver;
+  logic        other_seam;
   logic        own_wins;
   logic        stays_own;
   logic        merge_path;
@@ -770,11 +784,14 @@ module pass_cutter
   assign near_upper        = fire_thread.near_upper && top_positive;
   assign near_lower        = fire_thread.near_lower && bottom_positive;
 
-  // Corner pieces stay on this pass when its least extent is at least the other's
+  // A corner piece leaves on the pass on which it is no seam sliver. Where
+  // it is one on neither, it stays on this pass when its least extent is at
+  // least the other's.
   assign other_sliver = (touch_other_horizontal && piece_short) || (touch_other_vertical && narrow);
+  assign other_seam   = touch_other_horizontal && piece_short && fire_thread.other_stripe;
   assign own_wins     = (!touch_horizontal || touch_other_horizontal || (touch_other_vertical && !height_below_width))
                      && (!touch_vertical || touch_other_vertical || (touch_other_horizontal && !width_below_height));
-  assign stays_own    = other_sliver && own_wins;
+  assign stays_own    = other_sliver && !seam_sliver && (other_seam || own_wins);
 
   assign merge_path   = !piece_resolve && seam_sliver && !vertical_sliver;
   assign hold_path    = !piece_resolve && !horizontal_sliver && !vertical_sliver && (near_upper || near_lower);
