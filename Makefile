@@ -199,8 +199,10 @@ PLACED_DB    := $(BUILD)/$(PLACED_STAGE).odb
 check-vt: $(PLACED_DB)
 	DESIGN_FILE=$< $(OPENROAD) flow/check_vt.tcl 2>&1 | tail -1
 
+# The signoff view of each mode is also the one that the hand-off writes
+# for the top.
 check-sdc: $(PLACED_DB)
-	for run in func:flow func:signoff shift:flow; do \
+	for run in func:flow func:signoff shift:flow shift:signoff; do \
 	    STAGE=$(PLACED_STAGE) MODE=$${run%:*} VIEW=$${run#*:} $(OPENROAD) flow/check_sdc.tcl 2>&1 \
 	        | sed -n '/^check_sdc/,$$p' || exit 1; \
 	done

@@ -705,9 +705,11 @@ The block is full scan with muxed-D scan flops, swapped in and stitched by the
 project's own database script. It has 16 chains. Chain 0 holds the ``hclk``
 domain's flops and chains 1 to 15 the core's, balanced within one flop. No
 chain ends on a synchronizer's first stage, and the SRAMs are not in the
-chains. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case
-analysis, and in ``func`` mode 0. The clock gates take ``scan_en`` on their
-test enable.
+chains. The clock gates take ``scan_en`` on their test enable. In ``func``
+mode ``scan_en`` and ``test_mode`` are 0 by case analysis. In ``shift`` mode
+``test_mode`` is 1 and ``scan_en`` is left free, because the timer passes no
+clock through a kit clock gate whose test enable is held at 1. The shift mode
+then times the scan paths and the capture paths at the shift clocks.
 
 11 Reference workload
 =====================
