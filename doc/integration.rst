@@ -133,7 +133,14 @@ The table sums up the rules around each reset. The interface reference
 The 20 ns of ``rst_n`` are four ``hclk`` cycles, so that the bridge's copy of
 the core reset always sees it, and cover the 16 ``clk`` cycles that the reset
 synchronizer, the clock gates and the pipeline need. The minimum lengths hold
-with both clocks running at their rates. Assertion needs no timing. The
+with both clocks running at their rates. The rules after each reset,
+including the four ``hclk`` cycles after ``rst_n`` releases in which a
+transfer may get ERROR, hold while the ``clk`` period is at most half the
+``hclk`` period (the rated clocks give 0.24). The interface reference (section
+4.1) derives the limit from the handshake's cycles: the core's answer to a
+request that ``hresetn`` cut off takes up to seven ``clk`` cycles against six
+``hclk`` cycles, and the end of the ERROR window after ``rst_n`` four ``clk``
+cycles and two ``hclk`` cycles against four ``hclk`` cycles. Assertion needs no timing. The
 release of each reset has a budget like an input of its clock (section 5),
 and in the shift mode the reset pins drive the flops directly and are timed
 as data.

@@ -91,8 +91,8 @@ order. The figure's dose class is the ``dose`` field of slot 0 of its first
 beat. Every beat but the last holds four valid vertices, and the last holds
 one to four, filled from slot 0 upwards. A figure has at most eight beats.
 
-Before the checks, a vertex equal to the one before it is removed, and the last
-vertex is removed while it equals the first. The polygon closes from the last
+Before the checks, a vertex with the x and y of the one before it is removed,
+and the last vertex is removed while it has the x and y of the first. The polygon closes from the last
 vertex back to the first. A figure is dropped whole, before any of its shots
 leaves, and counted in ``DROP_COUNT`` if any of the following holds.
 
@@ -105,7 +105,7 @@ leaves, and counted in ``DROP_COUNT`` if any of the following holds.
 * A vertex lies below the band's lower line or above its upper line.
 * Two edges that are not horizontal cross, or the active edges change order
   between two sweep events (specification, section 5.2). Edges may touch at a
-  point without crossing. Horizontal edges leave the figure before the sweep
+  point or overlap along a length without crossing. Horizontal edges leave the figure before the sweep
   (specification, section 5.1), so a crossing with one is not seen and the
   figure is fractured.
 
@@ -131,7 +131,8 @@ At the end of a band whose upper line is a stripe line of pass p, pass p's
 current stripe closes. When the marker's slot 0 also has ``eop`` set, the
 current stripe of each pass closes, whether or not the band's upper line is a
 stripe line of that pass, and the next band starts again at y = 0. The first
-band after reset starts at y = 0. A pass's current stripe is the one that
+band after reset starts at y = 0, and the band that ends at 2\ :sup:`24` ends
+with an end-of-pattern marker. A pass's current stripe is the one that
 contains the band, with index ``floor((band_lower - OFFSET_p.y) / 65536)``.
 
 When a stripe closes, all shots of that stripe leave before its stripe-end
@@ -144,7 +145,8 @@ three shots of the band may then still wait in a stream's output registers.
 Beats of the next band may be taken while the lists are flushed, and their
 shots of a closing pass leave after that pass's stripe-end record. After
 an end-of-pattern marker the block takes no beat until each stripe-end record
-has been issued.
+waits in its stream's output registers, with at most two records of the stream
+before it.
 
 ``fig_tready`` may still be high in the cycle after a band end's beat (a
 marker, or the last beat of a figure with a ``marker`` bit set) is accepted,
@@ -253,6 +255,18 @@ and the core is out of reset, it completes within 13 ``hclk`` cycles. A
 transfer that has been passed to the core when ``hresetn`` asserts may still
 complete in the register file.
 
+The rules around both resets hold while the ``clk`` period is at most half
+the ``hclk`` period (the rated clocks give 0.24). The core flag that ends the
+ERROR window rises on the fourth ``clk`` edge after ``rst_n`` releases and
+reaches the bridge through two ``hclk`` flops, so four ``clk`` cycles and two
+``hclk`` cycles must fit in the four ``hclk`` cycles. After ``hresetn`` the
+core answers a request that the reset cut off at most seven ``clk`` cycles
+after it rose, and the bridge decides on its next request from the
+acknowledge as it stood six ``hclk`` cycles after that rise at the earliest,
+so seven ``clk`` cycles must fit in six ``hclk`` cycles. At a slower ``clk`` a
+transfer just after ``hresetn`` can take the answer of the transfer that the
+reset cut off.
+
 4.2 Register map
 ----------------
 
@@ -290,7 +304,8 @@ reset, so they must be loaded before the first figure.
 registers. A write to one of them while ``CTRL.enable`` is 1 gets ERROR and
 changes nothing. The block is idle when it holds no beat, figure, shot or band
 state, and the next band starts at y = 0 (after reset or after an end of
-pattern).
+pattern). A pattern is open from its first accepted beat until the end of its
+end-of-pattern barrier, and the block is not idle while a pattern is open.
 
 A write of ``enable`` = 1 to a block that is idle and not running copies the
 geometry registers into shadow copies and checks them. The copies are legal
@@ -364,5 +379,6 @@ The bridge leaves reset with ``hresetn`` itself, but its request to the core
 waits for the port's reset synchronizer, which releases on the third ``hclk``
 edge after the rise. With the four cycles of ``hresetn`` this keeps a request
 that the reset cut off at least five ``hclk`` cycles apart from the next one,
-which gives the core time to answer or drop it. In test mode the synchronizer
+which gives the core time to answer or drop it while ``clk`` runs at least
+twice as fast as ``hclk`` (section 4.1). In test mode the synchronizer
 is bypassed, and the request does not wait.
