@@ -902,7 +902,7 @@ package frac_model_pkg;
         end else begin
           parts[i].corner = 1;
           corner_count++;
-          if (extent(parts[i], pass) >= extent(parts[i], other)) begin
+          if (corner_stays(parts[i], pass)) begin
             emit(pass, parts[i]);
           end else begin
             // Counted as a split shot too, since it is sent to the other pass
@@ -912,6 +912,17 @@ package frac_model_pkg;
           end
         end
       end
+    endfunction
+
+    // A corner piece leaves on the pass where it is no seam sliver. A
+    // piece on a stripe line of one pass touches no horizontal line of the
+    // other, so at most one of the two tests below holds.
+    function bit corner_stays(frac_shape s, int pass);
+      if (seam_sliver_side(s, pass) >= 0)
+        return 0;
+      if (seam_sliver_side(s, 1 - pass) >= 0)
+        return 1;
+      return extent(s, pass) >= extent(s, 1 - pass);
     endfunction
 
     // ================================================================

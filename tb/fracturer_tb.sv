@@ -150,6 +150,7 @@ package fracturer_tb_pkg;
     bit           drop;
     bit           marker;
     bit           eop;
+    bit           marker_valid;
     bit           ends_band;
     int           malformation;
     bit           junk;
@@ -300,6 +301,7 @@ package fracturer_tb_pkg;
     longint       beats_accepted;
     random_stream traffic;
     random_stream pattern;
+    longint unsigned name_hash;
 
     // Geometry in force and register contents
     int           geo_max_shot;
@@ -559,6 +561,7 @@ package fracturer_tb_pkg;
       if (f.junk)
         for (int i = 0; i < 8; i++)
           beat[32*i +: 32] = pattern.word();
+      beat[54] = beat[54] | f.marker_valid;
       beat[55] = 1'b1;
       beat[56] = f.eop;
       f.beats.delete();
@@ -733,6 +736,15 @@ package fracturer_tb_pkg;
       return extent;
     endfunction
 
+    // A horizontal sliver on a stripe line of the given pass
+    function bit seam_sliver(area_t a, int pass);
+      int wt = a.wb + (a.sr - a.sl) * a.h;
+      if (a.h >= geo_sliver)
+        return 1'b0;
+      return (a.wb > 0 && floor_mod(a.yb - geo_offset_y[pass], STRIPE) == 0) ||
+             (wt > 0 && floor_mod(a.yb + a.h - geo_offset_y[pass], STRIPE) == 0);
+    endfunction
+
     // Shot invariants that hold whatever the model says
     function void check_shot(int pass, logic [127:0] r);
       int    h     = int'(r[51:40]);
@@ -768,7 +780,9 @@ package fracturer_tb_pkg;
 
       own   = grid_extent(a, geo_offset_x[pass], geo_offset_y[pass]);
       other = grid_extent(a, geo_offset_x[1 - pass], geo_offset_y[1 - pass]);
-      if (own >= 0 && own < geo_sliver && !r[126])
+      if (seam_sliver(a, pass))
+        fail($sformatf("seam sliver of its pass (height %0d, T %0d): %s", a.h, geo_sliver, text));
+      else if (own >= 0 && own < geo_sliver && !r[126])
         fail($sformatf("sliver of its pass without the corner flag (extent %0d, T %0d): %s", own, geo_sliver, text));
       if (r[126] && !(own >= 0 && own < geo_sliver && other >= 0 && other < geo_sliver))
         fail($sformatf("corner shot that is not a sliver on both grids (extents %0d, %0d): %s", own, other, text));
@@ -2163,10 +2177,18 @@ package fracturer_tb_pkg;
       return f;
     endfunction
 
+    // Each draw is one pattern of the reference workload, from the figure
+    // stream that +seed=N gives, and is measured from its first accepted beat
+    // to its last stripe-end record. The next draw is queued only when the
+    // block is idle again, so no two windows overlap.
+    localparam int WORKLOAD_DRAWS = 20;
+
     task test_workload();
-      int          lower = 0;
-      longint      cycles;
-      longint      rate;
+      longint cycles;
+      longint rate;
+      longint least_rate;
+      longint least_cycles;
+      int     least_seed;
       power_on(40.0);
       idle_junk         = 1'b0;
       points_per_figure = 16;
@@ -2178,23 +2200,43 @@ package fracturer_tb_pkg;
       enable_block();
       set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
 
-      first_beat_cycle = -1;
-      shots_seen       = 0;
-      for (int b = 0; b < 4; b++) begin
-        int upper = band_upper(lower);
-        for (int i = 0; i < 400; i++)
-          send(workload_figure(lower, upper));
-        send_marker(b == 3);
-        lower = upper;
-      end
-      finish_pattern("workload");
+      least_rate = -1;
+      for (int draw = 1; draw <= WORKLOAD_DRAWS; draw++) begin
+        int lower = 0;
 
-      cycles = last_end_cycle - first_beat_cycle + 1;
-      rate   = shots_seen * 1000 / cycles;
-      $display("workload: %0d shots in %0d cycles from the first beat to the last stripe-end record", shots_seen, cycles);
+        // The stream first gives the 128 dose values that a run with this
+        // seed loads, which are passed over, so draw 1 keeps the figures
+        // that the run measured alone before
+        pattern = new(pattern_start(draw));
+        repeat (128)
+          void'(pattern.word());
+
+        first_beat_cycle = -1;
+        shots_seen       = 0;
+        for (int b = 0; b < 4; b++) begin
+          int upper = band_upper(lower);
+          for (int i = 0; i < 400; i++)
+            send(workload_figure(lower, upper));
+          send_marker(b == 3);
+          lower = upper;
+        end
+        finish_pattern($sformatf("workload seed %0d", draw));
+
+        cycles = last_end_cycle - first_beat_cycle + 1;
+        rate   = shots_seen * 1000 / cycles;
+        $display("workload: seed %2d, %0d shots in %0d cycles, %0d shots per 1,000 cycles", draw, shots_seen, cycles, rate);
+        if (least_rate < 0 || rate < least_rate) begin
+          least_rate   = rate;
+          least_cycles = cycles;
+          least_seed   = draw;
+        end
+      end
+
+      $display("workload: least of %0d draws at seed %0d, %0d shots per 1,000 cycles in %0d cycles",
+               WORKLOAD_DRAWS, least_seed, least_rate, least_cycles);
       if (!model_only) begin
-        $display("FIGURE shots_per_kcycle %0d", rate);
-        $display("FIGURE cycles %0d", cycles);
+        $display("FIGURE shots_per_kcycle %0d", least_rate);
+        $display("FIGURE cycles %0d", least_cycles);
       end
     endtask
 
@@ -2466,6 +2508,105 @@ package fracturer_tb_pkg;
       finish_pattern("a hold in every seam entry");
 
       cycle_bounds();
+
+      corner_on_stripe_line(rectangle("corner rectangle on 65,536 and 2,048", 3, 2048, 65536, 2078, 65586), 2048, 30, 0, 1);
+      corner_on_stripe_line(polygon("L shape with a corner foot on 65,536", 3,
+                                    '{5000, 65536, 6154, 65536, 6154, 66536, 5500, 66536, 5500, 65586, 5000, 65586}),
+                            6144, 10, 2, 3);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Corner pieces on a stripe line, from both resets
+    // ----------------------------------------------------------------
+    // Marker beats with slot 0 valid, as a decompressor may send them
+    function void send_valid_marker(bit eop);
+      figure_rec f = new_figure(choose(eop, "end-of-pattern marker", "marker"), 0);
+      f.marker       = 1'b1;
+      f.eop          = eop;
+      f.marker_valid = 1'b1;
+      send(f);
+      if (eop)
+        pattern_figures = 0;
+    endfunction
+
+    function bit same_shot(int pass, logic [127:0] r, int x, int y, int w, int h, int dose, logic [3:0] flags);
+      area_t a = record_area(pass, r);
+      return r[127:124] == flags && a.xl == x && a.yb == y && a.wb == w && a.h == h &&
+             a.sl == 0 && a.sr == 0 && a.dose == dose;
+    endfunction
+
+    // One figure in the band 65,536 to 67,584 with register defaults. Its
+    // pieces from x to x + w on y 65,536 to 65,586 are slivers on pass 0's
+    // stripe line and on pass 1's column line x, so both passes' pieces
+    // leave on pass 1 (specification, section 6.5). The figure's other
+    // pieces give pass0_shots shots on pass 0 and splits split shots in all.
+    task corner_on_stripe_line(figure_rec f, int x, int w, int pass0_shots, int splits);
+      int           dose0;
+      int           dose1;
+      int           found[2];
+      int           pass0_seen;
+      int           covered;
+      logic [31:0]  value;
+      logic [127:0] r;
+
+      // A reset in the instant of a clk edge races the bench's own checks
+      wait_quiet(64);
+      #(clk_period / 2.0);
+      both_reset_pulse(RESET_MIN_NS);
+      repeat (6) @(posedge pins.hclk);
+      idle_junk = 1'b0;
+      check_core_registers_reset();
+      load_doses(0, 63);
+      dose0 = dose_table[0][3];
+      dose1 = dose_table[1][3];
+      enable_block();
+      set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
+      points_per_figure = 400;
+
+      start_probe();
+      send_valid_marker(1'b0);
+      send_valid_marker(1'b0);
+      send(f);
+      send_valid_marker(1'b1);
+      finish_pattern(f.name);
+      probe_on = 1'b0;
+      if (model_only)
+        return;
+
+      // Pass, flags and dose of the corner pieces
+      found      = '{0, 0};
+      pass0_seen = 0;
+      covered    = 0;
+      foreach (probe_records[i]) begin
+        int pass = probe_records[i].pass;
+        r = probe_records[i].data;
+        if (r[127])
+          continue;
+        if (pass == 1 && same_shot(1, r, x, 65536, w, 50, dose0, 4'b0110))
+          found[0]++;
+        if (pass == 1 && same_shot(1, r, x, 65536, w, 50, dose1, 4'b0100))
+          found[1]++;
+        if (seam_sliver(record_area(pass, r), pass))
+          fail($sformatf("%s: seam sliver left: %s", f.name, record_image(pass, r)));
+        if (pass == 0)
+          pass0_seen++;
+        if (inside_area(record_area(pass, r), 4 * longint'(x) + 5, 4 * 65560 + 2))
+          covered += int'(r[35:19]);
+      end
+      if (pass0_seen != pass0_shots)
+        fail($sformatf("%s: %0d pass 0 shots, expected %0d", f.name, pass0_seen, pass0_shots));
+      if (found[0] != 1 || found[1] != 1)
+        fail($sformatf("%s: %0d pass 1 corner shots of pass 0 with split and dose %0d, %0d of pass 1 with dose %0d, expected one each",
+                       f.name, found[0], dose0, found[1], dose1));
+      if (covered != dose0 + dose1)
+        fail($sformatf("%s: dose sum %0d at (%0d.25, 65560.5), expected %0d", f.name, covered, x + 1, dose0 + dose1));
+
+      reg_read(REG_CORNER_COUNT, value);
+      if (value != 2)
+        fail($sformatf("%s: CORNER_COUNT reads %0d, expected 2", f.name, value));
+      reg_read(REG_SPLIT_COUNT, value);
+      if (value != splits)
+        fail($sformatf("%s: SPLIT_COUNT reads %0d, expected %0d", f.name, value, splits));
     endtask
 
     // ----------------------------------------------------------------
@@ -2481,6 +2622,8 @@ package fracturer_tb_pkg;
       longint first;
       longint last;
       longint bank_shots[$];
+      int     own_corners;
+      int     pass0_shots;
       configure(2048, 200, 0, 0, 2048, 2048);
       set_traffic(0, READY_ALWAYS, 100, READY_ALWAYS, 100);
       points_per_figure = 20;
@@ -2496,9 +2639,10 @@ package fracturer_tb_pkg;
         fail($sformatf("seam sliver left %0d cycles after the plain shot of the same piece, over the 5 that the 6-cycle bound allows",
                        split_cycles - plain_cycles));
 
-      // Seam bank rate: corner pieces of pass 0 that each pass through the
-      // pass 0 upper bank, one request every two cycles, and are the only
-      // shots on that stream
+      // Seam bank rate: pass 0's corner pieces are seam slivers of pass 0,
+      // so each passes through the pass 0 upper bank, one request every two
+      // cycles, and leaves on pass 1 as a split shot. Pass 1's own pieces
+      // of the same squares stay on pass 1 and no shot leaves on pass 0.
       wait_quiet(64);
       start_probe();
       for (int i = 0; i < 64; i++)
@@ -2506,12 +2650,21 @@ package fracturer_tb_pkg;
       wait_quiet(64);
       probe_on = 1'b0;
       bank_shots.delete();
+      own_corners = 0;
+      pass0_shots = 0;
       foreach (probe_records[i])
         if (probe_records[i].pass == 0)
+          pass0_shots++;
+        else if (probe_records[i].data[127:124] == 4'b0110)
           bank_shots.push_back(probe_records[i].cycle);
+        else if (probe_records[i].data[127:124] == 4'b0100)
+          own_corners++;
       if (!model_only) begin
+        if (pass0_shots != 0 || own_corners != 64)
+          fail($sformatf("64 corner squares on 65,536 gave %0d pass 0 records and %0d pass 1 corner shots without split, expected 0 and 64",
+                         pass0_shots, own_corners));
         if (bank_shots.size() != 64)
-          fail($sformatf("%0d pass 0 shots from 64 corner pieces", bank_shots.size()));
+          fail($sformatf("%0d pass 1 split corner shots from 64 pass 0 corner pieces", bank_shots.size()));
         else begin
           note($sformatf("bank rate: shots 8 to 56 in %0d cycles", bank_shots[56] - bank_shots[8]));
           if (bank_shots[56] - bank_shots[8] > 2 * 48 + 4)
@@ -3769,10 +3922,12 @@ package fracturer_tb_pkg;
       setup();
     endfunction
 
+    function longint unsigned pattern_start(int stream_seed);
+      return name_hash ^ (64'(stream_seed) << 32) ^ 64'hD1B5_4A32_D192_ED03;
+    endfunction
+
     // Plusargs and bench state, before the top starts the clocks
     function void setup();
-      longint unsigned name_hash;
-
       name_hash = 0;
 
       test_name = "workload";
@@ -3794,7 +3949,7 @@ package fracturer_tb_pkg;
       // so that a change in the block's timing, which moves every draw of
       // the traffic, leaves the patterns of a run as they were
       traffic = new(name_hash ^ (64'(seed) << 32));
-      pattern = new(name_hash ^ (64'(seed) << 32) ^ 64'hD1B5_4A32_D192_ED03);
+      pattern = new(pattern_start(seed));
 
       // Bench state
       model              = new();

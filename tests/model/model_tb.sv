@@ -342,12 +342,43 @@ module model_tb;
     send_marker(0);
     send_rectangle(6084, 65456, 6600, 65536, 1);
     send_marker(1);
-    expect_stripe(0, 0, '{shot(0, 1, 15, 1988, 4016, 60, 80, 0, 0, 100, CORNER),
-                          shot(0, 1, 15, 1988, 4016, 60, 80, 0, 0, 200, SPLIT | CORNER)});
+    expect_stripe(0, 0, none);
     expect_stripe(1, -1, none);
-    expect_stripe(1, 0, '{shot(0, 1, 15, 0, 1968, 456, 80, 0, 0, 100, SPLIT),
+    expect_stripe(1, 0, '{shot(0, 0, 15, 4036, 1968, 60, 80, 0, 0, 100, SPLIT | CORNER),
+                          shot(0, 0, 15, 4036, 1968, 60, 80, 0, 0, 200, CORNER),
+                          shot(0, 1, 15, 0, 1968, 456, 80, 0, 0, 100, SPLIT),
                           shot(0, 1, 15, 0, 1968, 456, 80, 0, 0, 200)});
     expect_counts(1, 0, 2, 0, 2);
+
+    // 30 x 50 on pass 0's stripe line and pass 1's column line 2048
+    start_case("corner piece on a stripe line");
+    send_marker(0);
+    send_marker(0);
+    send_rectangle(2048, 65536, 2078, 65586, 1);
+    send_marker(1);
+    expect_stripe(0, 0, none);
+    expect_stripe(1, -1, none);
+    expect_stripe(0, 1, none);
+    expect_stripe(1, 0, '{shot(0, 0, 15, 0, 2048, 30, 50, 0, 0, 100, SPLIT | CORNER),
+                          shot(0, 0, 15, 0, 2048, 30, 50, 0, 0, 200, CORNER)});
+    expect_counts(1, 0, 1, 0, 2);
+
+    // L shape whose 10 x 50 foot lies on 65536 right of column line 6144
+    start_case("L-shaped corner");
+    send_marker(0);
+    send_marker(0);
+    send_figure('{5000, 6154, 6154, 5500, 5500, 5000}, '{65536, 65536, 66536, 66536, 65586, 65586}, 1);
+    send_marker(1);
+    expect_stripe(0, 0, none);
+    expect_stripe(1, -1, none);
+    expect_stripe(0, 1, '{shot(1, 1, 0, 1404, 50, 654, 950, 0, 0, 100),
+                          shot(1, 1, 0, 2048, 50, 10, 950, 0, 0, 200, SPLIT)});
+    expect_stripe(1, 0, '{shot(0, 0, 15, 2952, 2048, 1144, 50, 0, 0, 100, SPLIT),
+                          shot(0, 0, 15, 2952, 2048, 1144, 50, 0, 0, 200),
+                          shot(0, 1, 15, 0, 2048, 10, 50, 0, 0, 100, SPLIT | CORNER),
+                          shot(0, 1, 15, 0, 2048, 10, 50, 0, 0, 200, CORNER),
+                          shot(0, 0, 15, 3452, 2098, 644, 950, 0, 0, 200)});
+    expect_counts(1, 0, 3, 0, 2);
 
     // Two prongs 1024 apart share an entry, the second displaces the first
     start_case("displacement");
@@ -899,6 +930,12 @@ module model_tb;
                           (t.sr == 0 && on_line(t.xl + t.wb, offset_x[pass], 4096))) && width < sliver;
           if (sliver_shot && !r.corner)
             fail($sformatf("pass %0d unflagged sliver %s", pass, image(got[k])));
+
+          // No seam sliver leaves, flagged or not
+          checks++;
+          if (t.h < sliver && ((t.wb > 0 && on_line(t.yb, offset_y[pass], 65536)) ||
+                               (wt > 0 && on_line(t.yb + t.h, offset_y[pass], 65536))))
+            fail($sformatf("pass %0d seam sliver %s", pass, image(got[k])));
 
           // Dose sum over the sample points in the shot's box
           for (longint i = floor_div(t.xl - t.h - grid_x, step); i <= (t.xl + t.wb + t.h - grid_x) / step + 1; i++)
