@@ -611,6 +611,9 @@ proc trunk_options {inst} {
     set sram    [string match clkbuf_sram_* [$inst getName]]
     set choices [expr {[string match ICG* $present] ? [concat $::clock_gate_choices $::clock_heavy_gate_choices] \
         : $::clock_buffer_choices}]
+    if {$present ni $choices} {
+        lappend choices $present
+    }
     set cap     [trunk_input_cap $present]
     set options {}
     foreach choice $choices {
@@ -757,8 +760,12 @@ proc trunk_balance {port} {
                 set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
             }
             lassign [trunk_model_at $present $load] d_present s_present
+            set choices $::clock_trunk_choices
+            if {$present ni $choices} {
+                lappend choices $present
+            }
             set best ""
-            foreach choice $::clock_trunk_choices {
+            foreach choice $choices {
                 lassign [trunk_model_at $choice $load] delay choice_slew
                 if {$choice ne $present && ($choice_slew + $slew - $s_present > $::clock_slew_target
                                             || abs([trunk_input_cap $choice] - [trunk_input_cap $present]) > $::clock_choice_cap_step)} {
@@ -810,13 +817,25 @@ trunk_size slew $clock_trunk_rounds
 set drivers [concat [trunk_port_drivers clk] [trunk_port_drivers hclk]]
 trunk_fit [lmap inst $drivers {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] \
     [concat $clock_gate_choices $clock_heavy_gate_choices]
+
+# A driver or trunk cell may keep the size that the slew ladder gave
+# it, so every ladder size needs a fitted model as well as the choices.
+proc with_ladder {choices} {
+    foreach cell $::clock_leaf_ladder {
+        if {$cell ni $choices} {
+            lappend choices $cell
+        }
+    }
+    return $choices
+}
+
 trunk_fit [lmap inst $drivers {expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst}}] \
-    $clock_buffer_choices
+    [with_ladder $clock_buffer_choices]
 set tree {}
 foreach port {clk hclk} {
     lappend tree {*}[concat {*}[trunk_levels $port]]
 }
-trunk_fit $tree $clock_trunk_choices
+trunk_fit $tree [with_ladder $clock_trunk_choices]
 estimate_parasitics -placement
 foreach port {clk hclk} {
     trunk_balance $port
