@@ -160,11 +160,11 @@ A second reading of the plan found the cases below.
      - End-of-pattern flag on the marker closes both passes
      - bench bands case (b)
    * - 20
-     - The corner rule lets out slivers that have a legal solution
-     - An L shape whose 10 x 50 corner piece could be taken into the abutting trapezoid
-     - minor
-     - Open: the block flags the piece as a corner
-     - bench slivers case (c), open
+     - A corner piece leaves as a seam sliver
+     - Any corner piece on a stripe line that is wider on that pass's grid: a 30 x 50 rectangle at x 2,048 on y 65,536 left on pass 0 as two seam slivers, and the L shape (5,000, 65,536) to (6,154, 66,536) as two 10 x 50 pieces at x 6,144
+     - serious
+     - A corner piece leaves on the pass on which it is no seam sliver, with the ``split`` flag when it changes pass (specification, section 6.5)
+     - bench slivers (both figures after both resets, seam bank rate case) and the seam sliver check on every shot of every run; eight of the twelve runs fail on the cutter before the fix
    * - 21
      - A stripe closes before split slivers from the other pass arrive
      - A pass 1 bank delivers a split shot for pass 0 after pass 0's tlast
@@ -267,3 +267,33 @@ are each covered by a bench case or a routed run.
      - serious
      - Repair on the global route's parasitics with a slew margin and pinned passes, and an ECO stage on the extracted routed database whose repair times the nets that it changes on placement estimates and buffers every net within the slew margin of the limit, at an output port's pin or at the driver
      - r26 repair on the global route (2,961 slew violations mended); r30, with 25% of the limit in hand there, has 68 slew, capacitance and fanout violations on its extracted route before the ECO (r26 2,231), and r32 77; after r32's ECO sign-off reads 4 shot0_tdata ports over at SS (worst 127.3 ps), none at FF; in r33 the step buffered 17 nets at their ports and 8 at their drivers, and sign-off's electrical check passes with no pin over 120 ps at SS or FF in either mode
+
+5 Release review
+================
+
+The release candidate was read again against the invariants, the hand-off
+views and the throughput goal. Finding 20 above was revised in the same
+review.
+
+.. list-table:: Release review
+   :header-rows: 1
+   :widths: 4 20 24 7 24 21
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - 32
+     - The shift mode's SDC stops the clock at every clock gate
+     - The shift mode held ``scan_en`` at 1, and the timer passes no clock through a kit clock gate whose SE is held high, so the hand-off's shift SDC left 37,746 endpoints unconstrained on r35's placement
+     - serious
+     - ``scan_en`` is free in the shift mode and held at 0 in func
+     - CI ``check-sdc``, which reads the shift mode's sign-off view, the one the hand-off writes, and fails on the old constraints
+   * - 33
+     - The throughput goal read one draw of the reference workload
+     - Seeds 1 to 20 give 1,797 to 1,910 shots per 1,000 cycles, 17 of them below 1,900; the goal read seed 1 alone (1,900)
+     - serious
+     - Open: the fixed dealing order loads the lanes unevenly, and a band end then drains one lane alone at one shot a cycle; the barrier itself costs about 20 cycles a band end
+     - bench workload, least of 20 draws; open, in ``signoff/pending``

@@ -70,8 +70,9 @@ the model.
                                            closed stripe (specification, section 6.6)
    Shot size                               Height and width at most M, height above zero, top width not negative,
                                            some area
-   Slivers                                 No shot touches a line of its pass with an extent below T unless it has
-                                           the ``corner`` flag, and a ``corner`` shot is a sliver on both grids
+   Slivers                                 No shot is a seam sliver of its pass, whatever its flags. No other shot
+                                           touches a line of its pass with an extent below T unless it has the
+                                           ``corner`` flag, and a ``corner`` shot is a sliver on both grids
    Flags and fields                        Reserved bits zero, slant code ``10`` never used, a merged shot is
                                            neither split nor corner, dose at most 65,535
    Dose sum                                At sample points of every figure, the doses of all shots of both passes
@@ -114,9 +115,9 @@ of the present pipeline enters it.
                                 (specification, section 7.4), and the plain piece takes at least one, the
                                 merger's register
    Seam bank rate               64 squares of 50 units at x = 6,144 + 4,096 i under the stripe line 65,536 are
-                                corner pieces that the pass 0 upper bank resolves in pass 0, the only shots of
-                                that stream. Shots 8 to 56 leave within 2 x 48 + 4 cycles (specification,
-                                section 7.4)
+                                corner pieces that pass through the pass 0 upper bank and leave on pass 1 as
+                                split shots, beside pass 1's own corner pieces, with no shot on pass 0. The
+                                split shots 8 to 56 leave within 2 x 48 + 4 cycles (specification, section 7.4)
    Stripe close                 A marker that closes pass 0 with 256 held shots in its upper list ends with its
                                 stripe-end record at most 2 x 256 + 8 cycles later than a marker that closes
                                 pass 0 with none (specification, section 7.5)
@@ -144,9 +145,11 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
    ================================ ======================================================================= ====================
    Run                              Covers                                                                  Finding or rule
    ================================ ======================================================================= ====================
-   ``+test=workload``               Reference workload: four bands, 400 figures each, 90% rectangles, 6%    5, 17, spec. 11
-                                    45-degree figures, 4% rectilinear figures. No gaps, both consumers
-                                    ready. Prints ``FIGURE shots_per_kcycle`` and ``FIGURE cycles``. It is
+   ``+test=workload``               Reference workload, drawn for seeds 1 to 20, one pattern each: four     5, 17, 33, spec. 11
+                                    bands, 400 figures each, 90% rectangles, 6% 45-degree figures, 4%
+                                    rectilinear figures. No gaps, both consumers ready. Each draw is
+                                    measured on its own, and ``FIGURE shots_per_kcycle`` and ``FIGURE
+                                    cycles`` give the least figure of the twenty and its window. It is
                                     also the power activity run
    ``+test=bands``                  T = 200. Stripe order over bands of both passes, the rectangle at y     1, 2, spec. 2.3
                                     66,000 to 67,000, a figure across 131,072, field-edge figures at y 0
@@ -155,7 +158,7 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     a figure with a 300 by 100 edge and the marker bit, a two-beat figure
                                     with the marker bit in slot 0, a pattern after end of pattern, and
                                     offsets away from zero and across the 16-bit wrap
-   ``+test=slivers``                T = 200: the rectangles x 100 to 4,000 and x 0 to 3,800 cut at their    3, 6, 13, 15, 16,
+   ``+test=slivers``                T = 200: the rectangles x 100 to 4,000 and x 0 to 3,800 cut at their    3, 6, 13, 15, 16, 20,
                                     band lines, four holds from four lanes and a sliver that merges into    cases (a) to (d)
                                     lane 0's hold (upper and lower side), back-to-back slivers on one
                                     entry, merges at exactly M, one over M and under T, a 45-degree merge,
@@ -164,8 +167,12 @@ description. Unless stated, the offsets are (0, 0) and (2,048, 2,048) and M is
                                     T = 100: the chamfered figure under 65,536, the L-shaped corner, split
                                     slivers as the last figure before the markers at 65,536 and 67,584.
                                     M = 40 and T = 20. Then a hold in each of the 256 entries of all four
-                                    seam lists, so that every list flushes full. Last, the cycle bounds
-                                    (section 2) with both consumers ready
+                                    seam lists, so that every list flushes full. Then the cycle bounds
+                                    (section 2) with both consumers ready. Last, after both resets at
+                                    their minimum length with the register defaults, the 30 x 50
+                                    rectangle at x 2,048 on y 65,536 and the L shape (5,000, 65,536) to
+                                    (6,154, 66,536) with its 10 x 50 foot at x 6,144, whose corner pieces
+                                    must leave on pass 1
    ``+test=figures``                The tie triangle in both windings, a diamond, edges from one vertex,    4, 14, case (e),
                                     repeated vertices, the bowtie, and one figure for every drop rule of    interface 2.2
                                     the interface reference, figures touching at a point, figures with no
