@@ -17,9 +17,13 @@ registers and records are in the interface reference, and the floorplan and
 clocking in the specification.
 
 The frozen outline is 359.64 x 179.82 um. The views that these notes describe
-are those of run r33 (commit 0d9d897), the candidate for release 1.0, made
-from its final database. It has the frozen RTL with the register port
-change.
+are those of run r33 (commit 0d9d897), made from its final database. It has
+the frozen RTL with the register port change. Two defects of r33 are
+repaired from commit 541ccb5 on, and run r35 rebuilds the block with both
+(section 10). In r33 a corner piece on a stripe line can leave as a seam
+sliver narrower than the sliver threshold, against the block's invariant,
+and r33's shift SDC holds ``scan_en`` at 1, so that the timer passes no
+clock through the block's clock gates in that view.
 
 2 Views
 =======
@@ -71,7 +75,12 @@ analysis, port budgets, drivers, loads, transition limits, the bounds of the
 crossing and the resets, with every figure resolved. Times are in ps and
 capacitances in fF, as in the kit's Liberty. Each port budget names, as its
 reference pin, the clock pin of the register nearest the clock's mean arrival
-at both corners, and each reset bound holds the mean arrival at SS. On r25
+at both corners, and each reset bound holds the mean arrival at SS. The
+shift mode's SDC holds ``test_mode`` at 1 and leaves ``scan_en`` free,
+because OpenSTA passes no clock through a kit clock gate whose test enable
+is held at 1. The top times the shift mode with it as it stands, which
+times the scan paths and the capture paths at the shift clocks, and sets
+no case value on ``scan_en``. On r25
 the functional SDC, read back at SS with the maximum-RC parasitics, gave
 sign-off's setup figure of that run, and at FF with the minimum-RC parasitics
 its hold figure. On r33 the functional SDC, read back in OpenSTA with the
@@ -367,14 +376,17 @@ clock-to-output tables of the two views take.
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1, and the sixteen
 chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on both
 clock pins. Chain 0 holds the ``hclk`` domain. In the functional mode both
-test inputs must be tied to 0.
+test inputs must be tied to 0. The shift SDC leaves ``scan_en`` free
+(section 2), so a timing of the shift mode at the top covers every scan
+flop, the gated ones included.
 
 10 Restrictions
 ===============
 
-The block is not signed off. The views of run r33 (commit 0d9d897), the
-candidate for release 1.0, were made from its final database by ``make
-handoff``, which ``make signoff`` runs for its pin order check. Each open
+The block is not signed off. The views of run r33 (commit 0d9d897) were made
+from its final database by ``make handoff``, which ``make signoff`` runs for
+its pin order check. Run r35, with the repairs of the first two items below,
+had not reached its final database when these notes were written. Each open
 item below limits what the top can rely on.
 
 .. table:: Open items and their effect on the top
@@ -382,6 +394,13 @@ item below limits what the top can rely on.
    ============================ ======================================= ===== ==========================================
    Item                         Figure                                  Run   Effect on the top
    ============================ ======================================= ===== ==========================================
+   Seam slivers from corner     a corner piece on a stripe line can     r33   Seam slivers reach the writer; repaired
+   pieces                       leave as a seam sliver                        in the RTL at 85d2b77, for r35
+   Shift SDC                    ``scan_en`` held at 1 stops the clock   r33   Gated registers untimed in the shift
+                                at every clock gate                           mode; repaired at 541ccb5, for r35
+   Throughput                   1,797 shots per 1,000 cycles, the       bench The streams average less than 1,900 on
+                                least of 20 draws of the reference            some draws of the reference workload
+                                workload, against 1,900
    Clock trunk layers           89.5% of the core trunk on M5 and M6    r33   None at the ports
                                 against 95% (``hclk`` 97.5%)
    SRAM views                   typical only, derated 0.90 and 1.16     all   Every timing figure is an estimate
@@ -390,5 +409,7 @@ item below limits what the top can rely on.
                                                                               netlist with its SDC
    ============================ ======================================= ===== ==========================================
 
-The open items stand in ``signoff/pending`` with their figures, and the run
-records in ``runs/`` give their causes.
+The trunk share and the throughput stand in ``signoff/pending`` with their
+figures and causes, and the run records in ``runs/`` give the causes of the
+others. The throughput figure comes from the bench at commit d8ca4c1 on the
+RTL at 85d2b77.

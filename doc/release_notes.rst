@@ -9,28 +9,37 @@ Olite-FRAC fracturer: release notes
 1 Release 1.0
 =============
 
-Release 1.0 hands ``fracturer`` to chip integration. It is the frozen RTL of
-3f47496 with the register port change of 8ad8703. These notes are a draft
-made from the release candidate, run r33 at commit 0d9d897, whose views
-``make handoff`` wrote from its final database and which the integration
-notes describe with their figures from the same run. The release itself is
-the run of ``make signoff`` that begins with an empty build folder at the
-release commit, followed by ``signoff run --release``. That run had not
-ended when these notes were written, and the figures below are r33's.
+Release 1.0 hands ``fracturer`` to chip integration. It has not been cut,
+and these notes are a draft. The release is the run of ``make signoff``
+that begins with an empty build folder at the release commit, followed by
+``signoff run --release``.
+
+Run r33 at commit 0d9d897, with the frozen RTL of 3f47496 and the register
+port change of 8ad8703, was the candidate until two defects were found in
+it. A corner piece on a stripe line can leave it as a seam sliver narrower
+than the sliver threshold, against the block's invariant, and its shift
+SDC holds ``scan_en`` at 1, which stops the clock at every clock gate in
+the timer. The cutter is repaired at 85d2b77 and the shift constraints at
+541ccb5. Run r35 rebuilds the block with both repairs from an empty build
+folder and had not reached its final database when these notes were
+written, so the figures below are r33's.
 
 The sign-off command's verdict on r33 was ``SIGNOFF PASS fracturer: 28
 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``,
 and ``signoff run --release`` on the same database, with the lock check
 run, gave ``SIGNOFF PASS fracturer: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults``.
-The block is not signed off, because the project's own trunk share check
-fails: 89.5% of the core clock trunk lies on M5 and M6, against the 95% of
-the specification. Three clock trees have missed that target, and it
-stands in ``signoff/pending`` with its figure and cause. Every other own
-check passes.
+Its goals check then read the throughput of one draw of the reference
+workload (seed 1, 1,900). The block is not signed off. The project's own
+trunk share check fails, with 89.5% of the core clock trunk on M5 and M6
+against the 95% of the specification, which three clock trees have missed.
+The throughput misses too: the workload run now draws the reference
+workload for seeds 1 to 20, and the least figure is 1,797 shots per 1,000
+cycles against 1,900. Both stand in ``signoff/pending`` with their figures
+and causes. Every other own check passed on r33.
 
-2 Candidate run
-===============
+2 Run r33
+=========
 
 Run r33 is ``make gds THREADS=14`` and then ``make signoff THREADS=14`` in
 a clone of main. Its stages up to the detailed route are those of run
@@ -61,8 +70,9 @@ views, which are typical only, and are estimates.
    Static drop                    2% per rail             1.27% VDD, 1.34% VSS
                                                           (estimate)
    SLVT share                     at most 32%             2.8%
-   Throughput                     1,900 shots per 1,000   1,900 (2,251 cycles)
-                                  cycles
+   Throughput                     1,900 shots per 1,000   1,900 at seed 1; 1,797 least
+                                  cycles                  of seeds 1 to 20 (bench at
+                                                          d8ca4c1)
    DRC, LVS                       clean                   pass
    ============================== ======================= ==============================
 
@@ -78,6 +88,13 @@ the ports.
    ============================== =================================================
    Item                           State
    ============================== =================================================
+   Seam slivers                   r33 lets a corner piece on a stripe line leave as
+                                  a seam sliver; repaired at 85d2b77 for r35
+   Shift SDC                      r33's holds ``scan_en`` at 1 and leaves the gated
+                                  registers unclocked; repaired at 541ccb5 for r35
+   Throughput                     1,797 shots per 1,000 cycles, the least of 20
+                                  draws, against 1,900, in ``signoff/pending``;
+                                  the fixed dealing order loads the lanes unevenly
    Trunk share                    89.5% against 95%, in ``signoff/pending``; the
                                   trunk's pin landings and the tap nets between
                                   close drivers hold about 10% of its wire on M2
@@ -106,12 +123,15 @@ differs from them as listed below.
   long nets at their drivers or output pins, and routes every net again
   from the guides.
 - An abstract whose M7 cover leaves every reserved track open.
+- Corner pieces leave on the pass on which they are no seam sliver
+  (85d2b77), and the shift SDC leaves ``scan_en`` free (541ccb5).
 
 6 Rebuilding
 ============
 
-``make signoff`` in a clean checkout of 0d9d897 rebuilds every stage from
+``make signoff`` in a clean checkout of a commit rebuilds every stage from
 the RTL, runs the own checks and the sign-off command, and writes the views
 through ``make handoff``. A build folder whose stages carry matching
-content stamps is reused, as r33 reused r32's stages. The views' headers
+content stamps is reused, as r33 reused r32's stages. A checkout of 0d9d897
+rebuilds r33. The views' headers
 and the list in their ``README`` name the run and the commit.
