@@ -374,6 +374,29 @@ module clipper_bench;
     drain("corner");
     expect_counts("corner pieces", 2, 0, 4, 2, 0, 0);
 
+    // Corner pieces on a stripe line leave on the pass where they are no seam
+    // sliver, even against the extent rule (extents 50 and 30 here)
+    set_geometry(2048, 100, 0, 0, 2048, 2048);
+    model.clear_counts();
+    tag = send(rectangle(2048, 65536, 2078, 65586), 16'h1111, 16'h2222);
+    drain("corner on stripe 0");
+    expect_counts("30 x 50 corner on a pass 0 stripe line", 0, 0, 1, 0, 1, 0);
+    check_request(tag, 0, 1'b1, 2'd0, {LANE[1:0], 6'd0}, 2048, 30, 1);
+
+    model.clear_counts();
+    tag = send(rectangle(4096, 67584, 4126, 67634), 16'h1111, 16'h2222);
+    drain("corner on stripe 1");
+    expect_counts("30 x 50 corner on a pass 1 stripe line", 1, 0, 0, 0, 0, 1);
+    check_request(tag, 0, 1'b1, 2'd2, {LANE[1:0], 6'd0}, 4096, 30, 0);
+
+    // A pass 0 vertical sliver cut at pass 1's stripe line gives two corners
+    model.clear_counts();
+    tag = send(rectangle(4096, 67534, 4126, 67634), 16'h1111, 16'h2222);
+    drain("corner across stripe 1");
+    expect_counts("vertical sliver across a pass 1 stripe", 2, 0, 0, 0, 0, 2);
+    check_request(tag, 0, 1'b1, 2'd3, {LANE[1:0], 6'd0}, 4096, 30, 0);
+    check_request(tag, 1, 1'b1, 2'd2, {LANE[1:0], 6'd0}, 4096, 30, 0);
+
     // Near-seam holds and merge requests on both sides of both passes
     set_geometry(2048, 100, 0, 0, 2048, 2048);
     model.clear_counts();

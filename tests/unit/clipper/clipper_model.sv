@@ -232,30 +232,39 @@ package clipper_model_pkg;
       return extent >= 0 && extent < longint'(geometry.sliver);
     endfunction
 
+    // A horizontal sliver whose touching edge lies on a stripe line
+    function bit is_seam_sliver(input int pass, input shape_t s);
+      if (s.h >= longint'(geometry.sliver)) begin
+        return 1'b0;
+      end
+      return (s.wb > 0 && on_stripe(pass, s.y)) || (top_width(s) > 0 && on_stripe(pass, s.y + s.h));
+    endfunction
+
     // --------------------------------------------------------------
     // Outcomes
     // --------------------------------------------------------------
     // One sliver part S' of pass p: its pass and piece
     function void resolve_part(input int pass, input shape_t s, input logic [15:0] dose,
                                output int out_pass, output piece_t out_piece);
-      int     other;
-      longint own_extent;
-      longint other_extent;
+      int other;
+      bit stays;
       other = 1 - pass;
       if (!is_sliver(other, s)) begin
         out_pass  = other;
         out_piece = make_piece(s, dose, 1'b1, 1'b0);
-      end else begin
-        own_extent   = least_extent(pass, s);
-        other_extent = least_extent(other, s);
-        if (own_extent >= other_extent) begin
-          out_pass  = pass;
-          out_piece = make_piece(s, dose, 1'b0, 1'b1);
-        end else begin
-          out_pass  = other;
-          out_piece = make_piece(s, dose, 1'b1, 1'b1);
-        end
+        return;
       end
+
+      // A corner piece leaves on the pass where it is no seam sliver, else by extent
+      if (is_seam_sliver(pass, s)) begin
+        stays = 1'b0;
+      end else if (is_seam_sliver(other, s)) begin
+        stays = 1'b1;
+      end else begin
+        stays = least_extent(pass, s) >= least_extent(other, s);
+      end
+      out_pass  = stays ? pass : other;
+      out_piece = make_piece(s, dose, !stays, 1'b1);
     endfunction
 
     function void push_shot(input int tag, input int port, input piece_t p);
@@ -591,8 +600,12 @@ package clipper_model_pkg;
       logged.tag     = item.tag;
       logged.request = r;
       request_log.push_back(logged);
+      // The fallback leaves whenever the merge fails
       if (r.merge) begin
         check_placement(int'(r.fallback_pass), r.fallback, "fallback");
+        if (is_seam_sliver(int'(r.fallback_pass), shape_of(r.fallback))) begin
+          fail($sformatf("fallback is a seam sliver of pass %0d: %s", r.fallback_pass, piece_text(r.fallback)));
+        end
       end
     endfunction
 
@@ -614,7 +627,7 @@ package clipper_model_pkg;
     endfunction
 
     // --------------------------------------------------------------
-    // Invariants: placement, size, no sliver left, tiling of each pass
+    // Invariants: placement, size, slivers, tiling of each pass
     // --------------------------------------------------------------
     function void check_placement(input int grid, input piece_t p, input string what);
       shape_t s;
@@ -678,6 +691,9 @@ package clipper_model_pkg;
         // Only corner shots and merge requests may be slivers of their grid
         if (got[i].kind != 2 && !got[i].piece.corner && is_sliver(got[i].grid, s)) begin
           fail($sformatf("sliver outside a merge request or corner shot: %s", piece_text(got[i].piece)));
+        end
+        if (got[i].kind != 2 && is_seam_sliver(got[i].grid, s)) begin
+          fail($sformatf("seam sliver of pass %0d leaves: %s", got[i].grid, piece_text(got[i].piece)));
         end
       end
 
