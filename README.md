@@ -25,59 +25,61 @@ the fillers.*
 
 ## Status
 
-The block is **not signed off**, because the project's trunk share check
-fails. The RTL is **frozen** (section below), with one change since, for a
-review finding.
+The block is **not signed off**. Release 1.0 is not cut.
 
-**Release 1.0 is not yet cut.** Its candidate is run r33 at commit 0d9d897
-(record r33, draft release notes in `doc/release_notes.rst`), with the
-views that `make handoff` wrote from its final database. The sign-off
-command's verdict on r33 is `SIGNOFF PASS fracturer: 28 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults`, and `signoff
-run --release` on the same database, with the locked limits beside the
-clone, gave `SIGNOFF PASS fracturer: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`. The one open design item is the trunk
-share, 89.5% of the core trunk on M5 and M6 against 95% (`hclk` 97.5%),
-which three clock trees have missed and which stands in `signoff/pending`,
-so `make signoff` ends with `check-routing` failed.
+Two defects were found in run r33, the last layout that sign-off passed,
+and both are repaired in the RTL and the constraints (design review,
+findings 20 and 32):
 
-The release itself is a `make signoff` of the release commit that begins
-with an empty build folder, which r33 did not (next paragraph). That run,
-r34, began at 7d22c43, and its stages through the repair on the global
-route came out byte for byte as r32's. Its detailed route was stopped by
-the machine's memory limit beside the `--release` trial, and resumes from
-its stamps.
+- In r33 a corner piece on a stripe line can leave as a seam sliver
+  narrower than the sliver threshold, against the requirements' invariant
+  "No seam sliver narrower than the sliver threshold leaves the block".
+  Any figure edge within T of a stripe line and of a vertical line of the
+  other pass makes one. From 85d2b77 on, a corner piece leaves on the pass
+  on which it is no seam sliver. The bench now fails on any seam sliver on
+  either stream and has the 30 x 50 rectangle and the L shape as directed
+  cases, and the clipper unit bench checks the same. On the cutter before
+  the repair eight of the twelve bench runs fail.
+- r33's shift-mode SDC held `scan_en` at 1, and OpenSTA passes no clock
+  through a kit clock gate whose SE is held high, so the hand-off's shift
+  view left the gated registers unclocked (37,746 unconstrained endpoints
+  on r35's placement). From 541ccb5 on, `scan_en` is free in the shift
+  mode, and CI's `check-sdc` reads the shift view that the hand-off writes
+  and fails on the old constraints.
 
-Run r33 is `make gds THREADS=14` and then `make signoff THREADS=14` in a
-clone of main. Its stages up to the detailed route are those of run r32,
-which began with an empty build folder at 9366cad. The commits since
-change only the ECO, the documents and the pending rows, so those stages
-kept their content stamps and did not run again. Its sign-off run lacked
-`--record` (record r33), so `runs/signoff.csv` still holds r32's figures,
-which lie within 2% of r33's (power 79.9 mW, an estimate).
+Run r35, `make signoff SIGNOFF_FLAGS=--record THREADS=12` in a clone of
+main begun with an empty build folder, builds the repaired block. It
+started at 541ccb5, stopped in the clock tree stage on a missing delay
+model (mended in ccc8cc5) and went on from that stage. The figures and
+the stage it has reached are in its record (r35). Until it ends, the
+targets table gives r33's figures, which belong to the RTL before the
+repairs.
 
-What r33 shows:
+Open items:
 
-- The global route has no overflow (26.39%, r32's stage). The detailed
-  route and the ECO's route, which draws every net again from the guides,
-  each end with no violation.
-- On extracted parasitics, setup is +5.4 ps at SS and hold +8.2 ps at FF
-  in both modes.
-- No pin is over the 120 ps data slew at SS or FF in either mode, and
-  there is no capacitance or fanout violation. The ECO buffered 17 long
-  nets at their output ports and 8 at their drivers.
-- Clock slew is at most 56.8 ps at SS and 50.7 ps at FF at every tree pin,
-  and core skew is 50.1 ps at SS, so the own clock check passes at both
-  corners in both modes.
-- Static drop is 1.27% on VDD and 1.34% on VSS (estimate).
-- Every check of the sign-off command that applies passes, DRC and LVS
-  among them. Scan shift (16 chains), the four-state reset, the derates,
-  the floorplan check, the Vt share, the pin order and every bad case pass
-  among the own checks.
+- Throughput: the workload run now draws the reference workload for
+  seeds 1 to 20, and the least figure is 1,797 shots per 1,000 cycles
+  against 1,900 (median 1,883.5, 17 draws below). The fixed dealing
+  order loads the lanes unevenly, and a band end then drains one lane
+  alone. It stands in `signoff/pending`. r33's sign-off read seed 1 alone
+  (1,900).
+- Trunk share: 89.5% of the core trunk on M5 and M6 against 95% in r33
+  (`hclk` 97.5%), missed by three clock trees, in `signoff/pending`.
+- Release 1.0: r35 to its end, then `signoff run --release` in a run of
+  its own.
 
-Open: the trunk share, and release 1.0 (run r34 from an empty build
-folder, with `--record`, then `signoff run --release`). CI at the landing
-of 7f5edae took 1,503 s, over the 20-minute aim.
+The sign-off command's verdict on r33 was `SIGNOFF PASS fracturer: 28
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
+and `signoff run --release` on the same database gave `SIGNOFF PASS
+fracturer: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`. Its record (r33) gives the figures. `runs/signoff.csv` holds
+r32's, within 2% of r33's. No ECO script or patch was written for r33's
+layout: the flow's own ECO stage runs in every run, r35's too.
+
+A CI trial of f48a248's parent tree (all of the above but the clipper
+bench's update) in a clean clone with an empty `HOME` took 794 s beside
+r35, with every step passing but the unit benches, which that update
+mends.
 
 ## RTL freeze
 
@@ -85,9 +87,12 @@ The RTL is frozen at commit 3f47496, with four lanes. Its netlist has
 154,100 cells at synthesis, and its cells after the scan swap and the
 twelve SRAM macros fill 51.94% of the fixed core. Later RTL changes need a
 reason from a report, a review or a failing test, written in the commit.
-One has been made: the register port bridge leaves its reset with the
+Two have been made: the register port bridge leaves its reset with the
 `hresetn` pin (commit 8ad8703, design review finding 29), which adds three
-cells to the bridge.
+cells to the bridge, and the cutter sends a corner piece to the pass on
+which it is no seam sliver (85d2b77, finding 20). r35's synthesis of the
+repaired RTL has 155,041 cells (r33 154,369), and its floorplan reads
+52.08% utilization.
 
 The outline was sized for 52% starting utilization and is a setting
 (`die_size`) from here on.
@@ -99,8 +104,9 @@ The outline was sized for 52% starting utilization and is a setting
 
 ## Targets
 
-Targets against measured results. Run r33, the candidate for release
-1.0, has the frozen RTL with the register port change (8ad8703) and the flow of 0d9d897. Figures on paths
+Targets against measured results. Run r33 has the frozen RTL with the
+register port change (8ad8703) and the flow of 0d9d897, before the repairs
+above. Figures on paths
 through the SRAMs, and the power and drop, rest on the SRAM views, which
 are typical only, and are estimates. Older figures are in the run
 records.
@@ -113,7 +119,8 @@ records.
 | Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,369 cells at synthesis, size check passes | r33 | 0d9d897 |
 | Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.97% | r33 | 0d9d897 |
 | SLVT share | at most 32% of instances | 2.8% of the final instances | r33 | 0d9d897 |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,900 (2,251 cycles), goals check passes | r33 | 0d9d897 |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,797, the least of 20 draws (seed 8; 1,910 at most, median 1,883.5), in `signoff/pending`; r33's goals check read seed 1 alone (1,900) | bench | d8ca4c1 |
+| No seam sliver leaves the block | none on either stream | none in the twelve bench runs on the repaired RTL (85d2b77); r33's layout lets corner pieces on stripe lines out as seam slivers | bench | d8ca4c1 |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench 16 of 16, mutants and coverage pass | r33 | 0d9d897 |
 | Equivalence, gate-level simulation | pass | both pass on the routed netlist | r33 | 0d9d897 |
 | RTL against the routed netlist | proved | passes | r33 | 0d9d897 |
