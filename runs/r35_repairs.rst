@@ -1,0 +1,88 @@
+.. ------------------------------------------------------------------
+.. r35_repairs.rst   layout of the corner and shift SDC repairs
+.. ------------------------------------------------------------------
+
+==============================================
+r35 Layout of the corner and shift SDC repairs
+==============================================
+
+1 Run
+=====
+
+Run r35 builds the block with the two repairs found in r33 (design
+review, findings 20 and 32): the cutter sends a corner piece to the pass
+on which it is no seam sliver (85d2b77), and the shift mode leaves
+``scan_en`` free (541ccb5). It is ``make signoff SIGNOFF_FLAGS=--record
+THREADS=12`` in a clone of main with an empty build folder, begun at
+541ccb5. Twelve threads leave three cores for the benches that ran beside
+it.
+
+2 The tree stage's stop
+=======================
+
+The first start stopped in the clock tree stage after the slew sizing of
+the clustered drivers::
+
+    clock_trunk: clk  slew   1573 drivers, registers 367.5 to 418.6 ps, worst slew 50.0 ps, 0 resized
+    Error: cts.tcl, 45 key "BUFx8_ASAP7_75t_SL" not known in dictionary
+
+The skew step fits a delay line for each cell that a driver may take, but
+only for its skew choices (BUFx2 to BUFx24 without BUFx8, BUFx10 and
+BUFx16f), and then reads the line of each driver's present cell. On the
+repaired RTL's placement the slew ladder left one leaf driver at BUFx8
+SLVT, which r32's placement never did. The fit now covers every ladder
+size as well, and a driver or trunk cell keeps its present cell among its
+options (ccc8cc5). Where every present cell lies among the choices, as in
+r32, the choice is as before. The run went on from the tree stage at
+ccc8cc5, with the stages before it kept by their stamps.
+
+3 Flow to the detailed route
+============================
+
+The table compares r35 with r32, the last run from an empty folder on the
+RTL before the repairs.
+
+.. table:: r35 and r32 to the detailed route
+
+   ============================== ============================== ==============================
+   Stage                          r32 (9366cad)                  r35 (541ccb5, tree on ccc8cc5)
+   ============================== ============================== ==============================
+   Synthesis                      154,369 cells                  155,041 cells
+   Floorplan                      51.97%                         52.08%
+   Scan                           16 chains, 2,226 to 2,227      the same
+                                  core flops
+   Tree                           1,577 drivers, registers       1,577 drivers, registers
+                                  381.4 to 418.1 ps, worst       372.7 to 415.3 ps, worst
+                                  slew 50.1 ps                   slew 50.2 ps
+   Global route                   0 overflow, 26.39%, core       0 overflow, 26.47%, core
+                                  trunk 100% on M5 and M6        trunk 100% on M5 and M6
+                                  (266 nets, 12,053.8 um)        (267 nets, 12,343.3 um)
+   Clock leaf step                128, 20, 1 stepped             124, 8, 0 stepped
+   Repair on the global route     8,236 slew violations, 6,303   8,249 slew violations, 6,285
+                                  resized, 5,240 buffers; setup  resized, 5,342 buffers; setup
+                                  0.0 ps, hold -14.8 ps          0.0 ps, hold -15.3 ps
+   ============================== ============================== ==============================
+
+Setup read -40.1 ps (-1,062 ps in all) on the global route before its
+repair. The hold figure after the repair comes from the stage report's
+re-estimated global-route parasitics, as in r29 to r32, while the repair
+itself reads the global route's extraction; the ECO's timer reads hold on
+the extracted detailed route.
+
+4 The shift view on r35's placement
+===================================
+
+``flow/check_sdc.tcl`` in the shift mode's sign-off view, the one that
+the hand-off writes, was run on r35's ``3_place.odb`` once with the
+constraints of c3f46a8 and once with those of 541ccb5::
+
+    c3f46a8  check_sdc: shift (signoff view) FAILED
+               check_setup: Warning: There are 37746 unconstrained endpoints.
+    541ccb5  check_sdc: shift (signoff view) passed
+
+5 State
+=======
+
+The detailed route began at 01:25 on twelve threads. Its result, the ECO,
+the final database and the sign-off command's verdict are not yet in this
+record.
