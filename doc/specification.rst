@@ -720,9 +720,12 @@ ready and the default geometry (M = 2,048, T = 100, offsets (0, 0) and
 units, each with 400 figures at positions drawn uniformly inside the band.
 Of the figures, 90% are one-beat axis-parallel rectangles with sides of 64 to
 1,024 units, 6% are one-beat 45-degree figures (triangles and trapezoids), and
-4% are rectilinear figures of 6 to 12 vertices. The figure is the number of
-shots accepted on both streams per 1,000 core cycles, from the first accepted
-beat to the last stripe-end record, and the goal is at least 1,900.
+4% are rectilinear figures of 6 to 12 vertices. Every draw of these
+distributions is the reference workload. A draw's figure is the number of
+shots accepted on both streams per 1,000 core cycles, from its first accepted
+beat to its last stripe-end record. The run draws the workload for seeds 1
+to 20, each as a pattern of its own that starts with the block idle, and the
+throughput figure is the least of the twenty. The goal is at least 1,900.
 
 12 Size
 =======
