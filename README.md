@@ -76,10 +76,8 @@ faults`. Its record (r33) gives the figures. `runs/signoff.csv` holds
 r32's, within 2% of r33's. No ECO script or patch was written for r33's
 layout: the flow's own ECO stage runs in every run, r35's too.
 
-A CI trial of f48a248's parent tree (all of the above but the clipper
-bench's update) in a clean clone with an empty `HOME` took 794 s beside
-r35, with every step passing but the unit benches, which that update
-mends.
+A CI trial (`.ci/run` in a clean clone of e5be655 with an empty `HOME`)
+passed all 13 steps in 910 s, beside r35's detailed route.
 
 ## RTL freeze
 
