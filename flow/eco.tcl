@@ -241,9 +241,13 @@ dict for {name net} $long_nets {
 }
 puts "eco: [dict size $long_nets] nets within the slew margin of the limit, $at_port buffered at an output port, $buffered buffered at the driver, $upsized buffers sized up, $left left"
 
+# Buffer removal merges two nets under the incremental global route, and
+# the router then finds no segment at a moved pin and stops (GRT-0703 in
+# r35, in the fifth pass). Vt swaps and sizing suffice here: without it
+# r35's 14 endpoints went from -69.6 ps to +11.9 ps.
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes \
-    -max_utilization $max_repair_utilization
+    -max_utilization $max_repair_utilization -skip_buffer_removal
 unset_case_analysis $test_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
 
