@@ -14,7 +14,8 @@ review, findings 20 and 32): the cutter sends a corner piece to the pass
 on which it is no seam sliver (85d2b77), and the shift mode leaves
 ``scan_en`` free (541ccb5). It is ``make signoff SIGNOFF_FLAGS=--record
 THREADS=12`` in a clone of main with an empty build folder, begun at
-541ccb5. Twelve threads leave three cores for the benches that ran beside
+541ccb5 and restarted twice from the stage that stopped (sections 2 and
+6). Twelve threads leave three cores for the benches that ran beside
 it.
 
 2 The tree stage's stop
@@ -80,9 +81,46 @@ constraints of c3f46a8 and once with those of 541ccb5::
                check_setup: Warning: There are 37746 unconstrained endpoints.
     541ccb5  check_sdc: shift (signoff view) passed
 
-5 State
+5 Detailed route
+================
+
+The detailed route began at 01:23 on twelve threads and ended with no
+violation after 45 passes, in 1 h 12 min, at a peak of 30.8 GB. Its
+passes read 90,705, 16,926, 13,844, 590, 25, 12, 12 and then 6 until the
+last, which read 0 (r32: 85,924 and 15,501 in the first two). It drew
+1,387,420 um of wire and 2,297,601 vias (r32: 1,383,573 um and 2,287,689).
+
+6 The ECO's stop
+================
+
+The ECO's timer on the extracted route, before any repair, read::
+
+    eco: before
+    wns max -69.62
+    tns max -486.38
+    worst slack min 1.90
+    eco: before 56 slew, capacitance and fanout violations
+
+against r32's -19.0 ps, -99.2 ps, +0.13 ps and 77. The worst endpoint was
+``u_bank2.g_slot[1].valid`` among 14. The slew step buffered 29 nets at
+their output ports and 8 at their drivers and sized up one buffer, with
+none left, and the setup repair then stopped in its fifth pass::
+
+    0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -69.619 | -20801.5 | -486.4 | 14 | u_bank2.g_slot\[1\].valid$_SDFFE_PN0P_/D
+    5* |  0 |  4 | 0 | 0 | 1 | +0.0% | -35.858 | -20645.3 | -202.0 | 14 | u_bank2.g_slot\[1\].valid$_SDFFE_PN0P_/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Two scratch copies of the ECO up to its setup repair ran side by side on
+the routed database. With ``-verbose`` the error came again after the same
+pass. With ``-skip_buffer_removal`` the repair ended at +11.9 ps with no
+violating endpoint, by 17 Vt swaps, 2 upsizes and 2 pin swaps. Buffer
+removal merges two nets under the incremental global route, whose router
+then finds no segment at a moved pin. r33's ECO had removed one buffer
+without the error. The ECO's setup repair now skips buffer removal
+(8de5c29), and ``make signoff`` went on from the ECO at that commit.
+
+7 State
 =======
 
-The detailed route began at 01:25 on twelve threads. Its result, the ECO,
-the final database and the sign-off command's verdict are not yet in this
-record.
+The ECO, the final database and the sign-off command's verdict are not
+yet in this record.
