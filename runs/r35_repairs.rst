@@ -119,8 +119,41 @@ then finds no segment at a moved pin. r33's ECO had removed one buffer
 without the error. The ECO's setup repair now skips buffer removal
 (8de5c29), and ``make signoff`` went on from the ECO at that commit.
 
-7 State
+7 The ECO
+=========
+
+The ECO at 8de5c29 read the same first view (section 6). The table
+compares its repair with r33's.
+
+.. table:: The ECO's repair in r33 and r35
+
+   ============================ ============================== ==============================
+   Step                         r33 (7f5edae)                  r35 (8de5c29)
+   ============================ ============================== ==============================
+   Before repair                setup -19.0 ps, hold +0.13 ps, setup -69.6 ps, hold +1.90 ps,
+                                77 slew, capacitance and       56 slew, capacitance and
+                                fanout violations              fanout violations
+   Clock leaf drivers           none to a faster Vt            2 to a faster Vt
+   Slew repair                  45 violations, 30 buffers,     54 violations, 27 buffers,
+                                3 resized                      1 resized
+   Long nets                    26 over 108 ps: 17 buffered    38 over 108 ps: 29 buffered
+                                at the port, 8 at the driver,  at the port, 8 at the driver,
+                                1 sized up, none left          1 sized up, none left
+   Setup                        14 Vt swaps, 1 buffer          17 Vt swaps, 2 upsized, 2 pin
+                                removed, +10.3 ps              swaps, +11.9 ps, no buffer
+                                                               removed
+   Hold                         109 buffers, +10.0 ps          113 buffers at 112 endpoints
+   Cells placed                 168, at most 7.9 um            181, at most 4.0 um
+   ============================ ============================== ==============================
+
+The router drew every net again from the guides and ended with no
+violation after 45 passes (90,730, 16,961, 13,959, 516, 24, 14, 14, then
+6 until the last), in 1 h 10 min on twelve threads, at a peak of 37.4 GB,
+with 1,387,113 um of wire and 2,298,039 vias. The final database and the
+GDS followed at 04:38.
+
+8 State
 =======
 
-The ECO, the final database and the sign-off command's verdict are not
-yet in this record.
+The sign-off command and the own checks began at 04:41. Their results are
+not yet in this record.
