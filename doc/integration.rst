@@ -386,7 +386,8 @@ flop, the gated ones included.
 The block is not signed off. The views of run r33 (commit 0d9d897) were made
 from its final database by ``make handoff``, which ``make signoff`` runs for
 its pin order check. Run r35, with the repairs of the first two items below,
-had not reached its final database when these notes were written. Each open
+reached its GDS, and its sign-off reads a setup miss of 6.7 ps and two port
+slews over 120 ps (record r35), so its views do not yet replace r33's. Each open
 item below limits what the top can rely on.
 
 .. table:: Open items and their effect on the top

@@ -152,8 +152,53 @@ violation after 45 passes (90,730, 16,961, 13,959, 516, 24, 14, 14, then
 with 1,387,113 um of wire and 2,298,039 vias. The final database and the
 GDS followed at 04:38.
 
-8 State
-=======
+8 Sign-off and own checks
+=========================
 
-The sign-off command and the own checks began at 04:41. Their results are
-not yet in this record.
+The sign-off command and the own checks began at 04:41 on the GDS of
+8de5c29. The command's lines so far::
+
+    PASS  lock, size, structure, design, bench (16 of 16), placement, equiv,
+          coverage, crossings, rtl, mutants, lvs, grid, gatesim (24 of 24),
+          drc, macros, power, parasitics, corners, ir, exceptions,
+          constrained, clocks, sdc
+    FAIL  electrical   11 of 13 items passed, 2124 s
+            fail slew/func/SS: 2 pins over; worst shot0_tdata[31] 0.1341 ns (at most 0.12), shot0_tdata[35] 0.1202 ns (at most 0.12)
+            fail slew/shift/SS: the same two pins
+    FAIL  slack        44 of 45 items passed, 2140 s
+            fail setup/func/SS: -0.006735 ns (at least 0), u_bank2.u_ram_hi.u_macro/rd_out[3] to u_bank2.g_slot[1].valid$_SDFFE_PN0P_/D; 7 of 69171 endpoints miss, by 0.0365 ns in all
+
+The timing reports give hold +7.8 ps at FF in both modes and setup
++3.11 ns at SS in shift. The static drop is 1.30% on VDD and 1.39% on VSS
+(r33: 1.27% and 1.34%), an estimate, at the power of the workload run's
+twenty draws.
+
+The worst setup path runs from the SRAM's read (252.9 ps with the SRAM
+derate) through a compare chain of XOR, XNOR and OR4 and OR5 gates, most
+of them LVT, and two chains of wire buffers, to the slot's valid bit. Each
+port over the slew limit is driven by an RVT BUFx4 output buffer over
+7.5 to 10 fF of wire and the 10 fF port load, and neither net was among
+those that the ECO took as over 108 ps before its route. Both misses can
+be mended by a Vt swap on the routed database, which keeps every wire.
+Both stand in ``signoff/pending``.
+
+.. table:: Own checks on r35
+
+   ============================ ==============================================
+   Check                        Result
+   ============================ ==============================================
+   Clock slew and skew          worst 59.2 ps at SS and 51.4 ps at FF in both
+                                modes; core skew 45.9 ps at SS, 40.4 ps at FF
+   Trunk layers                 core 90.0% on M5 and M6 (267 nets,
+                                10,637.9 um), ``hclk`` 97.4%: fails
+   Free M7 tracks               0 of 296 segments on the 1,873 reserved tracks
+   Vt share                     SLVT 3.0%
+   Derates, floorplan           8 derates in each mode; 70 of 70 items
+   Four-state reset, scan shift pass; 16 of 16 chains
+   Pin order                    645 pins, 14 of 14 items
+   Bad cases                    every bad case fails its check
+   ============================ ==============================================
+
+The shift SDC that ``make handoff`` wrote from r35, read back in OpenSTA
+with the netlist and each corner's parasitic file, leaves no endpoint
+unconstrained, and gives hold +7.71 ps at FF and setup +3,109.85 ps at SS.

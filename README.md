@@ -48,12 +48,32 @@ findings 20 and 32):
   and fails on the old constraints.
 
 Run r35, `make signoff SIGNOFF_FLAGS=--record THREADS=12` in a clone of
-main begun with an empty build folder, builds the repaired block. It
-started at 541ccb5, stopped in the clock tree stage on a missing delay
-model (mended in ccc8cc5) and went on from that stage. The figures and
-the stage it has reached are in its record (r35). Until it ends, the
-targets table gives r33's figures, which belong to the RTL before the
-repairs.
+main begun with an empty build folder at 541ccb5, built the repaired block
+to its GDS. It stopped twice and went on from the stage that stopped: in
+the clock tree stage on a missing delay model (mended in ccc8cc5), and in
+the ECO's setup repair on GRT-0703 (buffer removal skipped from 8de5c29).
+Its detailed route and the ECO's route end with no violation after 45
+passes each. Its sign-off run reads two misses, both small and both in
+`signoff/pending` (record r35):
+
+- setup -6.7 ps at SS in func, 7 of 69,171 endpoints, from a seam bank's
+  SRAM read through a mostly LVT compare chain;
+- slew 134.1 ps and 120.2 ps at `shot0_tdata[31]` and `shot0_tdata[35]`
+  at SS, each driven by an RVT BUFx4 output buffer.
+
+Both can be mended by a Vt swap on the routed database, which keeps every
+wire. Every other check of the sign-off command read so far passes on
+r35, hold among them (+7.8 ps at FF in both modes), with
+DRC, LVS and a static drop of 1.30% on VDD and 1.39% on VSS (estimate).
+Its own checks pass but the trunk share: clock slew at most 59.2 ps at
+SS, core skew 45.9 ps at SS and 40.4 ps at FF, trunk share 90.0% (`hclk`
+97.4%), 0 of 296 M7 segments on reserved tracks, SLVT 3.0%, scan shift
+16 of 16 chains, four-state reset, derates, floorplan 70 of 70, pin order
+14 of 14 with every bad case failing. The shift SDC that `make handoff`
+wrote from r35, read back in OpenSTA with the netlist and each corner's
+parasitics, leaves no endpoint unconstrained and gives +7.7 ps hold at
+FF. The targets table gives r33's figures, which belong to the RTL
+before the repairs, until a run signs off.
 
 Open items:
 
@@ -63,10 +83,11 @@ Open items:
   order loads the lanes unevenly, and a band end then drains one lane
   alone. It stands in `signoff/pending`. r33's sign-off read seed 1 alone
   (1,900).
-- Trunk share: 89.5% of the core trunk on M5 and M6 against 95% in r33
-  (`hclk` 97.5%), missed by three clock trees, in `signoff/pending`.
-- Release 1.0: r35 to its end, then `signoff run --release` in a run of
-  its own.
+- Trunk share: 90.0% of the core trunk on M5 and M6 against 95% in r35
+  (89.5% in r33; `hclk` 97.4%), missed by three clock trees, in
+  `signoff/pending`.
+- r35's setup and port slew misses (above), then a sign-off run and
+  `signoff run --release` in a run of its own, and release 1.0.
 
 The sign-off command's verdict on r33 was `SIGNOFF PASS fracturer: 28
 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
