@@ -156,12 +156,20 @@ GDS followed at 04:38.
 =========================
 
 The sign-off command and the own checks began at 04:41 on the GDS of
-8de5c29. The command's lines so far::
+8de5c29, and the command ended at 06:14 (5,580 s) with::
+
+    SIGNOFF FAIL fracturer (not signed off): 25 passed; failed: slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_shots_per_kcycle=1797 bench_cycles=2417 synth_cells=1.5503e+05 die_area_um2=64670 core_area_um2=62359 cell_area_um2=28759 wire_length_um=1.3871e+06 power_mw=83.708 period_ns=1.176 setup_slack_ns=-0.006735 hold_slack_ns=0.007766 timed_endpoints=1.7381e+05 exceptions=9 excepted_endpoints=534 max_delays_ns=17.812 die_aspect=2
+
+The goals check is open on the throughput row of ``signoff/pending``. The
+rows for the two misses below were written after the run began, so the
+run reads them as failed. Its figures are in ``runs/signoff.csv``. The
+command's lines::
 
     PASS  lock, size, structure, design, bench (16 of 16), placement, equiv,
           coverage, crossings, rtl, mutants, lvs, grid, gatesim (24 of 24),
           drc, macros, power, parasitics, corners, ir, exceptions,
-          constrained, clocks, sdc
+          constrained, clocks, sdc, routing
     FAIL  electrical   11 of 13 items passed, 2124 s
             fail slew/func/SS: 2 pins over; worst shot0_tdata[31] 0.1341 ns (at most 0.12), shot0_tdata[35] 0.1202 ns (at most 0.12)
             fail slew/shift/SS: the same two pins
@@ -170,8 +178,8 @@ The sign-off command and the own checks began at 04:41 on the GDS of
 
 The timing reports give hold +7.8 ps at FF in both modes and setup
 +3.11 ns at SS in shift. The static drop is 1.30% on VDD and 1.39% on VSS
-(r33: 1.27% and 1.34%), an estimate, at the power of the workload run's
-twenty draws.
+(r33: 1.27% and 1.34%), an estimate, at 83.7 mW (r33: 79.9 mW), the
+power of the workload run's twenty draws.
 
 The worst setup path runs from the SRAM's read (252.9 ps with the SRAM
 derate) through a compare chain of XOR, XNOR and OR4 and OR5 gates, most

@@ -54,7 +54,10 @@ the clock tree stage on a missing delay model (mended in ccc8cc5), and in
 the ECO's setup repair on GRT-0703 (buffer removal skipped from 8de5c29).
 Its detailed route and the ECO's route end with no violation after 45
 passes each. Its sign-off run reads two misses, both small and both in
-`signoff/pending` (record r35):
+`signoff/pending` (record r35). Its verdict, at 8de5c29 and before those
+rows were written, was `SIGNOFF FAIL fracturer (not signed off): 25
+passed; failed: slack, electrical; open: goals; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`. The misses:
 
 - setup -6.7 ps at SS in func, 7 of 69,171 endpoints, from a seam bank's
   SRAM read through a mostly LVT compare chain;
@@ -62,9 +65,10 @@ passes each. Its sign-off run reads two misses, both small and both in
   at SS, each driven by an RVT BUFx4 output buffer.
 
 Both can be mended by a Vt swap on the routed database, which keeps every
-wire. Every other check of the sign-off command read so far passes on
-r35, hold among them (+7.8 ps at FF in both modes), with
-DRC, LVS and a static drop of 1.30% on VDD and 1.39% on VSS (estimate).
+wire. Every other check of the sign-off command passes on r35 but the
+throughput goal, which is open, with hold +7.8 ps at FF in both modes,
+DRC, LVS, routing, and a static drop of 1.30% on VDD and 1.39% on VSS at
+83.7 mW (estimates).
 Its own checks pass but the trunk share: clock slew at most 59.2 ps at
 SS, core skew 45.9 ps at SS and 40.4 ps at FF, trunk share 90.0% (`hclk`
 97.4%), 0 of 296 M7 segments on reserved tracks, SLVT 3.0%, scan shift
@@ -93,8 +97,8 @@ The sign-off command's verdict on r33 was `SIGNOFF PASS fracturer: 28
 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
 and `signoff run --release` on the same database gave `SIGNOFF PASS
 fracturer: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`. Its record (r33) gives the figures. `runs/signoff.csv` holds
-r32's, within 2% of r33's. No ECO script or patch was written for r33's
+faults`. Its record (r33) gives the figures. `runs/signoff.csv` holds r35's
+figures from its `--record` run. No ECO script or patch was written for r33's
 layout: the flow's own ECO stage runs in every run, r35's too.
 
 A CI trial (`.ci/run` in a clean clone of e5be655 with an empty `HOME`)
