@@ -24,7 +24,7 @@ SETTINGS    := flow/config.tcl
 COMMON      := $(foreach section,Design_and_machine Kit Corners Cells Routing_layers,$(SETTINGS)@$(section))
 LOAD        := $(COMMON) flow/load.tcl
 
-.PHONY: all synth floorplan scan ci-place place stitch tree cts grt power-sources route eco final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan ci-place place stitch tree cts grt power-sources route eco vt-swap final gds reports stage-reports check-derates check-derates-bad check-clock check-routing check-vt-final signoff layout-checks-bad early check-floorplan check-floorplan-bad \
         check-sdc check-layout check-vt clean FORCE
 
 all: place
@@ -73,8 +73,11 @@ $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees $(SETTINGS)@Timing_repair $(SETTINGS)@Routing $(SETTINGS)@ECO \
 	    flow/eco_extract.tcl flow/eco.tcl $(STAMPS)/drt_limit $(SDC_FILES)
 
-$(STAMPS)/final: $(BUILD)/5_3_eco.odb FORCE
-	@flow/stamp.sh $@ $< $(LOAD) flow/final.tcl
+$(STAMPS)/vt_swap: $(BUILD)/5_3_eco.odb FORCE
+	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Vt_swap flow/vt_swap.tcl $(SDC_FILES)
+
+$(STAMPS)/final: $(BUILD)/5_4_vt_swaps.txt FORCE
+	@flow/stamp.sh $@ $< $(BUILD)/5_3_eco.odb $(LOAD) $(SETTINGS)@Routing flow/final.tcl
 
 $(STAMPS)/reports: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ $< $(LOAD) $(SETTINGS)@Clock_trees flow/report.tcl $(SDC_FILES)
@@ -113,6 +116,7 @@ cts:    $(BUILD)/4_cts.odb
 grt:    $(BUILD)/5_1_grt.odb
 route:  $(BUILD)/5_2_route.odb
 eco:    $(BUILD)/5_3_eco.odb
+vt-swap: $(BUILD)/5_4_vt_swaps.txt
 final:  $(BUILD)/6_final.odb
 gds:    $(BUILD)/6_final.gds
 
@@ -139,10 +143,15 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco_extract.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 || { tail -n 20 $(LOGS)/5_3_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log | sed -n -E '/^eco:|^(tns|wns|worst)|Number of violations|ERROR/p'
 
+# Faster Vt on the ECO's route, without a router. The session writes the
+# list of swaps, which the final database takes.
+$(BUILD)/5_4_vt_swaps.txt: $(STAMPS)/vt_swap
+	$(OPENROAD) flow/vt_swap.tcl 2>&1 | tee $(LOGS)/5_4_vt_swap.log | sed -n -E '/^vt_swap:|ERROR/p'
+
 # The final database, its DEF and its parasitics, from which the
 # checks and the hand-off views are made
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log | sed -n -E '/ERROR/p'
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log | sed -n -E '/^final:|ERROR/p'
 
 # The stream takes the kit's cell layouts and the platform's layer
 # table, whose LEF paths are made relative to the DEF's folder. KLayout

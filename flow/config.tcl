@@ -327,6 +327,18 @@ set eco_hold_margin    10
 set eco_clock_slew_target 57.0
 
 # ------------------------------------------------------------------
+# Vt swap
+# ------------------------------------------------------------------
+# The ECO's route is final, so the last setup and slew misses on its
+# extracted wires take a faster Vt of the same size and no router runs
+# after them. The margins are small because no wire changes. The hold
+# floor undoes a swap that takes a hold path under it.
+set swap_setup_margin  3
+set swap_slew_margin   2
+set swap_hold_floor    2
+set swap_rounds        4
+
+# ------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------
 # Each Liberty view is named by its corner and by the derates it carries.
