@@ -10,8 +10,8 @@ fracturer,exceptions,9
 fracturer,hold_slack_ns,0.007766
 fracturer,max_delays_ns,17.8118
 fracturer,period_ns,1.176
-fracturer,power_mw,83.7083
-fracturer,setup_slack_ns,-0.006735
+fracturer,power_mw,83.7085
+fracturer,setup_slack_ns,0.007883
 fracturer,synth_cells,155029
 fracturer,timed_endpoints,173811
 fracturer,wire_length_um,1.38711e+06

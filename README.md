@@ -13,9 +13,9 @@ flat block on ASAP7 at 850 MHz, with four fracture lanes and twelve SRAM
 macros, signed off at the long-life grade (aged timing at SS 0.63 V 100 C,
 60 ps clock slew, clock trunks on M5 and M6).
 
-![Routed block, run r33](doc/images/r33_final.png)
+![Routed block, run r35](doc/images/r35_final.png)
 
-*Routed block from run r33, the candidate for release 1.0 (frozen RTL, after its ECO), drawn by `make picture
+*Routed block from run r35 (commit e0477f9, after its ECO and Vt swap), drawn by `make picture
 PICTURE_STAGE=6_final`: lanes 0 to 3 in blue, cyan, green and olive from
 north to south, the vertex buffers at the west end, the pass 0 seam banks
 (red, orange) on the north row and pass 1 (purple, pink) on the south row
@@ -25,81 +25,56 @@ the fillers.*
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is not cut.
+The block is **not signed off**: two targets are missed, and each stands
+in `signoff/pending`. Release 1.0 is not cut.
 
-Two defects were found in run r33, the last layout that sign-off passed,
-and both are repaired in the RTL and the constraints (design review,
-findings 20 and 32):
+Run r35 is the present layout, at commit e0477f9. It is `make signoff
+SIGNOFF_FLAGS=--record THREADS=12` in a clone of main begun with an empty
+build folder at 541ccb5 and continued from the stage that changed at
+ccc8cc5, 8de5c29 and e0477f9 (record r35). The sign-off command's verdict
+on it is `SIGNOFF OPEN fracturer (not signed off): 27 passed; open: goals;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`. Every
+check of the command passes but the throughput goal, with setup +7.9 ps
+at SS and hold +7.8 ps at FF, no pin over 120 ps (worst 117.2 ps), DRC,
+LVS, routing, and a static drop of 1.30% on VDD and 1.39% on VSS at
+83.7 mW (estimates). The project's own checks pass but the trunk share.
+`signoff run --release`, which allows no open item, was not run on r35.
 
-- In r33 a corner piece on a stripe line can leave as a seam sliver
-  narrower than the sliver threshold, against the requirements' invariant
-  "No seam sliver narrower than the sliver threshold leaves the block".
-  Any figure edge within T of a stripe line and of a vertical line of the
-  other pass makes one. From 85d2b77 on, a corner piece leaves on the pass
-  on which it is no seam sliver. The bench now fails on any seam sliver on
-  either stream and has the 30 x 50 rectangle and the L shape as directed
-  cases, and the clipper unit bench checks the same. On the cutter before
-  the repair eight of the twelve bench runs fail.
+The two open items:
+
+- Throughput: the workload run draws the reference workload for seeds
+  1 to 20, and the least figure is 1,797 shots per 1,000 cycles against
+  1,900 (median 1,883.5, 17 draws below). The fixed dealing order loads
+  the lanes unevenly, and a band end then drains one lane alone.
+- Trunk share: 90.0% of the core trunk on M5 and M6 against 95% (`hclk`
+  97.4%), missed by three clock trees.
+
+r35 is the first layout with the repairs of two defects found in run
+r33 (design review, findings 20 and 32):
+
+- A corner piece on a stripe line could leave as a seam sliver narrower
+  than the sliver threshold, against the requirements' invariant "No seam
+  sliver narrower than the sliver threshold leaves the block". From
+  85d2b77 on, a corner piece leaves on the pass on which it is no seam
+  sliver. The bench fails on any seam sliver on either stream and has the
+  30 x 50 rectangle and the L shape as directed cases, and the clipper
+  unit bench checks the same. On the cutter before the repair eight of
+  the twelve bench runs fail.
 - r33's shift-mode SDC held `scan_en` at 1, and OpenSTA passes no clock
   through a kit clock gate whose SE is held high, so the hand-off's shift
   view left the gated registers unclocked (37,746 unconstrained endpoints
   on r35's placement). From 541ccb5 on, `scan_en` is free in the shift
   mode, and CI's `check-sdc` reads the shift view that the hand-off writes
-  and fails on the old constraints.
+  and fails on the old constraints. The shift SDC of r35's hand-off, read
+  back in OpenSTA with the netlist and each corner's parasitics, leaves no
+  endpoint unconstrained and gives the hold figure in the targets table.
 
-Run r35, `make signoff SIGNOFF_FLAGS=--record THREADS=12` in a clone of
-main begun with an empty build folder at 541ccb5, built the repaired block
-to its GDS. It stopped twice and went on from the stage that stopped: in
-the clock tree stage on a missing delay model (mended in ccc8cc5), and in
-the ECO's setup repair on GRT-0703 (buffer removal skipped from 8de5c29).
-Its detailed route and the ECO's route end with no violation after 45
-passes each. Its sign-off run reads two misses, both small and both in
-`signoff/pending` (record r35). Its verdict, at 8de5c29 and before those
-rows were written, was `SIGNOFF FAIL fracturer (not signed off): 25
-passed; failed: slack, electrical; open: goals; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`. The misses:
-
-- setup -6.7 ps at SS in func, 7 of 69,171 endpoints, from a seam bank's
-  SRAM read through a mostly LVT compare chain;
-- slew 134.1 ps and 120.2 ps at `shot0_tdata[31]` and `shot0_tdata[35]`
-  at SS, each driven by an RVT BUFx4 output buffer.
-
-Both can be mended by a Vt swap on the routed database, which keeps every
-wire. Every other check of the sign-off command passes on r35 but the
-throughput goal, which is open, with hold +7.8 ps at FF in both modes,
-DRC, LVS, routing, and a static drop of 1.30% on VDD and 1.39% on VSS at
-83.7 mW (estimates).
-Its own checks pass but the trunk share: clock slew at most 59.2 ps at
-SS, core skew 45.9 ps at SS and 40.4 ps at FF, trunk share 90.0% (`hclk`
-97.4%), 0 of 296 M7 segments on reserved tracks, SLVT 3.0%, scan shift
-16 of 16 chains, four-state reset, derates, floorplan 70 of 70, pin order
-14 of 14 with every bad case failing. The shift SDC that `make handoff`
-wrote from r35, read back in OpenSTA with the netlist and each corner's
-parasitics, leaves no endpoint unconstrained and gives +7.7 ps hold at
-FF. The targets table gives r33's figures, which belong to the RTL
-before the repairs, until a run signs off.
-
-Open items:
-
-- Throughput: the workload run now draws the reference workload for
-  seeds 1 to 20, and the least figure is 1,797 shots per 1,000 cycles
-  against 1,900 (median 1,883.5, 17 draws below). The fixed dealing
-  order loads the lanes unevenly, and a band end then drains one lane
-  alone. It stands in `signoff/pending`. r33's sign-off read seed 1 alone
-  (1,900).
-- Trunk share: 90.0% of the core trunk on M5 and M6 against 95% in r35
-  (89.5% in r33; `hclk` 97.4%), missed by three clock trees, in
-  `signoff/pending`.
-- r35's setup and port slew misses (above), then a sign-off run and
-  `signoff run --release` in a run of its own, and release 1.0.
-
-The sign-off command's verdict on r33 was `SIGNOFF PASS fracturer: 28
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
-and `signoff run --release` on the same database gave `SIGNOFF PASS
-fracturer: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`. Its record (r33) gives the figures. `runs/signoff.csv` holds r35's
-figures from its `--record` run. No ECO script or patch was written for r33's
-layout: the flow's own ECO stage runs in every run, r35's too.
+r35's first sign-off, before the Vt swap stage, read setup -6.7 ps at
+SS on 7 endpoints and two port slews over 120 ps. The flow's Vt swap
+stage (`flow/vt_swap.tcl`, from e0477f9) gives the cells of those paths
+and the two ports' output buffers a faster Vt of the same size on the
+routed database, which keeps every wire: 9 cells. It runs in every run
+after the ECO, so no ECO script or patch stands outside the flow.
 
 A CI trial (`.ci/run` in a clean clone of e5be655 with an empty `HOME`)
 passed all 13 steps in 910 s, beside r35's detailed route.
@@ -127,40 +102,40 @@ The outline was sized for 52% starting utilization and is a setting
 
 ## Targets
 
-Targets against measured results. Run r33 has the frozen RTL with the
-register port change (8ad8703) and the flow of 0d9d897, before the repairs
-above. Figures on paths
-through the SRAMs, and the power and drop, rest on the SRAM views, which
-are typical only, and are estimates. Older figures are in the run
-records.
+Targets against measured results on run r35 at commit e0477f9, which
+has the frozen RTL with the register port change (8ad8703) and the
+corner piece repair (85d2b77). Figures on paths through the SRAMs, and
+the power and drop, rest on the SRAM views, which are typical only, and
+are estimates. Older figures are in the run records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +5.4 ps WNS in func on extracted parasitics, sign-off's slack check passes (estimate) | r33 | 0d9d897 |
-| Hold at FF, both modes | slack >= 0 | +8.2 ps in func and shift (estimate) | r33 | 0d9d897 |
-| Data slew | 120 ps | no pin over at SS or FF in either mode; no capacitance or fanout violation; sign-off's electrical check passes | r33 | 0d9d897 |
-| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 154,369 cells at synthesis, size check passes | r33 | 0d9d897 |
-| Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 51.97% | r33 | 0d9d897 |
-| SLVT share | at most 32% of instances | 2.8% of the final instances | r33 | 0d9d897 |
-| Throughput | at least 1,900 shots per 1,000 cycles | 1,797, the least of 20 draws (seed 8; 1,910 at most, median 1,883.5), in `signoff/pending`; r33's goals check read seed 1 alone (1,900) | bench | d8ca4c1 |
-| No seam sliver leaves the block | none on either stream | none in the twelve bench runs on the repaired RTL (85d2b77); r33's layout lets corner pieces on stripe lines out as seam slivers | bench | d8ca4c1 |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench 16 of 16, mutants and coverage pass | r33 | 0d9d897 |
-| Equivalence, gate-level simulation | pass | both pass on the routed netlist | r33 | 0d9d897 |
-| RTL against the routed netlist | proved | passes | r33 | 0d9d897 |
-| Clock-domain crossings, structure | pass | both pass | r33 | 0d9d897 |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r33 | 0d9d897 |
-| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r33 | 0d9d897 |
-| Clock skew, core | 80 ps | 50.1 ps at SS, 32.3 ps at FF | r33 | 0d9d897 |
-| Clock slew | 60 ps at every tree pin | 56.8 ps worst at SS, 50.7 ps at FF, both modes | r33 | 0d9d897 |
-| Trunk share on M5 and M6 | at least 95% | 89.5% core (266 nets, 10,283.6 um), 97.5% hclk | r33 | 0d9d897 |
-| Free M7 tracks | no block wire on them | 0 of 329 M7 segments on the 1,873 reserved tracks | r33 | 0d9d897 |
-| Global routing | no overflow | 0 overflow, 26.39% of resources (r32's stage) | r32 | 9366cad |
-| Detailed routing | no violations | 0 after 50 passes (r32's stage), and 0 after the ECO's 45 passes; sign-off's routing check passes | r33 | 0d9d897 |
-| DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r33 | 0d9d897 |
-| Antennas | clean | N/A, the kit has no antenna rules | r33 | 0d9d897 |
-| Static IR drop | 2% per rail, fed every 40 um | 1.27% on VDD, 1.34% on VSS (estimate) | r33 | 0d9d897 |
-| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r33 | 0d9d897 |
-| Pin order | every port once, on its edge and layer, in order | 645 pins, all 14 items pass | r33 | 0d9d897 |
+| Core clock at SS, aged | 850 MHz, setup slack >= 0 | +7.9 ps WNS in func on extracted parasitics, sign-off's slack check passes (estimate) | r35 | e0477f9 |
+| Hold at FF, both modes | slack >= 0 | +7.8 ps in func and shift in sign-off; the hand-off's shift SDC read back with the netlist and the FF parasitics gives +7.71 ps (estimate) | r35 | e0477f9 |
+| Data slew | 120 ps | no pin over at SS or FF in either mode (worst 117.2 ps at SS); no capacitance or fanout violation; sign-off's electrical check passes | r35 | e0477f9 |
+| Size | about 50,000 cells; sign-off ceiling 1.5 x 100,000 | 155,041 cells at synthesis, size check passes | r35 | e0477f9 |
+| Outline | 2:1, 52% utilization | 359.64 x 179.82 um, 52.08% | r35 | e0477f9 |
+| SLVT share | at most 32% of instances | 3.0% of the final instances | r35 | e0477f9 |
+| Throughput | at least 1,900 shots per 1,000 cycles | 1,797, the least of 20 draws (seed 8; 1,910 at most, median 1,883.5), in `signoff/pending`; sign-off's goals check is open on it | r35 | e0477f9 |
+| No seam sliver leaves the block | none on either stream | none in sign-off's bench (16 of 16 items), which fails on any seam sliver on either stream | r35 | e0477f9 |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | bench 16 of 16, mutants and coverage pass | r35 | e0477f9 |
+| Equivalence, gate-level simulation | pass | both pass on the routed netlist (gatesim 24 of 24) | r35 | e0477f9 |
+| RTL against the routed netlist | proved | passes | r35 | e0477f9 |
+| Clock-domain crossings, structure | pass | both pass | r35 | e0477f9 |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r35 | e0477f9 |
+| Scan shift | every chain shifts | 16 of 16 chains pass on the final database | r35 | e0477f9 |
+| Shift SDC | every register clocked | no unconstrained endpoint in the hand-off's shift SDC read back in OpenSTA | r35 | e0477f9 |
+| Clock skew, core | 80 ps | 45.9 ps at SS, 40.4 ps at FF | r35 | e0477f9 |
+| Clock slew | 60 ps at every tree pin | 59.2 ps worst at SS, 51.4 ps at FF, both modes | r35 | e0477f9 |
+| Trunk share on M5 and M6 | at least 95% | 90.0% core (267 nets, 10,637.9 um), 97.4% hclk, in `signoff/pending` | r35 | e0477f9 |
+| Free M7 tracks | no block wire on them | 0 of 296 M7 segments on the 1,873 reserved tracks | r35 | e0477f9 |
+| Global routing | no overflow | 0 overflow, 26.47% of resources | r35 | 541ccb5 |
+| Detailed routing | no violations | 0 after 45 passes, and 0 after the ECO's 45 passes; sign-off's routing check passes | r35 | e0477f9 |
+| DRC, LVS | no class beyond a stock block's; clean | DRC passes on 130 of 648 windows; LVS passes (metal traced to the cells' pins, since the kit has no device deck) | r35 | e0477f9 |
+| Antennas | clean | N/A, the kit has no antenna rules | r35 | e0477f9 |
+| Static IR drop | 2% per rail, fed every 40 um | 1.30% on VDD, 1.39% on VSS at 83.7 mW (estimate) | r35 | e0477f9 |
+| Derates in the SDC | 1.11 late on cells, 1.16 on the SRAMs | 8 derates as specified in both modes | r35 | e0477f9 |
+| Pin order | every port once, on its edge and layer, in order | 645 pins, all 14 items pass | r35 | e0477f9 |
 
 Open items and their causes are in the run records in `runs/`. The
 project's own checks that need a routed block (clock slew and skew, trunk
@@ -196,7 +171,7 @@ steps and their times, and a line `ci: N passed, M failed`.
 |---|---|
 | `make synth`, `make floorplan`, `make scan`, `make place` | Flow stages through placement, each saving its database in `build/fracturer/` |
 | `make ci-place` | CI's placement, without electrical repair |
-| `make stitch`, `make tree`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Scan stitching, clock trees, scan order by clock branch with timing repair, global and detailed routing with repair on the global route, the ECO on the routed database, the final database with its DEF and SPEF, and the GDS |
+| `make stitch`, `make tree`, `make cts`, `make grt`, `make route`, `make eco`, `make vt-swap`, `make final`, `make gds` | Scan stitching, clock trees, scan order by clock branch with timing repair, global and detailed routing with repair on the global route, the ECO on the routed database, the Vt swaps on the ECO's route, the final database with its DEF and SPEF, and the GDS |
 | `make handoff` | The views for the top in `build/handoff/` from the final database (GDS, abstract, netlists, SPEF and derated Liberty per corner, SDC per mode, pin order), described in the integration notes; `FINAL_VIEWS=` takes a final database copied from another run as it stands |
 | `make check-pin-order`, `make check-pin-order-bad` | Pin order file against the abstract, the database and the pin plan, and the bad files that must fail it |
 | `make stage-reports STAGE=4_cts` | Timing reports of a stage after placement, in sign-off's views |
