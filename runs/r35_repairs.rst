@@ -15,7 +15,8 @@ on which it is no seam sliver (85d2b77), and the shift mode leaves
 ``scan_en`` free (541ccb5). It is ``make signoff SIGNOFF_FLAGS=--record
 THREADS=12`` in a clone of main with an empty build folder, begun at
 541ccb5 and restarted twice from the stage that stopped (sections 2 and
-6). Twelve threads leave three cores for the benches that ran beside
+6), then continued from the new Vt swap stage at e0477f9 after its first
+sign-off (sections 9 and 10). Twelve threads leave three cores for the benches that ran beside
 it.
 
 2 The tree stage's stop
@@ -210,3 +211,78 @@ Both stand in ``signoff/pending``.
 The shift SDC that ``make handoff`` wrote from r35, read back in OpenSTA
 with the netlist and each corner's parasitic file, leaves no endpoint
 unconstrained, and gives hold +7.71 ps at FF and setup +3,109.85 ps at SS.
+
+9 The Vt swap stage
+===================
+
+Both misses of section 8 lie on cells whose footprint has a faster twin:
+the kit's R, L and SL views of one cell differ only in their implant
+layers, so a swap keeps every pin and wire. ``flow/vt_swap.tcl`` (from
+e0477f9) extracts the ECO's database, times it with the sign-off
+constraints, and gives the cells of each setup path under 3 ps, slowest
+first, and the driver of each pin within 2% of 120 ps the next faster
+Vt of its own size. A swap on a hold path under 2 ps at FF would be
+undone. The session writes the list of swaps, and ``flow/final.tcl``
+applies it to the ECO's database and places the fillers again, since the
+extraction in the swap session drops the router's patches. The stage runs
+in every run after the ECO. On r35's ECO database::
+
+    vt_swap: before setup    -6.7 ps, hold    8.4 ps, 5 pins near the slew limit, 0 cells swapped
+    vt_swap: setup round 1, 7 endpoints under 3 ps, 7 cells swapped
+    vt_swap: slew round 1, 3 drivers swapped
+    vt_swap: slew round 2, 1 drivers swapped
+    vt_swap: 0 hold endpoints under 2 ps, 0 swaps undone
+    vt_swap: after  setup     7.9 ps, hold    8.4 ps, 0 pins near the slew limit, 9 cells swapped
+
+The flow's timer read the same -6.7 ps as the sign-off before the swaps,
+since both read an extraction by the same rules (the one net compared,
+``shot0_tdata[31]``, has the same network in both parasitic files). The swaps were two OR gates
+on the compare chain, an AO22, four wire buffers, and the output buffers
+of ``shot0_tdata[31]`` (BUFx4 R to SL) and ``shot0_tdata[35]`` (R to L).
+A scratch timing of the sign-off's own database put ``shot0_tdata[31]``
+at 134.1 ps with the RVT buffer, 121.8 ps with LVT and 114.7 ps with SLVT.
+Filler placement after the swaps placed 238,317 fillers and
+``check_placement`` passed.
+
+10 Sign-off after the swaps
+===========================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=12`` went on from the new
+stage at e0477f9, with the rows of the two misses taken out of
+``signoff/pending``. The command ended after 5,719 s with::
+
+    SIGNOFF OPEN fracturer (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_shots_per_kcycle=1797 bench_cycles=2417 synth_cells=1.5503e+05 die_area_um2=64670 core_area_um2=62359 cell_area_um2=28759 wire_length_um=1.3871e+06 power_mw=83.709 period_ns=1.176 setup_slack_ns=0.007883 hold_slack_ns=0.007766 timed_endpoints=1.7381e+05 exceptions=9 excepted_endpoints=534 max_delays_ns=17.812 die_aspect=2
+
+and ``make signoff`` with ``signoff: failed: check-routing``, the trunk
+share, which stands in ``signoff/pending``. The table compares the timing
+reports of the two sign-off runs.
+
+.. table:: Sign-off on r35 before and after the Vt swaps
+
+   ============================ ======================== ========================
+   Figure                       8de5c29                  e0477f9
+   ============================ ======================== ========================
+   Setup, func, SS              -6.7 ps (7 endpoints)    +7.9 ps
+   Setup, shift, SS             +3,110.0 ps              +3,110.0 ps
+   Hold, func and shift, FF     +7.8 ps                  +7.8 ps
+   Worst data slew, SS          134.1 ps                 117.2 ps
+   Power                        83.7 mW                  83.7 mW
+   Drop, VDD and VSS            1.30%, 1.39%             1.30%, 1.39%
+   ============================ ======================== ========================
+
+The worst setup path is now a clock gate enable in lane 2's edge list,
+from ``u_lane2.u_sweep.state[1]`` to ``u_lane2.u_edges.g_entry[0].u_gate``
+(+7.9 ps), and the worst slew pin a scan enable buffer's input
+(``scan_enable_leaf_375/A``, 117.2 ps). The own checks read as in
+section 8: clock slew 59.2 ps at SS and 51.4 ps at FF, core skew 45.9 ps
+and 40.4 ps, trunk share 90.0% (fails), 0 of 296 M7 segments on reserved
+tracks, SLVT 3.0%, 8 derates a mode, floorplan 70 of 70, four-state reset,
+scan shift 16 of 16 chains, pin order 14 of 14, and every bad case fails.
+
+The views that ``make signoff`` wrote for its pin order check (run r35,
+commit e0477f9) were read back in OpenSTA: the netlist, each corner's
+parasitic file and each mode's SDC leave no endpoint unconstrained and give
+setup +7.88 ps at SS and hold +7.71 ps at FF in func, and setup
++3,109.85 ps and hold +7.71 ps in shift. ``signoff run --release``, which
+allows no open item, was not run, because the goals check is open.

@@ -28,9 +28,9 @@ global route, and r32's and r33's sign-off's routed timing after the ECO,
 the ECO router's count after its last pass, and the final cell area
 without fill, decap and tap cells. r34's row gives the flow's view after
 the repair on the global route, where its detailed route was stopped.
-r35's row gives sign-off's routed timing after the ECO, the ECO
-router's count after its last pass and the final cell area; it began at
-541ccb5. A record of each run that decided
+r35's row gives sign-off's routed timing after the ECO and the Vt
+swaps, the ECO router's count after its last pass and the final cell
+area; it began at 541ccb5. A record of each run that decided
 something is beside this table.
 
 .. table:: Runs
@@ -72,5 +72,5 @@ something is beside this table.
    r32    6d70517      sign-off      154,369   +4.3         0.00           +8.5       0          0       28,696 um2   r32_release_candidate.rst
    r33    0d9d897      sign-off      154,369   +5.4         0.00           +8.2       0          0       28,698 um2   r33_release.rst
    r34    7d22c43      global route  154,369   0.0          0              -14.8      0          n/r     not read     r33_release.rst
-   r35    8de5c29      sign-off      155,041   -6.7         -0.04          +7.8       0          0       28,759 um2   r35_repairs.rst
+   r35    e0477f9      sign-off      155,041   +7.9         0.00           +7.8       0          0       28,759 um2   r35_repairs.rst
    ====== ============ ============= ========= ============ ============== ========== ========== ======= ============ ====================================
