@@ -260,13 +260,13 @@ are each covered by a bench case or a routed run.
      - r25: 4,842 of 5,628 tree nets span under 10 um, made of gate copies and balance chains, and route on M2 to M4, so 76.2% of the core trunk lies on M5 and M6
      - serious
      - A trunk of taps on M5 and M6 feeding clustered gate copies, skew met by cell choice (r29, r30); open, since pin landings and tap nets between close drivers hold about 10% of the wire off M5 and M6
-     - routed run, trunk share in check_routing; open (r25 76.2%, r30, r32 and r33 89.5% core and 97.5% hclk)
+     - routed run, trunk share in check_routing; open (r25 76.2%, r30, r32 and r33 89.5% core and 97.5% hclk, r35 90.0% and 97.4%)
    * - 31
      - The routed design has no slew repair
      - r25: 9,199 pins over 120 ps at SS, the worst (298 ps) on a 50-load scan enable net that read 115 ps on placement parasitics
      - serious
      - Repair on the global route's parasitics with a slew margin and pinned passes, and an ECO stage on the extracted routed database whose repair times the nets that it changes on placement estimates and buffers every net within the slew margin of the limit, at an output port's pin or at the driver
-     - r26 repair on the global route (2,961 slew violations mended); r30, with 25% of the limit in hand there, has 68 slew, capacitance and fanout violations on its extracted route before the ECO (r26 2,231), and r32 77; after r32's ECO sign-off reads 4 shot0_tdata ports over at SS (worst 127.3 ps), none at FF; in r33 the step buffered 17 nets at their ports and 8 at their drivers, and sign-off's electrical check passes with no pin over 120 ps at SS or FF in either mode
+     - r26 repair on the global route (2,961 slew violations mended); r30, with 25% of the limit in hand there, has 68 slew, capacitance and fanout violations on its extracted route before the ECO (r26 2,231), and r32 77; after r32's ECO sign-off reads 4 shot0_tdata ports over at SS (worst 127.3 ps), none at FF; in r33 the step buffered 17 nets at their ports and 8 at their drivers, and sign-off's electrical check passes with no pin over 120 ps at SS or FF in either mode; in r35 two ports read 134.1 and 120.2 ps after the ECO's route, and the Vt swap stage after the ECO (e0477f9) gave their output buffers a faster Vt, after which sign-off's electrical check passes (worst pin 117.2 ps)
 
 5 Release review
 ================

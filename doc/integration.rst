@@ -17,13 +17,8 @@ registers and records are in the interface reference, and the floorplan and
 clocking in the specification.
 
 The frozen outline is 359.64 x 179.82 um. The views that these notes describe
-are those of run r33 (commit 0d9d897), made from its final database. It has
-the frozen RTL with the register port change. Two defects of r33 are
-repaired from commit 541ccb5 on, and run r35 rebuilds the block with both
-(section 10). In r33 a corner piece on a stripe line can leave as a seam
-sliver narrower than the sliver threshold, against the block's invariant,
-and r33's shift SDC holds ``scan_en`` at 1, so that the timer passes no
-clock through the block's clock gates in that view.
+are those of run r35 (commit e0477f9), made from its final database. It has
+the frozen RTL with the register port change and the corner piece repair.
 
 2 Views
 =======
@@ -80,12 +75,11 @@ shift mode's SDC holds ``test_mode`` at 1 and leaves ``scan_en`` free,
 because OpenSTA passes no clock through a kit clock gate whose test enable
 is held at 1. The top times the shift mode with it as it stands, which
 times the scan paths and the capture paths at the shift clocks, and sets
-no case value on ``scan_en``. On r25
-the functional SDC, read back at SS with the maximum-RC parasitics, gave
-sign-off's setup figure of that run, and at FF with the minimum-RC parasitics
-its hold figure. On r33 the functional SDC, read back in OpenSTA with the
-netlist and each corner's parasitic file, gives setup +5.35 ps at SS and
-hold +8.20 ps at FF, sign-off's figures of that run.
+no case value on ``scan_en``. On r35
+each mode's SDC, read back in OpenSTA with the netlist and each corner's
+parasitic file, leaves no endpoint unconstrained. The functional SDC gives
+setup +7.88 ps at SS and hold +7.71 ps at FF (sign-off: +7.9 ps and
++7.8 ps), and the shift SDC setup +3,109.85 ps and hold +7.71 ps.
 
 The netlist and the parasitic files serve a flat timing of the chip with the
 block's own cells, and the Liberty views a timing with the block as one cell
@@ -98,17 +92,17 @@ and the budgets in it are those that the top must meet (section 5).
 ``clk`` runs at 850 MHz and ``hclk`` at 200 MHz, with no phase relation. The
 top must not balance them against each other. Both clock pins are on the south
 edge, ``clk`` at its middle. The table gives each clock's period and its mean
-arrival at the block's registers, measured on the database of r33.
+arrival at the block's registers, measured on the database of r35.
 
 .. table:: Clocks
 
    ====== ============== ========= ============= ================ ================
    Port   SDC clock      Mode      Period        Mean arrival SS  Mean arrival FF
    ====== ============== ========= ============= ================ ================
-   clk    ``core_clk``   func      1.176 ns      344.7 ps         217.2 ps
-   hclk   ``ahb_clk``    func      5.0 ns        115.6 ps         75.6 ps
-   clk    ``shift_clk``  shift     10.0 ns       342.5 ps         214.9 ps
-   hclk   ``shift_hclk`` shift     10.0 ns       115.6 ps         75.6 ps
+   clk    ``core_clk``   func      1.176 ns      345.4 ps         219.2 ps
+   hclk   ``ahb_clk``    func      5.0 ns        114.4 ps         74.7 ps
+   clk    ``shift_clk``  shift     10.0 ns       345.4 ps         219.2 ps
+   hclk   ``shift_hclk`` shift     10.0 ns       114.4 ps         74.7 ps
    ====== ============== ========= ============= ================ ================
 
 ``rst_n`` and ``hresetn`` may assert at any time, without a clock, and each
@@ -183,9 +177,9 @@ columns.
 
 Every pin is 0.024 um wide and 0.24 um deep, on an M4 track on the west and
 east edges and on an M5 track on the south edge. The table sums up the order
-of r33 by edge.
+of r35 by edge.
 
-.. table:: Pin order by edge (run r33)
+.. table:: Pin order by edge (run r35)
 
    ====== ========= ============================================== ===== ===================
    Edge   Order     Pins, in order                                 Layer Span (um)
@@ -264,12 +258,12 @@ supplies on M1, M2 and M5 to M9. Every third M7 track across the block is
 reserved for the top. The reserved tracks are those of index 0, 3, 6 and so
 on of the M7 grid, which starts at x = 0.016 um with a pitch of 0.064 um, so
 they lie at x = 0.016 + 0.192 k um. The block's own M7 wires keep off them,
-and none of the 329 M7 segments of r33's route lies on one (``make
+and none of the 296 M7 segments of r35's route lies on one (``make
 check-routing``).
 
 In the abstract M7 is covered whole except for an open lane 0.096 um wide on
 each reserved track, the track's minimum-width wire (0.032 um) with the
-layer's spacing (0.032 um) on each side. On r33 the 1,873 reserved tracks are
+layer's spacing (0.032 um) on each side. On r35 the 1,873 reserved tracks are
 open over 100.0% of their length, since the grid sets its M5 straps between
 reserved tracks and no supply via stack lands on one.
 
@@ -280,9 +274,9 @@ cover, and the top reaches them from the Pad layer through V9.
 =======
 
 The supplies are the block's M9 straps, which are its only supply pins. The
-table gives them as the abstract of r33 holds them.
+table gives them as the abstract of r35 holds them.
 
-.. table:: Supply pins (run r33)
+.. table:: Supply pins (run r35)
 
    ===== ======= ========== ================== ============= ==================
    Net   Straps  Width      First strap centre Pitch         y span
@@ -302,9 +296,9 @@ each SRAM at full activity. The block's sign-off measures its own drop from
 ideal sources at those points and holds it to the whole 2%. In a hierarchy the
 drops of the levels add, so the top's drop from its supply to the feed points
 and the block's drop must together stay within 2%. The top may therefore use
-only what the block leaves. On r33, with the M5 straps 7.296 um apart,
-sign-off's drop is 1.27% on VDD and 1.34% on VSS, which leaves the top 0.66
-points of VSS and 0.73 points of VDD. These figures are estimates, since the
+only what the block leaves. On r35, with the M5 straps 7.296 um apart,
+sign-off's drop is 1.30% on VDD and 1.39% on VSS at 83.7 mW, which leaves
+the top 0.61 points of VSS and 0.70 points of VDD. These figures are estimates, since the
 SRAMs' power is only the 2 mW that the specification states. Once the top
 states its drop at the feed points, the block's limit becomes 2% less that
 figure.
@@ -350,10 +344,10 @@ tables are the underated delays. ``flow/timing_model.tcl`` then moves each
 table by the change that the derates make to the timer's figure for that arc:
 the port's arrival for clock-to-output, the port's arrival and slack for
 setup and hold, and the registers' earliest and latest clock arrival for the
-clock tree paths. Transitions are left as they are. Without derates these
-figures reproduce the written setup and hold constraints within 0.001 ps on
+clock tree paths. Transitions are left as they are. On r33, without derates, these
+figures reproduced the written setup and hold constraints within 0.001 ps on
 1,236 of their 1,238 arcs, and the clock tree paths exactly. The two others
-are the reset pins, whose arcs come from the reset bounds and move by the
+were the reset pins, whose arcs come from the reset bounds and move by the
 data path's change alone. A delay table moves by one amount at every load,
 which is exact at the SDC's load.
 
@@ -361,13 +355,13 @@ The table compares the timer's arrival of ``shot0_tvalid``, rising, at its
 SDC load with and without the derates, which is the shift that the
 clock-to-output tables of the two views take.
 
-.. table:: Arrival of shot0_tvalid at its SDC load (run r33)
+.. table:: Arrival of shot0_tvalid at its SDC load (run r35)
 
    ======= ======= =========== =========== ===========
    View    Side    Underated   Shift       Derated
    ======= ======= =========== =========== ===========
-   SS      late    540.6 ps    +56.4 ps    597.0 ps
-   FF      early   319.3 ps    -28.9 ps    290.4 ps
+   SS      late    552.8 ps    +58.0 ps    610.8 ps
+   FF      early   324.4 ps    -29.3 ps    295.1 ps
    ======= ======= =========== =========== ===========
 
 9 Test
@@ -383,11 +377,10 @@ flop, the gated ones included.
 10 Restrictions
 ===============
 
-The block is not signed off. The views of run r33 (commit 0d9d897) were made
+The block is not signed off. The views of run r35 (commit e0477f9) were made
 from its final database by ``make handoff``, which ``make signoff`` runs for
-its pin order check. Run r35, with the repairs of the first two items below,
-reached its GDS, and its sign-off reads a setup miss of 6.7 ps and two port
-slews over 120 ps (record r35), so its views do not yet replace r33's. Each open
+its pin order check. The sign-off command's verdict on r35 is open on the
+throughput goal alone, and the project's trunk share check fails. Each open
 item below limits what the top can rely on.
 
 .. table:: Open items and their effect on the top
@@ -395,15 +388,11 @@ item below limits what the top can rely on.
    ============================ ======================================= ===== ==========================================
    Item                         Figure                                  Run   Effect on the top
    ============================ ======================================= ===== ==========================================
-   Seam slivers from corner     a corner piece on a stripe line can     r33   Seam slivers reach the writer; repaired
-   pieces                       leave as a seam sliver                        in the RTL at 85d2b77, for r35
-   Shift SDC                    ``scan_en`` held at 1 stops the clock   r33   Gated registers untimed in the shift
-                                at every clock gate                           mode; repaired at 541ccb5, for r35
    Throughput                   1,797 shots per 1,000 cycles, the       bench The streams average less than 1,900 on
                                 least of 20 draws of the reference            some draws of the reference workload
                                 workload, against 1,900
-   Clock trunk layers           89.5% of the core trunk on M5 and M6    r33   None at the ports
-                                against 95% (``hclk`` 97.5%)
+   Clock trunk layers           90.0% of the core trunk on M5 and M6    r35   None at the ports
+                                against 95% (``hclk`` 97.4%)
    SRAM views                   typical only, derated 0.90 and 1.16     all   Every timing figure is an estimate
    SRAM layouts                 empty cells in the stream               all   The top merges the SRAM layouts
    Shift mode timing            no Liberty view                         all   The top times the shift mode on the

@@ -14,66 +14,54 @@ and these notes are a draft. The release is the run of ``make signoff``
 that begins with an empty build folder at the release commit, followed by
 ``signoff run --release``.
 
-Run r33 at commit 0d9d897, with the frozen RTL of 3f47496 and the register
-port change of 8ad8703, was the candidate until two defects were found in
-it. A corner piece on a stripe line can leave it as a seam sliver narrower
-than the sliver threshold, against the block's invariant, and its shift
-SDC holds ``scan_en`` at 1, which stops the clock at every clock gate in
-the timer. The cutter is repaired at 85d2b77 and the shift constraints at
-541ccb5. Run r35 rebuilds the block with both repairs from an empty build
-folder. It reached its GDS, and its sign-off reads a setup miss of 6.7 ps
-at SS and two port slews over 120 ps, which stand in ``signoff/pending``
-(record r35), so the figures below are r33's.
+Run r35 at commit e0477f9 is the candidate. It has the frozen RTL of
+3f47496 with the register port change of 8ad8703 and the corner piece
+repair of 85d2b77, and the shift constraints of 541ccb5, which leave
+``scan_en`` free. The sign-off command's verdict on it is ``SIGNOFF OPEN
+fracturer (not signed off): 27 passed; open: goals; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. The goals check is
+open on the throughput, 1,797 shots per 1,000 cycles against 1,900, the
+least of the workload run's draws of the reference workload for seeds 1 to
+20. The project's own trunk share check fails, with 90.0% of the core clock
+trunk on M5 and M6 against the 95% of the specification, which three clock
+trees have missed. Both stand in ``signoff/pending`` with their figures and
+causes. Every other own check passed on r35. ``signoff run --release``
+allows no open item and was not run, so the release is not cut.
 
-The sign-off command's verdict on r33 was ``SIGNOFF PASS fracturer: 28
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``,
-and ``signoff run --release`` on the same database, with the lock check
-run, gave ``SIGNOFF PASS fracturer: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults``.
-Its goals check then read the throughput of one draw of the reference
-workload (seed 1, 1,900). The block is not signed off. The project's own
-trunk share check fails, with 89.5% of the core clock trunk on M5 and M6
-against the 95% of the specification, which three clock trees have missed.
-The throughput misses too: the workload run now draws the reference
-workload for seeds 1 to 20, and the least figure is 1,797 shots per 1,000
-cycles against 1,900. Both stand in ``signoff/pending`` with their figures
-and causes. Every other own check passed on r33.
-
-2 Run r33
+2 Run r35
 =========
 
-Run r33 is ``make gds THREADS=14`` and then ``make signoff THREADS=14`` in
-a clone of main. Its stages up to the detailed route are those of run
-r32, which began with an empty build folder at 9366cad. The commits since
-then change the ECO, the documents, the records and the pending rows, and
-leave the content stamps of every earlier stage as they were, so r33 ran
-the ECO, the final database, the GDS, the own checks and the sign-off
-command. The run record r33 gives its figures in full.
+Run r35 is ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` in a clone
+of main begun with an empty build folder at 541ccb5. It stopped in the
+clock tree stage and in the ECO, and went on from the stage that stopped
+at ccc8cc5 and 8de5c29. Its first sign-off read setup -6.7 ps at SS and
+two port slews over 120 ps, and the Vt swap stage of e0477f9 mended both
+on the ECO's route. The run record r35 gives its figures in full.
 
 3 Results
 =========
 
-The table gives the main targets of the specification against r33.
+The table gives the main targets of the specification against r35.
 Figures on paths through the SRAMs, the power and the drop rest on the SRAM
 views, which are typical only, and are estimates.
 
-.. table:: Results of release 1.0 (run r33)
+.. table:: Results of the release candidate (run r35)
 
    ============================== ======================= ==============================
-   Target                         Specification           r33
+   Target                         Specification           r35
    ============================== ======================= ==============================
-   Setup at SS, func, aged        slack >= 0 at 850 MHz   +5.4 ps (estimate)
-   Hold at FF, func and shift     slack >= 0              +8.2 ps (estimate)
-   Data slew                      120 ps                  no pin over at SS or FF
-   Clock slew                     60 ps                   56.8 ps at SS, 50.7 ps at FF
-   Core skew                      80 ps                   50.1 ps at SS, 32.3 ps at FF
-   Trunk share on M5 and M6       at least 95%            89.5% core, 97.5% ``hclk``
-   Static drop                    2% per rail             1.27% VDD, 1.34% VSS
+   Setup at SS, func, aged        slack >= 0 at 850 MHz   +7.9 ps (estimate)
+   Hold at FF, func and shift     slack >= 0              +7.8 ps (estimate)
+   Data slew                      120 ps                  no pin over at SS or FF,
+                                                          117.2 ps worst
+   Clock slew                     60 ps                   59.2 ps at SS, 51.4 ps at FF
+   Core skew                      80 ps                   45.9 ps at SS, 40.4 ps at FF
+   Trunk share on M5 and M6       at least 95%            90.0% core, 97.4% ``hclk``
+   Static drop                    2% per rail             1.30% VDD, 1.39% VSS
                                                           (estimate)
-   SLVT share                     at most 32%             2.8%
-   Throughput                     1,900 shots per 1,000   1,900 at seed 1; 1,797 least
-                                  cycles                  of seeds 1 to 20 (bench at
-                                                          d8ca4c1)
+   SLVT share                     at most 32%             3.0%
+   Throughput                     1,900 shots per 1,000   1,797 least of seeds 1 to 20
+                                  cycles                  (bench at d8ca4c1)
    DRC, LVS                       clean                   pass
    ============================== ======================= ==============================
 
@@ -84,19 +72,15 @@ The table gives each item that limits what the top can rely on. The
 integration notes (section 10) give the same items with their effect at
 the ports.
 
-.. table:: Open items of release 1.0
+.. table:: Open items of the release candidate
 
    ============================== =================================================
    Item                           State
    ============================== =================================================
-   Seam slivers                   r33 lets a corner piece on a stripe line leave as
-                                  a seam sliver; repaired at 85d2b77 for r35
-   Shift SDC                      r33's holds ``scan_en`` at 1 and leaves the gated
-                                  registers unclocked; repaired at 541ccb5 for r35
    Throughput                     1,797 shots per 1,000 cycles, the least of 20
                                   draws, against 1,900, in ``signoff/pending``;
                                   the fixed dealing order loads the lanes unevenly
-   Trunk share                    89.5% against 95%, in ``signoff/pending``; the
+   Trunk share                    90.0% against 95%, in ``signoff/pending``; the
                                   trunk's pin landings and the tap nets between
                                   close drivers hold about 10% of its wire on M2
                                   to M4
@@ -126,6 +110,9 @@ differs from them as listed below.
 - An abstract whose M7 cover leaves every reserved track open.
 - Corner pieces leave on the pass on which they are no seam sliver
   (85d2b77), and the shift SDC leaves ``scan_en`` free (541ccb5).
+- A Vt swap stage after the ECO gives the cells of the last setup paths
+  and the drivers of pins near the slew limit a faster Vt of the same
+  size, which keeps every wire (e0477f9).
 
 6 Rebuilding
 ============
@@ -133,6 +120,6 @@ differs from them as listed below.
 ``make signoff`` in a clean checkout of a commit rebuilds every stage from
 the RTL, runs the own checks and the sign-off command, and writes the views
 through ``make handoff``. A build folder whose stages carry matching
-content stamps is reused, as r33 reused r32's stages. A checkout of 0d9d897
-rebuilds r33. The views' headers
+content stamps is reused, as r35 reused its own stages after each change.
+A checkout of e0477f9 rebuilds r35 with ``THREADS=12``. The views' headers
 and the list in their ``README`` name the run and the commit.

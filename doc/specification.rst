@@ -692,10 +692,10 @@ The tree meets 60 ps of slew at every
 clock pin at the slow corner and keeps skew within 80 ps over all core-domain
 registers and SRAM clock pins. The ``hclk`` tree is built the same way.
 
-As routed in run r33, the core tree has 1,577 cluster drivers and 266 trunk
-nets. Its 37,098 pins see at most 56.8 ps of slew at SS, and its 33,414
-sinks arrive within 350.0 to 400.1 ps at SS, 50.1 ps of skew. Of its trunk
-wire, 89.5% lies on M5 and M6, short of the 95% target, because each trunk
+As routed in run r35, the core tree has 1,577 cluster drivers and 267 trunk
+nets. Its 37,100 pins see at most 59.2 ps of slew at SS, and its 33,422
+sinks arrive within 352.0 to 397.9 ps at SS, 45.9 ps of skew. Of its trunk
+wire, 90.0% lies on M5 and M6, short of the 95% target, because each trunk
 pin takes a via stack with landings and jogs on M2 to M4 (record r29).
 
 10 Test
