@@ -76,8 +76,8 @@ and the two ports' output buffers a faster Vt of the same size on the
 routed database, which keeps every wire: 9 cells. It runs in every run
 after the ECO, so no ECO script or patch stands outside the flow.
 
-A CI trial (`.ci/run` in a clean clone of e5be655 with an empty `HOME`)
-passed all 13 steps in 910 s, beside r35's detailed route.
+A CI trial (`.ci/run` in a clean clone of de147e6 with an empty `HOME`)
+passed all 13 steps in 958 s.
 
 ## RTL freeze
 
